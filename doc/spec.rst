@@ -1,0 +1,541 @@
+Rosefinch-AZEQ specification
+============================
+
+Rosefinch-AZEQ equalizes the four receive channels of an HRWS SAR receiver in
+azimuth. Each channel is transformed to Doppler by a 256-point pipelined FFT and
+multiplied by a correction that is a complex gain times a phase ramp linear in
+Doppler. The top accumulates the cross-spectra of channels 1 to 3 against
+channel 0 over a 64-line burst, fits the gain, phase and phase slope of each
+channel on alternate bursts, and hands the new corrections back to the
+channels. Every channel moves one complex sample per core_clk cycle, so a line
+takes 256 cycles. The design is built on IHP SG13G2 with the kit's standard
+cells and its two-port 256x32 SRAM and is closed at the slow corner with
+end-of-life derates.
+
+The ports, the register ring and the outcome of every collision on a shared
+resource are given in the interface description (Rosefinch-AZEQ interface).
+The numbers below are given once and are the ones that the reference model
+(``model/``) and the testbench use.
+
+Levels and clocks
+-----------------
+
+========== ============ =====================================================
+level      module       instances
+========== ============ =====================================================
+partition  ``azeq_chan`` ``u_chan0`` to ``u_chan3`` in the top, all R0
+top        ``azeq_top``  one
+========== ============ =====================================================
+
+Channel 0 is the reference channel.
+
+============== ========== =========== =======================================
+clock          func       shift       notes
+============== ========== =========== =======================================
+``core_clk``   7.142 ns   50 ns       enters at the southwest corner only
+``ring_clk``   50 ns      50 ns       asynchronous to core_clk
+============== ========== =========== =======================================
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously.
+Each is deasserted through its own synchronizer in the top
+(``azeq_reset_sync``). The core synchronizer drives the top's core registers
+and the ``core_rst_n`` pin of every partition directly. ``test_mode`` bypasses
+both synchronizers, so that the reset ports control the registers in scan.
+``scan_en`` drives every scan enable and every clock-gate test enable.
+The two modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift``
+(scan_en = 1, test_mode = 1).
+
+Number formats
+--------------
+
+All data are two's complement integers. ``sat(v, F)`` clamps v to
+[-2^(F-1), 2^(F-1) - 1]. ``ssat(v, M)`` clamps v to [-M, M] (symmetric).
+``rnd(v, r)`` is ``(v + 2^(r-1)) >> r`` for r > 0 with an arithmetic shift,
+and v for r = 0 (round half up). Phases, phase offsets and slopes are 16-bit
+fractions of a turn (65536 is one turn). Gains are unsigned Q2.14
+(16384 is 1.0, 65535 is the largest). ``bitrev8(p)`` reverses the 8 bits of p.
+For a bin index k (0 to 255), the signed Doppler index f is k read as a
+signed 8-bit number (-128 to 127).
+
+Partition ``azeq_chan``
+-----------------------
+
+The partition is a single core_clk domain and is hardened once.
+
+Pipeline
+~~~~~~~~
+
+=========== ================================================== ==============
+step        function                                           registers
+=========== ================================================== ==============
+input       register at the west pins, line framing            1
+FFT         radix-2² SDF, DIF, 8 butterflies, 3 twiddle        255 + 8 + 9
+            multipliers
+tap         round and saturate to 8-bit I/Q                    parallel
+correction  X(k) times c(k)                                    4
+output      register at the east pins                          1
+=========== ================================================== ==============
+
+Advance and stalls
+~~~~~~~~~~~~~~~~~~
+
+The input pins are registered every cycle. The pipeline *advances* in every
+cycle outside a line, and inside a line only in cycles with a registered
+beat (``in_tvalid``). A gap inside a line therefore stalls the whole
+partition pipeline, including the tail of the previous line and the
+coefficient path. Between lines the pipeline keeps running, so the last line
+of a burst drains without further input. The advance signal is the enable of
+the partition's clock gates. The pin registers and the parameter capture
+registers are clocked by the ungated clock.
+
+A cycle in which the pipeline advances is a *slot*. Every register of the
+pipeline moves by one slot at a time, so all latencies below are counted in
+slots, and equal cycles when the input has no gap inside a line.
+
+Line framing
+~~~~~~~~~~~~
+
+A beat that arrives outside a line starts a new line. A line ends at its
+256th beat or at its TLAST, whichever comes first. A line is *good* when its
+256th beat carries TLAST. Otherwise it is *bad*:
+
+* a TLAST on beat n < 256 ends a bad line of n beats, and the next beat starts
+  a new line;
+* a 256th beat without TLAST ends a bad line, and the following beats are
+  dropped up to and including the next beat with TLAST.
+
+A bad line sends a one-cycle pulse on ``sts_line_error`` at its end. Its
+output beats are suppressed (out_tvalid stays low). Its taps are sent with
+``tap_error`` set, so that the top charges the error to the burst that those
+taps belong to.
+
+Each partition counts lines modulo 64 (``line_count``), incremented at the
+end of every line, good or bad. The line with count 0 is the first line of a
+burst. Its taps carry ``tap_first``, and its first bin is where new
+correction parameters take effect. To keep one burst position on all
+channels after a framing error, the top reloads the counters: when channel
+0's ``line_count`` changes to 32, the top sends ``sync_count`` = 32 with a
+one-cycle ``sync_load`` to every partition, which loads its counter with
+sync_count (the load wins over an increment in the same cycle). A channel that
+lost or gained a line is therefore realigned before the next burst, and only
+the damaged burst is lost.
+
+FFT
+~~~
+
+The FFT is a 256-point radix-2² single-path delay feedback (SDF) pipeline,
+decimation in frequency, with the bins leaving in bit-reversed order. Stage s
+(s = 1 to 8) has a feedback delay of D = 2^(8-s) words. The delays of stages 1
+and 2 (128 and 64 words) are held in ``azeq_sram_2p256x32`` macros
+(``u_fft/u_delay128``, ``u_fft/u_delay64``). The delays of 32 words and less
+are flip-flops. Twiddle multipliers follow stages 2, 4 and 6.
+
+Each sample in the pipeline carries its line position (0 to 255), a valid
+flag, a first-sample flag and a burst-first flag, and every stage takes its
+mode from the position of the sample at its input. An SDF stage outputs in
+slot t the result whose input came D slots earlier, so positions are
+preserved along the pipeline. The tags of the macro-held stages travel in the
+spare bits of the macro words.
+
+The function is defined on a frame y[0..255] of complex values, initialised
+with the line's input samples (I from tdata bits 11:0, Q from bits 27:16), in
+stage order:
+
+1. For s = 1 to 8, with D = 2^(8-s): for every block start o (a multiple of 2D)
+   and i = 0 to D-1, a = y[o+i] and b = y[o+i+D]. For even s, when
+   (o+i+D) mod 4D is at least 3D, b is first replaced by -j·b (that is,
+   (b_r, b_i) becomes (b_i, -b_r)). Then y[o+i] = R_s(a+b) and
+   y[o+i+D] = R_s(a-b).
+2. After stages 2, 4 and 6 (pair p = 1, 2, 3), every y[n] is multiplied by the
+   twiddle W(e) with e = 4^(p-1) · r · bitrev2(q), where, for pair p,
+   q = bits [9-2p : 8-2p] of n and r = bits [7-2p : 0] of n (pair 1:
+   q = n[7:6], r = n[5:0]; pair 2: q = n[5:4], r = n[3:0]; pair 3:
+   q = n[3:2], r = n[1:0]). bitrev2 swaps the two bits of q.
+3. The FFT output in position p is y[p], which is Doppler bin k = bitrev8(p).
+
+Twiddles are W(e) = (round(16384·cos(2πe/256)), round(-16384·sin(2πe/256))),
+rounded to the nearest integer. The product of a sample (d_r, d_i) and a
+twiddle (w_r, w_i) is
+``(sat(rnd(d_r·w_r - d_i·w_i, 14), F+1), sat(rnd(d_r·w_i + d_i·w_r, 14), F+1))``,
+where F is the width of the sample. The extra bit is the guard bit, since a
+rotation can grow a component by √2.
+
+The internal word width W is 16. Stage s produces F_s = min(12 + s, W) bits.
+A butterfly adds its inputs at their full width w_in + 1 and then rounds by
+r_s bits and saturates, R_s(v) = sat(rnd(v, r_s), F_s):
+
+===== ====== ====== ====== ====== ====== ====== ====== ======
+s     1      2      3      4      5      6      7      8
+===== ====== ====== ====== ====== ====== ====== ====== ======
+w_in  12     13     15     15     17     16     17     16
+F_s   13     14     15     16     16     16     16     16
+r_s   0      0      1      0      2      1      2      1
+D     128    64     32     16     8      4      2      1
+===== ====== ====== ====== ====== ====== ====== ====== ======
+
+The FFT output X(k) is therefore 16 bits at a scale of 2^-7 of the exact DFT.
+A stage's delay holds its raw input in the first half of each 2D block and
+R_s(a-b) in the second, so it is max(w_in, F_s) bits wide. Stages 1 and 2
+store 13-bit and 14-bit components, 26 and 28 bits of each 32-bit macro word.
+
+Delays in the macros
+~~~~~~~~~~~~~~~~~~~~
+
+A delay of D words is a circular buffer of D - 1 words in the macro, written
+at pointer p (port B) and read at p + 1 (port A), with the read data captured
+in a register at the macro pins. The two ports never address the same word in
+one cycle. Both ports are enabled (MEN) only in advance cycles, so a stall
+cycle neither reads nor writes, and DOUT still holds the word when the
+capture register loads it. MEN is held low while scan_en or test_mode is 1.
+No logic stands between DOUT and its capture register.
+
+Correction
+~~~~~~~~~~
+
+The corrected output is Y(k) = X(k) · c(k) with
+c(k) = g · exp(j2π(φ + s·f)/65536), where f is the signed index of bin k.
+g is unsigned Q2.14, φ and s are 16-bit fractions of a turn.
+
+The coefficient is computed from a copy of the position ahead of the data, by
+a rotation CORDIC:
+
+1. θ = (φ + s·f) mod 65536.
+2. x = rnd(g · 39797, 14) (g/K at two fraction bits, 39797 = round(65536/K),
+   K = 1.6467602581), y = 0.
+3. q = ((θ + 8192) >> 14) mod 4, z = θ - 16384·q read as a signed 16-bit
+   number (-8192 to 8191). (x, y) is rotated by q quarter turns:
+   q = 1 gives (-y, x), q = 2 gives (-x, -y), q = 3 gives (y, -x).
+4. For i = 0 to 13: if z ≥ 0, x, y, z = x - (y >> i), y + (x >> i), z - A_i,
+   else x, y, z = x + (y >> i), y - (x >> i), z + A_i, with arithmetic shifts
+   and A_i = round(65536·atan(2^-i)/(2π)) (8192, 4836, 2555, 1297, 651, 326,
+   163, 81, 41, 20, 10, 5, 3, 1).
+5. c = (rnd(x, 2), rnd(y, 2)), 17-bit signed at the Q2.14 scale.
+
+The data path then holds only the complex multiply (3 registers) and the
+rounding (1 register):
+Y_r = ssat(rnd(X_r·c_r - X_i·c_i, 14), 32767),
+Y_i = ssat(rnd(X_r·c_i + X_i·c_r, 14), 32767). The saturation is symmetric,
+since g can reach 4 and a rotation adds √2.
+
+After a core reset the active parameters are the identity (g = 16384,
+φ = 0, s = 0).
+
+Parameter swap
+~~~~~~~~~~~~~~
+
+A parameter set received on ``prm_gain``, ``prm_phase`` and ``prm_slope``
+with a one-cycle ``prm_load`` is held as pending. It becomes active at the
+first bin of the next line whose count is 0, at the point where the
+coefficient pipeline starts that bin, and never in mid-burst. A later
+prm_load before the swap replaces the pending set.
+
+Tap and outputs
+~~~~~~~~~~~~~~~
+
+The tap is t = ssat(rnd(X, n), 127) per component, with
+n = ``cfg_tap_shift``, sent as ``tap_data`` with I in bits 7:0 and Q in
+bits 15:8, and with ``tap_bin`` = k.
+Every FFT output slot that carries a line sample gives one tap, with
+tap_valid asserted for exactly one cycle, also for a bad line. ``tap_first``
+marks the taps of a line with count 0, ``tap_last`` the tap of position 255,
+``tap_error`` the taps of a bad line.
+
+Every output slot of a good line gives one output beat with out_tvalid
+asserted for exactly one cycle: out_tdata = {Y_i, Y_r}, out_tuser = k,
+out_tlast on position 255.
+
+Latency
+~~~~~~~
+
+=============================================== =========
+path                                            registers
+=============================================== =========
+partition input register                        1
+FFT feedback delays                             255
+FFT butterfly and multiplier registers          17
+correction multiply and rounding                4
+partition output register                       1
+top output register                             1
+total, without gaps                             279
+=============================================== =========
+
+Latency is counted from an input beat at the top's ports to the output beat
+of the same bin position (first beat to bin 0) and is the same on all four
+channels by construction. The bound is 288 cycles. A gap inside a line adds
+its length to the latency of the bins that are held by it.
+
+Top ``azeq_top``
+----------------
+
+============== ===============================================================
+unit           function
+============== ===============================================================
+accumulator    per bin, C_k = Σ X_k·conj(X_0) for k = 1, 2, 3 and
+               P = Σ abs(X_0)² over an accumulated burst, in 5 banks
+fit engine     fits each channel after an accumulated burst and publishes
+               new parameters before the next burst but one
+output stage   one register per output bit near the east edge, same depth on
+               every channel
+ring           shift register on ring_clk with capture and update
+crossings      configuration and status cross by toggle handshake with held
+               data, through ``azeq_sync``
+============== ===============================================================
+
+Accumulator
+~~~~~~~~~~~
+
+The taps of the four channels are registered at the top. Taps are aligned by
+the equal latency of the channels, and the accumulator follows channel 0.
+Accumulation starts at a channel-0 tap with tap_first set and tap_bin = 0
+that finds the fit engine idle and fitting enabled. The burst then has 64
+lines, counted by channel 0's tap_last. For each channel-0 tap the bank word
+of bin tap_bin is read (port A), the products are added, and the sum is
+written back (port B) three to four cycles later. The first line of the burst
+writes the products without adding, so no clearing pass is needed. Because
+one bin returns only once per line, the two ports never meet on one word.
+
+For tap values x_k = (a_k, b_k):
+C_k += (a_k·a_0 + b_k·b_0) + j(b_k·a_0 - a_k·b_0) and P += a_0² + b_0².
+Since the tap saturates at ±127, each component of C_k is at most
+64·2·127² = 2,064,512 in magnitude and fits 22 signed bits, and P fits 21
+unsigned bits.
+
+The 153 bits of a bin are packed into a 160-bit word across the five banks,
+bank b holding bits [32b+31 : 32b]:
+
+========= ========= ========= ========= ========= ========= ========= =======
+C1_r      C1_i      C2_r      C2_i      C3_r      C3_i      P         zero
+========= ========= ========= ========= ========= ========= ========= =======
+[21:0]    [43:22]   [65:44]   [87:66]   [109:88]  [131:110] [152:132] [159:153]
+========= ========= ========= ========= ========= ========= ========= =======
+
+In every cycle of an accumulated burst, if any channel's tap_valid, tap_first,
+tap_last or tap_bin differs from channel 0's, the burst has an alignment
+error. A tap with tap_error on any channel gives it a line error. A channel-0
+tap with tap_first and tap_bin = 0 before the 64th line has ended ends the
+burst with an alignment error and starts a new one. A burst with an error is
+not fitted and sets the sticky ``burst_error`` status. A burst that starts
+while the engine runs is not accumulated, so the banks never change under the
+engine. In a steady stream the bursts therefore alternate: one is
+accumulated, the next is fitted.
+
+Fit engine
+~~~~~~~~~~
+
+When an accumulated burst ends without error, the engine copies the power
+threshold and the smoothing shift n (8 when larger) and fits channels 1, 2
+and 3 in turn. For each channel the bins are read with f running from -128 to
+127 (bank address f mod 256). A bin is usable when P(f) ≥ 32 and
+P(f) ≥ threshold. Its weight is w(f) = P(f) >> 5, at least 1.
+
+The engine is a sequencer over a vectoring CORDIC of two iterations per
+cycle, two multipliers of 24 by 24 bits and a serial multiplier and divider.
+The vectoring CORDIC takes (x, y): if x < 0 it negates both and starts at
+z = 32768, else at z = 0. Then for i = 0 to 15: if y ≥ 0,
+x, y, z = x + (y >> i), y - (x >> i), z + A_i, else
+x, y, z = x - (y >> i), y + (x >> i), z - A_i, with A_14 = 1 and A_15 = 0
+after the table above. The angle is z mod 65536 and the magnitude x, which is
+K times the true one. Sums that are wider than 22 bits are first shifted right
+(arithmetic) by max(0, L - 22), where L is the bit length of the larger of
+|x| and |y|, and only their angle is used.
+
+Pass 1, neighbour sum (2 cycles a bin). Over f = -127 to 127 with f and f - 1
+usable, S = Σ C(f)·conj(C(f-1)). The coarse slope s_c is the angle of S. The
+pair (127, -128) is not a neighbour, so no phase unwrapping is needed. The
+pass also counts the usable bins and the adjacent usable pairs.
+
+Pass 2, coarse phase (2 cycles a bin). Over usable f, D = Σ C(f)·ρ(m) with
+m = ((s_c·f mod 65536 + 512) >> 10) mod 64, and
+ρ(m) = (round(1024·cos(2πm/64)), -round(1024·sin(2πm/64))), which rotates by
+-s_c·f to within 1/128 turn. The coarse phase φ_c is the angle of D.
+
+Pass 3, residuals (9 cycles a bin). For every usable f the CORDIC gives the
+angle a(f) and magnitude m(f) of C(f). The residual is
+θ(f) = ((a(f) - s_c·f - φ_c) mod 65536) read as a signed 16-bit number, which
+lies near zero even for offsets near half a turn. The pass sums
+S_0 = Σw, S_1 = Σw·f, S_2 = Σw·f², T_0 = Σw·θ, T_1 = Σw·f·θ, M = Σm and
+Q = ΣP, all exact.
+
+A channel is fitted only if it has at least two usable bins, one adjacent
+pair of them, and 4·M·65536 ≥ Q·107922 (Σ abs(C) ≥ Σ P / 4, with
+107922 = round(65536·K)). Otherwise its state stays as it is and its
+``fit_skip`` status bit is set. Two usable bins make the determinant positive
+and Q at least 32.
+
+For a fitted channel, with det = S_0·S_2 - S_1² and rdiv the quotient rounded
+half away from zero and saturated to 16 signed bits:
+
+* slope s_m = (s_c + rdiv(S_0·T_1 - S_1·T_0, det)) mod 65536,
+* phase φ_m = (φ_c + rdiv(S_2·T_0 - S_1·T_1, det)) mod 65536,
+* gain g_m = min(65535, (Q·107922 + 2M) div (4M)), the inverse of the
+  amplitude ratio Σ abs(C)/Σ P in Q2.14.
+
+The measured imbalance is X_k(f) ≈ A·exp(j2π(φ_m + s_m·f)/65536)·X_0(f), so
+the relative correction of channel k is (g_m, -φ_m, -s_m), modulo one turn for
+the phase and slope.
+
+Smoothing and composition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel k = 1, 2, 3 keeps its relative correction as a smoothed state
+of 24 bits per parameter (8 fraction bits beyond the 16 bits driven). After a
+core reset the state is the identity (16384·256, 0, 0). With v the new
+relative value shifted left by 8:
+
+* gain: d = v - p, p += d >> n (arithmetic);
+* phase and slope: d = (v - p) mod 2^24 read as signed 24 bits,
+  p = (p + (d >> n)) mod 2^24.
+
+So the state does not stall short of its target: a step of 200 LSB at n = 6
+settles within 1 LSB. The driven 16-bit value is (p + 128) >> 8, saturated at
+65535 for the gain and taken modulo 65536 for phase and slope.
+
+The parameters published to the partitions are composed after smoothing, so a
+common correction leaves the balance between channels unchanged:
+
+* channel 0: the ring's manual set if manual mode is on for it, else the
+  identity (16384, 0, 0);
+* channel k = 1, 2, 3 in manual mode: the ring's manual set;
+* otherwise: gain min(65535, rnd(g_k·g_0, 14)), phase (φ_k + φ_0) mod 65536,
+  slope (s_k + s_0) mod 65536, from the smoothed state of k and the published
+  set of channel 0.
+
+All four sets are published together, with one prm_load on every partition
+in the same cycle, after every fit and after every configuration received
+from the ring, so that a change of channel 0 reaches all four channels in the
+same burst.
+
+Fit schedule
+~~~~~~~~~~~~
+
+============================================ ============ ===============
+step                                         cycles       total
+============================================ ============ ===============
+pass 1, 256 bins x 3 channels                2 a bin      1,536
+pass 2                                       2 a bin      1,536
+pass 3                                       9 a bin      6,912
+angles, products, divisions, smoothing,      at most 400  1,200
+per channel
+composition and hand-off                     at most 100  100
+worst case                                                11,284
+============================================ ============ ===============
+
+The worst case, from the last tap of the accumulated burst to new parameters
+registered at all four partitions, must be at most 12,288 cycles, three
+quarters of the shortest burst (64 x 256 cycles). The engine records the
+count of its last fit in the ``fit_cycles`` status field.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration (tap shift, power threshold, smoothing shift, fit enable,
+manual mode and manual sets) is written through the ring and crosses to the
+core by a toggle handshake with held data. The status (sticky errors, fit
+results and the published parameter sets) crosses back the same way. Both
+protocols and the register map are in the interface description.
+
+Resets
+~~~~~~
+
+A reset of the core alone clears the datapath, the accumulator, the fit state
+and the smoothed state, returns the active parameters of every partition to
+the identity, and the core asks the ring for a fresh copy of the
+configuration. Until it arrives the core uses the defaults. The request is a
+level that is asserted from reset until a configuration has been received, so
+a reset of any length is seen by the ring.
+
+A reset of the ring alone returns the ring registers to their defaults, and
+the core receives the defaults through the normal update handshake.
+
+While the logic behind a port is in reset, the port accepts nothing: input
+beats are dropped, outputs hold TVALID low and ring_so holds 0. An input beat
+or ring access in the first cycle after a reset ends is taken normally.
+
+Floorplan
+---------
+
+The top is a rectangle of about 3,340 x 1,970 um (1.70:1). The four partitions
+(about 2,480 x 450 um each) are stacked from south (``u_chan0``) to north
+(``u_chan3``) against the west side, with plain channels of 30 um between
+them. The east column (about 760 um wide) holds the five banks, stacked in
+pairs R0 and MX with their pin edges facing a shared logic band, the
+accumulator registers, the fit engine, the output registers of each channel
+at the height of its partition's output pins, and the ring, crossings and
+reset synchronizers at its south end. A margin of 40 um on the west and
+south sides carries the clock trunks, port buffers and input buffers.
+
+Input streams enter on the west edge, each at its partition's input pins,
+and output streams leave on the east edge at the height of their partition.
+The ring and test ports are on the south edge, under the east column, and
+core_clk enters at the southwest corner.
+
+Each partition places its two macros R0 side by side along its north edge,
+pins facing south. Stages 1 and 2 lie under the first macro, stages 3 and 4
+and the first twiddle multiplier under the second, and stages 5 to 8, the
+other two multipliers, the coefficient path, correction, tap and output
+registers east of the macros. No region may exceed 65% at placement.
+
+Utilization is the synthesized cell area with scan flip-flops plus the macro
+area, over the placeable core: 53% in the partition and 52% at the top. At the
+top the placeable core is the east column alone, and the margins, the gap west
+of the column and the north and east strips are blockages where only port
+buffers, clock buffers and repeaters may go.
+
+Clock structure
+---------------
+
+core_clk enters at the southwest corner into one root buffer. One trunk climbs
+the west margin on Metal4 to mid-height and splits into a balanced fishbone to
+the four partition clock pins, at mid-height of each partition's west edge.
+Inside a partition a trunk runs east on Metal5 between the Metal5 grid straps
+and feeds local trees. A second trunk runs east along the south margin on
+Metal5 to the east column and climbs it on Metal4, with its delay set to the
+partition pin arrival plus the partition's own insertion delay. Trunks (all
+nets but leaf nets) are routed at double width and double spacing, with at
+least 90% of each trunk's length on Metal4 and above. Insertion delay is at
+most 5.1 ns from the clock port and skew at most 0.7 ns over all core_clk
+registers, judged flat. ring_clk is local to the south end of the column.
+
+Power grid
+----------
+
+Partitions use Metal1 rails, Metal5 horizontal straps, which also cross the
+macros' Metal4 supply pins, and TopMetal1 vertical straps, with the supply
+pins on TopMetal1. The top uses TopMetal1 straps in its own area, Metal5
+straps over its banks, and the chip grid on TopMetal2, which joins the
+partitions' TopMetal1 pins. Partition signals route on Metal1 to Metal5 and
+top signals up to TopMetal1. The 3% static IR limit is shared as 2.0% inside
+the partition and 1.0% at the top.
+
+Timing
+------
+
+The period is 7.142 ns. Setup uncertainty is 0.2 ns and hold uncertainty
+0.05 ns in every mode. The late derate is 1.11 on cell delays (5% OCV plus a
+6% end-of-life derate, macros included) and 1.05 on nets, and the early derate
+0.95 on both. Setup is closed at the slow corner and hold at slow and fast.
+Maximum transition is 0.8 ns on data and 0.4 ns on clocks. Top inputs have
+2.9 ns of input delay and outputs 3.6 ns of output delay, counted from the
+mean clock arrival at the port registers. Ring ports have 20 ns in every mode,
+and every port has 20 ns in shift mode. Every input is driven by
+``sg13g2_buf_4`` and every output loads 10 fF.
+
+The partition's own budgets count from the top: ``in_*`` get 3.4 ns of input
+delay (2.9 ns outside plus the top's port buffer and wire), other inputs
+3.0 ns, and outputs 3.5 ns.
+
+A register-to-register stage holds about 5.45 ns of underated logic
+((7.142 - 0.2 - 0.34) / 1.11 - 0.45), so every multiply is split over at
+least two registers, and the SRAM read data (5.8 to 6.0 ns after the clock
+with the derate) go straight into their capture registers.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. The partition has 5 chains
+(``scan_in[4:0]``, ``scan_out[4:0]``). The top has 26 chain ports: bits 5k to
+5k+4 carry the chains of partition k, bits 20 to 24 the top's core_clk
+chains and bit 25 its ring_clk chain. Every chain stays in one clock domain,
+holds at most 1,000 flip-flops and never ends on a synchronizer's first
+stage. Clock gates are ``sg13g2_slgcp_1`` behind ``azeq_clock_gate``, with
+the test enable on scan_en; larger groups get buffers after the gate.

@@ -1,0 +1,69 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[timing]
+max_slew_ns = 0.8
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 50
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name = "in*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "out*"
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["ring_si", "ring_shift", "ring_capture", "ring_update", "ring_so"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 288
+
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_line_cycles"
+max = 256
