@@ -49,7 +49,8 @@ port                       dir   edge   function
 ``core_clk``               in    west   core clock, mid-height
 ``core_rst_n``             in    east   synchronized core reset from the top, not pin-registered
 ``in_tdata[31:0]``         in    west   as inN_tdata
-``in_tvalid``, ``in_tlast`` in   west   as inN_tvalid, inN_tlast
+``in_tvalid``              in    west   as inN_tvalid
+``in_tlast``               in    west   as inN_tlast
 ``out_tdata[31:0]``        out   east   corrected bin, I in 15:0, Q in 31:16
 ``out_tvalid``             out   east   one cycle per bin of a good line
 ``out_tlast``              out   east   bin position 255
@@ -69,7 +70,8 @@ port                       dir   edge   function
 ``line_count[5:0]``        out   east   line count modulo 64 at the input
 ``sync_count[5:0]``        in    east   line count to load
 ``sync_load``              in    east   one cycle: load sync_count into the line count
-``scan_en``, ``test_mode`` in    east   as at the top
+``scan_en``                in    east   as at the top
+``test_mode``              in    east   as at the top
 ``scan_in[4:0]``           in    east   chain inputs
 ``scan_out[4:0]``          out   east   chain outputs
 ========================== ===== ====== ======================================================
@@ -94,38 +96,38 @@ out with bit 0 first. ring_so is 0 while the ring is in reset.
 Configuration (read and write)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============== ============================= =========== =====================================
-bits           field                         default     function
-============== ============================= =========== =====================================
-3:0            ``tap_shift``                 4           tap shift n of every partition
-24:4           ``power_threshold``           0           P(f) below this gives no weight
-28:25          ``smooth_shift``              2           smoothing shift n (8 if larger)
-29             ``fit_enable``                1           accumulate and fit
-33:30          ``manual_enable[3:0]``        0           bit k: channel k takes its manual set
-34             ``status_clear``              0           1: clear the sticky status bits
-35+48k+15:35+48k   ``manual_gain_k``         16384       manual gain of channel k, Q2.14
-35+48k+31:35+48k+16 ``manual_phase_k``       0           manual phase of channel k
-35+48k+47:35+48k+32 ``manual_slope_k``       0           manual slope of channel k
-============== ============================= =========== =====================================
+===================== ======================= ======= =====================================
+bits                  field                   default function
+===================== ======================= ======= =====================================
+3:0                   ``tap_shift``           4       tap shift n of every partition
+24:4                  ``power_threshold``     0       P(f) below this gives no weight
+28:25                 ``smooth_shift``        2       smoothing shift n (8 if larger)
+29                    ``fit_enable``          1       accumulate and fit
+33:30                 ``manual_enable[3:0]``  0       bit k: channel k takes its manual set
+34                    ``status_clear``        0       1: clear the sticky status bits
+35+48k+15 : 35+48k    ``manual_gain_k``       16384   manual gain of channel k, Q2.14
+35+48k+31 : 35+48k+16 ``manual_phase_k``      0       manual phase of channel k
+35+48k+47 : 35+48k+32 ``manual_slope_k``      0       manual slope of channel k
+===================== ======================= ======= =====================================
 
 k runs from 0 to 3, so the manual sets take bits 35 to 226.
 
 Status (read only)
 ~~~~~~~~~~~~~~~~~~
 
-================= ============================= ==========================================
-bits              field                         function
-================= ============================= ==========================================
-230:227           ``line_error[3:0]``           sticky: channel k saw a bad line
-231               ``align_error``               sticky: the channels disagreed on a tap
-232               ``burst_error``               sticky: an accumulated burst was not fitted
-235:233           ``fit_skip[3:1]``             last fit: channel k was not fitted
-243:236           ``fit_count``                 fits completed, modulo 256
-259:244           ``fit_cycles``                cycles of the last fit, saturated at 65535
-260+48k+15:260+48k   ``prm_gain_k``             gain last published to channel k
-260+48k+31:260+48k+16 ``prm_phase_k``           phase last published to channel k
-260+48k+47:260+48k+32 ``prm_slope_k``           slope last published to channel k
-================= ============================= ==========================================
+======================= ===================== ==========================================
+bits                    field                 function
+======================= ===================== ==========================================
+230:227                 ``line_error[3:0]``   sticky: channel k saw a bad line
+231                     ``align_error``       sticky: the channels disagreed on a tap
+232                     ``burst_error``       sticky: an accumulated burst was not fitted
+235:233                 ``fit_skip[3:1]``     last fit: channel k was not fitted
+243:236                 ``fit_count``         fits completed, modulo 256
+259:244                 ``fit_cycles``        cycles of the last fit, saturated at 65535
+260+48k+15 : 260+48k    ``prm_gain_k``        gain last published to channel k
+260+48k+31 : 260+48k+16 ``prm_phase_k``       phase last published to channel k
+260+48k+47 : 260+48k+32 ``prm_slope_k``       slope last published to channel k
+======================= ===================== ==========================================
 
 fit_cycles counts core_clk cycles from the cycle after channel 0's last tap of
 the accumulated burst is registered at the top to the cycle in which the new

@@ -20,12 +20,12 @@ The numbers below are given once and are the ones that the reference model
 Levels and clocks
 -----------------
 
-========== ============ =====================================================
-level      module       instances
-========== ============ =====================================================
+========== ============= =====================================================
+level      module        instances
+========== ============= =====================================================
 partition  ``azeq_chan`` ``u_chan0`` to ``u_chan3`` in the top, all R0
 top        ``azeq_top``  one
-========== ============ =====================================================
+========== ============= =====================================================
 
 Channel 0 is the reference channel.
 
@@ -337,7 +337,7 @@ x, y, z = x - (y >> i), y + (x >> i), z - A_i, with A_14 = 1 and A_15 = 0
 after the table above. The angle is z mod 65536 and the magnitude x, which is
 K times the true one. Sums that are wider than 22 bits are first shifted right
 (arithmetic) by max(0, L - 22), where L is the bit length of the larger of
-|x| and |y|, and only their angle is used.
+abs(x) and abs(y), and only their angle is used.
 
 Pass 1, neighbour sum (2 cycles a bin). Over f = -127 to 127 with f and f - 1
 usable, S = Σ C(f)·conj(C(f-1)). The coarse slope s_c is the angle of S. The

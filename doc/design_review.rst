@@ -1,0 +1,83 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each finding below
+has its failing case, and the fix that the specification now carries. The
+last column names the test or run that covers it. The bench runs are the
+cases of ``tests/cases`` (run ``+case=NAME``), and the model tests are in
+``model/tests``.
+
+First review
+------------
+
+===== ======== ================================================ ============================================== ==============================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==============================
+DR-1  serious  A channel offset by 178° with 5° rms phase       Coarse slope and coarse phase are removed      bench ``phase178``; model
+               noise: residuals wrap between +178° and -178°,   before the residual fit, and the residual is   test of the 178° case
+               and a plain line fit averages them (126° median  taken modulo one turn around zero.
+               error).
+DR-2  serious  Smoothing on a 16-bit state stalls 15 LSB short  The smoothed state keeps 8 fraction bits and   model test of a 200 LSB step
+               of a 200 LSB step at n = 4.                      is rounded only when driven.                   at n = 6; bench ``smoothing``
+DR-3  serious  One iterative CORDIC needs about 16,000 cycles   Two CORDIC iterations per cycle, two           bench figure ``fit_cycles``
+               for a fit, over the 12,288-cycle budget.         multipliers, a serial solver; worst case       in ``workload`` against
+                                                                11,284 cycles by the specification's table.    12,288
+DR-4  serious  Manual parameters on channel 0 with matched      Every fitted correction is composed with       bench ``manual0``
+               channels: the fit returns identity and the       channel 0's published set.
+               equalizer itself unbalances the channels.
+DR-5  serious  The fit read bins 0 to 255 as f while the        Every pass runs f from -128 to 127; (127,      bench ``phase178`` (known
+               correction uses signed f: wrong slope sign.      -128) is not a neighbour pair.                 slope and phase on channel 2)
+DR-6  serious  A new burst start during a fit overwrites the    Accumulation starts only at a burst start that bench ``fit_during``
+               banks that the engine is still reading.          finds the engine idle.
+DR-7  serious  Full-scale data overflow after a twiddle and at  Guard bit after every twiddle multiplier,      bench ``fullscale``, model
+               the correction's output.                         saturation at every rounding, symmetric        tests of the corner cases
+                                                                saturation of the correction.
+DR-8  serious  One usable bin gives a zero determinant; a dead  Fit only with two usable bins including an     bench ``skip``; model tests
+               channel divides by zero; a weak channel's gain   adjacent pair and Σ abs(C) ≥ Σ P / 4; gain
+               wraps.                                           saturates.
+DR-9  serious  A pin-registered reset in the partition clears   The partition's reset comes straight from the  scan shift simulation;
+               the chains in shift and waits for a clock edge.  top's synchronizer; test_mode selects the      recovery and removal in
+                                                                reset port.                                    sign-off timing
+DR-10 serious  A 255-beat line shifts every later line by one   Every TLAST ends the line; beats past the      bench ``framing``
+               beat.                                            256th are dropped; bad lines are suppressed
+                                                                and their burst is not fitted.
+DR-11 serious  Partition regions: everything east of the        Regions assigned by area; no region above 65%. floorplan check in CI
+               macros at 81%.
+DR-12 serious  Top utilization over the whole top area is 42%.  The top's placeable core is the east column.   floorplan check in CI
+DR-13 lesser   A stall cycle with MEN high reads over the held  MEN follows advance and is low in scan.        bench ``gaps``
+               DOUT.
+DR-14 lesser   A ring write between fit passes mixes weights.   The engine copies threshold and smoothing      bench ``workload`` (ring
+                                                                shift at the start of a fit.                   writes mid-burst)
+DR-15 lesser   A clock gate at 65 fF exceeds the 0.4 ns clock   Buffers after the gate, built by the clock     sign-off electrical check
+               transition.                                      tree.
+DR-16 lesser   Four chains of 1,000 leave 1% margin.            Five chains per partition.                     floorplan and scan check
+DR-17 lesser   The farthest sink is 5 mm of trunk away.         Tree balanced to the column's sinks.           flat timing script
+DR-18 lesser   The stage budget is 5.45 ns, not 5.6 ns.         Every multiply over at least two registers.    placed timing
+===== ======== ================================================ ============================================== ==============================
+
+Second review
+-------------
+
+===== ======== ================================================ ============================================== ==============================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==============================
+SR-1  serious  A false TLAST on one channel moves its line      The top reloads every partition's line count   bench ``framing``
+               count for good, so every later burst has an      from channel 0's once per burst, at line 32.
+               alignment error and is never fitted.
+SR-2  serious  A silent burst with threshold 0: every bin is    A usable bin needs P ≥ 32 (a weight of at      bench ``skip``; model test
+               usable, Σ abs(C) ≥ Σ P / 4 reads 0 ≥ 0, and the  least 1) as well as P ≥ threshold, so two
+               fit divides 0 by 0.                              usable bins give a positive determinant.
+SR-3  serious  A common change of channel 0's phase reaches     Only the correction relative to channel 0 is   bench ``manual0``; model test
+               channels 1 to 3 through the smoothing, so they   smoothed, and it is composed with channel 0's
+               lag it by up to 33°.                             set afterwards; all four are published
+                                                                together.
+SR-4  serious  A gap inside a line holds the stalled output     Pin registers and parameter capture run on the bench ``gap_prm`` and
+               registers, so the same bin and tap are sent      ungated clock, and out_tvalid, tap_valid and   ``gaps``
+               again; a prm_load in the gap is lost.            sts_line_error are qualified with advance.
+SR-5  serious  A bad first line of a burst is charged to the    The bad-line tag travels with the line's taps  bench ``first_line_error``
+               previous burst, and the damaged burst is         (tap_error), and taps of a bad line are sent
+               fitted.                                          and flagged.
+SR-6  serious  A core reset shorter than a ring cycle loses the The request is a level asserted from reset     bench ``resets``
+               request for a fresh configuration.               until a configuration has been received.
+===== ======== ================================================ ============================================== ==============================
