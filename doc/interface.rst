@@ -129,9 +129,10 @@ bits                    field                 function
 260+48k+47 : 260+48k+32 ``prm_slope_k``       slope last published to channel k
 ======================= ===================== ==========================================
 
-fit_cycles counts core_clk cycles from the cycle after channel 0's last tap of
-the accumulated burst is registered at the top to the cycle in which the new
-parameters are registered at the partitions' pins.
+fit_cycles counts core_clk cycles from the engine's start pulse, which is the
+cycle after channel 0's last tap of the accumulated burst is registered at
+the top, to the cycle in which the new parameters are registered at the
+partitions' pins, both included.
 
 Crossings
 ---------
@@ -144,8 +145,15 @@ and publishes new parameter sets to the partitions. The ring keeps the
 configuration register unchanged until the acknowledge has come back. The core
 also holds a request level, asserted from core reset until a configuration
 has been received; the ring answers it with a new transfer of the current
-configuration whenever no transfer is in flight. A ring reset leaves an update
-pending, so the core receives the defaults.
+configuration after one ring_clk cycle with no transfer in flight. A ring
+reset clears the shift register, returns the configuration register to its
+defaults and leaves a transfer of it pending, so the core receives the
+defaults. The status part reads 0 after a ring reset until the first snapshot
+arrives, within eight ring_clk cycles. An update copies the shift register
+when its transfer starts, at once when the ring is idle and otherwise when
+the acknowledge returns; a second update while one waits merges into it.
+The status_clear bit travels with the transfer that its update caused, and
+the ring's copy returns to 0 once that transfer is acknowledged.
 
 Status. The core copies its status into a held snapshot and toggles a flag
 whenever the previous snapshot has been acknowledged. The ring copies the
@@ -185,7 +193,7 @@ a core reset against a ring transfer        the transfer completes after the res
 
 A host writing the configuration shifts 452 bits (the status part is
 ignored), asserts ring_update for one ring_clk cycle, and waits at least
-eight ring_clk cycles before the next update. A new configuration reaches the
+eight ring_clk cycles before it shifts or updates again. A new configuration reaches the
 partitions' correction at the next burst boundary.
 
 Reset timing
@@ -195,7 +203,9 @@ Both resets are asserted asynchronously and released through two
 synchronizer flip-flops. When ``core_rst_n`` rises before core_clk edge 0,
 the core registers and the partitions leave reset at edge 1, and an input
 beat sampled at edge 2 is the first that is taken. Beats sampled at earlier
-edges, and at every edge while core_rst_n is low, are dropped, and so is the
-rest of any line that was in flight. When ``ring_rst_n`` rises before
+edges, and at every edge while core_rst_n is low, are dropped. Everything in
+flight is lost. Beats after the reset are framed as usual, so the rest of an
+interrupted line forms a bad line (an ``sts_line_error`` pulse, taps with
+tap_error and no output beats), and the line count starts from 0. When ``ring_rst_n`` rises before
 ring_clk edge 0, the ring leaves reset at edge 1, and a shift, capture or
 update sampled at edge 2 is the first that is acted on.

@@ -104,7 +104,12 @@ A beat that arrives outside a line starts a new line. A line ends at its
 * a 256th beat without TLAST ends a bad line, and the following beats are
   dropped up to and including the next beat with TLAST.
 
-A bad line sends a one-cycle pulse on ``sts_line_error`` at its end. Its
+Beats that are dropped enter the pipeline as empty slots, whose data are
+forced to zero. Every slot, empty or not, carries a position that counts on
+from the previous slot's modulo 256, and a line's first beat has position 0,
+so the stages keep draining the previous line between lines. A bad line
+sends a one-cycle pulse on ``sts_line_error`` two cycles after its ending
+beat is registered at the pins. Its
 output beats are suppressed (out_tvalid stays low). Its taps are sent with
 ``tap_error`` set, so that the top charges the error to the burst that those
 taps belong to.
@@ -135,7 +140,9 @@ flag, a first-sample flag and a burst-first flag, and every stage takes its
 mode from the position of the sample at its input. An SDF stage outputs in
 slot t the result whose input came D slots earlier, so positions are
 preserved along the pipeline. The tags of the macro-held stages travel in the
-spare bits of the macro words.
+spare bits of the macro words (bits 31:29). The macros keep their contents
+over a reset, so until a buffer has been written once after reset its read
+words are taken as zero.
 
 The function is defined on a frame y[0..255] of complex values, initialised
 with the line's input samples (I from tdata bits 11:0, Q from bits 27:16), in
@@ -209,7 +216,8 @@ a rotation CORDIC:
    else x, y, z = x + (y >> i), y - (x >> i), z + A_i, with arithmetic shifts
    and A_i = round(65536·atan(2^-i)/(2π)) (8192, 4836, 2555, 1297, 651, 326,
    163, 81, 41, 20, 10, 5, 3, 1).
-5. c = (rnd(x, 2), rnd(y, 2)), 17-bit signed at the Q2.14 scale.
+5. c = (rnd(x, 2), rnd(y, 2)), 18-bit signed at the Q2.14 scale (with
+   g = 65535 a component reaches ±65536, and x and y need 20 bits).
 
 The data path then holds only the complex multiply (3 registers) and the
 rounding (1 register):
@@ -227,7 +235,13 @@ A parameter set received on ``prm_gain``, ``prm_phase`` and ``prm_slope``
 with a one-cycle ``prm_load`` is held as pending. It becomes active at the
 first bin of the next line whose count is 0, at the point where the
 coefficient pipeline starts that bin, and never in mid-burst. A later
-prm_load before the swap replaces the pending set.
+prm_load before the swap replaces the pending set. The coefficient pipeline
+has 13 registers and takes the position at the output of stage 5, 14 slots
+ahead of the correction's first register, so the swap happens 259 slots
+after the line's first beat is registered at the pins. A prm_load at the
+pins at least 2 cycles before the swap is used for that burst. The swap is
+made at every line with count 0, good or bad, and simply keeps the active
+set when no prm_load came.
 
 Tap and outputs
 ~~~~~~~~~~~~~~~
@@ -235,7 +249,9 @@ Tap and outputs
 The tap is t = ssat(rnd(X, n), 127) per component, with
 n = ``cfg_tap_shift``, sent as ``tap_data`` with I in bits 7:0 and Q in
 bits 15:8, and with ``tap_bin`` = k.
-Every FFT output slot that carries a line sample gives one tap, with
+The tap leaves the pins 274 cycles after its input beat, 4 cycles ahead of
+the corrected output of the same bin. Every FFT output slot that carries a
+line sample gives one tap, with
 tap_valid asserted for exactly one cycle, also for a bad line. ``tap_first``
 marks the taps of a line with count 0, ``tap_last`` the tap of position 255,
 ``tap_error`` the taps of a bad line.
@@ -314,7 +330,15 @@ tap_last or tap_bin differs from channel 0's, the burst has an alignment
 error. A tap with tap_error on any channel gives it a line error. A channel-0
 tap with tap_first and tap_bin = 0 before the 64th line has ended ends the
 burst with an alignment error and starts a new one. A burst with an error is
-not fitted and sets the sticky ``burst_error`` status. A burst that starts
+not fitted and sets the sticky ``burst_error`` status. The alignment check
+compares tap_valid in every cycle, and tap_first, tap_last and tap_bin in the
+cycles where channel 0's tap_valid is set; tap_error counts with its own
+channel's tap_valid. The engine counts as idle when it is neither busy nor
+being started. The accumulator starts the engine with a one-cycle pulse in
+the cycle after the top's tap register holds channel 0's 64th tap_last, and
+the last write of the burst lands two cycles after that pulse, before the
+engine's first read of the bins concerned. Both bank ports are disabled while
+scan_en or test_mode is 1. A burst that starts
 while the engine runs is not accumulated, so the banks never change under the
 engine. In a steady stream the bursts therefore alternate: one is
 accumulated, the next is fitted.
@@ -408,17 +432,28 @@ same burst.
 Fit schedule
 ~~~~~~~~~~~~
 
-============================================ ============ ===============
-step                                         cycles       total
-============================================ ============ ===============
-pass 1, 256 bins x 3 channels                2 a bin      1,536
-pass 2                                       2 a bin      1,536
-pass 3                                       9 a bin      6,912
-angles, products, divisions, smoothing,      at most 400  1,200
-per channel
-composition and hand-off                     at most 100  100
-worst case                                                11,284
-============================================ ============ ===============
+=============================================== ============ ===============
+step                                            per channel  three channels
+=============================================== ============ ===============
+pass 1, 256 bins at 2 cycles                    520          1,560
+coarse slope angle                              11           33
+pass 2, 256 bins at 2 cycles                    520          1,560
+coarse phase angle                              11           33
+pass 3, 256 bins at 9 cycles                    2,317        6,951
+products, divisions and gain                    272          816
+start, state update, composition and hand-off                22
+total                                                        10,975
+=============================================== ============ ===============
+
+The engine runs the same schedule for every channel, skipped or not, so a
+fit takes 10,975 cycles from the start pulse to the cycle in which the
+partitions register prm_load, and up to 10,992 when a configuration arrives
+in its last 18 cycles. All three smoothed states change together at the end
+of the fit. A publish takes 18
+cycles from its request to prm_load, and a request that arrives in that time
+restarts it, so one prm_load then carries both. The quotient rdiv(n, d) is
+floor((2·abs(n) + d) / (2d)) with the sign of n, saturated to -32768 and
+32767.
 
 The worst case, from the last tap of the accumulated burst to new parameters
 registered at all four partitions, must be at most 12,288 cycles, three

@@ -1,0 +1,429 @@
+module azeq_fft (
+  input  logic               core_clk,
+  input  logic               rst_n,
+  input  logic               advance,
+  input  logic               scan_en,
+  input  logic               test_mode,
+  input  logic signed [11:0] in_real,
+  input  logic signed [11:0] in_imag,
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic               in_burst,
+  input  logic               in_block,
+  input  logic               good_end,
+  output logic [7:0]         ahead_position,
+  output logic               ahead_first,
+  output logic               ahead_burst,
+  output logic signed [15:0] out_real,
+  output logic signed [15:0] out_imag,
+  output logic               out_valid,
+  output logic               out_first,
+  output logic               out_burst,
+  output logic               out_good,
+  output logic [7:0]         out_position
+);
+
+  logic               front_clk;
+  logic               middle_clk;
+  logic               back_clk;
+  logic               memory_enable;
+
+  logic [7:0]         write_address_1;
+  logic [31:0]        write_data_1;
+  logic [7:0]         read_address_1;
+  logic [31:0]        read_data_1;
+  logic [7:0]         write_address_2;
+  logic [31:0]        write_data_2;
+  logic [7:0]         read_address_2;
+  logic [31:0]        read_data_2;
+
+  logic signed [12:0] stage1_real;
+  logic signed [12:0] stage1_imag;
+  logic               stage1_valid;
+  logic               stage1_first;
+  logic               stage1_burst;
+  logic signed [13:0] stage2_real;
+  logic signed [13:0] stage2_imag;
+  logic               stage2_valid;
+  logic               stage2_first;
+  logic               stage2_burst;
+  logic [7:0]         stage2_position;
+  logic signed [14:0] twiddle1_real;
+  logic signed [14:0] twiddle1_imag;
+  logic               twiddle1_valid;
+  logic               twiddle1_first;
+  logic               twiddle1_burst;
+  logic signed [14:0] stage3_real;
+  logic signed [14:0] stage3_imag;
+  logic               stage3_valid;
+  logic               stage3_first;
+  logic               stage3_burst;
+  logic signed [15:0] stage4_real;
+  logic signed [15:0] stage4_imag;
+  logic               stage4_valid;
+  logic               stage4_first;
+  logic               stage4_burst;
+  logic [5:0]         stage4_position;
+  logic signed [16:0] twiddle2_real;
+  logic signed [16:0] twiddle2_imag;
+  logic               twiddle2_valid;
+  logic               twiddle2_first;
+  logic               twiddle2_burst;
+  logic signed [15:0] stage5_real;
+  logic signed [15:0] stage5_imag;
+  logic               stage5_valid;
+  logic signed [15:0] stage6_real;
+  logic signed [15:0] stage6_imag;
+  logic               stage6_valid;
+  logic               stage6_first;
+  logic               stage6_burst;
+  logic [3:0]         stage6_position;
+  logic signed [16:0] twiddle3_real;
+  logic signed [16:0] twiddle3_imag;
+  logic               twiddle3_valid;
+  logic               twiddle3_first;
+  logic               twiddle3_burst;
+  logic signed [15:0] stage7_real;
+  logic signed [15:0] stage7_imag;
+  logic               stage7_valid;
+  logic               stage7_first;
+  logic               stage7_burst;
+  logic [1:0]         stage7_position;
+  logic [16:0]        good_delay;
+  logic               line_good;
+
+  // the lower bits of these positions only feed the counters that produce them
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]         stage1_position;
+  logic [5:0]         twiddle1_position;
+  logic [5:0]         stage3_position;
+  logic [3:0]         twiddle2_position;
+  logic [1:0]         twiddle3_position;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // clock gates by region
+  azeq_clock_gate u_clock_gate_front (
+    .clk         (core_clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  azeq_clock_gate u_clock_gate_middle (
+    .clk         (core_clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  azeq_clock_gate u_clock_gate_back (
+    .clk         (core_clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  // The macros run on the free clock and are enabled only in advance cycles, so that a stall
+  // leaves DOUT holding the word that the capture register still has to take.
+  assign memory_enable = advance & ~scan_en & ~test_mode;
+
+  azeq_sram_2p256x32 u_delay128 (
+    .clk     (core_clk),
+    .rd_en   (memory_enable),
+    .rd_addr (read_address_1),
+    .rd_data (read_data_1),
+    .wr_en   (memory_enable),
+    .wr_addr (write_address_1),
+    .wr_data (write_data_1)
+  );
+
+  azeq_sram_2p256x32 u_delay64 (
+    .clk     (core_clk),
+    .rd_en   (memory_enable),
+    .rd_addr (read_address_2),
+    .rd_data (read_data_2),
+    .wr_en   (memory_enable),
+    .wr_addr (write_address_2),
+    .wr_data (write_data_2)
+  );
+
+  // stages 1 and 2
+  azeq_fft_stage_memory #(
+    .STAGE     (1),
+    .IN_WIDTH  (12),
+    .OUT_WIDTH (13),
+    .SHIFT     (0),
+    .ROTATE    (1'b0)
+  ) u_stage1 (
+    .clk           (front_clk),
+    .rst_n         (rst_n),
+    .in_real       (in_real),
+    .in_imag       (in_imag),
+    .in_valid      (in_valid),
+    .in_first      (in_first),
+    .in_burst      (in_burst),
+    .in_block      (in_block),
+    .write_address (write_address_1),
+    .write_data    (write_data_1),
+    .read_address  (read_address_1),
+    .read_data     (read_data_1),
+    .out_real      (stage1_real),
+    .out_imag      (stage1_imag),
+    .out_valid     (stage1_valid),
+    .out_first     (stage1_first),
+    .out_burst     (stage1_burst),
+    .out_position  (stage1_position)
+  );
+
+  azeq_fft_stage_memory #(
+    .STAGE     (2),
+    .IN_WIDTH  (13),
+    .OUT_WIDTH (14),
+    .SHIFT     (0),
+    .ROTATE    (1'b1)
+  ) u_stage2 (
+    .clk           (front_clk),
+    .rst_n         (rst_n),
+    .in_real       (stage1_real),
+    .in_imag       (stage1_imag),
+    .in_valid      (stage1_valid),
+    .in_first      (stage1_first),
+    .in_burst      (stage1_burst),
+    .in_block      (stage1_position[7:6]),
+    .write_address (write_address_2),
+    .write_data    (write_data_2),
+    .read_address  (read_address_2),
+    .read_data     (read_data_2),
+    .out_real      (stage2_real),
+    .out_imag      (stage2_imag),
+    .out_valid     (stage2_valid),
+    .out_first     (stage2_first),
+    .out_burst     (stage2_burst),
+    .out_position  (stage2_position)
+  );
+
+  // first twiddle, stages 3 and 4
+  azeq_twiddle #(
+    .PAIR           (1),
+    .WIDTH          (14),
+    .POSITION_WIDTH (6)
+  ) u_twiddle1 (
+    .clk          (middle_clk),
+    .rst_n        (rst_n),
+    .in_real      (stage2_real),
+    .in_imag      (stage2_imag),
+    .in_valid     (stage2_valid),
+    .in_first     (stage2_first),
+    .in_burst     (stage2_burst),
+    .in_position  (stage2_position),
+    .out_real     (twiddle1_real),
+    .out_imag     (twiddle1_imag),
+    .out_valid    (twiddle1_valid),
+    .out_first    (twiddle1_first),
+    .out_burst    (twiddle1_burst),
+    .out_position (twiddle1_position)
+  );
+
+  azeq_fft_stage #(
+    .STAGE          (3),
+    .IN_WIDTH       (15),
+    .OUT_WIDTH      (15),
+    .SHIFT          (1),
+    .ROTATE         (1'b0),
+    .POSITION_WIDTH (6)
+  ) u_stage3 (
+    .clk          (middle_clk),
+    .rst_n        (rst_n),
+    .in_real      (twiddle1_real),
+    .in_imag      (twiddle1_imag),
+    .in_valid     (twiddle1_valid),
+    .in_first     (twiddle1_first),
+    .in_burst     (twiddle1_burst),
+    .in_block     (twiddle1_position[5]),
+    .out_real     (stage3_real),
+    .out_imag     (stage3_imag),
+    .out_valid    (stage3_valid),
+    .out_first    (stage3_first),
+    .out_burst    (stage3_burst),
+    .out_position (stage3_position)
+  );
+
+  azeq_fft_stage #(
+    .STAGE          (4),
+    .IN_WIDTH       (15),
+    .OUT_WIDTH      (16),
+    .SHIFT          (0),
+    .ROTATE         (1'b1),
+    .POSITION_WIDTH (6)
+  ) u_stage4 (
+    .clk          (middle_clk),
+    .rst_n        (rst_n),
+    .in_real      (stage3_real),
+    .in_imag      (stage3_imag),
+    .in_valid     (stage3_valid),
+    .in_first     (stage3_first),
+    .in_burst     (stage3_burst),
+    .in_block     (stage3_position[5:4]),
+    .out_real     (stage4_real),
+    .out_imag     (stage4_imag),
+    .out_valid    (stage4_valid),
+    .out_first    (stage4_first),
+    .out_burst    (stage4_burst),
+    .out_position (stage4_position)
+  );
+
+  // second twiddle, stages 5 and 6
+  azeq_twiddle #(
+    .PAIR           (2),
+    .WIDTH          (16),
+    .POSITION_WIDTH (4)
+  ) u_twiddle2 (
+    .clk          (back_clk),
+    .rst_n        (rst_n),
+    .in_real      (stage4_real),
+    .in_imag      (stage4_imag),
+    .in_valid     (stage4_valid),
+    .in_first     (stage4_first),
+    .in_burst     (stage4_burst),
+    .in_position  (stage4_position),
+    .out_real     (twiddle2_real),
+    .out_imag     (twiddle2_imag),
+    .out_valid    (twiddle2_valid),
+    .out_first    (twiddle2_first),
+    .out_burst    (twiddle2_burst),
+    .out_position (twiddle2_position)
+  );
+
+  azeq_fft_stage #(
+    .STAGE          (5),
+    .IN_WIDTH       (17),
+    .OUT_WIDTH      (16),
+    .SHIFT          (2),
+    .ROTATE         (1'b0),
+    .POSITION_WIDTH (8)
+  ) u_stage5 (
+    .clk          (back_clk),
+    .rst_n        (rst_n),
+    .in_real      (twiddle2_real),
+    .in_imag      (twiddle2_imag),
+    .in_valid     (twiddle2_valid),
+    .in_first     (twiddle2_first),
+    .in_burst     (twiddle2_burst),
+    .in_block     (twiddle2_position[3]),
+    .out_real     (stage5_real),
+    .out_imag     (stage5_imag),
+    .out_valid    (stage5_valid),
+    .out_first    (ahead_first),
+    .out_burst    (ahead_burst),
+    .out_position (ahead_position)
+  );
+
+  azeq_fft_stage #(
+    .STAGE          (6),
+    .IN_WIDTH       (16),
+    .OUT_WIDTH      (16),
+    .SHIFT          (1),
+    .ROTATE         (1'b1),
+    .POSITION_WIDTH (4)
+  ) u_stage6 (
+    .clk          (back_clk),
+    .rst_n        (rst_n),
+    .in_real      (stage5_real),
+    .in_imag      (stage5_imag),
+    .in_valid     (stage5_valid),
+    .in_first     (ahead_first),
+    .in_burst     (ahead_burst),
+    .in_block     (ahead_position[3:2]),
+    .out_real     (stage6_real),
+    .out_imag     (stage6_imag),
+    .out_valid    (stage6_valid),
+    .out_first    (stage6_first),
+    .out_burst    (stage6_burst),
+    .out_position (stage6_position)
+  );
+
+  // third twiddle, stages 7 and 8
+  azeq_twiddle #(
+    .PAIR           (3),
+    .WIDTH          (16),
+    .POSITION_WIDTH (2)
+  ) u_twiddle3 (
+    .clk          (back_clk),
+    .rst_n        (rst_n),
+    .in_real      (stage6_real),
+    .in_imag      (stage6_imag),
+    .in_valid     (stage6_valid),
+    .in_first     (stage6_first),
+    .in_burst     (stage6_burst),
+    .in_position  (stage6_position),
+    .out_real     (twiddle3_real),
+    .out_imag     (twiddle3_imag),
+    .out_valid    (twiddle3_valid),
+    .out_first    (twiddle3_first),
+    .out_burst    (twiddle3_burst),
+    .out_position (twiddle3_position)
+  );
+
+  azeq_fft_stage #(
+    .STAGE          (7),
+    .IN_WIDTH       (17),
+    .OUT_WIDTH      (16),
+    .SHIFT          (2),
+    .ROTATE         (1'b0),
+    .POSITION_WIDTH (2)
+  ) u_stage7 (
+    .clk          (back_clk),
+    .rst_n        (rst_n),
+    .in_real      (twiddle3_real),
+    .in_imag      (twiddle3_imag),
+    .in_valid     (twiddle3_valid),
+    .in_first     (twiddle3_first),
+    .in_burst     (twiddle3_burst),
+    .in_block     (twiddle3_position[1]),
+    .out_real     (stage7_real),
+    .out_imag     (stage7_imag),
+    .out_valid    (stage7_valid),
+    .out_first    (stage7_first),
+    .out_burst    (stage7_burst),
+    .out_position (stage7_position)
+  );
+
+  azeq_fft_stage #(
+    .STAGE          (8),
+    .IN_WIDTH       (16),
+    .OUT_WIDTH      (16),
+    .SHIFT          (1),
+    .ROTATE         (1'b1),
+    .POSITION_WIDTH (8)
+  ) u_stage8 (
+    .clk          (back_clk),
+    .rst_n        (rst_n),
+    .in_real      (stage7_real),
+    .in_imag      (stage7_imag),
+    .in_valid     (stage7_valid),
+    .in_first     (stage7_first),
+    .in_burst     (stage7_burst),
+    .in_block     (stage7_position),
+    .out_real     (out_real),
+    .out_imag     (out_imag),
+    .out_valid    (out_valid),
+    .out_first    (out_first),
+    .out_burst    (out_burst),
+    .out_position (out_position)
+  );
+
+  // A good line ends 255 slots after its first beat, and that beat leaves the FFT 272 slots
+  // after it, so the end pulse delayed by 17 slots meets the first bin of the same line.
+  always_ff @(posedge back_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      good_delay <= '0;
+      line_good <= 1'b0;
+    end else begin
+      good_delay <= {good_delay[15:0], good_end};
+      line_good <= out_good;
+    end
+  end
+
+  assign out_good = out_first ? good_delay[16] : line_good;
+
+endmodule

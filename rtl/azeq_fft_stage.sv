@@ -1,0 +1,105 @@
+module azeq_fft_stage #(
+  parameter int STAGE = 3,
+  parameter int IN_WIDTH = 15,
+  parameter int OUT_WIDTH = 15,
+  parameter int SHIFT = 1,
+  parameter bit ROTATE = 1'b0,
+  parameter int POSITION_WIDTH = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic signed [IN_WIDTH-1:0]  in_real,
+  input  logic signed [IN_WIDTH-1:0]  in_imag,
+  input  logic                        in_valid,
+  input  logic                        in_first,
+  input  logic                        in_burst,
+  input  logic [ROTATE:0]              in_block,
+  output logic signed [OUT_WIDTH-1:0] out_real,
+  output logic signed [OUT_WIDTH-1:0] out_imag,
+  output logic                        out_valid,
+  output logic                        out_first,
+  output logic                        out_burst,
+  output logic [POSITION_WIDTH-1:0]   out_position
+);
+
+  localparam int DEPTH = 2 ** (8 - STAGE);
+  localparam int STORE_WIDTH = IN_WIDTH > OUT_WIDTH ? IN_WIDTH : OUT_WIDTH;
+
+  logic [DEPTH-1:0][STORE_WIDTH-1:0] delay_real;
+  logic [DEPTH-1:0][STORE_WIDTH-1:0] delay_imag;
+  logic [DEPTH-1:0]                  delay_valid;
+  logic [DEPTH-1:0]                  delay_first;
+  logic [DEPTH-1:0]                  delay_burst;
+  logic                              second;
+  logic                              rotate;
+  logic signed [OUT_WIDTH-1:0]       result_real;
+  logic signed [OUT_WIDTH-1:0]       result_imag;
+  logic signed [STORE_WIDTH-1:0]     store_real;
+  logic signed [STORE_WIDTH-1:0]     store_imag;
+
+  // mode from the block bits of the input position
+  assign second = in_block[0];
+  assign rotate = ROTATE && in_block[ROTATE] && second;
+
+  azeq_fft_butterfly #(
+    .IN_WIDTH    (IN_WIDTH),
+    .OUT_WIDTH   (OUT_WIDTH),
+    .SHIFT       (SHIFT),
+    .STORE_WIDTH (STORE_WIDTH)
+  ) u_butterfly (
+    .second       (second),
+    .rotate       (rotate),
+    .in_real      (in_real),
+    .in_imag      (in_imag),
+    .delayed_real (signed'(delay_real[DEPTH-1])),
+    .delayed_imag (signed'(delay_imag[DEPTH-1])),
+    .out_real     (result_real),
+    .out_imag     (result_imag),
+    .store_real   (store_real),
+    .store_imag   (store_imag)
+  );
+
+  // feedback delay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_real <= '0;
+      delay_imag <= '0;
+      delay_valid <= '0;
+      delay_first <= '0;
+      delay_burst <= '0;
+    end else begin
+      delay_real[0] <= store_real;
+      delay_imag[0] <= store_imag;
+      delay_valid[0] <= in_valid;
+      delay_first[0] <= in_first;
+      delay_burst[0] <= in_burst;
+      for (int index = 1; index < DEPTH; index++) begin
+        delay_real[index] <= delay_real[index-1];
+        delay_imag[index] <= delay_imag[index-1];
+        delay_valid[index] <= delay_valid[index-1];
+        delay_first[index] <= delay_first[index-1];
+        delay_burst[index] <= delay_burst[index-1];
+      end
+    end
+  end
+
+  // butterfly output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_real <= '0;
+      out_imag <= '0;
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_burst <= 1'b0;
+      out_position <= '0;
+    end else begin
+      out_real <= result_real;
+      out_imag <= result_imag;
+      out_valid <= delay_valid[DEPTH-1];
+      out_first <= delay_first[DEPTH-1];
+      out_burst <= delay_burst[DEPTH-1];
+      out_position <= delay_first[DEPTH-1] ? '0 : out_position + POSITION_WIDTH'(1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,78 @@
+module azeq_fit_mac (
+  input  logic               core_clk,
+  input  logic               core_rst_n,
+  input  logic               scan_en,
+  input  logic               start,
+  input  logic               clear,
+  input  logic               negate,
+  input  logic signed [45:0] multiplicand,
+  input  logic        [36:0] multiplier,
+  input  logic        [5:0]  length,
+  input  logic               signed_multiplier,
+  output logic signed [79:0] accumulator,
+  output logic               done
+);
+
+  logic [79:0] addend;
+  logic [36:0] serial;
+  logic [5:0]  remaining;
+  logic        subtract;
+  logic        sign_weight;
+  logic        running;
+  logic        step_subtract;
+  logic [79:0] term;
+  logic        gated_clk;
+
+  // the top bit of a signed multiplier weighs -2^(length-1), so its step subtracts
+  assign step_subtract = subtract ^ (sign_weight && (remaining == 6'd1));
+  assign term          = step_subtract ? ~addend : addend;
+
+  // the gate stays open in reset, so that a simulation without a reset edge still
+  // resets the registers behind it
+  azeq_clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || start || running),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // one multiplier bit per cycle, least significant first
+  always_ff @(posedge gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      accumulator <= '0;
+      addend      <= '0;
+      serial      <= '0;
+      remaining   <= '0;
+      subtract    <= 1'b0;
+      sign_weight <= 1'b0;
+      running     <= 1'b0;
+    end else if (start) begin
+      if (clear) begin
+        accumulator <= '0;
+      end
+      addend      <= {{34{multiplicand[45]}}, multiplicand};
+      serial      <= multiplier;
+      remaining   <= length;
+      subtract    <= negate;
+      sign_weight <= signed_multiplier;
+      running     <= 1'b1;
+    end else begin
+      if (serial[0]) begin
+        accumulator <= accumulator + term + 80'(step_subtract);
+      end
+      addend    <= addend << 1;
+      serial    <= serial >> 1;
+      remaining <= remaining - 6'd1;
+      running   <= (remaining != 6'd1);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= running && (remaining == 6'd1) && !start;
+    end
+  end
+
+endmodule

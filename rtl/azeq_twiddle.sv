@@ -1,0 +1,152 @@
+module azeq_twiddle #(
+  parameter int PAIR = 1,
+  parameter int WIDTH = 14,
+  parameter int POSITION_WIDTH = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic signed [WIDTH-1:0] in_real,
+  input  logic signed [WIDTH-1:0] in_imag,
+  input  logic                    in_valid,
+  input  logic                    in_first,
+  input  logic                    in_burst,
+  input  logic [9-2*PAIR:0]       in_position,
+  output logic signed [WIDTH:0]   out_real,
+  output logic signed [WIDTH:0]   out_imag,
+  output logic                    out_valid,
+  output logic                    out_first,
+  output logic                    out_burst,
+  output logic [POSITION_WIDTH-1:0] out_position
+);
+
+  localparam int DATA_WIDTH = WIDTH + 1;
+  localparam int PART_WIDTH = DATA_WIDTH + 9;
+  localparam int SUM_WIDTH = WIDTH + 16;
+  localparam int LARGEST = 2 ** WIDTH - 1;
+
+  function automatic logic signed [WIDTH:0] reduce(input logic signed [SUM_WIDTH-1:0] value);
+    logic signed [SUM_WIDTH-15:0] rounded;
+    rounded = (SUM_WIDTH-14)'((value + SUM_WIDTH'(8192)) >>> 14);
+    if (rounded > (SUM_WIDTH-14)'(LARGEST)) begin
+      return (WIDTH+1)'(LARGEST);
+    end
+    if (rounded < -(SUM_WIDTH-14)'(LARGEST) - 1) begin
+      return (WIDTH+1)'(-LARGEST - 1);
+    end
+    return (WIDTH+1)'(rounded);
+  endfunction
+
+  function automatic logic signed [PART_WIDTH-1:0] high(input logic signed [DATA_WIDTH-1:0] data,
+                                                       input logic signed [7:0] upper);
+    return data * upper;
+  endfunction
+
+  function automatic logic signed [PART_WIDTH-1:0] low(input logic signed [DATA_WIDTH-1:0] data,
+                                                      input logic [7:0] lower);
+    return data * signed'({1'b0, lower});
+  endfunction
+
+  logic [31:0]                  twiddle;
+  logic signed [15:0]           twiddle_real;
+  logic signed [15:0]           twiddle_imag;
+  logic signed [DATA_WIDTH-1:0] data_real;
+  logic signed [DATA_WIDTH-1:0] data_imag;
+  logic signed [DATA_WIDTH-1:0] data_sum;
+  logic signed [15:0]           factor_real;
+  logic signed [15:0]           factor_difference;
+  logic signed [15:0]           factor_sum;
+  logic                         valid_1;
+  logic                         first_1;
+  logic                         burst_1;
+  logic signed [PART_WIDTH-1:0] part_real_high;
+  logic signed [PART_WIDTH-1:0] part_imag_high;
+  logic signed [PART_WIDTH-1:0] part_real_low;
+  logic signed [PART_WIDTH-1:0] part_imag_low;
+  logic                         valid_2;
+  logic                         first_2;
+  logic                         burst_2;
+  logic signed [SUM_WIDTH-1:0]  sum_real;
+  logic signed [SUM_WIDTH-1:0]  sum_imag;
+
+  azeq_twiddle_rom #(
+    .PAIR (PAIR)
+  ) u_rom (
+    .position (in_position),
+    .twiddle  (twiddle)
+  );
+
+  assign twiddle_real = signed'(twiddle[31:16]);
+  assign twiddle_imag = signed'(twiddle[15:0]);
+
+  // The product takes three multipliers: with data a + jb and twiddle c + jd,
+  // ac - bd = c(a + b) - b(c + d) and ad + bc = c(a + b) + a(d - c).
+  // |c + d| and |d - c| stay below 23171, so both fit 16 bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_real <= '0;
+      data_imag <= '0;
+      data_sum <= '0;
+      factor_real <= '0;
+      factor_difference <= '0;
+      factor_sum <= '0;
+      valid_1 <= 1'b0;
+      first_1 <= 1'b0;
+      burst_1 <= 1'b0;
+    end else begin
+      data_real <= DATA_WIDTH'(in_real);
+      data_imag <= DATA_WIDTH'(in_imag);
+      data_sum <= DATA_WIDTH'(in_real) + DATA_WIDTH'(in_imag);
+      factor_real <= twiddle_real;
+      factor_difference <= twiddle_imag - twiddle_real;
+      factor_sum <= twiddle_real + twiddle_imag;
+      valid_1 <= in_valid;
+      first_1 <= in_first;
+      burst_1 <= in_burst;
+    end
+  end
+
+  // Each twiddle term is split into a signed upper byte and an unsigned lower byte, whose
+  // products are added a stage later, because a full product does not fit one period.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_real_high <= '0;
+      part_imag_high <= '0;
+      part_real_low <= '0;
+      part_imag_low <= '0;
+      valid_2 <= 1'b0;
+      first_2 <= 1'b0;
+      burst_2 <= 1'b0;
+    end else begin
+      part_real_high <= high(data_sum, factor_real[15:8]) - high(data_imag, factor_sum[15:8]);
+      part_imag_high <= high(data_sum, factor_real[15:8]) + high(data_real, factor_difference[15:8]);
+      part_real_low <= low(data_sum, factor_real[7:0]) - low(data_imag, factor_sum[7:0]);
+      part_imag_low <= low(data_sum, factor_real[7:0]) + low(data_real, factor_difference[7:0]);
+      valid_2 <= valid_1;
+      first_2 <= first_1;
+      burst_2 <= burst_1;
+    end
+  end
+
+  assign sum_real = (SUM_WIDTH'(part_real_high) <<< 8) + SUM_WIDTH'(part_real_low);
+  assign sum_imag = (SUM_WIDTH'(part_imag_high) <<< 8) + SUM_WIDTH'(part_imag_low);
+
+  // rounded product with guard bit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_real <= '0;
+      out_imag <= '0;
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_burst <= 1'b0;
+      out_position <= '0;
+    end else begin
+      out_real <= reduce(sum_real);
+      out_imag <= reduce(sum_imag);
+      out_valid <= valid_2;
+      out_first <= first_2;
+      out_burst <= burst_2;
+      out_position <= first_2 ? '0 : out_position + POSITION_WIDTH'(1);
+    end
+  end
+
+endmodule
