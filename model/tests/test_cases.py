@@ -1,0 +1,99 @@
+import filecmp
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+import gen_cases  # noqa: E402
+from azeq.ring import get  # noqa: E402
+from azeq.top import RING_CHECK  # noqa: E402
+
+FILES = ["count.hex", "stim.hex", "ops.hex"] + [f"exp_out{channel}.hex" for channel in range(4)]
+WIDTHS = {"count.hex": 8, "stim.hex": 34, "ops.hex": 236, "exp_out0.hex": 11,
+          "exp_out1.hex": 11, "exp_out2.hex": 11, "exp_out3.hex": 11}
+
+
+@pytest.fixture(scope="module")
+def built():
+    return {name: gen_cases.build(name) for name in gen_cases.CASES}
+
+
+def checks(builder):
+    return [op for op in builder.operations if op.code == RING_CHECK]
+
+
+def test_case_list():
+    assert len(gen_cases.CASES) <= 12
+    assert {"workload", "gaps", "fullscale", "framing", "resets"} <= set(gen_cases.CASES)
+
+
+def test_written_format(tmp_path, built):
+    builder, system = built["gaps"]
+    gen_cases.write_case("gaps", builder, system, tmp_path)
+    lines = {name: (tmp_path / name).read_text().splitlines() for name in FILES}
+    for name, text in lines.items():
+        assert text and all(len(line) == WIDTHS[name] for line in text)
+        assert all(int(line, 16) >= 0 for line in text)
+    counts = [int(line, 16) for line in lines["count.hex"]]
+    assert len(counts) == 8
+    assert counts[0] == len(lines["stim.hex"]) == builder.cycle
+    assert counts[1] == len(lines["ops.hex"])
+    assert counts[2:6] == [len(lines[f"exp_out{channel}.hex"]) for channel in range(4)]
+    assert counts[6] == len(checks(builder))
+    assert counts[7] > counts[0]
+    cycles = [int(line, 16) >> 912 for line in lines["ops.hex"]]
+    assert cycles == sorted(cycles)
+
+
+def test_workload_is_sustained(built):
+    builder, system = built["workload"]
+    assert len(system.outputs[0]) >= 3 * 64 * 256
+    assert [burst.fitted for burst in system.bursts] == [True, True]
+    starts = [line.start for line in system.lines[0]]
+    assert all(later - earlier == 256 for earlier, later in zip(starts, starts[1:]))
+    assert any(op.code == 5 for op in builder.operations)
+
+
+def status(builder, index, name):
+    op = checks(builder)[index]
+    return get(op.data, name)
+
+
+def test_case_outcomes(built):
+    builder, system = built["framing"]
+    assert [burst.fitted for burst in system.bursts] == [False, True]
+    assert status(builder, 0, "line_error") == 0b0100
+    assert status(builder, 2, "fit_count") == 1
+
+    builder, system = built["fit_during"]
+    assert [burst.fitted for burst in system.bursts] == [True]
+    assert status(builder, 0, "burst_error") == 0
+
+    builder, _ = built["skip"]
+    assert [status(builder, index, "fit_skip") for index in range(2)] == [0b011, 0b111]
+
+    builder, system = built["first_line_error"]
+    assert [burst.fitted for burst in system.bursts] == [False, True]
+    assert status(builder, 1, "fit_skip") == 0b111
+
+    builder, system = built["resets"]
+    assert status(builder, 2, "prm_gain_2") == 10000
+    assert len(system.resets) == 2
+
+    builder, _ = built["manual0"]
+    phases = [[status(builder, index, f"prm_phase_{channel}") for channel in range(4)]
+              for index in range(2)]
+    assert all(after - before == 13107 for before, after in zip(*phases))
+
+
+def test_committed_cases_are_current(tmp_path, built):
+    committed = gen_cases.CASES_DIR
+    for name, (builder, system) in built.items():
+        folder = tmp_path / name
+        gen_cases.write_case(name, builder, system, folder)
+        for file_name in FILES:
+            assert (committed / name / file_name).is_file(), f"{name}/{file_name} is missing"
+            assert filecmp.cmp(folder / file_name, committed / name / file_name, shallow=False), \
+                f"{name}/{file_name} differs from the generator"
