@@ -1,0 +1,46 @@
+# clocks at the tester's shift rate
+create_clock -name core_clk -period 50 [get_ports core_clk]
+create_clock -name ring_clk -period 50 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# shift mode turns scan enables on and bypasses the reset synchronizers
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# end-of-life derates
+set_timing_derate -late -cell_delay 1.11
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+
+# transition limits
+set_max_transition 0.8 [current_design]
+set_max_transition -clock_path 0.4 [all_clocks]
+
+# port environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# ring domain ports, with the ring's own chain 25
+set ring_in [get_ports {ring_rst_n ring_si ring_shift ring_capture ring_update scan_in[25]}]
+set ring_out [get_ports {ring_so scan_out[25]}]
+set_input_delay {*}$ring -max 20.0 $ring_in
+set_input_delay {*}$ring -min 0.0 $ring_in
+set_output_delay {*}$ring -max 20.0 $ring_out
+set_output_delay {*}$ring -min 0.0 $ring_out
+
+# core domain ports, with chains 0 to 24
+set core_in [get_ports {core_rst_n in0_* in1_* in2_* in3_* scan_en test_mode}]
+set core_out [get_ports {out0_* out1_* out2_* out3_*}]
+for {set chain 0} {$chain < 25} {incr chain} {
+    lappend core_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 20.0 $core_in
+set_input_delay {*}$core -min 0.0 $core_in
+set_output_delay {*}$core -max 20.0 $core_out
+set_output_delay {*}$core -min 0.0 $core_out

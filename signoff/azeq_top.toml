@@ -1,0 +1,72 @@
+include = "signoff/azeq_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/azeq_top/synth/netlist.v"
+def = "build/azeq_top/final.def"
+gds = "build/azeq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/azeq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/azeq_top.shift.sdc"]
+
+# scan ports in function mode, which the specification leaves to the project
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 3.6]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "azeq_chan"
+lef = "build/azeq_chan/abstract/azeq_chan.lef"
+gds = "build/azeq_chan/final.gds"
+lib = { slow = "build/azeq_chan/abstract/azeq_chan.slow.lib", typical = "build/azeq_chan/abstract/azeq_chan.typ.lib", fast = "build/azeq_chan/abstract/azeq_chan.fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow stitches the chains after global placement, and the RTL ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "test_mode hands both reset ports straight to the registers, and the tester holds them high while shifting"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asserted asynchronously and released through azeq_reset_sync in each clock domain"
+
+# ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.publish_q", "u_ring.status_ack_q"]
+reason = "publish toggle and status acknowledge, each a single register into azeq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_high_q", "u_ring.config_low_q", "u_ring.status_clear_q"]
+reason = "configuration held by the ring until the acknowledge returns, copied by the core on the synchronized publish toggle"
+
+# core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.ack_q", "u_cfg_core.request_q", "u_sts_core.publish_q"]
+reason = "configuration acknowledge, request level and status toggle, each a single register into azeq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sts_core.sts_snapshot"]
+reason = "status snapshot held by the core until acknowledged, copied by the ring on the synchronized status toggle"
