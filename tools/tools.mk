@@ -1,0 +1,29 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# synthesis: top, constraints, output folder, sources, black boxes, resets
+define synthesize
+mkdir -p $(3)
+$(SYNTH) tools/synth.tcl top $(1) sdc $(2) out $(3) files "$(4)" blackbox "$(5)" resets "$(6)" > $(3)/synth.log 2>&1 \
+  || { tail -20 $(3)/synth.log; false; }
+sed -n '/FLOW-04[0-9]\|PROOF-001/p' $(3)/synth.log
+endef
+
+# equivalence of a netlist with the RTL: top, clocks, netlist, synthesis stages, work folder, sources
+equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/eqcheck/run.sh $(1) "$(2)" $(3) $(4) $(5) $(6)
+
+# one bench run on the RTL in four states, with the kit's cell and SRAM models: top, sources, plusargs
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+  $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+simulate = $(SIM) sim $(addprefix -v ,$(KIT_MODELS)) $(2) --top $(1) --seed 1 -nospecify $(3)
+
+# every tool that the flow calls must be on the path
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff openroad
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing: $$command" >&2; exit 1; }; \
+	done
