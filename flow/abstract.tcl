@@ -1,0 +1,23 @@
+source flow/load.tcl
+read_db $build/place.odb
+source $rc_script
+file mkdir $build/abstract
+
+# the model is written without the driving cells, which name the slow library
+set source [open $sdc_file]
+set model_sdc $build/abstract/model.sdc
+set target [open $model_sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $model_sdc
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $build/abstract/$level.$corner.lib
+if {$corner eq $placement_corner} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+}

@@ -1,0 +1,99 @@
+# Placement flow of both levels, one stage a session. Each stage is redone when the content of
+# one of its inputs changes, so its prerequisites are md5 stamps of those inputs.
+
+PNR ?= $(error PNR must name the placer and router; tools/tools.mk sets it)
+OPENROAD ?= openroad
+PYTHON ?= python3
+LAYOUT_BUILD ?= $(BUILD)
+STAMPS := $(LAYOUT_BUILD)/stamps
+
+azeq_chan_NETLIST ?= $(LAYOUT_BUILD)/azeq_chan/synth/netlist.v
+azeq_chan_SDC ?= constraints/azeq_chan.func.sdc
+azeq_top_NETLIST ?= $(LAYOUT_BUILD)/azeq_top/synth/netlist.v
+azeq_top_SDC ?= constraints/azeq_top.func.sdc
+
+LAYOUT_LEVELS := azeq_chan azeq_top
+LAYOUT_STAGES := floorplan scan_swap pdn global_place scan_stitch place
+PARTITION_VIEWS := $(addprefix $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.,lef slow.lib fast.lib typ.lib)
+.SECONDARY: $(PARTITION_VIEWS)
+
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+level_files = flow/load.tcl flow/read_constraints.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $($(1)_SDC)
+
+.PHONY: FORCE layout layout-chan layout-top layout-ci layout-pictures floorplan-fault
+FORCE:
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# one stage of one level: level, stage, inputs
+define layout_stage
+$(LAYOUT_BUILD)/$(1)/$(2).odb $(LAYOUT_BUILD)/$(1)/$(2).def &: $$(call stamp,$(call level_files,$(1)) flow/$(2).tcl $(3))
+	@mkdir -p $(LAYOUT_BUILD)/$(1)/logs
+	@echo "layout $(1) $(2)"
+	@LEVEL=$(1) BUILD_ROOT=$(LAYOUT_BUILD) NETLIST=$$($(1)_NETLIST) SDC=$$($(1)_SDC) \
+	  $$(PNR) -exit flow/$(2).tcl > $(LAYOUT_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/$(2).log; false; }
+endef
+
+define layout_level
+$(call layout_stage,$(1),floorplan,$$($(1)_NETLIST) $(addprefix flow/$(1)/,outline.tcl macros.tcl pins.tcl regions.tcl) $(2))
+$(call layout_stage,$(1),scan_swap,$(LAYOUT_BUILD)/$(1)/floorplan.odb $(2))
+$(call layout_stage,$(1),pdn,$(LAYOUT_BUILD)/$(1)/scan_swap.odb flow/$(1)/grid.tcl $(2))
+$(call layout_stage,$(1),global_place,$(LAYOUT_BUILD)/$(1)/pdn.odb $(2))
+$(call layout_stage,$(1),scan_stitch,$(LAYOUT_BUILD)/$(1)/global_place.odb flow/check_layout.tcl $(2))
+$(call layout_stage,$(1),place,$(LAYOUT_BUILD)/$(1)/scan_stitch.odb flow/check_layout.tcl flow/report.tcl $(2))
+
+$(LAYOUT_BUILD)/$(1)/scan_stitch.v: $(LAYOUT_BUILD)/$(1)/scan_stitch.odb ;
+$(LAYOUT_BUILD)/$(1)/place.v: $(LAYOUT_BUILD)/$(1)/place.odb ;
+
+$(LAYOUT_BUILD)/$(1)/place.png: $$(call stamp,$(LAYOUT_BUILD)/$(1)/place.def flow/picture.tcl $(2))
+	@echo "layout $(1) picture"
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_ROOT=$(LAYOUT_BUILD) \
+	  $$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/picture.log; false; }
+endef
+
+$(eval $(call layout_level,azeq_chan,))
+$(eval $(call layout_level,azeq_top,$(PARTITION_VIEWS)))
+
+# partition views, one session a corner
+$(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.lef $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.slow.lib &: \
+    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/place.odb flow/abstract.tcl $(call level_files,azeq_chan))
+	@echo "layout azeq_chan views slow"
+	@LEVEL=azeq_chan CORNER=slow BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_chan_SDC) \
+	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_chan/logs/abstract_slow.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/azeq_chan/logs/abstract_slow.log; false; }
+
+$(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.%.lib: \
+    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/place.odb flow/abstract.tcl $(call level_files,azeq_chan))
+	@echo "layout azeq_chan views $*"
+	@LEVEL=azeq_chan CORNER=$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_chan_SDC) \
+	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_chan/logs/abstract_$*.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/azeq_chan/logs/abstract_$*.log; false; }
+
+# placed levels, their pictures and the floorplan check
+CHAN_PLACED_DEF := $(LAYOUT_BUILD)/azeq_chan/place.def
+CHAN_PLACED_NETLIST := $(LAYOUT_BUILD)/azeq_chan/place.v
+CHECK_FLOORPLAN := $(PYTHON) flow/check_floorplan.py
+FLOORPLAN_CHECK := $(CHECK_FLOORPLAN) azeq_chan $(CHAN_PLACED_DEF)
+
+layout-chan: $(LAYOUT_BUILD)/azeq_chan/place.def $(LAYOUT_BUILD)/azeq_chan/place.png
+	$(CHECK_FLOORPLAN) azeq_chan $(LAYOUT_BUILD)/azeq_chan/place.def
+
+layout-top: $(LAYOUT_BUILD)/azeq_top/place.def $(LAYOUT_BUILD)/azeq_top/place.png
+	$(CHECK_FLOORPLAN) azeq_top $(LAYOUT_BUILD)/azeq_top/place.def
+
+layout: layout-chan layout-top
+
+# What CI runs: the partition through legalized placement, whose stages check constraints, macros
+# and supplies, then the floorplan check. The global placement alone is not legal, so halos and
+# blockages are judged on the legalized DEF.
+layout-ci: $(CHAN_PLACED_DEF)
+	$(FLOORPLAN_CHECK)
+
+# the check must fail on a partition whose macros are turned
+floorplan-fault: $(CHAN_PLACED_DEF)
+	sed -e '/RM_IHPSG13_2P_256x32_c2_bm_bist/{s/ N ;/ S ;/;}' $(CHAN_PLACED_DEF) > $(LAYOUT_BUILD)/azeq_chan/turned_macro.def
+	! $(CHECK_FLOORPLAN) azeq_chan $(LAYOUT_BUILD)/azeq_chan/turned_macro.def

@@ -1,0 +1,193 @@
+source flow/load.tcl
+read_db $build/global_place.odb
+source flow/read_constraints.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set scan_masters [dict values $scan_twins]
+
+# clock root of a flop, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL"} {
+      set iterm $clock
+    } elseif {[llength $inputs] == 1} {
+      set iterm [lindex $inputs 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $scan_chains $root]} {
+    error "[$inst getName] is clocked from '$root', which has no chain"
+  }
+  dict lappend flops $root $inst
+}
+
+# cut the flops of a domain into slabs along the long side, then snake across each slab
+proc order_chains {insts count strip} {
+  set xs [lmap inst $insts {[$inst getBBox] xMin}]
+  set ys [lmap inst $insts {[$inst getBBox] yMin}]
+  set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set along [expr {$wide ? "xMin" : "yMin"}]
+  set across [expr {$wide ? "yMin" : "xMin"}]
+
+  set keyed [lmap inst $insts {list [[$inst getBBox] $along] [[$inst getBBox] $across] $inst}]
+  set keyed [lsort -integer -index 0 $keyed]
+  set chains {}
+  set total [llength $keyed]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set slab [lrange $keyed $first $last]
+    set start [lindex $slab 0 0]
+    set banded [lmap item $slab {
+      set band [expr {([lindex $item 0] - $start) / $strip}]
+      set key [expr {$band % 2 ? -[lindex $item 1] : [lindex $item 1]}]
+      list $band $key [lindex $item 2]
+    }]
+    set banded [lsort -integer -index 1 $banded]
+    set banded [lsort -integer -index 0 $banded]
+    lappend chains [lmap item $banded {lindex $item 2}]
+  }
+  return $chains
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# a driver left without loads is removed, and so is the tie cell behind it
+proc remove_if_unused {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        remove_if_unused [$iterm getInst]
+      }
+    }
+  }
+}
+
+proc first_stage {inst} {
+  foreach pattern $::sync_first_stages {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set strip [expr {round($scan_strip_width * $dbu)}]
+set summary {}
+dict for {root ports} $scan_chains {
+  if {![dict exists $flops $root]} {
+    error "no flop is clocked from $root"
+  }
+  set count [expr {[llength $ports] / 2}]
+  set chains [order_chains [dict get $flops $root] $count $strip]
+
+  foreach chain $chains {scan_in scan_out} $ports {
+    # no chain may end on the first stage of a synchronizer
+    set tail [expr {[llength $chain] - 1}]
+    while {$tail >= 0 && [first_stage [lindex $chain $tail]]} {
+      incr tail -1
+    }
+    if {$tail < 0} {
+      error "chain $scan_in holds only synchronizer first stages"
+    }
+    set keep [lindex $chain $tail]
+    set chain [lreplace $chain $tail $tail]
+    lappend chain $keep
+    if {[llength $chain] > $max_chain_length} {
+      error "chain $scan_in holds [llength $chain] flops, over $max_chain_length"
+    }
+
+    set input_term [$block findBTerm $scan_in]
+    set net [$input_term getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $scan_in]
+      $input_term connect $net
+    }
+    foreach inst $chain {
+      [$inst findITerm SCD] connect $net
+      set net [output_net $inst]
+    }
+
+    set output_term [$block findBTerm $scan_out]
+    set old [$output_term getNet]
+    $output_term disconnect
+    $output_term connect $net
+    if {$old ne "NULL"} {
+      set drivers [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+      foreach driver $drivers {
+        remove_if_unused $driver
+      }
+    }
+    lappend summary [format "%-12s %-14s %-14s %5d flops, ends on %s" $root $scan_in $scan_out [llength $chain] [[lindex $chain end] getName]]
+  }
+}
+
+set report [open $build/reports/scan_chains.rpt w]
+foreach line $summary {
+  puts $line
+  puts $report $line
+}
+close $report
+
+set stage scan_stitch
+source flow/check_layout.tcl
+
+write_db $build/scan_stitch.odb
+write_def $build/scan_stitch.def
+write_verilog $build/scan_stitch.v
