@@ -14,13 +14,6 @@ sdc = ["constraints/azeq_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/azeq_top.shift.sdc"]
 
-# scan ports in function mode, which the specification leaves to the project
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 3.6]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
