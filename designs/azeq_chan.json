@@ -71,7 +71,8 @@
       "+case=skip",
       "+case=first_line_error",
       "+case=gap_prm"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/azeq",
