@@ -62,11 +62,12 @@ Second review
 ===== ======== ================================================ ============================================== ==============================
 id    severity failing case                                     fix                                            covered by
 ===== ======== ================================================ ============================================== ==============================
-SR-1  serious  A false TLAST on one channel moves its line      The top reloads every partition's line count   bench ``framing``
-               count for good, so every later burst has an      from channel 0's once per burst, at line 32.
-               alignment error and is never fitted.
-SR-2  serious  A silent burst with threshold 0: every bin is    A usable bin needs P ≥ 32 (a weight of at      bench ``skip``; model test
-               usable, Σ abs(C) ≥ Σ P / 4 reads 0 ≥ 0, and the  least 1) as well as P ≥ threshold, so two
+SR-1  serious  A false TLAST on one channel moves its line      The top reloads every partition's line count   bench ``framing``; a model
+               count for good, so every later burst has an      from channel 0's once per burst, at line 32.   test shows that damage after
+               alignment error and is never fitted.             Damage after line 32 also costs the next       line 32 costs two bursts
+                                                                burst.
+SR-2  serious  A silent burst with threshold 0: every bin is    A usable bin needs P ≥ 32 (a weight of at      bench ``first_line_error``;
+               usable, Σ abs(C) ≥ Σ P / 4 reads 0 ≥ 0, and the  least 1) as well as P ≥ threshold, so two      model test
                fit divides 0 by 0.                              usable bins give a positive determinant.
 SR-3  serious  A common change of channel 0's phase reaches     Only the correction relative to channel 0 is   bench ``manual0``; model test
                channels 1 to 3 through the smoothing, so they   smoothed, and it is composed with channel 0's
