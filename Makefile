@@ -91,7 +91,9 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the project's own checks, on the routed netlists after sign-off has extracted them
 signoff: signoff-chan signoff-top
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 
 signoff-chan: $(CHAN_FINAL)
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_chan
@@ -101,3 +103,5 @@ signoff-top: $(TOP_FINAL)
 
 clean:
 	rm -rf $(BUILD)/azeq_chan $(BUILD)/azeq_top $(BUILD)/stamps $(BUILD)/ci $(BUILD)/signoff
+
+include checks/checks.mk

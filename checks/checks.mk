@@ -1,0 +1,210 @@
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_PYTHON ?= python3 -B
+
+# placed netlists until the routed ones exist, then CHECK_STAGE=final
+CHECK_STAGE ?= place
+CHAN_CHECK_NETLIST ?= $(BUILD)/azeq_chan/$(CHECK_STAGE).v
+TOP_CHECK_NETLIST ?= $(BUILD)/azeq_top/$(CHECK_STAGE).v
+KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The layout's products are taken as they stand and are no prerequisites, so that a check never
+# starts the layout flow again. A missing one fails the check.
+need = @for file in $(1); do test -s $$file || { echo "missing $$file" >&2; exit 1; }; done
+
+.PHONY: checks-always checks checks-faults clock-gate-model clock-gate-model-fault \
+        scan-shift scan-shift-chan scan-shift-top scan-shift-fault \
+        reset-x reset-x-rtl reset-x-netlist reset-x-fault flat-timing flat-timing-fault \
+        partition-channels partition-channels-fault
+checks-always:
+
+checks: clock-gate-model scan-shift reset-x flat-timing partition-channels
+checks-faults: clock-gate-model-fault scan-shift-fault reset-x-fault flat-timing-fault partition-channels-fault
+
+# the kit's clock gate in the simulator, which every gated register of the netlists relies on
+clock-gate-model: checks/clock_gate_tb.sv
+	$(call bench_run,clock_gate_tb,,$(CHECKS_BUILD)/clock_gate,clock gate model)
+
+# a clock gate whose enable latch is a plain buffer passes the enable at once
+CLOCK_GATE_FAULT_DIR := $(CHECKS_BUILD)/faults/clock_gate
+clock-gate-model-fault: checks/clock_gate_tb.sv
+	@mkdir -p $(CLOCK_GATE_FAULT_DIR)
+	sed -n -e '/^module sg13g2_slgcp_1 /,/^endmodule/p' $(KIT_CELLS) \
+	  | sed -e 's/ihp_latch *(int_fwire_int_GATE, *notifier, *int_fwire_clk, *int_fwire_test);/buf (int_fwire_int_GATE, int_fwire_test);/' \
+	  > $(CLOCK_GATE_FAULT_DIR)/sg13g2_slgcp_1.v
+	grep -q "buf (int_fwire_int_GATE" $(CLOCK_GATE_FAULT_DIR)/sg13g2_slgcp_1.v
+	! ( $(call bench_run,clock_gate_tb,$(CLOCK_GATE_FAULT_DIR)/sg13g2_slgcp_1.v,$(CLOCK_GATE_FAULT_DIR),clock gate model) )
+	grep -q "passed a partial pulse" $(CLOCK_GATE_FAULT_DIR)/simulation.log
+	@echo "clock gate check fails on a gate without its latch, as it must"
+
+# scan shift: level, bench, netlists, folder
+define scan_shift
+mkdir -p $(4) && rm -f $(4)/trace.json $(4)/simulation.log $(4)/status $(4)/report.txt && \
+$(CHECK_PYTHON) checks/scan_chains.py trace --top $(1) --cells $(KIT_CELLS) --out $(4)/trace.json $(3) && \
+{ $(call simulate,$(2),$(3) checks/scan_shift_driver.sv checks/$(2).sv,) > $(4)/simulation.log 2>&1; \
+  echo $$? > $(4)/status; } && \
+$(CHECK_PYTHON) checks/scan_chains.py judge --trace $(4)/trace.json --log $(4)/simulation.log \
+  --status $(4)/status --report $(4)/report.txt
+endef
+
+SCAN_CHAN_DIR ?= $(CHECKS_BUILD)/scan/azeq_chan
+SCAN_TOP_DIR ?= $(CHECKS_BUILD)/scan/azeq_top
+
+scan-shift: scan-shift-chan scan-shift-top
+
+scan-shift-chan:
+	$(call need,$(CHAN_CHECK_NETLIST))
+	$(call scan_shift,azeq_chan,scan_shift_chan_tb,$(CHAN_CHECK_NETLIST),$(SCAN_CHAN_DIR))
+
+scan-shift-top:
+	$(call need,$(TOP_CHECK_NETLIST) $(CHAN_CHECK_NETLIST))
+	$(call scan_shift,azeq_top,scan_shift_top_tb,$(TOP_CHECK_NETLIST) $(CHAN_CHECK_NETLIST),$(SCAN_TOP_DIR))
+
+# The first scan flop of the partition gets its scan enable tied low, so its chain takes
+# functional data in shift. The chain is still whole in the netlist, so only the simulation sees it.
+SCAN_FAULT_DIR := $(CHECKS_BUILD)/faults/scan
+scan-shift-fault:
+	$(call need,$(CHAN_CHECK_NETLIST))
+	@mkdir -p $(SCAN_FAULT_DIR)
+	sed -e "/sg13g2_sdfrbpq/,/;\$$/{s/\.SCE([^)]*)/.SCE(1'b0)/;T;:rest;n;b rest}" $(CHAN_CHECK_NETLIST) > $(SCAN_FAULT_DIR)/azeq_chan.v
+	! cmp -s $(CHAN_CHECK_NETLIST) $(SCAN_FAULT_DIR)/azeq_chan.v
+	! ( $(call scan_shift,azeq_chan,scan_shift_chan_tb,$(SCAN_FAULT_DIR)/azeq_chan.v,$(SCAN_FAULT_DIR)) )
+	grep -q "^FAIL chain" $(SCAN_FAULT_DIR)/report.txt
+	@echo "scan shift fails on a tied scan enable, as it must"
+
+# a self-checking bench of this folder: bench, sources, folder, last line of a clean run
+define bench_run
+mkdir -p $(3) && rm -f $(3)/simulation.log $(3)/status && \
+{ $(call simulate,$(1),$(2) checks/$(1).sv,) > $(3)/simulation.log 2>&1; echo $$? > $(3)/status; } && \
+{ grep -E "^$(4)|ERROR" $(3)/simulation.log | head -20; true; } && \
+test "$$(cat $(3)/status)" = 0 && grep -q "^$(4) done" $(3)/simulation.log && \
+! grep -q -i -E "\b(error|fatal)\b" $(3)/simulation.log || { echo "$(4): FAIL ($(3)/simulation.log)"; false; }
+endef
+
+RESET_X_RTL_DIR ?= $(CHECKS_BUILD)/reset_x/rtl
+RESET_X_NETLIST_DIR ?= $(CHECKS_BUILD)/reset_x/$(CHECK_STAGE)
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl: $(TOP_RTL) checks/reset_x_tb.sv
+	$(call bench_run,reset_x_tb,$(TOP_RTL),$(RESET_X_RTL_DIR),reset x check)
+
+reset-x-netlist: checks/reset_x_tb.sv
+	$(call need,$(TOP_CHECK_NETLIST) $(CHAN_CHECK_NETLIST))
+	$(call bench_run,reset_x_tb,$(TOP_CHECK_NETLIST) $(CHAN_CHECK_NETLIST),$(RESET_X_NETLIST_DIR),reset x check)
+
+# The ring's shift register loses its reset, so ring_so is unknown in and after reset.
+RESET_X_FAULT_DIR := $(CHECKS_BUILD)/faults/reset_x
+reset-x-fault: rtl/azeq_ring.sv
+	@mkdir -p $(RESET_X_FAULT_DIR)
+	sed -e "s/chain_q <= '0;/chain_q <= chain_q;/" $< > $(RESET_X_FAULT_DIR)/azeq_ring.sv
+	! cmp -s $< $(RESET_X_FAULT_DIR)/azeq_ring.sv
+	! ( $(call bench_run,reset_x_tb,$(filter-out $<,$(TOP_RTL)) $(RESET_X_FAULT_DIR)/azeq_ring.sv,$(RESET_X_FAULT_DIR),reset x check) )
+	grep -q "ring_so is x in reset" $(RESET_X_FAULT_DIR)/simulation.log
+	@echo "reset x check fails on a ring without reset, as it must"
+
+# flat timing: a placed level has estimated parasitics of its own; a routed one takes sign-off's
+# extraction of each corner, or with FLAT_SPEF_SOURCE=own an extraction of its own
+FLAT_DIR ?= $(CHECKS_BUILD)/flat
+FLAT_TIMER ?= $(PNR)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SPEF_SOURCE ?= signoff
+
+ifeq ($(CHECK_STAGE)$(FLAT_SPEF_SOURCE),finalsignoff)
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_TOP_NETLIST := $(TOP_CHECK_NETLIST)
+FLAT_CHAN_NETLIST := $(CHAN_CHECK_NETLIST)
+else
+flat_spef = $(FLAT_DIR)/parasitics/$(1).$(CHECK_STAGE).spef
+FLAT_TOP_NETLIST := $(FLAT_DIR)/parasitics/azeq_top.$(CHECK_STAGE).v
+FLAT_CHAN_NETLIST := $(FLAT_DIR)/parasitics/azeq_chan.$(CHECK_STAGE).v
+endif
+
+FLAT_SPEFS := $(sort $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,azeq_top,$(corner)) $(call flat_spef,azeq_chan,$(corner))))
+FLAT_OWN := $(filter $(FLAT_DIR)/%,$(FLAT_SPEFS) $(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST))
+
+# each level's parasitics and netlist are written from one database
+$(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).spef $(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).v: checks/parasitics.tcl checks-always
+	$(call need,$(BUILD)/$*/$(CHECK_STAGE).odb)
+	@mkdir -p $(@D)
+	LEVEL=$* BUILD_ROOT=$(BUILD) SDC=constraints/$*.func.sdc STAGE=$(CHECK_STAGE) \
+	  SPEF=$(@D)/$*.$(CHECK_STAGE).spef NETLIST=$(@D)/$*.$(CHECK_STAGE).v \
+	  $(PNR) -exit checks/parasitics.tcl > $(@D)/$*.$(CHECK_STAGE).log 2>&1 \
+	  || { tail -20 $(@D)/$*.$(CHECK_STAGE).log; rm -f $(@D)/$*.$(CHECK_STAGE).spef; false; }
+
+# one session a mode and corner: mode, corner, top netlist, report
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/azeq_top.$(1).sdc \
+  FLAT_TOP_NETLIST=$(3) FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST) \
+  FLAT_TOP_SPEF=$(call flat_spef,azeq_top,$(2)) FLAT_CHAN_SPEF=$(call flat_spef,azeq_chan,$(2)) \
+  FLAT_REPORT=$(4) $(FLAT_TIMER) -exit checks/flat_timing.tcl > $(basename $(4)).log 2>&1
+endef
+
+flat-timing: $(FLAT_OWN) checks/flat_timing.tcl
+	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(FLAT_SPEFS))
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    rpt=$(FLAT_DIR)/$$mode.$$corner.rpt; \
+	    rm -f $$rpt; \
+	    $(call flat_session,$$mode,$$corner,$(FLAT_TOP_NETLIST),$$rpt) || status=1; \
+	    test -s $$rpt || { echo "flat timing $$mode $$corner: no report"; tail -5 $(FLAT_DIR)/$$mode.$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	{ echo "flat timing of azeq_top with every azeq_chan, $(CHECK_STAGE) netlists"; echo; \
+	  printf "%-6s %-5s %9s %10s %9s %10s %9s %9s\n" mode corner "setup" "setup" "hold" "hold" "insertion" "skew"; \
+	  printf "%-6s %-5s %9s %10s %9s %10s %9s %9s\n" "" "" "WNS ns" "TNS ns" "WNS ns" "TNS ns" "max ns" "ns"; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    head -1 $(FLAT_DIR)/$$mode.$$corner.rpt 2>/dev/null || echo "$$mode $$corner: no report"; \
+	  done; done; \
+	  echo; echo "flat timing: $$( [ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	} > $(FLAT_DIR)/report.txt; \
+	cat $(FLAT_DIR)/report.txt; \
+	exit $$status
+
+# Partition u_chan0 gets its clock through three delay cells in the top, so its registers are
+# clocked late: a fault that only flat timing across both levels can see. Its registers must
+# arrive at least 1 ns later than in the same session on the real netlist.
+FLAT_FAULT_DIR := $(CHECKS_BUILD)/faults/flat
+flat-timing-fault: $(FLAT_OWN) checks/flat_timing.tcl
+	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(FLAT_SPEFS))
+	@mkdir -p $(FLAT_FAULT_DIR)
+	clock=$$(sed -n '/^ *azeq_chan u_chan0 /,/;$$/s/.*\.core_clk(\([^)]*\)).*/\1/p' $(FLAT_TOP_NETLIST)); \
+	test -n "$$clock" && \
+	sed -e '/^ *azeq_chan u_chan0 /,/;$$/s/\.core_clk([^)]*)/.core_clk(late_clock_2)/' \
+	  -e "s/^endmodule/ sg13g2_dlygate4sd3_1 late_clock_delay_0 (.A($$clock), .X(late_clock_0));\n&/" \
+	  -e "s/^endmodule/ sg13g2_dlygate4sd3_1 late_clock_delay_1 (.A(late_clock_0), .X(late_clock_1));\n&/M" \
+	  -e "s/^endmodule/ sg13g2_dlygate4sd3_1 late_clock_delay_2 (.A(late_clock_1), .X(late_clock_2));\n&/M" \
+	  $(FLAT_TOP_NETLIST) > $(FLAT_FAULT_DIR)/azeq_top.v
+	-$(call flat_session,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_FAULT_DIR)/real.rpt)
+	! $(call flat_session,func,slow,$(FLAT_FAULT_DIR)/azeq_top.v,$(FLAT_FAULT_DIR)/late.rpt)
+	grep -q "^FAIL core_clk" $(FLAT_FAULT_DIR)/late.rpt
+	real=$$(awk '$$1 == "arrival" && $$2 == "u_chan0" { print $$5 }' $(FLAT_FAULT_DIR)/real.rpt); \
+	late=$$(awk '$$1 == "arrival" && $$2 == "u_chan0" { print $$5 }' $(FLAT_FAULT_DIR)/late.rpt); \
+	echo "u_chan0 earliest register: $$real ns, $$late ns with the late clock"; \
+	awk -v real="$$real" -v late="$$late" 'BEGIN { exit !(real != "" && late != "" && late - real >= 1.0) }'
+	@echo "flat timing fails on a late partition clock, as it must"
+
+# plain channels between the stacked partitions
+PARTITION_CHANNEL_LIMIT := 30.0
+CHANNEL_TOP_DEF ?= $(BUILD)/azeq_top/$(CHECK_STAGE).def
+CHANNEL_CHAN_LEF ?= $(BUILD)/azeq_chan/abstract/azeq_chan.lef
+
+partition-channels:
+	$(call need,$(CHANNEL_TOP_DEF) $(CHANNEL_CHAN_LEF))
+	@mkdir -p $(CHECKS_BUILD)/channels
+	$(CHECK_PYTHON) checks/partition_channels.py --def $(CHANNEL_TOP_DEF) --lef $(CHANNEL_CHAN_LEF) \
+	  --limit $(PARTITION_CHANNEL_LIMIT) --report $(CHECKS_BUILD)/channels/report.txt
+
+# u_chan3 moved 12 um north (DEF units of 1000 a micron) opens its channel to 42 um
+CHANNEL_FAULT_DIR := $(CHECKS_BUILD)/faults/channels
+partition-channels-fault:
+	$(call need,$(CHANNEL_TOP_DEF) $(CHANNEL_CHAN_LEF))
+	@mkdir -p $(CHANNEL_FAULT_DIR)
+	awk '$$2 == "u_chan3" && $$3 == "azeq_chan" && $$6 == "(" { $$8 += 12000 } { print }' $(CHANNEL_TOP_DEF) > $(CHANNEL_FAULT_DIR)/azeq_top.def
+	! cmp -s $(CHANNEL_TOP_DEF) $(CHANNEL_FAULT_DIR)/azeq_top.def
+	! $(CHECK_PYTHON) checks/partition_channels.py --def $(CHANNEL_FAULT_DIR)/azeq_top.def --lef $(CHANNEL_CHAN_LEF) \
+	  --limit $(PARTITION_CHANNEL_LIMIT) --report $(CHANNEL_FAULT_DIR)/report.txt
+	grep -q "^FAIL channel u_chan2 to u_chan3" $(CHANNEL_FAULT_DIR)/report.txt
+	@echo "partition channel check fails on a wide channel, as it must"

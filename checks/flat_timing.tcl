@@ -1,0 +1,137 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_file $::env(FLAT_REPORT)
+source flow/settings/kit.tcl
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count $threads
+}
+
+# libraries of the corner
+set libraries [dict get $corners $corner]
+read_liberty $platform_dir/lib/[lindex $libraries 0]
+read_liberty $sram_dir/lib/[lindex $libraries 1]
+
+# both levels, linked flat
+read_verilog $::env(FLAT_CHAN_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design azeq_top
+
+set partitions [get_cells -filter "ref_name == azeq_chan" *]
+if {[llength $partitions] == 0} {
+  error "the top instantiates no azeq_chan"
+}
+
+# parasitics of each level, the partition's under each instance
+foreach spef [list $::env(FLAT_TOP_SPEF) $::env(FLAT_CHAN_SPEF)] {
+  if {![file exists $spef]} {
+    error "parasitics $spef are missing"
+  }
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(FLAT_CHAN_SPEF)
+}
+
+# Drivers without parasitics are counted for the report, since a netlist from another run than its
+# SPEF shows only as warnings and as far more of them.
+set unannotated "unknown"
+if {[info commands with_output_to_variable] ne ""} {
+  with_output_to_variable annotation {report_parasitic_annotation}
+  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+}
+
+# constraints of the mode, on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+
+# core_clk arrival at every register clock pin, flat over both levels
+set flop_arrivals {}
+set macro_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_cell} {
+    lappend macro_arrivals [list $arrival [get_full_name $pin]]
+  } else {
+    lappend flop_arrivals [list $arrival [get_full_name $pin]]
+  }
+}
+if {[llength $flop_arrivals] == 0} {
+  error "no core_clk register found"
+}
+set flop_arrivals [lsort -real -index 0 $flop_arrivals]
+set earliest [lindex $flop_arrivals 0]
+set latest [lindex $flop_arrivals end]
+set insertion [lindex $latest 0]
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+# the specification's clock limits
+set insertion_limit 5.1
+set skew_limit 0.7
+
+set faults {}
+if {$setup_wns < 0} {
+  lappend faults [format "setup slack %.3f ns" $setup_wns]
+}
+if {$hold_wns < 0} {
+  lappend faults [format "hold slack %.3f ns" $hold_wns]
+}
+if {$insertion > $insertion_limit} {
+  lappend faults [format "core_clk insertion delay %.3f ns, over %.1f ns" $insertion $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  lappend faults [format "core_clk skew %.3f ns, over %.1f ns" $skew $skew_limit]
+}
+
+# one row of the summary, then the details
+set out [open $report_file w]
+puts $out [format "%-6s %-5s %9.3f %10.3f %9.3f %10.3f %9.3f %9.3f  %s" $mode $corner \
+  $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew [expr {[llength $faults] ? "FAIL" : "PASS"}]]
+puts $out ""
+puts $out "$mode mode at the $corner corner: [llength $partitions] partitions ([join [lmap p $partitions {get_full_name $p}] {, }])"
+puts $out "parasitics: $::env(FLAT_TOP_SPEF), $::env(FLAT_CHAN_SPEF) under each partition"
+puts $out "drivers without parasitics: $unannotated"
+puts $out "core_clk registers: [llength $flop_arrivals], latest [format %.3f [lindex $latest 0]] ns at [lindex $latest 1]"
+puts $out "  earliest [format %.3f [lindex $earliest 0]] ns at [lindex $earliest 1]"
+set names [lmap partition $partitions {get_full_name $partition}]
+set levels [dict create]
+foreach item $flop_arrivals {
+  set level [lindex [split [lindex $item 1] /] 0]
+  if {$level ni $names} {
+    set level azeq_top
+  }
+  dict lappend levels $level [lindex $item 0]
+}
+foreach level [lsort [dict keys $levels]] {
+  set times [dict get $levels $level]
+  puts $out [format "  arrival %-9s %5d registers, %.3f to %.3f ns" $level [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+if {[llength $macro_arrivals]} {
+  set macro_arrivals [lsort -real -index 0 $macro_arrivals]
+  puts $out "memory clock pins: [llength $macro_arrivals], from [format %.3f [lindex $macro_arrivals 0 0]]\
+    to [format %.3f [lindex $macro_arrivals end 0]] ns (not counted in the skew)"
+}
+foreach fault $faults {
+  puts $out "FAIL $fault"
+}
+puts $out ""
+close $out
+
+report_checks -path_delay max -group_path_count 3 -digits 3 >> $report_file
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file
+
+if {[llength $faults]} {
+  puts "flat timing $mode $corner: [join $faults {; }]"
+  exit 1
+}
+puts "flat timing $mode $corner: pass"

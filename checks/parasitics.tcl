@@ -1,0 +1,21 @@
+source flow/load.tcl
+set stage $::env(STAGE)
+set spef $::env(SPEF)
+file mkdir [file dirname $spef]
+
+read_db $build/$stage.odb
+source $rc_script
+
+# a routed level is extracted, a placed one is estimated from where its cells stand
+if {$stage eq "place"} {
+  estimate_parasitics -placement -spef_file $spef
+} else {
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef
+}
+if {![file exists $spef] || [file size $spef] == 0} {
+  error "no parasitics written to $spef"
+}
+
+# the netlist from the same database, so that every SPEF net is found in it
+write_verilog $::env(NETLIST)

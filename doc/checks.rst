@@ -1,0 +1,132 @@
+Project checks
+==============
+
+Sign-off times each level on its own, runs the bench and proves the
+netlists, but it does not shift the scan chains, does not look for unknown
+outputs after a reset, and times the top against the partition's Liberty view
+instead of its registers. The project's own checks in ``checks/`` cover these
+gaps and the floorplan target that no other check measures. Each one runs
+with ``make`` from the repository root, writes its report under
+``build/checks/`` and exits non-zero on any miss. A missing netlist, report
+or log, a simulator or timer that stops early, and a line that cannot be read
+all count as a miss.
+
+Checks
+------
+
+================== ====================================== ==========================================
+target             what it runs                           passes when
+================== ====================================== ==========================================
+clock-gate-model   ``sg13g2_slgcp_1`` from the kit's      the gate passes exactly the enabled clock
+                   Verilog in the simulator               edges and no partial pulse when the enable
+                                                          rises with the clock high
+scan-shift-chan    shift simulation of the partition      every chain shows a known pattern after
+                   netlist with the kit's cell models     exactly as many clocks as it has
+                                                          flip-flops in the netlist, and every
+                                                          flip-flop is on a chain
+scan-shift-top     the same on the top netlist with the   the same for all 26 chains, the 20 through
+                   partition netlist under it             the partitions included
+reset-x-rtl        four-state simulation of the RTL top   every outN_tvalid, outN_tlast, ring_so and
+                   with idle inputs                       scan_out bit is 0 or 1 in every cycle
+reset-x-netlist    the same on the top and partition      as above
+                   netlists
+flat-timing        both levels linked flat in the timer,  setup and hold slack are not negative and
+                   in each mode at the slow and fast      the core_clk insertion delay and skew
+                   corners                                keep the specification's limits
+partition-channels the top's DEF and the partition's      no plain channel between stacked
+                   abstract                               partitions is wider than the
+                                                          specification's limit
+================== ====================================== ==========================================
+
+``make checks`` runs them all and ``make checks-faults`` runs the faulty
+inputs below. The netlists and DEF are taken as the layout flow left them:
+the checks never start the flow, and a missing file fails the check.
+
+``CHECK_STAGE`` selects the netlists, ``place`` (the default) or ``final``.
+For placed netlists the flat timing estimates parasitics from the placement.
+For routed ones it reads the SPEF that sign-off extracted for each corner
+(``build/signoff/LEVEL/parasitics/CORNER.spef``), or with
+``FLAT_SPEF_SOURCE=own`` extracts its own from each level's routed database,
+with nominal rules at both corners.
+
+Scan shift
+~~~~~~~~~~
+
+The testbench holds ``scan_en`` and ``test_mode`` at 1 and both resets
+inactive, as the tester does, and clocks core_clk and ring_clk together at
+the shift rate (50 ns). It shifts 1,100 zeros into every chain, then a
+64-bit pattern led by a one, then zeros again, and reads every ``scan_out``
+bit before each rising edge. The chain length is the number of clocks after
+which the leading one appears. The whole pattern must follow it unchanged,
+and no bit may be unknown once the zeros have passed through. Separately,
+``checks/scan_chains.py`` traces each chain through the netlist from
+``scan_in`` to ``scan_out`` (through buffers and through the partition's
+netlist at the top), and the simulated length must equal the traced count.
+
+Reset and unknown outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench starts from an unknown state, asserts both resets before the
+first clock edge, releases them between edges and then runs 3,000 core_clk
+cycles. It then applies a core reset alone and a ring reset alone, each
+followed by 3,000 cycles, with ring_clk running asynchronously to core_clk.
+Every output above is sampled at each falling core_clk edge. While the core
+is in reset every outN_tvalid must also be 0, and while the ring is in reset
+ring_so must be 0.
+
+Flat timing
+~~~~~~~~~~~
+
+``checks/flat_timing.tcl`` reads the top netlist and the partition netlist,
+links the top, reads the top's SPEF and the partition's SPEF under each
+``u_chanN`` instance, and reads the project SDC of the mode with propagated
+clocks. Each mode and corner is a session of its own. Insertion delay is the
+latest core_clk arrival at a flip-flop clock pin, with the late derate, and
+skew is the latest minus the earliest of those arrivals, over the registers
+of both levels. The SRAM clock pins are reported but not counted in the skew.
+The report gives the arrival range of the top's registers and of each
+partition instance.
+
+Faulty inputs
+-------------
+
+Each check has been seen to fail on a faulty copy of its input, which its
+``-fault`` target builds under ``build/checks/faults/`` before it runs the
+check and expects the failure for the stated reason.
+
+======================== ================================================ ===============================================
+target                   faulty input                                     expected failure
+======================== ================================================ ===============================================
+clock-gate-model-fault   the gate's enable latch replaced by a buffer     a partial clock pulse
+scan-shift-fault         the partition's first scan flip-flop with its    chain 0 never shows the pattern, while the
+                         scan enable tied low                             trace of the netlist still passes
+reset-x-fault            the ring's shift register without its reset      ring_so unknown in reset
+flat-timing-fault        three delay cells in u_chan0's clock at the top  u_chan0's registers 1 ns later or more, and a
+                                                                          clock limit missed
+partition-channels-fault u_chan3 moved 12 um north                        the channel from u_chan2 to u_chan3 too wide
+======================== ================================================ ===============================================
+
+Targets and where they are measured
+-----------------------------------
+
+Every target of the requirements is measured once. The table gives the place
+for those that sign-off does not measure by itself.
+
+============================================ ======================================================
+target                                       measured by
+============================================ ======================================================
+latency, equal latency, cycles per line      bench figures, goals in the sign-off configuration
+fit within three quarters of a burst         bench (``fit_cycles`` against the budget)
+insertion delay and skew, judged flat        flat-timing
+setup and hold across the partition edge     flat-timing
+full scan, chain length                      scan-shift-chan, scan-shift-top
+known outputs after each reset               reset-x-rtl, reset-x-netlist
+plain channels between partitions            partition-channels
+utilization, outline, pin sides, macro       floorplan check of the layout flow
+orientation, routing layers
+clock trunk width, spacing and layers        trunk report of the layout flow
+============================================ ======================================================
+
+The simulations run without cell delays. Zero-delay clock trees were seen to
+keep shifting correctly in the simulator, but the checks do not replace a
+timed gate-level run.
