@@ -3,6 +3,7 @@ import argparse
 import math
 import shutil
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -12,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from azeq import Builder, Config, simulate  # noqa: E402
 from azeq.chan import BURST_LINES, LINE_BEATS  # noqa: E402
 from azeq.rules import RING_PERIOD_CYCLES, RING_WRITE_RECEIPT, AmbiguousStimulus  # noqa: E402
-from azeq.stimulus import doppler_lines, imbalance, quantize  # noqa: E402
+from azeq.stimulus import doppler_lines, imbalance, quantize, tone_lines  # noqa: E402
 from azeq.top import CORE_RESET, RING_CHECK, RING_RESET, RING_WRITE  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -28,6 +29,21 @@ FIT_WAIT = 12700
 DRAIN = 400
 FULLSCALE_LINES = 24
 WATCHDOG_MARGIN = 4000
+
+# core reset after the last output of a burst and inside the first pass of its fit
+ABANDON_DELAY = 340
+
+# These idle lengths start channel 1's first product of a fit (the first fit after
+# a core reset in smoothing and resets, the second fit in skip) in the cycle in
+# which a product sequencer that kept counting after its last product or after
+# reset would wrap to its end count. Any other phase leaves such a fault unseen.
+SOLVE_LEAD = 48
+RESET_LEAD = 46
+TONE_GAP = 226
+
+# tone phases for which the gain dividend of every channel in the quiet burst of
+# skip has bit 16 clear, with divisors below 2^16
+QUIET_SEED = 1130
 
 CASES = {}
 
@@ -113,6 +129,33 @@ def gaps():
         builder.idle(between[index], junk=True)
         builder.line(samples[:, index], gaps=plan, junk=True)
     builder.check("prm", "config", cycle=RING_SPACING + 100)
+
+    # fitting switched on while the burst is filled up, channel 2 stays manual
+    responses = [imbalance(1.0, 0.0, 0.0),
+                 imbalance(0.9, degrees(35.0), 0.0002),
+                 imbalance(1.15, degrees(-70.0), -0.0001),
+                 imbalance(1.05, degrees(140.0), 0.0)]
+    samples = doppler_lines(rng, 2 * BURST_LINES - 10, responses, rms=500.0)
+    fitting = Config(tap_shift=2, smooth_shift=0, manual_enable=0b0100, manual=config.manual)
+    builder.ring_write(fitting, cycle=2 * RING_SPACING + 200)
+    for index in range(BURST_LINES - 10):
+        builder.idle(int(rng.integers(0, 4)) * 9, junk=True)
+        builder.line(samples[:, index], junk=True)
+
+    # the fitted burst has gaps between and inside its lines
+    for index in range(BURST_LINES):
+        line = samples[:, BURST_LINES - 10 + index]
+        builder.idle(int(rng.choice([0, 0, 1, 3, 17, 60])), junk=True)
+        plan = {}
+        if index % 5 == 2:
+            plan = {int(rng.integers(1, 256)): int(rng.integers(1, 40))}
+        builder.line(line, gaps=plan, junk=True)
+    fit_check = builder.check("prm", "fit", "sticky", "config", cycle=builder.cycle + FIT_WAIT)
+
+    # manual mode off: channel 2 now publishes what it was fitted to
+    released = replace(fitting, manual_enable=0)
+    write_at = builder.ring_write(released, cycle=fit_check + RING_SPACING)
+    builder.check("prm", "config", cycle=write_at + RING_SPACING)
     finish(builder)
     return builder
 
@@ -145,7 +188,14 @@ def framing():
         builder.line(np.stack([rotate(pattern, channel) for channel in range(4)]))
     builder.check("sticky", "fit", cycle=max(second_start + 1200, RING_SPACING * 2 + 200))
     builder.idle_until(builder.cycle + FIT_WAIT)
-    builder.check("sticky", "fit", "prm")
+    fit_check = builder.check("sticky", "fit", "prm")
+
+    # status_clear lands while a new burst streams in
+    clearing = Config(tap_shift=1, smooth_shift=0, status_clear=1)
+    write_at = builder.ring_write(clearing, cycle=fit_check + RING_SPACING)
+    builder.idle_until(write_at + 500)
+    lines(builder, doppler_lines(rng, 16, responses, rms=400.0))
+    builder.check("sticky", "fit", "config", cycle=max(builder.cycle, write_at + RING_SPACING))
     finish(builder)
     return builder
 
@@ -235,14 +285,29 @@ def resets():
     builder.idle(1000)
     for index in range(14, 18):
         builder.line(samples[:, index])
-    builder.check("prm", "fit", "sticky", "config", cycle=max(builder.cycle, write_at + RING_SPACING))
+    manual_check = builder.check("prm", "fit", "sticky", "config",
+                                 cycle=max(builder.cycle, write_at + RING_SPACING))
+
+    # core reset early in a fit, which is abandoned, then a burst that is fitted
+    fitting = Config(tap_shift=2, smooth_shift=0)
+    write_at = builder.ring_write(fitting, cycle=manual_check + RING_SPACING)
+    builder.idle_until(write_at + RING_WRITE_RECEIPT[1] + 400)
+    builder.core_reset(3)
+    builder.idle(400)
+    samples = doppler_lines(rng, 2 * BURST_LINES, responses, rms=500.0)
+    lines(builder, samples[:, :BURST_LINES])
+    builder.core_reset(4, cycle=builder.cycle + ABANDON_DELAY)
+    builder.idle(ABANDON_DELAY + 400 + RESET_LEAD)
+    lines(builder, samples[:, BURST_LINES:])
+    builder.check("prm", "fit", "sticky", "config", cycle=builder.cycle + FIT_WAIT)
     finish(builder)
     return builder
 
 
-def fitted_case(seed, config, responses, phase_noise=None, after_lines=2, rms=400.0):
+def fitted_case(seed, config, responses, phase_noise=None, after_lines=2, rms=400.0, lead=0):
     rng = np.random.default_rng(seed)
     builder = begin(seed, config)
+    builder.idle(lead)
     lines(builder, doppler_lines(rng, BURST_LINES, responses, rms=rms, phase_noise=phase_noise))
     builder.idle_until(builder.cycle + FIT_WAIT)
     builder.check("prm", "fit", "sticky", "config")
@@ -270,7 +335,7 @@ def smoothing():
                  imbalance(1.0, 200 / 65536, 0.0),
                  imbalance(16384 / 16584, 0.0, 0.0),
                  imbalance(1.0, 0.0, -20 / 65536)]
-    return fitted_case(106, Config(tap_shift=1, smooth_shift=6), responses)
+    return fitted_case(106, Config(tap_shift=1, smooth_shift=6), responses, lead=SOLVE_LEAD)
 
 
 @case
@@ -331,12 +396,23 @@ def skip():
     tone = 1500.0 * np.exp(2j * np.pi * 40 * index / 256)
     gains = (1.0, 0.8 * np.exp(1j), 1.1 * np.exp(-2j), 0.95 * np.exp(0.5j))
     tones = np.stack([quantize(gain * tone) for gain in gains])
-    builder.idle(200)
+    builder.idle(TONE_GAP)
     for _ in range(BURST_LINES):
         builder.line(tones)
     builder.idle_until(builder.cycle + FIT_WAIT)
-    builder.check("prm", "fit", "sticky")
+    tone_check = builder.check("prm", "fit", "sticky")
 
+    # a quiet scene of six adjacent bins, plus three weak bins that only the threshold removes
+    quiet = Config(tap_shift=2, smooth_shift=0, power_threshold=400)
+    write_at = builder.ring_write(quiet, cycle=tone_check + RING_SPACING)
+    builder.idle_until(write_at + RING_RECEIPT + BOUNDARY_CLEARANCE)
+    responses = [imbalance(1.0, 0.0, 0.0), imbalance(0.8, degrees(30.0), 0.002),
+                 imbalance(1.2, degrees(-100.0), -0.001), imbalance(0.95, degrees(170.0), 0.0)]
+    amplitudes = {18: 7.0, 19: 9.0, 20: 8.0, 21: 10.0, 22: 7.5, 23: 8.5, -40: 2.5, -39: 2.5, 90: 3.0}
+    tones = tone_lines(np.random.default_rng(QUIET_SEED), BURST_LINES, responses, amplitudes)
+    lines(builder, tones)
+    builder.idle_until(builder.cycle + FIT_WAIT)
+    builder.check("prm", "fit", "sticky", "config")
     finish(builder)
     return builder
 

@@ -59,7 +59,7 @@ def get(word, name):
 CONFIG_MASK = (1 << CONFIG_BITS) - 1
 STATUS_MASK = ((1 << RING_BITS) - 1) & ~CONFIG_MASK
 STICKY_MASK = field_mask("line_error", "align_error", "burst_error")
-FIT_MASK = field_mask("fit_skip", "fit_count")
+FIT_MASK = field_mask("fit_skip", "fit_count", "fit_cycles")
 PRM_MASK = field_mask(*(f"prm_{part}_{channel}" for channel in range(4)
                         for part in ("gain", "phase", "slope")))
 

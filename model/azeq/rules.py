@@ -26,11 +26,18 @@ SYNC_WINDOW = 8
 FIT_MIN_CYCLES = 500
 FIT_MAX_CYCLES = 12288
 
+# fit_cycles of a fit that no configuration meets, from the fit schedule
+FIT_CYCLES = 10975
+
 # core receipt of a configuration, in core cycles after the event
 RING_WRITE_RECEIPT = (2900, 3500)
 RING_RESET_RECEIPT = (0, 200)
 CORE_RESET_RECEIPT = (0, 200)
 RING_PERIOD_CYCLES = 7.0
+
+# the ring's copy of status_clear returns to 0 once the core has acknowledged
+# the transfer, within this many cycles after its receipt
+STATUS_CLEAR_RETURN = 100
 
 # a capture at cycle c sees the status of some cycle in this range
 CAPTURE_WINDOW = (-120, 10)

@@ -156,6 +156,22 @@ def doppler_lines(rng, lines, responses, rms=400.0, noise=0.02, envelope=None,
     return quantize(signal * scale)
 
 
+def tone_lines(rng, lines, responses, amplitudes):
+    """Lines of a scene made of a few Doppler bins, (4, lines, 256) complex integers.
+
+    amplitudes maps a signed index f to the amplitude of its tone in input LSB;
+    every line draws a new phase per tone, shared by all channels."""
+    time = np.arange(256)
+    samples = np.zeros((CHANNELS, lines, 256), dtype=complex)
+    for f, amplitude in amplitudes.items():
+        phases = np.exp(2j * np.pi * rng.random(lines))
+        tone = np.exp(2j * np.pi * (f % 256) * time / 256.0)
+        for channel in range(CHANNELS):
+            response = np.asarray(responses[channel], dtype=complex)[f % 256]
+            samples[channel] += amplitude * response * phases[:, None] * tone[None, :]
+    return quantize(samples)
+
+
 def quantize(signal):
     real = np.clip(np.round(np.real(signal)), -2048, 2047)
     imag = np.clip(np.round(np.imag(signal)), -2048, 2047)

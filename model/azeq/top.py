@@ -223,6 +223,9 @@ class System:
                 low, high = rules.RING_WRITE_RECEIPT
                 window = Window(op.cycle + low, op.cycle + high)
                 self.ring_registers.append((window, op.config))
+                if op.config.status_clear:
+                    acknowledged = Window(window.low, window.high + rules.STATUS_CLEAR_RETURN)
+                    self.ring_registers.append((acknowledged, replace(op.config, status_clear=0)))
                 self.receipts.append(Receipt(window, op.config, f"ring write at {op.cycle}"))
             elif op.code == RING_RESET:
                 length = op.data & 0xFFFFFFFF
@@ -473,7 +476,8 @@ class System:
 
                 def fitted(value, sets=sets, skipped=skipped):
                     return replace(value, published=sets, fit_skip=skipped,
-                                   fit_count=(value.fit_count + 1) % 256)
+                                   fit_count=(value.fit_count + 1) % 256,
+                                   fit_cycles=rules.FIT_CYCLES)
                 self._status(window, fitted, f"fit of burst ending at {burst.end}")
             elif kind == 3:
                 burst = item

@@ -80,12 +80,64 @@ def test_case_outcomes(built):
 
     builder, system = built["resets"]
     assert status(builder, 2, "prm_gain_2") == 10000
-    assert len(system.resets) == 2
+    assert len(system.resets) == 4
 
     builder, _ = built["manual0"]
     phases = [[status(builder, index, f"prm_phase_{channel}") for channel in range(4)]
               for index in range(2)]
     assert all(after - before == 13107 for before, after in zip(*phases))
+
+
+def test_fit_cycles_are_compared(built):
+    builder, _ = built["workload"]
+    assert status(builder, 0, "fit_cycles") == 10975
+    builder, _ = built["framing"]
+    assert [status(builder, index, "fit_cycles") for index in range(4)] == [0, 0, 10975, 10975]
+
+
+def test_fitted_burst_with_gaps(built):
+    builder, system = built["gaps"]
+    burst, = system.bursts
+    assert burst.fitted
+    lines = burst.lines
+    between = [later.start - earlier.end - 1 for earlier, later in zip(lines, lines[1:])]
+    inside = [line.end - line.start + 1 - line.beats for line in lines]
+    assert sum(1 for gap in between if gap > 0) >= 20 and sum(1 for gap in inside if gap > 0) >= 10
+    assert status(builder, 1, "fit_count") == 1 and status(builder, 1, "burst_error") == 0
+    manual = (status(builder, 1, "prm_gain_2"), status(builder, 1, "prm_phase_2"))
+    released = (status(builder, 2, "prm_gain_2"), status(builder, 2, "prm_phase_2"))
+    assert manual == (9000, 12000)
+    assert released == burst.fit[2].relative[:2]
+
+
+def test_fit_abandoned_by_a_core_reset(built):
+    builder, system = built["resets"]
+    abandoned, fitted = system.bursts[-2:]
+    resets = [start for start, _ in system.resets]
+    assert any(abandoned.end < start <= abandoned.end + 500 for start in resets)
+    assert status(builder, 3, "fit_count") == 1
+    assert abandoned.published is None
+    assert status(builder, 3, "prm_gain_1") == fitted.published[1][0] != 16384
+
+
+def test_status_clear_during_traffic(built):
+    builder, system = built["framing"]
+    assert status(builder, 2, "line_error") == 0b1111
+    assert [status(builder, 3, name) for name in ("line_error", "align_error", "burst_error")] == [0, 0, 0]
+    assert status(builder, 3, "status_clear") == 0 and status(builder, 3, "fit_count") == 1
+
+
+def test_quiet_burst_divisions(built):
+    builder, system = built["skip"]
+    burst = system.bursts[-1]
+    bank = system.bank(burst)
+    assert burst.threshold == 400
+    assert any(32 <= power < 400 for power in bank.power)
+    assert status(builder, 2, "fit_skip") == 0 and status(builder, 2, "fit_count") == 3
+    for result in burst.fit.values():
+        dividend = result.power_sum * 107922 + 2 * result.magnitude_sum
+        assert 4 * result.magnitude_sum < 1 << 16
+        assert dividend >> 16 & 1 == 0
 
 
 def test_committed_cases_are_current(tmp_path, built):

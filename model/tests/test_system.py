@@ -168,9 +168,10 @@ def test_core_reset_returns_smoothing_and_parameters_to_identity():
     check_reset = builder.check("prm", "fit", "sticky")
     builder.idle(3500)
     system = run(builder)
-    assert system.status_at(check_fit, PRM_MASK).fit_count == 1
+    fitted = system.status_at(check_fit, PRM_MASK | FIT_MASK)
+    assert fitted.fit_count == 1 and fitted.fit_cycles == 10975
     after = system.status_at(check_reset, PRM_MASK | FIT_MASK | STICKY_MASK)
-    assert after.fit_count == 0 and after.published == (IDENTITY,) * 4
+    assert after.fit_count == 0 and after.fit_cycles == 0 and after.published == (IDENTITY,) * 4
 
 
 def test_ring_write_is_active_from_the_next_burst():
@@ -220,3 +221,4 @@ def test_status_clear_clears_sticky_bits_only():
     system = run(builder)
     assert system.capture(START + 1000, STICKY_MASK) != 0
     assert system.capture(check, STICKY_MASK) == 0
+    assert system.capture(check, CONFIG_MASK) == Config(fit_enable=0).bits()
