@@ -44,20 +44,20 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_so]
 
 # test ports, chains 0 to 24 on core_clk and chain 25 on ring_clk
 # In function mode the chains carry no data and their ports are timed by the shift mode, so
-# they get the whole cycle here; the chain ends cross the die from the partitions' east edges.
+# they get almost the whole cycle here; the chain ends cross the die from the partitions' east edges.
 set core_test_in [get_ports {scan_en test_mode}]
 set core_test_out {}
 for {set chain 0} {$chain < 25} {incr chain} {
     lappend core_test_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_test_out {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 0.0 $core_test_in
+set_input_delay {*}$core -max 0.5 $core_test_in
 set_input_delay {*}$core -min 0.0 $core_test_in
-set_output_delay {*}$core -max 0.0 $core_test_out
+set_output_delay {*}$core -max 0.5 $core_test_out
 set_output_delay {*}$core -min 0.0 $core_test_out
-set_input_delay {*}$ring -max 0.0 [get_ports {scan_in[25]}]
+set_input_delay {*}$ring -max 0.5 [get_ports {scan_in[25]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[25]}]
-set_output_delay {*}$ring -max 0.0 [get_ports {scan_out[25]}]
+set_output_delay {*}$ring -max 0.5 [get_ports {scan_out[25]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[25]}]
 
 # resets

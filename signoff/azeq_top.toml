@@ -14,6 +14,13 @@ sdc = ["constraints/azeq_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/azeq_top.shift.sdc"]
 
+# scan ports in function mode carry no data; the shift mode times them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
