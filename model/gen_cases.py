@@ -33,6 +33,9 @@ WATCHDOG_MARGIN = 4000
 # core reset after the last output of a burst and inside the first pass of its fit
 ABANDON_DELAY = 340
 
+# the burst line of first_line_error that has no TLAST on its 256th beat
+OVERLONG_LINE = 40
+
 # These idle lengths start channel 1's first product of a fit (the first fit after
 # a core reset in smoothing and resets, the second fit in skip) in the cycle in
 # which a product sequencer that kept counting after its last product or after
@@ -435,6 +438,21 @@ def first_line_error():
     silence = np.zeros((4, LINE_BEATS), dtype=complex)
     for _ in range(BURST_LINES):
         builder.line(silence)
+    builder.idle_until(builder.cycle + FIT_WAIT)
+    silent_check = builder.check("sticky", "fit", "prm")
+
+    # One line of the next burst runs past beat 256 without TLAST on every channel and a
+    # beat with TLAST ends the drop. Its taps stay aligned and only tap_error marks it, so
+    # the burst must not be fitted although no alignment error is raised.
+    clearing = Config(tap_shift=1, smooth_shift=0, status_clear=1)
+    write_at = builder.ring_write(clearing, cycle=silent_check + RING_SPACING)
+    builder.idle_until(write_at + RING_RECEIPT + BOUNDARY_CLEARANCE)
+    samples = doppler_lines(rng, BURST_LINES, responses, rms=400.0)
+    for index in range(BURST_LINES):
+        line = samples[:, index]
+        if index == OVERLONG_LINE:
+            line = np.concatenate([line, samples[:, index, :1]], axis=1)
+        builder.line(line)
     builder.idle_until(builder.cycle + FIT_WAIT)
     builder.check("sticky", "fit", "prm")
     finish(builder)

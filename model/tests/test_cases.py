@@ -75,7 +75,7 @@ def test_case_outcomes(built):
     assert [status(builder, index, "fit_skip") for index in range(2)] == [0b011, 0b111]
 
     builder, system = built["first_line_error"]
-    assert [burst.fitted for burst in system.bursts] == [False, True]
+    assert [burst.fitted for burst in system.bursts] == [False, True, False]
     assert status(builder, 1, "fit_skip") == 0b111
 
     builder, system = built["resets"]
@@ -125,6 +125,18 @@ def test_status_clear_during_traffic(built):
     assert status(builder, 2, "line_error") == 0b1111
     assert [status(builder, 3, name) for name in ("line_error", "align_error", "burst_error")] == [0, 0, 0]
     assert status(builder, 3, "status_clear") == 0 and status(builder, 3, "fit_count") == 1
+
+
+def test_line_error_alone_stops_a_fit(built):
+    builder, system = built["first_line_error"]
+    burst = system.bursts[-1]
+    assert burst.line_error and not burst.align_error
+    for channel in range(4):
+        bad = [line for line in system.lines[channel] if burst.start <= line.tap_times[0] <= burst.end
+               and not line.good]
+        assert [(line.beats, line.has_last) for line in bad] == [(256, True)]
+    assert [status(builder, 2, name) for name in ("line_error", "align_error", "burst_error")] == [0b1111, 0, 1]
+    assert status(builder, 2, "fit_count") == status(builder, 1, "fit_count") == 1
 
 
 def test_quiet_burst_divisions(built):
