@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/place.odb
+read_db $build/final.odb
 source $rc_script
 file mkdir $build/abstract
 
@@ -14,8 +14,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $model_sdc
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 write_timing_model -library_name ${level}_$corner $build/abstract/$level.$corner.lib
 if {$corner eq $placement_corner} {

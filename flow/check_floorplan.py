@@ -201,6 +201,12 @@ def main():
     target = settings["target_utilization"]
     check.expect(abs(starting - target) <= UTILIZATION_TOLERANCE,
                  "starting utilization %.3f is not within %.2f of %.2f" % (starting, UTILIZATION_TOLERANCE, target))
+    if "aspect_ratio" in settings:
+        ratio, tolerance = (float(v) for v in str(settings["aspect_ratio"]).split())
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        figures["aspect_ratio"] = round(aspect, 3)
+        check.expect(abs(aspect - ratio) <= tolerance,
+                     "outline is %.3f:1, not within %.2f of %.2f:1" % (aspect, tolerance, ratio))
 
     # region densities, the macro halos left out of each box
     halo = (settings["macro_halo_x"], settings["macro_halo_y"])

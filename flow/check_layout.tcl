@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
   }
 }
 # cells touch the rails only once they are legalized
-set grid_options [expr {$stage eq "place" ? {} : {-floorplanning}}]
+set grid_options [expr {$stage eq "scan_stitch" ? {-floorplanning} : {}}]
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net {*}$grid_options -error_file $build/reports/${stage}_grid_$net.rpt} message]} {
     lappend faults "$net grid: $message"

@@ -1,9 +1,10 @@
-# Placement flow of both levels, one stage a session. Each stage is redone when the content of
+# Layout flow of both levels, one stage a session. Each stage is redone when the content of
 # one of its inputs changes, so its prerequisites are md5 stamps of those inputs.
 
 PNR ?= $(error PNR must name the placer and router; tools/tools.mk sets it)
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_BUILD ?= $(BUILD)
 STAMPS := $(LAYOUT_BUILD)/stamps
 
@@ -12,15 +13,13 @@ azeq_chan_SDC ?= constraints/azeq_chan.func.sdc
 azeq_top_NETLIST ?= $(LAYOUT_BUILD)/azeq_top/synth/netlist.v
 azeq_top_SDC ?= constraints/azeq_top.func.sdc
 
-LAYOUT_LEVELS := azeq_chan azeq_top
-LAYOUT_STAGES := floorplan scan_swap pdn global_place scan_stitch place
 PARTITION_VIEWS := $(addprefix $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.,lef slow.lib fast.lib typ.lib)
 .SECONDARY: $(PARTITION_VIEWS)
 
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
-level_files = flow/load.tcl flow/read_constraints.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $($(1)_SDC)
+level_files = flow/load.tcl flow/fence.tcl flow/read_constraints.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $($(1)_SDC)
 
-.PHONY: FORCE layout layout-chan layout-top layout-ci layout-pictures floorplan-fault
+.PHONY: FORCE layout layout-chan layout-top layout-ci floorplan-fault route route-chan route-top trunk-fault
 FORCE:
 
 $(STAMPS)/%.md5: % FORCE
@@ -44,30 +43,47 @@ $(call layout_stage,$(1),pdn,$(LAYOUT_BUILD)/$(1)/scan_swap.odb flow/$(1)/grid.t
 $(call layout_stage,$(1),global_place,$(LAYOUT_BUILD)/$(1)/pdn.odb $(2))
 $(call layout_stage,$(1),scan_stitch,$(LAYOUT_BUILD)/$(1)/global_place.odb flow/check_layout.tcl $(2))
 $(call layout_stage,$(1),place,$(LAYOUT_BUILD)/$(1)/scan_stitch.odb flow/check_layout.tcl flow/report.tcl $(2))
+$(call layout_stage,$(1),cts,$(LAYOUT_BUILD)/$(1)/place.odb flow/clock_nets.tcl flow/clock_report.tcl flow/report.tcl $(2))
+$(call layout_stage,$(1),global_route,$(LAYOUT_BUILD)/$(1)/cts.odb flow/clock_nets.tcl flow/clock_report.tcl flow/report.tcl $(2))
+$(call layout_stage,$(1),antenna,$(LAYOUT_BUILD)/$(1)/global_route.odb flow/report.tcl $(2))
+$(call layout_stage,$(1),detailed_route,$(LAYOUT_BUILD)/$(1)/antenna.odb flow/clock_nets.tcl $(2))
+$(call layout_stage,$(1),fill,$(LAYOUT_BUILD)/$(1)/detailed_route.odb $(2))
+$(call layout_stage,$(1),final,$(LAYOUT_BUILD)/$(1)/fill.odb flow/check_layout.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/report.tcl $(2))
 
 $(LAYOUT_BUILD)/$(1)/scan_stitch.v: $(LAYOUT_BUILD)/$(1)/scan_stitch.odb ;
 $(LAYOUT_BUILD)/$(1)/place.v: $(LAYOUT_BUILD)/$(1)/place.odb ;
+$(LAYOUT_BUILD)/$(1)/final.v $(LAYOUT_BUILD)/$(1)/final.spef: $(LAYOUT_BUILD)/$(1)/final.odb ;
 
-$(LAYOUT_BUILD)/$(1)/place.png: $$(call stamp,$(LAYOUT_BUILD)/$(1)/place.def flow/picture.tcl $(2))
-	@echo "layout $(1) picture"
-	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_ROOT=$(LAYOUT_BUILD) \
-	  $$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/logs/picture.log 2>&1 \
-	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/picture.log; false; }
+$(LAYOUT_BUILD)/$(1)/final.gds: $$(call stamp,$(LAYOUT_BUILD)/$(1)/final.def flow/gds.py $(3))
+	@echo "layout $(1) gds"
+	@$$(KLAYOUT_PYTHON) flow/gds.py $(1) $(LAYOUT_BUILD) > $(LAYOUT_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/gds.log; false; }
+
+$(LAYOUT_BUILD)/$(1)/reports/trunks.rpt: $$(call stamp,$(LAYOUT_BUILD)/$(1)/final.def flow/trunk_report.py)
+	@echo "layout $(1) trunks"
+	@$$(PYTHON) flow/trunk_report.py $(1) $(LAYOUT_BUILD)/$(1)/final.def > $$@.new || { cat $$@.new; false; }
+	@mv $$@.new $$@
+
+$(LAYOUT_BUILD)/$(1)/%.png: $$(call stamp,$(LAYOUT_BUILD)/$(1)/%.def flow/picture.tcl $(2))
+	@echo "layout $(1) picture $$*"
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$$* BUILD_ROOT=$(LAYOUT_BUILD) \
+	  $$(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/logs/picture_$$*.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/picture_$$*.log; false; }
 endef
 
-$(eval $(call layout_level,azeq_chan,))
-$(eval $(call layout_level,azeq_top,$(PARTITION_VIEWS)))
+$(eval $(call layout_level,azeq_chan,,))
+$(eval $(call layout_level,azeq_top,$(PARTITION_VIEWS),$(LAYOUT_BUILD)/azeq_chan/final.gds))
 
-# partition views, one session a corner
+# partition views from the routed partition, one session a corner
 $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.lef $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.slow.lib &: \
-    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/place.odb flow/abstract.tcl $(call level_files,azeq_chan))
+    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/final.odb flow/abstract.tcl $(call level_files,azeq_chan))
 	@echo "layout azeq_chan views slow"
 	@LEVEL=azeq_chan CORNER=slow BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_chan_SDC) \
 	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_chan/logs/abstract_slow.log 2>&1 \
 	  || { tail -25 $(LAYOUT_BUILD)/azeq_chan/logs/abstract_slow.log; false; }
 
 $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.%.lib: \
-    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/place.odb flow/abstract.tcl $(call level_files,azeq_chan))
+    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/final.odb flow/abstract.tcl $(call level_files,azeq_chan))
 	@echo "layout azeq_chan views $*"
 	@LEVEL=azeq_chan CORNER=$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_chan_SDC) \
 	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_chan/logs/abstract_$*.log 2>&1 \
@@ -87,6 +103,11 @@ layout-top: $(LAYOUT_BUILD)/azeq_top/place.def $(LAYOUT_BUILD)/azeq_top/place.pn
 
 layout: layout-chan layout-top
 
+# routed levels: GDS, trunk report and pictures
+route-chan: $(addprefix $(LAYOUT_BUILD)/azeq_chan/,final.gds final.v final.spef reports/trunks.rpt place.png final.png)
+route-top: $(addprefix $(LAYOUT_BUILD)/azeq_top/,final.gds final.v final.spef reports/trunks.rpt place.png final.png)
+route: route-chan route-top
+
 # What CI runs: the partition through legalized placement, whose stages check constraints, macros
 # and supplies, then the floorplan check. The global placement alone is not legal, so halos and
 # blockages are judged on the legalized DEF.
@@ -96,4 +117,11 @@ layout-ci: $(CHAN_PLACED_DEF)
 # the check must fail on a partition whose macros are turned
 floorplan-fault: $(CHAN_PLACED_DEF)
 	sed -e '/RM_IHPSG13_2P_256x32_c2_bm_bist/{s/ N ;/ S ;/;}' $(CHAN_PLACED_DEF) > $(LAYOUT_BUILD)/azeq_chan/turned_macro.def
-	! $(CHECK_FLOORPLAN) azeq_chan $(LAYOUT_BUILD)/azeq_chan/turned_macro.def
+	! $(CHECK_FLOORPLAN) azeq_chan $(LAYOUT_BUILD)/azeq_chan/turned_macro.def > $(LAYOUT_BUILD)/azeq_chan/turned_macro.rpt
+	grep 'is turned' $(LAYOUT_BUILD)/azeq_chan/turned_macro.rpt
+
+# the trunk report must fail on a trunk whose rule is taken away
+trunk-fault: $(LAYOUT_BUILD)/azeq_chan/reports/trunks.rpt
+	sed -e '0,/ + NONDEFAULTRULE clock_trunk/s///' $(LAYOUT_BUILD)/azeq_chan/final.def > $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.def
+	! $(PYTHON) flow/trunk_report.py azeq_chan $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.def > $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.rpt
+	grep 'FAIL: no rule' $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.rpt

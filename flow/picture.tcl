@@ -1,5 +1,6 @@
 set level $::env(LEVEL)
 set build_root $::env(BUILD_ROOT)
+set stage $::env(STAGE)
 set build $build_root/$level
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
@@ -10,12 +11,6 @@ read_lef $sram_lef
 foreach partition $partitions {
   read_lef $build_root/$partition/abstract/$partition.lef
 }
-read_def $build/place.def
+read_def $build/$stage.def
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal5 TopMetal1 TopMetal2} {
-  gui::set_display_controls "Layers/$layer" visible true
-}
-save_image -width 2400 $build/place.png
+save_image -width $picture_width $build/$stage.png

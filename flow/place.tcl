@@ -5,13 +5,51 @@ source $rc_script
 source flow/read_constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the regions have done their work in global placement, and new buffers join none
+# The regions have done their work in global placement, and new buffers join none. The fences
+# of the top stay.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
+  if {[$group getName] ni $kept_regions} {
+    odb::dbGroup_destroy $group
+  }
 }
 foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+  if {[$region getName] ni $kept_regions} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# The chains reached the scan inputs after the ports were buffered, so those get their buffers
+# here, and hold repair can pad behind them.
+foreach {clock ports} $scan_chains {
+  foreach {scan_in scan_out} $ports {
+    set name [regsub -all {[][]} $scan_in _]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $scan_in]] \
+      -buffer_name ${name}buffer -net_name ${name}net
+  }
+}
+
+# The partitions' reset pins get a branch of their own at the root of the synchronized reset, so
+# the repairs do not hang them deep in the tree of the top's own reset pins.
+set reset_loads [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $partitions ? [$inst findITerm $reset_pin] : [continue]}}]
+if {[llength $reset_loads] > 0} {
+  set driver [lindex [lmap term [[[lindex $reset_loads 0] getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set driver [lindex [lmap term [[$input getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  }
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $reset_branch_buffer] partition_reset_branch]
+  set branch_net [odb::dbNet_create $block partition_reset_branch]
+  [$branch findITerm A] connect [$driver getNet]
+  [$branch findITerm X] connect $branch_net
+  foreach load $reset_loads {
+    $load disconnect
+    $load connect $branch_net
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  puts "partition resets: branch at [[$driver getInst] getName]"
 }
 
 # scan_en is held at 0 in function, which would leave its net unbuffered: free it for the repair
@@ -20,11 +58,13 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 source flow/read_constraints.tcl
 global_connect
+fence_new_logic
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 global_connect
+fence_new_logic
 detailed_placement
 check_placement -verbose
 set stage place

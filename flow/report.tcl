@@ -1,13 +1,13 @@
 set reports $build/reports
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/${stage}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
 report_design_area
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set tns [total_negative_slack -max]
-set summary [open $reports/place_summary.rpt w]
+set summary [open $reports/${stage}_summary.rpt w]
 foreach {name value} [list setup_wns_ns $setup setup_tns_ns $tns hold_wns_ns $hold] {
   puts [format "%-14s %.3f" $name $value]
   puts $summary [format "%-14s %.3f" $name $value]

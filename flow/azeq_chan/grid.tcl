@@ -1,11 +1,7 @@
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-# Metal5 runs along the rails, so each strap lies on a rail of its own net and is joined to it along its length
-add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # the sram supply pins run upright on Metal4, so Metal5 crosses them closely
 define_pdn_grid -name sram -macro -cells $sram_cell -halo [list $macro_halo_x $macro_halo_y]

@@ -1,8 +1,12 @@
 set partitions {}
 
 # floorplan
+# The top is 4 h + 170 um high (south and north margins, three channels) and 170 um plus the
+# partition and column widths wide. The partition takes 753,900 um2 at 0.53 over its core
+# height and the column 1,033,000 um2 at 0.52 over the top's. At h = 520 um these are 2,772 um
+# and 887 um, so the top is 3,831 x 2,250 um (1.70:1). A row more or less moves it by 0.01.
 set target_utilization 0.53
-set die_height 450.0
+set die_height 520.0
 set core_margin 2.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -24,13 +28,13 @@ set regions {
   middle {u_fft.u_stage3.* u_fft.u_stage4.* u_fft.u_twiddle1.*}
 }
 set max_region_density 0.65
+set fence_region {}
+set kept_regions {}
+set reset_pin core_rst_n
 
 # power grid
 set grid_pin_layers TopMetal1
 set rail_width 0.44
-set metal5_width 2.2
-set metal5_pitch [expr {10 * $row_height}]
-set metal5_offset $row_height
 set topmetal1_width 2.2
 set topmetal1_pitch 75.6
 set topmetal1_offset 13.6
@@ -49,8 +53,27 @@ set sync_first_stages {*_sync.stage1*}
 
 # placement
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
 set place_density 0.62
 set timing_driven 1
 set routability_driven 1
 set setup_margin 0.0
+
+# clock tree
+set clock_ports {core_clk}
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set clock_slew_target 0.32
+set clock_root_buffer sg13g2_buf_16
+set root_reach 100.0
+set balance_buffer sg13g2_buf_4
+set balance_tolerance 0.05
+set balance_rounds 12
+set hold_margin 0.1
+
+# routing
+set trunk_rule clock_trunk
+set trunk_layers Metal4-Metal5
+set trunk_min_length 40.0
+set route_top_layer Metal5
+set routed_hold_margin 0.02

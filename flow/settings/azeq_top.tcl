@@ -2,11 +2,14 @@ set partitions {azeq_chan}
 
 # floorplan
 set target_utilization 0.52
+set aspect_ratio {1.70 0.03}
 set core_margin 2.0
 set west_margin 40.0
 set south_margin 40.0
 set partition_channel 30.0
-set column_gap 40.0
+# The gap is the vertical channel for the partitions' east pins: about 300 nets pass mid-height
+# beside the banks, which close Metal2 to Metal4, at 2.5 tracks per um on Metal2 and Metal4.
+set column_gap 110.0
 set east_strip 20.0
 set output_strip 50.0
 set north_strip 40.0
@@ -17,6 +20,15 @@ set pin_layer_vertical Metal2
 set clock_port core_clk
 set reset_port core_rst_n
 set south_pins {ring_* scan_* test_mode}
+
+# the top's logic is fenced into the column, and the core reset synchronizer sits at its west
+# edge beside the partitions' reset pins
+set fence_region column
+set kept_regions {column reset_sync}
+set reset_pin core_rst_n
+set reset_sync_cells {u_core_reset_sync.*}
+set reset_sync_width 60.0
+set reset_branch_buffer sg13g2_buf_8
 
 # banks in the column, south to north; each pair faces a shared logic band
 set bank_pattern u_acc*u_bank*
@@ -51,8 +63,30 @@ set sync_first_stages {*_sync.stage1*}
 
 # placement
 set signal_layers Metal2-TopMetal1
-set clock_layers Metal2-TopMetal1
+set clock_layers Metal4-TopMetal1
 set place_density 0.60
 set timing_driven 1
 set routability_driven 1
 set setup_margin 0.0
+
+# clock tree
+set clock_ports {core_clk ring_clk}
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set clock_slew_target 0.32
+set clock_root_buffer sg13g2_buf_16
+set root_reach 100.0
+set balance_buffer sg13g2_buf_4
+set balance_tolerance 0.05
+set balance_rounds 12
+set hold_margin 0.1
+
+# routing
+set trunk_rule clock_trunk
+set trunk_layers Metal4-TopMetal1
+set trunk_min_length 40.0
+set route_top_layer TopMetal1
+set routed_hold_margin 0.02
+# Metal3 keeps more of its capacity here than in the partition: the bands between the banks
+# carry both banks' pins on it, and at 0.5 they overflowed at their mouths by some 800 tracks.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

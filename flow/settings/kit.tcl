@@ -5,6 +5,9 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_lef $sram_dir/lef/$sram_cell.lef
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set sram_gds $sram_dir/gds/$sram_cell.gds
+set layer_map $platform_dir/sg13g2.map
 
 # corner name, cell library, sram library
 set corners {
@@ -13,14 +16,19 @@ set corners {
   typ  {sg13g2_stdcell_typ_1p20V_25C.lib RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib}
 }
 set placement_corner slow
+set repair_corners {slow fast}
 
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
+set clock_repeater_masters {sg13g2_buf_* sg13g2_inv_*}
+set clock_gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
+set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_tie* sg13g2_antennanp sg13g2_fill_*}
 
 set threads 4
 
@@ -31,3 +39,13 @@ set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_bottom_layer Metal1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# pictures
+set picture_width 800

@@ -1,0 +1,24 @@
+set repair_stage 1
+source flow/load.tcl
+source flow/clock_nets.tcl
+read_db $build/fill.odb
+set_dont_use $dont_use_cells
+source $rc_script
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+
+set stage final
+source flow/check_layout.tcl
+
+# the database and the DEF are written before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+check_antennas -report_file $build/reports/final_antenna.rpt
+detailed_route -check_only -output_drc $build/reports/final_drc.rpt -verbose 1
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+write_spef $build/final.spef
+source flow/report.tcl
+source flow/clock_report.tcl
