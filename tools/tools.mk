@@ -27,3 +27,7 @@ tools-check:
 	@for command in $(TOOL_COMMANDS); do \
 	  command -v $$command > /dev/null || { echo "missing: $$command" >&2; exit 1; }; \
 	done
+
+# procedures that the layout scripts call for steps of the router's own
+ROUTER_STEPS := tools/router_steps.tcl
+export ROUTER_STEPS
