@@ -62,7 +62,7 @@ proc rule_trunks {} {
     dict incr counts $kind
     if {$kind eq "trunk"} {
       assign_ndr -ndr $::trunk_rule -net $name
-      set_net_routing -layers $::trunk_layers -min_length $::trunk_min_length [sta::find_net $name]
+      keep_net_on_layers [sta::find_net $name] $::trunk_layers $::trunk_min_length
     }
   }
   puts "clock nets: [dict get $counts trunk] trunks, [dict get $counts leaf] leaves"

@@ -13,8 +13,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
   -output_drc $build/reports/detailed_route_drc.rpt -verbose 1
 
 # the last hold and slew misses show only on extracted wires
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer
 
 write_db $build/detailed_route.odb
 write_def $build/detailed_route.def

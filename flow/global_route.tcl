@@ -60,15 +60,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # the routes move the tree's arrivals and edges, so the tree is evened out and balanced again
-repair_clock_tree -max_skew $cts_max_skew -max_slew $clock_slew_target
+even_out_clock_tree $cts_max_skew $clock_slew_target
 balance_partitions -global_routing
 
 # Repair on the routed estimate, then route again. Delay cells into the memories' data pins broke
 # their slew limit, and mending the slew then broke hold, so hold is repaired once more behind it.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 fence_new_logic
 detailed_placement

@@ -6,6 +6,7 @@ source flow/settings/kit.tcl
 source flow/settings/$level.tcl
 set_thread_count $threads
 source flow/fence.tcl
+source $::env(ROUTER_STEPS)
 file mkdir $build/reports
 
 read_lef $tech_lef

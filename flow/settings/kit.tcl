@@ -40,6 +40,12 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# design repair
+# Sign-off extracts at maximum RC, 12% above the flow's rules, and one scan enable branch came
+# out at 1.07 ns against 0.8, so repair keeps a quarter of the slew limit in hand.
+set repair_slew_margin 25
+set repair_cap_margin 20
+
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
