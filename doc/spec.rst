@@ -489,15 +489,23 @@ or ring access in the first cycle after a reset ends is taken normally.
 Floorplan
 ---------
 
-The top is a rectangle of about 3,340 x 1,970 um (1.70:1). The four partitions
-(about 2,480 x 450 um each) are stacked from south (``u_chan0``) to north
+The top is a rectangle of 3,831.36 x 2,250 um (1.70:1). The four partitions
+(2,772 x 520 um each) are stacked from south (``u_chan0``) to north
 (``u_chan3``) against the west side, with plain channels of 30 um between
-them. The east column (about 760 um wide) holds the five banks, stacked in
-pairs R0 and MX with their pin edges facing a shared logic band, the
-accumulator registers, the fit engine, the output registers of each channel
-at the height of its partition's output pins, and the ring, crossings and
-reset synchronizers at its south end. A margin of 40 um on the west and
-south sides carries the clock trunks, port buffers and input buffers.
+them. East of a 110 um gap, the column (about 900 um wide) holds the five
+banks, the accumulator registers, the fit engine, the output registers of
+each channel at the height of its partition's output pins, the ring and its
+crossings at its south end, and the core reset synchronizer at mid-height of
+the partition stack on its west edge, so that the partitions' reset pins lie
+within about 1.2 mm of it. A margin of 40 um on the west and south sides
+carries the clock trunks, port buffers and input buffers.
+
+The outline follows from the measured area. The partition synthesizes to
+about 33,400 cells (see the run records), about 1.75 times the planned
+19,000, because the three twiddle multipliers, the coefficient CORDIC and the
+correction multiply set its size rather than the word width. At 53% its core
+is 1.44 mm², and a height of 520 um is the one at which the top, with its
+column at 52%, comes out at 1.70:1.
 
 Input streams enter on the west edge, each at its partition's input pins,
 and output streams leave on the east edge at the height of their partition.
@@ -505,27 +513,35 @@ The ring and test ports are on the south edge, under the east column, and
 core_clk enters at the southwest corner.
 
 Each partition places its two macros R0 side by side along its north edge,
-pins facing south. Stages 1 and 2 lie under the first macro, stages 3 and 4
-and the first twiddle multiplier under the second, and stages 5 to 8, the
-other two multipliers, the coefficient path, correction, tap and output
-registers east of the macros. No region may exceed 65% at placement.
+pins facing south. The strip under the macros holds two regions, which share
+it in proportion to their cell area: stages 1 and 2 at the west end, then
+stages 3 and 4 with the first twiddle multiplier. Stages 5 to 8, the other two
+multipliers, the coefficient path, correction, tap and output registers lie
+east of the macros. No region may exceed 65% at placement.
 
 Utilization is the synthesized cell area with scan flip-flops plus the macro
 area, over the placeable core: 53% in the partition and 52% at the top. At the
 top the placeable core is the east column alone, and the margins, the gap west
 of the column and the north and east strips are blockages where only port
-buffers, clock buffers and repeaters may go.
+buffers, clock buffers and repeaters may go. The top's own logic is fenced
+into the column before every legalization, since the placer's soft blockages
+steer only global placement.
 
 Clock structure
 ---------------
 
-core_clk enters at the southwest corner into one root buffer. One trunk climbs
+core_clk enters at the southwest corner into one root buffer, placed beside
+the port before the tree is built, so that the root's wire meets the clock
+transition limit. One trunk climbs
 the west margin on Metal4 to mid-height and splits into a balanced fishbone to
 the four partition clock pins, at mid-height of each partition's west edge.
-Inside a partition a trunk runs east on Metal5 between the Metal5 grid straps
-and feeds local trees. A second trunk runs east along the south margin on
+Inside a partition the trunks run on Metal4 and Metal5 and feed local
+trees. A second trunk runs east along the south margin on
 Metal5 to the east column and climbs it on Metal4, with its delay set to the
-partition pin arrival plus the partition's own insertion delay. Trunks (all
+partition pin arrival plus the partition's own insertion delay. The tree
+builder counts that internal delay only in part, so balancing buffers are put
+in front of the earlier side, once after the tree is built and again after
+global routing, which moves the arrivals by up to 0.5 ns. Trunks (all
 nets but leaf nets) are routed at double width and double spacing, with at
 least 90% of each trunk's length on Metal4 and above. Insertion delay is at
 most 5.1 ns from the clock port and skew at most 0.7 ns over all core_clk
@@ -534,9 +550,12 @@ registers, judged flat. ring_clk is local to the south end of the column.
 Power grid
 ----------
 
-Partitions use Metal1 rails, Metal5 horizontal straps, which also cross the
-macros' Metal4 supply pins, and TopMetal1 vertical straps, with the supply
-pins on TopMetal1. The top uses TopMetal1 straps in its own area, Metal5
+Partitions use Metal1 rails and TopMetal1 vertical straps, with the supply
+pins on TopMetal1, and Metal5 horizontal straps over the macros, where they
+cross the macros' Metal4 supply pins. Metal5 straps over the standard cells
+were tried and dropped: joined to the rails along their length, they put via
+stacks through Metal2 to Metal4 every 37.8 um, and global routing overflowed
+by about 31,000 tracks. The top uses TopMetal1 straps in its own area, Metal5
 straps over its banks, and the chip grid on TopMetal2, which joins the
 partitions' TopMetal1 pins. Partition signals route on Metal1 to Metal5 and
 top signals up to TopMetal1. The 3% static IR limit is shared as 2.0% inside
