@@ -228,3 +228,46 @@ proc root_at_ports {} {
     set_dont_touch $root
   }
 }
+
+# The tree's evening-out left eight leaf buffers behind one driver at 0.45 ns against the 0.4 ns
+# clock limit on the routed wires. Each clock repeater that drives a pin over the target slew is
+# raised one size, until none is or the largest size is reached.
+proc strengthen_clock_drivers {estimate target rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $estimate
+    set_max_transition -clock_path $target [all_clocks]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    uplevel #0 {source flow/read_constraints.tcl}
+    set drivers {}
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> name limit slew slack]} {
+        continue
+      }
+      if {abs($limit - $target) > 0.001} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal] && [lsearch -exact $drivers [$term getInst]] < 0} {
+          lappend drivers [$term getInst]
+        }
+      }
+    }
+    set raised 0
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] && $size < 16} {
+        replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+        incr raised
+      }
+    }
+    puts "clock drivers round $round: [llength $drivers] over [format %.2f $target] ns, $raised raised"
+    if {$raised == 0} {
+      return
+    }
+  }
+}

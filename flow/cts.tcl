@@ -16,6 +16,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set ::clock_tree_built 1
 stretch_short_trunks
 balance_partitions -placement
+strengthen_clock_drivers -placement $clock_slew_target 3
 fence_new_logic
 detailed_placement
 

@@ -22,3 +22,7 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_spef $build/final.spef
 source flow/report.tcl
 source flow/clock_report.tcl
+
+# limits with scan_en free, as sign-off judges the slew of its tree
+unset_case_analysis [get_ports $scan_enable_port]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_limits_scan_free.rpt

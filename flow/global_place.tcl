@@ -39,6 +39,9 @@ if {$routability_driven} {
 }
 global_placement {*}$options
 
+source flow/macro_registers.tcl
+place_macro_output_registers $block $sram_cell [expr {[ord::microns_to_dbu $macro_halo_y] + [ord::microns_to_dbu 1.0]}] sg13g2_buf_*
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

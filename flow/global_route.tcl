@@ -62,10 +62,15 @@ report_worst_slack -min -digits 3
 # the routes move the tree's arrivals and edges, so the tree is evened out and balanced again
 even_out_clock_tree $cts_max_skew $clock_slew_target
 balance_partitions -global_routing
+strengthen_clock_drivers -global_routing $clock_slew_target 3
 
 # Repair on the routed estimate, then route again. Delay cells into the memories' data pins broke
 # their slew limit, and mending the slew then broke hold, so hold is repaired once more behind it.
+# scan_en is held at 0 in function, which hides its tree from the repair: it is freed for the
+# first slew repair, since sign-off judges its slew on extracted wires.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+source flow/read_constraints.tcl
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

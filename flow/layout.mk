@@ -40,7 +40,7 @@ define layout_level
 $(call layout_stage,$(1),floorplan,$$($(1)_NETLIST) $(addprefix flow/$(1)/,outline.tcl macros.tcl pins.tcl regions.tcl) $(2))
 $(call layout_stage,$(1),scan_swap,$(LAYOUT_BUILD)/$(1)/floorplan.odb $(2))
 $(call layout_stage,$(1),pdn,$(LAYOUT_BUILD)/$(1)/scan_swap.odb flow/$(1)/grid.tcl $(2))
-$(call layout_stage,$(1),global_place,$(LAYOUT_BUILD)/$(1)/pdn.odb $(2))
+$(call layout_stage,$(1),global_place,$(LAYOUT_BUILD)/$(1)/pdn.odb flow/macro_registers.tcl $(2))
 $(call layout_stage,$(1),scan_stitch,$(LAYOUT_BUILD)/$(1)/global_place.odb flow/check_layout.tcl $(2))
 $(call layout_stage,$(1),place,$(LAYOUT_BUILD)/$(1)/scan_stitch.odb flow/check_layout.tcl flow/report.tcl $(2))
 $(call layout_stage,$(1),cts,$(LAYOUT_BUILD)/$(1)/place.odb flow/clock_nets.tcl flow/clock_report.tcl flow/report.tcl $(2))

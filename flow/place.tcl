@@ -61,11 +61,17 @@ global_connect
 fence_new_logic
 detailed_placement
 
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-global_connect
-fence_new_logic
-detailed_placement
+# Setup repair where the level's settings ask for it. At the top the clock tree stage repairs
+# on the tree's real arrivals instead: the router's repair at this stage there, taken back after
+# its full timing came out worse, left 8.35 ns of slow buffers on prm_load into u_chan3 behind it,
+# from -0.10 ns before it, and a design repair after it did not mend them.
+if {$placement_setup_repair} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  global_connect
+  fence_new_logic
+  detailed_placement
+}
 check_placement -verbose
 set stage place
 source flow/check_layout.tcl

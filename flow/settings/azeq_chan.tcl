@@ -57,6 +57,8 @@ set clock_layers Metal4-Metal5
 set place_density 0.62
 set timing_driven 1
 set routability_driven 1
+# the partition gains about 1.2 ns from setup repair at placement
+set placement_setup_repair 1
 set setup_margin 0.0
 
 # clock tree

@@ -67,6 +67,8 @@ set clock_layers Metal4-TopMetal1
 set place_density 0.60
 set timing_driven 1
 set routability_driven 1
+# the router's setup repair at placement left the top worse (see the place stage)
+set placement_setup_repair 0
 set setup_margin 0.0
 
 # clock tree
