@@ -10,6 +10,9 @@ from netlist import cell_library, read_modules  # noqa: E402
 
 MAX_CHAIN_LENGTH = 1000
 MAX_BUFFERS = 64
+# the gate that holds each scan output at 0 unless test_mode is 1
+TEST_GATE = r"sg13g2_and2_\d+"
+TEST_MODE_PORT = "test_mode"
 
 
 class Connectivity:
@@ -20,6 +23,7 @@ class Connectivity:
             self.join(left, right)
         self.loads = {}
         self.outputs = {}
+        self.drivers = {}
         for instance in module.instances:
             for pin, nets in instance.pins.items():
                 for pin_bit, net in zip(pin_bits(instance.master, pin, nets, modules), nets):
@@ -29,6 +33,7 @@ class Connectivity:
                         self.loads.setdefault(root, []).append((instance, pin_bit))
                     elif direction == "output":
                         self.outputs[(instance.name, pin_bit)] = root
+                        self.drivers[root] = instance
         self.output_ports = {self.find(bit): bit for bit in module.port_bits("output")}
 
     def find(self, net):
@@ -80,6 +85,28 @@ class Tracer:
         kinds = list(cell["directions"].values())
         return kinds.count("input") == 1 and kinds.count("output") == 1
 
+    def from_port(self, graph, net, port):
+        """Whether a net is the input port, directly or through repeaters."""
+        target = graph.find(port)
+        for _ in range(MAX_BUFFERS):
+            if net == target:
+                return True
+            driver = graph.drivers.get(net)
+            if driver is None or not self.repeater(driver.master):
+                return False
+            pin = [name for name, kind in self.cells[driver.master]["directions"].items() if kind == "input"][0]
+            net = graph.find(driver.pins[pin][0])
+        return False
+
+    def test_gate(self, graph, instance, pin):
+        """The output net of an AND gate that passes a chain while test_mode is 1, or None."""
+        if not re.fullmatch(TEST_GATE, instance.master):
+            return None
+        other = "B" if pin == "A" else "A"
+        if other not in instance.pins or not self.from_port(graph, graph.find(instance.pins[other][0]), TEST_MODE_PORT):
+            return None
+        return graph.outputs.get((instance.name, "X"))
+
     def next_stop(self, graph, net):
         """The one scan input that a chain net reaches through repeaters, with the inversions on the way."""
         stops = []
@@ -100,6 +127,8 @@ class Tracer:
                             stops.append(("block", instance, pin, inverted))
                     elif self.cells.get(instance.master, {}).get("flop") and pin == "SCD":
                         stops.append(("flop", instance, inverted))
+                    elif self.test_gate(graph, instance, pin) is not None:
+                        following.append((self.test_gate(graph, instance, pin), inverted))
                     elif self.repeater(instance.master):
                         output = [name for name, kind in self.cells[instance.master]["directions"].items() if kind == "output"][0]
                         target = graph.outputs.get((instance.name, output))

@@ -44,3 +44,15 @@ set_input_delay {*}$core -max 20.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
 set_output_delay {*}$core -max 20.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
+
+# ring and core crossings
+# Every chain stays in one clock domain, so no shift path crosses between the clocks. The
+# functional crossings capture nothing while scan_en holds every register on its scan input, and
+# keep a bound of one shift period.
+set_max_delay 50 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# hold does not apply to a crossing that captures nothing in shift
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# the same bound from core_clk to ring_clk
+set_max_delay 50 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# hold does not apply to a crossing that captures nothing in shift
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

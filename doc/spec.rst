@@ -581,7 +581,11 @@ delay (2.9 ns outside plus the top's port buffer and wire), other inputs
 A register-to-register stage holds about 5.45 ns of underated logic
 ((7.142 - 0.2 - 0.34) / 1.11 - 0.45), so every multiply is split over at
 least two registers, and the SRAM read data (5.8 to 6.0 ns after the clock
-with the derate) go straight into their capture registers.
+with the derate) go straight into their capture registers. Those registers
+are set beside the read-data pins after global placement, and any buffer that
+the placer put between pin and register is taken out: left where the placer
+pulled them, toward the logic they feed, they got strings of buffers and
+missed setup by up to 0.65 ns.
 
 Scan and clock gating
 ---------------------
@@ -591,5 +595,6 @@ Every flip-flop is a scan flip-flop. The partition has 5 chains
 5k+4 carry the chains of partition k, bits 20 to 24 the top's core_clk
 chains and bit 25 its ring_clk chain. Every chain stays in one clock domain,
 holds at most 1,000 flip-flops and never ends on a synchronizer's first
-stage. Clock gates are ``sg13g2_slgcp_1`` behind ``azeq_clock_gate``, with
+stage or on a register without reset, whose scan output would be unknown
+after reset. Clock gates are ``sg13g2_slgcp_1`` behind ``azeq_clock_gate``, with
 the test enable on scan_en; larger groups get buffers after the gate.

@@ -128,6 +128,21 @@ proc first_stage {inst} {
   return 0
 }
 
+# A register whose reset pin is tied holds an unknown value after reset, and as the last flop of a
+# chain it would leave its scan output unknown in function mode.
+proc reset_at_power_on {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$term getInst] getMaster] getName]]}]
+    }
+  }
+  return [expr {[llength [[$pin getNet] getBTerms]] > 0}]
+}
+
 set strip [expr {round($scan_strip_width * $dbu)}]
 set summary {}
 dict for {root ports} $scan_chains {
@@ -138,13 +153,13 @@ dict for {root ports} $scan_chains {
   set chains [order_chains [dict get $flops $root] $count $strip]
 
   foreach chain $chains {scan_in scan_out} $ports {
-    # no chain may end on the first stage of a synchronizer
+    # no chain may end on the first stage of a synchronizer, or on a register without reset
     set tail [expr {[llength $chain] - 1}]
-    while {$tail >= 0 && [first_stage [lindex $chain $tail]]} {
+    while {$tail >= 0 && ([first_stage [lindex $chain $tail]] || ![reset_at_power_on [lindex $chain $tail]])} {
       incr tail -1
     }
     if {$tail < 0} {
-      error "chain $scan_in holds only synchronizer first stages"
+      error "chain $scan_in holds no register with a reset that is not a synchronizer's first stage"
     }
     set keep [lindex $chain $tail]
     set chain [lreplace $chain $tail $tail]
@@ -184,6 +199,34 @@ foreach line $summary {
   puts $report $line
 }
 close $report
+
+# The top's scan outputs are gated by test_mode, so in function mode they stay 0, as in the RTL,
+# instead of showing the last register of a chain, whose data may come unknown from an unwritten
+# SRAM. The partition's are gated at the top, since its timing view drops arcs that case analysis
+# holds constant, which would leave the top's scan outputs unconstrained.
+if {$scan_out_gate ne ""} {
+  set gated 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set net [$bterm getNet]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] ${name}gate]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm $test_mode_port] getNet]
+    $bterm disconnect
+    set gated_net [odb::dbNet_create $block ${name}gated]
+    [$gate findITerm X] connect $gated_net
+    $bterm connect $gated_net
+    set box [$bterm getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    incr gated
+  }
+  puts "scan outputs: $gated gated by $test_mode_port"
+}
+global_connect
 
 set stage scan_stitch
 source flow/check_layout.tcl

@@ -1,5 +1,7 @@
 include = "signoff/azeq_top.limits.toml"
 design = "design.json"
+# The top holds four partitions' GDS over 8.6 mm2: every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/azeq_top/synth/netlist.v"
@@ -70,3 +72,8 @@ reason = "configuration acknowledge, request level and status toggle, each a sin
 scheme = "qualified"
 from = ["u_sts_core.sts_snapshot"]
 reason = "status snapshot held by the core until acknowledged, copied by the ring on the synchronized status toggle"
+
+# The top is over 10,000 cells: its DRC runs the main rules, as at a release; the partition's
+# own runs include the extra rules on its GDS.
+[decks]
+extra_rules = false

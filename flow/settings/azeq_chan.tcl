@@ -48,6 +48,9 @@ set scan_chains {
   core_clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4]}
 }
 set max_chain_length 1000
+# scan outputs gated by test_mode; the partition's are gated at the top
+set test_mode_port test_mode
+set scan_out_gate ""
 set scan_strip_width 20.0
 set sync_first_stages {*_sync.stage1*}
 
@@ -59,7 +62,9 @@ set timing_driven 1
 set routability_driven 1
 # the partition gains about 1.2 ns from setup repair at placement
 set placement_setup_repair 1
-set setup_margin 0.0
+# Sign-off extracts at maximum RC, 12% above the flow's rules: the partition lost 0.09 ns of setup
+# between the flow's final report and sign-off, so repair keeps 0.15 ns in hand.
+set setup_margin 0.15
 
 # clock tree
 set clock_ports {core_clk}

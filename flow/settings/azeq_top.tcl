@@ -58,6 +58,9 @@ set scan_chains {
   ring_clk {scan_in[25] scan_out[25]}
 }
 set max_chain_length 1000
+# scan outputs gated by test_mode; the partition's are gated at the top
+set test_mode_port test_mode
+set scan_out_gate sg13g2_and2_1
 set scan_strip_width 20.0
 set sync_first_stages {*_sync.stage1*}
 
@@ -69,7 +72,9 @@ set timing_driven 1
 set routability_driven 1
 # the router's setup repair at placement left the top worse (see the place stage)
 set placement_setup_repair 0
-set setup_margin 0.0
+# Sign-off extracts at maximum RC, 12% above the flow's rules: the partition lost 0.09 ns of setup
+# between the flow's final report and sign-off, so repair keeps 0.15 ns in hand.
+set setup_margin 0.15
 
 # clock tree
 set clock_ports {core_clk ring_clk}
