@@ -101,6 +101,19 @@ signoff-chan: $(CHAN_FINAL)
 signoff-top: $(TOP_FINAL)
 	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_top
 
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, trunk report
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: route $(PARTITION_VIEWS) $(TOP_VIEWS)
+	@for level in azeq_chan azeq_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef \
+	    $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$$level.*.lib \
+	    constraints/$$level.func.sdc constraints/$$level.shift.sdc $(BUILD)/$$level/reports/trunks.rpt \
+	    $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@ls -l $(HANDOFF)/*
+
 clean:
 	rm -rf $(BUILD)/azeq_chan $(BUILD)/azeq_top $(BUILD)/stamps $(BUILD)/ci $(BUILD)/signoff
 

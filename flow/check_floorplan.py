@@ -343,8 +343,23 @@ def main():
     first_stages = tcl_list(settings["sync_first_stages"])
     chained = set()
     figures["chains"] = {}
+    test_gate = settings.get("scan_out_gate") or None
+    test_port = settings.get("test_mode_port")
+    def from_test_port(net):
+        for _ in range(12):
+            if net is None:
+                return False
+            if ("PIN", test_port) in loads.get(net, []):
+                return True
+            driver = [(i, p) for i, p in loads.get(net, []) if p in ("X", "Y")
+                      and REPEATERS.match(placed["components"].get(i, {}).get("master", ""))]
+            if not driver:
+                return False
+            net = (drives.get((driver[0][0], "A")) or [None])[0]
+        return False
+
     def next_stage(net):
-        """The scan flop or scan_out port that a net reaches, through repeaters only."""
+        """The scan flop or scan_out port that a net reaches, through repeaters and the test_mode gate."""
         frontier = [net]
         for _ in range(12):
             found, spread = [], []
@@ -357,6 +372,8 @@ def main():
                         found.append(instance)
                     elif pin == "A" and REPEATERS.match(master):
                         spread += drives.get((instance, "X"), []) + drives.get((instance, "Y"), [])
+                    elif pin == "A" and master == test_gate and from_test_port((drives.get((instance, "B")) or [None])[0]):
+                        spread += drives.get((instance, "X"), [])
             if found:
                 return (found[0], None)
             frontier = spread

@@ -89,6 +89,24 @@ $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.%.lib: \
 	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_chan/logs/abstract_$*.log 2>&1 \
 	  || { tail -25 $(LAYOUT_BUILD)/azeq_chan/logs/abstract_$*.log; false; }
 
+# the top's views for the chip, one session a corner
+TOP_VIEWS := $(addprefix $(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.,lef slow.lib fast.lib typ.lib)
+.SECONDARY: $(TOP_VIEWS)
+
+$(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.lef $(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.slow.lib &: \
+    $(call stamp,$(LAYOUT_BUILD)/azeq_top/final.odb flow/abstract.tcl $(call level_files,azeq_top))
+	@echo "layout azeq_top views slow"
+	@LEVEL=azeq_top CORNER=slow BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_top_SDC) \
+	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_top/logs/abstract_slow.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/azeq_top/logs/abstract_slow.log; false; }
+
+$(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.%.lib: \
+    $(call stamp,$(LAYOUT_BUILD)/azeq_top/final.odb flow/abstract.tcl $(call level_files,azeq_top))
+	@echo "layout azeq_top views $*"
+	@LEVEL=azeq_top CORNER=$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_top_SDC) \
+	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_top/logs/abstract_$*.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/azeq_top/logs/abstract_$*.log; false; }
+
 # placed levels, their pictures and the floorplan check
 CHAN_PLACED_DEF := $(LAYOUT_BUILD)/azeq_chan/place.def
 CHAN_PLACED_NETLIST := $(LAYOUT_BUILD)/azeq_chan/place.v

@@ -20,3 +20,10 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 if {[llength $unmatched] > 0} {
   error "constraints match nothing: [join $unmatched {, }]"
 }
+
+# Repair pads the output streams' hold beyond the constraints. Judged flat, the partitions'
+# registers put the mean clock arrival that the port budgets count from up to 0.55 ns later than
+# the level's own registers do.
+if {$output_hold_pad > 0} {
+  set_output_delay {*}[at_mean_arrival $output_hold_clock] -min [expr {-$output_hold_pad}] [get_ports $output_hold_ports]
+}

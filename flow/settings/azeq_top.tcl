@@ -86,6 +86,10 @@ set root_reach 100.0
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.05
 set balance_rounds 12
+# output streams get hold margin for the partitions' registers, judged flat
+set output_hold_pad 0.6
+set output_hold_clock core_clk
+set output_hold_ports {out0_* out1_* out2_* out3_*}
 set hold_margin 0.1
 
 # routing
