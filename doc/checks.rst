@@ -60,8 +60,9 @@ bit before each rising edge. The chain length is the number of clocks after
 which the leading one appears. The whole pattern must follow it unchanged,
 and no bit may be unknown once the zeros have passed through. Separately,
 ``checks/scan_chains.py`` traces each chain through the netlist from
-``scan_in`` to ``scan_out`` (through buffers and through the partition's
-netlist at the top), and the simulated length must equal the traced count.
+``scan_in`` to ``scan_out`` (through buffers, through the top's gates that hold each scan
+output at 0 unless ``test_mode`` is 1, and through the partition's netlist at
+the top), and the simulated length must equal the traced count.
 
 Reset and unknown outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -39,7 +39,7 @@ if {[llength $reset_loads] > 0} {
     set driver [lindex [lmap term [[$input getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
   }
   set branch [odb::dbInst_create $block [[ord::get_db] findMaster $reset_branch_buffer] partition_reset_branch]
-  set branch_net [odb::dbNet_create $block partition_reset_branch]
+  set branch_net [odb::dbNet_create $block partition_reset_branch_net]
   [$branch findITerm A] connect [$driver getNet]
   [$branch findITerm X] connect $branch_net
   foreach load $reset_loads {
