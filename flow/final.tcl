@@ -24,5 +24,5 @@ source flow/report.tcl
 source flow/clock_report.tcl
 
 # limits with scan_en free, as sign-off judges the slew of its tree
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $repair_free_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_limits_scan_free.rpt

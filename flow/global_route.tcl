@@ -68,7 +68,7 @@ strengthen_clock_drivers -global_routing $clock_slew_target 3
 # their slew limit, and mending the slew then broke hold, so hold is repaired once more behind it.
 # scan_en is held at 0 in function, which hides its tree from the repair: it is freed for the
 # first slew repair, since sign-off judges its slew on extracted wires.
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $repair_free_ports]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 source flow/read_constraints.tcl
 repair_timing -setup -setup_margin $setup_margin

@@ -54,7 +54,7 @@ if {[llength $reset_loads] > 0} {
 
 # scan_en is held at 0 in function, which would leave its net unbuffered: free it for the repair
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $repair_free_ports]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 source flow/read_constraints.tcl
 global_connect

@@ -22,8 +22,8 @@ if {[llength $unmatched] > 0} {
 }
 
 # Repair pads the output streams' hold beyond the constraints. Judged flat, the partitions'
-# registers put the mean clock arrival that the port budgets count from up to 0.55 ns later than
-# the level's own registers do.
+# registers put the mean clock arrival that the port budgets count from later than the level's own
+# registers do, and output hold missed by 0.233 ns there.
 if {$output_hold_pad > 0} {
   set_output_delay {*}[at_mean_arrival $output_hold_clock] -min [expr {-$output_hold_pad}] [get_ports $output_hold_ports]
 }

@@ -212,16 +212,25 @@ if {$scan_out_gate ne ""} {
     }
     set name [regsub -all {[][]} [$bterm getName] _]
     set net [$bterm getNet]
+    $bterm disconnect
+    $net rename ${name}ungated
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] ${name}gate]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [[$block findBTerm $test_mode_port] getNet]
-    $bterm disconnect
     set gated_net [odb::dbNet_create $block ${name}gated]
     [$gate findITerm X] connect $gated_net
-    $bterm connect $gated_net
+
+    # the port keeps a buffer of its own
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${name}buffer]
+    [$buffer findITerm A] connect $gated_net
+    set port_net [odb::dbNet_create $block ${name}port]
+    [$buffer findITerm X] connect $port_net
+    $bterm connect $port_net
     set box [$bterm getBBox]
-    $gate setLocation [$box xMin] [$box yMin]
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+    }
     incr gated
   }
   puts "scan outputs: $gated gated by $test_mode_port"

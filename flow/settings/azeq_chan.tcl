@@ -51,6 +51,8 @@ set max_chain_length 1000
 # scan outputs gated by test_mode; the partition's are gated at the top
 set test_mode_port test_mode
 set scan_out_gate ""
+# held by case analysis in both modes, so freed for the slew repairs
+set repair_free_ports $scan_enable_port
 set scan_strip_width 20.0
 set sync_first_stages {*_sync.stage1*}
 

@@ -61,6 +61,9 @@ set max_chain_length 1000
 # scan outputs gated by test_mode; the partition's are gated at the top
 set test_mode_port test_mode
 set scan_out_gate sg13g2_and2_1
+# held by case analysis in both modes, so freed for the slew repairs
+# test_mode also feeds the scan output gates and the partitions, at 1.1 ns of slew unrepaired
+set repair_free_ports [list $scan_enable_port $test_mode_port]
 set scan_strip_width 20.0
 set sync_first_stages {*_sync.stage1*}
 
@@ -79,7 +82,8 @@ set setup_margin 0.15
 # clock tree
 set clock_ports {core_clk ring_clk}
 set cts_cluster_size 8
-set cts_max_skew 0.25
+# at 0.25 the top's own registers spread over 0.66 ns, and 0.71 ns judged flat
+set cts_max_skew 0.15
 set clock_slew_target 0.32
 set clock_root_buffer sg13g2_buf_16
 set root_reach 100.0
@@ -87,7 +91,7 @@ set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.05
 set balance_rounds 12
 # output streams get hold margin for the partitions' registers, judged flat
-set output_hold_pad 0.6
+set output_hold_pad 0.35
 set output_hold_clock core_clk
 set output_hold_ports {out0_* out1_* out2_* out3_*}
 set hold_margin 0.1
@@ -97,7 +101,8 @@ set trunk_rule clock_trunk
 set trunk_layers Metal4-TopMetal1
 set trunk_min_length 40.0
 set route_top_layer TopMetal1
-set routed_hold_margin 0.02
+# 0.02 left four scan-input hold paths at -0.014 ns at sign-off's fast corner
+set routed_hold_margin 0.05
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks
 # carry both banks' pins on it, and at 0.5 they overflowed at their mouths by some 800 tracks.
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
