@@ -4,12 +4,13 @@ set spef $::env(SPEF)
 file mkdir [file dirname $spef]
 
 read_db $build/$stage.odb
-source $rc_script
+read_wire_model
 
 # a routed level is extracted, a placed one is estimated from where its cells stand
 if {$stage eq "place"} {
   estimate_parasitics -placement -spef_file $spef
 } else {
+  use_kit_resistance
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $spef
 }

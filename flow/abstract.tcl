@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/final.odb
-source $rc_script
+read_wire_model
 file mkdir $build/abstract
 
 # the model is written without the driving cells, which name the slow library
@@ -16,7 +16,10 @@ close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+use_kit_resistance
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/abstract/$level.$corner.spef
+read_spef $build/abstract/$level.$corner.spef
 
 write_timing_model -library_name ${level}_$corner $build/abstract/$level.$corner.lib
 if {$corner eq $placement_corner} {

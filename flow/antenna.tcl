@@ -2,7 +2,7 @@ set repair_stage 1
 source flow/load.tcl
 read_db $build/global_route.odb
 set_dont_use $dont_use_cells
-source $rc_script
+read_wire_model
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

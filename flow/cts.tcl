@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/clock_nets.tcl
 read_db $build/place.odb
 set_dont_use $dont_use_cells
-source $rc_script
+read_wire_model
 source flow/read_constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

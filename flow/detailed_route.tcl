@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/clock_nets.tcl
 read_db $build/antenna.odb
 set_dont_use $dont_use_cells
-source $rc_script
+read_wire_model
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,6 +15,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # The last hold and slew misses show only on extracted wires. scan_en is freed here too, so its
 # tree's slew is judged on them: it reached 0.945 ns against 0.8 at sign-off while held at 0.
 unset_case_analysis [get_ports $repair_free_ports]
+use_kit_resistance
 repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer
 
 write_db $build/detailed_route.odb

@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/clock_nets.tcl
 read_db $build/fill.odb
 set_dont_use $dont_use_cells
-source $rc_script
+read_wire_model
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 
@@ -18,8 +18,10 @@ write_verilog -remove_cells $fill_cells $build/final.v
 check_antennas -report_file $build/reports/final_antenna.rpt
 detailed_route -check_only -output_drc $build/reports/final_drc.rpt -verbose 1
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+use_kit_resistance
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 source flow/report.tcl
 source flow/clock_report.tcl
 

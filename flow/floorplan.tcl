@@ -3,7 +3,7 @@ source flow/load.tcl
 read_verilog $::env(NETLIST)
 link_design $level
 set_dont_use $dont_use_cells
-source $rc_script
+read_wire_model
 source flow/read_constraints.tcl
 
 set block [ord::get_db_block]
