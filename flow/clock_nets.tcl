@@ -146,6 +146,7 @@ proc balance_partitions {estimate} {
   if {$own eq ""} {
     error "no $corner latency in the partition's clock report"
   }
+  set own [expr {$own + $::partition_context_latency}]
   set pins [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $::partitions ? [get_pins [$inst getName]/core_clk] : [continue]}}]
 
   # loads that lead to the top's own registers, off the partitions' way from the port

@@ -87,6 +87,9 @@ set cts_max_skew 0.15
 set clock_slew_target 0.32
 set clock_root_buffer sg13g2_buf_16
 set root_reach 100.0
+# Judged flat, the partitions' registers come 0.19 ns later than their own run reports, since
+# the top's tree drives their clock pins with a slower edge than the partition's own port.
+set partition_context_latency 0.19
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.05
 set balance_rounds 12
