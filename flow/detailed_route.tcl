@@ -16,7 +16,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 # tree's slew is judged on them: it reached 0.945 ns against 0.8 at sign-off while held at 0.
 unset_case_analysis [get_ports $repair_free_ports]
 use_kit_resistance
-repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer
+repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args
 
 write_db $build/detailed_route.odb
 write_def $build/detailed_route.def

@@ -84,7 +84,8 @@ set clock_ports {core_clk ring_clk}
 set cts_cluster_size 8
 # at 0.25 the top's own registers spread over 0.66 ns, and 0.71 ns judged flat
 set cts_max_skew 0.15
-set clock_slew_target 0.32
+# sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns at the slow one
+set clock_slew_target 0.22
 set clock_root_buffer sg13g2_buf_16
 set root_reach 100.0
 # Judged flat, the partitions' registers come 0.19 ns later than their own run reports, since
@@ -105,6 +106,8 @@ set trunk_layers Metal4-TopMetal1
 set trunk_min_length 40.0
 set route_top_layer TopMetal1
 # 0.02 left four scan-input hold paths at -0.014 ns at sign-off's fast corner
+# the slew repair after routing keeps the same margin as the earlier repairs
+set routed_design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin]
 set routed_hold_margin 0.05
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks
 # carry both banks' pins on it, and at 0.5 they overflowed at their mouths by some 800 tracks.
