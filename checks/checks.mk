@@ -111,7 +111,7 @@ FLAT_CORNERS := slow fast
 FLAT_SPEF_SOURCE ?= signoff
 
 ifeq ($(CHECK_STAGE)$(FLAT_SPEF_SOURCE),finalsignoff)
-flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+flat_spef = $(FLAT_DIR)/signoff/$(1).$(2).spef
 FLAT_TOP_NETLIST := $(TOP_CHECK_NETLIST)
 FLAT_CHAN_NETLIST := $(CHAN_CHECK_NETLIST)
 else
@@ -122,6 +122,15 @@ endif
 
 FLAT_SPEFS := $(sort $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,azeq_top,$(corner)) $(call flat_spef,azeq_chan,$(corner))))
 FLAT_OWN := $(filter $(FLAT_DIR)/%,$(FLAT_SPEFS) $(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST))
+
+# sign-off names its extraction by the corner's library
+$(FLAT_DIR)/signoff/%.slow.spef: checks-always
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $(BUILD)/signoff/$*/parasitics/slow_1p08V_125C.spef) $@
+
+$(FLAT_DIR)/signoff/%.fast.spef: checks-always
+	@mkdir -p $(@D)
+	ln -sfn $(abspath $(BUILD)/signoff/$*/parasitics/fast_1p32V_m40C.spef) $@
 
 # each level's parasitics and netlist are written from one database
 $(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).spef $(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).v: checks/parasitics.tcl checks-always
