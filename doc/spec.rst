@@ -541,7 +541,9 @@ Metal5 to the east column and climbs it on Metal4, with its delay set to the
 partition pin arrival plus the partition's own insertion delay. The tree
 builder counts that internal delay only in part, so balancing buffers are put
 in front of the earlier side, once after the tree is built and again after
-global routing, which moves the arrivals by up to 0.5 ns. Trunks (all
+global routing, which moves the arrivals by up to 0.5 ns. The partitions' registers
+count with their own clock latency plus 0.19 ns, which their clock pins add
+when the top's tree drives them, as judged flat. Trunks (all
 nets but leaf nets) are routed at double width and double spacing, with at
 least 90% of each trunk's length on Metal4 and above. Insertion delay is at
 most 5.1 ns from the clock port and skew at most 0.7 ns over all core_clk
@@ -586,6 +588,13 @@ are set beside the read-data pins after global placement, and any buffer that
 the placer put between pin and register is taken out: left where the placer
 pulled them, toward the logic they feed, they got strings of buffers and
 missed setup by up to 0.65 ns.
+
+The layout flow estimates and extracts wires with the resistance of the
+kit's technology LEF (20 ohms a cut on Via1 to Via4), not the platform's wire
+model, whose vias are ten times lower. The top's repair after routing holds
+data slew to 0.7 ns, which leaves room for sign-off's maximum-RC corner, and
+its clock tree is evened out to 0.22 ns at the slow corner, since register
+clock pins must stay under 150 ps at the typical corner.
 
 Scan and clock gating
 ---------------------

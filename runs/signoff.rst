@@ -1,0 +1,265 @@
+Sign-off runs
+=============
+
+Each run is a whole ``signoff run`` of one level's configuration, in both
+modes at every corner, on the layout of the named flow commit built from a
+clean folder. The figures of the runs with ``--record`` are in
+``signoff.csv``, which the command writes.
+
+sign-off-chan-1
+---------------
+
+Partition, layout flow of commit 023a63f, 20 minutes with 12 cores::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 8 pins over; worst u_fft.u_clock_gate_middle.u_cell/SCE 0.9453 ns (at most 0.8)
+        fail slew/shift/slow_1p08V_125C: 8 pins over; worst u_fft.u_clock_gate_middle.u_cell/SCE 0.9453 ns (at most 0.8)
+  SIGNOFF FAIL azeq_chan (not signed off): 26 passed; failed: electrical; open: mutants
+
+Setup slack was +0.027 ns and hold +0.068 ns. The scan enable tree had been
+repaired while the functional constraints held it at 0. The flow now frees
+it for the routed repairs (record route-2).
+
+sign-off-chan-2
+---------------
+
+Partition, layout of the flow after the scan enable fix and before the setup
+margin. Stopped after the timing checks, since the layout was to change::
+
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        41 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -0.056496 ns (at least 0), u_correct.factor_real[2]$_DFF_PN0_/Q to u_correct.part_imag_low[25]$_DFF_PN0_/D; 7 of 8985 endpoints miss, by 0.259 ns in all
+
+The flow had ended at +0.034 ns with its nominal extraction. Repair now keeps
+0.15 ns of setup in hand (record route-2).
+
+sign-off-chan-3
+---------------
+
+Partition, layout flow of commit e314bec (the partition is unchanged by the
+later top-only output hold setting, byte for byte), 24 minutes with 11 cores,
+recorded::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  mutants      1 of 2 items passed
+        fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+  SIGNOFF OPEN azeq_chan (not signed off): 27 passed; open: mutants
+
+========================== ===========
+figure                     value
+========================== ===========
+setup slack                +0.232 ns
+hold slack                 +0.082 ns
+clock latency              1.455 ns
+clock skew                 0.311 ns
+clock slew                 86 ps
+power (workload)           75.1 mW
+static IR drop             0.11%
+DRC markers                0
+cells placed               38,725
+utilization (sign-off's)   56.1%
+line and branch coverage   98.8%, 98.9%
+========================== ===========
+
+The only open item is the draw of all mutants (see ``signoff/pending``).
+
+sign-off-top-1
+--------------
+
+Top, layout flow of commit 7613798, 11 minutes with 10 cores, recorded.
+DRC, LVS, IR drop, power, the bench, mutants, crossings and setup passed::
+
+  FAIL  structure    4 of 6 items passed
+        fail loop: 11 combinational loops not listed under [[allow]] what = "loop": (output333), (output335), (output338), (output339), (output340) and 6 more
+        fail drivers: 11 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[10], scan_out[12], scan_out[15], scan_out[16], scan_out[17] and 6 more
+  FAIL  electrical   16 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 7 pins over; worst u_chan1/test_mode 1.135 ns (at most 0.7512), antenna_u_chan1_test_mode/A 1.134 ns (at most 0.8)
+        fail port_buffers: 26 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 21 more
+  FAIL  slack        46 of 48 items passed
+        fail hold/func/fast_1p32V_m40C: -0.013506 ns (at least 0), u_acc.capture_q[144]$_DFF_PP0_/Q to u_acc.sum_q[143]$_DFF_PP0_/SCD; 4 of 9598 endpoints miss, by 0.03573 ns in all
+  FAIL  equiv        6 of 7 items passed
+        fail loops: only in the final netlist: the loop through scan_out[4], the loop through scan_out[5], ...
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  levels       0 of 1 items passed
+  SIGNOFF FAIL azeq_top (not signed off): 24 passed; failed: equiv, rtl, structure, slack, electrical; open: levels
+
+Causes and fixes, all in the flow:
+
+* The scan output gates of the top took the port's net, which keeps the
+  port's name, so the netlist that sign-off writes from the DEF tied the
+  gate's input to the port itself: the loops, the fighting drivers and the
+  equivalence failure. The net is now renamed before the gate takes it.
+* The gate drove the port directly. A port buffer now follows it.
+* ``test_mode`` now also feeds 26 gates, and while both modes hold it
+  constant no repair saw its 1.1 ns of slew. It is freed for the slew
+  repairs, as ``scan_en`` is.
+* Four scan-input hold paths in the accumulator missed by up to 14 ps at
+  the fast corner. The top's repair after detailed routing now keeps 0.05 ns
+  of hold in hand instead of 0.02 ns.
+
+The flat timing check on the same layout found the core_clk skew at 0.708 ns
+against 0.7 ns. The top's tree is now built with a skew target of 0.15 ns
+(0.25 before), and the output hold margin of the repairs is 0.35 ns (0.6
+before, which pushed the output streams past their setup budget once the tree
+was tighter). On a trial build with those settings the flat check passed
+(record route-2).
+
+sign-off-top-2
+--------------
+
+Top, layout flow of commit aac1b8c. Structure, equivalence, crossings,
+power, routing and the gate-level bench passed; the run was stopped before
+DRC and LVS, since the layout was to change::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 7 pins over; worst rebuffer10535/A 0.9266 ns (at most 0.8), u_cfg_core.fit_enable$_DFF_PP1_/D 0.9188 ns (at most 0.8)
+  FAIL  slack        46 of 48 items passed
+        fail hold/func/fast_1p32V_m40C: -0.081786 ns (at least 0), u_ring.config_high_q[219]$_DFF_PP0_/Q to u_ring.chain_q[218]$_DFF_PP0_/SCD; 161 of 9598 endpoints miss, by 6.197 ns in all
+
+The flow had reported +0.054 ns of hold and no slew miss. The capture clock
+of the worst path ran through a clock trunk that sign-off extracted at
+794 ohms and the flow at 125: the platform's wire model sets the vias at 2
+ohms a cut, where the kit's technology LEF gives 20 (Via1 to Via4), and the
+flow's extraction read the model's values. The flow now gives every layer
+its LEF resistance before each extraction (733 ohms on that trunk), and
+extracts as sign-off does, without the router's own timing shortcut.
+
+sign-off-chan-4
+---------------
+
+Partition, layout flow of commit 6837713 (the flow's estimates and
+extraction with the LEF's resistances; the partition is the same, byte for
+byte, at commit 23f0522), 24 minutes with 8 cores, recorded::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  mutants      1 of 2 items passed
+        fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+  SIGNOFF OPEN azeq_chan (not signed off): 27 passed; open: mutants
+
+========================== ===========
+figure                     value
+========================== ===========
+setup slack                +0.135 ns
+hold slack                 +0.090 ns
+clock latency              1.446 ns
+clock skew                 0.409 ns
+port skew                  0.223 ns
+clock slew                 91 ps
+power (workload)           75.3 mW
+static IR drop             0.12%
+DRC markers                0
+cells placed               38,483
+utilization (sign-off's)   56.0%
+line and branch coverage   98.8%, 98.9%
+========================== ===========
+
+The setup slack is 0.15 ns less than the flow's +0.281 ns: the flow's
+extraction is nominal, and sign-off's slow corner takes 12% more capacitance.
+
+sign-off-top-3
+--------------
+
+Top, layout flow of commit 23f0522 over the partition of sign-off-chan-4,
+12 minutes with 10 cores, recorded::
+
+  PASS  slack        48 of 48 items passed
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst load_slew16345/A 0.8215 ns (at most 0.8), hold15589/X 0.8088 ns (at most 0.8)
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/typ_1p20V_25C: 161.55 ps (at most 150), u_ring.config_low_q[3]$_DFF_PP0_/CLK; 1 of 4726 pins over
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  levels       0 of 1 items passed
+        fail azeq_chan: build/signoff/azeq_chan/report.json says OPEN [open: listed at the block's level]
+  SIGNOFF FAIL azeq_top (not signed off): 27 passed; failed: clocks, electrical; open: levels
+
+========================== ===========
+figure                     value
+========================== ===========
+setup slack                +0.281 ns
+hold slack                 +0.046 ns
+clock latency              2.623 ns
+clock skew                 0.547 ns
+port skew                  0.422 ns
+clock slew (typical)       162 ps
+power (workload)           354.4 mW
+static IR drop             0.31%
+DRC markers                0
+cells placed               42,679
+line and branch coverage   99.1%, 98.4%
+mutants                    29 of 30, control 20 of 20
+========================== ===========
+
+The power includes each partition at the 75.3 mW of its own run. The two data
+pins are 1% and 3% over the slew limit at maximum RC: the repair after routing
+ran without the margin of the earlier repairs. The clock pin is a ring_clk
+leaf; the tree was evened out to 0.32 ns at the slow corner, and sign-off
+holds clock pins to 150 ps at the typical corner, about 0.23 ns slow.
+
+sign-off-top-4
+--------------
+
+Top, layout flow of commit fd65ee1 over the partition of sign-off-chan-4,
+13 minutes with 12 cores, recorded::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 3 pins over; worst rebuffer4292/A 0.8071 ns (at most 0.8), u_out1.out_tlast$_DFF_PP0_/SCD 0.8051 ns (at most 0.8)
+  PASS  slack        48 of 48 items passed
+  PASS  clocks       16 of 16 items passed
+  SIGNOFF FAIL azeq_top (not signed off): 28 passed; failed: electrical; open: levels
+
+Setup slack was +0.530 ns, hold +0.070 ns, clock skew 0.519 ns and the
+clock slew at the typical corner 102 ps. The three pins passed the flow's
+nominal extraction. The routed repair of the top now holds data slew to
+0.7 ns (commit 638f41b).
+
+sign-off-top-5
+--------------
+
+Top, layout flow of commit 638f41b over the partition of sign-off-chan-4,
+10 minutes with 12 cores, recorded. This run and sign-off-chan-4 are the
+figures of the README::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        48 of 48 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  levels       0 of 1 items passed
+        fail azeq_chan: build/signoff/azeq_chan/report.json says OPEN [open: listed at the block's level]
+  SIGNOFF OPEN azeq_top (not signed off): 29 passed; open: levels
+
+========================== ===========
+figure                     value
+========================== ===========
+setup slack                +0.530 ns
+hold slack                 +0.070 ns
+clock latency              2.544 ns
+clock skew                 0.519 ns
+port skew                  0.369 ns
+clock slew (typical)       102 ps
+power (workload)           354.9 mW
+static IR drop             0.31%
+DRC markers                0
+cells placed               44,553
+line and branch coverage   99.1%, 98.4%
+mutants                    29 of 30, control 20 of 20
+========================== ===========
+
+The only open item is the partition's, which the top's ``levels`` check
+carries up. DRC ran the kit's main rules (``extra_rules = false`` at over
+10,000 cells); the partition's own runs include the extra rules on its GDS.

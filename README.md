@@ -1,0 +1,106 @@
+# Rosefinch-AZEQ
+
+Rosefinch-AZEQ is the four-channel azimuth equalizer of an HRWS SAR receiver.
+Each receive channel runs through a 256-point pipelined FFT into Doppler and is
+multiplied by a correction, a complex gain times a phase ramp linear in
+Doppler. The top accumulates the cross-spectra of channels 1 to 3 against
+channel 0 over 64-line bursts, fits gain, phase and phase slope on alternate
+bursts, and hands the smoothed corrections back. It is built on IHP SG13G2 for
+long-life use (slow corner, 125 C, end-of-life derate) at 140 MHz, as four
+copies of the hardened partition `azeq_chan` under the top `azeq_top`, with 13
+two-port 256x32 SRAMs.
+
+![Routed top](runs/pictures/azeq_top_final.png)
+
+The design is **not signed off**. Both levels are routed to GDS and have been
+through the whole sign-off in both modes at every corner. The open items are
+listed in `signoff/pending` and in the table below.
+
+## Targets
+
+Figures come from the layout of commit 638f41b (runs route-2 and
+sign-off-chan-4 and sign-off-top-5 in `runs/`, recorded in `runs/signoff.rst`). Sign-off figures are
+its own, at the slow corner with maximum RC for setup and the fast corner with
+minimum RC for hold. The SRAMs are timed by the kit's Liberty views.
+
+| target | required | measured | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | partition OPEN (27 passed; mutants 73%, at least 85%, open); top OPEN (29 passed; carries the partition's open item) | sign-off-chan-4, sign-off-top-5 |
+| core_clk setup, slow 1.08 V 125 C, 5% OCV + 6% end of life | slack ≥ 0 at 7.142 ns | partition +0.135 ns, top +0.530 ns; flat +0.135 ns | sign-off-chan-4, sign-off-top-5, flat check |
+| hold, slow and fast | slack ≥ 0 | partition +0.090 ns, top +0.070 ns; flat +0.075 ns | as above |
+| modes: functional, scan shift at 20 MHz; ring_clk 20 MHz asynchronous | both modes timed | both modes pass setup and hold at every corner | as above |
+| uncertainty 0.2 ns setup, 50 ps hold; I/O delays 2.9, 3.6, 20 ns | in the constraints | sign-off's sdc and constraint checks pass | as above |
+| max transition | 0.8 ns data, 0.4 ns clock | electrical passes at both levels; clock pins 91 ps and 102 ps at typical | as above |
+| clock trunks at double width and spacing, 90% on Metal4 and above | every trunk | 149 partition trunks, lowest 97.0%; 260 top trunks, lowest 95.1% | trunk report, route-2i |
+| insertion delay from the clock pin, skew, judged flat | ≤ 5.1 ns, ≤ 0.7 ns | 3.123 ns, 0.556 ns | flat check, route-2i |
+| latency in to out, equal on all channels | ≤ 288 cycles, spread 0 | 279 cycles, spread 0 | bench, sign-off-top-5 |
+| cycles per line | 256 | 256 | bench, sign-off-top-5 |
+| fit, last tap to new parameters | ≤ 12,288 cycles | 10,975 cycles | bench, sign-off-top-5 |
+| starting utilization | 53% partition, 52% top | 53.0%, 52.0% | floorplan check, route-2i |
+| plain channels between partitions | ≤ 30 um | 30.00 um | partition channel check, route-2i |
+| static IR drop per rail | ≤ 3% (2.0% partition, 1.0% top) | 0.12% partition, 0.31% top | sign-off-chan-4, sign-off-top-5 |
+| outline | about 1.7:1 | 1.703:1 | floorplan check, route-2i |
+| DRC and LVS | clean | clean at both levels (the top with the kit's main rules) | sign-off-chan-4, sign-off-top-5 |
+| scan shift through every chain | every chain | 5 partition chains, 26 top chains pass | scan shift check, route-2i |
+| no unknown control output after reset | none | RTL and routed netlists pass | reset check, route-2i |
+
+Workload power is 75.3 mW per partition and 354.9 mW for the top with its
+four partitions, at the typical corner (sign-off-top-5).
+
+## Outline
+
+Measured by the floorplan check (`flow/check_floorplan.py`) on the placed
+DEF. Utilization is the synthesized cell area with scan flip-flops plus
+macros over the placeable core, at the start and after placement.
+
+| level | die (um) | core (um) | placeable core (um) | utilization start / placed |
+|---|---|---|---|---|
+| `azeq_chan` | 2,772.00 x 520.00 | 2,767.20 x 514.08 | 2,767.20 x 514.08 | 53.0% / 55.2% |
+| `azeq_top` | 3,831.36 x 2,250.00 (1.703:1) | 3,826.56 x 2,241.54 | column 886.56 x 2,241.54 | 52.0% / 56.0% |
+
+## Use
+
+The one test command, which CI runs, is
+
+    make test
+
+It runs the model's tests, the sign-off checks of the sources, bench and
+mutants at both levels, synthesis and placement of the partition with its
+constraint, macro and supply checks, equivalence of the placed partition with
+its RTL, the early sign-off of both levels and the floorplan check with its
+fault case, and prints the count of steps passed and failed. It needs the
+installed `signoff` command, which is the project's sign-off, and the tools
+named in [tools/README.rst](tools/README.rst), which also says which tool runs
+each step.
+
+Other targets:
+
+| target | does |
+|---|---|
+| `make synth` | synthesis of both levels |
+| `make route` | both levels to GDS, with trunk reports and pictures |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF, SDC and trunk report of both levels in `build/handoff/` |
+| `make signoff` | builds every level, runs the whole sign-off of each, then the project's own checks |
+| `make checks CHECK_STAGE=final` | scan shift, four-state reset, flat timing and partition channel checks (`doc/checks.rst`) |
+| `make checks-faults` | the same checks on faulty inputs, each of which must fail |
+| `make bench CASE=NAME` | one testbench case in the simulator |
+| `make cases` | regenerates `tests/cases` from the reference model |
+
+`build/` may be a link to a folder elsewhere, and every result is rebuilt from
+the committed files.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking testbench |
+| `model/` | bit-exact reference model in Python, with its tests and the case generator |
+| `tests/cases/` | bench cases written by the model |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout scripts by stage, their settings and the floorplan check |
+| `checks/` | the project's own checks of what sign-off does not measure |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | sign-off configuration of both levels and the list of open items (`signoff/pending`) |
+| `doc/` | specification, interface, design review, checks |
+| `runs/` | table of runs, their records, report excerpts and layout pictures |
