@@ -74,38 +74,28 @@ endef
 $(eval $(call layout_level,azeq_chan,,))
 $(eval $(call layout_level,azeq_top,$(PARTITION_VIEWS),$(LAYOUT_BUILD)/azeq_chan/final.gds))
 
-# partition views from the routed partition, one session a corner
-$(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.lef $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.slow.lib &: \
-    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/final.odb flow/abstract.tcl $(call level_files,azeq_chan))
-	@echo "layout azeq_chan views slow"
-	@LEVEL=azeq_chan CORNER=slow BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_chan_SDC) \
-	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_chan/logs/abstract_slow.log 2>&1 \
-	  || { tail -25 $(LAYOUT_BUILD)/azeq_chan/logs/abstract_slow.log; false; }
+# a level's abstract and timing views from its routed database, one session a corner
+define level_views
+$(LAYOUT_BUILD)/$(1)/abstract/$(1).lef $(LAYOUT_BUILD)/$(1)/abstract/$(1).slow.lib &: \
+    $$(call stamp,$(LAYOUT_BUILD)/$(1)/final.odb flow/abstract.tcl $$(call level_files,$(1)))
+	@echo "layout $(1) views slow"
+	@LEVEL=$(1) CORNER=slow BUILD_ROOT=$(LAYOUT_BUILD) SDC=$$($(1)_SDC) \
+	  $$(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/$(1)/logs/abstract_slow.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/abstract_slow.log; false; }
 
-$(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.%.lib: \
-    $(call stamp,$(LAYOUT_BUILD)/azeq_chan/final.odb flow/abstract.tcl $(call level_files,azeq_chan))
-	@echo "layout azeq_chan views $*"
-	@LEVEL=azeq_chan CORNER=$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_chan_SDC) \
-	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_chan/logs/abstract_$*.log 2>&1 \
-	  || { tail -25 $(LAYOUT_BUILD)/azeq_chan/logs/abstract_$*.log; false; }
+$(LAYOUT_BUILD)/$(1)/abstract/$(1).%.lib: \
+    $$(call stamp,$(LAYOUT_BUILD)/$(1)/final.odb flow/abstract.tcl $$(call level_files,$(1)))
+	@echo "layout $(1) views $$*"
+	@LEVEL=$(1) CORNER=$$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$$($(1)_SDC) \
+	  $$(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/$(1)/logs/abstract_$$*.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/abstract_$$*.log; false; }
+endef
 
-# the top's views for the chip, one session a corner
+# the partition's views serve the top, and the top's the chip
 TOP_VIEWS := $(addprefix $(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.,lef slow.lib fast.lib typ.lib)
 .SECONDARY: $(TOP_VIEWS)
-
-$(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.lef $(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.slow.lib &: \
-    $(call stamp,$(LAYOUT_BUILD)/azeq_top/final.odb flow/abstract.tcl $(call level_files,azeq_top))
-	@echo "layout azeq_top views slow"
-	@LEVEL=azeq_top CORNER=slow BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_top_SDC) \
-	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_top/logs/abstract_slow.log 2>&1 \
-	  || { tail -25 $(LAYOUT_BUILD)/azeq_top/logs/abstract_slow.log; false; }
-
-$(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.%.lib: \
-    $(call stamp,$(LAYOUT_BUILD)/azeq_top/final.odb flow/abstract.tcl $(call level_files,azeq_top))
-	@echo "layout azeq_top views $*"
-	@LEVEL=azeq_top CORNER=$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_top_SDC) \
-	  $(PNR) -exit flow/abstract.tcl > $(LAYOUT_BUILD)/azeq_top/logs/abstract_$*.log 2>&1 \
-	  || { tail -25 $(LAYOUT_BUILD)/azeq_top/logs/abstract_$*.log; false; }
+$(eval $(call level_views,azeq_chan))
+$(eval $(call level_views,azeq_top))
 
 # placed levels, their pictures and the floorplan check
 CHAN_PLACED_DEF := $(LAYOUT_BUILD)/azeq_chan/place.def
