@@ -10,9 +10,7 @@ read_wire_model
 if {$stage eq "place"} {
   estimate_parasitics -placement -spef_file $spef
 } else {
-  use_kit_resistance
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $spef
+  extract_routed $spef
 }
 if {![file exists $spef] || [file size $spef] == 0} {
   error "no parasitics written to $spef"

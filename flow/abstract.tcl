@@ -16,9 +16,7 @@ close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $model_sdc
-use_kit_resistance
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/abstract/$level.$corner.spef
+extract_routed $build/abstract/$level.$corner.spef
 read_spef $build/abstract/$level.$corner.spef
 
 write_timing_model -library_name ${level}_$corner $build/abstract/$level.$corner.lib

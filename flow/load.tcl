@@ -81,3 +81,10 @@ proc use_kit_resistance {} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
+
+# routed wires extracted with the LEF's resistance into a SPEF
+proc extract_routed {spef} {
+  use_kit_resistance
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+}

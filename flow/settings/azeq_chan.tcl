@@ -79,8 +79,6 @@ set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.05
 set balance_rounds 12
 set output_hold_pad 0.0
-set output_hold_clock core_clk
-set output_hold_ports {}
 set hold_margin 0.1
 
 # routing
