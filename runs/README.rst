@@ -7,38 +7,47 @@ derates and uncertainty unless a row says otherwise. WNS, TNS and hold are in
 ns, overflow is the global placement or global routing overflow, area is the
 level's standard-cell area in um² without macros.
 
-========================= ======= ===================== ========= ======== ======== ======== ======= ====== =========
-run                       commit  stage reached         level     WNS      TNS      hold WNS overflow DRC    area
-========================= ======= ===================== ========= ======== ======== ======== ======= ====== =========
-synth-w16                 b094b16 synthesis             azeq_chan  +0.09    0        n/a      n/a      n/a    487,103
-synth-w14                 b094b16 synthesis (trial W)   azeq_chan  +0.02    0        n/a      n/a      n/a    458,821
-synth-1                   b094b16 synthesis             azeq_chan  +0.11    0        n/a      n/a      n/a    496,786
-synth-1                   b094b16 synthesis             azeq_top   +0.13    0        n/a      n/a      n/a    480,885
-place-1                   b094b16 detailed placement    azeq_chan  +0.188   0        +0.029   0.098    n/a    592,346
-place-1                   b094b16 detailed placement    azeq_top   -0.449   -1.106   -0.633   0.0998   n/a    n/a
-route-1                   a177856 GDS                   azeq_chan  +0.202   0        +0.075   28       0      n/a
-route-1                   a177856 GDS                   azeq_top   +0.040   0        +0.039   292      0      n/a
-route-2a                  023a63f GDS                   azeq_top   -0.517   -0.865   +0.027   n/a      0      n/a
-route-2b                  f8d895a GDS                   azeq_top   +0.057   0        +0.021   n/a      0      n/a
-route-2c                  e314bec GDS                   azeq_chan  +0.283   0        +0.101   29       0      606,164
-route-2c                  e314bec GDS                   azeq_top   +0.229   0        +0.022   886      0      646,719
-route-2d                  7613798 GDS                   azeq_top   +0.431   0        +0.022   n/a      0      n/a
-route-2e                  aac1b8c GDS                   azeq_top   +0.208   0        +0.054   2,843    0      645,954
-route-2f                  6837713 GDS                   azeq_chan  +0.281   0        +0.099   9        0      604,272
-route-2f                  6837713 GDS                   azeq_top   +0.263   0        +0.070   n/a      0      n/a
-route-2g                  23f0522 GDS                   azeq_top   +0.295   0        +0.057   n/a      0      n/a
-route-2h                  fd65ee1 GDS                   azeq_top   +0.435   0        +0.069   628      0      685,043
-route-2i                  638f41b GDS                   azeq_top   +0.435   0        +0.069   628      0      685,081
-sign-off-chan-1           023a63f sign-off, FAIL        azeq_chan  +0.027   0        +0.068   n/a      0      n/a
-sign-off-chan-2           f8d895a sign-off, stopped     azeq_chan  -0.056   -0.259   n/a      n/a      n/a    n/a
-sign-off-chan-3           e314bec sign-off, OPEN        azeq_chan  +0.232   0        +0.082   n/a      0      606,164
-sign-off-top-1            7613798 sign-off, FAIL        azeq_top   +0.189   0        -0.014   n/a      0      n/a
-sign-off-chan-4           6837713 sign-off, OPEN        azeq_chan  +0.135   0        +0.090   n/a      0      n/a
-sign-off-top-2            aac1b8c sign-off, stopped     azeq_top   n/a      n/a      -0.082   n/a      n/a    n/a
-sign-off-top-3            23f0522 sign-off, FAIL        azeq_top   +0.281   0        +0.046   n/a      0      n/a
-sign-off-top-4            fd65ee1 sign-off, FAIL        azeq_top   +0.530   0        +0.070   n/a      0      685,043
-sign-off-top-5            638f41b sign-off, OPEN        azeq_top   +0.530   0        +0.070   n/a      0      685,081
-========================= ======= ===================== ========= ======== ======== ======== ======= ====== =========
+======================= ======= =================== ========= ====== ====== ======== ======== === =======
+run                     commit  stage reached       level     WNS    TNS    hold WNS overflow DRC area
+======================= ======= =================== ========= ====== ====== ======== ======== === =======
+synth-w16               b094b16 synthesis           azeq_chan +0.09  0      n/a      n/a      n/a 487,103
+synth-w14               b094b16 synthesis (trial W) azeq_chan +0.02  0      n/a      n/a      n/a 458,821
+synth-1                 b094b16 synthesis           azeq_chan +0.11  0      n/a      n/a      n/a 496,786
+synth-1                 b094b16 synthesis           azeq_top  +0.13  0      n/a      n/a      n/a 480,885
+place-1                 b094b16 detailed placement  azeq_chan +0.188 0      +0.029   0.098    n/a 592,346
+place-1                 b094b16 detailed placement  azeq_top  -0.449 -1.106 -0.633   0.0998   n/a n/a
+route-1                 a177856 GDS                 azeq_chan +0.202 0      +0.075   28       0   n/a
+route-1                 a177856 GDS                 azeq_top  +0.040 0      +0.039   292      0   n/a
+route-2a                023a63f GDS                 azeq_top  -0.517 -0.865 +0.027   n/a      0   n/a
+route-2b                f8d895a GDS                 azeq_top  +0.057 0      +0.021   n/a      0   n/a
+route-2c                e314bec GDS                 azeq_chan +0.283 0      +0.101   29       0   606,164
+route-2c                e314bec GDS                 azeq_top  +0.229 0      +0.022   886      0   646,719
+route-2d                7613798 GDS                 azeq_top  +0.431 0      +0.022   n/a      0   n/a
+route-2e                aac1b8c GDS                 azeq_top  +0.208 0      +0.054   2,843    0   645,954
+route-2f                6837713 GDS                 azeq_chan +0.281 0      +0.099   9        0   604,272
+route-2f                6837713 GDS                 azeq_top  +0.263 0      +0.070   n/a      0   n/a
+route-2g                23f0522 GDS                 azeq_top  +0.295 0      +0.057   n/a      0   n/a
+route-2h                fd65ee1 GDS                 azeq_top  +0.435 0      +0.069   628      0   685,043
+route-2i                638f41b GDS                 azeq_top  +0.435 0      +0.069   628      0   685,081
+trial-pad-0.6-skew-0.15 1b222c5 GDS                 azeq_top  -0.092 -0.355 +0.021   n/a      0   n/a
+trial-ring-region-cfg   23f0522 global route, FAIL  azeq_top  n/a    n/a    n/a      17,737   n/a n/a
+trial-ring-region       23f0522 global route, FAIL  azeq_top  n/a    n/a    n/a      10,251   n/a n/a
+trial-lower-loads       6837713 GDS                 azeq_top  +0.064 0      +0.053   n/a      0   n/a
+trial-repeater          6837713 GDS                 azeq_top  +0.234 0      +0.052   n/a      0   n/a
+trial-reattach          23f0522 GDS                 azeq_top  +0.281 0      +0.053   n/a      0   n/a
+sign-off-chan-1         023a63f sign-off, FAIL      azeq_chan +0.027 0      +0.068   n/a      0   n/a
+sign-off-chan-2         f8d895a sign-off, stopped   azeq_chan -0.056 -0.259 n/a      n/a      n/a n/a
+sign-off-chan-3         e314bec sign-off, OPEN      azeq_chan +0.232 0      +0.082   n/a      0   606,164
+sign-off-top-1          7613798 sign-off, FAIL      azeq_top  +0.189 0      -0.014   n/a      0   n/a
+sign-off-chan-4         6837713 sign-off, OPEN      azeq_chan +0.135 0      +0.090   n/a      0   n/a
+sign-off-top-2          aac1b8c sign-off, stopped   azeq_top  n/a    n/a    -0.082   n/a      n/a n/a
+sign-off-top-3          23f0522 sign-off, FAIL      azeq_top  +0.281 0      +0.046   n/a      0   n/a
+sign-off-top-4          fd65ee1 sign-off, FAIL      azeq_top  +0.530 0      +0.070   n/a      0   685,043
+sign-off-top-5          638f41b sign-off, OPEN      azeq_top  +0.530 0      +0.070   n/a      0   685,081
+======================= ======= =================== ========= ====== ====== ======== ======== === =======
+
+Rows named trial are builds of an uncommitted change on the flow of the named
+commit, judged and dropped as the route-2 record says.
 
 Synthesis WNS is the synthesis tool's estimate with a layout model. Hold before
 the clock tree is built is not meaningful and is listed only for completeness.

@@ -21,7 +21,9 @@ listed in `signoff/pending` and in the table below.
 Figures come from the layout of commit 638f41b (runs route-2 and
 sign-off-chan-4 and sign-off-top-5 in `runs/`, recorded in `runs/signoff.rst`). Sign-off figures are
 its own, at the slow corner with maximum RC for setup and the fast corner with
-minimum RC for hold. The SRAMs are timed by the kit's Liberty views.
+minimum RC for hold. The SRAMs are timed by the kit's Liberty views. Later
+commits rebuild the same layout byte for byte (DEF, GDS, netlist, SPEF and
+the partition's views).
 
 | target | required | measured | run |
 |---|---|---|---|
