@@ -23,3 +23,9 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: 2,772.00 x 520.00 um, from the starting utilization of 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 1441439
+max = 1441441

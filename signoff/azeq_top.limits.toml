@@ -67,3 +67,14 @@ max = 0
 [[goal]]
 figure = "bench_line_cycles"
 max = 256
+
+# A fit finishes within one burst of 64 lines of 256 cycles.
+[[goal]]
+figure = "bench_fit_cycles"
+max = 16384
+
+# Outline fixed at RTL freeze: 3,831.36 x 2,250.00 um (1.703:1), from the starting utilization of 52%.
+[[goal]]
+figure = "die_area_um2"
+min = 8620559
+max = 8620561
