@@ -29,16 +29,17 @@ synth: synth-chan synth-top
 synth-chan: $(CHAN_SYNTH)/netlist.v $(CHAN_SYNTH)/netlist.sdc
 synth-top: $(TOP_SYNTH)/netlist.v $(TOP_SYNTH)/netlist.sdc
 
-$(CHAN_SYNTH)/netlist.v: $(CHAN_RTL) constraints/azeq_chan.func.sdc tools/synth.tcl
+$(CHAN_SYNTH)/netlist.v: $(CHAN_RTL) constraints/azeq_chan.func.sdc constraints/long_life.tcl tools/synth.tcl
 	$(call synthesize,azeq_chan,constraints/azeq_chan.func.sdc,$(@D),$(CHAN_RTL),,core_rst_n)
 
 # The partition is hardened once and placed four times, so the top keeps it as a black box.
-$(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/azeq_top.func.sdc tools/synth.tcl
+$(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/azeq_top.func.sdc constraints/long_life.tcl tools/synth.tcl
 	$(call synthesize,azeq_top,constraints/azeq_top.func.sdc,$(@D),$(TOP_RTL),azeq_chan,core_rst_n ring_rst_n)
 
-$(BUILD)/%/synth/netlist.sdc: constraints/%.func.sdc
+$(BUILD)/%/synth/netlist.sdc: constraints/%.func.sdc constraints/long_life.tcl
 	mkdir -p $(@D)
 	cp $< $@
+	cp constraints/long_life.tcl $(@D)/
 
 # model and bench
 cases:
@@ -109,7 +110,7 @@ handoff: route $(PARTITION_VIEWS) $(TOP_VIEWS)
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef \
 	    $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$$level.*.lib \
-	    constraints/$$level.func.sdc constraints/$$level.shift.sdc $(BUILD)/$$level/reports/trunks.rpt \
+	    constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/long_life.tcl $(BUILD)/$$level/reports/trunks.rpt \
 	    $(HANDOFF)/$$level/ || exit 1; \
 	done
 	@ls -l $(HANDOFF)/*

@@ -1,20 +1,11 @@
 # core clock
 create_clock -name core_clk -period 7.142 [get_ports core_clk]
-set_clock_uncertainty -setup 0.2 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# long-life uncertainty, derates and transition limits
+source [file join [file dirname [info script]] long_life.tcl]
 
 # function mode holds scan enables and test mode off
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# end-of-life derates
-set_timing_derate -late -cell_delay 1.11
-set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -early -net_delay 0.95
-
-# transition limits
-set_max_transition 0.8 [current_design]
-set_max_transition -clock_path 0.4 [all_clocks]
 
 # port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -4,18 +4,12 @@ read_wire_model
 file mkdir $build/abstract
 
 # the model is written without the driving cells, which name the slow library
-set source [open $sdc_file]
-set model_sdc $build/abstract/model.sdc
-set target [open $model_sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
+rename set_driving_cell plain_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $model_sdc
+read_sdc $sdc_file
+rename set_driving_cell ""
+rename plain_set_driving_cell set_driving_cell
 extract_routed $build/abstract/$level.$corner.spef
 read_spef $build/abstract/$level.$corner.spef
 

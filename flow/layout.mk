@@ -17,7 +17,7 @@ PARTITION_VIEWS := $(addprefix $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.,lef
 .SECONDARY: $(PARTITION_VIEWS)
 
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
-level_files = flow/load.tcl $(ROUTER_STEPS) flow/fence.tcl flow/read_constraints.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $($(1)_SDC)
+level_files = flow/load.tcl $(ROUTER_STEPS) constraints/long_life.tcl flow/fence.tcl flow/read_constraints.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $($(1)_SDC)
 
 .PHONY: FORCE layout layout-chan layout-top layout-ci floorplan-fault route route-chan route-top trunk-fault
 FORCE:
