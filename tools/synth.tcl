@@ -1,5 +1,5 @@
-# words: top NAME sdc FILE out DIR files {FILES} blackbox {MODULES} resets {PORTS}
-set options [dict merge {blackbox {} resets {}} $argv]
+# words: top NAME sdc FILE out DIR files {FILES} blackbox {MODULES} resets {PORTS} hierarchy flat|keep
+set options [dict merge {blackbox {} resets {} hierarchy flat} $argv]
 set top [dict get $options top]
 set out [dict get $options out]
 file mkdir $out
@@ -29,6 +29,14 @@ set resets [dict get $options resets]
 if {[llength $resets]} {
     set_reset_inputs $resets
 }
+
+# Each kept module is built on its own, so that a unit's area is its own logic. The flat run comes
+# out about 1% smaller, because it optimizes across the module borders.
+set hierarchy [dict get $options hierarchy]
+if {$hierarchy eq "keep"} {
+    set_keep_hierarchy -all
+}
+
 foreach module [dict get $options blackbox] {
     read_rtl -blackbox $module
 }
@@ -49,3 +57,40 @@ report_checks -path_count 4 > $out/paths.txt
 report_estimate > $out/estimate.txt
 report_check_types > $out/design_rules.txt
 write_netlist $out/netlist.v
+
+# cells and area by instance
+if {$hierarchy eq "keep"} {
+    report_cell_usage > $out/modules.txt
+
+    foreach cell [get_cells -hierarchical *] {
+        set name [get_full_name $cell]
+        set instance [string trimright $top/[string range $name 0 [string last / $name]] /]
+        if {![info exists cells($instance)]} {
+            set cells($instance) 0
+            set cell_area($instance) 0.0
+            set macros($instance) 0
+            set macro_area($instance) 0.0
+            set boxes($instance) 0
+        }
+
+        # a black box has no area
+        set area [get_property $cell area]
+        if {$area eq ""} {
+            incr boxes($instance)
+        } elseif {[get_property $cell is_macro]} {
+            incr macros($instance)
+            set macro_area($instance) [expr {$macro_area($instance) + $area}]
+        } else {
+            incr cells($instance)
+            set cell_area($instance) [expr {$cell_area($instance) + $area}]
+        }
+    }
+
+    set report [open $out/instances.txt w]
+    puts $report "instance cells area macros macro_area black_boxes"
+    foreach instance [lsort [array names cells]] {
+        puts $report [format "%s %d %.3f %d %.3f %d" $instance $cells($instance) $cell_area($instance) \
+            $macros($instance) $macro_area($instance) $boxes($instance)]
+    }
+    close $report
+}

@@ -3,10 +3,10 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# synthesis: top, constraints, output folder, sources, black boxes, resets
+# synthesis: top, constraints, output folder, sources, black boxes, resets, and keep for a run with the hierarchy
 define synthesize
 mkdir -p $(3)
-$(SYNTH) tools/synth.tcl top $(1) sdc $(2) out $(3) files "$(4)" blackbox "$(5)" resets "$(6)" > $(3)/synth.log 2>&1 \
+$(SYNTH) tools/synth.tcl top $(1) sdc $(2) out $(3) files "$(4)" blackbox "$(5)" resets "$(6)" $(if $(7),hierarchy $(7)) > $(3)/synth.log 2>&1 \
   || { tail -20 $(3)/synth.log; false; }
 sed -n '/FLOW-04[0-9]\|PROOF-001/p' $(3)/synth.log
 endef
