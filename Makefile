@@ -59,6 +59,14 @@ equiv-chan: $(CHAN_SYNTH)/netlist.v
 equiv-chan-placed: $(CHAN_PLACED_NETLIST)
 	$(call equivalence,azeq_chan,core_clk,$(CHAN_PLACED_NETLIST),$(CHAN_SYNTH)/stages,$(BUILD)/azeq_chan/equiv/placed,$(CHAN_RTL))
 
+# size of each unit, from synthesis of both levels with every module kept
+.PHONY: size
+size:
+	$(call synthesize,azeq_chan,constraints/azeq_chan.func.sdc,$(BUILD)/azeq_chan/size,$(CHAN_RTL),,core_rst_n,keep)
+	$(call synthesize,azeq_top,constraints/azeq_top.func.sdc,$(BUILD)/azeq_top/size,$(TOP_RTL),azeq_chan,core_rst_n ring_rst_n,keep)
+	python3 scripts/size_table.py $(BUILD)/azeq_chan/size $(BUILD)/azeq_top/size > $(BUILD)/size.rst
+	cat $(BUILD)/size.rst
+
 # sign-off checks, each run in a folder of its own
 check-chan:
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/ci/chan
