@@ -6,171 +6,12 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from netlist import cell_library, read_modules  # noqa: E402
+from scan_trace import Tracer, TraceError, netlist_graphs  # noqa: E402
 
 MAX_CHAIN_LENGTH = 1000
-MAX_BUFFERS = 64
-# the gate that holds each scan output at 0 unless test_mode is 1
-TEST_GATE = r"sg13g2_and2_\d+"
 TEST_MODE_PORT = "test_mode"
-
-
-class Connectivity:
-    def __init__(self, module, modules, cells):
-        self.module = module
-        self.parent = {}
-        for left, right in module.assigns:
-            self.join(left, right)
-        self.loads = {}
-        self.outputs = {}
-        self.drivers = {}
-        for instance in module.instances:
-            for pin, nets in instance.pins.items():
-                for pin_bit, net in zip(pin_bits(instance.master, pin, nets, modules), nets):
-                    direction = pin_direction(instance.master, pin, modules, cells)
-                    root = self.find(net)
-                    if direction == "input":
-                        self.loads.setdefault(root, []).append((instance, pin_bit))
-                    elif direction == "output":
-                        self.outputs[(instance.name, pin_bit)] = root
-                        self.drivers[root] = instance
-        self.output_ports = {self.find(bit): bit for bit in module.port_bits("output")}
-
-    def find(self, net):
-        self.parent.setdefault(net, net)
-        while self.parent[net] != net:
-            self.parent[net] = self.parent[self.parent[net]]
-            net = self.parent[net]
-        return net
-
-    def join(self, left, right):
-        self.parent[self.find(left)] = self.find(right)
-
-
-def pin_bits(master, pin, nets, modules):
-    if master in modules:
-        bits = modules[master].bits(pin)
-        if len(bits) != len(nets):
-            raise ValueError(f"{master}.{pin} has {len(bits)} bits, connected to {len(nets)}")
-        return bits
-    if len(nets) == 1:
-        return [pin]
-    return [f"{pin}[{index}]" for index in reversed(range(len(nets)))]
-
-
-def pin_direction(master, pin, modules, cells):
-    if master in modules:
-        return modules[master].directions.get(pin)
-    if master in cells:
-        return cells[master]["directions"].get(pin)
-    return None
-
-
-class Tracer:
-    def __init__(self, modules, cells):
-        self.modules = modules
-        self.cells = cells
-        self.connectivity = {}
-        self.walks = {}
-
-    def of(self, name):
-        if name not in self.connectivity:
-            self.connectivity[name] = Connectivity(self.modules[name], self.modules, self.cells)
-        return self.connectivity[name]
-
-    def repeater(self, master):
-        cell = self.cells.get(master)
-        if cell is None or cell["flop"]:
-            return False
-        kinds = list(cell["directions"].values())
-        return kinds.count("input") == 1 and kinds.count("output") == 1
-
-    def from_port(self, graph, net, port):
-        """Whether a net is the input port, directly or through repeaters."""
-        target = graph.find(port)
-        for _ in range(MAX_BUFFERS):
-            if net == target:
-                return True
-            driver = graph.drivers.get(net)
-            if driver is None or not self.repeater(driver.master):
-                return False
-            pin = [name for name, kind in self.cells[driver.master]["directions"].items() if kind == "input"][0]
-            net = graph.find(driver.pins[pin][0])
-        return False
-
-    def test_gate(self, graph, instance, pin):
-        """The output net of an AND gate that passes a chain while test_mode is 1, or None."""
-        if not re.fullmatch(TEST_GATE, instance.master):
-            return None
-        other = "B" if pin == "A" else "A"
-        if other not in instance.pins or not self.from_port(graph, graph.find(instance.pins[other][0]), TEST_MODE_PORT):
-            return None
-        return graph.outputs.get((instance.name, "X"))
-
-    def next_stop(self, graph, net):
-        """The one scan input that a chain net reaches through repeaters, with the inversions on the way."""
-        stops = []
-        frontier = [(net, False)]
-        seen = set()
-        for _ in range(MAX_BUFFERS):
-            following = []
-            for node, inverted in frontier:
-                if node in seen:
-                    continue
-                seen.add(node)
-                port = graph.output_ports.get(node)
-                if port is not None and port.startswith("scan_out["):
-                    stops.append(("port", port, inverted))
-                for instance, pin in graph.loads.get(node, []):
-                    if instance.master in self.modules:
-                        if pin.startswith("scan_in["):
-                            stops.append(("block", instance, pin, inverted))
-                    elif self.cells.get(instance.master, {}).get("flop") and pin == "SCD":
-                        stops.append(("flop", instance, inverted))
-                    elif self.test_gate(graph, instance, pin) is not None:
-                        following.append((self.test_gate(graph, instance, pin), inverted))
-                    elif self.repeater(instance.master):
-                        output = [name for name, kind in self.cells[instance.master]["directions"].items() if kind == "output"][0]
-                        target = graph.outputs.get((instance.name, output))
-                        if target is not None:
-                            following.append((target, inverted ^ self.cells[instance.master]["inverting"]))
-            frontier = following
-            if not frontier:
-                break
-        if len(stops) != 1:
-            names = ", ".join(stop[1] if stop[0] == "port" else stop[1].name for stop in stops) or "nothing"
-            raise ValueError(f"net {net} reaches {names}")
-        return stops[0]
-
-    def walk(self, module_name, start_port):
-        key = (module_name, start_port)
-        if key in self.walks:
-            return self.walks[key]
-        graph = self.of(module_name)
-        net = graph.find(start_port)
-        flops = []
-        inverted = False
-        for _ in range(100000):
-            stop = self.next_stop(graph, net)
-            inverted ^= stop[-1]
-            if stop[0] == "port":
-                result = {"flops": flops, "out": stop[1], "inverted": inverted}
-                self.walks[key] = result
-                return result
-            instance = stop[1]
-            if stop[0] == "flop":
-                flops.append(instance.name)
-                net = graph.outputs.get((instance.name, "Q"))
-                if net is None:
-                    raise ValueError(f"{instance.name} has no Q net")
-            else:
-                inner = self.walk(instance.master, stop[2])
-                flops.extend(f"{instance.name}/{name}" for name in inner["flops"])
-                inverted ^= inner["inverted"]
-                net = graph.outputs.get((instance.name, inner["out"]))
-                if net is None:
-                    raise ValueError(f"{instance.name}.{inner['out']} drives nothing")
-        raise ValueError(f"chain from {start_port} does not end")
 
 
 def flops_of(modules, cells, name, prefix=""):
@@ -188,7 +29,7 @@ def trace(arguments):
     modules = read_modules(arguments.netlist)
     if arguments.top not in modules:
         raise SystemExit(f"module {arguments.top} is not in {', '.join(arguments.netlist)}")
-    tracer = Tracer(modules, cells)
+    tracer = Tracer(netlist_graphs(modules, cells), TEST_MODE_PORT)
     result = {"level": arguments.top, "netlists": arguments.netlist, "chains": {}, "errors": []}
     on_chains = set()
     for port in modules[arguments.top].port_bits("input"):
@@ -197,16 +38,17 @@ def trace(arguments):
         index = int(port[8:-1])
         try:
             walked = tracer.walk(arguments.top, port)
-        except ValueError as error:
+        except TraceError as error:
             result["errors"].append(f"chain {index}: {error}")
             continue
+        flops = ["/".join(path) for path in walked.flops]
         result["chains"][index] = {
-            "length": len(walked["flops"]),
-            "out": walked["out"],
-            "inverted": walked["inverted"],
-            "last": walked["flops"][-1] if walked["flops"] else "",
+            "length": len(flops),
+            "out": walked.out,
+            "inverted": walked.inverted,
+            "last": flops[-1] if flops else "",
         }
-        on_chains.update(walked["flops"])
+        on_chains.update(flops)
     every = flops_of(modules, cells, arguments.top)
     missing = sorted(set(every) - on_chains)
     result["flops"] = len(every)

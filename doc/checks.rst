@@ -60,9 +60,18 @@ bit before each rising edge. The chain length is the number of clocks after
 which the leading one appears. The whole pattern must follow it unchanged,
 and no bit may be unknown once the zeros have passed through. Separately,
 ``checks/scan_chains.py`` traces each chain through the netlist from
-``scan_in`` to ``scan_out`` (through buffers, through the top's gates that hold each scan
-output at 0 unless ``test_mode`` is 1, and through the partition's netlist at
-the top), and the simulated length must equal the traced count.
+``scan_in`` to ``scan_out`` (through buffers and inverters, through the top's
+gates that hold each scan output at 0 unless ``test_mode`` is 1, and through
+the partition's netlist at the top), and the simulated length must equal the
+traced count.
+
+The trace itself is ``flow/scan_trace.py``. The floorplan check runs it on the
+placed DEF, and ``flow/scan_description.py`` on the routed netlists for the scan
+description of each level (``build/LEVEL/scan.rst``). Each net of a chain must
+lead to exactly one next stop: a flip-flop's scan input, a partition's
+``scan_in`` pin or a ``scan_out`` port. A gate counts as a test gate only when
+its other input comes from ``test_mode`` through buffers or an even number of
+inverters.
 
 Reset and unknown outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +133,7 @@ full scan, chain length                      scan-shift-chan, scan-shift-top
 known outputs after each reset               reset-x-rtl, reset-x-netlist
 plain channels between partitions            partition-channels
 utilization, outline, pin sides, macro       floorplan check of the layout flow
-orientation, routing layers
+orientation, routing layers, scan chains
 clock trunk width, spacing and layers        trunk report of the layout flow
 ============================================ ======================================================
 

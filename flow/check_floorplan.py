@@ -12,8 +12,9 @@ import re
 import subprocess
 import sys
 import tomllib
-from collections import defaultdict
 from pathlib import Path
+
+from scan_trace import Cell, Graph, Tracer, TraceError
 
 UTILIZATION_TOLERANCE = 0.01
 REPEATERS = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -94,8 +95,10 @@ def read_def(path):
             continue
         layer = re.search(r"\+ LAYER (\S+)", entry)
         place = re.search(r"\+ (PLACED|FIXED) \( (\S+) (\S+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
         special = "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry
-        pin = design["pins"].setdefault(match.group(1), {"layers": [], "points": [], "special": special})
+        pin = design["pins"].setdefault(match.group(1), {"layers": [], "points": [], "special": special,
+                                                         "direction": direction.group(1).lower() if direction else None})
         if layer:
             pin["layers"].append(layer.group(1))
         if place:
@@ -116,6 +119,29 @@ def read_def(path):
                              section.group(1) if section else ""):
         design["blockages"].append((bool(match.group(1)), [float(v) / scale for v in match.groups()[1:]]))
     return design
+
+
+def scan_graph(level, design, scan_masters, test_gate):
+    """The DEF's connectivity as far as scan tracing needs it: scan flops, repeaters and test gates."""
+    cells = {}
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master in scan_masters:
+            cells[name] = Cell("flop", [SCAN_IN_PIN], SCAN_OUT_PIN, clock="CLK")
+        elif test_gate and master == test_gate:
+            cells[name] = Cell("gate", ["A", "B"], "X")
+        elif REPEATERS.match(master):
+            inverting = master.startswith("sg13g2_inv")
+            cells[name] = Cell("repeater", ["A"], "Y" if inverting else "X", inverting=inverting)
+    graph = Graph(level)
+    graph.cells = cells
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                graph.add_port(pin, net, design["pins"].get(pin, {}).get("direction"))
+            elif instance in cells:
+                graph.connect(instance, pin, net, "output" if pin == cells[instance].output else "input")
+    return graph
 
 
 def footprint(component, sizes):
@@ -332,68 +358,25 @@ def main():
         for layer in pin["layers"]:
             check.expect(layer == supply_layer, "a supply pin is on %s, not %s" % (layer, supply_layer))
 
-    # scan chains, traced through the nets and any repeaters on them
+    # scan chains
     chains = tcl_list(settings["scan_chains"])
     ports = [p for group in chains[1::2] for p in tcl_list(group)]
-    drives = defaultdict(list)
-    for net, connections in placed["nets"].items():
-        for instance, pin in connections:
-            drives[(instance, pin)].append(net)
-    loads = {net: connections for net, connections in placed["nets"].items()}
+    tracer = Tracer({level: scan_graph(level, placed, scan_masters, settings.get("scan_out_gate"))},
+                    settings.get("test_mode_port"))
     first_stages = tcl_list(settings["sync_first_stages"])
     chained = set()
     figures["chains"] = {}
-    test_gate = settings.get("scan_out_gate") or None
-    test_port = settings.get("test_mode_port")
-    def from_test_port(net):
-        for _ in range(12):
-            if net is None:
-                return False
-            if ("PIN", test_port) in loads.get(net, []):
-                return True
-            driver = [(i, p) for i, p in loads.get(net, []) if p in ("X", "Y")
-                      and REPEATERS.match(placed["components"].get(i, {}).get("master", ""))]
-            if not driver:
-                return False
-            net = (drives.get((driver[0][0], "A")) or [None])[0]
-        return False
-
-    def next_stage(net):
-        """The scan flop or scan_out port that a net reaches, through repeaters and the test_mode gate."""
-        frontier = [net]
-        for _ in range(12):
-            found, spread = [], []
-            for current in frontier:
-                for instance, pin in loads[current]:
-                    master = placed["components"].get(instance, {}).get("master", "")
-                    if instance == "PIN" and pin == scan_out:
-                        return ("PIN", current)
-                    if pin == SCAN_IN_PIN and master in scan_masters:
-                        found.append(instance)
-                    elif pin == "A" and REPEATERS.match(master):
-                        spread += drives.get((instance, "X"), []) + drives.get((instance, "Y"), [])
-                    elif pin == "A" and master == test_gate and from_test_port((drives.get((instance, "B")) or [None])[0]):
-                        spread += drives.get((instance, "X"), [])
-            if found:
-                return (found[0], None)
-            frontier = spread
-        return (None, None)
-
     for scan_in, scan_out in zip(ports[0::2], ports[1::2]):
-        net = next((n for n, c in loads.items() if ("PIN", scan_in) in c), None)
-        chain = []
-        while net is not None and len(chain) <= len(placed["components"]):
-            instance, last_net = next_stage(net)
-            if instance == "PIN":
-                net = last_net
-                break
-            if instance is None:
-                net = None
-                break
-            chain.append(instance)
-            net = (drives.get((instance, SCAN_OUT_PIN)) or [None])[0]
-        complete = net is not None and ("PIN", scan_out) in loads[net]
-        check.expect(complete, "chain %s does not reach %s" % (scan_in, scan_out))
+        # a broken chain still counts the flops before the break
+        try:
+            traced = tracer.walk(level, scan_in)
+            paths = traced.flops
+            check.expect(traced.out == scan_out, "chain %s does not reach %s, it ends on %s" %
+                         (scan_in, scan_out, traced.out))
+        except TraceError as error:
+            paths = error.flops
+            check.expect(False, "chain %s does not reach %s: %s" % (scan_in, scan_out, error))
+        chain = [path[0] for path in paths]
         check.expect(len(chain) <= settings["max_chain_length"],
                      "chain %s holds %d flops, over %d" % (scan_in, len(chain), settings["max_chain_length"]))
         if chain:
