@@ -104,24 +104,54 @@ test:
 signoff: signoff-chan signoff-top
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 
-signoff-chan: $(CHAN_FINAL)
+signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_chan
 
-signoff-top: $(TOP_FINAL)
+signoff-top: $(TOP_FINAL) $(TOP_VIEWS) $(BUILD)/azeq_top/scan.rst
 	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_top
 
-# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, trunk report
+# Hand-off package of both levels. The text views are also committed under handoff/, where
+# sign-off holds them to these copies. The parasitics are sign-off's, one file a corner, so the
+# package waits for a sign-off report of each level, and the manifest checks that the report
+# judged the GDS that is delivered.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: route $(PARTITION_VIEWS) $(TOP_VIEWS)
+.PHONY: handoff handoff-views
+handoff-views: $(CHAN_FINAL) $(TOP_FINAL) $(PARTITION_VIEWS) $(TOP_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_top/scan.rst
+	rm -rf $(HANDOFF)
 	@for level in azeq_chan azeq_top; do \
 	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef \
-	    $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$$level.*.lib \
-	    constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/long_life.tcl $(BUILD)/$$level/reports/trunks.rpt \
-	    $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/long_life.tcl \
+	    $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/reports/trunks.rpt $(HANDOFF)/$$level/$$level.trunks.rpt && \
+	  cp $(BUILD)/$$level/scan.rst $(HANDOFF)/$$level/$$level.scan.rst || exit 1; \
 	done
-	@ls -l $(HANDOFF)/*
+
+$(BUILD)/signoff/azeq_chan/report.json: | $(CHAN_FINAL)
+	$(MAKE) --no-print-directory signoff-chan
+
+$(BUILD)/signoff/azeq_top/report.json: | $(TOP_FINAL) $(BUILD)/signoff/azeq_chan/report.json
+	$(MAKE) --no-print-directory signoff-top
+
+handoff: handoff-views route $(BUILD)/signoff/azeq_chan/report.json $(BUILD)/signoff/azeq_top/report.json
+	@for level in azeq_chan azeq_top; do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/final.def $(HANDOFF)/$$level/$$level.def && \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/synth/netlist.v $(HANDOFF)/$$level/$$level.synth.v && \
+	  cp $(BUILD)/$$level/abstract/$$level.slow.lib $(BUILD)/$$level/abstract/$$level.typ.lib \
+	    $(BUILD)/$$level/abstract/$$level.fast.lib $(HANDOFF)/$$level/ || exit 1; \
+	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
+	  done; \
+	done
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff \
+	  --out $(HANDOFF)/manifest.rst azeq_chan azeq_top
+	@cat $(HANDOFF)/manifest.rst
+
+# scan description of a level, the top's chains traced through the partition's netlist
+$(BUILD)/%/scan.rst: $(BUILD)/%/final.v $(BUILD)/azeq_chan/final.v flow/scan_description.py flow/scan_trace.py \
+  flow/settings/%.tcl constraints/%.shift.sdc
+	python3 flow/scan_description.py --level $* --cells $(KIT_CELLS) --out $@ $(filter %.v,$^)
 
 clean:
 	rm -rf $(BUILD)/azeq_chan $(BUILD)/azeq_top $(BUILD)/stamps $(BUILD)/ci $(BUILD)/signoff

@@ -50,3 +50,28 @@ reason = "the layout flow stitches the chains after global placement, and the RT
 what = "unread_input"
 names = ["in_tdata[12]", "in_tdata[13]", "in_tdata[14]", "in_tdata[15]", "in_tdata[28]", "in_tdata[29]", "in_tdata[30]", "in_tdata[31]"]
 reason = "the input stream carries I in bits 11:0 and Q in bits 27:16, and the other bits are ignored"
+
+# hand-off views, committed beside the files that they are built from
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.lef"
+built = "build/azeq_chan/abstract/azeq_chan.lef"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.trunks.rpt"
+built = "build/azeq_chan/reports/trunks.rpt"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.scan.rst"
+built = "build/azeq_chan/scan.rst"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.func.sdc"
+built = "constraints/azeq_chan.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.shift.sdc"
+built = "constraints/azeq_chan.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/long_life.tcl"
+built = "constraints/long_life.tcl"

@@ -77,3 +77,28 @@ reason = "status snapshot held by the core until acknowledged, copied by the rin
 # own runs include the extra rules on its GDS.
 [decks]
 extra_rules = false
+
+# hand-off views, committed beside the files that they are built from
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.lef"
+built = "build/azeq_top/abstract/azeq_top.lef"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.trunks.rpt"
+built = "build/azeq_top/reports/trunks.rpt"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.scan.rst"
+built = "build/azeq_top/scan.rst"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.func.sdc"
+built = "constraints/azeq_top.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.shift.sdc"
+built = "constraints/azeq_top.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/long_life.tcl"
+built = "constraints/long_life.tcl"
