@@ -500,12 +500,25 @@ the partition stack on its west edge, so that the partitions' reset pins lie
 within about 1.2 mm of it. A margin of 40 um on the west and south sides
 carries the clock trunks, port buffers and input buffers.
 
-The outline follows from the measured area. The partition synthesizes to
-about 33,400 cells (see the run records), about 1.75 times the planned
-19,000, because the three twiddle multipliers, the coefficient CORDIC and the
-correction multiply set its size rather than the word width. At 53% its core
-is 1.44 mm², and a height of 520 um is the one at which the top, with its
-column at 52%, comes out at 1.70:1.
+The outline follows from the measured area. The planned size is corrected
+to the synthesized one: about 33,400 cells for the partition and 31,600 for
+the top's own logic, so about 65,000 unique cells and 165,000 with the
+partition placed four times. Placement and routing add port, clock, repair and
+hold buffers, ties and antenna diodes, and the routed design holds about
+198,500 cells beside the 13 SRAMs, about twice the first estimate (19,000,
+15,000 and 91,000). The unit sizes are in the size record of the run records.
+
+The FFT word width does not set this size. In the partition the three twiddle
+multipliers with their ROMs (14,900 cells), the coefficient CORDIC (5,900) and
+the correction multiply (5,600) hold about 78% of the cells, against about
+6,600 for the butterflies and delays. A width of 14 bits saved only 7% of the
+cells, cost about 12 dB of noise at the FFT output and lost the single-tone
+skip of the fit, so W stays at 16. At the top the fit engine (about 22,700
+cells) and the accumulator (about 6,500) hold most of the logic.
+
+At 53% the partition's core is 1.44 mm², and a height of 520 um is the one at
+which the top, with its column at 52%, comes out at 1.70:1. The outline is
+fixed at RTL freeze and is a sign-off goal of both levels.
 
 Input streams enter on the west edge, each at its partition's input pins,
 and output streams leave on the east edge at the height of their partition.

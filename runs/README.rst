@@ -35,6 +35,10 @@ trial-ring-region       23f0522 global route, FAIL  azeq_top  n/a    n/a    n/a 
 trial-lower-loads       6837713 GDS                 azeq_top  +0.064 0      +0.053   n/a      0   n/a
 trial-repeater          6837713 GDS                 azeq_top  +0.234 0      +0.052   n/a      0   n/a
 trial-reattach          23f0522 GDS                 azeq_top  +0.281 0      +0.053   n/a      0   n/a
+trial-long-trunks       d9c2238 GDS                 azeq_top  +0.286 0      +0.057   n/a      n/a n/a
+trial-split-drivers     d9c2238 GDS                 azeq_top  +0.137 0      +0.043   n/a      n/a n/a
+size-1                  04a0fdb synthesis, kept     azeq_chan n/a    n/a    n/a      n/a      n/a 500,696
+size-1                  04a0fdb synthesis, kept     azeq_top  n/a    n/a    n/a      n/a      n/a 485,139
 sign-off-chan-1         023a63f sign-off, FAIL      azeq_chan +0.027 0      +0.068   n/a      0   n/a
 sign-off-chan-2         f8d895a sign-off, stopped   azeq_chan -0.056 -0.259 n/a      n/a      n/a n/a
 sign-off-chan-3         e314bec sign-off, OPEN      azeq_chan +0.232 0      +0.082   n/a      0   606,164
@@ -47,7 +51,7 @@ sign-off-top-5          638f41b sign-off, OPEN      azeq_top  +0.530 0      +0.0
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
-commit, judged and dropped as the route-2 record says.
+commit, judged and dropped as the route-2 and route-3 records say.
 
 Synthesis WNS is the synthesis tool's estimate with a layout model. Hold before
 the clock tree is built is not meaningful and is listed only for completeness.
@@ -58,6 +62,8 @@ Records
 * ``synth-w.rst``: choice of the FFT word width W.
 * ``place-1.rst``: first placement of both levels on the designed floorplan.
 * ``route-1.rst``: first routing of both levels to GDS.
+* ``route-3.rst``: long-life setup script, ring clock trials, balancing and output hold figures.
+* ``size.rst``: cells and area by unit, against the specification's estimates.
 * ``route-2.rst``: second routing, with the fixes that the first sign-off runs
   and the project's checks called for (runs route-2a to route-2i).
 * ``signoff.rst``: the whole sign-off runs of both levels, with report

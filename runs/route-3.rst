@@ -1,0 +1,96 @@
+Route 3: long-life setup script, ring clock trials and the balancing figures
+============================================================================
+
+Long-life setup
+---------------
+
+The uncertainty, derates and transition limits, which each of the four SDC
+files had carried, moved into one script, ``constraints/long_life.tcl``, which
+every mode's constraints source right after their clocks. Synthesis, both
+layouts and the partition's views were rebuilt on commit d9c2238 and came out
+byte for byte the same as those of 638f41b (synthesized netlists, DEF, GDS,
+final netlists, SPEF, Liberty and LEF views, trunk reports). Sign-off's sdc,
+constrained and exceptions checks pass on the partition with the script in
+place (22 of 22 items in sdc).
+
+ring_clk leaf inputs
+--------------------
+
+The flow's own extraction shows three leaf inputs of one gated ring_clk net at
+0.40 to 0.46 ns against the 0.4 ns clock limit; sign-off's extraction passes
+them. The flow's placement estimate had put the worst at 0.144 ns. The net
+(``clknet_4_4__f__00661_``, a sg13g2_buf_16 with four loads up to 770 um
+away) was routed 3,326 um long around the banks, and its wire capacitance
+came out at 0.451 pF against the 0.185 pF of the estimate::
+
+  est  clkbuf_leaf_25__00661_/A 0.144396
+  spef clkbuf_leaf_25__00661_/A 0.464675
+  wire length 3325.57
+
+Its leaves are far apart because 43 ring registers (``config_low_q[3:24]``
+and the chain bits beside them) are pulled 1.1 mm north to the logic that
+reads them, while the rest of the ring sits at the column's south end. Two
+more trials were made on d9c2238, each built in full and judged on the flow's
+final reports:
+
+=========================== ============ ========= ====== ==================
+build                       worst leaf   pins over setup  hold
+                            input (ns)   0.4 ns    (ns)   (ns)
+=========================== ============ ========= ====== ==================
+route-2i (as committed)     0.46         3         +0.435 +0.069
+trial-long-trunks           0.43         4         +0.286 +0.057
+trial-split-drivers         0.57         8         +0.137 +0.043
+=========================== ============ ========= ====== ==================
+
+* trial-long-trunks kept the 34 clock trunks that reach over 400 um on Metal5
+  and TopMetal1, whose vertical wires have a twentieth of Metal4's
+  resistance. The worst moved to another gated ring net
+  (``clknet_4_4__f__00655_``, 3,732 um routed for loads 677 um away), so the
+  detour, not the layer, sets the slew.
+* trial-split-drivers added, beside every tree driver of the largest size that
+  was still over 0.22 ns, a copy on the same input taking the farther half of
+  its loads. The copies' nets had no global route when the repairs ran, the
+  top's own core_clk skew rose from 0.509 to 0.907 ns and two clock-gate
+  outputs reached 0.57 ns.
+
+Both were dropped. With the two region trials, the repeater, the reattached
+loads and the lowered leaf drivers of route-2, this class stays open with
+0.46 ns as its best figure in the flow's extraction; sign-off passes its clock
+slew check on the same layout.
+
+Partition balancing
+-------------------
+
+The balancing step adds 0.19 ns to the partition's own latency. The figures
+of the routed layout show where it comes from. The partition's views carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs from its clock pin,
+which do not include the long-life derates. Read at the slew that the top
+gives each pin and scaled by the late cell derate of 1.11, they give the flat
+arrivals of the partition's registers within 0.02 ns (``u_chan0``, flow's own
+extraction):
+
+====== ========= ====== =========== =========== ================ ===============
+corner pin late  slew   ctp min     ctp max     pin + 1.11 x ctp flat check
+====== ========= ====== =========== =========== ================ ===============
+slow   1.349     0.063  1.149       1.524       2.624 to 3.041   2.613 to 3.020
+fast   0.610     0.029  0.575       0.799       1.248 to 1.497   1.238 to 1.478
+====== ========= ====== =========== =========== ================ ===============
+
+So the views hold the partition's latency, and the 0.19 ns is not a property
+of the partition. The balancing runs at global route, where the estimate put
+the middle of the top's own registers at 2.878 ns and the partitions' pins at
+1.278 ns; the routed extraction has 2.623 ns and 1.255 ns. The estimate thus
+reads the top's own tree 0.23 ns later, relative to the partition pins, than
+the routed wires do, and the 0.19 ns offset cancels most of that. Balancing on
+the views' arcs alone would need the balance to run on extracted wires, after
+routing; that was not built.
+
+Output hold pad
+---------------
+
+With no pad, the output streams missed hold by 0.233 ns in the flat check,
+because the port budgets count from the mean clock arrival at the level's
+registers, which the partitions' later registers raise when judged flat. The
+pad is that miss plus the repairs' hold margin of 0.1 ns, rounded up to
+0.35 ns. A pad of 0.6 ns broke output setup by 0.082 ns in the flat check
+(trial-pad-0.6-skew-0.15).

@@ -60,6 +60,40 @@ macros over the placeable core, at the start and after placement.
 | `azeq_chan` | 2,772.00 x 520.00 | 2,767.20 x 514.08 | 2,767.20 x 514.08 | 53.0% / 55.2% |
 | `azeq_top` | 3,831.36 x 2,250.00 (1.703:1) | 3,826.56 x 2,241.54 | column 886.56 x 2,241.54 | 52.0% / 56.0% |
 
+## Size
+
+Cells are standard cells without the SRAMs. Synthesized counts come from
+the flat synthesis, placed and routed counts from the layout without fill
+cells, and unit areas from a synthesis that keeps every module
+(`make size`, run size-1 in `runs/`). Placed and routed counts are those of
+the layout of commit 638f41b (run route-2i), which later commits rebuild byte
+for byte.
+
+| level | estimate | synthesized | placed | routed |
+|---|---|---|---|---|
+| partition `azeq_chan` | 19,000 | 33,421 | 37,340 | 38,483 |
+| top `azeq_top`, own logic | 15,000 | 31,639 | 40,607 | 44,553 |
+| unique | 34,000 | 65,060 | 77,947 | 83,036 |
+| total, 4 x partition + top | 91,000 | 165,323 | 189,967 | 198,485 |
+
+| unit | level | cells | area (um²) |
+|---|---|---|---|
+| twiddle multipliers | partition | 13,637 | 156,817 |
+| twiddle ROMs | partition | 1,305 | 11,213 |
+| coefficient CORDIC | partition | 5,920 | 86,141 |
+| correction | partition | 5,617 | 64,919 |
+| butterflies and delays | partition | 6,644 | 165,019 |
+| tap, framing, pin registers | partition | 829 | 16,588 |
+| accumulator | top | 6,513 | 98,821 |
+| fit engine: multipliers | top | 5,050 | 56,935 |
+| fit engine: cross sums, CORDIC, moments | top | 6,493 | 77,833 |
+| fit engine: solver (multiply-accumulate, divider, sequence) | top | 4,532 | 57,728 |
+| fit engine: smoothing state, composition | top | 4,015 | 64,166 |
+| fit engine: control | top | 2,585 | 43,265 |
+| register ring | top | 1,993 | 53,882 |
+| output stage (four channels) | top | 168 | 8,230 |
+| configuration, status, resets, top registers | top | 552 | 24,278 |
+
 ## Use
 
 The one test command, which CI runs, is
