@@ -1,0 +1,470 @@
+Rosefinch-AZEQ integration
+==========================
+
+``azeq_top`` is the four-channel azimuth equalizer of the HRWS SAR receiver,
+built on IHP SG13G2 for long-life use at 140 MHz and delivered to the chip as
+a hard block. It contains four placements of the hardened channel partition
+``azeq_chan`` (``u_chan0`` to ``u_chan3``), whose layout is merged into the
+top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
+banks in the top. Each channel takes one complex sample per core_clk cycle
+and delivers its corrected Doppler bins 279 cycles after the input, the same
+on all four channels (bench, sign-off-top-5). The function is specified in
+the Rosefinch-AZEQ specification, and the ports and registers in the
+Rosefinch-AZEQ interface.
+
+The block is not signed off. Both levels are routed to GDS and have been
+through the whole sign-off in both modes at every corner, and one item is
+still open (see Open items and known weaknesses). The figures below come from
+the layout of commit 638f41b, which later commits rebuild byte for byte, and
+each names the run it comes from as the run records name it. A figure marked
+"build of commit d9c2238" was read from the current build and is recorded in
+no run.
+
+Outline and pins
+----------------
+
+=============================== ======================= ======================
+figure                          ``azeq_top``            ``azeq_chan``
+=============================== ======================= ======================
+die (um)                        3,831.36 x 2,250.00     2,772.00 x 520.00
+core (um)                       3,826.56 x 2,241.54     2,767.20 x 514.08
+aspect ratio                    1.703:1
+cells placed                    44,553 (top's logic)    38,483
+standard-cell area (um²)        685,081 (top's logic)   604,272
+utilization, start and placed   52.0% and 56.0%         53.0% and 55.2%
+=============================== ======================= ======================
+
+Die, core and cells are sign-off's figures (sign-off-chan-4, sign-off-top-5),
+and area and utilization those of route-2i.
+
+The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
+at y = 40 um and each of the others 550 um further north, which leaves a plain
+channel of 30 um between neighbours (30.00 um measured, route-2i). East of a
+110 um gap, the column from x = 2,922.24 um to 3,808.80 um holds the five
+banks at mid-height, the top's logic and the output registers of each
+channel. The 40 um margins on the west and south sides carry the clock
+trunks and port buffers.
+
+============================================= ===== ========= ====================================
+ports                                         edge  layer     position
+============================================= ===== ========= ====================================
+``core_clk``                                  west  Metal3    20 um above the southwest corner,
+                                                              the lowest west pin
+``inN_tdata``, ``inN_tvalid``, ``inN_tlast``  west  Metal3    facing the input pin that each one
+                                                              feeds on ``u_chanN``
+``outN_tdata``, ``outN_tvalid``,              east  Metal3    within the height of ``u_chanN``
+``outN_tlast``, ``outN_tuser``
+``core_rst_n``                                south Metal2    20 um east of the southwest corner
+``ring_*``, ``scan_en``, ``test_mode``,       south Metal2    under the column, x from 2,922 um
+``scan_in``, ``scan_out``                                     to 3,809 um
+``VDD``, ``VSS``                              top   TopMetal2 horizontal straps (see Power)
+============================================= ===== ========= ====================================
+
+Layers
+~~~~~~
+
+=================== =================================== ===================================
+layer               ``azeq_chan``                       ``azeq_top``
+=================== =================================== ===================================
+Metal1              signals, supply rails               signals, supply rails
+Metal2 to Metal4    signals                             signals
+Metal5              signals, supply straps over the     signals, supply straps over the
+                    SRAMs                               banks
+TopMetal1           supply straps and pins              signals, supply straps
+TopMetal2           not used                            supply straps, which are the
+                                                        block's supply pins
+=================== =================================== ===================================
+
+Sign-off found no signal wire above Metal5 in the partition and none above
+TopMetal1 at the top (sign-off-chan-4, sign-off-top-5). The abstract view
+obstructs every layer from Metal1 to TopMetal2 over the whole outline, so no
+chip signal can be routed across the block. TopMetal2 belongs to the chip
+grid, which joins the block at its straps.
+
+Clocks
+------
+
+============ ============ ============= ========= ========= =======================================
+clock        port         edge, layer   function  shift     notes
+============ ============ ============= ========= ========= =======================================
+core_clk     ``core_clk`` west, Metal3  7.142 ns  50 ns     enters at the southwest corner only
+ring_clk     ``ring_clk`` south, Metal2 50 ns     50 ns     asynchronous to core_clk
+============ ============ ============= ========= ========= =======================================
+
+core_clk enters a root buffer (``sg13g2_buf_16``) beside the port. One trunk
+climbs the west margin on Metal4 to mid-height and splits into a balanced
+fishbone to the clock pins of the four partitions, each at mid-height of its
+west edge. A second trunk runs east along the south margin on Metal5 to the
+column and climbs it on Metal4. Inside a partition the trunks run on Metal4
+and Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``) are put
+in front of whichever side arrives earlier. They count the partitions'
+registers 0.19 ns later than the partition's run reports, because the top's
+tree drives the partitions' clock pins with a slower edge.
+
+=============================================== ======== ============ ======== =================================
+core_clk figure, from the clock pin             slow     typical      fast     run
+=============================================== ======== ============ ======== =================================
+latest arrival at a register, judged flat       3.123 ns not measured 1.563 ns flat check of route-2i, fast
+                                                                               from the build of commit d9c2238
+skew over both levels, judged flat              0.556 ns not measured 0.379 ns as above
+mean arrival at the top's registers             2.544 ns 1.703 ns     1.200 ns sign-off-top-5
+mean arrival in a partition from its clock pin  1.446 ns 0.963 ns     0.677 ns sign-off-chan-4
+=============================================== ======== ============ ======== =================================
+
+The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
+the registers of both levels, with the SRAM clock pins left out of the skew.
+The slow figures of the flat check use sign-off's extraction, and the fast
+ones the layout flow's nominal extraction. The port budgets below count from
+the mean arrival at the level's registers. At the typical corner the clock
+slew at register clock pins is at most 91 ps in the partition and 102 ps at
+the top, against sign-off's limit of 150 ps (sign-off-chan-4,
+sign-off-top-5).
+
+Every clock net except the leaf nets is a trunk and is routed at double width
+and double spacing (0.40 um and 0.42 um on Metal4, build of commit d9c2238),
+with at least 90% of its length on Metal4 and above. The partition has 149
+trunks, the lowest at 97.0%, and the top 260, the lowest at 95.1% (route-2i).
+Each level's trunk report is in the hand-off package.
+
+Ring clock and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ring_clk clocks the register ring, its reset synchronizer and the ring side
+of the crossings, 917 registers on scan chain 25 (build of commit d9c2238).
+Its mean arrival at those registers is 1.155 ns slow, 0.742 ns typical and
+0.508 ns fast (sign-off-top-5).
+
+Configuration and status cross between ring_clk and core_clk by toggle
+handshakes with held data, each toggle through a two-stage synchronizer
+(``azeq_sync``). In function mode the constraints bound every path between
+the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
+no hold check, and in shift mode to one shift period (50 ns). Sign-off's
+crossing check found 461 crossings at the top, each under a listed scheme
+(sign-off-top-5). That check covers structure only, so the handshakes rest
+on the testbench. The protocol is given in Rosefinch-AZEQ interface,
+Crossings.
+
+Resets and test modes
+---------------------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously
+and released through a two-stage synchronizer (``azeq_reset_sync``) in the
+top, one for each clock. The core synchronizer sits at the west edge of the
+column at mid-height of the partition stack and drives the top's core
+registers and the ``core_rst_n`` pin of every partition directly. When
+``core_rst_n`` rises before core_clk edge 0, the core leaves reset at edge 1
+and the first input beat taken is the one sampled at edge 2. ``ring_rst_n``
+behaves the same way on ring_clk.
+
+Each reset can be applied alone, in traffic. No order is required between
+the two releases, because the core holds its request for a configuration
+until one arrives, and a ring reset leaves a transfer of the defaults
+pending. What each reset clears is given in Rosefinch-AZEQ specification,
+Resets, and the cycle timing in Rosefinch-AZEQ interface, Reset timing. In
+function mode each reset port is bounded by one period of its clock to its
+synchronizer, with no hold check.
+
+====== =========== ============= =================================================
+mode   ``scan_en`` ``test_mode`` use
+====== =========== ============= =================================================
+func   0           0             function, resets through the synchronizers,
+                                 every ``scan_out`` bit held at 0
+shift  1           1             scan shift at 20 MHz, reset ports straight to
+                                 the registers
+====== =========== ============= =================================================
+
+``test_mode`` bypasses both reset synchronizers, so that the reset ports
+control the registers in scan, and it enables the gates in front of the 26
+``scan_out`` ports. ``scan_en`` drives every scan enable and the test enable
+of every clock gate. Both ports of every SRAM are disabled while ``scan_en``
+or ``test_mode`` is 1. Only these two modes are constrained and signed off.
+
+Scan shift
+~~~~~~~~~~
+
+For shifting, the tester holds ``scan_en`` and ``test_mode`` at 1 and both
+resets high, and clocks core_clk and ring_clk at 50 ns (20 MHz). Every chain
+stays in one clock domain and ends on a register with reset. The project's
+scan shift check clocks both together (Project checks, Scan shift).
+
+=================================== ========= ========================== ==========
+``scan_in`` and ``scan_out`` bits   clock     chains                     length
+=================================== ========= ========================== ==========
+5k to 5k+4                          core_clk  the five of ``u_chan`` k   888, 889
+20 to 24                            core_clk  top                        761, 762
+25                                  ring_clk  top, register ring         917
+=================================== ========= ========================== ==========
+
+Chain lengths are in flip-flops, 22,494 in all, and every flip-flop is on a
+chain (build of commit d9c2238). Every chain passed the shift simulation on
+the routed netlists (route-2i).
+
+Timing at the boundary
+----------------------
+
+================================================ ========= =============== ======== ==================================
+ports                                            clock     max (ns)        min (ns) notes
+================================================ ========= =============== ======== ==================================
+``in0_*`` to ``in3_*``                           core_clk  2.9 input       0.0      frame-memory controller, adjacent
+``out0_*`` to ``out3_*``                         core_clk  3.6 output      0.0      reconstruction, across the die
+``ring_si``, ``ring_shift``, ``ring_capture``,   ring_clk  20 input        0.0
+``ring_update``
+``ring_so``                                      ring_clk  20 output       0.0
+``scan_en``, ``test_mode``, ``scan_in[24:0]``    core_clk  0.5 input       0.0      function mode
+``scan_out[24:0]``                               core_clk  0.5 output      0.0      function mode
+``scan_in[25]``, ``scan_out[25]``                ring_clk  0.5             0.0      function mode
+``core_rst_n``                                   core_clk  7.142 max delay no hold  function mode
+``ring_rst_n``                                   ring_clk  50 max delay    no hold  function mode
+every port                                       its clock 20              0.0      shift mode
+================================================ ========= =============== ======== ==================================
+
+Every delay counts from the mean clock arrival at the level's registers,
+which the constraints take from the register nearest that mean.
+Every input is driven by ``sg13g2_buf_4`` and every output loads 10 fF. The
+scan ports carry no data in function mode, so there they get 0.5 ns, which
+leaves almost the whole cycle, and shift mode times them.
+
+The constraints give every output a minimum delay of 0 ns, so the receiver is
+assumed to need no hold beyond the clock arrival that the budgets count from.
+The layout's repairs asked 0.35 ns more hold of the output streams than the
+constraints do, because judged flat the partitions' registers move that mean
+arrival and output hold had missed there by 0.233 ns. That pad is a margin of
+the layout and is not in the delivered constraints. Against the constraints,
+the worst output hold at the fast corner is +0.303 ns (``ring_so``) and the
+worst output setup at the slow corner +0.574 ns (``out2_tdata[26]``),
+sign-off-top-5.
+
+The top's worst hold, +0.070 ns at the fast corner, is on an input stream
+(``in0_tdata[25]`` into ``u_chan0``, sign-off-top-5), so the chip must keep
+the input streams' minimum delay at 0 ns or more.
+
+==================== ============= ============= ============== =======================================
+slack                ``azeq_chan`` ``azeq_top``  judged flat    run
+==================== ============= ============= ============== =======================================
+setup, slow          +0.135 ns     +0.530 ns     +0.135 ns      sign-off-chan-4, sign-off-top-5,
+                                                                flat check of route-2i
+hold, slow and fast  +0.090 ns     +0.070 ns     +0.075 ns      as above
+==================== ============= ============= ============== =======================================
+
+Sign-off times the top against the partition's Liberty view, and the flat
+check times both levels linked together with sign-off's extraction.
+
+Long-life setup
+---------------
+
+Every mode's constraints of both levels source one long-life setup script,
+which sets what the kit's views do not carry for 15 years in orbit at up to
+125 C junction (Rosefinch-AZEQ specification, Timing):
+
+================================== ======= ===============================================
+setting                            value   reason
+================================== ======= ===============================================
+setup uncertainty, every clock     0.2 ns  the specification's uncertainty
+hold uncertainty, every clock      0.05 ns the specification's uncertainty
+late derate on cell delays         1.11    5% OCV plus 6% end of life, SRAMs included
+late derate on net delays          1.05    5% OCV
+early derate on cells and nets     0.95    5% OCV
+maximum transition on data         0.8 ns  the specification's limit
+maximum transition on clock paths  0.4 ns  the specification's limit
+================================== ======= ===============================================
+
+Each SDC sources the script from its own folder, right after it creates the
+clocks, because the uncertainty is set on the clocks that exist at that
+point. The script must therefore stay beside the SDC files, as it does in
+the package. Every SDC also sources the sign-off command's timing helper
+(``/opt/signoff/sdc.tcl``), which provides the mean clock arrival that the
+port budgets count from. That helper is not in the package.
+
+The corners, their Liberty views, the wire rules and the extraction decks
+are the kit's, used as installed:
+
+========= ===================== ===================== ================================ ===================
+corner    standard cells        SRAMs                 extraction at sign-off           used for
+========= ===================== ===================== ================================ ===================
+slow      1.08 V, 125 C         1.08 V, 125 C         maximum RC (capacitance x 1.12)  setup, hold, limits
+typical   1.20 V, 25 C          1.20 V, 25 C          nominal                          power, clock slew
+fast      1.32 V, -40 C         1.32 V, -55 C         minimum RC (capacitance x 0.88)  hold
+========= ===================== ===================== ================================ ===================
+
+The kit's extraction rules are nominal only, and sign-off takes the maximum
+and minimum RC from them as shown. The layout flow takes the resistance of
+every layer and via from the kit's technology LEF (20 ohms a cut on Via1 to
+Via4).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, and no other domain.
+
+=============== ================================================= ==================================
+level           grid                                              supply pins
+=============== ================================================= ==================================
+``azeq_chan``   Metal1 rails (0.44 um), TopMetal1 vertical        36 VDD and 38 VSS shapes on
+                straps 2.2 um wide at 75.6 um, Metal5 straps       TopMetal1
+                2.2 um wide at 20 um over the SRAMs
+``azeq_top``    rails and straps as in the partition, Metal5      31 VDD and 30 VSS straps on
+                straps over the banks, and TopMetal2 horizontal   TopMetal2
+                straps 5.0 um wide at 75.6 um for each net,
+                which join the partitions' TopMetal1 pins
+=============== ================================================= ==================================
+
+The pin counts are sign-off's (sign-off-chan-4, sign-off-top-5). The VDD
+and VSS straps of the top alternate 37.8 um apart. All VSS straps and 29 of
+the VDD straps span the whole width, and the two VDD straps along the north
+and south edges end at x = 2,852 um (build of commit d9c2238). The chip grid
+connects to these straps.
+
+The 3% limit of static IR drop per rail is shared as 2.0% inside the
+partition and 1.0% at the top, since their drops add.
+
+=============== ================== ================== ======== ================
+level           VDD                VSS                limit    run
+=============== ================== ================== ======== ================
+``azeq_chan``   0.116% (1.39 mV)   0.099% (1.19 mV)   2.0%     sign-off-chan-4
+``azeq_top``    0.159% (1.91 mV)   0.311% (3.73 mV)   1.0%     sign-off-top-5
+both, added     0.275%             0.409%             3.0%
+=============== ================== ================== ======== ================
+
+Each figure is static, with ideal supplies at the level's supply pins, so
+the drop of the chip grid above the TopMetal2 straps is not included.
+
+======================================== ========== ============ ============
+workload power                           typical    slow         fast
+======================================== ========== ============ ============
+``azeq_chan``, one partition             75.3 mW    not measured not measured
+``azeq_top`` with its four partitions    354.9 mW   not measured not measured
+======================================== ========== ============ ============
+
+The figures come from sign-off's power check on the testbench's workload
+case at 140 MHz with ring_clk at 20 MHz (sign-off-chan-4, sign-off-top-5).
+The top counts each partition with the 75.3 mW of the partition's run. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. Leakage at the slow corner (125 C) has not been measured.
+
+SRAMs
+-----
+
+The 13 macros are the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist``, behind the
+wrapper ``azeq_sram_2p256x32``, and are timed by the kit's Liberty views.
+Every partition holds two (``u_fft/u_delay128`` and ``u_fft/u_delay64``, R0
+along its north edge with their pins facing south), and the top holds five
+banks (``u_acc/u_bank0`` to ``u_acc/u_bank4``) stacked at mid-height of the
+column. Both ports of a macro run on the level's ungated core_clk. The
+wrapper ties the other pins as follows:
+
+================================================ ============ ===========================
+pins                                             tied to      effect
+================================================ ============ ===========================
+``A_WEN``, ``A_REN``                             0, 1         port A only reads
+``A_DIN``                                        0
+``B_WEN``, ``B_REN``                             1, 0         port B only writes
+``B_DOUT``                                       open
+``A_BM``, ``B_BM``                               all ones     bit masks on
+``A_DLY``, ``B_DLY``                             1            delay taps at 1
+``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``,   0            BIST port off
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN``, ``A_BIST_BM`` and the same on B
+================================================ ============ ===========================
+
+No macro pin is brought out to the block's ports, and the BIST ports are
+tied off inside the wrapper, so the block gives the chip's memory test no
+access to the 13 macros. If the chip's memory test must cover them, their
+BIST ports have to be brought out through the wrapper to the block's ports,
+which changes the RTL and the layout of both levels. The macros keep their
+contents over a reset, and the FFT treats a delay buffer as zero until it has
+been written once after reset.
+
+Register ring
+-------------
+
+The host reaches the configuration and status through a 452-bit shift
+register on ring_clk. ``ring_shift``, ``ring_capture`` and ``ring_update``
+are sampled at each rising edge and one action is taken per edge, with
+capture ahead of shift and shift ahead of update. Bits shift in and out with
+bit 0 first, bits 0 to 226 are the configuration and bits 227 to 451 the
+status. To write, the host shifts 452 bits, asserts ``ring_update`` for one
+ring_clk cycle and waits at least eight ring_clk cycles before it shifts or
+updates again. A new configuration reaches the partitions' correction at the
+next burst boundary. ``ring_so`` is 0 while the ring is in reset.
+
+After a ring reset, and after a core reset until the ring's copy arrives,
+every field holds its default: fitting enabled, tap shift 4, smoothing shift
+2, power threshold 0, no channel in manual mode and every manual set at the
+identity (gain 16384, phase and slope 0). A core reset also returns the
+active parameters of every partition to the identity. The status reads 0
+after a ring reset until the first snapshot arrives, within eight ring_clk
+cycles. The register map, the crossing protocol and the outcome of every
+collision are given in Rosefinch-AZEQ interface, Register ring.
+
+Hand-off package
+----------------
+
+``make handoff`` builds both levels to GDS, writes their views and copies
+the following files into ``build/handoff/azeq_chan/`` and
+``build/handoff/azeq_top/`` (LEVEL is the folder's name):
+
+================================ ================================================================
+file                             contents
+================================ ================================================================
+``final.gds``                    routed layout with the kit's cells and SRAMs, the top's with
+                                 the partition's layout merged
+``final.v``                      final netlist with the scan chains. The top's instantiates
+                                 ``azeq_chan``, whose netlist is the partition's ``final.v``
+``final.spef``                   the layout flow's extraction of the routed level, nominal rules
+``LEVEL.lef``                    abstract view, every used layer obstructed over the outline
+``LEVEL.slow.lib``,              timing models of the routed level, written with the functional
+``LEVEL.typ.lib``,               constraints and the flow's nominal extraction at each corner
+``LEVEL.fast.lib``
+``LEVEL.func.sdc``,              constraints of each mode, as in the repository
+``LEVEL.shift.sdc``
+``long_life.tcl``                the long-life setup script, sourced by both SDC files
+``trunks.rpt``                   rule, length and share on Metal4 and above of every clock trunk
+================================ ================================================================
+
+The package does not hold the synthesized netlists
+(``build/LEVEL/synth/netlist.v``), the DEF (``build/LEVEL/final.def``),
+sign-off's extraction at each corner
+(``build/signoff/LEVEL/parasitics/CORNER.spef``), a scan description (the
+chains are listed in ``build/LEVEL/reports/scan_chains.rpt``) or a manifest
+of sizes and checksums.
+
+Open items and known weaknesses
+-------------------------------
+
+* Sign-off is open at the partition: 22 of 30 mutants (73%) are caught,
+  against at least 85%. Each survivor leaves every port of the top unchanged
+  in function and shift mode. The top's sign-off passes every other check
+  and carries the partition's open item (sign-off-chan-4, sign-off-top-5).
+* The limits gained two goals after those runs: the outline of each level as
+  a goal on its die area, and a fit within one burst of 16,384 cycles. No
+  sign-off run has checked them yet. The bench measured 10,975 cycles.
+* A false TLAST that moves a channel's line count after line 32 of a burst
+  also costs the next burst, because the line counts are realigned only once
+  per burst, at line 32 (Design review, Second review).
+* Capture cycles (``scan_en`` at 0 with ``test_mode`` at 1) are no mode of
+  the constraints and have not been timed. Equivalence was proved only with
+  ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and
+  118 compare points at the top and 381 in the partition rest on 64 random
+  runs of 20,000 cycles rather than a proof (sign-off-top-5,
+  sign-off-chan-4).
+* The project's checks simulate without cell delays, and no run record holds
+  a timed gate-level simulation.
+* The Liberty views and the packaged SPEF rest on the flow's nominal
+  extraction. At sign-off's maximum-RC corner the partition had 0.15 ns
+  less setup slack than the flow had reported (+0.135 ns against
+  +0.281 ns, sign-off-chan-4).
+* The top's DRC ran the kit's main rules only, and density was checked at
+  neither level. The partition's run includes the extra rules. Sign-off's
+  routing check held the clock trunks to the LEF's spacing, not to the double
+  spacing of their rule.
+* On the flow's extraction its final report lists three ring_clk leaf
+  inputs at 0.40 to 0.46 ns against the 0.4 ns clock limit, where sign-off
+  passes. The ring's registers are spread over 1.6 mm of the column instead
+  of gathered at its south end, since a region that gathered them overflowed
+  global routing (Second routing of both levels, Via resistance).
+* Workload power is known at the typical corner only, and the IR drop with
+  ideal supplies at each level's pins.
+* The fast-corner flat insertion delay and skew rest on the flow's nominal
+  extraction.
+* The constraints need the sign-off command's timing helper, which is not in
+  the package, and the 13 SRAMs have no memory test access.
