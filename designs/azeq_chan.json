@@ -30,47 +30,26 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "azeq_tb",
-    "instance": "dut.u_chan0",
+    "top": "azeq_chan_tb",
     "files": [
-      "rtl/azeq_cfg_pkg.sv",
-      "rtl/azeq_acc.sv",
-      "rtl/azeq_sync.sv",
-      "rtl/azeq_cfg_core.sv",
-      "rtl/azeq_fit_compose.sv",
-      "rtl/azeq_fit_cordic.sv",
-      "rtl/azeq_fit_cross_sum.sv",
-      "rtl/azeq_fit_moments.sv",
-      "rtl/azeq_fit_multiplier.sv",
-      "rtl/azeq_fit_divider.sv",
-      "rtl/azeq_fit_mac.sv",
-      "rtl/azeq_fit_solve.sv",
-      "rtl/azeq_fit_state.sv",
-      "rtl/azeq_fit.sv",
-      "rtl/azeq_out_stage.sv",
-      "rtl/azeq_reset_sync.sv",
-      "rtl/azeq_ring.sv",
-      "rtl/azeq_sts_core.sv",
-      "rtl/azeq_top.sv",
-      "tb/azeq_tb.sv"
+      "tb/azeq_chan_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/chan_workload",
+      "tests/cases/chan_gaps",
+      "tests/cases/chan_framing",
+      "tests/cases/chan_resets",
+      "tests/cases/chan_swap",
+      "tests/cases/chan_fullscale"
     ],
     "plusargs": [
-      "+case=workload",
-      "+case=gaps",
-      "+case=framing",
-      "+case=resets",
-      "+case=phase178",
-      "+case=smoothing",
-      "+case=manual0",
-      "+case=fit_during",
-      "+case=fullscale",
-      "+case=skip",
-      "+case=first_line_error",
-      "+case=gap_prm"
+      "+case=chan_workload",
+      "+case=chan_gaps",
+      "+case=chan_framing",
+      "+case=chan_resets",
+      "+case=chan_swap",
+      "+case=chan_fullscale"
     ],
     "timescale": "1ns/1ps"
   },

@@ -76,6 +76,48 @@ port                       dir   edge   function
 ``scan_out[4:0]``          out   east   chain outputs
 ========================== ===== ====== ======================================================
 
+Partition outputs outside a beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east output registers load in every cycle, whether a beat or a tap leaves
+or not, so every output has a defined value in every cycle. While out_tvalid
+or tap_valid is low, its data show the slot that the pipeline holds:
+
+=========================================== ==================================================
+output                                      value while its valid is low
+=========================================== ==================================================
+``out_tdata``                               the corrected slot in the last correction
+                                            register, computed as for a beat: the slot of a
+                                            bad line, of an empty slot or of a slot still
+                                            draining, times the coefficient of its position
+``out_tuser``                               the bin of that slot's position
+``out_tlast``                               0
+``tap_data``                                the tap of the slot in the FFT output register,
+                                            with the tap shift registered at the pins in the
+                                            cycle before
+``tap_bin``                                 the bin of that slot's position
+``tap_first``, ``tap_last``, ``tap_error``  0
+=========================================== ==================================================
+
+In a stall, out_tdata, out_tuser and tap_bin hold, while tap_data is formed
+again in every cycle, so a change of cfg_tap_shift shows during the stall.
+Empty slots enter the FFT with zero data and pass the butterflies, twiddle
+multipliers and correction like samples. Each stage, twiddle multiplier and
+the correction counts the position of its output slot, one up per slot and
+back to 0 with a line's first sample.
+
+A reset of the partition clears every register at once, asynchronously, so
+every output reads 0 from the moment core_rst_n falls until the first rising
+edge of core_clk after it rises. A pulse of core_rst_n that no rising edge
+meets resets the partition as a longer one does. After a reset the feedback
+delays, pipeline registers and position counters hold zero and the last
+position of the framing is 255, so the first slot has position 0. The
+active and pending parameter sets hold the identity.
+
+``scan_out`` is 0 while core_rst_n is low. In function mode, outside reset,
+it shows the registers that end the chains once they are stitched in the
+layout (the RTL ties it to 0), so its value is not defined there.
+
 Register ring
 -------------
 
