@@ -20,7 +20,7 @@ TOP_FINAL ?= $(BUILD)/azeq_top/final.def $(BUILD)/azeq_top/final.gds
 
 
 .PHONY: all synth synth-chan synth-top cases model-test bench equiv-chan equiv-chan-placed \
-        check-chan check-top mutants-top mutants-chan early-chan early-top test signoff signoff-chan signoff-top clean
+        check-chan check-top coverage-chan coverage-top mutants-top mutants-chan early-chan early-top test signoff signoff-chan signoff-top clean
 
 all: synth
 
@@ -44,6 +44,7 @@ $(BUILD)/%/synth/netlist.sdc: constraints/%.func.sdc constraints/long_life.tcl
 # model and bench
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_chan_cases.py
 
 model-test:
 	python3 -m pytest model/tests -q
@@ -77,6 +78,13 @@ check-top:
 mutants-top:
 	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/ci/top-mutants
 
+# coverage, from RTL freeze on
+coverage-chan:
+	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/ci/chan-coverage
+
+coverage-top:
+	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/ci/top-coverage
+
 mutants-chan:
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/ci/chan-mutants
 
@@ -88,7 +96,7 @@ early-top: synth-top $(PARTITION_VIEWS)
 	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH)/netlist.v --out $(BUILD)/ci/top-early
 
 # the CI test: every step runs, and the last line counts them
-TEST_STEPS := tools-check model-test check-chan check-top mutants-top mutants-chan synth-chan layout-ci \
+TEST_STEPS := tools-check model-test check-chan check-top coverage-chan coverage-top mutants-top mutants-chan synth-chan layout-ci \
   equiv-chan-placed early-chan early-top floorplan-fault
 test:
 	@passed=0; failed=0; \
