@@ -37,6 +37,10 @@ trial-repeater          6837713 GDS                 azeq_top  +0.234 0      +0.0
 trial-reattach          23f0522 GDS                 azeq_top  +0.281 0      +0.053   n/a      0   n/a
 trial-long-trunks       d9c2238 GDS                 azeq_top  +0.286 0      +0.057   n/a      n/a n/a
 trial-split-drivers     d9c2238 GDS                 azeq_top  +0.137 0      +0.043   n/a      n/a n/a
+trial-clock-plan-nets   d9c2238 global route, FAIL  azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-spine-gr-balance  d9c2238 GDS                 azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-spine-routed-bal  d9c2238 GDS                 azeq_top  +0.189 0      +0.051   n/a      n/a n/a
+trial-routed-even-out   d9c2238 GDS                 azeq_top  +0.190 0      +0.051   n/a      n/a n/a
 size-1                  04a0fdb synthesis, kept     azeq_chan n/a    n/a    n/a      n/a      n/a 500,696
 size-1                  04a0fdb synthesis, kept     azeq_top  n/a    n/a    n/a      n/a      n/a 485,139
 sign-off-chan-1         023a63f sign-off, FAIL      azeq_chan +0.027 0      +0.068   n/a      0   n/a
@@ -48,6 +52,9 @@ sign-off-top-2          aac1b8c sign-off, stopped   azeq_top  n/a    n/a    -0.0
 sign-off-top-3          23f0522 sign-off, FAIL      azeq_top  +0.281 0      +0.046   n/a      0   n/a
 sign-off-top-4          fd65ee1 sign-off, FAIL      azeq_top  +0.530 0      +0.070   n/a      0   685,043
 sign-off-top-5          638f41b sign-off, OPEN      azeq_top  +0.530 0      +0.070   n/a      0   685,081
+sign-off-top-6          533e663 sign-off, OPEN      azeq_top  +0.530 0      +0.070   n/a      0   685,081
+sign-off-chan-5         ae0bb31 sign-off, PASS      azeq_chan +0.135 0      +0.090   n/a      0   604,272
+sign-off-top-7          ae0bb31 sign-off, PASS      azeq_top  +0.530 0      +0.070   n/a      0   685,081
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -81,9 +81,52 @@ of the partition. The balancing runs at global route, where the estimate put
 the middle of the top's own registers at 2.878 ns and the partitions' pins at
 1.278 ns; the routed extraction has 2.623 ns and 1.255 ns. The estimate thus
 reads the top's own tree 0.23 ns later, relative to the partition pins, than
-the routed wires do, and the 0.19 ns offset cancels most of that. Balancing on
-the views' arcs alone would need the balance to run on extracted wires, after
-routing; that was not built.
+the routed wires do, and the 0.19 ns offset cancels most of that.
+
+Tree to the plan, balanced from the views
+-----------------------------------------
+
+The stock tree already runs from the root buffer at the southwest corner
+along the south margin (y = 18 um) to the column's southwest corner
+(x = 2,922 um), and up the west margin to the partitions' pins, but through
+whatever branches the tree builder picked. Four builds on d9c2238 laid it out
+to the plan and balanced the partitions from their views (late arrival at the
+pin plus 1.11 times the views' clock tree paths at its slew, against the late
+arrivals of the top's own flip-flops):
+
+=============================== ==================================================
+build                           result
+=============================== ==================================================
+trial-clock-plan-nets           spine, ribs and a south trunk with four repeaters
+                                built by script, the tree builder given only the
+                                column's net and the 24 gated nets: the gated
+                                trees were built apart and not balanced, and the
+                                top's registers came out at 3.744 ns against 2.415
+                                at the clock tree stage; stopped at global route
+trial-spine-gr-balance          the builder's tree with the partitions' pins moved
+                                onto a spine of one rib buffer each, balanced at
+                                global route from the views: the estimate read
+                                the top's tree 0.35 ns late, and after routing the
+                                partitions came 0.31 ns after the top's registers
+trial-spine-routed-bal          the same spine, balanced at the clock tree stage
+                                and again on extracted wires after detailed
+                                routing, three delay buffers before each pin,
+                                routed at once: the middles met within 0.08 ns,
+                                but the top's own registers spread over 0.649 ns
+                                (0.545 in route-2i), so the flat skew was 0.649 ns
+                                at slow and 0.464 ns at fast; setup +0.189 ns,
+                                hold +0.051 ns
+trial-routed-even-out           as the last, with the tree evened out on the
+                                extracted wires first: the builder changed no
+                                cell, and the figures stayed the same
+=============================== ==================================================
+
+The late end of the top's own spread is the accumulator (``u_acc``, 2.452 to
+3.055 ns behind its clock gates beside the banks), which no build moved. The
+committed tree keeps a flat skew of 0.556 ns at slow and 0.379 ns at fast,
+within 0.6 ns, so it stays, with the measured 0.19 ns offset. The plan and a
+balance from the views alone remain open, with 0.649 ns as the best flat skew
+that such a tree reached.
 
 Output hold pad
 ---------------

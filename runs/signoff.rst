@@ -263,3 +263,91 @@ mutants                    29 of 30, control 20 of 20
 The only open item is the partition's, which the top's ``levels`` check
 carries up. DRC ran the kit's main rules (``extra_rules = false`` at over
 10,000 cells); the partition's own runs include the extra rules on its GDS.
+
+sign-off-top-6
+--------------
+
+Top, commit 533e663 (the layout of 638f41b, rebuilt byte for byte), 13
+minutes with 8 cores, not recorded. It was run to see the checks that the
+new limits and the committed hand-off views add before the partition's own
+testbench landed::
+
+  PASS  rebuilt      6 of 6 items passed
+  OPEN  levels       0 of 1 items passed
+  PASS  goals        6 of 6 items passed
+  SIGNOFF OPEN azeq_top (not signed off): 31 passed; open: levels
+
+The new goals (die area, fit within one burst) and the six committed views
+pass. The only open item was still the partition's mutants.
+
+sign-off-chan-5
+---------------
+
+Partition, commit ae0bb31 (the layout of 638f41b, rebuilt byte for byte), the
+partition's own testbench in place of the top's, 21 minutes with 10 cores,
+recorded::
+
+  PASS  rebuilt      6 of 6 items passed
+  PASS  bench        9 of 9 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed, 1240 s
+  PASS  goals        2 of 2 items passed
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+
+========================== ===========
+figure                     value
+========================== ===========
+setup slack                +0.135 ns
+hold slack                 +0.090 ns
+clock latency              1.446 ns
+clock skew                 0.409 ns
+port skew                  0.223 ns
+clock slew (typical)       91 ps
+power (workload)           81.1 mW
+static IR drop             0.12%
+DRC markers                0
+line and branch coverage   98.8%, 98.9%
+mutants                    27 of 30, control 20 of 20
+========================== ===========
+
+Power is now that of the partition's own workload case (16 back-to-back
+lines), where it had been the top's workload seen through ``u_chan0``
+(75.3 mW). The three surviving mutants are listed with their reasons in the
+cases' README. DRC ran the kit's main and extra rules.
+
+sign-off-top-7
+--------------
+
+Top, commit ae0bb31 (the layout of 638f41b), 11 minutes with 10 cores,
+recorded, after sign-off-chan-5 on the same GDS::
+
+  PASS  rebuilt      6 of 6 items passed
+  PASS  slack        48 of 48 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        6 of 6 items passed
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, faults, record
+
+========================== ===========
+figure                     value
+========================== ===========
+setup slack                +0.530 ns
+hold slack                 +0.070 ns
+clock latency              2.544 ns
+clock skew                 0.519 ns
+port skew                  0.369 ns
+clock slew (typical)       102 ps
+power (workload)           377.9 mW
+static IR drop             0.31%
+DRC markers                0
+line and branch coverage   99.1%, 98.4%
+mutants                    29 of 30, control 20 of 20
+fit, last tap to new set   10,975 cycles
+========================== ===========
+
+Power counts each partition with the 81.1 mW of its own run. DRC ran the
+kit's main rules (``extra_rules = false`` at over 10,000 cells).
