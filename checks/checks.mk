@@ -162,8 +162,8 @@ flat-timing: $(FLAT_OWN) checks/flat_timing.tcl
 	  done; \
 	done; \
 	{ echo "flat timing of azeq_top with every azeq_chan, $(CHECK_STAGE) netlists"; echo; \
-	  printf "%-6s %-5s %9s %10s %9s %10s %9s %9s\n" mode corner "setup" "setup" "hold" "hold" "insertion" "skew"; \
-	  printf "%-6s %-5s %9s %10s %9s %10s %9s %9s\n" "" "" "WNS ns" "TNS ns" "WNS ns" "TNS ns" "max ns" "ns"; \
+	  printf "%-6s %-5s %9s %10s %9s %10s %9s %9s %9s\n" mode corner "setup" "setup" "hold" "hold" "insertion" "skew" "clock"; \
+	  printf "%-6s %-5s %9s %10s %9s %10s %9s %9s %9s\n" "" "" "WNS ns" "TNS ns" "WNS ns" "TNS ns" "max ns" "ns" "slew ns"; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    head -1 $(FLAT_DIR)/$$mode.$$corner.rpt 2>/dev/null || echo "$$mode $$corner: no report"; \
 	  done; done; \

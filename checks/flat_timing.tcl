@@ -74,9 +74,46 @@ set latest [lindex $flop_arrivals end]
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
+# Transition at every pin of the clock network, which the clock ports reach through buffers,
+# inverters and clock gates, across the partitions' pins, so that buffer inputs inside the tree
+# count as well as register clock pins.
+set queue [get_nets -of_objects [get_ports {core_clk ring_clk}]]
+set seen [dict create]
+set clock_slews {}
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_hierarchical]} {
+      lappend queue [get_nets $name]
+      continue
+    }
+    lappend clock_slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] $name]
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [get_property $cell ref_name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend queue [get_nets -of_objects $output]
+      }
+    }
+  }
+}
+if {[llength $clock_slews] == 0} {
+  error "no clock network pin found"
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+
 # the specification's clock limits
 set insertion_limit 5.1
 set skew_limit 0.7
+set clock_slew_limit 0.4
 
 set faults {}
 if {$setup_wns < 0} {
@@ -91,11 +128,17 @@ if {$insertion > $insertion_limit} {
 if {$skew > $skew_limit} {
   lappend faults [format "core_clk skew %.3f ns, over %.1f ns" $skew $skew_limit]
 }
+set clock_over [lmap item $clock_slews {expr {[lindex $item 0] > $clock_slew_limit ? $item : [continue]}}]
+if {[llength $clock_over] > 0} {
+  lappend faults [format "%d clock network pins over %.1f ns, worst %.3f ns at %s" [llength $clock_over] \
+    $clock_slew_limit {*}[lindex $clock_over 0]]
+}
 
 # one row of the summary, then the details
 set out [open $report_file w]
-puts $out [format "%-6s %-5s %9.3f %10.3f %9.3f %10.3f %9.3f %9.3f  %s" $mode $corner \
-  $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew [expr {[llength $faults] ? "FAIL" : "PASS"}]]
+puts $out [format "%-6s %-5s %9.3f %10.3f %9.3f %10.3f %9.3f %9.3f %9.3f  %s" $mode $corner \
+  $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew [lindex $clock_slews 0 0] \
+  [expr {[llength $faults] ? "FAIL" : "PASS"}]]
 puts $out ""
 puts $out "$mode mode at the $corner corner: [llength $partitions] partitions ([join [lmap p $partitions {get_full_name $p}] {, }])"
 puts $out "parasitics: $::env(FLAT_TOP_SPEF), $::env(FLAT_CHAN_SPEF) under each partition"
@@ -115,6 +158,10 @@ foreach level [lsort [dict keys $levels]] {
   set times [dict get $levels $level]
   puts $out [format "  arrival %-9s %5d registers, %.3f to %.3f ns" $level [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+puts $out "clock network pins: [llength $clock_slews], worst transitions:"
+foreach item [lrange $clock_slews 0 9] {
+  puts $out [format "  %.3f ns  %s" {*}$item]
 }
 if {[llength $macro_arrivals]} {
   set macro_arrivals [lsort -real -index 0 $macro_arrivals]

@@ -30,9 +30,10 @@ reset-x-rtl        four-state simulation of the RTL top   every outN_tvalid, out
                    with idle inputs                       scan_out bit is 0 or 1 in every cycle
 reset-x-netlist    the same on the top and partition      as above
                    netlists
-flat-timing        both levels linked flat in the timer,  setup and hold slack are not negative and
+flat-timing        both levels linked flat in the timer,  setup and hold slack are not negative,
                    in each mode at the slow and fast      the core_clk insertion delay and skew
-                   corners                                keep the specification's limits
+                   corners                                keep the specification's limits, and no
+                                                          clock network pin is over 0.4 ns
 partition-channels the top's DEF and the partition's      no plain channel between stacked
                    abstract                               partitions is wider than the
                                                           specification's limit
@@ -97,6 +98,14 @@ of both levels. The SRAM clock pins are reported but not counted in the skew.
 The report gives the arrival range of the top's registers and of each
 partition instance.
 
+The clock transition limit of 0.4 ns is judged at every input pin of the clock
+network: the pins that the clock ports reach through buffers, inverters and
+clock gates, across the partitions' clock pins, so the inputs of the tree's
+own buffers count as well as register clock pins. Sign-off's clock check holds
+only register clock pins, at the typical corner, to its 150 ps, and its
+transition check holds every pin to the 0.8 ns data limit, so neither judges
+the tree's inner pins against 0.4 ns at the slow corner.
+
 Faulty inputs
 -------------
 
@@ -129,6 +138,7 @@ latency, equal latency, cycles per line      bench figures, goals in the sign-of
 fit within three quarters of a burst         bench (``fit_cycles`` against the budget)
 insertion delay and skew, judged flat        flat-timing
 setup and hold across the partition edge     flat-timing
+0.4 ns transition on the clock network       flat-timing
 full scan, chain length                      scan-shift-chan, scan-shift-top
 known outputs after each reset               reset-x-rtl, reset-x-netlist
 plain channels between partitions            partition-channels

@@ -53,10 +53,40 @@ trial-split-drivers         0.57         8         +0.137 +0.043
   top's own core_clk skew rose from 0.509 to 0.907 ns and two clock-gate
   outputs reached 0.57 ns.
 
-Both were dropped. With the two region trials, the repeater, the reattached
-loads and the lowered leaf drivers of route-2, this class stays open with
-0.46 ns as its best figure in the flow's extraction; sign-off passes its clock
-slew check on the same layout.
+Both were dropped.
+
+Read on sign-off's extraction of the same layout (maximum RC at the slow
+corner), the worst of these pins is at 0.521 ns. Sign-off's clock check holds
+only register clock pins at the typical corner (102 ps, within its 150 ps),
+and its transition check holds every pin to the 0.8 ns data limit, so it
+passes. The flat timing check now walks the whole clock network and holds
+every pin to 0.4 ns; on this layout it fails at 13 pins:
+
+======================================== ========== ==========
+pin                                      flow (ns)  sign-off
+                                                    RC (ns)
+======================================== ========== ==========
+clkbuf_leaf_25__00661_/A (ring_clk)      0.465      0.521
+clkbuf_leaf_26, 28, 27__00661_/A         0.40       0.435 to 0.448
+clkbuf_leaf_2_core_clk_root13083/A       n/a        0.419
+u_chanN/u_fft.u_clock_gate_front CLK     0.338      0.408
+u_chanN/clkbuf_1_0_0_core_clk_root8304/A n/a        0.407
+======================================== ========== ==========
+
+At the fast corner the worst pin is 0.376 ns. One more trial followed, on
+d9c2238 (trial-routed-clocks): after routing, on extracted wires, every clock
+driver with a load over 0.30 ns was raised one size, or split in two at the
+largest size, and the touched nets were routed again, before and after the
+routed timing repair. In the partition the front clock gate's net was split
+and its worst clock pin fell from 0.338 to 0.227 ns in the flow's extraction,
+with setup and hold unchanged (+0.281 and +0.100 ns). At the top the worst
+fell from 0.465 to 0.348 ns, but two single-load nets stayed over the target,
+removal from the core reset synchronizer to ``u_acc.capture_q`` missed by
+0.058 ns, and one partition balancing trunk came out at 84.9% on Metal4 and
+above. Since the partition's new views rebuild the top, which would have to
+close again from the start, the trial was dropped. This class stays open,
+listed in ``signoff/pending`` under ``flat-timing`` with 0.521 ns as its
+figure.
 
 Partition balancing
 -------------------
