@@ -42,6 +42,7 @@ trial-spine-gr-balance  d9c2238 GDS                 azeq_top  n/a    n/a    n/a 
 trial-spine-routed-bal  d9c2238 GDS                 azeq_top  +0.189 0      +0.051   n/a      n/a n/a
 trial-routed-even-out   d9c2238 GDS                 azeq_top  +0.190 0      +0.051   n/a      n/a n/a
 trial-routed-clocks     d9c2238 GDS                 azeq_top  +0.378 0      -0.058   n/a      n/a n/a
+trial-routed-clocks-2   d9c2238 GDS                 azeq_top  -0.040 -0.040 -0.068   n/a      n/a n/a
 size-1                  04a0fdb synthesis, kept     azeq_chan n/a    n/a    n/a      n/a      n/a 500,696
 size-1                  04a0fdb synthesis, kept     azeq_top  n/a    n/a    n/a      n/a      n/a 485,139
 sign-off-chan-1         023a63f sign-off, FAIL      azeq_chan +0.027 0      +0.068   n/a      0   n/a

@@ -83,8 +83,17 @@ with setup and hold unchanged (+0.281 and +0.100 ns). At the top the worst
 fell from 0.465 to 0.348 ns, but two single-load nets stayed over the target,
 removal from the core reset synchronizer to ``u_acc.capture_q`` missed by
 0.058 ns, and one partition balancing trunk came out at 84.9% on Metal4 and
-above. Since the partition's new views rebuild the top, which would have to
-close again from the start, the trial was dropped. This class stays open,
+above. A second build (trial-routed-clocks-2) placed the partition balancing buffers
+a least trunk length from their pins, gave a single-load net a buffer halfway
+to its load, and read the extraction once more after the last clock change:
+every clock pin of the top came to 0.295 ns or less in the flow's extraction
+and every trunk passed, but the split drivers made the top's own tree about
+0.25 ns earlier than the balance at global route had assumed, so input hold
+into ``u_chan0`` missed by 0.068 ns at the fast corner and setup by 0.040 ns.
+Closing that needs the balance to be taken again after the clock repair, on
+extracted wires, as in trial-spine-routed-bal. Since the partition's new views
+also rebuild the top, which would have to close again from the start, both
+were dropped. This class stays open,
 listed in ``signoff/pending`` under ``flat-timing`` with 0.521 ns as its
 figure.
 
