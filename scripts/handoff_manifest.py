@@ -33,7 +33,8 @@ def main():
     problems = []
 
     # sign-off of each level, on the GDS delivered
-    lines += ["======== ======== ===================================================", "level    verdict  sign-off report", "======== ======== ==================================================="]
+    rule = "========== ========== ==================================================="
+    lines += [rule, f"{'level':<10} {'verdict':<10} sign-off report", rule]
     for level in args.levels:
         report_path = os.path.join(args.signoff, level, "report.json")
         gds = os.path.join(args.handoff, level, f"{level}.gds")
@@ -47,8 +48,8 @@ def main():
         elif judged[0] != sha256(gds):
             problems.append(f"{level}: the sign-off report judged another GDS than the one delivered")
         release = ", release" if report.get("release") else ""
-        lines.append(f"{level:<8} {report['verdict'] + release:<8} report of {report['version']}, GDS SHA-256 {judged[0][:16] if judged else '?'}")
-    lines += ["======== ======== ===================================================", ""]
+        lines.append(f"{level:<10} {report['verdict'] + release:<10} report of {report['version']}, GDS SHA-256 {judged[0][:16] if judged else '?'}")
+    lines += [rule, ""]
 
     # files
     rows = []
