@@ -8,17 +8,19 @@ a hard block. It contains four placements of the hardened channel partition
 top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
 banks in the top. Each channel takes one complex sample per core_clk cycle
 and delivers its corrected Doppler bins 279 cycles after the input, the same
-on all four channels (bench, sign-off-top-5). The function is specified in
+on all four channels (bench, sign-off-top-7). The function is specified in
 the Rosefinch-AZEQ specification, and the ports and registers in the
 Rosefinch-AZEQ interface.
 
-The block is not signed off. Both levels are routed to GDS and have been
-through the whole sign-off in both modes at every corner, and one item is
-still open (see Open items and known weaknesses). The figures below come from
-the layout of commit 638f41b, which later commits rebuild byte for byte, and
-each names the run it comes from as the run records name it. A figure marked
-"build of commit d9c2238" was read from the current build and is recorded in
-no run.
+The sign-off command passes at both levels, on whole recorded runs and with
+its release bars (sign-off-chan-5, sign-off-top-7, release-chan-1,
+release-top-1). The block is still not signed off in full, because the
+project's flat timing check finds 13 clock network pins over the 0.4 ns clock
+transition at the slow corner (see Open items and known weaknesses). The
+figures below come from the layout of commit 638f41b, which later commits and
+release 1.0 rebuild byte for byte, and each names the run it comes from as the
+run records name it. A figure marked "build of commit d9c2238" was read from
+a build of that same layout and is recorded in no run.
 
 Outline and pins
 ----------------
@@ -34,7 +36,7 @@ standard-cell area (um²)        685,081 (top's logic)   604,272
 utilization, start and placed   52.0% and 56.0%         53.0% and 55.2%
 =============================== ======================= ======================
 
-Die, core and cells are sign-off's figures (sign-off-chan-4, sign-off-top-5),
+Die, core and cells are sign-off's figures (sign-off-chan-5, sign-off-top-7),
 and area and utilization those of route-2i.
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
@@ -76,7 +78,7 @@ TopMetal2           not used                            supply straps, which are
 =================== =================================== ===================================
 
 Sign-off found no signal wire above Metal5 in the partition and none above
-TopMetal1 at the top (sign-off-chan-4, sign-off-top-5). The abstract view
+TopMetal1 at the top (sign-off-chan-5, sign-off-top-7). The abstract view
 obstructs every layer from Metal1 to TopMetal2 over the whole outline, so no
 chip signal can be routed across the block. TopMetal2 belongs to the chip
 grid, which joins the block at its straps.
@@ -91,34 +93,34 @@ core_clk     ``core_clk`` west, Metal3  7.142 ns  50 ns     enters at the southw
 ring_clk     ``ring_clk`` south, Metal2 50 ns     50 ns     asynchronous to core_clk
 ============ ============ ============= ========= ========= =======================================
 
-core_clk enters a root buffer (``sg13g2_buf_16``) beside the port. One trunk
-climbs the west margin on Metal4 to mid-height and splits into a balanced
-fishbone to the clock pins of the four partitions, each at mid-height of its
-west edge. A second trunk runs east along the south margin on Metal5 to the
-column and climbs it on Metal4. Inside a partition the trunks run on Metal4
-and Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``) are put
-in front of whichever side arrives earlier. They count the partitions'
-registers 0.19 ns later than the partition's run reports, because the top's
-tree drives the partitions' clock pins with a slower edge.
+core_clk enters a root buffer (``sg13g2_buf_16``) beside the port, and the
+tree builder builds the rest. One branch runs up the west margin to two
+buffers, near y = 517 um and 1,648 um, which feed the clock pins of the
+partitions in pairs, each pin at mid-height of its partition's west edge.
+The other runs east along the south margin (y = 18 um) to the column's
+southwest corner and up into the column. Inside a partition the trunks run on
+Metal4 and Metal5 and feed local trees. Three balancing buffers
+(``sg13g2_buf_4``) in front of each partition's pin bring its registers to the
+middle of the top's. The balancing counts the partitions' registers 0.19 ns
+later than the partition's run reports, which stands for the global-route
+estimate's error on the top's own tree (run record Route 3).
 
 =============================================== ======== ============ ======== =================================
 core_clk figure, from the clock pin             slow     typical      fast     run
 =============================================== ======== ============ ======== =================================
-latest arrival at a register, judged flat       3.123 ns not measured 1.563 ns flat check of route-2i, fast
-                                                                               from the build of commit d9c2238
-skew over both levels, judged flat              0.556 ns not measured 0.379 ns as above
-mean arrival at the top's registers             2.544 ns 1.703 ns     1.200 ns sign-off-top-5
-mean arrival in a partition from its clock pin  1.446 ns 0.963 ns     0.677 ns sign-off-chan-4
+latest arrival at a register, judged flat       3.123 ns not measured 1.507 ns checks-2
+skew over both levels, judged flat              0.556 ns not measured 0.339 ns checks-2
+mean arrival at the top's registers             2.544 ns 1.703 ns     1.200 ns sign-off-top-7
+mean arrival in a partition from its clock pin  1.446 ns 0.963 ns     0.677 ns sign-off-chan-5
 =============================================== ======== ============ ======== =================================
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
-The slow figures of the flat check use sign-off's extraction, and the fast
-ones the layout flow's nominal extraction. The port budgets below count from
+The flat check uses sign-off's extraction at both corners. The port budgets below count from
 the mean arrival at the level's registers. At the typical corner the clock
 slew at register clock pins is at most 91 ps in the partition and 102 ps at
-the top, against sign-off's limit of 150 ps (sign-off-chan-4,
-sign-off-top-5).
+the top, against sign-off's limit of 150 ps (sign-off-chan-5,
+sign-off-top-7).
 
 Every clock net except the leaf nets is a trunk and is routed at double width
 and double spacing (0.40 um and 0.42 um on Metal4, build of commit d9c2238),
@@ -132,7 +134,7 @@ Ring clock and crossings
 ring_clk clocks the register ring, its reset synchronizer and the ring side
 of the crossings, 917 registers on scan chain 25 (build of commit d9c2238).
 Its mean arrival at those registers is 1.155 ns slow, 0.742 ns typical and
-0.508 ns fast (sign-off-top-5).
+0.508 ns fast (sign-off-top-7).
 
 Configuration and status cross between ring_clk and core_clk by toggle
 handshakes with held data, each toggle through a two-stage synchronizer
@@ -140,7 +142,7 @@ handshakes with held data, each toggle through a two-stage synchronizer
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
 crossing check found 461 crossings at the top, each under a listed scheme
-(sign-off-top-5). That check covers structure only, so the handshakes rest
+(sign-off-top-7). That check covers structure only, so the handshakes rest
 on the testbench. The protocol is given in Rosefinch-AZEQ interface,
 Crossings.
 
@@ -232,16 +234,16 @@ arrival and output hold had missed there by 0.233 ns. That pad is a margin of
 the layout and is not in the delivered constraints. Against the constraints,
 the worst output hold at the fast corner is +0.303 ns (``ring_so``) and the
 worst output setup at the slow corner +0.574 ns (``out2_tdata[26]``),
-sign-off-top-5.
+sign-off-top-7.
 
 The top's worst hold, +0.070 ns at the fast corner, is on an input stream
-(``in0_tdata[25]`` into ``u_chan0``, sign-off-top-5), so the chip must keep
+(``in0_tdata[25]`` into ``u_chan0``, sign-off-top-7), so the chip must keep
 the input streams' minimum delay at 0 ns or more.
 
 ==================== ============= ============= ============== =======================================
 slack                ``azeq_chan`` ``azeq_top``  judged flat    run
 ==================== ============= ============= ============== =======================================
-setup, slow          +0.135 ns     +0.530 ns     +0.135 ns      sign-off-chan-4, sign-off-top-5,
+setup, slow          +0.135 ns     +0.530 ns     +0.135 ns      sign-off-chan-5, sign-off-top-7,
                                                                 flat check of route-2i
 hold, slow and fast  +0.090 ns     +0.070 ns     +0.075 ns      as above
 ==================== ============= ============= ============== =======================================
@@ -308,7 +310,7 @@ level           grid                                              supply pins
                 which join the partitions' TopMetal1 pins
 =============== ================================================= ==================================
 
-The pin counts are sign-off's (sign-off-chan-4, sign-off-top-5). The VDD
+The pin counts are sign-off's (sign-off-chan-5, sign-off-top-7). The VDD
 and VSS straps of the top alternate 37.8 um apart. All VSS straps and 29 of
 the VDD straps span the whole width, and the two VDD straps along the north
 and south edges end at x = 2,852 um (build of commit d9c2238). The chip grid
@@ -320,8 +322,8 @@ partition and 1.0% at the top, since their drops add.
 =============== ================== ================== ======== ================
 level           VDD                VSS                limit    run
 =============== ================== ================== ======== ================
-``azeq_chan``   0.116% (1.39 mV)   0.099% (1.19 mV)   2.0%     sign-off-chan-4
-``azeq_top``    0.159% (1.91 mV)   0.311% (3.73 mV)   1.0%     sign-off-top-5
+``azeq_chan``   0.116% (1.39 mV)   0.099% (1.19 mV)   2.0%     sign-off-chan-5
+``azeq_top``    0.159% (1.91 mV)   0.311% (3.73 mV)   1.0%     sign-off-top-7
 both, added     0.275%             0.409%             3.0%
 =============== ================== ================== ======== ================
 
@@ -331,13 +333,14 @@ the drop of the chip grid above the TopMetal2 straps is not included.
 ======================================== ========== ============ ============
 workload power                           typical    slow         fast
 ======================================== ========== ============ ============
-``azeq_chan``, one partition             75.3 mW    not measured not measured
-``azeq_top`` with its four partitions    354.9 mW   not measured not measured
+``azeq_chan``, one partition             81.1 mW    not measured not measured
+``azeq_top`` with its four partitions    377.9 mW   not measured not measured
 ======================================== ========== ============ ============
 
-The figures come from sign-off's power check on the testbench's workload
-case at 140 MHz with ring_clk at 20 MHz (sign-off-chan-4, sign-off-top-5).
-The top counts each partition with the 75.3 mW of the partition's run. The
+The figures come from sign-off's power check on each level's workload case at
+140 MHz, the partition's own testbench for the partition and the top's with
+ring_clk at 20 MHz for the top (sign-off-chan-5, sign-off-top-7). The top
+counts each partition with the 81.1 mW of the partition's run. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. Leakage at the slow corner (125 C) has not been measured.
 
@@ -399,45 +402,50 @@ collision are given in Rosefinch-AZEQ interface, Register ring.
 Hand-off package
 ----------------
 
-``make handoff`` builds both levels to GDS, writes their views and copies
-the following files into ``build/handoff/azeq_chan/`` and
-``build/handoff/azeq_top/`` (LEVEL is the folder's name):
+``make handoff`` builds both levels, waits for a sign-off report of each, and
+writes into ``build/handoff/azeq_chan/`` and ``build/handoff/azeq_top/``
+(LEVEL is the folder's name):
 
 ================================ ================================================================
 file                             contents
 ================================ ================================================================
-``final.gds``                    routed layout with the kit's cells and SRAMs, the top's with
+``LEVEL.gds``                    routed layout with the kit's cells and SRAMs, the top's with
                                  the partition's layout merged
-``final.v``                      final netlist with the scan chains. The top's instantiates
-                                 ``azeq_chan``, whose netlist is the partition's ``final.v``
-``final.spef``                   the layout flow's extraction of the routed level, nominal rules
+``LEVEL.def``                    routed design
+``LEVEL.synth.v``                synthesized netlist
+``LEVEL.v``                      final netlist with the scan chains. The top's instantiates
+                                 ``azeq_chan``, whose netlist is the partition's ``LEVEL.v``
+``LEVEL.CORNER.spef``            sign-off's extraction at slow (maximum RC), typical and fast
+                                 (minimum RC)
 ``LEVEL.lef``                    abstract view, every used layer obstructed over the outline
-``LEVEL.slow.lib``,              timing models of the routed level, written with the functional
-``LEVEL.typ.lib``,               constraints and the flow's nominal extraction at each corner
-``LEVEL.fast.lib``
+``LEVEL.slow.lib``,              timing models of the routed level, each written in a session
+``LEVEL.typ.lib``,               with one corner loaded, from the functional constraints without
+``LEVEL.fast.lib``               the driving cells and the flow's nominal extraction
 ``LEVEL.func.sdc``,              constraints of each mode, as in the repository
 ``LEVEL.shift.sdc``
 ``long_life.tcl``                the long-life setup script, sourced by both SDC files
-``trunks.rpt``                   rule, length and share on Metal4 and above of every clock trunk
+``LEVEL.trunks.rpt``             rule, length and share on Metal4 and above of every clock trunk
+``LEVEL.scan.rst``               chains with their ports, lengths and clocks, and the shift
+                                 procedure
 ================================ ================================================================
 
-The package does not hold the synthesized netlists
-(``build/LEVEL/synth/netlist.v``), the DEF (``build/LEVEL/final.def``),
-sign-off's extraction at each corner
-(``build/signoff/LEVEL/parasitics/CORNER.spef``), a scan description (the
-chains are listed in ``build/LEVEL/reports/scan_chains.rpt``) or a manifest
-of sizes and checksums.
+``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
+it was built from and the sign-off verdict of each level on the GDS
+delivered. The text views and the manifest of release 1.0 are committed under
+``handoff/``.
 
 Open items and known weaknesses
 -------------------------------
 
-* Sign-off is open at the partition: 22 of 30 mutants (73%) are caught,
-  against at least 85%. Each survivor leaves every port of the top unchanged
-  in function and shift mode. The top's sign-off passes every other check
-  and carries the partition's open item (sign-off-chan-4, sign-off-top-5).
-* The limits gained two goals after those runs: the outline of each level as
-  a goal on its die area, and a fit within one burst of 16,384 cycles. No
-  sign-off run has checked them yet. The bench measured 10,975 cycles.
+* Clock network transition: 13 pins exceed the 0.4 ns clock limit at the
+  slow corner on sign-off's extraction (checks-2). The worst are four
+  ring_clk leaf-buffer inputs behind one gated net (0.435 to 0.521 ns),
+  whose loads lie 770 um apart on both sides of the banks and which the
+  router took 3.3 mm round them; one core_clk leaf buffer reaches 0.419 ns
+  and each partition's front FFT clock gate 0.408 ns. At the fast corner the
+  worst is 0.376 ns. Sign-off's clock check, which holds register clock pins
+  at the typical corner, passes. Nine layout trials are recorded (Second
+  routing of both levels; Route 3).
 * A false TLAST that moves a channel's line count after line 32 of a burst
   also costs the next burst, because the line counts are realigned only once
   per burst, at line 32 (Design review, Second review).
@@ -445,26 +453,26 @@ Open items and known weaknesses
   the constraints and have not been timed. Equivalence was proved only with
   ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and
   118 compare points at the top and 381 in the partition rest on 64 random
-  runs of 20,000 cycles rather than a proof (sign-off-top-5,
-  sign-off-chan-4).
+  runs of 20,000 cycles rather than a proof (sign-off-top-7,
+  sign-off-chan-5).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
 * The Liberty views and the packaged SPEF rest on the flow's nominal
   extraction. At sign-off's maximum-RC corner the partition had 0.15 ns
   less setup slack than the flow had reported (+0.135 ns against
-  +0.281 ns, sign-off-chan-4).
+  +0.281 ns, sign-off-chan-5).
 * The top's DRC ran the kit's main rules only, and density was checked at
   neither level. The partition's run includes the extra rules. Sign-off's
   routing check held the clock trunks to the LEF's spacing, not to the double
   spacing of their rule.
-* On the flow's extraction its final report lists three ring_clk leaf
-  inputs at 0.40 to 0.46 ns against the 0.4 ns clock limit, where sign-off
-  passes. The ring's registers are spread over 1.6 mm of the column instead
-  of gathered at its south end, since a region that gathered them overflowed
+* The ring's registers are spread over 1.6 mm of the column instead of
+  gathered at its south end, since a region that gathered them overflowed
   global routing (Second routing of both levels, Via resistance).
+* The partitions are balanced at global route with a measured 0.19 ns
+  offset, which stands for the estimate's error on the top's own tree; the
+  partition's views with the late derate predict its flat arrivals within
+  0.02 ns (Route 3).
 * Workload power is known at the typical corner only, and the IR drop with
   ideal supplies at each level's pins.
-* The fast-corner flat insertion delay and skew rest on the flow's nominal
-  extraction.
 * The constraints need the sign-off command's timing helper, which is not in
   the package, and the 13 SRAMs have no memory test access.

@@ -57,6 +57,9 @@ sign-off-top-5          638f41b sign-off, OPEN      azeq_top  +0.530 0      +0.0
 sign-off-top-6          533e663 sign-off, OPEN      azeq_top  +0.530 0      +0.070   n/a      0   685,081
 sign-off-chan-5         ae0bb31 sign-off, PASS      azeq_chan +0.135 0      +0.090   n/a      0   604,272
 sign-off-top-7          ae0bb31 sign-off, PASS      azeq_top  +0.530 0      +0.070   n/a      0   685,081
+release-chan-1          ae0bb31 sign-off, release   azeq_chan +0.135 0      +0.090   n/a      0   604,272
+release-top-1           ae0bb31 sign-off, release   azeq_top  +0.530 0      +0.070   n/a      0   685,081
+checks-2                68eb3da own checks, FAIL    both      +0.135 0      +0.075   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

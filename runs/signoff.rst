@@ -351,3 +351,43 @@ fit, last tap to new set   10,975 cycles
 
 Power counts each partition with the 81.1 mW of its own run. DRC ran the
 kit's main rules (``extra_rules = false`` at over 10,000 cells).
+
+release-chan-1 and release-top-1
+--------------------------------
+
+Both levels, commit ae0bb31, with ``--release`` (the release bars; nothing
+may be open), each into a folder of its own, the partition first::
+
+  PASS  record       14 of 14 items passed
+  SIGNOFF PASS azeq_chan: 31 passed; not applicable: frozen, levels, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS azeq_top: 32 passed; not applicable: frozen, faults
+
+The release adds the ``record`` comparison with ``signoff.csv``, which both
+levels pass, and otherwise the same figures as sign-off-chan-5 and
+sign-off-top-7. At the top the kit's extra DRC rules were not run, which the
+command allows for a release of over 10,000 cells; the partition's DRC ran
+them.
+
+checks-2
+--------
+
+``make checks CHECK_STAGE=final`` on the layout of ae0bb31 with sign-off's
+extraction, then the flat timing check again on commit 68eb3da once it judged
+the clock network transition. Scan shift (5 and 26 chains), the four-state
+reset check on the RTL and the routed netlists (9,060 cycles, no unknown
+output) and the partition channels (30.00 um) pass. Flat timing::
+
+  mode   corner     setup      setup      hold       hold insertion      skew     clock
+                  WNS ns     TNS ns    WNS ns     TNS ns    max ns        ns   slew ns
+  func   slow      0.135      0.000     0.211      0.000     3.123     0.556     0.521  FAIL
+  func   fast      2.194      0.000     0.075      0.000     1.507     0.339     0.376  PASS
+  shift  slow     18.681      0.000     0.254      0.000     3.123     0.556     0.521  FAIL
+  shift  fast     25.345      0.000     0.075      0.000     1.507     0.339     0.376  PASS
+
+  FAIL 13 clock network pins over 0.4 ns, worst 0.521 ns at clkbuf_leaf_25__00661_/A
+
+Every other figure of the check passes. The fault cases of the checks were
+run in the previous session and, for the changed scan trace and flat timing,
+again in this one (``scan-shift-fault``, ``floorplan-fault``,
+``flat-timing-fault``); they fail as they must.

@@ -1,0 +1,90 @@
+Rosefinch-AZEQ release 1.0
+==========================
+
+Release 1.0 hands ``azeq_top`` over to chip integration as a hard block with
+its four ``azeq_chan`` partitions and 13 SRAMs merged. The layout is that of
+commit 638f41b, which the release commit rebuilds byte for byte from its own
+files. The sign-off command passes at both levels on whole recorded runs and
+with ``--release``. One target of the specification is missed, the 0.4 ns
+transition on the clock network at the slow corner, so the block is not
+signed off in full; it is listed below with its figure.
+
+Deliverables
+------------
+
+``make handoff`` writes the package into ``build/handoff/``, one folder for
+each level, with a manifest that gives every file's size and SHA-256 and the
+sign-off verdict on the GDS delivered. It waits for a sign-off report of each
+level, which it starts when none is there.
+
+========================================== ================================================
+file                                       contents
+========================================== ================================================
+``LEVEL.gds``                              layout; the top's with the partitions and SRAMs
+``LEVEL.def``                              routed design
+``LEVEL.synth.v``                          synthesized netlist
+``LEVEL.v``                                final netlist with scan
+``LEVEL.CORNER.spef``                      sign-off's parasitics at slow (maximum RC),
+                                           typical and fast (minimum RC)
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    constraints of both modes
+``long_life.tcl``                          long-life setup script that both modes source
+``LEVEL.lef``                              abstract view
+``LEVEL.slow.lib``, ``typ``, ``fast``      timing views, each written in a session with
+                                           one corner loaded
+``LEVEL.trunks.rpt``                       clock trunk report
+``LEVEL.scan.rst``                         scan chains and shift procedure
+``manifest.rst``                           sizes, checksums, commit and verdicts
+========================================== ================================================
+
+The text views (constraints, setup script, LEF, trunk report, scan
+description) and the manifest are also committed under ``handoff/``, and
+sign-off's ``rebuilt`` check holds the committed views to the built ones.
+The integration notes (Rosefinch-AZEQ integration) say how to place, connect
+and time the block.
+
+Figures against the targets
+---------------------------
+
+=============================================== ============================ ==================================
+target                                          required                     release 1.0
+=============================================== ============================ ==================================
+sign-off, both levels                           SIGNOFF PASS                 PASS, also with ``--release``
+setup at slow, end-of-life derates              ≥ 0                          +0.135 ns partition, +0.530 ns top
+hold at slow and fast                           ≥ 0                          +0.090 ns partition, +0.070 ns top
+flat setup and hold                             ≥ 0                          +0.135 ns, +0.075 ns
+insertion delay and skew, flat                  ≤ 5.1 ns, ≤ 0.7 ns           3.123 ns, 0.556 ns
+data transition                                 ≤ 0.8 ns                     0.693 ns
+clock transition                                ≤ 0.4 ns                     0.521 ns, missed at 13 pins
+static IR drop                                  ≤ 2.0% partition, 1.0% top   0.12%, 0.31%
+latency in to out, spread                       ≤ 288 cycles, 0              279 cycles, 0
+fit, last tap to new parameters                 ≤ 16,384 cycles              10,975 cycles
+outline                                         fixed at RTL freeze          2,772 x 520 um, 3,831.36 x 2,250 um
+DRC, LVS                                        clean                        clean
+partition mutants                               ≥ 26 of 30, ≥ 14 of 20       27 of 30, 20 of 20
+=============================================== ============================ ==================================
+
+The runs behind each figure are named in the README's target table and in
+the run records.
+
+Open items
+----------
+
+* Clock network transition. Thirteen clock network pins exceed 0.4 ns at the
+  slow corner on sign-off's maximum-RC extraction: four ring_clk leaf-buffer
+  inputs behind one gated net that the router took 3.3 mm around the banks
+  for loads 770 um apart (0.435 to 0.521 ns), one core_clk leaf buffer
+  (0.419 ns), and in each partition the front FFT clock gate and one buffer
+  (0.407 to 0.408 ns). Sign-off's own clock check holds register clock pins
+  at the typical corner only, and passes. Nine layout trials did not close
+  it without breaking timing elsewhere.
+* The top's clock tree is built by the tree builder and follows the
+  floorplan's plan only in its shape, and the partitions are balanced at
+  global route with a measured 0.19 ns offset. A tree laid to the plan and
+  balanced from the partition's views on extracted wires met the balance, but
+  reached a flat skew of 0.649 ns (run record route-3).
+* Three of the partition's 30 drawn mutants survive, which change no output
+  under any input the cases' README gives, and one of the top's (a lost reset
+  of ``u_fit.u_cross_sum.sum_imag``); both levels are within the bars.
+* Damage after line 32 of a burst also costs the next burst's fit.
+* The design is about twice the first size estimate (198,500 routed cells
+  against about 91,000); the specification gives the corrected size.

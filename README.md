@@ -12,42 +12,65 @@ two-port 256x32 SRAMs.
 
 ![Routed top](runs/pictures/azeq_top_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through the whole sign-off in both modes at every corner. The open items are
-listed in `signoff/pending` and in the table below.
+## Status
+
+The sign-off command gives **SIGNOFF PASS** at both levels on whole recorded
+runs of commit ae0bb31 (sign-off-chan-5 and sign-off-top-7), and again with
+`--release` (release-chan-1 and release-top-1). The design is nevertheless
+**not signed off**, because one of the project's own checks misses a target:
+the flat timing check finds 13 clock network pins over the specification's
+0.4 ns clock transition at the slow corner on sign-off's extraction, the worst
+at 0.521 ns (a ring_clk leaf-buffer input behind a gated net that was routed
+3.3 mm around the banks). Sign-off's own clock check holds only register clock
+pins, at the typical corner. Nine trials have not closed this class; it stands
+in `signoff/pending` and in the route-3 record in `runs/`. Every other target
+is met.
+
+Release 1.0 is the hand-off of this layout (see
+[doc/release-notes.rst](doc/release-notes.rst) and
+[doc/integration.rst](doc/integration.rst)), with that item open.
+
+RTL freeze is declared at commit b094b16, whose RTL the closing layouts are
+built from. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit and in `runs/`.
 
 ## Targets
 
-Figures come from the layout of commit 638f41b (runs route-2 and
-sign-off-chan-4 and sign-off-top-5 in `runs/`, recorded in `runs/signoff.rst`). Sign-off figures are
-its own, at the slow corner with maximum RC for setup and the fast corner with
-minimum RC for hold. The SRAMs are timed by the kit's Liberty views. Later
-commits rebuild the same layout byte for byte (DEF, GDS, netlist, SPEF and
-the partition's views).
+Figures come from the layout of commit 638f41b, which every later commit,
+ae0bb31 and the release commit included, rebuilds byte for byte (synthesized
+netlists, DEF, GDS, final netlists, SPEF, the partition's views). Sign-off
+figures are its own, at the slow corner with maximum RC for setup and the fast
+corner with minimum RC for hold; the runs are recorded in `runs/signoff.rst`.
+Flat figures come from the project's flat timing check on sign-off's
+extraction (run checks-2 in `runs/`, commit 68eb3da). The SRAMs are timed by
+the kit's Liberty views.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition OPEN (27 passed; mutants 73%, at least 85%, open); top OPEN (29 passed; carries the partition's open item) | sign-off-chan-4, sign-off-top-5 |
-| core_clk setup, slow 1.08 V 125 C, 5% OCV + 6% end of life | slack ≥ 0 at 7.142 ns | partition +0.135 ns, top +0.530 ns; flat +0.135 ns | sign-off-chan-4, sign-off-top-5, flat check |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels, also with `--release` | sign-off-chan-5, sign-off-top-7, release-chan-1, release-top-1 |
+| core_clk setup, slow 1.08 V 125 C, 5% OCV + 6% end of life | slack ≥ 0 at 7.142 ns | partition +0.135 ns, top +0.530 ns; flat +0.135 ns | sign-off-chan-5, sign-off-top-7, checks-2 |
 | hold, slow and fast | slack ≥ 0 | partition +0.090 ns, top +0.070 ns; flat +0.075 ns | as above |
 | modes: functional, scan shift at 20 MHz; ring_clk 20 MHz asynchronous | both modes timed | both modes pass setup and hold at every corner | as above |
-| uncertainty 0.2 ns setup, 50 ps hold; I/O delays 2.9, 3.6, 20 ns | in the constraints | sign-off's sdc and constraint checks pass | as above |
-| max transition | 0.8 ns data, 0.4 ns clock | electrical passes at both levels; clock pins 91 ps and 102 ps at typical | as above |
+| uncertainty 0.2 ns setup, 50 ps hold; I/O delays 2.9, 3.6, 20 ns | in the constraints | one long-life setup script sourced by every mode; sign-off's sdc and constraint checks pass | as above |
+| max transition, data | 0.8 ns | worst 0.693 ns at the top, slow | sign-off-top-7 |
+| max transition, clock | 0.4 ns | **missed**: 0.521 ns at slow (13 pins over), 0.376 ns at fast; register clock pins 91 and 102 ps at typical | checks-2, sign-off-chan-5, sign-off-top-7 |
 | clock trunks at double width and spacing, 90% on Metal4 and above | every trunk | 149 partition trunks, lowest 97.0%; 260 top trunks, lowest 95.1% | trunk report, route-2i |
-| insertion delay from the clock pin, skew, judged flat | ≤ 5.1 ns, ≤ 0.7 ns | 3.123 ns, 0.556 ns | flat check, route-2i |
-| latency in to out, equal on all channels | ≤ 288 cycles, spread 0 | 279 cycles, spread 0 | bench, sign-off-top-5 |
-| cycles per line | 256 | 256 | bench, sign-off-top-5 |
-| fit, last tap to new parameters | ≤ 12,288 cycles | 10,975 cycles | bench, sign-off-top-5 |
+| insertion delay from the clock pin, skew, judged flat | ≤ 5.1 ns, ≤ 0.7 ns | 3.123 ns, 0.556 ns at slow; 1.507 ns, 0.339 ns at fast | checks-2 |
+| latency in to out, equal on all channels | ≤ 288 cycles, spread 0 | 279 cycles, spread 0 | bench, sign-off-top-7 |
+| cycles per line | 256 | 256 | bench, sign-off-top-7 |
+| fit, last tap to new parameters | ≤ 16,384 cycles (one burst); the specification's budget is 12,288 | 10,975 cycles | bench, sign-off-top-7 |
 | starting utilization | 53% partition, 52% top | 53.0%, 52.0% | floorplan check, route-2i |
-| plain channels between partitions | ≤ 30 um | 30.00 um | partition channel check, route-2i |
-| static IR drop per rail | ≤ 3% (2.0% partition, 1.0% top) | 0.12% partition, 0.31% top | sign-off-chan-4, sign-off-top-5 |
-| outline | about 1.7:1 | 1.703:1 | floorplan check, route-2i |
-| DRC and LVS | clean | clean at both levels (the top with the kit's main rules) | sign-off-chan-4, sign-off-top-5 |
-| scan shift through every chain | every chain | 5 partition chains, 26 top chains pass | scan shift check, route-2i |
-| no unknown control output after reset | none | RTL and routed netlists pass | reset check, route-2i |
+| plain channels between partitions | ≤ 30 um | 30.00 um | checks-2 |
+| static IR drop per rail | ≤ 3% (2.0% partition, 1.0% top) | 0.12% partition, 0.31% top | sign-off-chan-5, sign-off-top-7 |
+| outline, fixed at RTL freeze | about 1.7:1 | 2,772.00 x 520.00 um and 3,831.36 x 2,250.00 um (1.703:1), sign-off goals | sign-off-chan-5, sign-off-top-7 |
+| DRC and LVS | clean | clean at both levels (the partition with the kit's extra rules, the top with its main rules) | sign-off-chan-5, sign-off-top-7 |
+| scan shift through every chain | every chain | 5 partition chains, 26 top chains pass | checks-2 |
+| no unknown control output after reset | none | RTL and routed netlists pass | checks-2 |
+| partition bench, mutants | ≥ 26 of 30, ≥ 14 of 20 | 27 of 30, 20 of 20; coverage 98.8% lines, 98.9% branches | sign-off-chan-5 |
 
-Workload power is 75.3 mW per partition and 354.9 mW for the top with its
-four partitions, at the typical corner (sign-off-top-5).
+Workload power at the typical corner is 81.1 mW for the partition, from its
+own workload case, and 377.9 mW for the top with its four partitions
+(sign-off-chan-5, sign-off-top-7).
 
 ## Outline
 
@@ -104,7 +127,8 @@ It runs the model's tests, the sign-off checks of the sources, bench and
 mutants at both levels, synthesis and placement of the partition with its
 constraint, macro and supply checks, equivalence of the placed partition with
 its RTL, the early sign-off of both levels and the floorplan check with its
-fault case, and prints the count of steps passed and failed. It needs the
+fault case, and prints the count of steps passed and failed. Since RTL freeze
+it also runs coverage at both levels. It needs the
 installed `signoff` command, which is the project's sign-off, and the tools
 named in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step.
@@ -115,9 +139,10 @@ Other targets:
 |---|---|
 | `make synth` | synthesis of both levels |
 | `make route` | both levels to GDS, with trunk reports and pictures |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF, SDC and trunk report of both levels in `build/handoff/` |
+| `make handoff` | the hand-off package of both levels in `build/handoff/` with its manifest (after the sign-off reports; `handoff/README.rst`) |
+| `make size` | synthesis with every module kept and the size table by unit |
 | `make signoff` | builds every level, runs the whole sign-off of each, then the project's own checks |
-| `make checks CHECK_STAGE=final` | scan shift, four-state reset, flat timing and partition channel checks (`doc/checks.rst`) |
+| `make checks CHECK_STAGE=final` | scan shift, four-state reset, flat timing (with the clock network transition) and partition channel checks (`doc/checks.rst`) |
 | `make checks-faults` | the same checks on faulty inputs, each of which must fail |
 | `make bench CASE=NAME` | one testbench case in the simulator |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -130,13 +155,15 @@ the committed files.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbenches of the top and of the partition |
 | `model/` | bit-exact reference model in Python, with its tests and the case generator |
 | `tests/cases/` | bench cases written by the model |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the long-life setup script that they source |
 | `flow/` | layout scripts by stage, their settings and the floorplan check |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration of both levels and the list of open items (`signoff/pending`) |
-| `doc/` | specification, interface, design review, checks |
+| `doc/` | specification, interface, design review, checks, integration notes, release notes |
+| `handoff/` | the committed text views of the hand-off package and its manifest |
+| `scripts/` | the size table and the hand-off manifest |
 | `runs/` | table of runs, their records, report excerpts and layout pictures |
