@@ -112,10 +112,10 @@ test:
 signoff: signoff-chan signoff-top
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 
-signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst
+signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/reports/trunks.rpt
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_chan
 
-signoff-top: $(TOP_FINAL) $(TOP_VIEWS) $(BUILD)/azeq_top/scan.rst
+signoff-top: $(TOP_FINAL) $(TOP_VIEWS) $(BUILD)/azeq_top/scan.rst $(BUILD)/azeq_top/reports/trunks.rpt
 	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_top
 
 # Hand-off package of both levels. The text views are also committed under handoff/, where
