@@ -18,8 +18,8 @@ release-top-1). The block is still not signed off in full, because the
 project's flat timing check finds 13 clock network pins over the 0.4 ns clock
 transition at the slow corner (see Open items and known weaknesses). The
 figures below come from the layout of commit 638f41b, which later commits and
-release 1.0 rebuild byte for byte, and each names the run it comes from as the
-run records name it. A figure marked "build of commit d9c2238" was read from
+release 1.0 rebuild (the GDS with the same geometry, the rest byte for byte),
+and each names the run it comes from as the run records name it. A figure marked "build of commit d9c2238" was read from
 a build of that same layout and is recorded in no run.
 
 Outline and pins

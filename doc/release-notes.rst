@@ -3,8 +3,8 @@ Rosefinch-AZEQ release 1.0
 
 Release 1.0 hands ``azeq_top`` over to chip integration as a hard block with
 its four ``azeq_chan`` partitions and 13 SRAMs merged. The layout is that of
-commit 638f41b, which the release commit rebuilds byte for byte from its own
-files. The sign-off command passes at both levels on whole recorded runs and
+commit 638f41b, which the release commit rebuilds from its own files: the
+netlists, DEF and views byte for byte, and the GDS with the same geometry. The sign-off command passes at both levels on whole recorded runs and
 with ``--release``. One target of the specification is missed, the 0.4 ns
 transition on the clock network at the slow corner, so the block is not
 signed off in full; it is listed below with its figure.

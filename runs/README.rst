@@ -60,6 +60,8 @@ sign-off-top-7          ae0bb31 sign-off, PASS      azeq_top  +0.530 0      +0.0
 release-chan-1          ae0bb31 sign-off, release   azeq_chan +0.135 0      +0.090   n/a      0   604,272
 release-top-1           ae0bb31 sign-off, release   azeq_top  +0.530 0      +0.070   n/a      0   685,081
 checks-2                68eb3da own checks, FAIL    both      +0.135 0      +0.075   n/a      n/a n/a
+signoff-clean-1         cb9002f sign-off, FAIL      azeq_chan +0.135 0      +0.090   n/a      0   604,272
+signoff-clean-2         3577511 sign-off, PASS      both      +0.135 0      +0.070   n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

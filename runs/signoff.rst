@@ -391,3 +391,31 @@ Every other figure of the check passes. The fault cases of the checks were
 run in the previous session and, for the changed scan trace and flat timing,
 again in this one (``scan-shift-fault``, ``floorplan-fault``,
 ``flat-timing-fault``); they fail as they must.
+
+signoff-clean-1 and signoff-clean-2
+-----------------------------------
+
+``make signoff`` on a clean clone with an empty build folder and an empty
+HOME, 10 cores for sign-off. On commit cb9002f the partition's run stopped::
+
+  ERROR rebuilt      1 of 2 items passed
+        error run: rebuilt.built: there is no file build/azeq_chan/reports/trunks.rpt
+
+The sign-off targets had not asked for the trunk reports, which sign-off now
+compares with the committed views. With that fixed (commit 3577511) the clean
+build reproduced the layout and the recorded figures, 33 minutes in all::
+
+  PASS  record       14 of 14 items passed
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: lock, frozen, levels, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: lock, frozen, faults
+  flat timing: FAIL
+
+The DEF, the netlists and the partition's views of the clean build equal
+those of the working build byte for byte, and the GDS files have the same
+geometry (KLayout's layout comparison); their bytes differ in the write time
+that the GDS header carries. Of the project's checks that followed, the
+clock gate model, scan shift and the reset check passed, and the flat timing
+check failed on the clock network transition, as in checks-2, which ended
+the run before the partition channel check. The lock check does not apply
+outside the working copy.

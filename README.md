@@ -38,7 +38,10 @@ failing test, named in its commit and in `runs/`.
 
 Figures come from the layout of commit 638f41b, which every later commit,
 ae0bb31 and the release commit included, rebuilds byte for byte (synthesized
-netlists, DEF, GDS, final netlists, SPEF, the partition's views). Sign-off
+netlists, DEF, final netlists, SPEF, the partition's views; the GDS with the
+same geometry, its header carrying the write time). `make signoff` from a
+clean clone with an empty build folder reproduced the recorded figures at
+both levels (run signoff-clean-2, commit 3577511). Sign-off
 figures are its own, at the slow corner with maximum RC for setup and the fast
 corner with minimum RC for hold; the runs are recorded in `runs/signoff.rst`.
 Flat figures come from the project's flat timing check on sign-off's
