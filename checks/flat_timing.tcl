@@ -74,8 +74,8 @@ set latest [lindex $flop_arrivals end]
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
-# Transition at every pin of the clock network, which the clock ports reach through buffers,
-# inverters and clock gates, across the partitions' pins, so that buffer inputs inside the tree
+# Transition at every pin of the clock network, which the clock ports reach through the kit's
+# clock repeaters and clock gates (the layout flow's lists), across the partitions' pins, so that buffer inputs inside the tree
 # count as well as register clock pins.
 set queue [get_nets -of_objects [get_ports {core_clk ring_clk}]]
 set seen [dict create]
@@ -98,7 +98,13 @@ while {[llength $queue] > 0} {
       continue
     }
     lappend clock_slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] $name]
-    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [get_property $cell ref_name]]} {
+    set passes 0
+    foreach pattern [concat $clock_repeater_masters $clock_gate_masters] {
+      if {[string match $pattern [get_property $cell ref_name]]} {
+        set passes 1
+      }
+    }
+    if {$passes} {
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         lappend queue [get_nets -of_objects $output]
       }
