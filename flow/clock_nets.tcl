@@ -117,39 +117,89 @@ proc stretch_short_trunks {} {
   puts "short trunks: $moved buffers moved off"
 }
 
-# mean of the early and late clock arrival at a pin in one corner
-proc pin_arrival {pin corner} {
+# early and late clock arrival at a pin in one corner
+proc pin_arrivals {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
     error "no clock arrival at [get_full_name $pin] in corner $corner"
   }
-  return [expr {($early + $late) / 2.0}]
+  return [list $early $late]
 }
 
-# Judged flat, a partition's registers sit at its pin arrival plus its own latencies, which the
-# tree builder does not fully count. The side that comes early gets buffers in front of its
-# loads until the middles of the two spreads meet.
-proc balance_partitions {estimate} {
-  if {[llength $::partitions] == 0} {
-    return
-  }
-  set block [ord::get_db_block]
-  set corner $::placement_corner
-  set own ""
-  set source [open $::build_root/[lindex $::partitions 0]/reports/final_clock.rpt]
-  foreach line [split [read $source] \n] {
-    if {[regexp "^core_clk\\s+$corner\\s+registers\\s+\\d+\\s+latency\\s+(\\S+) to (\\S+) ns" $line -> low high]} {
-      set own [expr {($low + $high) / 2.0}]
-    }
-  }
+# late cell derate of the long-life setup
+proc late_cell_derate {} {
+  set source [open constraints/long_life.tcl]
+  set text [read $source]
   close $source
-  if {$own eq ""} {
-    error "no $corner latency in the partition's clock report"
+  if {![regexp {set_timing_derate -late -cell_delay ([0-9.]+)} $text -> derate]} {
+    error "no late cell derate in constraints/long_life.tcl"
   }
-  set own [expr {$own + $::partition_context_latency}]
-  set pins [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $::partitions ? [get_pins [$inst getName]/core_clk] : [continue]}}]
+  return $derate
+}
 
-  # loads that lead to the top's own registers, off the partitions' way from the port
+# The partition's views give the latency from its clock pin to its earliest and latest register
+# (min_clock_tree_path and max_clock_tree_path) against the pin's slew, without derates.
+proc clock_tree_paths {corner} {
+  set partition [lindex $::partitions 0]
+  set source [open $::build_root/$partition/abstract/$partition.$corner.lib]
+  set text [read $source]
+  close $source
+  set paths [dict create]
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;.*?cell_rise\((\w+)\).*?values\("([^"]+)"\)} $kind]
+    if {![regexp $pattern $text -> template values]} {
+      error "no ${kind}_clock_tree_path in the $corner view of $partition"
+    }
+    set pattern [format {lu_table_template\(%s\).*?index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+      error "no slew index of $template in the $corner view of $partition"
+    }
+    dict set paths $kind [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
+  }
+  return $paths
+}
+
+proc table_at {table slew} {
+  lassign $table index values
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1 && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Middles of the late clock arrivals at the top's own registers and at the partitions'
+# registers, judged flat at the placement corner. A partition's registers come at its pin's late
+# arrival plus its views' clock tree paths at the pin's slew, scaled by the late cell derate,
+# which the flat timing of release 1.0 met within 0.02 ns.
+proc arrival_middles {pins} {
+  set corner $::placement_corner
+  set times {}
+  foreach pin [dict keys [dict get [::clock_arrival::sinks core_clk] $corner]] {
+    lappend times [lindex [pin_arrivals $pin $corner] 1]
+  }
+  set top_middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  set derate [late_cell_derate]
+  set paths [clock_tree_paths $corner]
+  set low {}
+  set high {}
+  foreach pin $pins {
+    set late [lindex [pin_arrivals $pin $corner] 1]
+    set slew [get_property $pin slew_max_rise]
+    lappend low [expr {$late + $derate * [table_at [dict get $paths min] $slew]}]
+    lappend high [expr {$late + $derate * [table_at [dict get $paths max] $slew]}]
+  }
+  set partition_middle [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0}]
+  return [list $top_middle $partition_middle]
+}
+
+# clock pins of the partitions, and the loads that lead to the top's own registers off their way
+# from the port
+proc balance_points {} {
+  set block [ord::get_db_block]
+  set pins [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $::partitions ? [get_pins [$inst getName]/core_clk] : [continue]}}]
   set partition_nets {}
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -188,29 +238,74 @@ proc balance_partitions {estimate} {
       lappend column_loads [$term getName]
     }
   }
+  return [list $pins $column_loads]
+}
 
+# One delay buffer in front of each target pin; returns the new cells. A partition's buffers
+# stand one balance spacing apart north of its pin, and a column branch's halfway to its driver,
+# so that no trunk between them is short enough for its pin stubs to count.
+proc delay_pins {targets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set added {}
+  foreach target $targets {
+    set iterm [sta::sta_to_db_pin [get_pins $target]]
+    set box [$iterm getBBox]
+    set x [expr {[$box xMin] / double($dbu)}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    set name clock_balance_[regsub -all {[^A-Za-z0-9]} $target _]
+    set number 0
+    while {[$block findInst ${name}_$number] ne "NULL" || [$block findNet ${name}_$number] ne "NULL"} {
+      incr number
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set y [expr {$y + $::balance_spacing * ($number + 1)}]
+    } else {
+      foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          lassign [$term getAvgXY] found driver_x driver_y
+          set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
+          set y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+        }
+      }
+    }
+    lappend added [insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $target] \
+      -location [list $x $y] -buffer_name ${name}_$number -net_name ${name}_$number]
+  }
+  return $added
+}
+
+# Whether another round of balance buffers can bring the two middles closer: not within the
+# tolerance, not past each other, and not closer than half of what the last round moved them,
+# since another round would then overshoot by more than it gains.
+proc balance_step {round gap} {
+  if {$round > 0} {
+    set step [expr {abs($gap - $::balance_last_gap)}]
+    if {$gap * $::balance_last_gap < 0 || abs($gap) < $step / 2.0} {
+      return 0
+    }
+  }
+  set ::balance_last_gap $gap
+  return [expr {abs($gap) > $::balance_tolerance}]
+}
+
+# Judged flat, a partition's registers sit at its pin arrival plus the latency of its views,
+# derated. The side that comes early gets buffers in front of its loads until the middles of the
+# two spreads meet or pass.
+proc balance_partitions {estimate} {
+  if {[llength $::partitions] == 0} {
+    return
+  }
+  lassign [balance_points] pins column_loads
   for {set round 0} {$round < $::balance_rounds} {incr round} {
     estimate_parasitics $estimate
-    set times [dict values [dict get [::clock_arrival::sinks core_clk] $corner]]
-    set top_middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-    set flat [lmap pin $pins {expr {[pin_arrival $pin $corner] + $own}}]
-    set partition_middle [expr {[tcl::mathop::+ {*}$flat] / [llength $flat]}]
+    lassign [arrival_middles $pins] top_middle partition_middle
     set gap [expr {$top_middle - $partition_middle}]
     puts [format "balance %d: top registers %.3f ns, partition registers %.3f ns flat" $round $top_middle $partition_middle]
-    if {abs($gap) <= $::balance_tolerance} {
+    if {![balance_step $round $gap]} {
       return
     }
-    set targets [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]
-    foreach target $targets {
-      set box [[sta::sta_to_db_pin [get_pins $target]] getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-      set dbu [$block getDefUnits]
-      set name [regsub -all {[^A-Za-z0-9]} $target _]
-      insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $target] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_balance_$name -net_name clock_balance_$name
-    }
+    delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]
   }
   puts "balance: still apart after $::balance_rounds rounds"
 }
@@ -271,4 +366,299 @@ proc strengthen_clock_drivers {estimate target rounds} {
       return
     }
   }
+}
+
+# An engineering change on the routed database: global_route -start_incremental before the
+# edits, then eco_route with the changed cells. Only those move in legalization, and the nets
+# on their pins are routed again.
+proc eco_route {changed route_args} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_connect
+  rule_trunks
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
+proc read_extraction {spef} {
+  extract_routed $spef
+  read_spef $spef
+}
+
+# The copy of a clock driver on the same input takes the loads on the side of its farthest load
+# and stands halfway to their middle, so that each of the two nets spans half the way.
+proc split_clock_driver {inst} {
+  set block [ord::get_db_block]
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    return ""
+  }
+  lassign [$output getAvgXY] found driver_x driver_y
+  set loads {}
+  set far_x 0
+  set far_y 0
+  set farthest 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set dx [expr {$x - $driver_x}]
+      set dy [expr {$y - $driver_y}]
+      lappend loads [list $dx $dy $iterm]
+      if {abs($dx) + abs($dy) > $farthest} {
+        set farthest [expr {abs($dx) + abs($dy)}]
+        set far_x $dx
+        set far_y $dy
+      }
+    }
+  }
+  set moved [lmap load $loads {expr {[lindex $load 0] * $far_x + [lindex $load 1] * $far_y > 0 ? [lindex $load 2] : [continue]}}]
+  if {[llength $moved] == 0 || [llength $moved] == [llength $loads]} {
+    return ""
+  }
+  set number 0
+  while {[$block findInst [$inst getName]_split$number] ne "NULL"} {
+    incr number
+  }
+  set name [$inst getName]_split$number
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set middle_x 0
+  set middle_y 0
+  foreach iterm $moved {
+    lassign [$iterm getAvgXY] found x y
+    set middle_x [expr {$middle_x + $x}]
+    set middle_y [expr {$middle_y + $y}]
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {round(($x + $middle_x / [llength $moved]) / 2.0)}]
+  set y [expr {round(($y + $middle_y / [llength $moved]) / 2.0)}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $copy
+}
+
+# Where a driver of the largest size has its loads on one side, such as a memory's clock pin,
+# a buffer halfway to the middle of the farther half of them takes that half.
+proc buffer_far_loads {inst} {
+  set block [ord::get_db_block]
+  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}] 0]
+  lassign [$output getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+  }
+  set loads [lsort -real -decreasing -index 0 $loads]
+  set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+  set middle_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+  set middle_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+  set dbu [$block getDefUnits]
+  set pins [lmap load $far {get_pins [[[lindex $load 3] getInst] getName]/[[[lindex $load 3] getMTerm] getName]}]
+  set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_far
+  set number 0
+  while {[$block findInst ${name}$number] ne "NULL" || [$block findNet ${name}$number] ne "NULL"} {
+    incr number
+  }
+  return [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $pins \
+    -location [list [expr {($driver_x + $middle_x) / 2.0 / $dbu}] [expr {($driver_y + $middle_y) / 2.0 / $dbu}]] \
+    -buffer_name ${name}$number -net_name ${name}$number]
+}
+
+# worst slew of any input pin on a clock net, and the drivers of the nets over the target
+proc clock_pins_over {target} {
+  set drivers {}
+  set worst 0
+  set worst_pin ""
+  dict for {name entry} [clock_nets] {
+    lassign $entry kind net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $target} {
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal] && [lsearch -exact $drivers [$term getInst]] < 0} {
+            lappend drivers [$term getInst]
+          }
+        }
+      }
+    }
+  }
+  return [list $worst $worst_pin $drivers]
+}
+
+# Routed clock nets can run far longer than their estimate, and sign-off's maximum-RC extraction
+# reads their pins slower again. On the extracted wires, each clock driver with a load over the
+# target is raised one size, or split in two at the largest size, and a clock gate gets a buffer
+# behind it; the nets that change are routed again and extracted before the next round.
+proc repair_routed_clocks {spef route_args} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    read_extraction $spef
+    lassign [clock_pins_over $::routed_clock_slew] worst worst_pin drivers
+    puts [format "routed clocks %d: worst clock pin %.3f ns at %s, %d drivers over %.3f ns: %s" $round $worst \
+      $worst_pin [llength $drivers] $::routed_clock_slew [join [lmap inst $drivers {$inst getName}] {, }]]
+    if {[llength $drivers] == 0} {
+      return $total
+    }
+
+    global_route -start_incremental
+    set changed {}
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
+        if {$size < 16} {
+          replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+          lappend changed $inst
+        } else {
+          set copy [split_clock_driver $inst]
+          if {$copy eq ""} {
+            set copy [sta::sta_to_db_inst [buffer_far_loads $inst]]
+          }
+          lappend changed $inst $copy
+        }
+        continue
+      }
+      set gated 0
+      foreach pattern $::clock_gate_masters {
+        if {[string match $pattern $master]} {
+          set gated 1
+        }
+      }
+      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}] 0]
+      if {!$gated || $output eq ""} {
+        puts "routed clocks: [$inst getName] ($master) left as it is"
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      set dbu [$block getDefUnits]
+      set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_drive
+      set buffer [insert_buffer -buffer_cell $::clock_gate_buffer -net [get_nets [[$output getNet] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+      lappend changed $inst [sta::sta_to_db_inst $buffer]
+    }
+    if {[llength $changed] == 0} {
+      global_route -end_incremental
+      return $total
+    }
+    incr total [llength $changed]
+    eco_route $changed $route_args
+  }
+  read_extraction $spef
+  lassign [clock_pins_over $::routed_clock_slew] worst worst_pin drivers
+  puts [format "routed clocks: worst clock pin %.3f ns at %s after %d changes" $worst $worst_pin $total]
+  return $total
+}
+
+# Takes out the balance buffer that drives each partition's clock pin, joining the pin to the
+# buffer's input net; returns the number taken out.
+proc remove_pin_buffers {pins} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach term [[$iterm getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set output [$iterm getNet]
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    odb::dbInst_destroy $driver
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
+# The estimates read the top's own tree later than its routed wires do, so the partitions are
+# balanced once more on extracted wires, from their views. The side that comes early gets a
+# buffer in front of its loads, routed at once, until the middles meet or pass.
+proc balance_routed {spef route_args} {
+  if {[llength $::partitions] == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  lassign [balance_points] pins column_loads
+  set total 0
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
+    read_extraction $spef
+    lassign [arrival_middles $pins] top_middle partition_middle
+    set gap [expr {$top_middle - $partition_middle}]
+    puts [format "routed balance %d: top registers %.3f ns, partition registers %.3f ns flat" $round $top_middle $partition_middle]
+    if {![balance_step $round $gap]} {
+      return $total
+    }
+    # Partitions that come late lose a balance buffer in front of their pins where they have
+    # one, which keeps the top's own tree and its repaired paths as they are.
+    global_route -start_incremental
+    if {$gap < 0} {
+      set removed [remove_pin_buffers $pins]
+      if {$removed > 0} {
+        incr total [expr {-$removed}]
+        eco_route {} $route_args
+        continue
+      }
+    }
+    set added [delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]]
+    set added [lmap cell $added {sta::sta_to_db_inst $cell}]
+    incr total [llength $added]
+    eco_route $added $route_args
+    if {$gap < 0} {
+      lassign [balance_points] pins column_loads
+    }
+  }
+  puts "routed balance: still apart after $::balance_rounds rounds"
+  return $total
 }

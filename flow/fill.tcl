@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/detailed_route.odb
+read_db $build/eco.odb
 
 # plain fill only, because the decap cells break M1.b
 filler_placement $fill_cells

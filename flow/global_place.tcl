@@ -42,6 +42,33 @@ global_placement {*}$options
 source flow/macro_registers.tcl
 place_macro_output_registers $block $sram_cell [expr {[ord::microns_to_dbu $macro_halo_y] + [ord::microns_to_dbu 1.0]}] sg13g2_buf_*
 
+# Global placement pulled 44 of the ring's registers 1.1 mm north, past the banks, to the core
+# logic that reads them, which spread the gated ring clock nets over the banks. Cells of the
+# group that pass the lowest memory's halo go back to the middle height of the rest, so the
+# crossing's data wires reach north instead of a clock net.
+set gathered {}
+foreach pattern $gathered_cells {
+  foreach cell [get_cells $pattern] {
+    lappend gathered [sta::sta_to_db_inst $cell]
+  }
+}
+if {[llength $gathered] > 0} {
+  set limit [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_cell ? [[$inst getBBox] yMin] : [continue]}}]]
+  set limit [expr {$limit - [ord::microns_to_dbu $macro_halo_y]}]
+  set heights [lsort -integer [lmap inst $gathered {lindex [$inst getLocation] 1}]]
+  set middle [lindex $heights [expr {[llength $heights] / 2}]]
+  set moved 0
+  foreach inst $gathered {
+    lassign [$inst getLocation] x y
+    if {[[$inst getBBox] yMax] > $limit} {
+      $inst setLocation $x $middle
+      incr moved
+    }
+  }
+  puts [format "gathered: %d of %d cells moved below %.1f um to %.1f um" $moved [llength $gathered] \
+    [ord::dbu_to_microns $limit] [ord::dbu_to_microns $middle]]
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

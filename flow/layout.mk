@@ -47,7 +47,8 @@ $(call layout_stage,$(1),cts,$(LAYOUT_BUILD)/$(1)/place.odb flow/clock_nets.tcl 
 $(call layout_stage,$(1),global_route,$(LAYOUT_BUILD)/$(1)/cts.odb flow/clock_nets.tcl flow/clock_report.tcl flow/report.tcl $(2))
 $(call layout_stage,$(1),antenna,$(LAYOUT_BUILD)/$(1)/global_route.odb flow/report.tcl $(2))
 $(call layout_stage,$(1),detailed_route,$(LAYOUT_BUILD)/$(1)/antenna.odb flow/clock_nets.tcl $(2))
-$(call layout_stage,$(1),fill,$(LAYOUT_BUILD)/$(1)/detailed_route.odb $(2))
+$(call layout_stage,$(1),eco,$(LAYOUT_BUILD)/$(1)/detailed_route.odb flow/clock_nets.tcl $(2))
+$(call layout_stage,$(1),fill,$(LAYOUT_BUILD)/$(1)/eco.odb $(2))
 $(call layout_stage,$(1),final,$(LAYOUT_BUILD)/$(1)/fill.odb flow/check_layout.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/report.tcl $(2))
 
 $(LAYOUT_BUILD)/$(1)/scan_stitch.v: $(LAYOUT_BUILD)/$(1)/scan_stitch.odb ;

@@ -28,6 +28,7 @@ set regions {
   middle {u_fft.u_stage3.* u_fft.u_stage4.* u_fft.u_twiddle1.*}
 }
 set max_region_density 0.65
+set gathered_cells {}
 set fence_region {}
 set kept_regions {}
 set reset_pin core_rst_n
@@ -72,10 +73,11 @@ set setup_margin 0.15
 set clock_ports {core_clk}
 set cts_cluster_size 8
 set cts_max_skew 0.25
-set clock_slew_target 0.32
+set clock_slew_target $routed_clock_slew
 set clock_root_buffer sg13g2_buf_16
 set root_reach 100.0
 set balance_buffer sg13g2_buf_4
+set balance_spacing 60.0
 set balance_tolerance 0.05
 set balance_rounds 12
 set output_hold_pad 0.0

@@ -30,6 +30,9 @@ set reset_sync_cells {u_core_reset_sync.*}
 set reset_sync_width 60.0
 set reset_branch_buffer sg13g2_buf_8
 
+# the ring's own cells, kept at the column's south end beside its pins and clock gates
+set gathered_cells {u_ring.* u_ring_reset_sync.*}
+
 # banks in the column, south to north; each pair faces a shared logic band
 set bank_pattern u_acc*u_bank*
 set bank_orientations {MX R0 MX R0 MX}
@@ -88,10 +91,8 @@ set cts_max_skew 0.15
 set clock_slew_target 0.22
 set clock_root_buffer sg13g2_buf_16
 set root_reach 100.0
-# Judged flat, the partitions' registers come 0.19 ns later than their own run reports, since
-# the top's tree drives their clock pins with a slower edge than the partition's own port.
-set partition_context_latency 0.19
 set balance_buffer sg13g2_buf_4
+set balance_spacing 60.0
 set balance_tolerance 0.05
 set balance_rounds 12
 # output streams get hold margin for the partitions' registers, judged flat

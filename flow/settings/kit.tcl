@@ -46,6 +46,16 @@ set scan_twins {
 set repair_slew_margin 25
 set repair_cap_margin 20
 
+# clock transition
+# Sign-off's maximum-RC extraction read the worst clock pins of release 1.0 up to 1.21 times
+# the flow's own (0.408 against 0.338 ns at the partition's front clock gate), so the tree and
+# its routed repair aim at the 0.4 ns limit less 0.02 ns, over that ratio.
+set signoff_rc_ratio 1.21
+set clock_transition_limit 0.4
+set clock_transition_reserve 0.02
+set routed_clock_slew [expr {($clock_transition_limit - $clock_transition_reserve) / $signoff_rc_ratio}]
+set clock_gate_buffer sg13g2_buf_8
+
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
