@@ -77,11 +77,15 @@ set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 # Transition at every pin of the clock network, which the clock ports reach through the kit's
 # clock repeaters and clock gates (the layout flow's lists), across the partitions' pins, so that buffer inputs inside the tree
 # count as well as register clock pins.
-set queue [get_nets -of_objects [get_ports {core_clk ring_clk}]]
+set queue {}
+foreach port {core_clk ring_clk} {
+  lappend queue [list $port [get_nets -of_objects [get_ports $port]]]
+}
 set seen [dict create]
 set clock_slews {}
+set clock_worst [dict create]
 while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
+  lassign [lindex $queue 0] clock net
   set queue [lrange $queue 1 end]
   foreach pin [get_pins -of_objects $net] {
     if {[get_property $pin direction] ne "input"} {
@@ -94,10 +98,15 @@ while {[llength $queue] > 0} {
     dict set seen $name 1
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_hierarchical]} {
-      lappend queue [get_nets $name]
+      lappend queue [list $clock [get_nets $name]]
       continue
     }
-    lappend clock_slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend clock_slews [list $slew $name]
+    set level [expr {[string match u_chan*/* $name] ? "azeq_chan" : "azeq_top"}]
+    if {![dict exists $clock_worst "$clock $level"] || $slew > [lindex [dict get $clock_worst "$clock $level"] 0]} {
+      dict set clock_worst "$clock $level" [list $slew $name]
+    }
     set passes 0
     foreach pattern [concat $clock_repeater_masters $clock_gate_masters] {
       if {[string match $pattern [get_property $cell ref_name]]} {
@@ -106,7 +115,7 @@ while {[llength $queue] > 0} {
     }
     if {$passes} {
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend queue [get_nets -of_objects $output]
+        lappend queue [list $clock [get_nets -of_objects $output]]
       }
     }
   }
@@ -165,7 +174,11 @@ foreach level [lsort [dict keys $levels]] {
   puts $out [format "  arrival %-9s %5d registers, %.3f to %.3f ns" $level [llength $times] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
-puts $out "clock network pins: [llength $clock_slews], worst transitions:"
+puts $out "clock network pins: [llength $clock_slews], worst of each clock and level:"
+foreach key [lsort [dict keys $clock_worst]] {
+  puts $out [format "  %-8s %-9s %.3f ns  %s" {*}$key {*}[dict get $clock_worst $key]]
+}
+puts $out "worst transitions:"
 foreach item [lrange $clock_slews 0 9] {
   puts $out [format "  %.3f ns  %s" {*}$item]
 }
