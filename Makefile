@@ -1,9 +1,12 @@
 .DEFAULT_GOAL := all
 BUILD := build
 SIGNOFF_CORES := 4
+# --record for a recorded run
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/handoff.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 CHAN_RTL := $(call design_files,designs/azeq_chan.json,["files"])
@@ -112,11 +115,13 @@ test:
 signoff: signoff-chan signoff-top
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 
-signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/reports/trunks.rpt
-	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_chan
+signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/reports/trunks.rpt \
+  $(filter $(BUILD)/azeq_chan/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS))
+	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/azeq_chan
 
-signoff-top: $(TOP_FINAL) $(TOP_VIEWS) $(BUILD)/azeq_top/scan.rst $(BUILD)/azeq_top/reports/trunks.rpt
-	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/azeq_top
+signoff-top: $(TOP_FINAL) $(TOP_VIEWS) $(BUILD)/azeq_top/scan.rst $(BUILD)/azeq_top/reports/trunks.rpt \
+  $(filter $(BUILD)/azeq_top/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS))
+	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/azeq_top
 
 # Hand-off package of both levels. The text views are also committed under handoff/, where
 # sign-off holds them to these copies. The parasitics are sign-off's, one file a corner, so the
@@ -124,11 +129,12 @@ signoff-top: $(TOP_FINAL) $(TOP_VIEWS) $(BUILD)/azeq_top/scan.rst $(BUILD)/azeq_
 # judged the GDS that is delivered.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-views
-handoff-views: $(CHAN_FINAL) $(TOP_FINAL) $(PARTITION_VIEWS) $(TOP_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_top/scan.rst
+handoff-views: $(CHAN_FINAL) $(TOP_FINAL) $(PARTITION_VIEWS) $(TOP_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_top/scan.rst \
+  $(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS)
 	rm -rf $(HANDOFF)
 	@for level in azeq_chan azeq_top; do \
 	  mkdir -p $(HANDOFF)/$$level && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/long_life.tcl \
+	  cp $(BUILD)/$$level/handoff/$$level.func.sdc $(BUILD)/$$level/handoff/$$level.shift.sdc constraints/long_life.tcl \
 	    $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level/ && \
 	  cp $(BUILD)/$$level/reports/trunks.rpt $(HANDOFF)/$$level/$$level.trunks.rpt && \
 	  cp $(BUILD)/$$level/scan.rst $(HANDOFF)/$$level/$$level.scan.rst || exit 1; \

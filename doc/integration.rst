@@ -273,9 +273,7 @@ maximum transition on clock paths  0.4 ns  the specification's limit
 Each SDC sources the script from its own folder, right after it creates the
 clocks, because the uncertainty is set on the clocks that exist at that
 point. The script must therefore stay beside the SDC files, as it does in
-the package. Every SDC also sources the sign-off command's timing helper
-(``/opt/signoff/sdc.tcl``), which provides the mean clock arrival that the
-port budgets count from. That helper is not in the package.
+the package.
 
 The corners, their Liberty views, the wire rules and the extraction decks
 are the kit's, used as installed:
@@ -292,6 +290,38 @@ The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC from them as shown. The layout flow takes the resistance of
 every layer and via from the kit's technology LEF (20 ohms a cut on Via1 to
 Via4).
+
+Constraint files
+~~~~~~~~~~~~~~~~
+
+An integrator reads the package's ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``,
+with ``long_life.tcl`` beside them. Each is the repository's constraints of
+that mode with one change. In the repository the port budgets take their
+reference from the sign-off command's timing helper, which is not in the
+package, and those files stay as sign-off reads them and are not delivered.
+In the package each budget names its reference explicitly. It is the
+register clock pin of the routed layout that the helper picks as nearest the
+mean clock arrival, in a session with one corner loaded as sign-off times it.
+The pin differs by corner, so each file holds one for every clock and corner, and the
+timer must set the Tcl variable ``azeq_corner`` to ``slow``, ``typ`` or
+``fast`` before it reads the file. The file stops with an error otherwise.
+
+The layout flow writes these files from the routed database and its own
+extraction (``make standalone-sdc``), so they hold for that layout only and
+must be written again after any layout change. Its check times every port of
+both levels in both modes at all three corners, once with the repository's
+constraints and once with the package's, and fails unless every setup and
+hold slack agrees to the printed digit (1 fs). The report is
+``build/LEVEL/reports/standalone_sdc.rpt``, and ``make standalone-sdc-fault``
+shows the check failing on a reference register at the late end of the
+partition's tree.
+
+A timer that reads one SDC for several corners still has to choose one
+corner's pins. The choice matters more than the spread of mean arrivals
+suggests, because the pessimism removed on the clock path shared by the
+reference and a port's register changes with the register. With the slow
+corner's pins at the fast corner, port slack moved by up to 0.080 ns at the
+top and 0.005 ns in the partition (build of commit 24d0723).
 
 Power
 -----
@@ -421,8 +451,8 @@ file                             contents
 ``LEVEL.slow.lib``,              timing models of the routed level, each written in a session
 ``LEVEL.typ.lib``,               with one corner loaded, from the functional constraints without
 ``LEVEL.fast.lib``               the driving cells and the flow's nominal extraction
-``LEVEL.func.sdc``,              constraints of each mode, as in the repository
-``LEVEL.shift.sdc``
+``LEVEL.func.sdc``,              constraints of each mode, with the reference pins of the routed
+``LEVEL.shift.sdc``              layout for each corner (see Long-life setup, Constraint files)
 ``long_life.tcl``                the long-life setup script, sourced by both SDC files
 ``LEVEL.trunks.rpt``             rule, length and share on Metal4 and above of every clock trunk
 ``LEVEL.scan.rst``               chains with their ports, lengths and clocks, and the shift
@@ -474,5 +504,10 @@ Open items and known weaknesses
   0.02 ns (Route 3).
 * Workload power is known at the typical corner only, and the IR drop with
   ideal supplies at each level's pins.
-* The constraints need the sign-off command's timing helper, which is not in
-  the package, and the 13 SRAMs have no memory test access.
+* The package's constraints name the reference registers that the layout
+  flow's timer picks on the flow's extraction, while sign-off picks its own
+  on its own extraction. On the partition sign-off picked other registers,
+  and at the slow corner its register moves port slack by up to 0.128 ns in
+  the flow's timing (build of commit 24d0723), so port slack with the
+  package's constraints can differ from sign-off's by that much.
+* The 13 SRAMs have no memory test access.

@@ -66,11 +66,11 @@ built = "build/azeq_chan/scan.rst"
 
 [[rebuilt]]
 committed = "handoff/azeq_chan/azeq_chan.func.sdc"
-built = "constraints/azeq_chan.func.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.func.sdc"
 
 [[rebuilt]]
 committed = "handoff/azeq_chan/azeq_chan.shift.sdc"
-built = "constraints/azeq_chan.shift.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.shift.sdc"
 
 [[rebuilt]]
 committed = "handoff/azeq_chan/long_life.tcl"

@@ -93,11 +93,11 @@ built = "build/azeq_top/scan.rst"
 
 [[rebuilt]]
 committed = "handoff/azeq_top/azeq_top.func.sdc"
-built = "constraints/azeq_top.func.sdc"
+built = "build/azeq_top/handoff/azeq_top.func.sdc"
 
 [[rebuilt]]
 committed = "handoff/azeq_top/azeq_top.shift.sdc"
-built = "constraints/azeq_top.shift.sdc"
+built = "build/azeq_top/handoff/azeq_top.shift.sdc"
 
 [[rebuilt]]
 committed = "handoff/azeq_top/long_life.tcl"

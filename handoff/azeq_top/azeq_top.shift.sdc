@@ -12,9 +12,30 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival ring_clk]
+# reference pins, written by flow/standalone_sdc.tcl from the routed layout
+# The port budgets count from the register clock pin nearest the mean clock arrival of this
+# layout. That register differs by corner, so the timer names its corner in azeq_corner
+# (slow, fast, typ) before it reads this file.
+if {![info exists ::azeq_corner]} {
+    error "set azeq_corner to one of slow fast typ before reading azeq_top.shift.sdc"
+}
+switch $::azeq_corner {
+    slow {
+        set core [list -clock core_clk -reference_pin [get_pins {u_cfg_core.manual[168]$_DFF_PP0_/CLK}]]
+        set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.status_q[205]$_DFF_PP0_/CLK}]]
+    }
+    fast {
+        set core [list -clock core_clk -reference_pin [get_pins {u_cfg_core.manual[93]$_DFF_PP0_/CLK}]]
+        set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.status_q[117]$_DFF_PP0_/CLK}]]
+    }
+    typ {
+        set core [list -clock core_clk -reference_pin [get_pins {u_cfg_core.manual[2]$_DFF_PP0_/CLK}]]
+        set ring [list -clock ring_clk -reference_pin [get_pins {u_ring.status_q[61]$_DFF_PP0_/CLK}]]
+    }
+    default {
+        error "azeq_corner is $::azeq_corner, not one of slow fast typ"
+    }
+}
 
 # ring domain ports, with the ring's own chain 25
 set ring_in [get_ports {ring_rst_n ring_si ring_shift ring_capture ring_update scan_in[25]}]
