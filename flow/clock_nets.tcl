@@ -460,7 +460,7 @@ proc split_clock_driver {inst} {
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$copy findITerm [[$output getMTerm] getName]] connect $net
   foreach iterm $moved {
