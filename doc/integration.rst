@@ -8,19 +8,18 @@ a hard block. It contains four placements of the hardened channel partition
 top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
 banks in the top. Each channel takes one complex sample per core_clk cycle
 and delivers its corrected Doppler bins 279 cycles after the input, the same
-on all four channels (bench, sign-off-top-7). The function is specified in
+on all four channels (bench, sign-off-top-8). The function is specified in
 the Rosefinch-AZEQ specification, and the ports and registers in the
 Rosefinch-AZEQ interface.
 
 The sign-off command passes at both levels, on whole recorded runs and with
-its release bars (sign-off-chan-5, sign-off-top-7, release-chan-1,
-release-top-1). The block is still not signed off in full, because the
-project's flat timing check finds 13 clock network pins over the 0.4 ns clock
-transition at the slow corner (see Open items and known weaknesses). The
-figures below come from the layout of commit 638f41b, which later commits and
-release 1.0 rebuild (the GDS with the same geometry, the rest byte for byte),
-and each names the run it comes from as the run records name it. A figure marked "build of commit d9c2238" was read from
-a build of that same layout and is recorded in no run.
+its release bars (sign-off-chan-6, sign-off-top-8 and the release runs named
+in the README), and the project's own checks pass on the same layout
+(checks-3). This is release 1.1. The figures below come from the layout of
+commit 5b14b71 (route-4c), and each names the run it comes from as the run
+records name it. A figure marked "build of commit d9c2238" was read from a
+build of the release 1.0 layout, which release 1.1 leaves unchanged in that
+respect, and is recorded in no run.
 
 Outline and pins
 ----------------
@@ -31,17 +30,18 @@ figure                          ``azeq_top``            ``azeq_chan``
 die (um)                        3,831.36 x 2,250.00     2,772.00 x 520.00
 core (um)                       3,826.56 x 2,241.54     2,767.20 x 514.08
 aspect ratio                    1.703:1
-cells placed                    44,553 (top's logic)    38,483
-standard-cell area (um²)        685,081 (top's logic)   604,272
+cells placed                    42,513 (top's logic)    38,511
+standard-cell area (um²)        658,620 (top's logic)   604,914
 utilization, start and placed   52.0% and 56.0%         53.0% and 55.2%
 =============================== ======================= ======================
 
-Die, core and cells are sign-off's figures (sign-off-chan-5, sign-off-top-7),
-and area and utilization those of route-2i.
+Die, core, cells and area are sign-off's figures (sign-off-chan-6,
+sign-off-top-8), and utilization that of the floorplan check (route-2i,
+whose placement release 1.1 changes only at the ring).
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
 at y = 40 um and each of the others 550 um further north, which leaves a plain
-channel of 30 um between neighbours (30.00 um measured, route-2i). East of a
+channel of 30 um between neighbours (30.00 um measured, checks-3). East of a
 110 um gap, the column from x = 2,922.24 um to 3,808.80 um holds the five
 banks at mid-height, the top's logic and the output registers of each
 channel. The 40 um margins on the west and south sides carry the clock
@@ -78,7 +78,7 @@ TopMetal2           not used                            supply straps, which are
 =================== =================================== ===================================
 
 Sign-off found no signal wire above Metal5 in the partition and none above
-TopMetal1 at the top (sign-off-chan-5, sign-off-top-7). The abstract view
+TopMetal1 at the top (sign-off-chan-6, sign-off-top-8). The abstract view
 obstructs every layer from Metal1 to TopMetal2 over the whole outline, so no
 chip signal can be routed across the block. TopMetal2 belongs to the chip
 grid, which joins the block at its straps.
@@ -94,38 +94,41 @@ ring_clk     ``ring_clk`` south, Metal2 50 ns     50 ns     asynchronous to core
 ============ ============ ============= ========= ========= =======================================
 
 core_clk enters a root buffer (``sg13g2_buf_16``) beside the port, and the
-tree builder builds the rest. One branch runs up the west margin to two
-buffers, near y = 517 um and 1,648 um, which feed the clock pins of the
-partitions in pairs, each pin at mid-height of its partition's west edge.
+tree builder builds the rest. One branch runs up the west margin to the clock
+pins of the partitions, each pin at mid-height of its partition's west edge.
 The other runs east along the south margin (y = 18 um) to the column's
 southwest corner and up into the column. Inside a partition the trunks run on
-Metal4 and Metal5 and feed local trees. Three balancing buffers
-(``sg13g2_buf_4``) in front of each partition's pin bring its registers to the
-middle of the top's. The balancing counts the partitions' registers 0.19 ns
-later than the partition's run reports, which stands for the global-route
-estimate's error on the top's own tree (run record Route 3).
+Metal4 and Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``)
+in front of each partition's pin bring its registers to the middle of the
+top's. The balance is derived from the partition's timing views (late
+arrival at the pin plus the views' clock tree paths at the pin's slew, times
+the late cell derate) and taken last on the routed layout's extraction
+(Route 4). ring_clk is local to the column's south end, where the ring's
+registers stay beside their pins.
 
 =============================================== ======== ============ ======== =================================
 core_clk figure, from the clock pin             slow     typical      fast     run
 =============================================== ======== ============ ======== =================================
-latest arrival at a register, judged flat       3.123 ns not measured 1.507 ns checks-2
-skew over both levels, judged flat              0.556 ns not measured 0.339 ns checks-2
-mean arrival at the top's registers             2.544 ns 1.703 ns     1.200 ns sign-off-top-7
-mean arrival in a partition from its clock pin  1.446 ns 0.963 ns     0.677 ns sign-off-chan-5
+latest arrival at a register, judged flat       2.849 ns not measured 1.346 ns checks-3
+skew over both levels, judged flat              0.542 ns not measured 0.318 ns checks-3
+mean arrival at the top's registers             2.304 ns 1.504 ns     1.042 ns sign-off-top-8
+mean arrival in a partition from its clock pin  1.508 ns 1.022 ns     0.729 ns sign-off-chan-6
 =============================================== ======== ============ ======== =================================
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
 The flat check uses sign-off's extraction at both corners. The port budgets below count from
 the mean arrival at the level's registers. At the typical corner the clock
-slew at register clock pins is at most 91 ps in the partition and 102 ps at
-the top, against sign-off's limit of 150 ps (sign-off-chan-5,
-sign-off-top-7).
+slew at register clock pins is at most 91 ps in the partition and 85 ps at
+the top, against sign-off's limit of 150 ps (sign-off-chan-6,
+sign-off-top-8). Every pin of the clock network, buffers and gates included,
+is within the 0.4 ns clock limit at both corners, the worst at 0.393 ns at
+the slow corner in each partition (checks-3).
 
 Every clock net except the leaf nets is a trunk and is routed at double width
 and double spacing (0.40 um and 0.42 um on Metal4, build of commit d9c2238),
-with at least 90% of its length on Metal4 and above. The partition has 149
-trunks, the lowest at 97.0%, and the top 260, the lowest at 95.1% (route-2i).
+with at least 90% of its length on Metal4 and above. The partition has 151
+trunks, the lowest at 97.0%, and the top 274, the lowest at 94.6% (route-4c).
 Each level's trunk report is in the hand-off package.
 
 Ring clock and crossings
@@ -133,8 +136,9 @@ Ring clock and crossings
 
 ring_clk clocks the register ring, its reset synchronizer and the ring side
 of the crossings, 917 registers on scan chain 25 (build of commit d9c2238).
-Its mean arrival at those registers is 1.155 ns slow, 0.742 ns typical and
-0.508 ns fast (sign-off-top-7).
+Its mean arrival at those registers is 1.146 ns slow, 0.730 ns typical and
+0.494 ns fast (sign-off-top-8). The ring's registers stay at the column's
+south end, beside the ring's pins and clock gates.
 
 Configuration and status cross between ring_clk and core_clk by toggle
 handshakes with held data, each toggle through a two-stage synchronizer
@@ -142,7 +146,7 @@ handshakes with held data, each toggle through a two-stage synchronizer
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
 crossing check found 461 crossings at the top, each under a listed scheme
-(sign-off-top-7). That check covers structure only, so the handshakes rest
+(sign-off-top-8). That check covers structure only, so the handshakes rest
 on the testbench. The protocol is given in Rosefinch-AZEQ interface,
 Crossings.
 
@@ -199,7 +203,7 @@ scan shift check clocks both together (Project checks, Scan shift).
 
 Chain lengths are in flip-flops, 22,494 in all, and every flip-flop is on a
 chain (build of commit d9c2238). Every chain passed the shift simulation on
-the routed netlists (route-2i).
+the routed netlists (checks-3).
 
 Timing at the boundary
 ----------------------
@@ -232,20 +236,22 @@ The layout's repairs asked 0.35 ns more hold of the output streams than the
 constraints do, because judged flat the partitions' registers move that mean
 arrival and output hold had missed there by 0.233 ns. That pad is a margin of
 the layout and is not in the delivered constraints. Against the constraints,
-the worst output hold at the fast corner is +0.303 ns (``ring_so``) and the
-worst output setup at the slow corner +0.574 ns (``out2_tdata[26]``),
-sign-off-top-7.
+the worst output hold at the fast corner is +0.221 ns (``ring_so``) and the
+worst output setup at the slow corner +0.473 ns (``out2_tdata[22]``),
+sign-off-top-8.
 
-The top's worst hold, +0.070 ns at the fast corner, is on an input stream
-(``in0_tdata[25]`` into ``u_chan0``, sign-off-top-7), so the chip must keep
-the input streams' minimum delay at 0 ns or more.
+The top's worst hold, +0.053 ns at the fast corner, is inside the
+accumulator (``u_acc.sum_q[111]`` to ``u_acc.capture_q[127]``,
+sign-off-top-8). The chip must keep the input streams' minimum delay at 0 ns
+or more, because the input streams into the partitions are the paths that
+the balance of the partitions moves.
 
 ==================== ============= ============= ============== =======================================
 slack                ``azeq_chan`` ``azeq_top``  judged flat    run
 ==================== ============= ============= ============== =======================================
-setup, slow          +0.135 ns     +0.530 ns     +0.135 ns      sign-off-chan-5, sign-off-top-7,
-                                                                flat check of route-2i
-hold, slow and fast  +0.090 ns     +0.070 ns     +0.075 ns      as above
+setup, slow          +0.136 ns     +0.108 ns     +0.108 ns      sign-off-chan-6, sign-off-top-8,
+                                                                checks-3
+hold, slow and fast  +0.082 ns     +0.053 ns     +0.053 ns      as above
 ==================== ============= ============= ============== =======================================
 
 Sign-off times the top against the partition's Liberty view, and the flat
@@ -340,7 +346,7 @@ level           grid                                              supply pins
                 which join the partitions' TopMetal1 pins
 =============== ================================================= ==================================
 
-The pin counts are sign-off's (sign-off-chan-5, sign-off-top-7). The VDD
+The pin counts are sign-off's (sign-off-chan-6, sign-off-top-8). The VDD
 and VSS straps of the top alternate 37.8 um apart. All VSS straps and 29 of
 the VDD straps span the whole width, and the two VDD straps along the north
 and south edges end at x = 2,852 um (build of commit d9c2238). The chip grid
@@ -352,9 +358,9 @@ partition and 1.0% at the top, since their drops add.
 =============== ================== ================== ======== ================
 level           VDD                VSS                limit    run
 =============== ================== ================== ======== ================
-``azeq_chan``   0.116% (1.39 mV)   0.099% (1.19 mV)   2.0%     sign-off-chan-5
-``azeq_top``    0.159% (1.91 mV)   0.311% (3.73 mV)   1.0%     sign-off-top-7
-both, added     0.275%             0.409%             3.0%
+``azeq_chan``   0.126% (1.51 mV)   0.099% (1.19 mV)   2.0%     sign-off-chan-6
+``azeq_top``    0.155% (1.86 mV)   0.313% (3.76 mV)   1.0%     sign-off-top-8
+both, added     0.281%             0.412%             3.0%
 =============== ================== ================== ======== ================
 
 Each figure is static, with ideal supplies at the level's supply pins, so
@@ -364,12 +370,12 @@ the drop of the chip grid above the TopMetal2 straps is not included.
 workload power                           typical    slow         fast
 ======================================== ========== ============ ============
 ``azeq_chan``, one partition             81.1 mW    not measured not measured
-``azeq_top`` with its four partitions    377.9 mW   not measured not measured
+``azeq_top`` with its four partitions    379.4 mW   not measured not measured
 ======================================== ========== ============ ============
 
 The figures come from sign-off's power check on each level's workload case at
 140 MHz, the partition's own testbench for the partition and the top's with
-ring_clk at 20 MHz for the top (sign-off-chan-5, sign-off-top-7). The top
+ring_clk at 20 MHz for the top (sign-off-chan-6, sign-off-top-8). The top
 counts each partition with the 81.1 mW of the partition's run. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. Leakage at the slow corner (125 C) has not been measured.
@@ -461,21 +467,16 @@ file                             contents
 
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
-delivered. The text views and the manifest of release 1.0 are committed under
+delivered. The text views and the manifest of release 1.1 are committed under
 ``handoff/``.
 
 Open items and known weaknesses
 -------------------------------
 
-* Clock network transition: 13 pins exceed the 0.4 ns clock limit at the
-  slow corner on sign-off's extraction (checks-2). The worst are four
-  ring_clk leaf-buffer inputs behind one gated net (0.435 to 0.521 ns),
-  whose loads lie 770 um apart on both sides of the banks and which the
-  router took 3.3 mm round them; one core_clk leaf buffer reaches 0.419 ns
-  and each partition's front FFT clock gate 0.408 ns. At the fast corner the
-  worst is 0.376 ns. Sign-off's clock check, which holds register clock pins
-  at the typical corner, passes. Nine layout trials are recorded (Second
-  routing of both levels; Route 3).
+* The worst clock network pin (``clkbuf_leaf_0_core_clk_root8304/A`` in
+  each partition) is at 0.393 ns at the slow corner on sign-off's
+  extraction, within the 0.4 ns limit with 0.007 ns in hand where 0.02 ns
+  was aimed at (checks-3, Route 4).
 * A false TLAST that moves a channel's line count after line 32 of a burst
   also costs the next burst, because the line counts are realigned only once
   per burst, at line 32 (Design review, Second review).
@@ -483,25 +484,19 @@ Open items and known weaknesses
   the constraints and have not been timed. Equivalence was proved only with
   ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and
   118 compare points at the top and 381 in the partition rest on 64 random
-  runs of 20,000 cycles rather than a proof (sign-off-top-7,
-  sign-off-chan-5).
+  runs of 20,000 cycles rather than a proof (sign-off-top-8,
+  sign-off-chan-6).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
 * The Liberty views and the packaged SPEF rest on the flow's nominal
   extraction. At sign-off's maximum-RC corner the partition had 0.15 ns
-  less setup slack than the flow had reported (+0.135 ns against
-  +0.281 ns, sign-off-chan-5).
+  less setup slack than the flow had reported (+0.136 ns against
+  +0.281 ns, sign-off-chan-6), and the top 0.12 ns less (+0.108 ns
+  against +0.227 ns, sign-off-top-8).
 * The top's DRC ran the kit's main rules only, and density was checked at
   neither level. The partition's run includes the extra rules. Sign-off's
   routing check held the clock trunks to the LEF's spacing, not to the double
   spacing of their rule.
-* The ring's registers are spread over 1.6 mm of the column instead of
-  gathered at its south end, since a region that gathered them overflowed
-  global routing (Second routing of both levels, Via resistance).
-* The partitions are balanced at global route with a measured 0.19 ns
-  offset, which stands for the estimate's error on the top's own tree; the
-  partition's views with the late derate predict its flat arrivals within
-  0.02 ns (Route 3).
 * Workload power is known at the typical corner only, and the IR drop with
   ideal supplies at each level's pins.
 * The package's constraints name the reference registers that the layout

@@ -1,5 +1,82 @@
-Rosefinch-AZEQ release 1.0
-==========================
+Rosefinch-AZEQ release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 hands ``azeq_top`` over with its four ``azeq_chan`` partitions and
+13 SRAMs merged, on the layout of commit 5b14b71. The sign-off command passes
+at both levels on whole recorded runs and with ``--release``, and the
+project's own checks pass on the same layout, flat timing with every clock
+network pin within 0.4 ns included. The release commit and its runs are named
+in the README.
+
+Changes from release 1.0, each for the reason given:
+
+* The clock network transition that release 1.0 missed (13 pins, worst
+  0.521 ns) is closed. A scripted ECO stage on the routed database repairs
+  every clock driver whose pins exceed 0.314 ns on the flow's extraction, the
+  0.4 ns limit less 0.02 ns over the 1.21 ratio by which sign-off's maximum-RC
+  extraction read clock pins slower. The worst pin is now 0.393 ns at the slow
+  corner and 0.305 ns at the fast one.
+* The 44 ring registers that placement pulled 1.1 mm north to their readers
+  now stay at the column's south end with the rest of the ring. The gated
+  ring clock nets no longer cross the banks, and the worst ring_clk pin fell
+  from 0.521 to 0.155 ns. The crossing's data wires run north instead, with
+  4.314 ns of slack against their one-period bound.
+* The partitions are balanced against the top's own registers from their
+  timing views, on extracted wires, in the same ECO stage. The measured
+  0.19 ns offset of release 1.0 is gone, and the routed setup and hold repair
+  follows the balance.
+* The package's constraints stand alone. Each names the reference register
+  of its port budgets for each clock and corner, so that it needs nothing
+  outside the package, and a check of the flow finds every port's slack equal
+  to that of the source constraints.
+
+Figures of both releases:
+
+=============================================== ============================ ================================== ==================================
+target                                          required                     release 1.0                        release 1.1
+=============================================== ============================ ================================== ==================================
+sign-off, both levels                           SIGNOFF PASS                 PASS, also with ``--release``      PASS, also with ``--release``
+setup at slow, end-of-life derates              ≥ 0                          +0.135 ns partition, +0.530 ns top +0.136 ns partition, +0.108 ns top
+hold at slow and fast                           ≥ 0                          +0.090 ns partition, +0.070 ns top +0.082 ns partition, +0.053 ns top
+flat setup and hold                             ≥ 0                          +0.135 ns, +0.075 ns               +0.108 ns, +0.053 ns
+insertion delay and skew, flat, slow            ≤ 5.1 ns, ≤ 0.7 ns           3.123 ns, 0.556 ns                 2.849 ns, 0.542 ns
+data transition                                 ≤ 0.8 ns                     0.693 ns                           0.709 ns
+clock network transition, every pin             ≤ 0.4 ns                     0.521 ns, missed at 13 pins        0.393 ns
+static IR drop                                  ≤ 2.0% partition, 1.0% top   0.12%, 0.31%                       0.13%, 0.31%
+workload power, typical                         none                         81.1 mW, 377.9 mW                  81.1 mW, 379.4 mW
+latency in to out, spread                       ≤ 288 cycles, 0              279 cycles, 0                      279 cycles, 0
+fit, last tap to new parameters                 ≤ 16,384 cycles              10,975 cycles                      10,975 cycles
+outline                                         fixed at RTL freeze          2,772 x 520, 3,831 x 2,250 um      unchanged
+DRC, LVS                                        clean                        clean                              clean
+partition mutants                               ≥ 26 of 30, ≥ 14 of 20       27 of 30, 20 of 20                 27 of 30, 20 of 20
+=============================================== ============================ ================================== ==================================
+
+The top's setup slack fell by 0.42 ns. Its worst paths now run from
+``u_acc.tap_bin_q`` into the memories' enables, whose clocks the routed clock
+repair made earlier. The partition's hold fell by 0.008 ns on a scan path at
+the fast corner. The data transition rose by 0.016 ns on sign-off's
+maximum-RC extraction, under the limit.
+
+Open items of release 1.1:
+
+* The worst clock network pin (``clkbuf_leaf_0_core_clk_root8304/A`` in each
+  partition, behind the root's 1.7 mm trunk) keeps 0.007 ns in hand, where
+  0.02 ns was aimed at. Sign-off's extraction reads it 1.27 times slower than
+  the flow's. Three builds that aimed at that ratio broke the flat skew, the
+  top's setup at sign-off or the partition's output hold (route-4 record).
+* The package's constraints name the reference registers that the flow's
+  timer picks on the flow's extraction. Sign-off picks its own registers, and
+  port slack can differ from sign-off's by up to about 0.13 ns at the slow
+  corner. A timer must set ``azeq_corner`` before it reads them.
+* The remaining open items of release 1.0 below, except the first two, still
+  stand.
+
+Release 1.0
+-----------
+
 
 Release 1.0 hands ``azeq_top`` over to chip integration as a hard block with
 its four ``azeq_chan`` partitions and 13 SRAMs merged. The layout is that of
@@ -26,7 +103,8 @@ file                                       contents
 ``LEVEL.v``                                final netlist with scan
 ``LEVEL.CORNER.spef``                      sign-off's parasitics at slow (maximum RC),
                                            typical and fast (minimum RC)
-``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    constraints of both modes
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``    constraints of both modes; from release 1.1
+                                           standalone, with the reference registers
 ``long_life.tcl``                          long-life setup script that both modes source
 ``LEVEL.lef``                              abstract view
 ``LEVEL.slow.lib``, ``typ``, ``fast``      timing views, each written in a session with
@@ -42,8 +120,8 @@ sign-off's ``rebuilt`` check holds the committed views to the built ones.
 The integration notes (Rosefinch-AZEQ integration) say how to place, connect
 and time the block.
 
-Figures against the targets
----------------------------
+Figures of release 1.0
+----------------------
 
 =============================================== ============================ ==================================
 target                                          required                     release 1.0
@@ -66,8 +144,8 @@ partition mutants                               ≥ 26 of 30, ≥ 14 of 20      
 The runs behind each figure are named in the README's target table and in
 the run records.
 
-Open items
-----------
+Open items of release 1.0
+-------------------------
 
 * Clock network transition. Thirteen clock network pins exceed 0.4 ns at the
   slow corner on sign-off's maximum-RC extraction: four ring_clk leaf-buffer

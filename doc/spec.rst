@@ -545,22 +545,35 @@ Clock structure
 
 core_clk enters at the southwest corner into one root buffer, placed beside
 the port before the tree is built, so that the root's wire meets the clock
-transition limit. One trunk climbs
-the west margin on Metal4 to mid-height and splits into a balanced fishbone to
-the four partition clock pins, at mid-height of each partition's west edge.
-Inside a partition the trunks run on Metal4 and Metal5 and feed local
-trees. A second trunk runs east along the south margin on
-Metal5 to the east column and climbs it on Metal4, with its delay set to the
-partition pin arrival plus the partition's own insertion delay. The tree
-builder counts that internal delay only in part, so balancing buffers are put
-in front of the earlier side, once after the tree is built and again after
-global routing, which moves the arrivals by up to 0.5 ns. The partitions' registers
-count with their own clock latency plus 0.19 ns, which their clock pins add
-when the top's tree drives them, as judged flat. Trunks (all
-nets but leaf nets) are routed at double width and double spacing, with at
+transition limit. The tree builder builds the rest, and the floorplan's
+planned fishbone is not laid by hand. As built, one branch runs up the west
+margin to the four partition clock pins, at mid-height of each partition's
+west edge, and another runs east along the south margin to the column and up
+into it. Inside a partition the trunks run on Metal4 and Metal5 and feed local
+trees.
+
+The partitions are balanced against the top's own registers, judged flat. A
+partition's registers arrive at the late arrival of its clock pin plus its
+timing views' minimum and maximum clock tree paths at that pin's slew, times
+the late cell derate of 1.11. The middle of that spread is brought to the
+middle of the top's own late arrivals by balancing buffers in front of the
+partitions' pins where they come early, or in front of the top's branches
+where they come late.
+This is done after the tree is built, after global routing, and once more on
+extracted wires after detailed routing, where buffers that the estimates
+called for are taken out again, since the global-route estimate reads the
+top's own tree about 0.23 ns late. Every clock network pin is held by the
+tree, and by its repair on extracted wires, to 0.314 ns in the layout flow's
+extraction: the 0.4 ns limit less 0.02 ns, over the 1.21 ratio by which
+sign-off's maximum-RC extraction read clock pins slower in the layouts of
+release 1.0. The ring's registers stay at the column's south end beside their
+pins and clock gates, and the crossing's data wires reach the core's readers
+north of the banks.
+
+Trunks (all nets but leaf nets) are routed at double width and double spacing, with at
 least 90% of each trunk's length on Metal4 and above. Insertion delay is at
 most 5.1 ns from the clock port and skew at most 0.7 ns over all core_clk
-registers, judged flat. ring_clk is local to the south end of the column.
+registers, judged flat.
 
 Power grid
 ----------

@@ -62,10 +62,24 @@ release-top-1           ae0bb31 sign-off, release   azeq_top  +0.530 0      +0.0
 checks-2                68eb3da own checks, FAIL    both      +0.135 0      +0.075   n/a      n/a n/a
 signoff-clean-1         cb9002f sign-off, FAIL      azeq_chan +0.135 0      +0.090   n/a      0   604,272
 signoff-clean-2         3577511 sign-off, PASS      both      +0.135 0      +0.070   n/a      0   n/a
+trial-ring-region-3     24d0723 global route, FAIL  azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-no-gather         24d0723 GDS                 azeq_top  +0.251 0      +0.053   n/a      n/a n/a
+trial-gather            24d0723 GDS                 azeq_top  -0.316 -0.316 +0.055   n/a      n/a n/a
+trial-column-delay      24d0723 GDS                 azeq_top  -0.226 -0.226 +0.062   n/a      n/a n/a
+trial-free-repair       24d0723 GDS                 azeq_top  -0.072 -0.179 +0.056   n/a      n/a n/a
+route-4c                5b14b71 GDS                 azeq_chan +0.281 0      +0.099   n/a      0   604,914
+route-4c                5b14b71 GDS                 azeq_top  +0.227 0      +0.057   n/a      0   658,620
+sign-off-chan-6         5b14b71 sign-off, PASS      azeq_chan +0.136 0      +0.082   n/a      0   604,914
+sign-off-top-8          5b14b71 sign-off, PASS      azeq_top  +0.108 0      +0.053   n/a      0   658,620
+checks-3                5b14b71 own checks, PASS    both      +0.108 0      +0.053   n/a      n/a n/a
+trial-ratio-both        5b14b71 GDS                 azeq_top  +0.071 0      +0.053   n/a      n/a n/a
+trial-ratio-chan        5b14b71 GDS                 azeq_top  +0.096 0      +0.050   n/a      n/a n/a
+trial-ratio-chan        5b14b71 slack only, FAIL    azeq_top  -0.019 n/a    +0.014   n/a      n/a n/a
+trial-far-buffer        5b14b71 GDS                 azeq_chan +0.284 0      -0.031   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
-commit, judged and dropped as the route-2 and route-3 records say.
+commit, judged and dropped as the route-2, route-3 and route-4 records say.
 
 Synthesis WNS is the synthesis tool's estimate with a layout model. Hold before
 the clock tree is built is not meaningful and is listed only for completeness.
@@ -78,6 +92,9 @@ Records
 * ``route-1.rst``: first routing of both levels to GDS.
 * ``route-3.rst``: long-life setup script, ring clock trials, balancing and output hold figures.
 * ``size.rst``: cells and area by unit, against the specification's estimates.
+* ``route-4.rst``: release 1.1, the ECO stage on the routed database, the
+  ring's registers, the balance from the views, the standalone constraints
+  and the clock reserve trials (runs route-4c, trial-gather to trial-far-buffer).
 * ``route-2.rst``: second routing, with the fixes that the first sign-off runs
   and the project's checks called for (runs route-2a to route-2i).
 * ``signoff.rst``: the whole sign-off runs of both levels, with report

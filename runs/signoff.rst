@@ -419,3 +419,47 @@ clock gate model, scan shift and the reset check passed, and the flat timing
 check failed on the clock network transition, as in checks-2, which ended
 the run before the partition channel check. The lock check does not apply
 outside the working copy.
+
+sign-off-chan-6 and sign-off-top-8
+----------------------------------
+
+Whole recorded runs of commit 5b14b71, the layout of release 1.1 (route-4c),
+10 cores::
+
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       10 of 10 items passed
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+  PASS  slack        48 of 48 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, faults, record
+
+The partition's setup is +0.136 ns (``u_fft.u_twiddle1``) and its hold
++0.082 ns at the fast corner (a scan path into ``u_fft.u_stage3``). The top's
+setup is +0.108 ns, from ``u_acc.tap_bin_q[2]`` into ``u_acc.u_bank0``'s
+``A_MEN``, and its hold +0.053 ns inside the accumulator. Register clock pins
+reach 91 ps in the partition and 85 ps at the top at the typical corner,
+against 150 ps. IR drop is 0.13% and 0.31%, and the workload power 81.1 and
+379.4 mW. The top's DRC ran the kit's main rules only, as before.
+
+checks-3
+--------
+
+``make checks CHECK_STAGE=final`` on the same layout with sign-off's
+extraction. Scan shift (5 and 26 chains), the reset check on the RTL and the
+routed netlists and the partition channels (30.00 um) pass, and flat timing
+passes with every clock network pin within 0.4 ns::
+
+  mode   corner     setup      setup      hold       hold insertion      skew     clock
+                  WNS ns     TNS ns    WNS ns     TNS ns    max ns        ns   slew ns
+  func   slow      0.108      0.000     0.179      0.000     2.849     0.542     0.393  PASS
+  func   fast      2.198      0.000     0.053      0.000     1.346     0.318     0.305  PASS
+  shift  slow     20.652      0.000     0.232      0.000     2.849     0.542     0.393  PASS
+  shift  fast     26.121      0.000     0.053      0.000     1.346     0.318     0.305  PASS
+
+  core_clk azeq_chan 0.393 ns  u_chan1/clkbuf_leaf_0_core_clk_root8304/A
+  core_clk azeq_top  0.284 ns  clkbuf_4_7__f__00655_/A
+  ring_clk azeq_top  0.155 ns  clkbuf_leaf_5_ring_clk_root13085/A
+
+The partition's worst pin keeps 0.007 ns of the 0.02 ns aimed at (route-4
+record).

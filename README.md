@@ -14,66 +14,93 @@ two-port 256x32 SRAMs.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** at both levels on whole recorded
-runs of commit ae0bb31 (sign-off-chan-5 and sign-off-top-7), and again with
-`--release` (release-chan-1 and release-top-1). The design is nevertheless
-**not signed off**, because one of the project's own checks misses a target:
-the flat timing check finds 13 clock network pins over the specification's
-0.4 ns clock transition at the slow corner on sign-off's extraction, the worst
-at 0.521 ns (a ring_clk leaf-buffer input behind a gated net that was routed
-3.3 mm around the banks). Sign-off's own clock check holds only register clock
-pins, at the typical corner. Nine trials have not closed this class; it stands
-in `signoff/pending` and in the route-3 record in `runs/`. Every other target
-is met.
+Release 1.1 is the layout of commit 5b14b71, with SIGNOFF PASS at both levels
+on whole recorded runs of that commit (sign-off-chan-6, 30 passed, and
+sign-off-top-8, 31 passed), and the project's own checks passing on it
+(checks-3): flat timing with every clock network pin within the
+specification's 0.4 ns, scan shift through every chain, the reset check and
+the partition channels. The runs of the release commit itself are recorded
+in `runs/signoff.rst`.
 
-Release 1.0 is the hand-off of this layout (see
-[doc/release-notes.rst](doc/release-notes.rst) and
-[doc/integration.rst](doc/integration.rst)), with that item open.
+One aim of the release is not reached: the worst clock network pin, in the
+partition, is at 0.393 ns on sign-off's extraction at the slow corner, within
+the 0.4 ns limit but with 0.007 ns in hand instead of 0.02 ns. Three builds
+that aimed at that reserve broke the flat skew, the top's setup at sign-off or
+the partition's output hold, and were dropped (route-4 record in `runs/`).
+The reserve stays in `signoff/pending` under `flat-timing` with that figure.
+
+What changed from release 1.0, and why (see
+[doc/release-notes.rst](doc/release-notes.rst) and the route-4 record):
+
+* A scripted ECO stage on the routed database, between detailed routing and
+  fill, repairs clock pins over 0.314 ns on the flow's extraction (0.4 ns less
+  0.02 ns, over the 1.21 ratio of sign-off's maximum-RC extraction), balances
+  the partitions against the top's registers from the partitions' views on
+  extracted wires, and then runs the routed setup and hold repair. The
+  measured 0.19 ns balancing offset is gone.
+* The 44 ring registers that placement had pulled 1.1 mm north stay at the
+  column's south end, so the gated ring clock nets no longer cross the banks
+  (worst ring_clk pin 0.155 ns, from 0.521 ns).
+* The hand-off package carries standalone constraints for each level and
+  mode, with the reference registers that the timing helper picks written
+  out, checked port by port against the source constraints.
+
+Release 1.0 (layout of commit 638f41b) missed the clock network transition at
+13 pins, worst 0.521 ns. Its figures stay in the release notes.
 
 RTL freeze is declared at commit b094b16, whose RTL the closing layouts are
 built from. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit and in `runs/`.
+failing test, named in its commit and in `runs/`. Release 1.1 needed none.
 
 ## Targets
 
-Figures come from the layout of commit 638f41b, which every later commit,
-ae0bb31 and the release commit included, rebuilds byte for byte (synthesized
-netlists, DEF, final netlists, SPEF, the partition's views; the GDS with the
-same geometry, its header carrying the write time). `make signoff` from a
-clean clone with an empty build folder reproduced the recorded figures at
-both levels (run signoff-clean-2, commit 3577511). Sign-off
-figures are its own, at the slow corner with maximum RC for setup and the fast
-corner with minimum RC for hold; the runs are recorded in `runs/signoff.rst`.
-Flat figures come from the project's flat timing check on sign-off's
-extraction (run checks-2 in `runs/`, commit 68eb3da). The SRAMs are timed by
-the kit's Liberty views.
+Figures come from the layout of commit 5b14b71 (run route-4c). Sign-off
+figures are its own, at the slow corner with maximum RC for setup and the
+fast corner with minimum RC for hold; the runs are recorded in
+`runs/signoff.rst`. Flat figures come from the project's flat timing check on
+sign-off's extraction (run checks-3 in `runs/`). The SRAMs are timed by the
+kit's Liberty views. The ECO summary of both levels is in the route-4 record.
 
-| target | required | measured | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels, also with `--release` | sign-off-chan-5, sign-off-top-7, release-chan-1, release-top-1 |
-| core_clk setup, slow 1.08 V 125 C, 5% OCV + 6% end of life | slack ≥ 0 at 7.142 ns | partition +0.135 ns, top +0.530 ns; flat +0.135 ns | sign-off-chan-5, sign-off-top-7, checks-2 |
-| hold, slow and fast | slack ≥ 0 | partition +0.090 ns, top +0.070 ns; flat +0.075 ns | as above |
-| modes: functional, scan shift at 20 MHz; ring_clk 20 MHz asynchronous | both modes timed | both modes pass setup and hold at every corner | as above |
-| uncertainty 0.2 ns setup, 50 ps hold; I/O delays 2.9, 3.6, 20 ns | in the constraints | one long-life setup script sourced by every mode; sign-off's sdc and constraint checks pass | as above |
-| max transition, data | 0.8 ns | worst 0.693 ns at the top, slow | sign-off-top-7 |
-| max transition, clock | 0.4 ns | **missed**: 0.521 ns at slow (13 pins over), 0.376 ns at fast; register clock pins 91 and 102 ps at typical | checks-2, sign-off-chan-5, sign-off-top-7 |
-| clock trunks at double width and spacing, 90% on Metal4 and above | every trunk | 149 partition trunks, lowest 97.0%; 260 top trunks, lowest 95.1% | trunk report, route-2i |
-| insertion delay from the clock pin, skew, judged flat | ≤ 5.1 ns, ≤ 0.7 ns | 3.123 ns, 0.556 ns at slow; 1.507 ns, 0.339 ns at fast | checks-2 |
-| latency in to out, equal on all channels | ≤ 288 cycles, spread 0 | 279 cycles, spread 0 | bench, sign-off-top-7 |
-| cycles per line | 256 | 256 | bench, sign-off-top-7 |
-| fit, last tap to new parameters | ≤ 16,384 cycles (one burst); the specification's budget is 12,288 | 10,975 cycles | bench, sign-off-top-7 |
-| starting utilization | 53% partition, 52% top | 53.0%, 52.0% | floorplan check, route-2i |
-| plain channels between partitions | ≤ 30 um | 30.00 um | checks-2 |
-| static IR drop per rail | ≤ 3% (2.0% partition, 1.0% top) | 0.12% partition, 0.31% top | sign-off-chan-5, sign-off-top-7 |
-| outline, fixed at RTL freeze | about 1.7:1 | 2,772.00 x 520.00 um and 3,831.36 x 2,250.00 um (1.703:1), sign-off goals | sign-off-chan-5, sign-off-top-7 |
-| DRC and LVS | clean | clean at both levels (the partition with the kit's extra rules, the top with its main rules) | sign-off-chan-5, sign-off-top-7 |
-| scan shift through every chain | every chain | 5 partition chains, 26 top chains pass | checks-2 |
-| no unknown control output after reset | none | RTL and routed netlists pass | checks-2 |
-| partition bench, mutants | ≥ 26 of 30, ≥ 14 of 20 | 27 of 30, 20 of 20; coverage 98.8% lines, 98.9% branches | sign-off-chan-5 |
+| target | required | release 1.0 | release 1.1 | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | PASS | PASS at both levels | sign-off-chan-6, sign-off-top-8 |
+| core_clk setup, slow 1.08 V 125 C, 5% OCV + 6% end of life | slack ≥ 0 at 7.142 ns | partition +0.135, top +0.530, flat +0.135 ns | partition +0.136, top +0.108, flat +0.108 ns | sign-off-chan-6, sign-off-top-8, checks-3 |
+| hold, slow and fast | slack ≥ 0 | partition +0.090, top +0.070, flat +0.075 ns | partition +0.082, top +0.053, flat +0.053 ns | as above |
+| modes: functional, scan shift at 20 MHz; ring_clk 20 MHz asynchronous | both modes timed | pass | both modes pass setup and hold at every corner | as above |
+| max transition, data | 0.8 ns | 0.693 ns | 0.709 ns at the top, slow | sign-off-top-8 |
+| max transition, clock network, every pin | 0.4 ns, 0.02 ns in hand | **missed**, 0.521 ns (13 pins over) | 0.393 ns at slow, 0.305 ns at fast; **reserve 0.007 ns** | checks-3 |
+| clock pins of registers, typical (sign-off) | 150 ps | 91, 102 ps | 91 ps partition, 85 ps top | sign-off-chan-6, sign-off-top-8 |
+| clock trunks at double width and spacing, 90% on Metal4 and above | every trunk | lowest 97.0%, 95.1% | 151 partition trunks, lowest 97.0%; 274 top trunks, lowest 94.6% | trunk reports, route-4c |
+| insertion delay and skew, judged flat | ≤ 5.1 ns, ≤ 0.7 ns (0.6 aimed) | 3.123, 0.556 ns | 2.849, 0.542 ns at slow; 1.346, 0.318 ns at fast | checks-3 |
+| ring-to-core crossing, bounded at one core period | slack ≥ 0 | met | +4.314 ns (flow's extraction) | route-4c |
+| latency in to out, equal on all channels | ≤ 288 cycles, spread 0 | 279, 0 | 279 cycles, spread 0 | bench, sign-off-top-8 |
+| cycles per line | 256 | 256 | 256 | bench, sign-off-top-8 |
+| fit, last tap to new parameters | ≤ 16,384 cycles (one burst); the specification's budget is 12,288 | 10,975 | 10,975 cycles | bench, sign-off-top-8 |
+| starting utilization, outline fixed at RTL freeze | 53% partition, 52% top; about 1.7:1 | as now | 53.0%, 52.0%; 2,772.00 x 520.00 um and 3,831.36 x 2,250.00 um (1.703:1) | sign-off-chan-6, sign-off-top-8 |
+| plain channels between partitions | ≤ 30 um | 30.00 um | 30.00 um | checks-3 |
+| static IR drop per rail | ≤ 3% (2.0% partition, 1.0% top) | 0.12%, 0.31% | 0.13% partition, 0.31% top | sign-off-chan-6, sign-off-top-8 |
+| DRC and LVS | clean | clean | clean at both levels (the partition with the kit's extra rules, the top with its main rules) | sign-off-chan-6, sign-off-top-8 |
+| scan shift through every chain | every chain | pass | 5 partition chains, 26 top chains pass | checks-3 |
+| no unknown control output after reset | none | pass | RTL and routed netlists pass | checks-3 |
+| mutants, partition and top | ≥ 26 of 30, ≥ 14 of 20; top within its bar | 27/30, 20/20; top 29/30 | 27 of 30, 20 of 20; top 29 of 30; coverage 98.8% lines, 98.9% branches | sign-off-chan-6, sign-off-top-8 |
+| standalone hand-off constraints | same port slack as the source | not delivered | every port equal at both levels, both modes, three corners | `make standalone-sdc`, route-4c |
 
 Workload power at the typical corner is 81.1 mW for the partition, from its
-own workload case, and 377.9 mW for the top with its four partitions
-(sign-off-chan-5, sign-off-top-7).
+own workload case, and 379.4 mW for the top with its four partitions
+(sign-off-chan-6, sign-off-top-8).
+
+ECO stage of each level (`build/LEVEL/reports/eco.rpt`, route-4c), against
+the routed database before it. The release 1.0 column above gives the figures before this release's changes.
+
+| change | `azeq_chan` | `azeq_top` |
+|---|---|---|
+| cells added | 119 | 76 |
+| cells removed | 0 | 12 (balance buffers) |
+| cells resized | 56 | 103 |
+| cells moved | 30 | 296 |
+| nets rerouted | 418 | 1,144 |
+| their wire before and after (um) | 41,000 and 43,060 | 561,663 and 570,922 |
+| clock drivers changed | 2 | 6 |
 
 ## Outline
 
@@ -92,8 +119,8 @@ Cells are standard cells without the SRAMs. Synthesized counts come from
 the flat synthesis, placed and routed counts from the layout without fill
 cells, and unit areas from a synthesis that keeps every module
 (`make size`, run size-1 in `runs/`). Placed and routed counts are those of
-the layout of commit 638f41b (run route-2i), which later commits rebuild byte
-for byte.
+the release 1.0 layout (commit 638f41b, run route-2i). Release 1.1 adds the
+cells of its ECO stage (route-4 record).
 
 | level | estimate | synthesized | placed | routed |
 |---|---|---|---|---|
@@ -142,9 +169,10 @@ Other targets:
 |---|---|
 | `make synth` | synthesis of both levels |
 | `make route` | both levels to GDS, with trunk reports and pictures |
+| `make standalone-sdc` | the hand-off constraints of both levels and modes, checked port by port against the source constraints |
 | `make handoff` | the hand-off package of both levels in `build/handoff/` with its manifest (after the sign-off reports; `handoff/README.rst`) |
 | `make size` | synthesis with every module kept and the size table by unit |
-| `make signoff` | builds every level, runs the whole sign-off of each, then the project's own checks |
+| `make signoff` | builds every level, runs the whole sign-off of each, then the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make checks CHECK_STAGE=final` | scan shift, four-state reset, flat timing (with the clock network transition) and partition channel checks (`doc/checks.rst`) |
 | `make checks-faults` | the same checks on faulty inputs, each of which must fail |
 | `make bench CASE=NAME` | one testbench case in the simulator |
