@@ -629,7 +629,6 @@ proc balance_routed {spef route_args} {
   if {[llength $::partitions] == 0} {
     return 0
   }
-  set block [ord::get_db_block]
   lassign [balance_points] pins column_loads
   set total 0
   for {set round 0} {$round < $::balance_rounds} {incr round} {
