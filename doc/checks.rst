@@ -104,13 +104,16 @@ clock gates, across the partitions' clock pins, so the inputs of the tree's
 own buffers count as well as register clock pins. Sign-off's clock check holds
 only register clock pins, at the typical corner, to its 150 ps, and its
 transition check holds every pin to the 0.8 ns data limit, so neither judges
-the tree's inner pins against 0.4 ns at the slow corner.
+the tree's inner pins against 0.4 ns at the slow corner. The report names
+the worst pin of each clock and level, so core_clk in the partitions and at
+the top and ring_clk can be read apart.
 
 Faulty inputs
 -------------
 
 Each check has been seen to fail on a faulty copy of its input, which its
-``-fault`` target builds under ``build/checks/faults/`` before it runs the
+``-fault`` target builds under ``build/checks/faults/`` (the standalone
+constraints' under ``build/azeq_chan/far_reference/``) before it runs the
 check and expects the failure for the stated reason.
 
 ======================== ================================================ ===============================================
@@ -123,6 +126,8 @@ reset-x-fault            the ring's shift register without its reset      ring_s
 flat-timing-fault        three delay cells in u_chan0's clock at the top  u_chan0's registers 1 ns later or more, and a
                                                                           clock limit missed
 partition-channels-fault u_chan3 moved 12 um north                        the channel from u_chan2 to u_chan3 too wide
+standalone-sdc-fault     the partition's standalone SDC with a register   port slack 0.350 ns apart from the source SDC's
+                         at the late end of its tree as slow reference
 ======================== ================================================ ===============================================
 
 Targets and where they are measured
