@@ -4,12 +4,13 @@ Rosefinch-AZEQ release notes
 Release 1.1
 -----------
 
-Release 1.1 hands ``azeq_top`` over with its four ``azeq_chan`` partitions and
-13 SRAMs merged, on the layout of commit 5b14b71. The sign-off command passes
-at both levels on whole recorded runs and with ``--release``, and the
-project's own checks pass on the same layout, flat timing with every clock
-network pin within 0.4 ns included. The release commit and its runs are named
-in the README.
+Release 1.1 is commit 1f3f598. It hands ``azeq_top`` over with its four
+``azeq_chan`` partitions and 13 SRAMs merged, on the layout of commit 5b14b71,
+which the release commit rebuilds byte for byte (the GDS apart from its write
+time). The sign-off command passes at both levels on whole recorded runs and
+with ``--release`` (release-chan-2, release-top-2), and the project's own
+checks pass on the same layout, flat timing with every clock network pin
+within 0.4 ns included.
 
 Changes from release 1.0, each for the reason given:
 

@@ -76,6 +76,13 @@ trial-ratio-both        5b14b71 GDS                 azeq_top  +0.071 0      +0.0
 trial-ratio-chan        5b14b71 GDS                 azeq_top  +0.096 0      +0.050   n/a      n/a n/a
 trial-ratio-chan        5b14b71 slack only, FAIL    azeq_top  -0.019 n/a    +0.014   n/a      n/a n/a
 trial-far-buffer        5b14b71 GDS                 azeq_chan +0.284 0      -0.031   n/a      n/a n/a
+sign-off-chan-7         fb14845 sign-off, PASS      azeq_chan +0.136 0      +0.082   n/a      0   604,914
+sign-off-top-9          fb14845 sign-off, PASS      azeq_top  +0.108 0      +0.053   n/a      0   658,620
+checks-4                fb14845 own checks, PASS    both      +0.108 0      +0.053   n/a      n/a n/a
+release-chan-2          1f3f598 sign-off, release   azeq_chan +0.136 0      +0.082   n/a      0   604,914
+release-top-2           1f3f598 sign-off, release   azeq_top  +0.108 0      +0.053   n/a      0   658,620
+signoff-clean-3         1f3f598 sign-off, PASS      both      +0.108 0      +0.053   n/a      0   n/a
+ci-dry-run-1            fb14845 CI, PASS            both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

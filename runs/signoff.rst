@@ -463,3 +463,60 @@ passes with every clock network pin within 0.4 ns::
 
 The partition's worst pin keeps 0.007 ns of the 0.02 ns aimed at (route-4
 record).
+
+sign-off-chan-7, sign-off-top-9 and checks-4
+--------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10`` on commit fb14845,
+whose layout is that of 5b14b71 byte for byte (the GDS apart from its write
+time), in 31 minutes::
+
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, faults, record
+  scan shift azeq_chan: PASS
+  scan shift azeq_top: PASS
+  reset x check: 9060 cycles checked, 0 faults
+  flat timing: PASS
+  partition channels: PASS
+
+The recorded figures and the flat check's figures equal those of
+sign-off-chan-6, sign-off-top-8 and checks-3. The flat check's fault case
+(``flat-timing-fault``) was run again on this layout and fails as it must
+(``u_chan0``'s earliest register at 2.431 ns, 4.421 ns with the late clock).
+
+release-chan-2 and release-top-2
+--------------------------------
+
+Both levels with ``--release`` on commit 1f3f598, the release 1.1 commit,
+with the layout unchanged from fb14845, in 18 minutes::
+
+  PASS  record       14 of 14 items passed
+  SIGNOFF PASS azeq_chan: 31 passed; not applicable: frozen, levels, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS azeq_top: 32 passed; not applicable: frozen, faults
+
+As in release 1.0, the top's DRC ran the kit's main rules only.
+
+signoff-clean-3
+---------------
+
+``make signoff SIGNOFF_CORES=10`` on a clean clone of 1f3f598 with an empty
+build folder and an empty HOME, 42 minutes in all::
+
+  PASS  record       14 of 14 items passed
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: lock, frozen, levels, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: lock, frozen, faults
+  flat timing: PASS
+  partition channels: PASS
+
+Scan shift and the reset check passed as well, and the flat check gave the
+figures of checks-3. The DEF, final netlists, Liberty views and standalone
+constraints of both levels equal those of the working build byte for byte,
+and both GDS files have the same geometry (KLayout's layout comparison).
+
+ci-dry-run-1
+------------
+
+``.ci/run`` on a clean clone of fb14845 with an empty HOME, as CI runs it:
+``14 passed, 0 failed`` in 13 minutes 14 seconds.

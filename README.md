@@ -14,13 +14,18 @@ two-port 256x32 SRAMs.
 
 ## Status
 
-Release 1.1 is the layout of commit 5b14b71, with SIGNOFF PASS at both levels
-on whole recorded runs of that commit (sign-off-chan-6, 30 passed, and
-sign-off-top-8, 31 passed), and the project's own checks passing on it
-(checks-3): flat timing with every clock network pin within the
+Release 1.1 is commit 1f3f598, whose layout is that of commit 5b14b71 byte
+for byte (the GDS apart from its write time). The sign-off command gives
+**SIGNOFF PASS** at both levels on whole recorded runs of 5b14b71
+(sign-off-chan-6, sign-off-top-8) and of fb14845 (sign-off-chan-7,
+sign-off-top-9), and with `--release` on 1f3f598 (release-chan-2,
+release-top-2). The project's own checks pass on that layout (checks-3,
+checks-4): flat timing with every clock network pin within the
 specification's 0.4 ns, scan shift through every chain, the reset check and
-the partition channels. The runs of the release commit itself are recorded
-in `runs/signoff.rst`.
+the partition channels. `make signoff` from a clean clone of 1f3f598 with an
+empty build folder reproduced the layout and the recorded figures
+(signoff-clean-3), and a CI run on an empty HOME passed its 14 steps in
+13 minutes (ci-dry-run-1, commit fb14845, recorded in `runs/signoff.rst`).
 
 One aim of the release is not reached: the worst clock network pin, in the
 partition, is at 0.393 ns on sign-off's extraction at the slow corner, within
@@ -63,7 +68,7 @@ kit's Liberty views. The ECO summary of both levels is in the route-4 record.
 
 | target | required | release 1.0 | release 1.1 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS | PASS at both levels | sign-off-chan-6, sign-off-top-8 |
+| sign-off | SIGNOFF PASS at both levels | PASS | PASS at both levels, also with `--release` | sign-off-chan-6, sign-off-top-8, release-chan-2, release-top-2 |
 | core_clk setup, slow 1.08 V 125 C, 5% OCV + 6% end of life | slack ≥ 0 at 7.142 ns | partition +0.135, top +0.530, flat +0.135 ns | partition +0.136, top +0.108, flat +0.108 ns | sign-off-chan-6, sign-off-top-8, checks-3 |
 | hold, slow and fast | slack ≥ 0 | partition +0.090, top +0.070, flat +0.075 ns | partition +0.082, top +0.053, flat +0.053 ns | as above |
 | modes: functional, scan shift at 20 MHz; ring_clk 20 MHz asynchronous | both modes timed | pass | both modes pass setup and hold at every corner | as above |
