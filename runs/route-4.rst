@@ -146,7 +146,26 @@ The flow writes a standalone SDC for each level and mode (``make
 standalone-sdc``). The reference pins that the timing helper picks on the
 routed layout are written into the copy, one pin for each clock and corner.
 The check times every port with both files and found every setup and hold slack
-equal at both levels, in both modes and at all three corners. On a reference
+equal at both levels, in both modes and at all three corners
+(``build/LEVEL/reports/standalone_sdc.rpt``, route-4c)::
+
+  level     mode  corner ports timed constant no check difference worst setup worst hold
+  azeq_chan func  slow     184   174        2        8   0.000000    0.563533   0.332492
+  azeq_chan func  fast     184   174        2        8   0.000000    2.487861   0.104323
+  azeq_chan func  typ      184   174        2        8   0.000000    1.777779   0.189937
+  azeq_chan shift slow     184   174        2        8   0.000000   26.421539   0.332492
+  azeq_chan shift fast     184   174        2        8   0.000000   28.345863   0.104323
+  azeq_chan shift typ      184   174        2        8   0.000000   27.635777   0.189937
+  azeq_top  func  slow     365   305       28       32   0.000000    0.366023   0.424476
+  azeq_top  func  fast     365   305       28       32   0.000000    2.117343   0.117790
+  azeq_top  func  typ      365   305       28       32   0.000000    1.478481   0.245640
+  azeq_top  shift slow     365   331        2       32   0.000000   21.017133   0.223061
+  azeq_top  shift fast     365   331        2       32   0.000000   26.066826   0.077664
+  azeq_top  shift typ      365   331        2       32   0.000000   24.222098   0.119133
+
+Ports with no check are the unread ``in*_tdata`` bits, and the constant ones
+``scan_en``, ``test_mode`` and, in function mode at the top, the scan outputs
+gated by ``test_mode``. The slacks are the flow's, on its own extraction. On a reference
 register at the late end of the partition's tree it fails, by 0.350 ns
 (``make standalone-sdc-fault``).
 
