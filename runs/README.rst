@@ -83,6 +83,7 @@ release-chan-2          1f3f598 sign-off, release   azeq_chan +0.136 0      +0.0
 release-top-2           1f3f598 sign-off, release   azeq_top  +0.108 0      +0.053   n/a      0   658,620
 signoff-clean-3         1f3f598 sign-off, PASS      both      +0.108 0      +0.053   n/a      0   n/a
 ci-dry-run-1            fb14845 CI, PASS            both      n/a    n/a    n/a      n/a      n/a n/a
+ci-dry-run-2            276bb0f CI, PASS            both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -515,8 +515,10 @@ figures of checks-3. The DEF, final netlists, Liberty views and standalone
 constraints of both levels equal those of the working build byte for byte,
 and both GDS files have the same geometry (KLayout's layout comparison).
 
-ci-dry-run-1
-------------
+ci-dry-run-1 and ci-dry-run-2
+-----------------------------
 
 ``.ci/run`` on a clean clone of fb14845 with an empty HOME, as CI runs it:
-``14 passed, 0 failed`` in 13 minutes 14 seconds.
+``14 passed, 0 failed`` in 13 minutes 14 seconds. The same on 276bb0f
+(ci-dry-run-2), after the release runs' records: 14 passed in 13 minutes
+48 seconds.

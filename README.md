@@ -25,7 +25,8 @@ specification's 0.4 ns, scan shift through every chain, the reset check and
 the partition channels. `make signoff` from a clean clone of 1f3f598 with an
 empty build folder reproduced the layout and the recorded figures
 (signoff-clean-3), and a CI run on an empty HOME passed its 14 steps in
-13 minutes (ci-dry-run-1, commit fb14845, recorded in `runs/signoff.rst`).
+13 minutes (ci-dry-run-1 and ci-dry-run-2, commits fb14845 and 276bb0f,
+recorded in `runs/signoff.rst`).
 
 One aim of the release is not reached: the worst clock network pin, in the
 partition, is at 0.393 ns on sign-off's extraction at the slow corner, within
