@@ -24,8 +24,12 @@ ir_drop_pct = 2.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Outline fixed at RTL freeze: 2,772.00 x 520.00 um, from the starting utilization of 53%.
+# Area recovery: at least 10% less standard-cell area than release 1.1, with the function
+# unchanged; the outline follows from the starting utilization and is no larger than 1.1's.
+[[goal]]
+figure = "cell_area_um2"
+max = 544422
+
 [[goal]]
 figure = "die_area_um2"
-min = 1441439
-max = 1441441
+max = 1441440

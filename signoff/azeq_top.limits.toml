@@ -73,8 +73,12 @@ max = 256
 figure = "bench_fit_cycles"
 max = 16384
 
-# Outline fixed at RTL freeze: 3,831.36 x 2,250.00 um (1.703:1), from the starting utilization of 52%.
+# Area recovery: at least 10% less standard-cell area than release 1.1, with the function
+# unchanged; the outline follows from the starting utilization and is no larger than 1.1's.
+[[goal]]
+figure = "cell_area_um2"
+max = 592758
+
 [[goal]]
 figure = "die_area_um2"
-min = 8620559
-max = 8620561
+max = 8620560
