@@ -49,7 +49,9 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+# High effort builds at medium effort too and keeps the smaller netlist that meets the clock:
+# about 1.5% less cell area at both levels, for five times the run time (under a minute).
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
