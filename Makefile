@@ -134,7 +134,7 @@ handoff-views: $(CHAN_FINAL) $(TOP_FINAL) $(PARTITION_VIEWS) $(TOP_VIEWS) $(BUIL
 	rm -rf $(HANDOFF)
 	@for level in azeq_chan azeq_top; do \
 	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/handoff/$$level.func.sdc $(BUILD)/$$level/handoff/$$level.shift.sdc constraints/long_life.tcl \
+	  cp $(foreach case,$(SDC_CASES),$(BUILD)/$$level/handoff/$$level.$(case).sdc) constraints/long_life.tcl \
 	    $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level/ && \
 	  cp $(BUILD)/$$level/reports/trunks.rpt $(HANDOFF)/$$level/$$level.trunks.rpt && \
 	  cp $(BUILD)/$$level/scan.rst $(HANDOFF)/$$level/$$level.scan.rst || exit 1; \

@@ -1,12 +1,37 @@
+# A standalone SDC must also read where only SDC commands exist, as in a strict reader, so
+# that a variable, a loop or the helper left in it stops the session.
+if {[info exists ::env(PLAIN)]} {
+  set plain [interp create -safe]
+  foreach command [$plain eval {info commands}] {
+    $plain hide $command
+  }
+  foreach command {create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_uncertainty
+                   set_clock_transition set_propagated_clock set_timing_derate set_max_transition
+                   set_max_capacitance set_max_fanout set_case_analysis set_driving_cell set_load
+                   set_input_transition set_input_delay set_output_delay set_max_delay set_min_delay
+                   set_false_path set_multicycle_path get_ports get_pins get_cells get_nets get_clocks
+                   get_lib_cells all_inputs all_outputs all_clocks all_registers current_design} {
+    interp alias $plain $command {} concat
+  }
+  set source [open $::env(SDC)]
+  set text [read $source]
+  close $source
+  if {[string first "\{*\}" $text] >= 0} {
+    error "$::env(SDC) is not plain SDC: it expands a list into arguments"
+  }
+  if {[catch {$plain eval $text} message]} {
+    error "$::env(SDC) is not plain SDC: $message"
+  }
+  interp delete $plain
+}
+
 source flow/load.tcl
 read_db $build/final.odb
 read_spef $build/final.spef
 
 # The SDC is read as a timer reads it, without the flow's hold pad. The source's helper picks its
-# reference pin only once the tree is built, as in sign-off, and the standalone SDC takes its
-# pins by the corner's name.
+# reference pin only once the tree is built, as in sign-off.
 set ::clock_tree_built 1
-set ::azeq_corner $corner
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 

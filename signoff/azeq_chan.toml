@@ -65,12 +65,28 @@ committed = "handoff/azeq_chan/azeq_chan.scan.rst"
 built = "build/azeq_chan/scan.rst"
 
 [[rebuilt]]
-committed = "handoff/azeq_chan/azeq_chan.func.sdc"
-built = "build/azeq_chan/handoff/azeq_chan.func.sdc"
+committed = "handoff/azeq_chan/azeq_chan.func.slow.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.func.slow.sdc"
 
 [[rebuilt]]
-committed = "handoff/azeq_chan/azeq_chan.shift.sdc"
-built = "build/azeq_chan/handoff/azeq_chan.shift.sdc"
+committed = "handoff/azeq_chan/azeq_chan.func.fast.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.func.fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.func.typ.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.func.typ.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.shift.slow.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.shift.fast.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.shift.fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.shift.typ.sdc"
+built = "build/azeq_chan/handoff/azeq_chan.shift.typ.sdc"
 
 [[rebuilt]]
 committed = "handoff/azeq_chan/long_life.tcl"

@@ -92,12 +92,28 @@ committed = "handoff/azeq_top/azeq_top.scan.rst"
 built = "build/azeq_top/scan.rst"
 
 [[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.func.sdc"
-built = "build/azeq_top/handoff/azeq_top.func.sdc"
+committed = "handoff/azeq_top/azeq_top.func.slow.sdc"
+built = "build/azeq_top/handoff/azeq_top.func.slow.sdc"
 
 [[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.shift.sdc"
-built = "build/azeq_top/handoff/azeq_top.shift.sdc"
+committed = "handoff/azeq_top/azeq_top.func.fast.sdc"
+built = "build/azeq_top/handoff/azeq_top.func.fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.func.typ.sdc"
+built = "build/azeq_top/handoff/azeq_top.func.typ.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.shift.slow.sdc"
+built = "build/azeq_top/handoff/azeq_top.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.shift.fast.sdc"
+built = "build/azeq_top/handoff/azeq_top.shift.fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.shift.typ.sdc"
+built = "build/azeq_top/handoff/azeq_top.shift.typ.sdc"
 
 [[rebuilt]]
 committed = "handoff/azeq_top/long_life.tcl"
