@@ -108,6 +108,33 @@ the tree's inner pins against 0.4 ns at the slow corner. The report names
 the worst pin of each clock and level, so core_clk in the partitions and at
 the top and ring_clk can be read apart.
 
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make standalone-sdc`` holds the package's constraints to the repository's
+(Rosefinch-AZEQ integration, Constraint files). For every level, mode and
+corner, ``flow/port_slack.tcl`` times the routed database on the flow's
+extraction twice, each time in a session with that one corner loaded: once
+with the source SDC, whose helper picks its reference pins in that session,
+and once with the package's file of that corner. Each session lists the
+worst setup and hold slack of every signal port. A port without slack must
+be held constant by the mode or reach no check, and any other port stops the
+session. ``flow/port_slack_report.py`` compares the two lists and fails when
+a list is missing or unreadable, when the lists name different ports, or
+when any slack differs in its printed digits (1 fs). The report is
+``build/LEVEL/reports/standalone_sdc.rpt``.
+
+Before it times anything, the session with the package's file reads the file
+in a Tcl interpreter that knows only SDC commands and object queries, as a
+strict SDC reader would. A variable, a loop, a ``source`` line or the helper
+left in the file stops the session.
+
+The comparison sees only what moves the worst slack of a port. The
+transition limits, the case analysis and the exceptions between registers are
+written by the same script as the port budgets but are not compared. Reading
+the slow files at the typical and fast corners also fails the comparison, by
+up to 0.085 ns, so a file read at the wrong corner is caught.
+
 Faulty inputs
 -------------
 
@@ -126,8 +153,11 @@ reset-x-fault            the ring's shift register without its reset      ring_s
 flat-timing-fault        three delay cells in u_chan0's clock at the top  u_chan0's registers 1 ns later or more, and a
                                                                           clock limit missed
 partition-channels-fault u_chan3 moved 12 um north                        the channel from u_chan2 to u_chan3 too wide
-standalone-sdc-fault     the partition's standalone SDC with a register   port slack 0.350 ns apart from the source SDC's
-                         at the late end of its tree as slow reference
+standalone-sdc-fault     the partition's function SDC of the slow corner  port slack up to 0.172 ns apart from the
+                         with a register at the late end of its tree as   source SDC's
+                         reference
+standalone-sdc-fault     the same file with the clock period in a Tcl     the session stops before timing, because the
+                         variable                                         file is not plain SDC
 ======================== ================================================ ===============================================
 
 Targets and where they are measured

@@ -260,9 +260,10 @@ check times both levels linked together with sign-off's extraction.
 Long-life setup
 ---------------
 
-Every mode's constraints of both levels source one long-life setup script,
-which sets what the kit's views do not carry for 15 years in orbit at up to
-125 C junction (Rosefinch-AZEQ specification, Timing):
+Every mode's constraints of both levels in the repository source one
+long-life setup script, ``constraints/long_life.tcl``, which sets what the
+kit's views do not carry for 15 years in orbit at up to 125 C junction
+(Rosefinch-AZEQ specification, Timing):
 
 ================================== ======= ===============================================
 setting                            value   reason
@@ -276,10 +277,12 @@ maximum transition on data         0.8 ns  the specification's limit
 maximum transition on clock paths  0.4 ns  the specification's limit
 ================================== ======= ===============================================
 
-Each SDC sources the script from its own folder, right after it creates the
-clocks, because the uncertainty is set on the clocks that exist at that
-point. The script must therefore stay beside the SDC files, as it does in
-the package.
+Each source SDC reads the script from its own folder right after it creates
+the clocks, because the uncertainty is set on the clocks that exist at that
+point. No SDC of the package sources it. Each carries the same commands
+written out at that point, so it reads alone. The package still delivers the
+script unchanged as ``long_life.tcl``, for constraints of the chip that need
+the same settings.
 
 The corners, their Liberty views, the wire rules and the extraction decks
 are the kit's, used as installed:
@@ -300,34 +303,47 @@ Via4).
 Constraint files
 ~~~~~~~~~~~~~~~~
 
-An integrator reads the package's ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``,
-with ``long_life.tcl`` beside them. Each is the repository's constraints of
-that mode with one change. In the repository the port budgets take their
-reference from the sign-off command's timing helper, which is not in the
-package, and those files stay as sign-off reads them and are not delivered.
-In the package each budget names its reference explicitly. It is the
+The package holds one SDC file for each level, mode and corner, and a timer
+reads the file of the corner that it times:
+
+========= ======================== =========================
+corner    function mode            shift mode
+========= ======================== =========================
+slow      ``LEVEL.func.slow.sdc``  ``LEVEL.shift.slow.sdc``
+typical   ``LEVEL.func.typ.sdc``   ``LEVEL.shift.typ.sdc``
+fast      ``LEVEL.func.fast.sdc``  ``LEVEL.shift.fast.sdc``
+========= ======================== =========================
+
+Each file is plain SDC. It sets no variable, runs no loop and sources no
+other file, so it needs no set-up before it is read. Each is the repository's
+constraints of its mode with two changes. The long-life settings are written
+out in place of the ``source`` line, and every port budget names its
+reference explicitly. In the repository the budgets take their reference from
+the sign-off command's timing helper, which is not in the package, and those
+files stay as sign-off reads them and are not delivered. The reference is the
 register clock pin of the routed layout that the helper picks as nearest the
-mean clock arrival, in a session with one corner loaded as sign-off times it.
-The pin differs by corner, so each file holds one for every clock and corner, and the
-timer must set the Tcl variable ``azeq_corner`` to ``slow``, ``typ`` or
-``fast`` before it reads the file. The file stops with an error otherwise.
+mean clock arrival, in a session with that one corner loaded as sign-off
+times it. The pin differs by corner, so the files of one mode differ only in
+their reference pins.
 
 The layout flow writes these files from the routed database and its own
 extraction (``make standalone-sdc``), so they hold for that layout only and
 must be written again after any layout change. Its check times every port of
 both levels in both modes at all three corners, once with the repository's
-constraints and once with the package's, and fails unless every setup and
-hold slack agrees to the printed digit (1 fs). The report is
-``build/LEVEL/reports/standalone_sdc.rpt``, and ``make standalone-sdc-fault``
-shows the check failing on a reference register at the late end of the
-partition's tree.
+constraints and once with the package's file of that corner, and fails unless
+every setup and hold slack agrees to the printed digit (1 fs). It found every
+port equal (build of commit 15d2eb2). The report is ``build/LEVEL/reports/standalone_sdc.rpt``, and
+Project checks, Standalone constraints, describes the check and its faulty
+inputs.
 
-A timer that reads one SDC for several corners still has to choose one
-corner's pins. The choice matters more than the spread of mean arrivals
-suggests, because the pessimism removed on the clock path shared by the
-reference and a port's register changes with the register. With the slow
-corner's pins at the fast corner, port slack moved by up to 0.080 ns at the
-top and 0.005 ns in the partition (build of commit 24d0723).
+A timer that times several corners in one session reads one SDC for all of
+them, and the port slack at the other corners then moves. The pessimism
+removed on the clock path shared by the reference and a port's register
+changes with the register, so the move is larger than the spread of mean
+arrivals suggests. With the slow files at the typical and fast corners, port
+slack moved by up to 0.085 ns in the partition and 0.030 ns at the top
+(build of commit 15d2eb2). Such a timer should time each corner in a session
+of its own.
 
 Power
 -----
@@ -457,9 +473,9 @@ file                             contents
 ``LEVEL.slow.lib``,              timing models of the routed level, each written in a session
 ``LEVEL.typ.lib``,               with one corner loaded, from the functional constraints without
 ``LEVEL.fast.lib``               the driving cells and the flow's nominal extraction
-``LEVEL.func.sdc``,              constraints of each mode, with the reference pins of the routed
-``LEVEL.shift.sdc``              layout for each corner (see Long-life setup, Constraint files)
-``long_life.tcl``                the long-life setup script, sourced by both SDC files
+``LEVEL.MODE.CORNER.sdc``        constraints of one mode at one corner in plain SDC, with that
+                                 corner's reference pins (see Long-life setup, Constraint files)
+``long_life.tcl``                the long-life setup script, which no SDC of the package sources
 ``LEVEL.trunks.rpt``             rule, length and share on Metal4 and above of every clock trunk
 ``LEVEL.scan.rst``               chains with their ports, lengths and clocks, and the shift
                                  procedure
