@@ -52,6 +52,9 @@ if {[llength $reset_loads] > 0} {
   puts "partition resets: branch at [[$driver getInst] getName]"
 }
 
+source flow/tie_groups.tcl
+group_macro_ties $tie_group_pins $tie_group_span
+
 # scan_en is held at 0 in function, which would leave its net unbuffered: free it for the repair
 estimate_parasitics -placement
 unset_case_analysis [get_ports $repair_free_ports]

@@ -46,6 +46,11 @@ set scan_twins {
 set repair_slew_margin 25
 set repair_cap_margin 20
 
+# Constant SRAM pins share tie cells along the macro edge: the seven constant pins of one bit
+# column lie within 15 um, and the fanout limit is 8.
+set tie_group_pins 8
+set tie_group_span 16.0
+
 # clock transition
 # Sign-off's maximum-RC extraction read the worst clock pins of release 1.0 up to 1.21 times
 # the flow's own (0.408 against 0.338 ns at the partition's front clock gate), so the tree and
