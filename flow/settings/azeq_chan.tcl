@@ -89,5 +89,5 @@ set trunk_layers Metal4-Metal5
 set trunk_min_length 40.0
 set route_top_layer Metal5
 set routed_design_args {}
-set routed_max_slew {}
+set routed_max_slew $routed_data_slew
 set routed_hold_margin 0.02

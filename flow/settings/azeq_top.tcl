@@ -109,9 +109,7 @@ set route_top_layer TopMetal1
 # 0.02 left four scan-input hold paths at -0.014 ns at sign-off's fast corner
 # the slew repair after routing keeps the same margin as the earlier repairs
 set routed_design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin]
-# Sign-off's maximum-RC corner put three data pins at up to 0.807 ns where the flow's nominal
-# extraction saw them under 0.8, so the routed repair holds data to 0.7 ns.
-set routed_max_slew 0.7
+set routed_max_slew $routed_data_slew
 set routed_hold_margin 0.05
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks
 # carry both banks' pins on it, and at 0.5 they overflowed at their mouths by some 800 tracks.

@@ -61,6 +61,14 @@ set clock_transition_reserve 0.02
 set routed_clock_slew [expr {($clock_transition_limit - $clock_transition_reserve) / $signoff_rc_ratio}]
 set clock_gate_buffer sg13g2_buf_8
 
+# data transition
+# Sign-off's maximum-RC extraction read the worst data pin of release 1.1 at 1.105 times the
+# flow's own (0.709 against 0.641 ns at the top's rebuffer9788/A), so the routed repair holds data
+# to the 0.7 ns repair margin over that ratio.
+set signoff_data_rc_ratio 1.105
+set data_transition_margin 0.7
+set routed_data_slew [expr {$data_transition_margin / $signoff_data_rc_ratio}]
+
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
