@@ -117,13 +117,13 @@ proc stretch_short_trunks {} {
   puts "short trunks: $moved buffers moved off"
 }
 
-# early and late clock arrival at a pin in one corner
-proc pin_arrivals {pin corner} {
+# late core_clk arrival at a pin in one corner, empty where the pin has none
+proc late_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin] in corner $corner"
+  if {![regexp {\(core_clk \^\) r \S+:(\S+)} $text -> late]} {
+    return ""
   }
-  return [list $early $late]
+  return $late
 }
 
 # late cell derate of the long-life setup
@@ -176,17 +176,40 @@ proc table_at {table slew} {
 # which the flat timing of release 1.0 met within 0.02 ns.
 proc arrival_middles {pins} {
   set corner $::placement_corner
+
+  # In the clock tree stage the constraints were last read before the tree was built, so the
+  # clocks are propagated here before any arrival is read.
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
+      set_propagated_clock $clock
+    }
+  }
+
+  # the top's own rising-edge registers, as the port budgets count them: macros and cells that
+  # drive a clock are left out, and so is a register without a core_clk arrival
   set times {}
-  foreach pin [dict keys [dict get [::clock_arrival::sinks core_clk] $corner]] {
-    lappend times [lindex [pin_arrivals $pin $corner] 1]
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $cell is_macro] || 1 in [lmap output $outputs {sta::is_clock $output}]} {
+      continue
+    }
+    set late [late_arrival $pin $corner]
+    if {$late ne ""} {
+      lappend times $late
+    }
   }
   set top_middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+
   set derate [late_cell_derate]
   set paths [clock_tree_paths $corner]
   set low {}
   set high {}
   foreach pin $pins {
-    set late [lindex [pin_arrivals $pin $corner] 1]
+    set late [late_arrival $pin $corner]
+    if {$late eq ""} {
+      error "no clock arrival at [get_full_name $pin] in corner $corner"
+    }
     set slew [get_property $pin slew_max_rise]
     lappend low [expr {$late + $derate * [table_at [dict get $paths min] $slew]}]
     lappend high [expr {$late + $derate * [table_at [dict get $paths max] $slew]}]
