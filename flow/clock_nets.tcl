@@ -348,6 +348,19 @@ proc root_at_ports {} {
   }
 }
 
+# Raises a buffer or inverter one size. Returns raised, largest for one that is already at the
+# largest size, or nothing for a cell that is no repeater.
+proc raise_repeater {inst} {
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+    return ""
+  }
+  if {$size >= 16} {
+    return largest
+  }
+  replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+  return raised
+}
+
 # The tree's evening-out left eight leaf buffers behind one driver at 0.45 ns against the 0.4 ns
 # clock limit on the routed wires. Each clock repeater that drives a pin over the target slew is
 # raised one size, until none is or the largest size is reached.
@@ -378,9 +391,7 @@ proc strengthen_clock_drivers {estimate target rounds} {
     }
     set raised 0
     foreach inst $drivers {
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] && $size < 16} {
-        replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+      if {[raise_repeater $inst] eq "raised"} {
         incr raised
       }
     }
@@ -571,18 +582,19 @@ proc repair_routed_clocks {spef route_args} {
     set changed {}
     foreach inst $drivers {
       set master [[$inst getMaster] getName]
-      if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
-        if {$size < 16} {
-          replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+      switch [raise_repeater $inst] {
+        raised {
           lappend changed $inst
-        } else {
+          continue
+        }
+        largest {
           set copy [split_clock_driver $inst]
           if {$copy eq ""} {
             set copy [sta::sta_to_db_inst [buffer_far_loads $inst]]
           }
           lappend changed $inst $copy
+          continue
         }
-        continue
       }
       set gated 0
       foreach pattern $::clock_gate_masters {
