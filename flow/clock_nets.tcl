@@ -314,23 +314,49 @@ proc balance_step {round gap} {
 
 # Judged flat, a partition's registers sit at its pin arrival plus the latency of its views,
 # derated. The side that comes early gets buffers in front of its loads until the middles of the
-# two spreads meet or pass.
-proc balance_partitions {estimate} {
+# two spreads meet or pass, each round on the parasitics that the given command sets up. With
+# route arguments the buffers are routed at once, and partitions that come late first lose the
+# balance buffer in front of their pins where they have one, since the estimates read the top's
+# own tree later than its routed wires do. That keeps the top's own tree and its repaired paths
+# as they are. Returns the buffers added less those taken out.
+proc balance_partitions {parasitics {route_args {}}} {
   if {[llength $::partitions] == 0} {
-    return
+    return 0
   }
+  set routed [expr {[llength $route_args] > 0}]
+  set label [expr {$routed ? "routed balance" : "balance"}]
   lassign [balance_points] pins column_loads
+  set total 0
   for {set round 0} {$round < $::balance_rounds} {incr round} {
-    estimate_parasitics $estimate
+    {*}$parasitics
     lassign [arrival_middles $pins] top_middle partition_middle
     set gap [expr {$top_middle - $partition_middle}]
-    puts [format "balance %d: top registers %.3f ns, partition registers %.3f ns flat" $round $top_middle $partition_middle]
+    puts [format "%s %d: top registers %.3f ns, partition registers %.3f ns flat" $label $round $top_middle $partition_middle]
     if {![balance_step $round $gap]} {
-      return
+      return $total
     }
-    delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]
+    if {$routed} {
+      global_route -start_incremental
+      if {$gap < 0} {
+        set removed [remove_pin_buffers $pins]
+        if {$removed > 0} {
+          incr total [expr {-$removed}]
+          eco_route {} $route_args
+          continue
+        }
+      }
+    }
+    set added [delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]]
+    incr total [llength $added]
+    if {$routed} {
+      eco_route [lmap cell $added {sta::sta_to_db_inst $cell}] $route_args
+      if {$gap < 0} {
+        lassign [balance_points] pins column_loads
+      }
+    }
   }
-  puts "balance: still apart after $::balance_rounds rounds"
+  puts "$label: still apart after $::balance_rounds rounds"
+  return $total
 }
 
 # The tree builder put its root 2.9 mm from the top's clock port, which left the port to drive
@@ -655,44 +681,4 @@ proc remove_pin_buffers {pins} {
     incr removed
   }
   return $removed
-}
-
-# The estimates read the top's own tree later than its routed wires do, so the partitions are
-# balanced once more on extracted wires, from their views. The side that comes early gets a
-# buffer in front of its loads, routed at once, until the middles meet or pass.
-proc balance_routed {spef route_args} {
-  if {[llength $::partitions] == 0} {
-    return 0
-  }
-  lassign [balance_points] pins column_loads
-  set total 0
-  for {set round 0} {$round < $::balance_rounds} {incr round} {
-    read_extraction $spef
-    lassign [arrival_middles $pins] top_middle partition_middle
-    set gap [expr {$top_middle - $partition_middle}]
-    puts [format "routed balance %d: top registers %.3f ns, partition registers %.3f ns flat" $round $top_middle $partition_middle]
-    if {![balance_step $round $gap]} {
-      return $total
-    }
-    # Partitions that come late lose a balance buffer in front of their pins where they have
-    # one, which keeps the top's own tree and its repaired paths as they are.
-    global_route -start_incremental
-    if {$gap < 0} {
-      set removed [remove_pin_buffers $pins]
-      if {$removed > 0} {
-        incr total [expr {-$removed}]
-        eco_route {} $route_args
-        continue
-      }
-    }
-    set added [delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]]
-    set added [lmap cell $added {sta::sta_to_db_inst $cell}]
-    incr total [llength $added]
-    eco_route $added $route_args
-    if {$gap < 0} {
-      lassign [balance_points] pins column_loads
-    }
-  }
-  puts "routed balance: still apart after $::balance_rounds rounds"
-  return $total
 }

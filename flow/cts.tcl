@@ -15,7 +15,7 @@ set_cts_config -sink_clustering_size $cts_cluster_size -apply_ndr none
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
 set ::clock_tree_built 1
 stretch_short_trunks
-balance_partitions -placement
+balance_partitions {estimate_parasitics -placement}
 strengthen_clock_drivers -placement $clock_slew_target 3
 fence_new_logic
 detailed_placement

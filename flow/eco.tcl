@@ -29,7 +29,7 @@ lassign [layout_snapshot] cells_before wires_before
 
 # clock pins, then the partitions' balance, each on extracted wires
 set clock_changes [repair_routed_clocks $spef $route_args]
-set balance_buffers [balance_routed $spef $route_args]
+set balance_buffers [balance_partitions [list read_extraction $spef] $route_args]
 if {$balance_buffers != 0} {
   incr clock_changes [repair_routed_clocks $spef $route_args]
 }

@@ -61,7 +61,7 @@ report_worst_slack -min -digits 3
 
 # the routes move the tree's arrivals and edges, so the tree is evened out and balanced again
 even_out_clock_tree $cts_max_skew $clock_slew_target
-balance_partitions -global_routing
+balance_partitions {estimate_parasitics -global_routing}
 strengthen_clock_drivers -global_routing $clock_slew_target 3
 
 # Repair on the routed estimate, then route again. Delay cells into the memories' data pins broke
