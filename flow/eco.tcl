@@ -47,7 +47,9 @@ repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_t
 
 # With those ports free, the repair also times their test paths against the function clock,
 # which miss by up to 6 ns and hid a 0.07 ns miss into the memories' enables. Setup and hold are
-# therefore repaired once more with the function mode's case analysis.
+# therefore repaired once more with the function mode's case analysis. Reading the constraints
+# puts the data transition limit back to the 0.8 ns of the long-life setup, so the routed limit
+# is set again.
 source flow/read_constraints.tcl
 if {$routed_max_slew ne ""} {
   set_max_transition $routed_max_slew [current_design]
