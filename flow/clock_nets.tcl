@@ -117,13 +117,13 @@ proc stretch_short_trunks {} {
   puts "short trunks: $moved buffers moved off"
 }
 
-# early and late clock arrival at a pin in one corner
-proc pin_arrivals {pin corner} {
+# late core_clk arrival at a pin in one corner, empty where the pin has none
+proc late_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  if {![regexp {\(core_clk \^\) r (\S+):(\S+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin] in corner $corner"
+  if {![regexp {\(core_clk \^\) r \S+:(\S+)} $text -> late]} {
+    return ""
   }
-  return [list $early $late]
+  return $late
 }
 
 # late cell derate of the long-life setup
@@ -176,17 +176,40 @@ proc table_at {table slew} {
 # which the flat timing of release 1.0 met within 0.02 ns.
 proc arrival_middles {pins} {
   set corner $::placement_corner
+
+  # In the clock tree stage the constraints were last read before the tree was built, so the
+  # clocks are propagated here before any arrival is read.
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
+      set_propagated_clock $clock
+    }
+  }
+
+  # the top's own rising-edge registers, as the port budgets count them: macros and cells that
+  # drive a clock are left out, and so is a register without a core_clk arrival
   set times {}
-  foreach pin [dict keys [dict get [::clock_arrival::sinks core_clk] $corner]] {
-    lappend times [lindex [pin_arrivals $pin $corner] 1]
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $cell is_macro] || 1 in [lmap output $outputs {sta::is_clock $output}]} {
+      continue
+    }
+    set late [late_arrival $pin $corner]
+    if {$late ne ""} {
+      lappend times $late
+    }
   }
   set top_middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+
   set derate [late_cell_derate]
   set paths [clock_tree_paths $corner]
   set low {}
   set high {}
   foreach pin $pins {
-    set late [lindex [pin_arrivals $pin $corner] 1]
+    set late [late_arrival $pin $corner]
+    if {$late eq ""} {
+      error "no clock arrival at [get_full_name $pin] in corner $corner"
+    }
     set slew [get_property $pin slew_max_rise]
     lappend low [expr {$late + $derate * [table_at [dict get $paths min] $slew]}]
     lappend high [expr {$late + $derate * [table_at [dict get $paths max] $slew]}]
@@ -291,23 +314,49 @@ proc balance_step {round gap} {
 
 # Judged flat, a partition's registers sit at its pin arrival plus the latency of its views,
 # derated. The side that comes early gets buffers in front of its loads until the middles of the
-# two spreads meet or pass.
-proc balance_partitions {estimate} {
+# two spreads meet or pass, each round on the parasitics that the given command sets up. With
+# route arguments the buffers are routed at once, and partitions that come late first lose the
+# balance buffer in front of their pins where they have one, since the estimates read the top's
+# own tree later than its routed wires do. That keeps the top's own tree and its repaired paths
+# as they are. Returns the buffers added less those taken out.
+proc balance_partitions {parasitics {route_args {}}} {
   if {[llength $::partitions] == 0} {
-    return
+    return 0
   }
+  set routed [expr {[llength $route_args] > 0}]
+  set label [expr {$routed ? "routed balance" : "balance"}]
   lassign [balance_points] pins column_loads
+  set total 0
   for {set round 0} {$round < $::balance_rounds} {incr round} {
-    estimate_parasitics $estimate
+    {*}$parasitics
     lassign [arrival_middles $pins] top_middle partition_middle
     set gap [expr {$top_middle - $partition_middle}]
-    puts [format "balance %d: top registers %.3f ns, partition registers %.3f ns flat" $round $top_middle $partition_middle]
+    puts [format "%s %d: top registers %.3f ns, partition registers %.3f ns flat" $label $round $top_middle $partition_middle]
     if {![balance_step $round $gap]} {
-      return
+      return $total
     }
-    delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]
+    if {$routed} {
+      global_route -start_incremental
+      if {$gap < 0} {
+        set removed [remove_pin_buffers $pins]
+        if {$removed > 0} {
+          incr total [expr {-$removed}]
+          eco_route {} $route_args
+          continue
+        }
+      }
+    }
+    set added [delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]]
+    incr total [llength $added]
+    if {$routed} {
+      eco_route [lmap cell $added {sta::sta_to_db_inst $cell}] $route_args
+      if {$gap < 0} {
+        lassign [balance_points] pins column_loads
+      }
+    }
   }
-  puts "balance: still apart after $::balance_rounds rounds"
+  puts "$label: still apart after $::balance_rounds rounds"
+  return $total
 }
 
 # The tree builder put its root 2.9 mm from the top's clock port, which left the port to drive
@@ -323,6 +372,19 @@ proc root_at_ports {} {
       -buffer_name ${port}_root -net_name ${port}_root]
     set_dont_touch $root
   }
+}
+
+# Raises a buffer or inverter one size. Returns raised, largest for one that is already at the
+# largest size, or nothing for a cell that is no repeater.
+proc raise_repeater {inst} {
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+    return ""
+  }
+  if {$size >= 16} {
+    return largest
+  }
+  replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+  return raised
 }
 
 # The tree's evening-out left eight leaf buffers behind one driver at 0.45 ns against the 0.4 ns
@@ -355,9 +417,7 @@ proc strengthen_clock_drivers {estimate target rounds} {
     }
     set raised 0
     foreach inst $drivers {
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] && $size < 16} {
-        replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+      if {[raise_repeater $inst] eq "raised"} {
         incr raised
       }
     }
@@ -548,18 +608,19 @@ proc repair_routed_clocks {spef route_args} {
     set changed {}
     foreach inst $drivers {
       set master [[$inst getMaster] getName]
-      if {[regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
-        if {$size < 16} {
-          replace_cell [$inst getName] ${family}_[expr {$size * 2}]
+      switch [raise_repeater $inst] {
+        raised {
           lappend changed $inst
-        } else {
+          continue
+        }
+        largest {
           set copy [split_clock_driver $inst]
           if {$copy eq ""} {
             set copy [sta::sta_to_db_inst [buffer_far_loads $inst]]
           }
           lappend changed $inst $copy
+          continue
         }
-        continue
       }
       set gated 0
       foreach pattern $::clock_gate_masters {
@@ -620,44 +681,4 @@ proc remove_pin_buffers {pins} {
     incr removed
   }
   return $removed
-}
-
-# The estimates read the top's own tree later than its routed wires do, so the partitions are
-# balanced once more on extracted wires, from their views. The side that comes early gets a
-# buffer in front of its loads, routed at once, until the middles meet or pass.
-proc balance_routed {spef route_args} {
-  if {[llength $::partitions] == 0} {
-    return 0
-  }
-  lassign [balance_points] pins column_loads
-  set total 0
-  for {set round 0} {$round < $::balance_rounds} {incr round} {
-    read_extraction $spef
-    lassign [arrival_middles $pins] top_middle partition_middle
-    set gap [expr {$top_middle - $partition_middle}]
-    puts [format "routed balance %d: top registers %.3f ns, partition registers %.3f ns flat" $round $top_middle $partition_middle]
-    if {![balance_step $round $gap]} {
-      return $total
-    }
-    # Partitions that come late lose a balance buffer in front of their pins where they have
-    # one, which keeps the top's own tree and its repaired paths as they are.
-    global_route -start_incremental
-    if {$gap < 0} {
-      set removed [remove_pin_buffers $pins]
-      if {$removed > 0} {
-        incr total [expr {-$removed}]
-        eco_route {} $route_args
-        continue
-      }
-    }
-    set added [delay_pins [expr {$gap > 0 ? [lmap pin $pins {get_full_name $pin}] : $column_loads}]]
-    set added [lmap cell $added {sta::sta_to_db_inst $cell}]
-    incr total [llength $added]
-    eco_route $added $route_args
-    if {$gap < 0} {
-      lassign [balance_points] pins column_loads
-    }
-  }
-  puts "routed balance: still apart after $::balance_rounds rounds"
-  return $total
 }
