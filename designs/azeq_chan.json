@@ -10,6 +10,8 @@
     "rtl/azeq_fft_stage_memory.sv",
     "rtl/azeq_sram_2p256x32.sv",
     "rtl/azeq_twiddle_rom.sv",
+    "rtl/azeq_twiddle_turns.sv",
+    "rtl/azeq_twiddle_constant.sv",
     "rtl/azeq_twiddle.sv",
     "rtl/azeq_fft.sv",
     "rtl/azeq_tap.sv",

@@ -343,11 +343,7 @@ module azeq_fft (
   );
 
   // third twiddle, stages 7 and 8
-  azeq_twiddle #(
-    .PAIR           (3),
-    .WIDTH          (16),
-    .POSITION_WIDTH (2)
-  ) u_twiddle3 (
+  azeq_twiddle_constant u_twiddle3 (
     .clk          (back_clk),
     .rst_n        (rst_n),
     .in_real      (stage6_real),

@@ -253,21 +253,6 @@ module azeq_twiddle_rom #(
           default: twiddle = {16'sd16384, 16'sd0};
         endcase
       end
-    end else if (PAIR == 3) begin : pair3
-      always_comb begin
-        case (position)
-          4'd5: twiddle = {16'sd11585, -16'sd11585};
-          4'd6: twiddle = {16'sd0, -16'sd16384};
-          4'd7: twiddle = {-16'sd11585, -16'sd11585};
-          4'd9: twiddle = {16'sd15137, -16'sd6270};
-          4'd10: twiddle = {16'sd11585, -16'sd11585};
-          4'd11: twiddle = {16'sd6270, -16'sd15137};
-          4'd13: twiddle = {16'sd6270, -16'sd15137};
-          4'd14: twiddle = {-16'sd11585, -16'sd11585};
-          4'd15: twiddle = {-16'sd15137, 16'sd6270};
-          default: twiddle = {16'sd16384, 16'sd0};
-        endcase
-      end
     end
   endgenerate
 
