@@ -41,16 +41,14 @@ module azeq_coef (
   logic [15:0]              phase;
   logic [15:0]              slope;
   logic [7:0]               index;
-  logic [15:0]              slope_low_product;
-  logic [11:0]              slope_high_product;
-  logic [15:0]              phase_held;
-  logic [23:0]              gain_high_product;
-  logic [23:0]              gain_low_product;
+  logic [15:0]              ramp;
   logic [15:0]              theta;
-  logic [31:0]              gain_product;
+  logic [15:0]              gain_held;
+  logic [15:0]              theta_delayed;
+  logic [15:0]              gain_delayed;
   logic [17:0]              start;
   logic [1:0]               quadrant;
-  logic signed [15:0]       start_angle;
+  logic signed [13:0]       start_angle;
   logic signed [19:0]       x [STEPS+1];
   logic signed [19:0]       y [STEPS+1];
   logic [1:0]               turn [STEPS];
@@ -82,32 +80,23 @@ module azeq_coef (
     end
   end
 
-  // Only the phase modulo one turn is needed, so the slope product keeps 16 bits of the
-  // lower nibble and 12 bits of the signed upper nibble of f.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slope_low_product <= '0;
-      slope_high_product <= '0;
-      phase_held <= '0;
-      gain_high_product <= '0;
-      gain_low_product <= '0;
-    end else begin
-      slope_low_product <= slope * {12'd0, index[3:0]};
-      slope_high_product <= slope[11:0] * {{8{index[7]}}, index[7:4]};
-      phase_held <= phase;
-      gain_high_product <= gain[15:8] * INVERSE_GAIN;
-      gain_low_product <= gain[7:0] * INVERSE_GAIN;
-    end
-  end
+  // Only the phase modulo one turn is needed, so s·f keeps 16 bits, with the sign bit of f
+  // taken as -128.
+  assign ramp = 16'(slope * 16'(index[6:0])) - (index[7] ? 16'(slope << 7) : 16'd0);
 
-  // phase and gain sums
+  // The gain only moves at a swap, so it is carried as it is and the start vector is
+  // formed one register before the quarter turn.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       theta <= '0;
-      gain_product <= '0;
+      gain_held <= '0;
+      theta_delayed <= '0;
+      gain_delayed <= '0;
     end else begin
-      theta <= phase_held + slope_low_product + {slope_high_product, 4'd0};
-      gain_product <= {gain_high_product, 8'd0} + {8'd0, gain_low_product};
+      theta <= phase + ramp;
+      gain_held <= gain;
+      theta_delayed <= theta;
+      gain_delayed <= gain_held;
     end
   end
 
@@ -118,9 +107,9 @@ module azeq_coef (
       quadrant <= '0;
       start_angle <= '0;
     end else begin
-      start <= 18'((gain_product + 32'd8192) >> 14);
-      quadrant <= theta[15:14] + {1'b0, theta[13]};
-      start_angle <= signed'({theta[13], theta[13], theta[13:0]});
+      start <= 18'((32'(gain_delayed) * 32'(INVERSE_GAIN) + 32'd8192) >> 14);
+      quadrant <= theta_delayed[15:14] + {1'b0, theta_delayed[13]};
+      start_angle <= signed'(theta_delayed[13:0]);
     end
   end
 
@@ -163,7 +152,7 @@ module azeq_coef (
     logic signed [19:0] y_middle;
 
     if (step == 0) begin : from_quadrant
-      assign angle_in = start_angle;
+      assign angle_in = 16'(start_angle);
     end else begin : from_angle
       assign angle_in = angle[step-1];
     end
@@ -178,17 +167,24 @@ module azeq_coef (
       end
     end
 
-    // the angle left after the last two iterations is not needed
+    // The angle left after the last two iterations is not needed. After the iterations up to
+    // i the angle lies within plus or minus A_i, so each stage keeps two bits fewer.
     if (step < STEPS - 1) begin : next_angle
+      localparam int KEPT = 14 - 2 * step;
+
+      logic signed [KEPT-1:0] angle_kept;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          angle[step] <= '0;
+          angle_kept <= '0;
         end else if (angle_middle >= 0) begin
-          angle[step] <= angle_middle - arctangent(SECOND);
+          angle_kept <= KEPT'(angle_middle - arctangent(SECOND));
         end else begin
-          angle[step] <= angle_middle + arctangent(SECOND);
+          angle_kept <= KEPT'(angle_middle + arctangent(SECOND));
         end
       end
+
+      assign angle[step] = 16'(angle_kept);
     end
 
     always_comb begin
