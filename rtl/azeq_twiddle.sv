@@ -22,18 +22,11 @@ module azeq_twiddle #(
   localparam int DATA_WIDTH = WIDTH + 1;
   localparam int PART_WIDTH = DATA_WIDTH + 9;
   localparam int SUM_WIDTH = WIDTH + 16;
-  localparam int LARGEST = 2 ** WIDTH - 1;
 
+  // A twiddle has |c| + |d| of at most 23170, so the rounded product stays within
+  // 1.415 times the largest input and never needs the saturation to WIDTH + 1 bits.
   function automatic logic signed [WIDTH:0] reduce(input logic signed [SUM_WIDTH-1:0] value);
-    logic signed [SUM_WIDTH-15:0] rounded;
-    rounded = (SUM_WIDTH-14)'((value + SUM_WIDTH'(8192)) >>> 14);
-    if (rounded > (SUM_WIDTH-14)'(LARGEST)) begin
-      return (WIDTH+1)'(LARGEST);
-    end
-    if (rounded < -(SUM_WIDTH-14)'(LARGEST) - 1) begin
-      return (WIDTH+1)'(-LARGEST - 1);
-    end
-    return (WIDTH+1)'(rounded);
+    return (WIDTH+1)'((value + SUM_WIDTH'(8192)) >>> 14);
   endfunction
 
   function automatic logic signed [PART_WIDTH-1:0] high(input logic signed [DATA_WIDTH-1:0] data,
@@ -49,8 +42,8 @@ module azeq_twiddle #(
   logic [31:0]                  twiddle;
   logic signed [15:0]           twiddle_real;
   logic signed [15:0]           twiddle_imag;
-  logic signed [DATA_WIDTH-1:0] data_real;
-  logic signed [DATA_WIDTH-1:0] data_imag;
+  logic signed [WIDTH-1:0]      data_real;
+  logic signed [WIDTH-1:0]      data_imag;
   logic signed [DATA_WIDTH-1:0] data_sum;
   logic signed [15:0]           factor_real;
   logic signed [15:0]           factor_difference;
@@ -93,8 +86,8 @@ module azeq_twiddle #(
       first_1 <= 1'b0;
       burst_1 <= 1'b0;
     end else begin
-      data_real <= DATA_WIDTH'(in_real);
-      data_imag <= DATA_WIDTH'(in_imag);
+      data_real <= in_real;
+      data_imag <= in_imag;
       data_sum <= DATA_WIDTH'(in_real) + DATA_WIDTH'(in_imag);
       factor_real <= twiddle_real;
       factor_difference <= twiddle_imag - twiddle_real;
@@ -117,10 +110,10 @@ module azeq_twiddle #(
       first_2 <= 1'b0;
       burst_2 <= 1'b0;
     end else begin
-      part_real_high <= high(data_sum, factor_real[15:8]) - high(data_imag, factor_sum[15:8]);
-      part_imag_high <= high(data_sum, factor_real[15:8]) + high(data_real, factor_difference[15:8]);
-      part_real_low <= low(data_sum, factor_real[7:0]) - low(data_imag, factor_sum[7:0]);
-      part_imag_low <= low(data_sum, factor_real[7:0]) + low(data_real, factor_difference[7:0]);
+      part_real_high <= high(data_sum, factor_real[15:8]) - high(DATA_WIDTH'(data_imag), factor_sum[15:8]);
+      part_imag_high <= high(data_sum, factor_real[15:8]) + high(DATA_WIDTH'(data_real), factor_difference[15:8]);
+      part_real_low <= low(data_sum, factor_real[7:0]) - low(DATA_WIDTH'(data_imag), factor_sum[7:0]);
+      part_imag_low <= low(data_sum, factor_real[7:0]) + low(DATA_WIDTH'(data_real), factor_difference[7:0]);
       valid_2 <= valid_1;
       first_2 <= first_1;
       burst_2 <= burst_1;
