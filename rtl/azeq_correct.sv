@@ -17,7 +17,14 @@ module azeq_correct (
 
   localparam int PART_WIDTH = 28;
   localparam int SUM_WIDTH = 34;
-  localparam int ROUNDED_WIDTH = SUM_WIDTH - 14;
+
+  // Register widths from the ranges: data within 2^16 for a + b, coefficient components
+  // within 65,541 and their sum and difference within 92,689 (the CORDIC's gain on the
+  // largest start vector, plus its truncation), so the upper parts stay within 2^24, the
+  // lower parts within 2^26 and the rounded product within 2^18.
+  localparam int HIGH_WIDTH = 25;
+  localparam int LOW_WIDTH = 27;
+  localparam int ROUNDED_WIDTH = 19;
   localparam logic signed [ROUNDED_WIDTH-1:0] LARGEST = 32767;
 
   function automatic logic signed [PART_WIDTH-1:0] high(input logic signed [16:0] data,
@@ -31,18 +38,18 @@ module azeq_correct (
   endfunction
 
   logic                            clk;
-  logic signed [16:0]              data_real;
-  logic signed [16:0]              data_imag;
+  logic signed [15:0]              data_real;
+  logic signed [15:0]              data_imag;
   logic signed [16:0]              data_sum;
   logic signed [17:0]              factor_real;
   logic signed [17:0]              factor_difference;
   logic signed [17:0]              factor_sum;
   logic                            beat_1;
   logic                            first_1;
-  logic signed [PART_WIDTH-1:0]    part_real_high;
-  logic signed [PART_WIDTH-1:0]    part_imag_high;
-  logic signed [PART_WIDTH-1:0]    part_real_low;
-  logic signed [PART_WIDTH-1:0]    part_imag_low;
+  logic signed [HIGH_WIDTH-1:0]    part_real_high;
+  logic signed [HIGH_WIDTH-1:0]    part_imag_high;
+  logic signed [LOW_WIDTH-1:0]     part_real_low;
+  logic signed [LOW_WIDTH-1:0]     part_imag_low;
   logic                            beat_2;
   logic                            first_2;
   logic signed [SUM_WIDTH-1:0]     sum_real;
@@ -73,8 +80,8 @@ module azeq_correct (
       beat_1 <= 1'b0;
       first_1 <= 1'b0;
     end else begin
-      data_real <= 17'(in_real);
-      data_imag <= 17'(in_imag);
+      data_real <= in_real;
+      data_imag <= in_imag;
       data_sum <= 17'(in_real) + 17'(in_imag);
       factor_real <= coef_real;
       factor_difference <= coef_imag - coef_real;
@@ -95,10 +102,10 @@ module azeq_correct (
       beat_2 <= 1'b0;
       first_2 <= 1'b0;
     end else begin
-      part_real_high <= high(data_sum, factor_real[17:9]) - high(data_imag, factor_sum[17:9]);
-      part_imag_high <= high(data_sum, factor_real[17:9]) + high(data_real, factor_difference[17:9]);
-      part_real_low <= low(data_sum, factor_real[8:0]) - low(data_imag, factor_sum[8:0]);
-      part_imag_low <= low(data_sum, factor_real[8:0]) + low(data_real, factor_difference[8:0]);
+      part_real_high <= HIGH_WIDTH'(high(data_sum, factor_real[17:9]) - high(17'(data_imag), factor_sum[17:9]));
+      part_imag_high <= HIGH_WIDTH'(high(data_sum, factor_real[17:9]) + high(17'(data_real), factor_difference[17:9]));
+      part_real_low <= LOW_WIDTH'(low(data_sum, factor_real[8:0]) - low(17'(data_imag), factor_sum[8:0]));
+      part_imag_low <= LOW_WIDTH'(low(data_sum, factor_real[8:0]) + low(17'(data_real), factor_difference[8:0]));
       beat_2 <= beat_1;
       first_2 <= first_1;
     end
