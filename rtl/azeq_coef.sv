@@ -47,11 +47,22 @@ module azeq_coef (
   logic [15:0]              theta_delayed;
   logic [15:0]              gain_delayed;
   logic [17:0]              start;
-  logic [1:0]               quadrant;
+  logic                     negative_real;
+  logic                     negative_imag;
   logic signed [13:0]       start_angle;
-  logic signed [19:0]       x [STEPS+1];
-  logic signed [19:0]       y [STEPS+1];
-  logic [1:0]               turn [STEPS];
+  logic [17:0]              start_held;
+  logic                     negative_real_held;
+  logic                     negative_imag_held;
+  logic signed [15:0]       angle_turned;
+  logic                     first_turn;
+  logic signed [13:0]       angle_first;
+  logic signed [18:0]       first_real;
+  logic signed [18:0]       first_imag;
+  logic signed [18:0]       x_first;
+  logic signed [18:0]       y_first;
+  logic signed [19:0]       x [1:STEPS];
+  logic signed [19:0]       y [1:STEPS];
+  logic [1:0]               turn [1:STEPS-1];
   logic signed [15:0]       angle [STEPS-1];
 
   azeq_clock_gate u_clock_gate (
@@ -100,49 +111,64 @@ module azeq_coef (
     end
   end
 
-  // start vector g/K and quadrant
+  // The quarter turn and the first iteration only set the signs of (g/K, g/K), which follow
+  // from the top three bits of theta.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= '0;
-      quadrant <= '0;
+      negative_real <= 1'b0;
+      negative_imag <= 1'b0;
       start_angle <= '0;
     end else begin
       start <= 18'((32'(gain_delayed) * 32'(INVERSE_GAIN) + 32'd8192) >> 14);
-      quadrant <= theta_delayed[15:14] + {1'b0, theta_delayed[13]};
+      negative_real <= theta_delayed[15] ^ theta_delayed[14];
+      negative_imag <= theta_delayed[15];
       start_angle <= signed'(theta_delayed[13:0]);
     end
   end
 
-  // quarter turns
+  // first stage: iteration 1 on the signed start vector, and the angle for the next stage
+  assign angle_turned = start_angle >= 0 ? 16'(start_angle) - arctangent(0) : 16'(start_angle) + arctangent(0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x[0] <= '0;
-      y[0] <= '0;
+      start_held <= '0;
+      negative_real_held <= 1'b0;
+      negative_imag_held <= 1'b0;
+      first_turn <= 1'b0;
+      angle_first <= '0;
     end else begin
-      case (quadrant)
-        2'd0: begin
-          x[0] <= signed'({2'd0, start});
-          y[0] <= '0;
-        end
-        2'd1: begin
-          x[0] <= '0;
-          y[0] <= signed'({2'd0, start});
-        end
-        2'd2: begin
-          x[0] <= -signed'({2'd0, start});
-          y[0] <= '0;
-        end
-        default: begin
-          x[0] <= '0;
-          y[0] <= -signed'({2'd0, start});
-        end
-      endcase
+      start_held <= start;
+      negative_real_held <= negative_real;
+      negative_imag_held <= negative_imag;
+      first_turn <= angle_turned >= 0;
+      angle_first <= 14'(angle_turned >= 0 ? angle_turned - arctangent(1) : angle_turned + arctangent(1));
     end
   end
 
+  assign first_real = negative_real_held ? -signed'({1'b0, start_held}) : signed'({1'b0, start_held});
+  assign first_imag = negative_imag_held ? -signed'({1'b0, start_held}) : signed'({1'b0, start_held});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_first <= '0;
+      y_first <= '0;
+    end else if (first_turn) begin
+      x_first <= first_real - (first_imag >>> 1);
+      y_first <= first_imag + (first_real >>> 1);
+    end else begin
+      x_first <= first_real + (first_imag >>> 1);
+      y_first <= first_imag - (first_real >>> 1);
+    end
+  end
+
+  assign x[1] = 20'(x_first);
+  assign y[1] = 20'(y_first);
+  assign angle[0] = 16'(angle_first);
+
   // The angle runs one stage ahead of the vector and hands it the two turn directions of each
   // stage, so that no stage holds the angle's carry chains in series with the vector's.
-  for (genvar step = 0; step < STEPS; step++) begin : rotation
+  for (genvar step = 1; step < STEPS; step++) begin : rotation
     localparam int FIRST = 2 * step;
     localparam int SECOND = 2 * step + 1;
 
@@ -151,12 +177,7 @@ module azeq_coef (
     logic signed [19:0] x_middle;
     logic signed [19:0] y_middle;
 
-    if (step == 0) begin : from_quadrant
-      assign angle_in = 16'(start_angle);
-    end else begin : from_angle
-      assign angle_in = angle[step-1];
-    end
-
+    assign angle_in = angle[step-1];
     assign angle_middle = angle_in >= 0 ? angle_in - arctangent(FIRST) : angle_in + arctangent(FIRST);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -197,18 +218,28 @@ module azeq_coef (
       end
     end
 
+    // Up to six iterations the vector stays below K_6 times the largest start plus one for
+    // every truncation, 262,105, so those registers keep 19 bits.
+    localparam int VECTOR = step < 3 ? 19 : 20;
+
+    logic signed [VECTOR-1:0] x_kept;
+    logic signed [VECTOR-1:0] y_kept;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        x[step+1] <= '0;
-        y[step+1] <= '0;
+        x_kept <= '0;
+        y_kept <= '0;
       end else if (turn[step][1]) begin
-        x[step+1] <= x_middle - (y_middle >>> SECOND);
-        y[step+1] <= y_middle + (x_middle >>> SECOND);
+        x_kept <= VECTOR'(x_middle - (y_middle >>> SECOND));
+        y_kept <= VECTOR'(y_middle + (x_middle >>> SECOND));
       end else begin
-        x[step+1] <= x_middle + (y_middle >>> SECOND);
-        y[step+1] <= y_middle - (x_middle >>> SECOND);
+        x_kept <= VECTOR'(x_middle + (y_middle >>> SECOND));
+        y_kept <= VECTOR'(y_middle - (x_middle >>> SECOND));
       end
     end
+
+    assign x[step+1] = 20'(x_kept);
+    assign y[step+1] = 20'(y_kept);
   end
 
   // coefficient at Q2.14
