@@ -39,6 +39,7 @@ module azeq_twiddle #(
     return data * signed'({1'b0, lower});
   endfunction
 
+  logic [1:0]                   turns;
   logic [31:0]                  twiddle;
   logic signed [15:0]           twiddle_real;
   logic signed [15:0]           twiddle_imag;
@@ -65,11 +66,27 @@ module azeq_twiddle #(
     .PAIR (PAIR)
   ) u_rom (
     .position (in_position),
+    .turns    (turns),
     .twiddle  (twiddle)
   );
 
-  assign twiddle_real = signed'(twiddle[31:16]);
-  assign twiddle_imag = signed'(twiddle[15:0]);
+  // the table's first-quadrant twiddle times (-j)^turns
+  always_comb begin
+    case (turns)
+      2'd1: begin
+        twiddle_real = signed'(twiddle[15:0]);
+        twiddle_imag = -signed'(twiddle[31:16]);
+      end
+      2'd2: begin
+        twiddle_real = -signed'(twiddle[31:16]);
+        twiddle_imag = -signed'(twiddle[15:0]);
+      end
+      default: begin
+        twiddle_real = signed'(twiddle[31:16]);
+        twiddle_imag = signed'(twiddle[15:0]);
+      end
+    endcase
+  end
 
   // The product takes three multipliers: with data a + jb and twiddle c + jd,
   // ac - bd = c(a + b) - b(c + d) and ad + bc = c(a + b) + a(d - c).

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the twiddle tables of the three FFT multipliers: rtl/azeq_twiddle_rom.sv holds the
-factors of pairs 1 and 2, rtl/azeq_twiddle_turns.sv the quarter turns and constant factor of
-each twiddle of pair 3."""
+exponent and the first-quadrant twiddles of pairs 1 and 2, rtl/azeq_twiddle_turns.sv the
+quarter turns and constant factor of each twiddle of pair 3."""
 
 import argparse
 import math
@@ -55,16 +55,36 @@ def literal(value):
 
 
 def table(pair):
-    key_width = 10 - 2 * pair
+    """The exponent is formed from the position, and the table gives the twiddle of its
+    lowest six bits, which the multiplier turns by the quarter turns in its upper two."""
+    low_bits = 8 - 2 * pair
+    step_bits = 2 * (pair - 1)
+    product_bits = 8 - step_bits
     opening = "if" if pair == 1 else "end else if"
+    product = (f"{product_bits}'(position[{low_bits - 1}:0] * "
+               f"{{position[{low_bits}], position[{low_bits + 1}]}})")
+    if step_bits:
+        product = f"{{{product}, {step_bits}'d0}}"
     lines = [f"    {opening} (PAIR == {pair}) begin : pair{pair}",
+             "      logic [7:0] exponent;",
+             "",
+             f"      assign exponent = {product};",
+             "      assign turns = exponent[7:6];",
+             "",
              "      always_comb begin",
-             "        case (position)"]
-    for position in range(1 << key_width):
-        real, imag = twiddle(exponent(pair, position))
+             f"        case (exponent[5:{step_bits}])"]
+    used = set()
+    for position in range(1 << (10 - 2 * pair)):
+        value = exponent(pair, position)
+        if quarter_turns(twiddle(value % 64), value // 64) != twiddle(value):
+            raise SystemExit(f"gen_twiddle_rom: twiddle {value} is no quarter turn of twiddle {value % 64}")
+        used.add(value % 64)
+    key_width = 6 - step_bits
+    for base in sorted(used):
+        real, imag = twiddle(base)
         if (real, imag) == (SCALE, 0):
             continue
-        lines.append(f"          {key_width}'d{position}: twiddle = {{{literal(real)}, {literal(imag)}}};")
+        lines.append(f"          {key_width}'d{base >> step_bits}: twiddle = {{{literal(real)}, {literal(imag)}}};")
     lines += [f"          default: twiddle = {{{literal(SCALE)}, {literal(0)}}};",
               "        endcase",
               "      end"]
@@ -77,6 +97,7 @@ def rom_module():
              "  parameter int PAIR = 1",
              ") (",
              "  input  logic [9-2*PAIR:0] position,",
+             "  output logic [1:0]        turns,",
              "  output logic [31:0]       twiddle",
              ");",
              "",
