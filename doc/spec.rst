@@ -185,6 +185,44 @@ A stage's delay holds its raw input in the first half of each 2D block and
 R_s(a-b) in the second, so it is max(w_in, F_s) bits wide. Stages 1 and 2
 store 13-bit and 14-bit components, 26 and 28 bits of each 32-bit macro word.
 
+Twiddle multipliers
+~~~~~~~~~~~~~~~~~~~
+
+Each twiddle multiplier has three register stages. Every twiddle has
+|w_r| + |w_i| of at most 23170, so a product is at most 1.415 times the
+largest input, and the saturation in the product above never acts. It is not
+built.
+
+The first two multipliers form the 8-bit exponent e from the position and
+read W(e mod 64) from a table of the first quadrant (64 entries for pair 1,
+16 for pair 2). The twiddle is then turned by (-j)^k with k = e >> 6, which
+is exact. The product takes three multipliers, c(a + b) - b(c + d) and
+c(a + b) + a(d - c) for the sample a + jb and the twiddle c + jd. The first
+register holds the sample, a + b and the three factors c, d - c and c + d,
+the second the products of the signed upper and unsigned lower factor bytes,
+and the third the rounded sum.
+
+The third multiplier sees seven twiddles, each (-j)^k times one of four
+constant factors:
+
+===== ================== === ==================
+e     W(e)               k   factor
+===== ================== === ==================
+0     (16384, 0)         0   (16384, 0)
+16    (15137, -6270)     0   (15137, -6270)
+32    (11585, -11585)    0   (11585, -11585)
+48    (6270, -15137)     1   (15137, 6270)
+64    (0, -16384)        1   (16384, 0)
+96    (-11585, -11585)   1   (11585, -11585)
+144   (-15137, 6270)     2   (15137, -6270)
+===== ================== === ==================
+
+Its first register holds the sample turned by k quarter turns at 17 bits
+(for the factor (11585, -11585), a + b and b - a of the turned sample at
+18 bits) and the factor, its second the rounded product, which is a sum of
+signed-digit multiples of 16384, 15137, 11585 and 6270, and its third the
+output.
+
 Delays in the macros
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -218,6 +256,34 @@ a rotation CORDIC:
    163, 81, 41, 20, 10, 5, 3, 1).
 5. c = (rnd(x, 2), rnd(y, 2)), 18-bit signed at the Q2.14 scale (with
    g = 65535 a component reaches ±65536, and x and y need 20 bits).
+
+The coefficient path has 13 register stages, counted from the position at
+the output of stage 5:
+
+======= =================================================================
+stage   contents
+======= =================================================================
+1       active set (g, φ, s) and f
+2       θ and g
+3       θ and g again
+4       x = rnd(g·39797, 14), the signs of the vector after the quarter
+        turn and iteration 0, and z
+5       x and the two signs, the direction of iteration 1, and z after
+        iterations 0 and 1
+6       (x, y) after iterations 0 and 1
+7 to 12 (x, y) after iterations 2 and 3 up to 12 and 13
+13      c
+======= =================================================================
+
+After the quarter turn and iteration 0 the vector is (±x, ±x), with the real
+part negative when θ bits 15 and 14 differ and the imaginary part negative
+when θ bit 15 is set. From stage 5 on, the angle runs one stage ahead of the
+vector and hands it the directions of its two iterations. After the
+iterations up to i the angle lies within ±A_i, and up to six iterations the
+vector stays below 262,105 (the gain of six iterations on the largest start,
+159,186, plus the truncation of each iteration), so those registers are
+narrower. The components of c stay within 65,541 and
+their sum and difference within 92,689.
 
 The data path then holds only the complex multiply (3 registers) and the
 rounding (1 register):

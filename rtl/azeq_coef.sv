@@ -218,8 +218,8 @@ module azeq_coef (
       end
     end
 
-    // Up to six iterations the vector stays below K_6 times the largest start plus one for
-    // every truncation, 262,105, so those registers keep 19 bits.
+    // Up to six iterations the vector stays below 262,105, the gain of six iterations on the
+    // largest start plus the truncation of each iteration, so those registers keep 19 bits.
     localparam int VECTOR = step < 3 ? 19 : 20;
 
     logic signed [VECTOR-1:0] x_kept;
