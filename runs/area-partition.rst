@@ -155,7 +155,8 @@ uncovered points are the correction's saturation branches, as at bd21585),
 ``make coverage-top`` and ``make mutants-top`` passed, and sign-off's gatesim
 passed every partition run on the synthesized netlist from three random
 starts and from all ones. Its item on the routed netlist failed, since no
-layout was built.
+layout was built. ``make equiv-chan`` proved the flat netlist of 016240b equal
+to its RTL, and the model's tests passed (67).
 
 ================ ============== ============== =====================================
 commit           partition      partition      survivors
