@@ -41,19 +41,28 @@ module azeq_coef (
   logic [15:0]              phase;
   logic [15:0]              slope;
   logic [7:0]               index;
-  logic [15:0]              slope_low_product;
-  logic [11:0]              slope_high_product;
-  logic [15:0]              phase_held;
-  logic [23:0]              gain_high_product;
-  logic [23:0]              gain_low_product;
+  logic [15:0]              ramp;
   logic [15:0]              theta;
-  logic [31:0]              gain_product;
+  logic [15:0]              gain_held;
+  logic [15:0]              theta_delayed;
+  logic [15:0]              gain_delayed;
   logic [17:0]              start;
-  logic [1:0]               quadrant;
-  logic signed [15:0]       start_angle;
-  logic signed [19:0]       x [STEPS+1];
-  logic signed [19:0]       y [STEPS+1];
-  logic [1:0]               turn [STEPS];
+  logic                     negative_real;
+  logic                     negative_imag;
+  logic signed [13:0]       start_angle;
+  logic [17:0]              start_held;
+  logic                     negative_real_held;
+  logic                     negative_imag_held;
+  logic signed [15:0]       angle_turned;
+  logic                     first_turn;
+  logic signed [13:0]       angle_first;
+  logic signed [18:0]       first_real;
+  logic signed [18:0]       first_imag;
+  logic signed [18:0]       x_first;
+  logic signed [18:0]       y_first;
+  logic signed [19:0]       x [1:STEPS];
+  logic signed [19:0]       y [1:STEPS];
+  logic [1:0]               turn [1:STEPS-1];
   logic signed [15:0]       angle [STEPS-1];
 
   azeq_clock_gate u_clock_gate (
@@ -82,78 +91,84 @@ module azeq_coef (
     end
   end
 
-  // Only the phase modulo one turn is needed, so the slope product keeps 16 bits of the
-  // lower nibble and 12 bits of the signed upper nibble of f.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slope_low_product <= '0;
-      slope_high_product <= '0;
-      phase_held <= '0;
-      gain_high_product <= '0;
-      gain_low_product <= '0;
-    end else begin
-      slope_low_product <= slope * {12'd0, index[3:0]};
-      slope_high_product <= slope[11:0] * {{8{index[7]}}, index[7:4]};
-      phase_held <= phase;
-      gain_high_product <= gain[15:8] * INVERSE_GAIN;
-      gain_low_product <= gain[7:0] * INVERSE_GAIN;
-    end
-  end
+  // Only the phase modulo one turn is needed, so s·f keeps 16 bits, with the sign bit of f
+  // taken as -128.
+  assign ramp = 16'(slope * 16'(index[6:0])) - (index[7] ? 16'(slope << 7) : 16'd0);
 
-  // phase and gain sums
+  // The gain only moves at a swap, so it is carried as it is and the start vector is
+  // formed one register before the quarter turn.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       theta <= '0;
-      gain_product <= '0;
+      gain_held <= '0;
+      theta_delayed <= '0;
+      gain_delayed <= '0;
     end else begin
-      theta <= phase_held + slope_low_product + {slope_high_product, 4'd0};
-      gain_product <= {gain_high_product, 8'd0} + {8'd0, gain_low_product};
+      theta <= phase + ramp;
+      gain_held <= gain;
+      theta_delayed <= theta;
+      gain_delayed <= gain_held;
     end
   end
 
-  // start vector g/K and quadrant
+  // The quarter turn and the first iteration only set the signs of (g/K, g/K), which follow
+  // from the top three bits of theta.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= '0;
-      quadrant <= '0;
+      negative_real <= 1'b0;
+      negative_imag <= 1'b0;
       start_angle <= '0;
     end else begin
-      start <= 18'((gain_product + 32'd8192) >> 14);
-      quadrant <= theta[15:14] + {1'b0, theta[13]};
-      start_angle <= signed'({theta[13], theta[13], theta[13:0]});
+      start <= 18'((32'(gain_delayed) * 32'(INVERSE_GAIN) + 32'd8192) >> 14);
+      negative_real <= theta_delayed[15] ^ theta_delayed[14];
+      negative_imag <= theta_delayed[15];
+      start_angle <= signed'(theta_delayed[13:0]);
     end
   end
 
-  // quarter turns
+  // first stage: iteration 1 on the signed start vector, and the angle for the next stage
+  assign angle_turned = start_angle >= 0 ? 16'(start_angle) - arctangent(0) : 16'(start_angle) + arctangent(0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x[0] <= '0;
-      y[0] <= '0;
+      start_held <= '0;
+      negative_real_held <= 1'b0;
+      negative_imag_held <= 1'b0;
+      first_turn <= 1'b0;
+      angle_first <= '0;
     end else begin
-      case (quadrant)
-        2'd0: begin
-          x[0] <= signed'({2'd0, start});
-          y[0] <= '0;
-        end
-        2'd1: begin
-          x[0] <= '0;
-          y[0] <= signed'({2'd0, start});
-        end
-        2'd2: begin
-          x[0] <= -signed'({2'd0, start});
-          y[0] <= '0;
-        end
-        default: begin
-          x[0] <= '0;
-          y[0] <= -signed'({2'd0, start});
-        end
-      endcase
+      start_held <= start;
+      negative_real_held <= negative_real;
+      negative_imag_held <= negative_imag;
+      first_turn <= angle_turned >= 0;
+      angle_first <= 14'(angle_turned >= 0 ? angle_turned - arctangent(1) : angle_turned + arctangent(1));
     end
   end
+
+  assign first_real = negative_real_held ? -signed'({1'b0, start_held}) : signed'({1'b0, start_held});
+  assign first_imag = negative_imag_held ? -signed'({1'b0, start_held}) : signed'({1'b0, start_held});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_first <= '0;
+      y_first <= '0;
+    end else if (first_turn) begin
+      x_first <= first_real - (first_imag >>> 1);
+      y_first <= first_imag + (first_real >>> 1);
+    end else begin
+      x_first <= first_real + (first_imag >>> 1);
+      y_first <= first_imag - (first_real >>> 1);
+    end
+  end
+
+  assign x[1] = 20'(x_first);
+  assign y[1] = 20'(y_first);
+  assign angle[0] = 16'(angle_first);
 
   // The angle runs one stage ahead of the vector and hands it the two turn directions of each
   // stage, so that no stage holds the angle's carry chains in series with the vector's.
-  for (genvar step = 0; step < STEPS; step++) begin : rotation
+  for (genvar step = 1; step < STEPS; step++) begin : rotation
     localparam int FIRST = 2 * step;
     localparam int SECOND = 2 * step + 1;
 
@@ -162,12 +177,7 @@ module azeq_coef (
     logic signed [19:0] x_middle;
     logic signed [19:0] y_middle;
 
-    if (step == 0) begin : from_quadrant
-      assign angle_in = start_angle;
-    end else begin : from_angle
-      assign angle_in = angle[step-1];
-    end
-
+    assign angle_in = angle[step-1];
     assign angle_middle = angle_in >= 0 ? angle_in - arctangent(FIRST) : angle_in + arctangent(FIRST);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -178,17 +188,24 @@ module azeq_coef (
       end
     end
 
-    // the angle left after the last two iterations is not needed
+    // The angle left after the last two iterations is not needed. After the iterations up to
+    // i the angle lies within plus or minus A_i, so each stage keeps two bits fewer.
     if (step < STEPS - 1) begin : next_angle
+      localparam int KEPT = 14 - 2 * step;
+
+      logic signed [KEPT-1:0] angle_kept;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          angle[step] <= '0;
+          angle_kept <= '0;
         end else if (angle_middle >= 0) begin
-          angle[step] <= angle_middle - arctangent(SECOND);
+          angle_kept <= KEPT'(angle_middle - arctangent(SECOND));
         end else begin
-          angle[step] <= angle_middle + arctangent(SECOND);
+          angle_kept <= KEPT'(angle_middle + arctangent(SECOND));
         end
       end
+
+      assign angle[step] = 16'(angle_kept);
     end
 
     always_comb begin
@@ -201,18 +218,28 @@ module azeq_coef (
       end
     end
 
+    // Up to six iterations the vector stays below 262,105, the gain of six iterations on the
+    // largest start plus the truncation of each iteration, so those registers keep 19 bits.
+    localparam int VECTOR = step < 3 ? 19 : 20;
+
+    logic signed [VECTOR-1:0] x_kept;
+    logic signed [VECTOR-1:0] y_kept;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        x[step+1] <= '0;
-        y[step+1] <= '0;
+        x_kept <= '0;
+        y_kept <= '0;
       end else if (turn[step][1]) begin
-        x[step+1] <= x_middle - (y_middle >>> SECOND);
-        y[step+1] <= y_middle + (x_middle >>> SECOND);
+        x_kept <= VECTOR'(x_middle - (y_middle >>> SECOND));
+        y_kept <= VECTOR'(y_middle + (x_middle >>> SECOND));
       end else begin
-        x[step+1] <= x_middle + (y_middle >>> SECOND);
-        y[step+1] <= y_middle - (x_middle >>> SECOND);
+        x_kept <= VECTOR'(x_middle + (y_middle >>> SECOND));
+        y_kept <= VECTOR'(y_middle - (x_middle >>> SECOND));
       end
     end
+
+    assign x[step+1] = 20'(x_kept);
+    assign y[step+1] = 20'(y_kept);
   end
 
   // coefficient at Q2.14
