@@ -306,9 +306,25 @@ Accumulation starts at a channel-0 tap with tap_first set and tap_bin = 0
 that finds the fit engine idle and fitting enabled. The burst then has 64
 lines, counted by channel 0's tap_last. For each channel-0 tap the bank word
 of bin tap_bin is read (port A), the products are added, and the sum is
-written back (port B) three to four cycles later. The first line of the burst
+written back (port B) two cycles later. The first line of the burst
 writes the products without adding, so no clearing pass is needed. Because
 one bin returns only once per line, the two ports never meet on one word.
+
+Cycles are counted from the one in which the tap registers hold a channel-0
+tap:
+
+===== ================================= =========================================
+cycle registers that hold the tap        function
+===== ================================= =========================================
+0     tap registers                     bank read of tap_bin issued, taps checked
+1     sample registers (64 bits)        the bank word leaves the macros
+2     term and capture registers        cross terms and power, bank word, sum
+                                        written to port B
+===== ================================= =========================================
+
+The sum is formed from the term and capture registers and goes to the write
+data pins without a register of its own, since the macro's setup on its write
+data is negative (about -0.9 ns at the slow corner).
 
 For tap values x_k = (a_k, b_k):
 C_k += (a_k·a_0 + b_k·b_0) + j(b_k·a_0 - a_k·b_0) and P += a_0² + b_0².
@@ -336,7 +352,7 @@ cycles where channel 0's tap_valid is set; tap_error counts with its own
 channel's tap_valid. The engine counts as idle when it is neither busy nor
 being started. The accumulator starts the engine with a one-cycle pulse in
 the cycle after the top's tap register holds channel 0's 64th tap_last, and
-the last write of the burst lands two cycles after that pulse, before the
+the last write of the burst lands in the cycle after that pulse, before the
 engine's first read of the bins concerned. Both bank ports are disabled while
 scan_en or test_mode is 1. A burst that starts
 while the engine runs is not accumulated, so the banks never change under the

@@ -129,77 +129,46 @@ module azeq_acc (
 
   assign in_reset = !core_rst_n;
 
-  // partial products
-  // Each 8 x 8 product is split by the nibbles of channel 0's sample into two 8 x 4 partial
-  // products, so that a multiply spans two register stages.
+  // samples
+  // The samples wait here for one stage, so that their cross terms meet the bank word that
+  // was read for them.
   logic tap_accumulate;
   logic bank_read;
 
   assign tap_accumulate = tap_valid_q[0] && in_burst;
   assign bank_read      = tap_accumulate && !first_line;
 
-  logic signed [7:0] sample_real [4];
-  logic signed [7:0] sample_imag [4];
-  logic signed [7:0] multiplicand [14];
-  logic        [7:0] multiplier [14];
+  logic             sample_valid_q;
+  logic             sample_first_q;
+  logic [7:0]       sample_bin_q;
+  logic [3:0][15:0] sample_q;
+  logic             sample_clk;
 
-  always_comb begin
-    for (int channel = 0; channel < 4; channel++) begin
-      sample_real[channel] = tap_data_q[channel][7:0];
-      sample_imag[channel] = tap_data_q[channel][15:8];
-    end
-    for (int channel = 1; channel < 4; channel++) begin
-      multiplicand[4*channel-4] = sample_real[channel];
-      multiplier[4*channel-4]   = sample_real[0];
-      multiplicand[4*channel-3] = sample_imag[channel];
-      multiplier[4*channel-3]   = sample_imag[0];
-      multiplicand[4*channel-2] = sample_imag[channel];
-      multiplier[4*channel-2]   = sample_real[0];
-      multiplicand[4*channel-1] = sample_real[channel];
-      multiplier[4*channel-1]   = sample_imag[0];
-    end
-    multiplicand[12] = sample_real[0];
-    multiplier[12]   = sample_real[0];
-    multiplicand[13] = sample_imag[0];
-    multiplier[13]   = sample_imag[0];
-  end
-
-  logic               product_valid_q;
-  logic               product_first_q;
-  logic [7:0]         product_bin_q;
-  logic signed [11:0] partial_high_q [14];
-  logic signed [11:0] partial_low_q [14];
-  logic               product_clk;
-
-  azeq_clock_gate u_product_gate (
+  azeq_clock_gate u_sample_gate (
     .clk         (core_clk),
     .enable      (tap_accumulate || in_reset),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (sample_clk)
   );
 
-  always_ff @(posedge product_clk or negedge core_rst_n) begin
+  always_ff @(posedge sample_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      product_bin_q <= '0;
-      for (int index = 0; index < 14; index++) begin
-        partial_high_q[index] <= '0;
-        partial_low_q[index]  <= '0;
-      end
+      sample_bin_q <= '0;
+      sample_q     <= '0;
     end else begin
-      product_bin_q <= tap_bin_q[0];
-      for (int index = 0; index < 14; index++) begin
-        partial_high_q[index] <= multiplicand[index] * $signed(multiplier[index][7:4]);
-        partial_low_q[index]  <= multiplicand[index] * $signed({1'b0, multiplier[index][3:0]});
-      end
+      sample_bin_q <= tap_bin_q[0];
+      sample_q     <= tap_data_q;
     end
   end
 
   // cross terms
-  logic signed [16:0] product [14];
+  logic signed [7:0] sample_real [4];
+  logic signed [7:0] sample_imag [4];
 
   always_comb begin
-    for (int index = 0; index < 14; index++) begin
-      product[index] = (17'(partial_high_q[index]) <<< 4) + 17'(partial_low_q[index]);
+    for (int channel = 0; channel < 4; channel++) begin
+      sample_real[channel] = sample_q[channel][7:0];
+      sample_imag[channel] = sample_q[channel][15:8];
     end
   end
 
@@ -213,7 +182,7 @@ module azeq_acc (
 
   azeq_clock_gate u_term_gate (
     .clk         (core_clk),
-    .enable      (product_valid_q || in_reset),
+    .enable      (sample_valid_q || in_reset),
     .test_enable (scan_en),
     .gated_clk   (term_clk)
   );
@@ -227,22 +196,34 @@ module azeq_acc (
         term_imag_q[channel] <= '0;
       end
     end else begin
-      term_bin_q   <= product_bin_q;
-      term_power_q <= 16'(product[12] + product[13]);
+      term_bin_q   <= sample_bin_q;
+      term_power_q <= 16'(sample_real[0] * sample_real[0] + sample_imag[0] * sample_imag[0]);
       for (int channel = 1; channel < 4; channel++) begin
-        term_real_q[channel] <= product[4*channel-4] + product[4*channel-3];
-        term_imag_q[channel] <= product[4*channel-2] - product[4*channel-1];
+        term_real_q[channel] <= sample_real[channel] * sample_real[0] + sample_imag[channel] * sample_imag[0];
+        term_imag_q[channel] <= sample_imag[channel] * sample_real[0] - sample_real[channel] * sample_imag[0];
       end
     end
   end
 
+  // stage flags
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_valid_q <= 1'b0;
+      sample_first_q <= 1'b0;
+      term_valid_q   <= 1'b0;
+      term_first_q   <= 1'b0;
+    end else begin
+      sample_valid_q <= tap_accumulate;
+      sample_first_q <= first_line;
+      term_valid_q   <= sample_valid_q;
+      term_first_q   <= sample_first_q;
+    end
+  end
+
   // sums
+  // The sum goes straight to the write port, which takes its data late in the cycle.
   logic [159:0] capture_q;
   logic [152:0] sum;
-  logic [152:0] sum_q;
-  logic [7:0]   write_bin_q;
-  logic         write_valid_q;
-  logic         sum_clk;
 
   always_comb begin
     sum = capture_q[152:0];
@@ -254,40 +235,6 @@ module azeq_acc (
       sum[44*channel-22 +: 22] = sum[44*channel-22 +: 22] + 22'(term_imag_q[channel]);
     end
     sum[132 +: 21] = sum[132 +: 21] + 21'(term_power_q);
-  end
-
-  azeq_clock_gate u_sum_gate (
-    .clk         (core_clk),
-    .enable      (term_valid_q || in_reset),
-    .test_enable (scan_en),
-    .gated_clk   (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      write_bin_q <= '0;
-      sum_q       <= '0;
-    end else begin
-      write_bin_q <= term_bin_q;
-      sum_q       <= sum;
-    end
-  end
-
-  // stage flags
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      product_valid_q <= 1'b0;
-      product_first_q <= 1'b0;
-      term_valid_q    <= 1'b0;
-      term_first_q    <= 1'b0;
-      write_valid_q   <= 1'b0;
-    end else begin
-      product_valid_q <= tap_accumulate;
-      product_first_q <= first_line;
-      term_valid_q    <= product_valid_q;
-      term_first_q    <= product_first_q;
-      write_valid_q   <= term_valid_q;
-    end
   end
 
   // bank ports
@@ -305,8 +252,8 @@ module azeq_acc (
   assign test_off     = !scan_en && !test_mode;
   assign read_enable  = (fit_busy ? fit_read_enable : bank_read) && test_off;
   assign read_address = fit_busy ? fit_read_address : tap_bin_q[0];
-  assign write_enable = write_valid_q && test_off;
-  assign write_data   = {7'd0, sum_q};
+  assign write_enable = term_valid_q && test_off;
+  assign write_data   = {7'd0, sum};
 
   azeq_sram_2p256x32 u_bank0 (
     .clk     (core_clk),
@@ -314,7 +261,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[31:0]),
     .wr_en   (write_enable),
-    .wr_addr (write_bin_q),
+    .wr_addr (term_bin_q),
     .wr_data (write_data[31:0])
   );
 
@@ -324,7 +271,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[63:32]),
     .wr_en   (write_enable),
-    .wr_addr (write_bin_q),
+    .wr_addr (term_bin_q),
     .wr_data (write_data[63:32])
   );
 
@@ -334,7 +281,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[95:64]),
     .wr_en   (write_enable),
-    .wr_addr (write_bin_q),
+    .wr_addr (term_bin_q),
     .wr_data (write_data[95:64])
   );
 
@@ -344,7 +291,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[127:96]),
     .wr_en   (write_enable),
-    .wr_addr (write_bin_q),
+    .wr_addr (term_bin_q),
     .wr_data (write_data[127:96])
   );
 
@@ -354,7 +301,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[159:128]),
     .wr_en   (write_enable),
-    .wr_addr (write_bin_q),
+    .wr_addr (term_bin_q),
     .wr_data (write_data[159:128])
   );
 
