@@ -17,7 +17,6 @@ module azeq_fit_compose (
   logic         publish;
   logic [47:0]  reference;
   logic [191:0] composed;
-  logic         reference_clk;
   logic         product_clk;
   logic         publish_clk;
 
@@ -43,24 +42,12 @@ module azeq_fit_compose (
     end
   end
 
+  // Channel 0's set is read from the configuration as it stands. The configuration register
+  // changes only at the edge that raises cfg_loaded, and that request restarts the sequence.
+  assign reference = manual_enable[0] ? manual[47:0] : IDENTITY;
+
   // gates stay open in reset, so that a simulation without a reset edge still resets
   // the registers behind them
-  azeq_clock_gate u_gate_reference (
-    .clk         (core_clk),
-    .enable      (!core_rst_n || request),
-    .test_enable (scan_en),
-    .gated_clk   (reference_clk)
-  );
-
-  // channel 0's set, taken with the request; a new configuration arrives together with cfg_loaded
-  always_ff @(posedge reference_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      reference <= IDENTITY;
-    end else begin
-      reference <= manual_enable[0] ? manual[47:0] : IDENTITY;
-    end
-  end
-
   azeq_clock_gate u_gate_product (
     .clk         (core_clk),
     .enable      (!core_rst_n || request || (running && !step[4])),
