@@ -58,22 +58,40 @@ module azeq_fit_state (
   assign updated[47:24] = current[47:24] + phase_shifted;
   assign updated[71:48] = current[71:48] + slope_shifted;
 
-  // results wait here until all three channels are fitted, so the state changes at once
+  // Results wait here until all three channels are fitted, so that the state changes at once.
+  // Channel 3 is solved last, and its result and fitted flag still stand at the inputs when it
+  // is committed, since the solver and the neighbour pass start again only with the next fit.
   for (genvar k = 0; k < 3; k++) begin : g_channel
-    logic        result_clk;
     logic        state_clk;
     logic [47:0] result_value;
     logic        result_fitted;
     logic [71:0] value;
 
-    // gates stay open in reset, so that a simulation without a reset edge still resets
-    // the registers behind them
-    azeq_clock_gate u_gate_result (
-      .clk         (core_clk),
-      .enable      (!core_rst_n || (write && (channel == 2'(k + 1)))),
-      .test_enable (scan_en),
-      .gated_clk   (result_clk)
-    );
+    if (k < 2) begin : g_result
+      logic result_clk;
+
+      // gates stay open in reset, so that a simulation without a reset edge still resets
+      // the registers behind them
+      azeq_clock_gate u_gate_result (
+        .clk         (core_clk),
+        .enable      (!core_rst_n || (write && (channel == 2'(k + 1)))),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+      );
+
+      always_ff @(posedge result_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          result_value  <= '0;
+          result_fitted <= 1'b0;
+        end else begin
+          result_value  <= {slope, phase, gain};
+          result_fitted <= fitted;
+        end
+      end
+    end else begin : g_last
+      assign result_value  = {slope, phase, gain};
+      assign result_fitted = fitted;
+    end
 
     azeq_clock_gate u_gate_state (
       .clk         (core_clk),
@@ -81,16 +99,6 @@ module azeq_fit_state (
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
-
-    always_ff @(posedge result_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        result_value  <= '0;
-        result_fitted <= 1'b0;
-      end else begin
-        result_value  <= {slope, phase, gain};
-        result_fitted <= fitted;
-      end
-    end
 
     always_ff @(posedge state_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
