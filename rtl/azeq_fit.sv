@@ -67,8 +67,6 @@ module azeq_fit (
 
   logic               read_valid_1;
   logic               read_valid_2;
-  logic [7:0]         read_address_1;
-  logic [7:0]         read_address_2;
 
   logic [43:0]        channel_field;
   logic signed [21:0] bank_real;
@@ -97,13 +95,13 @@ module azeq_fit (
   logic signed [23:0] term_imag;
 
   logic [15:0]        pending_weight;
-  logic [20:0]        pending_power;
   logic               pending_usable;
   logic [7:0]         pending_f;
-  logic [15:0]        pending_reference;
 
   logic               residual_valid;
   logic [25:0]        residual_magnitude;
+  logic               power_valid;
+  logic [20:0]        usable_power;
   logic [15:0]        theta;
   logic [7:0]         residual_f;
   logic [15:0]        residual_theta;
@@ -128,6 +126,7 @@ module azeq_fit (
   logic               cordic_start;
   logic signed [25:0] cordic_x;
   logic signed [25:0] cordic_y;
+  logic        [15:0] cordic_offset;
   logic               cordic_done;
   logic [15:0]        cordic_angle;
   logic signed [25:0] cordic_magnitude;
@@ -345,8 +344,6 @@ module azeq_fit (
       bank_rd_addr   <= '0;
       read_valid_1   <= 1'b0;
       read_valid_2   <= 1'b0;
-      read_address_1 <= '0;
-      read_address_2 <= '0;
     end else begin
       if (in_pass) begin
         pass_cycle <= pass_cycle + 12'd1;
@@ -367,14 +364,14 @@ module azeq_fit (
       if (issue) begin
         bank_rd_addr <= {~bin_count[7], bin_count[6:0]};
       end
-      read_valid_1   <= bank_rd_en;
-      read_address_1 <= bank_rd_addr;
-      read_valid_2   <= read_valid_1;
-      read_address_2 <= read_address_1;
+      read_valid_1 <= bank_rd_en;
+      read_valid_2 <= read_valid_1;
     end
   end
 
   // bin capture and the running reference s_c*f (+ phi_c)
+  // Every pass reads all 256 bins from f = -128 on, so bin_f counts the bins and is back at
+  // 127 when a pass ends; its reset value stands for the bin before the first.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bin_valid       <= 1'b0;
@@ -383,7 +380,7 @@ module azeq_fit (
       bin_imag        <= '0;
       bin_power       <= '0;
       bin_usable      <= 1'b0;
-      bin_f           <= '0;
+      bin_f           <= 8'h7f;
       bin_reference   <= '0;
       previous_real   <= '0;
       previous_imag   <= '0;
@@ -398,7 +395,7 @@ module azeq_fit (
         bin_imag        <= bank_imag;
         bin_power       <= bank_power;
         bin_usable      <= bank_usable;
-        bin_f           <= read_address_2;
+        bin_f           <= bin_f + 8'd1;
         bin_reference   <= phase_reference;
         previous_real   <= bin_real;
         previous_imag   <= bin_imag;
@@ -418,26 +415,26 @@ module azeq_fit (
   end
 
   // residual pass: a bin waits in pending while its angle is computed
+  // The CORDIC starts from -(s_c*f + phi_c), so that its angle is the residual itself, and the
+  // power is summed as the bin arrives.
   assign residual_valid     = cordic_done && residual_pass;
   assign residual_magnitude = pending_usable ? cordic_magnitude : 26'd0;
-  assign theta              = cordic_angle - pending_reference;
+  assign theta              = cordic_angle;
+  assign power_valid        = bin_valid && residual_pass;
+  assign usable_power       = bin_usable ? bin_power : 21'd0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pending_weight    <= '0;
-      pending_power     <= '0;
-      pending_usable    <= 1'b0;
-      pending_f         <= '0;
-      pending_reference <= '0;
-      residual_f        <= '0;
-      residual_theta    <= '0;
+      pending_weight <= '0;
+      pending_usable <= 1'b0;
+      pending_f      <= '0;
+      residual_f     <= '0;
+      residual_theta <= '0;
     end else begin
-      if (bin_valid && residual_pass) begin
-        pending_weight    <= bin_usable ? bin_power[20:5] : 16'd0;
-        pending_power     <= bin_usable ? bin_power : 21'd0;
-        pending_usable    <= bin_usable;
-        pending_f         <= bin_f;
-        pending_reference <= bin_reference;
+      if (power_valid) begin
+        pending_weight <= usable_power[20:5];
+        pending_usable <= bin_usable;
+        pending_f      <= bin_f;
       end
       if (residual_valid) begin
         residual_f     <= pending_f;
@@ -515,9 +512,10 @@ module azeq_fit (
     .y_scaled    (y_scaled)
   );
 
-  assign cordic_start = residual_pass ? bin_valid : (scale_ready && angle_state);
-  assign cordic_x     = residual_pass ? {{4{bin_real[21]}}, bin_real} : x_scaled;
-  assign cordic_y     = residual_pass ? {{4{bin_imag[21]}}, bin_imag} : y_scaled;
+  assign cordic_start  = residual_pass ? bin_valid : (scale_ready && angle_state);
+  assign cordic_x      = residual_pass ? {{4{bin_real[21]}}, bin_real} : x_scaled;
+  assign cordic_y      = residual_pass ? {{4{bin_imag[21]}}, bin_imag} : y_scaled;
+  assign cordic_offset = residual_pass ? 16'd0 - bin_reference : 16'd0;
 
   azeq_fit_cordic u_cordic (
     .core_clk   (core_clk),
@@ -526,6 +524,7 @@ module azeq_fit (
     .start      (cordic_start),
     .x_in       (cordic_x),
     .y_in       (cordic_y),
+    .angle_in   (cordic_offset),
     .done       (cordic_done),
     .angle      (cordic_angle),
     .magnitude  (cordic_magnitude)
@@ -539,7 +538,8 @@ module azeq_fit (
     .bin_valid     (residual_valid),
     .weight        (pending_weight),
     .magnitude     (residual_magnitude),
-    .power         (pending_power),
+    .power_valid   (power_valid),
+    .power         (usable_power),
     .first_valid   (product_tag[2]),
     .second_valid  (product_tag[3]),
     .product_a     (product_0[36:0]),

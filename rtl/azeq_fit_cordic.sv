@@ -5,6 +5,7 @@ module azeq_fit_cordic (
   input  logic               start,
   input  logic signed [25:0] x_in,
   input  logic signed [25:0] y_in,
+  input  logic        [15:0] angle_in,
   output logic               done,
   output logic        [15:0] angle,
   output logic signed [25:0] magnitude
@@ -92,11 +93,11 @@ module azeq_fit_cordic (
       if (x_in[25]) begin
         x <= -x_in;
         y <= -y_in;
-        z <= 16'h8000;
+        z <= {~angle_in[15], angle_in[14:0]};
       end else begin
         x <= x_in;
         y <= y_in;
-        z <= 16'h0000;
+        z <= angle_in;
       end
       step   <= '0;
       active <= 1'b1;

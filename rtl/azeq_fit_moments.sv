@@ -6,6 +6,7 @@ module azeq_fit_moments (
   input  logic               bin_valid,
   input  logic        [15:0] weight,
   input  logic        [25:0] magnitude,
+  input  logic               power_valid,
   input  logic        [20:0] power,
   input  logic               first_valid,
   input  logic               second_valid,
@@ -26,7 +27,7 @@ module azeq_fit_moments (
   // resets the registers behind it
   azeq_clock_gate u_gate (
     .clk         (core_clk),
-    .enable      (!core_rst_n || clear || bin_valid || first_valid || second_valid),
+    .enable      (!core_rst_n || clear || bin_valid || power_valid || first_valid || second_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -53,7 +54,9 @@ module azeq_fit_moments (
       if (bin_valid) begin
         s0            <= s0 + 24'(weight);
         magnitude_sum <= magnitude_sum + 32'(magnitude);
-        power_sum     <= power_sum + 30'(power);
+      end
+      if (power_valid) begin
+        power_sum <= power_sum + 30'(power);
       end
       if (first_valid) begin
         s1 <= s1 + 31'(product_a);
