@@ -14,17 +14,21 @@ module azeq_fit_mac (
 );
 
   logic [79:0] addend;
-  logic [36:0] serial;
-  logic [5:0]  remaining;
-  logic        subtract;
-  logic        sign_weight;
+  logic [63:0] multiplier_bits;
+  logic [5:0]  position;
   logic        running;
+  logic        last_step;
   logic        step_subtract;
   logic [79:0] term;
   logic        gated_clk;
 
+  // The multiplier, its length and both signs are read in every step, so the caller must
+  // hold them from start until done. The multiplicand is taken at start.
+  assign multiplier_bits = 64'(multiplier);
+  assign last_step       = (position == length - 6'd1);
+
   // the top bit of a signed multiplier weighs -2^(length-1), so its step subtracts
-  assign step_subtract = subtract ^ (sign_weight && (remaining == 6'd1));
+  assign step_subtract = negate ^ (signed_multiplier && last_step);
   assign term          = step_subtract ? ~addend : addend;
 
   // the gate stays open in reset, so that a simulation without a reset edge still
@@ -41,29 +45,22 @@ module azeq_fit_mac (
     if (!core_rst_n) begin
       accumulator <= '0;
       addend      <= '0;
-      serial      <= '0;
-      remaining   <= '0;
-      subtract    <= 1'b0;
-      sign_weight <= 1'b0;
+      position    <= '0;
       running     <= 1'b0;
     end else if (start) begin
       if (clear) begin
         accumulator <= '0;
       end
-      addend      <= {{34{multiplicand[45]}}, multiplicand};
-      serial      <= multiplier;
-      remaining   <= length;
-      subtract    <= negate;
-      sign_weight <= signed_multiplier;
-      running     <= 1'b1;
+      addend   <= {{34{multiplicand[45]}}, multiplicand};
+      position <= '0;
+      running  <= 1'b1;
     end else begin
-      if (serial[0]) begin
+      if (multiplier_bits[position]) begin
         accumulator <= accumulator + term + 80'(step_subtract);
       end
-      addend    <= addend << 1;
-      serial    <= serial >> 1;
-      remaining <= remaining - 6'd1;
-      running   <= (remaining != 6'd1);
+      addend   <= addend << 1;
+      position <= position + 6'd1;
+      running  <= !last_step;
     end
   end
 
@@ -71,7 +68,7 @@ module azeq_fit_mac (
     if (!core_rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= running && (remaining == 6'd1) && !start;
+      done <= running && last_step && !start;
     end
   end
 
