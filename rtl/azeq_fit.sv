@@ -115,7 +115,6 @@ module azeq_fit (
   logic signed [23:0] operand_1a;
   logic signed [21:0] operand_1b;
   logic [3:0]         operand_tag;
-  logic [3:0]         product_tag_early;
   logic [3:0]         product_tag;
   logic signed [45:0] product_0;
   logic signed [45:0] product_1;
@@ -443,20 +442,18 @@ module azeq_fit (
     end
   end
 
-  // multiplier issue, tagged so that the sums know what arrives two cycles later
+  // multiplier issue, tagged so that the sums know what arrives a cycle later
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       operand_0a        <= '0;
       operand_0b        <= '0;
       operand_1a        <= '0;
       operand_1b        <= '0;
-      operand_tag       <= '0;
-      product_tag_early <= '0;
-      product_tag       <= '0;
+      operand_tag <= '0;
+      product_tag <= '0;
     end else begin
-      operand_tag       <= {moment_second, moment_first, cross_second, cross_first};
-      product_tag_early <= operand_tag;
-      product_tag       <= product_tag_early;
+      operand_tag <= {moment_second, moment_first, cross_second, cross_first};
+      product_tag <= operand_tag;
       if (cross_first) begin
         operand_0a <= term_real;
         operand_0b <= other_real;
