@@ -494,19 +494,23 @@ module azeq_fit (
     .product    (product_1)
   );
 
+  // the cross sums hold T_0 and T_1 in the residual pass
   azeq_fit_cross_sum u_cross_sum (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
-    .clear       (launch && cross_pass),
-    .real_valid  (product_tag[0]),
-    .imag_valid  (product_tag[1]),
+    .clear       (launch && in_pass),
+    .cross_pass  (cross_pass),
+    .real_valid  (product_tag[0] || product_tag[2]),
+    .imag_valid  (product_tag[1] || product_tag[3]),
     .product_a   (product_0),
     .product_b   (product_1),
     .scale_start (launch && angle_state),
     .scale_ready (scale_ready),
     .x_scaled    (x_scaled),
-    .y_scaled    (y_scaled)
+    .y_scaled    (y_scaled),
+    .t0          (t0),
+    .t1          (t1)
   );
 
   assign cordic_start  = residual_pass ? bin_valid : (scale_ready && angle_state);
@@ -539,13 +543,10 @@ module azeq_fit (
     .power         (usable_power),
     .first_valid   (product_tag[2]),
     .second_valid  (product_tag[3]),
-    .product_a     (product_0[36:0]),
-    .product_b     (product_1),
+    .product       (product_0[36:0]),
     .s0            (s0),
     .s1            (s1),
     .s2            (s2),
-    .t0            (t0),
-    .t1            (t1),
     .magnitude_sum (magnitude_sum),
     .power_sum     (power_sum)
   );

@@ -3,6 +3,7 @@ module azeq_fit_cross_sum (
   input  logic               core_rst_n,
   input  logic               scan_en,
   input  logic               clear,
+  input  logic               cross_pass,
   input  logic               real_valid,
   input  logic               imag_valid,
   input  logic signed [45:0] product_a,
@@ -10,7 +11,9 @@ module azeq_fit_cross_sum (
   input  logic               scale_start,
   output logic               scale_ready,
   output logic signed [25:0] x_scaled,
-  output logic signed [25:0] y_scaled
+  output logic signed [25:0] y_scaled,
+  output logic signed [39:0] t0,
+  output logic signed [45:0] t1
 );
 
   logic signed [53:0] sum_real;
@@ -19,6 +22,7 @@ module azeq_fit_cross_sum (
   logic signed [53:0] term_a;
   logic signed [53:0] term_b;
   logic signed [53:0] updated;
+  logic               subtract;
   logic        [5:0]  shift;
   logic               gated_clk;
 
@@ -34,11 +38,14 @@ module azeq_fit_cross_sum (
     end
   endfunction
 
-  // real terms add the two products, imaginary terms subtract the second
+  // Real cross terms add the two products and imaginary ones subtract the second. In the
+  // residual pass only the second product is summed, w*theta into the real sum and
+  // w*f*theta into the imaginary one.
+  assign subtract = cross_pass && !real_valid;
   assign selected = real_valid ? sum_real : sum_imag;
-  assign term_a   = {{8{product_a[45]}}, product_a};
-  assign term_b   = real_valid ? {{8{product_b[45]}}, product_b} : ~{{8{product_b[45]}}, product_b};
-  assign updated  = selected + term_a + term_b + 54'(!real_valid);
+  assign term_a   = cross_pass ? {{8{product_a[45]}}, product_a} : 54'd0;
+  assign term_b   = subtract ? ~{{8{product_b[45]}}, product_b} : {{8{product_b[45]}}, product_b};
+  assign updated  = selected + term_a + term_b + 54'(subtract);
 
   // the gate stays open in reset, so that a simulation without a reset edge still
   // resets the registers behind it
@@ -77,5 +84,7 @@ module azeq_fit_cross_sum (
 
   assign x_scaled = 26'(sum_real >>> shift);
   assign y_scaled = 26'(sum_imag >>> shift);
+  assign t0       = 40'(sum_real);
+  assign t1       = 46'(sum_imag);
 
 endmodule

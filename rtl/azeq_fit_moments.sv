@@ -10,13 +10,10 @@ module azeq_fit_moments (
   input  logic        [20:0] power,
   input  logic               first_valid,
   input  logic               second_valid,
-  input  logic signed [36:0] product_a,
-  input  logic signed [45:0] product_b,
+  input  logic signed [36:0] product,
   output logic        [23:0] s0,
   output logic signed [30:0] s1,
   output logic        [36:0] s2,
-  output logic signed [39:0] t0,
-  output logic signed [45:0] t1,
   output logic        [31:0] magnitude_sum,
   output logic        [29:0] power_sum
 );
@@ -32,22 +29,18 @@ module azeq_fit_moments (
     .gated_clk   (gated_clk)
   );
 
-  // products arrive as w*f and w*theta first, then w*f*f and w*f*theta
+  // products arrive as w*f first, then w*f*f
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s0            <= '0;
       s1            <= '0;
       s2            <= '0;
-      t0            <= '0;
-      t1            <= '0;
       magnitude_sum <= '0;
       power_sum     <= '0;
     end else if (clear) begin
       s0            <= '0;
       s1            <= '0;
       s2            <= '0;
-      t0            <= '0;
-      t1            <= '0;
       magnitude_sum <= '0;
       power_sum     <= '0;
     end else begin
@@ -59,12 +52,10 @@ module azeq_fit_moments (
         power_sum <= power_sum + 30'(power);
       end
       if (first_valid) begin
-        s1 <= s1 + 31'(product_a);
-        t0 <= t0 + 40'(product_b);
+        s1 <= s1 + 31'(product);
       end
       if (second_valid) begin
-        s2 <= s2 + product_a;
-        t1 <= t1 + product_b;
+        s2 <= s2 + product;
       end
     end
   end
