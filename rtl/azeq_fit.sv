@@ -103,8 +103,6 @@ module azeq_fit (
   logic               power_valid;
   logic [20:0]        usable_power;
   logic [15:0]        theta;
-  logic [7:0]         residual_f;
-  logic [15:0]        residual_theta;
 
   logic               cross_first;
   logic               cross_second;
@@ -427,28 +425,24 @@ module azeq_fit (
       pending_weight <= '0;
       pending_usable <= 1'b0;
       pending_f      <= '0;
-      residual_f     <= '0;
-      residual_theta <= '0;
     end else begin
       if (power_valid) begin
         pending_weight <= usable_power[20:5];
         pending_usable <= bin_usable;
         pending_f      <= bin_f;
       end
-      if (residual_valid) begin
-        residual_f     <= pending_f;
-        residual_theta <= theta;
-      end
     end
   end
 
   // multiplier issue, tagged so that the sums know what arrives a cycle later
+  // The second moment products keep f and theta as the first left them, since nothing else
+  // is issued between the two.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      operand_0a        <= '0;
-      operand_0b        <= '0;
-      operand_1a        <= '0;
-      operand_1b        <= '0;
+      operand_0a  <= '0;
+      operand_0b  <= '0;
+      operand_1a  <= '0;
+      operand_1b  <= '0;
       operand_tag <= '0;
       product_tag <= '0;
     end else begin
@@ -471,9 +465,7 @@ module azeq_fit (
         operand_1b <= {{6{theta[15]}}, theta};
       end else if (moment_second) begin
         operand_0a <= product_0[23:0];
-        operand_0b <= {{14{residual_f[7]}}, residual_f};
         operand_1a <= product_0[23:0];
-        operand_1b <= {{6{residual_theta[15]}}, residual_theta};
       end
     end
   end
