@@ -3,8 +3,10 @@ module azeq_fit_divider (
   input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        start,
-  input  logic [79:0] dividend,
+  input  logic [79:0] value,
   input  logic [62:0] divisor,
+  output logic        shift,
+  output logic [79:0] shifted,
   output logic [16:0] quotient,
   output logic        overflow,
   output logic        done
@@ -20,9 +22,19 @@ module azeq_fit_divider (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        gated_clk;
 
+  // The remainder and the quotient bits live in the multiply-accumulate's accumulator, which
+  // holds the dividend from the start; this unit forms each step and counts the steps.
+  assign remainder = value[79:17];
+  assign bits      = value[16:0];
+  assign quotient  = bits;
+
   // step 0 compares the top of the dividend alone, which flags a quotient of 2^17 or more
   assign trial      = (step == 5'd0) ? {1'b0, remainder} : {remainder, bits[16]};
   assign difference = {1'b0, trial} - {2'b00, divisor};
+
+  // restoring division, the quotient shifts in behind the dividend bits
+  assign shift   = running && (step != 5'd0) && !start;
+  assign shifted = {(difference[64] ? trial[62:0] : difference[62:0]), bits[15:0], !difference[64]};
 
   // the gate stays open in reset, so that a simulation without a reset edge still
   // resets the registers behind it
@@ -33,29 +45,18 @@ module azeq_fit_divider (
     .gated_clk   (gated_clk)
   );
 
-  // restoring division, the quotient shifts in behind the dividend bits
   always_ff @(posedge gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      remainder <= '0;
-      bits      <= '0;
-      step      <= '0;
-      running   <= 1'b0;
-      overflow  <= 1'b0;
+      step     <= '0;
+      running  <= 1'b0;
+      overflow <= 1'b0;
     end else if (start) begin
-      remainder <= dividend[79:17];
-      bits      <= dividend[16:0];
-      step      <= '0;
-      running   <= 1'b1;
+      step    <= '0;
+      running <= 1'b1;
     end else if (step == 5'd0) begin
       overflow <= !difference[64];
       step     <= 5'd1;
     end else begin
-      if (!difference[64]) begin
-        remainder <= difference[62:0];
-      end else begin
-        remainder <= trial[62:0];
-      end
-      bits    <= {bits[15:0], !difference[64]};
       step    <= step + 5'd1;
       running <= (step != 5'd17);
     end
@@ -68,7 +69,5 @@ module azeq_fit_divider (
       done <= running && (step == 5'd17) && !start;
     end
   end
-
-  assign quotient = bits;
 
 endmodule

@@ -9,6 +9,10 @@ module azeq_fit_mac (
   input  logic        [36:0] multiplier,
   input  logic        [5:0]  length,
   input  logic               signed_multiplier,
+  input  logic               load,
+  input  logic        [79:0] load_value,
+  input  logic               shift,
+  input  logic        [79:0] shifted,
   output logic signed [79:0] accumulator,
   output logic               done
 );
@@ -23,7 +27,8 @@ module azeq_fit_mac (
   logic        gated_clk;
 
   // The multiplier, its length and both signs are read in every step, so the caller must
-  // hold them from start until done. The multiplicand is taken at start.
+  // hold them from start until done. The multiplicand is taken at start. Between products the
+  // divider uses the accumulator for its remainder and quotient (load, then shift).
   assign multiplier_bits = 64'(multiplier);
   assign last_step       = (position == length - 6'd1);
 
@@ -35,7 +40,7 @@ module azeq_fit_mac (
   // resets the registers behind it
   azeq_clock_gate u_gate (
     .clk         (core_clk),
-    .enable      (!core_rst_n || start || running),
+    .enable      (!core_rst_n || start || running || load || shift),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -54,13 +59,17 @@ module azeq_fit_mac (
       addend   <= {{34{multiplicand[45]}}, multiplicand};
       position <= '0;
       running  <= 1'b1;
-    end else begin
+    end else if (running) begin
       if (multiplier_bits[position]) begin
         accumulator <= accumulator + term + 80'(step_subtract);
       end
       addend   <= addend << 1;
       position <= position + 6'd1;
       running  <= !last_step;
+    end else if (load) begin
+      accumulator <= load_value;
+    end else if (shift) begin
+      accumulator <= shifted;
     end
   end
 

@@ -61,6 +61,8 @@ module azeq_fit_solve (
   logic        [16:0] quotient;
   logic               overflow;
   logic               divide_done;
+  logic               divide_shift;
+  logic        [79:0] divide_shifted;
   logic        [15:0] delta;
 
   function automatic logic [15:0] rounded_quotient(input logic [16:0] magnitude, input logic saturated, input logic sign);
@@ -175,6 +177,10 @@ module azeq_fit_solve (
     .multiplier        (mac_multiplier),
     .length            (mac_length),
     .signed_multiplier (mac_signed),
+    .load              (divide_start),
+    .load_value        (dividend),
+    .shift             (divide_shift),
+    .shifted           (divide_shifted),
     .accumulator       (accumulator),
     .done              (mac_done)
   );
@@ -184,8 +190,10 @@ module azeq_fit_solve (
     .core_rst_n (core_rst_n),
     .scan_en    (scan_en),
     .start      (divide_start),
-    .dividend   (dividend),
+    .value      (accumulator),
     .divisor    (divisor),
+    .shift      (divide_shift),
+    .shifted    (divide_shifted),
     .quotient   (quotient),
     .overflow   (overflow),
     .done       (divide_done)
