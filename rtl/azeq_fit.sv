@@ -204,6 +204,14 @@ module azeq_fit (
   assign bank_power  = bank_rd_data[152:132];
   assign bank_usable = (bank_power >= 21'd32) && (bank_power >= threshold);
 
+  // The capture registers hold a bin from the cycle after its read until the next read
+  // lands, two cycles at least, so the bin is used from there without a copy.
+  assign bin_valid  = read_valid_2;
+  assign bin_real   = bank_real;
+  assign bin_imag   = bank_imag;
+  assign bin_power  = bank_power;
+  assign bin_usable = bank_usable;
+
   // second operands of the cross passes
   assign rho_index = bin_reference[15:10] + {5'd0, bin_reference[9]};
   assign rho       = rotation(rho_index);
@@ -366,17 +374,12 @@ module azeq_fit (
     end
   end
 
-  // bin capture and the running reference s_c*f (+ phi_c)
+  // bin index, previous bin and the running reference s_c*f (+ phi_c)
   // Every pass reads all 256 bins from f = -128 on, so bin_f counts the bins and is back at
   // 127 when a pass ends; its reset value stands for the bin before the first.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      bin_valid       <= 1'b0;
       bin_second      <= 1'b0;
-      bin_real        <= '0;
-      bin_imag        <= '0;
-      bin_power       <= '0;
-      bin_usable      <= 1'b0;
       bin_f           <= 8'h7f;
       bin_reference   <= '0;
       previous_real   <= '0;
@@ -385,18 +388,15 @@ module azeq_fit (
       phase_reference <= '0;
       pair_found      <= 1'b0;
     end else begin
-      bin_valid  <= read_valid_2;
       bin_second <= bin_valid;
-      if (read_valid_2) begin
-        bin_real        <= bank_real;
-        bin_imag        <= bank_imag;
-        bin_power       <= bank_power;
-        bin_usable      <= bank_usable;
-        bin_f           <= bin_f + 8'd1;
-        bin_reference   <= phase_reference;
+      if (bin_second) begin
         previous_real   <= bin_real;
         previous_imag   <= bin_imag;
         previous_usable <= bin_usable;
+      end
+      if (read_valid_1) begin
+        bin_f           <= bin_f + 8'd1;
+        bin_reference   <= phase_reference;
         phase_reference <= phase_reference + slope_coarse;
       end else if ((state == ANGLE_SLOPE) && cordic_done) begin
         phase_reference <= 16'd0 - {cordic_angle[8:0], 7'd0};
