@@ -369,9 +369,11 @@ and 3 in turn. For each channel the bins are read with f running from -128 to
 P(f) ≥ threshold. Its weight is w(f) = P(f) >> 5, at least 1.
 
 The engine is a sequencer over a vectoring CORDIC of two iterations per
-cycle, two multipliers of 24 by 24 bits and a serial multiplier and divider.
-The vectoring CORDIC takes (x, y): if x < 0 it negates both and starts at
-z = 32768, else at z = 0. Then for i = 0 to 15: if y ≥ 0,
+cycle, two multipliers of 24 by 22 bits and a serial multiply-accumulate,
+whose accumulator also holds the remainder and quotient of a restoring
+divider. The vectoring CORDIC takes (x, y) and a start angle z_0: if x < 0 it
+negates both and starts at z = z_0 + 32768, else at z = z_0. z_0 is 0 except
+in pass 3. Then for i = 0 to 15: if y ≥ 0,
 x, y, z = x + (y >> i), y - (x >> i), z + A_i, else
 x, y, z = x - (y >> i), y + (x >> i), z - A_i, with A_14 = 1 and A_15 = 0
 after the table above. The angle is z mod 65536 and the magnitude x, which is
@@ -395,6 +397,26 @@ angle a(f) and magnitude m(f) of C(f). The residual is
 lies near zero even for offsets near half a turn. The pass sums
 S_0 = Σw, S_1 = Σw·f, S_2 = Σw·f², T_0 = Σw·θ, T_1 = Σw·f·θ, M = Σm and
 Q = ΣP, all exact.
+
+The datapath shares its registers between the passes:
+
+========================== ================================================
+value                      held in
+========================== ================================================
+bin C(f), P(f)             the accumulator's capture registers, which hold
+                           a bin for at least two cycles after its read
+C(f-1) in pass 1           a register of the previous bin
+θ(f)                       the CORDIC's angle, which starts in pass 3 at
+                           z_0 = -(s_c·f + φ_c) mod 65536
+S and D                    the two cross sums, cleared at the start of
+                           passes 1 and 2
+T_0 and T_1                the same cross sums, cleared at the start of
+                           pass 3 and read by the solver
+S_0, S_1, S_2, M, Q        the moment sums; Q is added as the bin arrives,
+                           the others when its angle is done
+products                   two halves per multiplier, added where the
+                           product is used, one cycle after the operands
+========================== ================================================
 
 A channel is fitted only if it has at least two usable bins, one adjacent
 pair of them, and 4·M·65536 ≥ Q·107922 (Σ abs(C) ≥ Σ P / 4, with
@@ -430,6 +452,11 @@ So the state does not stall short of its target: a step of 200 LSB at n = 6
 settles within 1 LSB. The driven 16-bit value is (p + 128) >> 8, saturated at
 65535 for the gain and taken modulo 65536 for phase and slope.
 
+The results of channels 1 and 2 wait in a register each until channel 3 is
+solved. Channel 3's result is read from the solver's outputs, which hold it
+until the next fit, and all three states are then updated in consecutive
+cycles by one shared smoothing step.
+
 The parameters published to the partitions are composed after smoothing, so a
 common correction leaves the balance between channels unchanged:
 
@@ -443,7 +470,10 @@ common correction leaves the balance between channels unchanged:
 All four sets are published together, with one prm_load on every partition
 in the same cycle, after every fit and after every configuration received
 from the ring, so that a change of channel 0 reaches all four channels in the
-same burst.
+same burst. Channel 0's set and the manual sets are read from the core's
+configuration register as it stands. That register changes only at the edge
+that signals a received configuration, which restarts the publish, so a set
+is never composed from old and new values.
 
 Fit schedule
 ~~~~~~~~~~~~
