@@ -331,4 +331,8 @@ module azeq_acc (
 
   assign read_data = capture_q;
 
+  // a write never meets a read of the same word
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    write_enable && read_enable |-> term_bin_q != read_address);
+
 endmodule

@@ -596,4 +596,11 @@ module azeq_fit (
     .prm_load      (prm_load)
   );
 
+  // a bin holds in the capture registers for its second cycle, and nothing is issued
+  // between the two moment products of a bin
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    bin_second |-> $stable(bank_rd_data));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    moment_first |=> !(cross_first || cross_second || moment_first));
+
 endmodule

@@ -116,4 +116,8 @@ module azeq_fit_compose (
     end
   end
 
+  // the configuration changes only with a request
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !request |-> $stable({manual_enable, manual}));
+
 endmodule

@@ -81,4 +81,10 @@ module azeq_fit_mac (
     end
   end
 
+  // held operands, and no division during a product
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    running && !start |-> $stable({multiplier, length, negate, signed_multiplier}));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    load || shift |-> !running && !start);
+
 endmodule

@@ -114,4 +114,8 @@ module azeq_fit_state (
     assign fitted_flags[k + 1]   = result_fitted;
   end
 
+  // channel 3's result holds from its write through the commits
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    commit |-> $stable({slope, phase, gain, fitted}));
+
 endmodule
