@@ -67,8 +67,6 @@ module azeq_fit (
 
   logic               read_valid_1;
   logic               read_valid_2;
-  logic [7:0]         read_address_1;
-  logic [7:0]         read_address_2;
 
   logic [43:0]        channel_field;
   logic signed [21:0] bank_real;
@@ -97,16 +95,14 @@ module azeq_fit (
   logic signed [23:0] term_imag;
 
   logic [15:0]        pending_weight;
-  logic [20:0]        pending_power;
   logic               pending_usable;
   logic [7:0]         pending_f;
-  logic [15:0]        pending_reference;
 
   logic               residual_valid;
   logic [25:0]        residual_magnitude;
+  logic               power_valid;
+  logic [20:0]        usable_power;
   logic [15:0]        theta;
-  logic [7:0]         residual_f;
-  logic [15:0]        residual_theta;
 
   logic               cross_first;
   logic               cross_second;
@@ -117,7 +113,6 @@ module azeq_fit (
   logic signed [23:0] operand_1a;
   logic signed [21:0] operand_1b;
   logic [3:0]         operand_tag;
-  logic [3:0]         product_tag_early;
   logic [3:0]         product_tag;
   logic signed [45:0] product_0;
   logic signed [45:0] product_1;
@@ -128,6 +123,7 @@ module azeq_fit (
   logic               cordic_start;
   logic signed [25:0] cordic_x;
   logic signed [25:0] cordic_y;
+  logic        [15:0] cordic_offset;
   logic               cordic_done;
   logic [15:0]        cordic_angle;
   logic signed [25:0] cordic_magnitude;
@@ -207,6 +203,14 @@ module azeq_fit (
   assign bank_imag   = channel_field[43:22];
   assign bank_power  = bank_rd_data[152:132];
   assign bank_usable = (bank_power >= 21'd32) && (bank_power >= threshold);
+
+  // The capture registers hold a bin from the cycle after its read until the next read
+  // lands, two cycles at least, so the bin is used from there without a copy.
+  assign bin_valid  = read_valid_2;
+  assign bin_real   = bank_real;
+  assign bin_imag   = bank_imag;
+  assign bin_power  = bank_power;
+  assign bin_usable = bank_usable;
 
   // second operands of the cross passes
   assign rho_index = bin_reference[15:10] + {5'd0, bin_reference[9]};
@@ -345,8 +349,6 @@ module azeq_fit (
       bank_rd_addr   <= '0;
       read_valid_1   <= 1'b0;
       read_valid_2   <= 1'b0;
-      read_address_1 <= '0;
-      read_address_2 <= '0;
     end else begin
       if (in_pass) begin
         pass_cycle <= pass_cycle + 12'd1;
@@ -367,23 +369,18 @@ module azeq_fit (
       if (issue) begin
         bank_rd_addr <= {~bin_count[7], bin_count[6:0]};
       end
-      read_valid_1   <= bank_rd_en;
-      read_address_1 <= bank_rd_addr;
-      read_valid_2   <= read_valid_1;
-      read_address_2 <= read_address_1;
+      read_valid_1 <= bank_rd_en;
+      read_valid_2 <= read_valid_1;
     end
   end
 
-  // bin capture and the running reference s_c*f (+ phi_c)
+  // bin index, previous bin and the running reference s_c*f (+ phi_c)
+  // Every pass reads all 256 bins from f = -128 on, so bin_f counts the bins and is back at
+  // 127 when a pass ends; its reset value stands for the bin before the first.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      bin_valid       <= 1'b0;
       bin_second      <= 1'b0;
-      bin_real        <= '0;
-      bin_imag        <= '0;
-      bin_power       <= '0;
-      bin_usable      <= 1'b0;
-      bin_f           <= '0;
+      bin_f           <= 8'h7f;
       bin_reference   <= '0;
       previous_real   <= '0;
       previous_imag   <= '0;
@@ -391,18 +388,15 @@ module azeq_fit (
       phase_reference <= '0;
       pair_found      <= 1'b0;
     end else begin
-      bin_valid  <= read_valid_2;
       bin_second <= bin_valid;
-      if (read_valid_2) begin
-        bin_real        <= bank_real;
-        bin_imag        <= bank_imag;
-        bin_power       <= bank_power;
-        bin_usable      <= bank_usable;
-        bin_f           <= read_address_2;
-        bin_reference   <= phase_reference;
+      if (bin_second) begin
         previous_real   <= bin_real;
         previous_imag   <= bin_imag;
         previous_usable <= bin_usable;
+      end
+      if (read_valid_1) begin
+        bin_f           <= bin_f + 8'd1;
+        bin_reference   <= phase_reference;
         phase_reference <= phase_reference + slope_coarse;
       end else if ((state == ANGLE_SLOPE) && cordic_done) begin
         phase_reference <= 16'd0 - {cordic_angle[8:0], 7'd0};
@@ -418,48 +412,42 @@ module azeq_fit (
   end
 
   // residual pass: a bin waits in pending while its angle is computed
+  // The CORDIC starts from -(s_c*f + phi_c), so that its angle is the residual itself, and the
+  // power is summed as the bin arrives.
   assign residual_valid     = cordic_done && residual_pass;
   assign residual_magnitude = pending_usable ? cordic_magnitude : 26'd0;
-  assign theta              = cordic_angle - pending_reference;
+  assign theta              = cordic_angle;
+  assign power_valid        = bin_valid && residual_pass;
+  assign usable_power       = bin_usable ? bin_power : 21'd0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pending_weight    <= '0;
-      pending_power     <= '0;
-      pending_usable    <= 1'b0;
-      pending_f         <= '0;
-      pending_reference <= '0;
-      residual_f        <= '0;
-      residual_theta    <= '0;
+      pending_weight <= '0;
+      pending_usable <= 1'b0;
+      pending_f      <= '0;
     end else begin
-      if (bin_valid && residual_pass) begin
-        pending_weight    <= bin_usable ? bin_power[20:5] : 16'd0;
-        pending_power     <= bin_usable ? bin_power : 21'd0;
-        pending_usable    <= bin_usable;
-        pending_f         <= bin_f;
-        pending_reference <= bin_reference;
-      end
-      if (residual_valid) begin
-        residual_f     <= pending_f;
-        residual_theta <= theta;
+      if (power_valid) begin
+        pending_weight <= usable_power[20:5];
+        pending_usable <= bin_usable;
+        pending_f      <= bin_f;
       end
     end
   end
 
-  // multiplier issue, tagged so that the sums know what arrives two cycles later
+  // multiplier issue, tagged so that the sums know what arrives a cycle later
+  // The second moment products keep f and theta as the first left them, since nothing else
+  // is issued between the two.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      operand_0a        <= '0;
-      operand_0b        <= '0;
-      operand_1a        <= '0;
-      operand_1b        <= '0;
-      operand_tag       <= '0;
-      product_tag_early <= '0;
-      product_tag       <= '0;
+      operand_0a  <= '0;
+      operand_0b  <= '0;
+      operand_1a  <= '0;
+      operand_1b  <= '0;
+      operand_tag <= '0;
+      product_tag <= '0;
     end else begin
-      operand_tag       <= {moment_second, moment_first, cross_second, cross_first};
-      product_tag_early <= operand_tag;
-      product_tag       <= product_tag_early;
+      operand_tag <= {moment_second, moment_first, cross_second, cross_first};
+      product_tag <= operand_tag;
       if (cross_first) begin
         operand_0a <= term_real;
         operand_0b <= other_real;
@@ -477,9 +465,7 @@ module azeq_fit (
         operand_1b <= {{6{theta[15]}}, theta};
       end else if (moment_second) begin
         operand_0a <= product_0[23:0];
-        operand_0b <= {{14{residual_f[7]}}, residual_f};
         operand_1a <= product_0[23:0];
-        operand_1b <= {{6{residual_theta[15]}}, residual_theta};
       end
     end
   end
@@ -500,24 +486,29 @@ module azeq_fit (
     .product    (product_1)
   );
 
+  // the cross sums hold T_0 and T_1 in the residual pass
   azeq_fit_cross_sum u_cross_sum (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
-    .clear       (launch && cross_pass),
-    .real_valid  (product_tag[0]),
-    .imag_valid  (product_tag[1]),
+    .clear       (launch && in_pass),
+    .cross_pass  (cross_pass),
+    .real_valid  (product_tag[0] || product_tag[2]),
+    .imag_valid  (product_tag[1] || product_tag[3]),
     .product_a   (product_0),
     .product_b   (product_1),
     .scale_start (launch && angle_state),
     .scale_ready (scale_ready),
     .x_scaled    (x_scaled),
-    .y_scaled    (y_scaled)
+    .y_scaled    (y_scaled),
+    .t0          (t0),
+    .t1          (t1)
   );
 
-  assign cordic_start = residual_pass ? bin_valid : (scale_ready && angle_state);
-  assign cordic_x     = residual_pass ? {{4{bin_real[21]}}, bin_real} : x_scaled;
-  assign cordic_y     = residual_pass ? {{4{bin_imag[21]}}, bin_imag} : y_scaled;
+  assign cordic_start  = residual_pass ? bin_valid : (scale_ready && angle_state);
+  assign cordic_x      = residual_pass ? {{4{bin_real[21]}}, bin_real} : x_scaled;
+  assign cordic_y      = residual_pass ? {{4{bin_imag[21]}}, bin_imag} : y_scaled;
+  assign cordic_offset = residual_pass ? 16'd0 - bin_reference : 16'd0;
 
   azeq_fit_cordic u_cordic (
     .core_clk   (core_clk),
@@ -526,6 +517,7 @@ module azeq_fit (
     .start      (cordic_start),
     .x_in       (cordic_x),
     .y_in       (cordic_y),
+    .angle_in   (cordic_offset),
     .done       (cordic_done),
     .angle      (cordic_angle),
     .magnitude  (cordic_magnitude)
@@ -539,16 +531,14 @@ module azeq_fit (
     .bin_valid     (residual_valid),
     .weight        (pending_weight),
     .magnitude     (residual_magnitude),
-    .power         (pending_power),
+    .power_valid   (power_valid),
+    .power         (usable_power),
     .first_valid   (product_tag[2]),
     .second_valid  (product_tag[3]),
-    .product_a     (product_0[36:0]),
-    .product_b     (product_1),
+    .product       (product_0[36:0]),
     .s0            (s0),
     .s1            (s1),
     .s2            (s2),
-    .t0            (t0),
-    .t1            (t1),
     .magnitude_sum (magnitude_sum),
     .power_sum     (power_sum)
   );
@@ -605,5 +595,12 @@ module azeq_fit (
     .prm_set       (prm_set),
     .prm_load      (prm_load)
   );
+
+  // a bin holds in the capture registers for its second cycle, and nothing is issued
+  // between the two moment products of a bin
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    bin_second |-> $stable(bank_rd_data));
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    moment_first |=> !(cross_first || cross_second || moment_first));
 
 endmodule
