@@ -135,14 +135,32 @@ and 2 (128 and 64 words) are held in ``azeq_sram_2p256x32`` macros
 (``u_fft/u_delay128``, ``u_fft/u_delay64``). The delays of 32 words and less
 are flip-flops. Twiddle multipliers follow stages 2, 4 and 6.
 
-Each sample in the pipeline carries its line position (0 to 255), a valid
-flag, a first-sample flag and a burst-first flag, and every stage takes its
-mode from the position of the sample at its input. An SDF stage outputs in
-slot t the result whose input came D slots earlier, so positions are
-preserved along the pipeline. The tags of the macro-held stages travel in the
-spare bits of the macro words (bits 31:29). The macros keep their contents
-over a reset, so until a buffer has been written once after reset its read
-words are taken as zero.
+Each sample in the pipeline carries its line position (0 to 255) and a
+two-bit tag, and every stage takes its mode from the position of the sample
+at its input. An SDF stage outputs in slot t the result whose input came D
+slots earlier, so positions are preserved along the pipeline. The tags pass
+through the delays and multiplier registers unchanged and in slot order. The
+tags of the macro-held stages travel in the spare bits of the macro words
+(bits 31:30). The macros keep their contents over a reset, so until a buffer
+has been written once after reset its read words are taken as zero.
+
+=== ========================================================
+tag slot
+=== ========================================================
+00  empty
+01  line sample other than the first
+10  first sample of a line whose count is not 0
+11  first sample of a line with count 0 (burst flag set)
+=== ========================================================
+
+A slot is valid when either bit is set and first when bit 1 is set, and each
+position counter restarts at a first slot. The burst flag is carried on the
+first slot alone. The parameter swap reads it there, at the output of stage 5.
+The tap needs it on every sample, so a register at the FFT output holds the
+flag of the last first slot. Every sample of a line follows its first slot
+and precedes the next one, so this is the flag of the sample's own line. On
+an empty slot the register still shows the previous line's flag, which no
+output reads, because the tap takes the flag only on valid slots.
 
 The function is defined on a frame y[0..255] of complex values, initialised
 with the line's input samples (I from tdata bits 11:0, Q from bits 27:16), in

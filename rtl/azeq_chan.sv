@@ -60,9 +60,7 @@ module azeq_chan (
   logic               advance;
   logic signed [11:0] sample_real;
   logic signed [11:0] sample_imag;
-  logic               sample_valid;
-  logic               sample_first;
-  logic               sample_burst;
+  logic [1:0]         sample_tag;
   logic               sample_block;
   logic               good_end;
   logic               bad_end;
@@ -146,9 +144,7 @@ module azeq_chan (
     .advance      (advance),
     .sample_real  (sample_real),
     .sample_imag  (sample_imag),
-    .sample_valid (sample_valid),
-    .sample_first (sample_first),
-    .sample_burst (sample_burst),
+    .sample_tag   (sample_tag),
     .sample_block (sample_block),
     .good_end     (good_end),
     .bad_end      (bad_end),
@@ -163,9 +159,7 @@ module azeq_chan (
     .test_mode      (test_mode),
     .in_real        (sample_real),
     .in_imag        (sample_imag),
-    .in_valid       (sample_valid),
-    .in_first       (sample_first),
-    .in_burst       (sample_burst),
+    .in_tag         (sample_tag),
     .in_block       (sample_block),
     .good_end       (good_end),
     .ahead_position (ahead_position),

@@ -10,18 +10,17 @@ module azeq_chan_framing (
   output logic               advance,
   output logic signed [11:0] sample_real,
   output logic signed [11:0] sample_imag,
-  output logic               sample_valid,
-  output logic               sample_first,
-  output logic               sample_burst,
+  output logic [1:0]         sample_tag,
   output logic               sample_block,
   output logic               good_end,
   output logic               bad_end,
   output logic [5:0]         line_count
 );
 
+  logic       sample_valid;
+  logic       sample_first;
   logic       in_line;
   logic       dropping;
-  logic       burst_line;
   logic [7:0] last_position;
   logic [7:0] position;
   logic       line_end;
@@ -37,7 +36,10 @@ module azeq_chan_framing (
   assign position = sample_first ? 8'd0 : last_position + 8'd1;
   assign sample_block = position[7];
 
-  assign sample_burst = sample_valid & (sample_first ? line_count == 6'd0 : burst_line);
+  // A line's first slot carries its burst (count 0) in place of the valid bit, and every
+  // other sample slot carries the valid bit alone. An empty slot carries zero.
+  assign sample_tag = {sample_first, sample_first ? line_count == 6'd0 : sample_valid};
+
   assign sample_real = sample_valid ? beat_real : '0;
   assign sample_imag = sample_valid ? beat_imag : '0;
 
@@ -49,7 +51,6 @@ module azeq_chan_framing (
     if (!rst_n) begin
       in_line <= 1'b0;
       dropping <= 1'b0;
-      burst_line <= 1'b0;
       last_position <= 8'd255;
       line_count <= '0;
     end else begin
@@ -60,9 +61,6 @@ module azeq_chan_framing (
         dropping <= ~(beat_valid & beat_last);
       end else begin
         dropping <= sample_valid & position == 8'd255 & ~beat_last;
-      end
-      if (sample_first) begin
-        burst_line <= line_count == 6'd0;
       end
       if (advance) begin
         last_position <= position;

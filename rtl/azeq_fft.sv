@@ -6,9 +6,7 @@ module azeq_fft (
   input  logic               test_mode,
   input  logic signed [11:0] in_real,
   input  logic signed [11:0] in_imag,
-  input  logic               in_valid,
-  input  logic               in_first,
-  input  logic               in_burst,
+  input  logic [1:0]         in_tag,
   input  logic               in_block,
   input  logic               good_end,
   output logic [7:0]         ahead_position,
@@ -39,58 +37,42 @@ module azeq_fft (
 
   logic signed [12:0] stage1_real;
   logic signed [12:0] stage1_imag;
-  logic               stage1_valid;
-  logic               stage1_first;
-  logic               stage1_burst;
+  logic [1:0]         stage1_tag;
   logic signed [13:0] stage2_real;
   logic signed [13:0] stage2_imag;
-  logic               stage2_valid;
-  logic               stage2_first;
-  logic               stage2_burst;
+  logic [1:0]         stage2_tag;
   logic [7:0]         stage2_position;
   logic signed [14:0] twiddle1_real;
   logic signed [14:0] twiddle1_imag;
-  logic               twiddle1_valid;
-  logic               twiddle1_first;
-  logic               twiddle1_burst;
+  logic [1:0]         twiddle1_tag;
   logic signed [14:0] stage3_real;
   logic signed [14:0] stage3_imag;
-  logic               stage3_valid;
-  logic               stage3_first;
-  logic               stage3_burst;
+  logic [1:0]         stage3_tag;
   logic signed [15:0] stage4_real;
   logic signed [15:0] stage4_imag;
-  logic               stage4_valid;
-  logic               stage4_first;
-  logic               stage4_burst;
+  logic [1:0]         stage4_tag;
   logic [5:0]         stage4_position;
   logic signed [16:0] twiddle2_real;
   logic signed [16:0] twiddle2_imag;
-  logic               twiddle2_valid;
-  logic               twiddle2_first;
-  logic               twiddle2_burst;
+  logic [1:0]         twiddle2_tag;
   logic signed [15:0] stage5_real;
   logic signed [15:0] stage5_imag;
-  logic               stage5_valid;
+  logic [1:0]         ahead_tag;
   logic signed [15:0] stage6_real;
   logic signed [15:0] stage6_imag;
-  logic               stage6_valid;
-  logic               stage6_first;
-  logic               stage6_burst;
+  logic [1:0]         stage6_tag;
   logic [3:0]         stage6_position;
   logic signed [16:0] twiddle3_real;
   logic signed [16:0] twiddle3_imag;
-  logic               twiddle3_valid;
-  logic               twiddle3_first;
-  logic               twiddle3_burst;
+  logic [1:0]         twiddle3_tag;
   logic signed [15:0] stage7_real;
   logic signed [15:0] stage7_imag;
-  logic               stage7_valid;
-  logic               stage7_first;
-  logic               stage7_burst;
+  logic [1:0]         stage7_tag;
   logic [1:0]         stage7_position;
+  logic [1:0]         stage8_tag;
   logic [16:0]        good_delay;
   logic               line_good;
+  logic               line_burst;
 
   // the lower bits of these positions only feed the counters that produce them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -159,9 +141,7 @@ module azeq_fft (
     .rst_n         (rst_n),
     .in_real       (in_real),
     .in_imag       (in_imag),
-    .in_valid      (in_valid),
-    .in_first      (in_first),
-    .in_burst      (in_burst),
+    .in_tag        (in_tag),
     .in_block      (in_block),
     .write_address (write_address_1),
     .write_data    (write_data_1),
@@ -169,9 +149,7 @@ module azeq_fft (
     .read_data     (read_data_1),
     .out_real      (stage1_real),
     .out_imag      (stage1_imag),
-    .out_valid     (stage1_valid),
-    .out_first     (stage1_first),
-    .out_burst     (stage1_burst),
+    .out_tag       (stage1_tag),
     .out_position  (stage1_position)
   );
 
@@ -186,9 +164,7 @@ module azeq_fft (
     .rst_n         (rst_n),
     .in_real       (stage1_real),
     .in_imag       (stage1_imag),
-    .in_valid      (stage1_valid),
-    .in_first      (stage1_first),
-    .in_burst      (stage1_burst),
+    .in_tag        (stage1_tag),
     .in_block      (stage1_position[7:6]),
     .write_address (write_address_2),
     .write_data    (write_data_2),
@@ -196,9 +172,7 @@ module azeq_fft (
     .read_data     (read_data_2),
     .out_real      (stage2_real),
     .out_imag      (stage2_imag),
-    .out_valid     (stage2_valid),
-    .out_first     (stage2_first),
-    .out_burst     (stage2_burst),
+    .out_tag       (stage2_tag),
     .out_position  (stage2_position)
   );
 
@@ -212,15 +186,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (stage2_real),
     .in_imag      (stage2_imag),
-    .in_valid     (stage2_valid),
-    .in_first     (stage2_first),
-    .in_burst     (stage2_burst),
+    .in_tag       (stage2_tag),
     .in_position  (stage2_position),
     .out_real     (twiddle1_real),
     .out_imag     (twiddle1_imag),
-    .out_valid    (twiddle1_valid),
-    .out_first    (twiddle1_first),
-    .out_burst    (twiddle1_burst),
+    .out_tag      (twiddle1_tag),
     .out_position (twiddle1_position)
   );
 
@@ -236,15 +206,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (twiddle1_real),
     .in_imag      (twiddle1_imag),
-    .in_valid     (twiddle1_valid),
-    .in_first     (twiddle1_first),
-    .in_burst     (twiddle1_burst),
+    .in_tag       (twiddle1_tag),
     .in_block     (twiddle1_position[5]),
     .out_real     (stage3_real),
     .out_imag     (stage3_imag),
-    .out_valid    (stage3_valid),
-    .out_first    (stage3_first),
-    .out_burst    (stage3_burst),
+    .out_tag      (stage3_tag),
     .out_position (stage3_position)
   );
 
@@ -260,15 +226,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (stage3_real),
     .in_imag      (stage3_imag),
-    .in_valid     (stage3_valid),
-    .in_first     (stage3_first),
-    .in_burst     (stage3_burst),
+    .in_tag       (stage3_tag),
     .in_block     (stage3_position[5:4]),
     .out_real     (stage4_real),
     .out_imag     (stage4_imag),
-    .out_valid    (stage4_valid),
-    .out_first    (stage4_first),
-    .out_burst    (stage4_burst),
+    .out_tag      (stage4_tag),
     .out_position (stage4_position)
   );
 
@@ -282,15 +244,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (stage4_real),
     .in_imag      (stage4_imag),
-    .in_valid     (stage4_valid),
-    .in_first     (stage4_first),
-    .in_burst     (stage4_burst),
+    .in_tag       (stage4_tag),
     .in_position  (stage4_position),
     .out_real     (twiddle2_real),
     .out_imag     (twiddle2_imag),
-    .out_valid    (twiddle2_valid),
-    .out_first    (twiddle2_first),
-    .out_burst    (twiddle2_burst),
+    .out_tag      (twiddle2_tag),
     .out_position (twiddle2_position)
   );
 
@@ -306,15 +264,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (twiddle2_real),
     .in_imag      (twiddle2_imag),
-    .in_valid     (twiddle2_valid),
-    .in_first     (twiddle2_first),
-    .in_burst     (twiddle2_burst),
+    .in_tag       (twiddle2_tag),
     .in_block     (twiddle2_position[3]),
     .out_real     (stage5_real),
     .out_imag     (stage5_imag),
-    .out_valid    (stage5_valid),
-    .out_first    (ahead_first),
-    .out_burst    (ahead_burst),
+    .out_tag      (ahead_tag),
     .out_position (ahead_position)
   );
 
@@ -330,15 +284,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (stage5_real),
     .in_imag      (stage5_imag),
-    .in_valid     (stage5_valid),
-    .in_first     (ahead_first),
-    .in_burst     (ahead_burst),
+    .in_tag       (ahead_tag),
     .in_block     (ahead_position[3:2]),
     .out_real     (stage6_real),
     .out_imag     (stage6_imag),
-    .out_valid    (stage6_valid),
-    .out_first    (stage6_first),
-    .out_burst    (stage6_burst),
+    .out_tag      (stage6_tag),
     .out_position (stage6_position)
   );
 
@@ -348,15 +298,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (stage6_real),
     .in_imag      (stage6_imag),
-    .in_valid     (stage6_valid),
-    .in_first     (stage6_first),
-    .in_burst     (stage6_burst),
+    .in_tag       (stage6_tag),
     .in_position  (stage6_position),
     .out_real     (twiddle3_real),
     .out_imag     (twiddle3_imag),
-    .out_valid    (twiddle3_valid),
-    .out_first    (twiddle3_first),
-    .out_burst    (twiddle3_burst),
+    .out_tag      (twiddle3_tag),
     .out_position (twiddle3_position)
   );
 
@@ -372,15 +318,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (twiddle3_real),
     .in_imag      (twiddle3_imag),
-    .in_valid     (twiddle3_valid),
-    .in_first     (twiddle3_first),
-    .in_burst     (twiddle3_burst),
+    .in_tag       (twiddle3_tag),
     .in_block     (twiddle3_position[1]),
     .out_real     (stage7_real),
     .out_imag     (stage7_imag),
-    .out_valid    (stage7_valid),
-    .out_first    (stage7_first),
-    .out_burst    (stage7_burst),
+    .out_tag      (stage7_tag),
     .out_position (stage7_position)
   );
 
@@ -396,15 +338,11 @@ module azeq_fft (
     .rst_n        (rst_n),
     .in_real      (stage7_real),
     .in_imag      (stage7_imag),
-    .in_valid     (stage7_valid),
-    .in_first     (stage7_first),
-    .in_burst     (stage7_burst),
+    .in_tag       (stage7_tag),
     .in_block     (stage7_position),
     .out_real     (out_real),
     .out_imag     (out_imag),
-    .out_valid    (out_valid),
-    .out_first    (out_first),
-    .out_burst    (out_burst),
+    .out_tag      (stage8_tag),
     .out_position (out_position)
   );
 
@@ -414,12 +352,26 @@ module azeq_fft (
     if (!rst_n) begin
       good_delay <= '0;
       line_good <= 1'b0;
+      line_burst <= 1'b0;
     end else begin
       good_delay <= {good_delay[15:0], good_end};
       line_good <= out_good;
+      line_burst <= out_burst;
     end
   end
 
   assign out_good = out_first ? good_delay[16] : line_good;
+
+  // tags of the output slot
+  assign out_valid = stage8_tag[1] | stage8_tag[0];
+  assign out_first = stage8_tag[1];
+
+  // The burst is held from the line's first bin, because the tag carries it only there.
+  // An empty slot keeps the previous line's burst, which the tap never reads.
+  assign out_burst = out_first ? stage8_tag[0] : line_burst;
+
+  // the swap reads the burst only together with the first bin
+  assign ahead_first = ahead_tag[1];
+  assign ahead_burst = ahead_tag[0];
 
 endmodule

@@ -10,15 +10,11 @@ module azeq_fft_stage #(
   input  logic                        rst_n,
   input  logic signed [IN_WIDTH-1:0]  in_real,
   input  logic signed [IN_WIDTH-1:0]  in_imag,
-  input  logic                        in_valid,
-  input  logic                        in_first,
-  input  logic                        in_burst,
+  input  logic [1:0]                  in_tag,
   input  logic [ROTATE:0]              in_block,
   output logic signed [OUT_WIDTH-1:0] out_real,
   output logic signed [OUT_WIDTH-1:0] out_imag,
-  output logic                        out_valid,
-  output logic                        out_first,
-  output logic                        out_burst,
+  output logic [1:0]                  out_tag,
   output logic [POSITION_WIDTH-1:0]   out_position
 );
 
@@ -27,9 +23,7 @@ module azeq_fft_stage #(
 
   logic [DEPTH-1:0][STORE_WIDTH-1:0] delay_real;
   logic [DEPTH-1:0][STORE_WIDTH-1:0] delay_imag;
-  logic [DEPTH-1:0]                  delay_valid;
-  logic [DEPTH-1:0]                  delay_first;
-  logic [DEPTH-1:0]                  delay_burst;
+  logic [DEPTH-1:0][1:0]             delay_tag;
   logic                              second;
   logic                              rotate;
   logic signed [OUT_WIDTH-1:0]       result_real;
@@ -64,21 +58,15 @@ module azeq_fft_stage #(
     if (!rst_n) begin
       delay_real <= '0;
       delay_imag <= '0;
-      delay_valid <= '0;
-      delay_first <= '0;
-      delay_burst <= '0;
+      delay_tag <= '0;
     end else begin
       delay_real[0] <= store_real;
       delay_imag[0] <= store_imag;
-      delay_valid[0] <= in_valid;
-      delay_first[0] <= in_first;
-      delay_burst[0] <= in_burst;
+      delay_tag[0] <= in_tag;
       for (int index = 1; index < DEPTH; index++) begin
         delay_real[index] <= delay_real[index-1];
         delay_imag[index] <= delay_imag[index-1];
-        delay_valid[index] <= delay_valid[index-1];
-        delay_first[index] <= delay_first[index-1];
-        delay_burst[index] <= delay_burst[index-1];
+        delay_tag[index] <= delay_tag[index-1];
       end
     end
   end
@@ -88,17 +76,13 @@ module azeq_fft_stage #(
     if (!rst_n) begin
       out_real <= '0;
       out_imag <= '0;
-      out_valid <= 1'b0;
-      out_first <= 1'b0;
-      out_burst <= 1'b0;
+      out_tag <= '0;
       out_position <= '0;
     end else begin
       out_real <= result_real;
       out_imag <= result_imag;
-      out_valid <= delay_valid[DEPTH-1];
-      out_first <= delay_first[DEPTH-1];
-      out_burst <= delay_burst[DEPTH-1];
-      out_position <= delay_first[DEPTH-1] ? '0 : out_position + POSITION_WIDTH'(1);
+      out_tag <= delay_tag[DEPTH-1];
+      out_position <= delay_tag[DEPTH-1][1] ? '0 : out_position + POSITION_WIDTH'(1);
     end
   end
 

@@ -10,9 +10,7 @@ module azeq_fft_stage_memory #(
   input  logic                        rst_n,
   input  logic signed [IN_WIDTH-1:0]  in_real,
   input  logic signed [IN_WIDTH-1:0]  in_imag,
-  input  logic                        in_valid,
-  input  logic                        in_first,
-  input  logic                        in_burst,
+  input  logic [1:0]                  in_tag,
   input  logic [ROTATE:0]              in_block,
   output logic [7:0]                  write_address,
   output logic [31:0]                 write_data,
@@ -20,15 +18,13 @@ module azeq_fft_stage_memory #(
   input  logic [31:0]                 read_data,
   output logic signed [OUT_WIDTH-1:0] out_real,
   output logic signed [OUT_WIDTH-1:0] out_imag,
-  output logic                        out_valid,
-  output logic                        out_first,
-  output logic                        out_burst,
+  output logic [1:0]                  out_tag,
   output logic [POSITION_WIDTH-1:0]   out_position
 );
 
   localparam int DEPTH = 2 ** (8 - STAGE);
   localparam int STORE_WIDTH = IN_WIDTH > OUT_WIDTH ? IN_WIDTH : OUT_WIDTH;
-  localparam int SPARE = 29 - 2 * STORE_WIDTH;
+  localparam int SPARE = 30 - 2 * STORE_WIDTH;
   localparam logic [7:0] LAST = 8'(DEPTH - 2);
 
   logic [31:0]                   captured;
@@ -102,24 +98,20 @@ module azeq_fft_stage_memory #(
   );
 
   // tags in the top bits of the word
-  assign write_data = {in_valid, in_first, in_burst, SPARE'(0), store_imag, store_real};
+  assign write_data = {in_tag, SPARE'(0), store_imag, store_real};
 
   // butterfly output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_real <= '0;
       out_imag <= '0;
-      out_valid <= 1'b0;
-      out_first <= 1'b0;
-      out_burst <= 1'b0;
+      out_tag <= '0;
       out_position <= '0;
     end else begin
       out_real <= result_real;
       out_imag <= result_imag;
-      out_valid <= word[31];
-      out_first <= word[30];
-      out_burst <= word[29];
-      out_position <= word[30] ? '0 : out_position + POSITION_WIDTH'(1);
+      out_tag <= word[31:30];
+      out_position <= word[31] ? '0 : out_position + POSITION_WIDTH'(1);
     end
   end
 

@@ -7,15 +7,11 @@ module azeq_twiddle #(
   input  logic                    rst_n,
   input  logic signed [WIDTH-1:0] in_real,
   input  logic signed [WIDTH-1:0] in_imag,
-  input  logic                    in_valid,
-  input  logic                    in_first,
-  input  logic                    in_burst,
+  input  logic [1:0]              in_tag,
   input  logic [9-2*PAIR:0]       in_position,
   output logic signed [WIDTH:0]   out_real,
   output logic signed [WIDTH:0]   out_imag,
-  output logic                    out_valid,
-  output logic                    out_first,
-  output logic                    out_burst,
+  output logic [1:0]              out_tag,
   output logic [POSITION_WIDTH-1:0] out_position
 );
 
@@ -49,16 +45,12 @@ module azeq_twiddle #(
   logic signed [15:0]           factor_real;
   logic signed [15:0]           factor_difference;
   logic signed [15:0]           factor_sum;
-  logic                         valid_1;
-  logic                         first_1;
-  logic                         burst_1;
+  logic [1:0]                   tag_1;
   logic signed [PART_WIDTH-1:0] part_real_high;
   logic signed [PART_WIDTH-1:0] part_imag_high;
   logic signed [PART_WIDTH-1:0] part_real_low;
   logic signed [PART_WIDTH-1:0] part_imag_low;
-  logic                         valid_2;
-  logic                         first_2;
-  logic                         burst_2;
+  logic [1:0]                   tag_2;
   logic signed [SUM_WIDTH-1:0]  sum_real;
   logic signed [SUM_WIDTH-1:0]  sum_imag;
 
@@ -99,9 +91,7 @@ module azeq_twiddle #(
       factor_real <= '0;
       factor_difference <= '0;
       factor_sum <= '0;
-      valid_1 <= 1'b0;
-      first_1 <= 1'b0;
-      burst_1 <= 1'b0;
+      tag_1 <= '0;
     end else begin
       data_real <= in_real;
       data_imag <= in_imag;
@@ -109,9 +99,7 @@ module azeq_twiddle #(
       factor_real <= twiddle_real;
       factor_difference <= twiddle_imag - twiddle_real;
       factor_sum <= twiddle_real + twiddle_imag;
-      valid_1 <= in_valid;
-      first_1 <= in_first;
-      burst_1 <= in_burst;
+      tag_1 <= in_tag;
     end
   end
 
@@ -123,17 +111,13 @@ module azeq_twiddle #(
       part_imag_high <= '0;
       part_real_low <= '0;
       part_imag_low <= '0;
-      valid_2 <= 1'b0;
-      first_2 <= 1'b0;
-      burst_2 <= 1'b0;
+      tag_2 <= '0;
     end else begin
       part_real_high <= high(data_sum, factor_real[15:8]) - high(DATA_WIDTH'(data_imag), factor_sum[15:8]);
       part_imag_high <= high(data_sum, factor_real[15:8]) + high(DATA_WIDTH'(data_real), factor_difference[15:8]);
       part_real_low <= low(data_sum, factor_real[7:0]) - low(DATA_WIDTH'(data_imag), factor_sum[7:0]);
       part_imag_low <= low(data_sum, factor_real[7:0]) + low(DATA_WIDTH'(data_real), factor_difference[7:0]);
-      valid_2 <= valid_1;
-      first_2 <= first_1;
-      burst_2 <= burst_1;
+      tag_2 <= tag_1;
     end
   end
 
@@ -145,17 +129,13 @@ module azeq_twiddle #(
     if (!rst_n) begin
       out_real <= '0;
       out_imag <= '0;
-      out_valid <= 1'b0;
-      out_first <= 1'b0;
-      out_burst <= 1'b0;
+      out_tag <= '0;
       out_position <= '0;
     end else begin
       out_real <= reduce(sum_real);
       out_imag <= reduce(sum_imag);
-      out_valid <= valid_2;
-      out_first <= first_2;
-      out_burst <= burst_2;
-      out_position <= first_2 ? '0 : out_position + POSITION_WIDTH'(1);
+      out_tag <= tag_2;
+      out_position <= tag_2[1] ? '0 : out_position + POSITION_WIDTH'(1);
     end
   end
 

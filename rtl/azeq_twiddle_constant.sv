@@ -3,15 +3,11 @@ module azeq_twiddle_constant (
   input  logic               rst_n,
   input  logic signed [15:0] in_real,
   input  logic signed [15:0] in_imag,
-  input  logic               in_valid,
-  input  logic               in_first,
-  input  logic               in_burst,
+  input  logic [1:0]         in_tag,
   input  logic [3:0]         in_position,
   output logic signed [16:0] out_real,
   output logic signed [16:0] out_imag,
-  output logic               out_valid,
-  output logic               out_first,
-  output logic               out_burst,
+  output logic [1:0]         out_tag,
   output logic [1:0]         out_position
 );
 
@@ -47,9 +43,7 @@ module azeq_twiddle_constant (
   logic               sixteenth;
   logic               eighth;
   logic               conjugate;
-  logic               valid_1;
-  logic               first_1;
-  logic               burst_1;
+  logic [1:0]         tag_1;
   logic signed [31:0] cosine_real;
   logic signed [31:0] cosine_imag;
   logic signed [31:0] sine_real;
@@ -58,9 +52,7 @@ module azeq_twiddle_constant (
   logic signed [31:0] sum_imag;
   logic signed [16:0] product_real;
   logic signed [16:0] product_imag;
-  logic               valid_2;
-  logic               first_2;
-  logic               burst_2;
+  logic [1:0]         tag_2;
 
   azeq_twiddle_turns u_turns (
     .position (in_position),
@@ -95,9 +87,7 @@ module azeq_twiddle_constant (
       sixteenth <= 1'b0;
       eighth <= 1'b0;
       conjugate <= 1'b0;
-      valid_1 <= 1'b0;
-      first_1 <= 1'b0;
-      burst_1 <= 1'b0;
+      tag_1 <= '0;
     end else begin
       if (factor == 2'd3) begin
         data_real <= 18'(turned_real) + 18'(turned_imag);
@@ -109,9 +99,7 @@ module azeq_twiddle_constant (
       sixteenth <= factor == 2'd1 || factor == 2'd2;
       eighth <= factor == 2'd3;
       conjugate <= factor == 2'd2;
-      valid_1 <= in_valid;
-      first_1 <= in_first;
-      burst_1 <= in_burst;
+      tag_1 <= in_tag;
     end
   end
 
@@ -129,15 +117,11 @@ module azeq_twiddle_constant (
     if (!rst_n) begin
       product_real <= '0;
       product_imag <= '0;
-      valid_2 <= 1'b0;
-      first_2 <= 1'b0;
-      burst_2 <= 1'b0;
+      tag_2 <= '0;
     end else begin
       product_real <= 17'(sum_real >>> 14);
       product_imag <= 17'(sum_imag >>> 14);
-      valid_2 <= valid_1;
-      first_2 <= first_1;
-      burst_2 <= burst_1;
+      tag_2 <= tag_1;
     end
   end
 
@@ -146,17 +130,13 @@ module azeq_twiddle_constant (
     if (!rst_n) begin
       out_real <= '0;
       out_imag <= '0;
-      out_valid <= 1'b0;
-      out_first <= 1'b0;
-      out_burst <= 1'b0;
+      out_tag <= '0;
       out_position <= '0;
     end else begin
       out_real <= product_real;
       out_imag <= product_imag;
-      out_valid <= valid_2;
-      out_first <= first_2;
-      out_burst <= burst_2;
-      out_position <= first_2 ? '0 : out_position + 2'd1;
+      out_tag <= tag_2;
+      out_position <= tag_2[1] ? '0 : out_position + 2'd1;
     end
   end
 
