@@ -258,3 +258,80 @@ since the work folder has no ``../shared/lock``. The top's gate-level runs
 were not repeated, since the top's netlist keeps the partition as a black
 box. The floorplan section of the specification still gives the cell
 figures of release 1.1.
+
+Two-bit slot tags
+-----------------
+
+Every slot of the FFT carried three tag bits (valid, first, burst) through
+every delay and multiplier register. The burst flag is read in two places
+only: by the parameter swap at the output of stage 5, as first and burst, and
+by the tap at the FFT output, as burst on valid slots. The tags are a pure
+delay of the framing's tags, since every tag register copies the one ahead of
+it or is zero (reset, or a macro word not yet written). In the framing, first
+implies valid, and a valid slot that is not first carries the burst of the
+last first slot. The tag is now two bits, first and, on a first slot, the
+burst flag, else the valid bit (see the FFT section of the specification).
+Since the encoding maps zero to zero and commutes with each copy, every tag
+register holds the encoding of the three bits that it held before. One
+register at the FFT output, ``u_fft.line_burst``, holds the burst of the last
+first slot for the tap, and the framing's ``burst_line`` goes.
+
+The change removes 63 tag bits of the stage 3 to 8 delays, one tag bit of
+each of the 8 butterfly output registers, 9 of the twiddle multipliers, the
+burst bit of both capture registers at the macro pins and the framing's
+``burst_line``, and adds ``line_burst``: 82 registers fewer. The latency,
+the macro words' data bits and every unit's register stages stay as they
+were. From ``build/azeq_chan/synth/results.txt``::
+
+  016240b:  cells 28808   registers 4190   area 634121.236
+  tags:     cells 28779   registers 4108   area 630703.285
+
+============================== ========== ========== ==========
+figure                         before     after      change
+============================== ========== ========== ==========
+flat standard cells (um²)      441,588    438,170    -3,418
+flat registers                 4,190      4,108      -82
+flat cells                     28,808     28,779     -29
+flat slack by the layout       +0.004     +0.03
+estimate (ns)
+butterflies and delays, kept   164,368    161,279    -3,089
+(um²)
+line framing, kept (um²)       1,745      1,649      -96
+twiddle multipliers, kept      128,960    128,828    -132
+(um²)
+kept standard cells (um²)      444,428    441,406    -3,022
+============================== ========== ========== ==========
+
+Against release 1.1 (489,029 um²) the flat partition now holds 50,859 um²
+(10.4%) less. The latest path of the flat run moved to the tap, from
+``tap_shift[0]`` to ``u_tap.tap_data[6]``. The kept run still meets the clock
+with 0.004 ns to spare, its latest path in the coefficient CORDIC. The other
+units of the kept run moved by up to 387 um² (the CORDIC) with unchanged RTL.
+
+The partition's six bench runs and the top's twelve passed. Mutants of the
+partition catch 28 of 30 and 20 of 20, with the same survivors as at 016240b
+(``u_stage7.out_position[1]`` and the reset of ``u_coef.y_first``). Mutants
+of the top catch 28 of 30 and 20 of 20. Its survivors are the lost reset of
+``u_chan3.u_coef.negative_real``, listed above, and the lost reset of
+``u_fit.u_cross_sum.sum_imag``. The latter sits in the fit engine, which this
+change does not touch, and the partition's outputs are the same as before, so
+its verdict does not rest on the tags. The likely reason is that the sum is
+cleared ahead of every fit, but this was not proved, and the draw was not
+compared with that of 016240b.
+
+The bench was seen to fail on a copy whose FFT sends the burst only on the
+first bin (``out_burst = out_first & stage8_tag[0]``): every run failed, for
+example ``case=chan_swap cycle=287 tap_first is 0, expected 1``.
+
+The unit equivalence of ``equiv/chan/run.py`` now fails for both twiddle
+units, because their tag ports changed (``port in_tag of the candidate is no
+port of the golden``), and ``equiv/chan/units.json`` was not changed. By
+hand, the units of 86d2c3d, wrapped so that the valid bit is tag bit 0, first
+is tag bit 1, burst is 0 and the output tag is (first, valid), were proved
+equal to both new units with the same checker. With the output tag of the
+wrapper swapped the check reported a difference at ``out_tag[0]``. The
+wrapper is not in the project.
+
+No layout, gate-level simulation, coverage or flat equivalence was run on
+this change. ``tests/cases/README.rst`` still names ``u_stage8.delay_valid``,
+whose register is now ``u_stage8.delay_tag``.
