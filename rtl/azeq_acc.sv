@@ -205,25 +205,13 @@ module azeq_acc (
     end
   end
 
-  // stage flags
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      sample_valid_q <= 1'b0;
-      sample_first_q <= 1'b0;
-      term_valid_q   <= 1'b0;
-      term_first_q   <= 1'b0;
-    end else begin
-      sample_valid_q <= tap_accumulate;
-      sample_first_q <= first_line;
-      term_valid_q   <= sample_valid_q;
-      term_first_q   <= sample_first_q;
-    end
-  end
-
   // sums
-  // The sum goes straight to the write port, which takes its data late in the cycle.
   logic [159:0] capture_q;
   logic [152:0] sum;
+  logic [152:0] sum_q;
+  logic [7:0]   write_bin_q;
+  logic         write_valid_q;
+  logic         sum_clk;
 
   always_comb begin
     sum = capture_q[152:0];
@@ -235,6 +223,42 @@ module azeq_acc (
       sum[44*channel-22 +: 22] = sum[44*channel-22 +: 22] + 22'(term_imag_q[channel]);
     end
     sum[132 +: 21] = sum[132 +: 21] + 21'(term_power_q);
+  end
+
+  // The sum is registered before the write port: hold repair pads the port's data pins, which
+  // put 1.6 ns of delay cells behind an unregistered sum and missed setup at sign-off.
+  azeq_clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (term_valid_q || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_bin_q <= '0;
+      sum_q       <= '0;
+    end else begin
+      write_bin_q <= term_bin_q;
+      sum_q       <= sum;
+    end
+  end
+
+  // stage flags
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_valid_q <= 1'b0;
+      sample_first_q <= 1'b0;
+      term_valid_q   <= 1'b0;
+      term_first_q   <= 1'b0;
+      write_valid_q  <= 1'b0;
+    end else begin
+      sample_valid_q <= tap_accumulate;
+      sample_first_q <= first_line;
+      term_valid_q   <= sample_valid_q;
+      term_first_q   <= sample_first_q;
+      write_valid_q  <= term_valid_q;
+    end
   end
 
   // bank ports
@@ -252,8 +276,8 @@ module azeq_acc (
   assign test_off     = !scan_en && !test_mode;
   assign read_enable  = (fit_busy ? fit_read_enable : bank_read) && test_off;
   assign read_address = fit_busy ? fit_read_address : tap_bin_q[0];
-  assign write_enable = term_valid_q && test_off;
-  assign write_data   = {7'd0, sum};
+  assign write_enable = write_valid_q && test_off;
+  assign write_data   = {7'd0, sum_q};
 
   azeq_sram_2p256x32 u_bank0 (
     .clk     (core_clk),
@@ -261,7 +285,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[31:0]),
     .wr_en   (write_enable),
-    .wr_addr (term_bin_q),
+    .wr_addr (write_bin_q),
     .wr_data (write_data[31:0])
   );
 
@@ -271,7 +295,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[63:32]),
     .wr_en   (write_enable),
-    .wr_addr (term_bin_q),
+    .wr_addr (write_bin_q),
     .wr_data (write_data[63:32])
   );
 
@@ -281,7 +305,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[95:64]),
     .wr_en   (write_enable),
-    .wr_addr (term_bin_q),
+    .wr_addr (write_bin_q),
     .wr_data (write_data[95:64])
   );
 
@@ -291,7 +315,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[127:96]),
     .wr_en   (write_enable),
-    .wr_addr (term_bin_q),
+    .wr_addr (write_bin_q),
     .wr_data (write_data[127:96])
   );
 
@@ -301,7 +325,7 @@ module azeq_acc (
     .rd_addr (read_address),
     .rd_data (bank_data[159:128]),
     .wr_en   (write_enable),
-    .wr_addr (term_bin_q),
+    .wr_addr (write_bin_q),
     .wr_data (write_data[159:128])
   );
 
@@ -333,6 +357,6 @@ module azeq_acc (
 
   // a write never meets a read of the same word
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    write_enable && read_enable |-> term_bin_q != read_address);
+    write_enable && read_enable |-> write_bin_q != read_address);
 
 endmodule
