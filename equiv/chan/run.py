@@ -40,13 +40,20 @@ def run_unit(name, unit, work, candidate_root):
         return subprocess.run(["git", "-C", str(ROOT), "show", f"{baseline}:{path}"],
                               check=True, capture_output=True).stdout
 
+    # A unit whose ports changed later is proved at the commit of the change.
+    candidate_commit = unit["candidate"].get("commit")
+
     def from_candidate(path):
+        if candidate_commit:
+            return subprocess.run(["git", "-C", str(ROOT), "show", f"{candidate_commit}:{path}"],
+                                  check=True, capture_output=True).stdout
         return (candidate_root / path).read_bytes()
 
     (folder / "golden.f").write_text(file_list(unit["golden"], folder / "golden", from_baseline))
     (folder / "candidate.f").write_text(file_list(unit["candidate"], folder / "candidate", from_candidate))
     command = [str(checker()), str(folder), unit["clock"], unit["golden"]["top"], unit["candidate"]["top"]]
-    print(f"== {name}: {unit['golden']['top']} of {baseline} against {unit['candidate']['top']}", flush=True)
+    where = f" of {candidate_commit}" if candidate_commit else ""
+    print(f"== {name}: {unit['golden']['top']} of {baseline} against {unit['candidate']['top']}{where}", flush=True)
     return subprocess.run(command, cwd=ROOT).returncode
 
 
