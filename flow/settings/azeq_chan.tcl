@@ -2,11 +2,11 @@ set partitions {}
 
 # floorplan
 # The top is 4 h + 170 um high (south and north margins, three channels) and 170 um plus the
-# partition and column widths wide. The partition takes 753,900 um2 at 0.53 over its core
-# height and the column 1,033,000 um2 at 0.52 over the top's. At h = 520 um these are 2,772 um
-# and 887 um, so the top is 3,831 x 2,250 um (1.70:1). A row more or less moves it by 0.01.
+# partition and column widths wide. The partition takes 690,300 um2 at 0.53 over its core
+# height and the column 952,600 um2 at 0.52 over the top's. At h = 498 um these are 2,656 um
+# and 851 um, so the top is 3,679 x 2,162 um (1.70:1). A row more or less moves it by 0.01.
 set target_utilization 0.53
-set die_height 520.0
+set die_height 498.0
 set core_margin 2.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
