@@ -554,7 +554,9 @@ proc buffer_far_loads {inst} {
   while {[$block findInst ${name}$number] ne "NULL" || [$block findNet ${name}$number] ne "NULL"} {
     incr number
   }
-  return [insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $pins \
+  # an inverter's far loads get a buffer of its size, which keeps their polarity
+  set cell [regsub {^sg13g2_inv_} [[$inst getMaster] getName] sg13g2_buf_]
+  return [insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [expr {($driver_x + $middle_x) / 2.0 / $dbu}] [expr {($driver_y + $middle_y) / 2.0 / $dbu}]] \
     -buffer_name ${name}$number -net_name ${name}$number]
 }
