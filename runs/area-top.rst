@@ -120,14 +120,28 @@ commit  all modules (26 of 30 due)  control logic (14 of 20 due)
 ======= =========================== =============================
 bd21585 29 of 30                    20 of 20
 bb52c7f 29 of 30                    20 of 20
+3ba78ef 29 of 30                    19 of 20
+2e2cf2f 29 of 30                    20 of 20
+13e0f86 29 of 30                    19 of 20
+602a302 29 of 30                    20 of 20
+c112800 29 of 30                    20 of 20
 fe85922 30 of 30                    20 of 20
+77fb5c2 30 of 30                    20 of 20
 1133c3c 30 of 30                    20 of 20
 5c422d4 30 of 30                    20 of 20
+2888002 30 of 30                    20 of 20
 ======= =========================== =============================
 
-The survivor of release 1.1 and bb52c7f is the lost reset of
-``u_fit.u_cross_sum.sum_imag``, which every pass clears before it is read. The
-draw of fe85922 no longer takes it. On 1133c3c and 5c422d4 the mutant proof
+The survivor of release 1.1 and of the commits up to c112800 is the lost reset
+of ``u_fit.u_cross_sum.sum_imag``, which every pass clears before it is read.
+The draw of fe85922 no longer takes it. The control survivor of 3ba78ef and
+13e0f86 is the divider's done with ``running`` stuck at 1 in
+``running && (step == 5'd17)``, in a divider that neither commit touched.
+The proof of release 1.1 and of 2e2cf2f shows that it changes no output, since
+the solver reads done only while it waits for a division, which ends at the
+first done, and a new division clears it at its start. In the runs of 3ba78ef and 13e0f86
+that proof did not finish in its time, and no test can take the mutant. It
+stays listed here as a miss. On 1133c3c, 5c422d4 and 2888002 the mutant proof
 found that the ``!start`` term of the divider's shift changes no output, since
 a divide never starts while one runs.
 
@@ -141,6 +155,31 @@ kit's cell and SRAM models, from unknown values, and passed all of them::
 
   CHAN=$(python3 -c 'import json;print(" ".join(json.load(open("designs/azeq_chan.json"))["files"]))')
   make bench CASE=workload TOP_RTL="rtl/azeq_cfg_pkg.sv $CHAN build/azeq_top/gates/netlist-5c422d4.v"
+
+Seven assertions in the RTL (commit 2888002) check what the shared registers
+rely on, in every bench run: the solver holds the multiplier, its length and
+signs from start to done and never divides during a product; channel 3's
+result holds through the commit cycles; the configuration changes only in a
+cycle with a publish request; a bin holds in the capture registers for its
+second cycle; nothing is issued between the two moment products of a bin; and
+an accumulator write never meets a read of its own word. Each was seen to fail
+once on the bench with a fault put into the RTL for the purpose and taken out
+again:
+
+=================================== ===============================================
+assertion                           fault that made it fail
+=================================== ===============================================
+held operands                       DET_FIRST's length 24 in the start cycle, then 25
+no division during a product        a divide start also in SLOPE_SECOND
+channel 3's result                  the fitted flag inverted in the commit cycles
+configuration only with a request   the publish request without cfg_loaded
+bin held for its second cycle       bank reads in every cycle of the cross passes
+nothing between the moment products moment_first also one cycle after itself
+write never meets a read            the accumulator's read address from term_bin_q
+=================================== ===============================================
+
+The synthesis of 2888002 is that of 5c422d4 (886,828 um² with the SRAMs), and
+``make coverage-top`` gives the same figures.
 
 The CORDIC and the cross sums kept their registers, and ``equiv/top/prove.sh``
 proves each equal to its release RTL, register by register: the CORDIC with
@@ -208,7 +247,4 @@ is revised.
 
 Sign-off's gate-level check could not run in this build folder, since it
 needs the partition's abstract views from the layout flow. The lock check had
-no lock to compare. Mutants ran on the five commits above only; the others
-ran ``make check-top`` alone. The multiply-accumulate relies on the solver
-holding the multiplier, its length and signs from start to done, which the
-benches cover but no assertion checks.
+no lock to compare.
