@@ -52,8 +52,10 @@ if {[llength $reset_loads] > 0} {
   puts "partition resets: branch at [[$driver getInst] getName]"
 }
 
-source flow/tie_groups.tcl
-group_macro_ties $tie_group_pins $tie_group_span
+if {$tie_group_pins > 0} {
+  source flow/tie_groups.tcl
+  group_macro_ties $tie_group_pins $tie_group_span
+}
 
 # scan_en is held at 0 in function, which would leave its net unbuffered: free it for the repair
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # The synthesized netlist ties every constant SRAM pin to one cell, and the repair then gives each
 # pin a tie cell of its own (about 250 an SRAM). Pins of one value that lie close along the macro's
-# edge share a tie cell here instead, placed under them, and the repairs leave these nets alone.
+# edge share a tie cell here instead, placed beside them, and the repairs leave these nets alone.
 # Partition pins keep the repair's ties, since antenna diodes join their nets later.
 proc output_term {inst} {
   return [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
@@ -79,7 +79,7 @@ proc group_macro_ties {max_pins max_span} {
       lassign $pin term value
       lappend drivers [[[lindex [lmap other [[$term getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0] getInst] getName]
       lassign [$term getAvgXY] found x y
-      dict lappend by_macro [list [[$term getInst] getName] $value] [list [expr {$x / double($dbu)}] $term]
+      dict lappend by_macro [list [[$term getInst] getName] $value] [list [expr {$x / double($dbu)}] $term $y]
       $term disconnect
     }
   }
@@ -95,11 +95,19 @@ proc group_macro_ties {max_pins max_span} {
     lassign $key macro_name value
     set master [dict get $masters $value]
     set box [[$block findInst $macro_name] getBBox]
+
+    # the tie cells stand on the side of the pins, which a flipped macro has at its top
+    lassign [lindex $pins 0] x term y
+    if {$y > ([$box yMin] + [$box yMax]) / 2} {
+      set tie_y [$box yMax]
+    } else {
+      set tie_y [expr {[$box yMin] - [$master getHeight]}]
+    }
     set groups {}
     set group {}
     set start 0.0
     foreach pin [lsort -real -index 0 $pins] {
-      lassign $pin x term
+      lassign $pin x
       if {[llength $group] == $max_pins || ([llength $group] > 0 && $x - $start > $max_span)} {
         lappend groups $group
         set group {}
@@ -124,7 +132,7 @@ proc group_macro_ties {max_pins max_span} {
         $term connect $group_net
         set sum [expr {$sum + $x}]
       }
-      $cell setLocation [expr {round($sum / [llength $group] * $dbu)}] [expr {[$box yMin] - [$master getHeight]}]
+      $cell setLocation [expr {round($sum / [llength $group] * $dbu)}] $tie_y
       $cell setPlacementStatus PLACED
       set_dont_touch [list $name ${name}_net]
       incr created

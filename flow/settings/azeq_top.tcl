@@ -40,6 +40,10 @@ set bank_band 60.0
 set bank_group_gap 40.0
 set macro_halo_x 10.0
 set macro_halo_y 15.0
+# The banks' constant pins keep a tie cell each: shared ties on the pins that face a logic band
+# broke Metal2 spacing at the pin edge of u_bank2 (M2.b, 3 to 16 markers in sign-off's DRC)
+# where the router saw none.
+set tie_group_pins 0
 
 # power grid
 set grid_pin_layers TopMetal2

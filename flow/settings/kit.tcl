@@ -46,8 +46,8 @@ set scan_twins {
 set repair_slew_margin 25
 set repair_cap_margin 20
 
-# Constant SRAM pins share tie cells along the macro edge, up to the fanout limit of 8 within
-# 40 um (the seven constant pins of one bit column lie within 15 um, the next column 17.7 um on).
+# Constant SRAM pins share tie cells along the macro edge, where a level's settings keep this on,
+# up to the fanout limit of 8 within 40 um (the seven constant pins of one bit column lie within 15 um, the next column 17.7 um on).
 set tie_group_pins 8
 set tie_group_span 40.0
 
