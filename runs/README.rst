@@ -84,6 +84,36 @@ release-top-2           1f3f598 sign-off, release   azeq_top  +0.108 0      +0.0
 signoff-clean-3         1f3f598 sign-off, PASS      both      +0.108 0      +0.053   n/a      0   n/a
 ci-dry-run-1            fb14845 CI, PASS            both      n/a    n/a    n/a      n/a      n/a n/a
 ci-dry-run-2            276bb0f CI, PASS            both      n/a    n/a    n/a      n/a      n/a n/a
+synth-high              bd21585 synthesis           azeq_chan +0.02  0      n/a      n/a      n/a 489,029
+synth-high              bd21585 synthesis           azeq_top  +0.01  0      n/a      n/a      n/a 473,092
+drc-extra-1             5b14b71 DRC, extra rules    azeq_top  n/a    n/a    n/a      n/a      0   n/a
+route-5a                61020b7 GDS                 azeq_chan +0.281 0      +0.066   n/a      0   600,292
+route-5a                61020b7 GDS                 azeq_top  +0.032 0      +0.057   n/a      0   644,430
+trial-fanout-trees      61020b7 placement           azeq_chan +0.226 0      n/a      n/a      n/a 591,239
+trial-spend-slack       61020b7 GDS                 azeq_chan +0.052 0      +0.035   n/a      0   596,618
+trial-spend-slack       61020b7 ECO, FAIL           azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-hold-0.05         0dd6f57 GDS                 azeq_top  +0.033 0      +0.051   n/a      0   643,758
+integ-1                 2ed6aa0 GDS                 azeq_chan +0.214 0      +0.026   n/a      0   544,960
+integ-1                 2ed6aa0 slack only, FAIL    azeq_top  -0.090 -1.166 +0.041   n/a      n/a 551,360
+trial-part-1            2ed6aa0 GDS                 azeq_chan +0.313 0      +0.058   n/a      0   543,774
+trial-part-2            2ed6aa0 GDS                 azeq_chan +0.254 0      +0.025   n/a      0   543,494
+trial-part-3            2ed6aa0 GDS                 azeq_chan +0.288 0      +0.057   n/a      0   542,879
+trial-part-4            2ed6aa0 GDS                 azeq_chan +0.166 0      +0.037   n/a      0   544,993
+trial-part-5            2ed6aa0 GDS                 azeq_chan +0.271 0      +0.033   n/a      0   544,955
+trial-top-1             2ed6aa0 slack only          azeq_top  +0.211 0      +0.003   n/a      n/a 565,779
+trial-top-2             2ed6aa0 GDS                 azeq_top  +0.132 0      +0.052   n/a      0   551,376
+trial-top-3             2ed6aa0 slack only, FAIL    azeq_top  +0.279 0      +0.050   n/a      n/a 596,981
+route-5                 c715dcb ECO, FAIL           azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+route-5b                26273fe GDS                 azeq_chan +0.253 0      +0.070   n/a      0   536,948
+route-5b                26273fe GDS                 azeq_top  +0.267 0      +0.045   n/a      0   565,939
+sign-off-chan-8a        72b55f7 sign-off, PASS      azeq_chan +0.185 0      +0.039   n/a      0   536,948
+sign-off-top-10a        72b55f7 sign-off, FAIL      azeq_top  +0.225 0      +0.056   n/a      3   565,940
+trial-tie-side          72b55f7 slack and DRC, FAIL azeq_top  +0.007 0      +0.033   n/a      16  570,079
+route-5d                feea6eb GDS                 azeq_chan +0.253 0      +0.070   n/a      0   536,948
+route-5d                feea6eb GDS                 azeq_top  +0.211 0      +0.053   n/a      0   580,534
+sign-off-chan-8         1299e7e sign-off, PASS      azeq_chan +0.185 0      +0.039   n/a      0   536,948
+sign-off-top-10         1299e7e sign-off, PASS      azeq_top  +0.161 0      +0.062   n/a      0   580,534
+checks-5                1299e7e own checks, PASS    both      +0.009 0      +0.040   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -105,6 +135,15 @@ Records
   and the clock reserve trials (runs route-4c, trial-gather to trial-far-buffer).
 * ``route-2.rst``: second routing, with the fixes that the first sign-off runs
   and the project's checks called for (runs route-2a to route-2i).
+* ``area-1.rst``: release 1.2, synthesis effort, shared SRAM ties, the data
+  transition target, the layout's overhead and the extra DRC rules on the
+  top (runs synth-high, route-5a, trial-fanout-trees to trial-hold-0.05,
+  drc-extra-1).
+* ``area-partition.rst`` and ``area-top.rst``: release 1.2, the RTL changes
+  of each level with their areas, tests, mutants and unit equivalence.
+* ``route-5.rst``: release 1.2, integration, the top's sum register, the
+  outline, the partition trials, the SRAM ties at the top and the result
+  (runs integ-1 to route-5d).
 * ``signoff.rst``: the whole sign-off runs of both levels, with report
   excerpts; ``signoff.csv`` holds the figures that the sign-off command
   recorded (written by ``signoff run ... --record``).

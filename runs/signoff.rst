@@ -522,3 +522,60 @@ ci-dry-run-1 and ci-dry-run-2
 ``14 passed, 0 failed`` in 13 minutes 14 seconds. The same on 276bb0f
 (ci-dry-run-2), after the release runs' records: 14 passed in 13 minutes
 48 seconds.
+
+sign-off-chan-8a and sign-off-top-10a
+-------------------------------------
+
+Both levels with ``--record`` on commit 72b55f7, the first layout of release
+1.2 (route-5b). The partition passed, at 536,948 um² of standard cells::
+
+  PASS  goals        2 of 2 items passed
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+
+The top failed DRC at the pin edge of a flipped bank, where the router's check
+saw nothing (route-5 record), and passed everything else, its goals
+included::
+
+  FAIL  drc          3 of 4 items passed
+        fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (2853.27, 1119.12) in azeq_top, (2994.07, 1119.14) in azeq_top, (3356.31, 1119.12) in azeq_top
+  SIGNOFF FAIL azeq_top (not signed off): 30 passed; failed: drc; not applicable: frozen, faults, record
+
+The figures that this run recorded were taken back, and the next runs
+recorded them afresh.
+
+sign-off-chan-8, sign-off-top-10 and checks-5
+---------------------------------------------
+
+``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` on commit 1299e7e,
+the layout of feea6eb with its hand-off views (route-5d), in 26 minutes::
+
+  PASS  goals        2 of 2 items passed
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+  PASS  goals        6 of 6 items passed
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, faults, record
+  flat timing: PASS
+  partition channels: PASS
+
+============================== ============= ============= =============
+figure                         ``azeq_chan`` ``azeq_top``  release 1.1
+============================== ============= ============= =============
+standard-cell area (um²)       536,948       580,534       604,914, 658,620
+setup, slow (ns)               +0.185        +0.161        +0.136, +0.108
+hold, fast (ns)                +0.039        +0.062        +0.082, +0.053
+data transition, slow (ns)     0.659         0.694         0.630, 0.709
+static IR drop                 0.10%         0.39%         0.13%, 0.31%
+workload power, typical (mW)   75.4          351.0         81.1, 379.4
+mutants, all and control       27/30, 20/20  29/30, 20/20  same
+============================== ============= ============= =============
+
+The flat check on sign-off's extraction (checks-5)::
+
+  func   slow      0.009      0.000     0.203      0.000     2.905     0.415     0.335  PASS
+  func   fast      2.007      0.000     0.040      0.000     1.394     0.299     0.235  PASS
+    core_clk azeq_chan 0.264 ns  u_chan1/clkbuf_leaf_5_core_clk_root7023/A
+    core_clk azeq_top  0.335 ns  clkbuf_4_3__f__00661_/A
+    ring_clk azeq_top  0.173 ns  clkbuf_0__00666_/A
+
+Scan shift through the 5 and 26 chains and the reset check passed. The flat
+setup path is the output port ``out2_tdata[31]``, counted from the flat mean
+clock arrival, which the top's own sign-off reads at +0.342 ns.
