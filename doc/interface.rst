@@ -213,7 +213,7 @@ macro delay line, read and write ports      never the same word in one cycle (re
 accumulator read-modify-write against the   the engine reads only after the burst ends, and a
 fit engine's reads                          burst that starts while the engine runs is not
                                             accumulated, so they never meet
-accumulator read against its own write of   the write of a bin lands 2 cycles after its
+accumulator read against its own write of   the write of a bin lands 3 to 4 cycles after its
 the same bin                                read, and the bin returns only a line later
 prm_load against the burst-boundary swap    a set captured before the coefficient pipeline
                                             starts bin 0 of a line with count 0 is used for that

@@ -390,7 +390,7 @@ Accumulation starts at a channel-0 tap with tap_first set and tap_bin = 0
 that finds the fit engine idle and fitting enabled. The burst then has 64
 lines, counted by channel 0's tap_last. For each channel-0 tap the bank word
 of bin tap_bin is read (port A), the products are added, and the sum is
-written back (port B) two cycles later. The first line of the burst
+written back (port B) three to four cycles later. The first line of the burst
 writes the products without adding, so no clearing pass is needed. Because
 one bin returns only once per line, the two ports never meet on one word.
 
@@ -402,13 +402,13 @@ cycle registers that hold the tap        function
 ===== ================================= =========================================
 0     tap registers                     bank read of tap_bin issued, taps checked
 1     sample registers (64 bits)        the bank word leaves the macros
-2     term and capture registers        cross terms and power, bank word, sum
-                                        written to port B
+2     term and capture registers        cross terms and power, bank word
+3     sum registers                     sum written to port B
 ===== ================================= =========================================
 
-The sum is formed from the term and capture registers and goes to the write
-data pins without a register of its own, since the macro's setup on its write
-data is negative (about -0.9 ns at the slow corner).
+The sum has a register of its own before the write port. Hold repair pads the
+macros' data pins, and behind an unregistered sum those delay cells made the
+write data late.
 
 For tap values x_k = (a_k, b_k):
 C_k += (a_k·a_0 + b_k·b_0) + j(b_k·a_0 - a_k·b_0) and P += a_0² + b_0².
@@ -436,7 +436,7 @@ cycles where channel 0's tap_valid is set; tap_error counts with its own
 channel's tap_valid. The engine counts as idle when it is neither busy nor
 being started. The accumulator starts the engine with a one-cycle pulse in
 the cycle after the top's tap register holds channel 0's 64th tap_last, and
-the last write of the burst lands in the cycle after that pulse, before the
+the last write of the burst lands two cycles after that pulse, before the
 engine's first read of the bins concerned. Both bank ports are disabled while
 scan_en or test_mode is 1. A burst that starts
 while the engine runs is not accumulated, so the banks never change under the
@@ -619,10 +619,10 @@ or ring access in the first cycle after a reset ends is taken normally.
 Floorplan
 ---------
 
-The top is a rectangle of 3,831.36 x 2,250 um (1.70:1). The four partitions
-(2,772 x 520 um each) are stacked from south (``u_chan0``) to north
+The top is a rectangle of 3,679.20 x 2,162 um (1.70:1). The four partitions
+(2,655.84 x 498 um each) are stacked from south (``u_chan0``) to north
 (``u_chan3``) against the west side, with plain channels of 30 um between
-them. East of a 110 um gap, the column (about 900 um wide) holds the five
+them. East of a 110 um gap, the column (about 850 um wide) holds the five
 banks, the accumulator registers, the fit engine, the output registers of
 each channel at the height of its partition's output pins, the ring and its
 crossings at its south end, and the core reset synchronizer at mid-height of
@@ -630,23 +630,25 @@ the partition stack on its west edge, so that the partitions' reset pins lie
 within about 1.2 mm of it. A margin of 40 um on the west and south sides
 carries the clock trunks, port buffers and input buffers.
 
-The outline follows from the measured area. The planned size is corrected
-to the synthesized one: about 33,400 cells for the partition and 31,600 for
-the top's own logic, so about 65,000 unique cells and 165,000 with the
-partition placed four times. Placement and routing add port, clock, repair and
-hold buffers, ties and antenna diodes, and the routed design holds about
-198,500 cells beside the 13 SRAMs, about twice the first estimate (19,000,
-15,000 and 91,000). The unit sizes are in the size record of the run records.
+The outline follows from the synthesized area. The partition holds about
+28,800 cells and the top's own logic about 27,300, so about 56,100 unique
+cells and 142,400 with the partition placed four times. Placement and routing
+add port, clock, repair and hold buffers, ties and antenna diodes, and the
+routed design holds about 171,300 cells beside the 13 SRAMs, against the first
+estimate of 19,000, 15,000 and 91,000. Release 1.1 held 33,400 and 31,600
+synthesized and 198,500 routed cells. The unit sizes are in the run records
+(size and area records).
 
 The FFT word width does not set this size. In the partition the three twiddle
-multipliers with their ROMs (14,900 cells), the coefficient CORDIC (5,900) and
-the correction multiply (5,600) hold about 78% of the cells, against about
-6,600 for the butterflies and delays. A width of 14 bits saved only 7% of the
-cells, cost about 12 dB of noise at the FFT output and lost the single-tone
-skip of the fit, so W stays at 16. At the top the fit engine (about 22,700
-cells) and the accumulator (about 6,500) hold most of the logic.
+multipliers with their tables (11,600 cells), the coefficient CORDIC (4,900)
+and the correction multiply (5,300) hold about 75% of the cells, against
+about 6,600 for the butterflies and delays, whose flip-flops hold most of
+their area. A width of 14 bits saved only 7% of the cells of release 1.0,
+cost about 12 dB of noise at the FFT output and lost the single-tone skip of
+the fit, so W stays at 16. At the top the fit engine (about 20,100 cells) and
+the accumulator (about 5,200) hold most of the logic.
 
-At 53% the partition's core is 1.44 mm², and a height of 520 um is the one at
+At 53% the partition's core is 1.30 mm², and a height of 498 um is the one at
 which the top, with its column at 52%, comes out at 1.70:1. The outline is
 fixed at RTL freeze and is a sign-off goal of both levels.
 
