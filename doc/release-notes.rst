@@ -1,6 +1,117 @@
 Rosefinch-AZEQ release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds its hand-off manifest. It hands over the same function as release
+1.1, every output bit and cycle unchanged, in 11.2% less standard-cell area in
+the partition and 11.9% less at the top, on an outline that the starting
+utilizations give. The sign-off command passes at both levels on whole
+recorded runs of commit 1299e7e, whose layout is that of commit feea6eb
+(sign-off-chan-8, sign-off-top-10), and with ``--release`` on a clean clone
+of the release commit (release-chan-3, release-top-3). The project's own
+checks pass on the same layout (checks-5).
+
+Changes from release 1.1, each for the reason given:
+
+* The partition's RTL carries fewer registers and less logic for the same
+  arithmetic. The third twiddle multiplier, which sees only seven twiddles,
+  turns the sample by quarter turns and multiplies by constants; the first two
+  take their tables in the first quadrant; the coefficient path and the
+  correction keep their registers at the widths of their ranges; the FFT's
+  slot tags travel in two bits (area-partition record). Flat synthesis fell
+  from 489,029 to 438,170 um² and from 4,442 to 4,108 registers.
+* The top's RTL shares registers between the fit engine's passes, forms the
+  accumulator's cross terms from registered samples in place of 336 bits of
+  partial products, and runs the divider in the multiply-accumulate's
+  accumulator (area-top record). The fit schedule is unchanged (10,975
+  cycles). Flat synthesis fell from 473,092 to 414,473 um² and from 4,726 to
+  3,910 registers. The accumulator's sum keeps its register before the bank
+  write port, since without it the hold padding of the SRAM data pins made the
+  write data late at sign-off (route-5 record).
+* Synthesis runs at high effort (1% less area at the same clock), and the
+  partition's constant SRAM pins share tie cells along the macro edge, where
+  each pin had one (516 to 78 ties, area-1 record). The top's banks keep a
+  tie a pin, because shared ties there broke Metal2 spacing at the pin edge
+  of a flipped bank in sign-off's DRC (route-5 record).
+* The outline follows the area. A partition height of 498 um keeps the top at
+  1.70:1: the partition is 2,655.84 x 498 um (1.3226 mm², 8.2% less) and the
+  top 3,679.20 x 2,162 um (7.954 mm², 7.7% less), both at the same starting
+  utilizations.
+* The routed repair holds data transition to 0.633 ns on the flow's
+  extraction, the 0.7 ns repair margin over the measured ratio of 1.105 to
+  sign-off's maximum-RC extraction.
+* The hand-off package has one standalone SDC for each level, mode and corner,
+  with that corner's reference registers written in, and needs no variable or
+  helper. Each is checked port by port against the source constraints.
+* The clock network keeps the reserve that release 1.1 missed: the worst pin
+  is 0.335 ns at the slow corner on sign-off's extraction, at the top's
+  accumulator clock gate branch, 0.065 ns within the 0.4 ns limit, and the
+  partition's worst is 0.264 ns. The shorter partition and the smaller column
+  shortened the trunks, with no change to the clock scripts' targets.
+* A clock inverter at the largest size that the routed clock repair meets now
+  gets a buffer of its size toward its far loads, where the repair had
+  stopped (RSZ-0211).
+
+Figures of both releases:
+
+=============================================== ============================ ================================== ==================================
+target                                          required                     release 1.1                        release 1.2
+=============================================== ============================ ================================== ==================================
+sign-off, both levels                           SIGNOFF PASS                 PASS, also with ``--release``      PASS, also with ``--release``
+standard-cell area, sign-off                    ≤ 544,422 um², ≤ 592,758 um² 604,914 um², 658,620 um²           536,948 um², 580,534 um²
+setup at slow, end-of-life derates              ≥ 0                          +0.136 ns partition, +0.108 ns top +0.185 ns partition, +0.161 ns top
+hold at slow and fast                           ≥ 0                          +0.082 ns partition, +0.053 ns top +0.039 ns partition, +0.062 ns top
+flat setup and hold                             ≥ 0                          +0.108 ns, +0.053 ns               +0.009 ns, +0.040 ns
+insertion delay and skew, flat, slow            ≤ 5.1 ns, ≤ 0.7 ns           2.849 ns, 0.542 ns                 2.905 ns, 0.415 ns
+data transition                                 ≤ 0.8 ns, 0.7 ns margin      0.709 ns                           0.694 ns
+clock network transition, every pin             ≤ 0.4 ns, 0.02 ns in hand    0.393 ns                           0.335 ns
+static IR drop                                  ≤ 2.0% partition, 1.0% top   0.13%, 0.31%                       0.10%, 0.39%
+workload power, typical                         none                         81.1 mW, 379.4 mW                  75.4 mW, 351.0 mW
+latency in to out, spread                       ≤ 288 cycles, 0              279 cycles, 0                      279 cycles, 0
+fit, last tap to new parameters                 ≤ 12,288 cycles              10,975 cycles                      10,975 cycles
+outline                                         about 1.7:1, no larger       2,772 x 520, 3,831.36 x 2,250 um   2,655.84 x 498, 3,679.20 x 2,162 um
+synthesized cells, partition and top            none                         33,421, 31,639                     28,777, 27,299
+routed cells, all levels                        none                         196,557                            171,348
+DRC, LVS                                        clean                        clean                              clean
+partition mutants                               ≥ 26 of 30, ≥ 14 of 20       27 of 30, 20 of 20                 27 of 30, 20 of 20
+top mutants                                     1.1's figure or better       29 of 30                           29 of 30, 20 of 20
+=============================================== ============================ ================================== ==================================
+
+The partition's hold slack fell from +0.082 to +0.039 ns. Its worst hold is
+now the read address into the stage-2 delay macro at the fast corner
+(``u_fft.u_stage2.read_address[7]`` to ``u_fft.u_delay64.u_macro/A_ADDR[7]``).
+
+Open items and weaknesses of release 1.2:
+
+* Two new mutant survivors are resets of coefficient-path registers
+  (``u_coef.y_first`` in the partition, ``u_chan3.u_coef.negative_real`` at
+  the top). After any reset the spectrum stays zero for at least 272 slots and
+  the coefficient path flushes in 13, so no test at the ports can see them.
+  They are listed as misses, and the mutant figures stay at release 1.1's
+  (27 of 30 and 20 of 20 in the partition, 29 of 30 at the top).
+* Channel 3's fit result is read from the solver's outputs at the commit, and
+  several fit-engine registers serve two passes. RTL assertions hold what
+  these rely on (area-top record), but only the benches check them.
+* Most RTL changes move or remove registers, so they rest on the locked
+  benches, which compare every port in every cycle, and on the gate-level
+  runs. Only the twiddle tables, the fit engine's CORDIC and the cross sums
+  were proved equal to their earlier RTL unit by unit.
+* The layout's area moves by about 1,000 um² with any small change of
+  setting or netlist, and the top's by far more when its synthesis lands
+  closer to the clock (route-5 record). The partition keeps 7,474 um² and the
+  top 12,224 um² below their goals.
+* Judged flat on sign-off's extraction, the worst setup path keeps only
+  +0.009 ns: an output port (``u_out2.out_tdata[31]`` to ``out2_tdata[31]``)
+  against the output delay counted from the flat mean clock arrival. The
+  top's own sign-off reads that port at +0.342 ns from its own reference.
+* The data transition is 0.694 ns at the top, 0.006 ns within the 0.7 ns
+  repair margin on sign-off's extraction.
+* The package's constraints name the reference registers that the flow's
+  timer picks. Sign-off picks its own on its own extraction, so port slack can
+  differ from sign-off's by about a tenth of a nanosecond.
+
 Release 1.1
 -----------
 
