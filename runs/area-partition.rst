@@ -252,12 +252,14 @@ about 40 registers would go.
 What was not run
 ----------------
 
-No layout, sign-off beyond the groups above, or flat timing was run. The
-lock comparison of ``make check-chan`` and ``make check-top`` reported N/A,
-since the work folder has no ``../shared/lock``. The top's gate-level runs
-were not repeated, since the top's netlist keeps the partition as a black
-box. The floorplan section of the specification still gives the cell
-figures of release 1.1.
+No layout, sign-off beyond the groups above, or flat timing was run for
+this record. The lock comparison of ``make check-chan`` and ``make
+check-top`` reported N/A in the separate work folder, which has no copy of
+the locked limits beside it; the sign-off runs of the release (route-5
+record) ran it and passed. The top's gate-level runs were not repeated, since
+the top's netlist keeps the partition as a black box. The layout and sign-off
+of the release are in the route-5 record, and the specification's floorplan
+section now gives the release 1.2 figures.
 
 Two-bit slot tags
 -----------------
