@@ -16,7 +16,7 @@ proc tie_macro_pins {net value} {
     }
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] getName] eq $::sram_cell} {
+    if {$master eq $::sram_cell} {
       lappend pins [list $term $value]
     } elseif {[string match sg13g2_buf_* $master]} {
       lappend pins {*}[tie_macro_pins [[output_term $inst] getNet] $value]
@@ -45,11 +45,8 @@ proc remove_unloaded {inst} {
       continue
     }
     foreach term [$input getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-        if {[string match {sg13g2_buf_*} [[$driver getMaster] getName]] || [string match {sg13g2_inv_*} [[$driver getMaster] getName]] || [string match {sg13g2_tie*} [[$driver getMaster] getName]]} {
-          incr removed [remove_unloaded $driver]
-        }
+      if {[$term isOutputSignal] && [regexp {^sg13g2_(buf_|inv_|tie)} [[[$term getInst] getMaster] getName]]} {
+        incr removed [remove_unloaded [$term getInst]]
       }
     }
   }
@@ -77,7 +74,8 @@ proc group_macro_ties {max_pins max_span} {
     }
     foreach pin [tie_macro_pins $net [string equal $master sg13g2_tiehi]] {
       lassign $pin term value
-      lappend drivers [[[lindex [lmap other [[$term getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0] getInst] getName]
+      set driver [lindex [lmap other [[$term getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+      lappend drivers [[$driver getInst] getName]
       lassign [$term getAvgXY] found x y
       dict lappend by_macro [list [[$term getInst] getName] $value] [list [expr {$x / double($dbu)}] $term $y]
       $term disconnect
