@@ -20,9 +20,9 @@ every output bit and cycle unchanged, in 11.2% less standard-cell area in the
 partition and 11.9% less at the top, on an outline that the starting
 utilizations give. Its layout is that of commit feea6eb. The sign-off command
 gives **SIGNOFF PASS** at both levels on whole recorded runs of commit 1299e7e,
-which holds that layout's hand-off views (sign-off-chan-8, sign-off-top-10), with the area goals met, and with
-`--release` on a clean clone of the release commit with an empty build folder
-(release-chan-3, release-top-3, run signoff-clean-4, which also reproduced
+which holds that layout's hand-off views (sign-off-chan-8,
+sign-off-top-10), with the area goals met, and with `--release` on a
+clean clone of the release commit with an empty build folder (release-chan-3, release-top-3, run signoff-clean-4, which also reproduced
 the recorded figures). The project's own checks pass on that layout
 (checks-5): flat timing with every clock network pin within the
 specification's 0.4 ns, scan shift through every chain, the reset check and
@@ -49,8 +49,10 @@ records in `runs/`):
   one plain SDC for each level, mode and corner.
 
 Release 1.1 is commit 1f3f598, on the layout of commit 5b14b71. Its figures
-stand in the release notes, and `git checkout 1f3f598` followed by
-`make signoff` rebuilds and signs it off as it was released.
+stand in the release notes. `git checkout 1f3f598` followed by `make route`
+rebuilds its layout, and `make signoff` there judges it against
+the limits of release 1.1 that the commit holds (the lock comparison then
+reports the newer locked limits as a difference).
 
 RTL freeze of release 1.2 is declared at commit 646041b, whose RTL the
 release's layouts are built from. The freeze of release 1.1 (commit b094b16)
