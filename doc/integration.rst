@@ -8,18 +8,18 @@ a hard block. It contains four placements of the hardened channel partition
 top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
 banks in the top. Each channel takes one complex sample per core_clk cycle
 and delivers its corrected Doppler bins 279 cycles after the input, the same
-on all four channels (bench, sign-off-top-8). The function is specified in
+on all four channels (bench, sign-off-top-10). The function is specified in
 the Rosefinch-AZEQ specification, and the ports and registers in the
 Rosefinch-AZEQ interface.
 
 The sign-off command passes at both levels, on whole recorded runs and with
-its release bars (sign-off-chan-6, sign-off-top-8 and the release runs named
+its release bars (sign-off-chan-8, sign-off-top-10 and the release runs named
 in the README), and the project's own checks pass on the same layout
-(checks-3). This is release 1.1. The figures below come from the layout of
-commit 5b14b71 (route-4c), and each names the run it comes from as the run
-records name it. A figure marked "build of commit d9c2238" was read from a
-build of the release 1.0 layout, which release 1.1 leaves unchanged in that
-respect, and is recorded in no run.
+(checks-5). This is release 1.2. The figures below come from the layout of
+commit feea6eb (route-5d), and each names the run it comes from as the run
+records name it. A few figures were measured on earlier layouts and not on
+this one. Each of them names the build it was read from, and none is
+recorded in a run.
 
 Outline and pins
 ----------------
@@ -27,22 +27,22 @@ Outline and pins
 =============================== ======================= ======================
 figure                          ``azeq_top``            ``azeq_chan``
 =============================== ======================= ======================
-die (um)                        3,831.36 x 2,250.00     2,772.00 x 520.00
-core (um)                       3,826.56 x 2,241.54     2,767.20 x 514.08
-aspect ratio                    1.703:1
-cells placed                    42,513 (top's logic)    38,511
-standard-cell area (um²)        658,620 (top's logic)   604,914
-utilization, start and placed   52.0% and 56.0%         53.0% and 55.2%
+die (um)                        3,679.20 x 2,162.00     2,655.84 x 498.00
+core (um)                       3,674.40 x 2,154.60     2,651.04 x 491.40
+aspect ratio                    1.702:1
+cells placed                    38,404 (top's logic)    33,236
+standard-cell area (um²)        580,534 (top's logic)   536,948
+utilization, start and placed   52.0% and 56.7%         53.0% and 55.2%
 =============================== ======================= ======================
 
-Die, core, cells and area are sign-off's figures (sign-off-chan-6,
-sign-off-top-8), and utilization that of the floorplan check (route-2i,
-whose placement release 1.1 changes only at the ring).
+Die, core, cells and area are sign-off's figures (sign-off-chan-8,
+sign-off-top-10), and utilization that of the floorplan check on the placed
+layout (route-5d).
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
-at y = 40 um and each of the others 550 um further north, which leaves a plain
-channel of 30 um between neighbours (30.00 um measured, checks-3). East of a
-110 um gap, the column from x = 2,922.24 um to 3,808.80 um holds the five
+at y = 40 um and each of the others 528 um further north, which leaves a plain
+channel of 30 um between neighbours (30.00 um measured, checks-5). East of a
+110 um gap, the column from x = 2,806.08 um to 3,656.64 um holds the five
 banks at mid-height, the top's logic and the output registers of each
 channel. The 40 um margins on the west and south sides carry the clock
 trunks and port buffers.
@@ -57,8 +57,8 @@ ports                                         edge  layer     position
 ``outN_tdata``, ``outN_tvalid``,              east  Metal3    within the height of ``u_chanN``
 ``outN_tlast``, ``outN_tuser``
 ``core_rst_n``                                south Metal2    20 um east of the southwest corner
-``ring_*``, ``scan_en``, ``test_mode``,       south Metal2    under the column, x from 2,922 um
-``scan_in``, ``scan_out``                                     to 3,809 um
+``ring_*``, ``scan_en``, ``test_mode``,       south Metal2    under the column, x from 2,806 um
+``scan_in``, ``scan_out``                                     to 3,656 um
 ``VDD``, ``VSS``                              top   TopMetal2 horizontal straps (see Power)
 ============================================= ===== ========= ====================================
 
@@ -78,7 +78,7 @@ TopMetal2           not used                            supply straps, which are
 =================== =================================== ===================================
 
 Sign-off found no signal wire above Metal5 in the partition and none above
-TopMetal1 at the top (sign-off-chan-6, sign-off-top-8). The abstract view
+TopMetal1 at the top (sign-off-chan-8, sign-off-top-10). The abstract view
 obstructs every layer from Metal1 to TopMetal2 over the whole outline, so no
 chip signal can be routed across the block. TopMetal2 belongs to the chip
 grid, which joins the block at its straps.
@@ -96,7 +96,7 @@ ring_clk     ``ring_clk`` south, Metal2 50 ns     50 ns     asynchronous to core
 core_clk enters a root buffer (``sg13g2_buf_16``) beside the port, and the
 tree builder builds the rest. One branch runs up the west margin to the clock
 pins of the partitions, each pin at mid-height of its partition's west edge.
-The other runs east along the south margin (y = 18 um) to the column's
+The other runs east along the south margin (y = 23.94 um) to the column's
 southwest corner and up into the column. Inside a partition the trunks run on
 Metal4 and Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``)
 in front of each partition's pin bring its registers to the middle of the
@@ -109,36 +109,36 @@ registers stay beside their pins.
 =============================================== ======== ============ ======== =================================
 core_clk figure, from the clock pin             slow     typical      fast     run
 =============================================== ======== ============ ======== =================================
-latest arrival at a register, judged flat       2.849 ns not measured 1.346 ns checks-3
-skew over both levels, judged flat              0.542 ns not measured 0.318 ns checks-3
-mean arrival at the top's registers             2.304 ns 1.504 ns     1.042 ns sign-off-top-8
-mean arrival in a partition from its clock pin  1.508 ns 1.022 ns     0.729 ns sign-off-chan-6
+latest arrival at a register, judged flat       2.905 ns not measured 1.394 ns checks-5
+skew over both levels, judged flat              0.415 ns not measured 0.299 ns checks-5
+mean arrival at the top's registers             2.493 ns 1.646 ns     1.157 ns sign-off-top-10
+mean arrival in a partition from its clock pin  1.395 ns 0.915 ns     0.635 ns sign-off-chan-8
 =============================================== ======== ============ ======== =================================
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
 The flat check uses sign-off's extraction at both corners. The port budgets below count from
 the mean arrival at the level's registers. At the typical corner the clock
-slew at register clock pins is at most 91 ps in the partition and 85 ps at
-the top, against sign-off's limit of 150 ps (sign-off-chan-6,
-sign-off-top-8). Every pin of the clock network, buffers and gates included,
-is within the 0.4 ns clock limit at both corners, the worst at 0.393 ns at
-the slow corner in each partition (checks-3).
+slew at register clock pins is at most 98 ps in the partition and 119 ps at
+the top, against sign-off's limit of 150 ps (sign-off-chan-8,
+sign-off-top-10). Every pin of the clock network, buffers and gates included,
+is within the 0.4 ns clock limit at both corners, the worst at 0.335 ns at
+the slow corner, at the top (``clkbuf_4_3__f__00661_/A``, checks-5).
 
 Every clock net except the leaf nets is a trunk and is routed at double width
-and double spacing (0.40 um and 0.42 um on Metal4, build of commit d9c2238),
-with at least 90% of its length on Metal4 and above. The partition has 151
-trunks, the lowest at 97.0%, and the top 274, the lowest at 94.6% (route-4c).
+and double spacing (0.40 um and 0.42 um on Metal4, route-5d), with at least
+90% of its length on Metal4 and above. The partition has 197 trunks, the
+lowest at 96.0%, and the top 248, the lowest at 97.1% (route-5d).
 Each level's trunk report is in the hand-off package.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ring_clk clocks the register ring, its reset synchronizer and the ring side
-of the crossings, 917 registers on scan chain 25 (build of commit d9c2238).
-Its mean arrival at those registers is 1.146 ns slow, 0.730 ns typical and
-0.494 ns fast (sign-off-top-8). The ring's registers stay at the column's
-south end, beside the ring's pins and clock gates.
+of the crossings, 917 registers on scan chain 25 (route-5d). Its mean
+arrival at those registers is 0.971 ns slow, 0.626 ns typical and 0.428 ns
+fast (sign-off-top-10). The ring's registers stay at the column's south end,
+beside the ring's pins and clock gates.
 
 Configuration and status cross between ring_clk and core_clk by toggle
 handshakes with held data, each toggle through a two-stage synchronizer
@@ -146,7 +146,7 @@ handshakes with held data, each toggle through a two-stage synchronizer
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
 crossing check found 461 crossings at the top, each under a listed scheme
-(sign-off-top-8). That check covers structure only, so the handshakes rest
+(sign-off-top-10). That check covers structure only, so the handshakes rest
 on the testbench. The protocol is given in Rosefinch-AZEQ interface,
 Crossings.
 
@@ -196,14 +196,14 @@ scan shift check clocks both together (Project checks, Scan shift).
 =================================== ========= ========================== ==========
 ``scan_in`` and ``scan_out`` bits   clock     chains                     length
 =================================== ========= ========================== ==========
-5k to 5k+4                          core_clk  the five of ``u_chan`` k   888, 889
-20 to 24                            core_clk  top                        761, 762
+5k to 5k+4                          core_clk  the five of ``u_chan`` k   821, 822
+20 to 24                            core_clk  top                        598, 599
 25                                  ring_clk  top, register ring         917
 =================================== ========= ========================== ==========
 
-Chain lengths are in flip-flops, 22,494 in all, and every flip-flop is on a
-chain (build of commit d9c2238). Every chain passed the shift simulation on
-the routed netlists (checks-3).
+Chain lengths are in flip-flops, 20,342 in all, and every flip-flop is on a
+chain (route-5d). Every chain passed the shift simulation on the routed
+netlists (checks-5).
 
 Timing at the boundary
 ----------------------
@@ -236,26 +236,32 @@ The layout's repairs asked 0.35 ns more hold of the output streams than the
 constraints do, because judged flat the partitions' registers move that mean
 arrival and output hold had missed there by 0.233 ns. That pad is a margin of
 the layout and is not in the delivered constraints. Against the constraints,
-the worst output hold at the fast corner is +0.221 ns (``ring_so``) and the
-worst output setup at the slow corner +0.473 ns (``out2_tdata[22]``),
-sign-off-top-8.
+the worst output hold at the fast corner is +0.245 ns (``ring_so``) and the
+worst output setup at the slow corner +0.342 ns (``out2_tdata[31]``),
+sign-off-top-10.
 
-The top's worst hold, +0.053 ns at the fast corner, is inside the
-accumulator (``u_acc.sum_q[111]`` to ``u_acc.capture_q[127]``,
-sign-off-top-8). The chip must keep the input streams' minimum delay at 0 ns
-or more, because the input streams into the partitions are the paths that
-the balance of the partitions moves.
+The top's worst hold, +0.062 ns at the fast corner in both modes, is from
+the port ``scan_in[25]`` to the scan data pin of ``u_ring.chain_q[268]``
+(sign-off-top-10), so that port's minimum delay of 0 ns must be kept as
+well. The chip must keep the input streams' minimum delay at 0 ns or more,
+because the input streams into the partitions are the paths that the balance
+of the partitions moves.
 
 ==================== ============= ============= ============== =======================================
 slack                ``azeq_chan`` ``azeq_top``  judged flat    run
 ==================== ============= ============= ============== =======================================
-setup, slow          +0.136 ns     +0.108 ns     +0.108 ns      sign-off-chan-6, sign-off-top-8,
-                                                                checks-3
-hold, slow and fast  +0.082 ns     +0.053 ns     +0.053 ns      as above
+setup, slow          +0.185 ns     +0.161 ns     +0.009 ns      sign-off-chan-8, sign-off-top-10,
+                                                                checks-5
+hold, slow and fast  +0.039 ns     +0.062 ns     +0.040 ns      as above
 ==================== ============= ============= ============== =======================================
 
 Sign-off times the top against the partition's Liberty view, and the flat
-check times both levels linked together with sign-off's extraction.
+check times both levels linked together with sign-off's extraction. The flat
+check's worst setup path is the output ``out2_tdata[31]``, whose budget it
+counts from a register in a partition
+(``u_chan0/u_coef.rotation[1].x_kept[1]``). Its worst hold is inside the
+partitions, from ``u_fft.u_stage2.read_address[7]`` to the macro
+``u_fft.u_delay64``.
 
 Long-life setup
 ---------------
@@ -332,7 +338,7 @@ must be written again after any layout change. Its check times every port of
 both levels in both modes at all three corners, once with the repository's
 constraints and once with the package's file of that corner, and fails unless
 every setup and hold slack agrees to the printed digit (1 fs). It found every
-port equal (build of commit 15d2eb2). The report is ``build/LEVEL/reports/standalone_sdc.rpt``, and
+port equal (route-5d). The report is ``build/LEVEL/reports/standalone_sdc.rpt``, and
 Project checks, Standalone constraints, describes the check and its faulty
 inputs.
 
@@ -341,9 +347,10 @@ them, and the port slack at the other corners then moves. The pessimism
 removed on the clock path shared by the reference and a port's register
 changes with the register, so the move is larger than the spread of mean
 arrivals suggests. With the slow files at the typical and fast corners, port
-slack moved by up to 0.085 ns in the partition and 0.030 ns at the top
-(build of commit 15d2eb2). Such a timer should time each corner in a session
-of its own.
+slack moved by up to 0.085 ns in the partition and 0.030 ns at the top. These
+figures were measured on a build of commit 15d2eb2, which predates the
+release 1.2 layout, and not on this one. Such a timer should time each corner
+in a session of its own.
 
 Power
 -----
@@ -353,20 +360,20 @@ The block has one supply, ``VDD`` and ``VSS``, and no other domain.
 =============== ================================================= ==================================
 level           grid                                              supply pins
 =============== ================================================= ==================================
-``azeq_chan``   Metal1 rails (0.44 um), TopMetal1 vertical        36 VDD and 38 VSS shapes on
+``azeq_chan``   Metal1 rails (0.44 um), TopMetal1 vertical        35 VDD and 36 VSS shapes on
                 straps 2.2 um wide at 75.6 um, Metal5 straps       TopMetal1
                 2.2 um wide at 20 um over the SRAMs
-``azeq_top``    rails and straps as in the partition, Metal5      31 VDD and 30 VSS straps on
+``azeq_top``    rails and straps as in the partition, Metal5      30 VDD and 29 VSS straps on
                 straps over the banks, and TopMetal2 horizontal   TopMetal2
                 straps 5.0 um wide at 75.6 um for each net,
                 which join the partitions' TopMetal1 pins
 =============== ================================================= ==================================
 
-The pin counts are sign-off's (sign-off-chan-6, sign-off-top-8). The VDD
-and VSS straps of the top alternate 37.8 um apart. All VSS straps and 29 of
+The pin counts are sign-off's (sign-off-chan-8, sign-off-top-10). The VDD
+and VSS straps of the top alternate 37.8 um apart. All VSS straps and 28 of
 the VDD straps span the whole width, and the two VDD straps along the north
-and south edges end at x = 2,852 um (build of commit d9c2238). The chip grid
-connects to these straps.
+and south edges end at x = 2,776.5 um (route-5d). The chip grid connects to
+these straps.
 
 The 3% limit of static IR drop per rail is shared as 2.0% inside the
 partition and 1.0% at the top, since their drops add.
@@ -374,9 +381,9 @@ partition and 1.0% at the top, since their drops add.
 =============== ================== ================== ======== ================
 level           VDD                VSS                limit    run
 =============== ================== ================== ======== ================
-``azeq_chan``   0.126% (1.51 mV)   0.099% (1.19 mV)   2.0%     sign-off-chan-6
-``azeq_top``    0.155% (1.86 mV)   0.313% (3.76 mV)   1.0%     sign-off-top-8
-both, added     0.281%             0.412%             3.0%
+``azeq_chan``   0.096% (1.15 mV)   0.088% (1.05 mV)   2.0%     sign-off-chan-8
+``azeq_top``    0.386% (4.63 mV)   0.203% (2.43 mV)   1.0%     sign-off-top-10
+both, added     0.482%             0.290%             3.0%
 =============== ================== ================== ======== ================
 
 Each figure is static, with ideal supplies at the level's supply pins, so
@@ -385,14 +392,14 @@ the drop of the chip grid above the TopMetal2 straps is not included.
 ======================================== ========== ============ ============
 workload power                           typical    slow         fast
 ======================================== ========== ============ ============
-``azeq_chan``, one partition             81.1 mW    not measured not measured
-``azeq_top`` with its four partitions    379.4 mW   not measured not measured
+``azeq_chan``, one partition             75.4 mW    not measured not measured
+``azeq_top`` with its four partitions    351.0 mW   not measured not measured
 ======================================== ========== ============ ============
 
 The figures come from sign-off's power check on each level's workload case at
 140 MHz, the partition's own testbench for the partition and the top's with
-ring_clk at 20 MHz for the top (sign-off-chan-6, sign-off-top-8). The top
-counts each partition with the 81.1 mW of the partition's run. The
+ring_clk at 20 MHz for the top (sign-off-chan-8, sign-off-top-10). The top
+counts each partition with the 75.4 mW of the partition's run. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. Leakage at the slow corner (125 C) has not been measured.
 
@@ -483,32 +490,28 @@ file                             contents
 
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
-delivered. The text views and the manifest of release 1.1 are committed under
-``handoff/``.
+delivered. The text views of release 1.2 (layout of commit feea6eb) and the
+release's manifest are committed under ``handoff/``.
 
 Open items and known weaknesses
 -------------------------------
 
-* The worst clock network pin (``clkbuf_leaf_0_core_clk_root8304/A`` in
-  each partition) is at 0.393 ns at the slow corner on sign-off's
-  extraction, within the 0.4 ns limit with 0.007 ns in hand where 0.02 ns
-  was aimed at (checks-3, Route 4).
 * A false TLAST that moves a channel's line count after line 32 of a burst
   also costs the next burst, because the line counts are realigned only once
   per burst, at line 32 (Design review, Second review).
 * Capture cycles (``scan_en`` at 0 with ``test_mode`` at 1) are no mode of
   the constraints and have not been timed. Equivalence was proved only with
   ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and
-  118 compare points at the top and 381 in the partition rest on 64 random
-  runs of 20,000 cycles rather than a proof (sign-off-top-8,
-  sign-off-chan-6).
+  206 compare points at the top and 272 in the partition rest on 64 random
+  runs of 20,000 cycles rather than a proof (sign-off-top-10,
+  sign-off-chan-8).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
 * The Liberty views and the packaged SPEF rest on the flow's nominal
-  extraction. At sign-off's maximum-RC corner the partition had 0.15 ns
-  less setup slack than the flow had reported (+0.136 ns against
-  +0.281 ns, sign-off-chan-6), and the top 0.12 ns less (+0.108 ns
-  against +0.227 ns, sign-off-top-8).
+  extraction. At sign-off's maximum-RC corner the partition had 0.07 ns
+  less setup slack than the flow had reported (+0.185 ns against
+  +0.253 ns, sign-off-chan-8 and route-5d), and the top 0.05 ns less
+  (+0.161 ns against +0.211 ns, sign-off-top-10 and route-5d).
 * The top's DRC ran the kit's main rules only, and density was checked at
   neither level. The partition's run includes the extra rules. Sign-off's
   routing check held the clock trunks to the LEF's spacing, not to the double
@@ -518,7 +521,8 @@ Open items and known weaknesses
 * The package's constraints name the reference registers that the layout
   flow's timer picks on the flow's extraction, while sign-off picks its own
   on its own extraction. On the partition sign-off picked other registers,
-  and at the slow corner its register moves port slack by up to 0.128 ns in
-  the flow's timing (build of commit 24d0723), so port slack with the
-  package's constraints can differ from sign-off's by that much.
+  and at the slow corner its register moved port slack by up to 0.128 ns in
+  the flow's timing, so port slack with the package's constraints can differ
+  from sign-off's by that much. This was measured on the release 1.0 layout
+  (build of commit 24d0723), not on this one.
 * The 13 SRAMs have no memory test access.
