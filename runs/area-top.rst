@@ -25,6 +25,25 @@ The standard-cell area falls by 67,597 um² (14.3%) and the register count by
 978. At the layout's 63.5 um² a scan flip-flop, the registers alone are
 about 62,000 um² of routed area.
 
+The layout of the release took one step back (commit 646041b, route-5
+record). Without its register, the accumulator's sum reached the bank write
+port behind the delay cells that hold repair puts at the SRAM data pins, and
+sign-off missed setup there by 0.064 ns. The sum, write address and valid
+registers are back as in release 1.1:
+
+================================== ============== ==============
+figure                             5c422d4        646041b
+================================== ============== ==============
+u_acc, cells (``make size``)       5,109          5,223
+u_acc, area (um²)                  68,388         75,939
+flat registers                     3,748          3,910
+flat standard-cell area (um²)      405,495        414,473
+estimated setup slack (ns)         +0.03          +0.03
+================================== ============== ==============
+
+The released top is therefore 58,619 um² (12.4%) below release 1.1 in flat
+synthesis, and 78,086 um² (11.9%) after layout.
+
 Steps
 -----
 
