@@ -4,13 +4,14 @@ Rosefinch-AZEQ release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds its hand-off manifest. It hands over the same function as release
-1.1, every output bit and cycle unchanged, in 11.2% less standard-cell area in
+Release 1.2 is commit 931dcb0, which adds its hand-off manifest. It hands
+over the same function as release 1.1, every output bit and cycle unchanged, in 11.2% less standard-cell area in
 the partition and 11.9% less at the top, on an outline that the starting
 utilizations give. The sign-off command passes at both levels on whole
 recorded runs of commit 1299e7e, whose layout is that of commit feea6eb
 (sign-off-chan-8, sign-off-top-10), and with ``--release`` on a clean clone
-of the release commit (release-chan-3, release-top-3). The project's own
+of commit ef5d3bf, which the release commit extends by the manifest and
+documents alone (release-chan-3, release-top-3). The project's own
 checks pass on the same layout (checks-5).
 
 Changes from release 1.1, each for the reason given:

@@ -114,6 +114,10 @@ route-5d                feea6eb GDS                 azeq_top  +0.211 0      +0.0
 sign-off-chan-8         1299e7e sign-off, PASS      azeq_chan +0.185 0      +0.039   n/a      0   536,948
 sign-off-top-10         1299e7e sign-off, PASS      azeq_top  +0.161 0      +0.062   n/a      0   580,534
 checks-5                1299e7e own checks, PASS    both      +0.009 0      +0.040   n/a      n/a n/a
+ci-dry-run-3            9548c04 CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+release-chan-3          ef5d3bf sign-off, release   azeq_chan +0.185 0      +0.039   n/a      0   536,948
+release-top-3           ef5d3bf sign-off, release   azeq_top  +0.161 0      +0.062   n/a      0   580,534
+signoff-clean-4         ef5d3bf sign-off, PASS      both      +0.009 0      +0.040   n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

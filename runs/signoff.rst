@@ -579,3 +579,34 @@ The flat check on sign-off's extraction (checks-5)::
 Scan shift through the 5 and 26 chains and the reset check passed. The flat
 setup path is the output port ``out2_tdata[31]``, counted from the flat mean
 clock arrival, which the top's own sign-off reads at +0.342 ns.
+
+ci-dry-run-3
+------------
+
+``.ci/run`` on a clean clone of 9548c04 with an empty HOME, as CI runs it:
+``14 passed, 0 failed`` in 11 minutes 46 seconds. The commits after it change
+documents, run records and, in d386d6a, two lines of the SRAM tie script
+that leave the placed partition byte for byte the same.
+
+release-chan-3, release-top-3 and signoff-clean-4
+-------------------------------------------------
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--release`` and then ``make
+handoff`` on a clean clone of ef5d3bf beside the project, with an empty build
+folder and an empty HOME, 23 minutes for the sign-off and the checks::
+
+  PASS  record       14 of 14 items passed
+  SIGNOFF PASS azeq_chan: 31 passed; not applicable: frozen, levels, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS azeq_top: 32 passed; not applicable: frozen, faults
+  flat timing: PASS
+  partition channels: PASS
+
+The lock comparison ran and passed at both levels. Scan shift through both
+levels' chains and the reset check passed, and the flat check gave the
+figures of checks-5. The final DEF, final netlists, LEFs, Liberty views and
+standalone constraints of both levels equal those of the working build
+(route-5d) byte for byte. The manifest that ``make handoff`` wrote there is
+the one committed in 931dcb0, the release commit, which adds it and
+documents to ef5d3bf. As in the earlier releases, the top's DRC in a release
+run takes the kit's main rules only.

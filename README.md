@@ -14,7 +14,7 @@ two-port 256x32 SRAMs.
 
 ## Status
 
-Release 1.2 is the commit that adds its hand-off manifest
+Release 1.2 is commit 931dcb0, which adds its hand-off manifest
 (`handoff/manifest.rst`). It carries the function of release 1.1,
 every output bit and cycle unchanged, in 11.2% less standard-cell area in the
 partition and 11.9% less at the top, on an outline that the starting
@@ -22,8 +22,10 @@ utilizations give. Its layout is that of commit feea6eb. The sign-off command
 gives **SIGNOFF PASS** at both levels on whole recorded runs of commit 1299e7e,
 which holds that layout's hand-off views (sign-off-chan-8,
 sign-off-top-10), with the area goals met, and with `--release` on a
-clean clone of the release commit with an empty build folder (release-chan-3, release-top-3, run signoff-clean-4, which also reproduced
-the recorded figures). The project's own checks pass on that layout
+clean clone of commit ef5d3bf with an empty build folder and an empty HOME
+(release-chan-3, release-top-3, run signoff-clean-4). That run rebuilt the
+DEF, netlists and views byte for byte, matched the recorded figures and wrote
+the manifest; the release commit adds only the manifest and documents to it. The project's own checks pass on that layout
 (checks-5): flat timing with every clock network pin within the
 specification's 0.4 ns, scan shift through every chain, the reset check and
 the partition channels. The runs are recorded in `runs/signoff.rst`.
@@ -89,7 +91,7 @@ timed by the kit's Liberty views.
 | DRC and LVS | clean | clean | clean at both levels (the partition with the kit's extra rules; the top with its main rules, and the release 1.1 top once with the extra rules too, drc-extra-1) | sign-off-chan-8, sign-off-top-10 |
 | scan shift through every chain | every chain | pass | 5 partition chains, 26 top chains pass | checks-5 |
 | no unknown control output after reset | none | pass | RTL and routed netlists pass | checks-5 |
-| mutants, partition and top | ≥ 26 of 30, ≥ 14 of 20; 1.1's figures or better | 27/30, 20/20; top 29/30 | 27 of 30, 20 of 20; top 29 of 30, 20 of 20; coverage 98.6% lines, 98.3% branches | sign-off-chan-8, sign-off-top-10 |
+| mutants, partition and top | ≥ 26 of 30, ≥ 14 of 20; 1.1's figures or better | 27/30, 20/20; top 29/30 | 27 of 30, 20 of 20; top 29 of 30, 20 of 20; coverage 98.6% and 99.0% of lines, 98.3% and 97.9% of branches | sign-off-chan-8, sign-off-top-10 |
 | standalone hand-off constraints | same port slack as the source | every port equal | every port equal at both levels, both modes, three corners, one file each | `make standalone-sdc`, route-5 |
 
 Workload power at the typical corner is 75.4 mW for the partition, from its
