@@ -118,6 +118,7 @@ ci-dry-run-3            9548c04 CI, 14 passed       both      n/a    n/a    n/a 
 release-chan-3          ef5d3bf sign-off, release   azeq_chan +0.185 0      +0.039   n/a      0   536,948
 release-top-3           ef5d3bf sign-off, release   azeq_top  +0.161 0      +0.062   n/a      0   580,534
 signoff-clean-4         ef5d3bf sign-off, PASS      both      +0.009 0      +0.040   n/a      0   n/a
+ci-dry-run-4            82af73c CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -610,3 +610,10 @@ standalone constraints of both levels equal those of the working build
 the one committed in 931dcb0, the release commit, which adds it and
 documents to ef5d3bf. As in the earlier releases, the top's DRC in a release
 run takes the kit's main rules only.
+
+ci-dry-run-4
+------------
+
+``.ci/run`` on a clean clone of 82af73c with an empty HOME: ``14 passed, 0
+failed`` in 11 minutes 37 seconds. The commits after it change only run
+records.
