@@ -25,7 +25,8 @@ sign-off-top-10), with the area goals met, and with `--release` on a
 clean clone of commit ef5d3bf with an empty build folder and an empty HOME
 (release-chan-3, release-top-3, run signoff-clean-4). That run rebuilt the
 DEF, netlists and views byte for byte, matched the recorded figures and wrote
-the manifest; the release commit adds only the manifest and documents to it. The project's own checks pass on that layout
+the manifest; the release commit adds only the manifest and documents to it.
+The project's own checks pass on that layout
 (checks-5): flat timing with every clock network pin within the
 specification's 0.4 ns, scan shift through every chain, the reset check and
 the partition channels. The runs are recorded in `runs/signoff.rst`.
@@ -52,9 +53,10 @@ records in `runs/`):
 
 Release 1.1 is commit 1f3f598, on the layout of commit 5b14b71. Its figures
 stand in the release notes. `git checkout 1f3f598` followed by `make route`
-rebuilds its layout, and `make signoff` there judges it against
-the limits of release 1.1 that the commit holds (the lock comparison then
-reports the newer locked limits as a difference).
+rebuilds its layout (reproduced byte for byte in signoff-clean-3), and
+`make signoff` there judges it against the limits of release 1.1 that the
+commit holds. That was not run again for this release, and its lock
+comparison would now meet the newer locked limits.
 
 RTL freeze of release 1.2 is declared at commit 646041b, whose RTL the
 release's layouts are built from. The freeze of release 1.1 (commit b094b16)
