@@ -25,11 +25,14 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # Area recovery: at least 10% less standard-cell area than release 1.1, with the function
-# unchanged; the outline follows from the starting utilization and is no larger than 1.1's.
+# unchanged.
 [[goal]]
 figure = "cell_area_um2"
 max = 544422
 
+# Outline fixed at the RTL freeze of release 1.2: 2,655.84 x 498.00 um, from the starting
+# utilization of 53%.
 [[goal]]
 figure = "die_area_um2"
-max = 1441440
+min = 1322607
+max = 1322610

@@ -74,11 +74,14 @@ figure = "bench_fit_cycles"
 max = 16384
 
 # Area recovery: at least 10% less standard-cell area than release 1.1, with the function
-# unchanged; the outline follows from the starting utilization and is no larger than 1.1's.
+# unchanged.
 [[goal]]
 figure = "cell_area_um2"
 max = 592758
 
+# Outline fixed at the RTL freeze of release 1.2: 3,679.20 x 2,162.00 um (1.70:1), from the
+# starting utilizations of 53% in the partition and 52% in the top's column.
 [[goal]]
 figure = "die_area_um2"
-max = 8620560
+min = 7954429
+max = 7954432
