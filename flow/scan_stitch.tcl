@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/global_place.odb
+read_db $build/spares.odb
 source flow/read_constraints.tcl
 
 set block [ord::get_db_block]

@@ -10,6 +10,9 @@ proc output_term {inst} {
 # it, each with its constant value.
 proc tie_macro_pins {net value} {
   set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
       continue

@@ -74,6 +74,9 @@ set repair_free_ports [list $scan_enable_port $test_mode_port]
 set scan_strip_width 20.0
 set sync_first_stages {*_sync.stage1*}
 
+# spare groups beside the partitions' line count pins, where a fix to the burst grid lands
+set spare_partition_pins {sync_* line_count*}
+
 # placement
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal4-TopMetal1
@@ -118,3 +121,8 @@ set routed_hold_margin 0.05
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks
 # carry both banks' pins on it, and at 0.5 they overflowed at their mouths by some 800 tracks.
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# metal-only change
+# a gate takes a spare of another kind (a NAND2 from an AND-OR with one input tied, say) only
+# where that lies this much nearer than a plain one
+set eco_substitute_penalty 60.0

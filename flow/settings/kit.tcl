@@ -69,6 +69,22 @@ set signoff_data_rc_ratio 1.105
 set data_transition_margin 0.7
 set routed_data_slew [expr {$data_transition_margin / $signoff_data_rc_ratio}]
 
+# spare cells
+# Groups stand on a staggered lattice, with more where the macros leave a register beyond the
+# reach of one, so a late fix finds a gate within a short wire. The AND-OR and OR-AND gates also
+# serve as NAND2 with one input tied. The kit has no OR-AND gate without the inversion, so the groups carry
+# the inverting AND-OR and OR-AND forms.
+set spare_cells {sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8
+set spare_reach 150.0
+set spare_row_pitch 225.0
+set spare_column_pitch 260.0
+set spare_keepout 10.0
+set spare_pin_offset 15.0
+set spare_partition_pins {}
+
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
