@@ -2,8 +2,8 @@ set partitions {}
 
 # floorplan
 # The top is 4 h + 170 um high (south and north margins, three channels) and 170 um plus the
-# partition and column widths wide. The partition takes 690,300 um2 at 0.53 over its core
-# height and the column 952,600 um2 at 0.52 over the top's. At h = 498 um these are 2,656 um
+# partition and column widths wide. The partition takes 690,415 um2 at 0.53 over its core
+# height and the column 952,673 um2 at 0.52 over the top's. At h = 498 um these are 2,656 um
 # and 851 um, so the top is 3,679 x 2,162 um (1.70:1). A row more or less moves it by 0.01.
 set target_utilization 0.53
 set die_height 498.0
