@@ -36,8 +36,16 @@ $(CHAN_SYNTH)/netlist.v: $(CHAN_RTL) constraints/azeq_chan.func.sdc constraints/
 	$(call synthesize,azeq_chan,constraints/azeq_chan.func.sdc,$(@D),$(CHAN_RTL),,core_rst_n)
 
 # The partition is hardened once and placed four times, so the top keeps it as a black box.
+ifeq ($(ECO_BASE),)
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/azeq_top.func.sdc constraints/long_life.tcl tools/synth.tcl
 	$(call synthesize,azeq_top,constraints/azeq_top.func.sdc,$(@D),$(TOP_RTL),azeq_chan,core_rst_n ring_rst_n)
+else
+# After a metal-only change, the base's synthesized top with the same change, as the layout's
+# ECO stage made it on the spare cells.
+$(TOP_SYNTH)/netlist.v: $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/fill.odb scripts/eco_netlist.py
+	mkdir -p $(@D)
+	python3 scripts/eco_netlist.py $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/eco_cells.tsv $@ 'reference_line_q[0]$$_DFF_PP0_'
+endif
 
 $(BUILD)/%/synth/netlist.sdc: constraints/%.func.sdc constraints/long_life.tcl
 	mkdir -p $(@D)
@@ -166,6 +174,25 @@ handoff: handoff-views route $(BUILD)/signoff/azeq_chan/report.json $(BUILD)/sig
 $(BUILD)/%/scan.rst: $(BUILD)/%/final.v $(BUILD)/azeq_chan/final.v flow/scan_description.py flow/scan_trace.py \
   flow/settings/%.tcl constraints/%.shift.sdc
 	python3 flow/scan_description.py --level $* --cells $(KIT_CELLS) --out $@ $(filter %.v,$^)
+
+# Release 1.3's metal-only change of the top: the base's routed top changed on its spare cells
+# (eco/realign.eco), with the base partition, in a build folder of its own.
+ECO_ROOT := $(BUILD)/eco
+ECO_GATES := eco/realign.eco
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_ROOT) ECO_BASE=$(BUILD)/azeq_top/final.odb \
+  ECO_GATES=$(ECO_GATES) ECO_SYNTH_BASE=$(TOP_SYNTH)/netlist.v
+.PHONY: eco-route eco-design eco-signoff
+
+# the design description for the changed top's sign-off, with the patched copy's sources
+eco-design: $(ECO_ROOT)/design.json
+$(ECO_ROOT)/design.json: design.json $(ECO_ROOT)/src/patched.stamp
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; d["model"] = sys.argv[1] + "/" + d["model"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_ROOT)/src $@
+eco-route: $(TOP_FINAL) $(TOP_SYNTH)/netlist.v $(CHAN_FINAL) $(PARTITION_VIEWS)
+	mkdir -p $(ECO_ROOT)
+	ln -sfn ../azeq_chan $(ECO_ROOT)/azeq_chan
+	$(ECO_MAKE) route-top $(ECO_ROOT)/azeq_top/synth/netlist.v $(ECO_ROOT)/azeq_top/synth/netlist.sdc
 
 clean:
 	rm -rf $(BUILD)/azeq_chan $(BUILD)/azeq_top $(BUILD)/stamps $(BUILD)/ci $(BUILD)/signoff

@@ -50,6 +50,10 @@ $(call layout_stage,$(1),antenna,$(LAYOUT_BUILD)/$(1)/global_route.odb flow/repo
 $(call layout_stage,$(1),detailed_route,$(LAYOUT_BUILD)/$(1)/antenna.odb flow/clock_nets.tcl $(2))
 $(call layout_stage,$(1),eco,$(LAYOUT_BUILD)/$(1)/detailed_route.odb flow/clock_nets.tcl $(2))
 $(call layout_stage,$(1),fill,$(LAYOUT_BUILD)/$(1)/eco.odb $(2))
+endef
+
+# the routed level's results from its filled database
+define layout_results
 $(call layout_stage,$(1),final,$(LAYOUT_BUILD)/$(1)/fill.odb flow/check_layout.tcl flow/clock_nets.tcl flow/clock_report.tcl flow/report.tcl $(2))
 
 $(LAYOUT_BUILD)/$(1)/scan_stitch.v: $(LAYOUT_BUILD)/$(1)/scan_stitch.odb ;
@@ -73,8 +77,22 @@ $(LAYOUT_BUILD)/$(1)/%.png: $$(call stamp,$(LAYOUT_BUILD)/$(1)/%.def flow/pictur
 	  || { tail -25 $(LAYOUT_BUILD)/$(1)/logs/picture_$$*.log; false; }
 endef
 
+# A metal-only change (ECO_BASE and ECO_GATES set) starts from a routed top and keeps the
+# partition's results as they are, so neither level's earlier stages are defined then.
+ifeq ($(ECO_BASE),)
 $(eval $(call layout_level,azeq_chan,,))
+$(eval $(call layout_results,azeq_chan,,))
 $(eval $(call layout_level,azeq_top,$(PARTITION_VIEWS),$(LAYOUT_BUILD)/azeq_chan/final.gds))
+else
+$(LAYOUT_BUILD)/azeq_top/fill.odb $(LAYOUT_BUILD)/azeq_top/fill.def &: \
+    $(call stamp,$(call level_files,azeq_top) flow/metal_eco.tcl $(ECO_BASE) $(ECO_GATES) $(PARTITION_VIEWS))
+	@mkdir -p $(LAYOUT_BUILD)/azeq_top/logs
+	@echo "layout azeq_top metal_eco"
+	@LEVEL=azeq_top BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_top_SDC) ECO_BASE=$(ECO_BASE) ECO_GATES=$(ECO_GATES) \
+	  $(PNR) -exit flow/metal_eco.tcl > $(LAYOUT_BUILD)/azeq_top/logs/metal_eco.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/azeq_top/logs/metal_eco.log; false; }
+endif
+$(eval $(call layout_results,azeq_top,$(PARTITION_VIEWS),$(LAYOUT_BUILD)/azeq_chan/final.gds))
 
 # a level's abstract and timing views from its routed database, one session a corner
 define level_views
@@ -96,7 +114,9 @@ endef
 # the partition's views serve the top, and the top's the chip
 TOP_VIEWS := $(addprefix $(LAYOUT_BUILD)/azeq_top/abstract/azeq_top.,lef slow.lib fast.lib typ.lib)
 .SECONDARY: $(TOP_VIEWS)
+ifeq ($(ECO_BASE),)
 $(eval $(call level_views,azeq_chan))
+endif
 $(eval $(call level_views,azeq_top))
 
 # placed levels, their pictures and the floorplan check
@@ -115,7 +135,8 @@ layout: layout-chan layout-top
 
 # routed levels: GDS, trunk report and pictures
 route-chan: $(addprefix $(LAYOUT_BUILD)/azeq_chan/,final.gds final.v final.spef reports/trunks.rpt place.png final.png)
-route-top: $(addprefix $(LAYOUT_BUILD)/azeq_top/,final.gds final.v final.spef reports/trunks.rpt place.png final.png)
+route-top: $(addprefix $(LAYOUT_BUILD)/azeq_top/,final.gds final.v final.spef reports/trunks.rpt final.png) \
+  $(if $(ECO_BASE),,$(LAYOUT_BUILD)/azeq_top/place.png)
 route: route-chan route-top
 
 # What CI runs: the partition through legalized placement, whose stages check constraints, macros

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Apply the metal-only change, as the layout's ECO stage made it on spare cells, to the
+synthesized netlist, so that equivalence compares like with like."""
+import re
+import sys
+
+INPUTS = {
+    "sg13g2_nand2_1": ["A", "B"], "sg13g2_nor2_1": ["A", "B"], "sg13g2_a21oi_1": ["A1", "A2", "B1"],
+    "sg13g2_o21ai_1": ["A1", "A2", "B1"], "sg13g2_inv_2": ["A"], "sg13g2_xnor2_1": ["A", "B"],
+    "sg13g2_xor2_1": ["A", "B"], "sg13g2_buf_2": ["A"], "sg13g2_buf_8": ["A"],
+    "sg13g2_mux2_1": ["A0", "A1", "S"], "sg13g2_sdfrbpq_1": ["D", "RESET_B"],
+}
+FLOP = "sg13g2_dfrbpq_1"
+TIE = "1'b0"
+
+
+def escape(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def split_connection(text, pin):
+    """Span of the expression connected to .pin( ... ) in an instance statement."""
+    match = re.search(r"\.%s\s*\(" % re.escape(pin), text)
+    if not match:
+        return None
+    depth, start = 1, match.end()
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return start, index
+    raise ValueError(f"unbalanced connection of {pin}")
+
+
+def concat_items(expression):
+    expression = expression.strip()
+    if not expression.startswith("{"):
+        return None
+    body = expression[1:-1]
+    return [item.strip() for item in re.split(r",(?![^\[]*\])", body)]
+
+
+class Netlist:
+    def __init__(self, text):
+        self.text = text
+        self.header_end = text.index(";", text.index("module ")) + 1
+
+    def statement(self, instance):
+        pattern = re.compile(r"^\s*\S+\s+%s\s*\(" % re.escape(escape(instance)).replace("\\ ", "\\s*"), re.M)
+        match = pattern.search(self.text)
+        if not match:
+            raise KeyError(f"no instance {instance}")
+        end = self.text.index(");", match.end())
+        return match.start(), end + 2
+
+    def pin_net(self, instance, pin):
+        start, end = self.statement(instance)
+        body = self.text[start:end]
+        bit = None
+        match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+        span = split_connection(body, pin)
+        if span is None and match:
+            span = split_connection(body, match.group(1))
+            bit = int(match.group(2))
+        if span is None:
+            raise KeyError(f"no pin {instance}/{pin}")
+        expression = body[span[0]:span[1]].strip()
+        if bit is not None:
+            items = concat_items(expression)
+            if items is None:
+                raise ValueError(f"{instance}/{pin}: not a concatenation")
+            expression = items[len(items) - 1 - bit]
+        return expression + " " if expression.startswith("\\") else expression
+
+    def connect(self, instance, pin, net):
+        start, end = self.statement(instance)
+        body = self.text[start:end]
+        bit = None
+        match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+        span = split_connection(body, pin)
+        if span is None and match:
+            span = split_connection(body, match.group(1))
+            bit = int(match.group(2))
+        if span is None:
+            raise KeyError(f"no pin {instance}/{pin}")
+        if bit is None:
+            replacement = net
+        else:
+            items = concat_items(body[span[0]:span[1]])
+            items[len(items) - 1 - bit] = net
+            replacement = "{ " + ", ".join(items) + " }"
+        body = body[:span[0]] + replacement + body[span[1]:]
+        self.text = self.text[:start] + body + self.text[end:]
+
+    def add(self, lines):
+        end = self.text.rindex("endmodule")
+        self.text = self.text[:end] + "".join(lines) + self.text[end:]
+
+    def declare(self, nets):
+        self.text = self.text[:self.header_end] + "".join(f"\n  wire {net};" for net in nets) \
+            + self.text[self.header_end:]
+
+
+def main(netlist_path, cells_path, output_path, clock_register):
+    netlist = Netlist(open(netlist_path).read())
+    rows = [line.rstrip("\n").split("\t") for line in open(cells_path) if line.strip()]
+
+    def resolve(token):
+        if "/" in token:
+            name, pin = token.rsplit("/", 1)
+            net = netlist.pin_net(name, pin)
+            if not net:
+                raise ValueError(f"{token} has no net in the netlist")
+            return net
+        return f"eco_{token}"
+
+    clock = netlist.pin_net(clock_register, "CLK")
+    gates, moves, new_nets = [], [], set()
+    for row in rows:
+        if row[0] == "connect":
+            moves.append((row[1], resolve(row[2])))
+            continue
+        name, function, instance, master, _x, _y, connections = row
+        pins = dict(item.split("=", 1) for item in connections.split())
+        resolved = {pin: resolve(token) for pin, token in pins.items()}
+        new_nets.update(net for token, net in zip(pins.values(), resolved.values()) if "/" not in token)
+        gates.append((name, instance, master, resolved))
+
+    lines = []
+    for name, instance, master, resolved in gates:
+        ports = [f".{pin}({resolved.get(pin, TIE)})" for pin in INPUTS[master]]
+        output = [pin for pin in resolved if pin not in INPUTS[master]][0]
+        ports.append(f".{output}({resolved[output]})")
+        cell = master
+        if master == "sg13g2_sdfrbpq_1":
+            cell = FLOP
+            ports.append(f".CLK({clock})")
+        lines.append(f"  {cell} {escape(instance)} ( // {name}\n    " + ",\n    ".join(ports) + "\n  );\n")
+    for pin, net in moves:
+        name, pin_name = pin.rsplit("/", 1)
+        netlist.connect(name, pin_name, net)
+    netlist.declare(sorted(new_nets))
+    netlist.add(lines)
+    with open(output_path, "w") as output:
+        output.write(netlist.text)
+    print(f"{len(gates)} cells added, {len(moves)} pins moved, {len(new_nets)} nets added")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 5:
+        sys.exit("usage: eco_netlist.py NETLIST ECO_CELLS OUTPUT CLOCK_REGISTER")
+    main(*sys.argv[1:])
