@@ -171,3 +171,4 @@ clean:
 	rm -rf $(BUILD)/azeq_chan $(BUILD)/azeq_top $(BUILD)/stamps $(BUILD)/ci $(BUILD)/signoff
 
 include checks/checks.mk
+include eco/eco.mk

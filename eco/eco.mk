@@ -1,0 +1,109 @@
+# Release 1.3 engineering change. The frozen sources stay as they are, and every change of
+# RTL, model or cases is a patch applied to a copy under $(BUILD)/eco/src.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch
+ECO_TREES := rtl model tb tests designs design.json
+ECO_CASE := realign
+
+.PHONY: eco eco-src eco-cases eco-cases-check eco-model-test eco-model-test-base eco-sweep \
+        eco-bench eco-bench-base eco-clean
+
+# patched copy
+eco-src: $(ECO_SRC)/patched.stamp
+
+$(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*')
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar --exclude=__pycache__ --exclude=.pytest_cache -cf - $(ECO_TREES) | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Only the new case is written into the copy, so that the model tests there still hold the
+# frozen cases against the patched generator.
+eco-cases: $(ECO_SRC)/tests/cases/$(ECO_CASE)/count.hex
+
+$(ECO_SRC)/tests/cases/$(ECO_CASE)/count.hex: $(ECO_SRC)/patched.stamp
+	cd $(ECO_SRC) && python3 model/gen_cases.py $(ECO_CASE)
+
+# every frozen case, top and partition, written again by the patched model
+eco-cases-check: $(ECO_SRC)/patched.stamp
+	rm -rf $(ECO)/cases
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO)/cases
+	python3 $(ECO_SRC)/model/gen_chan_cases.py --out $(ECO)/cases
+	diff -r --brief --exclude=README.rst --exclude=$(ECO_CASE) tests/cases $(ECO)/cases
+	@echo "every frozen case is byte for byte the same"
+
+eco-model-test: eco-cases
+	cd $(ECO_SRC)/model && python3 -m pytest tests -q -p no:cacheprovider
+
+# The new tests of the copy run on the frozen model, where they must fail.
+eco-model-test-base: $(ECO_SRC)/patched.stamp
+	rm -rf $(ECO)/base-model
+	mkdir -p $(ECO)/base-model
+	tar --exclude=__pycache__ -cf - model | tar -xf - -C $(ECO)/base-model
+	cp $(ECO_SRC)/model/tests/test_realign.py $(ECO)/base-model/model/tests/
+	cd $(ECO)/base-model/model && python3 -m pytest tests/test_realign.py -q -p no:cacheprovider \
+	  > ../pytest.log 2>&1; status=$$?; tail -12 ../pytest.log; \
+	  if [ $$status -eq 1 ]; then echo "the frozen model fails the new tests, as it must"; \
+	  else echo "FAILED: the frozen model passes the new tests (status $$status)"; exit 1; fi
+
+# damaged line swept on the frozen and the patched model, written into eco/
+eco-sweep: $(ECO_SRC)/patched.stamp
+	python3 eco/sweep.py --model model --command "python3 eco/sweep.py --model model" > eco/sweep-base.txt
+	python3 eco/sweep.py --model $(ECO_SRC)/model \
+	  --command "python3 eco/sweep.py --model BUILD/eco/src/model (make eco-sweep)" > eco/sweep-patched.txt
+	grep -h "next burst lost" eco/sweep-base.txt eco/sweep-patched.txt
+
+# Bench runs of every top case of the copy. ECO_DESIGN holds the design's files, the patched
+# RTL unless a netlist run names its own, and ECO_RUN names the run's log folder.
+eco_design_files = $(addprefix $(abspath $(ECO_SRC))/,$(call design_files,$(ECO_SRC)/design.json,$(1)))
+ECO_RTL = $(call eco_design_files,["files"])
+ECO_CASES = $(patsubst +case=%,%,$(call design_files,$(ECO_SRC)/design.json,["bench"]["plusargs"]))
+ECO_DESIGN ?= $(ECO_RTL)
+ECO_RUN ?= rtl
+ECO_BENCH = $(abspath $(ECO))/bench/$(ECO_RUN)
+
+eco-bench: eco-cases
+	@mkdir -p $(ECO_BENCH)
+	@passed=0; failed=0; \
+	for name in $(ECO_CASES); do \
+	  log=$(ECO_BENCH)/$$name.log; \
+	  (cd $(ECO_SRC) && $(call simulate,azeq_tb,$(ECO_DESIGN) tb/azeq_tb.sv,+case=$$name)) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "passed: $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAILED: $$name ($$log)"; grep -m 5 'BENCH FAIL' $$log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The new case on the frozen RTL passes only when the bench reports a failure.
+eco-bench-base: eco-cases
+	@mkdir -p $(abspath $(ECO))/bench/base
+	@log=$(abspath $(ECO))/bench/base/$(ECO_CASE).log; \
+	(cd $(ECO_SRC) && $(call simulate,azeq_tb,$(abspath $(TOP_RTL)) tb/azeq_tb.sv,+case=$(ECO_CASE))) > $$log 2>&1; \
+	grep 'BENCH FAIL\|mismatching beats' $$log | head -20; \
+	if grep -q 'BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	  echo "$(ECO_CASE) fails on the frozen RTL, as it must"; \
+	else \
+	  echo "FAILED: $(ECO_CASE) is not caught on the frozen RTL ($$log)"; exit 1; \
+	fi
+
+# every check of the change, with one closing count
+ECO_STEPS := eco-cases-check eco-model-test eco-model-test-base eco-bench eco-bench-base
+eco:
+	@passed=0; failed=0; \
+	for step in $(ECO_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-clean:
+	rm -rf $(ECO)
