@@ -55,7 +55,7 @@ eco-sweep: $(ECO_SRC)/patched.stamp
 	python3 eco/sweep.py --model model --command "python3 eco/sweep.py --model model" > eco/sweep-base.txt
 	python3 eco/sweep.py --model $(ECO_SRC)/model \
 	  --command "python3 eco/sweep.py --model BUILD/eco/src/model (make eco-sweep)" > eco/sweep-patched.txt
-	grep -h "next burst lost" eco/sweep-base.txt eco/sweep-patched.txt
+	grep "next burst lost after" eco/sweep-base.txt eco/sweep-patched.txt
 
 # Bench runs of every top case of the copy. ECO_DESIGN holds the design's files, the patched
 # RTL unless a netlist run names its own, and ECO_RUN names the run's log folder.
