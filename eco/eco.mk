@@ -40,10 +40,11 @@ eco-model-test: eco-cases
 	cd $(ECO_SRC)/model && python3 -m pytest tests -q -p no:cacheprovider
 
 # The new tests of the copy run on the frozen model, where they must fail.
+ECO_BASE_MODEL ?= model
 eco-model-test-base: $(ECO_SRC)/patched.stamp
 	rm -rf $(ECO)/base-model
-	mkdir -p $(ECO)/base-model
-	tar --exclude=__pycache__ -cf - model | tar -xf - -C $(ECO)/base-model
+	mkdir -p $(ECO)/base-model/model
+	tar --exclude=__pycache__ -cf - -C $(ECO_BASE_MODEL) . | tar -xf - -C $(ECO)/base-model/model
 	cp $(ECO_SRC)/model/tests/test_realign.py $(ECO)/base-model/model/tests/
 	cd $(ECO)/base-model/model && python3 -m pytest tests/test_realign.py -q -p no:cacheprovider \
 	  > ../pytest.log 2>&1; status=$$?; tail -12 ../pytest.log; \
