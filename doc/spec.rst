@@ -117,13 +117,71 @@ taps belong to.
 Each partition counts lines modulo 64 (``line_count``), incremented at the
 end of every line, good or bad. The line with count 0 is the first line of a
 burst. Its taps carry ``tap_first``, and its first bin is where new
-correction parameters take effect. To keep one burst position on all
-channels after a framing error, the top reloads the counters: when channel
-0's ``line_count`` changes to 32, the top sends ``sync_count`` = 32 with a
-one-cycle ``sync_load`` to every partition, which loads its counter with
-sync_count (the load wins over an increment in the same cycle). A channel that
-lost or gained a line is therefore realigned before the next burst, and only
-the damaged burst is lost.
+correction parameters take effect.
+
+Line count reload
+~~~~~~~~~~~~~~~~~
+
+Channel 0 is the reference for the burst position. To keep one burst
+position on all channels after a framing error, the top reloads every
+partition's counter from channel 0's count. A reload is a one-cycle
+``sync_load`` with ``sync_count`` to all four partitions, which load their
+counters with sync_count (the load wins over an increment in the same
+cycle). There are two reloads in a burst:
+
+=============== ================================================= ==========
+channel 0 count condition                                         sync_count
+=============== ================================================= ==========
+changes to 32   none                                              32
+changes to 62   ``line_count`` of channel 1, 2 or 3 is not 62     62
+=============== ================================================= ==========
+
+A channel that gained or lost a line in lines 0 to 31 of a burst is realigned
+by the reload at 32, and one damaged in lines 32 to 61 by the reload at 62,
+so only the damaged burst is lost. When every channel is at 62, the second
+reload is not made. Release 1.2 makes only the reload at 32, and the reload
+at 62 is the engineering change of release 1.3.
+
+The reloads follow channel 0's line end with a fixed delay. Cycle c is the
+cycle after the edge that registers channel 0's ending beat at the partition
+pins, in which its framing ends the line:
+
+=========== ===============================================================
+cycle       event
+=========== ===============================================================
+c + 1       channel 0's ``line_count`` shows the new count
+c + 2       the top registers it and, for the reload at 62, compares the
+            counts of channels 1 to 3, which include their line ends up to
+            cycle c + 1
+c + 3       ``sync_load`` is high at the partition pins
+c + 4       the partitions register the load, and the counters take
+            sync_count at the end of the cycle, in place of a line end in
+            c + 4. A line end in c + 5 counts on from the loaded value.
+=========== ===============================================================
+
+No line may end on any channel in cycles c + 1 to c + 8 when a reload
+follows. The reference model refuses such a stimulus, because a line end in
+those cycles is counted before the load and then overwritten, or counted
+after it. A reload at 62 that is not made places no restriction.
+
+Because channel 0 is the reference, a line that channel 0 gains or loses
+moves the burst position of all four channels. After a false TLAST on channel
+0 in lines 0 to 61, the next burst begins one input line early on every
+channel and is fitted.
+
+Damage in the last two lines of a burst cannot be realigned. A channel that
+gains or loses a line in line 62 or 63 does so after channel 0 has reached
+62, so neither reload of its burst sees it. The next burst then has an
+alignment error and is lost as well, and the reload at 32 in that burst
+realigns the channels for the burst after it. This holds for channel 0 as for
+channels 1 to 3.
+
+With lines of one beat through line 62, channels 1 to 3 have already counted
+line 62 when the top compares in c + 2, so the reload at 62 is made although
+the channels agree. It then sets every counter, channel 0's included, back
+to 62 and moves the burst position of all four channels back by up to four
+lines. Lines of two beats or more on beat-aligned streams leave every channel
+at 62 for the comparison, so no reload is made.
 
 FFT
 ~~~
