@@ -62,10 +62,11 @@ Second review
 ===== ======== ================================================ ============================================== ==============================
 id    severity failing case                                     fix                                            covered by
 ===== ======== ================================================ ============================================== ==============================
-SR-1  serious  A false TLAST on one channel moves its line      The top reloads every partition's line count   bench ``framing``; a model
-               count for good, so every later burst has an      from channel 0's once per burst, at line 32.   test shows that damage after
-               alignment error and is never fitted.             Damage after line 32 also costs the next       line 32 costs two bursts
-                                                                burst.
+SR-1  serious  A false TLAST on one channel moves its line      The top reloads every partition's line count   bench ``framing`` and
+               count for good, so every later burst has an      from channel 0's at line 32 and, since         ``realign``; model tests of
+               alignment error and is never fitted.             release 1.3, at line 62 when channel 1, 2 or 3 damaged lines 0 to 63 on
+                                                                disagrees. Only damage in lines 62 and 63      channels 0 and 2
+                                                                still costs the next burst.
 SR-2  serious  A silent burst with threshold 0: every bin is    A usable bin needs P ≥ 32 (a weight of at      bench ``first_line_error``;
                usable, Σ abs(C) ≥ Σ P / 4 reads 0 ≥ 0, and the  least 1) as well as P ≥ threshold, so two      model test
                fit divides 0 by 0.                              usable bins give a positive determinant.
@@ -81,4 +82,27 @@ SR-5  serious  A bad first line of a burst is charged to the    The bad-line tag
                fitted.                                          and flagged.
 SR-6  serious  A core reset shorter than a ring cycle loses the The request is a level asserted from reset     bench ``resets``
                request for a fresh configuration.               until a configuration has been received.
+===== ======== ================================================ ============================================== ==============================
+
+Release 1.3 reload
+------------------
+
+The cases below were worked through the reload at line 62 of release 1.3 on
+the reference model. The model tests named here are those of the change's
+model patch (``make eco-model-test``), and the bench runs are those of the
+patched RTL (``make eco-bench``).
+
+===== ======== ================================================ ============================================== ==============================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==============================
+RR-1  lesser   Lines of one beat through line 62: channels 1    None. No line may end within eight cycles      model test of one- and
+               to 3 have already counted line 62 when the top   after a change of channel 0's count that is    two-beat lines through line
+               compares, so the reload is made although all     followed by a load, and the model refuses such 62; bench ``fit_during``
+               agree, and it moves every channel's burst        a stimulus. Lines of two beats or more on      (two-beat lines) and
+               position back by up to four lines.               beat-aligned streams make no reload.           ``gap_prm`` (four-beat lines)
+RR-2  lesser   A false TLAST on channel 0 after line 32 moves   None. Channel 0 is the reference, and every    model tests of damaged lines
+               the burst position of all four channels, and     channel takes its position. Damage in line 63  0 to 63 on channels 0 and 2;
+               damage on any channel in line 62 or 63 comes     reaches the next burst's first line before any bench ``realign``
+               after the comparison, so the next burst is lost  reload could act, and the reload at 32 of the
+               as well.                                         next burst realigns the burst after it.
 ===== ======== ================================================ ============================================== ==============================
