@@ -119,6 +119,7 @@ release-chan-3          ef5d3bf sign-off, release   azeq_chan +0.185 0      +0.0
 release-top-3           ef5d3bf sign-off, release   azeq_top  +0.161 0      +0.062   n/a      0   580,534
 signoff-clean-4         ef5d3bf sign-off, PASS      both      +0.009 0      +0.040   n/a      0   n/a
 ci-dry-run-4            82af73c CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+eco-model-1             308e1d7 bench, 13 passed    azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -152,3 +153,6 @@ Records
 * ``signoff.rst``: the whole sign-off runs of both levels, with report
   excerpts; ``signoff.csv`` holds the figures that the sign-off command
   recorded (written by ``signoff run ... --record``).
+* ``eco-model.rst``: release 1.3, the line count reload at line 62 in the
+  model, the damaged-line sweep, the frozen cases regenerated, and the bench
+  on the patched RTL with the new case ``realign`` (run eco-model-1).
