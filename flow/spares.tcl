@@ -8,11 +8,26 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# Spare flops join the free clock and the scan enable. Their reset is tied off, so that the base's
-# reset tree stays as it was, and a fix joins a used flop to the reset it needs.
+# nets that the spare flops join, each flop the reset of the nearest register
 set clock_net [[$block findBTerm $clock_port] getNet]
 set scan_enable [$block findNet $scan_enable_port]
-puts "spares: clock [$clock_net getName], scan enable [$scan_enable getName]"
+set reset_pins {}
+foreach iterm [$clock_net getITerms] {
+  set reset [[$iterm getInst] findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    continue
+  }
+  set tied 0
+  foreach term [[$reset getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    lappend reset_pins [concat [[$iterm getInst] getLocation] [list [$reset getNet]]]
+  }
+}
+puts "spares: clock [$clock_net getName], [llength $reset_pins] reset pins of its registers, scan enable [$scan_enable getName]"
 
 # placeable area and the macros' keep-outs
 if {$fence_region ne ""} {
@@ -40,35 +55,7 @@ proc free_point {x y} {
   return 1
 }
 
-# Groups beside the partitions' pins, where the level names them. The pins' nets crowd the
-# column's edge, and a group at their mean height overflowed global routing there, so each takes
-# the emptiest spot within the window beside its pins.
-set bin [um $spare_density_bin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
-  set size [expr {([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
-  if {[info exists density($key)]} {
-    set density($key) [expr {$density($key) + $size}]
-  } else {
-    set density($key) $size
-  }
-}
-proc crowding {x y} {
-  set total 0.0
-  for {set column -2} {$column < 2} {incr column} {
-    for {set row -2} {$row < 2} {incr row} {
-      set key [expr {$x / $::bin + $column}],[expr {$y / $::bin + $row}]
-      if {[info exists ::density($key)]} {
-        set total [expr {$total + $::density($key)}]
-      }
-    }
-  }
-  return $total
-}
+# groups beside the partitions' pins, where the level names them
 set sites {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $partitions} {
@@ -85,23 +72,8 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $heights] > 0} {
-    set pin_y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
-    set best ""
-    for {set x [expr {$area_x1 + [um $spare_pin_offset]}]} {$x <= $area_x1 + [um $spare_pin_window_x]} {incr x $bin} {
-      for {set y [expr {$pin_y - [um $spare_pin_window_y]}]} {$y <= $pin_y + [um $spare_pin_window_y]} {incr y $bin} {
-        if {![free_point $x $y]} {
-          continue
-        }
-        set cost [list [crowding $x $y] [expr {abs($y - $pin_y) + $x - $area_x1}]]
-        if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
-            ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
-          set best [concat $cost [list $x $y]]
-        }
-      }
-    }
-    lappend sites [list [lindex $best 2] [lindex $best 3] $spare_pin_cells]
-    puts [format "spares: group beside %s at %.1f %.1f um, pins at %.1f um" [$inst getName] \
-      [expr {[lindex $best 2] / double($dbu)}] [expr {[lindex $best 3] / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    lappend sites [list [expr {$area_x1 + [um $spare_pin_offset]}] $y]
   }
 }
 
@@ -152,19 +124,27 @@ foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
 # each group's cells, inputs tied low, the flop on the free clock and in the chains
 set tie_master [$db findMaster $spare_tie_cell]
 set tie_output [lindex [lmap mterm [$tie_master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
-set high_master [$db findMaster $spare_high_cell]
-set high_output [lindex [lmap mterm [$high_master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
 set index 0
 set area 0.0
 set placed {}
 set tie_nets {}
 foreach site $sites {
   lassign $site x y
+  set reset_net ""
+  set closest ""
+  foreach pin $reset_pins {
+    lassign $pin px py net
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$closest eq "" || $distance < $closest} {
+      set closest $distance
+      set reset_net $net
+    }
+  }
   set tie_net ""
   set tie_loads $spare_tie_fanout
   set ties 0
   set offset 0
-  foreach master_name [concat $spare_cells [lindex $site 2]] {
+  foreach master_name $spare_cells {
     set master [$db findMaster $master_name]
     set name [format "spare_%02d_%s" $index [regsub {^sg13g2_} $master_name ""]]
     while {[$block findInst $name] ne "NULL"} {
@@ -184,19 +164,7 @@ foreach site $sites {
       set iterm [$inst findITerm $pin]
       switch -- $pin {
         CLK { $iterm connect $clock_net; continue }
-        RESET_B {
-          set high [odb::dbInst_create $block $high_master [format "spare_%02d_tiehi" $index]]
-          set high_net [odb::dbNet_create $block [format "spare_%02d_tiehi_net" $index]]
-          [$high findITerm $high_output] connect $high_net
-          $high setLocation [expr {$x + $offset}] $y
-          $high setPlacementStatus PLACED
-          set offset [expr {$offset + [$high_master getWidth]}]
-          set area [expr {$area + [$high_master getWidth] * [$high_master getHeight] / double($dbu * $dbu)}]
-          lappend placed $high
-          lappend tie_nets $high_net
-          $iterm connect $high_net
-          continue
-        }
+        RESET_B { $iterm connect $reset_net; continue }
         SCE { $iterm connect $scan_enable; continue }
         SCD { continue }
       }

@@ -75,11 +75,7 @@ set scan_strip_width 20.0
 set sync_first_stages {*_sync.stage1*}
 
 # spare groups beside the partitions' line count pins, where a fix to the burst grid lands
-# Each partition input presents about 75 fF in the partition's views, and a group's buffer drove
-# four of them at 1.26 ns of transition, so the groups at the pins add a strong buffer, and a
-# NAND2 and a NOR2 for a comparison beside the pins.
 set spare_partition_pins {sync_* line_count*}
-set spare_pin_cells {sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nor2_1}
 
 # placement
 set signal_layers Metal2-TopMetal1

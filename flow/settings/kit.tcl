@@ -77,18 +77,13 @@ set routed_data_slew [expr {$data_transition_margin / $signoff_data_rc_ratio}]
 set spare_cells {sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
   sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
 set spare_tie_cell sg13g2_tielo
-set spare_high_cell sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_reach 150.0
 set spare_row_pitch 225.0
 set spare_column_pitch 260.0
 set spare_keepout 10.0
 set spare_pin_offset 15.0
-set spare_pin_window_x 120.0
-set spare_pin_window_y 80.0
-set spare_density_bin 10.0
 set spare_partition_pins {}
-set spare_pin_cells {}
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
