@@ -119,9 +119,11 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the project's own checks, on the routed netlists after sign-off has extracted them
-signoff: signoff-chan signoff-top
+# The base at both levels, then the metal-only change of the top, each with the project's own
+# checks on the routed netlists after sign-off has extracted them.
+signoff: signoff-chan signoff-top signoff-eco
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
+	$(ECO_MAKE) checks CHECK_STAGE=final
 
 signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/reports/trunks.rpt \
   $(filter $(BUILD)/azeq_chan/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS))
@@ -181,7 +183,7 @@ ECO_ROOT := $(BUILD)/eco
 ECO_GATES := eco/realign.eco
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_ROOT) ECO_BASE=$(BUILD)/azeq_top/final.odb \
   ECO_GATES=$(ECO_GATES) ECO_SYNTH_BASE=$(TOP_SYNTH)/netlist.v
-.PHONY: eco-route eco-design eco-signoff
+.PHONY: eco-route eco-design signoff-eco eco-bench-netlists
 
 # the design description for the changed top's sign-off, with the patched copy's sources
 eco-design: $(ECO_ROOT)/design.json
@@ -190,9 +192,22 @@ $(ECO_ROOT)/design.json: design.json $(ECO_ROOT)/src/patched.stamp
 	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; d["model"] = sys.argv[1] + "/" + d["model"]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_ROOT)/src $@
 eco-route: $(TOP_FINAL) $(TOP_SYNTH)/netlist.v $(CHAN_FINAL) $(PARTITION_VIEWS)
-	mkdir -p $(ECO_ROOT)
+	mkdir -p $(ECO_ROOT)/signoff
 	ln -sfn ../azeq_chan $(ECO_ROOT)/azeq_chan
-	$(ECO_MAKE) route-top $(ECO_ROOT)/azeq_top/synth/netlist.v $(ECO_ROOT)/azeq_top/synth/netlist.sdc
+	ln -sfn ../../signoff/azeq_chan $(ECO_ROOT)/signoff/azeq_chan
+	$(ECO_MAKE) route-top $(ECO_ROOT)/azeq_top/synth/netlist.v $(ECO_ROOT)/azeq_top/synth/netlist.sdc \
+	  $(ECO_ROOT)/azeq_top/scan.rst $(addprefix $(ECO_ROOT)/azeq_top/abstract/azeq_top.,lef slow.lib fast.lib typ.lib)
+
+# The changed top's sign-off writes where the base's own checks look for a level's extraction.
+signoff-eco: eco-route eco-design eco-cases
+	signoff run signoff/azeq_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(ECO_ROOT)/signoff/azeq_top
+
+# the bench's every case and the new one on the changed top's synthesized and routed netlists
+eco-bench-netlists: eco-route eco-cases
+	$(MAKE) --no-print-directory eco-bench ECO_RUN=synth \
+	  ECO_DESIGN="$(abspath $(ECO_ROOT)/azeq_top/synth/netlist.v $(CHAN_SYNTH)/netlist.v)"
+	$(MAKE) --no-print-directory eco-bench ECO_RUN=final \
+	  ECO_DESIGN="$(abspath $(ECO_ROOT)/azeq_top/final.v $(BUILD)/azeq_chan/final.v)"
 
 clean:
 	rm -rf $(BUILD)/azeq_chan $(BUILD)/azeq_top $(BUILD)/stamps $(BUILD)/ci $(BUILD)/signoff

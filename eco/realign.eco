@@ -34,7 +34,7 @@ line1_low        andnot line1_low          u_chan1/line_count[1] u_chan1/line_co
 line1_other      nand2  line1_other        line1_upper line1_low
 line1_same       inv    line1_same         line1_other near=u_chan1/line_count[0]
 disagree         nand2  disagree           line1_same agree23_sent near=u_chan1/line_count[0]
-disagree_send    buf    disagree_sent      disagree near=u_chan1/line_count[0]
+disagree_send    buf    disagree_sent      disagree
 
 # the load, beside its register
 realign_n        nand2  realign_n          reference_end disagree_sent near=reference_line_q[0]$_DFF_PP0_/Q
@@ -43,11 +43,15 @@ load_old_n       inv    load_old_n         sync_load_q$_DFF_PP0_/D near=sync_loa
 load_next        oai21  load_next          realign_n at_end load_old_n near=sync_load_q$_DFF_PP0_/D
 connect sync_load_q$_DFF_PP0_/D load_next
 
-# the end flag gives the loaded count, 62 in place of 32
-end0             drive  end0               at_end near=u_chan0/sync_count[1]
-end1             drive  end1               end0 near=u_chan1/sync_count[1]
-end2             drive  end2               end1 near=u_chan2/sync_count[1]
-end3             drive  end3               end2 near=u_chan3/sync_count[1]
+# The end flag gives the loaded count, 62 in place of 32. A strong buffer beside each partition
+# drives its four pins, and a relay carries the flag on to the next partition.
+end0             drive  end0               at_end near=u_chan0/sync_count[1],u_chan0/sync_count[4]
+relay1           buf    relay1             at_end near=u_chan0/sync_count[1],u_chan0/sync_count[4]
+end1             drive  end1               relay1 near=u_chan1/sync_count[1],u_chan1/sync_count[4]
+relay2           buf    relay2             relay1 near=u_chan1/sync_count[1],u_chan1/sync_count[4]
+end2             drive  end2               relay2 near=u_chan2/sync_count[1],u_chan2/sync_count[4]
+relay3           buf    relay3             relay2 near=u_chan2/sync_count[1],u_chan2/sync_count[4]
+end3             drive  end3               relay3 near=u_chan3/sync_count[1],u_chan3/sync_count[4]
 connect u_chan0/sync_count[1] end0
 connect u_chan0/sync_count[2] end0
 connect u_chan0/sync_count[3] end0

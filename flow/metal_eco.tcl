@@ -33,7 +33,7 @@ set makes {
   nand2  {sg13g2_nand2_1 {A 0 B 1} sg13g2_a21oi_1 {A1 0 A2 1} sg13g2_o21ai_1 {A1 0 B1 1}}
   nor2   {sg13g2_nor2_1 {A 0 B 1} sg13g2_a21oi_1 {A1 0 A2 0 B1 1}}
   inv    {sg13g2_inv_2 {A 0} sg13g2_xnor2_1 {A 0}}
-  buf    {sg13g2_buf_2 {A 0} sg13g2_xor2_1 {A 0}}
+  buf    {sg13g2_buf_2 {A 0}}
   drive  {sg13g2_buf_8 {A 0}}
   andnot {sg13g2_mux2_1 {A0 0 S 1}}
   oai21  {sg13g2_o21ai_1 {A1 0 A2 1 B1 2}}

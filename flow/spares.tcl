@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
   }
   if {[llength $heights] > 0} {
     set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
-    lappend sites [list [expr {$area_x1 + [um $spare_pin_offset]}] $y]
+    lappend sites [list [expr {$area_x1 + [um $spare_pin_offset]}] $y $spare_pin_cells]
   }
 }
 
@@ -144,7 +144,7 @@ foreach site $sites {
   set tie_loads $spare_tie_fanout
   set ties 0
   set offset 0
-  foreach master_name $spare_cells {
+  foreach master_name [concat $spare_cells [lindex $site 2]] {
     set master [$db findMaster $master_name]
     set name [format "spare_%02d_%s" $index [regsub {^sg13g2_} $master_name ""]]
     while {[$block findInst $name] ne "NULL"} {

@@ -76,6 +76,10 @@ set sync_first_stages {*_sync.stage1*}
 
 # spare groups beside the partitions' line count pins, where a fix to the burst grid lands
 set spare_partition_pins {sync_* line_count*}
+# A partition input presents about 75 fF in the partition's views, and the groups' buffers drove
+# two of them each at up to 0.77 ns of transition, so the groups beside the pins add a strong
+# buffer for the pins and a second buffer toward the next partition.
+set spare_pin_cells {sg13g2_buf_8 sg13g2_buf_2}
 
 # placement
 set signal_layers Metal2-TopMetal1

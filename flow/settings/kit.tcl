@@ -84,6 +84,7 @@ set spare_column_pitch 260.0
 set spare_keepout 10.0
 set spare_pin_offset 15.0
 set spare_partition_pins {}
+set spare_pin_cells {}
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
