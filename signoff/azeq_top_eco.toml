@@ -11,7 +11,7 @@ gds = "build/eco/azeq_top/final.gds"
 
 # A metal-only change of the base's routed top: every cell, fill included, stays where it was.
 [frozen]
-start = "build/azeq_top/final.odb"
+start = "build/azeq_top/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "release 1.3's burst realignment is made on the base's spare cells by rewiring alone"
 
