@@ -730,6 +730,86 @@ buffers, clock buffers and repeaters may go. The top's own logic is fenced
 into the column before every legalization, since the placer's soft blockages
 steer only global placement.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a late fix of the logic can
+be made in the metal layers alone and still find a gate within a short wire
+of the logic that it changes. A layout stage places the groups after global
+placement, and the scan chains are stitched after it. Every group contains
+one of each cell below and the tie cells for their inputs:
+
+====================== ===== =================================================
+cell                   count used as
+====================== ===== =================================================
+``sg13g2_inv_2``       1     inverter
+``sg13g2_buf_2``       1     buffer, or relay on a long wire
+``sg13g2_nand2_1``     1     NAND2
+``sg13g2_nor2_1``      1     NOR2
+``sg13g2_a21oi_1``     1     AND-OR-invert, or NAND2 with one input tied, or
+                             NOR2 with two inputs joined
+``sg13g2_o21ai_1``     1     OR-AND-invert, or NAND2 with one input tied
+``sg13g2_xor2_1``      1     XOR
+``sg13g2_xnor2_1``     1     XNOR, or inverter with one input tied
+``sg13g2_mux2_1``      1     multiplexer, or AND with one input inverted
+``sg13g2_sdfrbpq_1``   1     register with reset, on a scan chain
+``sg13g2_tielo``       3     ties of the 20 inputs
+====================== ===== =================================================
+
+The kit has no OR-AND gate without the inversion, so the groups carry the
+inverting AND-OR and OR-AND forms.
+
+The groups stand on a staggered lattice over the level's placeable area,
+which is the core in the partition and the column at the top. Rows are at
+most 225 um apart and columns at most 260 um, each pitch shortened so that a
+whole number of them spans the area, and every second row is offset by half a
+column. A lattice point within 10 um of a macro is dropped. Where the macros
+break the lattice, a register that lies beyond 150 um of every group gets a
+group of its own at its place.
+
+At the top a group is also placed beside the line count pins (``line_count``
+and ``sync_*``) of each partition, 15 um inside the column's west edge at the
+mean height of those pins, where a fix to the burst position lands. A
+partition input presents about 75 fF in the partition's timing views, and a
+group's ``sg13g2_buf_2`` drove two of them at up to 0.77 ns of transition, so
+it cannot drive four. These four groups therefore also carry a strong buffer
+(``sg13g2_buf_8``) for a partition's pins and a second ``sg13g2_buf_2`` to
+relay a signal on to the next partition.
+
+The inputs of the spare gates and the data input of the spare flip-flop are
+tied low, through ``sg13g2_tielo`` cells of at most eight loads each. The
+spare flip-flop is joined to the core_clk net before the clock tree is built,
+so the tree builder makes it a leaf of the tree. Its reset is that of the
+nearest register, its scan enable is ``scan_en``, and it is stitched into a
+core_clk chain like any other flip-flop. The spare gates, their ties and the tie nets are dont-touch, so
+that the repairs neither resize nor remove them. The spare flip-flops are
+not, because the clock tree builder must connect them.
+
+The layout of the base holds the spares below (report ``spares.rpt`` of the
+spares stage). Utilization counts the standard cells and macros inside the
+placeable area, and the spare share is taken of the standard-cell area at
+global placement.
+
+======================================= ===================== =====================
+figure                                  ``azeq_chan``         ``azeq_top``
+======================================= ===================== =====================
+groups                                  30                    43
+groups beside the partition pins        none                  4
+groups added beyond the lattice         3                     10
+spare cells, ties included              390                   567
+spare cell area                         5,443.2 um²           7,932.6 um²
+standard cells at global placement      519,920 um²           546,861 um²
+spare share of the standard cells       1.05%                 1.45%
+utilization without spares              54.69%                56.11%
+utilization with spares                 55.11%                56.54%
+farthest register from a group          146.2 um              148.1 um
+======================================= ===================== =====================
+
+The top spends a larger share on spares than the partition, because the five
+banks leave registers beyond the reach of the lattice, which take 10 groups of
+their own, and its four groups beside the partition pins carry two more cells
+each. Each placement of the partition carries its own 390 spare cells.
+
 Clock structure
 ---------------
 
