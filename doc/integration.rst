@@ -493,6 +493,214 @@ it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views of release 1.2 (layout of commit feea6eb) and the
 release's manifest are committed under ``handoff/``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Every placement of the partition carries 30 groups of spare cells (390
+cells), and the top's column carries 43 groups (567 cells). The content of a
+group, the pattern and the figures of the base are given in Rosefinch-AZEQ
+specification, Spare cells. A spare is named ``spare_NN_CELL``, with NN the
+group and CELL the kit's name without ``sg13g2_`` (``spare_07_nand2_1``), and
+its ties are ``spare_NN_tieK`` on the nets ``spare_NN_tieK_net``. An unused
+spare gate has its inputs on a tie and its output open.
+
+The spare flip-flops are clocked, reset and scanned like every other
+register. They add 30 flip-flops to the chains of each partition and 43 to
+the top's core_clk chains, which then hold 827 or 828 flip-flops in a
+partition and 607 or 608 at the top, 20,505 in all (scan description of the
+base's hand-off views).
+
+Spare cell list
+~~~~~~~~~~~~~~~
+
+The spare cell list of a level is written from its routed DEF by
+``scripts/spare_list.py``, one list a level. It gives every spare's instance,
+cell, origin in um and orientation. Given the cell table of a metal-only
+change, it also marks every spare that the change used with the gate and
+function that it now carries, and it fails if a used spare is missing from
+the DEF. ``make handoff`` does not write the lists, and it packages the
+base's top from ``build/azeq_top``, while the changed top is in
+``build/eco/azeq_top``. The lists are written with:
+
+.. code-block:: sh
+
+   python3 scripts/spare_list.py --level azeq_chan --def build/azeq_chan/final.def \
+     --out build/handoff/azeq_chan/azeq_chan.spares.rst
+   python3 scripts/spare_list.py --level azeq_top --def build/eco/azeq_top/final.def \
+     --eco build/eco/azeq_top/eco_cells.tsv --out build/handoff/azeq_top/azeq_top.spares.rst
+
+Writing a change
+~~~~~~~~~~~~~~~~
+
+The flow makes metal-only changes of the top. The partition's layout and
+views are kept as they are, and its spares are not used by the flow. A change
+is written twice, as RTL and as gates.
+
+The RTL change is a patch in ``eco/``, and so are the changes of the
+reference model and of the test cases that go with it (``rtl.patch``,
+``model.patch`` and ``cases.patch`` for release 1.3). The patches are listed in
+``ECO_PATCHES`` of ``eco/eco.mk``, and make applies them to a copy of the
+sources under ``build/eco/src``. The RTL, model and cases of the freeze stay
+as they are, so make still rebuilds the base from them.
+
+The gates are a file like ``eco/realign.eco``, which the Makefile names in
+``ECO_GATES`` and whose header gives the format. Each line is one gate, with
+its name, function, output net and input nets. An input is either a new net
+of the change or ``INSTANCE/PIN`` for the net on an existing pin, named as in
+the base's netlist (``reference_line_q[0]$_DFF_PP0_/Q``,
+``u_chan3/line_count[0]``). A ``near=`` list of pins places the gate by those
+pins rather than by its nets, and a line ``connect INSTANCE/PIN NET`` moves an
+existing pin onto a net. These functions can be mapped:
+
+========== ========================== ===================================================
+function   inputs, in order           spares that make it, first choice first
+========== ========================== ===================================================
+``nand2``  a, b                       ``sg13g2_nand2_1``, ``sg13g2_a21oi_1``,
+                                      ``sg13g2_o21ai_1``
+``nor2``   a, b                       ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+``inv``    a                          ``sg13g2_inv_2``, ``sg13g2_xnor2_1``
+``buf``    a                          ``sg13g2_buf_2``
+``drive``  a                          ``sg13g2_buf_8``, in the groups beside the
+                                      partition pins only
+``andnot`` a, b, giving a and not b   ``sg13g2_mux2_1``
+``oai21``  a1, a2, b                  ``sg13g2_o21ai_1``
+``flop``   data, reset                ``sg13g2_sdfrbpq_1``, on core_clk and on a chain
+========== ========================== ===================================================
+
+The XOR of a group, and the MUX2 as a multiplexer, have no function in the
+table. A change that needs one adds it to the table of the ECO stage
+(``flow/metal_eco.tcl``).
+
+The stage takes every spare of its start database as free. A further change
+must therefore also start from the base, as the Makefile sets it, and its
+gates are written in the same file after those of release 1.3. Gates are mapped in the order of the file,
+so those of release 1.3 then take the same spares as before.
+
+Layout
+~~~~~~
+
+``make eco-route`` runs the layout of the top in ``build/eco``, with the
+base's routed top (``build/azeq_top/final.odb``) as its start and the base's
+partition linked in. Make builds the base first if it is not built. In this
+mode the flow defines no earlier stage of either level.
+
+The metal-only ECO stage maps each gate onto the nearest free spare of a cell
+that makes its function. The distance is taken along x plus y from the mean
+place of the pins and earlier gates on the gate's nets, or of its ``near=``
+pins. A substitute (a later cell of the table) is taken only where it lies
+more than 60 um nearer than the nearest free cell of the first choice
+(``eco_substitute_penalty`` in the top's settings). Each input in use is moved
+off its tie onto the gate's net, and the output is connected. A spare
+flip-flop keeps its output on its scan chain, and the new loads join that
+net. After the pin moves, the wires of every touched net are removed and
+those nets are routed again by incremental global routing and detailed
+routing. No cell is placed, moved or resized. The final stage then writes the
+GDS, netlists, extraction, trunk report and views of the changed top as for
+the base.
+
+==================================================== ==========================================
+file under ``build/eco/azeq_top``                    contents
+==================================================== ==========================================
+``eco_cells.tsv``                                    every gate with its function, spare, cell,
+                                                     location and pins, and every moved pin
+``reports/metal_eco_nets.rpt``                       the nets routed again
+``reports/metal_eco_drc.rpt``                        the detailed router's violations
+``logs/metal_eco.log``                               the stage's log, which ends with the
+                                                     counts of gates, moved pins and nets
+``final.def``, ``final.gds``, ``final.v``            the changed top
+==================================================== ==========================================
+
+Equivalence
+~~~~~~~~~~~
+
+The changed RTL is not synthesized again. The changed top's synthesized
+netlist (``build/eco/azeq_top/synth/netlist.v``) is the base's synthesized
+netlist with the same change, written by ``scripts/eco_netlist.py`` from the
+stage's cell table. Each gate is added as the cell that it was mapped on,
+with its unused inputs at 0, and each moved pin is connected again. A spare
+flip-flop is added as the plain ``sg13g2_dfrbpq_1`` on the clock of
+``reference_line_q[0]$_DFF_PP0_``, which the Makefile names, so a flip-flop
+on another clock needs another register there. A fresh synthesis of the
+changed RTL could restructure the fit arithmetic and leave points that the
+equivalence proof cannot decide (Design review, Release 1.3 reload).
+
+Sign-off of a change
+~~~~~~~~~~~~~~~~~~~~
+
+The change has its own sign-off configuration, ``signoff/azeq_top_eco.toml``,
+which ``make signoff-eco`` runs into ``build/eco/signoff/azeq_top``. It
+includes the top's limits, so the limits are the same, and keeps the top's
+modes, port budgets, macros and crossings. It differs from the top's
+configuration as follows:
+
+=================== ===================================================================
+key                 value
+=================== ===================================================================
+``design``          ``build/eco/design.json`` (``make eco-design``), the patched copy's
+                    RTL and model
+``files``           the synthesized netlist, DEF and GDS of the changed top
+``[frozen]`` start  the base's routed DEF, ``build/azeq_top/final.def``
+``[frozen]`` keep   ``base_layers`` (the same cells in the same places, fill included),
+                    ``pins`` and ``outline``
+goals               ``cells_added``, ``cells_removed``, ``cells_moved`` and
+                    ``cells_resized``, each at most 0
+extra bench         the new case ``realign``, from the patched model's generator
+``[[rebuilt]]``     none, since the committed hand-off views are the base's
+=================== ===================================================================
+
+Its equiv check compares the changed top's final netlist with the
+synthesized netlist above, and its rtl check with the patched RTL.
+``make signoff`` builds and signs off the base at both levels, then the
+change, and runs the project's checks on the base and on the changed top
+(Project checks, Checks). ``make eco`` runs the checks of the change's model
+and cases and the bench on the patched RTL, and ``make eco-bench-netlists``
+runs every bench case and ``realign`` on the changed top's synthesized and
+routed netlists.
+
+A further change adds its patches to ``ECO_PATCHES``, its new case as
+``ECO_CASE`` and its gates to the file named by ``ECO_GATES``. It gets a
+sign-off configuration of its own that includes the same limits and holds a
+``[frozen]`` table on the base's routed top with the same goals.
+
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+The line count reload at line 62 (Rosefinch-AZEQ specification, Line count
+reload) is written as 34 gates and 17 moved pins. The gates compare channel
+0's count with 62 beside its registers and the counts of channels 1 to 3
+beside their pins. The verdicts pass from channel 3 southward along the
+column's west edge and the end flag northward, and a buffer drives every net
+from one partition's pins to the next. The load is made beside
+``sync_load_q``.
+
+========== =====
+function   gates
+========== =====
+``nand2``  14
+``nor2``   5
+``andnot`` 4
+``inv``    3
+``buf``    6
+``drive``  4
+``oai21``  1
+``flop``   1
+========== =====
+
+The moved pins are the data input of ``sync_load_q`` and bits 1 to 4 of the
+``sync_count`` pins of every partition. The figures of the changed top are:
+
+========================================= ==============================================
+figure                                    changed top
+========================================= ==============================================
+substitutes taken                         [[FIGURE: gates on a substitute cell, eco_cells.tsv]]
+nets routed again                         [[FIGURE: nets routed again, metal_eco.log]]
+detailed router violations                [[FIGURE: violations in metal_eco_drc.rpt]]
+worst transition on a changed net         [[FIGURE: worst transition at an ECO pin, slow corner, sign-off]]
+setup and hold slack                      [[FIGURE: setup and hold slack of azeq_top_eco, sign-off]]
+cells added, removed, moved, resized      [[FIGURE: frozen check figures of azeq_top_eco]]
+sign-off verdict                          [[FIGURE: verdict of make signoff-eco]]
+========================================= ==============================================
+
 Open items and known weaknesses
 -------------------------------
 
