@@ -87,10 +87,12 @@ SR-6  serious  A core reset shorter than a ring cycle loses the The request is a
 Release 1.3 reload
 ------------------
 
-The cases below were worked through the reload at line 62 of release 1.3 on
+RR-1 and RR-2 were worked through the reload at line 62 of release 1.3 on
 the reference model. The model tests named here are those of the change's
 model patch (``make eco-model-test``), and the bench runs are those of the
-patched RTL (``make eco-bench``).
+patched RTL (``make eco-bench``). RR-3 to RR-5 concern how the change is built
+and checked as a metal-only ECO on the base's spare cells, and RR-6 two
+mutants that survive the draws of both levels.
 
 ===== ======== ================================================ ============================================== ==============================
 id    severity failing case                                     fix                                            covered by
@@ -105,4 +107,24 @@ RR-2  lesser   A false TLAST on channel 0 after line 32 moves   None. Channel 0 
                damage on any channel in line 62 or 63 comes     reaches the next burst's first line before any bench ``realign``
                after the comparison, so the next burst is lost  reload could act, and the reload at 32 of the
                as well.                                         next burst realigns the burst after it.
+RR-3  serious  An ECO that edits the frozen RTL, model or cases The RTL, model and cases of the freeze at      make signoff, which builds the
+               leaves make rebuilding a base other than the     646041b are not edited. Every change of them   base and then the ECO;
+               routed one whose spares and wires the ECO        is a patch in ``eco/`` that make applies to a  sign-off's frozen check of
+               changes.                                         copy, and the layout change starts from the    ``azeq_top_eco``
+                                                                base's routed top.
+RR-4  serious  Equivalence against a fresh synthesis of the     ``files.synth`` of the ECO is the base's       sign-off's equiv and rtl
+               changed RTL: synthesis can restructure the fit   synthesized netlist with the same gates and    checks of ``azeq_top_eco``
+               arithmetic, and every point that the proof       pin moves (``scripts/eco_netlist.py``).
+               leaves undecided fails the check.
+RR-5  serious  A spare flip-flop with a tied clock is an        The spares stage puts every spare flip-flop on spares stage; scan shift
+               unconstrained endpoint, and one outside the      the free core_clk, which makes it a leaf of    simulation; sign-off's clocks
+               chains breaks full scan.                         the tree, on the reset of the nearest register and constrained checks
+                                                                and on ``scan_en``, and the chains are
+                                                                stitched after it.
+RR-6  lesser   Mutants that lose the reset of                   None. No test can see them. Every FFT register sign-off's mutants check of
+               ``u_coef.y_first`` (partition draw) and of       resets to zero and the memories read zero      both levels (area-partition
+               ``u_chan3.u_coef.negative_real`` (top draw)      until written, so for at least 272 slots after record)
+               survive every test.                              any reset every corrected output is zero
+                                                                whatever the coefficient, while the
+                                                                coefficient path is flushed within 13 slots.
 ===== ======== ================================================ ============================================== ==============================
