@@ -787,8 +787,8 @@ not, because the clock tree builder must connect them.
 
 The layout of the base holds the spares below (report ``spares.rpt`` of the
 spares stage). Utilization counts the standard cells and macros inside the
-placeable area, and the spare share is taken of the standard-cell area at
-global placement.
+placeable area, and the spare share is taken of the area of the standard
+cells in the placeable area at global placement.
 
 ======================================= ===================== =====================
 figure                                  ``azeq_chan``         ``azeq_top``
