@@ -85,7 +85,7 @@ set column_step [expr {($area_x2 - $area_x1) / double($columns)}]
 set pinned [llength $sites]
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {round($area_y1 + ($row + 0.5) * $row_step)}]
-  set shift [expr {$row % 2 ? 0.75 : 0.25}]
+  set shift [lindex $spare_stagger [expr {$row % 2}]]
   for {set column 0} {$column <= $columns} {incr column} {
     set x [expr {round($area_x1 + ($column + $shift) * $column_step)}]
     if {$x <= $area_x2 && [free_point $x $y]} {

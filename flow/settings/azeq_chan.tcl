@@ -57,6 +57,12 @@ set repair_free_ports $scan_enable_port
 set scan_strip_width 20.0
 set sync_first_stages {*_sync.stage1*}
 
+# spare cells
+# With the kit's stagger, the spare groups left the partition 4,065 um2 over its area without
+# them (a setup repair of 389 buffers at global routing, and 449 more fanout buffers), 2,034 um2
+# over the area goal. The other stagger kept the growth to 732 um2.
+set spare_stagger {0.75 0.25}
+
 # placement
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5

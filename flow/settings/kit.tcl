@@ -81,6 +81,8 @@ set spare_tie_fanout 8
 set spare_reach 150.0
 set spare_row_pitch 225.0
 set spare_column_pitch 260.0
+# column offset of even and odd rows, in column pitches
+set spare_stagger {0.25 0.75}
 set spare_keepout 10.0
 set spare_pin_offset 15.0
 set spare_partition_pins {}
