@@ -1,5 +1,7 @@
 .DEFAULT_GOAL := all
 BUILD := build
+# the top after release 1.3's metal-only change, beside the base
+ECO_ROOT := $(BUILD)/eco
 SIGNOFF_CORES := 4
 # --record for a recorded run
 SIGNOFF_ARGS ?=
@@ -125,7 +127,7 @@ signoff: signoff-chan signoff-top signoff-eco
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 	$(ECO_MAKE) checks CHECK_STAGE=final
 
-signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/reports/trunks.rpt \
+signoff-chan: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/reports/trunks.rpt $(BUILD)/azeq_chan/spares.rst \
   $(filter $(BUILD)/azeq_chan/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS))
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/azeq_chan
 
@@ -138,37 +140,53 @@ signoff-top: $(TOP_FINAL) $(TOP_VIEWS) $(BUILD)/azeq_top/scan.rst $(BUILD)/azeq_
 # package waits for a sign-off report of each level, and the manifest checks that the report
 # judged the GDS that is delivered.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff handoff-views
-handoff-views: $(CHAN_FINAL) $(TOP_FINAL) $(PARTITION_VIEWS) $(TOP_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_top/scan.rst \
-  $(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS)
+.PHONY: handoff handoff-views eco-handoff-views
+# Release 1.3 delivers the base partition and the top with its metal-only change.
+ECO_TOP_HANDOFF = $(patsubst $(BUILD)/%,$(ECO_ROOT)/%,$(filter $(BUILD)/azeq_top/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS)))
+
+eco-handoff-views: eco-route
+	$(ECO_MAKE) $(ECO_TOP_HANDOFF)
+
+# spare cell lists of the base partition and of the changed top, with the spares that it used
+$(BUILD)/azeq_chan/spares.rst: $(BUILD)/azeq_chan/final.def scripts/spare_list.py
+	python3 scripts/spare_list.py --level azeq_chan --def $< --out $@
+$(ECO_ROOT)/azeq_top/spares.rst: eco-route scripts/spare_list.py
+	python3 scripts/spare_list.py --level azeq_top --def $(ECO_ROOT)/azeq_top/final.def \
+	  --eco $(ECO_ROOT)/azeq_top/eco_cells.tsv --out $@
+
+handoff-views: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/spares.rst \
+  $(filter $(BUILD)/azeq_chan/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS)) eco-handoff-views $(ECO_ROOT)/azeq_top/spares.rst
 	rm -rf $(HANDOFF)
 	@for level in azeq_chan azeq_top; do \
+	  root=$$(if [ $$level = azeq_top ]; then echo $(ECO_ROOT); else echo $(BUILD); fi); \
 	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(foreach case,$(SDC_CASES),$(BUILD)/$$level/handoff/$$level.$(case).sdc) constraints/long_life.tcl \
-	    $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level/ && \
-	  cp $(BUILD)/$$level/reports/trunks.rpt $(HANDOFF)/$$level/$$level.trunks.rpt && \
-	  cp $(BUILD)/$$level/scan.rst $(HANDOFF)/$$level/$$level.scan.rst || exit 1; \
+	  cp $(foreach case,$(SDC_CASES),$$root/$$level/handoff/$$level.$(case).sdc) constraints/long_life.tcl \
+	    $$root/$$level/abstract/$$level.lef $(HANDOFF)/$$level/ && \
+	  cp $$root/$$level/reports/trunks.rpt $(HANDOFF)/$$level/$$level.trunks.rpt && \
+	  cp $$root/$$level/scan.rst $(HANDOFF)/$$level/$$level.scan.rst && \
+	  cp $$root/$$level/spares.rst $(HANDOFF)/$$level/$$level.spares.rst || exit 1; \
 	done
 
 $(BUILD)/signoff/azeq_chan/report.json: | $(CHAN_FINAL)
 	$(MAKE) --no-print-directory signoff-chan
 
-$(BUILD)/signoff/azeq_top/report.json: | $(TOP_FINAL) $(BUILD)/signoff/azeq_chan/report.json
-	$(MAKE) --no-print-directory signoff-top
+$(ECO_ROOT)/signoff/azeq_top/report.json: | $(BUILD)/signoff/azeq_chan/report.json
+	$(MAKE) --no-print-directory signoff-eco
 
-handoff: handoff-views route $(BUILD)/signoff/azeq_chan/report.json $(BUILD)/signoff/azeq_top/report.json
+handoff: handoff-views $(BUILD)/signoff/azeq_chan/report.json $(ECO_ROOT)/signoff/azeq_top/report.json
 	@for level in azeq_chan azeq_top; do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(BUILD)/$$level/final.def $(HANDOFF)/$$level/$$level.def && \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp $(BUILD)/$$level/synth/netlist.v $(HANDOFF)/$$level/$$level.synth.v && \
-	  cp $(BUILD)/$$level/abstract/$$level.slow.lib $(BUILD)/$$level/abstract/$$level.typ.lib \
-	    $(BUILD)/$$level/abstract/$$level.fast.lib $(HANDOFF)/$$level/ || exit 1; \
+	  root=$$(if [ $$level = azeq_top ]; then echo $(ECO_ROOT); else echo $(BUILD); fi); \
+	  cp $$root/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $$root/$$level/final.def $(HANDOFF)/$$level/$$level.def && \
+	  cp $$root/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $$root/$$level/synth/netlist.v $(HANDOFF)/$$level/$$level.synth.v && \
+	  cp $$root/$$level/abstract/$$level.slow.lib $$root/$$level/abstract/$$level.typ.lib \
+	    $$root/$$level/abstract/$$level.fast.lib $(HANDOFF)/$$level/ || exit 1; \
 	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
+	    cp $(ECO_ROOT)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
 	  done; \
 	done
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff \
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(ECO_ROOT)/signoff \
 	  --out $(HANDOFF)/manifest.rst azeq_chan azeq_top
 	@cat $(HANDOFF)/manifest.rst
 
@@ -179,11 +197,10 @@ $(BUILD)/%/scan.rst: $(BUILD)/%/final.v $(BUILD)/azeq_chan/final.v flow/scan_des
 
 # Release 1.3's metal-only change of the top: the base's routed top changed on its spare cells
 # (eco/realign.eco), with the base partition, in a build folder of its own.
-ECO_ROOT := $(BUILD)/eco
 ECO_GATES := eco/realign.eco
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_ROOT) ECO_BASE=$(BUILD)/azeq_top/final.odb \
   ECO_GATES=$(ECO_GATES) ECO_SYNTH_BASE=$(TOP_SYNTH)/netlist.v
-.PHONY: eco-route eco-design signoff-eco eco-bench-netlists
+.PHONY: eco-route eco-design signoff-eco eco-bench-netlists eco-drc-extra
 
 # the design description for the changed top's sign-off, with the patched copy's sources
 eco-design: $(ECO_ROOT)/design.json
@@ -199,8 +216,15 @@ eco-route: $(TOP_FINAL) $(TOP_SYNTH)/netlist.v $(CHAN_FINAL) $(PARTITION_VIEWS)
 	  $(ECO_ROOT)/azeq_top/scan.rst $(addprefix $(ECO_ROOT)/azeq_top/abstract/azeq_top.,lef slow.lib fast.lib typ.lib)
 
 # The changed top's sign-off writes where the base's own checks look for a level's extraction.
-signoff-eco: eco-route eco-design eco-cases
+signoff-eco: eco-route eco-design eco-cases eco-handoff-views $(ECO_ROOT)/azeq_top/spares.rst
 	signoff run signoff/azeq_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(ECO_ROOT)/signoff/azeq_top
+
+# The changed top's GDS through DRC once with the kit's extra rules as well, from a copy of its
+# configuration that differs only in that, in a folder of its own.
+eco-drc-extra: eco-route
+	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/azeq_top_eco.toml > $(ECO_ROOT)/drc_extra.toml
+	grep -q '^extra_rules = true' $(ECO_ROOT)/drc_extra.toml
+	signoff run $(ECO_ROOT)/drc_extra.toml -j $(SIGNOFF_CORES) --only drc --out $(ECO_ROOT)/drc_extra
 
 # the bench's every case and the new one on the changed top's synthesized and routed netlists
 eco-bench-netlists: eco-route eco-cases

@@ -91,3 +91,7 @@ built = "build/azeq_chan/handoff/azeq_chan.shift.typ.sdc"
 [[rebuilt]]
 committed = "handoff/azeq_chan/long_life.tcl"
 built = "constraints/long_life.tcl"
+
+[[rebuilt]]
+committed = "handoff/azeq_chan/azeq_chan.spares.rst"
+built = "build/azeq_chan/spares.rst"

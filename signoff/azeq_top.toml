@@ -78,43 +78,5 @@ reason = "status snapshot held by the core until acknowledged, copied by the rin
 [decks]
 extra_rules = false
 
-# hand-off views, committed beside the files that they are built from
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.lef"
-built = "build/azeq_top/abstract/azeq_top.lef"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.trunks.rpt"
-built = "build/azeq_top/reports/trunks.rpt"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.scan.rst"
-built = "build/azeq_top/scan.rst"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.func.slow.sdc"
-built = "build/azeq_top/handoff/azeq_top.func.slow.sdc"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.func.fast.sdc"
-built = "build/azeq_top/handoff/azeq_top.func.fast.sdc"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.func.typ.sdc"
-built = "build/azeq_top/handoff/azeq_top.func.typ.sdc"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.shift.slow.sdc"
-built = "build/azeq_top/handoff/azeq_top.shift.slow.sdc"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.shift.fast.sdc"
-built = "build/azeq_top/handoff/azeq_top.shift.fast.sdc"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/azeq_top.shift.typ.sdc"
-built = "build/azeq_top/handoff/azeq_top.shift.typ.sdc"
-
-[[rebuilt]]
-committed = "handoff/azeq_top/long_life.tcl"
-built = "constraints/long_life.tcl"
+# Release 1.3 delivers the top with its metal-only change, so the hand-off views of the top are
+# held to that build, in the change's own configuration.

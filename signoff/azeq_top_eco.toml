@@ -106,3 +106,48 @@ reason = "status snapshot held by the core until acknowledged, copied by the rin
 # own runs include the extra rules on its GDS.
 [decks]
 extra_rules = false
+
+# hand-off views of the changed top, committed beside the files that they are built from
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.lef"
+built = "build/eco/azeq_top/abstract/azeq_top.lef"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.trunks.rpt"
+built = "build/eco/azeq_top/reports/trunks.rpt"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.scan.rst"
+built = "build/eco/azeq_top/scan.rst"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.func.slow.sdc"
+built = "build/eco/azeq_top/handoff/azeq_top.func.slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.func.fast.sdc"
+built = "build/eco/azeq_top/handoff/azeq_top.func.fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.func.typ.sdc"
+built = "build/eco/azeq_top/handoff/azeq_top.func.typ.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.shift.slow.sdc"
+built = "build/eco/azeq_top/handoff/azeq_top.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.shift.fast.sdc"
+built = "build/eco/azeq_top/handoff/azeq_top.shift.fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.shift.typ.sdc"
+built = "build/eco/azeq_top/handoff/azeq_top.shift.typ.sdc"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/long_life.tcl"
+built = "constraints/long_life.tcl"
+
+[[rebuilt]]
+committed = "handoff/azeq_top/azeq_top.spares.rst"
+built = "build/eco/azeq_top/spares.rst"
