@@ -1,16 +1,16 @@
 name,figure,value
-azeq_chan,cell_area_um2,536948
+azeq_chan,cell_area_um2,546456
 azeq_chan,core_area_um2,1.30272e+06
 azeq_chan,die_area_um2,1.32261e+06
 azeq_chan,excepted_endpoints,0
 azeq_chan,exceptions,2
-azeq_chan,hold_slack_ns,0.039305
+azeq_chan,hold_slack_ns,0.040057
 azeq_chan,period_ns,7.142
-azeq_chan,power_mw,75.3931
-azeq_chan,setup_slack_ns,0.185092
+azeq_chan,power_mw,76.3364
+azeq_chan,setup_slack_ns,0.293332
 azeq_chan,synth_cells,28777
-azeq_chan,timed_endpoints,24916
-azeq_chan,wire_length_um,1.51175e+06
+azeq_chan,timed_endpoints,25036
+azeq_chan,wire_length_um,1.52169e+06
 azeq_top,bench_fit_cycles,10975
 azeq_top,bench_latency_cycles,279
 azeq_top,bench_latency_spread_cycles,0
