@@ -108,6 +108,47 @@ the tree's inner pins against 0.4 ns at the slow corner. The report names
 the worst pin of each clock and level, so core_clk in the partitions and at
 the top and ring_clk can be read apart.
 
+Flat margin of the output ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The output ports keep less setup margin in the flat check than in the top's
+own sign-off, because the two take the output budget against different
+registers. The SDC gives each output port its budget against a reference
+clock pin, which the flow picks from the registers near the mean arrival of
+its level's tree. In the top's own sign-off that is a top register, while the
+flat check, which sees every register of both levels, takes one near the mean
+of the flat tree, which the partitions' registers pull earlier.
+
+On the release 1.3 base the closest port is ``out1_tdata[17]``, at +0.130 ns in
+the top's own sign-off and +0.008 ns flat on the flow's extraction
+(flat_own_base build of the checks, layout of the release 1.3 base; the top's
+figure is sign-off's slow-corner slack item). The 0.122 ns goes as follows.
+
+===================================== ============ ============ ==========
+term (ns)                             top alone    flat         flat costs
+===================================== ============ ============ ==========
+reference pin's clock arrival         2.487        2.255        0.232
+launching register's clock arrival    2.356        2.389        0.033
+data path, register to port           3.343        3.226        -0.117
+clock reconvergence credit            0.000        0.026        -0.026
+slack                                 +0.130       +0.008       0.122
+===================================== ============ ============ ==========
+
+The top's reference (``u_fit.u_compose.prm_set[86]``, behind a clock gate) is
+0.232 ns later than the flat one (a register of ``u_chan2``), and the
+launching register (``u_out1``) lies 0.134 ns after the flat reference, so
+the flat check loses most of the top's margin to the choice of reference. The
+data path is faster in the flat check because it reads the flow's extraction,
+without sign-off's maximum-RC factor. Release 1.2 showed the same pattern on
+``out2_tdata[31]`` (+0.342 ns alone, +0.009 ns flat).
+
+Most of the data path is hold padding (1.84 ns of delay cells), which the
+minimum budget of 0 ns against the same reference needs at the fast corner.
+Margin for this port would come from a launching register clocked earlier
+relative to the flat mean, or from a reference that both analyses share. The
+base layout was not changed for it, because every change of the top's
+placement moved its reset recovery path by tenths of a ns.
+
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,14 +12,14 @@ on all four channels (bench, sign-off-top-10). The function is specified in
 the Rosefinch-AZEQ specification, and the ports and registers in the
 Rosefinch-AZEQ interface.
 
-The sign-off command passes at both levels, on whole recorded runs and with
-its release bars (sign-off-chan-8, sign-off-top-10 and the release runs named
-in the README), and the project's own checks pass on the same layout
-(checks-5). This is release 1.2. The figures below come from the layout of
-commit feea6eb (route-5d), and each names the run it comes from as the run
-records name it. A few figures were measured on earlier layouts and not on
-this one. Each of them names the build it was read from, and none is
-recorded in a run.
+This is release 1.3: the partition of the base with spare cells and the top
+after one metal-only change on that base (Spare cells and metal-only changes,
+below). The sign-off command passes for the base partition, the base top and
+the changed top ([[RUNS]]), and the project's own checks pass on the base and
+on the changed top ([[CHECKRUNS]]). Figures that name those runs, the spare
+cells and the scan chains are release 1.3's. Every other figure below was
+measured on release 1.2's layout (commit feea6eb, route-5d) or earlier, names
+the run or build it comes from, and was not measured again on release 1.3.
 
 Outline and pins
 ----------------
@@ -196,14 +196,15 @@ scan shift check clocks both together (Project checks, Scan shift).
 =================================== ========= ========================== ==========
 ``scan_in`` and ``scan_out`` bits   clock     chains                     length
 =================================== ========= ========================== ==========
-5k to 5k+4                          core_clk  the five of ``u_chan`` k   821, 822
-20 to 24                            core_clk  top                        598, 599
+5k to 5k+4                          core_clk  the five of ``u_chan`` k   827, 828
+20 to 24                            core_clk  top                        607, 608
 25                                  ring_clk  top, register ring         917
 =================================== ========= ========================== ==========
 
-Chain lengths are in flip-flops, 20,342 in all, and every flip-flop is on a
-chain (route-5d). Every chain passed the shift simulation on the routed
-netlists (checks-5).
+Chain lengths are in flip-flops, 20,505 in all with the spare flip-flops, and
+every flip-flop is on a chain (scan descriptions of the hand-off package).
+Every chain passed the shift simulation on the routed netlists of the base and
+of the changed top ([[CHECKRUNS]]).
 
 Timing at the boundary
 ----------------------
@@ -518,9 +519,9 @@ The spare cell list of a level is written from its routed DEF by
 cell, origin in um and orientation. Given the cell table of a metal-only
 change, it also marks every spare that the change used with the gate and
 function that it now carries, and it fails if a used spare is missing from
-the DEF. ``make handoff`` does not write the lists, and it packages the
-base's top from ``build/azeq_top``, while the changed top is in
-``build/eco/azeq_top``. The lists are written with:
+the DEF. ``make handoff`` writes both lists into the package, the top's from
+the changed top in ``build/eco/azeq_top``, and committed copies stand in
+``handoff/``. By hand they are written with:
 
 .. code-block:: sh
 
@@ -704,9 +705,23 @@ sign-off verdict                          [[FIGURE: verdict of make signoff-eco]
 Open items and known weaknesses
 -------------------------------
 
-* A false TLAST that moves a channel's line count after line 32 of a burst
-  also costs the next burst, because the line counts are realigned only once
-  per burst, at line 32 (Design review, Second review).
+* A false TLAST in line 62 or 63 of a burst also costs the next burst,
+  because the second reload compares the line counts when channel 0 reaches
+  line 62 (Design review, Release 1.3 reload). Damage on channel 0 moves every
+  channel's burst position.
+* A further metal-only change must start from the base's routed top and keep
+  release 1.3's gates first in its gate file, since the ECO stage takes every
+  spare of its start database as free. The added flip-flop's clock in the
+  equivalence netlist is taken from a named register
+  (``reference_line_q[0]``).
+* The spare flip-flop ``spare_35_sdfrbpq_1`` beside the core reset
+  synchronizer took the raw reset of the synchronizer's test bypass from its
+  nearest register. It is harmless while unused (its input is tied low) and
+  listed as a crossing of its own, but a fix that uses it must move its reset
+  to the synchronized one.
+* The top's reset recovery path runs through about 25 buffers from the core
+  reset synchronizer. It is the top's worst path in the flow, and it moves by
+  tenths of a ns with small changes of the placement.
 * Capture cycles (``scan_en`` at 0 with ``test_mode`` at 1) are no mode of
   the constraints and have not been timed. Equivalence was proved only with
   ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and

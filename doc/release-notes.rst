@@ -1,6 +1,47 @@
 Rosefinch-AZEQ release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is [[REL13]]. It delivers the partition of its base and the top
+after one functional change made in metal and vias alone. The base is the
+frozen RTL of commit 646041b, built again at both levels with spare cells in
+the base layers (commit [[BASECOMMIT]]). The sign-off command passes for the
+base partition, the base top and the changed top on whole recorded runs of
+commit [[RECCOMMIT]] ([[RUNS]]), [[RELEASERUNS]].
+
+Changes from release 1.2, each for the reason given:
+
+* Both levels keep spare cells in their base layers, so that a fix found late
+  costs only metal. A group holds an inverter, a buffer, NAND2, NOR2, the
+  inverting AND-OR and OR-AND, XOR, XNOR, MUX2 and a resettable scan flop,
+  with its inputs tied low. The groups cover each level so that no register
+  is more than 150 um from one (144.9 um in the partition, 148.1 um at the
+  top), and at the top a group beside each partition's line count pins adds
+  a strong buffer and a second buffer, since four partition inputs of about
+  75 fF each were too much for a group's own buffer. Spare flops are leaves
+  of the clock tree and sit in the scan chains. They take 1.05% of the
+  partition's standard cells and 1.45% of the top's (specification,
+  Floorplan). The partition's lattice uses the other stagger, because the
+  first grew the layout's repairs by 4,065 um² and missed the area goal.
+* A false TLAST after line 32 on channel 1, 2 or 3 also cost the next burst
+  (review table, SR-1). The top now loads every partition's line count with 62
+  when channel 0 reaches line 62 and another channel disagrees with it, so
+  only damage in lines 62 and 63 still costs the next burst, and channel 0
+  stays the reference for every channel (specification, Line count reload).
+  The RTL change is a patch of the top (``eco/rtl.patch``) with its model
+  patch, a sweep of the damaged line over the burst and the new case
+  ``realign``, all applied by make to a copy.
+* The change is made on the base's routed top by a scripted stage
+  (``make eco-route``): 38 gates on spares, 9 of them on a spare of another
+  kind, and 17 moved pins. Its own configuration holds the layout to the
+  base with a frozen table (base layers, pins and outline kept), and
+  compares the routed top with the base's synthesized top carrying the same
+  gates, and with the patched RTL.
+
+[[TABLE13]]
+
 Release 1.2
 -----------
 

@@ -762,8 +762,10 @@ inverting AND-OR and OR-AND forms.
 The groups stand on a staggered lattice over the level's placeable area,
 which is the core in the partition and the column at the top. Rows are at
 most 225 um apart and columns at most 260 um, each pitch shortened so that a
-whole number of them spans the area, and every second row is offset by half a
-column. A lattice point within 10 um of a macro is dropped. Where the macros
+whole number of them spans the area, and the rows alternate between offsets of
+a quarter and three quarters of a column (the other way round in the
+partition, where the first order grew the layout's repairs by 4,065 um² and
+missed the area goal). A lattice point within 10 um of a macro is dropped. Where the macros
 break the lattice, a register that lies beyond 150 um of every group gets a
 group of its own at its place.
 
@@ -798,11 +800,11 @@ groups beside the partition pins        none                  4
 groups added beyond the lattice         3                     10
 spare cells, ties included              390                   567
 spare cell area                         5,443.2 um²           7,932.6 um²
-standard cells at global placement      519,920 um²           546,861 um²
+standard cells at global placement      519,920 um²           546,738 um²
 spare share of the standard cells       1.05%                 1.45%
-utilization without spares              54.69%                56.11%
-utilization with spares                 55.11%                56.54%
-farthest register from a group          146.2 um              148.1 um
+utilization without spares              54.69%                56.10%
+utilization with spares                 55.11%                56.53%
+farthest register from a group          144.9 um              148.1 um
 ======================================= ===================== =====================
 
 The top spends a larger share on spares than the partition, because the five

@@ -14,42 +14,46 @@ two-port 256x32 SRAMs.
 
 ## Status
 
-Release 1.2 is commit 931dcb0, which adds its hand-off manifest
-(`handoff/manifest.rst`). It carries the function of release 1.1,
-every output bit and cycle unchanged, in 11.2% less standard-cell area in the
-partition and 11.9% less at the top, on an outline that the starting
-utilizations give. Its layout is that of commit feea6eb. The sign-off command
-gives **SIGNOFF PASS** at both levels on whole recorded runs of commit 1299e7e,
-which holds that layout's hand-off views (sign-off-chan-8,
-sign-off-top-10), with the area goals met, and with `--release` on a
-clean clone of commit ef5d3bf with an empty build folder and an empty HOME
-(release-chan-3, release-top-3, run signoff-clean-4). That run rebuilt the
-DEF, netlists and views byte for byte, matched the recorded figures and wrote
-the manifest; the release commit adds only the manifest and documents to it.
-The project's own checks pass on that layout
-(checks-5): flat timing with every clock network pin within the
-specification's 0.4 ns, scan shift through every chain, the reset check and
-the partition channels. The runs are recorded in `runs/signoff.rst`.
+Release 1.3 is [[REL13]]. Its base layers are those of commit [[BASECOMMIT]]: the
+frozen RTL of commit 646041b built again at both levels with spare cells in
+every level's standard-cell area (about 1%, `flow/spares.tcl`). The base GDS
+SHA-256 is [[CHANGDS]] for `azeq_chan` and [[TOPGDS]] for `azeq_top`. On that
+base, the burst realignment of the specification's Line count reload is made
+at the top as a change of metal and vias alone (`eco/`, `make eco-route`):
+38 spare gates rewired, no cell added, removed, moved or resized, fill
+included. The partition is the base's. The sign-off command gives
+**SIGNOFF PASS** for all three configurations, the base partition
+(`signoff/azeq_chan.toml`), the base top (`signoff/azeq_top.toml`) and the
+changed top with its frozen table against the base
+(`signoff/azeq_top_eco.toml`), on whole recorded runs of commit [[RECCOMMIT]]
+([[RUNS]]), [[RELEASERUNS]]. The project's own checks pass on the base and on
+the changed top ([[CHECKRUNS]]). The runs are recorded in `runs/signoff.rst` and
+`runs/spares-eco.rst`.
 
-What changed from release 1.1, and why (see
-[doc/release-notes.rst](doc/release-notes.rst) and the area and route-5
-records in `runs/`):
+What changed from release 1.2, and why (see
+[doc/release-notes.rst](doc/release-notes.rst)):
 
-* The partition's RTL holds the same arithmetic in 334 fewer registers and
-  less logic: the third twiddle multiplier turns the sample by quarter turns
-  and multiplies by constants, the twiddle tables hold one quadrant, the
-  coefficient path and the correction keep their registers at the widths of
-  their ranges, and the FFT's slot tags travel in two bits.
-* The top's RTL shares registers between the fit engine's passes, forms the
-  accumulator's cross terms from registered samples, and runs the divider in
-  the multiply-accumulate's accumulator, with the same fit schedule.
-* Synthesis runs at high effort, and the partition's constant SRAM pins
-  share tie cells along the macro edge.
-* The outline follows the area: a partition height of 498 um keeps the top at
-  1.70:1, and both dies are smaller.
-* The routed repair holds data transition to the 0.7 ns repair margin over
-  the measured ratio of sign-off's extraction, and the hand-off package has
-  one plain SDC for each level, mode and corner.
+* A production block keeps spare cells in its base layers, so that a fix
+  found late costs only metal. Groups of an inverter, buffers, NAND2, NOR2,
+  AND-OR-invert, OR-AND-invert, XOR, XNOR, MUX2 and a resettable scan flop
+  cover each level so that no register is more than 150 um from one, with
+  groups that add a strong buffer beside each partition's line count pins.
+  Spare flops are clocked by the clock tree's leaves and sit in the scan
+  chains.
+* A false TLAST after line 32 on channel 1, 2 or 3 cost the next burst as
+  well (review table, SR-1). The top now reloads the line counts a second
+  time, with 62, when channel 0 reaches line 62 and another channel
+  disagrees, so only damage in lines 62 and 63 still costs the next burst.
+  The change is a patch of the top's RTL (`eco/rtl.patch`) with its model
+  patch and a new case (`realign`), applied by make to a copy.
+
+Release 1.2 is commit 931dcb0, on the layout of commit feea6eb, with its
+hand-off manifest. Its figures stand beside 1.3's below and in the release
+notes. `git checkout 931dcb0` followed by `make route` rebuilds its layout
+(reproduced byte for byte in signoff-clean-4), and `make signoff` there
+judges it against the limits that the commit holds. That was not run again
+for this release; the lock comparison there would now meet the newer locked
+limits, which pin the outline.
 
 Release 1.1 is commit 1f3f598, on the layout of commit 5b14b71. Its figures
 stand in the release notes. `git checkout 1f3f598` followed by `make route`
