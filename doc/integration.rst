@@ -15,8 +15,8 @@ Rosefinch-AZEQ interface.
 This is release 1.3: the partition of the base with spare cells and the top
 after one metal-only change on that base (Spare cells and metal-only changes,
 below). The sign-off command passes for the base partition, the base top and
-the changed top ([[RUNS]]), and the project's own checks pass on the base and
-on the changed top ([[CHECKRUNS]]). Figures that name those runs, the spare
+the changed top (sign-off-chan-9, sign-off-top-11, sign-off-eco-1), and the project's own checks pass on the base and
+on the changed top except flat setup at the output port ``out1_tdata[17]`` (checks-6, checks-eco-1; Open items). Figures that name those runs, the spare
 cells and the scan chains are release 1.3's. Every other figure below was
 measured on release 1.2's layout (commit feea6eb, route-5d) or earlier, names
 the run or build it comes from, and was not measured again on release 1.3.
@@ -204,7 +204,7 @@ scan shift check clocks both together (Project checks, Scan shift).
 Chain lengths are in flip-flops, 20,505 in all with the spare flip-flops, and
 every flip-flop is on a chain (scan descriptions of the hand-off package).
 Every chain passed the shift simulation on the routed netlists of the base and
-of the changed top ([[CHECKRUNS]]).
+of the changed top (checks-6, checks-eco-1).
 
 Timing at the boundary
 ----------------------
@@ -646,7 +646,8 @@ key                 value
 goals               ``cells_added``, ``cells_removed``, ``cells_moved`` and
                     ``cells_resized``, each at most 0
 extra bench         the new case ``realign``, from the patched model's generator
-``[[rebuilt]]``     none, since the committed hand-off views are the base's
+``[[rebuilt]]``     the changed top's hand-off views and spare cell list, committed
+                    under ``handoff/azeq_top``; the base top's configuration holds none
 =================== ===================================================================
 
 Its equiv check compares the changed top's final netlist with the
@@ -693,18 +694,23 @@ The moved pins are the data input of ``sync_load_q`` and bits 1 to 4 of the
 ========================================= ==============================================
 figure                                    changed top
 ========================================= ==============================================
-substitutes taken                         [[FIGURE: gates on a substitute cell, eco_cells.tsv]]
-nets routed again                         [[FIGURE: nets routed again, metal_eco.log]]
-detailed router violations                [[FIGURE: violations in metal_eco_drc.rpt]]
-worst transition on a changed net         [[FIGURE: worst transition at an ECO pin, slow corner, sign-off]]
-setup and hold slack                      [[FIGURE: setup and hold slack of azeq_top_eco, sign-off]]
-cells added, removed, moved, resized      [[FIGURE: frozen check figures of azeq_top_eco]]
-sign-off verdict                          [[FIGURE: verdict of make signoff-eco]]
+substitutes taken                         9 of 38 (4 AND-OR-invert and 4 OR-AND-invert as NAND2, 1 XNOR as inverter)
+nets routed again                         97
+detailed router violations                none left
+worst transition on a changed net         0.535 ns on the flow's extraction
+setup and hold slack                      +0.003 ns, +0.067 ns
+cells added, removed, moved, resized      0, 0, 0, 0 (357 nets rerouted)
+sign-off verdict                          SIGNOFF PASS (sign-off-eco-1)
 ========================================= ==============================================
 
 Open items and known weaknesses
 -------------------------------
 
+* The flat timing check misses setup by 0.076 ns on the base and 0.051 ns on
+  the changed top at the output port ``out1_tdata[17]``, which the top's own
+  sign-off reads at +0.130 ns, because the two take the port's budget against
+  different reference registers (Project checks, Flat margin of the output
+  ports). A chip that times the block flat must check this port.
 * A false TLAST in line 62 or 63 of a burst also costs the next burst,
   because the second reload compares the line counts when channel 0 reaches
   line 62 (Design review, Release 1.3 reload). Damage on channel 0 moves every

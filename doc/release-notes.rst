@@ -4,12 +4,17 @@ Rosefinch-AZEQ release notes
 Release 1.3
 -----------
 
-Release 1.3 is [[REL13]]. It delivers the partition of its base and the top
-after one functional change made in metal and vias alone. The base is the
-frozen RTL of commit 646041b, built again at both levels with spare cells in
-the base layers (commit [[BASECOMMIT]]). The sign-off command passes for the
-base partition, the base top and the changed top on whole recorded runs of
-commit [[RECCOMMIT]] ([[RUNS]]), [[RELEASERUNS]].
+Release 1.3 is the head of main that carries these notes, on the layouts of
+commit 6e99bc4. It delivers the partition of its base and the top after one
+functional change made in metal and vias alone. The base is the frozen RTL of
+commit 646041b, built again at both levels with spare cells in the base
+layers. The sign-off command passes for the base partition (sign-off-chan-9,
+commit 6e99bc4), the base top and the changed top (sign-off-top-11,
+sign-off-eco-1, commit 3748501, which adds tool notes alone). With ``--release``, all three pass on commit 269f8ab, which adds documents alone, with the same build (release-chan-4, release-top-4, release-eco-1). A rebuild of all three from a clean clone was not run for this release.
+The project's flat timing check misses setup by 0.076 ns on the base and
+0.051 ns on the changed top at the output port ``out1_tdata[17]``, which the
+top's own sign-off reads at +0.130 ns (Project checks, Flat margin of the
+output ports). That is open.
 
 Changes from release 1.2, each for the reason given:
 
@@ -40,7 +45,22 @@ Changes from release 1.2, each for the reason given:
   compares the routed top with the base's synthesized top carrying the same
   gates, and with the patched RTL.
 
-[[TABLE13]]
+========================================= ========================= =========================
+figure                                    release 1.2               release 1.3
+========================================= ========================= =========================
+setup, partition / top / flat (ns)        +0.185 / +0.161 / +0.009  +0.215 / +0.003 / -0.076
+                                                                    (changed top +0.003,
+                                                                    flat -0.051)
+hold, partition / top / flat (ns)         +0.039 / +0.062 / +0.040  +0.050 / +0.067 / +0.061
+cell area, partition / top (um²)          536,948 / 580,534         543,122 / 577,077
+worst clock network pin, slow / fast (ns) 0.335 / 0.235             0.356 / 0.242
+flat insertion delay / skew (ns)          2.905 / 0.415             2.870 / 0.558
+IR drop, partition / top                  0.10% / 0.39%             0.10% / 0.37%
+workload power, typical (mW)              75.4 / 351.0              75.8 / 352.0
+trunks, lowest share on Metal4 and above  96.0% / 97.1%             98.1% / 96.9%
+mutants, partition / top                  27/30 20/20, 29/30 20/20  the same
+latency, line, fit (cycles)               279 / 256 / 10,975        the same
+========================================= ========================= =========================
 
 Release 1.2
 -----------

@@ -120,6 +120,20 @@ release-top-3           ef5d3bf sign-off, release   azeq_top  +0.161 0      +0.0
 signoff-clean-4         ef5d3bf sign-off, PASS      both      +0.009 0      +0.040   n/a      0   n/a
 ci-dry-run-4            82af73c CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 eco-model-1             308e1d7 bench, 13 passed    azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-spares-revised    4124180 global route, FAIL  azeq_top  n/a    n/a    n/a      GRT-0116 n/a n/a
+route-spares-r2         7689e2f GDS                 azeq_top  +0.084 0      +0.051   n/a      0   n/a
+sign-off-chan-8a        05fa432 sign-off, FAIL      azeq_chan +0.293 0      +0.040   n/a      0   546,456
+trial-stagger           349afe8 GDS                 azeq_chan +0.288 0      +0.021   n/a      0   543,123
+sign-off-chan-9         6e99bc4 sign-off, PASS      azeq_chan +0.215 0      +0.050   n/a      0   543,122
+sign-off-top-11         3748501 sign-off, PASS      azeq_top  +0.003 0      +0.067   n/a      0   577,077
+sign-off-eco-1          3748501 sign-off, PASS      azeq_top  +0.003 0      +0.067   n/a      0   577,077
+checks-6                3748501 own checks, FAIL    both      -0.076 -0.076 +0.061   n/a      n/a n/a
+checks-eco-1            3748501 own checks, FAIL    both      -0.051 -0.051 +0.061   n/a      n/a n/a
+eco-bench-1             269f8ab bench, 26 passed    azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+ci-dry-run-5            269f8ab CI, PASS            both      n/a    n/a    n/a      n/a      n/a n/a
+release-chan-4          269f8ab sign-off, release   azeq_chan +0.215 0      +0.050   n/a      0   543,122
+release-top-4           269f8ab sign-off, release   azeq_top  +0.003 0      +0.067   n/a      0   577,077
+release-eco-1           269f8ab sign-off, release   azeq_top  +0.003 0      +0.067   n/a      0   577,077
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -156,3 +170,8 @@ Records
 * ``eco-model.rst``: release 1.3, the line count reload at line 62 in the
   model, the damaged-line sweep, the frozen cases regenerated, and the bench
   on the patched RTL with the new case ``realign`` (run eco-model-1).
+* ``spares-eco.rst``: release 1.3, the spare plan and its revision, the
+  partition's stagger, the metal-only change on the spares with the changed
+  paths' timing, the sign-off and own-check runs and what was not done (runs
+  trial-spares-revised to release-eco-1).
+

@@ -617,3 +617,40 @@ ci-dry-run-4
 ``.ci/run`` on a clean clone of 82af73c with an empty HOME: ``14 passed, 0
 failed`` in 11 minutes 37 seconds. The commits after it change only run
 records.
+
+Release 1.3
+-----------
+
+sign-off-chan-8a, on 05fa432 with the partition's first stagger::
+
+  FAIL  goals        2 of 3 items passed
+        fail cell_area_um2: 5.4646e+05 (at most 5.4442e+05)
+  SIGNOFF FAIL azeq_chan (not signed off): 29 passed; failed: goals
+
+sign-off-chan-9 (6e99bc4), sign-off-top-11 and sign-off-eco-1 (3748501),
+recorded with ``--record``, and release-chan-4, release-top-4 and
+release-eco-1 with ``--release`` on 269f8ab and the same build::
+
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS azeq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS azeq_top_eco: 32 passed; not applicable: faults, record
+  figures (azeq_top_eco): cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=357
+  SIGNOFF PASS azeq_chan: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS azeq_top_eco: 33 passed; not applicable: faults
+
+The first run of the top and the change, beside the partition at 81b9e9b,
+stopped at LVS (the partition's own sign-off had not finished) and failed
+crossings at the spare flop beside the reset synchronizer; the run record of
+release 1.3 gives the cause. The own checks afterwards (checks-6,
+checks-eco-1) passed scan shift, the reset check and the partition channels,
+and failed flat setup at ``out1_tdata[17]``::
+
+  func   slow     -0.076     -0.076     0.157      0.000     2.870     0.558     0.356  FAIL
+  func   slow     -0.051     -0.051     0.157      0.000     2.871     0.559     0.356  FAIL
+
+ci-dry-run-5
+------------
+
+``.ci/run`` on a clean clone of 269f8ab with an empty HOME: ``14 passed, 0
+failed`` in 13 minutes 57 seconds, beside other runs.

@@ -92,16 +92,17 @@ differ, neighbours that the router moved included.
 Timing of the changed paths on the flow's extraction (sign-off does not
 report paths by name):
 
-============================== ============ ============ ============ ============
-path                           base, slow   change, slow base, fast   change, fast
-============================== ============ ============ ============ ============
-to sync_load_q D, setup        +5.372       +1.786       +6.307       +4.848
-to sync_load_q D, hold         +0.573       +1.062       +0.207       +0.398
-end flag to u_chan0 pins, setup tied        +4.649       tied         +5.973
-end flag to u_chan3 pins, setup tied        +3.121       tied         +5.334
-end flag to the pins, hold     tied         +0.752 least tied         +0.752
-to u_chan1 sync_load, setup    +4.688       +4.691       +5.996       +5.997
-============================== ============ ============ ============ ============
+================================ ============ ============ ============ ============
+path                             base, slow   change, slow base, fast   change, fast
+================================ ============ ============ ============ ============
+to sync_load_q D, setup          +5.372       +1.786       +6.307       +4.848
+to sync_load_q D, hold           +0.573       +1.062       +0.207       +0.398
+end flag to u_chan0 pins, setup  tied         +4.649       tied         +5.973
+end flag to u_chan0 pins, hold   tied         +1.767       tied         +0.752
+end flag to u_chan3 pins, setup  tied         +3.121       tied         +5.334
+end flag to u_chan3 pins, hold   tied         +2.954       tied         +1.252
+to u_chan1 sync_load, setup      +4.688       +4.691       +5.996       +5.997
+================================ ============ ============ ============ ============
 
 The latest changed path runs from u_chan3's line count through the
 comparison chain down the column to sync_load_q (4.716 ns). The worst input
@@ -119,16 +120,64 @@ the patched RTL.
 
 ``make eco-bench-netlists`` ran every top case and the new case ``realign``
 on the changed top's synthesized and routed netlists, with the base
-partition's: 13 of 13 passed on each. ``realign`` fails on the frozen RTL
+partition's (run eco-bench-1): 13 of 13 passed on each. ``realign`` fails on the frozen RTL
 (eco-model record).
 
 Sign-off
 --------
 
-[[SIGNOFF]]
+Whole recorded runs, ``make signoff`` pieces with ``--record``:
+
+================ ======= ============= ======== ======== ========== ============
+run              commit  configuration setup    hold     cell area  verdict
+================ ======= ============= ======== ======== ========== ============
+sign-off-chan-9  6e99bc4 azeq_chan     +0.215   +0.050   543,122    SIGNOFF PASS
+sign-off-top-11  3748501 azeq_top      +0.003   +0.067   577,077    SIGNOFF PASS
+sign-off-eco-1   3748501 azeq_top_eco  +0.003   +0.067   577,077    SIGNOFF PASS
+================ ======= ============= ======== ======== ========== ============
+
+Commit 3748501 adds only tool notes to 6e99bc4. A run of all three at
+81b9e9b with the top and the change beside the partition was stopped: the
+top's LVS needs the partition's sign-off first, and crossings failed at the
+spare flop ``spare_35_sdfrbpq_1``, which took the raw reset of the core reset
+synchronizer's test bypass as its nearest register's reset. It is listed as a
+crossing of its own (input tied low, reset to 0), and a fix that uses it must
+move its reset.
+
+The change's frozen check: cells added 0, removed 0, moved 0, resized 0, nets
+rerouted 357 (the 97 that the stage routed again and the neighbours that the
+router moved). Its equiv (against the base's synthesized top with the same
+gates) and rtl (against the patched RTL) passed, as did DRC and LVS.
+
+Own checks on sign-off's extraction (checks-6 on the base, checks-eco-1 on the
+changed top): scan shift through every chain, the reset check and the
+partition channels pass on both. Flat timing fails at the slow corner in
+function:
+
+============ ======== ======== ========= ===== ============ ==========
+top          setup    hold     insertion skew  clock pin    verdict
+============ ======== ======== ========= ===== ============ ==========
+base         -0.076   +0.061   2.870     0.558 0.356        FAIL
+changed      -0.051   +0.061   2.871     0.559 0.356        FAIL
+============ ======== ======== ========= ===== ============ ==========
+
+The failing path is the output port ``out1_tdata[17]`` (checks document, Flat
+margin of the output ports), +0.130 ns in the top's own sign-off. On the
+flow's own extraction the flat check read +0.008 ns. It is listed as a miss.
+
+The base GDS digests: ``azeq_chan`` 3ef69efd87fd648032cb81f67add866734cc9bdbeb3084af41d0e944b7f366b3,
+``azeq_top`` 0f3c5f4f8be79fb667875e11b4b638b76b7449e12aa1f7f4c42e90056802f866;
+the changed top 84474c73e6355bfce135821ef21d421e0a99b843c241463adc985d9711db4202.
+A rebuild of the base from a clean clone, to show that the change starts from
+the same base, was not run for lack of time.
 
 Not done
 --------
+
+* The changed top's GDS was not run to the end through DRC with the kit's
+  extra rules (``make eco-drc-extra``); a run on an earlier build was stopped
+  when the base changed, and there was no time for another.
+* ``--release`` runs and a rebuild from a clean clone: ``--release`` passed for all three on commit 269f8ab with the working build (release-chan-4, release-top-4, release-eco-1); a rebuild from a clean clone with an empty build folder was not run, so the base GDS that the change starts from was not shown equal to a fresh build of the base commit.
 
 * A further change must start from the base and keep these gates first in
   its gate file, since the stage takes every spare in its start database as
@@ -138,4 +187,4 @@ Not done
 * The top's reset recovery path (about 25 buffers from the core reset
   synchronizer) is the top's worst in the flow and moves by tenths of a ns
   with small changes of the placement. Sign-off reads the top's setup at
-  [[TOPSETUP]].
+  +0.003 ns.

@@ -14,10 +14,10 @@ two-port 256x32 SRAMs.
 
 ## Status
 
-Release 1.3 is [[REL13]]. Its base layers are those of commit [[BASECOMMIT]]: the
+Release 1.3 is the head of main that carries this status. Its layouts are those of commit 6e99bc4, and later commits change documents and records alone. Its base layers are: the
 frozen RTL of commit 646041b built again at both levels with spare cells in
 every level's standard-cell area (about 1%, `flow/spares.tcl`). The base GDS
-SHA-256 is [[CHANGDS]] for `azeq_chan` and [[TOPGDS]] for `azeq_top`. On that
+SHA-256 is 3ef69efd87fd6480... for `azeq_chan` and 0f3c5f4f8be79fb6... for `azeq_top`, and the changed top's GDS is 84474c73e6355bfc... (full digests in `runs/spares-eco.rst`). On that
 base, the burst realignment of the specification's Line count reload is made
 at the top as a change of metal and vias alone (`eco/`, `make eco-route`):
 38 spare gates rewired, no cell added, removed, moved or resized, fill
@@ -25,9 +25,13 @@ included. The partition is the base's. The sign-off command gives
 **SIGNOFF PASS** for all three configurations, the base partition
 (`signoff/azeq_chan.toml`), the base top (`signoff/azeq_top.toml`) and the
 changed top with its frozen table against the base
-(`signoff/azeq_top_eco.toml`), on whole recorded runs of commit [[RECCOMMIT]]
-([[RUNS]]), [[RELEASERUNS]]. The project's own checks pass on the base and on
-the changed top ([[CHECKRUNS]]). The runs are recorded in `runs/signoff.rst` and
+(`signoff/azeq_top_eco.toml`), on whole recorded runs: the partition on commit 6e99bc4
+(sign-off-chan-9), the base and the changed top on commit 3748501, which adds
+only tool notes to it (sign-off-top-11, sign-off-eco-1). With `--release`, all three pass on commit 269f8ab, which adds documents alone, with the same build (release-chan-4, release-top-4, release-eco-1). A rebuild of all three from a clean clone was not run for this release. The project's own checks pass on the base and on the changed top except
+one: **flat setup misses by 0.076 ns on the base and 0.051 ns on the changed
+top** at the slow corner on sign-off's extraction, at the output port
+`out1_tdata[17]` (checks-6, checks-eco-1). The cause is read in the checks
+document, Flat margin of the output ports; it is an open item. The runs are recorded in `runs/signoff.rst` and
 `runs/spares-eco.rst`.
 
 What changed from release 1.2, and why (see
@@ -62,48 +66,43 @@ rebuilds its layout (reproduced byte for byte in signoff-clean-3), and
 commit holds. That was not run again for this release, and its lock
 comparison would now meet the newer locked limits.
 
-RTL freeze of release 1.2 is declared at commit 646041b, whose RTL the
-release's layouts are built from. The freeze of release 1.1 (commit b094b16)
-was lifted for the area recovery alone. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit and in
-`runs/`.
+RTL freeze of release 1.2 is declared at commit 646041b, and release 1.3's
+base is built from that RTL unchanged. A later RTL change is a patch in `eco/`
+with its reason from a report, a review or a failing test, named in its commit
+and in `runs/`, and a metal-only change where the spares allow it.
 
 ## Targets
 
-Figures come from the layout of commit feea6eb (run route-5). Sign-off
-figures are its own, at the slow corner with maximum RC for setup and the
-fast corner with minimum RC for hold. Flat figures come from the project's
-flat timing check on sign-off's extraction (run checks-5). The SRAMs are
-timed by the kit's Liberty views.
+Figures come from the sign-off runs of release 1.3 (sign-off-chan-9 on the base
+partition, sign-off-top-11 on the base top, sign-off-eco-1 on the changed top)
+and from the project's own checks on sign-off's extraction (checks-6 on the
+base, checks-eco-1 on the changed top). Release 1.2's are from its runs
+(sign-off-chan-8, sign-off-top-10, checks-5).
 
-| target | required | release 1.1 | release 1.2 | run |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS, also with `--release` | PASS at both levels, also with `--release` | sign-off-chan-8, sign-off-top-10, release-chan-3, release-top-3 |
-| standard-cell area (sign-off's `cell_area_um2`) | 10% below 1.1: ≤ 544,422 um² partition, ≤ 592,758 um² top | 604,914, 658,620 um² | 536,948 um² (-11.2%), 580,534 um² (11.9%) | sign-off-chan-8, sign-off-top-10 |
-| core_clk setup, slow 1.08 V 125 C, 5% OCV + 6% end of life | slack ≥ 0 at 7.142 ns | partition +0.136, top +0.108, flat +0.108 ns | partition +0.185, top +0.161, flat +0.009 ns | sign-off-chan-8, sign-off-top-10, checks-5 |
-| hold, slow and fast | slack ≥ 0 | partition +0.082, top +0.053, flat +0.053 ns | partition +0.039, top +0.062, flat +0.040 ns | as above |
-| modes: functional, scan shift at 20 MHz; ring_clk 20 MHz asynchronous | both modes timed | both modes pass | both modes pass setup and hold at every corner | as above |
-| max transition, data | 0.8 ns, 0.7 ns repair margin | 0.709 ns | 0.659 ns partition, 0.694 ns top, slow | sign-off-chan-8, sign-off-top-10 |
-| max transition, clock network, every pin | 0.4 ns, 0.02 ns in hand | 0.393 ns, reserve 0.007 ns | 0.335 ns at slow (0.065 ns in hand), 0.235 ns at fast | checks-5 |
-| clock pins of registers, typical (sign-off) | 150 ps | 91 ps, 85 ps | 98 ps partition, 119 ps top | sign-off-chan-8, sign-off-top-10 |
-| clock trunks at double width and spacing, 90% on Metal4 and above | every trunk | lowest 97.0%, 94.6% | 197 partition trunks, lowest 96.0%; 248 top trunks, lowest 97.1% | trunk reports, route-5 |
-| insertion delay and skew, judged flat | ≤ 5.1 ns, ≤ 0.7 ns (0.6 aimed) | 2.849, 0.542 ns | 2.905, 0.415 ns at slow | checks-5 |
-| latency in to out, equal on all channels | ≤ 288 cycles, spread 0 | 279, 0 | 279 cycles, spread 0 | bench, sign-off-top-10 |
-| cycles per line | 256 | 256 | 256 | bench, sign-off-top-10 |
-| fit, last tap to new parameters | ≤ 12,288 cycles | 10,975 | 10,975 cycles | bench, sign-off-top-10 |
-| starting utilization, outline fixed at RTL freeze | 53% partition, 52% top; about 1.7:1; each die no larger than 1.1's | 2,772.00 x 520.00 um, 3,831.36 x 2,250.00 um (1.703:1) | 2,655.84 x 498.00 um, 3,679.20 x 2,162.00 um (1.702:1) | sign-off-chan-8, sign-off-top-10 |
-| plain channels between partitions | ≤ 30 um | 30.00 um | 30.00 um | checks-5 |
-| static IR drop per rail | ≤ 3% (2.0% partition, 1.0% top) | 0.13%, 0.31% | 0.10% partition, 0.39% top | sign-off-chan-8, sign-off-top-10 |
-| DRC and LVS | clean | clean | clean at both levels (the partition with the kit's extra rules; the top with its main rules, and the release 1.1 top once with the extra rules too, drc-extra-1) | sign-off-chan-8, sign-off-top-10 |
-| scan shift through every chain | every chain | pass | 5 partition chains, 26 top chains pass | checks-5 |
-| no unknown control output after reset | none | pass | RTL and routed netlists pass | checks-5 |
-| mutants, partition and top | ≥ 26 of 30, ≥ 14 of 20; 1.1's figures or better | 27/30, 20/20; top 29/30 | 27 of 30, 20 of 20; top 29 of 30, 20 of 20; coverage 98.6% and 99.0% of lines, 98.3% and 97.9% of branches | sign-off-chan-8, sign-off-top-10 |
-| standalone hand-off constraints | same port slack as the source | every port equal | every port equal at both levels, both modes, three corners, one file each | `make standalone-sdc`, route-5 |
+| target | required | release 1.2 | release 1.3 (base; changed top) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS at both levels, also with `--release` | PASS: partition, base top, changed top with its frozen table , also with `--release` (release-chan-4, release-top-4, release-eco-1) |
+| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 536,948, 580,534 | 543,122 partition, 577,077 top, 577,077 changed top |
+| spare cells | about 1% of the standard cells, within the goals | none | 1.05% partition (390 cells), 1.45% top (567 cells) |
+| frozen figures of the change | metal and vias alone | n/a | 0 cells added, removed, moved, resized; 357 nets rerouted |
+| setup, slow, both modes | ≥ 0 | +0.185, +0.161, flat +0.009 | partition +0.215, top +0.003, changed top +0.003; **flat -0.076, changed -0.051 (FAIL)** |
+| hold | ≥ 0 | +0.039, +0.062, flat +0.040 | +0.050, +0.067, +0.067; flat +0.061 |
+| data transition | < 0.8 ns, 0.7 ns margin | 0.659, 0.694 ns | within 0.8 ns at every level (electrical passed); changed nets 0.535 ns at most on the flow's extraction |
+| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.335 / 0.235 ns | 0.356 / 0.242 ns (0.044 in hand), both tops |
+| register clock pins, typical | 150 ps | 98, 119 ps | 92 ps partition, 114 ps top |
+| trunks on Metal4 and above | ≥ 90% | 96.0%, 97.1% | 119 partition trunks, lowest 98.1%; 235 top trunks, lowest 96.9% |
+| insertion delay, skew, flat | < 5.1 ns, ≤ 0.6 ns | 2.905, 0.415 ns | 2.870, 0.558 ns (changed top 2.871, 0.559) |
+| latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 (base and changed top) |
+| outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
+| IR drop | ≤ 3% | 0.10%, 0.39% | 0.10%, 0.37%, 0.37% |
+| DRC, LVS | clean | clean | clean for all three; the changed top's GDS with the extra rules: not run to its end (a run on an earlier build was stopped when the base changed) |
+| scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top |
+| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | the same |
+| new case `realign` | fails on the base, passes on the change | n/a | fails on the frozen RTL; passes on the changed RTL, its synthesized and its routed netlists (eco-model-1, eco-bench-1) |
 
-Workload power at the typical corner is 75.4 mW for the partition, from its
-own workload case, against 81.1 mW in release 1.1, and 351.0 mW for the
-top with its four partitions, against 379.4 mW (sign-off-chan-8,
-sign-off-top-10).
+Workload power at the typical corner is 75.8 mW for the partition and 352.0
+mW for the top with its partitions, against 75.4 and 351.0 mW in release
+1.2 (sign-off runs above).
 
 ## Outline
 
@@ -177,7 +176,11 @@ Other targets:
 | `make standalone-sdc` | the hand-off constraints of both levels, one for each mode and corner, checked port by port against the source constraints |
 | `make handoff` | the hand-off package of both levels in `build/handoff/` with its manifest (after the sign-off reports; `handoff/README.rst`) |
 | `make size` | synthesis with every module kept and the size table by unit |
-| `make signoff` | builds every level, runs the whole sign-off of each, then the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | builds both levels of the base and the changed top, runs the whole sign-off of the three configurations, then the project's own checks on the base and on the changed top (`SIGNOFF_ARGS=--record` records the figures) |
+| `make eco-route` | the metal-only change of the top on the base's spare cells, in `build/eco` |
+| `make eco` | the change's model tests, cases, sweep-free checks and bench on the patched RTL (`eco/eco.mk`) |
+| `make eco-bench-netlists` | every top case and `realign` on the changed top's synthesized and routed netlists |
+| `make eco-drc-extra` | the changed top's GDS through DRC with the kit's extra rules |
 | `make checks CHECK_STAGE=final` | scan shift, four-state reset, flat timing (with the clock network transition) and partition channel checks (`doc/checks.rst`) |
 | `make checks-faults` | the same checks on faulty inputs, each of which must fail |
 | `make bench CASE=NAME` | one testbench case in the simulator |
