@@ -120,6 +120,12 @@ release-top-3           ef5d3bf sign-off, release   azeq_top  +0.161 0      +0.0
 signoff-clean-4         ef5d3bf sign-off, PASS      both      +0.009 0      +0.040   n/a      0   n/a
 ci-dry-run-4            82af73c CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 eco-model-1             308e1d7 bench, 13 passed    azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-chan-no-spares    81b9e9b GDS                 azeq_chan +0.253 0      +0.070   n/a      0   536,948
+trial-chan-no-xor       81b9e9b GDS                 azeq_chan +0.264 0      +0.065   n/a      0   541,842
+trial-chan-small-bufs   81b9e9b GDS                 azeq_chan +0.167 0      +0.011   n/a      0   540,978
+trial-top-pin-buf8      1e66b25 GDS                 azeq_top  -0.065 0      +0.051   n/a      0   n/a
+trial-top-layer-adjust  4124180 global route, FAIL  azeq_top  n/a    n/a    n/a      GRT-0116 n/a n/a
+trial-top-repeat        349afe8 GDS                 azeq_top  -0.059 0      +0.055   n/a      0   n/a
 trial-spares-revised    4124180 global route, FAIL  azeq_top  n/a    n/a    n/a      GRT-0116 n/a n/a
 route-spares-r2         7689e2f GDS                 azeq_top  +0.084 0      +0.051   n/a      0   n/a
 sign-off-chan-8a        05fa432 sign-off, FAIL      azeq_chan +0.293 0      +0.040   n/a      0   546,456
@@ -173,5 +179,9 @@ Records
 * ``spares-eco.rst``: release 1.3, the spare plan and its revision, the
   partition's stagger, the metal-only change on the spares with the changed
   paths' timing, the sign-off and own-check runs and what was not done (runs
-  trial-spares-revised to release-eco-1).
+  trial-chan-no-spares to release-eco-1). The trials without a record row of
+  their own are there: the partition without spares, without the XOR and with
+  smaller buffers (one flow run each on the first stagger), the top with only
+  the strong buffer beside the pins, Metal3 adjustments of 0.2 and 0.15, and a
+  second build of the final sources in another folder.
 
