@@ -80,7 +80,11 @@ def main():
                    (layout.cell(name).is_ghost_cell() or layout.cell(name).bbox().empty()))
     if empty:
         sys.exit("cells without a layout: %s" % ", ".join(empty[:20]))
-    layout.write(str(out_path))
+    # no write time in the header, so that the file's digest is the layout's
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(str(out_path), save)
     print("gds: %s, %d cells, %d pin shapes drawn" % (out_path, layout.cells(), copied))
     return 0
 
