@@ -1,3 +1,5 @@
+source flow/reset_tree.tcl
+
 # Clock nets from the clock ports through buffers, inverters and clock gates, each a leaf when it
 # reaches the clock pin of a register or memory, else a trunk. A partition's clock pin leads into
 # its own tree, so the net that reaches it is a trunk.
@@ -66,6 +68,7 @@ proc rule_trunks {} {
     }
   }
   puts "clock nets: [dict get $counts trunk] trunks, [dict get $counts leaf] leaves"
+  rule_reset_trunks
 }
 
 # A trunk between abutting cells is so short that its pin stubs below Metal4 take over a tenth

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/reset_tree.tcl
 read_db $build/scan_stitch.odb
 set_dont_use $dont_use_cells
 read_wire_model
@@ -50,6 +51,9 @@ if {[llength $reset_loads] > 0} {
   $branch setLocation $x $y
   $branch setPlacementStatus PLACED
   puts "partition resets: branch at [[$driver getInst] getName]"
+  if {$reset_tree_fanout > 0} {
+    build_reset_tree [$driver getNet] [list partition_reset_branch] $reset_tree_fanout $reset_tree_cells
+  }
 }
 
 if {$tie_group_pins > 0} {

@@ -29,6 +29,10 @@ set reset_pin core_rst_n
 set reset_sync_cells {u_core_reset_sync.*}
 set reset_sync_width 60.0
 set reset_branch_buffer sg13g2_buf_8
+# The top's own reset loads (about 3,050) get a tree of four levels: 382 leaves of eight loads, then
+# 48, 6 and a root buffer at the loads' middle, which the synchronizer reaches from the column's edge.
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # the ring's own cells, kept at the column's south end beside its pins and clock gates
 set gathered_cells {u_ring.* u_ring_reset_sync.*}

@@ -20,6 +20,9 @@ set repair_corners {slow fast}
 
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
+# Sign-off scales the extracted capacitance by corner (the C_UNIT of its SPEF): maximum RC at
+# the slow corner, minimum at the fast one.
+set rc_corner_scale {slow 1.12 fast 0.88 typ 1}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -31,6 +34,10 @@ set clock_gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_tie* sg13g2_antennanp sg13g2_fill_*}
 
 set threads 4
+
+# a designed tree for the synchronized reset where a level asks for one: fanout, cells from leaf to root
+set reset_tree_fanout 0
+set reset_tree_cells {}
 
 # plain flop and its scan twin
 set scan_twins {
