@@ -103,7 +103,7 @@ reset-x-fault: rtl/azeq_ring.sv
 	@echo "reset x check fails on a ring without reset, as it must"
 
 # flat timing: a placed level has estimated parasitics of its own; a routed one takes sign-off's
-# extraction of each corner, or with FLAT_SPEF_SOURCE=own an extraction of its own
+# extraction of each corner, or with FLAT_SPEF_SOURCE=own the flow's copy of that extraction
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_TIMER ?= $(PNR)
 FLAT_MODES := func shift
@@ -114,8 +114,12 @@ ifeq ($(CHECK_STAGE)$(FLAT_SPEF_SOURCE),finalsignoff)
 flat_spef = $(FLAT_DIR)/signoff/$(1).$(2).spef
 FLAT_TOP_NETLIST := $(TOP_CHECK_NETLIST)
 FLAT_CHAN_NETLIST := $(CHAN_CHECK_NETLIST)
-else
+else ifeq ($(CHECK_STAGE),place)
 flat_spef = $(FLAT_DIR)/parasitics/$(1).$(CHECK_STAGE).spef
+FLAT_TOP_NETLIST := $(FLAT_DIR)/parasitics/azeq_top.$(CHECK_STAGE).v
+FLAT_CHAN_NETLIST := $(FLAT_DIR)/parasitics/azeq_chan.$(CHECK_STAGE).v
+else
+flat_spef = $(FLAT_DIR)/parasitics/$(1).$(CHECK_STAGE).$(2).spef
 FLAT_TOP_NETLIST := $(FLAT_DIR)/parasitics/azeq_top.$(CHECK_STAGE).v
 FLAT_CHAN_NETLIST := $(FLAT_DIR)/parasitics/azeq_chan.$(CHECK_STAGE).v
 endif
@@ -133,7 +137,8 @@ $(FLAT_DIR)/signoff/%.fast.spef: checks-always
 	ln -sfn $(abspath $(BUILD)/signoff/$*/parasitics/fast_1p32V_m40C.spef) $@
 
 # each level's parasitics and netlist are written from one database
-$(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).spef $(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).v: checks/parasitics.tcl checks-always
+$(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).spef $(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).v \
+$(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).slow.spef $(FLAT_DIR)/parasitics/%.$(CHECK_STAGE).fast.spef: checks/parasitics.tcl checks-always
 	$(call need,$(BUILD)/$*/$(CHECK_STAGE).odb)
 	@mkdir -p $(@D)
 	LEVEL=$* BUILD_ROOT=$(BUILD) SDC=constraints/$*.func.sdc STAGE=$(CHECK_STAGE) \
@@ -217,3 +222,38 @@ partition-channels-fault:
 	  --limit $(PARTITION_CHANNEL_LIMIT) --report $(CHANNEL_FAULT_DIR)/report.txt
 	grep -q "^FAIL channel u_chan2 to u_chan3" $(CHANNEL_FAULT_DIR)/report.txt
 	@echo "partition channel check fails on a wide channel, as it must"
+
+# Correlation of the flow's slack with sign-off's, on sign-off's 20 worst endpoints a side at both
+# corners of a level: the flow's final extraction (sign-off's RC corners) and the router's own
+# nominal one, on which its routed repairs time. The transition ratio of the 20 worst clock and
+# data pins is taken at the slow corner. CORR_SIGNOFF_LEVEL names the sign-off run's folder.
+CORR_DIR := $(CHECKS_BUILD)/correlation
+CORR_SIGNOFF_azeq_chan ?= $(BUILD)/signoff/azeq_chan
+CORR_SIGNOFF_azeq_top ?= $(BUILD)/signoff/azeq_top
+corr_tsv = $(CORR_SIGNOFF_$(1))/timing/func/$(if $(filter slow,$(2)),slow_1p08V_125C,fast_1p32V_m40C)/sta.tsv
+corr_session = LEVEL=$(1) CORNER=$(2) BUILD_ROOT=$(BUILD) SDC=constraints/$(1).func.sdc SPEF=$(3) \
+  ENDPOINTS=$(CORR_DIR)/$(1).$(2).endpoints RESULT=$(CORR_DIR)/$(1).$(2).$(4).txt $(5) \
+  $(PNR) -exit checks/correlation.tcl > $(CORR_DIR)/$(1).$(2).$(4).log 2>&1 \
+  || { tail -20 $(CORR_DIR)/$(1).$(2).$(4).log; exit 1; }
+.PHONY: correlation correlation-azeq_chan correlation-azeq_top
+correlation: correlation-azeq_chan correlation-azeq_top
+correlation-%:
+	$(call need,$(BUILD)/$*/final.odb $(BUILD)/$*/final.slow.spef $(BUILD)/$*/final.fast.spef \
+	  $(call corr_tsv,$*,slow) $(call corr_tsv,$*,fast))
+	@mkdir -p $(CORR_DIR)
+	LEVEL=$* BUILD_ROOT=$(BUILD) SDC=constraints/$*.func.sdc CORNER=slow SPEF=$(CORR_DIR)/$*.router.spef \
+	  $(PNR) -exit checks/router_extract.tcl > $(CORR_DIR)/$*.router.log 2>&1 || { tail -20 $(CORR_DIR)/$*.router.log; exit 1; }
+	for corner in slow fast; do \
+	  $(CHECK_PYTHON) checks/correlation.py endpoints $(call corr_tsv,$*,$$corner) 20 $(CORR_DIR)/$*.$$corner.endpoints || exit 1; \
+	done
+	$(call corr_session,$*,slow,$(BUILD)/$*/final.slow.spef,flow,SLEWS=$(CORR_DIR)/$*.slews.flow)
+	$(call corr_session,$*,slow,$(CORR_DIR)/$*.router.spef,router,SLEWS=$(CORR_DIR)/$*.slews.router)
+	$(call corr_session,$*,fast,$(BUILD)/$*/final.fast.spef,flow,)
+	$(call corr_session,$*,fast,$(CORR_DIR)/$*.router.spef,router,)
+	for corner in slow fast; do \
+	  $(CHECK_PYTHON) checks/correlation.py table $* $$corner $(call corr_tsv,$*,$$corner) $(CORR_DIR)/$*.$$corner.table \
+	    flow=$(CORR_DIR)/$*.$$corner.flow.txt router=$(CORR_DIR)/$*.$$corner.router.txt || exit 1; \
+	done
+	$(CHECK_PYTHON) checks/correlation.py slews $* $(CORR_DIR)/$*.slews $(CORR_DIR)/$*.slews.flow $(CORR_DIR)/$*.slews.router
+	cat $(CORR_DIR)/$*.slow.table $(CORR_DIR)/$*.fast.table $(CORR_DIR)/$*.slews > $(CORR_DIR)/$*.txt
+	@grep -h "sign-off from\|ratio over" $(CORR_DIR)/$*.txt

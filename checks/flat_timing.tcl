@@ -125,6 +125,24 @@ if {[llength $clock_slews] == 0} {
 }
 set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
 
+# Output ports keep a margin in setup and hold, so that a metal-only change or the receiving
+# block's own spread doesn't take them below 0.
+set port_margin 0.03
+set port_slacks {}
+foreach port [get_ports -quiet [all_outputs]] {
+  set setup [get_property $port slack_max]
+  set hold [get_property $port slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+    continue
+  }
+  lappend port_slacks [list [get_full_name $port] $setup $hold]
+}
+if {[llength $port_slacks] == 0} {
+  error "no output port with slack"
+}
+set port_setup [lindex [lsort -real -index 1 $port_slacks] 0]
+set port_hold [lindex [lsort -real -index 2 $port_slacks] 0]
+
 # the specification's clock limits
 set insertion_limit 5.1
 set skew_limit 0.7
@@ -142,6 +160,14 @@ if {$insertion > $insertion_limit} {
 }
 if {$skew > $skew_limit} {
   lappend faults [format "core_clk skew %.3f ns, over %.1f ns" $skew $skew_limit]
+}
+if {[lindex $port_setup 1] < $port_margin} {
+  lappend faults [format "output setup slack %.3f ns at %s, under the %.2f ns margin" [lindex $port_setup 1] \
+    [lindex $port_setup 0] $port_margin]
+}
+if {[lindex $port_hold 2] < $port_margin} {
+  lappend faults [format "output hold slack %.3f ns at %s, under the %.2f ns margin" [lindex $port_hold 2] \
+    [lindex $port_hold 0] $port_margin]
 }
 set clock_over [lmap item $clock_slews {expr {[lindex $item 0] > $clock_slew_limit ? $item : [continue]}}]
 if {[llength $clock_over] > 0} {
@@ -187,11 +213,20 @@ if {[llength $macro_arrivals]} {
   puts $out "memory clock pins: [llength $macro_arrivals], from [format %.3f [lindex $macro_arrivals 0 0]]\
     to [format %.3f [lindex $macro_arrivals end 0]] ns (not counted in the skew)"
 }
+puts $out [format "output ports: %d with slack, worst setup %.3f ns at %s, worst hold %.3f ns at %s" \
+  [llength $port_slacks] [lindex $port_setup 1] [lindex $port_setup 0] [lindex $port_hold 2] [lindex $port_hold 0]]
 foreach fault $faults {
   puts $out "FAIL $fault"
 }
 puts $out ""
 close $out
+
+# every output port's slack, for the port table
+set ports [open [file rootname $report_file].ports w]
+foreach item [lsort -index 0 $port_slacks] {
+  puts $ports [format "%s %.3f %.3f" {*}$item]
+}
+close $ports
 
 report_checks -path_delay max -group_path_count 3 -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report_file

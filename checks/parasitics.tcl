@@ -6,11 +6,16 @@ file mkdir [file dirname $spef]
 read_db $build/$stage.odb
 read_wire_model
 
-# a routed level is extracted, a placed one is estimated from where its cells stand
+# a routed level is extracted as sign-off extracts it, with a copy a corner; a placed one is
+# estimated from where its cells stand
 if {$stage eq "place"} {
   estimate_parasitics -placement -spef_file $spef
 } else {
-  extract_routed $spef
+  write_def [file rootname $spef].def
+  extract_signoff_rc [file rootname $spef].def $spef
+  foreach loaded {slow fast} {
+    corner_spef $spef $loaded
+  }
 }
 if {![file exists $spef] || [file size $spef] == 0} {
   error "no parasitics written to $spef"

@@ -10,8 +10,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 rename set_driving_cell ""
 rename plain_set_driving_cell set_driving_cell
-extract_routed $build/abstract/$level.$corner.spef
-read_spef $build/abstract/$level.$corner.spef
+file mkdir $build/abstract/extract_$corner
+extract_signoff_rc $build/final.def $build/abstract/extract_$corner/$level.spef
+read_signoff_rc $build/abstract/extract_$corner/$level.spef
 
 write_timing_model -library_name ${level}_$corner $build/abstract/$level.$corner.lib
 if {$corner eq $placement_corner} {

@@ -18,8 +18,8 @@ write_verilog -remove_cells $fill_cells $build/final.v
 check_antennas -report_file $build/reports/final_antenna.rpt
 detailed_route -check_only -output_drc $build/reports/final_drc.rpt -verbose 1
 
-extract_routed $build/final.spef
-read_spef $build/final.spef
+extract_signoff_rc $build/final.def $build/final.spef
+read_signoff_rc $build/final.spef
 source flow/report.tcl
 source flow/clock_report.tcl
 

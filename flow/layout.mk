@@ -3,6 +3,7 @@
 
 PNR ?= $(error PNR must name the placer and router; tools/tools.mk sets it)
 OPENROAD ?= openroad
+export OPENROAD
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_BUILD ?= $(BUILD)
@@ -17,7 +18,7 @@ PARTITION_VIEWS := $(addprefix $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.,lef
 .SECONDARY: $(PARTITION_VIEWS)
 
 stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
-level_files = flow/load.tcl $(ROUTER_STEPS) constraints/long_life.tcl flow/fence.tcl flow/read_constraints.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $($(1)_SDC)
+level_files = flow/load.tcl flow/kit_resistance.tcl flow/extract.tcl flow/reset_tree.tcl $(ROUTER_STEPS) constraints/long_life.tcl flow/fence.tcl flow/read_constraints.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $($(1)_SDC)
 
 .PHONY: FORCE layout layout-chan layout-top layout-ci floorplan-fault route route-chan route-top trunk-fault
 FORCE:
@@ -135,7 +136,7 @@ layout: layout-chan layout-top
 
 # routed levels: GDS, trunk report and pictures
 route-chan: $(addprefix $(LAYOUT_BUILD)/azeq_chan/,final.gds final.v final.spef reports/trunks.rpt place.png final.png)
-route-top: $(addprefix $(LAYOUT_BUILD)/azeq_top/,final.gds final.v final.spef reports/trunks.rpt final.png) \
+route-top: $(addprefix $(LAYOUT_BUILD)/azeq_top/,final.gds final.v final.spef reports/trunks.rpt final.png reports/reset_tree.slow.rpt reports/reset_tree.fast.rpt) \
   $(if $(ECO_BASE),,$(LAYOUT_BUILD)/azeq_top/place.png)
 route: route-chan route-top
 
@@ -156,3 +157,11 @@ trunk-fault: $(LAYOUT_BUILD)/azeq_chan/reports/trunks.rpt
 	sed -e '0,/ + NONDEFAULTRULE clock_trunk/s///' $(LAYOUT_BUILD)/azeq_chan/final.def > $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.def
 	! $(PYTHON) flow/trunk_report.py azeq_chan $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.def > $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.rpt
 	grep 'FAIL: no rule' $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.rpt
+
+# the top's reset tree at each corner, from its routed database on sign-off's extraction
+$(LAYOUT_BUILD)/azeq_top/reports/reset_tree.%.rpt: \
+    $(call stamp,$(LAYOUT_BUILD)/azeq_top/final.odb $(LAYOUT_BUILD)/azeq_top/final.spef flow/reset_report.tcl $(call level_files,azeq_top))
+	@echo "layout azeq_top reset tree $*"
+	@LEVEL=azeq_top CORNER=$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_top_SDC) OUT=$@ \
+	  $(PNR) -exit flow/reset_report.tcl > $(LAYOUT_BUILD)/azeq_top/logs/reset_report_$*.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/azeq_top/logs/reset_report_$*.log; false; }

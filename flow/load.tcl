@@ -40,31 +40,7 @@ foreach loaded $loaded_corners {
   }
 }
 
-# The platform's wire model sets the vias at 2 ohms a cut, where the kit's technology LEF gives 20
-# (Via1 to Via4). With the model's values the flow extracted 125 ohms on a clock trunk that
-# sign-off extracted at 794, and saw hold at the fast corner 0.15 ns better. The estimates take the
-# LEF's via resistance, and extraction every layer's.
-proc kit_resistance {} {
-  set source [open $::tech_lef]
-  set layer ""
-  set values [dict create]
-  foreach line [split [read $source] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      dict set values $layer $ohms
-    } elseif {[regexp {^\s*VIA\s} $line]} {
-      break
-    }
-  }
-  close $source
-  if {[dict size $values] == 0} {
-    error "no layer resistance in $::tech_lef"
-  }
-  return $values
-}
+source flow/kit_resistance.tcl
 
 # the platform's wire model, with the vias of the LEF
 proc read_wire_model {} {
@@ -87,4 +63,51 @@ proc extract_routed {spef} {
   use_kit_resistance
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
+}
+
+# Sign-off's extraction of a written DEF: the open extractor on the kit's rules, then one copy a
+# corner with the corner's capacitance scale. The router's own extractor read 7% more capacitance
+# on the partition (median over its nets, 0.41 to 1.72 net by net) from the same rules and
+# commands, so that timing on it missed sign-off's by up to 0.07 ns.
+proc extract_signoff_rc {def spef} {
+  set lefs [list $::tech_lef $::cell_lef $::sram_lef]
+  foreach partition $::partitions {
+    lappend lefs $::build_root/$partition/abstract/$partition.lef
+  }
+  set log [file rootname $spef].extract.log
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_LEFS=$lefs EXTRACT_SPEF=$spef EXTRACT_RULES=$::rcx_rules \
+      EXTRACT_TECH_LEF=$::tech_lef $::env(OPENROAD) -no_init -exit flow/extract.tcl >& $log} message]} {
+    error "extraction of $def failed ($message), see $log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "no parasitics written to $spef, see $log"
+  }
+}
+
+# the corner's copy of a nominal SPEF, capacitance scaled as sign-off scales it
+proc corner_spef {spef corner} {
+  set scale [dict get $::rc_corner_scale $corner]
+  set corner_spef [file rootname $spef].$corner.spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text] != 1} {
+    error "no capacitance unit of 1 PF in $spef"
+  }
+  set sink [open $corner_spef.[pid] w]
+  puts -nonewline $sink $text
+  close $sink
+  file rename -force $corner_spef.[pid] $corner_spef
+  return $corner_spef
+}
+
+# every loaded corner reads its own copy
+proc read_signoff_rc {spef} {
+  foreach loaded $::loaded_corners {
+    set option {}
+    if {[llength $::loaded_corners] > 1} {
+      set option [list -corner $loaded]
+    }
+    read_spef {*}$option [corner_spef $spef $loaded]
+  }
 }

@@ -27,7 +27,7 @@ if {[info exists ::env(PLAIN)]} {
 
 source flow/load.tcl
 read_db $build/final.odb
-read_spef $build/final.spef
+read_signoff_rc $build/final.spef
 
 # The SDC is read as a timer reads it, without the flow's hold pad. The source's helper picks its
 # reference pin only once the tree is built, as in sign-off.

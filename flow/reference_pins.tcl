@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/final.odb
-read_spef $build/final.spef
+read_signoff_rc $build/final.spef
 
 # the source constraints as sign-off reads them, one corner a session, after the tree
 set ::clock_tree_built 1
