@@ -238,3 +238,26 @@ clean:
 
 include checks/checks.mk
 include eco/eco.mk
+
+# Repeatability: the same sources built in a second folder of another name give the same
+# netlists, DEF and GDS of both levels and of the changed top, byte for byte.
+REPEAT_BUILD ?= $(BUILD)/second-build
+.PHONY: repeat-build repeat-check repeat-check-fault
+repeat-build:
+	$(MAKE) --no-print-directory BUILD=$(REPEAT_BUILD) route eco-route
+repeat-check:
+	python3 scripts/compare_builds.py $(BUILD) $(REPEAT_BUILD) --out $(BUILD)/repeatability.txt
+
+# the check fails on a copy of this build with one cell of the top's DEF moved by one unit
+REPEAT_FAULT := $(BUILD)/faults/repeat
+repeat-check-fault:
+	rm -rf $(REPEAT_FAULT) && mkdir -p $(REPEAT_FAULT)
+	cd $(BUILD) && for file in $$(python3 -c 'import sys; sys.path.insert(0, "$(CURDIR)/scripts"); \
+	  import compare_builds; print(" ".join(compare_builds.FILES))'); do \
+	  mkdir -p $(abspath $(REPEAT_FAULT))/$$(dirname $$file) && cp $$file $(abspath $(REPEAT_FAULT))/$$file || exit 1; done
+	python3 -c 'import re, sys; p = sys.argv[1]; t = open(p).read(); \
+	  m = re.search(r"\+ PLACED \( (\d+) ", t); assert m, "no placed cell"; \
+	  open(p, "w").write(t[:m.start(1)] + str(int(m.group(1)) + 1) + t[m.end(1):])' $(REPEAT_FAULT)/azeq_top/final.def
+	! python3 scripts/compare_builds.py $(BUILD) $(REPEAT_FAULT) --out $(REPEAT_FAULT)/repeatability.txt
+	grep -q "^azeq_top/final.def  *DIFFERENT" $(REPEAT_FAULT)/repeatability.txt
+	@echo "repeatability check fails on a DEF with one cell moved, as it must"
