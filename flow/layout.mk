@@ -165,3 +165,11 @@ $(LAYOUT_BUILD)/azeq_top/reports/reset_tree.%.rpt: \
 	@LEVEL=azeq_top CORNER=$* BUILD_ROOT=$(LAYOUT_BUILD) SDC=$(azeq_top_SDC) OUT=$@ \
 	  $(PNR) -exit flow/reset_report.tcl > $(LAYOUT_BUILD)/azeq_top/logs/reset_report_$*.log 2>&1 \
 	  || { tail -25 $(LAYOUT_BUILD)/azeq_top/logs/reset_report_$*.log; false; }
+
+# map of the top's global-routing overflow over its macros
+LAYOUT_MAP_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(LAYOUT_BUILD)/azeq_chan/abstract/azeq_chan.lef
+$(LAYOUT_BUILD)/azeq_top/congestion.png: $(call stamp,$(LAYOUT_BUILD)/azeq_top/global_route.def flow/layout_map.py)
+	@echo "layout azeq_top congestion map"
+	@$(PYTHON) flow/layout_map.py $(LAYOUT_BUILD)/azeq_top/global_route.def $(LAYOUT_MAP_LEFS) \
+	  --congestion $(LAYOUT_BUILD)/azeq_top/reports/global_route_congestion.rpt \
+	  --window 2650 450 3679 1650 --scale 1.5 --out $@

@@ -18,12 +18,13 @@ if {[llength $banks] != [llength $bank_orientations]} {
 }
 set banks [lmap name [lsort -dictionary [lmap inst $banks {$inst getName}]] {$block findInst $name}]
 
-# an MX bank faces the R0 bank above it across a logic band; the last MX bank has a band of its own
+# a bank's pins face a logic band: above an MX bank, below an R0 bank that has another bank beneath
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set stack 0.0
 set spacing {}
 foreach orientation $bank_orientations index [lsearch -all $bank_orientations *] {
-  set after [expr {$orientation eq "MX" ? $bank_band : ($index < [llength $banks] - 1 ? $bank_group_gap : 0.0)}]
+  set next [lindex $bank_orientations [expr {$index + 1}]]
+  set after [expr {$orientation eq "MX" || $next eq "R0" ? $bank_band : ($next ne "" ? $bank_group_gap : 0.0)}]
   lappend spacing $after
   set stack [expr {$stack + $bank_height + $after}]
 }
