@@ -301,6 +301,63 @@ proc delay_pins {targets} {
   return $added
 }
 
+# The tree builder balances gated against free branches coarsely, and the top's own registers
+# spread over 0.77 ns with its banks in five bands, over the 0.7 ns of skew that the flat check
+# allows. Leaf drivers whose earliest register is more than the target ahead of the latest get a
+# balance buffer in front of their clock input, each round on the parasitics that the given command
+# sets up, and with route arguments routed at once. Returns the buffers added.
+proc lift_early_leaves {parasitics target rounds {route_args {}}} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    {*}$parasitics
+    set earliest [dict create]
+    set arrivals {}
+    foreach pin [all_registers -clock [lindex $::clock_ports 0] -clock_pins -edge_triggered] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {$master in $::partitions || $master eq $::sram_cell} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set leaf [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $earliest $leaf] || $arrival < [dict get $earliest $leaf]} {
+        dict set earliest $leaf $arrival
+      }
+      lappend arrivals $arrival
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set targets {}
+    dict for {leaf arrival} $earliest {
+      if {$latest - $arrival > $target} {
+        set inst [sta::sta_to_db_inst [get_cells $leaf]]
+        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK" ? $term : [continue]}}]
+        if {[llength $inputs] != 1} {
+          continue
+        }
+        lappend targets "$leaf/[[[lindex $inputs 0] getMTerm] getName]"
+      }
+    }
+    puts [format "lift %d: latest register %.3f ns, %d of %d leaf drivers more than %.3f ns ahead" $round \
+      $latest [llength $targets] [dict size $earliest] $target]
+    if {[llength $targets] == 0} {
+      break
+    }
+    if {[llength $route_args] > 0} {
+      global_route -start_incremental
+    }
+    set added [delay_pins $targets]
+    incr total [llength $added]
+    if {[llength $route_args] > 0} {
+      eco_route [lmap cell $added {sta::sta_to_db_inst $cell}] $route_args
+    }
+  }
+  return $total
+}
+
 # Whether another round of balance buffers can bring the two middles closer: not within the
 # tolerance, not past each other, and not closer than half of what the last round moved them,
 # since another round would then overshoot by more than it gains.

@@ -33,6 +33,13 @@ set balance_buffers [balance_partitions [list read_extraction $spef] $route_args
 if {$balance_buffers != 0} {
   incr clock_changes [repair_routed_clocks $spef $route_args]
 }
+if {$leaf_skew_target > 0} {
+  set lifted [lift_early_leaves [list read_extraction $spef] $leaf_skew_target $balance_rounds $route_args]
+  if {$lifted > 0} {
+    incr balance_buffers $lifted
+    incr clock_changes [repair_routed_clocks $spef $route_args]
+  }
+}
 
 # The last hold and slew misses show only on extracted wires. The budgets are taken again from
 # the tree as it now stands. scan_en is freed here too, so its tree's slew is judged on them: it

@@ -37,9 +37,12 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the ring's own cells, kept at the column's south end beside its pins and clock gates
 set gathered_cells {u_ring.* u_ring_reset_sync.*}
 
-# banks in the column, south to north; each pair faces a shared logic band
+# Banks in the column, south to north, each with its pins facing a logic band of its own. With
+# pairs facing one shared band (MX under R0) that band carried both banks' pins and logic, and its
+# two ends overflowed global routing whenever the placement shifted: every net in a band leaves it
+# along the band on Metal3 and Metal5, since the banks close Metal1 to Metal4 above and below.
 set bank_pattern u_acc*u_bank*
-set bank_orientations {MX R0 MX R0 MX}
+set bank_orientations {R0 R0 R0 R0 R0}
 set bank_band 60.0
 set bank_group_gap 40.0
 set macro_halo_x 10.0
@@ -110,8 +113,15 @@ set balance_buffer sg13g2_buf_4
 set balance_spacing 60.0
 set balance_tolerance 0.05
 set balance_rounds 12
-# output streams get hold margin for the partitions' registers, judged flat
-set output_hold_pad 0.35
+# The top's own registers within 0.45 ns on the router's extraction of the routed wires, so that
+# flat on sign-off's extraction, with the partitions' inside them, the skew stays within 0.6 ns. The estimates at global routing read the spread twice as
+# wide as the routed wires do, so the leaves are lifted only once routed.
+set leaf_skew_target 0.45
+# Output streams get hold margin beyond the constraints. Judged flat, with every register of
+# both levels, their hold came out at this pad plus about 0.04 ns, and their setup at the slow
+# corner above 1 ns (release 1.3 padded 0.35 ns and missed flat setup by 0.076 ns). The pad keeps
+# flat hold near 0.2 ns, over the 0.03 ns margin, for a metal-only change's reroutes.
+set output_hold_pad 0.15
 set output_hold_clock core_clk
 set output_hold_ports {out0_* out1_* out2_* out3_*}
 set hold_margin 0.1
@@ -124,6 +134,13 @@ set route_top_layer TopMetal1
 # 0.02 left four scan-input hold paths at -0.014 ns at sign-off's fast corner
 # the slew repair after routing keeps the same margin as the earlier repairs
 set routed_design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin]
+# The correlation of the top (checks document, Correlation with sign-off) read sign-off's
+# transitions up to 1.249 times the router's on clock pins and 1.117 times on data pins, over the
+# kit's 1.21 and 1.105, so the top's routed repairs aim lower.
+set signoff_rc_ratio 1.25
+set routed_clock_slew [expr {($clock_transition_limit - $clock_transition_reserve) / $signoff_rc_ratio}]
+set signoff_data_rc_ratio 1.12
+set routed_data_slew [expr {$data_transition_margin / $signoff_data_rc_ratio}]
 set routed_max_slew $routed_data_slew
 set routed_hold_margin 0.05
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks

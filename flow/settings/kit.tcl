@@ -39,6 +39,9 @@ set threads 4
 set reset_tree_fanout 0
 set reset_tree_cells {}
 
+# leaf drivers more than this ahead of the latest register get balance buffers, where a level sets it
+set leaf_skew_target 0
+
 # plain flop and its scan twin
 set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
