@@ -261,3 +261,21 @@ repeat-check-fault:
 	! python3 scripts/compare_builds.py $(BUILD) $(REPEAT_FAULT) --out $(REPEAT_FAULT)/repeatability.txt
 	grep -q "^azeq_top/final.def  *DIFFERENT" $(REPEAT_FAULT)/repeatability.txt
 	@echo "repeatability check fails on a DEF with one cell moved, as it must"
+
+# Maps of the layouts with their spare groups, the top's reset tree and the spares that the
+# change used (written by flow/layout_map.py; the committed copies are in runs/pictures).
+MAP_LEFS := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(BUILD)/azeq_chan/abstract/azeq_chan.lef
+MAPS := $(BUILD)/maps
+.PHONY: maps
+maps: $(CHAN_FINAL) $(TOP_FINAL) eco-route $(BUILD)/azeq_top/congestion.png
+	@mkdir -p $(MAPS)
+	python3 flow/layout_map.py $(BUILD)/azeq_chan/final.def $(MAP_LEFS) --cells --scale 2.5 \
+	  --mark '^spare_=30ff30' --out $(MAPS)/azeq_chan_spares.png
+	python3 flow/layout_map.py $(BUILD)/azeq_top/final.def $(MAP_LEFS) --cells --scale 3 \
+	  --mark '^spare_=30ff30' --mark '^reset_tree_0_=ffb000' --mark '^reset_tree_[1-9]=ff3030' \
+	  --out $(MAPS)/azeq_top_spares_reset.png
+	python3 flow/layout_map.py $(ECO_ROOT)/azeq_top/final.def $(MAP_LEFS) --cells --scale 1.5 \
+	  --window 2650 0 3679 2162 --mark '^spare_=30ff30' \
+	  --mark "^($$(cut -f3 $(ECO_ROOT)/azeq_top/eco_cells.tsv | paste -sd'|' -))$$=ff30ff" \
+	  --out $(MAPS)/azeq_top_change.png
+	cp $(BUILD)/azeq_top/congestion.png $(MAPS)/azeq_top_congestion.png

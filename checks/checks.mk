@@ -235,7 +235,7 @@ corr_session = LEVEL=$(1) CORNER=$(2) BUILD_ROOT=$(BUILD) SDC=constraints/$(1).f
   ENDPOINTS=$(CORR_DIR)/$(1).$(2).endpoints RESULT=$(CORR_DIR)/$(1).$(2).$(4).txt $(5) \
   $(PNR) -exit checks/correlation.tcl > $(CORR_DIR)/$(1).$(2).$(4).log 2>&1 \
   || { tail -20 $(CORR_DIR)/$(1).$(2).$(4).log; exit 1; }
-.PHONY: correlation correlation-azeq_chan correlation-azeq_top
+.PHONY: correlation
 correlation: correlation-azeq_chan correlation-azeq_top
 correlation-%:
 	$(call need,$(BUILD)/$*/final.odb $(BUILD)/$*/final.slow.spef $(BUILD)/$*/final.fast.spef \
@@ -243,17 +243,16 @@ correlation-%:
 	@mkdir -p $(CORR_DIR)
 	LEVEL=$* BUILD_ROOT=$(BUILD) SDC=constraints/$*.func.sdc CORNER=slow SPEF=$(CORR_DIR)/$*.router.spef \
 	  $(PNR) -exit checks/router_extract.tcl > $(CORR_DIR)/$*.router.log 2>&1 || { tail -20 $(CORR_DIR)/$*.router.log; exit 1; }
-	for corner in slow fast; do \
-	  $(CHECK_PYTHON) checks/correlation.py endpoints $(call corr_tsv,$*,$$corner) 20 $(CORR_DIR)/$*.$$corner.endpoints || exit 1; \
-	done
+	$(CHECK_PYTHON) checks/correlation.py endpoints $(call corr_tsv,$*,slow) 20 $(CORR_DIR)/$*.slow.endpoints
+	$(CHECK_PYTHON) checks/correlation.py endpoints $(call corr_tsv,$*,fast) 20 $(CORR_DIR)/$*.fast.endpoints
 	$(call corr_session,$*,slow,$(BUILD)/$*/final.slow.spef,flow,SLEWS=$(CORR_DIR)/$*.slews.flow)
 	$(call corr_session,$*,slow,$(CORR_DIR)/$*.router.spef,router,SLEWS=$(CORR_DIR)/$*.slews.router)
 	$(call corr_session,$*,fast,$(BUILD)/$*/final.fast.spef,flow,)
 	$(call corr_session,$*,fast,$(CORR_DIR)/$*.router.spef,router,)
-	for corner in slow fast; do \
-	  $(CHECK_PYTHON) checks/correlation.py table $* $$corner $(call corr_tsv,$*,$$corner) $(CORR_DIR)/$*.$$corner.table \
-	    flow=$(CORR_DIR)/$*.$$corner.flow.txt router=$(CORR_DIR)/$*.$$corner.router.txt || exit 1; \
-	done
+	$(CHECK_PYTHON) checks/correlation.py table $* slow $(call corr_tsv,$*,slow) $(CORR_DIR)/$*.slow.table \
+	  flow=$(CORR_DIR)/$*.slow.flow.txt router=$(CORR_DIR)/$*.slow.router.txt
+	$(CHECK_PYTHON) checks/correlation.py table $* fast $(call corr_tsv,$*,fast) $(CORR_DIR)/$*.fast.table \
+	  flow=$(CORR_DIR)/$*.fast.flow.txt router=$(CORR_DIR)/$*.fast.router.txt
 	$(CHECK_PYTHON) checks/correlation.py slews $* $(CORR_DIR)/$*.slews $(CORR_DIR)/$*.slews.flow $(CORR_DIR)/$*.slews.router
 	cat $(CORR_DIR)/$*.slow.table $(CORR_DIR)/$*.fast.table $(CORR_DIR)/$*.slews > $(CORR_DIR)/$*.txt
 	@grep -h "sign-off from\|ratio over" $(CORR_DIR)/$*.txt
