@@ -279,3 +279,32 @@ maps: $(CHAN_FINAL) $(TOP_FINAL) eco-route $(BUILD)/azeq_top/congestion.png
 	  --mark "^($$(cut -f3 $(ECO_ROOT)/azeq_top/eco_cells.tsv | paste -sd'|' -))$$=ff30ff" \
 	  --out $(MAPS)/azeq_top_change.png
 	cp $(BUILD)/azeq_top/congestion.png $(MAPS)/azeq_top_congestion.png
+
+# Paired routing trial of the top's floorplan: the same trial (Metal3 at 0.5) on the floorplan of
+# release 1.3 and on the present one, with this build's partition views and spare settings, each
+# up to global routing in a folder of its own. The old one must overflow in the bank stack and
+# the new one nowhere; band-test-fault gives the judge the two logs the wrong way round.
+BAND_TEST := $(BUILD)/band-test
+BAND_STAGES := floorplan scan_swap pdn global_place spares scan_stitch place cts global_route
+.PHONY: band-test band-test-fault
+band-test: $(PARTITION_VIEWS) $(TOP_SYNTH)/netlist.v
+	for floorplan in old new; do \
+	  dir=$(BAND_TEST)/$$floorplan; rm -rf $$dir; mkdir -p $$dir/azeq_top/logs || exit 1; \
+	  ln -sfn $(abspath $(BUILD))/azeq_chan $$dir/azeq_chan; \
+	  for stage in $(BAND_STAGES); do \
+	    echo "band test $$floorplan $$stage"; \
+	    LEVEL=azeq_top BUILD_ROOT=$$dir NETLIST=$(TOP_SYNTH)/netlist.v SDC=$(azeq_top_SDC) \
+	      TRIAL_SETTINGS=flow/trials/band_$$floorplan.tcl $(PNR) -exit flow/$$stage.tcl \
+	      > $$dir/azeq_top/logs/$$stage.log 2>&1 || { tail -20 $$dir/azeq_top/logs/$$stage.log; exit 1; }; \
+	  done; \
+	  python3 flow/layout_map.py $$dir/azeq_top/global_route.def $(MAP_LEFS) \
+	    --congestion $$dir/azeq_top/reports/global_route_congestion.rpt \
+	    --window 2650 450 3679 1650 --scale 1.5 --out $(BAND_TEST)/congestion_$$floorplan.png || exit 1; \
+	done
+	python3 flow/band_judge.py $(BAND_TEST)/old/azeq_top/logs/global_route.log \
+	  $(BAND_TEST)/new/azeq_top/logs/global_route.log --out $(BAND_TEST)/report.txt
+band-test-fault:
+	! python3 flow/band_judge.py $(BAND_TEST)/new/azeq_top/logs/global_route.log \
+	  $(BAND_TEST)/old/azeq_top/logs/global_route.log --out $(BAND_TEST)/fault.txt
+	grep -q "band routing test: FAIL" $(BAND_TEST)/fault.txt
+	@echo "band routing test fails with the floorplans swapped, as it must"

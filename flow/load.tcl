@@ -4,6 +4,10 @@ set build $build_root/$level
 set sdc_file $::env(SDC)
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
+# a trial's settings over the level's, for the routing tests alone
+if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
+  source $::env(TRIAL_SETTINGS)
+}
 set_thread_count $threads
 source flow/fence.tcl
 source $::env(ROUTER_STEPS)
