@@ -154,6 +154,23 @@ $(ECO_ROOT)/azeq_top/spares.rst: eco-route scripts/spare_list.py
 	python3 scripts/spare_list.py --level azeq_top --def $(ECO_ROOT)/azeq_top/final.def \
 	  --eco $(ECO_ROOT)/azeq_top/eco_cells.tsv --out $@
 
+# The spares stage must refuse a synchronizer's raw reset. On a copy of the top's global placement
+# in which only the core reset synchronizer's registers keep a reset, it stops at the first spare flop.
+SPARE_RESET_CASE := $(BUILD)/spare_reset_case
+.PHONY: spare-reset-test
+spare-reset-test: $(BUILD)/azeq_top/global_place.odb $(PARTITION_VIEWS)
+	rm -rf $(SPARE_RESET_CASE)
+	mkdir -p $(SPARE_RESET_CASE)/azeq_top/logs
+	ln -sfn $(abspath $(BUILD)/azeq_chan) $(SPARE_RESET_CASE)/azeq_chan
+	LEVEL=azeq_top BUILD_ROOT=$(BUILD) SDC=$(azeq_top_SDC) CASE_ROOT=$(SPARE_RESET_CASE) \
+	  $(PNR) -exit scripts/raw_reset_case.tcl > $(SPARE_RESET_CASE)/case.log 2>&1 \
+	  || { tail -5 $(SPARE_RESET_CASE)/case.log; false; }
+	grep 'raw reset case' $(SPARE_RESET_CASE)/case.log
+	! LEVEL=azeq_top BUILD_ROOT=$(SPARE_RESET_CASE) SDC=$(azeq_top_SDC) \
+	  $(PNR) -exit flow/spares.tcl > $(SPARE_RESET_CASE)/azeq_top/logs/spares.log 2>&1
+	grep 'raw reset of synchronizer' $(SPARE_RESET_CASE)/azeq_top/logs/spares.log
+	@echo "the spares stage refuses the raw reset, as it must"
+
 handoff-views: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/spares.rst \
   $(filter $(BUILD)/azeq_chan/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS)) eco-handoff-views $(ECO_ROOT)/azeq_top/spares.rst
 	rm -rf $(HANDOFF)

@@ -8,6 +8,99 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+# the one input of a buffer, inverter or delay cell
+proc repeater_input {inst} {
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach pattern $::repeater_masters {
+    if {[string match $pattern [[$inst getMaster] getName]] && [llength $inputs] == 1} {
+      return [lindex $inputs 0]
+    }
+  }
+  return NULL
+}
+
+# what drives a net behind buffers and inverters: {port NAME}, {cell INST INVERTED} or none
+proc net_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [repeater_input $driver]
+    if {$input eq "NULL"} {
+      return [list cell $driver $inverted]
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+    set net [$input getNet]
+  }
+  return none
+}
+
+# a net and every net that buffers and inverters take from it
+proc repeater_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] || [repeater_input [$iterm getInst]] ne $iterm} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Reset synchronizers are found by structure: a flop whose D is a tie cell's 1, whose Q is the D
+# of another flop on the same reset, and whose reset comes from an input port through buffers
+# alone. That port's buffer tree carries the raw reset to the synchronizer's flops and to the
+# test bypass of its output mux. A spare flop on it would be released asynchronously, so these
+# nets are never handed to a spare. Note that any register chain that loads a constant 1 straight
+# after a port's reset is taken for a synchronizer as well.
+set raw_resets [dict create]
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  set reset [$inst findITerm RESET_B]
+  set output [$inst findITerm Q]
+  if {$data eq "NULL" || $reset eq "NULL" || $output eq "NULL" || [$reset getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set constant [net_source [$data getNet]]
+  if {[lindex $constant 0] ne "cell" || [[[lindex $constant 1] getMaster] getName] ne "sg13g2_tiehi" || [lindex $constant 2]} {
+    continue
+  }
+  set root [net_source [$reset getNet]]
+  if {[lindex $root 0] ne "port"} {
+    continue
+  }
+  set staged 0
+  foreach iterm [[$output getNet] getITerms] {
+    set next [[$iterm getInst] findITerm RESET_B]
+    if {[[$iterm getMTerm] getName] eq "D" && $next ne "NULL" && [$next getNet] eq [$reset getNet]} {
+      set staged 1
+    }
+  }
+  if {$staged} {
+    foreach net [repeater_tree [[$block findBTerm [lindex $root 1]] getNet]] {
+      dict set raw_resets [$net getName] [$inst getName]
+    }
+  }
+}
+
 # nets that the spare flops join, each flop the reset of the nearest register
 set clock_net [[$block findBTerm $clock_port] getNet]
 set scan_enable [$block findNet $scan_enable_port]
@@ -28,6 +121,39 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 puts "spares: clock [$clock_net getName], [llength $reset_pins] reset pins of its registers, scan enable [$scan_enable getName]"
+set synchronizers [lsort -unique [dict values $raw_resets]]
+puts "spares: [dict size $raw_resets] raw reset nets kept off the spare flops[expr {[llength $synchronizers] ? ", ahead of [join $synchronizers {, }]" : ""}]"
+
+# Where the nearest register is a synchronizer's, the nearest other register within reach
+# lends its reset instead, and without one the stage stops.
+proc spare_reset {name x y} {
+  set nearest ""
+  set other ""
+  foreach pin $::reset_pins {
+    lassign $pin px py net
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $net]
+    }
+    if {![dict exists $::raw_resets [$net getName]] && ($other eq "" || $distance < [lindex $other 0])} {
+      set other [list $distance $net [expr {hypot($px - $x, $py - $y)}]]
+    }
+  }
+  if {$nearest eq ""} {
+    error "spares: no register on [$::clock_net getName] has a reset for $name"
+  }
+  set net [lindex $nearest 1]
+  if {![dict exists $::raw_resets [$net getName]]} {
+    return $net
+  }
+  if {$other eq "" || [lindex $other 2] > [um $::spare_reach]} {
+    error "spares: $name would take [$net getName], the raw reset of synchronizer\
+      [dict get $::raw_resets [$net getName]], and no other reset is within $::spare_reach um"
+  }
+  puts [format "spares: %s takes %s from a register %.1f um away, not the raw reset %s of its nearest register" \
+    $name [[lindex $other 1] getName] [expr {[lindex $other 2] / $::dbu}] [$net getName]]
+  return [lindex $other 1]
+}
 
 # placeable area and the macros' keep-outs
 if {$fence_region ne ""} {
@@ -130,16 +256,6 @@ set placed {}
 set tie_nets {}
 foreach site $sites {
   lassign $site x y
-  set reset_net ""
-  set closest ""
-  foreach pin $reset_pins {
-    lassign $pin px py net
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$closest eq "" || $distance < $closest} {
-      set closest $distance
-      set reset_net $net
-    }
-  }
   set tie_net ""
   set tie_loads $spare_tie_fanout
   set ties 0
@@ -164,7 +280,7 @@ foreach site $sites {
       set iterm [$inst findITerm $pin]
       switch -- $pin {
         CLK { $iterm connect $clock_net; continue }
-        RESET_B { $iterm connect $reset_net; continue }
+        RESET_B { $iterm connect [spare_reset $name $x $y]; continue }
         SCE { $iterm connect $scan_enable; continue }
         SCD { continue }
       }
