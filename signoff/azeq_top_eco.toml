@@ -74,16 +74,6 @@ modes = ["shift"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "test_mode hands both reset ports straight to the registers, and the tester holds them high while shifting"
 
-# The spares stage gave the spare flop beside the core reset synchronizer the raw reset that the
-# synchronizer's test bypass takes. Its input is tied low and it resets to 0, so the release
-# cannot change its state; a fix that uses it must move its reset to the synchronized one.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["core_rst_n"]
-to = ["spare_35_sdfrbpq_1"]
-reason = "spare flop with its input tied low, which holds 0 through the asynchronous release"
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
