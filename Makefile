@@ -37,6 +37,10 @@ synth-top: $(TOP_SYNTH)/netlist.v $(TOP_SYNTH)/netlist.sdc
 $(CHAN_SYNTH)/netlist.v: $(CHAN_RTL) constraints/azeq_chan.func.sdc constraints/long_life.tcl tools/synth.tcl
 	$(call synthesize,azeq_chan,constraints/azeq_chan.func.sdc,$(@D),$(CHAN_RTL),,core_rst_n)
 
+# cells and partition as the scripts that read a level's DEF see them
+KIT_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+TOP_LEFS = $(KIT_CELL_LEF) $(BUILD)/azeq_chan/abstract/azeq_chan.lef
+
 # The partition is hardened once and placed four times, so the top keeps it as a black box.
 ifeq ($(ECO_BASE),)
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/azeq_top.func.sdc constraints/long_life.tcl tools/synth.tcl
@@ -147,12 +151,12 @@ ECO_TOP_HANDOFF = $(patsubst $(BUILD)/%,$(ECO_ROOT)/%,$(filter $(BUILD)/azeq_top
 eco-handoff-views: eco-route
 	$(ECO_MAKE) $(ECO_TOP_HANDOFF)
 
-# spare cell lists of the base partition and of the changed top, with the spares that it used
-$(BUILD)/azeq_chan/spares.rst: $(BUILD)/azeq_chan/final.def scripts/spare_list.py
-	python3 scripts/spare_list.py --level azeq_chan --def $< --out $@
-$(ECO_ROOT)/azeq_top/spares.rst: eco-route scripts/spare_list.py
+# spare cell lists of the base partition and of the changed top, each spare's use read from its pins
+$(BUILD)/azeq_chan/spares.rst: $(BUILD)/azeq_chan/final.def scripts/spare_list.py scripts/def_nets.py
+	python3 scripts/spare_list.py --level azeq_chan --def $< --lef $(KIT_CELL_LEF) --out $@
+$(ECO_ROOT)/azeq_top/spares.rst: eco-route scripts/spare_list.py scripts/def_nets.py
 	python3 scripts/spare_list.py --level azeq_top --def $(ECO_ROOT)/azeq_top/final.def \
-	  --eco $(ECO_ROOT)/azeq_top/eco_cells.tsv --out $@
+	  $(addprefix --lef ,$(TOP_LEFS)) --out $@
 
 # The spares stage must refuse a synchronizer's raw reset. On a copy of the top's global placement
 # in which only the core reset synchronizer's registers keep a reset, it stops at the first spare flop.

@@ -1,67 +1,102 @@
 #!/usr/bin/env python3
-"""Spare cell list of a routed level, from its DEF, with the spares that a metal-only change used."""
+"""Spare cell list of a routed level, from its DEF, with the spares that metal-only changes used."""
 import argparse
 import re
 
+from def_nets import Layout
 
-def components(path):
-    units = 1000
-    cells = []
-    inside = False
-    with open(path) as deffile:
-        for line in deffile:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", line)
-                if match and match.group(1).startswith("spare_"):
-                    name, master, x, y, orient = match.groups()
-                    cells.append((name, master, int(x) / units, int(y) / units, orient))
-    return cells
+TIE = re.compile(r"sg13g2_tie(lo|hi)")
+# connected from the start on a spare flop
+FLOP_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def group_of(name):
+    return name.split("_")[1]
+
+
+def chain_stop(layout, instance, pin):
+    """Whether a load is where a scan chain goes on: a scan input, a partition pin, an output port,
+    or the gate that passes a chain's last flop to its output port."""
+    if instance == "PIN" or pin == "SCD":
+        return True
+    if layout.masters[instance] in layout.blocks:
+        return pin.startswith("scan_in")
+    output = layout.output_net(instance)
+    ends = layout.ends(output) if output else []
+    return bool(ends) and all(end == "PIN" for end, _ in ends)
+
+
+def use(layout, name):
+    """What shows a spare used, or an empty string while it is free: a data input off its group's
+    tie, or an output that drives more than a flop's own scan chain. A used gate is named by its
+    output, a used flop by its data input, since its output stays on its chain."""
+    flop = "SCD" in layout.pins(name, "input")
+    inputs = outputs = ""
+    for pin in layout.pins(name, "input"):
+        net = layout.pin_nets.get((name, pin))
+        driver = layout.driver(net) if net else None
+        if flop and pin in FLOP_PINS or driver and driver[0].startswith(f"spare_{group_of(name)}_") \
+                and TIE.fullmatch(layout.masters[driver[0]]):
+            continue
+        inputs = f"{pin} on {plain(net) if net else 'nothing'}"
+        break
+    for pin in layout.pins(name, "output"):
+        net = layout.pin_nets.get((name, pin))
+        if net is None:
+            continue
+        ends = layout.ends(net)
+        if flop and (len(ends) > 1 or not all(chain_stop(layout, *end) for end in ends)) \
+                or not flop and layout.loads(net):
+            outputs = f"{pin} on {plain(net)}"
+    return inputs or outputs if flop else outputs or inputs
+
+
+def spares(layout):
+    """Every spare cell but the ties, with its use."""
+    return {name: use(layout, name) for name, master in layout.masters.items()
+            if name.startswith("spare_") and not TIE.fullmatch(master)}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--eco", help="the ECO stage's cell table")
+    parser.add_argument("--lef", action="append", required=True, help="cell and partition LEF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    used = {}
-    if args.eco:
-        with open(args.eco) as table:
-            for line in table:
-                fields = line.rstrip("\n").split("\t")
-                if fields[0] != "connect":
-                    used[fields[2]] = f"{fields[0]} ({fields[1]})"
-
-    cells = components(args.def_path)
-    if not cells:
+    layout = Layout(args.def_path, args.lef)
+    uses = spares(layout)
+    if not uses:
         raise SystemExit(f"no spare cell in {args.def_path}")
-    missing = sorted(set(used) - {cell[0] for cell in cells})
-    if missing:
-        raise SystemExit(f"used spares missing from the DEF: {', '.join(missing)}")
-    groups = {name.split("_")[1] for name, *_ in cells}
-    width = max(len(name) for name, *_ in cells)
+    unknown = sorted(name for name in uses if layout.masters[name] not in layout.directions)
+    if unknown:
+        raise SystemExit(f"spares of cells that no LEF gives: {', '.join(unknown)}")
+    cells = [name for name in layout.masters if name.startswith("spare_")]
+    groups = {group_of(name) for name in cells}
+    used = sorted(name for name, text in uses.items() if text)
+
+    width = max(len(name) for name in cells)
     title = f"{args.level} spare cells"
     lines = [title, "=" * len(title), "",
              f"{len(cells)} spare cells in {len(groups)} groups, {len(used)} used by the metal-only change.",
              "Generated by scripts/spare_list.py from the routed DEF; locations are the cells' origins in um.", ""]
-    columns = (width, 18, 10, 10, 6, 30)
+    columns = (width, 18, 10, 10, 6, max([30] + [len(text) for text in uses.values()]))
     rule = " ".join("=" * size for size in columns)
     lines += [rule, " ".join(text.ljust(size) for text, size in
                              zip(("instance", "cell", "x", "y", "orient", "used for"), columns)).rstrip(), rule]
-    for name, master, x, y, orient in sorted(cells):
-        row = (name, master, f"{x:.2f}", f"{y:.2f}", orient, used.get(name, ""))
+    for name in sorted(cells):
+        x, y, orient = layout.places[name]
+        row = (name, layout.masters[name], f"{x:.2f}", f"{y:.2f}", orient, uses.get(name, ""))
         lines.append(" ".join(text.ljust(size) for text, size in zip(row, columns)).rstrip())
     lines += [rule, ""]
     with open(args.out, "w") as output:
         output.write("\n".join(lines))
+    print(f"{args.level}: {len(cells)} spare cells, {len(used)} used")
 
 
 if __name__ == "__main__":
