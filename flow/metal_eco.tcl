@@ -10,6 +10,28 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 global_route -start_incremental
 
+# an instance or pin named as in the netlist, whose brackets the database may hold escaped
+proc find_named {object method name} {
+  set found [$object $method $name]
+  if {$found eq "NULL"} {
+    set found [$object $method [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+proc find_pin {reference} {
+  set cut [string last / $reference]
+  set name [string range $reference 0 [expr {$cut - 1}]]
+  set inst [find_named [ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  set iterm [find_named $inst findITerm [string range $reference [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "no pin $reference"
+  }
+  return $iterm
+}
+
 # the change, as gates and moved pins
 set gates {}
 set moves {}
@@ -20,7 +42,7 @@ foreach line [split [read $source] \n] {
     continue
   }
   if {[lindex $line 0] eq "connect"} {
-    lappend moves [lrange $line 1 2]
+    lappend moves [list [lindex $line 1] [find_pin [lindex $line 1]] [lindex $line 2]]
   } else {
     lappend gates $line
   }
@@ -44,27 +66,6 @@ set outputs {sg13g2_nand2_1 Y sg13g2_a21oi_1 Y sg13g2_o21ai_1 Y sg13g2_nor2_1 Y 
 # a substitute must be this much nearer than the plain gate to be taken
 set substitute_penalty [expr {round($eco_substitute_penalty * $dbu)}]
 
-# a pin named as in the netlist
-proc find_pin {reference} {
-  set cut [string last / $reference]
-  set name [string range $reference 0 [expr {$cut - 1}]]
-  set pin [string range $reference [expr {$cut + 1}] end]
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$inst findITerm [string map {[ \\[ ] \\]} $pin]]
-  }
-  if {$iterm eq "NULL"} {
-    error "no pin $reference"
-  }
-  return $iterm
-}
 proc pin_place {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -99,8 +100,8 @@ proc net_for {name} {
 }
 set aliases [dict create]
 foreach move $moves {
-  lassign $move pin name
-  dict lappend places [[net_for $name] getName] [pin_place [find_pin $pin]]
+  lassign $move pin iterm name
+  dict lappend places [[net_for $name] getName] [pin_place $iterm]
 }
 proc centroid {places} {
   set xs [lmap place $places {lindex $place 0}]
@@ -120,13 +121,121 @@ proc anchor {nets} {
   return [centroid $centres]
 }
 
-# the spares still free, by master
+# used spares, known by their connections
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# loads on a net: input pins of cells with an output (so not antenna diodes), and output ports
+proc net_loads {net} {
+  set loads [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? [list port $bterm] : [continue]}}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [output_of [$iterm getInst]] ne "NULL"} {
+      lappend loads [list pin $iterm]
+    }
+  }
+  return $loads
+}
+
+# the loads that a net reaches through buffers, inverters and delay cells
+proc net_ends {net} {
+  set ends {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [net_loads [lindex $nets $index]] {
+      lassign $load kind term
+      set master [expr {$kind eq "pin" ? [[[$term getInst] getMaster] getName] : ""}]
+      if {$master eq "" || [lsearch -exact [lmap pattern $::repeater_masters {string match $pattern $master}] 1] < 0} {
+        lappend ends $load
+        continue
+      }
+      set output [[output_of [$term getInst]] getNet]
+      if {$output ne "NULL" && $output ni $nets} {
+        lappend nets $output
+      }
+    }
+  }
+  return $ends
+}
+
+# a scan input, a partition's scan input, an output port, or the gate before a chain's port
+proc chain_stop {end} {
+  lassign $end kind term
+  if {$kind eq "port" || [[$term getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [string match scan_in* [[$term getMTerm] getName]]
+  }
+  set output [output_of $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set after [net_ends [$output getNet]]
+  return [expr {[llength $after] > 0 && [llength [lsearch -all -index 0 -exact $after port]] == [llength $after]}]
+}
+
+# A spare is free while its data inputs are on its group's tie and its output drives nothing. A
+# spare flop's clock, reset and scan pins are connected from the start, and its output may
+# drive the next stop of its own scan chain, through buffers and the hold delays.
+proc spare_use {inst} {
+  regexp {^spare_\d+_} [$inst getName] group
+  set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || ($flop && [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD})} {
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach term [$net getITerms] {
+        set driver [$term getInst]
+        if {[$term isOutputSignal] && [string match sg13g2_tie* [[$driver getMaster] getName]] \
+          && [string match $group* [$driver getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      return "[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+    }
+  }
+  set output [output_of $inst]
+  set net [$output getNet]
+  if {$net ne "NULL"} {
+    set ends [net_ends $net]
+    if {($flop && ([llength $ends] > 1 || ([llength $ends] == 1 && ![chain_stop [lindex $ends 0]]))) \
+      || (!$flop && [llength [net_loads $net]] > 0)} {
+      return "[[$output getMTerm] getName] on [$net getName]"
+    }
+  }
+  return ""
+}
+
+# the free spares by master, in the database's order, each taken off as a gate uses it
 set free [dict create]
+set used 0
+set listed [open $build/reports/metal_eco_used.rpt w]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *tie* [[$inst getMaster] getName]]} {
+  if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set use [spare_use $inst]
+  if {$use eq ""} {
     dict lappend free [[$inst getMaster] getName] $inst
+  } else {
+    puts $listed "[$inst getName]\t$use"
+    incr used
   }
 }
+close $listed
+puts "metal ECO: $used spares used before the change, [tcl::mathop::+ 0 {*}[lmap spares [dict values $free] {llength $spares}]] free"
 
 # each gate on the nearest spare that makes its function
 set report [open $build/eco_cells.tsv w]
@@ -136,7 +245,8 @@ foreach gate $gates {
     error "$name: no spare makes $function"
   }
   set near [lsearch -inline -glob $inputs near=*]
-  set inputs [lsearch -all -inline -not -glob $inputs near=*]
+  set pinned [lsearch -inline -glob $inputs spare=*]
+  set inputs [lsearch -all -inline -not -regexp $inputs {^(near|spare)=}]
   set input_nets [lmap input $inputs {net_for $input}]
   set output_net [net_for $output]
   if {$near ne ""} {
@@ -144,38 +254,59 @@ foreach gate $gates {
   } else {
     lassign [anchor [concat $input_nets [list $output_net]]] ax ay
   }
+  # a gate pinned to one spare (spare=INSTANCE) takes it only while it is free
   set best ""
-  set first 1
-  foreach {master pins} [dict get $makes $function] {
-    if {![dict exists $free $master]} {
-      continue
+  if {$pinned ne ""} {
+    set inst [$block findInst [string range $pinned 6 end]]
+    if {$inst eq "NULL" || ![string match spare_* [$inst getName]]} {
+      error "$name: no spare [string range $pinned 6 end]"
     }
-    foreach inst [dict get $free $master] {
-      lassign [$inst getLocation] x y
-      set cost [expr {abs($x - $ax) + abs($y - $ay) + ($first ? 0 : $substitute_penalty)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $inst $master $pins]
+    set master [[$inst getMaster] getName]
+    if {![dict exists [dict get $makes $function] $master]} {
+      error "$name: [$inst getName] ($master) does not make $function"
+    }
+    if {![dict exists $free $master] || [lsearch -exact [dict get $free $master] $inst] < 0} {
+      error "$name: spare [$inst getName] is used ([spare_use $inst])"
+    }
+    set best [list 0 $inst $master [dict get $makes $function $master]]
+  } else {
+    set first 1
+    foreach {master pins} [dict get $makes $function] {
+      if {![dict exists $free $master]} {
+        continue
       }
+      foreach inst [dict get $free $master] {
+        lassign [$inst getLocation] x y
+        set cost [expr {abs($x - $ax) + abs($y - $ay) + ($first ? 0 : $substitute_penalty)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $inst $master $pins]
+        }
+      }
+      set first 0
     }
-    set first 0
   }
   if {$best eq ""} {
     error "$name: no free spare makes $function"
   }
   lassign $best cost inst master pins
-  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+  set spares [dict get $free $master]
+  set index [lsearch -exact $spares $inst]
+  dict set free $master [lreplace $spares $index $index]
   $inst setDoNotTouch 0
 
-  # inputs off the group's tie, the output onto its net
+  # Inputs move off the group's tie, a flop's reset off its first register's net, and the output
+  # onto its net. A net that a pin leaves keeps its dont-touch state: the ties have it, and a
+  # functional reset net left with it would refuse the pins of a later change.
   set connections {}
   foreach {pin input} $pins {
     set net [lindex $input_nets $input]
     set iterm [$inst findITerm $pin]
-    set tie [$iterm getNet]
-    dict set touched [$tie getName] 1
-    $tie setDoNotTouch 0
+    set left [$iterm getNet]
+    set kept [$left isDoNotTouch]
+    dict set touched [$left getName] 1
+    $left setDoNotTouch 0
     $iterm disconnect
-    $tie setDoNotTouch 1
+    $left setDoNotTouch $kept
     $iterm connect $net
     lappend connections $pin=[lindex $inputs $input]
   }
@@ -210,8 +341,7 @@ foreach gate $gates {
 
 # pins that move to the new nets
 foreach move $moves {
-  lassign $move pin name
-  set iterm [find_pin $pin]
+  lassign $move pin iterm name
   set net [net_for $name]
   if {[$iterm getNet] ne "NULL"} {
     dict set touched [[$iterm getNet] getName] 1
