@@ -47,10 +47,12 @@ $(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/azeq_top.func.sdc constraints/lon
 	$(call synthesize,azeq_top,constraints/azeq_top.func.sdc,$(@D),$(TOP_RTL),azeq_chan,core_rst_n ring_rst_n)
 else
 # After a metal-only change, the base's synthesized top with the same change, as the layout's
-# ECO stage made it on the spare cells.
-$(TOP_SYNTH)/netlist.v: $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/fill.odb scripts/eco_netlist.py
+# ECO stage made it on the spare cells. A spare flop gets the clock that its pin carries in the
+# changed layout.
+$(TOP_SYNTH)/netlist.v: $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/fill.odb scripts/eco_netlist.py scripts/def_nets.py
 	mkdir -p $(@D)
-	python3 scripts/eco_netlist.py $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/eco_cells.tsv $@ 'reference_line_q[0]$$_DFF_PP0_'
+	python3 scripts/eco_netlist.py --netlist $(ECO_SYNTH_BASE) --cells $(BUILD)/azeq_top/eco_cells.tsv \
+	  --def $(BUILD)/azeq_top/fill.def $(addprefix --lef ,$(TOP_LEFS)) --out $@
 endif
 
 $(BUILD)/%/synth/netlist.sdc: constraints/%.func.sdc constraints/long_life.tcl

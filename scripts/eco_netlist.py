@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Apply the metal-only change, as the layout's ECO stage made it on spare cells, to the
 synthesized netlist, so that equivalence compares like with like."""
+import argparse
 import re
-import sys
+
+from def_nets import Layout
 
 INPUTS = {
     "sg13g2_nand2_1": ["A", "B"], "sg13g2_nor2_1": ["A", "B"], "sg13g2_a21oi_1": ["A1", "A2", "B1"],
@@ -103,9 +105,30 @@ class Netlist:
             + self.text[self.header_end:]
 
 
-def main(netlist_path, cells_path, output_path, clock_register):
-    netlist = Netlist(open(netlist_path).read())
-    rows = [line.rstrip("\n").split("\t") for line in open(cells_path) if line.strip()]
+def flop_clock(layout, instance, netlist):
+    """The clock port that a spare flop's clock pin carries in the routed layout, through the tree's
+    buffers, which the synthesized netlist does not have."""
+    net = layout.pin_nets.get((instance, "CLK"))
+    source = layout.source(net) if net else None
+    if source is None or source[0] != "PIN" or source[2]:
+        raise SystemExit(f"{instance}: clock pin net {net} does not carry a clock port through buffers alone")
+    if not re.search(r"^\s*input\s+%s\s*;" % re.escape(source[1]), netlist.text, re.M):
+        raise SystemExit(f"{instance}: clock port {source[1]} is not an input of the synthesized netlist")
+    return source[1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="the base's synthesized netlist")
+    parser.add_argument("--cells", required=True, help="the ECO stage's cell table")
+    parser.add_argument("--def", dest="def_path", required=True, help="the changed layout")
+    parser.add_argument("--lef", action="append", required=True, help="cell and partition LEF")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    netlist = Netlist(open(args.netlist).read())
+    rows = [line.rstrip("\n").split("\t") for line in open(args.cells) if line.strip()]
+    layout = Layout(args.def_path, args.lef)
 
     def resolve(token):
         if "/" in token:
@@ -116,7 +139,6 @@ def main(netlist_path, cells_path, output_path, clock_register):
             return net
         return f"eco_{token}"
 
-    clock = netlist.pin_net(clock_register, "CLK")
     gates, moves, new_nets = [], [], set()
     for row in rows:
         if row[0] == "connect":
@@ -136,19 +158,17 @@ def main(netlist_path, cells_path, output_path, clock_register):
         cell = master
         if master == "sg13g2_sdfrbpq_1":
             cell = FLOP
-            ports.append(f".CLK({clock})")
+            ports.append(f".CLK({flop_clock(layout, instance, netlist)})")
         lines.append(f"  {cell} {escape(instance)} ( // {name}\n    " + ",\n    ".join(ports) + "\n  );\n")
     for pin, net in moves:
         name, pin_name = pin.rsplit("/", 1)
         netlist.connect(name, pin_name, net)
     netlist.declare(sorted(new_nets))
     netlist.add(lines)
-    with open(output_path, "w") as output:
+    with open(args.out, "w") as output:
         output.write(netlist.text)
     print(f"{len(gates)} cells added, {len(moves)} pins moved, {len(new_nets)} nets added")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
-        sys.exit("usage: eco_netlist.py NETLIST ECO_CELLS OUTPUT CLOCK_REGISTER")
-    main(*sys.argv[1:])
+    main()
