@@ -106,5 +106,40 @@ eco:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# A second change on the changed top (eco/reuse) must leave the spares of release 1.3 alone. The
+# stage as release 1.3 had it takes them again, which the spare check must catch. The present
+# stage takes others, and stops on a gate pinned to a used spare.
+ECO_REUSE := $(ECO)/reuse
+ECO_REUSE_RELEASE := dc3d1c0ea243751e4a6bcb7628af8fa4e973fa88
+ECO_REUSE_CHECK = python3 scripts/spare_reuse.py --def $(ECO)/azeq_top/final.def $(addprefix --lef ,$(TOP_LEFS))
+# one run of an ECO stage on the changed top, in a folder of its own: case, gate file, stage script
+reuse_folder = mkdir -p $(ECO_REUSE)/$(1)/azeq_top/logs && ln -sfn $(abspath $(BUILD)/azeq_chan) $(ECO_REUSE)/$(1)/azeq_chan
+reuse_stage = LEVEL=azeq_top BUILD_ROOT=$(ECO_REUSE)/$(1) SDC=$(azeq_top_SDC) ECO_BASE=$(ECO)/azeq_top/final.odb \
+  ECO_GATES=$(2) $(PNR) -exit $(3) > $(ECO_REUSE)/$(1)/azeq_top/logs/metal_eco.log 2>&1
+
+.PHONY: eco-reuse-test
+eco-reuse-test: eco-route scripts/spare_reuse.py scripts/spare_list.py scripts/def_nets.py
+	rm -rf $(ECO_REUSE)
+	mkdir -p $(ECO_REUSE)
+	git show $(ECO_REUSE_RELEASE):flow/metal_eco.tcl > $(ECO_REUSE)/metal_eco_release.tcl
+	$(call reuse_folder,release)
+	$(call reuse_stage,release,eco/reuse/second.eco,$(ECO_REUSE)/metal_eco_release.tcl) \
+	  || { tail -5 $(ECO_REUSE)/release/azeq_top/logs/metal_eco.log; false; }
+	! $(ECO_REUSE_CHECK) --cells $(ECO_REUSE)/release/azeq_top/eco_cells.tsv > $(ECO_REUSE)/release.rpt
+	cat $(ECO_REUSE)/release.rpt
+	grep -q '^FAIL: .* took spare_.*, used at the start' $(ECO_REUSE)/release.rpt
+	@echo "the stage of release 1.3 takes used spares, and the check sees it"
+	$(call reuse_folder,present)
+	$(call reuse_stage,present,eco/reuse/second.eco,flow/metal_eco.tcl) \
+	  || { tail -5 $(ECO_REUSE)/present/azeq_top/logs/metal_eco.log; false; }
+	$(ECO_REUSE_CHECK) --cells $(ECO_REUSE)/present/azeq_top/eco_cells.tsv \
+	  --stage-used $(ECO_REUSE)/present/azeq_top/reports/metal_eco_used.rpt > $(ECO_REUSE)/present.rpt \
+	  || { cat $(ECO_REUSE)/present.rpt; false; }
+	cat $(ECO_REUSE)/present.rpt
+	$(call reuse_folder,pinned)
+	! $(call reuse_stage,pinned,eco/reuse/pinned.eco,flow/metal_eco.tcl)
+	grep 'pinned_flag: spare .* is used' $(ECO_REUSE)/pinned/azeq_top/logs/metal_eco.log
+	@echo "the present stage takes free spares, and stops on a used one"
+
 eco-clean:
 	rm -rf $(ECO)
