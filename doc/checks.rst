@@ -176,6 +176,46 @@ written by the same script as the port budgets but are not compared. Reading
 the slow files at the typical and fast corners also fails the comparison, by
 up to 0.085 ns, so a file read at the wrong corner is caught.
 
+Spare cells
+~~~~~~~~~~~
+
+The spares stage gives each spare flip-flop the reset of the nearest register
+on the free clock, but never the raw reset of a reset synchronizer. The stage
+finds the synchronizers by structure: a flip-flop whose D is a tie cell's 1,
+whose Q is the D of a second flip-flop on the same reset, and whose reset comes
+from an input port through buffers alone. Every net of that port's buffer tree,
+which carries the raw reset to the synchronizer's own flip-flops and to the
+test bypass of its output multiplexer, is kept off the spares. Where the
+nearest register is on such a net, the spare takes the reset of the nearest
+other register within the spare reach of 150 um, and without one the stage
+stops. Note that any register chain that loads a constant 1 straight after a
+port's reset is taken for a synchronizer as well.
+
+A spare is used when one of its data inputs (D, or A, B and the like) is off
+its group's tie, or when its output drives a load. A spare flip-flop's clock,
+reset, scan enable and scan input are connected from the start, and its output
+may drive the next stop of its own chain (a scan input, a partition's scan
+input, or the gate before a scan output port) through buffers and hold delays.
+The metal-only ECO stage takes the free spares of its start database by this
+rule, so a later change keeps off the spares of an earlier one, and it stops
+when a gate is pinned to a used spare with ``spare=INSTANCE``. The spare cell
+lists apply the same rule to the routed DEF.
+
+Each rule is seen to fail on a bad input:
+
+================= ========================================== ==========================================
+target            input                                      expected result
+================= ========================================== ==========================================
+spare-reset-test  the top's global placement with every      the spares stage stops at the first spare
+                  register reset taken off but the core      flip-flop, which would take the raw reset
+                  reset synchronizer's
+eco-reuse-test    a second change (``eco/reuse``) on the     the stage of release 1.3 takes four used
+                  changed top, run by the stage of release   spares, which the spare check reports; the
+                  1.3 and by the present one, and a gate     present stage takes free ones and agrees
+                  pinned to release 1.3's end flag flop      with the DEF on the 38 used spares; the
+                                                             pinned gate stops it
+================= ========================================== ==========================================
+
 Faulty inputs
 -------------
 
