@@ -37,16 +37,22 @@ synth-top: $(TOP_SYNTH)/netlist.v $(TOP_SYNTH)/netlist.sdc
 $(CHAN_SYNTH)/netlist.v: $(CHAN_RTL) constraints/azeq_chan.func.sdc constraints/long_life.tcl tools/synth.tcl
 	$(call synthesize,azeq_chan,constraints/azeq_chan.func.sdc,$(@D),$(CHAN_RTL),,core_rst_n)
 
+# cells and partition as the scripts that read a level's DEF see them
+KIT_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+TOP_LEFS = $(KIT_CELL_LEF) $(BUILD)/azeq_chan/abstract/azeq_chan.lef
+
 # The partition is hardened once and placed four times, so the top keeps it as a black box.
 ifeq ($(ECO_BASE),)
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/azeq_top.func.sdc constraints/long_life.tcl tools/synth.tcl
 	$(call synthesize,azeq_top,constraints/azeq_top.func.sdc,$(@D),$(TOP_RTL),azeq_chan,core_rst_n ring_rst_n)
 else
 # After a metal-only change, the base's synthesized top with the same change, as the layout's
-# ECO stage made it on the spare cells.
-$(TOP_SYNTH)/netlist.v: $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/fill.odb scripts/eco_netlist.py
+# ECO stage made it on the spare cells. A spare flop gets the clock that its pin carries in the
+# changed layout.
+$(TOP_SYNTH)/netlist.v: $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/fill.odb scripts/eco_netlist.py scripts/def_nets.py
 	mkdir -p $(@D)
-	python3 scripts/eco_netlist.py $(ECO_SYNTH_BASE) $(BUILD)/azeq_top/eco_cells.tsv $@ 'reference_line_q[0]$$_DFF_PP0_'
+	python3 scripts/eco_netlist.py --netlist $(ECO_SYNTH_BASE) --cells $(BUILD)/azeq_top/eco_cells.tsv \
+	  --def $(BUILD)/azeq_top/fill.def $(addprefix --lef ,$(TOP_LEFS)) --out $@
 endif
 
 $(BUILD)/%/synth/netlist.sdc: constraints/%.func.sdc constraints/long_life.tcl
@@ -147,12 +153,29 @@ ECO_TOP_HANDOFF = $(patsubst $(BUILD)/%,$(ECO_ROOT)/%,$(filter $(BUILD)/azeq_top
 eco-handoff-views: eco-route
 	$(ECO_MAKE) $(ECO_TOP_HANDOFF)
 
-# spare cell lists of the base partition and of the changed top, with the spares that it used
-$(BUILD)/azeq_chan/spares.rst: $(BUILD)/azeq_chan/final.def scripts/spare_list.py
-	python3 scripts/spare_list.py --level azeq_chan --def $< --out $@
-$(ECO_ROOT)/azeq_top/spares.rst: eco-route scripts/spare_list.py
+# spare cell lists of the base partition and of the changed top, each spare's use read from its pins
+$(BUILD)/azeq_chan/spares.rst: $(BUILD)/azeq_chan/final.def scripts/spare_list.py scripts/def_nets.py
+	python3 scripts/spare_list.py --level azeq_chan --def $< --lef $(KIT_CELL_LEF) --out $@
+$(ECO_ROOT)/azeq_top/spares.rst: eco-route scripts/spare_list.py scripts/def_nets.py
 	python3 scripts/spare_list.py --level azeq_top --def $(ECO_ROOT)/azeq_top/final.def \
-	  --eco $(ECO_ROOT)/azeq_top/eco_cells.tsv --out $@
+	  $(addprefix --lef ,$(TOP_LEFS)) --out $@
+
+# The spares stage must refuse a synchronizer's raw reset. On a copy of the top's global placement
+# in which only the core reset synchronizer's registers keep a reset, it stops at the first spare flop.
+SPARE_RESET_CASE := $(BUILD)/spare_reset_case
+.PHONY: spare-reset-test
+spare-reset-test: $(BUILD)/azeq_top/global_place.odb $(PARTITION_VIEWS)
+	rm -rf $(SPARE_RESET_CASE)
+	mkdir -p $(SPARE_RESET_CASE)/azeq_top/logs
+	ln -sfn $(abspath $(BUILD)/azeq_chan) $(SPARE_RESET_CASE)/azeq_chan
+	LEVEL=azeq_top BUILD_ROOT=$(BUILD) SDC=$(azeq_top_SDC) CASE_ROOT=$(SPARE_RESET_CASE) \
+	  $(PNR) -exit scripts/raw_reset_case.tcl > $(SPARE_RESET_CASE)/case.log 2>&1 \
+	  || { tail -5 $(SPARE_RESET_CASE)/case.log; false; }
+	grep 'raw reset case' $(SPARE_RESET_CASE)/case.log
+	! LEVEL=azeq_top BUILD_ROOT=$(SPARE_RESET_CASE) SDC=$(azeq_top_SDC) \
+	  $(PNR) -exit flow/spares.tcl > $(SPARE_RESET_CASE)/azeq_top/logs/spares.log 2>&1
+	grep 'raw reset of synchronizer' $(SPARE_RESET_CASE)/azeq_top/logs/spares.log
+	@echo "the spares stage refuses the raw reset, as it must"
 
 handoff-views: $(CHAN_FINAL) $(PARTITION_VIEWS) $(BUILD)/azeq_chan/scan.rst $(BUILD)/azeq_chan/spares.rst \
   $(filter $(BUILD)/azeq_chan/%,$(STANDALONE_SDC) $(STANDALONE_SDC_REPORTS)) eco-handoff-views $(ECO_ROOT)/azeq_top/spares.rst
