@@ -74,6 +74,32 @@ proc pin_place {iterm} {
 # new nets and the places of their other ends, for choosing spares
 set touched [dict create]
 set places [dict create]
+# the driver behind a net's buffers: a port, a cell's output, or nothing
+proc reset_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 proc net_for {name} {
   global block places
   if {[string first / $name] >= 0} {
@@ -297,17 +323,26 @@ foreach gate $gates {
   # Inputs move off the group's tie, a flop's reset off its first register's net, and the output
   # onto its net. A net that a pin leaves keeps its dont-touch state: the ties have it, and a
   # functional reset net left with it would refuse the pins of a later change.
+  # A spare flop already on the same reset stays where it is: the leaves of the reset tree carry
+  # eight loads each, the fanout limit, so a ninth would break it.
   set connections {}
   foreach {pin input} $pins {
     set net [lindex $input_nets $input]
     set iterm [$inst findITerm $pin]
     set left [$iterm getNet]
+    if {$pin eq "RESET_B" && [reset_source $left] ne "" && [reset_source $left] eq [reset_source $net]} {
+      lappend connections $pin=[lindex $inputs $input]
+      continue
+    }
     set kept [$left isDoNotTouch]
     dict set touched [$left getName] 1
     $left setDoNotTouch 0
     $iterm disconnect
     $left setDoNotTouch $kept
+    set joined [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $joined
     lappend connections $pin=[lindex $inputs $input]
   }
   # a spare flop's output stays on its scan chain, and the new loads join that net
