@@ -242,6 +242,14 @@ eco-route: $(TOP_FINAL) $(TOP_SYNTH)/netlist.v $(CHAN_FINAL) $(PARTITION_VIEWS)
 signoff-eco: eco-route eco-design eco-cases eco-handoff-views $(ECO_ROOT)/azeq_top/spares.rst
 	signoff run signoff/azeq_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(ECO_ROOT)/signoff/azeq_top
 
+# The base top's GDS through DRC once with the kit's extra rules as well, before the change is
+# made on it, from a copy of its configuration that differs only in that, in a folder of its own.
+.PHONY: drc-extra-base
+drc-extra-base: $(TOP_FINAL)
+	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/azeq_top.toml > $(BUILD)/drc_extra_base.toml
+	grep -q '^extra_rules = true' $(BUILD)/drc_extra_base.toml
+	signoff run $(BUILD)/drc_extra_base.toml -j $(SIGNOFF_CORES) --only drc --out $(BUILD)/drc_extra_base
+
 # The changed top's GDS through DRC once with the kit's extra rules as well, from a copy of its
 # configuration that differs only in that, in a folder of its own.
 eco-drc-extra: eco-route
