@@ -31,9 +31,11 @@ reset-x-rtl        four-state simulation of the RTL top   every outN_tvalid, out
 reset-x-netlist    the same on the top and partition      as above
                    netlists
 flat-timing        both levels linked flat in the timer,  setup and hold slack are not negative,
-                   in each mode at the slow and fast      the core_clk insertion delay and skew
-                   corners                                keep the specification's limits, and no
-                                                          clock network pin is over 0.4 ns
+                   in each mode at the slow and fast      every output port keeps 0.03 ns of setup
+                   corners                                and hold, the core_clk insertion delay
+                                                          and skew keep the specification's
+                                                          limits, and no clock network pin is over
+                                                          0.4 ns
 partition-channels the top's DEF and the partition's      no plain channel between stacked
                    abstract                               partitions is wider than the
                                                           specification's limit
@@ -47,8 +49,9 @@ the checks never start the flow, and a missing file fails the check.
 For placed netlists the flat timing estimates parasitics from the placement.
 For routed ones it reads the SPEF that sign-off extracted for each corner
 (``build/signoff/LEVEL/parasitics/CORNER.spef``), or with
-``FLAT_SPEF_SOURCE=own`` extracts its own from each level's routed database,
-with nominal rules at both corners.
+``FLAT_SPEF_SOURCE=own`` the flow's own extraction of each level's routed
+database, made as sign-off makes it (Correlation with sign-off, below), so that
+the two sources give the same SPEF but for its header.
 
 Scan shift
 ~~~~~~~~~~
@@ -108,46 +111,83 @@ the tree's inner pins against 0.4 ns at the slow corner. The report names
 the worst pin of each clock and level, so core_clk in the partitions and at
 the top and ring_clk can be read apart.
 
-Flat margin of the output ports
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Output window, flat
+^^^^^^^^^^^^^^^^^^^
 
-The output ports keep less setup margin in the flat check than in the top's
-own sign-off, because the two take the output budget against different
-registers. The SDC gives each output port its budget against a reference
-clock pin, which the flow picks from the registers near the mean arrival of
-its level's tree. In the top's own sign-off that is a top register, while the
-flat check, which sees every register of both levels, takes one near the mean
-of the flat tree, which the partitions' registers pull earlier.
+The SDC gives each output port its budget against a reference clock pin near
+the mean arrival of the level's tree. In the top's own sign-off that is a top
+register, while the flat check, which sees every register of both levels,
+takes one near the mean of the flat tree. The flat check is the one that sees
+the block as the receiving block will, so it is the one the outputs must meet.
+It also lists every output port's setup and hold slack
+(``build/checks/flat/MODE.CORNER.ports``) and fails when any port keeps less
+than 0.03 ns of either, at either corner.
 
-On the release 1.3 base the closest port is ``out1_tdata[17]``, at +0.130 ns in
-the top's own sign-off and +0.008 ns flat on the flow's extraction
-(flat_own_base build of the checks, layout of the release 1.3 base; the top's
-figure is sign-off's slow-corner slack item). The 0.122 ns goes as follows.
+Release 1.3 missed flat setup by 0.076 ns at ``out1_tdata[17]``. Each output
+path carried about 1.84 ns of delay cells at the slow corner, which the flow
+put there for hold: its constraints pad output hold by ``output_hold_pad``
+beyond the SDC, 0.35 ns in release 1.3. Read side by side on sign-off's
+extraction, flat hold at the fast corner came out at the pad plus about
+0.04 to 0.07 ns, and every ns of hold padding at the fast corner cost about
+three ns of setup at the slow one. The pad is now 0.15 ns:
 
-===================================== ============ ============ ==========
-term (ns)                             top alone    flat         flat costs
-===================================== ============ ============ ==========
-reference pin's clock arrival         2.487        2.255        0.232
-launching register's clock arrival    2.356        2.389        0.033
-data path, register to port           3.343        3.226        -0.117
-clock reconvergence credit            0.000        0.026        -0.026
-slack                                 +0.130       +0.008       0.122
-===================================== ============ ============ ==========
+================================ =============== ======================
+layout (flat, sign-off's RC)     pad 0.35 ns     pad 0.15 ns
+================================ =============== ======================
+worst output setup, slow         +0.300 ns       +1.029 ns
+worst output hold, fast          +0.418 ns       +0.192 ns
+delay cells at the top           1,598           1,286
+================================ =============== ======================
 
-The top's reference (``u_fit.u_compose.prm_set[86]``, behind a clock gate) is
-0.232 ns later than the flat one (a register of ``u_chan2``), and the
-launching register (``u_out1``) lies 0.134 ns after the flat reference, so
-the flat check loses most of the top's margin to the choice of reference. The
-data path is faster in the flat check because it reads the flow's extraction,
-without sign-off's maximum-RC factor. Release 1.2 showed the same pattern on
-``out2_tdata[31]`` (+0.342 ns alone, +0.009 ns flat).
+(trial-top-r0 and trial-top-r0-pad15, the same floorplan and sources but the
+pad, runs/release-1.3-base.rst.) On the base of release 1.3 as built
+(base-2, commit e23929b) the outputs read:
 
-Most of the data path is hold padding (1.84 ns of delay cells), which the
-minimum budget of 0 ns against the same reference needs at the fast corner.
-Margin for this port would come from a launching register clocked earlier
-relative to the flat mean, or from a reference that both analyses share. The
-base layout was not changed for it, because every change of the top's
-placement moved its reset recovery path by tenths of a ns.
+========================= ======================== ========================
+output ports, flat        slow corner              fast corner
+========================= ======================== ========================
+worst setup               +1.083 ns out0_tuser[6]  +2.415 ns out0_tuser[6]
+worst hold                +0.618 ns out3_tdata[19] +0.229 ns out3_tdata[19]
+========================= ======================== ========================
+
+The remaining pad keeps flat hold near 0.2 ns, so that a metal-only change,
+which reroutes nets near the output registers, and the receiving block's own
+clock spread cannot take it under the 0.03 ns margin. The output registers'
+clock arrival against the flat reference was not balanced by hand: with the
+pad given back, setup has a ns to spare, and the early leaves of the top's
+tree are lifted for skew (Clock skew at the top, in the specification's
+floorplan), which moves the output registers with them.
+
+Repeatability
+~~~~~~~~~~~~~
+
+``make repeat-build`` builds both levels and the change again from the same
+sources in a second folder, ``build/second-build`` (``REPEAT_BUILD`` names
+another), and ``make repeat-check`` compares the two builds
+(``scripts/compare_builds.py``): the synthesized netlists, the final DEF,
+the final netlists and the GDS of the partition, the base top and the changed
+top must be equal byte for byte. The report lists the SHA-256 of every file
+in both builds and fails on any file that differs or is missing
+(``build/repeatability.txt``). ``make repeat-check-fault`` copies this build's
+files, moves one placed cell of the top's DEF by one database unit, and
+expects the comparison to fail on that file.
+
+The GDS is written without the write times that GDSII carries in its header
+and in every cell (``flow/gds.py``), so that its digest is a fingerprint of
+the layout. Release 1.2's clean clone had matched the working build only by
+geometry for that reason.
+
+Release 1.3 saw the flow's top setup at +0.084 and -0.059 ns in two builds of
+its sources in different folders. The cause was looked for in the flow's
+scripts and the machine's runs: no script takes an order from the file
+system, every Python set that reaches an output is sorted first, no absolute
+path or folder name enters a name or a sort key, the only time stamps were
+the GDS headers, and every session runs at the pinned four threads. Two builds
+of release 1.3's sources (commit dc3d1c0) in folders of other names, on this
+machine, then gave equal DEF and netlists at every stage of both levels, so
+the difference was not reproduced and its cause was not found; the records of
+release 1.3 do not keep the second build's inputs. The check above now stands
+for any later case (run repeat-1 and repeat-2, runs/release-1.3-base.rst).
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
