@@ -12,14 +12,19 @@ on all four channels (bench, sign-off-top-10). The function is specified in
 the Rosefinch-AZEQ specification, and the ports and registers in the
 Rosefinch-AZEQ interface.
 
-This is release 1.3: the partition of the base with spare cells and the top
-after one metal-only change on that base (Spare cells and metal-only changes,
-below). The sign-off command passes for the base partition, the base top and
-the changed top (sign-off-chan-9, sign-off-top-11, sign-off-eco-1), and the project's own checks pass on the base and
-on the changed top except flat setup at the output port ``out1_tdata[17]`` (checks-6, checks-eco-1; Open items). Figures that name those runs, the spare
-cells and the scan chains are release 1.3's. Every other figure below was
-measured on release 1.2's layout (commit feea6eb, route-5d) or earlier, names
-the run or build it comes from, and was not measured again on release 1.3.
+This is release 1.3 as finished: the partition of the base with spare cells
+and the top after one metal-only change on that base (Spare cells and
+metal-only changes, below). The base is the frozen RTL of commit 646041b,
+laid out by the flow of commit e23929b (build base-2). The partition's layout
+is byte for byte that of release 1.3's first hand-off, and its timing views
+are new, written from sign-off's extraction. The top is laid out again, with
+each bank facing a logic band of its own and with a designed reset
+distribution, and the change is made again on it.
+
+Every figure names the run or build that gave it. The partition's sign-off
+figures come from sign-off-chan-9, which judged the same layout. The recorded
+sign-off runs of this finish are TBD(signoff_runs), and a figure that they
+have yet to give is marked TBD with a name.
 
 Outline and pins
 ----------------
@@ -30,22 +35,29 @@ figure                          ``azeq_top``            ``azeq_chan``
 die (um)                        3,679.20 x 2,162.00     2,655.84 x 498.00
 core (um)                       3,674.40 x 2,154.60     2,651.04 x 491.40
 aspect ratio                    1.702:1
-cells placed                    38,404 (top's logic)    33,236
-standard-cell area (um²)        580,534 (top's logic)   536,948
-utilization, start and placed   52.0% and 56.7%         53.0% and 55.2%
+cells placed                    37,930 (top's logic)    33,550
+standard-cell area (um²)        574,713 (top's logic)   543,122
+area goal (um²)                 592,758                 544,422
+utilization at start            52.0%                   53.0%
+utilization with spares         TBD(top_spares)         55.11%
 =============================== ======================= ======================
 
-Die, core, cells and area are sign-off's figures (sign-off-chan-8,
-sign-off-top-10), and utilization that of the floorplan check on the placed
-layout (route-5d).
+Die and core are pinned at release 1.2's outline. The partition's area is
+sign-off's (sign-off-chan-9), and its utilization with spares that of the
+spares stage at global placement. The top's cells and area are counted from
+the final DEF of base-2 without fill and decap cells, and sign-off's figure is
+TBD(top_area).
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
 at y = 40 um and each of the others 528 um further north, which leaves a plain
-channel of 30 um between neighbours (30.00 um measured, checks-5). East of a
-110 um gap, the column from x = 2,806.08 um to 3,656.64 um holds the five
-banks at mid-height, the top's logic and the output registers of each
-channel. The 40 um margins on the west and south sides carry the clock
-trunks and port buffers.
+channel of 30 um between neighbours. East of a 110 um gap, the column from
+x = 2,806.08 um to 3,656.64 um holds the top's logic, the output registers of
+each channel and the five banks. The banks (702.83 x 136.97 um) are placed R0
+at the column's west edge in a stack at mid-height, ``u_bank0`` lowest, with
+a logic band of 60 um under each bank above the first. Every bank's pins are
+on its south edge, so each bank faces a band of its own, and ``u_bank0`` faces
+the column below the stack. The stack is 924.85 um high. The 40 um margins on
+the west and south sides carry the clock trunks and port buffers.
 
 ============================================= ===== ========= ====================================
 ports                                         edge  layer     position
@@ -77,8 +89,10 @@ TopMetal2           not used                            supply straps, which are
                                                         block's supply pins
 =================== =================================== ===================================
 
-Sign-off found no signal wire above Metal5 in the partition and none above
-TopMetal1 at the top (sign-off-chan-8, sign-off-top-10). The abstract view
+Sign-off's routing check holds the signal wires to these layers. It passed
+in the partition (sign-off-chan-9), and at the top it is TBD(top_signoff).
+The reset tree's nets above its leaves run on Metal4 to TopMetal1, as the
+clock trunks do (Resets and test modes). The abstract view
 obstructs every layer from Metal1 to TopMetal2 over the whole outline, so no
 chip signal can be routed across the block. TopMetal2 belongs to the chip
 grid, which joins the block at its straps.
@@ -96,48 +110,62 @@ ring_clk     ``ring_clk`` south, Metal2 50 ns     50 ns     asynchronous to core
 core_clk enters a root buffer (``sg13g2_buf_16``) beside the port, and the
 tree builder builds the rest. One branch runs up the west margin to the clock
 pins of the partitions, each pin at mid-height of its partition's west edge.
-The other runs east along the south margin (y = 23.94 um) to the column's
-southwest corner and up into the column. Inside a partition the trunks run on
-Metal4 and Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``)
-in front of each partition's pin bring its registers to the middle of the
-top's. The balance is derived from the partition's timing views (late
-arrival at the pin plus the views' clock tree paths at the pin's slew, times
-the late cell derate) and taken last on the routed layout's extraction
-(Route 4). ring_clk is local to the column's south end, where the ring's
-registers stay beside their pins.
+The other runs east along the south margin to the column's southwest corner
+and up into the column. Inside a partition the trunks run on Metal4 and
+Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``) in front of
+each partition's pin bring its registers to the middle of the top's. The
+balance is derived from the partition's timing views (late arrival at the pin
+plus the views' clock tree paths at the pin's slew, times the late cell
+derate) and taken last on the routed layout's extraction (Route 4). ring_clk
+is local to the column's south end, where the ring's registers stay beside
+their pins.
 
-=============================================== ======== ============ ======== =================================
-core_clk figure, from the clock pin             slow     typical      fast     run
-=============================================== ======== ============ ======== =================================
-latest arrival at a register, judged flat       2.905 ns not measured 1.394 ns checks-5
-skew over both levels, judged flat              0.415 ns not measured 0.299 ns checks-5
-mean arrival at the top's registers             2.493 ns 1.646 ns     1.157 ns sign-off-top-10
-mean arrival in a partition from its clock pin  1.395 ns 0.915 ns     0.635 ns sign-off-chan-8
-=============================================== ======== ============ ======== =================================
+After the balance, the top's own registers are drawn together on the routed
+wires. Every leaf driver of the top whose earliest register arrives more than
+0.45 ns ahead of the top's latest register gets a ``sg13g2_buf_4`` in front
+of its input, in rounds, and the clock pins are repaired again behind it
+(Rosefinch-AZEQ specification, Clock skew at the top). The partitions'
+registers and the SRAM clock pins are not lifted.
+
+=============================================== =================
+core_clk figure, judged flat, slow corner       checks-own-base-2
+=============================================== =================
+latest arrival at a register (insertion delay)  2.781 ns
+skew over both levels                           0.487 ns
+arrival at the top's own registers              2.294-2.781 ns
+arrival at the registers of ``u_chan0``         2.436-2.646 ns
+arrival at the registers of ``u_chan1``         2.435-2.645 ns
+arrival at the registers of ``u_chan2``         2.369-2.579 ns
+arrival at the registers of ``u_chan3``         2.374-2.584 ns
+worst clock network pin transition              0.274 ns
+=============================================== =================
+
+Arrivals count from the clock pin with the late derate. The same figures at
+the fast corner are TBD(flat_fast).
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
-The flat check uses sign-off's extraction at both corners. The port budgets below count from
-the mean arrival at the level's registers. At the typical corner the clock
-slew at register clock pins is at most 98 ps in the partition and 119 ps at
-the top, against sign-off's limit of 150 ps (sign-off-chan-8,
-sign-off-top-10). Every pin of the clock network, buffers and gates included,
-is within the 0.4 ns clock limit at both corners, the worst at 0.335 ns at
-the slow corner, at the top (``clkbuf_4_3__f__00661_/A``, checks-5).
+The flat check uses sign-off's extraction at both corners. The port budgets
+below count from the mean arrival at the level's registers, which sign-off
+reads at TBD(top_mean_arrival) at the top. At the typical corner the clock
+slew at register clock pins is at most 92 ps in the partition
+(sign-off-chan-9) and TBD(top_clock_typ) at the top, against sign-off's limit
+of 150 ps. Every pin of the clock network, buffers and gates included, is
+held to the 0.4 ns clock limit by the flat check.
 
 Every clock net except the leaf nets is a trunk and is routed at double width
-and double spacing (0.40 um and 0.42 um on Metal4, route-5d), with at least
-90% of its length on Metal4 and above. The partition has 197 trunks, the
-lowest at 96.0%, and the top 248, the lowest at 97.1% (route-5d).
-Each level's trunk report is in the hand-off package.
+and double spacing (0.40 um and 0.42 um on Metal4), with at least 90% of its
+length on Metal4 and above. The partition has 119 trunks, the lowest at 98.1%,
+and the top has TBD(top_trunks). Each level's trunk report is in the hand-off
+package.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ring_clk clocks the register ring, its reset synchronizer and the ring side
-of the crossings, 917 registers on scan chain 25 (route-5d). Its mean
-arrival at those registers is 0.971 ns slow, 0.626 ns typical and 0.428 ns
-fast (sign-off-top-10). The ring's registers stay at the column's south end,
+of the crossings, 917 registers on scan chain 25 (scan description of the
+top). Its mean arrival at those registers is TBD(ring_arrival) from sign-off.
+The ring's registers stay at the column's south end,
 beside the ring's pins and clock gates.
 
 Configuration and status cross between ring_clk and core_clk by toggle
@@ -145,8 +173,8 @@ handshakes with held data, each toggle through a two-stage synchronizer
 (``azeq_sync``). In function mode the constraints bound every path between
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
-crossing check found 461 crossings at the top, each under a listed scheme
-(sign-off-top-10). That check covers structure only, so the handshakes rest
+crossing check finds every crossing at the top under a listed scheme
+(TBD(crossings) crossings). That check covers structure only, so the handshakes rest
 on the testbench. The protocol is given in Rosefinch-AZEQ interface,
 Crossings.
 
@@ -155,12 +183,43 @@ Resets and test modes
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously
 and released through a two-stage synchronizer (``azeq_reset_sync``) in the
-top, one for each clock. The core synchronizer sits at the west edge of the
-column at mid-height of the partition stack and drives the top's core
-registers and the ``core_rst_n`` pin of every partition directly. When
-``core_rst_n`` rises before core_clk edge 0, the core leaves reset at edge 1
-and the first input beat taken is the one sampled at edge 2. ``ring_rst_n``
-behaves the same way on ring_clk.
+top, one for each clock. When ``core_rst_n`` rises before core_clk edge 0,
+the core leaves reset at edge 1 and the first input beat taken is the one
+sampled at edge 2. ``ring_rst_n`` behaves the same way on ring_clk.
+
+The core synchronizer sits at the column's west edge, in the two rows nearest
+the mean height of the partitions' reset pins. Its output, behind the test
+bypass multiplexer, has two branches. A ``sg13g2_buf_8``
+(``partition_reset_branch``) beside the multiplexer drives the ``core_rst_n``
+pins of the four partitions, and a tree of four levels drives the 3,052 reset
+pins of the top's own registers (base-2):
+
+========== ================== ======= ================================
+level      cell               buffers drives
+========== ================== ======= ================================
+3, root    ``sg13g2_buf_16``  1       the 6 buffers of level 2
+2          ``sg13g2_buf_16``  6       the 48 buffers of level 1
+1          ``sg13g2_buf_8``   48      the 382 leaves
+0, leaves  ``sg13g2_buf_4``   382     at most 8 register reset pins
+========== ================== ======= ================================
+
+The root stands at the middle of the top's loads and every other buffer at
+the middle of the loads that it drives. The nets above the leaves and the
+root's net run on Metal4 to TopMetal1, and the tree's buffers and nets are
+dont-touch, so the timing repairs leave the tree as it was built. The flow
+builds it at placement, before any repair. On base-2, with sign-off's
+extraction (the flow's reset tree reports of each corner):
+
+============================================== ================== =================
+synchronized core reset                        slow               fast
+============================================== ================== =================
+insertion delay from the multiplexer's output  1.401 to 1.689 ns  0.681 to 0.792 ns
+recovery slack                                 +3.501 ns          +5.402 ns
+removal slack                                  +2.045 ns          +0.805 ns
+============================================== ================== =================
+
+The worst recovery path at the slow corner ends at ``u_acc.tap_bin_q[8]``.
+Sign-off's own recovery and removal figures are TBD(reset_signoff).
 
 Each reset can be applied alone, in traffic. No order is required between
 the two releases, because the core holds its request for a configuration
@@ -197,14 +256,16 @@ scan shift check clocks both together (Project checks, Scan shift).
 ``scan_in`` and ``scan_out`` bits   clock     chains                     length
 =================================== ========= ========================== ==========
 5k to 5k+4                          core_clk  the five of ``u_chan`` k   827, 828
-20 to 24                            core_clk  top                        607, 608
+20 to 24                            core_clk  top                        TBD(top_chains)
 25                                  ring_clk  top, register ring         917
 =================================== ========= ========================== ==========
 
-Chain lengths are in flip-flops, 20,505 in all with the spare flip-flops, and
-every flip-flop is on a chain (scan descriptions of the hand-off package).
-Every chain passed the shift simulation on the routed netlists of the base and
-of the changed top (checks-6, checks-eco-1).
+Chain lengths are in flip-flops, the spare flip-flops included, and every
+flip-flop is on a chain (scan descriptions of the hand-off package). The
+partition's chains are those of its layout in release 1.3's first hand-off.
+The top's core_clk chains hold its spare flip-flops, whose groups depend on
+where the banks stand. The shift simulation through every chain on the routed
+netlists of the base and of the changed top is TBD(own_checks).
 
 Timing at the boundary
 ----------------------
@@ -233,36 +294,59 @@ leaves almost the whole cycle, and shift mode times them.
 
 The constraints give every output a minimum delay of 0 ns, so the receiver is
 assumed to need no hold beyond the clock arrival that the budgets count from.
-The layout's repairs asked 0.35 ns more hold of the output streams than the
-constraints do, because judged flat the partitions' registers move that mean
-arrival and output hold had missed there by 0.233 ns. That pad is a margin of
-the layout and is not in the delivered constraints. Against the constraints,
-the worst output hold at the fast corner is +0.245 ns (``ring_so``) and the
-worst output setup at the slow corner +0.342 ns (``out2_tdata[31]``),
-sign-off-top-10.
-
-The top's worst hold, +0.062 ns at the fast corner in both modes, is from
-the port ``scan_in[25]`` to the scan data pin of ``u_ring.chain_q[268]``
-(sign-off-top-10), so that port's minimum delay of 0 ns must be kept as
-well. The chip must keep the input streams' minimum delay at 0 ns or more,
+The chip must keep the input streams' minimum delay at 0 ns or more as well,
 because the input streams into the partitions are the paths that the balance
-of the partitions moves.
+of the partitions moves, and the flat check's worst hold is one of them.
 
-==================== ============= ============= ============== =======================================
-slack                ``azeq_chan`` ``azeq_top``  judged flat    run
-==================== ============= ============= ============== =======================================
-setup, slow          +0.185 ns     +0.161 ns     +0.009 ns      sign-off-chan-8, sign-off-top-10,
-                                                                checks-5
-hold, slow and fast  +0.039 ns     +0.062 ns     +0.040 ns      as above
-==================== ============= ============= ============== =======================================
+============================= ================ ================ ==================
+level                         setup, slow      hold             run
+============================= ================ ================ ==================
+``azeq_chan``                 +0.215 ns        +0.050 ns        sign-off-chan-9
+``azeq_top``, base            TBD(top_setup)   TBD(top_hold)    TBD(signoff_runs)
+``azeq_top``, changed         TBD(eco_setup)   TBD(eco_hold)    TBD(signoff_runs)
+both, judged flat, base       +0.147 ns        +0.019 ns        checks-own-base-2
+both, judged flat, changed    TBD(eco_flat)    TBD(eco_flat)    TBD(own_checks)
+============================= ================ ================ ==================
 
-Sign-off times the top against the partition's Liberty view, and the flat
-check times both levels linked together with sign-off's extraction. The flat
-check's worst setup path is the output ``out2_tdata[31]``, whose budget it
-counts from a register in a partition
-(``u_chan0/u_coef.rotation[1].x_kept[1]``). Its worst hold is inside the
-partitions, from ``u_fft.u_stage2.read_address[7]`` to the macro
-``u_fft.u_delay64``.
+Sign-off times the top against the partition's Liberty view, which is written
+from sign-off's extraction, and the flat check times both levels linked
+together. On base-2 the flat check read the flow's own extraction of each
+level, which is made as sign-off makes it (Long-life setup, Extraction). Its
+worst hold,
++0.019 ns, is on an input path at the fast corner. In function mode it read
++0.157 ns of hold at the slow corner and +2.415 ns of setup at the fast one,
+and in shift mode +21.030 ns of setup and +0.230 ns of hold at the slow corner
+and +26.253 ns and +0.045 ns at the fast one (checks-own-base-2).
+
+Output window
+~~~~~~~~~~~~~
+
+The output streams are judged flat, against the mean arrival of the flat
+tree, which the partitions' registers pull away from that of the top's own
+registers (Project checks, Output window, flat). The flat check sees the block
+as the receiving block will, so every output port must keep 0.03 ns of setup
+and hold there, at both corners, on the base and on the changed top.
+
+The layout's repairs ask 0.15 ns more hold of the output streams than the
+constraints do (``output_hold_pad`` in the top's settings). The pad is a
+margin of the layout and is not in the delivered constraints. It keeps flat
+hold near 0.2 ns, so that neither the nets that a metal-only change routes
+again near the output registers nor the receiving block's own clock spread
+can take it under 0.03 ns. Release 1.3's first hand-off padded 0.35 ns, which
+cost about 1.84 ns of delay cells on every output path at the slow corner, and
+missed flat setup at ``out1_tdata[17]`` by 0.076 ns.
+
+================================ ============================== ==============================
+output ports, flat, base-2       slow                           fast
+================================ ============================== ==============================
+worst setup                      +1.083 ns (``out0_tuser[6]``)  +2.415 ns (``out0_tuser[6]``)
+worst hold                       +0.618 ns (``out3_tdata[19]``) +0.229 ns (``out3_tdata[19]``)
+================================ ============================== ==============================
+
+The figures are those of checks-own-base-2, where ``ring_so`` keeps
++0.176 ns of hold at the fast corner. The changed top's are
+TBD(eco_flat), and sign-off's own port slack against the delivered
+constraints is TBD(top_ports).
 
 Long-life setup
 ---------------
@@ -302,10 +386,29 @@ typical   1.20 V, 25 C          1.20 V, 25 C          nominal                   
 fast      1.32 V, -40 C         1.32 V, -55 C         minimum RC (capacitance x 0.88)  hold
 ========= ===================== ===================== ================================ ===================
 
+Extraction
+~~~~~~~~~~
+
 The kit's extraction rules are nominal only, and sign-off takes the maximum
-and minimum RC from them as shown. The layout flow takes the resistance of
-every layer and via from the kit's technology LEF (20 ohms a cut on Via1 to
-Via4).
+and minimum RC from them as shown. The layout flow extracts the same way. Its
+final report, the partition's timing views, the reference pins and port slack
+of the package's constraints and the project's flat check all read a SPEF
+that the open extractor writes from the level's routed DEF, with the kit's
+rules and the resistance of every layer and via from the kit's technology LEF
+(20 ohms a cut on Via1 to Via4). Each corner reads its own copy, with
+sign-off's capacitance scale of that corner (1.12 slow, 0.88 fast, 1 typical).
+The partition's final slack in the flow is then sign-off's own, +0.215 ns,
+where the router's extraction of the same layout had given +0.288 ns
+(sign-off-chan-9, trial-stagger).
+
+The router's own extractor reads about 7% more capacitance from the same
+rules (median over the partition's nets, 0.41 to 1.72 times net by net). The
+repairs inside the router still time on it, with margins taken from the
+correlation of its figures with sign-off's (Project checks, Correlation with
+sign-off). The top's routed repairs hold clock pins to 0.304 ns and data
+transitions to 0.625 ns in the router's extraction, the 0.38 ns and 0.7 ns
+targets over the ratios of 1.25 and 1.12 by which sign-off read the top's
+transitions slower.
 
 Constraint files
 ~~~~~~~~~~~~~~~~
@@ -333,76 +436,72 @@ mean clock arrival, in a session with that one corner loaded as sign-off
 times it. The pin differs by corner, so the files of one mode differ only in
 their reference pins.
 
-The layout flow writes these files from the routed database and its own
+The layout flow writes these files from the routed database and sign-off's
 extraction (``make standalone-sdc``), so they hold for that layout only and
 must be written again after any layout change. Its check times every port of
 both levels in both modes at all three corners, once with the repository's
 constraints and once with the package's file of that corner, and fails unless
-every setup and hold slack agrees to the printed digit (1 fs). It found every
-port equal (route-5d). The report is ``build/LEVEL/reports/standalone_sdc.rpt``, and
-Project checks, Standalone constraints, describes the check and its faulty
-inputs.
+every setup and hold slack agrees to the printed digit (1 fs). On the layouts
+of this release its result is TBD(standalone_sdc). The report is
+``build/LEVEL/reports/standalone_sdc.rpt``, and Project checks, Standalone
+constraints, describes the check and its faulty inputs.
 
 A timer that times several corners in one session reads one SDC for all of
 them, and the port slack at the other corners then moves. The pessimism
 removed on the clock path shared by the reference and a port's register
 changes with the register, so the move is larger than the spread of mean
-arrivals suggests. With the slow files at the typical and fast corners, port
-slack moved by up to 0.085 ns in the partition and 0.030 ns at the top. These
-figures were measured on a build of commit 15d2eb2, which predates the
-release 1.2 layout, and not on this one. Such a timer should time each corner
-in a session of its own.
+arrivals suggests. Such a timer should time each corner in a session of its
+own.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, and no other domain.
 
-=============== ================================================= ==================================
+=============== ================================================= ===========================
 level           grid                                              supply pins
-=============== ================================================= ==================================
-``azeq_chan``   Metal1 rails (0.44 um), TopMetal1 vertical        35 VDD and 36 VSS shapes on
-                straps 2.2 um wide at 75.6 um, Metal5 straps       TopMetal1
+=============== ================================================= ===========================
+``azeq_chan``   Metal1 rails (0.44 um), TopMetal1 vertical        the TopMetal1 straps
+                straps 2.2 um wide at 75.6 um, Metal5 straps
                 2.2 um wide at 20 um over the SRAMs
-``azeq_top``    rails and straps as in the partition, Metal5      30 VDD and 29 VSS straps on
-                straps over the banks, and TopMetal2 horizontal   TopMetal2
+``azeq_top``    rails and straps as in the partition, Metal5      the TopMetal2 straps
+                straps over the banks, and TopMetal2 horizontal
                 straps 5.0 um wide at 75.6 um for each net,
                 which join the partitions' TopMetal1 pins
-=============== ================================================= ==================================
+=============== ================================================= ===========================
 
-The pin counts are sign-off's (sign-off-chan-8, sign-off-top-10). The VDD
-and VSS straps of the top alternate 37.8 um apart. All VSS straps and 28 of
-the VDD straps span the whole width, and the two VDD straps along the north
-and south edges end at x = 2,776.5 um (route-5d). The chip grid connects to
-these straps.
+The VDD and VSS straps of the top alternate 37.8 um apart. All VSS straps and
+all but two of the VDD straps span the whole width, and the two VDD straps
+along the north and south edges end at x = 2,776.5 um (the top's abstract
+view). The chip grid connects to these straps.
 
 The 3% limit of static IR drop per rail is shared as 2.0% inside the
 partition and 1.0% at the top, since their drops add.
 
-=============== ================== ================== ======== ================
-level           VDD                VSS                limit    run
-=============== ================== ================== ======== ================
-``azeq_chan``   0.096% (1.15 mV)   0.088% (1.05 mV)   2.0%     sign-off-chan-8
-``azeq_top``    0.386% (4.63 mV)   0.203% (2.43 mV)   1.0%     sign-off-top-10
-both, added     0.482%             0.290%             3.0%
-=============== ================== ================== ======== ================
+=============== ================== ======== ===================
+level           worst rail         limit    run
+=============== ================== ======== ===================
+``azeq_chan``   0.10%              2.0%     sign-off-chan-9
+``azeq_top``    TBD(top_ir)        1.0%     TBD(signoff_runs)
+both, added     TBD(top_ir)        3.0%
+=============== ================== ======== ===================
 
 Each figure is static, with ideal supplies at the level's supply pins, so
 the drop of the chip grid above the TopMetal2 straps is not included.
 
-======================================== ========== ============ ============
-workload power                           typical    slow         fast
-======================================== ========== ============ ============
-``azeq_chan``, one partition             75.4 mW    not measured not measured
-``azeq_top`` with its four partitions    351.0 mW   not measured not measured
-======================================== ========== ============ ============
+======================================== ================ ============ ============
+workload power                           typical          slow         fast
+======================================== ================ ============ ============
+``azeq_chan``, one partition             75.8 mW          not measured not measured
+``azeq_top`` with its four partitions    TBD(top_power)   not measured not measured
+======================================== ================ ============ ============
 
 The figures come from sign-off's power check on each level's workload case at
-140 MHz, the partition's own testbench for the partition and the top's with
-ring_clk at 20 MHz for the top (sign-off-chan-8, sign-off-top-10). The top
-counts each partition with the 75.4 mW of the partition's run. The
-activity comes from a simulation without cell delays, so glitch power is left
-out. Leakage at the slow corner (125 C) has not been measured.
+140 MHz, the partition's own testbench for the partition (sign-off-chan-9)
+and the top's with ring_clk at 20 MHz for the top (TBD(signoff_runs)). The top
+counts each partition with the figure of the partition's run. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+Leakage at the slow corner (125 C) has not been measured.
 
 SRAMs
 -----
@@ -411,8 +510,8 @@ The 13 macros are the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist``, behind the
 wrapper ``azeq_sram_2p256x32``, and are timed by the kit's Liberty views.
 Every partition holds two (``u_fft/u_delay128`` and ``u_fft/u_delay64``, R0
 along its north edge with their pins facing south), and the top holds five
-banks (``u_acc/u_bank0`` to ``u_acc/u_bank4``) stacked at mid-height of the
-column. Both ports of a macro run on the level's ungated core_clk. The
+banks (``u_acc/u_bank0`` to ``u_acc/u_bank4``), R0 with their pins facing
+south, stacked at mid-height of the column (Outline and pins). Both ports of a macro run on the level's ungated core_clk. The
 wrapper ties the other pins as follows:
 
 ================================================ ============ ===========================
@@ -462,9 +561,9 @@ collision are given in Rosefinch-AZEQ interface, Register ring.
 Hand-off package
 ----------------
 
-``make handoff`` builds both levels, waits for a sign-off report of each, and
-writes into ``build/handoff/azeq_chan/`` and ``build/handoff/azeq_top/``
-(LEVEL is the folder's name):
+``make handoff`` builds the base partition and the changed top, waits for a
+sign-off report of each, and writes into ``build/handoff/azeq_chan/`` and
+``build/handoff/azeq_top/`` (LEVEL is the folder's name):
 
 ================================ ================================================================
 file                             contents
@@ -480,19 +579,39 @@ file                             contents
 ``LEVEL.lef``                    abstract view, every used layer obstructed over the outline
 ``LEVEL.slow.lib``,              timing models of the routed level, each written in a session
 ``LEVEL.typ.lib``,               with one corner loaded, from the functional constraints without
-``LEVEL.fast.lib``               the driving cells and the flow's nominal extraction
+``LEVEL.fast.lib``               the driving cells and sign-off's extraction of that corner
 ``LEVEL.MODE.CORNER.sdc``        constraints of one mode at one corner in plain SDC, with that
                                  corner's reference pins (see Long-life setup, Constraint files)
 ``long_life.tcl``                the long-life setup script, which no SDC of the package sources
 ``LEVEL.trunks.rpt``             rule, length and share on Metal4 and above of every clock trunk
 ``LEVEL.scan.rst``               chains with their ports, lengths and clocks, and the shift
                                  procedure
+``LEVEL.spares.rst``             every spare cell with its place, and the gate that a used
+                                 spare carries (Spare cells and metal-only changes)
 ================================ ================================================================
 
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
-delivered. The text views of release 1.2 (layout of commit feea6eb) and the
-release's manifest are committed under ``handoff/``.
+delivered. The text views and the manifest are committed under ``handoff/``.
+Those of this release are TBD(manifest).
+
+Every GDS is written without the write times that GDSII carries in its header
+and in every cell, so its SHA-256 is a fingerprint of the layout alone. Two
+builds of the same sources in folders of different names gave the same
+synthesized netlists, final DEF, final netlists and GDS of the partition, the
+base top and the changed top, byte for byte, all 12 files (repeat-2, ``make
+repeat-build`` and ``make repeat-check``, Project checks, Repeatability). The
+GDS digests of base-2 are:
+
+================= ================================================================
+GDS               SHA-256
+================= ================================================================
+``azeq_chan``     d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8
+``azeq_top``      240cfcad10e1d791b8a6edb777fb1df90d62f466b12e9b4ab853fbf6f995b7a8
+changed top       d38c31ddc15f9b10b0edd235eac6d41062d0e0524427297a17920ed108d3c93e
+================= ================================================================
+
+A rebuild from a clean clone that reproduces these digests is TBD(clean_clone).
 
 Spare cells and metal-only changes
 ----------------------------------
