@@ -8,9 +8,9 @@ a hard block. It contains four placements of the hardened channel partition
 top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
 banks in the top. Each channel takes one complex sample per core_clk cycle
 and delivers its corrected Doppler bins 279 cycles after the input, the same
-on all four channels (bench, sign-off-top-10). The function is specified in
-the Rosefinch-AZEQ specification, and the ports and registers in the
-Rosefinch-AZEQ interface.
+on all four channels (bench figures of sign-off-top-11 and sign-off-eco-1, on
+the same RTL). The function is specified in the Rosefinch-AZEQ
+specification, and the ports and registers in the Rosefinch-AZEQ interface.
 
 This is release 1.3 as finished: the partition of the base with spare cells
 and the top after one metal-only change on that base (Spare cells and
@@ -617,37 +617,41 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Every placement of the partition carries 30 groups of spare cells (390
-cells), and the top's column carries 43 groups (567 cells). The content of a
-group, the pattern and the figures of the base are given in Rosefinch-AZEQ
+cells), and the top's column carries TBD(top_spares). The content of a group,
+the pattern and the figures of the base are given in Rosefinch-AZEQ
 specification, Spare cells. A spare is named ``spare_NN_CELL``, with NN the
 group and CELL the kit's name without ``sg13g2_`` (``spare_07_nand2_1``), and
 its ties are ``spare_NN_tieK`` on the nets ``spare_NN_tieK_net``. An unused
 spare gate has its inputs on a tie and its output open.
 
-The spare flip-flops are clocked, reset and scanned like every other
-register. They add 30 flip-flops to the chains of each partition and 43 to
-the top's core_clk chains, which then hold 827 or 828 flip-flops in a
-partition and 607 or 608 at the top, 20,505 in all (scan description of the
-base's hand-off views).
+The spare flip-flops are clocked and scanned like every other register. They
+add 30 flip-flops to the chains of each partition, which then hold 827 or 828
+flip-flops, and one a group to the top's core_clk chains. A spare flip-flop
+takes the reset of the nearest register on its clock, but never the raw reset
+of a reset synchronizer. Where the nearest register is a synchronizer stage or
+its test bypass, the spare takes the reset of the nearest other register
+within 150 um, and without one the spares stage stops (``make
+spare-reset-test``, Project checks, Spare cells). Every spare flip-flop of the
+top is therefore reset through the synchronized core reset, and none needs a
+crossing row of its own in the sign-off configurations.
+
+A spare is used when one of its data inputs is off its group's tie or when
+its output drives a load. The clock, reset, scan enable and scan input of a
+spare flip-flop are connected from the start, and its output may drive the
+next stop of its own scan chain, so none of these marks it used. The ECO stage
+and the spare cell lists read a spare's use from its connections by this rule,
+not from the cell table of a change.
 
 Spare cell list
 ~~~~~~~~~~~~~~~
 
 The spare cell list of a level is written from its routed DEF by
-``scripts/spare_list.py``, one list a level. It gives every spare's instance,
-cell, origin in um and orientation. Given the cell table of a metal-only
-change, it also marks every spare that the change used with the gate and
-function that it now carries, and it fails if a used spare is missing from
-the DEF. ``make handoff`` writes both lists into the package, the top's from
-the changed top in ``build/eco/azeq_top``, and committed copies stand in
-``handoff/``. By hand they are written with:
-
-.. code-block:: sh
-
-   python3 scripts/spare_list.py --level azeq_chan --def build/azeq_chan/final.def \
-     --out build/handoff/azeq_chan/azeq_chan.spares.rst
-   python3 scripts/spare_list.py --level azeq_top --def build/eco/azeq_top/final.def \
-     --eco build/eco/azeq_top/eco_cells.tsv --out build/handoff/azeq_top/azeq_top.spares.rst
+``scripts/spare_list.py``. It gives every spare's instance, cell, origin in um
+and orientation, and for every used spare the pin and net that show it used.
+``make handoff`` writes both lists into the package, the partition's from the
+base and the top's from the changed top in ``build/eco/azeq_top``, and
+committed copies stand in ``handoff/``. Each list is also a make target of its
+own, ``build/azeq_chan/spares.rst`` and ``build/eco/azeq_top/spares.rst``.
 
 Writing a change
 ~~~~~~~~~~~~~~~~
@@ -691,10 +695,15 @@ The XOR of a group, and the MUX2 as a multiplexer, have no function in the
 table. A change that needs one adds it to the table of the ECO stage
 (``flow/metal_eco.tcl``).
 
-The stage takes every spare of its start database as free. A further change
-must therefore also start from the base, as the Makefile sets it, and its
-gates are written in the same file after those of release 1.3. Gates are mapped in the order of the file,
-so those of release 1.3 then take the same spares as before.
+The stage takes as free only the spares that its start database shows free
+(Spare cells and metal-only changes, above), so a further change can start
+from the changed top and keeps off the spares of release 1.3. A gate can be
+pinned to one spare with ``spare=INSTANCE`` among its inputs, and the stage
+stops when that spare is used. ``make eco-reuse-test`` runs a second change
+of four gates on the changed top (``eco/reuse``), once with the stage of
+release 1.3's first hand-off, which took used spares, and once with the
+present stage, and pins a gate to the flip-flop of release 1.3's end flag,
+where the stage must stop.
 
 Layout
 ~~~~~~
@@ -714,9 +723,13 @@ off its tie onto the gate's net, and the output is connected. A spare
 flip-flop keeps its output on its scan chain, and the new loads join that
 net. After the pin moves, the wires of every touched net are removed and
 those nets are routed again by incremental global routing and detailed
-routing. No cell is placed, moved or resized. The final stage then writes the
-GDS, netlists, extraction, trunk report and views of the changed top as for
-the base.
+routing. No cell is placed, moved or resized. A spare flip-flop that is
+already on the reset that its gate asks for keeps its reset pin as it is,
+because the leaves of the reset tree carry eight loads each, the fanout limit,
+and a ninth would break it. A pin that joins a net that is kept from the
+repairs, such as a reset tree's leaf net, lifts the net's flag for the
+connection alone. The final stage then writes the GDS, netlists, extraction,
+trunk report and views of the changed top as for the base.
 
 ==================================================== ==========================================
 file under ``build/eco/azeq_top``                    contents
@@ -724,6 +737,8 @@ file under ``build/eco/azeq_top``                    contents
 ``eco_cells.tsv``                                    every gate with its function, spare, cell,
                                                      location and pins, and every moved pin
 ``reports/metal_eco_nets.rpt``                       the nets routed again
+``reports/metal_eco_used.rpt``                       the spares that the start database shows
+                                                     used, each with the pin that shows it
 ``reports/metal_eco_drc.rpt``                        the detailed router's violations
 ``logs/metal_eco.log``                               the stage's log, which ends with the
                                                      counts of gates, moved pins and nets
@@ -738,9 +753,10 @@ netlist (``build/eco/azeq_top/synth/netlist.v``) is the base's synthesized
 netlist with the same change, written by ``scripts/eco_netlist.py`` from the
 stage's cell table. Each gate is added as the cell that it was mapped on,
 with its unused inputs at 0, and each moved pin is connected again. A spare
-flip-flop is added as the plain ``sg13g2_dfrbpq_1`` on the clock of
-``reference_line_q[0]$_DFF_PP0_``, which the Makefile names, so a flip-flop
-on another clock needs another register there. A fresh synthesis of the
+flip-flop is added as the plain ``sg13g2_dfrbpq_1`` on the clock port that
+its clock pin carries in the changed top's DEF, traced through the clock
+tree's buffers, and the script stops when that pin carries no clock port of
+the synthesized netlist. A fresh synthesis of the
 changed RTL could restructure the fit arithmetic and leave points that the
 equivalence proof cannot decide (Design review, Release 1.3 reload).
 
@@ -779,15 +795,27 @@ runs every bench case and ``realign`` on the changed top's synthesized and
 routed netlists.
 
 A further change adds its patches to ``ECO_PATCHES``, its new case as
-``ECO_CASE`` and its gates to the file named by ``ECO_GATES``. It gets a
+``ECO_CASE`` and its gates to a file named by ``ECO_GATES``. It gets a
 sign-off configuration of its own that includes the same limits and holds a
-``[frozen]`` table on the base's routed top with the same goals.
+``[frozen]`` table on its start database with the same goals.
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+A release run of sign-off checks the top's GDS with the kit's main DRC rules.
+The kit's extra rules are run on the top in folders of their own, each from a
+copy of the level's configuration that differs only in ``extra_rules``. ``make
+drc-extra-base`` runs the base top's GDS before the change is made on it,
+since a marker in the base layers cannot be mended in metal and IHP takes no
+waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
+change is routed. Their counts of markers on base-2 and its change are
+TBD(drc_extra_base) and TBD(drc_extra_eco).
 
 Release 1.3 change
 ~~~~~~~~~~~~~~~~~~
 
 The line count reload at line 62 (Rosefinch-AZEQ specification, Line count
-reload) is written as 34 gates and 17 moved pins. The gates compare channel
+reload) is written as 38 gates and 17 moved pins. The gates compare channel
 0's count with 62 beside its registers and the counts of channels 1 to 3
 beside their pins. The verdicts pass from channel 3 southward along the
 column's west edge and the end flag northward, and a buffer drives every net
@@ -808,69 +836,68 @@ function   gates
 ========== =====
 
 The moved pins are the data input of ``sync_load_q`` and bits 1 to 4 of the
-``sync_count`` pins of every partition. The figures of the changed top are:
+``sync_count`` pins of every partition. The change is made on base-2 with
+``eco/`` and ``eco/realign.eco`` as they stand, so the patches and the gates
+are those of release 1.3's first hand-off, and a gate takes another spare
+where the base's spares moved. The figures of the changed top are:
 
 ========================================= ==============================================
 figure                                    changed top
 ========================================= ==============================================
-substitutes taken                         9 of 38 (4 AND-OR-invert and 4 OR-AND-invert as NAND2, 1 XNOR as inverter)
-nets routed again                         97
-detailed router violations                none left
-worst transition on a changed net         0.535 ns on the flow's extraction
-setup and hold slack                      +0.003 ns, +0.067 ns
-cells added, removed, moved, resized      0, 0, 0, 0 (357 nets rerouted)
-sign-off verdict                          SIGNOFF PASS (sign-off-eco-1)
+gates on spares, moved pins               38, 17
+nets routed again by the stage            96 (97 on the first base of release 1.3)
+spares used                               TBD(eco_spares)
+substitutes taken                         TBD(eco_substitutes)
+detailed router violations                TBD(eco_drc)
+changed paths, slack before and after     TBD(eco_paths)
+cells added, removed, moved, resized      TBD(frozen)
+nets rerouted in sign-off's frozen check  TBD(frozen)
+sign-off verdict                          TBD(signoff_runs)
 ========================================= ==============================================
+
+Sign-off's frozen check counts the nets whose wires differ from the base's,
+the neighbours that the router moved included, so it counts more than the
+stage routed (357 against 97 on release 1.3's first base, sign-off-eco-1).
+The spares that the change used are marked in the top's spare cell list.
 
 Open items and known weaknesses
 -------------------------------
 
-* The flat timing check misses setup by 0.076 ns on the base and 0.051 ns on
-  the changed top at the output port ``out1_tdata[17]``, which the top's own
-  sign-off reads at +0.130 ns, because the two take the port's budget against
-  different reference registers (Project checks, Flat margin of the output
-  ports). A chip that times the block flat must check this port.
+* Judged flat at the fast corner, hold keeps only +0.019 ns on base-2, on an
+  input path (checks-own-base-2). It passes, but it leaves almost no room for
+  an input stream that arrives earlier than the constraints' minimum delay of
+  0 ns.
+* The top's area moves by several percent with small changes of its
+  placement. One changed spare connection moved the detailed placement by a
+  few um (run record Spare flop resets and used spares), the clock tree builder
+  built another tree, and the repairs after it added about 1,860 cells, so the
+  top grew from 577,077 to 602,593 um² and missed its area goal by 9,835 um².
+  Base-2 is 574,713 um² against the goal of 592,758 um² (final DEF), and any
+  change of the top's base layers must be judged against the goal again.
+* The flow's final figures, the partition's timing views, the package's
+  constraints and the flat check on the flow's SPEF all count on the flow
+  extracting exactly as sign-off does (the open extractor on the kit's rules,
+  capacitance scaled 1.12 slow and 0.88 fast). A change of sign-off's
+  extraction or of the kit's rules would not show in the flow's figures until
+  ``make correlation`` is run again (Project checks, Correlation with
+  sign-off).
 * A false TLAST in line 62 or 63 of a burst also costs the next burst,
   because the second reload compares the line counts when channel 0 reaches
   line 62 (Design review, Release 1.3 reload). Damage on channel 0 moves every
   channel's burst position.
-* A further metal-only change must start from the base's routed top and keep
-  release 1.3's gates first in its gate file, since the ECO stage takes every
-  spare of its start database as free. The added flip-flop's clock in the
-  equivalence netlist is taken from a named register
-  (``reference_line_q[0]``).
-* The spare flip-flop ``spare_35_sdfrbpq_1`` beside the core reset
-  synchronizer took the raw reset of the synchronizer's test bypass from its
-  nearest register. It is harmless while unused (its input is tied low) and
-  listed as a crossing of its own, but a fix that uses it must move its reset
-  to the synchronized one.
-* The top's reset recovery path runs through about 25 buffers from the core
-  reset synchronizer. It is the top's worst path in the flow, and it moves by
-  tenths of a ns with small changes of the placement.
 * Capture cycles (``scan_en`` at 0 with ``test_mode`` at 1) are no mode of
-  the constraints and have not been timed. Equivalence was proved only with
+  the constraints and have not been timed. Equivalence is proved only with
   ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and
-  206 compare points at the top and 272 in the partition rest on 64 random
-  runs of 20,000 cycles rather than a proof (sign-off-top-10,
-  sign-off-chan-8).
+  the compare points that the proof leaves undecided rest on random
+  simulation rather than a proof (TBD(equiv_points)).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
-* The Liberty views and the packaged SPEF rest on the flow's nominal
-  extraction. At sign-off's maximum-RC corner the partition had 0.07 ns
-  less setup slack than the flow had reported (+0.185 ns against
-  +0.253 ns, sign-off-chan-8 and route-5d), and the top 0.05 ns less
-  (+0.161 ns against +0.211 ns, sign-off-top-10 and route-5d).
-* The top's DRC ran the kit's main rules only, and density was checked at
-  neither level. The partition's run includes the extra rules. Sign-off's
-  routing check held the clock trunks to the LEF's spacing, not to the double
-  spacing of their rule.
+* Density was checked at neither level. Sign-off's routing check holds the
+  clock trunks to the LEF's spacing, not to the double spacing of their rule.
 * Workload power is known at the typical corner only, and the IR drop with
   ideal supplies at each level's pins.
-* The package's constraints name the reference registers that the layout
-  flow's timer picks on the flow's extraction, while sign-off picks its own
-  on its own extraction. On the partition sign-off picked other registers,
-  and at the slow corner its register moved port slack by up to 0.128 ns in
-  the flow's timing, so port slack with the package's constraints can differ
-  from sign-off's by that much. This was measured on the release 1.0 layout
-  (build of commit 24d0723), not on this one.
+* The package's constraints name the reference pins that the flow's timer
+  picks on sign-off's extraction, in a session with one corner loaded, as
+  sign-off's helper does. Whether the helper picks the same pins on this
+  release's layouts has not been compared.
 * The 13 SRAMs have no memory test access.
