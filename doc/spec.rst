@@ -38,8 +38,9 @@ clock          func       shift       notes
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously.
 Each is deasserted through its own synchronizer in the top
-(``azeq_reset_sync``). The core synchronizer drives the top's core registers
-and the ``core_rst_n`` pin of every partition directly. ``test_mode`` bypasses
+(``azeq_reset_sync``). The core synchronizer drives the ``core_rst_n`` pin
+of every partition through one buffer and the top's core registers through a
+buffer tree (Floorplan, Reset distribution). ``test_mode`` bypasses
 both synchronizers, so that the reset ports control the registers in scan.
 ``scan_en`` drives every scan enable and every clock-gate test enable.
 The two modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift``
@@ -680,13 +681,14 @@ Floorplan
 The top is a rectangle of 3,679.20 x 2,162 um (1.70:1). The four partitions
 (2,655.84 x 498 um each) are stacked from south (``u_chan0``) to north
 (``u_chan3``) against the west side, with plain channels of 30 um between
-them. East of a 110 um gap, the column (about 850 um wide) holds the five
-banks, the accumulator registers, the fit engine, the output registers of
-each channel at the height of its partition's output pins, the ring and its
-crossings at its south end, and the core reset synchronizer at mid-height of
-the partition stack on its west edge, so that the partitions' reset pins lie
-within about 1.2 mm of it. A margin of 40 um on the west and south sides
-carries the clock trunks, port buffers and input buffers.
+them. East of a 110 um gap, the column (about 850 um wide) holds the stack of
+the five banks (Bank stack, below), the accumulator registers, the fit engine,
+the output registers of each channel at the height of its partition's output
+pins, the ring and its crossings at its south end, and the core reset
+synchronizer at mid-height of the partition stack on its west edge, so that
+the partitions' reset pins lie within about 1.2 mm of it. A margin of 40 um on
+the west and south sides carries the clock trunks, port buffers and input
+buffers.
 
 The outline follows from the synthesized area. The partition holds about
 28,800 cells and the top's own logic about 27,300, so about 56,100 unique
@@ -729,6 +731,138 @@ of the column and the north and east strips are blockages where only port
 buffers, clock buffers and repeaters may go. The top's own logic is fenced
 into the column before every legalization, since the placer's soft blockages
 steer only global placement.
+
+Bank stack
+~~~~~~~~~~
+
+The five banks (``u_acc/u_bank0`` to ``u_acc/u_bank4``, 702.83 x 136.97 um)
+stand against the column's west edge in one stack, ``u_bank0`` lowest. Every
+bank is placed R0, with its pins on its south edge, and a logic band of 60 um
+lies under each bank above the first, so every bank faces a band of its own.
+``u_bank0`` faces the open column below the stack. The stack is
+5 x 136.97 + 4 x 60 = 924.85 um high, and its middle is at the core's
+mid-height, where the taps of all four partitions meet.
+
+A bank closes Metal1 to Metal4 over its whole area, so a net in a band can
+leave it only along the band, on Metal3 and Metal5, and the band's ends take
+every such net. Release 1.3 first stacked the banks in pairs, ``u_bank0`` and
+``u_bank2`` flipped (MX) under ``u_bank1`` and ``u_bank3``, each pair facing
+one shared band of 60 um, with 40 um between the pairs and ``u_bank4``
+flipped on top. A shared band
+carried the pins of both banks and the logic that feeds both, and its ends
+overflowed the top's global routing whenever the placement shifted: tied
+spare resets, keep-outs on the banks' halos and the partition's other stagger
+each overflowed the band between ``u_bank0`` and ``u_bank1`` (run record
+Release 1.3: spare cells and the metal-only change). The same floorplan with
+the reset tree below overflowed by 2,509 tracks, 36 edges beyond their free
+tracks, tightest at that band's west end (build of commit 2c9ec36). The sharing, not the band's
+width, is the cause. A shared band of 90 um moved the overflow to the other
+pair's band and raised it to 3,285 tracks, while a band of 60 um for each
+bank brought it to 359 tracks with no edge beyond its free tracks:
+
+==================================== =============== ====================== ========================
+floorplan, top only                  Metal3 setting  overflow (tracks)      edges beyond free tracks
+==================================== =============== ====================== ========================
+pairs, shared band of 60 um          0.3             2,509                  36
+pairs, shared band of 90 um          0.3             3,285                  not recorded
+one band of 60 um a bank             0.3             359                    none
+pairs, shared band of 60 um          0.5             4,889                  63
+pairs, shared band of 90 um          0.5             6,002                  not recorded
+one band of 60 um a bank             0.5             913                    none
+==================================== =============== ====================== ========================
+
+The rows are, in order, the build of commit 2c9ec36, trial-top-band90,
+trial-top-r0, trial-top-band-old-m3, trial-top-band90-m3 and trial-top-r0-m3.
+The trials ran on the partition views of base-2. The Metal3 setting is the
+share of Metal3's tracks that global routing takes off its capacity, 0.3 at
+the top and 0.5 in the partition. ``make band-test`` runs the trial with Metal3 at 0.5 on both floorplans with
+the same partition views and spare settings, and fails unless only the pairs
+overflow in the bank stack. On base-2 the top's global routing overflow is
+TBD(base2_overflow).
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized core reset drives the ``core_rst_n`` pins of the four
+partitions and about 3,050 reset pins of the top's own registers. The
+synchronizer's two flip-flops and the test bypass multiplexer behind them are
+kept in two rows at the column's west edge, nearest the mean height of the
+partitions' reset pins. A ``sg13g2_buf_8`` beside the multiplexer
+(``partition_reset_branch``) drives the partitions' pins alone, so that they
+are not hung deep in the top's tree.
+
+The top's own loads get a tree of planned levels, which the flow builds at
+placement, before any timing repair:
+
+========== ================== ============================================
+level      cell               loads
+========== ================== ============================================
+0, leaves  ``sg13g2_buf_4``   at most 8 register reset pins, the fanout
+                              limit
+1          ``sg13g2_buf_8``   at most 8 leaves
+2          ``sg13g2_buf_16``  at most 8 buffers of level 1
+3, root    ``sg13g2_buf_16``  the buffers of level 2
+========== ================== ============================================
+
+Each level splits its loads into near-equal groups by cutting along the
+longer side of their spread, and places each buffer at the middle of its
+group. The root therefore stands at the middle of the top's loads, and the
+synchronizer reaches it from the column's edge over one net. The root's net
+and the nets above the leaves are kept on Metal4 to TopMetal1, as clock trunks
+are, and the tree's buffers and nets are dont-touch, so that the repairs
+neither resize nor restructure them. On base-2 the tree has 382 leaves, 48
+buffers on level 1 and 6 on level 2 for 3,052 loads.
+
+Left to the timing repairs, the net carried about 650 to 700 buffers in
+chains. In release 1.3's first hand-off the top's worst recovery path ran
+through 25 of them and kept +0.003 ns at sign-off, and it moved by tenths of a
+ns with small changes of the placement. The tree fixes the depth at four
+buffers. It aims at 0.1 ns or more of recovery slack at sign-off, so that a
+metal-only change or a spare flip-flop's load cannot take the slack below 0.
+A spare flip-flop that the change takes keeps its reset where it is already on
+this reset, because a ninth load on a leaf would break the fanout limit. On
+base-2, on sign-off's extraction (the flow's reset tree reports):
+
+============================================== ================== =================
+synchronized core reset                        slow               fast
+============================================== ================== =================
+insertion delay from the multiplexer's output  1.401 to 1.689 ns  0.681 to 0.792 ns
+recovery slack                                 +3.501 ns          +5.402 ns
+removal slack                                  +2.045 ns          +0.805 ns
+============================================== ================== =================
+
+Sign-off's own figures are TBD(reset_signoff).
+
+Clock skew at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder holds the top's own registers to a spread of 0.15 ns on its
+estimates, but on the routed wires they spread further, and judged flat with
+the partitions' registers among them the skew reached 0.773 ns on the bank
+stack above, over the 0.7 ns limit (trial-top-r0). The top's early leaves are
+therefore lifted on the routed wires, after the partitions' balance. Every
+leaf driver of the top whose earliest register arrives more than 0.45 ns ahead
+of the top's latest register, in the router's extraction, gets a
+``sg13g2_buf_4`` in front of its clock input, halfway to its driver. The nets
+are routed again and the clock pins repaired behind each round, for up to 12
+rounds. The partitions' registers and the SRAM clock pins are not lifted. The
+target of 0.45 ns is set so that the flat skew, with the partitions'
+registers inside the top's spread, stays within 0.6 ns.
+
+The lift is made on routed wires only. A first form on the global-route
+estimate read the top's spread twice as wide as the routed wires do and would
+have added buffers to 380 of the 435 leaf drivers, so it was stopped
+(trial-top-r0-lift). Judged flat at the slow corner, on the flow's own
+extraction made as sign-off makes it:
+
+=========================================== ================ ===================
+layout                                      flat skew, slow  run
+=========================================== ================ ===================
+output hold pad 0.35 ns, no lift            0.773 ns         trial-top-r0
+output hold pad 0.15 ns, no lift            0.691 ns         trial-top-r0-pad15
+output hold pad 0.15 ns, lift to 0.45 ns    0.572 ns         trial-top-r0-lift
+base-2                                      0.487 ns         checks-own-base-2
+=========================================== ================ ===================
 
 Spare cells
 ~~~~~~~~~~~
@@ -781,36 +915,51 @@ relay a signal on to the next partition.
 The inputs of the spare gates and the data input of the spare flip-flop are
 tied low, through ``sg13g2_tielo`` cells of at most eight loads each. The
 spare flip-flop is joined to the core_clk net before the clock tree is built,
-so the tree builder makes it a leaf of the tree. Its reset is that of the
-nearest register, its scan enable is ``scan_en``, and it is stitched into a
-core_clk chain like any other flip-flop. The spare gates, their ties and the tie nets are dont-touch, so
+so the tree builder makes it a leaf of the tree. Its scan enable is
+``scan_en``, and it is stitched into a core_clk chain like any other
+flip-flop. The spare gates, their ties and the tie nets are dont-touch, so
 that the repairs neither resize nor remove them. The spare flip-flops are
 not, because the clock tree builder must connect them.
 
-The layout of the base holds the spares below (report ``spares.rpt`` of the
+A spare flip-flop takes the reset of the nearest register on its clock, but
+never the raw reset of a reset synchronizer, which would make it a crossing of
+its own. The spares stage finds a synchronizer by its structure, a flip-flop
+whose data input is tied to 1 and whose output feeds a second flip-flop on the
+same reset, with that reset coming from an input port through buffers alone.
+Every net of that port's buffer tree is kept off the spare flip-flops. Where the nearest register is on
+such a net, the spare takes the reset of the nearest other register within
+150 um, and without one the stage stops.
+
+A spare is used when one of its data inputs is off its group's tie or when
+its output drives a load. Its clock, reset, scan enable and scan input are
+connected from the start and do not count, and neither does a spare
+flip-flop's output on its own scan chain. The ECO stage takes as free only the
+spares that are free by this rule in its start database, so a later change
+keeps off the spares of an earlier one.
+
+The partition's layout holds the spares below (report ``spares.rpt`` of the
 spares stage). Utilization counts the standard cells and macros inside the
 placeable area, and the spare share is taken of the area of the standard
 cells in the placeable area at global placement.
 
-======================================= ===================== =====================
-figure                                  ``azeq_chan``         ``azeq_top``
-======================================= ===================== =====================
-groups                                  30                    43
-groups beside the partition pins        none                  4
-groups added beyond the lattice         3                     10
-spare cells, ties included              390                   567
-spare cell area                         5,443.2 um²           7,932.6 um²
-standard cells at global placement      519,920 um²           546,738 um²
-spare share of the standard cells       1.05%                 1.45%
-utilization without spares              54.69%                56.10%
-utilization with spares                 55.11%                56.53%
-farthest register from a group          144.9 um              148.1 um
-======================================= ===================== =====================
+======================================= =====================
+figure                                  ``azeq_chan``
+======================================= =====================
+groups                                  30
+groups added beyond the lattice         3
+spare cells, ties included              390
+spare cell area                         5,443.2 um²
+standard cells at global placement      519,920 um²
+spare share of the standard cells       1.05%
+utilization without spares              54.69%
+utilization with spares                 55.11%
+farthest register from a group          144.9 um
+======================================= =====================
 
-The top spends a larger share on spares than the partition, because the five
-banks leave registers beyond the reach of the lattice, which take 10 groups of
-their own, and its four groups beside the partition pins carry two more cells
-each. Each placement of the partition carries its own 390 spare cells.
+The top's figures on base-2 are TBD(top_spares). Its five banks leave
+registers beyond the reach of the lattice, which take groups of their own,
+and its four groups beside the partition pins carry two more cells each. Each
+placement of the partition carries its own 390 spare cells.
 
 Clock structure
 ---------------
@@ -834,11 +983,13 @@ where they come late.
 This is done after the tree is built, after global routing, and once more on
 extracted wires after detailed routing, where buffers that the estimates
 called for are taken out again, since the global-route estimate reads the
-top's own tree about 0.23 ns late. Every clock network pin is held by the
-tree, and by its repair on extracted wires, to 0.314 ns in the layout flow's
-extraction: the 0.4 ns limit less 0.02 ns, over the 1.21 ratio by which
-sign-off's maximum-RC extraction read clock pins slower in the layouts of
-release 1.0. The ring's registers stay at the column's south end beside their
+top's own tree about 0.23 ns late. At the top the early leaves are lifted
+after that (Floorplan, Clock skew at the top). Every clock network pin is held
+by the tree, and by its repair on extracted wires, to 0.314 ns in the
+router's extraction in the partition: the 0.4 ns limit less 0.02 ns, over the
+1.21 ratio by which sign-off's maximum-RC extraction read clock pins slower in
+the layouts of release 1.0. The top's correlation with sign-off read that
+ratio at up to 1.25, so the top holds its clock pins to 0.304 ns. The ring's registers stay at the column's south end beside their
 pins and clock gates, and the crossing's data wires reach the core's readers
 north of the banks.
 
@@ -889,10 +1040,17 @@ missed setup by up to 0.65 ns.
 
 The layout flow estimates and extracts wires with the resistance of the
 kit's technology LEF (20 ohms a cut on Via1 to Via4), not the platform's wire
-model, whose vias are ten times lower. The top's repair after routing holds
-data slew to 0.7 ns, which leaves room for sign-off's maximum-RC corner, and
-its clock tree is evened out to 0.22 ns at the slow corner, since register
-clock pins must stay under 150 ps at the typical corner.
+model, whose vias are ten times lower. Its final timing, the partition's
+timing views and the package's constraints are taken on sign-off's own
+extraction of the written DEF, the open extractor on the kit's rules with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The
+repairs inside the router time on the router's own extraction, which reads
+about 7% more capacitance, with margins from the correlation of the two with
+sign-off. The top's repair after routing holds data slew to 0.625 ns there,
+the 0.7 ns margin over the ratio of 1.12 by which sign-off read the top's data
+transitions slower, and its clock tree is evened out to 0.22 ns at the slow
+corner, since register clock pins must stay under 150 ps at the typical
+corner.
 
 Scan and clock gating
 ---------------------
