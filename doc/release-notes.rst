@@ -4,17 +4,33 @@ Rosefinch-AZEQ release notes
 Release 1.3
 -----------
 
-Release 1.3 is the head of main that carries these notes, on the layouts of
-commit 6e99bc4. It delivers the partition of its base and the top after one
+Release 1.3 delivers the partition of its base and the top after one
 functional change made in metal and vias alone. The base is the frozen RTL of
-commit 646041b, built again at both levels with spare cells in the base
-layers. The sign-off command passes for the base partition (sign-off-chan-9,
-commit 6e99bc4), the base top and the changed top (sign-off-top-11,
-sign-off-eco-1, commit 3748501, which adds tool notes alone). With ``--release``, all three pass on commit 269f8ab, which adds documents alone, with the same build (release-chan-4, release-top-4, release-eco-1). A rebuild of all three from a clean clone was not run for this release.
-The project's flat timing check misses setup by 0.076 ns on the base and
-0.051 ns on the changed top at the output port ``out1_tdata[17]``, which the
-top's own sign-off reads at +0.130 ns (Project checks, Flat margin of the
-output ports). That is open.
+commit 646041b, laid out at both levels with spare cells in the base layers by
+the flow of commit e23929b (build base-2). The commits after e23929b change
+documents and run records alone. The partition's layout is byte for byte that
+of release 1.3's first hand-off (final DEF SHA-256 69a53898b51d1584...), and
+the top is laid out again. The change of ``eco/`` is made again on the new
+base's routed top with its patches and gates as they stood.
+
+The recorded sign-off runs of the base partition, the base top and the
+changed top on one commit are TBD(signoff_runs), the ``--release`` runs are
+TBD(release_runs), and the rebuild from a clean clone that must reproduce the
+GDS digests below is TBD(clean_clone). The release commit, which adds the
+hand-off manifest, is TBD(release_commit).
+
+================= ================================================================ ==========
+GDS               SHA-256, written without write times                             build
+================= ================================================================ ==========
+``azeq_chan``     d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8 base-2
+``azeq_top``      240cfcad10e1d791b8a6edb777fb1df90d62f466b12e9b4ab853fbf6f995b7a8 base-2
+changed top       d38c31ddc15f9b10b0edd235eac6d41062d0e0524427297a17920ed108d3c93e base-2
+================= ================================================================ ==========
+
+A second build of the same sources in a folder of another name gave all 12
+compared files equal byte for byte: the synthesized netlist, final DEF,
+final netlist and GDS of the partition, the base top and the changed top
+(repeat-2).
 
 Changes from release 1.2, each for the reason given:
 
@@ -22,14 +38,14 @@ Changes from release 1.2, each for the reason given:
   costs only metal. A group holds an inverter, a buffer, NAND2, NOR2, the
   inverting AND-OR and OR-AND, XOR, XNOR, MUX2 and a resettable scan flop,
   with its inputs tied low. The groups cover each level so that no register
-  is more than 150 um from one (144.9 um in the partition, 148.1 um at the
-  top), and at the top a group beside each partition's line count pins adds
-  a strong buffer and a second buffer, since four partition inputs of about
-  75 fF each were too much for a group's own buffer. Spare flops are leaves
-  of the clock tree and sit in the scan chains. They take 1.05% of the
-  partition's standard cells and 1.45% of the top's (specification,
-  Floorplan). The partition's lattice uses the other stagger, because the
-  first grew the layout's repairs by 4,065 um² and missed the area goal.
+  is more than 150 um from one (144.9 um in the partition), and at the top a
+  group beside each partition's line count pins adds a strong buffer and a
+  second buffer, since four partition inputs of about 75 fF each were too much
+  for a group's own buffer. Spare flops are leaves of the clock tree and sit
+  in the scan chains. They take 1.05% of the partition's standard cells
+  (specification, Spare cells). The partition's lattice uses the other
+  stagger, because the first grew the layout's repairs by 4,065 um² and
+  missed the area goal.
 * A false TLAST after line 32 on channel 1, 2 or 3 also cost the next burst
   (review table, SR-1). The top now loads every partition's line count with 62
   when channel 0 reaches line 62 and another channel disagrees with it, so
@@ -39,34 +55,176 @@ Changes from release 1.2, each for the reason given:
   patch, a sweep of the damaged line over the burst and the new case
   ``realign``, all applied by make to a copy.
 * The change is made on the base's routed top by a scripted stage
-  (``make eco-route``): 38 gates on spares, 9 of them on a spare of another
-  kind, and 17 moved pins. Its own configuration holds the layout to the
-  base with a frozen table (base layers, pins and outline kept), and
-  compares the routed top with the base's synthesized top carrying the same
-  gates, and with the patched RTL.
+  (``make eco-route``): 38 gates on spares and 17 moved pins, with 96 nets
+  routed again on base-2. Its own configuration holds the layout to the base
+  with a frozen table (base layers, pins and outline kept), and compares the
+  routed top with the base's synthesized top carrying the same gates, and
+  with the patched RTL.
 
-========================================= ========================= =========================
-figure                                    release 1.2               release 1.3
-========================================= ========================= =========================
-setup, partition / top / flat (ns)        +0.185 / +0.161 / +0.009  +0.215 / +0.003 / -0.076
-                                                                    (changed top +0.003,
-                                                                    flat -0.051)
-hold, partition / top / flat (ns)         +0.039 / +0.062 / +0.040  +0.050 / +0.067 / +0.061
-cell area, partition / top (um²)          536,948 / 580,534         543,122 / 577,077
-worst clock network pin, slow / fast (ns) 0.335 / 0.235             0.356 / 0.242
-flat insertion delay / skew (ns)          2.905 / 0.415             2.870 / 0.558
-IR drop, partition / top                  0.10% / 0.39%             0.10% / 0.37%
-workload power, typical (mW)              75.4 / 351.0              75.8 / 352.0
-trunks, lowest share on Metal4 and above  96.0% / 97.1%             98.1% / 96.9%
-mutants, partition / top                  27/30 20/20, 29/30 20/20  the same
-latency, line, fit (cycles)               279 / 256 / 10,975        the same
-========================================= ========================= =========================
+Changes since the first hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first hand-off of release 1.3 (main up to commit dc3d1c0) was not signed
+off: the project's flat check missed setup at ``out1_tdata[17]`` by 0.076 ns
+on the base and 0.051 ns on the changed top, no rebuild from a clean clone
+was run, a second build of the same sources in another folder gave another
+top layout, and the changed top's GDS had not run through the kit's extra DRC
+rules. The changes below close those points. The extraction came first,
+because it changes the inputs of both levels, and the top's floorplan, reset
+tree, output window and clock skew were then tuned on the partition's final
+timing views, since the top is placed timing-driven on them.
+
+* The GDS is written without the write times that GDSII carries in its header
+  and every cell (commit 02755aa), so that its SHA-256 is a fingerprint of the
+  layout. Two builds of the same sources had given equal DEF and netlists but
+  GDS that differed in the header alone.
+* ``make repeat-build``, ``make repeat-check`` and ``make repeat-check-fault``
+  (commit c6193bd) build the sources again in a second folder and compare
+  netlists, DEF and GDS of both levels and the changed top byte for byte. The
+  top layout of the first hand-off had differed in a second folder (flow
+  setup +0.084 and -0.059 ns). That difference was not reproduced on the same
+  sources, and its cause was not found (Project checks, Repeatability).
+* The flow extracts as sign-off does (commit b83ec4b). It had timed on the
+  router's nominal extraction while sign-off takes maximum RC at slow and
+  minimum RC at fast, and the gap was 0.07 ns in the partition, 0.05 ns at the
+  top and 0.084 ns on the failing port. The flow's final report, the
+  partition's timing views, the package's constraints and the flat check now
+  read the open extractor's SPEF of the written DEF with sign-off's
+  capacitance scale of each corner (1.12 slow, 0.88 fast). The partition's
+  final slack in the flow is now sign-off's +0.215 ns, where the router's
+  extraction gave +0.288 ns. ``make correlation`` compares the flow's and
+  the router's slack with sign-off's on the 20 worst endpoints of each side
+  and corner.
+* The synchronized core reset at the top gets a designed tree before timing
+  repair (commit 2c9ec36), four levels of 382 leaves, 48, 6 and a root at the
+  loads' middle on base-2, its upper nets on Metal4 to TopMetal1 and kept
+  from the repairs. The repairs had strung about 650 to 700 buffers on the
+  net, and the first hand-off's worst sign-off path was a recovery path
+  through about 25 of them at +0.003 ns, which moved by tenths of a ns with
+  small changes of the placement. On base-2 the flow reads +3.501 ns of
+  recovery slack at slow and +0.805 ns of removal slack at fast on sign-off's
+  extraction (specification, Reset distribution).
+* Every bank at the top is placed R0 with a logic band of 60 um of its own
+  (commit 414d256), where pairs of banks had faced one shared band. The band
+  between the two lowest banks overflowed global routing whenever the
+  partition or the spares changed, with 1,037 to 1,072 nets across 636
+  tracks. The overflow fell from 2,509 tracks, 36 edges beyond their free
+  tracks, on the old floorplan (build of commit 2c9ec36) to 359 tracks with
+  none beyond (trial-top-r0). With Metal3 at 0.5 on the partition views of
+  base-2, it fell from 4,889 tracks, 63 edges beyond, to 913 with none
+  (trial-top-band-old-m3, trial-top-r0-m3). ``make band-test`` runs one
+  routing trial on both floorplans and fails unless only the old one
+  overflows in the bank stack (commit 89c199c; specification, Bank stack).
+* The output hold pad of the top is 0.15 ns, where it was 0.35 ns (commit
+  66e1eef). The pad had put about 1.84 ns of delay cells on every output path
+  and cost the flat setup miss. Judged flat, output setup rose from +0.300
+  to +1.029 ns and output hold fell from +0.418 to +0.192 ns, with 312 fewer
+  delay cells (trial-top-r0, trial-top-r0-pad15). On base-2 every output port
+  keeps +1.083 ns of setup at slow and +0.229 ns of hold at fast
+  (checks-own-base-2). The flat check now lists every output port and fails
+  under 0.03 ns of setup or hold.
+* The top's early clock leaves are lifted on the routed wires to within
+  0.45 ns of its latest register (commit 66e1eef), because on the new
+  floorplan the flat skew reached 0.773 ns (trial-top-r0). With the lift it
+  was 0.572 ns (trial-top-r0-lift), and it is 0.487 ns on base-2
+  (checks-own-base-2). The same commit sets the top's routed slew targets
+  from its correlation (clock 1.25 and data 1.12 times the router's).
+* The spares stage never gives a spare flop a reset synchronizer's raw reset
+  (commit 29abd1b). In the first hand-off ``spare_35_sdfrbpq_1`` took the
+  raw reset of the synchronizer's test bypass and needed a crossing row of
+  its own, which is gone. The ECO stage and the spare cell lists know a used
+  spare by its connections, since the stage had taken every spare of its
+  start database as free and a second change could have rewired the spares
+  of the first. The change's equivalence netlist takes the spare flop's clock
+  from the layout, where a register named in the Makefile gave it.
+* The ECO stage leaves a spare flop's reset as it is when the flop is already
+  on the reset asked for (commit 588b1a2), because the reset tree's leaves
+  carry eight loads each, the fanout limit. The change had stopped on a
+  leaf's kept net before.
+* ``make drc-extra-base`` runs the base top's GDS through the kit's extra DRC
+  rules before the change is made on it (commit e23929b), since a marker in
+  the base layers cannot be mended in metal and IHP takes no waiver. Its
+  count of markers on base-2 is TBD(drc_extra_base), and that of ``make
+  eco-drc-extra`` on the changed top TBD(drc_extra_eco).
+
+Figures
+~~~~~~~
+
+The figures of release 1.3 name their runs. The partition's sign-off figures
+are those of sign-off-chan-9, on the same layout.
+
+=============================================== ============================ =========================== ================================== ==================================
+target                                          required                     release 1.2                 release 1.3, first hand-off        release 1.3
+=============================================== ============================ =========================== ================================== ==================================
+sign-off, every configuration                   SIGNOFF PASS                 PASS, also with             PASS, also with ``--release``      TBD(signoff_runs)
+                                                                             ``--release``
+own checks on the base and the changed top      pass                         pass (checks-5)             flat setup failed (checks-6,       flat timing passed on the base
+                                                                                                         checks-eco-1)                      (checks-own-base-2), the rest
+                                                                                                                                            TBD(own_checks)
+standard-cell area, partition / top (um²)       ≤ 544,422 / ≤ 592,758        536,948 / 580,534           543,122 / 577,077                  543,122 / TBD(top_area),
+                                                                                                                                            574,713 in base-2's DEF
+setup at slow, partition / top (ns)             ≥ 0                          +0.185 / +0.161             +0.215 / +0.003                    +0.215 / TBD(top_setup)
+hold, partition / top (ns)                      ≥ 0                          +0.039 / +0.062             +0.050 / +0.067                    +0.050 / TBD(top_hold)
+changed top, setup / hold (ns)                  ≥ 0                          none                        +0.003 / +0.067                    TBD(eco_setup) / TBD(eco_hold)
+flat setup / hold (ns)                          ≥ 0                          +0.009 / +0.040             -0.076 / +0.061                    +0.147 / +0.019
+flat outputs, setup slow / hold fast (ns)       ≥ 0.03                       not listed                  -0.076 / not listed                +1.083 / +0.229
+flat insertion delay / skew, slow (ns)          ≤ 5.1 / ≤ 0.7                2.905 / 0.415               2.870 / 0.558                      2.781 / 0.487
+reset recovery slack at the top (ns)            ≥ 0, 0.1 aimed at            not listed                  +0.003                             +3.501 in the flow, sign-off
+                                                                                                                                            TBD(reset_signoff)
+data transition (ns)                            ≤ 0.8, 0.7 margin            0.659 / 0.694               within 0.8                         TBD(data_transition)
+clock network pin, slow (ns)                    ≤ 0.4, 0.02 in hand          0.335                       0.356                              0.274
+register clock pins, typical (ps)               ≤ 150                        98 / 119                    92 / 114                           92 / TBD(top_clock_typ)
+trunks, lowest share on Metal4 and above        ≥ 90%                        96.0% / 97.1%               98.1% / 96.9%                      98.1% / TBD(top_trunks)
+static IR drop, partition / top                 ≤ 2.0% / ≤ 1.0%              0.10% / 0.39%               0.10% / 0.37%                      0.10% / TBD(top_ir)
+workload power, typical (mW)                    none                         75.4 / 351.0                75.8 / 352.0                       75.8 / TBD(top_power)
+spare cells, partition / top                    about 1%, within 150 um      none                        1.05% / 1.45%                      1.05% / TBD(top_spares)
+frozen figures of the change                    0 cells added, removed,      none                        0, 0, 0, 0; 357 nets rerouted      TBD(frozen); 96 nets routed again
+                                                moved or resized                                                                            by the stage
+DRC and LVS                                     clean                        clean                       clean                              TBD(signoff_runs)
+extra DRC rules, base top / changed top         no marker                    not run                     not run / not run to its end       TBD(drc_extra_base) /
+                                                                                                                                            TBD(drc_extra_eco)
+second build in another folder                  equal byte for byte          GDS by geometry only        top layout differed                equal, 12 of 12 files (repeat-2)
+                                                                             (signoff-clean-4)           (trial-top-repeat)
+latency, line, fit (cycles)                     279 spread 0, 256, ≤ 12,288  279 / 256 / 10,975          the same                           the same RTL, TBD(signoff_runs)
+mutants, partition / top                        ≥ 26/30, ≥ 14/20             27/30 20/20, 29/30 20/20    the same                           the same RTL, TBD(signoff_runs)
+outline                                         pinned to release 1.2's      2,655.84 x 498,             the same                           the same
+                                                                             3,679.20 x 2,162 um
+=============================================== ============================ =========================== ================================== ==================================
+
+The figures of release 1.3 come from sign-off-chan-9, the flat check
+checks-own-base-2, the flow's reset tree reports of base-2 and repeat-2; those
+of the first hand-off from sign-off-chan-9, sign-off-top-11, sign-off-eco-1,
+checks-6 and checks-eco-1; and those of release 1.2 from sign-off-chan-8,
+sign-off-top-10 and checks-5. The required figures are the specification's and
+those of the release's issue.
+
+Open items and weaknesses of release 1.3:
+
+* Judged flat at the fast corner, hold keeps only +0.019 ns on base-2, on an
+  input path (checks-own-base-2).
+* The top's area moves by several percent with small changes of its
+  placement: one changed spare connection made the repairs add about 1,860
+  cells and the top grew from 577,077 to 602,593 um², 9,835 um² over its goal
+  (run record Spare flop resets and used spares). Base-2 counts 574,713 um²
+  in its final DEF.
+* The flow's figures, the partition's timing views, the package's
+  constraints and the flat check on the flow's SPEF count on the flow
+  extracting exactly as sign-off does. A change of sign-off's extraction would
+  not show until ``make correlation`` is run again.
+* Damage in line 62 or 63 of a burst still costs the next burst, and damage on
+  channel 0 moves every channel's burst position (review table, RR-2).
 
 Release 1.2
 -----------
 
-Release 1.2 is commit 931dcb0, which adds its hand-off manifest. It hands
-over the same function as release 1.1, every output bit and cycle unchanged, in 11.2% less standard-cell area in
+Release 1.2 is commit 931dcb0, which adds its hand-off manifest. Its layout
+is rebuilt by ``git checkout 931dcb0`` followed by ``make route``, which a
+clean clone reproduced byte for byte (signoff-clean-4), and ``make signoff``
+there judges it against the limits that the commit holds. That was not run
+again for release 1.3, and its lock comparison would now meet the newer
+locked limits, which pin the outline.
+
+Release 1.2 hands over the same function as release 1.1, every output bit and cycle unchanged, in 11.2% less standard-cell area in
 the partition and 11.9% less at the top, on an outline that the starting
 utilizations give. The sign-off command passes at both levels on whole
 recorded runs of commit 1299e7e, whose layout is that of commit feea6eb
