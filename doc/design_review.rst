@@ -128,3 +128,41 @@ RR-6  lesser   Mutants that lose the reset of                   None. No test ca
                                                                 whatever the coefficient, while the
                                                                 coefficient path is flushed within 13 slots.
 ===== ======== ================================================ ============================================== ==============================
+
+Release 1.3 finish
+------------------
+
+RR-7 to RR-11 were found in the plan that finishes release 1.3, when it was
+read for faults before its work began. They concern how the finish is built
+and tested rather than the function.
+
+===== ======== ================================================ ============================================== ==============================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==============================
+RR-7  serious  A second change on the changed top. The ECO      A spare is used when a data input (D on a      ``make eco-reuse-test``;
+               stage takes every spare of its start database as flip-flop) is off its group's tie or its       Project checks, Spare cells
+               free and can rewire one that release 1.3 used. A output drives a load. The clock, reset, scan
+               rule that counts any connected pin instead finds enable and scan input of a spare flip-flop,
+               every spare flip-flop used, since its clock,     and its output on its own chain, do not count.
+               reset and scan are connected from the start.     The ECO stage and the spare cell lists read
+                                                                use from the layout by this rule.
+RR-8  serious  The extraction changes after the top is tuned.   The extraction comes first. The top's          the order of work (release
+               The top is placed timing-driven on the           floorplan, reset tree, output window and clock notes, Changes since the first
+               partition's views, so views written again from   skew are tuned afterwards on the partition's   hand-off);
+               another extraction move the top's placement, and final views.                                   ``make correlation``
+               figures tuned before it no longer hold.
+RR-9  lesser   GDS digests carry a write time. GDSII writes     Every GDS is written without write times.      ``make repeat-check`` and
+               time stamps in its header and every cell, so two                                                ``make repeat-check-fault``
+               builds of one layout differ in SHA-256, and a
+               byte comparison either always fails or falls
+               back to geometry.
+RR-10 serious  A DRC marker in the base layers found only after The kit's extra rules run on the base top's    ``make drc-extra-base`` before
+               the change. Metal cannot mend it and IHP takes   GDS before the change is made on it, and on    the change;
+               no waiver, so the base and then the change must  the changed top's right after the change is    ``make eco-drc-extra`` after
+               be made again.                                   routed.                                        it
+RR-11 serious  A routing test that passes on either floorplan.  The same trial runs on the old and the new     ``make band-test`` and
+               The overflow followed the partition's views, so  floorplan with the same partition views and    ``make band-test-fault``
+               a trial that routes on the new floorplan may     spare settings, and counts only when the old
+               route on the old one too once the views change,  one overflows in the bank stack and the new
+               and then shows nothing about the floorplan.      one does not.
+===== ======== ================================================ ============================================== ==============================
