@@ -42,9 +42,9 @@ utilization at start            52.0%                   53.0%
 utilization with spares         TBD(top_spares)         55.11%
 =============================== ======================= ======================
 
-Die and core are pinned at release 1.2's outline. The partition's area is
-sign-off's (sign-off-chan-9), and its utilization with spares that of the
-spares stage at global placement. The top's cells and area are counted from
+Die and core are pinned at release 1.2's outline. The partition's cells are
+counted in base-2, its area is sign-off's (sign-off-chan-9), and its
+utilization with spares is that of the spares stage at global placement. The top's cells and area are counted from
 the final DEF of base-2 without fill and decap cells, and sign-off's figure is
 TBD(top_area).
 
@@ -90,11 +90,11 @@ TopMetal2           not used                            supply straps, which are
 =================== =================================== ===================================
 
 Sign-off's routing check holds the signal wires to these layers. It passed
-in the partition (sign-off-chan-9), and at the top it is TBD(top_signoff).
+in the partition (sign-off-chan-9), and at the top it is TBD(signoff_runs).
 The reset tree's nets above its leaves run on Metal4 to TopMetal1, as the
-clock trunks do (Resets and test modes). The abstract view
-obstructs every layer from Metal1 to TopMetal2 over the whole outline, so no
-chip signal can be routed across the block. TopMetal2 belongs to the chip
+clock trunks do (Resets and test modes, Reset distribution). The abstract
+view obstructs every layer from Metal1 to TopMetal2 over the whole outline,
+so no chip signal can be routed across the block. TopMetal2 belongs to the chip
 grid, which joins the block at its straps.
 
 Clocks
@@ -187,6 +187,32 @@ top, one for each clock. When ``core_rst_n`` rises before core_clk edge 0,
 the core leaves reset at edge 1 and the first input beat taken is the one
 sampled at edge 2. ``ring_rst_n`` behaves the same way on ring_clk.
 
+Each reset can be applied alone, in traffic. No order is required between
+the two releases, because the core holds its request for a configuration
+until one arrives, and a ring reset leaves a transfer of the defaults
+pending. What each reset clears is given in Rosefinch-AZEQ specification,
+Resets, and the cycle timing in Rosefinch-AZEQ interface, Reset timing. In
+function mode each reset port is bounded by one period of its clock to its
+synchronizer, with no hold check.
+
+====== =========== ============= =================================================
+mode   ``scan_en`` ``test_mode`` use
+====== =========== ============= =================================================
+func   0           0             function, resets through the synchronizers,
+                                 every ``scan_out`` bit held at 0
+shift  1           1             scan shift at 20 MHz, reset ports past the
+                                 synchronizers to the registers
+====== =========== ============= =================================================
+
+``test_mode`` bypasses both reset synchronizers, so that the reset ports
+control the registers in scan, and it enables the gates in front of the 26
+``scan_out`` ports. ``scan_en`` drives every scan enable and the test enable
+of every clock gate. Both ports of every SRAM are disabled while ``scan_en``
+or ``test_mode`` is 1. Only these two modes are constrained and signed off.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
 The core synchronizer sits at the column's west edge, in the two rows nearest
 the mean height of the partitions' reset pins. Its output, behind the test
 bypass multiplexer, has two branches. A ``sg13g2_buf_8``
@@ -220,29 +246,6 @@ removal slack                                  +2.045 ns          +0.805 ns
 
 The worst recovery path at the slow corner ends at ``u_acc.tap_bin_q[8]``.
 Sign-off's own recovery and removal figures are TBD(reset_signoff).
-
-Each reset can be applied alone, in traffic. No order is required between
-the two releases, because the core holds its request for a configuration
-until one arrives, and a ring reset leaves a transfer of the defaults
-pending. What each reset clears is given in Rosefinch-AZEQ specification,
-Resets, and the cycle timing in Rosefinch-AZEQ interface, Reset timing. In
-function mode each reset port is bounded by one period of its clock to its
-synchronizer, with no hold check.
-
-====== =========== ============= =================================================
-mode   ``scan_en`` ``test_mode`` use
-====== =========== ============= =================================================
-func   0           0             function, resets through the synchronizers,
-                                 every ``scan_out`` bit held at 0
-shift  1           1             scan shift at 20 MHz, reset ports straight to
-                                 the registers
-====== =========== ============= =================================================
-
-``test_mode`` bypasses both reset synchronizers, so that the reset ports
-control the registers in scan, and it enables the gates in front of the 26
-``scan_out`` ports. ``scan_en`` drives every scan enable and the test enable
-of every clock gate. Both ports of every SRAM are disabled while ``scan_en``
-or ``test_mode`` is 1. Only these two modes are constrained and signed off.
 
 Scan shift
 ~~~~~~~~~~
@@ -296,7 +299,7 @@ The constraints give every output a minimum delay of 0 ns, so the receiver is
 assumed to need no hold beyond the clock arrival that the budgets count from.
 The chip must keep the input streams' minimum delay at 0 ns or more as well,
 because the input streams into the partitions are the paths that the balance
-of the partitions moves, and the flat check's worst hold is one of them.
+of the partitions moves, and the flat check's worst hold is on an input path.
 
 ============================= ================ ================ ==================
 level                         setup, slow      hold             run
@@ -312,8 +315,8 @@ Sign-off times the top against the partition's Liberty view, which is written
 from sign-off's extraction, and the flat check times both levels linked
 together. On base-2 the flat check read the flow's own extraction of each
 level, which is made as sign-off makes it (Long-life setup, Extraction). Its
-worst hold,
-+0.019 ns, is on an input path at the fast corner. In function mode it read
+worst hold, +0.019 ns, is on an input path at the fast corner. In function
+mode it read
 +0.157 ns of hold at the slow corner and +2.415 ns of setup at the fast one,
 and in shift mode +21.030 ns of setup and +0.230 ns of hold at the slow corner
 and +26.253 ns and +0.045 ns at the fast one (checks-own-base-2).
@@ -344,9 +347,9 @@ worst hold                       +0.618 ns (``out3_tdata[19]``) +0.229 ns (``out
 ================================ ============================== ==============================
 
 The figures are those of checks-own-base-2, where ``ring_so`` keeps
-+0.176 ns of hold at the fast corner. The changed top's are
-TBD(eco_flat), and sign-off's own port slack against the delivered
-constraints is TBD(top_ports).
++0.176 ns of hold at the fast corner. The changed top's are TBD(eco_flat),
+and sign-off's own port slack against the delivered constraints is
+TBD(top_ports).
 
 Long-life setup
 ---------------
