@@ -168,7 +168,7 @@ hold, partition / top (ns)                      ≥ 0                          +
 changed top, setup / hold (ns)                  ≥ 0                          none                        +0.003 / +0.067                    TBD(eco_setup) / TBD(eco_hold)
 flat setup / hold (ns)                          ≥ 0                          +0.009 / +0.040             -0.076 / +0.061                    +0.147 / +0.019
 flat outputs, setup slow / hold fast (ns)       ≥ 0.03                       not listed                  -0.076 / not listed                +1.083 / +0.229
-flat insertion delay / skew, slow (ns)          ≤ 5.1 / ≤ 0.7                2.905 / 0.415               2.870 / 0.558                      2.781 / 0.487
+flat insertion delay / skew, slow (ns)          ≤ 5.1 / ≤ 0.7, 0.6 aimed at  2.905 / 0.415               2.870 / 0.558                      2.781 / 0.487
 reset recovery slack at the top (ns)            ≥ 0, 0.1 aimed at            not listed                  +0.003                             +3.501 in the flow, sign-off
                                                                                                                                             TBD(reset_signoff)
 data transition (ns)                            ≤ 0.8, 0.7 margin            0.659 / 0.694               within 0.8                         TBD(data_transition)
@@ -192,11 +192,13 @@ outline                                         pinned to release 1.2's      2,6
 =============================================== ============================ =========================== ================================== ==================================
 
 The figures of release 1.3 come from sign-off-chan-9, the flat check
-checks-own-base-2, the flow's reset tree reports of base-2 and repeat-2; those
-of the first hand-off from sign-off-chan-9, sign-off-top-11, sign-off-eco-1,
-checks-6 and checks-eco-1; and those of release 1.2 from sign-off-chan-8,
-sign-off-top-10 and checks-5. The required figures are the specification's and
-those of the release's issue.
+checks-own-base-2, the flow's reset tree reports of base-2 and repeat-2. Those
+of the first hand-off come from sign-off-chan-9, sign-off-top-11,
+sign-off-eco-1, checks-6 and checks-eco-1, and those of release 1.2 from
+sign-off-chan-8, sign-off-top-10 and checks-5. The required figures are the
+specification's limits and the project's own goals for the release (the
+0.02 ns clock reserve, the 0.6 ns flat skew, 0.03 ns at the output ports and
+0.1 ns of recovery slack).
 
 Open items and weaknesses of release 1.3:
 
