@@ -634,9 +634,10 @@ takes the reset of the nearest register on its clock, but never the raw reset
 of a reset synchronizer. Where the nearest register is a synchronizer stage or
 its test bypass, the spare takes the reset of the nearest other register
 within 150 um, and without one the spares stage stops (``make
-spare-reset-test``, Project checks, Spare cells). Every spare flip-flop of the
-top is therefore reset through the synchronized core reset, and none needs a
-crossing row of its own in the sign-off configurations.
+spare-reset-test``, Project checks, Spare cells). The crossing row that
+``spare_35_sdfrbpq_1`` needed in release 1.3's first hand-off, where it took
+the raw reset of the core synchronizer's test bypass, is gone from both top
+configurations.
 
 A spare is used when one of its data inputs is off its group's tie or when
 its output drives a load. The clock, reset, scan enable and scan input of a
