@@ -143,3 +143,21 @@ eco-reuse-test: eco-route scripts/spare_reuse.py scripts/spare_list.py scripts/d
 
 eco-clean:
 	rm -rf $(ECO)
+
+# Timing of the change's paths before and after, on sign-off's extraction: the pins that the change
+# moved and the data inputs of the spare flops that it used, setup and hold at both corners.
+ECO_PATHS := $(ECO_ROOT)/eco_paths
+eco_session = LEVEL=azeq_top CORNER=$(2) BUILD_ROOT=$(1) SDC=constraints/azeq_top.func.sdc \
+  SPEF=$(1)/azeq_top/final.$(2).spef ENDPOINTS=$(ECO_PATHS)/$(3).endpoints RESULT=$(ECO_PATHS)/$(3).$(2).txt \
+  $(PNR) -exit checks/correlation.tcl > $(ECO_PATHS)/$(3).$(2).log 2>&1 || { tail -20 $(ECO_PATHS)/$(3).$(2).log; exit 1; }
+.PHONY: eco-paths
+eco-paths: eco-route
+	@mkdir -p $(ECO_PATHS)
+	python3 checks/eco_paths.py endpoints $(ECO_ROOT)/azeq_top/eco_cells.tsv $(ECO_PATHS)/changed.endpoints
+	python3 checks/eco_paths.py endpoints $(ECO_ROOT)/azeq_top/eco_cells.tsv $(ECO_PATHS)/base.endpoints --base
+	$(call eco_session,$(BUILD),slow,base)
+	$(call eco_session,$(BUILD),fast,base)
+	$(call eco_session,$(ECO_ROOT),slow,changed)
+	$(call eco_session,$(ECO_ROOT),fast,changed)
+	python3 checks/eco_paths.py table $(ECO_PATHS)/report.txt $(ECO_PATHS)/base.slow.txt $(ECO_PATHS)/base.fast.txt \
+	  $(ECO_PATHS)/changed.slow.txt $(ECO_PATHS)/changed.fast.txt
