@@ -33,7 +33,7 @@ configurations.
 placement off but the core reset synchronizer's, and the stage stops::
 
   raw reset case: 957 register resets taken off, 2 left on the synchronizer
-  Error: spares.tcl, 305 spares: spare_00_sdfrbpq_1 would take net9492, the raw reset of synchronizer u_core_reset_sync.stage1$_DFF_PN0_, and no other reset is within 150.0 um
+  spares: spare_00_sdfrbpq_1 would take net9492, the raw reset of synchronizer u_core_reset_sync.stage1$_DFF_PN0_, and no other reset is within 150.0 um
 
 The top's layout after the new connection
 -----------------------------------------
@@ -128,7 +128,7 @@ with the DEF::
 A gate pinned to a free spare passes, and the next one, pinned to the end
 flag's flop, stops the stage::
 
-  Error: metal_eco.tcl, 340 pinned_flag: spare spare_00_sdfrbpq_1 is used (D on eco_reference_end)
+  pinned_flag: spare spare_00_sdfrbpq_1 is used (D on eco_reference_end)
 
 The added flop of the equivalence netlist now takes the clock that its pin
 carries in the changed DEF, traced through the tree to ``core_clk``. The
@@ -138,6 +138,40 @@ netlist and 13 of 13 on its routed one. Sign-off's equiv check passed on the
 changed top (6 of 6 items), and its crossings check passed on the rebuilt base
 and the changed top without the row of ``spare_35_sdfrbpq_1`` (8 of 8 items
 each, runs with ``--only``).
+
+On the flow with the designed reset tree
+----------------------------------------
+
+The same commits were built again on the flow of c6193bd, in which the place
+stage gives the synchronized core reset a tree of its own after the spares
+stage and keeps its nets dont-touch. There the spares stage found 16 raw reset
+nets, and ``spare_35_sdfrbpq_1`` took ``net8215`` from a register 116.8 um away
+in place of the raw ``net1``, and then joined the reset tree as its 3,048th
+load. The partition's final DEF equalled that of a build of c6193bd alone. The
+top came out smaller than the top of c6193bd alone, so the area miss above
+belongs to the build of dc3d1c0 and not to the fix:
+
+================================ =========== ===========
+base top, flow of c6193bd        without fix with fix
+================================ =========== ===========
+setup WNS (ns)                   +0.178      +0.108
+hold WNS (ns)                    +0.017      -0.125
+core_clk skew, slow (ns)         0.577       0.700
+standard cell area (um²)         591,450     573,864
+================================ =========== ===========
+
+The flow's hold miss is at output ports (``out1_tdata[16]`` at the fast
+corner). Sign-off's slack and clocks checks passed on the top with the fix
+(setup +0.095 ns, hold +0.047 ns) and on its change (setup +0.045 ns, hold
++0.047 ns), as did equiv, crossings and placement on the change. The ECO stage
+stopped on the change's end flag flop there, whose reset pin could not join the
+tree's dont-touch leaf, until the stage lifted the flag for the connection
+(588b1a2). ``make eco-reuse-test`` stopped for the same reason in the stage of
+release 1.3, so the second change's flop now takes the synchronized reset at
+the partitions' pins, which lie outside the tree. On the flow of 7dccf70 the
+spare flop beside the synchronizer is ``spare_01_sdfrbpq_1`` (``net8453``, 103.2
+um away, in place of ``net9399``), and ``make spare-reset-test`` and ``make
+eco-reuse-test`` pass, the second with the same spares taken as above.
 
 Not checked
 -----------
