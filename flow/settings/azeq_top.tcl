@@ -144,7 +144,9 @@ set routed_data_slew [expr {$data_transition_margin / $signoff_data_rc_ratio}]
 set routed_max_slew $routed_data_slew
 set routed_hold_margin 0.05
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks
-# carry both banks' pins on it, and at 0.5 they overflowed at their mouths by some 800 tracks.
+# carry the banks' pins on it. With pairs of banks on one band, 0.5 overflowed at the bands' ends
+# by some 800 tracks; with a band for each bank it leaves no edge beyond its free tracks (make
+# band-test), and 0.3 keeps the margin.
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # metal-only change
