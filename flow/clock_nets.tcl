@@ -622,7 +622,7 @@ proc buffer_far_loads {inst} {
 }
 
 # worst slew of any input pin on a clock net, and the drivers of the nets over the target
-proc clock_pins_over {target} {
+proc clock_pins_over {target {register_target 0}} {
   set drivers {}
   set worst 0
   set worst_pin ""
@@ -638,7 +638,11 @@ proc clock_pins_over {target} {
         set worst $slew
         set worst_pin [get_full_name $pin]
       }
-      if {$slew > $target} {
+      set limit $target
+      if {$register_target > 0 && [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+        set limit [expr {min($target, $register_target)}]
+      }
+      if {$slew > $limit} {
         foreach term [$net getITerms] {
           if {[$term isOutputSignal] && [lsearch -exact $drivers [$term getInst]] < 0} {
             lappend drivers [$term getInst]
@@ -659,7 +663,7 @@ proc repair_routed_clocks {spef route_args} {
   set total 0
   for {set round 0} {$round < 4} {incr round} {
     read_extraction $spef
-    lassign [clock_pins_over $::routed_clock_slew] worst worst_pin drivers
+    lassign [clock_pins_over $::routed_clock_slew $::routed_register_clock_slew] worst worst_pin drivers
     puts [format "routed clocks %d: worst clock pin %.3f ns at %s, %d drivers over %.3f ns: %s" $round $worst \
       $worst_pin [llength $drivers] $::routed_clock_slew [join [lmap inst $drivers {$inst getName}] {, }]]
     if {[llength $drivers] == 0} {

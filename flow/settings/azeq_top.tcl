@@ -142,7 +142,13 @@ set routed_clock_slew [expr {($clock_transition_limit - $clock_transition_reserv
 set signoff_data_rc_ratio 1.12
 set routed_data_slew [expr {$data_transition_margin / $signoff_data_rc_ratio}]
 set routed_max_slew $routed_data_slew
-set routed_hold_margin 0.05
+# Sign-off holds register clock pins to 150 ps at the typical corner. A leaf of the accumulator's
+# term registers, stretched across two bands, read 172 ps there; its pins read 0.225 ns at the slow
+# corner on the router's extraction (0.765 of that at typical), so register pins are held to 0.18.
+set routed_register_clock_slew 0.18
+# On the router's extraction with 0.05 ns the bank1 address hold came out at +0.019 ns at sign-off's
+# fast corner, 0.031 ns short of the margin, beyond the 0.026 ns of the correlation's 20 worst.
+set routed_hold_margin 0.08
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks
 # carry the banks' pins on it. With pairs of banks on one band, 0.5 overflowed at the bands' ends
 # by some 800 tracks; with a band for each bank it leaves no edge beyond its free tracks (make

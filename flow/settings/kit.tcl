@@ -69,6 +69,8 @@ set signoff_rc_ratio 1.21
 set clock_transition_limit 0.4
 set clock_transition_reserve 0.02
 set routed_clock_slew [expr {($clock_transition_limit - $clock_transition_reserve) / $signoff_rc_ratio}]
+# register clock pins held lower after routing, where a level sets it (0: the clock network's target)
+set routed_register_clock_slew 0
 set clock_gate_buffer sg13g2_buf_8
 
 # data transition
