@@ -307,7 +307,7 @@ maps: $(CHAN_FINAL) $(TOP_FINAL) eco-route $(BUILD)/azeq_top/congestion.png
 	  --out $(MAPS)/azeq_top_spares_reset.png
 	python3 flow/layout_map.py $(ECO_ROOT)/azeq_top/final.def $(MAP_LEFS) --cells --scale 1.5 \
 	  --window 2650 0 3679 2162 --mark '^spare_=30ff30' \
-	  --mark "^($$(cut -f3 $(ECO_ROOT)/azeq_top/eco_cells.tsv | paste -sd'|' -))$$=ff30ff" \
+	  --mark "^($$(awk -F'\t' '$$1 != "connect" { print $$3 }' $(ECO_ROOT)/azeq_top/eco_cells.tsv | paste -sd'|' -))$$=ff30ff" \
 	  --out $(MAPS)/azeq_top_change.png
 	cp $(BUILD)/azeq_top/congestion.png $(MAPS)/azeq_top_congestion.png
 

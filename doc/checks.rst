@@ -140,7 +140,7 @@ delay cells at the top           1,598           1,286
 ================================ =============== ======================
 
 (trial-top-r0 and trial-top-r0-pad15, the same floorplan and sources but the
-pad, runs/release-1.3-base.rst.) On the base of release 1.3 as built
+pad; run record Release 1.3 finished, Top trials.) On the base of release 1.3 as built
 (base-2, commit e23929b) the outputs read:
 
 ========================= ======================== ========================
@@ -157,6 +157,54 @@ clock arrival against the flat reference was not balanced by hand: with the
 pad given back, setup has a ns to spare, and the early leaves of the top's
 tree are lifted for skew (Clock skew at the top, in the specification's
 floorplan), which moves the output registers with them.
+
+Correlation with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts each level's DEF with the open extractor on the kit's rules
+and scales the capacitance by corner: 1.12 at the slow corner (maximum RC),
+0.88 at the fast one (minimum RC). The router's own extractor, given the same
+rules and commands, reads about 7% more capacitance (median over the
+partition's nets, 0.41 to 1.72 times net by net), so the flow's timing on it
+missed sign-off's by up to 0.1 ns. The flow's final report, the levels' timing
+views, the standalone constraints and the own flat check therefore take the
+open extractor's SPEF of the written DEF (``flow/extract.tcl``) with sign-off's
+scale for the corner loaded. The repairs inside the router, after routing,
+still time on its own extraction, so their margins come from the gap between
+the two.
+
+``make correlation`` times sign-off's 20 worst endpoints of each side (setup
+and recovery; hold and removal) at each corner of each level in sessions of
+one corner, on the flow's final extraction and on the router's own, and sets
+each beside sign-off's slack (``CORR_SIGNOFF_LEVEL`` names the sign-off run;
+report ``build/checks/correlation/LEVEL.txt``). It also gives the ratio of
+sign-off's transition to the router's at the 20 worst clock pins and data
+pins at the slow corner. On the recorded runs of this release
+(TBD(corr_runs)):
+
+======================= ======================= =======================
+gap to sign-off (ns)    flow's final extraction router's extraction
+======================= ======================= =======================
+TBD(corr_table)
+======================= ======================= =======================
+
+The flow's figures equal sign-off's within TBD(corr_flow) ns at both levels
+and corners, so the partition's views, built on that extraction, carry
+sign-off's parasitics into the top. The router's figures set the margins of
+the repairs that run on it:
+
+* the routed hold margin (0.05 ns at the top, 0.02 ns in the partition)
+  covers the router's optimism on hold at the fast corner, TBD(corr_hold);
+* the setup margin of 0.15 ns, which the repairs at the clock tree and at
+  global routing keep on the placement and routing estimates, is above the
+  router's optimism on setup at the slow corner, TBD(corr_setup);
+* the routed transition targets divide the limits by the worst ratio seen:
+  the kit's 1.21 (clock) and 1.105 (data) stand for the partition, where the
+  ratios were TBD(corr_chan_ratio), and the top takes 1.25 and 1.12 from its
+  own, TBD(corr_top_ratio).
+
+No new margin was stacked on the extraction: the repairs that time on
+sign-off's extraction itself (none do yet) would need none.
 
 Repeatability
 ~~~~~~~~~~~~~
@@ -187,7 +235,8 @@ of release 1.3's sources (commit dc3d1c0) in folders of other names, on this
 machine, then gave equal DEF and netlists at every stage of both levels, so
 the difference was not reproduced and its cause was not found; the records of
 release 1.3 do not keep the second build's inputs. The check above now stands
-for any later case (run repeat-1 and repeat-2, runs/release-1.3-base.rst).
+for any later case (runs repeat-1 and repeat-2; run record Release 1.3
+finished, Repeatability).
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
