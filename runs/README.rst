@@ -140,6 +140,22 @@ ci-dry-run-5            269f8ab CI, PASS            both      n/a    n/a    n/a 
 release-chan-4          269f8ab sign-off, release   azeq_chan +0.215 0      +0.050   n/a      0   543,122
 release-top-4           269f8ab sign-off, release   azeq_top  +0.003 0      +0.067   n/a      0   577,077
 release-eco-1           269f8ab sign-off, release   azeq_top  +0.003 0      +0.067   n/a      0   577,077
+corr-probe-1            dc3d1c0 sign-off, timing    azeq_chan +0.215 0      +0.050   n/a      n/a 543,122
+repeat-1                dc3d1c0 GDS, twice          both      +0.288 0      +0.021   n/a      0   n/a
+trial-top-band90        c6193bd global route        azeq_top  n/a    n/a    n/a      3,285    n/a n/a
+trial-top-band-old-m3   c6193bd global route        azeq_top  n/a    n/a    n/a      4,889    n/a n/a
+trial-top-band90-m3     c6193bd global route        azeq_top  n/a    n/a    n/a      6,002    n/a n/a
+trial-top-r0            c6193bd GDS                 azeq_top  +0.144 0      +0.055   359      0   590,870
+trial-top-r0-m3         c6193bd global route        azeq_top  n/a    n/a    n/a      913      n/a n/a
+trial-top-r0-pad15      c6193bd GDS                 azeq_top  +0.060 0      +0.054   n/a      0   583,163
+trial-top-r0-lift       c6193bd GDS                 azeq_top  +0.077 0      +0.073   n/a      0   587,022
+trial-top-candidate     c6193bd GDS                 azeq_top  +0.077 0      +0.073   n/a      0   587,029
+base-2                  e23929b GDS                 azeq_chan +0.215 0      +0.026   n/a      0   543,122
+base-2                  e23929b GDS                 azeq_top  +0.147 0      -0.019   808      0   574,713
+eco-2                   e23929b GDS, change         azeq_top  +0.147 0      -0.020   n/a      0   n/a
+repeat-2                e23929b GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+band-test-1             e23929b global route, PASS  azeq_top  n/a    n/a    n/a      3,664    n/a n/a
+checks-own-base-2       e23929b own checks, flat    both      +0.147 0      +0.019   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -185,3 +201,13 @@ Records
   the strong buffer beside the pins, Metal3 adjustments of 0.2 and 0.15, and a
   second build of the final sources in another folder.
 
+* ``spares-fix.rst``: release 1.3 finished, spare flops kept off the reset
+  synchronizers' raw reset and used spares known by their connections, with
+  the tests of both (runs on dc3d1c0, c6193bd and 7dccf70).
+* ``release-1.3-base.rst``: release 1.3 finished, the extraction probe,
+  repeatability, the top's trials on its floorplan, output pad and skew, the
+  band routing test, the new base and the change made again on it (runs
+  corr-probe-1 to checks-own-base-2). The flow's hold figures of base-2 and
+  eco-2 (-0.019 and -0.020 ns, at a scan input) come from its final session
+  with both corners loaded; timed one corner at a time as sign-off does, the
+  same endpoint has +0.048 ns.
