@@ -54,19 +54,19 @@ Top trials
 Each trial ran the top alone on the partition views of this build, in a build
 folder of its own, from the flow of the commit named plus the one setting.
 
-======================== ======= ========================================= ========== ========= ========== ============= =========
-run                      base    setting                                   GR over    hard      flat skew  output S / H  area um²
-======================== ======= ========================================= ========== ========= ========== ============= =========
-(reset tree, old plan)   c6193bd as committed, banks MX R0 MX R0 MX         2,509      36        0.614      +0.375/+0.375 591,451
-trial-top-band90         c6193bd bank band 90 um                            3,285      0         n/a        n/a           n/a
-trial-top-band-old-m3    c6193bd Metal3 adjustment 0.5                      4,889      63        n/a        n/a           n/a
-trial-top-band90-m3      c6193bd band 90 um, Metal3 0.5                     6,002      0         n/a        n/a           n/a
-trial-top-r0             c6193bd all banks R0, a band each                  359        0         0.773 FAIL +0.300/+0.418 590,870
-trial-top-r0-m3          c6193bd all R0, Metal3 0.5                         913        0         n/a        n/a           n/a
-trial-top-r0-pad15       c6193bd all R0, output hold pad 0.15 ns            n/a        n/a       0.691      +1.029/+0.192 583,163
-trial-top-r0-lift        c6193bd all R0, pad 0.15, leaves lifted, routed    n/a        n/a       0.572      +0.971/+0.178 587,022
-trial-top-candidate      c6193bd the above with the top's slew ratios       n/a        n/a       0.572      +0.971/+0.178 587,029
-======================== ======= ========================================= ========== ========= ========== ============= =========
+====================== ======= ======================================= ======= ==== ========== ============= ========
+run                    base    setting                                 GR over hard flat skew  output S / H  area um²
+====================== ======= ======================================= ======= ==== ========== ============= ========
+(reset tree, old plan) c6193bd as committed, banks MX R0 MX R0 MX      2,509   36   0.614      +0.375/+0.375 591,451
+trial-top-band90       c6193bd bank band 90 um                         3,285   0    n/a        n/a           n/a
+trial-top-band-old-m3  c6193bd Metal3 adjustment 0.5                   4,889   63   n/a        n/a           n/a
+trial-top-band90-m3    c6193bd band 90 um, Metal3 0.5                  6,002   0    n/a        n/a           n/a
+trial-top-r0           c6193bd all banks R0, a band each               359     0    0.773 FAIL +0.300/+0.418 590,870
+trial-top-r0-m3        c6193bd all R0, Metal3 0.5                      913     0    n/a        n/a           n/a
+trial-top-r0-pad15     c6193bd all R0, output hold pad 0.15 ns         n/a     n/a  0.691      +1.029/+0.192 583,163
+trial-top-r0-lift      c6193bd all R0, pad 0.15, leaves lifted, routed n/a     n/a  0.572      +0.971/+0.178 587,022
+trial-top-candidate    c6193bd the above with the top's slew ratios    n/a     n/a  0.572      +0.971/+0.178 587,029
+====================== ======= ======================================= ======= ==== ========== ============= ========
 
 GR over is the global router's tracks over capacity at the end, hard its gcell
 edges with more wires than free tracks; flat figures are the own flat check on
