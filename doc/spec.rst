@@ -266,7 +266,7 @@ Twiddle multipliers
 ~~~~~~~~~~~~~~~~~~~
 
 Each twiddle multiplier has three register stages. Every twiddle has
-|w_r| + |w_i| of at most 23170, so a product is at most 1.415 times the
+``|w_r| + |w_i|`` of at most 23170, so a product is at most 1.415 times the
 largest input, and the saturation in the product above never acts. It is not
 built.
 
