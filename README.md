@@ -214,7 +214,13 @@ Other targets:
 | `make eco-route` | the metal-only change of the top on the base's spare cells, in `build/eco` |
 | `make eco` | the change's model tests, cases, sweep-free checks and bench on the patched RTL (`eco/eco.mk`) |
 | `make eco-bench-netlists` | every top case and `realign` on the changed top's synthesized and routed netlists |
-| `make eco-drc-extra` | the changed top's GDS through DRC with the kit's extra rules |
+| `make drc-extra-base`, `make eco-drc-extra` | the base top's and the changed top's GDS through DRC with the kit's extra rules, each in a folder of its own |
+| `make eco-paths` | the change's paths before and after, setup and hold at both corners, on sign-off's extraction |
+| `make correlation` | the flow's and the router's slack against sign-off's on its 20 worst endpoints, and the transition ratios (after the sign-off runs) |
+| `make repeat-build`, `make repeat-check` | both levels and the change built again in `build/second-build`, then compared byte for byte with this build |
+| `make band-test` | one routing trial on the floorplan of release 1.3 and on the present one, up to global routing; only the old one may overflow |
+| `make spare-reset-test`, `make eco-reuse-test` | the spares stage's refusal of a synchronizer's raw reset, and a second change kept off the spares of the first |
+| `make maps` | maps of the layouts with spare groups, the top's reset tree, the change's spares and the congestion |
 | `make checks CHECK_STAGE=final` | scan shift, four-state reset, flat timing (with the clock network transition) and partition channel checks (`doc/checks.rst`) |
 | `make checks-faults` | the same checks on faulty inputs, each of which must fail |
 | `make bench CASE=NAME` | one testbench case in the simulator |
