@@ -13,12 +13,12 @@ need = @for file in $(1); do test -s $$file || { echo "missing $$file" >&2; exit
 
 .PHONY: checks-always checks checks-faults clock-gate-model clock-gate-model-fault \
         scan-shift scan-shift-chan scan-shift-top scan-shift-fault \
-        reset-x reset-x-rtl reset-x-netlist reset-x-fault flat-timing flat-timing-fault \
+        reset-x reset-x-rtl reset-x-netlist reset-x-fault flat-timing flat-timing-fault flat-ports-fault \
         partition-channels partition-channels-fault
 checks-always:
 
 checks: clock-gate-model scan-shift reset-x flat-timing partition-channels
-checks-faults: clock-gate-model-fault scan-shift-fault reset-x-fault flat-timing-fault partition-channels-fault
+checks-faults: clock-gate-model-fault scan-shift-fault reset-x-fault flat-timing-fault flat-ports-fault partition-channels-fault
 
 # the kit's clock gate in the simulator, which every gated register of the netlists relies on
 clock-gate-model: checks/clock_gate_tb.sv
@@ -199,6 +199,28 @@ flat-timing-fault: $(FLAT_OWN) checks/flat_timing.tcl
 	echo "u_chan0 earliest register: $$real ns, $$late ns with the late clock"; \
 	awk -v real="$$real" -v late="$$late" 'BEGIN { exit !(real != "" && late != "" && late - real >= 1.0) }'
 	@echo "flat timing fails on a late partition clock, as it must"
+
+# The output streams' setup budget grown until their worst flat setup is 0.01 ns: still met, but
+# under the output window's margin, so that this rule alone fails. The growth is read from the
+# flat check's own port list of the real netlists.
+FLAT_PORTS_FAULT_DIR := $(CHECKS_BUILD)/faults/flat_ports
+flat-ports-fault: $(FLAT_OWN) checks/flat_timing.tcl
+	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_CHAN_NETLIST) $(FLAT_SPEFS) $(FLAT_DIR)/func.slow.ports)
+	@mkdir -p $(FLAT_PORTS_FAULT_DIR)
+	budget=$$(awk '$$1 ~ /^out[0-3]_/ { if (worst == "" || $$2 < worst) worst = $$2 } \
+	  END { if (worst == "") exit 1; printf "%.3f", 3.6 + worst - 0.01 }' $(FLAT_DIR)/func.slow.ports) && \
+	sed -e "s/^set_output_delay {\*}\$$core -max 3.6 \$$stream_out\$$/set_output_delay {*}\$$core -max $$budget \$$stream_out/" \
+	  constraints/azeq_top.func.sdc > $(FLAT_PORTS_FAULT_DIR)/azeq_top.func.sdc && \
+	grep -q -- "-max $$budget \$$stream_out" $(FLAT_PORTS_FAULT_DIR)/azeq_top.func.sdc
+	cp constraints/long_life.tcl $(FLAT_PORTS_FAULT_DIR)/
+	! FLAT_SDC=$(FLAT_PORTS_FAULT_DIR)/azeq_top.func.sdc FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CHAN_NETLIST=$(FLAT_CHAN_NETLIST) \
+	  FLAT_TOP_SPEF=$(call flat_spef,azeq_top,slow) FLAT_CHAN_SPEF=$(call flat_spef,azeq_chan,slow) \
+	  FLAT_REPORT=$(FLAT_PORTS_FAULT_DIR)/func.slow.rpt $(FLAT_TIMER) -exit checks/flat_timing.tcl \
+	  > $(FLAT_PORTS_FAULT_DIR)/func.slow.log 2>&1
+	grep -q "^FAIL output setup slack" $(FLAT_PORTS_FAULT_DIR)/func.slow.rpt
+	! grep -q "^FAIL setup slack" $(FLAT_PORTS_FAULT_DIR)/func.slow.rpt
+	@echo "flat timing fails on an output window under its margin, as it must"
 
 # plain channels between the stacked partitions
 PARTITION_CHANNEL_LIMIT := 30.0

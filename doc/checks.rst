@@ -322,6 +322,13 @@ scan-shift-fault         the partition's first scan flip-flop with its    chain 
 reset-x-fault            the ring's shift register without its reset      ring_so unknown in reset
 flat-timing-fault        three delay cells in u_chan0's clock at the top  u_chan0's registers 1 ns later or more, and a
                                                                           clock limit missed
+flat-ports-fault         the top's function SDC with the output streams'  the output window's rule alone fails (worst
+                         setup budget grown until their worst flat setup  output setup +0.010 ns, under 0.03 ns), while
+                         is 0.01 ns                                       setup itself is met
+repeat-check-fault       a copy of this build with one placed cell of     the comparison fails on that DEF
+                         the top's DEF moved by one database unit
+band-test-fault          the band test's two global-routing logs          the test fails: the new floorplan then seems
+                         swapped                                          to overflow and the old one not
 partition-channels-fault u_chan3 moved 12 um north                        the channel from u_chan2 to u_chan3 too wide
 standalone-sdc-fault     the partition's function SDC of the slow corner  port slack up to 0.172 ns apart from the
                          with a register at the late end of its tree as   source SDC's
