@@ -252,7 +252,7 @@ drc-extra-base: $(TOP_FINAL)
 
 # The changed top's GDS through DRC once with the kit's extra rules as well, from a copy of its
 # configuration that differs only in that, in a folder of its own.
-eco-drc-extra: eco-route
+eco-drc-extra: eco-route eco-design
 	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/azeq_top_eco.toml > $(ECO_ROOT)/drc_extra.toml
 	grep -q '^extra_rules = true' $(ECO_ROOT)/drc_extra.toml
 	signoff run $(ECO_ROOT)/drc_extra.toml -j $(SIGNOFF_CORES) --only drc --out $(ECO_ROOT)/drc_extra

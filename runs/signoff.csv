@@ -15,33 +15,33 @@ azeq_top,bench_fit_cycles,10975
 azeq_top,bench_latency_cycles,279
 azeq_top,bench_latency_spread_cycles,0
 azeq_top,bench_line_cycles,256
-azeq_top,cell_area_um2,577077
+azeq_top,cell_area_um2,575011
 azeq_top,core_area_um2,7.91686e+06
 azeq_top,die_area_um2,7.95443e+06
-azeq_top,excepted_endpoints,1842
+azeq_top,excepted_endpoints,1840
 azeq_top,exceptions,14
-azeq_top,hold_slack_ns,0.067469
+azeq_top,hold_slack_ns,0.043074
 azeq_top,max_delays_ns,57.142
 azeq_top,period_ns,7.142
-azeq_top,power_mw,352.027
-azeq_top,setup_slack_ns,0.003133
+azeq_top,power_mw,352.04
+azeq_top,setup_slack_ns,0.128202
 azeq_top,synth_cells,27299
-azeq_top,timed_endpoints,24962
-azeq_top,wire_length_um,2.92556e+06
+azeq_top,timed_endpoints,24978
+azeq_top,wire_length_um,2.82384e+06
 azeq_top_eco,bench_fit_cycles,10975
 azeq_top_eco,bench_latency_cycles,279
 azeq_top_eco,bench_latency_spread_cycles,0
 azeq_top_eco,bench_line_cycles,256
-azeq_top_eco,cell_area_um2,577077
+azeq_top_eco,cell_area_um2,575011
 azeq_top_eco,core_area_um2,7.91686e+06
 azeq_top_eco,die_area_um2,7.95443e+06
-azeq_top_eco,excepted_endpoints,1842
+azeq_top_eco,excepted_endpoints,1840
 azeq_top_eco,exceptions,14
-azeq_top_eco,hold_slack_ns,0.067471
+azeq_top_eco,hold_slack_ns,0.043026
 azeq_top_eco,max_delays_ns,57.142
 azeq_top_eco,period_ns,7.142
-azeq_top_eco,power_mw,352.035
-azeq_top_eco,setup_slack_ns,0.003165
+azeq_top_eco,power_mw,352.044
+azeq_top_eco,setup_slack_ns,0.1282
 azeq_top_eco,synth_cells,27337
-azeq_top_eco,timed_endpoints,24996
-azeq_top_eco,wire_length_um,2.93545e+06
+azeq_top_eco,timed_endpoints,25012
+azeq_top_eco,wire_length_um,2.83334e+06

@@ -654,3 +654,58 @@ ci-dry-run-5
 
 ``.ci/run`` on a clean clone of 269f8ab with an empty HOME: ``14 passed, 0
 failed`` in 13 minutes 57 seconds, beside other runs.
+
+Release 1.3 finished
+--------------------
+
+sign-off-chan-10a (a05b5f9) passed, and sign-off-top-12a on the same commit,
+the first build of the new base (base-2), failed the clock check at the
+typical corner::
+
+  FAIL  clocks       14 of 16 items passed
+        fail slew/func/typ_1p20V_25C: 172.2 ps (at most 150), u_acc.term_bin_q[6]$_DFF_PP0_/CLK; 2 of 3957 pins over
+  SIGNOFF FAIL azeq_top (not signed off): 29 passed; failed: clocks
+
+Its hold read +0.019 ns at ``u_acc.u_bank1.u_macro/B_ADDR[6]``. Commit f241939
+holds the top's register clock pins lower after routing and raises its routed
+hold margin; the partition is unchanged (run record Release 1.3 finished).
+
+sign-off-chan-10, sign-off-top-12 and sign-off-eco-2, whole runs recorded
+with ``--record`` on commit cfd0c51 (build base-3), 8 cores each, beside the
+extra-rule DRC runs::
+
+  SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS azeq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS azeq_top_eco: 32 passed; not applicable: faults, record
+  figures (azeq_chan): cell_area_um2=5.4312e+05 power_mw=75.793 setup_slack_ns=0.21515 hold_slack_ns=0.049886
+  figures (azeq_top): cell_area_um2=5.7501e+05 power_mw=352.04 setup_slack_ns=0.1282 hold_slack_ns=0.043074
+  figures (azeq_top_eco): cell_area_um2=5.7501e+05 setup_slack_ns=0.1282 hold_slack_ns=0.043026
+  frozen (azeq_top_eco): cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=179
+
+Items read from the reports: register clock pins at the typical corner 91.7 ps
+(partition), 112.2 ps (top) and 113.2 ps (changed top), against 150; worst
+data transition 0.620 ns (partition) and 0.632 ns (both tops) at the slow
+corner; static drop 0.101% (partition, VDD) and 0.230% (top, VDD); core_clk
+port registers' mean arrival at the top 2.263 ns slow; the worst top hold is
+the bank1 address from ``u_acc.write_bin_q[1]``, +0.043 ns at the fast
+corner. The changed top's rtl check proves 3,710 of 3,914 registers' next
+states and the rest over random cycles.
+
+The project's own checks after them (checks-7 on the base, checks-eco-2 on
+the changed top, on sign-off's extraction) all passed: the clock gate model,
+scan shift of both levels, the reset check on RTL and netlists, flat timing
+and the partition channels::
+
+  func   slow      0.128      0.000     0.157      0.000     2.781     0.486     0.274  PASS
+  func   fast      2.399      0.000     0.043      0.000     1.307     0.272     0.198  PASS
+  func   slow      0.128      0.000     0.157      0.000     2.783     0.489     0.274  PASS
+  func   fast      2.414      0.000     0.043      0.000     1.308     0.273     0.199  PASS
+
+Output ports flat: setup +1.083 ns (base) and +1.082 ns (changed top) at
+``out0_tuser[6]``, slow; hold of the output streams +0.211 and +0.226 ns at
+``out3_tdata[19]``, and of ``ring_so`` +0.176 and +0.185 ns, fast.
+
+drc-extra-base-1 on base-3's top GDS, ``make drc-extra-base``, 16 minutes::
+
+  PASS  drc          3 of 3 items passed
+  deck: ran 862 KLayout rules; drc_violations=0
