@@ -156,6 +156,12 @@ eco-2                   e23929b GDS, change         azeq_top  +0.147 0      -0.0
 repeat-2                e23929b GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 band-test-1             e23929b global route, PASS  azeq_top  n/a    n/a    n/a      3,664    n/a n/a
 checks-own-base-2       e23929b own checks, flat    both      +0.147 0      +0.019   n/a      n/a n/a
+sign-off-chan-10a       a05b5f9 sign-off, PASS      azeq_chan +0.215 0      +0.050   n/a      0   543,122
+sign-off-top-12a        a05b5f9 sign-off, FAIL      azeq_top  +0.148 0      +0.019   n/a      0   574,713
+base-3                  f241939 GDS                 azeq_top  +0.128 0      +0.031   808      0   575,011
+eco-3                   f241939 GDS, change         azeq_top  n/a    n/a    n/a      n/a      0   n/a
+sign-off-top-quick-3    cfd0c51 slack, clocks, PASS azeq_top  +0.128 0      +0.043   n/a      n/a n/a
+checks-own-base-3       f241939 own checks, flat    both      +0.128 0      +0.043   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -206,8 +212,9 @@ Records
   the tests of both (runs on dc3d1c0, c6193bd and 7dccf70).
 * ``release-1.3-base.rst``: release 1.3 finished, the extraction probe,
   repeatability, the top's trials on its floorplan, output pad and skew, the
-  band routing test, the new base and the change made again on it (runs
-  corr-probe-1 to checks-own-base-2). The flow's hold figures of base-2 and
-  eco-2 (-0.019 and -0.020 ns, at a scan input) come from its final session
-  with both corners loaded; timed one corner at a time as sign-off does, the
-  same endpoint has +0.048 ns.
+  band routing test, the first new base and its failed sign-off, base-3 and
+  the change made again on it (runs corr-probe-1 to checks-own-base-3). The
+  flow's hold figures of base-2, eco-2 and base-3 (-0.019, -0.020 and
+  +0.031 ns) come from its final session with both corners loaded; timed one
+  corner at a time as sign-off does, base-2's worst endpoint, a scan input,
+  has +0.048 ns. The final report of eco-3 was not read for this table.
