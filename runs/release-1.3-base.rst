@@ -46,7 +46,8 @@ eco/azeq_top/final.gds          d38c31ddc15f9b10b0edd235eac6d41062d0e0524427297a
 =============================== ================================================================
 
 The partition's final DEF is that of release 1.3. ``make repeat-check-fault``
-failed as it must on a copy with one cell moved by one unit.
+failed as it must on a copy with one cell moved by one unit. Base-3, below,
+was built once, and no second build of it is recorded.
 
 Top trials
 ----------
@@ -93,8 +94,8 @@ bank0 and bank1. ``make band-test-fault`` failed as it must with the logs
 swapped. Maps: ``runs/pictures/azeq_top_band_old.png`` and
 ``azeq_top_band_new.png`` (written by ``flow/layout_map.py``).
 
-Base of release 1.3 (base-2)
-----------------------------
+Base-2 and its sign-off
+-----------------------
 
 ``make route eco-route`` on e23929b from an empty build folder. Flow reports
 on sign-off's extraction:
@@ -119,8 +120,36 @@ setup +0.147 ns, hold +0.019 ns (fast), insertion 2.781 ns, skew 0.487 ns,
 worst clock network pin 0.274 ns; outputs +1.083 ns setup (``out0_tuser[6]``,
 slow) and +0.229 ns hold (``out3_tdata[19]``, fast).
 
-The change (eco-2)
-------------------
+The recorded sign-off runs on commit a05b5f9 judged this layout. The
+partition passed (sign-off-chan-10a, setup +0.215 ns, hold +0.050 ns). The
+top failed the clock check at the typical corner (sign-off-top-12a)::
+
+  FAIL  clocks       14 of 16 items passed, 758 s
+        fail slew/func/typ_1p20V_25C: 172.2 ps (at most 150), u_acc.term_bin_q[6]$_DFF_PP0_/CLK; 2 of 3957 pins over
+        fail slew/shift/typ_1p20V_25C: 172.2 ps (at most 150), u_acc.term_bin_q[6]$_DFF_PP0_/CLK; 2 of 3957 pins over
+  SIGNOFF FAIL azeq_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+
+The two pins over the limit, ``u_acc.term_bin_q[6]`` and
+``u_acc.term_bin_q[2]``, hang on one leaf of the accumulator's term
+registers, an ``sg13g2_inv_8`` with six loads stretched across two bands and
+66 ps of wire delay. The router's extraction read 0.225 ns at those pins at
+the slow corner, within the top's clock target of 0.304 ns, and a register
+clock pin reads about 0.765 of its slow figure at the typical corner. Setup
+was +0.148 ns. Hold was +0.019 ns at the fast corner, at
+``u_acc.u_bank1.u_macro/B_ADDR[6]`` from ``u_acc.write_bin_q[6]``, where the
+routed hold repair had kept its 0.05 ns on the router's extraction. The
+router read that path 0.031 ns higher than sign-off did, more than the
+0.026 ns gap of the correlation's 20 worst hold endpoints.
+
+Commit f241939 therefore holds the top's register clock pins to 0.18 ns
+after routing on the router's extraction (``routed_register_clock_slew``,
+about 0.138 ns at the typical corner), and raises the top's routed hold
+margin from 0.05 to 0.08 ns. The partition's settings and layout are
+unchanged. sign-off-chan-10a passed but is superseded, because the release's
+three configurations must pass on one commit.
+
+The change on base-2 (eco-2)
+----------------------------
 
 The ECO stage mapped ``eco/realign.eco`` onto 38 spares of the new base and
 moved 17 pins, routing 96 nets again. Its first attempt stopped: the end flag
@@ -135,7 +164,97 @@ the partitions' ``sync_count`` pins, constant before, have +4.177 ns setup
 or more at the slow corner and +0.485 ns hold or more at the fast one; the
 end flag flop's data input has +0.356 ns hold at the fast corner.
 
+Base-3
+------
+
+``make route eco-route`` on the flow of f241939, which is the base of the
+release. Commit cfd0c51 adds the hand-off views rebuilt on this layout. The
+partition's layout is that of base-2 (final DEF 69a53898..., GDS
+d3e42d76...), and the top is laid out again. Flow reports on sign-off's
+extraction, beside sign-off's figures and the own flat check:
+
+=================================== ==================== ====================
+top                                 base-2               base-3
+=================================== ==================== ====================
+standard cells, area um²            37,930, 574,713      37,947, 575,011
+flow setup / hold (ns)              +0.147 / -0.019      +0.128 / +0.031
+global routing                      808 tracks over,     808 tracks over,
+                                    none hard            none hard
+sign-off setup / hold (ns)          +0.148 / +0.019      +0.128 / +0.043
+sign-off clock check                FAIL, 14 of 16       PASS, 16 of 16
+flat setup / hold (ns)              +0.147 / +0.019      +0.128 / +0.043
+flat insertion / skew, slow (ns)    2.781 / 0.487        2.781 / 0.486
+reset recovery, slow / fast (ns)    +3.501 / +5.402      +3.774 / +5.622
+=================================== ==================== ====================
+
+Area is counted from the final DEF without fill and decap cells, and the
+flow's hold comes from its session with both corners loaded. Sign-off's
+figures are those of sign-off-top-12a and of sign-off-top-quick-3, a run of
+the parasitics, slack, clocks and electrical checks alone on cfd0c51. The flat
+figures are those of checks-own-base-2 and checks-own-base-3.
+
+=============================== ================================================================
+file                            SHA-256
+=============================== ================================================================
+azeq_chan/final.gds             d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8
+azeq_top/final.def              3f390a60843b957ccd995058aaa62ffe278efc8505f80432a610a8ff7b31a300
+azeq_top/final.gds              59f7c81890ea450fb2b752a0b2a8063ea38ba7d5508a9e61fdff40704b304dea
+eco/azeq_top/final.def          f5c40f704dae3cb62a82610b7be4c2ffed8d25c6fe1ce910451dec7290d1cd1f
+eco/azeq_top/final.gds          a1824cff56196cd0709644033a19fe55179b86cca6c29a921d42112a08bae377
+=============================== ================================================================
+
+The reset tree keeps its shape: 382 ``sg13g2_buf_4`` leaves, 48
+``sg13g2_buf_8``, 6 and 1 ``sg13g2_buf_16``, 3,052 loads. Its insertion from
+the bypass multiplexer is 1.101 to 1.489 ns slow and 0.465 to 0.651 ns fast.
+Recovery slack is +3.774 ns slow (``u_fit.u_moments.power_sum[6]``) and
++5.622 ns fast, and removal slack +1.846 ns slow and +0.651 ns fast
+(``u_acc.capture_q[14]``).
+
+The top's spares stage placed 47 groups, 4 beside the partition pins and 10
+for registers beyond the lattice, with 619 cells and 8,658 um². That is 1.59%
+of the standard cells at the spares stage (543,347 um²) and 1.51% of the final
+575,011 um². The farthest register is 148.7 um from a group, and the
+utilization of the placeable area is 55.91% without spares and 56.39% with
+them. The top's
+core_clk chains 20 to 24 hold 608 flip-flops each, and the top's 26 chains
+hold 20,509 scan flip-flops with the partitions'.
+
+Own flat check on the flow's copy of sign-off's extraction
+(checks-own-base-3), from its report::
+
+  mode   corner     setup      setup      hold       hold insertion      skew     clock
+                  WNS ns     TNS ns    WNS ns     TNS ns    max ns        ns   slew ns
+  func   slow      0.128      0.000     0.157      0.000     2.781     0.486     0.274  PASS
+  func   fast      2.399      0.000     0.043      0.000     1.307     0.272     0.198  PASS
+  shift  slow     21.073      0.000     0.223      0.000     2.781     0.486     0.274  PASS
+  shift  fast     26.260      0.000     0.062      0.000     1.307     0.272     0.198  PASS
+
+The outputs keep +1.083 ns of setup at slow (``out0_tuser[6]``) and +0.211 ns
+of hold at fast (``out3_tdata[19]``).
+
+The change on base-3 (eco-3) took 38 spares for its 38 gates, 9 of them
+substitutes (four NAND2 on ``sg13g2_o21ai_1``, four NAND2 on
+``sg13g2_a21oi_1`` and one inverter on ``sg13g2_xnor2_1``), moved 17 pins and
+routed 96 nets again, with no violation left by the detailed router. ``make
+eco-paths`` gives the changed paths on sign-off's extraction, setup at the
+slow corner and hold at the fast one:
+
+================================ ============ ============ ============ ============
+endpoint                         setup before setup after  hold before  hold after
+================================ ============ ============ ============ ============
+``sync_load_q`` data input       +5.191 ns    +0.667 ns    +0.205 ns    +0.363 ns
+end flag flop's data input       new          +5.302 ns    new          +0.356 ns
+``sync_count`` pins, worst       constant     +2.503 ns    constant     +0.485 ns
+================================ ============ ============ ============ ============
+
+Not recorded on base-3: the whole sign-off runs of the three configurations on
+one commit and their ``--release`` runs, the rebuild from a clean clone, the
+extra DRC rules on the base top and the changed top, a second build, the own
+flat check of the changed top, and the scan shift, reset and partition
+channel checks.
+
 Congestion maps of the top at global routing: ``azeq_top_congestion_1.3.png``
-(release 1.3's base, repeat-1) and ``azeq_top_congestion.png`` (base-2), both
-in ``runs/pictures`` and drawn by ``flow/layout_map.py`` from the router's
+(release 1.3's base, repeat-1) and ``azeq_top_congestion.png`` (base-2, whose
+global routing base-3 ends with the same 808 tracks over capacity), both in
+``runs/pictures`` and drawn by ``flow/layout_map.py`` from the router's
 congestion report.
