@@ -773,12 +773,14 @@ one band of 60 um a bank             0.5             913                    none
 
 The rows are, in order, the build of commit 2c9ec36, trial-top-band90,
 trial-top-r0, trial-top-band-old-m3, trial-top-band90-m3 and trial-top-r0-m3.
-The trials ran on the partition views of base-2. The Metal3 setting is the
+The trials ran on the partition views of base-2, whose partition the
+release keeps. The Metal3 setting is the
 share of Metal3's tracks that global routing takes off its capacity, 0.3 at
 the top and 0.5 in the partition. ``make band-test`` runs the trial with Metal3 at 0.5 on both floorplans with
 the same partition views and spare settings, and fails unless only the pairs
-overflow in the bank stack. On base-2 the top's global routing overflow is
-TBD(base2_overflow).
+overflow in the bank stack. On base-3, the layout of the release, the top's
+global routing ends with 808 tracks over capacity and no edge beyond its free
+tracks.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -810,7 +812,7 @@ group. The root therefore stands at the middle of the top's loads, and the
 synchronizer reaches it from the column's edge over one net. The root's net
 and the nets above the leaves are kept on Metal4 to TopMetal1, as clock trunks
 are, and the tree's buffers and nets are dont-touch, so that the repairs
-neither resize nor restructure them. On base-2 the tree has 382 leaves, 48
+neither resize nor restructure them. On base-3 the tree has 382 leaves, 48
 buffers on level 1 and 6 on level 2 for 3,052 loads.
 
 Left to the timing repairs, the net carried about 650 to 700 buffers in
@@ -821,14 +823,14 @@ buffers. It aims at 0.1 ns or more of recovery slack at sign-off, so that a
 metal-only change or a spare flip-flop's load cannot take the slack below 0.
 A spare flip-flop that the change takes keeps its reset where it is already on
 this reset, because a ninth load on a leaf would break the fanout limit. On
-base-2, on sign-off's extraction (the flow's reset tree reports):
+base-3, on sign-off's extraction (the flow's reset tree reports):
 
 ============================================== ================== =================
 synchronized core reset                        slow               fast
 ============================================== ================== =================
-insertion delay from the multiplexer's output  1.401 to 1.689 ns  0.681 to 0.792 ns
-recovery slack                                 +3.501 ns          +5.402 ns
-removal slack                                  +2.045 ns          +0.805 ns
+insertion delay from the multiplexer's output  1.101 to 1.489 ns  0.465 to 0.651 ns
+recovery slack                                 +3.774 ns          +5.622 ns
+removal slack                                  +1.846 ns          +0.651 ns
 ============================================== ================== =================
 
 Sign-off's own figures are TBD(reset_signoff).
@@ -861,7 +863,7 @@ layout                                      flat skew, slow  run
 output hold pad 0.35 ns, no lift            0.773 ns         trial-top-r0
 output hold pad 0.15 ns, no lift            0.691 ns         trial-top-r0-pad15
 output hold pad 0.15 ns, lift to 0.45 ns    0.572 ns         trial-top-r0-lift
-base-2                                      0.487 ns         checks-own-base-2
+base-3                                      0.486 ns         checks-own-base-3
 =========================================== ================ ===================
 
 Spare cells
@@ -942,24 +944,26 @@ spares stage). Utilization counts the standard cells and macros inside the
 placeable area, and the spare share is taken of the area of the standard
 cells in the placeable area at global placement.
 
-======================================= =====================
-figure                                  ``azeq_chan``
-======================================= =====================
-groups                                  30
-groups added beyond the lattice         3
-spare cells, ties included              390
-spare cell area                         5,443.2 um²
-standard cells at global placement      519,920 um²
-spare share of the standard cells       1.05%
-utilization without spares              54.69%
-utilization with spares                 55.11%
-farthest register from a group          144.9 um
-======================================= =====================
+======================================= ===================== =====================
+figure                                  ``azeq_chan``         ``azeq_top``
+======================================= ===================== =====================
+groups                                  30                    47
+groups beside the partition pins        none                  4
+groups added beyond the lattice         3                     10
+spare cells, ties included              390                   619
+spare cell area                         5,443.2 um²           8,658.3 um²
+standard cells at global placement      519,920 um²           543,347 um²
+spare share of the standard cells       1.05%                 1.59%
+utilization without spares              54.69%                55.91%
+utilization with spares                 55.11%                56.39%
+farthest register from a group          144.9 um              148.7 um
+======================================= ===================== =====================
 
-The top's figures on base-2 are TBD(top_spares). Its five banks leave
-registers beyond the reach of the lattice, which take groups of their own,
-and its four groups beside the partition pins carry two more cells each. Each
-placement of the partition carries its own 390 spare cells.
+The top's figures are those of base-3. Its five banks leave registers beyond
+the reach of the lattice, which take groups of their own, and its four groups
+beside the partition pins carry two more cells each. Of the top's final
+standard-cell area (575,011 um²) the spares take 1.51%. Each placement of the
+partition carries its own 390 spare cells.
 
 Clock structure
 ---------------
@@ -1050,7 +1054,11 @@ sign-off. The top's repair after routing holds data slew to 0.625 ns there,
 the 0.7 ns margin over the ratio of 1.12 by which sign-off read the top's data
 transitions slower, and its clock tree is evened out to 0.22 ns at the slow
 corner, since register clock pins must stay under 150 ps at the typical
-corner.
+corner. After routing, the top's register clock pins are held to 0.18 ns at
+the slow corner in the router's extraction. A register clock pin reads about
+0.765 of that figure at sign-off's typical corner, so 0.18 ns gives about
+138 ps. A leaf of the accumulator's term registers, stretched across two
+bands, read 0.225 ns there and 172.2 ps at sign-off on base-2.
 
 Scan and clock gating
 ---------------------
