@@ -15,11 +15,13 @@ specification, and the ports and registers in the Rosefinch-AZEQ interface.
 This is release 1.3 as finished: the partition of the base with spare cells
 and the top after one metal-only change on that base (Spare cells and
 metal-only changes, below). The base is the frozen RTL of commit 646041b,
-laid out by the flow of commit e23929b (build base-2). The partition's layout
+laid out by the flow of commit f241939 (build base-3). The partition's layout
 is byte for byte that of release 1.3's first hand-off, and its timing views
 are new, written from sign-off's extraction. The top is laid out again, with
 each bank facing a logic band of its own and with a designed reset
-distribution, and the change is made again on it.
+distribution, and the change is made again on it. An earlier build of the
+same sources on the flow of commit e23929b (base-2) failed sign-off's clock
+check at the top and is not delivered.
 
 Every figure names the run or build that gave it. The partition's sign-off
 figures come from sign-off-chan-9, which judged the same layout. The recorded
@@ -35,18 +37,18 @@ figure                          ``azeq_top``            ``azeq_chan``
 die (um)                        3,679.20 x 2,162.00     2,655.84 x 498.00
 core (um)                       3,674.40 x 2,154.60     2,651.04 x 491.40
 aspect ratio                    1.702:1
-cells placed                    37,930 (top's logic)    33,550
-standard-cell area (um²)        574,713 (top's logic)   543,122
+cells placed                    37,947 (top's logic)    33,550
+standard-cell area (um²)        575,011 (top's logic)   543,122
 area goal (um²)                 592,758                 544,422
 utilization at start            52.0%                   53.0%
-utilization with spares         TBD(top_spares)         55.11%
+utilization with spares         56.39%                  55.11%
 =============================== ======================= ======================
 
 Die and core are pinned at release 1.2's outline. The partition's cells are
-counted in base-2, its area is sign-off's (sign-off-chan-9), and its
-utilization with spares is that of the spares stage at global placement. The top's cells and area are counted from
-the final DEF of base-2 without fill and decap cells, and sign-off's figure is
-TBD(top_area).
+counted in base-3, and its area is sign-off's (sign-off-chan-9). The top's
+cells and area are counted from the final DEF of base-3 without fill and
+decap cells, and sign-off's figure is TBD(top_area). Utilization with spares
+is that of each level's spares stage at global placement.
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
 at y = 40 um and each of the others 528 um further north, which leaves a plain
@@ -128,20 +130,22 @@ of its input, in rounds, and the clock pins are repaired again behind it
 registers and the SRAM clock pins are not lifted.
 
 =============================================== =================
-core_clk figure, judged flat, slow corner       checks-own-base-2
+core_clk figure, judged flat, slow corner       checks-own-base-3
 =============================================== =================
 latest arrival at a register (insertion delay)  2.781 ns
-skew over both levels                           0.487 ns
+skew over both levels                           0.486 ns
 arrival at the top's own registers              2.294-2.781 ns
 arrival at the registers of ``u_chan0``         2.436-2.646 ns
-arrival at the registers of ``u_chan1``         2.435-2.645 ns
+arrival at the registers of ``u_chan1``         2.436-2.646 ns
 arrival at the registers of ``u_chan2``         2.369-2.579 ns
 arrival at the registers of ``u_chan3``         2.374-2.584 ns
 worst clock network pin transition              0.274 ns
 =============================================== =================
 
-Arrivals count from the clock pin with the late derate. The same figures at
-the fast corner are TBD(flat_fast).
+Arrivals count from the clock pin with the late derate. At the fast corner
+the insertion delay is 1.307 ns, the skew 0.272 ns and the worst clock
+network pin 0.198 ns (checks-own-base-3). The arrivals by level at the fast
+corner are TBD(flat_fast).
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
@@ -218,7 +222,7 @@ the mean height of the partitions' reset pins. Its output, behind the test
 bypass multiplexer, has two branches. A ``sg13g2_buf_8``
 (``partition_reset_branch``) beside the multiplexer drives the ``core_rst_n``
 pins of the four partitions, and a tree of four levels drives the 3,052 reset
-pins of the top's own registers (base-2):
+pins of the top's own registers (base-3):
 
 ========== ================== ======= ================================
 level      cell               buffers drives
@@ -233,18 +237,20 @@ The root stands at the middle of the top's loads and every other buffer at
 the middle of the loads that it drives. The nets above the leaves and the
 root's net run on Metal4 to TopMetal1, and the tree's buffers and nets are
 dont-touch, so the timing repairs leave the tree as it was built. The flow
-builds it at placement, before any repair. On base-2, with sign-off's
+builds it at placement, before any repair. On base-3, with sign-off's
 extraction (the flow's reset tree reports of each corner):
 
 ============================================== ================== =================
 synchronized core reset                        slow               fast
 ============================================== ================== =================
-insertion delay from the multiplexer's output  1.401 to 1.689 ns  0.681 to 0.792 ns
-recovery slack                                 +3.501 ns          +5.402 ns
-removal slack                                  +2.045 ns          +0.805 ns
+insertion delay from the multiplexer's output  1.101 to 1.489 ns  0.465 to 0.651 ns
+recovery slack                                 +3.774 ns          +5.622 ns
+removal slack                                  +1.846 ns          +0.651 ns
 ============================================== ================== =================
 
-The worst recovery path at the slow corner ends at ``u_acc.tap_bin_q[8]``.
+The worst recovery path at the slow corner ends at
+``u_fit.u_moments.power_sum[6]``, and the worst removal path at the fast
+corner at ``u_acc.capture_q[14]``.
 Sign-off's own recovery and removal figures are TBD(reset_signoff).
 
 Scan shift
@@ -259,12 +265,14 @@ scan shift check clocks both together (Project checks, Scan shift).
 ``scan_in`` and ``scan_out`` bits   clock     chains                     length
 =================================== ========= ========================== ==========
 5k to 5k+4                          core_clk  the five of ``u_chan`` k   827, 828
-20 to 24                            core_clk  top                        TBD(top_chains)
+20 to 24                            core_clk  top                        608
 25                                  ring_clk  top, register ring         917
 =================================== ========= ========================== ==========
 
 Chain lengths are in flip-flops, the spare flip-flops included, and every
-flip-flop is on a chain (scan descriptions of the hand-off package). The
+flip-flop is on a chain (scan descriptions of the hand-off package). The 26
+chains of the top hold 20,509 scan flip-flops, those of the partitions
+included (base-3). The
 partition's chains are those of its layout in release 1.3's first hand-off.
 The top's core_clk chains hold its spare flip-flops, whose groups depend on
 where the banks stand. The shift simulation through every chain on the routed
@@ -299,7 +307,7 @@ The constraints give every output a minimum delay of 0 ns, so the receiver is
 assumed to need no hold beyond the clock arrival that the budgets count from.
 The chip must keep the input streams' minimum delay at 0 ns or more as well,
 because the input streams into the partitions are the paths that the balance
-of the partitions moves, and the flat check's worst hold is on an input path.
+of the partitions moves.
 
 ============================= ================ ================ ==================
 level                         setup, slow      hold             run
@@ -307,19 +315,19 @@ level                         setup, slow      hold             run
 ``azeq_chan``                 +0.215 ns        +0.050 ns        sign-off-chan-9
 ``azeq_top``, base            TBD(top_setup)   TBD(top_hold)    TBD(signoff_runs)
 ``azeq_top``, changed         TBD(eco_setup)   TBD(eco_hold)    TBD(signoff_runs)
-both, judged flat, base       +0.147 ns        +0.019 ns        checks-own-base-2
+both, judged flat, base       +0.128 ns        +0.043 ns        checks-own-base-3
 both, judged flat, changed    TBD(eco_flat)    TBD(eco_flat)    TBD(own_checks)
 ============================= ================ ================ ==================
 
 Sign-off times the top against the partition's Liberty view, which is written
 from sign-off's extraction, and the flat check times both levels linked
-together. On base-2 the flat check read the flow's own extraction of each
+together. On base-3 the flat check read the flow's own extraction of each
 level, which is made as sign-off makes it (Long-life setup, Extraction). Its
-worst hold, +0.019 ns, is on an input path at the fast corner. In function
-mode it read
-+0.157 ns of hold at the slow corner and +2.415 ns of setup at the fast one,
-and in shift mode +21.030 ns of setup and +0.230 ns of hold at the slow corner
-and +26.253 ns and +0.045 ns at the fast one (checks-own-base-2).
+worst hold, +0.043 ns, is at the fast corner, at the address pins of
+``u_acc/u_bank1`` from ``u_acc.write_bin_q``. In function mode it read
++0.157 ns of hold at the slow corner and +2.399 ns of setup at the fast one,
+and in shift mode +21.073 ns of setup and +0.223 ns of hold at the slow corner
+and +26.260 ns and +0.062 ns at the fast one (checks-own-base-3).
 
 Output window
 ~~~~~~~~~~~~~
@@ -340,16 +348,16 @@ cost about 1.84 ns of delay cells on every output path at the slow corner, and
 missed flat setup at ``out1_tdata[17]`` by 0.076 ns.
 
 ================================ ============================== ==============================
-output ports, flat, base-2       slow                           fast
+output ports, flat, base-3       slow                           fast
 ================================ ============================== ==============================
-worst setup                      +1.083 ns (``out0_tuser[6]``)  +2.415 ns (``out0_tuser[6]``)
-worst hold                       +0.618 ns (``out3_tdata[19]``) +0.229 ns (``out3_tdata[19]``)
+worst setup                      +1.083 ns (``out0_tuser[6]``)  TBD(out_setup_fast)
+worst hold                       TBD(out_hold_slow)             +0.211 ns (``out3_tdata[19]``)
 ================================ ============================== ==============================
 
-The figures are those of checks-own-base-2, where ``ring_so`` keeps
-+0.176 ns of hold at the fast corner. The changed top's are TBD(eco_flat),
-and sign-off's own port slack against the delivered constraints is
-TBD(top_ports).
+The figures are those of checks-own-base-3, where ``ring_so`` keeps
+TBD(ring_so_hold) of hold at the fast corner. The changed top's are
+TBD(eco_flat), and sign-off's own port slack against the delivered
+constraints is TBD(top_ports).
 
 Long-life setup
 ---------------
@@ -411,7 +419,13 @@ correlation of its figures with sign-off's (Project checks, Correlation with
 sign-off). The top's routed repairs hold clock pins to 0.304 ns and data
 transitions to 0.625 ns in the router's extraction, the 0.38 ns and 0.7 ns
 targets over the ratios of 1.25 and 1.12 by which sign-off read the top's
-transitions slower.
+transitions slower. The top's register clock pins are held lower, to
+0.18 ns at the slow corner in the router's extraction, which is about 138 ps
+at sign-off's typical corner, where its clock check allows 150 ps
+(Rosefinch-AZEQ specification, Timing). The top's routed hold repair
+keeps 0.08 ns of margin, because with 0.05 ns the address hold of
+``u_acc/u_bank1`` read 0.031 ns less at sign-off's fast corner than in the
+router's extraction (+0.019 ns on base-2, sign-off-top-12a).
 
 Constraint files
 ~~~~~~~~~~~~~~~~
@@ -602,16 +616,17 @@ Every GDS is written without the write times that GDSII carries in its header
 and in every cell, so its SHA-256 is a fingerprint of the layout alone. Two
 builds of the same sources in folders of different names gave the same
 synthesized netlists, final DEF, final netlists and GDS of the partition, the
-base top and the changed top, byte for byte, all 12 files (repeat-2, ``make
-repeat-build`` and ``make repeat-check``, Project checks, Repeatability). The
-GDS digests of base-2 are:
+base top and the changed top, byte for byte, all 12 files (repeat-2 on the
+flow of commit e23929b, ``make repeat-build`` and ``make repeat-check``,
+Project checks, Repeatability). A second build of base-3 is TBD(repeat). The
+GDS digests of base-3 are:
 
 ================= ================================================================
 GDS               SHA-256
 ================= ================================================================
 ``azeq_chan``     d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8
-``azeq_top``      240cfcad10e1d791b8a6edb777fb1df90d62f466b12e9b4ab853fbf6f995b7a8
-changed top       d38c31ddc15f9b10b0edd235eac6d41062d0e0524427297a17920ed108d3c93e
+``azeq_top``      59f7c81890ea450fb2b752a0b2a8063ea38ba7d5508a9e61fdff40704b304dea
+changed top       a1824cff56196cd0709644033a19fe55179b86cca6c29a921d42112a08bae377
 ================= ================================================================
 
 A rebuild from a clean clone that reproduces these digests is TBD(clean_clone).
@@ -620,7 +635,8 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Every placement of the partition carries 30 groups of spare cells (390
-cells), and the top's column carries TBD(top_spares). The content of a group,
+cells), and the top's column carries 47 groups (619 cells, 1.59% of its
+standard cells at the spares stage, base-3). The content of a group,
 the pattern and the figures of the base are given in Rosefinch-AZEQ
 specification, Spare cells. A spare is named ``spare_NN_CELL``, with NN the
 group and CELL the kit's name without ``sg13g2_`` (``spare_07_nand2_1``), and
@@ -812,7 +828,7 @@ copy of the level's configuration that differs only in ``extra_rules``. ``make
 drc-extra-base`` runs the base top's GDS before the change is made on it,
 since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
-change is routed. Their counts of markers on base-2 and its change are
+change is routed. Their counts of markers on base-3 and its change are
 TBD(drc_extra_base) and TBD(drc_extra_eco).
 
 Release 1.3 change
@@ -840,7 +856,7 @@ function   gates
 ========== =====
 
 The moved pins are the data input of ``sync_load_q`` and bits 1 to 4 of the
-``sync_count`` pins of every partition. The change is made on base-2 with
+``sync_count`` pins of every partition. The change is made on base-3 with
 ``eco/`` and ``eco/realign.eco`` as they stand, so the patches and the gates
 are those of release 1.3's first hand-off, and a gate takes another spare
 where the base's spares moved. The figures of the changed top are:
@@ -850,10 +866,12 @@ figure                                    changed top
 ========================================= ==============================================
 gates on spares, moved pins               38, 17
 nets routed again by the stage            96 (97 on the first base of release 1.3)
-spares used                               TBD(eco_spares)
-substitutes taken                         TBD(eco_substitutes)
-detailed router violations                TBD(eco_drc)
-changed paths, slack before and after     TBD(eco_paths)
+spares used                               38
+substitutes taken                         9: four NAND2 on ``sg13g2_o21ai_1``, four
+                                          NAND2 on ``sg13g2_a21oi_1``, one inverter
+                                          on ``sg13g2_xnor2_1``
+detailed router violations                0
+changed paths, slack before and after     see below
 cells added, removed, moved, resized      TBD(frozen)
 nets rerouted in sign-off's frozen check  TBD(frozen)
 sign-off verdict                          TBD(signoff_runs)
@@ -864,19 +882,30 @@ the neighbours that the router moved included, so it counts more than the
 stage routed (357 against 97 on release 1.3's first base, sign-off-eco-1).
 The spares that the change used are marked in the top's spare cell list.
 
+``make eco-paths`` times the changed paths on sign-off's extraction before
+and after the change, setup at the slow corner and hold at the fast one
+(eco-3):
+
+================================ ============ ============ ============ ============
+endpoint                         setup before setup after  hold before  hold after
+================================ ============ ============ ============ ============
+``sync_load_q`` data input       +5.191 ns    +0.667 ns    +0.205 ns    +0.363 ns
+end flag flop's data input       new          +5.302 ns    new          +0.356 ns
+``sync_count`` pins, worst       constant     +2.503 ns    constant     +0.485 ns
+================================ ============ ============ ============ ============
+
 Open items and known weaknesses
 -------------------------------
 
-* Judged flat at the fast corner, hold keeps only +0.019 ns on base-2, on an
-  input path (checks-own-base-2). It passes, but it leaves almost no room for
-  an input stream that arrives earlier than the constraints' minimum delay of
-  0 ns.
+* Judged flat at the fast corner, hold keeps +0.043 ns on base-3, at the
+  address pins of ``u_acc/u_bank1`` (checks-own-base-3). It passes, with
+  little room for a later change of the routing near the banks.
 * The top's area moves by several percent with small changes of its
   placement. One changed spare connection moved the detailed placement by a
   few um (run record Spare flop resets and used spares), the clock tree builder
   built another tree, and the repairs after it added about 1,860 cells, so the
   top grew from 577,077 to 602,593 um² and missed its area goal by 9,835 um².
-  Base-2 is 574,713 um² against the goal of 592,758 um² (final DEF), and any
+  Base-3 is 575,011 um² against the goal of 592,758 um² (final DEF), and any
   change of the top's base layers must be judged against the goal again.
 * The flow's final figures, the partition's timing views, the package's
   constraints and the flat check on the flow's SPEF all count on the flow
