@@ -141,13 +141,13 @@ delay cells at the top           1,598           1,286
 
 (trial-top-r0 and trial-top-r0-pad15, the same floorplan and sources but the
 pad; run record Release 1.3 finished, Top trials.) On the base of release 1.3 as built
-(base-2, commit e23929b) the outputs read:
+(base-3, commit f241939) the outputs read (checks-own-base-3):
 
 ========================= ======================== ========================
 output ports, flat        slow corner              fast corner
 ========================= ======================== ========================
-worst setup               +1.083 ns out0_tuser[6]  +2.415 ns out0_tuser[6]
-worst hold                +0.618 ns out3_tdata[19] +0.229 ns out3_tdata[19]
+worst setup               +1.083 ns out0_tuser[6]  TBD(out_setup_fast)
+worst hold                TBD(out_hold_slow)       +0.211 ns out3_tdata[19]
 ========================= ======================== ========================
 
 The remaining pad keeps flat hold near 0.2 ns, so that a metal-only change,
@@ -193,8 +193,11 @@ and corners, so the partition's views, built on that extraction, carry
 sign-off's parasitics into the top. The router's figures set the margins of
 the repairs that run on it:
 
-* the routed hold margin (0.05 ns at the top, 0.02 ns in the partition)
-  covers the router's optimism on hold at the fast corner, TBD(corr_hold);
+* the routed hold margin (0.08 ns at the top, 0.02 ns in the partition)
+  covers the router's optimism on hold at the fast corner, TBD(corr_hold).
+  The top's margin was 0.05 ns until the address hold of ``u_acc/u_bank1``
+  read +0.019 ns at sign-off's fast corner on base-2 (sign-off-top-12a),
+  0.031 ns under the router's figure;
 * the setup margin of 0.15 ns, which the repairs at the clock tree and at
   global routing keep on the placement and routing estimates, is above the
   router's optimism on setup at the slow corner, TBD(corr_setup);
