@@ -7,11 +7,12 @@ Release 1.3
 Release 1.3 delivers the partition of its base and the top after one
 functional change made in metal and vias alone. The base is the frozen RTL of
 commit 646041b, laid out at both levels with spare cells in the base layers by
-the flow of commit e23929b (build base-2). The commits after e23929b change
-documents and run records alone. The partition's layout is byte for byte that
-of release 1.3's first hand-off (final DEF SHA-256 69a53898b51d1584...), and
-the top is laid out again. The change of ``eco/`` is made again on the new
-base's routed top with its patches and gates as they stood.
+the flow of commit f241939 (build base-3). The commits after f241939 change
+documents, run records and hand-off views alone. The partition's layout is
+byte for byte that of release 1.3's first hand-off (final DEF SHA-256
+69a53898b51d1584...), and the top is laid out again. The change of ``eco/``
+is made again on the new base's routed top with its patches and gates as
+they stood.
 
 The recorded sign-off runs of the base partition, the base top and the
 changed top on one commit are TBD(signoff_runs), the ``--release`` runs are
@@ -22,15 +23,16 @@ hand-off manifest, is TBD(release_commit).
 ================= ================================================================ ==========
 GDS               SHA-256, written without write times                             build
 ================= ================================================================ ==========
-``azeq_chan``     d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8 base-2
-``azeq_top``      240cfcad10e1d791b8a6edb777fb1df90d62f466b12e9b4ab853fbf6f995b7a8 base-2
-changed top       d38c31ddc15f9b10b0edd235eac6d41062d0e0524427297a17920ed108d3c93e base-2
+``azeq_chan``     d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8 base-3
+``azeq_top``      59f7c81890ea450fb2b752a0b2a8063ea38ba7d5508a9e61fdff40704b304dea base-3
+changed top       a1824cff56196cd0709644033a19fe55179b86cca6c29a921d42112a08bae377 base-3
 ================= ================================================================ ==========
 
 A second build of the same sources in a folder of another name gave all 12
 compared files equal byte for byte: the synthesized netlist, final DEF,
 final netlist and GDS of the partition, the base top and the changed top
-(repeat-2).
+(repeat-2, on the flow of commit e23929b). A second build of base-3 is
+TBD(repeat).
 
 Changes from release 1.2, each for the reason given:
 
@@ -56,7 +58,7 @@ Changes from release 1.2, each for the reason given:
   ``realign``, all applied by make to a copy.
 * The change is made on the base's routed top by a scripted stage
   (``make eco-route``): 38 gates on spares and 17 moved pins, with 96 nets
-  routed again on base-2. Its own configuration holds the layout to the base
+  routed again on base-3. Its own configuration holds the layout to the base
   with a frozen table (base layers, pins and outline kept), and compares the
   routed top with the base's synthesized top carrying the same gates, and
   with the patched RTL.
@@ -97,12 +99,12 @@ timing views, since the top is placed timing-driven on them.
   and corner.
 * The synchronized core reset at the top gets a designed tree before timing
   repair (commit 2c9ec36), four levels of 382 leaves, 48, 6 and a root at the
-  loads' middle on base-2, its upper nets on Metal4 to TopMetal1 and kept
+  loads' middle on base-3, its upper nets on Metal4 to TopMetal1 and kept
   from the repairs. The repairs had strung about 650 to 700 buffers on the
   net, and the first hand-off's worst sign-off path was a recovery path
   through about 25 of them at +0.003 ns, which moved by tenths of a ns with
-  small changes of the placement. On base-2 the flow reads +3.501 ns of
-  recovery slack at slow and +0.805 ns of removal slack at fast on sign-off's
+  small changes of the placement. On base-3 the flow reads +3.774 ns of
+  recovery slack at slow and +0.651 ns of removal slack at fast on sign-off's
   extraction (specification, Reset distribution).
 * Every bank at the top is placed R0 with a logic band of 60 um of its own
   (commit 414d256), where pairs of banks had faced one shared band. The band
@@ -119,15 +121,15 @@ timing views, since the top is placed timing-driven on them.
   66e1eef). The pad had put about 1.84 ns of delay cells on every output path
   and cost the flat setup miss. Judged flat, output setup rose from +0.300
   to +1.029 ns and output hold fell from +0.418 to +0.192 ns, with 312 fewer
-  delay cells (trial-top-r0, trial-top-r0-pad15). On base-2 every output port
-  keeps +1.083 ns of setup at slow and +0.229 ns of hold at fast
-  (checks-own-base-2). The flat check now lists every output port and fails
+  delay cells (trial-top-r0, trial-top-r0-pad15). On base-3 every output port
+  keeps +1.083 ns of setup at slow and +0.211 ns of hold at fast
+  (checks-own-base-3). The flat check now lists every output port and fails
   under 0.03 ns of setup or hold.
 * The top's early clock leaves are lifted on the routed wires to within
   0.45 ns of its latest register (commit 66e1eef), because on the new
   floorplan the flat skew reached 0.773 ns (trial-top-r0). With the lift it
-  was 0.572 ns (trial-top-r0-lift), and it is 0.487 ns on base-2
-  (checks-own-base-2). The same commit sets the top's routed slew targets
+  was 0.572 ns (trial-top-r0-lift), and it is 0.486 ns on base-3
+  (checks-own-base-3). The same commit sets the top's routed slew targets
   from its correlation (clock 1.25 and data 1.12 times the router's).
 * The spares stage never gives a spare flop a reset synchronizer's raw reset
   (commit 29abd1b). In the first hand-off ``spare_35_sdfrbpq_1`` took the
@@ -144,8 +146,19 @@ timing views, since the top is placed timing-driven on them.
 * ``make drc-extra-base`` runs the base top's GDS through the kit's extra DRC
   rules before the change is made on it (commit e23929b), since a marker in
   the base layers cannot be mended in metal and IHP takes no waiver. Its
-  count of markers on base-2 is TBD(drc_extra_base), and that of ``make
+  count of markers on base-3 is TBD(drc_extra_base), and that of ``make
   eco-drc-extra`` on the changed top TBD(drc_extra_eco).
+* The top's register clock pins are held to 0.18 ns after routing on the
+  router's extraction, about 138 ps at sign-off's typical corner, and the
+  top's routed hold margin is 0.08 ns where it was 0.05 ns (commit f241939).
+  The first build on the flow of e23929b (base-2) failed the top's recorded
+  sign-off (sign-off-top-12a): a leaf of the accumulator's term registers,
+  stretched across two bands, gave 172.2 ps at
+  ``u_acc.term_bin_q[6]`` at the typical corner, over the clock check's
+  150 ps, and the address hold of ``u_acc/u_bank1`` kept only +0.019 ns at
+  the fast corner. Base-3 passes the clock check, with +0.128 ns of setup and
+  +0.043 ns of hold (sign-off-top-quick-3, the slack, clocks, electrical and
+  parasitics checks alone).
 
 Figures
 ~~~~~~~
@@ -159,17 +172,17 @@ target                                          required                     rel
 sign-off, every configuration                   SIGNOFF PASS                 PASS, also with             PASS, also with ``--release``      TBD(signoff_runs)
                                                                              ``--release``
 own checks on the base and the changed top      pass                         pass (checks-5)             flat setup failed (checks-6,       flat timing passed on the base
-                                                                                                         checks-eco-1)                      (checks-own-base-2), the rest
+                                                                                                         checks-eco-1)                      (checks-own-base-3), the rest
                                                                                                                                             TBD(own_checks)
 standard-cell area, partition / top (um²)       ≤ 544,422 / ≤ 592,758        536,948 / 580,534           543,122 / 577,077                  543,122 / TBD(top_area),
-                                                                                                                                            574,713 in base-2's DEF
+                                                                                                                                            575,011 in base-3's DEF
 setup at slow, partition / top (ns)             ≥ 0                          +0.185 / +0.161             +0.215 / +0.003                    +0.215 / TBD(top_setup)
 hold, partition / top (ns)                      ≥ 0                          +0.039 / +0.062             +0.050 / +0.067                    +0.050 / TBD(top_hold)
 changed top, setup / hold (ns)                  ≥ 0                          none                        +0.003 / +0.067                    TBD(eco_setup) / TBD(eco_hold)
-flat setup / hold (ns)                          ≥ 0                          +0.009 / +0.040             -0.076 / +0.061                    +0.147 / +0.019
-flat outputs, setup slow / hold fast (ns)       ≥ 0.03                       not listed                  -0.076 / not listed                +1.083 / +0.229
-flat insertion delay / skew, slow (ns)          ≤ 5.1 / ≤ 0.7, 0.6 aimed at  2.905 / 0.415               2.870 / 0.558                      2.781 / 0.487
-reset recovery slack at the top (ns)            ≥ 0, 0.1 aimed at            not listed                  +0.003                             +3.501 in the flow, sign-off
+flat setup / hold (ns)                          ≥ 0                          +0.009 / +0.040             -0.076 / +0.061                    +0.128 / +0.043
+flat outputs, setup slow / hold fast (ns)       ≥ 0.03                       not listed                  -0.076 / not listed                +1.083 / +0.211
+flat insertion delay / skew, slow (ns)          ≤ 5.1 / ≤ 0.7, 0.6 aimed at  2.905 / 0.415               2.870 / 0.558                      2.781 / 0.486
+reset recovery slack at the top (ns)            ≥ 0, 0.1 aimed at            not listed                  +0.003                             +3.774 in the flow, sign-off
                                                                                                                                             TBD(reset_signoff)
 data transition (ns)                            ≤ 0.8, 0.7 margin            0.659 / 0.694               within 0.8                         TBD(data_transition)
 clock network pin, slow (ns)                    ≤ 0.4, 0.02 in hand          0.335                       0.356                              0.274
@@ -177,14 +190,16 @@ register clock pins, typical (ps)               ≤ 150                        9
 trunks, lowest share on Metal4 and above        ≥ 90%                        96.0% / 97.1%               98.1% / 96.9%                      98.1% / TBD(top_trunks)
 static IR drop, partition / top                 ≤ 2.0% / ≤ 1.0%              0.10% / 0.39%               0.10% / 0.37%                      0.10% / TBD(top_ir)
 workload power, typical (mW)                    none                         75.4 / 351.0                75.8 / 352.0                       75.8 / TBD(top_power)
-spare cells, partition / top                    about 1%, within 150 um      none                        1.05% / 1.45%                      1.05% / TBD(top_spares)
+spare cells, partition / top                    about 1%, within 150 um      none                        1.05% / 1.45%                      1.05% / 1.59%, farthest register
+                                                                                                                                            144.9 / 148.7 um
 frozen figures of the change                    0 cells added, removed,      none                        0, 0, 0, 0; 357 nets rerouted      TBD(frozen); 96 nets routed again
                                                 moved or resized                                                                            by the stage
 DRC and LVS                                     clean                        clean                       clean                              TBD(signoff_runs)
 extra DRC rules, base top / changed top         no marker                    not run                     not run / not run to its end       TBD(drc_extra_base) /
                                                                                                                                             TBD(drc_extra_eco)
-second build in another folder                  equal byte for byte          GDS by geometry only        top layout differed                equal, 12 of 12 files (repeat-2)
-                                                                             (signoff-clean-4)           (trial-top-repeat)
+second build in another folder                  equal byte for byte          GDS by geometry only        top layout differed                equal, 12 of 12 files, on the flow
+                                                                             (signoff-clean-4)           (trial-top-repeat)                 of e23929b (repeat-2); base-3
+                                                                                                                                            TBD(repeat)
 latency, line, fit (cycles)                     279 spread 0, 256, ≤ 12,288  279 / 256 / 10,975          the same                           the same RTL, TBD(signoff_runs)
 mutants, partition / top                        ≥ 26/30, ≥ 14/20             27/30 20/20, 29/30 20/20    the same                           the same RTL, TBD(signoff_runs)
 outline                                         pinned to release 1.2's      2,655.84 x 498,             the same                           the same
@@ -192,7 +207,8 @@ outline                                         pinned to release 1.2's      2,6
 =============================================== ============================ =========================== ================================== ==================================
 
 The figures of release 1.3 come from sign-off-chan-9, the flat check
-checks-own-base-2, the flow's reset tree reports of base-2 and repeat-2. Those
+checks-own-base-3, the flow's reset tree and spares reports of base-3 and
+repeat-2. Those
 of the first hand-off come from sign-off-chan-9, sign-off-top-11,
 sign-off-eco-1, checks-6 and checks-eco-1, and those of release 1.2 from
 sign-off-chan-8, sign-off-top-10 and checks-5. The required figures are the
@@ -202,12 +218,12 @@ specification's limits and the project's own goals for the release (the
 
 Open items and weaknesses of release 1.3:
 
-* Judged flat at the fast corner, hold keeps only +0.019 ns on base-2, on an
-  input path (checks-own-base-2).
+* Judged flat at the fast corner, hold keeps +0.043 ns on base-3, at the
+  address pins of ``u_acc/u_bank1`` (checks-own-base-3).
 * The top's area moves by several percent with small changes of its
   placement: one changed spare connection made the repairs add about 1,860
   cells and the top grew from 577,077 to 602,593 um², 9,835 um² over its goal
-  (run record Spare flop resets and used spares). Base-2 counts 574,713 um²
+  (run record Spare flop resets and used spares). Base-3 counts 575,011 um²
   in its final DEF.
 * The flow's figures, the partition's timing views, the package's
   constraints and the flat check on the flow's SPEF count on the flow
