@@ -15,36 +15,37 @@ two-port 256x32 SRAMs.
 ## Status
 
 Release 1.3 is commit TBD(release_commit). Its layouts are those of the flow of
-commit e23929b, and later commits change documents, records and hand-off views
-alone. The base layers are the frozen RTL of commit 646041b built at both
-levels with spare cells in every level's standard-cell area (about 1%,
-`flow/spares.tcl`). On that base the burst realignment of the specification's
+commit f241939 (build base-3), and later commits change documents, records and
+hand-off views alone. The base layers are the frozen RTL of commit 646041b
+built at both levels with spare cells in every level's standard-cell area
+(about 1%, `flow/spares.tcl`). On that base the burst realignment of the specification's
 Line count reload is made at the top as a change of metal and vias alone
 (`eco/`, `make eco-route`): 38 spare gates rewired and 17 pins moved, with no
 cell added, removed, moved or resized. The partition is the base's.
 
 GDS SHA-256, written without time stamps so that equal layouts give equal
-digests (run record Release 1.3 finished, Repeatability):
+digests (run record Release 1.3 finished, Base-3):
 
 | layout | SHA-256 |
 |---|---|
 | `azeq_chan` | d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8 |
-| `azeq_top`, base | 240cfcad10e1d791b8a6edb777fb1df90d62f466b12e9b4ab853fbf6f995b7a8 |
-| `azeq_top`, changed | d38c31ddc15f9b10b0edd235eac6d41062d0e0524427297a17920ed108d3c93e |
+| `azeq_top`, base | 59f7c81890ea450fb2b752a0b2a8063ea38ba7d5508a9e61fdff40704b304dea |
+| `azeq_top`, changed | a1824cff56196cd0709644033a19fe55179b86cca6c29a921d42112a08bae377 |
 
 The sign-off command gives **SIGNOFF PASS** for all three configurations: the
 base partition (`signoff/azeq_chan.toml`), the base top
 (`signoff/azeq_top.toml`) and the changed top with its frozen table against
-the base (`signoff/azeq_top_eco.toml`), on whole recorded runs of commit
-a05b5f9 (TBD(signoff_runs)). `make signoff` from a clean clone of the release
+the base (`signoff/azeq_top_eco.toml`), on whole recorded runs of one commit
+(TBD(signoff_runs)). `make signoff` from a clean clone of the release
 commit with an empty build folder, run with `--release`, passed all three and
 the project's own checks and gave the digests above (TBD(clean_clone)). The
 project's own checks pass on the base and on the changed top: flat timing
 with its output window, scan shift, the reset check and the partition
 channels. Both tops' GDS pass DRC with the kit's extra rules as well
 (TBD(drc_extra)). Two builds of the same sources in folders of other names
-are equal byte for byte (`make repeat-check`, run repeat-2). The runs are in
-the run records Release 1.3 finished and Sign-off runs.
+were equal byte for byte on the flow of commit e23929b (`make repeat-check`,
+run repeat-2), and on base-3 TBD(repeat). The runs are in the run records
+Release 1.3 finished and Sign-off runs.
 
 Release 1.3 was first handed off at commit dc3d1c0, where flat setup missed
 by 0.076 ns at `out1_tdata[17]`, no clean clone had been rebuilt, a second
@@ -64,6 +65,11 @@ the extra rules. Since then (release notes, Release 1.3 finished):
   of hold, and the flat skew is within 0.6 ns.
 * Spare flops never take a reset synchronizer's raw reset, and a spare is
   known as used by its connections, so a later change keeps off it.
+* The top's register clock pins are held to 0.18 ns after routing, and its
+  routed hold margin is 0.08 ns. The first build of these sources (base-2,
+  flow of commit e23929b) failed the top's clock check at the typical corner
+  with 172.2 ps at one register clock pin, over the 150 ps limit, and kept
+  only +0.019 ns of hold at a bank's address pins (sign-off-top-12a).
 
 What changed from release 1.2, and why (see
 [doc/release-notes.rst](doc/release-notes.rst)):
@@ -104,7 +110,7 @@ and in `runs/`, and a metal-only change where the spares allow it.
 
 ## Targets
 
-Release 1.3's figures come from its recorded sign-off runs on commit a05b5f9
+Release 1.3's figures come from its recorded sign-off runs on one commit
 (TBD(signoff_runs)) and from the project's own checks on sign-off's
 extraction (TBD(own_checks)). The first hand-off of 1.3 (dc3d1c0) is in the
 release notes; release 1.2's figures are from its runs (sign-off-chan-8,
@@ -115,7 +121,7 @@ own goal differ, both are given.
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS at both levels, also with `--release` | PASS for all three, recorded; clean clone with `--release` TBD(clean_clone) |
 | standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 536,948, 580,534 | TBD(area) |
-| spare cells | about 1% of the standard cells, within the goals | none | 1.05% partition (390 cells); top TBD(top_spares) |
+| spare cells | about 1% of the standard cells, within the goals | none | 1.05% partition (390 cells), 1.59% top (619 cells) |
 | frozen figures of the change | metal and vias alone | n/a | TBD(frozen) |
 | setup, slow, both modes | ≥ 0 | +0.185, +0.161, flat +0.009 | TBD(setup) |
 | hold | ≥ 0 | +0.039, +0.062, flat +0.040 | TBD(hold) |
@@ -131,7 +137,7 @@ own goal differ, both are given.
 | IR drop | ≤ 3% | 0.10%, 0.39% | TBD(ir) |
 | DRC, LVS | clean | clean | clean for all three; extra rules on both tops' GDS TBD(drc_extra) |
 | scan shift, reset check, partition channels | pass | pass | TBD(own_other) |
-| repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte (repeat-2) |
+| repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte on the flow of e23929b (repeat-2); base-3 TBD(repeat) |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | TBD(mutants) |
 | new case `realign` | fails on the base, passes on the change | n/a | TBD(realign) |
 
