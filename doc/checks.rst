@@ -180,31 +180,50 @@ each beside sign-off's slack (``CORR_SIGNOFF_LEVEL`` names the sign-off run;
 report ``build/checks/correlation/LEVEL.txt``). It also gives the ratio of
 sign-off's transition to the router's at the 20 worst clock pins and data
 pins at the slow corner. On the recorded runs of this release
-(TBD(corr_runs)):
+(sign-off-chan-10 and sign-off-top-12 on the release commit, run
+correlation-1), the flow's or the router's slack minus sign-off's, over the
+20 endpoints of each row (a positive gap is optimism):
 
-======================= ======================= =======================
-gap to sign-off (ns)    flow's final extraction router's extraction
-======================= ======================= =======================
-TBD(corr_table)
-======================= ======================= =======================
+======================= ================= ======================= =======================
+gap to sign-off (ns)    corner, side      flow's final extraction router's extraction
+======================= ================= ======================= =======================
+``azeq_chan``           slow, setup       -0.001 to 0             +0.018 to +0.104
+``azeq_chan``           slow, hold        0 to 0                  -0.081 to -0.001
+``azeq_chan``           fast, setup       0 to 0                  -0.048 to -0.032
+``azeq_chan``           fast, hold        0 to 0                  -0.014 to +0.022
+``azeq_top``            slow, setup       -0.001 to 0             -0.015 to +0.099
+``azeq_top``            slow, hold        -0.001 to +0.001        -0.025 to +0.030
+``azeq_top``            fast, setup       -0.099 to -0.098        -0.133 to -0.117
+``azeq_top``            fast, hold        0 to 0                  -0.008 to +0.046
+======================= ================= ======================= =======================
 
-The flow's figures equal sign-off's within TBD(corr_flow) ns at both levels
-and corners, so the partition's views, built on that extraction, carry
+The flow's figures equal sign-off's within 0.001 ns at both levels and
+corners but one: the top's setup at the fast corner reads about 0.1 ns lower
+in the flow, at endpoints with over 2.4 ns of slack, where the port budgets'
+reference pin that the helper picks in the flow's session differs from
+sign-off's. That gap is on the safe side and far from any limit, so the partition's views, built on that extraction, carry
 sign-off's parasitics into the top. The router's figures set the margins of
 the repairs that run on it:
 
 * the routed hold margin (0.08 ns at the top, 0.02 ns in the partition)
-  covers the router's optimism on hold at the fast corner, TBD(corr_hold).
+  covers the router's optimism on hold at the fast corner, up to +0.046 ns at
+the top and +0.022 ns in the partition. The partition's 0.02 ns is 0.002 ns
+short of its largest gap; its layout is release 1.3's, kept unchanged, and
+sign-off reads its hold at +0.050 ns.
   The top's margin was 0.05 ns until the address hold of ``u_acc/u_bank1``
   read +0.019 ns at sign-off's fast corner on base-2 (sign-off-top-12a),
   0.031 ns under the router's figure;
 * the setup margin of 0.15 ns, which the repairs at the clock tree and at
   global routing keep on the placement and routing estimates, is above the
-  router's optimism on setup at the slow corner, TBD(corr_setup);
+  router's optimism on setup at the slow corner, up to +0.104 ns in the
+partition and +0.099 ns at the top;
 * the routed transition targets divide the limits by the worst ratio seen:
   the kit's 1.21 (clock) and 1.105 (data) stand for the partition, where the
-  ratios were TBD(corr_chan_ratio), and the top takes 1.25 and 1.12 from its
-  own, TBD(corr_top_ratio).
+  ratios were up to 1.117 and 1.104, and the top takes 1.25 and 1.12 from its
+  own on the trial before the release (1.249 and 1.117, trial-top-r0-lift).
+  On the release's top the ratios read up to 1.187 and 1.122: the data
+  ratio is 0.002 over the setting, and the worst data pin reads 0.626 ns at
+  sign-off against the 0.7 ns margin.
 
 No new margin was stacked on the extraction: the repairs that time on
 sign-off's extraction itself (none do yet) would need none.
