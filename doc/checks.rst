@@ -201,22 +201,22 @@ The flow's figures equal sign-off's within 0.001 ns at both levels and
 corners but one: the top's setup at the fast corner reads about 0.1 ns lower
 in the flow, at endpoints with over 2.4 ns of slack, where the port budgets'
 reference pin that the helper picks in the flow's session differs from
-sign-off's. That gap is on the safe side and far from any limit, so the partition's views, built on that extraction, carry
-sign-off's parasitics into the top. The router's figures set the margins of
+sign-off's. That gap is on the safe side and far from any limit. The partition's views,
+built on that extraction, carry sign-off's parasitics into the top. The router's figures set the margins of
 the repairs that run on it:
 
 * the routed hold margin (0.08 ns at the top, 0.02 ns in the partition)
   covers the router's optimism on hold at the fast corner, up to +0.046 ns at
-the top and +0.022 ns in the partition. The partition's 0.02 ns is 0.002 ns
-short of its largest gap; its layout is release 1.3's, kept unchanged, and
-sign-off reads its hold at +0.050 ns.
+  the top and +0.022 ns in the partition. The partition's 0.02 ns is 0.002 ns
+  short of its largest gap; its layout is release 1.3's, kept unchanged, and
+  sign-off reads its hold at +0.050 ns.
   The top's margin was 0.05 ns until the address hold of ``u_acc/u_bank1``
   read +0.019 ns at sign-off's fast corner on base-2 (sign-off-top-12a),
   0.031 ns under the router's figure;
 * the setup margin of 0.15 ns, which the repairs at the clock tree and at
   global routing keep on the placement and routing estimates, is above the
   router's optimism on setup at the slow corner, up to +0.104 ns in the
-partition and +0.099 ns at the top;
+  partition and +0.099 ns at the top;
 * the routed transition targets divide the limits by the worst ratio seen:
   the kit's 1.21 (clock) and 1.105 (data) stand for the partition, where the
   ratios were up to 1.117 and 1.104, and the top takes 1.25 and 1.12 from its
