@@ -146,8 +146,8 @@ pad; run record Release 1.3 finished, Top trials.) On the base of release 1.3 as
 ========================= ======================== ========================
 output ports, flat        slow corner              fast corner
 ========================= ======================== ========================
-worst setup               +1.083 ns out0_tuser[6]  TBD(out_setup_fast)
-worst hold                TBD(out_hold_slow)       +0.211 ns out3_tdata[19]
+worst setup               +1.083 ns out0_tuser[6]  +2.399 ns out0_tuser[6]
+worst hold                +0.612 ns out3_tdata[19]       +0.211 ns out3_tdata[19]
 ========================= ======================== ========================
 
 The remaining pad keeps flat hold near 0.2 ns, so that a metal-only change,

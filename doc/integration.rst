@@ -25,7 +25,7 @@ check at the top and is not delivered.
 
 Every figure names the run or build that gave it. The partition's sign-off
 figures come from sign-off-chan-9, which judged the same layout. The recorded
-sign-off runs of this finish are TBD(signoff_runs), and a figure that they
+sign-off runs of this finish are sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51, and a figure that they
 have yet to give is marked TBD with a name.
 
 Outline and pins
@@ -47,7 +47,7 @@ utilization with spares         56.39%                  55.11%
 Die and core are pinned at release 1.2's outline. The partition's cells are
 counted in base-3, and its area is sign-off's (sign-off-chan-9). The top's
 cells and area are counted from the final DEF of base-3 without fill and
-decap cells, and sign-off's figure is TBD(top_area). Utilization with spares
+decap cells, and sign-off's figure is 575,011 um² (sign-off-top-12). Utilization with spares
 is that of each level's spares stage at global placement.
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
@@ -92,7 +92,7 @@ TopMetal2           not used                            supply straps, which are
 =================== =================================== ===================================
 
 Sign-off's routing check holds the signal wires to these layers. It passed
-in the partition (sign-off-chan-9), and at the top it is TBD(signoff_runs).
+in the partition (sign-off-chan-9), and at the top it is sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51.
 The reset tree's nets above its leaves run on Metal4 to TopMetal1, as the
 clock trunks do (Resets and test modes, Reset distribution). The abstract
 view obstructs every layer from Metal1 to TopMetal2 over the whole outline,
@@ -145,22 +145,22 @@ worst clock network pin transition              0.274 ns
 Arrivals count from the clock pin with the late derate. At the fast corner
 the insertion delay is 1.307 ns, the skew 0.272 ns and the worst clock
 network pin 0.198 ns (checks-own-base-3). The arrivals by level at the fast
-corner are TBD(flat_fast).
+corner are top 1.035-1.307 ns, u_chan0 and u_chan1 1.084-1.182 ns, u_chan2 1.048-1.146 ns, u_chan3 1.049-1.147 ns (checks-7).
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
 The flat check uses sign-off's extraction at both corners. The port budgets
 below count from the mean arrival at the level's registers, which sign-off
-reads at TBD(top_mean_arrival) at the top. At the typical corner the clock
+reads at 2.263 ns at the slow corner (sign-off-top-12) at the top. At the typical corner the clock
 slew at register clock pins is at most 92 ps in the partition
-(sign-off-chan-9) and TBD(top_clock_typ) at the top, against sign-off's limit
+(sign-off-chan-9) and 112 ps at the top, against sign-off's limit
 of 150 ps. Every pin of the clock network, buffers and gates included, is
 held to the 0.4 ns clock limit by the flat check.
 
 Every clock net except the leaf nets is a trunk and is routed at double width
 and double spacing (0.40 um and 0.42 um on Metal4), with at least 90% of its
 length on Metal4 and above. The partition has 119 trunks, the lowest at 98.1%,
-and the top has TBD(top_trunks). Each level's trunk report is in the hand-off
+and the top has 356 trunks, the reset tree's upper nets among them, the lowest at 97.2% on Metal4 and above. Each level's trunk report is in the hand-off
 package.
 
 Ring clock and crossings
@@ -168,7 +168,7 @@ Ring clock and crossings
 
 ring_clk clocks the register ring, its reset synchronizer and the ring side
 of the crossings, 917 registers on scan chain 25 (scan description of the
-top). Its mean arrival at those registers is TBD(ring_arrival) from sign-off.
+top). Its mean arrival at those registers is 0.980 ns at the slow corner (sign-off-top-12) from sign-off.
 The ring's registers stay at the column's south end,
 beside the ring's pins and clock gates.
 
@@ -178,7 +178,7 @@ handshakes with held data, each toggle through a two-stage synchronizer
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
 crossing check finds every crossing at the top under a listed scheme
-(TBD(crossings) crossings). That check covers structure only, so the handshakes rest
+(461 crossings). That check covers structure only, so the handshakes rest
 on the testbench. The protocol is given in Rosefinch-AZEQ interface,
 Crossings.
 
@@ -251,7 +251,7 @@ removal slack                                  +1.846 ns          +0.651 ns
 The worst recovery path at the slow corner ends at
 ``u_fit.u_moments.power_sum[6]``, and the worst removal path at the fast
 corner at ``u_acc.capture_q[14]``.
-Sign-off's own recovery and removal figures are TBD(reset_signoff).
+Sign-off's own recovery and removal figures are recovery +3.777 ns at the slow corner and +5.622 ns at the fast one, removal +1.844 ns and +0.651 ns, on the paths from ``u_core_reset_sync`` through the tree (sign-off-top-12).
 
 Scan shift
 ~~~~~~~~~~
@@ -276,7 +276,7 @@ included (base-3). The
 partition's chains are those of its layout in release 1.3's first hand-off.
 The top's core_clk chains hold its spare flip-flops, whose groups depend on
 where the banks stand. The shift simulation through every chain on the routed
-netlists of the base and of the changed top is TBD(own_checks).
+netlists of the base and of the changed top is checks-7 on the base and checks-eco-2 on the changed top, all passed.
 
 Timing at the boundary
 ----------------------
@@ -313,10 +313,10 @@ of the partitions moves.
 level                         setup, slow      hold             run
 ============================= ================ ================ ==================
 ``azeq_chan``                 +0.215 ns        +0.050 ns        sign-off-chan-9
-``azeq_top``, base            TBD(top_setup)   TBD(top_hold)    TBD(signoff_runs)
-``azeq_top``, changed         TBD(eco_setup)   TBD(eco_hold)    TBD(signoff_runs)
+``azeq_top``, base            +0.128 ns        +0.043 ns        sign-off-top-12  
+``azeq_top``, changed         +0.128 ns        +0.043 ns        sign-off-eco-2   
 both, judged flat, base       +0.128 ns        +0.043 ns        checks-own-base-3
-both, judged flat, changed    TBD(eco_flat)    TBD(eco_flat)    TBD(own_checks)
+both, judged flat, changed    +0.128 ns        +0.043 ns        checks-eco-2     
 ============================= ================ ================ ==================
 
 Sign-off times the top against the partition's Liberty view, which is written
@@ -350,14 +350,14 @@ missed flat setup at ``out1_tdata[17]`` by 0.076 ns.
 ================================ ============================== ==============================
 output ports, flat, base-3       slow                           fast
 ================================ ============================== ==============================
-worst setup                      +1.083 ns (``out0_tuser[6]``)  TBD(out_setup_fast)
-worst hold                       TBD(out_hold_slow)             +0.211 ns (``out3_tdata[19]``)
+worst setup                      +1.083 ns (``out0_tuser[6]``)  +2.399 ns out0_tuser[6]
+worst hold                       +0.612 ns out3_tdata[19]             +0.211 ns (``out3_tdata[19]``)
 ================================ ============================== ==============================
 
 The figures are those of checks-own-base-3, where ``ring_so`` keeps
-TBD(ring_so_hold) of hold at the fast corner. The changed top's are
-TBD(eco_flat), and sign-off's own port slack against the delivered
-constraints is TBD(top_ports).
++0.176 ns of hold at the fast corner. The changed top's are
++1.082 ns of setup and +0.226 ns of hold (checks-eco-2), and sign-off's own port slack against the delivered
+constraints is in agreement at every port, in every mode and corner (standalone constraints report).
 
 Long-life setup
 ---------------
@@ -459,7 +459,7 @@ must be written again after any layout change. Its check times every port of
 both levels in both modes at all three corners, once with the repository's
 constraints and once with the package's file of that corner, and fails unless
 every setup and hold slack agrees to the printed digit (1 fs). On the layouts
-of this release its result is TBD(standalone_sdc). The report is
+of this release its result is agreement at every port, in every mode and corner, at both levels. The report is
 ``build/LEVEL/reports/standalone_sdc.rpt``, and Project checks, Standalone
 constraints, describes the check and its faulty inputs.
 
@@ -499,8 +499,8 @@ partition and 1.0% at the top, since their drops add.
 level           worst rail         limit    run
 =============== ================== ======== ===================
 ``azeq_chan``   0.10%              2.0%     sign-off-chan-9
-``azeq_top``    TBD(top_ir)        1.0%     TBD(signoff_runs)
-both, added     TBD(top_ir)        3.0%
+``azeq_top``    0.23%              1.0%     sign-off-top-12    
+both, added     0.33%              3.0%
 =============== ================== ======== ===================
 
 Each figure is static, with ideal supplies at the level's supply pins, so
@@ -510,12 +510,12 @@ the drop of the chip grid above the TopMetal2 straps is not included.
 workload power                           typical          slow         fast
 ======================================== ================ ============ ============
 ``azeq_chan``, one partition             75.8 mW          not measured not measured
-``azeq_top`` with its four partitions    TBD(top_power)   not measured not measured
+``azeq_top`` with its four partitions    352.0 mW         not measured not measured
 ======================================== ================ ============ ============
 
 The figures come from sign-off's power check on each level's workload case at
 140 MHz, the partition's own testbench for the partition (sign-off-chan-9)
-and the top's with ring_clk at 20 MHz for the top (TBD(signoff_runs)). The top
+and the top's with ring_clk at 20 MHz for the top (sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51). The top
 counts each partition with the figure of the partition's run. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 Leakage at the slow corner (125 C) has not been measured.
@@ -829,7 +829,7 @@ drc-extra-base`` runs the base top's GDS before the change is made on it,
 since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
 change is routed. Their counts of markers on base-3 and its change are
-TBD(drc_extra_base) and TBD(drc_extra_eco).
+0 markers (drc-extra-base-1, 862 rules) and TBD(drc_extra_eco).
 
 Release 1.3 change
 ~~~~~~~~~~~~~~~~~~
@@ -872,9 +872,9 @@ substitutes taken                         9: four NAND2 on ``sg13g2_o21ai_1``, f
                                           on ``sg13g2_xnor2_1``
 detailed router violations                0
 changed paths, slack before and after     see below
-cells added, removed, moved, resized      TBD(frozen)
-nets rerouted in sign-off's frozen check  TBD(frozen)
-sign-off verdict                          TBD(signoff_runs)
+cells added, removed, moved, resized      0, 0, 0, 0 (sign-off-eco-2)
+nets rerouted in sign-off's frozen check  179 (sign-off-eco-2)
+sign-off verdict                          SIGNOFF PASS (sign-off-eco-2)
 ========================================= ==============================================
 
 Sign-off's frozen check counts the nets whose wires differ from the base's,
@@ -922,7 +922,7 @@ Open items and known weaknesses
   the constraints and have not been timed. Equivalence is proved only with
   ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and
   the compare points that the proof leaves undecided rest on random
-  simulation rather than a proof (TBD(equiv_points)).
+  simulation rather than a proof (206 of the base top's 3,913 registers and 204 of the changed top's 3,914).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
 * Density was checked at neither level. Sign-off's routing check holds the

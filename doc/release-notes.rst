@@ -15,7 +15,7 @@ is made again on the new base's routed top with its patches and gates as
 they stood.
 
 The recorded sign-off runs of the base partition, the base top and the
-changed top on one commit are TBD(signoff_runs), the ``--release`` runs are
+changed top on one commit are sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51, the ``--release`` runs are
 TBD(release_runs), and the rebuild from a clean clone that must reproduce the
 GDS digests below is TBD(clean_clone). The release commit, which adds the
 hand-off manifest, is TBD(release_commit).
@@ -146,7 +146,7 @@ timing views, since the top is placed timing-driven on them.
 * ``make drc-extra-base`` runs the base top's GDS through the kit's extra DRC
   rules before the change is made on it (commit e23929b), since a marker in
   the base layers cannot be mended in metal and IHP takes no waiver. Its
-  count of markers on base-3 is TBD(drc_extra_base), and that of ``make
+  count of markers on base-3 is 0 markers (drc-extra-base-1, 862 rules), and that of ``make
   eco-drc-extra`` on the changed top TBD(drc_extra_eco).
 * The top's register clock pins are held to 0.18 ns after routing on the
   router's extraction, about 138 ps at sign-off's typical corner, and the
@@ -169,39 +169,39 @@ are those of sign-off-chan-9, on the same layout.
 =============================================== ============================ =========================== ================================== ==================================
 target                                          required                     release 1.2                 release 1.3, first hand-off        release 1.3
 =============================================== ============================ =========================== ================================== ==================================
-sign-off, every configuration                   SIGNOFF PASS                 PASS, also with             PASS, also with ``--release``      TBD(signoff_runs)
-                                                                             ``--release``
+sign-off, every configuration                   SIGNOFF PASS                 PASS, also with             PASS, also with ``--release``      PASS, recorded on cfd0c51; clean
+                                                                             ``--release``                                                  clone with ``--release``: TBD(clean_clone)
 own checks on the base and the changed top      pass                         pass (checks-5)             flat setup failed (checks-6,       flat timing passed on the base
-                                                                                                         checks-eco-1)                      (checks-own-base-3), the rest
-                                                                                                                                            TBD(own_checks)
-standard-cell area, partition / top (um²)       ≤ 544,422 / ≤ 592,758        536,948 / 580,534           543,122 / 577,077                  543,122 / TBD(top_area),
+                                                                                                         checks-eco-1)                      (checks-own-base-3); all pass
+                                                                                                                                            (checks-7, checks-eco-2)
+standard-cell area, partition / top (um²)       ≤ 544,422 / ≤ 592,758        536,948 / 580,534           543,122 / 577,077                  543,122 / 575,011 um² (sign-off-top-12),
                                                                                                                                             575,011 in base-3's DEF
-setup at slow, partition / top (ns)             ≥ 0                          +0.185 / +0.161             +0.215 / +0.003                    +0.215 / TBD(top_setup)
-hold, partition / top (ns)                      ≥ 0                          +0.039 / +0.062             +0.050 / +0.067                    +0.050 / TBD(top_hold)
-changed top, setup / hold (ns)                  ≥ 0                          none                        +0.003 / +0.067                    TBD(eco_setup) / TBD(eco_hold)
+setup at slow, partition / top (ns)             ≥ 0                          +0.185 / +0.161             +0.215 / +0.003                    +0.215 / +0.128
+hold, partition / top (ns)                      ≥ 0                          +0.039 / +0.062             +0.050 / +0.067                    +0.050 / +0.043
+changed top, setup / hold (ns)                  ≥ 0                          none                        +0.003 / +0.067                    +0.128 / +0.043
 flat setup / hold (ns)                          ≥ 0                          +0.009 / +0.040             -0.076 / +0.061                    +0.128 / +0.043
 flat outputs, setup slow / hold fast (ns)       ≥ 0.03                       not listed                  -0.076 / not listed                +1.083 / +0.211
 flat insertion delay / skew, slow (ns)          ≤ 5.1 / ≤ 0.7, 0.6 aimed at  2.905 / 0.415               2.870 / 0.558                      2.781 / 0.486
-reset recovery slack at the top (ns)            ≥ 0, 0.1 aimed at            not listed                  +0.003                             +3.774 in the flow, sign-off
-                                                                                                                                            TBD(reset_signoff)
-data transition (ns)                            ≤ 0.8, 0.7 margin            0.659 / 0.694               within 0.8                         TBD(data_transition)
+reset recovery slack at the top (ns)            ≥ 0, 0.1 aimed at            not listed                  +0.003                             +3.774 in the flow, +3.777 at
+                                                                                                                                            sign-off (sign-off-top-12)
+data transition (ns)                            ≤ 0.8, 0.7 margin            0.659 / 0.694               within 0.8                         0.620 ns partition, 0.632 ns both tops
 clock network pin, slow (ns)                    ≤ 0.4, 0.02 in hand          0.335                       0.356                              0.274
-register clock pins, typical (ps)               ≤ 150                        98 / 119                    92 / 114                           92 / TBD(top_clock_typ)
-trunks, lowest share on Metal4 and above        ≥ 90%                        96.0% / 97.1%               98.1% / 96.9%                      98.1% / TBD(top_trunks)
-static IR drop, partition / top                 ≤ 2.0% / ≤ 1.0%              0.10% / 0.39%               0.10% / 0.37%                      0.10% / TBD(top_ir)
-workload power, typical (mW)                    none                         75.4 / 351.0                75.8 / 352.0                       75.8 / TBD(top_power)
+register clock pins, typical (ps)               ≤ 150                        98 / 119                    92 / 114                           92 / 112 ps
+trunks, lowest share on Metal4 and above        ≥ 90%                        96.0% / 97.1%               98.1% / 96.9%                      98.1% / 97.2% (356 trunks)
+static IR drop, partition / top                 ≤ 2.0% / ≤ 1.0%              0.10% / 0.39%               0.10% / 0.37%                      0.10% / 0.23%
+workload power, typical (mW)                    none                         75.4 / 351.0                75.8 / 352.0                       75.8 / 352.0
 spare cells, partition / top                    about 1%, within 150 um      none                        1.05% / 1.45%                      1.05% / 1.59%, farthest register
                                                                                                                                             144.9 / 148.7 um
-frozen figures of the change                    0 cells added, removed,      none                        0, 0, 0, 0; 357 nets rerouted      TBD(frozen); 96 nets routed again
+frozen figures of the change                    0 cells added, removed,      none                        0, 0, 0, 0; 357 nets rerouted      0, 0, 0, 0; 179 nets rerouted
                                                 moved or resized                                                                            by the stage
-DRC and LVS                                     clean                        clean                       clean                              TBD(signoff_runs)
-extra DRC rules, base top / changed top         no marker                    not run                     not run / not run to its end       TBD(drc_extra_base) /
+DRC and LVS                                     clean                        clean                       clean                              clean for all three
+extra DRC rules, base top / changed top         no marker                    not run                     not run / not run to its end       0 markers (drc-extra-base-1, 862 rules) /
                                                                                                                                             TBD(drc_extra_eco)
 second build in another folder                  equal byte for byte          GDS by geometry only        top layout differed                equal, 12 of 12 files, on the flow
                                                                              (signoff-clean-4)           (trial-top-repeat)                 of e23929b (repeat-2); base-3
                                                                                                                                             TBD(repeat)
-latency, line, fit (cycles)                     279 spread 0, 256, ≤ 12,288  279 / 256 / 10,975          the same                           the same RTL, TBD(signoff_runs)
-mutants, partition / top                        ≥ 26/30, ≥ 14/20             27/30 20/20, 29/30 20/20    the same                           the same RTL, TBD(signoff_runs)
+latency, line, fit (cycles)                     279 spread 0, 256, ≤ 12,288  279 / 256 / 10,975          the same                           the same (sign-off-top-12)
+mutants, partition / top                        ≥ 26/30, ≥ 14/20             27/30 20/20, 29/30 20/20    the same                           the same (sign-off-top-12)
 outline                                         pinned to release 1.2's      2,655.84 x 498,             the same                           the same
                                                                              3,679.20 x 2,162 um
 =============================================== ============================ =========================== ================================== ==================================

@@ -833,7 +833,7 @@ recovery slack                                 +3.774 ns          +5.622 ns
 removal slack                                  +1.846 ns          +0.651 ns
 ============================================== ================== =================
 
-Sign-off's own figures are TBD(reset_signoff).
+Sign-off's own figures are recovery +3.777 ns at the slow corner and +5.622 ns at the fast one, removal +1.844 ns and +0.651 ns, on the paths from ``u_core_reset_sync`` through the tree (sign-off-top-12).
 
 Clock skew at the top
 ~~~~~~~~~~~~~~~~~~~~~

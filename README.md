@@ -36,7 +36,7 @@ The sign-off command gives **SIGNOFF PASS** for all three configurations: the
 base partition (`signoff/azeq_chan.toml`), the base top
 (`signoff/azeq_top.toml`) and the changed top with its frozen table against
 the base (`signoff/azeq_top_eco.toml`), on whole recorded runs of one commit
-(TBD(signoff_runs)). `make signoff` from a clean clone of the release
+(sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51). `make signoff` from a clean clone of the release
 commit with an empty build folder, run with `--release`, passed all three and
 the project's own checks and gave the digests above (TBD(clean_clone)). The
 project's own checks pass on the base and on the changed top: flat timing
@@ -57,7 +57,7 @@ the extra rules. Since then (release notes, Release 1.3 finished):
   views and the standalone constraints agree with sign-off
   (`make correlation`).
 * The top's synchronized reset is a designed tree of four levels, made before
-  timing repair; its recovery slack went from +0.003 ns to TBD(recovery).
+  timing repair; its recovery slack went from +0.003 ns to +3.777 ns at sign-off's slow corner (sign-off-top-12).
 * Each SRAM bank of the top faces a logic band of its own, which removed the
   routing overflow at the ends of the bands (`make band-test`).
 * The top pads output hold by 0.15 ns in place of 0.35, and lifts its early
@@ -111,8 +111,8 @@ and in `runs/`, and a metal-only change where the spares allow it.
 ## Targets
 
 Release 1.3's figures come from its recorded sign-off runs on one commit
-(TBD(signoff_runs)) and from the project's own checks on sign-off's
-extraction (TBD(own_checks)). The first hand-off of 1.3 (dc3d1c0) is in the
+(sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51) and from the project's own checks on sign-off's
+extraction (checks-7 on the base and checks-eco-2 on the changed top, all passed). The first hand-off of 1.3 (dc3d1c0) is in the
 release notes; release 1.2's figures are from its runs (sign-off-chan-8,
 sign-off-top-10, checks-5). Where the specification's limit and the project's
 own goal differ, both are given.
@@ -120,28 +120,28 @@ own goal differ, both are given.
 | target | required | release 1.2 | release 1.3 (partition; base top; changed top) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS at both levels, also with `--release` | PASS for all three, recorded; clean clone with `--release` TBD(clean_clone) |
-| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 536,948, 580,534 | TBD(area) |
+| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 536,948, 580,534 | 543,122 partition, 575,011 base top, 575,011 changed top |
 | spare cells | about 1% of the standard cells, within the goals | none | 1.05% partition (390 cells), 1.59% top (619 cells) |
-| frozen figures of the change | metal and vias alone | n/a | TBD(frozen) |
-| setup, slow, both modes | ≥ 0 | +0.185, +0.161, flat +0.009 | TBD(setup) |
-| hold | ≥ 0 | +0.039, +0.062, flat +0.040 | TBD(hold) |
-| reset recovery at the top | ≥ 0, aim +0.1 ns | n/a | TBD(recovery) |
-| output ports, flat, setup and hold | ≥ 0.03 ns at both corners | n/a | TBD(ports) |
-| data transition | < 0.8 ns, 0.7 ns margin | 0.659, 0.694 ns | TBD(data_transition) |
-| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.335 / 0.235 ns | TBD(clock_pin) |
-| register clock pins, typical | 150 ps | 98, 119 ps | TBD(clock_typ) |
-| trunks on Metal4 and above | ≥ 90% | 96.0%, 97.1% | TBD(trunks) |
-| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.7 ns (specification), ≤ 0.6 ns (goal) | 2.905, 0.415 ns | TBD(insertion_skew) |
-| latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | TBD(latency) |
+| frozen figures of the change | metal and vias alone | n/a | 0 cells added, removed, moved, resized; 179 nets rerouted (sign-off-eco-2) |
+| setup, slow, both modes | ≥ 0 | +0.185, +0.161, flat +0.009 | partition +0.215, top +0.128, changed top +0.128; flat +0.128 on both |
+| hold | ≥ 0 | +0.039, +0.062, flat +0.040 | +0.050, +0.043, +0.043; flat +0.043 on both |
+| reset recovery at the top | ≥ 0, aim +0.1 ns | n/a | +3.777 ns at sign-off's slow corner (sign-off-top-12) |
+| output ports, flat, setup and hold | ≥ 0.03 ns at both corners | n/a | setup +1.083 / +1.082 ns at slow, hold +0.211 / +0.226 ns at fast for the output streams and +0.176 / +0.185 ns at ring_so (base / changed top; checks-7, checks-eco-2) |
+| data transition | < 0.8 ns, 0.7 ns margin | 0.659, 0.694 ns | 0.620 ns partition, 0.632 ns both tops |
+| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.335 / 0.235 ns | 0.274 / 0.198 ns flat on both tops (0.126 in hand) |
+| register clock pins, typical | 150 ps | 98, 119 ps | 92 ps partition, 112 ps top, 113 ps changed top |
+| trunks on Metal4 and above | ≥ 90% | 96.0%, 97.1% | 119 partition trunks, lowest 98.1%; 356 top trunks with the reset tree's, lowest 97.2% |
+| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.7 ns (specification), ≤ 0.6 ns (goal) | 2.905, 0.415 ns | 2.781, 0.486 ns (changed top 2.783, 0.489) |
+| latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 (base and changed top) |
 | outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
-| IR drop | ≤ 3% | 0.10%, 0.39% | TBD(ir) |
+| IR drop | ≤ 3% | 0.10%, 0.39% | 0.10%, 0.23%, 0.23% |
 | DRC, LVS | clean | clean | clean for all three; extra rules on both tops' GDS TBD(drc_extra) |
-| scan shift, reset check, partition channels | pass | pass | TBD(own_other) |
+| scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top (checks-7, checks-eco-2) |
 | repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte on the flow of e23929b (repeat-2); base-3 TBD(repeat) |
-| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | TBD(mutants) |
+| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 20/20; 29/30, 20/20 |
 | new case `realign` | fails on the base, passes on the change | n/a | TBD(realign) |
 
-Workload power at the typical corner is TBD(power) (sign-off runs above), against 75.4
+Workload power at the typical corner is 75.8 mW for the partition and 352.0 mW for the top with its partitions (sign-off runs above), against 75.4
 and 351.0 mW in release 1.2.
 
 ## Outline
