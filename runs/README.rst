@@ -162,6 +162,15 @@ base-3                  f241939 GDS                 azeq_top  +0.128 0      +0.0
 eco-3                   f241939 GDS, change         azeq_top  n/a    n/a    n/a      n/a      0   n/a
 sign-off-top-quick-3    cfd0c51 slack, clocks, PASS azeq_top  +0.128 0      +0.043   n/a      n/a n/a
 checks-own-base-3       f241939 own checks, flat    both      +0.128 0      +0.043   n/a      n/a n/a
+sign-off-chan-10        cfd0c51 sign-off, PASS      azeq_chan +0.215 0      +0.050   n/a      0   543,122
+sign-off-top-12         cfd0c51 sign-off, PASS      azeq_top  +0.128 0      +0.043   n/a      0   575,011
+sign-off-eco-2          cfd0c51 sign-off, PASS      azeq_top  +0.128 0      +0.043   n/a      0   575,011
+checks-7                cfd0c51 own checks, PASS    both      +0.128 0      +0.043   n/a      n/a n/a
+checks-eco-2            cfd0c51 own checks, PASS    both      +0.128 0      +0.043   n/a      n/a n/a
+correlation-1           cfd0c51 correlation         both      n/a    n/a    n/a      n/a      n/a n/a
+drc-extra-base-1        cfd0c51 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+eco-bench-2             cfd0c51 bench, 26 passed    azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+ci-dry-run-6            cfd0c51 CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

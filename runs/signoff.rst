@@ -709,3 +709,17 @@ drc-extra-base-1 on base-3's top GDS, ``make drc-extra-base``, 16 minutes::
 
   PASS  drc          3 of 3 items passed
   deck: ran 862 KLayout rules; drc_violations=0
+
+eco-bench-2: ``make eco-bench-netlists`` on the changed top of base-3, every top
+case and ``realign`` on the synthesized and on the routed netlists of the
+changed top with the partition's: ``13 passed, 0 failed`` on each.
+
+correlation-1: ``make correlation`` on the recorded runs above; the table and
+the margins it sets are in the checks document, Correlation with sign-off.
+
+ci-dry-run-6
+------------
+
+``.ci/run`` on a clean clone of cfd0c51 with an empty HOME: ``14 passed, 0
+failed`` in 14 minutes 59 seconds, beside other runs. The commits after it
+change documents, run records, pictures and one dependency of the DRC target.

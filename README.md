@@ -139,7 +139,7 @@ own goal differ, both are given.
 | scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top (checks-7, checks-eco-2) |
 | repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte on the flow of e23929b (repeat-2); base-3 TBD(repeat) |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 20/20; 29/30, 20/20 |
-| new case `realign` | fails on the base, passes on the change | n/a | TBD(realign) |
+| new case `realign` | fails on the base, passes on the change | n/a | fails on the frozen RTL (eco-model-1); passes on the changed RTL in sign-off-eco-2, and with all 13 cases on the changed top's synthesized and routed netlists (eco-bench-2) |
 
 Workload power at the typical corner is 75.8 mW for the partition and 352.0 mW for the top with its partitions (sign-off runs above), against 75.4
 and 351.0 mW in release 1.2.
