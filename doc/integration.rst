@@ -610,7 +610,8 @@ file                             contents
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views and the manifest are committed under ``handoff/``.
-Those of this release are TBD(manifest).
+Those of this release were written by ``make handoff`` in the clean clone of
+commit c00297e (signoff-clean-5), after its release runs.
 
 Every GDS is written without the write times that GDSII carries in its header
 and in every cell, so its SHA-256 is a fingerprint of the layout alone. Two
@@ -618,7 +619,7 @@ builds of the same sources in folders of different names gave the same
 synthesized netlists, final DEF, final netlists and GDS of the partition, the
 base top and the changed top, byte for byte, all 12 files (repeat-2 on the
 flow of commit e23929b, ``make repeat-build`` and ``make repeat-check``,
-Project checks, Repeatability). A second build of base-3 is TBD(repeat). The
+Project checks, Repeatability). The clean clone's build of base-3 equalled the working build in the same 12 files (repeat-3). The
 GDS digests of base-3 are:
 
 ================= ================================================================
@@ -629,7 +630,8 @@ GDS               SHA-256
 changed top       a1824cff56196cd0709644033a19fe55179b86cca6c29a921d42112a08bae377
 ================= ================================================================
 
-A rebuild from a clean clone that reproduces these digests is TBD(clean_clone).
+The clean clone of commit c00297e reproduced these digests and the recorded
+figures, and passed sign-off with ``--release`` (signoff-clean-5).
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -16,9 +16,9 @@ they stood.
 
 The recorded sign-off runs of the base partition, the base top and the
 changed top on one commit are sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51, the ``--release`` runs are
-TBD(release_runs), and the rebuild from a clean clone that must reproduce the
-GDS digests below is TBD(clean_clone). The release commit, which adds the
-hand-off manifest, is TBD(release_commit).
+release-chan-5, release-top-5 and release-eco-3, all SIGNOFF PASS, run by ``make signoff`` in the clean clone, and the rebuild from a clean clone that must reproduce the
+GDS digests below is signoff-clean-5, which reproduced them and the recorded figures. The release commit, which adds the
+hand-off manifest, is the commit after c00297e, the commit that the clean clone built and whose manifest says so; commits after c00297e change documents, records and the manifest alone.
 
 ================= ================================================================ ==========
 GDS               SHA-256, written without write times                             build
@@ -31,8 +31,8 @@ changed top       a1824cff56196cd0709644033a19fe55179b86cca6c29a921d42112a08bae3
 A second build of the same sources in a folder of another name gave all 12
 compared files equal byte for byte: the synthesized netlist, final DEF,
 final netlist and GDS of the partition, the base top and the changed top
-(repeat-2, on the flow of commit e23929b). A second build of base-3 is
-TBD(repeat).
+(repeat-2, on the flow of commit e23929b). The working build of base-3 and the clean clone's build were equal in the same
+12 files (repeat-3).
 
 Changes from release 1.2, each for the reason given:
 
@@ -170,7 +170,7 @@ are those of sign-off-chan-9, on the same layout.
 target                                          required                     release 1.2                 release 1.3, first hand-off        release 1.3
 =============================================== ============================ =========================== ================================== ==================================
 sign-off, every configuration                   SIGNOFF PASS                 PASS, also with             PASS, also with ``--release``      PASS, recorded on cfd0c51; clean
-                                                                             ``--release``                                                  clone with ``--release``: TBD(clean_clone)
+                                                                             ``--release``                                                  clone with ``--release``: PASS
 own checks on the base and the changed top      pass                         pass (checks-5)             flat setup failed (checks-6,       flat timing passed on the base
                                                                                                          checks-eco-1)                      (checks-own-base-3); all pass
                                                                                                                                             (checks-7, checks-eco-2)
@@ -199,7 +199,7 @@ extra DRC rules, base top / changed top         no marker                    not
                                                                                                                                             TBD(drc_extra_eco)
 second build in another folder                  equal byte for byte          GDS by geometry only        top layout differed                equal, 12 of 12 files, on the flow
                                                                              (signoff-clean-4)           (trial-top-repeat)                 of e23929b (repeat-2); base-3
-                                                                                                                                            TBD(repeat)
+                                                                                                                                            equal (repeat-3)
 latency, line, fit (cycles)                     279 spread 0, 256, ≤ 12,288  279 / 256 / 10,975          the same                           the same (sign-off-top-12)
 mutants, partition / top                        ≥ 26/30, ≥ 14/20             27/30 20/20, 29/30 20/20    the same                           the same (sign-off-top-12)
 outline                                         pinned to release 1.2's      2,655.84 x 498,             the same                           the same

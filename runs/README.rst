@@ -171,6 +171,11 @@ correlation-1           cfd0c51 correlation         both      n/a    n/a    n/a 
 drc-extra-base-1        cfd0c51 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 eco-bench-2             cfd0c51 bench, 26 passed    azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 ci-dry-run-6            cfd0c51 CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+signoff-clean-5         c00297e sign-off, PASS      both      +0.128 0      +0.043   n/a      0   n/a
+release-chan-5          c00297e sign-off, release   azeq_chan +0.215 0      +0.050   n/a      0   543,122
+release-top-5           c00297e sign-off, release   azeq_top  +0.128 0      +0.043   n/a      0   575,011
+release-eco-3           c00297e sign-off, release   azeq_top  +0.128 0      +0.043   n/a      0   575,011
+repeat-3                c00297e GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

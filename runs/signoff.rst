@@ -723,3 +723,30 @@ ci-dry-run-6
 ``.ci/run`` on a clean clone of cfd0c51 with an empty HOME: ``14 passed, 0
 failed`` in 14 minutes 59 seconds, beside other runs. The commits after it
 change documents, run records, pictures and one dependency of the DRC target.
+
+signoff-clean-5, release-chan-5, release-top-5 and release-eco-3
+---------------------------------------------------------------
+
+``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`` and then ``make
+handoff`` on a clean clone of c00297e beside the project, with an empty build
+folder and an empty HOME, 41 minutes for the builds, the sign-off and the
+checks::
+
+  PASS  record       14 of 14 items passed
+  SIGNOFF PASS azeq_chan: 31 passed; not applicable: frozen, levels, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS azeq_top_eco: 33 passed; not applicable: faults
+  flat timing: PASS
+  partition channels: PASS
+
+The lock comparison passed in all three. Scan shift, the clock gate model and
+the reset check passed on the base and on the changed top. The synthesized
+netlists, final DEF, final netlists and GDS of both levels and of the changed
+top equal those of the working build byte for byte (repeat-3, ``python3
+scripts/compare_builds.py build CLONE/build``, 12 of 12 files). The manifest
+that ``make handoff`` wrote there names commit c00297e with both verdicts from
+release reports, and is the one committed with the release; its text views
+equal the committed ones. In a release run the partition's DRC takes the
+kit's main rules only (the partition's extra rules ran in sign-off-chan-10).

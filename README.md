@@ -14,7 +14,7 @@ two-port 256x32 SRAMs.
 
 ## Status
 
-Release 1.3 is commit TBD(release_commit). Its layouts are those of the flow of
+Release 1.3 is commit c00297e. Its layouts are those of the flow of
 commit f241939 (build base-3), and later commits change documents, records and
 hand-off views alone. The base layers are the frozen RTL of commit 646041b
 built at both levels with spare cells in every level's standard-cell area
@@ -38,13 +38,13 @@ base partition (`signoff/azeq_chan.toml`), the base top
 the base (`signoff/azeq_top_eco.toml`), on whole recorded runs of one commit
 (sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51). `make signoff` from a clean clone of the release
 commit with an empty build folder, run with `--release`, passed all three and
-the project's own checks and gave the digests above (TBD(clean_clone)). The
+the project's own checks and gave the digests above (signoff-clean-5, release-chan-5, release-top-5 and release-eco-3, 41 minutes). The
 project's own checks pass on the base and on the changed top: flat timing
 with its output window, scan shift, the reset check and the partition
 channels. Both tops' GDS pass DRC with the kit's extra rules as well
 (TBD(drc_extra)). Two builds of the same sources in folders of other names
 were equal byte for byte on the flow of commit e23929b (`make repeat-check`,
-run repeat-2), and on base-3 TBD(repeat). The runs are in the run records
+run repeat-2), and on base-3 between the working build and the clean clone (repeat-3). The runs are in the run records
 Release 1.3 finished and Sign-off runs.
 
 Release 1.3 was first handed off at commit dc3d1c0, where flat setup missed
@@ -119,7 +119,7 @@ own goal differ, both are given.
 
 | target | required | release 1.2 | release 1.3 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS at both levels, also with `--release` | PASS for all three, recorded; clean clone with `--release` TBD(clean_clone) |
+| sign-off | SIGNOFF PASS | PASS at both levels, also with `--release` | PASS for all three, recorded; clean clone with `--release` PASS for all three (signoff-clean-5) |
 | standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 536,948, 580,534 | 543,122 partition, 575,011 base top, 575,011 changed top |
 | spare cells | about 1% of the standard cells, within the goals | none | 1.05% partition (390 cells), 1.59% top (619 cells) |
 | frozen figures of the change | metal and vias alone | n/a | 0 cells added, removed, moved, resized; 179 nets rerouted (sign-off-eco-2) |
@@ -137,7 +137,7 @@ own goal differ, both are given.
 | IR drop | ≤ 3% | 0.10%, 0.39% | 0.10%, 0.23%, 0.23% |
 | DRC, LVS | clean | clean | clean for all three; extra rules on both tops' GDS TBD(drc_extra) |
 | scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top (checks-7, checks-eco-2) |
-| repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte on the flow of e23929b (repeat-2); base-3 TBD(repeat) |
+| repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte, on the flow of e23929b (repeat-2) and on base-3 against the clean clone (repeat-3) |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 20/20; 29/30, 20/20 |
 | new case `realign` | fails on the base, passes on the change | n/a | fails on the frozen RTL (eco-model-1); passes on the changed RTL in sign-off-eco-2, and with all 13 cases on the changed top's synthesized and routed netlists (eco-bench-2) |
 
