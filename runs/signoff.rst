@@ -725,7 +725,7 @@ failed`` in 14 minutes 59 seconds, beside other runs. The commits after it
 change documents, run records, pictures and one dependency of the DRC target.
 
 signoff-clean-5, release-chan-5, release-top-5 and release-eco-3
----------------------------------------------------------------
+----------------------------------------------------------------
 
 ``make signoff SIGNOFF_CORES=10 SIGNOFF_ARGS=--release`` and then ``make
 handoff`` on a clean clone of c00297e beside the project, with an empty build
