@@ -831,7 +831,7 @@ drc-extra-base`` runs the base top's GDS before the change is made on it,
 since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
 change is routed. Their counts of markers on base-3 and its change are
-0 markers (drc-extra-base-1, 862 rules) and TBD(drc_extra_eco).
+0 markers (drc-extra-base-1, 862 rules) and 0 markers (drc-extra-eco-1).
 
 Release 1.3 change
 ~~~~~~~~~~~~~~~~~~

@@ -147,7 +147,7 @@ timing views, since the top is placed timing-driven on them.
   rules before the change is made on it (commit e23929b), since a marker in
   the base layers cannot be mended in metal and IHP takes no waiver. Its
   count of markers on base-3 is 0 markers (drc-extra-base-1, 862 rules), and that of ``make
-  eco-drc-extra`` on the changed top TBD(drc_extra_eco).
+  eco-drc-extra`` on the changed top 0 markers (drc-extra-eco-1).
 * The top's register clock pins are held to 0.18 ns after routing on the
   router's extraction, about 138 ps at sign-off's typical corner, and the
   top's routed hold margin is 0.08 ns where it was 0.05 ns (commit f241939).
@@ -196,7 +196,7 @@ frozen figures of the change                    0 cells added, removed,      non
                                                 moved or resized                                                                            by the stage
 DRC and LVS                                     clean                        clean                       clean                              clean for all three
 extra DRC rules, base top / changed top         no marker                    not run                     not run / not run to its end       0 markers (drc-extra-base-1, 862 rules) /
-                                                                                                                                            TBD(drc_extra_eco)
+                                                                                                                                            0 markers
 second build in another folder                  equal byte for byte          GDS by geometry only        top layout differed                equal, 12 of 12 files, on the flow
                                                                              (signoff-clean-4)           (trial-top-repeat)                 of e23929b (repeat-2); base-3
                                                                                                                                             equal (repeat-3)

@@ -176,6 +176,7 @@ release-chan-5          c00297e sign-off, release   azeq_chan +0.215 0      +0.0
 release-top-5           c00297e sign-off, release   azeq_top  +0.128 0      +0.043   n/a      0   575,011
 release-eco-3           c00297e sign-off, release   azeq_top  +0.128 0      +0.043   n/a      0   575,011
 repeat-3                c00297e GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+drc-extra-eco-1         cfd0c51 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

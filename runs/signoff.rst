@@ -750,3 +750,10 @@ that ``make handoff`` wrote there names commit c00297e with both verdicts from
 release reports, and is the one committed with the release; its text views
 equal the committed ones. In a release run the partition's DRC takes the
 kit's main rules only (the partition's extra rules ran in sign-off-chan-10).
+
+drc-extra-eco-1 on the changed top's GDS of base-3, ``make eco-drc-extra``,
+started after the change was routed and before sign-off-eco-2, 98 minutes
+beside the recorded runs and the clean clone::
+
+  PASS  drc          3 of 3 items passed
+  deck: ran 862 KLayout rules; drc_violations=0

@@ -42,7 +42,7 @@ the project's own checks and gave the digests above (signoff-clean-5, release-ch
 project's own checks pass on the base and on the changed top: flat timing
 with its output window, scan shift, the reset check and the partition
 channels. Both tops' GDS pass DRC with the kit's extra rules as well
-(TBD(drc_extra)). Two builds of the same sources in folders of other names
+(drc-extra-base-1 and drc-extra-eco-1, 862 rules, 0 markers each). Two builds of the same sources in folders of other names
 were equal byte for byte on the flow of commit e23929b (`make repeat-check`,
 run repeat-2), and on base-3 between the working build and the clean clone (repeat-3). The runs are in the run records
 Release 1.3 finished and Sign-off runs.
@@ -135,7 +135,7 @@ own goal differ, both are given.
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 (base and changed top) |
 | outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
 | IR drop | ≤ 3% | 0.10%, 0.39% | 0.10%, 0.23%, 0.23% |
-| DRC, LVS | clean | clean | clean for all three; extra rules on both tops' GDS TBD(drc_extra) |
+| DRC, LVS | clean | clean | clean for all three; extra rules on both tops' GDS: 0 markers (drc-extra-base-1, drc-extra-eco-1) |
 | scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top (checks-7, checks-eco-2) |
 | repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte, on the flow of e23929b (repeat-2) and on base-3 against the clean clone (repeat-3) |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 20/20; 29/30, 20/20 |
