@@ -17,8 +17,9 @@ they stood.
 The recorded sign-off runs of the base partition, the base top and the
 changed top on one commit are sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51, the ``--release`` runs are
 release-chan-5, release-top-5 and release-eco-3, all SIGNOFF PASS, run by ``make signoff`` in the clean clone, and the rebuild from a clean clone that must reproduce the
-GDS digests below is signoff-clean-5, which reproduced them and the recorded figures. The release commit, which adds the
-hand-off manifest, is the commit after c00297e, the commit that the clean clone built and whose manifest says so; commits after c00297e change documents, records and the manifest alone.
+GDS digests below is signoff-clean-5, which reproduced them and the recorded figures. The release commit is c00297e, the commit that the clean clone built and that
+its manifest names; the commits after it add documents, run records and that
+manifest alone.
 
 ================= ================================================================ ==========
 GDS               SHA-256, written without write times                             build
