@@ -177,6 +177,7 @@ release-top-5           c00297e sign-off, release   azeq_top  +0.128 0      +0.0
 release-eco-3           c00297e sign-off, release   azeq_top  +0.128 0      +0.043   n/a      0   575,011
 repeat-3                c00297e GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 drc-extra-eco-1         cfd0c51 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+ci-dry-run-7            b8fe239 CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -757,3 +757,10 @@ beside the recorded runs and the clean clone::
 
   PASS  drc          3 of 3 items passed
   deck: ran 862 KLayout rules; drc_violations=0
+
+ci-dry-run-7
+------------
+
+``.ci/run`` on a clean clone of b8fe239 with an empty HOME: ``14 passed, 0
+failed``. The commits after it change documents, run records and tool notes
+alone.
