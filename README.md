@@ -15,10 +15,11 @@ two-port 256x32 SRAMs.
 ## Status
 
 Release 1.3 is commit c00297e. Its layouts are those of the flow of
-commit f241939 (build base-3), and later commits change documents, records and
-hand-off views alone. The base layers are the frozen RTL of commit 646041b
+commit f241939 (build base-3); the later commits change documents, records,
+hand-off views, the own checks and make targets that leave the layout as it is
+(the clean clone rebuilt it byte for byte). The base layers are the frozen RTL of commit 646041b
 built at both levels with spare cells in every level's standard-cell area
-(about 1%, `flow/spares.tcl`). On that base the burst realignment of the specification's
+(1.05% in the partition and 1.59% at the top, `flow/spares.tcl`). On that base the burst realignment of the specification's
 Line count reload is made at the top as a change of metal and vias alone
 (`eco/`, `make eco-route`): 38 spare gates rewired and 17 pins moved, with no
 cell added, removed, moved or resized. The partition is the base's.
