@@ -112,13 +112,7 @@ def main(argv):
 
 
 def read_slews(path):
-    values = {}
-    with open(path) as source:
-        for line in source:
-            fields = line.split()
-            if len(fields) != 3:
-                sys.exit("unreadable slew line in %s: %s" % (path, line.strip()))
-            values[(fields[0], fields[1])] = float(fields[2])
+    values = read_result(path)
     if not values:
         sys.exit("no slews in %s" % path)
     return values

@@ -11,16 +11,7 @@ are the moved pins and the data input of every spare flop that the change used, 
 
 import sys
 
-
-def read(path):
-    values = {}
-    with open(path) as source:
-        for line in source:
-            fields = line.split()
-            if len(fields) != 3:
-                sys.exit("unreadable line in %s: %s" % (path, line.strip()))
-            values[(fields[0], fields[1])] = float(fields[2])
-    return values
+from correlation import read_result as read
 
 
 def table(out, base_slow, base_fast, slow, fast):
