@@ -6,6 +6,7 @@
     "rtl/azeq_coef.sv",
     "rtl/azeq_correct.sv",
     "rtl/azeq_fft_butterfly.sv",
+    "rtl/azeq_fft_delay.sv",
     "rtl/azeq_fft_stage.sv",
     "rtl/azeq_fft_stage_memory.sv",
     "rtl/azeq_sram_2p256x32.sv",

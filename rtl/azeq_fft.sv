@@ -200,9 +200,13 @@ module azeq_fft (
     .OUT_WIDTH      (15),
     .SHIFT          (1),
     .ROTATE         (1'b0),
-    .POSITION_WIDTH (6)
+    .POSITION_WIDTH (6),
+    .BANKS          (4)
   ) u_stage3 (
     .clk          (middle_clk),
+    .free_clk     (core_clk),
+    .advance      (advance),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .in_real      (twiddle1_real),
     .in_imag      (twiddle1_imag),
@@ -220,9 +224,13 @@ module azeq_fft (
     .OUT_WIDTH      (16),
     .SHIFT          (0),
     .ROTATE         (1'b1),
-    .POSITION_WIDTH (6)
+    .POSITION_WIDTH (6),
+    .BANKS          (4)
   ) u_stage4 (
     .clk          (middle_clk),
+    .free_clk     (core_clk),
+    .advance      (advance),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .in_real      (stage3_real),
     .in_imag      (stage3_imag),
@@ -258,9 +266,13 @@ module azeq_fft (
     .OUT_WIDTH      (16),
     .SHIFT          (2),
     .ROTATE         (1'b0),
-    .POSITION_WIDTH (8)
+    .POSITION_WIDTH (8),
+    .BANKS          (2)
   ) u_stage5 (
     .clk          (back_clk),
+    .free_clk     (core_clk),
+    .advance      (advance),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .in_real      (twiddle2_real),
     .in_imag      (twiddle2_imag),
@@ -278,9 +290,13 @@ module azeq_fft (
     .OUT_WIDTH      (16),
     .SHIFT          (1),
     .ROTATE         (1'b1),
-    .POSITION_WIDTH (4)
+    .POSITION_WIDTH (4),
+    .BANKS          (1)
   ) u_stage6 (
     .clk          (back_clk),
+    .free_clk     (core_clk),
+    .advance      (advance),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .in_real      (stage5_real),
     .in_imag      (stage5_imag),
@@ -312,9 +328,13 @@ module azeq_fft (
     .OUT_WIDTH      (16),
     .SHIFT          (2),
     .ROTATE         (1'b0),
-    .POSITION_WIDTH (2)
+    .POSITION_WIDTH (2),
+    .BANKS          (1)
   ) u_stage7 (
     .clk          (back_clk),
+    .free_clk     (core_clk),
+    .advance      (advance),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .in_real      (twiddle3_real),
     .in_imag      (twiddle3_imag),
@@ -332,9 +352,13 @@ module azeq_fft (
     .OUT_WIDTH      (16),
     .SHIFT          (1),
     .ROTATE         (1'b1),
-    .POSITION_WIDTH (8)
+    .POSITION_WIDTH (8),
+    .BANKS          (1)
   ) u_stage8 (
     .clk          (back_clk),
+    .free_clk     (core_clk),
+    .advance      (advance),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .in_real      (stage7_real),
     .in_imag      (stage7_imag),

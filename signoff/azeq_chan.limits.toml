@@ -30,6 +30,11 @@ top_supply_layer = "TopMetal1"
 figure = "cell_area_um2"
 max = 544422
 
+# Workload power at the typical corner: at least 10% below release 1.3's 75.79 mW.
+[[goal]]
+figure = "power_mw"
+max = 68.2
+
 # Outline fixed at the RTL freeze of release 1.2: 2,655.84 x 498.00 um, from the starting
 # utilization of 53%.
 [[goal]]

@@ -79,6 +79,12 @@ max = 16384
 figure = "cell_area_um2"
 max = 592758
 
+# Workload power at the typical corner, the partitions included: at least 10% below release
+# 1.3's 352.04 mW.
+[[goal]]
+figure = "power_mw"
+max = 316.8
+
 # Outline fixed at the RTL freeze of release 1.2: 3,679.20 x 2,162.00 um (1.70:1), from the
 # starting utilizations of 53% in the partition and 52% in the top's column.
 [[goal]]
