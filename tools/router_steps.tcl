@@ -4,12 +4,12 @@ proc keep_net_on_layers {net layers min_length} {
   set_net_routing -layers $layers -min_length $min_length $net
 }
 
-proc repair_after_routing {hold_margin rcx_rules bottom_layer top_layer {design_args {}}} {
+proc repair_after_routing {hold_margin rcx_rules bottom_layer top_layer {design_args {}} {setup_margin 0}} {
   set extra {}
   if {[llength $design_args] > 0} {
     lappend extra -design_args $design_args
   }
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules] \
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -extract_args [list -ext_model_file $rcx_rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer] {*}$extra
 }
 
