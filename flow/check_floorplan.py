@@ -121,13 +121,16 @@ def read_def(path):
     return design
 
 
-def scan_graph(level, design, scan_masters, test_gate):
-    """The DEF's connectivity as far as scan tracing needs it: scan flops, repeaters and test gates."""
+def scan_graph(level, design, scan_masters, plain_masters, test_gate):
+    """The DEF's connectivity as far as scan tracing needs it: flops, repeaters and test gates."""
     cells = {}
     for name, component in design["components"].items():
         master = component["master"]
         if master in scan_masters:
             cells[name] = Cell("flop", [SCAN_IN_PIN], SCAN_OUT_PIN, clock="CLK")
+        elif master in plain_masters:
+            # a later stage of a shift register, whose chain runs through its data
+            cells[name] = Cell("flop", ["D"], SCAN_OUT_PIN, clock="CLK")
         elif test_gate and master == test_gate:
             cells[name] = Cell("gate", ["A", "B"], "X")
         elif REPEATERS.match(master):
@@ -183,6 +186,7 @@ def main():
     sizes = lef_sizes(lefs)
     sram = settings["sram_cell"]
     scan_masters = tcl_list(settings["scan_twins"])[1::2]
+    plain_masters = tcl_list(settings["scan_twins"])[0::2]
 
     placed = read_def(def_path)
     floorplan = read_def(build / "floorplan.def")
@@ -361,7 +365,7 @@ def main():
     # scan chains
     chains = tcl_list(settings["scan_chains"])
     ports = [p for group in chains[1::2] for p in tcl_list(group)]
-    tracer = Tracer({level: scan_graph(level, placed, scan_masters, settings.get("scan_out_gate"))},
+    tracer = Tracer({level: scan_graph(level, placed, scan_masters, plain_masters, settings.get("scan_out_gate"))},
                     settings.get("test_mode_port"))
     first_stages = tcl_list(settings["sync_first_stages"])
     chained = set()
@@ -386,7 +390,10 @@ def main():
         figures["chains"][scan_in] = len(chain)
     flops = [n for n, c in placed["components"].items() if c["master"] in scan_masters]
     figures["scan_flops"] = len(flops)
-    check.expect(len(chained) == len(flops), "%d of %d scan flops are in no chain" % (len(flops) - len(chained), len(flops)))
+    plain = [n for n, c in placed["components"].items() if c["master"] in plain_masters]
+    figures["plain_flops"] = len(plain)
+    check.expect(len(chained) == len(flops) + len(plain),
+                 "%d of %d flops are in no chain" % (len(flops) + len(plain) - len(chained), len(flops) + len(plain)))
 
     print(json.dumps(figures, indent=1))
     for failure in check.failures[:40]:

@@ -25,7 +25,7 @@ source flow/read_constraints.tcl
 estimate_parasitics -placement
 report_clock_latency -digits 3
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin $hold_margin} $hold_margin
 fence_new_logic
 detailed_placement
 check_placement -verbose

@@ -50,7 +50,7 @@ if {$routed_max_slew ne ""} {
   set_max_transition $routed_max_slew [current_design]
 }
 use_kit_resistance
-repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args
+repair_hold {repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args $routed_setup_margin} $routed_hold_margin
 
 # With those ports free, the repair also times their test paths against the function clock,
 # which miss by up to 6 ns and hid a 0.07 ns miss into the memories' enables. Setup and hold are
@@ -61,11 +61,11 @@ source flow/read_constraints.tcl
 if {$routed_max_slew ne ""} {
   set_max_transition $routed_max_slew [current_design]
 }
-repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args
+repair_hold {repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args $routed_setup_margin} $routed_hold_margin
 
 # the repairs route again, so the clock pins are judged once more and repaired behind any change
 if {[repair_routed_clocks $spef $route_args] > 0} {
-  repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args
+  repair_hold {repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args $routed_setup_margin} $routed_hold_margin
   lassign [clock_pins_over $routed_clock_slew] worst worst_pin drivers
   puts [format "routed clocks after repair: worst clock pin %.3f ns at %s" $worst $worst_pin]
 }

@@ -72,9 +72,9 @@ unset_case_analysis [get_ports $repair_free_ports]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 source flow/read_constraints.tcl
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin $hold_margin} $hold_margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold {repair_timing -hold -hold_margin $hold_margin} $hold_margin
 fence_new_logic
 detailed_placement
 rule_trunks

@@ -115,3 +115,34 @@ proc read_signoff_rc {spef} {
     read_spef {*}$option [corner_spef $spef $loaded]
   }
 }
+
+# The SRAMs' inputs keep more hold in hand than the rest, since their hold times are long and
+# their arrivals move most with the wires. Their clock pins take more hold uncertainty while a
+# hold repair runs, and the constraints' own value again after it.
+proc repair_hold {script margin} {
+  set extra [expr {$::macro_hold_margin - $margin}]
+  set pins {}
+  if {$extra > 0} {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $::sram_cell"] {
+      lappend pins {*}[get_pins [get_full_name $cell]/*_CLK]
+    }
+  }
+  if {[llength $pins] > 0} {
+    set_clock_uncertainty -hold [expr {[constraint_hold_uncertainty] + $extra}] $pins
+  }
+  uplevel 1 $script
+  if {[llength $pins] > 0} {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
+# the hold uncertainty that the long-life constraints set on every clock
+proc constraint_hold_uncertainty {} {
+  set file [open constraints/long_life.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]$} $text -> value]} {
+    error "constraints/long_life.tcl sets no hold uncertainty on all clocks"
+  }
+  return $value
+}

@@ -56,6 +56,28 @@ if {[llength $reset_loads] > 0} {
   }
 }
 
+# A partition's reset port and its scan enable each drive every register. Repair buffers them
+# in chains and inverter pairs, about 40% more cells than a planned tree of the fanout limit.
+if {[llength $partitions] == 0} {
+  foreach {port fanout cells prefix trunks} [list \
+      $reset_pin $reset_tree_fanout $reset_tree_cells reset_tree reset_trunks \
+      $scan_enable_port $scan_tree_fanout $scan_tree_cells scan_tree ""] {
+    if {$fanout == 0} {
+      continue
+    }
+    # the tree starts behind the port's buffer; the scan enable has none, its root buffer serves
+    set root [[$block findBTerm $port] getNet]
+    set keep {}
+    foreach term [$root getITerms] {
+      if {[$term isInputSignal] && [string match $port_buffer [[[$term getInst] getMaster] getName]]} {
+        set keep [list [[$term getInst] getName]]
+        set root [[[$term getInst] findITerm X] getNet]
+      }
+    }
+    build_reset_tree $root $keep $fanout $cells $prefix $trunks 1
+  }
+}
+
 if {$tie_group_pins > 0} {
   source flow/tie_groups.tcl
   group_macro_ties $tie_group_pins $tie_group_span

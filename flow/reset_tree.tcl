@@ -4,23 +4,31 @@
 # middle of the loads it drives, at most the fanout limit a buffer, and the nets above the leaves
 # run on the trunk layers. Its buffers and nets are kept from the repairs.
 
-# the loads behind the root net's buffers, and those buffers
-proc reset_tree_loads {root keep} {
+# The loads behind the root net's buffers, and those buffers. Where inverters count as repeaters
+# (a net that the repair buffered in inverter pairs), a load behind an odd number of them is an error.
+proc reset_tree_loads {root keep {inverters 0}} {
   set loads {}
   set buffers {}
-  set queue [list $root]
+  set queue [list [list $root 0]]
   while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net parity
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getName] ni $keep} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] && [$inst getName] ni $keep} {
         lappend buffers $inst
-        lappend queue [[$inst findITerm X] getNet]
+        lappend queue [list [[$inst findITerm X] getNet] $parity]
+      } elseif {$inverters && [string match sg13g2_inv_* $master] && [$inst getName] ni $keep} {
+        lappend buffers $inst
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
       } elseif {[$inst getName] ni $keep} {
+        if {$parity} {
+          error "[$inst getName]/[[$iterm getMTerm] getName] takes [$root getName] inverted"
+        }
         lappend loads $iterm
       }
     }
@@ -61,10 +69,11 @@ proc reconnect_iterm {iterm net} {
   $inst setDoNotTouch $kept
 }
 
-# root: the synchronized reset's net; keep: instances on it that stay as they are
-proc build_reset_tree {root keep fanout cells} {
+# root: the synchronized reset's net; keep: instances on it that stay as they are; prefix: of
+# the tree's names; trunks: the block property that lists its trunks for the trunk rule, or none
+proc build_reset_tree {root keep fanout cells {prefix reset_tree} {trunks_property reset_trunks} {inverters 0}} {
   set block [ord::get_db_block]
-  lassign [reset_tree_loads $root $keep] loads buffers
+  lassign [reset_tree_loads $root $keep $inverters] loads buffers
   if {[llength $loads] == 0} {
     error "the reset net [$root getName] has no loads"
   }
@@ -72,7 +81,7 @@ proc build_reset_tree {root keep fanout cells} {
     reconnect_iterm $iterm ""
   }
   foreach inst $buffers {
-    set output [[$inst findITerm X] getNet]
+    set output [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
     odb::dbInst_destroy $inst
     if {$output ne "NULL" && $output ne $root && [llength [$output getITerms]] == 0} {
       odb::dbNet_destroy $output
@@ -91,7 +100,7 @@ proc build_reset_tree {root keep fanout cells} {
     foreach group [reset_tree_split $nodes $groups] {
       set x [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
-      set name reset_tree_${level}_$index
+      set name ${prefix}_${level}_$index
       set inst [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_net]
       [$inst findITerm X] connect $net
@@ -119,13 +128,15 @@ proc build_reset_tree {root keep fanout cells} {
   foreach net [concat $nets [list $root]] {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
-      if {[string match reset_tree_* [[$iterm getInst] getName]]} {
+      if {[string match ${prefix}_* [[$iterm getInst] getName]]} {
         [$iterm getInst] setDoNotTouch 1
       }
     }
   }
-  odb::dbStringProperty_create $block reset_trunks $trunks
-  puts [format "reset tree: %d loads, %d buffers taken out, %d levels, %d buffers" [llength $loads] \
+  if {$trunks_property ne ""} {
+    odb::dbStringProperty_create $block $trunks_property $trunks
+  }
+  puts [format "%s: %d loads, %d buffers taken out, %d levels, %d buffers" $prefix [llength $loads] \
     [llength $buffers] $level [llength $nets]]
 }
 

@@ -50,7 +50,77 @@ foreach inst [$block getInsts] {
   dict lappend flops $root $inst
 }
 
-# cut the flops of a domain into slabs along the long side, then snake across each slab
+# The plain flops of shift registers follow the flop that drives their data, through repeaters,
+# and each first stage carries its segment into the chain.
+proc data_driver {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match $::repeater_pattern [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  }
+  return ""
+}
+set repeater_pattern sg13g2_buf_*
+set next_stage [dict create]
+set plain_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $scan_twins [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [data_driver $inst]
+  if {$driver eq "" || [dict exists $next_stage [$driver getName]]} {
+    error "plain flop [$inst getName] follows no single flop of a shift register"
+  }
+  dict set next_stage [$driver getName] $inst
+  incr plain_count
+}
+proc segment {inst} {
+  set segment [list $inst]
+  while {[dict exists $::next_stage [[lindex $segment end] getName]]} {
+    lappend segment [dict get $::next_stage [[lindex $segment end] getName]]
+  }
+  return $segment
+}
+set segmented 0
+dict for {root insts} $flops {
+  foreach inst $insts {
+    incr segmented [expr {[llength [segment $inst]] - 1}]
+  }
+}
+if {$segmented != $plain_count} {
+  error "[expr {$plain_count - $segmented}] plain flops are behind no scan flop"
+}
+
+# clock gate that drives a flop's clock pin, where its name is one that groups the chains
+proc chain_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set name [[$term getInst] getName]
+      foreach pattern $::scan_group_gates {
+        if {[string match $pattern $name]} {
+          return $name
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Cut the flops of a domain into slabs along the long side, then snake across each slab. Inside
+# a slab the flops behind each grouping gate are taken together, since a shift from one gate's
+# tree into another's meets the skew between the trees and needs hold buffers.
 proc order_chains {insts count strip} {
   set xs [lmap inst $insts {[$inst getBBox] xMin}]
   set ys [lmap inst $insts {[$inst getBBox] yMin}]
@@ -61,19 +131,33 @@ proc order_chains {insts count strip} {
   set keyed [lmap inst $insts {list [[$inst getBBox] $along] [[$inst getBBox] $across] $inst}]
   set keyed [lsort -integer -index 0 $keyed]
   set chains {}
-  set total [llength $keyed]
+
+  # slabs of near-equal length, counting each first stage with its segment
+  set total 0
+  set ends {}
+  foreach item $keyed {
+    incr total [llength [segment [lindex $item 2]]]
+    lappend ends $total
+  }
+  set first 0
   for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
+    set limit [expr {($index + 1) * $total / $count}]
+    set last [expr {$first - 1}]
+    while {$last + 1 < [llength $keyed] && [lindex $ends [expr {$last + 1}]] <= $limit} {
+      incr last
+    }
+    set last [expr {max($last, $first)}]
     set slab [lrange $keyed $first $last]
+    set first [expr {$last + 1}]
     set start [lindex $slab 0 0]
     set banded [lmap item $slab {
       set band [expr {([lindex $item 0] - $start) / $strip}]
       set key [expr {$band % 2 ? -[lindex $item 1] : [lindex $item 1]}]
-      list $band $key [lindex $item 2]
+      list $band $key [lindex $item 2] [chain_group [lindex $item 2]]
     }]
     set banded [lsort -integer -index 1 $banded]
     set banded [lsort -integer -index 0 $banded]
+    set banded [lsort -index 3 $banded]
     lappend chains [lmap item $banded {lindex $item 2}]
   }
   return $chains
@@ -155,7 +239,8 @@ dict for {root ports} $scan_chains {
   foreach chain $chains {scan_in scan_out} $ports {
     # no chain may end on the first stage of a synchronizer, or on a register without reset
     set tail [expr {[llength $chain] - 1}]
-    while {$tail >= 0 && ([first_stage [lindex $chain $tail]] || ![reset_at_power_on [lindex $chain $tail]])} {
+    while {$tail >= 0 && ([first_stage [lindex [segment [lindex $chain $tail]] end]]
+        || ![reset_at_power_on [lindex [segment [lindex $chain $tail]] end]])} {
       incr tail -1
     }
     if {$tail < 0} {
@@ -164,8 +249,9 @@ dict for {root ports} $scan_chains {
     set keep [lindex $chain $tail]
     set chain [lreplace $chain $tail $tail]
     lappend chain $keep
-    if {[llength $chain] > $max_chain_length} {
-      error "chain $scan_in holds [llength $chain] flops, over $max_chain_length"
+    set length [tcl::mathop::+ {*}[lmap inst $chain {llength [segment $inst]}]]
+    if {$length > $max_chain_length} {
+      error "chain $scan_in holds $length flops, over $max_chain_length"
     }
 
     set input_term [$block findBTerm $scan_in]
@@ -176,7 +262,7 @@ dict for {root ports} $scan_chains {
     }
     foreach inst $chain {
       [$inst findITerm SCD] connect $net
-      set net [output_net $inst]
+      set net [output_net [lindex [segment $inst] end]]
     }
 
     set output_term [$block findBTerm $scan_out]
@@ -189,7 +275,8 @@ dict for {root ports} $scan_chains {
         remove_if_unused $driver
       }
     }
-    lappend summary [format "%-12s %-14s %-14s %5d flops, ends on %s" $root $scan_in $scan_out [llength $chain] [[lindex $chain end] getName]]
+    lappend summary [format "%-12s %-14s %-14s %5d flops, ends on %s" $root $scan_in $scan_out $length \
+      [[lindex [segment [lindex $chain end]] end] getName]]
   }
 }
 

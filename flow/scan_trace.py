@@ -249,7 +249,8 @@ def netlist_cell(master, modules, cells):
     inputs = [pin for pin, kind in cell["directions"].items() if kind == "input"]
     outputs = [pin for pin, kind in cell["directions"].items() if kind == "output"]
     if cell["flop"]:
-        return Cell("flop", ["SCD"], "Q", clock="CLK")
+        # a plain flop is a later stage of a shift register, and the chain runs through its data
+        return Cell("flop", ["SCD" if "SCD" in inputs else "D"], "Q", clock="CLK")
     if TEST_GATE.fullmatch(master):
         return Cell("gate", inputs, outputs[0])
     if "CLK" in inputs and len(outputs) == 1:

@@ -5,5 +5,11 @@ set core_ury [expr {$core_lly + $row_count * $row_height}]
 set core_llx [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_width [expr {$placed_area / ($target_utilization * ($core_ury - $core_lly))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# The outline was frozen at release 1.2 and the top is built round it, so a later RTL keeps it
+# and moves the starting utilization instead. The floorplan check holds that within its tolerance.
+if {$die_width ne ""} {
+  set core_width [expr {$die_width - 2 * $core_llx}]
+}
 set core_urx [expr {$core_llx + $core_width}]
 set die_width [expr {$core_urx + $core_llx}]

@@ -7,6 +7,8 @@ set partitions {}
 # and 851 um, so the top is 3,679 x 2,162 um (1.70:1). A row more or less moves it by 0.01.
 set target_utilization 0.53
 set die_height 498.0
+# outline of release 1.2, kept since
+set die_width 2655.84
 set core_margin 2.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -32,6 +34,11 @@ set gathered_cells {}
 set fence_region {}
 set kept_regions {}
 set reset_pin core_rst_n
+# planned trees for the reset and the scan enable, each a buffer to 8 loads at most
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+set scan_tree_fanout 8
+set scan_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
 
 # power grid
 set grid_pin_layers TopMetal1
@@ -55,6 +62,9 @@ set scan_out_gate ""
 # held by case analysis in both modes, so freed for the slew repairs
 set repair_free_ports $scan_enable_port
 set scan_strip_width 20.0
+# the delay banks' gates, whose trees are balanced only coarsely against each other
+set scan_group_gates {*g_banked*}
+set scan_shift_registers {*g_banked.u_delay.bank*}
 set sync_first_stages {*_sync.stage1*}
 
 # spare cells
@@ -71,8 +81,9 @@ set timing_driven 1
 set routability_driven 1
 # the partition gains about 1.2 ns from setup repair at placement
 set placement_setup_repair 1
-# Sign-off extracts at maximum RC, 12% above the flow's rules: the partition lost 0.09 ns of setup
-# between the flow's final report and sign-off, so repair keeps 0.15 ns in hand.
+# The flow's final timing is sign-off's since release 1.3, but the SRAM read paths still move by
+# up to 0.2 ns between the routing estimate and the routed layout (a margin of 0.05 ns left
+# -0.058 ns at one macro output), so repair keeps 0.15 ns in hand.
 set setup_margin 0.15
 
 # clock tree
@@ -87,7 +98,12 @@ set balance_spacing 60.0
 set balance_tolerance 0.05
 set balance_rounds 12
 set output_hold_pad 0.0
-set hold_margin 0.1
+# The later stages of the delay banks are plain flops fed straight from the stage before, about
+# 1,500 paths whose hold slack lies under 0.1 ns; a margin of 0.1 ns took a buffer for each.
+# The flow's final timing is sign-off's, and the routed repair keeps its own margin, so the
+# earlier repairs keep only what placement and routing estimates miss.
+set hold_margin 0.03
+set macro_hold_margin 0.1
 
 # routing
 set trunk_rule clock_trunk
@@ -96,4 +112,7 @@ set trunk_min_length 40.0
 set route_top_layer Metal5
 set routed_design_args {}
 set routed_max_slew $routed_data_slew
-set routed_hold_margin 0.02
+set routed_hold_margin 0.04
+# the router's extraction reads the partition's slow-corner setup up to 0.104 ns better than
+# sign-off (Correlation with sign-off, in the checks document)
+set routed_setup_margin 0.1

@@ -79,6 +79,7 @@ set scan_out_gate sg13g2_and2_1
 # test_mode also feeds the scan output gates and the partitions, at 1.1 ns of slew unrepaired
 set repair_free_ports [list $scan_enable_port $test_mode_port]
 set scan_strip_width 20.0
+set scan_group_gates {}
 set sync_first_stages {*_sync.stage1*}
 
 # spare groups beside the partitions' line count pins, where a fix to the burst grid lands

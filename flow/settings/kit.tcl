@@ -35,12 +35,23 @@ set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_tie* sg13
 
 set threads 4
 
+# hold slack that the repairs keep at the SRAMs' inputs, where a level asks for more than its margin
+set macro_hold_margin 0
+
+# setup slack that the repairs on the router's own extraction keep, where a level asks for it
+set routed_setup_margin 0
+
 # a designed tree for the synchronized reset where a level asks for one: fanout, cells from leaf to root
 set reset_tree_fanout 0
 set reset_tree_cells {}
+set scan_tree_fanout 0
+set scan_tree_cells {}
 
 # leaf drivers more than this ahead of the latest register get balance buffers, where a level sets it
 set leaf_skew_target 0
+
+# registers of shift registers whose later stages stay plain flops, where a level names them
+set scan_shift_registers {}
 
 # plain flop and its scan twin
 set scan_twins {
