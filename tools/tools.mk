@@ -20,6 +20,9 @@ KIT_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2
   $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
 simulate = $(SIM) sim $(addprefix -v ,$(KIT_MODELS)) $(2) --top $(1) --seed 1 -nospecify $(3)
 
+# the same with every register at 0 from the start, so that an unknown start value alone fails no run
+simulate_from_zero = $(call simulate,$(1),$(2),$(3)) --x-initial 0
+
 # every tool that the flow calls must be on the path
 TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff openroad
 .PHONY: tools-check
