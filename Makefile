@@ -107,6 +107,22 @@ coverage-top:
 mutants-chan:
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/ci/chan-mutants
 
+# Hand-made mutants of the banked feedback delay, each on every partition case in the simulator.
+# Sign-off's draw seldom lands in the delay's count and select, so these stand in for it.
+DELAY_MUTANTS := $(BUILD)/delay-mutants
+delay_mutants = python3 scripts/delay_mutants.py --simulate '$(call simulate_from_zero,azeq_chan_tb,@SOURCES@,+case=@CASE@)' \
+  --jobs $(SIGNOFF_CORES) --out $(1) $(2)
+.PHONY: delay-mutants delay-mutants-fault
+delay-mutants:
+	$(call delay_mutants,$(DELAY_MUTANTS))
+
+# each change made on no delay must survive, so the check fails
+delay-mutants-fault:
+	rm -rf $(BUILD)/faults/delay-mutants
+	! $(call delay_mutants,$(BUILD)/faults/delay-mutants,--null)
+	grep -q "^delay mutants: 0 killed, 8 survived, 0 could not be judged" $(BUILD)/faults/delay-mutants/report.txt
+	@echo "delay mutant check fails when every change misses the delay, as it must"
+
 early-chan: $(CHAN_PLACED_DEF)
 	signoff run signoff/azeq_chan.toml -j $(SIGNOFF_CORES) --early $(CHAN_PLACED_DEF) --out $(BUILD)/ci/chan-early
 
@@ -115,8 +131,8 @@ early-top: synth-top $(PARTITION_VIEWS)
 	signoff run signoff/azeq_top.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH)/netlist.v --out $(BUILD)/ci/top-early
 
 # the CI test: every step runs, and the last line counts them
-TEST_STEPS := tools-check model-test check-chan check-top coverage-chan coverage-top mutants-top mutants-chan synth-chan layout-ci \
-  equiv-chan-placed early-chan early-top floorplan-fault
+TEST_STEPS := tools-check model-test check-chan check-top coverage-chan coverage-top mutants-top mutants-chan delay-mutants \
+  delay-mutants-fault synth-chan layout-ci equiv-chan-placed early-chan early-top floorplan-fault
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
