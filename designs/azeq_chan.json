@@ -44,7 +44,8 @@
       "tests/cases/chan_framing",
       "tests/cases/chan_resets",
       "tests/cases/chan_swap",
-      "tests/cases/chan_fullscale"
+      "tests/cases/chan_fullscale",
+      "tests/cases/chan_delay"
     ],
     "plusargs": [
       "+case=chan_workload",
@@ -52,7 +53,8 @@
       "+case=chan_framing",
       "+case=chan_resets",
       "+case=chan_swap",
-      "+case=chan_fullscale"
+      "+case=chan_fullscale",
+      "+case=chan_delay"
     ],
     "timescale": "1ns/1ps"
   },

@@ -338,6 +338,32 @@ def fullscale():
     return script
 
 
+@case
+def delay():
+    script = Script(207, tap_shift=2)
+    rng = script.rng
+    samples = scene(rng, 18, rms=600.0)
+    script.idle(6)
+    script.line(samples[0])
+
+    # Stalls of 1 to 5 cycles before four consecutive beats stop the banked delays once at
+    # each count of their banks. The line before fills every stage, so the banks hold line data.
+    for index, length in enumerate((1, 2, 3, 4, 5), start=1):
+        first = int(rng.integers(16, 236))
+        script.line(samples[index], gaps={first + beat: length for beat in range(4)})
+
+    # A 2-cycle reset in mid-line after a full line, with the next line's first beat in the first
+    # cycle after it. Each part line is one beat longer than the one before, so the last four
+    # resets meet the banked delays at each count of their banks.
+    for offset in range(5):
+        script.line(samples[6 + 2 * offset])
+        cut = script.line(samples[7 + 2 * offset][:102 + offset], lasts=())
+        script.reset(cut + 100 + offset, 2)
+    script.line(samples[16])
+    script.idle(DRAIN)
+    return script
+
+
 # output
 
 def stim_word(pins):
