@@ -88,6 +88,49 @@ Every output above is sampled at each falling core_clk edge. While the core
 is in reset every outN_tvalid must also be 0, and while the ring is in reset
 ring_so must be 0.
 
+Delay mutants
+~~~~~~~~~~~~~
+
+The feedback delays of stages 3, 4 and 5 (``azeq_fft_delay``) are split into
+banks, and a count of their own selects the bank that shifts and the bank
+that is read. Sign-off's mutants check draws 50 mutants over the whole
+partition, so it seldom lands in that count and select. ``make
+delay-mutants`` makes them by hand: ``scripts/delay_mutants.py`` writes an
+edited copy of the delay for each mutant under ``build/delay-mutants/`` and
+runs every run of the partition bench on it in the simulator. Each mutant is
+aimed at one delay, and at one bank where the banks differ, while the other
+instances run as written.
+
+==================================================== ======= ================
+change                                               mutants aimed at
+==================================================== ======= ================
+count clocked by the free clock (runs on in a stall) 3       each delay
+select reads the bank of count + 1                   3       each delay
+select reads the bank of count - 1                   2       stages 3 and 4
+every bank gate takes the next bank's count          3       each delay
+one bank gate takes the next bank's count            10      each bank
+one bank gate ignores advance                        10      each bank
+one bank keeps its words over a core reset           10      each bank
+every bank gate held open by its test enable         3       each delay
+==================================================== ======= ================
+
+Every register starts at 0 in these runs, so that a bank that keeps its
+words over a reset is killed by what a reset in traffic leaves behind, and
+not by an unknown start value. The unchanged delay runs as well and must
+pass every run. A mutant is killed when a run prints ``BENCH FAIL``. A run
+that prints neither that nor ``BENCH PASS`` as its last line, or that does
+not start, is an error. The check fails on any survivor or error, and
+``build/delay-mutants/report.txt`` lists the runs that kill each mutant.
+``make delay-mutants-fault`` makes each of the eight changes on no delay, and
+the check must then fail with eight survivors. Both targets are part of
+``make test``.
+
+Two changes are left out because no function-mode run can kill them. A
+count that is not cleared by the core reset changes no output, since the
+reset clears every bank with it and the count only names the bank that takes
+the next word. A bank gate whose test enable is tied low differs only in
+scan shift, which only the scan shift check on the netlists would show.
+
 Flat timing
 ~~~~~~~~~~~
 
