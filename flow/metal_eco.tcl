@@ -49,7 +49,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
-# each function, and the spare masters that make it: pins and the input that each takes
+# each function, and the spare cells that make it: pins and the input that each takes
 # (pins left out stay on the group's tie)
 set makes {
   nand2  {sg13g2_nand2_1 {A 0 B 1} sg13g2_a21oi_1 {A1 0 A2 1} sg13g2_o21ai_1 {A1 0 B1 1}}
@@ -61,8 +61,6 @@ set makes {
   oai21  {sg13g2_o21ai_1 {A1 0 A2 1 B1 2}}
   flop   {sg13g2_sdfrbpq_1 {D 0 RESET_B 1}}
 }
-set outputs {sg13g2_nand2_1 Y sg13g2_a21oi_1 Y sg13g2_o21ai_1 Y sg13g2_nor2_1 Y sg13g2_inv_2 Y
-  sg13g2_xnor2_1 Y sg13g2_buf_2 X sg13g2_buf_8 X sg13g2_xor2_1 X sg13g2_mux2_1 X sg13g2_sdfrbpq_1 Q}
 # a substitute must be this much nearer than the plain gate to be taken
 set substitute_penalty [expr {round($eco_substitute_penalty * $dbu)}]
 
@@ -244,7 +242,20 @@ proc spare_use {inst} {
   return ""
 }
 
-# the free spares by master, in the database's order, each taken off as a gate uses it
+# The spares stage names each spare after the cell that it placed (spare_07_sdfrbpq_1), and the
+# repairs after placement may have resized a spare flop since. A spare counts as its placed cell
+# in any drive strength and is taken as it is, because the frozen check counts a resized cell.
+proc placed_cell {inst} {
+  regsub {^spare_\d+_} [$inst getName] "" cell
+  regsub {(_b)+$} $cell "" cell
+  set master [[$inst getMaster] getName]
+  if {[regsub {_\d+$} sg13g2_$cell ""] ne [regsub {_\d+$} $master ""]} {
+    return ""
+  }
+  return sg13g2_$cell
+}
+
+# the free spares by the cell placed, in the database's order, each taken off as a gate uses it
 set free [dict create]
 set used 0
 set listed [open $build/reports/metal_eco_used.rpt w]
@@ -253,15 +264,42 @@ foreach inst [$block getInsts] {
     continue
   }
   set use [spare_use $inst]
-  if {$use eq ""} {
-    dict lappend free [[$inst getMaster] getName] $inst
-  } else {
+  set cell [placed_cell $inst]
+  set master [[$inst getMaster] getName]
+  if {$use ne ""} {
     puts $listed "[$inst getName]\t$use"
     incr used
+  } elseif {$cell eq ""} {
+    puts "metal ECO: [$inst getName] ($master) is not the cell of its name in any drive strength, and is not offered"
+  } else {
+    dict lappend free $cell $inst
+    if {$master ne $cell} {
+      puts "metal ECO: [$inst getName] is offered as a $master"
+    }
   }
 }
 close $listed
 puts "metal ECO: $used spares used before the change, [tcl::mathop::+ 0 {*}[lmap spares [dict values $free] {llength $spares}]] free"
+
+# free spares by function and present cell
+set offered [dict create]
+set listed [open $build/reports/metal_eco_offered.rpt w]
+foreach {function cells} $makes {
+  set counts [dict create]
+  foreach {cell pins} $cells {
+    if {[dict exists $free $cell]} {
+      foreach inst [dict get $free $cell] {
+        dict incr counts [[$inst getMaster] getName]
+        dict set offered $inst 1
+      }
+    }
+  }
+  dict for {master count} $counts {
+    puts $listed "$function\t$master\t$count"
+  }
+}
+close $listed
+puts "metal ECO: [dict size $offered] free spares offered for a function"
 
 # each gate on the nearest spare that makes its function
 set report [open $build/eco_cells.tsv w]
@@ -287,25 +325,25 @@ foreach gate $gates {
     if {$inst eq "NULL" || ![string match spare_* [$inst getName]]} {
       error "$name: no spare [string range $pinned 6 end]"
     }
-    set master [[$inst getMaster] getName]
-    if {![dict exists [dict get $makes $function] $master]} {
-      error "$name: [$inst getName] ($master) does not make $function"
+    set cell [placed_cell $inst]
+    if {![dict exists [dict get $makes $function] $cell]} {
+      error "$name: [$inst getName] ([[$inst getMaster] getName]) does not make $function"
     }
-    if {![dict exists $free $master] || [lsearch -exact [dict get $free $master] $inst] < 0} {
+    if {![dict exists $free $cell] || [lsearch -exact [dict get $free $cell] $inst] < 0} {
       error "$name: spare [$inst getName] is used ([spare_use $inst])"
     }
-    set best [list 0 $inst $master [dict get $makes $function $master]]
+    set best [list 0 $inst $cell [dict get $makes $function $cell]]
   } else {
     set first 1
-    foreach {master pins} [dict get $makes $function] {
-      if {![dict exists $free $master]} {
+    foreach {cell pins} [dict get $makes $function] {
+      if {![dict exists $free $cell]} {
         continue
       }
-      foreach inst [dict get $free $master] {
+      foreach inst [dict get $free $cell] {
         lassign [$inst getLocation] x y
         set cost [expr {abs($x - $ax) + abs($y - $ay) + ($first ? 0 : $substitute_penalty)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $inst $master $pins]
+          set best [list $cost $inst $cell $pins]
         }
       }
       set first 0
@@ -314,10 +352,11 @@ foreach gate $gates {
   if {$best eq ""} {
     error "$name: no free spare makes $function"
   }
-  lassign $best cost inst master pins
-  set spares [dict get $free $master]
+  lassign $best cost inst cell pins
+  set spares [dict get $free $cell]
   set index [lsearch -exact $spares $inst]
-  dict set free $master [lreplace $spares $index $index]
+  dict set free $cell [lreplace $spares $index $index]
+  set master [[$inst getMaster] getName]
   $inst setDoNotTouch 0
 
   # Inputs move off the group's tie, a flop's reset off its first register's net, and the output
@@ -329,6 +368,9 @@ foreach gate $gates {
   foreach {pin input} $pins {
     set net [lindex $input_nets $input]
     set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$name: [$inst getName] ($master) has no pin $pin"
+    }
     set left [$iterm getNet]
     if {$pin eq "RESET_B" && [reset_source $left] ne "" && [reset_source $left] eq [reset_source $net]} {
       lappend connections $pin=[lindex $inputs $input]
@@ -346,7 +388,7 @@ foreach gate $gates {
     lappend connections $pin=[lindex $inputs $input]
   }
   # a spare flop's output stays on its scan chain, and the new loads join that net
-  set out [$inst findITerm [dict get $outputs $master]]
+  set out [output_of $inst]
   if {[$out getNet] ne "NULL"} {
     set chain [$out getNet]
     foreach iterm [$output_net getITerms] {
@@ -369,7 +411,7 @@ foreach gate $gates {
   foreach net $input_nets {
     dict lappend places [$net getName] [list $x $y]
   }
-  lappend connections [dict get $outputs $master]=$output
+  lappend connections [[$out getMTerm] getName]=$output
   puts $report [format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t%s" $name $function [$inst getName] $master \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $connections " "]]
 }
