@@ -141,6 +141,52 @@ eco-reuse-test: eco-route scripts/spare_reuse.py scripts/spare_list.py scripts/d
 	grep 'pinned_flag: spare .* is used' $(ECO_REUSE)/pinned/azeq_top/logs/metal_eco.log
 	@echo "the present stage takes free spares, and stops on a used one"
 
+# The repairs after placement resize some spare flops of the base top. A flop placed at the data
+# pin of such a spare, or pinned to it, must take it as it is. The stage before that rule never
+# offers it, which the spare check must catch.
+ECO_RESIZED := $(ECO)/resized
+ECO_RESIZED_BEFORE := 763a0aa1062f8e3ba753affd161bf25397629647
+ECO_RESIZED_CHECK = python3 scripts/spare_reuse.py --def $(BUILD)/azeq_top/final.def $(addprefix --lef ,$(TOP_LEFS))
+resized_folder = mkdir -p $(ECO_RESIZED)/$(1)/azeq_top/logs && ln -sfn $(abspath $(BUILD)/azeq_chan) $(ECO_RESIZED)/$(1)/azeq_chan
+resized_stage = LEVEL=azeq_top BUILD_ROOT=$(ECO_RESIZED)/$(1) SDC=$(azeq_top_SDC) ECO_BASE=$(BUILD)/azeq_top/final.odb \
+  ECO_GATES=$(ECO_RESIZED)/$(2).eco $(PNR) -exit $(3) > $(ECO_RESIZED)/$(1)/azeq_top/logs/metal_eco.log 2>&1
+resized_expect = --expect resized_$(1)=$$(cat $(ECO_RESIZED)/spare.txt)
+
+.PHONY: eco-resized-test
+eco-resized-test: $(TOP_FINAL) $(PARTITION_VIEWS) scripts/spare_reuse.py scripts/spare_list.py scripts/def_nets.py
+	rm -rf $(ECO_RESIZED)
+	mkdir -p $(ECO_RESIZED)
+	$(ECO_RESIZED_CHECK) --probes $(ECO_RESIZED)
+	git show $(ECO_RESIZED_BEFORE):flow/metal_eco.tcl > $(ECO_RESIZED)/metal_eco_before.tcl
+	$(call resized_folder,before)
+	$(call resized_stage,before,near,$(ECO_RESIZED)/metal_eco_before.tcl) \
+	  || { tail -5 $(ECO_RESIZED)/before/azeq_top/logs/metal_eco.log; false; }
+	! $(ECO_RESIZED_CHECK) --cells $(ECO_RESIZED)/before/azeq_top/eco_cells.tsv $(call resized_expect,near) \
+	  > $(ECO_RESIZED)/before.rpt
+	cat $(ECO_RESIZED)/before.rpt
+	grep -q '^FAIL: resized_near (flop) took spare_.*, not spare_' $(ECO_RESIZED)/before.rpt
+	$(call resized_folder,before_pinned)
+	! $(call resized_stage,before_pinned,pinned,$(ECO_RESIZED)/metal_eco_before.tcl)
+	grep 'resized_pinned: .* does not make flop' $(ECO_RESIZED)/before_pinned/azeq_top/logs/metal_eco.log
+	@echo "the stage before the rule passes the resized spare by, and the check sees it"
+	$(call resized_folder,present)
+	$(call resized_stage,present,near,flow/metal_eco.tcl) \
+	  || { tail -5 $(ECO_RESIZED)/present/azeq_top/logs/metal_eco.log; false; }
+	$(ECO_RESIZED_CHECK) --cells $(ECO_RESIZED)/present/azeq_top/eco_cells.tsv $(call resized_expect,near) \
+	  > $(ECO_RESIZED)/present.rpt || { cat $(ECO_RESIZED)/present.rpt; false; }
+	cat $(ECO_RESIZED)/present.rpt
+	$(call resized_folder,present_pinned)
+	$(call resized_stage,present_pinned,pinned,flow/metal_eco.tcl) \
+	  || { tail -5 $(ECO_RESIZED)/present_pinned/azeq_top/logs/metal_eco.log; false; }
+	$(ECO_RESIZED_CHECK) --cells $(ECO_RESIZED)/present_pinned/azeq_top/eco_cells.tsv $(call resized_expect,pinned) \
+	  > $(ECO_RESIZED)/present_pinned.rpt || { cat $(ECO_RESIZED)/present_pinned.rpt; false; }
+	cat $(ECO_RESIZED)/present_pinned.rpt
+	sed -e 's/\tsg13g2_sdfrbpq_[0-9]*\t/\tsg13g2_sdfrbpq_1\t/' $(ECO_RESIZED)/present/azeq_top/eco_cells.tsv \
+	  > $(ECO_RESIZED)/resized_back.tsv
+	! $(ECO_RESIZED_CHECK) --cells $(ECO_RESIZED)/resized_back.tsv > $(ECO_RESIZED)/resized_back.rpt
+	grep '^FAIL: resized_near (flop) took spare_.* as sg13g2_sdfrbpq_1, a sg13g2_sdfrbpq_2' $(ECO_RESIZED)/resized_back.rpt
+	@echo "the present stage takes the resized spare as it is, and the check sees a resize"
+
 eco-clean:
 	rm -rf $(ECO)
 
