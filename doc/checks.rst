@@ -312,6 +312,18 @@ rule, so a later change keeps off the spares of an earlier one, and it stops
 when a gate is pinned to a used spare with ``spare=INSTANCE``. The spare cell
 lists apply the same rule to the routed DEF.
 
+The repairs after placement may resize a spare flip-flop, because spare flops
+are left free for the clock tree builder (four at the top of release 1.3 became
+``sg13g2_sdfrbpq_2``). The ECO stage therefore knows a spare by the cell that
+the spares stage placed, which its name gives (``spare_07_sdfrbpq_1``), and
+offers it for that cell's functions in whatever drive strength it has now. The
+spare is taken as it is and never resized, since the frozen check counts a
+resized cell. Its output pin is found by direction, and its input pins are
+those of the placed cell. A spare whose present cell is not the placed cell
+in some drive strength is not offered, and the stage says so. The spare check
+fails when a change names a spare in another drive strength than the start
+layout has.
+
 Each rule is seen to fail on a bad input:
 
 ================= ========================================== ==========================================
@@ -325,6 +337,10 @@ eco-reuse-test    a second change (``eco/reuse``) on the     the stage of releas
                   1.3 and by the present one, and a gate     present stage takes free ones and agrees
                   pinned to release 1.3's end flag flop      with the DEF on the 38 used spares; the
                                                              pinned gate stops it
+eco-resized-test  a flop placed at the data pin of the       the stage before the rule takes another
+                  first free spare flop that the repairs     spare flop, which the spare check reports,
+                  resized on the base top, and one pinned    and stops on the pinned gate. The present
+                  to it                                      stage takes the resized spare as it is
 ================= ========================================== ==========================================
 
 Faulty inputs
