@@ -264,6 +264,52 @@ eco-bench-netlists: eco-route eco-cases
 	$(MAKE) --no-print-directory eco-bench ECO_RUN=final \
 	  ECO_DESIGN="$(abspath $(ECO_ROOT)/azeq_top/final.v $(BUILD)/azeq_chan/final.v)"
 
+# Workload power by cell group and by unit, from the power reports of each level's sign-off run.
+# POWER_RUNS and POWER_LAYOUTS may name the runs and routed levels of another build, such as a
+# release's; the script refuses a DEF that is not the one that a report judged.
+POWER := $(BUILD)/power
+POWER_RUNS ?= $(BUILD)/signoff
+POWER_LAYOUTS ?= $(BUILD)
+power_breakdown = python3 scripts/power_breakdown.py $(1) $(POWER_RUNS)/$(2) --def $(POWER_LAYOUTS)/$(1)/final.def \
+  --out $(POWER)/$(2).rst $(if $(3),--block azeq_chan=$(POWER_RUNS)/$(3)/report.json)
+.PHONY: power-breakdown power-breakdown-fault
+
+power-breakdown:
+	$(call power_breakdown,azeq_chan,azeq_chan)
+	$(call power_breakdown,azeq_top,azeq_top,azeq_chan)
+
+# The breakdown must stop on a report cut short, on a line that it cannot read, on a report
+# without its power check, on a partition run that sign-off did not count and on another layout.
+POWER_FAULT := $(BUILD)/faults/power
+power_fault = ! python3 scripts/power_breakdown.py $(1) $(POWER_FAULT)/$(2) $(3) > $(POWER_FAULT)/$(2).log 2>&1 \
+  && grep -q "$(4)" $(POWER_FAULT)/$(2).log
+
+power-breakdown-fault:
+	python3 scripts/power_breakdown.py azeq_chan $(POWER_RUNS)/azeq_chan > /dev/null
+	rm -rf $(POWER_FAULT)
+	for case in short cut edited silent; do \
+	  mkdir -p $(POWER_FAULT)/$$case/power && cp $(POWER_RUNS)/azeq_chan/report.json $(POWER_FAULT)/$$case/ || exit 1; \
+	done
+	head -n -40 $(POWER_RUNS)/azeq_chan/power/instances.tsv > $(POWER_FAULT)/short/power/instances.tsv
+	head -c -30 $(POWER_RUNS)/azeq_chan/power/instances.tsv > $(POWER_FAULT)/cut/power/instances.tsv
+	sed -e '1000s/\t[^\t]*$$/\t0,0021/' $(POWER_RUNS)/azeq_chan/power/instances.tsv > $(POWER_FAULT)/edited/power/instances.tsv
+	cp $(POWER_RUNS)/azeq_chan/power/instances.tsv $(POWER_FAULT)/silent/power/
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["checks"]["power"]; \
+	  json.dump(r, open(sys.argv[1], "w"))' $(POWER_FAULT)/silent/report.json
+	$(call power_fault,azeq_chan,short,,instances add up to)
+	$(call power_fault,azeq_chan,cut,,cannot read)
+	$(call power_fault,azeq_chan,edited,,cannot read)
+	$(call power_fault,azeq_chan,silent,,no power check)
+	mkdir -p $(POWER_FAULT)/other
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  r["checks"]["power"]["figures"]["power_mw"]["value"] += 0.1; json.dump(r, open(sys.argv[2], "w"))' \
+	  $(POWER_RUNS)/azeq_chan/report.json $(POWER_FAULT)/other/report.json
+	$(call power_fault,azeq_top,counted,--report $(POWER_RUNS)/azeq_top/report.json \
+	  --instances $(POWER_RUNS)/azeq_top/power/instances.tsv --block azeq_chan=$(POWER_FAULT)/other/report.json,sign-off counted)
+	$(call power_fault,azeq_chan,layout,--report $(POWER_RUNS)/azeq_chan/report.json \
+	  --instances $(POWER_RUNS)/azeq_chan/power/instances.tsv --def $(POWER_LAYOUTS)/azeq_top/final.def,is not the layout)
+	@echo "the power breakdown stops on each faulty report, as it must"
+
 clean:
 	rm -rf $(BUILD)/azeq_chan $(BUILD)/azeq_top $(BUILD)/stamps $(BUILD)/ci $(BUILD)/signoff
 
