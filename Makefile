@@ -270,13 +270,32 @@ eco-bench-netlists: eco-route eco-cases
 POWER := $(BUILD)/power
 POWER_RUNS ?= $(BUILD)/signoff
 POWER_LAYOUTS ?= $(BUILD)
+POWER_CORNERS := slow fast
 power_breakdown = python3 scripts/power_breakdown.py $(1) $(POWER_RUNS)/$(2) --def $(POWER_LAYOUTS)/$(1)/final.def \
   --out $(POWER)/$(2).rst $(if $(3),--block azeq_chan=$(POWER_RUNS)/$(3)/report.json)
-.PHONY: power-breakdown power-breakdown-fault
+.PHONY: power-breakdown power-corners power-breakdown-fault
 
 power-breakdown:
 	$(call power_breakdown,azeq_chan,azeq_chan)
 	$(call power_breakdown,azeq_top,azeq_top,azeq_chan)
+
+# The power check alone at the slow and fast corners, the partition first. Its figure goes into
+# the top's configuration for that corner, so that each partition counts at the same corner.
+power-corners: $(CHAN_FINAL) $(TOP_FINAL) $(PARTITION_VIEWS)
+	mkdir -p $(POWER)
+	for corner in $(POWER_CORNERS); do \
+	  signoff run signoff/azeq_chan_power_$$corner.toml --only power -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/azeq_chan_power_$$corner || exit 1; \
+	  python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["checks"]["power"]; \
+	    assert power["status"] == "pass", "the partition power check did not pass"; \
+	    print("[power]\nmacro_mw.azeq_chan = %r" % power["figures"]["power_mw"]["value"])' \
+	    $(BUILD)/signoff/azeq_chan_power_$$corner/report.json > $(POWER)/azeq_chan_power_$$corner.toml.new \
+	    && mv $(POWER)/azeq_chan_power_$$corner.toml.new $(POWER)/azeq_chan_power_$$corner.toml || exit 1; \
+	  signoff run signoff/azeq_top_power_$$corner.toml --only power -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/azeq_top_power_$$corner || exit 1; \
+	done
+	$(foreach corner,$(POWER_CORNERS),$(call power_breakdown,azeq_chan,azeq_chan_power_$(corner)) && \
+	  $(call power_breakdown,azeq_top,azeq_top_power_$(corner),azeq_chan_power_$(corner)) &&) true
 
 # The breakdown must stop on a report cut short, on a line that it cannot read, on a report
 # without its power check, on a partition run that sign-off did not count and on another layout.

@@ -1,0 +1,4 @@
+include = "signoff/azeq_chan.toml"
+
+[power]
+corner = "fast_1p32V_m40C"

@@ -1,0 +1,7 @@
+# Each partition counts with its own run at the same corner, whose figure make power-corners
+# writes into the second file. Sign-off would otherwise take the partition's typical run, or
+# count nothing where that run is missing.
+include = ["signoff/azeq_top.toml", "build/power/azeq_chan_power_fast.toml"]
+
+[power]
+corner = "fast_1p32V_m40C"
