@@ -178,6 +178,15 @@ release-eco-3           c00297e sign-off, release   azeq_top  +0.128 0      +0.0
 repeat-3                c00297e GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 drc-extra-eco-1         cfd0c51 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-7            b8fe239 CI, 14 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+power-build-1.3         c00297e GDS, digests equal  both      n/a    n/a    n/a      n/a      n/a n/a
+power-breakdown-1.3     60f3b23 power breakdown     both      n/a    n/a    n/a      n/a      n/a n/a
+trial-power-report      c00297e power, slow, ERROR  azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-power-copy        c00297e power, slow, wrong  azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+power-slow-chan-1       c00297e power, slow, PASS   azeq_chan n/a    n/a    n/a      n/a      n/a n/a
+power-slow-top-1        c00297e power, slow, PASS   azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+power-fast-chan-1       c00297e power, fast, PASS   azeq_chan n/a    n/a    n/a      n/a      n/a n/a
+power-fast-top-1        c00297e power, fast, PASS   azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+power-breakdown-fault-1 60f3b23 faults, PASS        both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -234,3 +243,7 @@ Records
   +0.031 ns) come from its final session with both corners loaded; timed one
   corner at a time as sign-off does, base-2's worst endpoint, a scan input,
   has +0.048 ns. The final report of eco-3 was not read for this table.
+* ``power-1.3.rst``: release 1.3's workload power by cell group and by unit
+  at the typical corner, the slow and fast corners with the hot leakage of
+  both levels, and how the top counts its partitions at a corner (runs
+  power-build-1.3 to power-breakdown-fault-1).
