@@ -506,19 +506,36 @@ both, added     0.33%              3.0%
 Each figure is static, with ideal supplies at the level's supply pins, so
 the drop of the chip grid above the TopMetal2 straps is not included.
 
-======================================== ================ ============ ============
-workload power                           typical          slow         fast
-======================================== ================ ============ ============
-``azeq_chan``, one partition             75.8 mW          not measured not measured
-``azeq_top`` with its four partitions    352.0 mW         not measured not measured
-======================================== ================ ============ ============
+========================================= ================= ================== ==================
+workload power                            typical           slow               fast
+========================================= ================= ================== ==================
+corner                                    1.20 V, 25 C      1.08 V, 125 C      1.32 V, -40 C
+``azeq_chan``, one partition              75.8 mW           63.4 mW            93.5 mW
+``azeq_chan`` leakage                     7.1 uW            32.4 uW            16.0 uW
+``azeq_top`` with its four partitions     352.0 mW          294.5 mW           434.9 mW
+``azeq_top`` leakage, with its partitions 36.8 uW           167.1 uW           83.0 uW
+runs                                      sign-off-chan-10, power-slow-chan-1, power-fast-chan-1,
+                                          sign-off-top-12   power-slow-top-1   power-fast-top-1
+========================================= ================= ================== ==================
 
 The figures come from sign-off's power check on each level's workload case at
-140 MHz, the partition's own testbench for the partition (sign-off-chan-9)
-and the top's with ring_clk at 20 MHz for the top (sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51). The top
-counts each partition with the figure of the partition's run. The activity
-comes from a simulation without cell delays, so glitch power is left out.
-Leakage at the slow corner (125 C) has not been measured.
+140 MHz, the partition's own testbench for the partition and the top's with
+ring_clk at 20 MHz for the top. The typical figures are those of the recorded
+runs on commit cfd0c51, where the changed top gave the same 352.0 mW
+(sign-off-eco-2). The slow and fast figures are of the power check alone
+(``make power-corners``) on release 1.3's layouts built again from commit
+c00297e, whose DEF and GDS are byte for byte those of the recorded runs. At
+every corner the top counts each partition with the partition's run at that
+corner, and sign-off marks the top's slow and fast totals as estimates for
+that reason. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The hot leakage is that of the slow corner, the kit's only cell library at
+125 C for this supply. It stands for slow silicon at 1.08 V, and typical or
+fast silicon at 125 C would leak more. Leakage is under 0.06% of the workload
+power at every corner. The slow and fast figures are of the base top, and the
+changed top was measured at the typical corner only. The split of each figure
+by cell group and by unit is in the run record Power of release 1.3.
 
 SRAMs
 -----
