@@ -187,6 +187,7 @@ power-slow-top-1        c00297e power, slow, PASS   azeq_top  n/a    n/a    n/a 
 power-fast-chan-1       c00297e power, fast, PASS   azeq_chan n/a    n/a    n/a      n/a      n/a n/a
 power-fast-top-1        c00297e power, fast, PASS   azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 power-breakdown-fault-1 60f3b23 faults, PASS        both      n/a    n/a    n/a      n/a      n/a n/a
+power-corners-2         ec29b68 power, both corners both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -246,4 +247,4 @@ Records
 * ``power-1.3.rst``: release 1.3's workload power by cell group and by unit
   at the typical corner, the slow and fast corners with the hot leakage of
   both levels, and how the top counts its partitions at a corner (runs
-  power-build-1.3 to power-breakdown-fault-1).
+  power-build-1.3 to power-corners-2).

@@ -29,6 +29,9 @@ Runs
   on power-build-1.3. Commit c00297e has no ``power-corners`` target, so the
   four configurations were copied into that checkout and the target's
   commands were given by hand.
+* **power-corners-2.** The same four runs and their breakdowns repeated by
+  this branch's ``make power-corners`` in that checkout, 7 minutes in all.
+  It rebuilt no layout and gave the same figures.
 * **power-breakdown-fault-1.** ``make power-breakdown-fault`` on the same
   copies. Every faulty input stopped the script with its own message::
 
