@@ -6,13 +6,22 @@ import re
 
 from def_nets import Layout
 
+# inputs of each spare function, in any drive strength, since the repairs may resize a spare
 INPUTS = {
-    "sg13g2_nand2_1": ["A", "B"], "sg13g2_nor2_1": ["A", "B"], "sg13g2_a21oi_1": ["A1", "A2", "B1"],
-    "sg13g2_o21ai_1": ["A1", "A2", "B1"], "sg13g2_inv_2": ["A"], "sg13g2_xnor2_1": ["A", "B"],
-    "sg13g2_xor2_1": ["A", "B"], "sg13g2_buf_2": ["A"], "sg13g2_buf_8": ["A"],
-    "sg13g2_mux2_1": ["A0", "A1", "S"], "sg13g2_sdfrbpq_1": ["D", "RESET_B"],
+    "sg13g2_nand2": ["A", "B"], "sg13g2_nor2": ["A", "B"], "sg13g2_a21oi": ["A1", "A2", "B1"],
+    "sg13g2_o21ai": ["A1", "A2", "B1"], "sg13g2_inv": ["A"], "sg13g2_xnor2": ["A", "B"],
+    "sg13g2_xor2": ["A", "B"], "sg13g2_buf": ["A"], "sg13g2_mux2": ["A0", "A1", "S"],
+    "sg13g2_sdfrbpq": ["D", "RESET_B"],
 }
+SCAN_FLOP = "sg13g2_sdfrbpq"
 FLOP = "sg13g2_dfrbpq_1"
+
+
+def spare_function(master):
+    name = re.sub(r"_\d+$", "", master)
+    if name not in INPUTS:
+        raise SystemExit(f"no spare function for {master}")
+    return name
 TIE = "1'b0"
 
 
@@ -152,11 +161,12 @@ def main():
 
     lines = []
     for name, instance, master, resolved in gates:
-        ports = [f".{pin}({resolved.get(pin, TIE)})" for pin in INPUTS[master]]
-        output = [pin for pin in resolved if pin not in INPUTS[master]][0]
+        inputs = INPUTS[spare_function(master)]
+        ports = [f".{pin}({resolved.get(pin, TIE)})" for pin in inputs]
+        output = [pin for pin in resolved if pin not in inputs][0]
         ports.append(f".{output}({resolved[output]})")
         cell = master
-        if master == "sg13g2_sdfrbpq_1":
+        if spare_function(master) == SCAN_FLOP:
             cell = FLOP
             ports.append(f".CLK({flop_clock(layout, instance, netlist)})")
         lines.append(f"  {cell} {escape(instance)} ( // {name}\n    " + ",\n    ".join(ports) + "\n  );\n")
