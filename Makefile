@@ -374,7 +374,7 @@ repeat-check-fault:
 	grep -q "^azeq_top/final.def  *DIFFERENT" $(REPEAT_FAULT)/repeatability.txt
 	@echo "repeatability check fails on a DEF with one cell moved, as it must"
 
-# Maps of the layouts with their spare groups, the top's reset tree and the spares that the
+# Maps of the layouts with their spare groups, the partition's delay banks, the top's reset tree and the spares that the
 # change used (written by flow/layout_map.py; the committed copies are in runs/pictures).
 MAP_LEFS := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(BUILD)/azeq_chan/abstract/azeq_chan.lef
 MAPS := $(BUILD)/maps
@@ -383,6 +383,10 @@ maps: $(CHAN_FINAL) $(TOP_FINAL) eco-route $(BUILD)/azeq_top/congestion.png
 	@mkdir -p $(MAPS)
 	python3 flow/layout_map.py $(BUILD)/azeq_chan/final.def $(MAP_LEFS) --cells --scale 2.5 \
 	  --mark '^spare_=30ff30' --out $(MAPS)/azeq_chan_spares.png
+	python3 flow/layout_map.py $(BUILD)/azeq_chan/final.def $(MAP_LEFS) --cells --scale 2.5 \
+	  --mark 'u_stage3\.g_banked\.u_delay\.bank=ff3030' --mark 'u_stage4\.g_banked\.u_delay\.bank=ffb000' \
+	  --mark 'u_stage5\.g_banked\.u_delay\.bank=30c0ff' --mark 'g_bank.*u_clock_gate=ffffff' \
+	  --out $(MAPS)/azeq_chan_delay_banks.png
 	python3 flow/layout_map.py $(BUILD)/azeq_top/final.def $(MAP_LEFS) --cells --scale 3 \
 	  --mark '^spare_=30ff30' --mark '^reset_tree_0_=ffb000' --mark '^reset_tree_[1-9]=ff3030' \
 	  --out $(MAPS)/azeq_top_spares_reset.png

@@ -311,6 +311,56 @@ cycle neither reads nor writes, and DOUT still holds the word when the
 capture register loads it. MEN is held low while scan_en or test_mode is 1.
 No logic stands between DOUT and its capture register.
 
+Delays in flip-flops
+~~~~~~~~~~~~~~~~~~~~
+
+The delays of stages 3, 4 and 5 (32, 16 and 8 words) are banked
+(``azeq_fft_delay``). A delay of D words is built as B banks of D/B words, each
+a shift register clocked through a clock gate of its own (``azeq_clock_gate``,
+test enable on scan_en). A count modulo B advances on every advance cycle.
+Bank b takes the input word and shifts only on the advances whose count is b,
+and the delayed word is the last word of bank (count), taken through a B:1
+select. A word therefore leaves exactly D advances after it entered, as from a
+shift register, while only one bank in B is clocked on an advance. The delays
+of stages 6 to 8 (4, 2 and 1 words) stay shift registers on the stage's clock.
+
+The count is clocked by the stage's gated clock, so it stops in a stall as the
+banks do. The core reset clears the count and every bank register, so a word
+entered after a reset leaves exactly D advances later, whatever the stalls.
+The count register drives the select directly, which adds one select level and
+no decode to the butterfly's input. In scan shift every bank gate is open.
+
+===== ===== ===== ====== ========= ================= =================
+stage D     width banks  registers release 1.3 (mW)  release 1.4 (mW)
+===== ===== ===== ====== ========= ================= =================
+3     32    32    4      1,026     8.81              2.91
+4     16    34    4      546       4.65              1.66
+5     8     36    2      289       2.45              1.56
+===== ===== ===== ====== ========= ================= =================
+
+The power is sign-off's workload power at the typical corner (registers,
+count, select and gates of each delay; release 1.3 from sign-off-chan-10,
+release 1.4 from the run named in the release notes). A register's power is
+almost all at its clock pin, so a bank of B costs 1/B of the shift register's
+clock power plus the select. The select of 4 banks is one AND-OR level of
+about 29 um² a bit (a22oi and nand2), that of 2 banks about 16 um² a bit,
+and each gate 31 um². The numbers of banks were chosen against the power
+budget below and the area that the partition has left (Floorplan).
+Four banks on stages 3 and 4 save about 9 mW, and two banks on stage 5 about
+0.9 mW for some 700 um² of select and gates. Eight banks on stage 3 would save
+about 1.3 mW more for an 8:1 select in the butterfly's input path, and were
+not taken because the budget is met without them.
+
+Power budget
+~~~~~~~~~~~~
+
+Workload power at the typical corner must be at most 68.2 mW in the partition
+and 316.8 mW at the top (10% below release 1.3). Sign-off counts each
+partition at the figure of its own run, so the top reads its own 48.9 mW plus
+four partitions. With the top's logic unchanged the top meets its goal only
+if the partition is at most 66.9 mW, which is therefore the partition's
+budget.
+
 Correction
 ~~~~~~~~~~
 
@@ -785,6 +835,13 @@ tracks.
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
+In the partition, ``core_rst_n`` and ``scan_en`` each reach about 4,100 and
+2,600 pins. Each gets a tree of planned levels of fanout 8, built as the top's
+is (below), in place of the chains and inverter pairs that the repairs put on
+them: ``sg13g2_buf_1`` leaves under ``sg13g2_buf_4``, ``buf_8`` and ``buf_16``
+for the reset, whose nets above the leaves are trunks, and ``sg13g2_buf_2``
+leaves for the scan enable.
+
 The synchronized core reset drives the ``core_rst_n`` pins of the four
 partitions and about 3,050 reset pins of the top's own registers. The
 synchronizer's two flip-flops and the test bypass multiplexer behind them are
@@ -1063,7 +1120,12 @@ bands, read 0.225 ns there and 172.2 ps at sign-off on base-2.
 Scan and clock gating
 ---------------------
 
-Every flip-flop is a scan flip-flop. The partition has 5 chains
+Every flip-flop is a scan flip-flop but the later stages of the banked delays
+(1,520 registers in the partition), which stay plain flip-flops. Each bank is
+a set of shift registers, one for each bit, so the chain enters a row at its
+first stage, a scan flip-flop, and runs on through the row's data path to its
+last stage before it goes to the next scan input. Shifting the bank shifts the
+chain, with the bank's gate open in scan shift. The partition has 5 chains
 (``scan_in[4:0]``, ``scan_out[4:0]``). The top has 26 chain ports: bits 5k to
 5k+4 carry the chains of partition k, bits 20 to 24 the top's core_clk
 chains and bit 25 its ring_clk chain. Every chain stays in one clock domain,

@@ -290,8 +290,20 @@ proc delay_pins {targets} {
       foreach term [[$iterm getNet] getITerms] {
         if {[$term isOutputSignal]} {
           lassign [$term getAvgXY] found driver_x driver_y
-          set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
-          set y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+          set half_x [expr {($x + $driver_x / double($dbu)) / 2.0}]
+          set half_y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+          # A driver close by would leave both trunks short, so the buffer stands a trunk's least
+          # length beyond the pin, on the side away from the driver.
+          set distance [expr {hypot($half_x - $x, $half_y - $y)}]
+          if {$distance >= $::trunk_min_length} {
+            set x $half_x
+            set y $half_y
+          } elseif {$distance > 0} {
+            set x [expr {$x + ($x - $half_x) * $::trunk_min_length / $distance}]
+            set y [expr {$y + ($y - $half_y) * $::trunk_min_length / $distance}]
+          } else {
+            set y [expr {$y + $::trunk_min_length}]
+          }
         }
       }
     }

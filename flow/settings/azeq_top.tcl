@@ -150,6 +150,10 @@ set routed_register_clock_slew 0.18
 # On the router's extraction with 0.05 ns the bank1 address hold came out at +0.019 ns at sign-off's
 # fast corner, 0.031 ns short of the margin, beyond the 0.026 ns of the correlation's 20 worst.
 set routed_hold_margin 0.08
+# The router's extraction read the top's slow-corner setup up to 0.099 ns better than sign-off at
+# release 1.3's 20 worst endpoints, and 0.133 ns at the fit engine's worst path of release 1.4's
+# first layout, which the margin of 0.1 ns left at -0.026 ns.
+set routed_setup_margin 0.2
 # Metal3 keeps more of its capacity here than in the partition: the bands between the banks
 # carry the banks' pins on it. With pairs of banks on one band, 0.5 overflowed at the bands' ends
 # by some 800 tracks; with a band for each bank it leaves no edge beyond its free tracks (make
