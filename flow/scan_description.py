@@ -47,9 +47,10 @@ def span(numbers, verb=""):
     return f"{words} {verb}".rstrip()
 
 
-def flop_count(graphs, module):
+def flop_count(graphs, module, plain=False):
     cells = graphs[module].cells.values()
-    return sum(1 if cell.kind == "flop" else flop_count(graphs, cell.module) if cell.kind == "block" else 0
+    return sum((1 if not plain or cell.inputs[0] == "D" else 0) if cell.kind == "flop"
+               else flop_count(graphs, cell.module, plain) if cell.kind == "block" else 0
                for cell in cells)
 
 
@@ -134,11 +135,15 @@ def describe(arguments):
     blocks = sorted({chain["block"][0] for chain in chains if chain["block"]})
     netlists = [level] + sorted({graph.cells[name].module for name in blocks})
     lines = title(f"Scan chains of {level}", "=")
-    intro = f"{level} contains {len(chains)} scan chains with {flops:,} scan flip-flops"
+    plain = flop_count(tracer.graphs, level, plain=True)
+    intro = f"{level} contains {len(chains)} scan chains with {flops:,} flip-flops"
     if flops == every:
         intro += ", every flip-flop of the level" + (" and of its partitions" if blocks else "")
     else:
         intro += f" of the {every:,} flip-flops of the level"
+    if plain:
+        intro += (f". {plain:,} of them are later stages of shift registers and stay plain flip-flops: "
+                  f"a chain runs through their data inputs behind the row's first stage")
     if blocks:
         through = [chain["index"] for chain in chains if chain["block"]]
         intro += f". {span(through, 'pass').capitalize()} through the partitions ({', '.join(blocks)})"
@@ -169,7 +174,7 @@ def describe(arguments):
     synchronizers = sorted({path.split(".")[0].lstrip("\\") for path in graph.cells
                             if re.match(r"\\?u_\w*reset_sync\.", path) and graph.cells[path].kind == "flop"})
     held = (f"``{test_mode}`` and ``{scan_enable}`` are held at 1 for the whole shift. "
-            f"``{scan_enable}`` selects the scan input of every flip-flop and enables every clock gate.")
+            f"``{scan_enable}`` selects the scan input of every scan flip-flop and enables every clock gate.")
     reset_names = " and ".join(f"``{reset}``" for reset in resets.values())
     if synchronizers:
         lines += paragraph(held, f"``{test_mode}`` makes the reset synchronizers ({', '.join(synchronizers)}) "
