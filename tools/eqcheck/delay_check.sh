@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# words: work golden_top candidate_top
+# The work folder holds golden.f and candidate.f, each a list of -G parameters and sources.
+# Exit 0 equal, 1 unequal, 2 undecided, 6 when a design could not be read or synthesized.
+set -euo pipefail
+work=$1
+golden_top=$2
+candidate_top=$3
+
+synth=${SYNTH:-gatesyn}
+equiv=${EQUIV:-eqcheck}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# The checker refuses paths through links and inputs in its own folder.
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/run"
+mkdir -p "$work/in" "$work/run"
+
+$synth ref --top "$golden_top" --lib "$library" --findings "$work/in/golden.findings" \
+  -o "$work/in/golden.v" -f "$work/golden.f" > "$work/golden.log" 2>&1 \
+  || { tail -20 "$work/golden.log"; exit 6; }
+
+# The clock gates of the RTL are kit cells, which synthesis keeps.
+$synth --top "$candidate_top" --lib "$library" --same-polarity --registers keep --threads 4 \
+  -o "$work/in/candidate.v" -f "$work/candidate.f" > "$work/candidate.log" 2>&1 \
+  || { tail -20 "$work/candidate.log"; exit 6; }
+gates=$(grep -c '^ *sg13g2_slgcp_1 ' "$work/in/candidate.v" || true)
+echo "clock gates in the candidate: $gates"
+
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/golden.findings"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/golden.findings"
+fi
+
+sed -e "s|@GOLDEN@|$golden_top|" -e "s|@CANDIDATE@|$candidate_top|" -e "s|@LIBERTY@|'$library'|" \
+    -e "s|@GOLDEN_X@|$golden_x|" tools/eqcheck/delay_job.yaml > "$work/run/job.yaml"
+mv "$work/in" "$work/run/in"
+
+cd "$work/run"
+status=0
+start=$SECONDS
+$equiv --config job.yaml > run.log 2>&1 || status=$?
+grep -E 'Verdict|difference' run.log || tail -20 run.log
+case $status in
+  0) verdict=equal ;;
+  1) verdict=unequal ;;
+  *) verdict=undecided ;;
+esac
+echo "delay check: $verdict, exit $status after $((SECONDS - start)) s"
+exit $status
