@@ -24,7 +24,7 @@ CHAN_FINAL ?= $(BUILD)/azeq_chan/final.def $(BUILD)/azeq_chan/final.gds
 TOP_FINAL ?= $(BUILD)/azeq_top/final.def $(BUILD)/azeq_top/final.gds
 
 
-.PHONY: all synth synth-chan synth-top cases model-test bench equiv-chan equiv-chan-placed \
+.PHONY: all synth synth-chan synth-top cases model-test bench equiv-chan equiv-chan-placed equiv-delay equiv-delay-fault \
         check-chan check-top coverage-chan coverage-top mutants-top mutants-chan early-chan early-top test signoff signoff-chan signoff-top clean
 
 all: synth
@@ -79,6 +79,13 @@ equiv-chan: $(CHAN_SYNTH)/netlist.v
 equiv-chan-placed: $(CHAN_PLACED_NETLIST)
 	$(call equivalence,azeq_chan,core_clk,$(CHAN_PLACED_NETLIST),$(CHAN_SYNTH)/stages,$(BUILD)/azeq_chan/equiv/placed,$(CHAN_RTL))
 
+# banked feedback delays of stages 3 to 5 against the shift register they replaced
+equiv-delay:
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) BUILD=$(BUILD) equiv/delay/prove.sh
+
+equiv-delay-fault:
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) BUILD=$(BUILD) equiv/delay/prove.sh fault
+
 # size of each unit, from synthesis of both levels with every module kept
 .PHONY: size
 size:
@@ -116,7 +123,7 @@ early-top: synth-top $(PARTITION_VIEWS)
 
 # the CI test: every step runs, and the last line counts them
 TEST_STEPS := tools-check model-test check-chan check-top coverage-chan coverage-top mutants-top mutants-chan synth-chan layout-ci \
-  equiv-chan-placed early-chan early-top floorplan-fault
+  equiv-chan-placed equiv-delay equiv-delay-fault early-chan early-top floorplan-fault
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
