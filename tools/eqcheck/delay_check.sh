@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # words: work golden_top candidate_top
 # The work folder holds golden.f and candidate.f, each a list of -G parameters and sources.
-# Exit 0 equal, 1 unequal, 2 undecided, 6 when a design could not be read or synthesized.
+# Exit 0 equal, 1 a reported difference, 6 when a design could not be read or synthesized, and
+# the checker's own status of 2 or more (or 2) for anything else.
 set -euo pipefail
 work=$1
 golden_top=$2
@@ -43,10 +44,18 @@ status=0
 start=$SECONDS
 $equiv --config job.yaml > run.log 2>&1 || status=$?
 grep -E 'Verdict|difference' run.log || tail -20 run.log
-case $status in
-  0) verdict=equal ;;
-  1) verdict=unequal ;;
+# the exit status counts only where the report agrees with it
+reported=$(python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+print(report["verdict"], report["exit_code"], report["comparison"]["differences_found"])' report.json 2> /dev/null || echo none)
+case "$status $reported" in
+  "0 EQUIVALENT 0 0") verdict=equal ;;
+  "1 NOT-EQUIVALENT 1 "[1-9]*) verdict=unequal ;;
   *) verdict=undecided ;;
 esac
 echo "delay check: $verdict, exit $status after $((SECONDS - start)) s"
-exit $status
+case $verdict in
+  equal) exit 0 ;;
+  unequal) exit 1 ;;
+  *) exit $((status > 1 ? status : 2)) ;;
+esac
