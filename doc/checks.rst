@@ -327,6 +327,34 @@ eco-reuse-test    a second change (``eco/reuse``) on the     the stage of releas
                                                              pinned gate stops it
 ================= ========================================== ==========================================
 
+Banked feedback delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The feedback delays of FFT stages 3, 4 and 5 are banked (``azeq_fft_delay``)
+and hold other registers than the shift register of release 1.3, so a proof
+that pairs registers cannot compare the two. ``make equiv-delay`` proves each
+banked delay equal to that shift register as a sequential circuit, over the
+ports ``in_word``, ``advance``, ``rst_n`` and ``out_word``. Both sides are
+wrapped in ``equiv/delay/`` with equal ports, and each wrapper makes its stage
+clock from ``clk`` through ``azeq_clock_gate``, enabled by ``advance``, as the
+FFT does.
+
+===== ===== ===== =====
+stage DEPTH WIDTH BANKS
+===== ===== ===== =====
+3     32    32    4
+4     16    34    4
+5     8     36    2
+===== ===== ===== =====
+
+The equivalence checker starts both sides with ``rst_n`` low for one clock,
+which clears every register, and then compares ``out_word`` at every later
+clock phase with no bound on time. ``advance``, ``in_word`` and ``rst_n`` are
+free and ``scan_en`` is held at 0. The clock gates stay kit cells with their
+latch, so a bank is clocked only where its enable was set before the rising
+edge. The check passes only on a verdict of equality for all three sets. A run
+that ends without a verdict fails.
+
 Faulty inputs
 -------------
 
@@ -357,6 +385,11 @@ standalone-sdc-fault     the partition's function SDC of the slow corner  port s
                          reference
 standalone-sdc-fault     the same file with the clock period in a Tcl     the session stops before timing, because the
                          variable                                         file is not plain SDC
+equiv-delay-fault        the banked delay with the bank gates enabled one a difference at ``out_word`` in every stage
+                         count late, with the count on the free clock (so
+                         it runs on in a stall), and with a clock gate
+                         without its latch, each on all three stages,
+                         under ``build/azeq_chan/equiv-delay/faults/``
 ======================== ================================================ ===============================================
 
 Targets and where they are measured
