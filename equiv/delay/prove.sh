@@ -1,7 +1,18 @@
 #!/usr/bin/env bash
 set -euo pipefail
 build=${BUILD:-build}
+release=${RELEASE:-763a0aa}
 root=$(pwd)
+
+level=delay
+fault=0
+for word in "$@"; do
+  case $word in
+    release) level=release ;;
+    fault) fault=1 ;;
+    *) echo "prove.sh: unknown word $word" >&2; exit 1 ;;
+  esac
+done
 
 # the checker of the installed tools, the only delay_check.sh under tools/
 checkers=(tools/*/delay_check.sh)
@@ -11,40 +22,82 @@ if [ ${#checkers[@]} -ne 1 ] || [ ! -x "${checkers[0]}" ]; then
 fi
 checker=${checkers[0]}
 
-# stage, depth, word width and banks, as rtl/azeq_fft.sv sets them
-stages=(
-  "stage3 32 32 4"
-  "stage4 16 34 4"
-  "stage5 8 36 2"
-)
+# instance, STAGE, IN_WIDTH, OUT_WIDTH, SHIFT, ROTATE, POSITION_WIDTH and BANKS of each banked stage
+stage_list=$(python3 equiv/delay/stages.py rtl/azeq_fft.sv)
+mapfile -t stages <<< "$stage_list"
 
-# words: name depth width banks candidate_folder
+work=$build/azeq_chan/equiv-delay
+mkdir -p "$work"
+work=$(realpath "$work")
+
+# the stage of the release, for the comparison of whole stages
+if [ $level = release ]; then
+  mkdir -p "$work/release"
+  for file in azeq_clock_gate.sv azeq_fft_butterfly.sv azeq_fft_stage.sv; do
+    git show "$release:rtl/$file" > "$work/release/$file"
+  done
+fi
+
+# words: name candidate_folder instance stage in_width out_width shift rotate position_width banks
 prove() {
-  local folder=$build/azeq_chan/equiv-delay/$1
+  local folder=$work/$1
+  local sources=$2
+  local stage=$4
+  local banks=${10}
   mkdir -p "$folder"
-  printf -- '-G DEPTH=%s\n-G WIDTH=%s\n%s\n%s\n' "$2" "$3" \
-    "$root/rtl/azeq_clock_gate.sv" "$root/equiv/delay/delay_shift.sv" > "$folder/golden.f"
-  printf -- '-G DEPTH=%s\n-G WIDTH=%s\n-G BANKS=%s\n%s\n%s\n%s\n' "$2" "$3" "$4" \
-    "$5/azeq_clock_gate.sv" "$5/azeq_fft_delay.sv" "$root/equiv/delay/delay_banked.sv" > "$folder/candidate.f"
-  echo "== $1: DEPTH=$2 WIDTH=$3 BANKS=$4, sources from $5"
-  "$checker" "$folder" delay_shift delay_banked | tee "$folder/result.txt"
+  if [ $level = delay ]; then
+    # depth and word width as the stage derives them
+    local depth=$((2 ** (8 - stage)))
+    local store=$(($5 > $6 ? $5 : $6))
+    local width=$((2 * store + 2))
+    printf -- '-G DEPTH=%s\n-G WIDTH=%s\n%s\n%s\n' "$depth" "$width" \
+      "$root/rtl/azeq_clock_gate.sv" "$root/equiv/delay/delay_shift.sv" > "$folder/golden.f"
+    printf -- '-G DEPTH=%s\n-G WIDTH=%s\n-G BANKS=%s\n%s\n%s\n%s\n' "$depth" "$width" "$banks" \
+      "$sources/azeq_clock_gate.sv" "$sources/azeq_fft_delay.sv" "$root/equiv/delay/delay_banked.sv" \
+      > "$folder/candidate.f"
+    echo "== $1: DEPTH=$depth WIDTH=$width BANKS=$banks, sources from $sources"
+    "$checker" "$folder" delay_shift delay_banked | tee "$folder/result.txt"
+  else
+    local parameters
+    parameters=$(printf -- '-G STAGE=%s\n-G IN_WIDTH=%s\n-G OUT_WIDTH=%s\n-G SHIFT=%s\n-G ROTATE=%s\n-G POSITION_WIDTH=%s' \
+      "$4" "$5" "$6" "$7" "$8" "$9")
+    printf -- '%s\n' "$parameters" "$work/release/azeq_clock_gate.sv" "$work/release/azeq_fft_butterfly.sv" \
+      "$work/release/azeq_fft_stage.sv" "$root/equiv/delay/stage_release.sv" > "$folder/golden.f"
+    printf -- '%s\n' "$parameters" "-G BANKS=$banks" \
+      "$sources/azeq_clock_gate.sv" "$root/rtl/azeq_fft_butterfly.sv" "$sources/azeq_fft_delay.sv" \
+      "$root/rtl/azeq_fft_stage.sv" "$root/equiv/delay/stage_banked.sv" > "$folder/candidate.f"
+    echo "== $1: $3 of $release against BANKS=$banks, sources from $sources"
+    local status=0
+    "$checker" "$folder" stage_release stage_banked | tee "$folder/result.txt" || status=$?
+    # the open tools stand in where the checker ends without a verdict
+    if [ $status -ge 2 ] && [ $status -ne 6 ]; then
+      status=0
+      equiv/delay/pdr.sh "$folder/pdr" "$work/release" "$sources" "${@:4}" | tee -a "$folder/result.txt" || status=$?
+    fi
+    return $status
+  fi
 }
 
+prefix=
+if [ $level = release ]; then
+  prefix=release-
+fi
+
 # faulty copies, each to be reported unequal
-if [ "${1:-}" = fault ]; then
+if [ $fault -eq 1 ]; then
   failed=0
   for patch in equiv/delay/faults/*.patch; do
     name=$(basename "$patch" .patch)
-    mkdir -p "$build/azeq_chan/equiv-delay/faults/$name"
-    # patch writes through no symbolic link, and the build folder may be one
-    copy=$(realpath "$build/azeq_chan/equiv-delay/faults/$name")
+    copy=$work/faults/$name
+    mkdir -p "$copy"
     cp rtl/azeq_clock_gate.sv rtl/azeq_fft_delay.sv "$copy/"
     patch -s -d "$copy" -p1 < "$patch"
-    for stage in "${stages[@]}"; do
-      read -r label depth width banks <<< "$stage"
-      prove "$name-$label" "$depth" "$width" "$banks" "$copy" || true
-      if ! grep -q '^delay check: unequal' "$build/azeq_chan/equiv-delay/$name-$label/result.txt"; then
-        echo "$name on $label was not reported unequal" >&2
+    for line in "${stages[@]}"; do
+      read -r -a values <<< "$line"
+      label=$prefix$name-stage${values[1]}
+      prove "$label" "$copy" "${values[@]}" || true
+      if ! grep -q '^delay check\( by PDR\)\?: unequal' "$work/$label/result.txt"; then
+        echo "$label was not reported unequal" >&2
         failed=1
       fi
     done
@@ -55,10 +108,10 @@ if [ "${1:-}" = fault ]; then
   exit $failed
 fi
 
-# banked delay against shift register
+# banked against shift register
 failed=0
-for stage in "${stages[@]}"; do
-  read -r label depth width banks <<< "$stage"
-  prove "$label" "$depth" "$width" "$banks" "$root/rtl" || failed=1
+for line in "${stages[@]}"; do
+  read -r -a values <<< "$line"
+  prove "${prefix}stage${values[1]}" "$root/rtl" "${values[@]}" || failed=1
 done
 exit $failed
