@@ -25,6 +25,7 @@ TOP_FINAL ?= $(BUILD)/azeq_top/final.def $(BUILD)/azeq_top/final.gds
 
 
 .PHONY: all synth synth-chan synth-top cases model-test bench equiv-chan equiv-chan-placed equiv-delay equiv-delay-fault \
+        equiv-delay-release equiv-delay-release-fault \
         check-chan check-top coverage-chan coverage-top mutants-top mutants-chan early-chan early-top test signoff signoff-chan signoff-top clean
 
 all: synth
@@ -85,6 +86,13 @@ equiv-delay:
 
 equiv-delay-fault:
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) BUILD=$(BUILD) equiv/delay/prove.sh fault
+
+# whole banked stages against the stages of release 1.3, outside CI for their run time
+equiv-delay-release:
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) BUILD=$(BUILD) equiv/delay/prove.sh release
+
+equiv-delay-release-fault:
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) BUILD=$(BUILD) equiv/delay/prove.sh release fault
 
 # size of each unit, from synthesis of both levels with every module kept
 .PHONY: size
