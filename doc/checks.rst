@@ -353,7 +353,17 @@ clock phase with no bound on time. ``advance``, ``in_word`` and ``rst_n`` are
 free and ``scan_en`` is held at 0. The clock gates stay kit cells with their
 latch, so a bank is clocked only where its enable was set before the rising
 edge. The check passes only on a verdict of equality for all three sets. A run
-that ends without a verdict fails.
+that ends without a verdict fails. The banked stages and their parameters are
+read from the instances in ``rtl/azeq_fft.sv``, and the delay's depth and
+word width are derived from them as the stage derives them.
+
+``make equiv-delay-release`` compares each whole banked stage with the stage
+of release 1.3 (commit 763a0aa), the butterfly and output registers included,
+in the same way. It runs outside CI, since stage 5 is not decided by the
+equivalence checker within its ten minutes. A stage without a verdict is then
+proved with SymbiYosys (abc pdr), in which the gate is the latch of its
+Liberty statetable and every flip-flop and latch runs on the formal clock.
+``make equiv-delay-release-fault`` runs the faulty copies on whole stages.
 
 Faulty inputs
 -------------
