@@ -39,7 +39,9 @@ stage DEPTH WIDTH BANKS flip-flops (old/new) result   time
 5     8     36    2     288 / 289            equal    11 s
 ===== ===== ===== ===== ==================== ======== =======
 
-``make equiv-delay`` took 1 min 20 s in all. Lines of
+``make equiv-delay`` took 1 min 20 s in all. On commit 7e6f3ab, which reads
+the sets from the FFT's instances, both targets were run again with the same
+results (31, 25 and 10 s, and every fault unequal in 33 s). Lines of
 ``build/equiv-delay.log``::
 
   == stage3: DEPTH=32 WIDTH=32 BANKS=4, sources from /var/cache/azeq/wt/equiv/rtl
@@ -96,6 +98,35 @@ A stand-in for the checker that exits 0 without a report failed
 ``make equiv-delay``, and one that exits 1 failed ``make equiv-delay-fault``,
 so a run without a verdict cannot pass either target.
 
+Whole stages against release 1.3 (equiv-delay-release-1)
+--------------------------------------------------------
+
+The reference above is the ``g_shift`` branch typed again, so whole stages
+were compared as well. ``make equiv-delay-release`` on commit 7e6f3ab takes
+``azeq_fft_stage``, ``azeq_fft_butterfly`` and ``azeq_clock_gate`` of release
+1.3 from commit 763a0aa and compares each banked stage with its release stage
+under the same reset and inputs.
+
+===== ============================== ====================
+stage equivalence checker            open tools (abc pdr)
+===== ============================== ====================
+3     equal, 37 s                    not run
+4     equal, 50 s                    not run
+5     no verdict after 557 s (budget equal, 78 s
+      of the relation search spent)
+===== ============================== ====================
+
+A trial of stage 5 with a budget of 3000 s instead of 900 s was stopped
+after 1,560 s without a verdict. The PDR engine proved the
+stage-5 miter in frame 27. It found the ``count_in_stall`` copy of stage 5
+unequal in 4 s, so the miter and its reset assumption are not vacuous. A
+trial of the same engine on stage 3 had no verdict after 1,800 s, so the open
+tools stand in for stage 5 alone, where the checker was seen to fail.
+
+``make equiv-delay-release`` took 12 min in all. ``make
+equiv-delay-release-fault`` took 32 s, and the checker reported every faulty
+copy unequal on all three whole stages.
+
 Not checked
 -----------
 
@@ -103,11 +134,10 @@ Not checked
   chains are checked by the scan shift simulation.
 - A reset in mid-run. ``rst_n`` is free after the first clock, but no fault
   case differs only after a later reset, so that part was not seen to fail.
-- The shift register in ``equiv/delay/delay_shift.sv`` is the ``g_shift``
-  branch of the stage at 763a0aa written as one word array instead of three.
-  The two were compared by reading, not by a proof.
-- The three parameter sets are listed in ``equiv/delay/prove.sh`` and are not
-  read from ``rtl/azeq_fft.sv``, so a change of the banks there needs a change
-  of that list.
+- The whole-stage proof of stage 5 rests on the open tools' model of the
+  gate (written from the statetable, ``equiv/delay/gate_model.sv``), and not
+  on the checker's reading of the cell.
+- The open-tool proof has no fault case of its own in make. Its one fault
+  run (``count_in_stall``, stage 5) was made by hand.
 - The proof has no delays. The setup of each enable to its gate is judged by
   sign-off's timing check.
