@@ -118,7 +118,8 @@ stage equivalence checker            open tools (abc pdr)
 
 A trial of stage 5 with a budget of 3000 s instead of 900 s was stopped
 after 1,560 s without a verdict. The PDR engine proved the
-stage-5 miter in frame 27. It found the ``count_in_stall`` copy of stage 5
+stage-5 miter (``Proved output 0 in frame 2 (converged)`` in the recorded
+run, frame 27 in a first trial with the miter's widths fixed). It found the ``count_in_stall`` copy of stage 5
 unequal in 4 s, so the miter and its reset assumption are not vacuous. A
 trial of the same engine on stage 3 had no verdict after 1,800 s, so the open
 tools stand in for stage 5 alone, where the checker was seen to fail.
