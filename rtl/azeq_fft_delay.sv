@@ -40,10 +40,12 @@ module azeq_fft_delay #(
     end
   end
 
+  // The gates stay open in reset, so that every bank also takes its reset values at a clock edge
+  // where simulation starts with the reset already low.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     azeq_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (advance && count == COUNT_WIDTH'(b)),
+      .enable      ((advance && count == COUNT_WIDTH'(b)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (bank_clk[b])
     );

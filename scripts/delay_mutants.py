@@ -16,7 +16,7 @@ DELAYS = {32: 4, 16: 4, 8: 2}
 COUNT_CLOCK = """  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;"""
-GATE_ENABLE = ".enable      (advance && count == COUNT_WIDTH'(b)),"
+GATE_ENABLE = ".enable      ((advance && count == COUNT_WIDTH'(b)) || !rst_n),"
 GATE_TEST = ".test_enable (scan_en),"
 BANK_RESET = """      if (!rst_n) begin
         bank[b] <= '0;"""
@@ -37,15 +37,15 @@ MECHANISMS = {
     "select_previous": ("the select reads the bank of count - 1", False, [
         (SELECT, "assign out_word = bank_last[({when}) ? COUNT_WIDTH'(count - COUNT_WIDTH'(1)) : count];")]),
     "gate_rotated": ("every bank is clocked on the next bank's count", False, [
-        (GATE_ENABLE, ".enable      (advance && count == COUNT_WIDTH'(({when}) ? (b + 1) % BANKS : b)),")]),
+        (GATE_ENABLE, ".enable      ((advance && count == COUNT_WIDTH'(({when}) ? (b + 1) % BANKS : b)) || !rst_n),")]),
     "bank_no_reset": ("the bank keeps its words over a core reset", True, [
         (BANK_RESET, """      if (!rst_n) begin
         if (!({when}))
           bank[b] <= '0;""")]),
     "gate_shared": ("the bank is clocked on the next bank's count instead of its own", True, [
-        (GATE_ENABLE, ".enable      (advance && count == COUNT_WIDTH'(({when}) ? (b + 1) % BANKS : b)),")]),
+        (GATE_ENABLE, ".enable      ((advance && count == COUNT_WIDTH'(({when}) ? (b + 1) % BANKS : b)) || !rst_n),")]),
     "gate_no_advance": ("the bank's gate ignores advance, so the bank shifts in a stall at its count", True, [
-        (GATE_ENABLE, ".enable      ((advance || ({when})) && count == COUNT_WIDTH'(b)),")]),
+        (GATE_ENABLE, ".enable      (((advance || ({when})) && count == COUNT_WIDTH'(b)) || !rst_n),")]),
     "gate_test_open": ("every bank gate is held open as in scan shift", False, [
         (GATE_TEST, ".test_enable (scan_en || ({when})),")]),
 }
