@@ -389,6 +389,12 @@ repeat-check-fault:
 	grep -q "^azeq_top/final.def  *DIFFERENT" $(REPEAT_FAULT)/repeatability.txt
 	@echo "repeatability check fails on a DEF with one cell moved, as it must"
 
+# cells of both routed levels by the cause in their names (run record Release 1.4)
+.PHONY: cell-causes
+cell-causes: $(BUILD)/azeq_chan/final.v $(BUILD)/azeq_top/final.v
+	python3 scripts/cell_causes.py --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  azeq_chan=$(BUILD)/azeq_chan/final.v azeq_top=$(BUILD)/azeq_top/final.v --out $(BUILD)/reports/cell_causes.txt
+
 # Maps of the layouts with their spare groups, the partition's delay banks, the top's reset tree and the spares that the
 # change used (written by flow/layout_map.py; the committed copies are in runs/pictures).
 MAP_LEFS := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(BUILD)/azeq_chan/abstract/azeq_chan.lef
