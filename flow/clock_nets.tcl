@@ -254,7 +254,9 @@ proc balance_points {} {
   set column_loads {}
   foreach name $partition_nets {
     foreach term [[$block findNet $name] getITerms] {
-      if {![$term isInputSignal] || [[[$term getInst] getMaster] getName] in $::partitions} {
+      # the diodes beside the partitions' clock pins are no clock loads to balance
+      set master [[[$term getInst] getMaster] getName]
+      if {![$term isInputSignal] || $master in $::partitions || $master eq $::antenna_cell} {
         continue
       }
       set output [lindex [lmap other [[$term getInst] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
