@@ -2,7 +2,8 @@
 # words: work golden_top candidate_top
 # The work folder holds golden.f and candidate.f, each a list of -G parameters and sources.
 # Exit 0 equal, 1 a reported difference, 6 when a design could not be read or synthesized, and
-# the checker's own status of 2 or more (or 2) for anything else.
+# the checker's own status of 2 or more (or 2) for anything else. RESET_RELEASE is inside_cycle
+# (the default, as sign-off times the reset) or at_edge.
 set -euo pipefail
 work=$1
 golden_top=$2
@@ -12,6 +13,12 @@ synth=${SYNTH:-gatesyn}
 equiv=${EQUIV:-eqcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+case ${RESET_RELEASE:-inside_cycle} in
+  inside_cycle) race=hold ;;
+  at_edge) race=free ;;
+  *) echo "delay_check.sh: unknown RESET_RELEASE $RESET_RELEASE" >&2; exit 6 ;;
+esac
 
 # The checker refuses paths through links and inputs in its own folder.
 work=$(realpath "$work")
@@ -36,7 +43,7 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/golden.findings"
 fi
 
 sed -e "s|@GOLDEN@|$golden_top|" -e "s|@CANDIDATE@|$candidate_top|" -e "s|@LIBERTY@|'$library'|" \
-    -e "s|@GOLDEN_X@|$golden_x|" tools/eqcheck/delay_job.yaml > "$work/run/job.yaml"
+    -e "s|@GOLDEN_X@|$golden_x|" -e "s|@RACE@|$race|" tools/eqcheck/delay_job.yaml > "$work/run/job.yaml"
 mv "$work/in" "$work/run/in"
 
 cd "$work/run"
@@ -48,6 +55,10 @@ grep -E 'Verdict|difference' run.log || tail -20 run.log
 reported=$(python3 -c 'import json, sys
 report = json.load(open(sys.argv[1]))
 print(report["verdict"], report["exit_code"], report["comparison"]["differences_found"])' report.json 2> /dev/null || echo none)
+# a pass under race hold must name it among its let-offs
+if [ $race = hold ] && [ $status -eq 0 ] && ! grep -q 'Verdict: EQUIVALENT.*race: hold' run.log; then
+  reported="$reported without race hold"
+fi
 case "$status $reported" in
   "0 EQUIVALENT 0 0") verdict=equal ;;
   "1 NOT-EQUIVALENT 1 "[1-9]*) verdict=unequal ;;
