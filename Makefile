@@ -25,7 +25,7 @@ TOP_FINAL ?= $(BUILD)/azeq_top/final.def $(BUILD)/azeq_top/final.gds
 
 
 .PHONY: all synth synth-chan synth-top cases model-test bench equiv-chan equiv-chan-placed equiv-delay equiv-delay-fault \
-        equiv-delay-release equiv-delay-release-fault \
+        equiv-delay-equal equiv-delay-release equiv-delay-release-fault \
         check-chan check-top coverage-chan coverage-top mutants-top mutants-chan early-chan early-top test signoff signoff-chan signoff-top clean
 
 all: synth
@@ -86,6 +86,10 @@ equiv-delay:
 
 equiv-delay-fault:
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) BUILD=$(BUILD) equiv/delay/prove.sh fault
+
+# copies that differ only in reset, which must be proved equal, outside CI for their run time
+equiv-delay-equal:
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) BUILD=$(BUILD) equiv/delay/prove.sh equal
 
 # whole banked stages against the stages of release 1.3, outside CI for their run time
 equiv-delay-release:

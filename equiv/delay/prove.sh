@@ -6,10 +6,12 @@ root=$(pwd)
 
 level=delay
 fault=0
+equal=0
 for word in "$@"; do
   case $word in
     release) level=release ;;
     fault) fault=1 ;;
+    equal) equal=1 ;;
     *) echo "prove.sh: unknown word $word" >&2; exit 1 ;;
   esac
 done
@@ -83,27 +85,70 @@ if [ $level = release ]; then
   prefix=release-
 fi
 
-# faulty copies, each to be reported unequal
+# copy of the RTL with one patch
+patched_copy() {
+  local copy=$work/faults/$(basename "$1" .patch)
+  mkdir -p "$copy"
+  cp rtl/azeq_clock_gate.sv rtl/azeq_fft_delay.sv "$copy/" || return 1
+  patch -s -d "$copy" -p1 < "$1" || return 1
+  echo "$copy"
+}
+
+# words: label expected, where expected is equal or unequal
+expect() {
+  if ! grep -q "^delay check\( by PDR\)\?: $2" "$work/$1/result.txt"; then
+    echo "$1 was not reported $2" >&2
+    failed=1
+  fi
+}
+
 if [ $fault -eq 1 ]; then
   failed=0
+
+  # faulty copies, each to be reported unequal
   for patch in equiv/delay/faults/*.patch; do
     name=$(basename "$patch" .patch)
-    copy=$work/faults/$name
-    mkdir -p "$copy"
-    cp rtl/azeq_clock_gate.sv rtl/azeq_fft_delay.sv "$copy/"
-    patch -s -d "$copy" -p1 < "$patch"
+    copy=$(patched_copy "$patch")
     for line in "${stages[@]}"; do
       read -r -a values <<< "$line"
       label=$prefix$name-stage${values[1]}
       prove "$label" "$copy" "${values[@]}" || true
-      if ! grep -q '^delay check\( by PDR\)\?: unequal' "$work/$label/result.txt"; then
-        echo "$label was not reported unequal" >&2
-        failed=1
-      fi
+      expect "$label" unequal
+    done
+  done
+
+  # The RTL as it is, with the reset released at a clock edge. The banks then shift at that edge,
+  # so the proof is seen to rest on the release inside the cycle.
+  export RESET_RELEASE=at_edge
+  for line in "${stages[@]}"; do
+    read -r -a values <<< "$line"
+    label=${prefix}release_at_edge-stage${values[1]}
+    prove "$label" "$root/rtl" "${values[@]}" || true
+    expect "$label" unequal
+  done
+  unset RESET_RELEASE
+
+  if [ $failed -eq 0 ]; then
+    echo "every faulty copy is reported unequal, as it must be"
+  fi
+  exit $failed
+fi
+
+# copies that must be proved equal
+if [ $equal -eq 1 ]; then
+  failed=0
+  for patch in equiv/delay/equal/*.patch; do
+    name=$(basename "$patch" .patch)
+    copy=$(patched_copy "$patch")
+    for line in "${stages[@]}"; do
+      read -r -a values <<< "$line"
+      label=$prefix$name-stage${values[1]}
+      prove "$label" "$copy" "${values[@]}" || true
+      expect "$label" equal
     done
   done
   if [ $failed -eq 0 ]; then
-    echo "every faulty copy is reported unequal, as it must be"
+    echo "every copy of equiv/delay/equal is proved equal, as it must be"
   fi
   exit $failed
 fi
