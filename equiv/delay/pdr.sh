@@ -10,12 +10,6 @@ root=$(pwd)
 parameters="-G STAGE=$4 -G IN_WIDTH=$5 -G OUT_WIDTH=$6 -G SHIFT=$7 -G ROTATE=$8 -G POSITION_WIDTH=$9"
 mkdir -p "$work"
 
-case ${RESET_RELEASE:-inside_cycle} in
-  inside_cycle) release_at_edge=0 ;;
-  at_edge) release_at_edge=1 ;;
-  *) echo "pdr.sh: unknown RESET_RELEASE $RESET_RELEASE" >&2; exit 2 ;;
-esac
-
 # Both stages are flattened and renamed before they meet, since they share module names. Every
 # flip-flop and latch runs on the formal clock (multiclock), so the kit gate's latch is modelled
 # as such.
@@ -39,7 +33,7 @@ flatten
 rename stage_banked candidate
 design -copy-from golden -as golden golden
 read_verilog -formal -sv stage_miter.sv
-chparam -set RELEASE_AT_EDGE $release_at_edge -set IN_WIDTH $5 -set OUT_WIDTH $6 -set ROTATE $8 -set POSITION_WIDTH $9 stage_miter
+chparam -set IN_WIDTH $5 -set OUT_WIDTH $6 -set ROTATE $8 -set POSITION_WIDTH $9 stage_miter
 prep -top stage_miter
 
 [files]

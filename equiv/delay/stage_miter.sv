@@ -1,5 +1,4 @@
 module stage_miter #(
-  parameter bit RELEASE_AT_EDGE = 1'b0,
   parameter int IN_WIDTH = 15,
   parameter int OUT_WIDTH = 15,
   parameter bit ROTATE = 1'b0,
@@ -19,8 +18,6 @@ module stage_miter #(
   wire [OUT_BITS-1:0] golden_out;
   wire [OUT_BITS-1:0] candidate_out;
   reg  [1:0]          steps = 2'd0;
-  reg                 clk_before = 1'b0;
-  reg                 rst_n_before = 1'b0;
 
   golden u_golden (
     .clk          (clk),
@@ -59,24 +56,11 @@ module stage_miter #(
     end
   end
 
-  always @($global_clock) begin
-    clk_before <= clk;
-    rst_n_before <= rst_n;
-  end
-
   always @* begin
     if (steps < 2'd2) begin
       assume (!rst_n);
     end else begin
       assert (golden_out == candidate_out);
-    end
-  end
-
-  // The reset is never released in the step of a rising clock, as sign-off's recovery and
-  // removal checks keep the release inside the cycle.
-  always @* begin
-    if (!RELEASE_AT_EDGE && rst_n && !rst_n_before) begin
-      assume (!(clk && !clk_before));
     end
   end
 
