@@ -12,7 +12,8 @@ mkdir -p "$work"
 
 # Both stages are flattened and renamed before they meet, since they share module names. Every
 # flip-flop and latch runs on the formal clock (multiclock), so the kit gate's latch is modelled
-# as such.
+# as such. A flip-flop of this model never takes the edge at which its clear ends, so the reset
+# is always released inside the cycle, as sign-off's recovery and removal checks keep it.
 cat > "$work/stage.sby" <<SBY
 [options]
 mode prove

@@ -128,6 +128,20 @@ if [ $fault -eq 1 ]; then
   done
   unset RESET_RELEASE
 
+  # the open tools on the faulty copies of the last stage, which they prove in place of the checker
+  if [ $level = release ]; then
+    read -r -a values <<< "${stages[-1]}"
+    for patch in equiv/delay/faults/*.patch; do
+      name=$(basename "$patch" .patch)
+      label=pdr-$name-stage${values[1]}
+      mkdir -p "$work/$label"
+      echo "== $label"
+      equiv/delay/pdr.sh "$work/$label/pdr" "$work/release" "$work/faults/$name" "${values[@]:1}" \
+        | tee "$work/$label/result.txt" || true
+      expect "$label" unequal
+    done
+  fi
+
   if [ $failed -eq 0 ]; then
     echo "every faulty copy is reported unequal, as it must be"
   fi
