@@ -416,13 +416,40 @@ that ends without a verdict fails. The banked stages and their parameters are
 read from the instances in ``rtl/azeq_fft.sv``, and the delay's depth and
 word width are derived from them as the stage derives them.
 
+The reset may be asserted at any time but is released only inside a cycle,
+as ``core_rst_n`` is in the chip. It comes from the top's reset synchronizer,
+and sign-off's recovery and removal checks place its release at every
+register after the removal time of one rising edge of ``core_clk`` and before
+the recovery time of the next. Its clock-gating setup check holds every bank
+gate's enable, which contains ``!rst_n``, to the next rising edge. The proof
+models this in both wrappers alike. No register takes the edge at which its
+clear ends, and a release while the clock is low reaches the gate's latch
+before the next edge. A release at the edge itself is left out, so the proof
+holds for a layout that passes those three timing checks and for no other. The
+release at the edge matters because the bank gates are open while the reset
+is asserted, so at such an edge every bank would shift in ``in_word`` with the
+reset already released. ``make equiv-delay-fault`` therefore also runs the
+unchanged RTL with the release allowed at the edge, and that must be found
+unequal on every stage.
+
+The gates of ``azeq_fft_delay`` are open in reset so that a simulation that
+starts with the reset already low still clocks every bank once, since the
+simulator clears an asynchronously reset register only on a reset edge or a
+clock edge. In the proof the clear acts while the reset is low, so gates that
+are closed in reset are equal to open ones. ``make equiv-delay-equal`` proves
+this on all three stages. It runs outside CI for its run time.
+
 ``make equiv-delay-release`` compares each whole banked stage with the stage
 of release 1.3 (commit 763a0aa), the butterfly and output registers included,
-in the same way. It runs outside CI, since stage 5 is not decided by the
-equivalence checker within its ten minutes. A stage without a verdict is then
-proved with SymbiYosys (abc pdr), in which the gate is the latch of its
-Liberty statetable and every flip-flop and latch runs on the formal clock.
-``make equiv-delay-release-fault`` runs the faulty copies on whole stages.
+in the same way and with the same reset timing. It runs outside CI, since
+stage 5 is not decided by the equivalence checker within its budget. A stage
+without a verdict is then proved with SymbiYosys (abc pdr), in which the gate
+is the latch of its Liberty statetable and every flip-flop and latch runs on
+the formal clock. A flip-flop of that model never takes the edge at which its
+clear ends, so it releases the reset inside the cycle as the checker's job
+does, and a release at the edge cannot be posed there.
+``make equiv-delay-release-fault`` runs the faulty copies on whole stages with
+the equivalence checker, and those of stage 5 also with the open tools.
 
 Faulty inputs
 -------------
@@ -458,7 +485,9 @@ equiv-delay-fault        the banked delay with the bank gates enabled one a diff
                          count late, with the count on the free clock (so
                          it runs on in a stall), and with a clock gate
                          without its latch, each on all three stages,
-                         under ``build/azeq_chan/equiv-delay/faults/``
+                         under ``build/azeq_chan/equiv-delay/faults/``,
+                         and the unchanged delay with the reset released
+                         at a rising clock edge
 ======================== ================================================ ===============================================
 
 Targets and where they are measured
