@@ -229,8 +229,18 @@ def main():
     figures["starting_utilization"] = round(starting, 4)
     figures["placed_utilization"] = round(placed_utilization, 4)
     target = settings["target_utilization"]
-    check.expect(abs(starting - target) <= UTILIZATION_TOLERANCE,
-                 "starting utilization %.3f is not within %.2f of %.2f" % (starting, UTILIZATION_TOLERANCE, target))
+    # A level may name a starting utilization that it accepts outside the tolerance, with its
+    # reason; the check then reports it as a waived miss, and any other value still fails.
+    waived = settings.get("utilization_waiver", "")
+    if waived and abs(starting - target) > UTILIZATION_TOLERANCE:
+        accepted, reason = waived.split(" ", 1)
+        figures["utilization_waived"] = reason
+        print("WAIVED starting utilization %.3f is not within %.2f of %.2f: %s" % (starting, UTILIZATION_TOLERANCE, target, reason))
+        check.expect(abs(starting - float(accepted)) <= 0.002,
+                     "starting utilization %.3f is not the waived %s" % (starting, accepted))
+    else:
+        check.expect(abs(starting - target) <= UTILIZATION_TOLERANCE,
+                     "starting utilization %.3f is not within %.2f of %.2f" % (starting, UTILIZATION_TOLERANCE, target))
     if "aspect_ratio" in settings:
         ratio, tolerance = (float(v) for v in str(settings["aspect_ratio"]).split())
         aspect = (die[2] - die[0]) / (die[3] - die[1])

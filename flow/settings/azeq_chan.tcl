@@ -6,6 +6,10 @@ set partitions {}
 # height and the column 952,673 um2 at 0.52 over the top's. At h = 498 um these are 2,656 um
 # and 851 um, so the top is 3,679 x 2,162 um (1.70:1). A row more or less moves it by 0.01.
 set target_utilization 0.53
+# Release 1.4 keeps the later stages of the delay banks as plain flip-flops inside the outline
+# pinned at release 1.2, which takes the starting utilization to 0.518: a miss of the floorplan
+# target, accepted and listed in the release notes.
+set utilization_waiver {0.518 later stages of the delay banks are plain flip-flops in the outline pinned at release 1.2}
 set die_height 498.0
 # outline of release 1.2, kept since
 set die_width 2655.84
