@@ -166,3 +166,39 @@ RR-11 serious  A routing test that passes on either floorplan.  The same trial r
                route on the old one too once the views change,  one overflows in the bank stack and the new
                and then shows nothing about the floorplan.      one does not.
 ===== ======== ================================================ ============================================== ==============================
+
+Release 1.4
+-----------
+
+RR-12 to RR-16 were found in the plan of release 1.4 (banked feedback delays
+for 10% less workload power) when it was read for faults before its work
+began.
+
+===== ======== ================================================ ============================================== ==============================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==============================
+RR-12 serious  The area goal moved to make room for the banks.  The goal stays at 544,422 um². The room is     the recorded partition run
+               The partition had 1,300 um² left and the selects found in the layout: the later delay stages    (cell area and goals checks)
+               and gates need more, so a goal widened to fit    stay plain flip-flops on the data path's
+               them would hide the cost.                        chain, planned reset and scan-enable trees
+                                                                replace the repairs' chains, and the margins
+                                                                come from the correlation with sign-off.
+RR-13 serious  The top misses its power goal with the partition The partition's budget is 66.9 mW              the recorded power figures of
+               at 68.2 mW. Sign-off counts each partition at    (specification, Power budget), and the top's   both levels (power and goals
+               its own run's figure, so the top reads its own   banks stay the lever if it is missed.          checks)
+               48.9 mW plus four partitions, over 316.8 mW.
+RR-14 serious  A reset in mid-traffic leaves words in a bank. A The core reset clears the count and every bank ``chan_resets``,
+               bank that is not clocked in the reset, or a      register, and the bank gates stay open in      ``chan_delay`` and ``make
+               count that is not cleared, gives out old words   reset, so that a simulation that starts with   delay-mutants``; the delay's
+               after the reset.                                 the reset low clears them too.                 equivalence from reset (``make
+                                                                                                               equiv-delay``); gate-level
+                                                                                                               simulation
+RR-15 lesser   The select's drivers break the transition limit. The count registers drive the selects through  sign-off's transition check;
+               Each select bit drives 32 to 36 select pins,     the repairs' buffer trees, and the scan enable ``make checks`` (scan shift on
+               more than a flip-flop drives within 0.8 ns, and  reaches the banks through a planned tree.      the new chains)
+               the chains change with the new registers.
+RR-16 lesser   A spare resized by the repairs is never offered. The ECO stage knows a spare by the cell that   the change made again on the
+               The ECO stage took spares by their exact cell,   the spares stage placed, offers it in any      new base (``make eco-route``,
+               so a spare flip-flop that the repairs upsized    drive strength and takes it as it is.          sign-off of the changed top);
+               stayed out of every later change.                                                               ``make eco-resized-test``
+===== ======== ================================================ ============================================== ==============================

@@ -1,6 +1,69 @@
 Rosefinch-AZEQ release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 takes the block's workload power 10% below release 1.3's at both
+levels without changing one output bit or cycle, as a new full-layer revision
+of both levels. The partition's feedback delays of 32, 16 and 8 words are
+banked (specification, Delays in flip-flops), and the partition is laid out
+again on the same outline. The top's RTL is release 1.3's (commit 646041b),
+laid out again on the new partition, and release 1.3's metal-only change
+(``eco/``) is made again on the new base.
+
+The recorded sign-off runs of the partition, the base top and the changed top
+on one commit are sign-off-chan-11, sign-off-top-13 and sign-off-eco-3 on
+commit 6002b8f, all SIGNOFF PASS. The release commit, the ``--release`` runs
+and the clean clone's rebuild are named in the README and the run table.
+
+======================================= ================= =================
+figure                                  release 1.3       release 1.4
+======================================= ================= =================
+partition workload power (mW)           75.79             65.43
+top workload power with partitions (mW) 352.04            311.09
+partition cell area (um²)               543,122           527,277
+top cell area (um²)                     575,011           578,772
+partition setup / hold (ns)             +0.215 / +0.050   +0.153 / +0.040
+top setup / hold (ns)                   +0.128 / +0.043   +0.153 / +0.080
+flat setup / hold (ns)                  +0.128 / +0.043   +0.152 / +0.040
+partition flip-flops, scan / plain      4,108 / 0         2,622 / 1,520
+frozen figures of the change            0 cells, 179 nets 0 cells, 220 nets
+======================================= ================= =================
+
+Changes from release 1.3, each for the reason given:
+
+* The delays of stages 3, 4 and 5 are built as 4, 4 and 2 banks, each on a
+  clock gate of its own, so that only one bank in B is clocked on an advance.
+  A register's power is almost all at its clock pin, and these delays held
+  2,100 of the partition's 4,100 registers. Their power fell from 15.9 mW to
+  6.1 mW (power breakdown, run record Release 1.4).
+* The gates of the banks stay open while the core reset is asserted, as the
+  accumulator's gates do, because a simulation that starts with the reset
+  already low clears an asynchronously reset register only at a clock edge.
+  Without it the top's gate-level run from a random start failed.
+* The later stages of each bank (1,520 registers) are plain flip-flops. The
+  scan chain enters a row at its first stage and runs on through the row's
+  data path, so the scan multiplexer is needed only there. This saved about
+  22,000 um² and paid for the selects and gates within the area goal, which
+  stays at 544,422 um².
+* The partition's reset and scan enable each get a planned tree of fanout 8
+  in place of the repairs' chains and inverter pairs, for 2,800 um² less.
+* The partition's margins follow the correlation with sign-off: 0.03 ns of
+  hold before routing (0.1 ns at the SRAMs' inputs), and 0.1 ns of setup and
+  0.04 ns of hold on the router's own extraction after routing. The top keeps
+  0.2 ns of setup on the router's extraction, since the fit engine's worst
+  path read 0.133 ns better there than at sign-off.
+* The partition's outline is pinned to release 1.2's 2,655.84 x 498 um, and
+  its starting utilization moved to 0.535, within the floorplan check's
+  tolerance.
+* The ECO stage takes a spare that the repairs resized in whatever drive
+  strength it has (review table, RR-16), and the hand-off manifest's tables
+  are checked with docutils before it is written.
+* Power at the slow and fast corners and the leakage at 125 C are measured by
+  sign-off's own power check in configurations of their own (integration
+  notes, Power).
+
 Release 1.3
 -----------
 

@@ -188,6 +188,29 @@ power-fast-chan-1       c00297e power, fast, PASS   azeq_chan n/a    n/a    n/a 
 power-fast-top-1        c00297e power, fast, PASS   azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 power-breakdown-fault-1 60f3b23 faults, PASS        both      n/a    n/a    n/a      n/a      n/a n/a
 power-corners-2         ec29b68 power, both corners both      n/a    n/a    n/a      n/a      n/a n/a
+synth-14                efa2485 synthesis           azeq_chan +0.006 0      n/a      n/a      n/a 442,565
+route-14a               efa2485 GDS, trial          azeq_chan +0.240 0      +0.058   n/a      n/a 553,896
+route-14d               efa2485 GDS, trial          azeq_chan +0.213 0      +0.054   n/a      n/a 547,410
+route-14h               efa2485 GDS, trial          azeq_chan +0.157 0      +0.035   n/a      n/a 522,879
+route-14i               efa2485 GDS, trial          azeq_chan -0.056 -0.143 +0.000   n/a      n/a 521,500
+route-14j               efa2485 GDS, trial          azeq_chan -0.049 -0.143 +0.032   n/a      n/a 524,500
+route-14k               9dc719f GDS                 azeq_chan +0.058 0      +0.033   n/a      n/a 524,570
+top-a                   9dc719f GDS, trial          azeq_top  -0.118 -0.265 +0.071   n/a      n/a n/a
+top-b                   9dc719f GDS, trial          azeq_top  -0.026 -0.026 +0.038   n/a      n/a n/a
+top-c                   105f1d8 GDS                 azeq_top  +0.138 0      +0.046   n/a      n/a n/a
+sign-off-chan-11a       4a258fb sign-off, PASS      azeq_chan +0.058 0      +0.033   n/a      0   524,568
+sign-off-top-13a        4a258fb sign-off, FAIL      azeq_top  +0.139 0      +0.069   n/a      0   580,630
+p14m                    a6e6478 slack, power, PASS  azeq_chan +0.153 0      +0.040   n/a      n/a 527,280
+sign-off-chan-11b       5ef5a7f sign-off, PASS      azeq_chan +0.153 0      +0.040   n/a      0   527,277
+sign-off-top-13b        5ef5a7f sign-off, stopped   azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+p14n-top                6002b8f slack, gatesim PASS azeq_top  +0.153 0      +0.080   n/a      n/a 578,772
+sign-off-chan-11        6002b8f sign-off, PASS      azeq_chan +0.153 0      +0.040   n/a      0   527,277
+sign-off-top-13         6002b8f sign-off, PASS      azeq_top  +0.153 0      +0.080   n/a      0   578,772
+sign-off-eco-3          6002b8f sign-off, PASS      azeq_top  +0.153 0      +0.079   n/a      0   578,772
+checks-8                6002b8f own checks, PASS    both      +0.152 0      +0.040   n/a      n/a n/a
+checks-eco-3            6002b8f own checks, PASS    both      +0.152 0      +0.040   n/a      n/a n/a
+correlation-2           6002b8f correlation         azeq_chan n/a    n/a    n/a      n/a      n/a n/a
+power-corners-3         6002b8f power, both corners both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -200,6 +223,9 @@ Records
 -------
 
 * ``synth-w.rst``: choice of the FFT word width W.
+* ``release-1.4.rst``: release 1.4, the banked delays, the partition and top
+  trials, cells by cause, the recorded runs, own checks, power at the corners
+  and what was not run (runs synth-14 to power-corners-3).
 * ``place-1.rst``: first placement of both levels on the designed floorplan.
 * ``route-1.rst``: first routing of both levels to GDS.
 * ``route-3.rst``: long-life setup script, ring clock trials, balancing and output hold figures.

@@ -1,0 +1,236 @@
+Release 1.4: banked feedback delays for 10% less workload power
+=================================================================
+
+Release 1.3 read 75.79 mW of workload power in the partition and 352.04 mW at
+the top with its four partitions (sign-off-chan-10, sign-off-top-12). The
+release 1.4 goals are 68.2 mW and 316.8 mW, and the partition's budget is
+66.9 mW, since the top reads its own 48.9 mW plus four partitions
+(specification, Power budget). Release 1.3's breakdown by group and unit is in
+the run record Power of release 1.3.
+
+RTL (efa2485)
+-------------
+
+The delays of stages 3, 4 and 5 became ``azeq_fft_delay`` with 4, 4 and 2
+banks. The locked partition benches passed on the RTL (9 of 9). Synthesis of
+the partition before (763a0aa) and after:
+
+============================ ================= =================
+figure                       release 1.3       efa2485
+============================ ================= =================
+cells                        28,779            29,331
+registers                    4,108             4,113
+area with the SRAMs (um²)    630,703           635,098
+estimated setup slack (ns)   +0.030            +0.006
+clock gates                  5                 15
+============================ ================= =================
+
+Of the 4,394 um² added, the selects, decode and count account for about
+3,100 (a22oi and nand2 for the 4:1 selects), the ten gates for 308, and the
+rest moved with synthesis elsewhere. The delay alone of stage 3, synthesized
+on its own, holds 64 a22oi, 32 nand2 and some decode and buffers beside its
+1,026 registers.
+
+Partition trials (14a to 14k)
+-----------------------------
+
+Each trial was a whole partition layout (about 1.5 minutes on 4 threads) from
+the working tree on efa2485 with the settings named, judged by sign-off's
+placement, power, slack, electrical, clocks and goals checks (``--only``, its
+own ``--out``) where a figure is given for power. Where sign-off did not run,
+the slack is the flow's final report and the area is the sum of the routed
+netlist's cells by the library (about 1,100 um² over sign-off's figure).
+
+===== ============================================== ========== ========== ======== =========
+trial change                                         setup (ns) hold (ns)  power mW area um²
+===== ============================================== ========== ========== ======== =========
+1.3   sign-off-chan-10                               +0.215     +0.050     75.79    543,122
+14a   RTL alone, flow of release 1.3                 +0.240     +0.058     65.12    553,896
+14b   outline pinned, chains grouped by bank gate,   +0.197     +0.015     n/a      (548,781)
+      setup margin 0.05
+14c   planned trees for reset and scan_en            stopped    n/a        n/a      n/a
+14d   14c, the scan-enable tree through inverters    +0.213     +0.054     65.15    547,410
+14e   14d, leaf clusters of at most 100 um           +0.233     -0.004     n/a      (551,671)
+14f   14d, ``buf_1`` leaves on both trees            +0.128     +0.051     n/a      (545,767)
+14g   14f, later delay stages plain flip-flops       -0.011     +0.040     n/a      (536,723)
+14h   14g, hold margin 0.03, reset tree stronger     +0.157     +0.035     65.83    522,879
+      above the leaves
+14i   14h, ``buf_2`` leaves on the scan tree         -0.056     +0.000     64.88    521,500
+14j   14i, SRAM inputs 0.1 ns of hold, setup margin  -0.049     +0.032     65.07    524,500
+      0.15, routed hold margin 0.04
+14k   14j, routed setup margin 0.1 (9dc719f)         +0.058     +0.033     65.06    524,570
+===== ============================================== ========== ========== ======== =========
+
+What each trial showed:
+
+* 14a: the banks cut the partition's power by 10.7 mW, but the area grew by
+  10,774 um². Of that, 1,769 um² were hold buffers: the location-ordered scan
+  chains hopped between the ten bank gates' trees, whose skew the tree builder
+  balances only coarsely, and 336 hold buffers went to scan inputs of bank
+  registers. The floorplan also widened the outline by 17 um with the larger
+  synthesized area, which fails the outline goal.
+* 14b: the outline is pinned to 2,655.84 um, and the chain takes the flops
+  behind each bank gate together inside its slab; hold buffers fell from 446
+  to 112.
+* 14c stopped at placement: ``scan_en`` has no port buffer, since the
+  port is held by case analysis, so its tree starts at the port's net.
+* 14d and 14f: planned trees of fanout 8 for ``core_rst_n`` and ``scan_en``
+  (595 and 597 buffers) in place of the repairs' chains and inverter pairs
+  (825 and 939). With ``buf_2`` leaves they cost about as much as the repairs'
+  trees; with ``buf_1`` leaves they saved 2,840 um². A leaf reset pin reads
+  0.53 ns of transition at the slow corner with ``buf_1``.
+* 14e: a largest leaf span of 100 um gave 918 clock buffers in place of 739,
+  with smaller clusters, and was dropped.
+* 14g: the later stages of the delay banks (1,520 registers) stay plain
+  flip-flops, with the chain through their data path, which saved 21,858 um²
+  of scan flip-flops. At a hold margin of 0.1 ns the direct stage-to-stage
+  paths took 1,477 hold buffers (11,725 um²), and the reset tree's ``buf_2``
+  level made the reset's recovery miss by 0.011 ns.
+* 14h: a hold margin of 0.03 ns before routing took those buffers back out
+  (164 hold buffers in all). The scan-enable tree's ``buf_1`` leaves broke the
+  data transition limit (0.90 ns at nine scan enable pins, electrical failed),
+  since its loads are sparser once the later stages are off it.
+* 14i and 14j: the SRAM read path from ``u_delay64`` into stage 2's capture
+  registers read +0.40 ns at global routing and -0.05 ns routed in both
+  trials; the hold at the SRAMs' address pins fell to +0.001 ns with the 0.03
+  ns margin. The SRAMs' clock pins take 0.07 ns more hold uncertainty while
+  each hold repair runs, so their inputs keep 0.1 ns (chip notes: hold into
+  IHP's SRAMs needed 0.1 ns).
+* 14k: the routed repair keeps 0.1 ns of setup on the router's extraction,
+  which read the partition's setup up to 0.104 ns better than sign-off in
+  release 1.3's correlation. The flow's final report reads +0.050 ns, sign-off
+  +0.058 ns.
+
+Cells by cause
+--------------
+
+``scripts/cell_causes.py`` sums the routed partition's cells by the cause in
+their names (areas from the library, fill and SRAMs left out). Release 1.3 is
+its rebuild at 763a0aa, equal to release 1.3 byte for byte; 14a and 14k as
+above.
+
+============================ =========== ========= =========== ========= =========== =========
+cause                        1.3 cells   1.3 um²   14a cells   14a um²   14k cells   14k um²
+============================ =========== ========= =========== ========= =========== =========
+scan flip-flops              4,108       262,326   4,113       262,643   2,593       166,435
+plain flip-flops             0           0         0           0         1,520       74,541
+synthesized logic            23,667      229,330   24,307      235,204   24,385      235,749
+setup repair                 3,542       28,613    3,416       27,134    2,148       17,469
+clock tree                   646         7,697     748         9,640     716         7,796
+slew, load and fanout repair 781         6,929     933         8,404     427         4,106
+spare cells                  390         5,443     377         5,262     377         5,262
+planned reset tree           0           0         0           0         595         5,051
+planned scan-enable tree     0           0         0           0         379         3,790
+hold repair                  176         1,669     446         3,438     374         3,349
+port buffers                 155         1,462     151         2,195     149         1,299
+tie cells, gates, diodes     85          731       96          1,045     96          1,045
+total                        33,550      544,200   34,587      554,966   33,759      525,893
+============================ =========== ========= =========== ========= =========== =========
+
+The leads that the plan named were measured as above. The margins set before
+the flow's extraction became sign-off's gave back their repairs (setup repair
+28,613 to 17,469 um², slew and fanout repair 6,929 to 4,106 um²), the ten bank
+gates took 99 clock buffers more than release 1.3's region gates in 14a and
+70 more in 14k, and the AND-OR select is what synthesis built unasked.
+
+Top trials
+----------
+
+The top's RTL is release 1.3's. On the partition of 14k:
+
+====== ================================================= ========== ========== =============
+trial  change                                            setup (ns) hold (ns)  trunks failing
+====== ================================================= ========== ========== =============
+top-a  flow of 9dc719f                                   -0.118     +0.071     1 (85.5%)
+top-b  routed setup margin 0.1 ns, balance buffers       -0.026     +0.038     3 (84.9%)
+       stand a trunk's length off a close driver
+top-c  routed setup margin 0.2 ns, the stand-off away    +0.138     +0.046     0
+       from the driver (105f1d8)
+====== ================================================= ========== ========== =============
+
+The worst path of all three runs from ``u_fit.channel`` to the CORDIC's
+``y[23]``, the top's own logic. Its router-to-sign-off gap was 0.133 ns in
+top-b. Balance buffers in front of a leaf whose driver stood near it were
+placed halfway, which left trunks of 1.4 to 8.3 um with their pin stubs below
+Metal4. The second stand-off rule placed the new buffer on top of an earlier
+balance buffer in top-b; the final rule places it 40 um beyond the pin on the
+side away from the driver.
+
+Gates open in reset (a6e6478)
+-----------------------------
+
+The first recorded runs, on 4a258fb, passed the partition (sign-off-chan-11a)
+and failed the top (sign-off-top-13a) in gate-level simulation of the final
+netlist from the second random start: eight cases set ``align_error`` and
+``burst_error``. Banks 1 to 3 of a delay, whose gates were closed through the
+reset, kept their random start values, because the simulator clears an
+asynchronously reset register only on a reset edge or a clock edge and the
+reset was low from the start. The gates now stay open in reset, as the
+accumulator's do. The partition was laid out again (setup +0.153 ns, hold
++0.040 ns, 527,280 um², 65.43 mW in the partial run p14m, gate-level
+simulation 14 of 14).
+
+The second recorded partition run (sign-off-chan-11b, 5ef5a7f) passed, and the
+top's (sign-off-top-13b) was stopped when its structure check failed: the
+routed balance had put delay buffers in front of the four antenna diodes on the
+partitions' clock nets, and their inputs were undriven. The balance now leaves
+the diodes out (6002b8f); the partition is unchanged byte for byte.
+
+Recorded runs (6002b8f)
+-----------------------
+
+=================== ============ ========== ========== ========= ============
+run                 verdict      setup (ns) hold (ns)  power mW  area um²
+=================== ============ ========== ========== ========= ============
+sign-off-chan-11    SIGNOFF PASS +0.153     +0.040     65.43     527,277
+sign-off-top-13     SIGNOFF PASS +0.153     +0.080     311.09    578,772
+sign-off-eco-3      SIGNOFF PASS +0.153     +0.079     311.10    578,772
+=================== ============ ========== ========== ========= ============
+
+The top's own cells take 311.09 - 4 x 65.43 = 49.37 mW. The changed top's
+frozen figures are 0 cells added, removed, moved or resized and 220 nets
+rerouted. Latency 279 cycles (spread 0), 256 cycles a line and a fit of 10,975
+cycles, as in release 1.3. Sign-off's mutant draws kept 27 of 30 and 19 of 20
+in the partition (survivor 95, bit 1 of stage 4's count inverted, which runs
+the count 0, 3, 2, 1 and changes no output; run record Mutants of release 1.4)
+and 29 of 30 and 20 of 20 at the top.
+
+Own checks (checks-8 on the base, checks-eco-3 on the changed top), all PASS:
+
+============================================ =================== ===================
+figure                                       base                changed top
+============================================ =================== ===================
+flat setup, slow / hold, fast (ns)           +0.152 / +0.040     +0.152 / +0.040
+insertion delay / skew, slow (ns)            3.085 / 0.461       3.087 / 0.462
+worst clock network pin, slow / fast (ns)    0.318 / 0.238       0.319 / 0.239
+output ports: setup slow / hold fast (ns)    +1.196 / +0.207     +1.242 / +0.207
+ring_so hold, fast (ns)                      +0.676              +0.677
+scan shift, reset check, partition channels  pass                pass
+============================================ =================== ===================
+
+Power at the slow and fast corners (power-corners-3, ``make power-corners``):
+
+================================ ========== ========== ===============
+level                            slow (mW)  fast (mW)  leakage, slow
+================================ ========== ========== ===============
+partition                        54.54      80.84      32.0 uW
+top with its partitions          259.55     384.75     166.1 uW
+================================ ========== ========== ===============
+
+Correlation (correlation-2, ``make correlation-azeq_chan`` on sign-off-chan-11):
+the flow's final extraction is within 0.001 ns of sign-off's. The router's own
+reads setup at the slow corner 0.029 to 0.119 ns better than sign-off at the
+20 worst endpoints, and hold at the fast corner within -0.002 to +0.002 ns.
+The routed hold margin of 0.04 ns covers the latter; the routed setup margin
+of 0.1 ns is 0.019 ns short of the largest setup gap, and sign-off still
+reads +0.153 ns. The top's correlation was not run again.
+
+What was not run or is open
+---------------------------
+
+* The kit's extra DRC rules on the base top (drc-extra-base-2) had not ended
+  after more than two hours of a single-threaded deck at the time of writing,
+  and the changed top's (drc-extra-eco-2) was not started. Release 1.3's runs
+  of the same rules found 0 markers on both tops.
+* A second build for ``make repeat-check`` was not made for release 1.4.
+* The top's correlation with sign-off was not run again.

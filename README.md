@@ -14,6 +14,40 @@ two-port 256x32 SRAMs.
 
 ## Status
 
+Release 1.4 takes the block's workload power 10% below release 1.3's at both
+levels, with every output bit and cycle unchanged. The partition's feedback
+delays of 32, 16 and 8 words are banked (4, 4 and 2 banks, each bank on a
+clock gate of its own, specification, Delays in flip-flops), and both levels
+are laid out again on the same outlines. The top's RTL is release 1.3's, and
+release 1.3's metal-only change (`eco/`) is made again on the new base.
+
+Release 1.4 is commit fe2b6f0, the layouts of the flow of commit 6002b8f. The
+sign-off command gives **SIGNOFF PASS** for the partition, the base top and the
+changed top on whole recorded runs of commit 6002b8f (sign-off-chan-11,
+sign-off-top-13 and sign-off-eco-3), with the power goals met: 65.43 mW in the
+partition (goal 68.2, budget 66.9) and 311.09 mW at the top (goal 316.8), and
+the area goals unchanged: 527,277 um² and 578,772 um² (goals 544,422 and
+592,758). The project's own checks pass on the base and on the changed top
+(checks-8, checks-eco-3). The clean clone's `make signoff` with `--release`,
+its GDS digests and the CI dry run of the release commit are in the release
+notes and the run table (runs signoff-clean-6 and ci-dry-run-8). What was not
+run for release 1.4 is listed in the run record Release 1.4: the kit's extra
+DRC rules on both tops, a second build for `make repeat-check`, and the top's
+correlation.
+
+RTL freeze of release 1.4 is declared at commit a6e6478: the partition's
+delays (`rtl/azeq_fft_delay.sv`, `rtl/azeq_fft_stage.sv`, `rtl/azeq_fft.sv`)
+as built, the rest as release 1.3 froze it.
+
+Release 1.3 is commit c00297e, on the layouts of the flow of commit f241939.
+`git checkout c00297e` followed by `make signoff` rebuilds and judges it
+(signoff-clean-5 reproduced its GDS digests); the lock comparison there would
+now meet the newer locked limits, which add the power goals. Its status as
+it stood at its release follows.
+
+### Release 1.3
+
+
 Release 1.3 is commit c00297e. Its layouts are those of the flow of
 commit f241939 (build base-3); the later commits change documents, records,
 hand-off views, the own checks and make targets that leave the layout as it is
@@ -111,39 +145,50 @@ and in `runs/`, and a metal-only change where the spares allow it.
 
 ## Targets
 
-Release 1.3's figures come from its recorded sign-off runs on one commit
-(sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51) and from the project's own checks on sign-off's
-extraction (checks-7 on the base and checks-eco-2 on the changed top, all passed). The first hand-off of 1.3 (dc3d1c0) is in the
-release notes; release 1.2's figures are from its runs (sign-off-chan-8,
-sign-off-top-10, checks-5). Where the specification's limit and the project's
-own goal differ, both are given.
+Release 1.4's figures come from its recorded sign-off runs on one commit
+(sign-off-chan-11, sign-off-top-13 and sign-off-eco-3 on 6002b8f), the own
+checks (checks-8 on the base, checks-eco-3 on the changed top) and the run
+record Release 1.4. Release 1.3's are from sign-off-chan-10, sign-off-top-12,
+sign-off-eco-2, checks-7 and checks-eco-2. Where the specification's limit and
+the project's own goal differ, both are given.
 
-| target | required | release 1.2 | release 1.3 (partition; base top; changed top) |
+| target | required | release 1.3 (partition; base top; changed top) | release 1.4 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS at both levels, also with `--release` | PASS for all three, recorded; clean clone with `--release` PASS for all three (signoff-clean-5) |
-| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 536,948, 580,534 | 543,122 partition, 575,011 base top, 575,011 changed top |
-| spare cells | about 1% of the standard cells, within the goals | none | 1.05% partition (390 cells), 1.59% top (619 cells) |
-| frozen figures of the change | metal and vias alone | n/a | 0 cells added, removed, moved, resized; 179 nets rerouted (sign-off-eco-2) |
-| setup, slow, both modes | ≥ 0 | +0.185, +0.161, flat +0.009 | partition +0.215, top +0.128, changed top +0.128; flat +0.128 on both |
-| hold | ≥ 0 | +0.039, +0.062, flat +0.040 | +0.050, +0.043, +0.043; flat +0.043 on both |
-| reset recovery at the top | ≥ 0, aim +0.1 ns | n/a | +3.777 ns at sign-off's slow corner (sign-off-top-12) |
-| output ports, flat, setup and hold | ≥ 0.03 ns at both corners | n/a | setup +1.083 / +1.082 ns at slow, hold +0.211 / +0.226 ns at fast for the output streams and +0.176 / +0.185 ns at ring_so (base / changed top; checks-7, checks-eco-2) |
-| data transition | < 0.8 ns, 0.7 ns margin | 0.659, 0.694 ns | 0.620 ns partition, 0.632 ns both tops |
-| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.335 / 0.235 ns | 0.274 / 0.198 ns flat on both tops (0.126 in hand) |
-| register clock pins, typical | 150 ps | 98, 119 ps | 92 ps partition, 112 ps top, 113 ps changed top |
-| trunks on Metal4 and above | ≥ 90% | 96.0%, 97.1% | 119 partition trunks, lowest 98.1%; 356 top trunks with the reset tree's, lowest 97.2% |
-| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.7 ns (specification), ≤ 0.6 ns (goal) | 2.905, 0.415 ns | 2.781, 0.486 ns (changed top 2.783, 0.489) |
-| latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 (base and changed top) |
+| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-5) | PASS for all three, recorded; clean clone in the release notes |
+| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 75.79; 352.04; 352.04 | 65.43; 311.09; 311.10 |
+| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 543,122; 575,011; 575,011 | 527,277; 578,772; 578,772 |
+| frozen figures of the change | metal and vias alone | 0 cells added, removed, moved, resized; 179 nets rerouted | 0 cells; 220 nets rerouted |
+| setup, slow | ≥ 0 | +0.215; +0.128; +0.128; flat +0.128 | +0.153; +0.153; +0.153; flat +0.152 |
+| hold | ≥ 0 | +0.050; +0.043; +0.043; flat +0.043 | +0.040; +0.080; +0.079; flat +0.040 |
+| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +1.083 and +0.211 ns (ring_so +0.176) | +1.196 and +0.207 ns (ring_so +0.676); changed top +1.242 and +0.207 |
+| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.274 / 0.198 ns | 0.318 / 0.238 ns (changed top 0.319 / 0.239) |
+| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 2.781, 0.486 ns | 3.085, 0.461 ns (changed top 3.087, 0.462) |
+| latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
 | outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
-| IR drop | ≤ 3% | 0.10%, 0.39% | 0.10%, 0.23%, 0.23% |
-| DRC, LVS | clean | clean | clean for all three; extra rules on both tops' GDS: 0 markers (drc-extra-base-1, drc-extra-eco-1) |
-| scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top (checks-7, checks-eco-2) |
-| repeatability | equal builds | GDS equal by geometry | 12 files equal byte for byte, on the flow of e23929b (repeat-2) and on base-3 against the clean clone (repeat-3) |
-| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 20/20; 29/30, 20/20 |
-| new case `realign` | fails on the base, passes on the change | n/a | fails on the frozen RTL (eco-model-1); passes on the changed RTL in sign-off-eco-2, and with all 13 cases on the changed top's synthesized and routed netlists (eco-bench-2) |
+| IR drop, top | within its share | 0.23% | 0.38% |
+| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules not run to the end for release 1.4 (run record Release 1.4) |
+| scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top |
+| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 19/20; 29/30, 20/20 |
+| delay equivalence with release 1.3's shift register | proved from reset | n/a | proved for stages 3, 4 and 5 (`make equiv-delay`, run record Equivalence of the banked delay) |
 
-Workload power at the typical corner is 75.8 mW for the partition and 352.0 mW for the top with its partitions (sign-off runs above), against 75.4
-and 351.0 mW in release 1.2.
+Power by group in the partition (typical corner, sign-off's per-instance
+report split by `scripts/power_breakdown.py`; release 1.3 from
+sign-off-chan-10, release 1.4 from sign-off-chan-11):
+
+| group | release 1.3 (mW) | release 1.4 (mW) |
+|---|---|---|
+| flip-flops | 35.6 | 25.7 |
+| SRAMs | 16.9 | 17.0 |
+| clock network and gates | 7.5 | 6.1 |
+| other buffers, inverters and logic | 15.8 | 16.7 |
+| total | 75.79 | 65.43 |
+| of it, the delays of stages 3, 4 and 5 (by unit) | 15.9 | 6.1 |
+
+At the top, release 1.4's own cells take 49.4 mW (release 1.3: 48.9 mW) and
+the four partitions 261.7 mW. At the slow corner the partition reads 54.5 mW
+and the top 259.6 mW, at the fast corner 80.8 and 384.8 mW, and the leakage
+at 125 C is 32.0 uW a partition and 166.1 uW for the top with its partitions
+(power-corners-3; release 1.3: 32.4 and 167.1 uW).
 
 ## Outline
 
