@@ -211,6 +211,8 @@ checks-8                6002b8f own checks, PASS    both      +0.152 0      +0.0
 checks-eco-3            6002b8f own checks, PASS    both      +0.152 0      +0.040   n/a      n/a n/a
 correlation-2           6002b8f correlation         azeq_chan n/a    n/a    n/a      n/a      n/a n/a
 power-corners-3         6002b8f power, both corners both      n/a    n/a    n/a      n/a      n/a n/a
+signoff-clean-6         fe2b6f0 sign-off, PASS      both      +0.153 0      +0.040   n/a      0   n/a
+ci-dry-run-8            fe2b6f0 CI, 17 of 18        both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -21,19 +21,25 @@ clock gate of its own, specification, Delays in flip-flops), and both levels
 are laid out again on the same outlines. The top's RTL is release 1.3's, and
 release 1.3's metal-only change (`eco/`) is made again on the new base.
 
-Release 1.4 is commit fe2b6f0, the layouts of the flow of commit 6002b8f. The
+Release 1.4 is commit 87eece2, the layouts of the flow of commit 6002b8f. The
 sign-off command gives **SIGNOFF PASS** for the partition, the base top and the
 changed top on whole recorded runs of commit 6002b8f (sign-off-chan-11,
 sign-off-top-13 and sign-off-eco-3), with the power goals met: 65.43 mW in the
 partition (goal 68.2, budget 66.9) and 311.09 mW at the top (goal 316.8), and
 the area goals unchanged: 527,277 um² and 578,772 um² (goals 544,422 and
 592,758). The project's own checks pass on the base and on the changed top
-(checks-8, checks-eco-3). The clean clone's `make signoff` with `--release`,
-its GDS digests and the CI dry run of the release commit are in the release
-notes and the run table (runs signoff-clean-6 and ci-dry-run-8). What was not
-run for release 1.4 is listed in the run record Release 1.4: the kit's extra
-DRC rules on both tops, a second build for `make repeat-check`, and the top's
-correlation.
+(checks-8, checks-eco-3). `make signoff` with `--release` on a clean clone of
+fe2b6f0 with an empty build folder and HOME gave SIGNOFF PASS for all three
+configurations, the record check included (signoff-clean-6, 43 minutes). The
+CI dry run of fe2b6f0 (ci-dry-run-8) passed 17 of 18 steps and failed
+layout-ci: the partition's starting utilization is 0.518 against the target of
+0.53 (tolerance 0.01), since the later delay stages are plain flip-flops in the
+pinned outline. Commit 87eece2 lists that as a waived miss in the floorplan
+check and changes nothing that a layout stage reads; its clean clone and CI
+were not run again. Not run for release 1.4 (run record Release 1.4): the kit's
+extra DRC rules on both tops to the end, a second build for `make
+repeat-check`, the top's correlation, and the hand-off manifest of the clean
+commit (the committed manifest is still release 1.3's).
 
 RTL freeze of release 1.4 is declared at commit a6e6478: the partition's
 delays (`rtl/azeq_fft_delay.sv`, `rtl/azeq_fft_stage.sv`, `rtl/azeq_fft.sv`)
