@@ -23,8 +23,8 @@ bench-chan-2 e11fa4f ``make check-chan`` with chan_delay       10 of 10, PASS
 
 The top's bench gave a latency of 279 cycles on every channel, 256 cycles a
 line and a fit of 10,975 cycles, as in release 1.3. The lock check was not
-applicable in these runs, because the work tree has no ``../shared/lock``
-beside it.
+applicable in these runs, because the work tree stood where the lock cannot be
+found beside it.
 
 Sign-off's mutants
 ------------------

@@ -234,3 +234,32 @@ What was not run or is open
   of the same rules found 0 markers on both tops.
 * A second build for ``make repeat-check`` was not made for release 1.4.
 * The top's correlation with sign-off was not run again.
+
+Report excerpts
+---------------
+
+The last lines of the recorded runs (sign-off's own output), and the partition picture with the
+delay banks marked (``runs/pictures/azeq_chan_delay_banks.png``, stage 3 red, 4 amber, 5 blue, gates white)::
+
+    PASS  slack        42 of 42 items passed, 65 s
+    PASS  power        3 of 3 items passed, 156 s
+    PASS  lvs          10 of 10 items passed, 260 s
+    PASS  drc          3 of 3 items passed, 1114 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+
+    PASS  slack        48 of 48 items passed, 81 s
+    PASS  power        4 of 4 items passed, 294 s
+    PASS  lvs          11 of 11 items passed, 448 s
+    PASS  drc          3 of 3 items passed, 449 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS azeq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    PASS  slack        48 of 48 items passed, 82 s
+    PASS  frozen       3 of 3 items passed, 142 s
+    PASS  power        4 of 4 items passed, 293 s
+    PASS  drc          3 of 3 items passed, 416 s
+    PASS  lvs          11 of 11 items passed, 420 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS azeq_top_eco: 32 passed; not applicable: faults, record
+
