@@ -102,20 +102,27 @@ expect() {
   fi
 }
 
-if [ $fault -eq 1 ]; then
-  failed=0
-
-  # faulty copies, each to be reported unequal
-  for patch in equiv/delay/faults/*.patch; do
+# words: folder of patches, verdict that each patched copy must get on every stage
+prove_patches() {
+  local patch name copy line label
+  local -a values
+  for patch in "$1"/*.patch; do
     name=$(basename "$patch" .patch)
     copy=$(patched_copy "$patch")
     for line in "${stages[@]}"; do
       read -r -a values <<< "$line"
       label=$prefix$name-stage${values[1]}
       prove "$label" "$copy" "${values[@]}" || true
-      expect "$label" unequal
+      expect "$label" "$2"
     done
   done
+}
+
+if [ $fault -eq 1 ]; then
+  failed=0
+
+  # faulty copies, each to be reported unequal
+  prove_patches equiv/delay/faults unequal
 
   # The RTL as it is, with the reset released at a clock edge. The banks then shift at that edge,
   # so the proof is seen to rest on the release inside the cycle.
@@ -151,16 +158,7 @@ fi
 # copies that must be proved equal
 if [ $equal -eq 1 ]; then
   failed=0
-  for patch in equiv/delay/equal/*.patch; do
-    name=$(basename "$patch" .patch)
-    copy=$(patched_copy "$patch")
-    for line in "${stages[@]}"; do
-      read -r -a values <<< "$line"
-      label=$prefix$name-stage${values[1]}
-      prove "$label" "$copy" "${values[@]}" || true
-      expect "$label" equal
-    done
-  done
+  prove_patches equiv/delay/equal equal
   if [ $failed -eq 0 ]; then
     echo "every copy of equiv/delay/equal is proved equal, as it must be"
   fi
