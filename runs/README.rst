@@ -213,6 +213,8 @@ correlation-2           6002b8f correlation         azeq_chan n/a    n/a    n/a 
 power-corners-3         6002b8f power, both corners both      n/a    n/a    n/a      n/a      n/a n/a
 signoff-clean-6         fe2b6f0 sign-off, PASS      both      +0.153 0      +0.040   n/a      0   n/a
 ci-dry-run-8            fe2b6f0 CI, 17 of 18        both      n/a    n/a    n/a      n/a      n/a n/a
+correlation-3           6002b8f correlation         azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+repeat-4                6002b8f GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -227,7 +229,8 @@ Records
 * ``synth-w.rst``: choice of the FFT word width W.
 * ``release-1.4.rst``: release 1.4, the banked delays, the partition and top
   trials, cells by cause, the recorded runs, own checks, power at the corners
-  and what was not run (runs synth-14 to power-corners-3).
+  and what was not run (runs synth-14 to power-corners-3, correlation-3
+  and repeat-4).
 * ``place-1.rst``: first placement of both levels on the designed floorplan.
 * ``route-1.rst``: first routing of both levels to GDS.
 * ``route-3.rst``: long-life setup script, ring clock trials, balancing and output hold figures.

@@ -223,7 +223,25 @@ reads setup at the slow corner 0.029 to 0.119 ns better than sign-off at the
 20 worst endpoints, and hold at the fast corner within -0.002 to +0.002 ns.
 The routed hold margin of 0.04 ns covers the latter; the routed setup margin
 of 0.1 ns is 0.019 ns short of the largest setup gap, and sign-off still
-reads +0.153 ns. The top's correlation was not run again.
+reads +0.153 ns.
+
+The top's correlation (correlation-3, ``make correlation-azeq_top`` on
+sign-off-top-13, run after the release runs) gives:
+
+==================================== ================== ==================
+router minus sign-off, 20 worst      slow, setup        fast, hold
+==================================== ================== ==================
+range (ns)                           -0.010 to +0.126   -0.009 to +0.006
+mean (ns)                            +0.051             +0.000
+routed margin of the top (ns)        0.2                0.08
+==================================== ================== ==================
+
+The flow's final extraction is within 0.002 ns of sign-off's at both corners.
+The largest setup gap is at ``u_acc/u_bank4`` ``A_ADDR[2]`` (+0.207 ns at
+sign-off, +0.333 ns by the router). The router's extraction reads the worst
+clock network pin 0.280 ns where sign-off reads 0.318 ns, and the 20 worst
+clock pins 3% to 19% lower, so the flow's clock transition targets must keep
+that much in hand.
 
 What was not run or is open
 ---------------------------
@@ -232,8 +250,11 @@ What was not run or is open
   after more than two hours of a single-threaded deck at the time of writing,
   and the changed top's (drc-extra-eco-2) was not started. Release 1.3's runs
   of the same rules found 0 markers on both tops.
-* A second build for ``make repeat-check`` was not made for release 1.4.
-* The top's correlation with sign-off was not run again.
+* A second build for ``make repeat-check`` was not made for release 1.4 in
+  the working folder. The working build and the clean clone of fe2b6f0
+  (signoff-clean-6, a folder of another name) were compared instead
+  (``scripts/compare_builds.py``, run repeat-4): all 12 netlists, DEF and GDS
+  files of both levels and of the changed top are equal byte for byte.
 
 Report excerpts
 ---------------
