@@ -8,25 +8,25 @@ a hard block. It contains four placements of the hardened channel partition
 top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
 banks in the top. Each channel takes one complex sample per core_clk cycle
 and delivers its corrected Doppler bins 279 cycles after the input, the same
-on all four channels (bench figures of sign-off-top-11 and sign-off-eco-1, on
-the same RTL). The function is specified in the Rosefinch-AZEQ
-specification, and the ports and registers in the Rosefinch-AZEQ interface.
+on all four channels (bench figures of sign-off-top-13 and sign-off-eco-3).
+The function is specified in the Rosefinch-AZEQ specification, and the ports
+and registers in the Rosefinch-AZEQ interface.
 
-This is release 1.3 as finished: the partition of the base with spare cells
-and the top after one metal-only change on that base (Spare cells and
-metal-only changes, below). The base is the frozen RTL of commit 646041b,
-laid out by the flow of commit f241939 (build base-3). The partition's layout
-is byte for byte that of release 1.3's first hand-off, and its timing views
-are new, written from sign-off's extraction. The top is laid out again, with
-each bank facing a logic band of its own and with a designed reset
-distribution, and the change is made again on it. An earlier build of the
-same sources on the flow of commit e23929b (base-2) failed sign-off's clock
-check at the top and is not delivered.
+This is release 1.4, commit RELEASE_COMMIT. The partition's feedback delays of
+FFT stages 3, 4 and 5 are banked (Rosefinch-AZEQ specification, Delays in
+flip-flops), which lowers the workload power by about 10% with every output
+bit and cycle unchanged. The partition's RTL is frozen at commit a6e6478,
+and the top's RTL is release 1.3's (commit 646041b). Both levels are laid out again by the
+flow of commit 6002b8f on the outlines of release 1.2, and release 1.3's
+metal-only change is made again on the new base (Spare cells and metal-only
+changes, below). The block is delivered as the base partition and the changed
+top. What changed from release 1.3, and why, is given in the Rosefinch-AZEQ
+release notes, Release 1.4.
 
-Every figure names the run or build that gave it. The partition's sign-off
-figures come from sign-off-chan-9, which judged the same layout. The recorded
-sign-off runs of this finish are sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51, and a figure that they
-have yet to give is marked TBD with a name.
+Every figure names the run that gave it. The recorded sign-off runs are
+sign-off-chan-11 (partition), sign-off-top-13 (base top) and sign-off-eco-3
+(changed top), all on commit 6002b8f and all SIGNOFF PASS. The project's own
+checks are checks-8 on the base and checks-eco-3 on the changed top.
 
 Outline and pins
 ----------------
@@ -37,22 +37,30 @@ figure                          ``azeq_top``            ``azeq_chan``
 die (um)                        3,679.20 x 2,162.00     2,655.84 x 498.00
 core (um)                       3,674.40 x 2,154.60     2,651.04 x 491.40
 aspect ratio                    1.702:1
-cells placed                    37,947 (top's logic)    33,550
-standard-cell area (um²)        575,011 (top's logic)   543,122
+cells placed                    37,878 (top's logic)    33,944
+standard-cell area (um²)        578,772 (top's logic)   527,277
 area goal (um²)                 592,758                 544,422
-utilization at start            52.0%                   53.0%
-utilization with spares         56.39%                  55.11%
+utilization at start            52.0%                   51.8%
+utilization with spares         56.54%                  53.76%
 =============================== ======================= ======================
 
-Die and core are pinned at release 1.2's outline. The partition's cells are
-counted in base-3, and its area is sign-off's (sign-off-chan-9). The top's
-cells and area are counted from the final DEF of base-3 without fill and
-decap cells, and sign-off's figure is 575,011 um² (sign-off-top-12). Utilization with spares
-is that of each level's spares stage at global placement.
+Die and core are pinned at release 1.2's outline. Cells and area are
+sign-off's, without fill and decap cells (sign-off-chan-11 and
+sign-off-top-13), and the changed top has the same cells and area
+(sign-off-eco-3). The partition's starting utilization is that of the
+floorplan check (ci-dry-run-8). It misses the floorplan target of 53% by more
+than the check's tolerance of one point, because the later stages of the
+delay banks are plain flip-flops inside the pinned outline, and the check
+lists the miss as waived. The top's synthesized netlist is release 1.3's
+(27,299 cells in sign-off-top-13, as in sign-off-top-12), and its starting
+utilization was not measured again for release 1.4 (52.0% in release
+1.3). Utilization with spares is that of each level's spares stage at
+global placement, in the build of commit 6002b8f.
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
 at y = 40 um and each of the others 528 um further north, which leaves a plain
-channel of 30 um between neighbours. East of a 110 um gap, the column from
+channel of 30 um between neighbours (partition channel check of checks-8 and
+checks-eco-3). East of a 110 um gap, the column from
 x = 2,806.08 um to 3,656.64 um holds the top's logic, the output registers of
 each channel and the five banks. The banks (702.83 x 136.97 um) are placed R0
 at the column's west edge in a stack at mid-height, ``u_bank0`` lowest, with
@@ -91,10 +99,11 @@ TopMetal2           not used                            supply straps, which are
                                                         block's supply pins
 =================== =================================== ===================================
 
-Sign-off's routing check holds the signal wires to these layers. It passed
-in the partition (sign-off-chan-9), and at the top it is sign-off-chan-10, sign-off-top-12 and sign-off-eco-2 on commit cfd0c51.
-The reset tree's nets above its leaves run on Metal4 to TopMetal1, as the
-clock trunks do (Resets and test modes, Reset distribution). The abstract
+Sign-off's routing check holds the signal wires to these layers, and it
+passed in the partition (sign-off-chan-11), the base top (sign-off-top-13)
+and the changed top (sign-off-eco-3). The reset tree's nets above its leaves
+are held to Metal4 to TopMetal1 (Resets and test modes, Reset distribution).
+The abstract
 view obstructs every layer from Metal1 to TopMetal2 over the whole outline,
 so no chip signal can be routed across the block. TopMetal2 belongs to the chip
 grid, which joins the block at its straps.
@@ -118,7 +127,11 @@ Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``) in front of
 each partition's pin bring its registers to the middle of the top's. The
 balance is derived from the partition's timing views (late arrival at the pin
 plus the views' clock tree paths at the pin's slew, times the late cell
-derate) and taken last on the routed layout's extraction (Route 4). ring_clk
+derate) and taken last on the routed layout's extraction (Route 4). A
+balancing buffer whose driver stands nearer than a trunk's least length
+(40 um) is placed that length beyond the pin, on the side away from the
+driver, so that neither trunk is left short of Metal4. The antenna diodes
+beside the partitions' clock pins are no loads of the balance. ring_clk
 is local to the column's south end, where the ring's registers stay beside
 their pins.
 
@@ -129,47 +142,48 @@ of its input, in rounds, and the clock pins are repaired again behind it
 (Rosefinch-AZEQ specification, Clock skew at the top). The partitions'
 registers and the SRAM clock pins are not lifted.
 
-=============================================== =================
-core_clk figure, judged flat, slow corner       checks-own-base-3
-=============================================== =================
-latest arrival at a register (insertion delay)  2.781 ns
-skew over both levels                           0.486 ns
-arrival at the top's own registers              2.294-2.781 ns
-arrival at the registers of ``u_chan0``         2.436-2.646 ns
-arrival at the registers of ``u_chan1``         2.436-2.646 ns
-arrival at the registers of ``u_chan2``         2.369-2.579 ns
-arrival at the registers of ``u_chan3``         2.374-2.584 ns
-worst clock network pin transition              0.274 ns
-=============================================== =================
+=============================================== ============== ==============
+core_clk figure, judged flat (checks-8)         slow           fast
+=============================================== ============== ==============
+latest arrival at a register (insertion delay)  3.085 ns       1.521 ns
+skew over both levels                           0.461 ns       0.393 ns
+arrival at the top's own registers              2.624-3.085 ns 1.232-1.521 ns
+arrival at the registers of ``u_chan0``         2.665-2.930 ns 1.127-1.311 ns
+arrival at the registers of ``u_chan1``         2.669-2.934 ns 1.130-1.313 ns
+arrival at the registers of ``u_chan2``         2.755-3.020 ns 1.197-1.380 ns
+arrival at the registers of ``u_chan3``         2.754-3.019 ns 1.196-1.380 ns
+worst clock network pin transition              0.318 ns       0.238 ns
+=============================================== ============== ==============
 
-Arrivals count from the clock pin with the late derate. At the fast corner
-the insertion delay is 1.307 ns, the skew 0.272 ns and the worst clock
-network pin 0.198 ns (checks-own-base-3). The arrivals by level at the fast
-corner are top 1.035-1.307 ns, u_chan0 and u_chan1 1.084-1.182 ns, u_chan2 1.048-1.146 ns, u_chan3 1.049-1.147 ns (checks-7).
+Arrivals count from the clock pin with the late derate. The changed top reads
+3.087 ns of insertion delay, 0.462 ns of skew and 0.319 ns at the worst clock
+network pin at the slow corner (checks-eco-3).
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
-The flat check uses sign-off's extraction at both corners. The port budgets
-below count from the mean arrival at the level's registers, which sign-off
-reads at 2.263 ns at the slow corner (sign-off-top-12) at the top. At the typical corner the clock
-slew at register clock pins is at most 92 ps in the partition
-(sign-off-chan-9) and 112 ps at the top, against sign-off's limit
-of 150 ps. Every pin of the clock network, buffers and gates included, is
-held to the 0.4 ns clock limit by the flat check.
+The flat check reads sign-off's extraction of each level at both corners. The
+port budgets below count from the mean arrival at the level's registers,
+which sign-off reads at 2.587 ns at the slow corner at the top
+(sign-off-top-13) and 1.765 ns in the partition (sign-off-chan-11). At the
+typical corner the clock slew at register clock pins is at most 121 ps in the
+partition (sign-off-chan-11) and 106 ps at the top (sign-off-top-13), against
+sign-off's limit of 150 ps. Every pin of the clock network, buffers and gates
+included, is held to the 0.4 ns clock limit by the flat check.
 
 Every clock net except the leaf nets is a trunk and is routed at double width
 and double spacing (0.40 um and 0.42 um on Metal4), with at least 90% of its
-length on Metal4 and above. The partition has 119 trunks, the lowest at 98.1%,
-and the top has 356 trunks, the reset tree's upper nets among them, the lowest at 97.2% on Metal4 and above. Each level's trunk report is in the hand-off
-package.
+length on Metal4 and above. The partition has 149 trunks, the lowest at 98.3%,
+and the top has 239 trunks, the lowest at 93.9%, on the base and on the
+changed top alike (trunk reports of the build of commit 6002b8f). Each level's
+trunk report is in the hand-off package.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ring_clk clocks the register ring, its reset synchronizer and the ring side
 of the crossings, 917 registers on scan chain 25 (scan description of the
-top). Its mean arrival at those registers is 0.980 ns at the slow corner (sign-off-top-12) from sign-off.
-The ring's registers stay at the column's south end,
+top, checks-8). Sign-off reads their mean arrival at 1.508 ns at the slow
+corner (sign-off-top-13). The ring's registers stay at the column's south end,
 beside the ring's pins and clock gates.
 
 Configuration and status cross between ring_clk and core_clk by toggle
@@ -178,9 +192,9 @@ handshakes with held data, each toggle through a two-stage synchronizer
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
 crossing check finds every crossing at the top under a listed scheme
-(461 crossings). That check covers structure only, so the handshakes rest
-on the testbench. The protocol is given in Rosefinch-AZEQ interface,
-Crossings.
+(461 crossings, sign-off-top-13 and sign-off-eco-3). That check covers
+structure only, so the handshakes rest on the testbench. The protocol is
+given in Rosefinch-AZEQ interface, Crossings.
 
 Resets and test modes
 ---------------------
@@ -219,10 +233,13 @@ Reset distribution
 
 The core synchronizer sits at the column's west edge, in the two rows nearest
 the mean height of the partitions' reset pins. Its output, behind the test
-bypass multiplexer, has two branches. A ``sg13g2_buf_8``
-(``partition_reset_branch``) beside the multiplexer drives the ``core_rst_n``
-pins of the four partitions, and a tree of four levels drives the 3,052 reset
-pins of the top's own registers (base-3):
+bypass multiplexer, has two branches. A buffer beside the multiplexer
+(``partition_reset_branch``, placed as ``sg13g2_buf_8``) drives the
+``core_rst_n`` pins of the four partitions. The timing repairs may resize and
+buffer this branch, and in the routed base top it is a ``sg13g2_buf_1``
+followed by repair buffers. A tree of four levels drives the 3,052 reset pins
+of the top's own registers (reset tree reports of the build of commit
+6002b8f):
 
 ========== ================== ======= ================================
 level      cell               buffers drives
@@ -234,24 +251,29 @@ level      cell               buffers drives
 ========== ================== ======= ================================
 
 The root stands at the middle of the top's loads and every other buffer at
-the middle of the loads that it drives. The nets above the leaves and the
-root's net run on Metal4 to TopMetal1, and the tree's buffers and nets are
-dont-touch, so the timing repairs leave the tree as it was built. The flow
-builds it at placement, before any repair. On base-3, with sign-off's
-extraction (the flow's reset tree reports of each corner):
+the middle of the loads that it drives. The 56 nets above the leaves, the
+root's net included, are held to Metal4 to TopMetal1 at the default width.
+They are not clock trunks and are not in the trunk report. The tree's
+buffers and nets are dont-touch, so the timing repairs leave the tree as it
+was built. The flow builds it at placement, before any repair. On the base
+top, with the flow's extraction, which is made as sign-off makes it (the
+flow's reset tree reports of each corner):
 
 ============================================== ================== =================
 synchronized core reset                        slow               fast
 ============================================== ================== =================
-insertion delay from the multiplexer's output  1.101 to 1.489 ns  0.465 to 0.651 ns
-recovery slack                                 +3.774 ns          +5.622 ns
-removal slack                                  +1.846 ns          +0.651 ns
+insertion delay from the multiplexer's output  1.350 to 1.751 ns  0.653 to 0.837 ns
+recovery slack                                 +3.592 ns          +5.468 ns
+removal slack                                  +1.913 ns          +0.764 ns
 ============================================== ================== =================
 
 The worst recovery path at the slow corner ends at
-``u_fit.u_moments.power_sum[6]``, and the worst removal path at the fast
-corner at ``u_acc.capture_q[14]``.
-Sign-off's own recovery and removal figures are recovery +3.777 ns at the slow corner and +5.622 ns at the fast one, removal +1.844 ns and +0.651 ns, on the paths from ``u_core_reset_sync`` through the tree (sign-off-top-12).
+``u_acc.line_index_q[0]``, and the worst removal path at the fast corner at
+``u_acc.capture_q[151]``. On the paths from ``u_core_reset_sync`` through the
+tree, sign-off reads +3.593 ns of recovery and +1.912 ns of removal at the
+slow corner, and +5.469 ns and +0.764 ns at the fast one (sign-off-top-13).
+The changed top reads +3.590 ns, +1.915 ns, +5.466 ns and +0.766 ns
+(sign-off-eco-3).
 
 Scan shift
 ~~~~~~~~~~
@@ -264,19 +286,22 @@ scan shift check clocks both together (Project checks, Scan shift).
 =================================== ========= ========================== ==========
 ``scan_in`` and ``scan_out`` bits   clock     chains                     length
 =================================== ========= ========================== ==========
-5k to 5k+4                          core_clk  the five of ``u_chan`` k   827, 828
+5k to 5k+4                          core_clk  the five of ``u_chan`` k   825 to 831
 20 to 24                            core_clk  top                        608
 25                                  ring_clk  top, register ring         917
 =================================== ========= ========================== ==========
 
 Chain lengths are in flip-flops, the spare flip-flops included, and every
 flip-flop is on a chain (scan descriptions of the hand-off package). The 26
-chains of the top hold 20,509 scan flip-flops, those of the partitions
-included (base-3). The
-partition's chains are those of its layout in release 1.3's first hand-off.
-The top's core_clk chains hold its spare flip-flops, whose groups depend on
-where the banks stand. The shift simulation through every chain on the routed
-netlists of the base and of the changed top is checks-7 on the base and checks-eco-2 on the changed top, all passed.
+chains of the top hold 20,529 flip-flops, those of the partitions included.
+In each partition 1,520 of its 4,143 flip-flops are the later stages of the
+delay banks. They stay plain flip-flops, and a chain enters a row of them at
+its first stage, which is a scan flip-flop, and runs on through the row's
+data path (Rosefinch-AZEQ specification, Scan and clock gating). The chains of
+a partition group the flip-flops behind each bank's clock gate. The top's
+core_clk chains hold its spare flip-flops, whose groups depend on where the
+banks stand. The shift simulation through every chain on the routed netlists
+passed on the base (checks-8) and on the changed top (checks-eco-3).
 
 Timing at the boundary
 ----------------------
@@ -310,24 +335,24 @@ because the input streams into the partitions are the paths that the balance
 of the partitions moves.
 
 ============================= ================ ================ ==================
-level                         setup, slow      hold             run
+level                         setup, slow      hold, fast       run
 ============================= ================ ================ ==================
-``azeq_chan``                 +0.215 ns        +0.050 ns        sign-off-chan-9
-``azeq_top``, base            +0.128 ns        +0.043 ns        sign-off-top-12  
-``azeq_top``, changed         +0.128 ns        +0.043 ns        sign-off-eco-2   
-both, judged flat, base       +0.128 ns        +0.043 ns        checks-own-base-3
-both, judged flat, changed    +0.128 ns        +0.043 ns        checks-eco-2     
+``azeq_chan``                 +0.153 ns        +0.040 ns        sign-off-chan-11
+``azeq_top``, base            +0.153 ns        +0.080 ns        sign-off-top-13
+``azeq_top``, changed         +0.153 ns        +0.079 ns        sign-off-eco-3
+both, judged flat, base       +0.152 ns        +0.040 ns        checks-8
+both, judged flat, changed    +0.152 ns        +0.040 ns        checks-eco-3
 ============================= ================ ================ ==================
 
 Sign-off times the top against the partition's Liberty view, which is written
 from sign-off's extraction, and the flat check times both levels linked
-together. On base-3 the flat check read the flow's own extraction of each
-level, which is made as sign-off makes it (Long-life setup, Extraction). Its
-worst hold, +0.043 ns, is at the fast corner, at the address pins of
-``u_acc/u_bank1`` from ``u_acc.write_bin_q``. In function mode it read
-+0.157 ns of hold at the slow corner and +2.399 ns of setup at the fast one,
-and in shift mode +21.073 ns of setup and +0.223 ns of hold at the slow corner
-and +26.260 ns and +0.062 ns at the fast one (checks-own-base-3).
+together on sign-off's extraction of each level. The flat worst hold,
++0.040 ns at the fast corner, lies inside every partition, from
+``u_fft.u_stage4.g_banked.u_delay.bank[225]`` to ``bank[259]``, and is the
+partition's own worst hold. In function mode the flat check read +0.166 ns
+of hold at the slow corner and +2.418 ns of setup at the fast one, and in
+shift mode +20.977 ns of setup and +0.166 ns of hold at the slow corner and
++26.288 ns and +0.040 ns at the fast one (checks-8).
 
 Output window
 ~~~~~~~~~~~~~
@@ -343,21 +368,22 @@ constraints do (``output_hold_pad`` in the top's settings). The pad is a
 margin of the layout and is not in the delivered constraints. It keeps flat
 hold near 0.2 ns, so that neither the nets that a metal-only change routes
 again near the output registers nor the receiving block's own clock spread
-can take it under 0.03 ns. Release 1.3's first hand-off padded 0.35 ns, which
-cost about 1.84 ns of delay cells on every output path at the slow corner, and
-missed flat setup at ``out1_tdata[17]`` by 0.076 ns.
+can take it under 0.03 ns.
 
-================================ ============================== ==============================
-output ports, flat, base-3       slow                           fast
-================================ ============================== ==============================
-worst setup                      +1.083 ns (``out0_tuser[6]``)  +2.399 ns out0_tuser[6]
-worst hold                       +0.612 ns out3_tdata[19]             +0.211 ns (``out3_tdata[19]``)
-================================ ============================== ==============================
+================================ ================================ ================================
+output ports, flat, base         slow                             fast
+================================ ================================ ================================
+worst setup                      +1.196 ns (``out0_tdata[24]``)   +2.418 ns (``out0_tdata[24]``)
+worst hold                       +0.637 ns (``out2_tdata[23]``)   +0.207 ns (``out1_tuser[1]``)
+================================ ================================ ================================
 
-The figures are those of checks-own-base-3, where ``ring_so`` keeps
-+0.176 ns of hold at the fast corner. The changed top's are
-+1.082 ns of setup and +0.226 ns of hold (checks-eco-2), and sign-off's own port slack against the delivered
-constraints is in agreement at every port, in every mode and corner (standalone constraints report).
+The figures are those of checks-8, where ``ring_so`` keeps +0.676 ns of hold
+at the fast corner. The changed top keeps +1.242 ns of setup at the slow
+corner and +0.207 ns of hold at the fast one, and ``ring_so`` +0.677 ns
+(checks-eco-3). The port slack of the delivered constraints agrees with that
+of the repository's constraints at every port, in every mode and corner, at
+both levels and on the changed top (standalone constraint reports of the
+build of commit 6002b8f).
 
 Long-life setup
 ---------------
@@ -408,24 +434,34 @@ that the open extractor writes from the level's routed DEF, with the kit's
 rules and the resistance of every layer and via from the kit's technology LEF
 (20 ohms a cut on Via1 to Via4). Each corner reads its own copy, with
 sign-off's capacitance scale of that corner (1.12 slow, 0.88 fast, 1 typical).
-The partition's final slack in the flow is then sign-off's own, +0.215 ns,
-where the router's extraction of the same layout had given +0.288 ns
-(sign-off-chan-9, trial-stagger).
+The partition's final setup slack in the flow is then sign-off's own,
++0.153 ns, and at the top the flow reads +0.152 ns against sign-off's
++0.153 ns (correlation-2 and correlation-3).
 
 The router's own extractor reads about 7% more capacitance from the same
-rules (median over the partition's nets, 0.41 to 1.72 times net by net). The
+rules (median over the partition's nets, 0.41 to 1.72 times net by net,
+measured on release 1.3 in corr-probe-1 and not again for release 1.4). The
 repairs inside the router still time on it, with margins taken from the
 correlation of its figures with sign-off's (Project checks, Correlation with
-sign-off). The top's routed repairs hold clock pins to 0.304 ns and data
-transitions to 0.625 ns in the router's extraction, the 0.38 ns and 0.7 ns
-targets over the ratios of 1.25 and 1.12 by which sign-off read the top's
-transitions slower. The top's register clock pins are held lower, to
-0.18 ns at the slow corner in the router's extraction, which is about 138 ps
-at sign-off's typical corner, where its clock check allows 150 ps
-(Rosefinch-AZEQ specification, Timing). The top's routed hold repair
-keeps 0.08 ns of margin, because with 0.05 ns the address hold of
-``u_acc/u_bank1`` read 0.031 ns less at sign-off's fast corner than in the
-router's extraction (+0.019 ns on base-2, sign-off-top-12a).
+sign-off). At sign-off's 20 worst endpoints of each level the router read
+the slow-corner setup better than sign-off by 0.029 to 0.119 ns in the
+partition (correlation-2) and by -0.010 to +0.126 ns at the top
+(correlation-3), and the fast-corner hold within 0.002 ns and within
+-0.009 to +0.006 ns. The routed repairs therefore keep 0.1 ns of setup in
+the partition and 0.2 ns at the top, and 0.04 ns of hold in the partition.
+At the top the routed hold repair keeps 0.08 ns, because with 0.05 ns the
+address hold of ``u_acc/u_bank1`` read 0.031 ns less at sign-off's fast
+corner than in the router's extraction (release 1.3, sign-off-top-12a).
+
+The top's routed repairs hold clock pins to 0.304 ns and data transitions to
+0.625 ns in the router's extraction, the 0.38 ns and 0.7 ns targets over the
+ratios of 1.25 and 1.12 by which sign-off read the top's transitions slower
+in release 1.3. On release 1.4's top sign-off read them 1.030 to 1.193 times
+the router's on clock pins and 1.091 to 1.117 times on data pins over the 20
+worst of each (correlation-3). The top's register clock pins are held lower,
+to 0.18 ns at the slow corner in the router's extraction, because sign-off's
+clock check allows 150 ps at the typical corner (Rosefinch-AZEQ
+specification, Timing).
 
 Constraint files
 ~~~~~~~~~~~~~~~~
@@ -459,7 +495,8 @@ must be written again after any layout change. Its check times every port of
 both levels in both modes at all three corners, once with the repository's
 constraints and once with the package's file of that corner, and fails unless
 every setup and hold slack agrees to the printed digit (1 fs). On the layouts
-of this release its result is agreement at every port, in every mode and corner, at both levels. The report is
+of commit 6002b8f every port agrees in every mode and corner, at both levels
+and on the changed top. The report is
 ``build/LEVEL/reports/standalone_sdc.rpt``, and Project checks, Standalone
 constraints, describes the check and its faulty inputs.
 
@@ -495,47 +532,55 @@ view). The chip grid connects to these straps.
 The 3% limit of static IR drop per rail is shared as 2.0% inside the
 partition and 1.0% at the top, since their drops add.
 
-=============== ================== ======== ===================
+=============== ================== ======== =========================
 level           worst rail         limit    run
-=============== ================== ======== ===================
-``azeq_chan``   0.10%              2.0%     sign-off-chan-9
-``azeq_top``    0.23%              1.0%     sign-off-top-12    
-both, added     0.33%              3.0%
-=============== ================== ======== ===================
+=============== ================== ======== =========================
+``azeq_chan``   0.13% (VDD)        2.0%     sign-off-chan-11
+``azeq_top``    0.38% (VDD)        1.0%     sign-off-top-13
+both, added     0.51%              3.0%
+=============== ================== ======== =========================
 
 Each figure is static, with ideal supplies at the level's supply pins, so
-the drop of the chip grid above the TopMetal2 straps is not included.
+the drop of the chip grid above the TopMetal2 straps is not included. The
+changed top reads the same 0.38% (sign-off-eco-3).
 
 ========================================= ================= ================== ==================
 workload power                            typical           slow               fast
 ========================================= ================= ================== ==================
 corner                                    1.20 V, 25 C      1.08 V, 125 C      1.32 V, -40 C
-``azeq_chan``, one partition              75.8 mW           63.4 mW            93.5 mW
-``azeq_chan`` leakage                     7.1 uW            32.4 uW            16.0 uW
-``azeq_top`` with its four partitions     352.0 mW          294.5 mW           434.9 mW
-``azeq_top`` leakage, with its partitions 36.8 uW           167.1 uW           83.0 uW
-runs                                      sign-off-chan-10, power-slow-chan-1, power-fast-chan-1,
-                                          sign-off-top-12   power-slow-top-1   power-fast-top-1
+``azeq_chan``, one partition              65.43 mW          54.54 mW           80.84 mW
+``azeq_chan`` leakage                     7.0 uW            32.0 uW            15.7 uW
+``azeq_top`` with its four partitions     311.09 mW         259.55 mW          384.75 mW
+``azeq_top`` leakage, own cells and banks 8.4 uW            38.1 uW            19.2 uW
+``azeq_top`` leakage, with its partitions 36.5 uW           166.1 uW           81.8 uW
+runs                                      sign-off-chan-11, power-corners-3    power-corners-3
+                                          sign-off-top-13
 ========================================= ================= ================== ==================
 
 The figures come from sign-off's power check on each level's workload case at
 140 MHz, the partition's own testbench for the partition and the top's with
 ring_clk at 20 MHz for the top. The typical figures are those of the recorded
-runs on commit cfd0c51, where the changed top gave the same 352.0 mW
-(sign-off-eco-2). The slow and fast figures are of the power check alone
-(``make power-corners``) on release 1.3's layouts built again from commit
-c00297e, whose DEF and GDS are byte for byte those of the recorded runs. At
-every corner the top counts each partition with the partition's run at that
-corner, and sign-off marks the top's slow and fast totals as estimates for
-that reason. The activity comes from a simulation without cell delays, so
-glitch power is left out.
+runs, and the changed top gave 311.10 mW (sign-off-eco-3). The slow and fast
+figures are of sign-off's power check alone at that corner
+(``make power-corners``, power-corners-3) on the layouts of the recorded
+runs. At every corner the top counts each partition with the partition's run
+at that corner, so sign-off's leakage figure of the top holds only its own
+cells and banks. The leakage with the partitions adds four times the
+partition's leakage of the same corner, as the power breakdown of
+power-corners-3 does at the slow and fast corners. At the typical corner the
+sum is of sign-off-top-13 and sign-off-chan-11. Sign-off marks the top's slow
+and fast totals as estimates, because the partitions enter them as a figure
+and not as cells. The activity comes from a simulation without cell delays,
+so glitch power is left out.
 
-The hot leakage is that of the slow corner, the kit's only cell library at
-125 C for this supply. It stands for slow silicon at 1.08 V, and typical or
-fast silicon at 125 C would leak more. Leakage is under 0.06% of the workload
-power at every corner. The slow and fast figures are of the base top, and the
-changed top was measured at the typical corner only. The split of each figure
-by cell group and by unit is in the run record Power of release 1.3.
+The hot leakage is that of the slow corner, measured by sign-off's own power
+check with the kit's only cell library at 125 C for this supply. It stands
+for slow silicon at 1.08 V, and typical or fast silicon at 125 C would leak
+more. Leakage is at most 0.064% of the workload power (the top at the slow
+corner). The slow and fast figures are of the base top, and the changed top
+was not measured at those corners. The split of each figure by cell group
+and by unit is in the run record Release 1.4 and is written by
+``make power-breakdown`` and ``make power-corners``.
 
 SRAMs
 -----
@@ -627,35 +672,36 @@ file                             contents
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views and the manifest are committed under ``handoff/``.
-Those of this release were written by ``make handoff`` in the clean clone of
-commit c00297e (signoff-clean-5), after its release runs.
+The text views of release 1.4 were written by ``make handoff-views`` from the
+layouts of commit 6002b8f. The committed manifest is still release 1.3's and
+does not describe these layouts. The manifest of release 1.4 is written by
+``make handoff`` in the clean clone of the release commit.
 
 Every GDS is written without the write times that GDSII carries in its header
-and in every cell, so its SHA-256 is a fingerprint of the layout alone. Two
-builds of the same sources in folders of different names gave the same
-synthesized netlists, final DEF, final netlists and GDS of the partition, the
-base top and the changed top, byte for byte, all 12 files (repeat-2 on the
-flow of commit e23929b, ``make repeat-build`` and ``make repeat-check``,
-Project checks, Repeatability). The clean clone's build of base-3 equalled the working build in the same 12 files (repeat-3). The
-GDS digests of base-3 are:
+and in every cell, so its SHA-256 is a fingerprint of the layout alone. The
+GDS digests of release 1.4 are:
 
 ================= ================================================================
 GDS               SHA-256
 ================= ================================================================
-``azeq_chan``     d3e42d769603f903473bc05669588dd1e88629472fb8f36c6db2244c8569aef8
-``azeq_top``      59f7c81890ea450fb2b752a0b2a8063ea38ba7d5508a9e61fdff40704b304dea
-changed top       a1824cff56196cd0709644033a19fe55179b86cca6c29a921d42112a08bae377
+``azeq_chan``     5e91813369c8ab0497e389c7c5680834b298a5f4e9a3e06561fc50bfeb3cac43
+``azeq_top``      d3e7633cf0785e6a2ac538fc389ebb235befa398858848681aa05279d8b6e9c8
+changed top       93fb1fe734de54d44801fa12977ff7beaf9e289a2d9b85dd46bf0d135a781fdc
 ================= ================================================================
 
-The clean clone of commit c00297e reproduced these digests and the recorded
-figures, and passed sign-off with ``--release`` (signoff-clean-5).
+A clean clone of commit fe2b6f0, built from an empty build folder, gave the
+same three GDS byte for byte and passed sign-off with ``--release`` for all
+three configurations (signoff-clean-6). Commit fe2b6f0 has the layouts of
+commit 6002b8f. A second build in a folder of another name
+(``make repeat-build`` and ``make repeat-check``, Project checks,
+Repeatability) was not made for release 1.4.
 
 Spare cells and metal-only changes
 ----------------------------------
 
 Every placement of the partition carries 30 groups of spare cells (390
-cells), and the top's column carries 47 groups (619 cells, 1.59% of its
-standard cells at the spares stage, base-3). The content of a group,
+cells, 1.08% of its standard cells at the spares stage), and the top's column
+carries 47 groups (619 cells, 1.59%), in the build of commit 6002b8f. The content of a group,
 the pattern and the figures of the base are given in Rosefinch-AZEQ
 specification, Spare cells. A spare is named ``spare_NN_CELL``, with NN the
 group and CELL the kit's name without ``sg13g2_`` (``spare_07_nand2_1``), and
@@ -663,23 +709,23 @@ its ties are ``spare_NN_tieK`` on the nets ``spare_NN_tieK_net``. An unused
 spare gate has its inputs on a tie and its output open.
 
 The spare flip-flops are clocked and scanned like every other register. They
-add 30 flip-flops to the chains of each partition, which then hold 827 or 828
-flip-flops, and one a group to the top's core_clk chains. A spare flip-flop
+add 30 flip-flops to the chains of each partition, which then hold 825 to
+831 flip-flops, and one a group to the top's core_clk chains. A spare flip-flop
 takes the reset of the nearest register on its clock, but never the raw reset
 of a reset synchronizer. Where the nearest register is a synchronizer stage or
 its test bypass, the spare takes the reset of the nearest other register
 within 150 um, and without one the spares stage stops (``make
-spare-reset-test``, Project checks, Spare cells). The crossing row that
-``spare_35_sdfrbpq_1`` needed in release 1.3's first hand-off, where it took
-the raw reset of the core synchronizer's test bypass, is gone from both top
-configurations.
+spare-reset-test``, Project checks, Spare cells).
 
 A spare is used when one of its data inputs is off its group's tie or when
 its output drives a load. The clock, reset, scan enable and scan input of a
 spare flip-flop are connected from the start, and its output may drive the
 next stop of its own scan chain, so none of these marks it used. The ECO stage
 and the spare cell lists read a spare's use from its connections by this rule,
-not from the cell table of a change.
+not from the cell table of a change. The repairs after placement resized two
+spare flip-flops of the top to ``sg13g2_sdfrbpq_2`` (the changed top's spare
+cell list), and the ECO stage takes a spare in the drive strength that it has
+in the routed layout.
 
 Spare cell list
 ~~~~~~~~~~~~~~~
@@ -736,13 +782,13 @@ table. A change that needs one adds it to the table of the ECO stage
 
 The stage takes as free only the spares that its start database shows free
 (Spare cells and metal-only changes, above), so a further change can start
-from the changed top and keeps off the spares of release 1.3. A gate can be
-pinned to one spare with ``spare=INSTANCE`` among its inputs, and the stage
-stops when that spare is used. ``make eco-reuse-test`` runs a second change
-of four gates on the changed top (``eco/reuse``), once with the stage of
-release 1.3's first hand-off, which took used spares, and once with the
-present stage, and pins a gate to the flip-flop of release 1.3's end flag,
-where the stage must stop.
+from the changed top and keeps off the spares of the line count change. A
+gate can be pinned to one spare with ``spare=INSTANCE`` among its inputs, and
+the stage stops when that spare is used. ``make eco-reuse-test`` runs a
+second change of four gates on the changed top (``eco/reuse``), once with an
+earlier form of the stage, which took used spares, and once with the present
+stage, and pins a gate to the flip-flop of the change's end flag, where the
+stage must stop.
 
 Layout
 ~~~~~~
@@ -847,10 +893,12 @@ copy of the level's configuration that differs only in ``extra_rules``. ``make
 drc-extra-base`` runs the base top's GDS before the change is made on it,
 since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
-change is routed. Their counts of markers on base-3 and its change are
-0 markers (drc-extra-base-1, 862 rules) and 0 markers (drc-extra-eco-1).
+change is routed. For release 1.4 these runs are drc-extra-base-2 and
+drc-extra-eco-2, which had not ended when the run record Release 1.4 was
+written, and they give no count here. Release 1.3's runs of the same 862
+rules found 0 markers on both tops (drc-extra-base-1, drc-extra-eco-1).
 
-Release 1.3 change
+Release 1.4 change
 ~~~~~~~~~~~~~~~~~~
 
 The line count reload at line 62 (Rosefinch-AZEQ specification, Line count
@@ -875,79 +923,84 @@ function   gates
 ========== =====
 
 The moved pins are the data input of ``sync_load_q`` and bits 1 to 4 of the
-``sync_count`` pins of every partition. The change is made on base-3 with
-``eco/`` and ``eco/realign.eco`` as they stand, so the patches and the gates
-are those of release 1.3's first hand-off, and a gate takes another spare
-where the base's spares moved. The figures of the changed top are:
+``sync_count`` pins of every partition. The change is release 1.3's, made
+again with ``eco/`` and ``eco/realign.eco`` as they stand on the base of
+release 1.4. The figures of the changed top are:
 
 ========================================= ==============================================
 figure                                    changed top
 ========================================= ==============================================
 gates on spares, moved pins               38, 17
-nets routed again by the stage            96 (97 on the first base of release 1.3)
+nets routed again by the stage            96
 spares used                               38
 substitutes taken                         9: four NAND2 on ``sg13g2_o21ai_1``, four
                                           NAND2 on ``sg13g2_a21oi_1``, one inverter
                                           on ``sg13g2_xnor2_1``
 detailed router violations                0
-changed paths, slack before and after     see below
-cells added, removed, moved, resized      0, 0, 0, 0 (sign-off-eco-2)
-nets rerouted in sign-off's frozen check  179 (sign-off-eco-2)
-sign-off verdict                          SIGNOFF PASS (sign-off-eco-2)
+cells added, removed, moved, resized      0, 0, 0, 0 (sign-off-eco-3)
+nets rerouted in sign-off's frozen check  220 (sign-off-eco-3)
+sign-off verdict                          SIGNOFF PASS (sign-off-eco-3)
 ========================================= ==============================================
 
-Sign-off's frozen check counts the nets whose wires differ from the base's,
-the neighbours that the router moved included, so it counts more than the
-stage routed (357 against 97 on release 1.3's first base, sign-off-eco-1).
-The spares that the change used are marked in the top's spare cell list.
+The stage's figures are those of its cell table, log and reports in the
+change's build of commit 6002b8f (``build/eco/azeq_top``). Sign-off's frozen
+check counts the nets whose wires differ from the base's, the neighbours that
+the router moved included, so it counts more than the stage routed. The
+spares that the change used are marked in the top's spare cell list.
 
 ``make eco-paths`` times the changed paths on sign-off's extraction before
-and after the change, setup at the slow corner and hold at the fast one
-(eco-3):
-
-================================ ============ ============ ============ ============
-endpoint                         setup before setup after  hold before  hold after
-================================ ============ ============ ============ ============
-``sync_load_q`` data input       +5.191 ns    +0.667 ns    +0.205 ns    +0.363 ns
-end flag flop's data input       new          +5.302 ns    new          +0.356 ns
-``sync_count`` pins, worst       constant     +2.503 ns    constant     +0.485 ns
-================================ ============ ============ ============ ============
+and after the change, setup at the slow corner and hold at the fast one. It
+was not run on the layouts of release 1.4. On release 1.3's base (eco-3) the
+worst figures after the change were +0.667 ns of setup and +0.363 ns of hold
+at the data input of ``sync_load_q``, +5.302 ns and +0.356 ns at the end
+flag's flip-flop and +2.503 ns and +0.485 ns at the ``sync_count`` pins. On
+release 1.4's changed top, sign-off's slack over all paths is +0.153 ns of
+setup and +0.079 ns of hold (sign-off-eco-3).
 
 Open items and known weaknesses
 -------------------------------
 
-* Judged flat at the fast corner, hold keeps +0.043 ns on base-3, at the
-  address pins of ``u_acc/u_bank1`` (checks-own-base-3). It passes, with
-  little room for a later change of the routing near the banks.
+* Judged flat at the fast corner, hold keeps +0.040 ns inside every
+  partition, between registers of stage 4's delay banks (checks-8, and
+  sign-off-chan-11 on the partition alone). It passes, with little room for
+  a later change of the partition's routing.
+* The partition's starting utilization of 51.8% misses the floorplan target
+  of 53% and is listed as a waived miss of the floorplan check (ci-dry-run-8).
+  The clean clone and CI were not run again on the commit that lists it.
 * The top's area moves by several percent with small changes of its
-  placement. One changed spare connection moved the detailed placement by a
-  few um (run record Spare flop resets and used spares), the clock tree builder
-  built another tree, and the repairs after it added about 1,860 cells, so the
-  top grew from 577,077 to 602,593 um² and missed its area goal by 9,835 um².
-  Base-3 is 575,011 um² against the goal of 592,758 um² (final DEF), and any
+  placement (run record Spare flop resets and used spares). The base top is
+  578,772 um² against the goal of 592,758 um² (sign-off-top-13), and any
   change of the top's base layers must be judged against the goal again.
 * The flow's final figures, the partition's timing views, the package's
-  constraints and the flat check on the flow's SPEF all count on the flow
-  extracting exactly as sign-off does (the open extractor on the kit's rules,
-  capacitance scaled 1.12 slow and 0.88 fast). A change of sign-off's
-  extraction or of the kit's rules would not show in the flow's figures until
-  ``make correlation`` is run again (Project checks, Correlation with
-  sign-off).
+  constraints and the flat check count on the flow extracting exactly as
+  sign-off does (the open extractor on the kit's rules, capacitance scaled
+  1.12 slow and 0.88 fast). On release 1.4 the flow reads slow-corner setup
+  and fast-corner hold within 0.002 ns of sign-off at both levels, but the
+  top's fast-corner setup 0.057 to 0.094 ns below sign-off at its 20 worst
+  endpoints (correlation-3), which has not been explained. A change of
+  sign-off's extraction or of the kit's rules would not show in the flow's
+  figures until ``make correlation`` is run again (Project checks,
+  Correlation with sign-off).
 * A false TLAST in line 62 or 63 of a burst also costs the next burst,
   because the second reload compares the line counts when channel 0 reaches
   line 62 (Design review, Release 1.3 reload). Damage on channel 0 moves every
   channel's burst position.
 * Capture cycles (``scan_en`` at 0 with ``test_mode`` at 1) are no mode of
-  the constraints and have not been timed. Equivalence is proved only with
-  ``scan_en`` and ``test_mode`` at 0 and without the ``scan_out`` ports, and
-  the compare points that the proof leaves undecided rest on random
-  simulation rather than a proof (206 of the base top's 3,913 registers and 204 of the changed top's 3,914).
+  the constraints and have not been timed. Sign-off's equivalence check
+  compares only with ``scan_en`` and ``test_mode`` at 0 and without the
+  ``scan_out`` ports, and proves every register's next state of the base top
+  and of the changed top equal to its synthesized netlist (3,910 and 3,911
+  registers, sign-off-top-13 and sign-off-eco-3).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
 * Density was checked at neither level. Sign-off's routing check holds the
   clock trunks to the LEF's spacing, not to the double spacing of their rule.
-* Workload power is known at the typical corner only, and the IR drop with
-  ideal supplies at each level's pins.
+* The changed top's power was measured at the typical corner only, and the IR
+  drop with ideal supplies at each level's pins.
+* The kit's extra DRC rules have not been run to the end on release 1.4's
+  tops, a second build for ``make repeat-check`` was not made, and the
+  changed paths of the metal-only change were not timed again (``make
+  eco-paths``).
 * The package's constraints name the reference pins that the flow's timer
   picks on sign-off's extraction, in a session with one corner loaded, as
   sign-off's helper does. Whether the helper picks the same pins on this
