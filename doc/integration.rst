@@ -16,10 +16,10 @@ This is release 1.4, commit RELEASE_COMMIT. The partition's feedback delays of
 FFT stages 3, 4 and 5 are banked (Rosefinch-AZEQ specification, Delays in
 flip-flops), which lowers the workload power by about 10% with every output
 bit and cycle unchanged. The partition's RTL is frozen at commit a6e6478,
-and the top's RTL is release 1.3's (commit 646041b). Both levels are laid out again by the
-flow of commit 6002b8f on the outlines of release 1.2, and release 1.3's
-metal-only change is made again on the new base (Spare cells and metal-only
-changes, below). The block is delivered as the base partition and the changed
+and the top's RTL is release 1.3's (commit 646041b). Both levels are laid
+out again by the flow of commit 6002b8f on the outlines of release 1.2, and
+release 1.3's metal-only change is made again on the new base (Spare cells
+and metal-only changes, below). The block is delivered as the base partition and the changed
 top. What changed from release 1.3, and why, is given in the Rosefinch-AZEQ
 release notes, Release 1.4.
 
@@ -347,9 +347,10 @@ both, judged flat, changed    +0.152 ns        +0.040 ns        checks-eco-3
 Sign-off times the top against the partition's Liberty view, which is written
 from sign-off's extraction, and the flat check times both levels linked
 together on sign-off's extraction of each level. The flat worst hold,
-+0.040 ns at the fast corner, lies inside every partition, from
-``u_fft.u_stage4.g_banked.u_delay.bank[225]`` to ``bank[259]``, and is the
-partition's own worst hold. In function mode the flat check read +0.166 ns
++0.040 ns at the fast corner, lies inside the partitions (``u_chan0`` to
+``u_chan2`` in the report), from ``u_fft.u_stage4.g_banked.u_delay.bank[225]``
+to ``bank[259]``, the same path as the partition's own worst hold in
+sign-off-chan-11. In function mode the flat check read +0.166 ns
 of hold at the slow corner and +2.418 ns of setup at the fast one, and in
 shift mode +20.977 ns of setup and +0.166 ns of hold at the slow corner and
 +26.288 ns and +0.040 ns at the fast one (checks-8).
@@ -428,15 +429,16 @@ Extraction
 
 The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC from them as shown. The layout flow extracts the same way. Its
-final report, the partition's timing views, the reference pins and port slack
-of the package's constraints and the project's flat check all read a SPEF
-that the open extractor writes from the level's routed DEF, with the kit's
+final report, the partition's timing views and the reference pins and port
+slack of the package's constraints all read a SPEF that the open extractor
+writes from the level's routed DEF, with the kit's
 rules and the resistance of every layer and via from the kit's technology LEF
 (20 ohms a cut on Via1 to Via4). Each corner reads its own copy, with
 sign-off's capacitance scale of that corner (1.12 slow, 0.88 fast, 1 typical).
 The partition's final setup slack in the flow is then sign-off's own,
 +0.153 ns, and at the top the flow reads +0.152 ns against sign-off's
-+0.153 ns (correlation-2 and correlation-3).
++0.153 ns (correlation-2 and correlation-3). The project's flat check reads
+sign-off's own SPEF of each level (checks-8 and checks-eco-3).
 
 The router's own extractor reads about 7% more capacitance from the same
 rules (median over the partition's nets, 0.41 to 1.72 times net by net,
@@ -449,6 +451,8 @@ partition (correlation-2) and by -0.010 to +0.126 ns at the top
 (correlation-3), and the fast-corner hold within 0.002 ns and within
 -0.009 to +0.006 ns. The routed repairs therefore keep 0.1 ns of setup in
 the partition and 0.2 ns at the top, and 0.04 ns of hold in the partition.
+The partition's setup margin is 0.019 ns under its largest gap, and
+sign-off still reads +0.153 ns there.
 At the top the routed hold repair keeps 0.08 ns, because with 0.05 ns the
 address hold of ``u_acc/u_bank1`` read 0.031 ns less at sign-off's fast
 corner than in the router's extraction (release 1.3, sign-off-top-12a).
@@ -960,8 +964,8 @@ setup and +0.079 ns of hold (sign-off-eco-3).
 Open items and known weaknesses
 -------------------------------
 
-* Judged flat at the fast corner, hold keeps +0.040 ns inside every
-  partition, between registers of stage 4's delay banks (checks-8, and
+* Judged flat at the fast corner, hold keeps +0.040 ns inside the
+  partitions, between registers of stage 4's delay banks (checks-8, and
   sign-off-chan-11 on the partition alone). It passes, with little room for
   a later change of the partition's routing.
 * The partition's starting utilization of 51.8% misses the floorplan target
@@ -971,12 +975,12 @@ Open items and known weaknesses
   placement (run record Spare flop resets and used spares). The base top is
   578,772 um² against the goal of 592,758 um² (sign-off-top-13), and any
   change of the top's base layers must be judged against the goal again.
-* The flow's final figures, the partition's timing views, the package's
-  constraints and the flat check count on the flow extracting exactly as
-  sign-off does (the open extractor on the kit's rules, capacitance scaled
-  1.12 slow and 0.88 fast). On release 1.4 the flow reads slow-corner setup
-  and fast-corner hold within 0.002 ns of sign-off at both levels, but the
-  top's fast-corner setup 0.057 to 0.094 ns below sign-off at its 20 worst
+* The flow's final figures, the partition's timing views and the package's
+  constraints count on the flow extracting exactly as sign-off does (the
+  open extractor on the kit's rules, capacitance scaled 1.12 slow and 0.88
+  fast). On release 1.4 the flow reads slow-corner setup and fast-corner
+  hold within 0.002 ns of sign-off at both levels, but the top's
+  fast-corner setup 0.057 to 0.094 ns below sign-off at its 20 worst
   endpoints (correlation-3), which has not been explained. A change of
   sign-off's extraction or of the kit's rules would not show in the flow's
   figures until ``make correlation`` is run again (Project checks,
