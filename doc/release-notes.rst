@@ -54,9 +54,17 @@ Changes from release 1.3, each for the reason given:
   0.04 ns of hold on the router's own extraction after routing. The top keeps
   0.2 ns of setup on the router's extraction, since the fit engine's worst
   path read 0.133 ns better there than at sign-off.
-* The partition's outline is pinned to release 1.2's 2,655.84 x 498 um, and
-  its starting utilization moved to 0.535, within the floorplan check's
-  tolerance.
+* The partition's outline is pinned to release 1.2's 2,655.84 x 498 um. Its
+  starting utilization is 0.518, outside the floorplan check's tolerance of
+  0.53 ± 0.01, because the later delay stages are plain flip-flops. The
+  floorplan check lists it as a waived miss (ci-dry-run-8 failed on it before
+  the waiver), and no sign-off limit reads it.
+* The reset tree's trunks (its nets above the leaves and its root net, 8 in
+  the partition and 56 at the top) now take the clock trunks' double width and
+  spacing as well as their layers, and the trunk report judges them. Release
+  1.3's trunk report left them out, and its integration notes were wrong to
+  count them among the top's trunks: they ran on Metal4 and above at default
+  width.
 * The ECO stage takes a spare that the repairs resized in whatever drive
   strength it has (review table, RR-16), and the hand-off manifest's tables
   are checked with docutils before it is written.
