@@ -339,7 +339,7 @@ level                         setup, slow      hold, fast       run
 ============================= ================ ================ ==================
 ``azeq_chan``                 +0.153 ns        +0.040 ns        sign-off-chan-11
 ``azeq_top``, base            +0.153 ns        +0.080 ns        sign-off-top-13
-``azeq_top``, changed         +0.153 ns        +0.079 ns        sign-off-eco-3
+``azeq_top``, changed         +0.153 ns        +0.080 ns        sign-off-eco-3
 both, judged flat, base       +0.152 ns        +0.040 ns        checks-8
 both, judged flat, changed    +0.152 ns        +0.040 ns        checks-eco-3
 ============================= ================ ================ ==================
@@ -959,7 +959,7 @@ worst figures after the change were +0.667 ns of setup and +0.363 ns of hold
 at the data input of ``sync_load_q``, +5.302 ns and +0.356 ns at the end
 flag's flip-flop and +2.503 ns and +0.485 ns at the ``sync_count`` pins. On
 release 1.4's changed top, sign-off's slack over all paths is +0.153 ns of
-setup and +0.079 ns of hold (sign-off-eco-3).
+setup and +0.080 ns of hold (sign-off-eco-3).
 
 Open items and known weaknesses
 -------------------------------

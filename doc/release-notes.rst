@@ -59,12 +59,13 @@ Changes from release 1.3, each for the reason given:
   0.53 ± 0.01, because the later delay stages are plain flip-flops. The
   floorplan check lists it as a waived miss (ci-dry-run-8 failed on it before
   the waiver), and no sign-off limit reads it.
-* The reset tree's trunks (its nets above the leaves and its root net, 8 in
-  the partition and 56 at the top) now take the clock trunks' double width and
-  spacing as well as their layers, and the trunk report judges them. Release
-  1.3's trunk report left them out, and its integration notes were wrong to
-  count them among the top's trunks: they ran on Metal4 and above at default
-  width.
+* Open: the reset tree's trunks (its nets above the leaves and its root net,
+  8 in the partition and 56 at the top) run on Metal4 and above (at least
+  98.3% of each) at default width, not at the clock trunks' double width and
+  spacing. The trunk report judges only the clock network, so release 1.3's
+  report left them out as well, and release 1.3's integration notes were wrong
+  to count them among the top's trunks. A build with the double rule on them
+  failed at the top and was not taken (run record Release 1.4, Reset trunks (fa15776, reverted)).
 * The ECO stage takes a spare that the repairs resized in whatever drive
   strength it has (review table, RR-16), and the hand-off manifest's tables
   are checked with docutils before it is written.

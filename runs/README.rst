@@ -206,7 +206,7 @@ sign-off-top-13b        5ef5a7f sign-off, stopped   azeq_top  n/a    n/a    n/a 
 p14n-top                6002b8f slack, gatesim PASS azeq_top  +0.153 0      +0.080   n/a      n/a 578,772
 sign-off-chan-11        6002b8f sign-off, PASS      azeq_chan +0.153 0      +0.040   n/a      0   527,277
 sign-off-top-13         6002b8f sign-off, PASS      azeq_top  +0.153 0      +0.080   n/a      0   578,772
-sign-off-eco-3          6002b8f sign-off, PASS      azeq_top  +0.153 0      +0.079   n/a      0   578,772
+sign-off-eco-3          6002b8f sign-off, PASS      azeq_top  +0.153 0      +0.080   n/a      0   578,772
 checks-8                6002b8f own checks, PASS    both      +0.152 0      +0.040   n/a      n/a n/a
 checks-eco-3            6002b8f own checks, PASS    both      +0.152 0      +0.040   n/a      n/a n/a
 correlation-2           6002b8f correlation         azeq_chan n/a    n/a    n/a      n/a      n/a n/a
@@ -215,6 +215,10 @@ signoff-clean-6         fe2b6f0 sign-off, PASS      both      +0.153 0      +0.0
 ci-dry-run-8            fe2b6f0 CI, 17 of 18        both      n/a    n/a    n/a      n/a      n/a n/a
 correlation-3           6002b8f correlation         azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 repeat-4                6002b8f GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+drc-extra-base-2        6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+drc-extra-eco-2         6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+trial-reset-rule        fa15776 GDS, trial          azeq_top  -1.539 -26.4  +0.077   n/a      n/a n/a
+trial-reset-rule-b      8e719d4 GDS, trial          azeq_top  +0.142 0      -0.002   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -229,8 +233,9 @@ Records
 * ``synth-w.rst``: choice of the FFT word width W.
 * ``release-1.4.rst``: release 1.4, the banked delays, the partition and top
   trials, cells by cause, the recorded runs, own checks, power at the corners
-  and what was not run (runs synth-14 to power-corners-3, correlation-3
-  and repeat-4).
+  and what was not run (runs synth-14 to power-corners-3, correlation-3,
+  repeat-4, drc-extra-base-2, drc-extra-eco-2 and the trials of the reset
+  trunks' rule).
 * ``place-1.rst``: first placement of both levels on the designed floorplan.
 * ``route-1.rst``: first routing of both levels to GDS.
 * ``route-3.rst``: long-life setup script, ring clock trials, balancing and output hold figures.

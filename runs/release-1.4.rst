@@ -184,7 +184,7 @@ run                 verdict      setup (ns) hold (ns)  power mW  area um²
 =================== ============ ========== ========== ========= ============
 sign-off-chan-11    SIGNOFF PASS +0.153     +0.040     65.43     527,277
 sign-off-top-13     SIGNOFF PASS +0.153     +0.080     311.09    578,772
-sign-off-eco-3      SIGNOFF PASS +0.153     +0.079     311.10    578,772
+sign-off-eco-3      SIGNOFF PASS +0.153     +0.080     311.10    578,772
 =================== ============ ========== ========== ========= ============
 
 The top's own cells take 311.09 - 4 x 65.43 = 49.37 mW. The changed top's
@@ -243,13 +243,69 @@ clock network pin 0.280 ns where sign-off reads 0.318 ns, and the 20 worst
 clock pins 3% to 19% lower, so the flow's clock transition targets must keep
 that much in hand.
 
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran on both tops' GDS of the release layouts
+(``make drc-extra-base`` and ``make eco-drc-extra``, the sign-off command's DRC
+alone with ``extra_rules = true``, 4 threads), with the partition a black box
+that its own sign-off run had passed with the same 862 rules:
+
+=================== ======================= ======= ======== =========
+run                 GDS SHA-256             rules   markers  time
+=================== ======================= ======= ======== =========
+drc-extra-base-2    d3e7633c...d6e9c8       862     0        1,040 s
+drc-extra-eco-2     93fb1fe7...781fdc       862     0        1,044 s
+=================== ======================= ======= ======== =========
+
+An earlier start of drc-extra-base-2 did not end in three hours: it began
+while the partition's own sign-off run was being written, so the partition
+was not a black box, and the deck ran flat on one thread.
+
+Reset trunks (fa15776, reverted)
+--------------------------------
+
+The trunk report follows the clock network from the clock ports, so the
+designed reset tree's nets above its leaves and its root net are not judged.
+With the report extended to them (fa15776), the release layouts give:
+
+=================== ====== ============ ============== ============
+level               nets   length (um)  lowest upper   rule
+=================== ====== ============ ============== ============
+partition           8      3,470        98.5%          default
+top                 56     32,448       98.3%          default
+=================== ====== ============ ============== ============
+
+Every reset trunk keeps the trunk layers, and none has the double width and
+spacing. fa15776 gave them the clock trunks' rule, and both levels were laid
+out again (trial-reset-rule):
+
+* The partition routed clean, with its 157 trunks (8 of the reset tree) at
+  96.7% and above on Metal4 and the double rule, and the flow's setup at
+  +0.170 ns. Its timing views moved by up to 0.050 ns (``line_count[0]``).
+* On those views the top's placement diverged from the release build, and the
+  tree builder left ``u_acc/u_bank2`` ``A_CLK`` on a leaf buffer at the west
+  edge, 3,169 um away: 5.35 ns of latency after the tree, and -1.539 ns of
+  setup into the bank's ``A_MEN`` at the end of the flow, behind 20 hold
+  buffers.
+* A rule that moves a macro's clock pins from a leaf more than 1,000 um away
+  to the nearest leaf of another macro mended that (trial-reset-rule-b, branch
+  reset-rule-trial): +0.110 ns of setup and +0.100 ns of hold after the tree,
+  and +0.142 ns of setup at the end. The driver strengthening also stopped on
+  the ``ring_clk`` port, which it took for a pin, and skips ports there.
+* The routed repair's incremental global route then left an overflow of 21
+  and rerouted ``reset_tree_1_17_net`` with its neighbours, 96% below Metal4
+  (583.6 um on Metal1), and the trunk report stopped the build. The tree also
+  needed 418 balance buffers against 17 in the release build.
+
+The trial was stopped there and the flow taken back to the release's
+(74c7883), since each further round meant a new top and new sign-off runs of
+both levels. The reset trunks' rule stays open.
+
 What was not run or is open
 ---------------------------
 
-* The kit's extra DRC rules on the base top (drc-extra-base-2) had not ended
-  after more than two hours of a single-threaded deck at the time of writing,
-  and the changed top's (drc-extra-eco-2) was not started. Release 1.3's runs
-  of the same rules found 0 markers on both tops.
+* The reset tree's trunks are at default width (Reset trunks, above).
 * A second build for ``make repeat-check`` was not made for release 1.4 in
   the working folder. The working build and the clean clone of fe2b6f0
   (signoff-clean-6, a folder of another name) were compared instead

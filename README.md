@@ -165,7 +165,7 @@ the project's own goal differ, both are given.
 | standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 543,122; 575,011; 575,011 | 527,277; 578,772; 578,772 |
 | frozen figures of the change | metal and vias alone | 0 cells added, removed, moved, resized; 179 nets rerouted | 0 cells; 220 nets rerouted |
 | setup, slow | ≥ 0 | +0.215; +0.128; +0.128; flat +0.128 | +0.153; +0.153; +0.153; flat +0.152 |
-| hold | ≥ 0 | +0.050; +0.043; +0.043; flat +0.043 | +0.040; +0.080; +0.079; flat +0.040 |
+| hold | ≥ 0 | +0.050; +0.043; +0.043; flat +0.043 | +0.040; +0.080; +0.080; flat +0.040 |
 | output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +1.083 and +0.211 ns (ring_so +0.176) | +1.196 and +0.207 ns (ring_so +0.676); changed top +1.242 and +0.207 |
 | clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.274 / 0.198 ns | 0.318 / 0.238 ns (changed top 0.319 / 0.239) |
 | insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 2.781, 0.486 ns | 3.085, 0.461 ns (changed top 3.087, 0.462) |
