@@ -12,7 +12,7 @@ on all four channels (bench figures of sign-off-top-13 and sign-off-eco-3).
 The function is specified in the Rosefinch-AZEQ specification, and the ports
 and registers in the Rosefinch-AZEQ interface.
 
-This is release 1.4, commit RELEASE_COMMIT. The partition's feedback delays of
+This is release 1.4, whose commit the README names. The partition's feedback delays of
 FFT stages 3, 4 and 5 are banked (Rosefinch-AZEQ specification, Delays in
 flip-flops), which lowers the workload power by about 10% with every output
 bit and cycle unchanged. The partition's RTL is frozen at commit a6e6478,
@@ -253,7 +253,9 @@ level      cell               buffers drives
 The root stands at the middle of the top's loads and every other buffer at
 the middle of the loads that it drives. The 56 nets above the leaves, the
 root's net included, are held to Metal4 to TopMetal1 at the default width.
-They are not clock trunks and are not in the trunk report. The tree's
+They are not clock trunks and are not in the trunk report. The double rule
+of the clock trunks is asked for them as well, and that is open (release
+notes, Release 1.4). The tree's
 buffers and nets are dont-touch, so the timing repairs leave the tree as it
 was built. The flow builds it at placement, before any repair. On the base
 top, with the flow's extraction, which is made as sign-off makes it (the

@@ -213,6 +213,7 @@ correlation-2           6002b8f correlation         azeq_chan n/a    n/a    n/a 
 power-corners-3         6002b8f power, both corners both      n/a    n/a    n/a      n/a      n/a n/a
 signoff-clean-6         fe2b6f0 sign-off, PASS      both      +0.153 0      +0.040   n/a      0   n/a
 ci-dry-run-8            fe2b6f0 CI, 17 of 18        both      n/a    n/a    n/a      n/a      n/a n/a
+ci-dry-run-9            5304feb CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 correlation-3           6002b8f correlation         azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 repeat-4                6002b8f GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 drc-extra-base-2        6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a

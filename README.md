@@ -21,25 +21,34 @@ clock gate of its own, specification, Delays in flip-flops), and both levels
 are laid out again on the same outlines. The top's RTL is release 1.3's, and
 release 1.3's metal-only change (`eco/`) is made again on the new base.
 
-Release 1.4 is commit 87eece2, the layouts of the flow of commit 6002b8f. The
-sign-off command gives **SIGNOFF PASS** for the partition, the base top and the
-changed top on whole recorded runs of commit 6002b8f (sign-off-chan-11,
+Release 1.4's layouts are those of the flow of commit 6002b8f. The sign-off
+command gives **SIGNOFF PASS** for the partition, the base top and the changed
+top on whole recorded runs of commit 6002b8f (sign-off-chan-11,
 sign-off-top-13 and sign-off-eco-3), with the power goals met: 65.43 mW in the
 partition (goal 68.2, budget 66.9) and 311.09 mW at the top (goal 316.8), and
 the area goals unchanged: 527,277 um² and 578,772 um² (goals 544,422 and
 592,758). The project's own checks pass on the base and on the changed top
-(checks-8, checks-eco-3). `make signoff` with `--release` on a clean clone of
-fe2b6f0 with an empty build folder and HOME gave SIGNOFF PASS for all three
-configurations, the record check included (signoff-clean-6, 43 minutes). The
-CI dry run of fe2b6f0 (ci-dry-run-8) passed 17 of 18 steps and failed
-layout-ci: the partition's starting utilization is 0.518 against the target of
-0.53 (tolerance 0.01), since the later delay stages are plain flip-flops in the
-pinned outline. Commit 87eece2 lists that as a waived miss in the floorplan
-check and changes nothing that a layout stage reads; its clean clone and CI
-were not run again. Not run for release 1.4 (run record Release 1.4): the kit's
-extra DRC rules on both tops to the end, a second build for `make
-repeat-check`, the top's correlation, and the hand-off manifest of the clean
-commit (the committed manifest is still release 1.3's).
+(checks-8, checks-eco-3), and both tops' GDS pass the kit's extra DRC rules
+with 0 markers (drc-extra-base-2, drc-extra-eco-2). `make signoff` with
+`--release` on a clean clone of fe2b6f0 with an empty build folder and HOME
+gave SIGNOFF PASS for all three configurations, the record check included
+(signoff-clean-6, 43 minutes), and its netlists, DEF and GDS equal the
+working build's byte for byte (repeat-4). Its CI dry run (ci-dry-run-8)
+failed layout-ci on the partition's starting utilization, 0.518 against
+0.53 ± 0.01, since the later delay stages are plain flip-flops in the pinned
+outline. Commit 87eece2 lists that as a waived miss in the floorplan check and
+changes nothing that a layout stage reads; the CI dry run of 5304feb passed
+all 18 steps (ci-dry-run-9).
+
+One target of the release 1.4 plan is open: the reset tree's trunks (8 nets
+in the partition, 56 at the top) run on Metal4 and above, at least 98.3% of
+each, but at default width, not at the clock trunks' double width and
+spacing. A build with the double rule on them failed at the top and was not
+taken (run record Release 1.4, Reset trunks (fa15776, reverted)).
+
+The release commit is the one whose clean clone the run table records after
+this paragraph's runs (signoff-clean-7); the README names it once that run
+has passed.
 
 RTL freeze of release 1.4 is declared at commit a6e6478: the partition's
 delays (`rtl/azeq_fft_delay.sv`, `rtl/azeq_fft_stage.sv`, `rtl/azeq_fft.sv`)
@@ -169,10 +178,17 @@ the project's own goal differ, both are given.
 | output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +1.083 and +0.211 ns (ring_so +0.176) | +1.196 and +0.207 ns (ring_so +0.676); changed top +1.242 and +0.207 |
 | clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.274 / 0.198 ns | 0.318 / 0.238 ns (changed top 0.319 / 0.239) |
 | insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 2.781, 0.486 ns | 3.085, 0.461 ns (changed top 3.087, 0.462) |
+| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.620 partition, 0.632 both tops | 0.602; 0.629; 0.685 (`spare_41_nor2_1/A`) |
+| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.777 | +3.593 (sign-off-top-13) |
+| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 98.1% / 97.2% (119 and 356 trunks) | 98.3% / 93.9% (149 and 239 trunks) |
+| reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | default width, not judged | default width (open), 98.5% / 98.3% (8 and 56 nets, run record Release 1.4) |
+| spare cells, farthest register | about 1%, ≤ 150 um | 1.05% / 1.59%, 144.9 / 148.7 um | 1.08% / 1.59%, 144.9 / 148.7 um |
+| starting utilization | 53% / 52%, ± 1% | in tolerance | 51.8% partition, a waived miss of the floorplan check; top not measured again |
+| synthesized cells, partition / top | none | 28,777 / 27,299 | 29,484 / 27,299 |
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
 | outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
 | IR drop, top | within its share | 0.23% | 0.38% |
-| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules not run to the end for release 1.4 (run record Release 1.4) |
+| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules 0 markers on both tops (drc-extra-base-2, drc-extra-eco-2) |
 | scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 19/20; 29/30, 20/20 |
 | delay equivalence with release 1.3's shift register | proved from reset | n/a | proved for stages 3, 4 and 5 (`make equiv-delay`, run record Equivalence of the banked delay) |
