@@ -698,9 +698,9 @@ changed top       93fb1fe734de54d44801fa12977ff7beaf9e289a2d9b85dd46bf0d135a781f
 A clean clone of commit fe2b6f0, built from an empty build folder, gave the
 same three GDS byte for byte and passed sign-off with ``--release`` for all
 three configurations (signoff-clean-6). Commit fe2b6f0 has the layouts of
-commit 6002b8f. A second build in a folder of another name
-(``make repeat-build`` and ``make repeat-check``, Project checks,
-Repeatability) was not made for release 1.4.
+commit 6002b8f. Its netlists, DEF and GDS equal the working build's, a folder
+of another name, byte for byte (``scripts/compare_builds.py`` as ``make
+repeat-check`` runs it, Project checks, Repeatability, run repeat-4).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -899,10 +899,9 @@ copy of the level's configuration that differs only in ``extra_rules``. ``make
 drc-extra-base`` runs the base top's GDS before the change is made on it,
 since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
-change is routed. For release 1.4 these runs are drc-extra-base-2 and
-drc-extra-eco-2, which had not ended when the run record Release 1.4 was
-written, and they give no count here. Release 1.3's runs of the same 862
-rules found 0 markers on both tops (drc-extra-base-1, drc-extra-eco-1).
+change is routed. For release 1.4, drc-extra-base-2 and drc-extra-eco-2 ran
+the 862 rules on the two tops' GDS with 0 markers, the partition a black box
+that its own sign-off run had passed with the same rules.
 
 Release 1.4 change
 ~~~~~~~~~~~~~~~~~~
@@ -954,14 +953,21 @@ check counts the nets whose wires differ from the base's, the neighbours that
 the router moved included, so it counts more than the stage routed. The
 spares that the change used are marked in the top's spare cell list.
 
-``make eco-paths`` times the changed paths on sign-off's extraction before
-and after the change, setup at the slow corner and hold at the fast one. It
-was not run on the layouts of release 1.4. On release 1.3's base (eco-3) the
-worst figures after the change were +0.667 ns of setup and +0.363 ns of hold
-at the data input of ``sync_load_q``, +5.302 ns and +0.356 ns at the end
-flag's flip-flop and +2.503 ns and +0.485 ns at the ``sync_count`` pins. On
-release 1.4's changed top, sign-off's slack over all paths is +0.153 ns of
-setup and +0.080 ns of hold (sign-off-eco-3).
+``make eco-paths`` times the changed paths on the flow's extraction, made as
+sign-off makes it, before and after the change (eco-paths-4):
+
+============================================== ============== ==============
+endpoints, worst after the change              setup, slow    hold, fast
+============================================== ============== ==============
+``sync_load_q`` data input                     +0.462 ns      +0.369 ns
+end flag's flip-flop (``spare_00_sdfrbpq_1``)  +5.322 ns      +0.318 ns
+``sync_count`` pins of the four partitions     +2.155 ns      +0.668 ns
+============================================== ============== ==============
+
+Before the change ``sync_load_q`` had +5.209 ns of setup and +0.211 ns of
+hold, the end flag's flip-flop was an unused spare, and the ``sync_count``
+pins were constant. On the changed top, sign-off's slack over all paths is
++0.153 ns of setup and +0.080 ns of hold (sign-off-eco-3).
 
 Open items and known weaknesses
 -------------------------------
@@ -972,7 +978,6 @@ Open items and known weaknesses
   a later change of the partition's routing.
 * The partition's starting utilization of 51.8% misses the floorplan target
   of 53% and is listed as a waived miss of the floorplan check (ci-dry-run-8).
-  The clean clone and CI were not run again on the commit that lists it.
 * The top's area moves by several percent with small changes of its
   placement (run record Spare flop resets and used spares). The base top is
   578,772 um² against the goal of 592,758 um² (sign-off-top-13), and any
@@ -1003,10 +1008,8 @@ Open items and known weaknesses
   clock trunks to the LEF's spacing, not to the double spacing of their rule.
 * The changed top's power was measured at the typical corner only, and the IR
   drop with ideal supplies at each level's pins.
-* The kit's extra DRC rules have not been run to the end on release 1.4's
-  tops, a second build for ``make repeat-check`` was not made, and the
-  changed paths of the metal-only change were not timed again (``make
-  eco-paths``).
+* The reset tree's trunks run on Metal4 and above at default width, not at
+  the clock trunks' double rule (release notes, Release 1.4).
 * The package's constraints name the reference pins that the flow's timer
   picks on sign-off's extraction, in a session with one corner loaded, as
   sign-off's helper does. Whether the helper picks the same pins on this

@@ -216,6 +216,8 @@ ci-dry-run-8            fe2b6f0 CI, 17 of 18        both      n/a    n/a    n/a 
 ci-dry-run-9            5304feb CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 correlation-3           6002b8f correlation         azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 repeat-4                6002b8f GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+probe-unannotated       6002b8f timer, list         both      n/a    n/a    n/a      n/a      n/a n/a
+eco-paths-4             6002b8f changed paths       azeq_top  +0.462 0      +0.318   n/a      n/a n/a
 drc-extra-base-2        6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 drc-extra-eco-2         6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 trial-reset-rule        fa15776 GDS, trial          azeq_top  -1.539 -26.4  +0.077   n/a      n/a n/a

@@ -208,6 +208,13 @@ ring_so hold, fast (ns)                      +0.676              +0.677
 scan shift, reset check, partition channels  pass                pass
 ============================================ =================== ===================
 
+Each flat timing report counts 1,958 drivers without parasitics (1,939 on the
+changed top, whose change uses spares). Listed by the timer on the release
+layouts with sign-off's slow extraction (probe-unannotated), they are all
+outputs that drive nothing: 1,511 unused spare gates, 416 SRAM outputs of the
+write-only port B and 31 unused high bits of port A. No loaded net lacks its
+parasitics.
+
 Power at the slow and fast corners (power-corners-3, ``make power-corners``):
 
 ================================ ========== ========== ===============
@@ -242,6 +249,28 @@ sign-off, +0.333 ns by the router). The router's extraction reads the worst
 clock network pin 0.280 ns where sign-off reads 0.318 ns, and the 20 worst
 clock pins 3% to 19% lower, so the flow's clock transition targets must keep
 that much in hand.
+
+The change on the new base
+--------------------------
+
+``make eco-route`` made release 1.3's change again on the base top of
+6002b8f: 38 spare gates and 17 moved pins (the changed top's spare list), and
+sign-off's frozen check counted 0 cells added, removed, moved or resized and
+220 nets rerouted (sign-off-eco-3). ``make eco-paths`` timed the changed
+paths before and after on the flow's extraction (eco-paths-4):
+
+============================================== ================= =================
+endpoint                                       setup, slow       hold, fast
+============================================== ================= =================
+``sync_load_q`` data input, before / after     +5.209 / +0.462   +0.211 / +0.369
+end flag's flip-flop ``spare_00_sdfrbpq_1``    new, +5.322       new, +0.318
+``sync_count`` pins, worst of the four         constant, +2.155  constant, +0.668
+============================================== ================= =================
+
+The spares used, by kind: 6 ``buf_2``, 6 ``nand2_1``, 5 ``nor2_1``, 5
+``o21ai_1``, 4 ``a21oi_1``, 4 ``buf_8`` (the groups beside the partitions'
+pins), 4 ``mux2_1``, 2 ``inv_2``, 1 ``xnor2_1`` and 1 ``sdfrbpq_1``. Two spare
+flops that the repairs had resized to ``sdfrbpq_2`` stayed unused.
 
 Extra DRC rules
 ---------------
