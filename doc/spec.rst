@@ -846,9 +846,11 @@ The synchronized core reset drives the ``core_rst_n`` pins of the four
 partitions and about 3,050 reset pins of the top's own registers. The
 synchronizer's two flip-flops and the test bypass multiplexer behind them are
 kept in two rows at the column's west edge, nearest the mean height of the
-partitions' reset pins. A ``sg13g2_buf_8`` beside the multiplexer
-(``partition_reset_branch``) drives the partitions' pins alone, so that they
-are not hung deep in the top's tree.
+partitions' reset pins. A buffer beside the multiplexer
+(``partition_reset_branch``, placed as ``sg13g2_buf_8``) drives the
+partitions' pins alone, so that they are not hung deep in the top's tree.
+Unlike the tree's buffers it is not kept from the repairs, which may resize it
+and buffer its net.
 
 The top's own loads get a tree of planned levels, which the flow builds at
 placement, before any timing repair:
