@@ -71,6 +71,94 @@ proc rule_trunks {} {
   rule_reset_trunks
 }
 
+# The tree builder clusters memories with the partitions' clock pins, and can leave an SRAM on a
+# leaf at the far side of the die (2.8 mm away at the top, 5.4 ns of latency at placement). Such
+# a macro's clock pins move to the nearest leaf that already clocks another macro and has room
+# for them under the fanout limit, and the emptied leaf buffer goes.
+proc gather_far_macro_clocks {reach fanout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set leaves {}
+  set macro_pins {}
+  dict for {name entry} [clock_nets] {
+    lassign $entry kind net
+    if {$kind ne "leaf"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isInputSignal] && [$master isBlock] && [$master getName] ni $::partitions} {
+        dict lappend macro_pins [$inst getName] $iterm
+        if {[lsearch -exact $leaves $net] < 0} {
+          lappend leaves $net
+        }
+      }
+    }
+  }
+  set moved 0
+  dict for {name pins} $macro_pins {
+    lassign [[$block findInst $name] getLocation] x y
+    set far {}
+    set far_nets {}
+    foreach iterm $pins {
+      lassign [[[clock_net_driver [$iterm getNet]] getInst] getLocation] driver_x driver_y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance > $reach} {
+        lappend far $iterm
+        lappend far_nets [$iterm getNet]
+        puts [format "%s/%s: clock leaf %.0f um away" $name [[$iterm getMTerm] getName] $distance]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set nearest NULL
+    set best 0
+    foreach leaf $leaves {
+      if {[lsearch -exact $far_nets $leaf] >= 0 || [llength [$leaf getITerms]] - 1 + [llength $far] > $fanout} {
+        continue
+      }
+      lassign [[[clock_net_driver $leaf] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$nearest eq "NULL" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq "NULL"} {
+      error "$name: its clock leaf is far, and no leaf of another macro has room for its clock pins"
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $nearest
+    }
+    foreach net [lsort -unique $far_nets] {
+      if {[llength [$net getITerms]] == 1} {
+        set inst [[clock_net_driver $net] getInst]
+        foreach iterm [$inst getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+    puts [format "%s: %d clock pins moved to %s, %.0f um away" $name [llength $far] [$nearest getName] \
+      [expr {$best / double($dbu)}]]
+    incr moved
+  }
+  puts "far macro clocks: $moved macros moved"
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
 # A trunk between abutting cells is so short that its pin stubs below Metal4 take over a tenth
 # of it, so the buffers that such a trunk drives are moved off by the least trunk length.
 proc stretch_short_trunks {} {
@@ -479,7 +567,12 @@ proc strengthen_clock_drivers {estimate target rounds} {
       if {abs($limit - $target) > 0.001} {
         continue
       }
-      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      # a clock port over the target is driven from outside the block
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }

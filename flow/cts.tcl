@@ -14,6 +14,7 @@ detailed_placement
 set_cts_config -sink_clustering_size $cts_cluster_size -apply_ndr none
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
 set ::clock_tree_built 1
+gather_far_macro_clocks $macro_clock_reach $cts_cluster_size
 stretch_short_trunks
 balance_partitions {estimate_parasitics -placement}
 strengthen_clock_drivers -placement $clock_slew_target 3

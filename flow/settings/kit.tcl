@@ -35,6 +35,9 @@ set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_tie* sg13
 
 set threads 4
 
+# an SRAM whose clock leaf stands farther than this (um) joins another macro's leaf after the tree
+set macro_clock_reach 1000
+
 # hold slack that the repairs keep at the SRAMs' inputs, where a level asks for more than its margin
 set macro_hold_margin 0
 
