@@ -152,11 +152,16 @@ floorplan-fault: $(CHAN_PLACED_DEF)
 	! $(CHECK_FLOORPLAN) azeq_chan $(LAYOUT_BUILD)/azeq_chan/turned_macro.def > $(LAYOUT_BUILD)/azeq_chan/turned_macro.rpt
 	grep 'is turned' $(LAYOUT_BUILD)/azeq_chan/turned_macro.rpt
 
-# the trunk report must fail on a trunk whose rule is taken away
+# the trunk report must fail on a clock trunk and on a reset trunk whose rule is taken away
 trunk-fault: $(LAYOUT_BUILD)/azeq_chan/reports/trunks.rpt
 	sed -e '0,/ + NONDEFAULTRULE clock_trunk/s///' $(LAYOUT_BUILD)/azeq_chan/final.def > $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.def
 	! $(PYTHON) flow/trunk_report.py azeq_chan $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.def > $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.rpt
 	grep 'FAIL: no rule' $(LAYOUT_BUILD)/azeq_chan/trunk_without_rule.rpt
+	sed -e '/^ *- reset_tree_1_0_net /,/;$$/s/ + NONDEFAULTRULE clock_trunk//' $(LAYOUT_BUILD)/azeq_chan/final.def \
+	  > $(LAYOUT_BUILD)/azeq_chan/reset_trunk_without_rule.def
+	! $(PYTHON) flow/trunk_report.py azeq_chan $(LAYOUT_BUILD)/azeq_chan/reset_trunk_without_rule.def \
+	  > $(LAYOUT_BUILD)/azeq_chan/reset_trunk_without_rule.rpt
+	grep '^reset_tree_1_0_net .*FAIL: no rule' $(LAYOUT_BUILD)/azeq_chan/reset_trunk_without_rule.rpt
 
 # the top's reset tree at each corner, from its routed database on sign-off's extraction
 $(LAYOUT_BUILD)/azeq_top/reports/reset_tree.%.rpt: \

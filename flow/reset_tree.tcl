@@ -2,7 +2,7 @@
 # wide a net (25 buffers deep on the top's recovery path in release 1.3), so its buffers are taken
 # out before the repairs and a tree of planned levels takes their place: each buffer stands at the
 # middle of the loads it drives, at most the fanout limit a buffer, and the nets above the leaves
-# run on the trunk layers. Its buffers and nets are kept from the repairs.
+# are trunks, with the clock trunks' rule and layers. Its buffers and nets are kept from the repairs.
 
 # The loads behind the root net's buffers, and those buffers. Where inverters count as repeaters
 # (a net that the repair buffered in inverter pairs), a load behind an odd number of them is an error.
@@ -140,14 +140,17 @@ proc build_reset_tree {root keep fanout cells {prefix reset_tree} {trunks_proper
     [llength $buffers] $level [llength $nets]]
 }
 
-# the trunks of the reset tree stay on the trunk layers
+# the trunks of the reset tree take the clock trunks' rule and layers
 proc rule_reset_trunks {} {
   set property [odb::dbStringProperty_find [ord::get_db_block] reset_trunks]
   if {$property eq "NULL"} {
     return
   }
+  # as clock nets the router keeps them on the clock layers when it reroutes around congestion
   foreach name [$property getValue] {
+    [[ord::get_db_block] findNet $name] setSigType CLOCK
+    assign_ndr -ndr $::trunk_rule -net $name
     keep_net_on_layers [sta::find_net $name] $::trunk_layers $::trunk_min_length
   }
-  puts "reset trunks: [llength [$property getValue]] nets on $::trunk_layers"
+  puts "reset trunks: [llength [$property getValue]] nets on $::trunk_layers with rule $::trunk_rule"
 }

@@ -3,7 +3,8 @@
 
 Usage: trunk_report.py LEVEL DEF
 
-A trunk is a clock net that reaches no clock pin of a register or memory. Exit status 1 when a
+A trunk is a clock net that reaches no clock pin of a register or memory, or a net of a designed
+reset tree above its leaves, the root's net included. Exit status 1 when a
 trunk has less than the required share of its length on the upper layers, lacks a rule of at
 least twice the layer's own width and spacing, or is not routed, and when the DEF cannot be read.
 """
@@ -18,12 +19,14 @@ UPPER_SHARE = 0.90
 RULE_FACTOR = 2.0
 PASS_INPUTS = ("A", "CLK")
 PASS_OUTPUTS = ("X", "Y", "GCLK")
+RESET_TREE_BUFFER = re.compile(r"reset_tree_(\d+)_\d+$")
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
 def settings(level):
     script = ("source flow/settings/kit.tcl; source flow/settings/%s.tcl; "
-              "foreach name {tech_lef clock_ports clock_repeater_masters clock_gate_masters partitions trunk_layers} "
+              "foreach name {tech_lef clock_ports clock_repeater_masters clock_gate_masters partitions trunk_layers "
+              "reset_tree_fanout} "
               "{ puts \"$name=[set $name]\" }" % level)
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split("=", 1) for line in text.splitlines())
@@ -162,6 +165,25 @@ def main():
 
     trunks = sorted(name for name, kind in kinds.items() if kind == "trunk")
     leaves = len(kinds) - len(trunks)
+
+    # designed reset tree: every buffer's output above the leaves, and the root buffer's input
+    reset_trunks = set()
+    if int(values["reset_tree_fanout"]) > 0:
+        pin_nets = {(component, pin): name for name, net in nets.items() for component, pin in net["pins"]}
+        levels = {}
+        for component in masters:
+            match = RESET_TREE_BUFFER.match(component)
+            if match:
+                levels[component] = int(match.group(1))
+        if not levels:
+            sys.exit("the level asks for a reset tree, and %s has no buffer of one" % def_path)
+        top_level = max(levels.values())
+        for component, level in levels.items():
+            if level > 0:
+                reset_trunks.add(pin_nets[(component, "X")])
+            if level == top_level:
+                reset_trunks.add(pin_nets[(component, "A")])
+        trunks += sorted(reset_trunks - set(trunks))
     faults = 0
     lowest = 1.0
     header = "%-36s %-13s %9s %6s  %s" % ("trunk", "rule (um)", "length", "upper", "by layer (um)")
@@ -205,7 +227,8 @@ def main():
         print(line)
     print("rule: width/spacing on %s; upper: share of the length on %s and above" % (upper[0], upper[0]))
     print("leaf nets (not judged): %d" % leaves)
-    print("trunks: %d, lowest upper share %.1f%%, failing: %d" % (len(trunks), 100 * lowest, faults))
+    print("trunks: %d (%d of the reset tree), lowest upper share %.1f%%, failing: %d"
+          % (len(trunks), len(reset_trunks), 100 * lowest, faults))
     return 1 if faults or not trunks else 0
 
 
