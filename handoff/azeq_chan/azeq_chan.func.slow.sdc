@@ -22,21 +22,21 @@ set_load 0.010 [all_outputs]
 # layout at the slow corner. Another corner picks another register and has a file of its own.
 
 # input stream, west edge
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -max 3.4 [get_ports {in_tdata* in_tvalid in_tlast}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {in_tdata* in_tvalid in_tlast}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -max 3.4 [get_ports {in_tdata* in_tvalid in_tlast}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {in_tdata* in_tvalid in_tlast}]
 
 # parameters, configuration and line count sync, east edge
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -max 3.0 [get_ports {prm_* cfg_tap_shift* sync_count* sync_load}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {prm_* cfg_tap_shift* sync_count* sync_load}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -max 3.0 [get_ports {prm_* cfg_tap_shift* sync_count* sync_load}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {prm_* cfg_tap_shift* sync_count* sync_load}]
 
 # synchronized reset from the top, timed for recovery and removal
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -max 3.0 [get_ports core_rst_n]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -min 0.0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -max 3.0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -min 0.0 [get_ports core_rst_n]
 
 # test inputs
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -max 3.0 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -max 3.0 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_en test_mode scan_in*}]
 
 # output stream, tap and status, east edge
-set_output_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -max 3.5 [all_outputs]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_coef.rotation[1].x_kept[10]$_DFF_PN0_/CLK}] -min 0.0 [all_outputs]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -max 3.5 [all_outputs]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[564]$_DFF_PN0_/CLK}] -min 0.0 [all_outputs]

@@ -22,7 +22,7 @@ set_load 0.010 [all_outputs]
 # layout at the fast corner. Another corner picks another register and has a file of its own.
 
 # every port
-set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage5.g_banked.u_delay.bank[28]$_DFF_PN0_/CLK}] -max 20.0 [all_inputs -no_clocks]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage5.g_banked.u_delay.bank[28]$_DFF_PN0_/CLK}] -min 0.0 [all_inputs -no_clocks]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage5.g_banked.u_delay.bank[28]$_DFF_PN0_/CLK}] -max 20.0 [all_outputs]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage5.g_banked.u_delay.bank[28]$_DFF_PN0_/CLK}] -min 0.0 [all_outputs]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[336]$_DFF_PN0_/CLK}] -max 20.0 [all_inputs -no_clocks]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[336]$_DFF_PN0_/CLK}] -min 0.0 [all_inputs -no_clocks]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[336]$_DFF_PN0_/CLK}] -max 20.0 [all_outputs]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_fft.u_stage3.g_banked.u_delay.bank[336]$_DFF_PN0_/CLK}] -min 0.0 [all_outputs]
