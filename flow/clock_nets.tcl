@@ -495,7 +495,7 @@ proc balance_partitions {parasitics {route_args {}}} {
     set gap [expr {$top_middle - $partition_middle}]
     puts [format "%s %d: top registers %.3f ns, partition registers %.3f ns flat" $label $round $top_middle $partition_middle]
     if {![balance_step $round $gap]} {
-      return $total
+      break
     }
     if {$routed} {
       global_route -start_incremental
@@ -517,7 +517,42 @@ proc balance_partitions {parasitics {route_args {}}} {
       }
     }
   }
-  puts "$label: still apart after $::balance_rounds rounds"
+  if {$round == $::balance_rounds} {
+    puts "$label: still apart after $::balance_rounds rounds"
+  }
+  if {$routed} {
+    incr total [even_partitions $pins $parasitics $route_args]
+  }
+  return $total
+}
+
+# The balance moves the partitions as one group, but their branches of the tree can differ:
+# u_chan0 and u_chan1 reached their registers 0.26 ns ahead of u_chan2 and u_chan3, which took
+# the flat skew to 0.712 ns. On the routed layout each partition pin more than the tolerance
+# ahead of the latest gets a balance buffer, a round at a time.
+proc even_partitions {pins parasitics route_args} {
+  set total 0
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
+    {*}$parasitics
+    set arrivals [lmap pin $pins {late_arrival $pin $::placement_corner}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set early {}
+    foreach pin $pins arrival $arrivals {
+      if {$latest - $arrival > $::partition_even_tolerance} {
+        lappend early [get_full_name $pin]
+      }
+    }
+    puts [format "partition pins %d: latest %.3f ns, %d more than %.2f ns ahead" $round $latest \
+      [llength $early] $::partition_even_tolerance]
+    if {[llength $early] == 0} {
+      return $total
+    }
+    global_route -start_incremental
+    set added [delay_pins $early]
+    incr total [llength $added]
+    eco_route [lmap cell $added {sta::sta_to_db_inst $cell}] $route_args
+  }
+  puts "partition pins: still apart after $::balance_rounds rounds"
   return $total
 }
 

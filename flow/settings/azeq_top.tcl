@@ -114,6 +114,8 @@ set balance_buffer sg13g2_buf_4
 set balance_spacing 60.0
 set balance_tolerance 0.05
 set balance_rounds 12
+# partition pins further apart than this after the routed balance get a buffer each (ns)
+set partition_even_tolerance 0.1
 # The top's own registers within 0.45 ns on the router's extraction of the routed wires, so that
 # flat on sign-off's extraction, with the partitions' inside them, the skew stays within 0.6 ns. The estimates at global routing read the spread twice as
 # wide as the routed wires do, so the leaves are lifted only once routed.
