@@ -222,6 +222,15 @@ drc-extra-base-2        6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a 
 drc-extra-eco-2         6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 trial-reset-rule        fa15776 GDS, trial          azeq_top  -1.539 -26.4  +0.077   n/a      n/a n/a
 trial-reset-rule-b      8e719d4 GDS, trial          azeq_top  +0.142 0      -0.002   n/a      n/a n/a
+signoff-clean-7         6622986 sign-off, PASS      both      +0.153 0      +0.040   n/a      0   n/a
+repeat-5                6622986 GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+ci-dry-run-10           6622986 CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+trial-reset-rule-c      c0fb8ff slack, clocks, PASS both      +0.085 0      +0.039   n/a      n/a n/a
+sign-off-chan-12        7216bb5 sign-off, PASS      azeq_chan +0.177 0      +0.039   n/a      0   528,244
+sign-off-top-14         7216bb5 sign-off, PASS      azeq_top  +0.085 0      +0.069   n/a      0   584,681
+sign-off-eco-4          7216bb5 sign-off, PASS      azeq_top  +0.083 0      +0.068   n/a      0   584,681
+checks-9                7216bb5 own checks, FAIL    both      +0.082 0      +0.034   n/a      n/a n/a
+checks-eco-4            7216bb5 own checks, FAIL    both      +0.080 0      +0.033   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -291,12 +291,12 @@ An earlier start of drc-extra-base-2 did not end in three hours: it began
 while the partition's own sign-off run was being written, so the partition
 was not a black box, and the deck ran flat on one thread.
 
-Reset trunks (fa15776, reverted)
---------------------------------
+Reset trunks
+------------
 
-The trunk report follows the clock network from the clock ports, so the
-designed reset tree's nets above its leaves and its root net are not judged.
-With the report extended to them (fa15776), the release layouts give:
+The trunk report followed the clock network from the clock ports, so the
+designed reset tree's nets above its leaves and its root net were not judged.
+With the report extended to them (fa15776), the layouts of 6002b8f give:
 
 =================== ====== ============ ============== ============
 level               nets   length (um)  lowest upper   rule
@@ -305,31 +305,38 @@ partition           8      3,470        98.5%          default
 top                 56     32,448       98.3%          default
 =================== ====== ============ ============== ============
 
-Every reset trunk keeps the trunk layers, and none has the double width and
+Every reset trunk kept the trunk layers, and none had the double width and
 spacing. fa15776 gave them the clock trunks' rule, and both levels were laid
 out again (trial-reset-rule):
 
 * The partition routed clean, with its 157 trunks (8 of the reset tree) at
   96.7% and above on Metal4 and the double rule, and the flow's setup at
   +0.170 ns. Its timing views moved by up to 0.050 ns (``line_count[0]``).
-* On those views the top's placement diverged from the release build, and the
+* On those views the top's placement diverged from the 6002b8f build, and the
   tree builder left ``u_acc/u_bank2`` ``A_CLK`` on a leaf buffer at the west
   edge, 3,169 um away: 5.35 ns of latency after the tree, and -1.539 ns of
   setup into the bank's ``A_MEN`` at the end of the flow, behind 20 hold
   buffers.
 * A rule that moves a macro's clock pins from a leaf more than 1,000 um away
-  to the nearest leaf of another macro mended that (trial-reset-rule-b, branch
-  reset-rule-trial): +0.110 ns of setup and +0.100 ns of hold after the tree,
-  and +0.142 ns of setup at the end. The driver strengthening also stopped on
-  the ``ring_clk`` port, which it took for a pin, and skips ports there.
+  to the nearest leaf of another macro mended that (trial-reset-rule-b):
+  +0.110 ns of setup and +0.100 ns of hold after the tree, and +0.142 ns of
+  setup at the end. The driver strengthening had also stopped on the
+  ``ring_clk`` port, which it took for a pin, and now skips ports.
 * The routed repair's incremental global route then left an overflow of 21
   and rerouted ``reset_tree_1_17_net`` with its neighbours, 96% below Metal4
-  (583.6 um on Metal1), and the trunk report stopped the build. The tree also
-  needed 418 balance buffers against 17 in the release build.
+  (583.6 um on Metal1), and the trunk report stopped the build. The flow
+  keeps clock nets on the clock layers when it reroutes, and the reset
+  trunks were plain signal nets.
 
-The trial was stopped there and the flow taken back to the release's
-(74c7883), since each further round meant a new top and new sign-off runs of
-both levels. The reset trunks' rule stays open.
+The flow was first taken back to 6002b8f's (74c7883). The reset trunks were
+then made clock nets as well (``setSigType CLOCK`` with the rule), and both
+levels were laid out once more (trial-reset-rule-c, c0fb8ff). That build
+passed sign-off's slack, clock, electrical, routing, structure and antenna
+checks on both levels (partition +0.177 ns setup and +0.039 ns hold, top
++0.085 ns and +0.069 ns), and every trunk of the trunk report passed: 157 in
+the partition and 543 at the top, 8 and 56 of them the reset tree's, the
+lowest at 96.7% and 96.4% on Metal4 and above. This build replaced the
+layouts of 6002b8f as release 1.4's (Final layouts, below).
 
 What was not run or is open
 ---------------------------

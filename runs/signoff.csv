@@ -1,47 +1,47 @@
 name,figure,value
-azeq_chan,cell_area_um2,527277
+azeq_chan,cell_area_um2,528244
 azeq_chan,core_area_um2,1.30272e+06
 azeq_chan,die_area_um2,1.32261e+06
 azeq_chan,excepted_endpoints,0
 azeq_chan,exceptions,2
-azeq_chan,hold_slack_ns,0.040039
+azeq_chan,hold_slack_ns,0.038651
 azeq_chan,period_ns,7.142
-azeq_chan,power_mw,65.4317
-azeq_chan,setup_slack_ns,0.152912
+azeq_chan,power_mw,65.2568
+azeq_chan,setup_slack_ns,0.177068
 azeq_chan,synth_cells,29484
 azeq_chan,timed_endpoints,22046
-azeq_chan,wire_length_um,1.62305e+06
+azeq_chan,wire_length_um,1.62396e+06
 azeq_top,bench_fit_cycles,10975
 azeq_top,bench_latency_cycles,279
 azeq_top,bench_latency_spread_cycles,0
 azeq_top,bench_line_cycles,256
-azeq_top,cell_area_um2,578772
+azeq_top,cell_area_um2,584681
 azeq_top,core_area_um2,7.91686e+06
 azeq_top,die_area_um2,7.95443e+06
 azeq_top,excepted_endpoints,1840
 azeq_top,exceptions,14
-azeq_top,hold_slack_ns,0.079705
+azeq_top,hold_slack_ns,0.068552
 azeq_top,max_delays_ns,57.142
 azeq_top,period_ns,7.142
-azeq_top,power_mw,311.094
-azeq_top,setup_slack_ns,0.152977
+azeq_top,power_mw,312.059
+azeq_top,setup_slack_ns,0.084968
 azeq_top,synth_cells,27299
-azeq_top,timed_endpoints,24978
-azeq_top,wire_length_um,3.21324e+06
+azeq_top,timed_endpoints,24982
+azeq_top,wire_length_um,3.23309e+06
 azeq_top_eco,bench_fit_cycles,10975
 azeq_top_eco,bench_latency_cycles,279
 azeq_top_eco,bench_latency_spread_cycles,0
 azeq_top_eco,bench_line_cycles,256
-azeq_top_eco,cell_area_um2,578772
+azeq_top_eco,cell_area_um2,584681
 azeq_top_eco,core_area_um2,7.91686e+06
 azeq_top_eco,die_area_um2,7.95443e+06
 azeq_top_eco,excepted_endpoints,1840
 azeq_top_eco,exceptions,14
-azeq_top_eco,hold_slack_ns,0.079516
+azeq_top_eco,hold_slack_ns,0.068358
 azeq_top_eco,max_delays_ns,57.142
 azeq_top_eco,period_ns,7.142
-azeq_top_eco,power_mw,311.099
-azeq_top_eco,setup_slack_ns,0.152976
+azeq_top_eco,power_mw,312.064
+azeq_top_eco,setup_slack_ns,0.082998
 azeq_top_eco,synth_cells,27337
-azeq_top_eco,timed_endpoints,25012
-azeq_top_eco,wire_length_um,3.2244e+06
+azeq_top_eco,timed_endpoints,25016
+azeq_top_eco,wire_length_um,3.24336e+06
