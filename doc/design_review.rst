@@ -172,7 +172,8 @@ Release 1.4
 
 RR-12 to RR-16 were found in the plan of release 1.4 (banked feedback delays
 for 10% less workload power) when it was read for faults before its work
-began.
+began. RR-17 was found while the release was finished, in the release 1.3
+integration notes that the plan took its reset trunk target from.
 
 ===== ======== ================================================ ============================================== ==============================
 id    severity failing case                                     fix                                            covered by
@@ -201,4 +202,10 @@ RR-16 lesser   A spare resized by the repairs is never offered. The ECO stage kn
                The ECO stage took spares by their exact cell,   the spares stage placed, offers it in any      new base (``make eco-route``,
                so a spare flip-flop that the repairs upsized    drive strength and takes it as it is.          sign-off of the changed top);
                stayed out of every later change.                                                               ``make eco-resized-test``
+RR-17 serious  The reset tree's trunks are taken to be at the   The trunk report judges the reset tree's nets  the trunk report of each
+               double rule. The trunk report followed the clock above its leaves and its root net with the     level; ``make trunk-fault``,
+               network alone, so the reset tree's upper nets    clock trunks, and the flow gives them the      which takes the rule off a
+               were never judged and ran at default width,      double rule and routes them as clock nets, so  clock and a reset trunk
+               though release 1.3's notes counted them among    that a reroute around congestion keeps them on
+               the trunks.                                      the clock layers.
 ===== ======== ================================================ ============================================== ==============================

@@ -231,6 +231,10 @@ sign-off-top-14         7216bb5 sign-off, PASS      azeq_top  +0.085 0      +0.0
 sign-off-eco-4          7216bb5 sign-off, PASS      azeq_top  +0.083 0      +0.068   n/a      0   584,681
 checks-9                7216bb5 own checks, FAIL    both      +0.082 0      +0.034   n/a      n/a n/a
 checks-eco-4            7216bb5 own checks, FAIL    both      +0.080 0      +0.033   n/a      n/a n/a
+sign-off-top-15         4e7cd79 sign-off, PASS      azeq_top  +0.074 0      +0.069   n/a      0   584,714
+sign-off-eco-5          4e7cd79 sign-off, PASS      azeq_top  +0.073 0      +0.068   n/a      0   584,714
+checks-10               4e7cd79 own checks, PASS    both      +0.071 0      +0.039   n/a      n/a n/a
+checks-eco-5            4e7cd79 own checks, PASS    both      +0.070 0      +0.039   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
