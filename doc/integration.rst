@@ -8,25 +8,32 @@ a hard block. It contains four placements of the hardened channel partition
 top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
 banks in the top. Each channel takes one complex sample per core_clk cycle
 and delivers its corrected Doppler bins 279 cycles after the input, the same
-on all four channels (bench figures of sign-off-top-13 and sign-off-eco-3).
+on all four channels (bench figures of sign-off-top-14 and sign-off-eco-4).
 The function is specified in the Rosefinch-AZEQ specification, and the ports
 and registers in the Rosefinch-AZEQ interface.
 
-This is release 1.4, whose commit the README names. The partition's feedback delays of
-FFT stages 3, 4 and 5 are banked (Rosefinch-AZEQ specification, Delays in
-flip-flops), which lowers the workload power by about 10% with every output
-bit and cycle unchanged. The partition's RTL is frozen at commit a6e6478,
-and the top's RTL is release 1.3's (commit 646041b). Both levels are laid
-out again by the flow of commit 6002b8f on the outlines of release 1.2, and
-release 1.3's metal-only change is made again on the new base (Spare cells
-and metal-only changes, below). The block is delivered as the base partition and the changed
-top. What changed from release 1.3, and why, is given in the Rosefinch-AZEQ
-release notes, Release 1.4.
+This is release 1.4, whose commit the README names. The partition's feedback
+delays of FFT stages 3, 4 and 5 are banked (Rosefinch-AZEQ specification,
+Delays in flip-flops), which lowers the workload power by about 10% with every
+output bit and cycle unchanged. The partition's RTL is frozen at commit
+a6e6478, and the top's RTL is release 1.3's (commit 646041b). Both levels are
+laid out again by the flow of commit c0fb8ff on the outlines of release 1.2,
+and release 1.3's metal-only change is made again on the new base (Spare cells
+and metal-only changes, below). That flow routes the reset tree's trunks with
+the clock trunks' double rule (Resets and test modes, Reset distribution), and
+the top's tree builder moves an SRAM clock pin whose leaf stands far from it
+onto a leaf of another macro (Clocks). The block is delivered as the base
+partition and the changed top. What changed from release 1.3, and why, is
+given in the Rosefinch-AZEQ release notes, Release 1.4.
 
 Every figure names the run that gave it. The recorded sign-off runs are
-sign-off-chan-11 (partition), sign-off-top-13 (base top) and sign-off-eco-3
-(changed top), all on commit 6002b8f and all SIGNOFF PASS. The project's own
-checks are checks-8 on the base and checks-eco-3 on the changed top.
+sign-off-chan-12 (partition), sign-off-top-14 (base top) and sign-off-eco-4
+(changed top), all on commit 7216bb5 and all SIGNOFF PASS. The project's own
+checks are checks-9 on the base and checks-eco-4 on the changed top. Both
+fail the flat timing check on the clock skew limit, 0.712 ns against 0.7 ns
+at the slow corner (Clocks), and stop there. A figure that these layouts
+have not measured again is named with the earlier run that gave it, on the
+layouts of commit 6002b8f.
 
 Outline and pins
 ----------------
@@ -37,37 +44,41 @@ figure                          ``azeq_top``            ``azeq_chan``
 die (um)                        3,679.20 x 2,162.00     2,655.84 x 498.00
 core (um)                       3,674.40 x 2,154.60     2,651.04 x 491.40
 aspect ratio                    1.702:1
-cells placed                    37,878 (top's logic)    33,944
-standard-cell area (um²)        578,772 (top's logic)   527,277
+cells placed                    38,655 (top's logic)    34,276
+standard-cell area (um²)        584,681 (top's logic)   528,244
 area goal (um²)                 592,758                 544,422
 utilization at start            52.0%                   51.8%
 utilization with spares         56.54%                  53.76%
 =============================== ======================= ======================
 
 Die and core are pinned at release 1.2's outline. Cells and area are
-sign-off's, without fill and decap cells (sign-off-chan-11 and
-sign-off-top-13), and the changed top has the same cells and area
-(sign-off-eco-3). The partition's starting utilization is that of the
-floorplan check (ci-dry-run-8). It misses the floorplan target of 53% by more
-than the check's tolerance of one point, because the later stages of the
-delay banks are plain flip-flops inside the pinned outline, and the check
-lists the miss as waived. The top's synthesized netlist is release 1.3's
-(27,299 cells in sign-off-top-13, as in sign-off-top-12), and its starting
-utilization was not measured again for release 1.4 (52.0% in release
-1.3). Utilization with spares is that of each level's spares stage at
-global placement, in the build of commit 6002b8f.
+sign-off's, without fill and decap cells (sign-off-chan-12 and
+sign-off-top-14), and the changed top has the same cells and area
+(sign-off-eco-4). The partition's starting utilization is that of the
+floorplan check on the layouts of commit 6002b8f (ci-dry-run-8), and it has
+not been measured again on the new layouts. It misses the floorplan target of
+53% by more than the check's tolerance of one point, because the later stages
+of the delay banks are plain flip-flops inside the pinned outline, and the
+check lists the miss as waived. The top's synthesized netlist is release 1.3's
+(27,299 cells in sign-off-top-14, as in sign-off-top-12), and its starting
+utilization was not measured again for release 1.4 (52.0% in release 1.3).
+Utilization with spares is that of each level's spares stage at global
+placement, in the build of commit c0fb8ff.
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
 at y = 40 um and each of the others 528 um further north, which leaves a plain
 channel of 30 um between neighbours (partition channel check of checks-8 and
-checks-eco-3). East of a 110 um gap, the column from
-x = 2,806.08 um to 3,656.64 um holds the top's logic, the output registers of
-each channel and the five banks. The banks (702.83 x 136.97 um) are placed R0
-at the column's west edge in a stack at mid-height, ``u_bank0`` lowest, with
-a logic band of 60 um under each bank above the first. Every bank's pins are
-on its south edge, so each bank faces a band of its own, and ``u_bank0`` faces
-the column below the stack. The stack is 924.85 um high. The 40 um margins on
-the west and south sides carry the clock trunks and port buffers.
+checks-eco-3, on the layouts of commit 6002b8f). The check did not run in
+checks-9 and checks-eco-4, which stopped at the flat timing check. The routed
+DEF of the build of commit c0fb8ff places the partitions as stated. East of a
+110 um gap, the column from x = 2,806.08 um to 3,656.64 um holds the top's
+logic, the output registers of each channel and the five banks. The banks
+(702.83 x 136.97 um) are placed R0 at the column's west edge in a stack at
+mid-height, ``u_bank0`` lowest, with a logic band of 60 um under each bank
+above the first. Every bank's pins are on its south edge, so each bank faces a
+band of its own, and ``u_bank0`` faces the column below the stack. The stack
+is 924.85 um high. The 40 um margins on the west and south sides carry the
+clock trunks and port buffers.
 
 ============================================= ===== ========= ====================================
 ports                                         edge  layer     position
@@ -100,9 +111,10 @@ TopMetal2           not used                            supply straps, which are
 =================== =================================== ===================================
 
 Sign-off's routing check holds the signal wires to these layers, and it
-passed in the partition (sign-off-chan-11), the base top (sign-off-top-13)
-and the changed top (sign-off-eco-3). The reset tree's nets above its leaves
-are held to Metal4 to TopMetal1 (Resets and test modes, Reset distribution).
+passed in the partition (sign-off-chan-12), the base top (sign-off-top-14)
+and the changed top (sign-off-eco-4). The reset tree's nets above its leaves
+are trunks like those of the clock and are routed on the same layers with
+the same rule (Resets and test modes, Reset distribution).
 The abstract
 view obstructs every layer from Metal1 to TopMetal2 over the whole outline,
 so no chip signal can be routed across the block. TopMetal2 belongs to the chip
@@ -122,18 +134,20 @@ core_clk enters a root buffer (``sg13g2_buf_16``) beside the port, and the
 tree builder builds the rest. One branch runs up the west margin to the clock
 pins of the partitions, each pin at mid-height of its partition's west edge.
 The other runs east along the south margin to the column's southwest corner
-and up into the column. Inside a partition the trunks run on Metal4 and
-Metal5 and feed local trees. Balancing buffers (``sg13g2_buf_4``) in front of
-each partition's pin bring its registers to the middle of the top's. The
-balance is derived from the partition's timing views (late arrival at the pin
-plus the views' clock tree paths at the pin's slew, times the late cell
-derate) and taken last on the routed layout's extraction (Route 4). A
-balancing buffer whose driver stands nearer than a trunk's least length
-(40 um) is placed that length beyond the pin, on the side away from the
+and up into the column. At the top, an SRAM clock pin whose leaf stands more
+than 1,000 um away joins the nearest leaf of another macro that has room under
+the fanout limit, and the emptied leaf buffer is removed. Inside a partition
+the trunks run on Metal4 and Metal5 and feed local trees. Balancing buffers
+(``sg13g2_buf_4``) in front of each partition's pin bring its registers to the
+middle of the top's. The balance is derived from the partition's timing views
+(late arrival at the pin plus the views' clock tree paths at the pin's slew,
+times the late cell derate) and taken last on the routed layout's extraction
+(Route 4). A balancing buffer whose driver stands nearer than a trunk's least
+length (40 um) is placed that length beyond the pin, on the side away from the
 driver, so that neither trunk is left short of Metal4. The antenna diodes
-beside the partitions' clock pins are no loads of the balance. ring_clk
-is local to the column's south end, where the ring's registers stay beside
-their pins.
+beside the partitions' clock pins are no loads of the balance. ring_clk is
+local to the column's south end, where the ring's registers stay beside their
+pins.
 
 After the balance, the top's own registers are drawn together on the routed
 wires. Every leaf driver of the top whose earliest register arrives more than
@@ -143,38 +157,45 @@ of its input, in rounds, and the clock pins are repaired again behind it
 registers and the SRAM clock pins are not lifted.
 
 =============================================== ============== ==============
-core_clk figure, judged flat (checks-8)         slow           fast
+core_clk figure, judged flat (checks-9)         slow           fast
 =============================================== ============== ==============
-latest arrival at a register (insertion delay)  3.085 ns       1.521 ns
-skew over both levels                           0.461 ns       0.393 ns
-arrival at the top's own registers              2.624-3.085 ns 1.232-1.521 ns
-arrival at the registers of ``u_chan0``         2.665-2.930 ns 1.127-1.311 ns
-arrival at the registers of ``u_chan1``         2.669-2.934 ns 1.130-1.313 ns
-arrival at the registers of ``u_chan2``         2.755-3.020 ns 1.197-1.380 ns
-arrival at the registers of ``u_chan3``         2.754-3.019 ns 1.196-1.380 ns
-worst clock network pin transition              0.318 ns       0.238 ns
+latest arrival at a register (insertion delay)  3.277 ns       1.599 ns
+skew over both levels                           0.712 ns       0.473 ns
+arrival at the top's own registers              2.767-3.277 ns 1.292-1.599 ns
+arrival at the registers of ``u_chan0``         2.566-2.846 ns 1.125-1.294 ns
+arrival at the registers of ``u_chan1``         2.566-2.847 ns 1.125-1.294 ns
+arrival at the registers of ``u_chan2``         2.828-3.108 ns 1.264-1.432 ns
+arrival at the registers of ``u_chan3``         2.829-3.109 ns 1.263-1.431 ns
+worst clock network pin transition              0.291 ns       0.219 ns
 =============================================== ============== ==============
 
 Arrivals count from the clock pin with the late derate. The changed top reads
-3.087 ns of insertion delay, 0.462 ns of skew and 0.319 ns at the worst clock
-network pin at the slow corner (checks-eco-3).
+3.278 ns of insertion delay, 0.712 ns of skew and 0.291 ns at the worst clock
+network pin at the slow corner (checks-eco-4).
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
+The skew misses its limit by 0.012 ns at the slow corner, on the base and on
+the changed top, so the flat timing check fails (checks-9 and checks-eco-4).
+The latest register is the top's ``u_acc.sample_q[40]`` at 3.277 ns and the
+earliest is ``u_chan0/spare_21_sdfrbpq_1`` at 2.566 ns. Against the layouts
+of commit 6002b8f the latest register arrives 0.192 ns later and the
+earliest 0.099 ns earlier, and the skew grew from 0.461 ns (checks-8).
 The flat check reads sign-off's extraction of each level at both corners. The
 port budgets below count from the mean arrival at the level's registers,
-which sign-off reads at 2.587 ns at the slow corner at the top
-(sign-off-top-13) and 1.765 ns in the partition (sign-off-chan-11). At the
-typical corner the clock slew at register clock pins is at most 121 ps in the
-partition (sign-off-chan-11) and 106 ps at the top (sign-off-top-13), against
+which sign-off reads at 2.692 ns at the slow corner at the top
+(sign-off-top-14) and 1.785 ns in the partition (sign-off-chan-12). At the
+typical corner the clock slew at register clock pins is at most 122 ps in the
+partition (sign-off-chan-12) and 116 ps at the top (sign-off-top-14), against
 sign-off's limit of 150 ps. Every pin of the clock network, buffers and gates
 included, is held to the 0.4 ns clock limit by the flat check.
 
 Every clock net except the leaf nets is a trunk and is routed at double width
 and double spacing (0.40 um and 0.42 um on Metal4), with at least 90% of its
-length on Metal4 and above. The partition has 149 trunks, the lowest at 98.3%,
-and the top has 239 trunks, the lowest at 93.9%, on the base and on the
-changed top alike (trunk reports of the build of commit 6002b8f). Each level's
+length on Metal4 and above. The partition has 157 trunks, 8 of them of the
+reset tree, the lowest at 96.7%, and the top has 543 trunks, 56 of them of
+the reset tree, the lowest at 96.4%, on the base and on the changed top alike
+(trunk reports of the build of commit c0fb8ff). No trunk fails. Each level's
 trunk report is in the hand-off package.
 
 Ring clock and crossings
@@ -182,8 +203,8 @@ Ring clock and crossings
 
 ring_clk clocks the register ring, its reset synchronizer and the ring side
 of the crossings, 917 registers on scan chain 25 (scan description of the
-top, checks-8). Sign-off reads their mean arrival at 1.508 ns at the slow
-corner (sign-off-top-13). The ring's registers stay at the column's south end,
+top, checks-9). Sign-off reads their mean arrival at 1.449 ns at the slow
+corner (sign-off-top-14). The ring's registers stay at the column's south end,
 beside the ring's pins and clock gates.
 
 Configuration and status cross between ring_clk and core_clk by toggle
@@ -192,7 +213,7 @@ handshakes with held data, each toggle through a two-stage synchronizer
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
 crossing check finds every crossing at the top under a listed scheme
-(461 crossings, sign-off-top-13 and sign-off-eco-3). That check covers
+(461 crossings, sign-off-top-14 and sign-off-eco-4). That check covers
 structure only, so the handshakes rest on the testbench. The protocol is
 given in Rosefinch-AZEQ interface, Crossings.
 
@@ -237,9 +258,9 @@ bypass multiplexer, has two branches. A buffer beside the multiplexer
 (``partition_reset_branch``, placed as ``sg13g2_buf_8``) drives the
 ``core_rst_n`` pins of the four partitions. The timing repairs may resize and
 buffer this branch, and in the routed base top it is a ``sg13g2_buf_1``
-followed by repair buffers. A tree of four levels drives the 3,052 reset pins
+followed by repair buffers. A tree of four levels drives the 3,053 reset pins
 of the top's own registers (reset tree reports of the build of commit
-6002b8f):
+c0fb8ff):
 
 ========== ================== ======= ================================
 level      cell               buffers drives
@@ -250,32 +271,32 @@ level      cell               buffers drives
 0, leaves  ``sg13g2_buf_4``   382     at most 8 register reset pins
 ========== ================== ======= ================================
 
-The root stands at the middle of the top's loads and every other buffer at
-the middle of the loads that it drives. The 56 nets above the leaves, the
-root's net included, are held to Metal4 to TopMetal1 at the default width.
-They are not clock trunks and are not in the trunk report. The double rule
-of the clock trunks is asked for them as well, and that is open (release
-notes, Release 1.4). The tree's
-buffers and nets are dont-touch, so the timing repairs leave the tree as it
-was built. The flow builds it at placement, before any repair. On the base
-top, with the flow's extraction, which is made as sign-off makes it (the
-flow's reset tree reports of each corner):
+The root stands at the middle of the top's loads and every other buffer at the
+middle of the loads that it drives. The 56 nets above the leaves, the root's
+net included, are trunks. They take the clock trunks' double width and spacing
+and are routed as clock nets, so that the router keeps them on the clock
+layers when it reroutes around congestion, and the trunk report judges them
+with the clock trunks (Clocks), where every one passes. The partition's reset
+tree has 8 such trunks, which pass in the same way. The tree's buffers and
+nets are dont-touch, so the timing repairs leave the tree as it was built. The
+flow builds it at placement, before any repair. On the base top, with the
+flow's extraction, which is made as sign-off makes it (the flow's reset tree
+reports of each corner):
 
 ============================================== ================== =================
 synchronized core reset                        slow               fast
 ============================================== ================== =================
-insertion delay from the multiplexer's output  1.350 to 1.751 ns  0.653 to 0.837 ns
-recovery slack                                 +3.592 ns          +5.468 ns
-removal slack                                  +1.913 ns          +0.764 ns
+insertion delay from the multiplexer's output  1.412 to 2.022 ns  0.704 to 1.002 ns
+recovery slack                                 +3.434 ns          +5.366 ns
+removal slack                                  +1.670 ns          +0.681 ns
 ============================================== ================== =================
 
-The worst recovery path at the slow corner ends at
-``u_acc.line_index_q[0]``, and the worst removal path at the fast corner at
-``u_acc.capture_q[151]``. On the paths from ``u_core_reset_sync`` through the
-tree, sign-off reads +3.593 ns of recovery and +1.912 ns of removal at the
-slow corner, and +5.469 ns and +0.764 ns at the fast one (sign-off-top-13).
-The changed top reads +3.590 ns, +1.915 ns, +5.466 ns and +0.766 ns
-(sign-off-eco-3).
+The worst recovery path ends at ``u_acc.sum_q[45]`` and the worst removal
+path at ``u_acc.sample_q[58]``, at both corners. On the paths from
+``u_core_reset_sync`` through the tree, sign-off reads +3.434 ns of recovery
+and +1.671 ns of removal at the slow corner, and +5.365 ns and +0.680 ns at
+the fast one (sign-off-top-14). The changed top reads +3.403 ns, +1.671 ns,
++5.355 ns and +0.680 ns (sign-off-eco-4).
 
 Scan shift
 ~~~~~~~~~~
@@ -289,13 +310,13 @@ scan shift check clocks both together (Project checks, Scan shift).
 ``scan_in`` and ``scan_out`` bits   clock     chains                     length
 =================================== ========= ========================== ==========
 5k to 5k+4                          core_clk  the five of ``u_chan`` k   825 to 831
-20 to 24                            core_clk  top                        608
+20 to 24                            core_clk  top                        608 to 609
 25                                  ring_clk  top, register ring         917
 =================================== ========= ========================== ==========
 
 Chain lengths are in flip-flops, the spare flip-flops included, and every
 flip-flop is on a chain (scan descriptions of the hand-off package). The 26
-chains of the top hold 20,529 flip-flops, those of the partitions included.
+chains of the top hold 20,530 flip-flops, those of the partitions included.
 In each partition 1,520 of its 4,143 flip-flops are the later stages of the
 delay banks. They stay plain flip-flops, and a chain enters a row of them at
 its first stage, which is a scan flip-flop, and runs on through the row's
@@ -303,7 +324,7 @@ data path (Rosefinch-AZEQ specification, Scan and clock gating). The chains of
 a partition group the flip-flops behind each bank's clock gate. The top's
 core_clk chains hold its spare flip-flops, whose groups depend on where the
 banks stand. The shift simulation through every chain on the routed netlists
-passed on the base (checks-8) and on the changed top (checks-eco-3).
+passed on the base (checks-9) and on the changed top (checks-eco-4).
 
 Timing at the boundary
 ----------------------
@@ -339,23 +360,29 @@ of the partitions moves.
 ============================= ================ ================ ==================
 level                         setup, slow      hold, fast       run
 ============================= ================ ================ ==================
-``azeq_chan``                 +0.153 ns        +0.040 ns        sign-off-chan-11
-``azeq_top``, base            +0.153 ns        +0.080 ns        sign-off-top-13
-``azeq_top``, changed         +0.153 ns        +0.080 ns        sign-off-eco-3
-both, judged flat, base       +0.152 ns        +0.040 ns        checks-8
-both, judged flat, changed    +0.152 ns        +0.040 ns        checks-eco-3
+``azeq_chan``                 +0.177 ns        +0.039 ns        sign-off-chan-12
+``azeq_top``, base            +0.085 ns        +0.069 ns        sign-off-top-14
+``azeq_top``, changed         +0.083 ns        +0.068 ns        sign-off-eco-4
+both, judged flat, base       +0.082 ns        +0.034 ns        checks-9
+both, judged flat, changed    +0.080 ns        +0.033 ns        checks-eco-4
 ============================= ================ ================ ==================
 
 Sign-off times the top against the partition's Liberty view, which is written
 from sign-off's extraction, and the flat check times both levels linked
 together on sign-off's extraction of each level. The flat worst hold,
-+0.040 ns at the fast corner, lies inside the partitions (``u_chan0`` to
-``u_chan2`` in the report), from ``u_fft.u_stage4.g_banked.u_delay.bank[225]``
-to ``bank[259]``, the same path as the partition's own worst hold in
-sign-off-chan-11. In function mode the flat check read +0.166 ns
-of hold at the slow corner and +2.418 ns of setup at the fast one, and in
-shift mode +20.977 ns of setup and +0.166 ns of hold at the slow corner and
-+26.288 ns and +0.040 ns at the fast one (checks-8).
++0.034 ns at the fast corner, is an input stream, from ``in2_tdata[4]``
+through the top's and the partition's input buffers to
+``u_chan2/beat_real[4]``, and the changed top reads +0.033 ns on the same
+path. The partition's own worst hold, +0.039 ns, runs from
+``u_fft.u_stage3.g_banked.u_delay.bank[966]`` to ``bank[998]``
+(sign-off-chan-12). The worst setup at the slow corner, +0.085 ns in
+sign-off-top-14 and +0.082 ns flat, is the path of one period's maximum
+delay from ``core_rst_n`` to the test bypass multiplexer behind the core
+reset synchronizer (``_24043_``), across the die from the southwest corner.
+In function mode the flat check read
++0.158 ns of hold at the slow corner and +2.435 ns of setup at the fast one,
+and in shift mode +16.925 ns of setup and +0.158 ns of hold at the slow
+corner and +24.718 ns and +0.034 ns at the fast one (checks-9).
 
 Output window
 ~~~~~~~~~~~~~
@@ -376,17 +403,17 @@ can take it under 0.03 ns.
 ================================ ================================ ================================
 output ports, flat, base         slow                             fast
 ================================ ================================ ================================
-worst setup                      +1.196 ns (``out0_tdata[24]``)   +2.418 ns (``out0_tdata[24]``)
-worst hold                       +0.637 ns (``out2_tdata[23]``)   +0.207 ns (``out1_tuser[1]``)
+worst setup                      +0.885 ns (``out1_tlast``)       +2.435 ns (``out3_tdata[19]``)
+worst hold                       +0.513 ns (``out1_tdata[31]``)   +0.250 ns (``out1_tdata[31]``)
 ================================ ================================ ================================
 
-The figures are those of checks-8, where ``ring_so`` keeps +0.676 ns of hold
-at the fast corner. The changed top keeps +1.242 ns of setup at the slow
-corner and +0.207 ns of hold at the fast one, and ``ring_so`` +0.677 ns
-(checks-eco-3). The port slack of the delivered constraints agrees with that
+The figures are those of checks-9, where ``ring_so`` keeps +0.636 ns of hold
+at the fast corner. The changed top keeps +0.979 ns of setup at the slow
+corner and +0.207 ns of hold at the fast one, and ``ring_so`` +0.632 ns
+(checks-eco-4). The port slack of the delivered constraints agrees with that
 of the repository's constraints at every port, in every mode and corner, at
 both levels and on the changed top (standalone constraint reports of the
-build of commit 6002b8f).
+build of commit c0fb8ff).
 
 Long-life setup
 ---------------
@@ -433,41 +460,44 @@ The kit's extraction rules are nominal only, and sign-off takes the maximum
 and minimum RC from them as shown. The layout flow extracts the same way. Its
 final report, the partition's timing views and the reference pins and port
 slack of the package's constraints all read a SPEF that the open extractor
-writes from the level's routed DEF, with the kit's
-rules and the resistance of every layer and via from the kit's technology LEF
-(20 ohms a cut on Via1 to Via4). Each corner reads its own copy, with
-sign-off's capacitance scale of that corner (1.12 slow, 0.88 fast, 1 typical).
-The partition's final setup slack in the flow is then sign-off's own,
-+0.153 ns, and at the top the flow reads +0.152 ns against sign-off's
-+0.153 ns (correlation-2 and correlation-3). The project's flat check reads
-sign-off's own SPEF of each level (checks-8 and checks-eco-3).
+writes from the level's routed DEF, with the kit's rules and the resistance of
+every layer and via from the kit's technology LEF (20 ohms a cut on Via1 to
+Via4). Each corner reads its own copy, with sign-off's capacitance scale of
+that corner (1.12 slow, 0.88 fast, 1 typical). On the layouts of commit
+6002b8f the partition's final setup slack in the flow was sign-off's own,
++0.153 ns, and at the top the flow read +0.152 ns against sign-off's +0.153 ns
+(correlation-2 and correlation-3). The correlation has not been run on the
+layouts of commit c0fb8ff. There the top's final report in the flow reads
++0.082 ns of setup and +0.068 ns of hold, against sign-off's +0.085 ns and
++0.069 ns (sign-off-top-14). The project's flat check reads sign-off's own
+SPEF of each level (checks-9 and checks-eco-4).
 
-The router's own extractor reads about 7% more capacitance from the same
-rules (median over the partition's nets, 0.41 to 1.72 times net by net,
-measured on release 1.3 in corr-probe-1 and not again for release 1.4). The
-repairs inside the router still time on it, with margins taken from the
-correlation of its figures with sign-off's (Project checks, Correlation with
-sign-off). At sign-off's 20 worst endpoints of each level the router read
-the slow-corner setup better than sign-off by 0.029 to 0.119 ns in the
-partition (correlation-2) and by -0.010 to +0.126 ns at the top
-(correlation-3), and the fast-corner hold within 0.002 ns and within
--0.009 to +0.006 ns. The routed repairs therefore keep 0.1 ns of setup in
-the partition and 0.2 ns at the top, and 0.04 ns of hold in the partition.
-The partition's setup margin is 0.019 ns under its largest gap, and
-sign-off still reads +0.153 ns there.
-At the top the routed hold repair keeps 0.08 ns, because with 0.05 ns the
-address hold of ``u_acc/u_bank1`` read 0.031 ns less at sign-off's fast
-corner than in the router's extraction (release 1.3, sign-off-top-12a).
+The router's own extractor reads about 7% more capacitance from the same rules
+(median over the partition's nets, 0.41 to 1.72 times net by net, measured on
+release 1.3 in corr-probe-1 and not again for release 1.4). The repairs inside
+the router still time on it, with margins taken from the correlation of its
+figures with sign-off's (Project checks, Correlation with sign-off). At
+sign-off's 20 worst endpoints of each level the router read the slow-corner
+setup better than sign-off by 0.029 to 0.119 ns in the partition
+(correlation-2) and by -0.010 to +0.126 ns at the top (correlation-3), and the
+fast-corner hold within 0.002 ns and within -0.009 to +0.006 ns, on the
+layouts of commit 6002b8f. The routed repairs therefore keep 0.1 ns of setup
+in the partition and 0.2 ns at the top, and 0.04 ns of hold in the partition.
+The partition's setup margin is 0.019 ns under its largest gap, and sign-off
+reads +0.177 ns there on the new layout (sign-off-chan-12). At the top the
+routed hold repair keeps 0.08 ns, because with 0.05 ns the address hold of
+``u_acc/u_bank1`` read 0.031 ns less at sign-off's fast corner than in the
+router's extraction (release 1.3, sign-off-top-12a).
 
 The top's routed repairs hold clock pins to 0.304 ns and data transitions to
 0.625 ns in the router's extraction, the 0.38 ns and 0.7 ns targets over the
-ratios of 1.25 and 1.12 by which sign-off read the top's transitions slower
-in release 1.3. On release 1.4's top sign-off read them 1.030 to 1.193 times
-the router's on clock pins and 1.091 to 1.117 times on data pins over the 20
-worst of each (correlation-3). The top's register clock pins are held lower,
-to 0.18 ns at the slow corner in the router's extraction, because sign-off's
-clock check allows 150 ps at the typical corner (Rosefinch-AZEQ
-specification, Timing).
+ratios of 1.25 and 1.12 by which sign-off read the top's transitions slower in
+release 1.3. On release 1.4's top of commit 6002b8f sign-off read them 1.030
+to 1.193 times the router's on clock pins and 1.091 to 1.117 times on data
+pins over the 20 worst of each (correlation-3). The top's register clock pins
+are held lower, to 0.18 ns at the slow corner in the router's extraction,
+because sign-off's clock check allows 150 ps at the typical corner
+(Rosefinch-AZEQ specification, Timing).
 
 Constraint files
 ~~~~~~~~~~~~~~~~
@@ -501,7 +531,7 @@ must be written again after any layout change. Its check times every port of
 both levels in both modes at all three corners, once with the repository's
 constraints and once with the package's file of that corner, and fails unless
 every setup and hold slack agrees to the printed digit (1 fs). On the layouts
-of commit 6002b8f every port agrees in every mode and corner, at both levels
+of commit c0fb8ff every port agrees in every mode and corner, at both levels
 and on the changed top. The report is
 ``build/LEVEL/reports/standalone_sdc.rpt``, and Project checks, Standalone
 constraints, describes the check and its faulty inputs.
@@ -541,51 +571,58 @@ partition and 1.0% at the top, since their drops add.
 =============== ================== ======== =========================
 level           worst rail         limit    run
 =============== ================== ======== =========================
-``azeq_chan``   0.13% (VDD)        2.0%     sign-off-chan-11
-``azeq_top``    0.38% (VDD)        1.0%     sign-off-top-13
-both, added     0.51%              3.0%
+``azeq_chan``   0.13% (VDD)        2.0%     sign-off-chan-12
+``azeq_top``    0.76% (VDD)        1.0%     sign-off-top-14
+both, added     0.89%              3.0%
 =============== ================== ======== =========================
 
-Each figure is static, with ideal supplies at the level's supply pins, so
-the drop of the chip grid above the TopMetal2 straps is not included. The
-changed top reads the same 0.38% (sign-off-eco-3).
+Each figure is static, with ideal supplies at the level's supply pins, so the
+drop of the chip grid above the TopMetal2 straps is not included. The changed
+top reads the same 0.76% (sign-off-eco-4). The top's worst VDD point is a
+clock buffer in the column (``clkbuf_9_19__f_core_clk_root13231`` at x = 3,120
+um, y = 604 um), and the top's drop is twice the 0.38% of the layouts of
+commit 6002b8f (sign-off-top-13). VSS reads 0.17% at the top and 0.09% in the
+partition.
 
 ========================================= ================= ================== ==================
 workload power                            typical           slow               fast
 ========================================= ================= ================== ==================
 corner                                    1.20 V, 25 C      1.08 V, 125 C      1.32 V, -40 C
-``azeq_chan``, one partition              65.43 mW          54.54 mW           80.84 mW
+``azeq_chan``, one partition              65.26 mW          54.54 mW           80.84 mW
 ``azeq_chan`` leakage                     7.0 uW            32.0 uW            15.7 uW
-``azeq_top`` with its four partitions     311.09 mW         259.55 mW          384.75 mW
-``azeq_top`` leakage, own cells and banks 8.4 uW            38.1 uW            19.2 uW
+``azeq_top`` with its four partitions     312.06 mW         259.55 mW          384.75 mW
+``azeq_top`` leakage, own cells and banks 8.5 uW            38.1 uW            19.2 uW
 ``azeq_top`` leakage, with its partitions 36.5 uW           166.1 uW           81.8 uW
-runs                                      sign-off-chan-11, power-corners-3    power-corners-3
-                                          sign-off-top-13
+runs                                      sign-off-chan-12, power-corners-3    power-corners-3
+                                          sign-off-top-14
 ========================================= ================= ================== ==================
 
 The figures come from sign-off's power check on each level's workload case at
 140 MHz, the partition's own testbench for the partition and the top's with
 ring_clk at 20 MHz for the top. The typical figures are those of the recorded
-runs, and the changed top gave 311.10 mW (sign-off-eco-3). The slow and fast
-figures are of sign-off's power check alone at that corner
-(``make power-corners``, power-corners-3) on the layouts of the recorded
-runs. At every corner the top counts each partition with the partition's run
-at that corner, so sign-off's leakage figure of the top holds only its own
-cells and banks. The leakage with the partitions adds four times the
-partition's leakage of the same corner, as the power breakdown of
-power-corners-3 does at the slow and fast corners. At the typical corner the
-sum is of sign-off-top-13 and sign-off-chan-11. Sign-off marks the top's slow
-and fast totals as estimates, because the partitions enter them as a figure
-and not as cells. The activity comes from a simulation without cell delays,
-so glitch power is left out.
+runs, and the changed top gave 312.06 mW (sign-off-eco-4). The slow and fast
+figures are of sign-off's power check alone at that corner (``make
+power-corners``, power-corners-3) on the layouts of commit 6002b8f. They have
+not been measured on the layouts of commit c0fb8ff, on which the typical
+workload power is 0.3% lower in the partition and 0.3% higher at the top. At
+every corner the top counts each partition with the partition's run at that
+corner, so sign-off's leakage figure of the top holds only its own cells and
+banks. The leakage with the partitions adds four times the partition's leakage
+of the same corner, as the power breakdown of power-corners-3 does at the slow
+and fast corners. At the typical corner the sum is of sign-off-top-14 and
+sign-off-chan-12, as the power breakdown of these runs gives it (``make
+power-breakdown``). Sign-off marks the top's slow and fast totals as
+estimates, because the partitions enter them as a figure and not as cells. The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 The hot leakage is that of the slow corner, measured by sign-off's own power
-check with the kit's only cell library at 125 C for this supply. It stands
-for slow silicon at 1.08 V, and typical or fast silicon at 125 C would leak
-more. Leakage is at most 0.064% of the workload power (the top at the slow
-corner). The slow and fast figures are of the base top, and the changed top
-was not measured at those corners. The split of each figure by cell group
-and by unit is in the run record Release 1.4 and is written by
+check with the kit's only cell library at 125 C for this supply. It stands for
+slow silicon at 1.08 V, and typical or fast silicon at 125 C would leak more.
+Leakage is at most 0.064% of the workload power (the top at the slow corner,
+power-corners-3). The slow and fast figures are of the base top, and the
+changed top was not measured at those corners. The split of each figure by
+cell group and by unit is in the run record Release 1.4 and is written by
 ``make power-breakdown`` and ``make power-corners``.
 
 SRAMs
@@ -679,36 +716,41 @@ file                             contents
 it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views and the manifest are committed under ``handoff/``.
 The text views of release 1.4 were written by ``make handoff-views`` from the
-layouts of commit 6002b8f. The committed manifest is still release 1.3's and
+layouts of commit c0fb8ff, and sign-off-eco-4 found the committed views of
+the changed top equal to those of its build. The committed manifest is still
+release 1.3's and
 does not describe these layouts. The manifest of release 1.4 is written by
 ``make handoff`` in the clean clone of the release commit.
 
 Every GDS is written without the write times that GDSII carries in its header
 and in every cell, so its SHA-256 is a fingerprint of the layout alone. The
-GDS digests of release 1.4 are:
+GDS of the layouts of commit c0fb8ff, as sign-off-chan-12, sign-off-top-14
+and sign-off-eco-4 read them, have these digests:
 
 ================= ================================================================
 GDS               SHA-256
 ================= ================================================================
-``azeq_chan``     5e91813369c8ab0497e389c7c5680834b298a5f4e9a3e06561fc50bfeb3cac43
-``azeq_top``      d3e7633cf0785e6a2ac538fc389ebb235befa398858848681aa05279d8b6e9c8
-changed top       93fb1fe734de54d44801fa12977ff7beaf9e289a2d9b85dd46bf0d135a781fdc
+``azeq_chan``     24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785
+``azeq_top``      e298db83e884d1bc29098c3151179561612ab6d6d67e973c17ce8552c00991c5
+changed top       c1b4cbd78b3a8142af9004f14c2c175df7604a99871b172faf87b43e8ed9d617
 ================= ================================================================
 
-A clean clone of commit fe2b6f0, built from an empty build folder, gave the
-same three GDS byte for byte and passed sign-off with ``--release`` for all
-three configurations (signoff-clean-6). Commit fe2b6f0 has the layouts of
-commit 6002b8f. Its netlists, DEF and GDS equal the working build's, a folder
-of another name, byte for byte (``scripts/compare_builds.py`` as ``make
-repeat-check`` runs it, Project checks, Repeatability, run repeat-4).
+No clean clone has been built on these layouts yet. The README gives the
+GDS digests of the clean clone of the release commit. On the layouts of
+commit 6002b8f, a clean clone of commit fe2b6f0, built from an empty build
+folder, gave the working build's three GDS byte for byte and passed sign-off
+with ``--release`` for all three configurations (signoff-clean-6), and its
+netlists, DEF and GDS equalled those of the working build, a folder of
+another name (``scripts/compare_builds.py`` as ``make repeat-check`` runs
+it, Project checks, Repeatability, run repeat-4).
 
 Spare cells and metal-only changes
 ----------------------------------
 
-Every placement of the partition carries 30 groups of spare cells (390
-cells, 1.08% of its standard cells at the spares stage), and the top's column
-carries 47 groups (619 cells, 1.59%), in the build of commit 6002b8f. The content of a group,
-the pattern and the figures of the base are given in Rosefinch-AZEQ
+Every placement of the partition carries 30 groups of spare cells (390 cells,
+1.08% of its standard cells at the spares stage), and the top's column carries
+48 groups (632 cells, 1.62%), in the build of commit c0fb8ff. The content of a
+group, the pattern and the figures of the base are given in Rosefinch-AZEQ
 specification, Spare cells. A spare is named ``spare_NN_CELL``, with NN the
 group and CELL the kit's name without ``sg13g2_`` (``spare_07_nand2_1``), and
 its ties are ``spare_NN_tieK`` on the nets ``spare_NN_tieK_net``. An unused
@@ -728,8 +770,8 @@ its output drives a load. The clock, reset, scan enable and scan input of a
 spare flip-flop are connected from the start, and its output may drive the
 next stop of its own scan chain, so none of these marks it used. The ECO stage
 and the spare cell lists read a spare's use from its connections by this rule,
-not from the cell table of a change. The repairs after placement resized two
-spare flip-flops of the top to ``sg13g2_sdfrbpq_2`` (the changed top's spare
+not from the cell table of a change. The repairs after placement resized one
+spare flip-flop of the top to ``sg13g2_sdfrbpq_2`` (the changed top's spare
 cell list), and the ECO stage takes a spare in the drive strength that it has
 in the routed layout.
 
@@ -899,9 +941,13 @@ copy of the level's configuration that differs only in ``extra_rules``. ``make
 drc-extra-base`` runs the base top's GDS before the change is made on it,
 since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
-change is routed. For release 1.4, drc-extra-base-2 and drc-extra-eco-2 ran
-the 862 rules on the two tops' GDS with 0 markers, the partition a black box
-that its own sign-off run had passed with the same rules.
+change is routed. On the layouts of commit 6002b8f, drc-extra-base-2 and
+drc-extra-eco-2 ran the 862 rules on the two tops' GDS with 0 markers, the
+partition a black box that its own sign-off run had passed with the same
+rules. The extra rules have not been run on the tops of commit c0fb8ff. The
+partition's own sign-off ran all 862 rules on its new layout with 0 markers
+(sign-off-chan-12), and the tops' sign-off runs the 590 main rules with 0
+markers (sign-off-top-14 and sign-off-eco-4).
 
 Release 1.4 change
 ~~~~~~~~~~~~~~~~~~
@@ -942,19 +988,21 @@ substitutes taken                         9: four NAND2 on ``sg13g2_o21ai_1``, f
                                           NAND2 on ``sg13g2_a21oi_1``, one inverter
                                           on ``sg13g2_xnor2_1``
 detailed router violations                0
-cells added, removed, moved, resized      0, 0, 0, 0 (sign-off-eco-3)
-nets rerouted in sign-off's frozen check  220 (sign-off-eco-3)
-sign-off verdict                          SIGNOFF PASS (sign-off-eco-3)
+cells added, removed, moved, resized      0, 0, 0, 0 (sign-off-eco-4)
+nets rerouted in sign-off's frozen check  229 (sign-off-eco-4)
+sign-off verdict                          SIGNOFF PASS (sign-off-eco-4)
 ========================================= ==============================================
 
 The stage's figures are those of its cell table, log and reports in the
-change's build of commit 6002b8f (``build/eco/azeq_top``). Sign-off's frozen
+change's build of commit c0fb8ff (``build/eco/azeq_top``). Sign-off's frozen
 check counts the nets whose wires differ from the base's, the neighbours that
 the router moved included, so it counts more than the stage routed. The
 spares that the change used are marked in the top's spare cell list.
 
 ``make eco-paths`` times the changed paths on the flow's extraction, made as
-sign-off makes it, before and after the change (eco-paths-4):
+sign-off makes it, before and after the change. It has not been run on the
+layouts of commit c0fb8ff, and the figures below are those of the layouts of
+commit 6002b8f (eco-paths-4):
 
 ============================================== ============== ==============
 endpoints, worst after the change              setup, slow    hold, fast
@@ -966,29 +1014,37 @@ end flag's flip-flop (``spare_00_sdfrbpq_1``)  +5.322 ns      +0.318 ns
 
 Before the change ``sync_load_q`` had +5.209 ns of setup and +0.211 ns of
 hold, the end flag's flip-flop was an unused spare, and the ``sync_count``
-pins were constant. On the changed top, sign-off's slack over all paths is
-+0.153 ns of setup and +0.080 ns of hold (sign-off-eco-3).
+pins were constant. On the changed top of commit c0fb8ff, sign-off's slack
+over all paths is +0.083 ns of setup and +0.068 ns of hold (sign-off-eco-4).
 
 Open items and known weaknesses
 -------------------------------
 
-* Judged flat at the fast corner, hold keeps +0.040 ns inside the
-  partitions, between registers of stage 4's delay banks (checks-8, and
-  sign-off-chan-11 on the partition alone). It passes, with little room for
-  a later change of the partition's routing.
+* The core_clk skew judged flat over both levels is 0.712 ns at the slow
+  corner against the limit of 0.7 ns, on the base and on the changed top, so
+  the flat timing check fails (checks-9 and checks-eco-4, Clocks). The
+  partition channel check, which runs after it, did not run on these
+  layouts.
+* Judged flat at the fast corner, hold keeps +0.034 ns on the input stream
+  of ``u_chan2`` (checks-9), and the partition alone keeps +0.039 ns between
+  registers of stage 3's delay banks (sign-off-chan-12). Both pass, with
+  little room for a later change of the routing near the partitions' inputs
+  or inside the partition.
 * The partition's starting utilization of 51.8% misses the floorplan target
-  of 53% and is listed as a waived miss of the floorplan check (ci-dry-run-8).
+  of 53% and is listed as a waived miss of the floorplan check (ci-dry-run-8,
+  on the layouts of commit 6002b8f).
 * The top's area moves by several percent with small changes of its
   placement (run record Spare flop resets and used spares). The base top is
-  578,772 um² against the goal of 592,758 um² (sign-off-top-13), and any
+  584,681 um² against the goal of 592,758 um² (sign-off-top-14), and any
   change of the top's base layers must be judged against the goal again.
 * The flow's final figures, the partition's timing views and the package's
   constraints count on the flow extracting exactly as sign-off does (the
   open extractor on the kit's rules, capacitance scaled 1.12 slow and 0.88
-  fast). On release 1.4 the flow reads slow-corner setup and fast-corner
-  hold within 0.002 ns of sign-off at both levels, but the top's
-  fast-corner setup 0.057 to 0.094 ns below sign-off at its 20 worst
-  endpoints (correlation-3), which has not been explained. A change of
+  fast). On the layouts of commit 6002b8f the flow read slow-corner setup
+  and fast-corner hold within 0.002 ns of sign-off at both levels, but the
+  top's fast-corner setup 0.057 to 0.094 ns below sign-off at its 20 worst
+  endpoints (correlation-3), which has not been explained. The correlation
+  has not been run on the layouts of commit c0fb8ff. A change of
   sign-off's extraction or of the kit's rules would not show in the flow's
   figures until ``make correlation`` is run again (Project checks,
   Correlation with sign-off).
@@ -1001,15 +1057,16 @@ Open items and known weaknesses
   compares only with ``scan_en`` and ``test_mode`` at 0 and without the
   ``scan_out`` ports, and proves every register's next state of the base top
   and of the changed top equal to its synthesized netlist (3,910 and 3,911
-  registers, sign-off-top-13 and sign-off-eco-3).
+  registers, sign-off-top-14 and sign-off-eco-4).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
 * Density was checked at neither level. Sign-off's routing check holds the
   clock trunks to the LEF's spacing, not to the double spacing of their rule.
 * The changed top's power was measured at the typical corner only, and the IR
-  drop with ideal supplies at each level's pins.
-* The reset tree's trunks run on Metal4 and above at default width, not at
-  the clock trunks' double rule (release notes, Release 1.4).
+  drop with ideal supplies at each level's pins. The slow and fast corners,
+  the changed paths of the metal-only change and the kit's extra DRC rules
+  at the top have not been run on the layouts of commit c0fb8ff (Power,
+  Spare cells and metal-only changes).
 * The package's constraints name the reference pins that the flow's timer
   picks on sign-off's extraction, in a session with one corner loaded, as
   sign-off's helper does. Whether the helper picks the same pins on this
