@@ -181,6 +181,7 @@ The latest register is the top's ``u_acc.sample_q[40]`` at 3.277 ns and the
 earliest is ``u_chan0/spare_21_sdfrbpq_1`` at 2.566 ns. Against the layouts
 of commit 6002b8f the latest register arrives 0.192 ns later and the
 earliest 0.099 ns earlier, and the skew grew from 0.461 ns (checks-8).
+
 The flat check reads sign-off's extraction of each level at both corners. The
 port budgets below count from the mean arrival at the level's registers,
 which sign-off reads at 2.692 ns at the slow corner at the top
