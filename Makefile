@@ -396,6 +396,7 @@ repeat-check-fault:
 # cells of both routed levels by the cause in their names (run record Release 1.4)
 .PHONY: cell-causes
 cell-causes: $(BUILD)/azeq_chan/final.v $(BUILD)/azeq_top/final.v
+	@mkdir -p $(BUILD)/reports
 	python3 scripts/cell_causes.py --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  azeq_chan=$(BUILD)/azeq_chan/final.v azeq_top=$(BUILD)/azeq_top/final.v --out $(BUILD)/reports/cell_causes.txt
 
