@@ -12,23 +12,26 @@ again on the same outline. The top's RTL is release 1.3's (commit 646041b),
 laid out again on the new partition, and release 1.3's metal-only change
 (``eco/``) is made again on the new base.
 
-The recorded sign-off runs of the partition, the base top and the changed top
-on one commit are sign-off-chan-11, sign-off-top-13 and sign-off-eco-3 on
-commit 6002b8f, all SIGNOFF PASS. The release commit, the ``--release`` runs
-and the clean clone's rebuild are named in the README and the run table.
+The recorded sign-off runs of the final layouts are sign-off-chan-12 (commit
+7216bb5), sign-off-top-15 and sign-off-eco-5 (commit 4e7cd79), all SIGNOFF
+PASS. The first layouts of release 1.4 (commit 6002b8f, runs sign-off-chan-11,
+sign-off-top-13 and sign-off-eco-3) also passed, with the reset tree's trunks
+at default width. The release commit, the ``--release`` runs and the clean
+clone's rebuild are named in the README and the run table.
 
 ======================================= ================= =================
 figure                                  release 1.3       release 1.4
 ======================================= ================= =================
-partition workload power (mW)           75.79             65.43
-top workload power with partitions (mW) 352.04            311.09
-partition cell area (um²)               543,122           527,277
-top cell area (um²)                     575,011           578,772
-partition setup / hold (ns)             +0.215 / +0.050   +0.153 / +0.040
-top setup / hold (ns)                   +0.128 / +0.043   +0.153 / +0.080
-flat setup / hold (ns)                  +0.128 / +0.043   +0.152 / +0.040
-partition flip-flops, scan / plain      4,108 / 0         2,622 / 1,520
-frozen figures of the change            0 cells, 179 nets 0 cells, 220 nets
+partition workload power (mW)           75.79             65.26
+top workload power with partitions (mW) 352.04            312.08
+partition cell area (um²)               543,122           528,244
+top cell area (um²)                     575,011           584,714
+partition setup / hold (ns)             +0.215 / +0.050   +0.177 / +0.039
+top setup / hold (ns)                   +0.128 / +0.043   +0.074 / +0.069
+flat setup / hold (ns)                  +0.128 / +0.043   +0.071 / +0.039
+flat skew, slow (ns)                    0.486             0.560
+partition flip-flops, scan / plain      4,108 / 0         2,623 / 1,520
+frozen figures of the change            0 cells, 179 nets 0 cells, 228 nets
 ======================================= ================= =================
 
 Changes from release 1.3, each for the reason given:
@@ -59,13 +62,22 @@ Changes from release 1.3, each for the reason given:
   0.53 ± 0.01, because the later delay stages are plain flip-flops. The
   floorplan check lists it as a waived miss (ci-dry-run-8 failed on it before
   the waiver), and no sign-off limit reads it.
-* Open: the reset tree's trunks (its nets above the leaves and its root net,
-  8 in the partition and 56 at the top) run on Metal4 and above (at least
-  98.3% of each) at default width, not at the clock trunks' double width and
-  spacing. The trunk report judges only the clock network, so release 1.3's
-  report left them out as well, and release 1.3's integration notes were wrong
-  to count them among the top's trunks. A build with the double rule on them
-  failed at the top and was not taken (run record Release 1.4, Reset trunks (fa15776, reverted)).
+* The reset tree's trunks (its nets above the leaves and its root net, 8 in
+  the partition and 56 at the top) take the clock trunks' double width and
+  spacing and are routed as clock nets, and the trunk report judges them with
+  the clock trunks. Release 1.3's trunk report had left them out, and its
+  integration notes were wrong to count them among the top's trunks: they ran
+  on Metal4 and above at default width, as on release 1.4's first layouts
+  (review table, RR-17). As plain signal nets, one of them was rerouted 96%
+  below Metal4 when the routed repair rerouted around congestion.
+* An SRAM whose clock leaf stands more than 1,000 um away joins the nearest
+  leaf of another macro after the tree is built. With the new partition the
+  tree builder had left the top's ``u_bank2`` on a leaf 3.2 mm away, 5.35 ns
+  late after the tree.
+* After the routed balance, a partition whose clock pin is more than 0.1 ns
+  ahead of the latest gets a balance buffer. ``u_chan0`` and ``u_chan1`` had
+  reached their registers 0.26 ns ahead of ``u_chan2`` and ``u_chan3``, which
+  took the flat skew to 0.712 ns (checks-9); it is 0.560 ns now (checks-10).
 * The ECO stage takes a spare that the repairs resized in whatever drive
   strength it has (review table, RR-16), and the hand-off manifest's tables
   are checked with docutils before it is written.

@@ -235,6 +235,10 @@ sign-off-top-15         4e7cd79 sign-off, PASS      azeq_top  +0.074 0      +0.0
 sign-off-eco-5          4e7cd79 sign-off, PASS      azeq_top  +0.073 0      +0.068   n/a      0   584,714
 checks-10               4e7cd79 own checks, PASS    both      +0.071 0      +0.039   n/a      n/a n/a
 checks-eco-5            4e7cd79 own checks, PASS    both      +0.070 0      +0.039   n/a      n/a n/a
+power-corners-4         635512b power, both corners both      n/a    n/a    n/a      n/a      n/a n/a
+correlation-4           635512b correlation         both      n/a    n/a    n/a      n/a      n/a n/a
+eco-paths-5             635512b changed paths       azeq_top  +0.509 0      +0.351   n/a      n/a n/a
+drc-extra-base-3        635512b DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -250,8 +254,8 @@ Records
 * ``release-1.4.rst``: release 1.4, the banked delays, the partition and top
   trials, cells by cause, the recorded runs, own checks, power at the corners
   and what was not run (runs synth-14 to power-corners-3, correlation-3,
-  repeat-4, drc-extra-base-2, drc-extra-eco-2 and the trials of the reset
-  trunks' rule).
+  repeat-4, drc-extra-base-2, drc-extra-eco-2, the trials of the reset
+  trunks' rule and the final layouts, trial-reset-rule-c to drc-extra-eco-3).
 * ``place-1.rst``: first placement of both levels on the designed floorplan.
 * ``route-1.rst``: first routing of both levels to GDS.
 * ``route-3.rst``: long-life setup script, ring clock trials, balancing and output hold figures.

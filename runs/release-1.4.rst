@@ -176,8 +176,8 @@ routed balance had put delay buffers in front of the four antenna diodes on the
 partitions' clock nets, and their inputs were undriven. The balance now leaves
 the diodes out (6002b8f); the partition is unchanged byte for byte.
 
-Recorded runs (6002b8f)
------------------------
+First layouts: recorded runs (6002b8f)
+--------------------------------------
 
 =================== ============ ========== ========== ========= ============
 run                 verdict      setup (ns) hold (ns)  power mW  area um²
@@ -250,8 +250,8 @@ clock network pin 0.280 ns where sign-off reads 0.318 ns, and the 20 worst
 clock pins 3% to 19% lower, so the flow's clock transition targets must keep
 that much in hand.
 
-The change on the new base
---------------------------
+First layouts: the change on the new base
+-----------------------------------------
 
 ``make eco-route`` made release 1.3's change again on the base top of
 6002b8f: 38 spare gates and 17 moved pins (the changed top's spare list), and
@@ -272,8 +272,8 @@ The spares used, by kind: 6 ``buf_2``, 6 ``nand2_1``, 5 ``nor2_1``, 5
 pins), 4 ``mux2_1``, 2 ``inv_2``, 1 ``xnor2_1`` and 1 ``sdfrbpq_1``. Two spare
 flops that the repairs had resized to ``sdfrbpq_2`` stayed unused.
 
-Extra DRC rules
----------------
+First layouts: extra DRC rules
+------------------------------
 
 The kit's extra DRC rules ran on both tops' GDS of the release layouts
 (``make drc-extra-base`` and ``make eco-drc-extra``, the sign-off command's DRC
@@ -338,15 +338,139 @@ the partition and 543 at the top, 8 and 56 of them the reset tree's, the
 lowest at 96.7% and 96.4% on Metal4 and above. This build replaced the
 layouts of 6002b8f as release 1.4's (Final layouts, below).
 
+Final layouts (5913fa8)
+-----------------------
+
+The build of c0fb8ff (trial-reset-rule-c) was signed off as recorded runs on
+7216bb5 (sign-off-chan-12, sign-off-top-14, sign-off-eco-4, all SIGNOFF PASS),
+but its own checks failed the flat skew: 0.712 ns against 0.7 (checks-9,
+checks-eco-4). The routed balance had brought the partitions as one group to
+the top's registers, and their branches differed: ``u_chan0`` and ``u_chan1``
+reached their registers at 2.566 to 2.847 ns, ``u_chan2`` and ``u_chan3`` at
+2.828 to 3.109 ns. After the group balance the eco stage now gives each
+partition pin more than 0.1 ns ahead of the latest a balance buffer (5913fa8).
+On the same detailed route it added one in front of ``u_chan0`` and one in
+front of ``u_chan1``, and the next round found none apart. The partition and
+every stage of the top before its eco stage came out byte for byte as before.
+
+====================================== ================== ==================
+figure                                 checks-9           checks-10
+====================================== ================== ==================
+``u_chan0`` and ``u_chan1`` arrivals   2.566 to 2.847 ns  2.718 to 3.000 ns
+``u_chan2`` and ``u_chan3`` arrivals   2.828 to 3.109 ns  2.828 to 3.109 ns
+top's own registers                    2.767 to 3.277 ns  2.767 to 3.278 ns
+flat skew, slow                        0.712 ns (FAIL)    0.560 ns
+flat setup / hold                      +0.082 / +0.034    +0.071 / +0.039
+====================================== ================== ==================
+
+Recorded runs of the final layouts, all SIGNOFF PASS:
+
+=================== ======== ========== ========== ========= ============
+run                 commit   setup (ns) hold (ns)  power mW  area um²
+=================== ======== ========== ========== ========= ============
+sign-off-chan-12    7216bb5  +0.177     +0.039     65.26     528,244
+sign-off-top-15     4e7cd79  +0.074     +0.069     312.08    584,714
+sign-off-eco-5      4e7cd79  +0.073     +0.068     312.09    584,714
+=================== ======== ========== ========== ========= ============
+
+The partition's GDS (SHA-256 24203ef4...) is the one that sign-off-chan-12
+judged. The top's own cells take 312.08 - 4 x 65.26 = 51.05 mW, 1.7 mW more
+than on the first layouts, and the top's IR drop rose from 0.38% to 0.76%
+(VDD, within the top's 1.0%). The changed top's frozen figures are 0 cells
+added, removed, moved or resized and 228 nets rerouted. Latency, line and fit
+are as before (279/0, 256, 10,975), and sign-off's mutant draws kept 27 of 30
+and 19 of 20 in the partition and 29 of 30 and 20 of 20 at the top.
+
+Own checks, all PASS (checks-10 on the base, checks-eco-5 on the changed top):
+
+============================================ =================== ===================
+figure                                       base                changed top
+============================================ =================== ===================
+flat setup, slow / hold, fast (ns)           +0.071 / +0.039     +0.070 / +0.039
+insertion delay / skew, slow (ns)            3.278 / 0.560       3.279 / 0.561
+worst clock network pin, slow / fast (ns)    0.291 / 0.219       0.291 / 0.219
+output ports: setup slow / hold fast (ns)    +0.896 / +0.159     +0.934 / +0.160
+ring_so hold, fast (ns)                      +0.623              +0.637
+scan shift, reset check, partition channels  pass                pass
+============================================ =================== ===================
+
+The trunk reports pass on both levels: 157 trunks in the partition and 545 at
+the top, 8 and 56 of them the reset tree's, the lowest at 96.7% and 96.4% on
+Metal4 and above. The top's spares stage placed 48 groups (632 cells, 1.62%),
+the farthest register 147.3 um from one. The extra DRC rules on the base top
+gave 0 markers with 862 rules (drc-extra-base-3, 1,373 s), and on the changed
+top DRC_ECO_SENTENCE
+
+Power at the slow and fast corners (power-corners-4, ``make power-corners``):
+
+================================ ========== ========== ===============
+level                            slow (mW)  fast (mW)  leakage, slow
+================================ ========== ========== ===============
+partition                        54.35      80.63      31.9 uW
+top with its partitions          260.19     385.90     166.3 uW
+================================ ========== ========== ===============
+
+Correlation of the router's and the flow's extraction with sign-off's at the
+20 worst endpoints of each side (correlation-4, ``make correlation``):
+
+=================================== =================== ===================
+router minus sign-off               partition           top
+=================================== =================== ===================
+setup, slow (ns)                    +0.054 to +0.128    +0.029 to +0.184
+hold, fast (ns)                     -0.004 to +0.003    -0.010 to +0.036
+routed setup / hold margin (ns)     0.1 / 0.04          0.2 / 0.08
+=================================== =================== ===================
+
+The flow's own extraction is within 0.008 ns of sign-off's at slow setup and
+fast hold on both levels. The partition's largest setup gap stays 0.028 ns
+over its routed setup margin, as on the first layouts, and sign-off reads
++0.177 ns there.
+
+The changed paths of the metal-only change (eco-paths-5, ``make eco-paths``)
+keep +0.509 ns of setup and +0.380 ns of hold at ``sync_load_q`` (before the
+change +5.397 and +0.186), +5.398 and +0.351 ns at the end flag's flip-flop,
+and +2.030 and +0.669 ns at the ``sync_count`` pins. The change used 38 spares
+of the same kinds as on the first layouts.
+
+Cells by cause on the final layouts (``make cell-causes``):
+
+============================ =============== ============= ============== ============
+cause                        azeq_chan cells azeq_chan um2 azeq_top cells azeq_top um2
+============================ =============== ============= ============== ============
+scan flip-flops              2,593           165,909       3,910          253,372
+synthesized logic            24,373          235,251       21,832         209,926
+plain flip-flops             1,520           74,537        0              0
+setup repair                 2,670           21,531        5,750          48,622
+hold repair                  291             2,234         1,459          17,061
+clock tree                   710             8,885         1,078          15,408
+other named cells            0               0             2,069          13,848
+slew, load and fanout repair 1,047           8,883         1,100          10,191
+spare cells                  390             5,443         632            8,849
+planned reset tree           54              452           437            6,995
+planned scan-enable tree     379             3,790         0              0
+port buffers                 151             1,178         360            3,698
+clock gates                  15              463           21             648
+tie cells                    78              566           0              0
+antenna diodes               5               27            9              49
+total                        34,276          529,149       38,657         588,666
+============================ =============== ============= ============== ============
+
+The top's clock tree holds 1,078 cells, the balance buffers that lift its
+early leaves included (239 leaf drivers in the first round of the eco stage),
+and the top's worst IR drop, 9.12 mV, is at one of its clock buffers
+(``clkbuf_9_19__f_core_clk_root13231``).
+
+
 What was not run or is open
 ---------------------------
 
-* The reset tree's trunks are at default width (Reset trunks, above).
-* A second build for ``make repeat-check`` was not made for release 1.4 in
-  the working folder. The working build and the clean clone of fe2b6f0
-  (signoff-clean-6, a folder of another name) were compared instead
-  (``scripts/compare_builds.py``, run repeat-4): all 12 netlists, DEF and GDS
-  files of both levels and of the changed top are equal byte for byte.
+* The repeatability of the final layouts rests on the clean clone (FINAL_REPEAT).
+* The partition's starting utilization, 0.518, misses the floorplan target of
+  0.53 ± 0.01 and is listed as a waived miss of the floorplan check and in
+  ``signoff/pending``.
+* The partition's recorded run is on 7216bb5 and the tops' on 4e7cd79; the
+  partition's GDS, netlist and views are the same on both commits. The clean
+  clone ran all three on one commit with ``--release``.
 
 Report excerpts
 ---------------

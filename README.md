@@ -21,34 +21,33 @@ clock gate of its own, specification, Delays in flip-flops), and both levels
 are laid out again on the same outlines. The top's RTL is release 1.3's, and
 release 1.3's metal-only change (`eco/`) is made again on the new base.
 
-Release 1.4's layouts are those of the flow of commit 6002b8f. The sign-off
-command gives **SIGNOFF PASS** for the partition, the base top and the changed
-top on whole recorded runs of commit 6002b8f (sign-off-chan-11,
-sign-off-top-13 and sign-off-eco-3), with the power goals met: 65.43 mW in the
-partition (goal 68.2, budget 66.9) and 311.09 mW at the top (goal 316.8), and
-the area goals unchanged: 527,277 um² and 578,772 um² (goals 544,422 and
+Release 1.4 is commit RELEASE_R2, on the layouts of the flow of commit
+5913fa8. The sign-off command gives **SIGNOFF PASS** for the partition, the
+base top and the changed top on recorded runs (sign-off-chan-12 on 7216bb5,
+whose partition GDS is unchanged since, and sign-off-top-15 and
+sign-off-eco-5 on 4e7cd79), with the power goals met: 65.26 mW in the
+partition (goal 68.2, budget 66.9) and 312.08 mW at the top (goal 316.8), and
+the area goals unchanged: 528,244 um² and 584,714 um² (goals 544,422 and
 592,758). The project's own checks pass on the base and on the changed top
-(checks-8, checks-eco-3), and both tops' GDS pass the kit's extra DRC rules
-with 0 markers (drc-extra-base-2, drc-extra-eco-2). `make signoff` with
-`--release` on a clean clone of fe2b6f0 with an empty build folder and HOME
-gave SIGNOFF PASS for all three configurations, the record check included
-(signoff-clean-6, 43 minutes), and its netlists, DEF and GDS equal the
-working build's byte for byte (repeat-4). Its CI dry run (ci-dry-run-8)
-failed layout-ci on the partition's starting utilization, 0.518 against
-0.53 ± 0.01, since the later delay stages are plain flip-flops in the pinned
-outline. Commit 87eece2 lists that as a waived miss in the floorplan check and
-changes nothing that a layout stage reads; the CI dry run of 5304feb passed
-all 18 steps (ci-dry-run-9).
+(checks-10, checks-eco-5): flat setup +0.071 ns, hold +0.039 ns and skew
+0.560 ns. CLEAN_CLONE_SENTENCE
 
-One target of the release 1.4 plan is open: the reset tree's trunks (8 nets
-in the partition, 56 at the top) run on Metal4 and above, at least 98.3% of
-each, but at default width, not at the clock trunks' double width and
-spacing. A build with the double rule on them failed at the top and was not
-taken (run record Release 1.4, Reset trunks (fa15776, reverted)).
+The last layouts differ from the first layouts of release 1.4 (flow of
+6002b8f, sign-off-chan-11, sign-off-top-13, sign-off-eco-3, clean clone
+signoff-clean-7 of 6622986, all SIGNOFF PASS) in the reset tree's trunks.
+Those ran at default width, and the plan asks for the clock trunks' double
+width and spacing on them too. The flow now gives them the rule and routes
+them as clock nets, the trunk report judges them (8 in the partition and 56
+at the top, at least 96.4% of each trunk on Metal4 and above), and two flow
+faults that the new partition brought out at the top are mended: an SRAM left
+on a clock leaf 3.2 mm away, and partitions whose registers the balance left
+0.26 ns apart, which took the flat skew to 0.712 ns (run record Release 1.4,
+Reset trunks, Final layouts).
 
-The release commit is the one whose clean clone the run table records after
-this paragraph's runs (signoff-clean-7); the README names it once that run
-has passed.
+One target of the release 1.4 plan is missed and stands in `signoff/pending`:
+the partition's starting utilization is 0.518 against 0.53 ± 0.01, since the
+later delay stages are plain flip-flops in the pinned outline. The floorplan
+check lists it as a waived miss (ci-dry-run-8 failed on it before).
 
 RTL freeze of release 1.4 is declared at commit a6e6478: the partition's
 delays (`rtl/azeq_fft_delay.sv`, `rtl/azeq_fft_stage.sv`, `rtl/azeq_fft.sv`)
@@ -160,57 +159,57 @@ and in `runs/`, and a metal-only change where the spares allow it.
 
 ## Targets
 
-Release 1.4's figures come from its recorded sign-off runs on one commit
-(sign-off-chan-11, sign-off-top-13 and sign-off-eco-3 on 6002b8f), the own
-checks (checks-8 on the base, checks-eco-3 on the changed top) and the run
-record Release 1.4. Release 1.3's are from sign-off-chan-10, sign-off-top-12,
+Release 1.4's figures come from its recorded sign-off runs
+(sign-off-chan-12, sign-off-top-15 and sign-off-eco-5), the own checks
+(checks-10 on the base, checks-eco-5 on the changed top) and the run record
+Release 1.4. Release 1.3's are from sign-off-chan-10, sign-off-top-12,
 sign-off-eco-2, checks-7 and checks-eco-2. Where the specification's limit and
 the project's own goal differ, both are given.
 
 | target | required | release 1.3 (partition; base top; changed top) | release 1.4 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-5) | PASS for all three, recorded; clean clone in the release notes |
-| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 75.79; 352.04; 352.04 | 65.43; 311.09; 311.10 |
-| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 543,122; 575,011; 575,011 | 527,277; 578,772; 578,772 |
-| frozen figures of the change | metal and vias alone | 0 cells added, removed, moved, resized; 179 nets rerouted | 0 cells; 220 nets rerouted |
-| setup, slow | ≥ 0 | +0.215; +0.128; +0.128; flat +0.128 | +0.153; +0.153; +0.153; flat +0.152 |
-| hold | ≥ 0 | +0.050; +0.043; +0.043; flat +0.043 | +0.040; +0.080; +0.080; flat +0.040 |
-| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +1.083 and +0.211 ns (ring_so +0.176) | +1.196 and +0.207 ns (ring_so +0.676); changed top +1.242 and +0.207 |
-| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.274 / 0.198 ns | 0.318 / 0.238 ns (changed top 0.319 / 0.239) |
-| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 2.781, 0.486 ns | 3.085, 0.461 ns (changed top 3.087, 0.462) |
-| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.620 partition, 0.632 both tops | 0.602; 0.629; 0.685 (`spare_41_nor2_1/A`) |
-| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.777 | +3.593 (sign-off-top-13) |
-| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 98.1% / 97.2% (119 and 356 trunks) | 98.3% / 93.9% (149 and 239 trunks) |
-| reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | default width, not judged | default width (open), 98.5% / 98.3% (8 and 56 nets, run record Release 1.4) |
-| spare cells, farthest register | about 1%, ≤ 150 um | 1.05% / 1.59%, 144.9 / 148.7 um | 1.08% / 1.59%, 144.9 / 148.7 um |
-| starting utilization | 53% / 52%, ± 1% | in tolerance | 51.8% partition, a waived miss of the floorplan check; top not measured again |
+| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-5) | PASS for all three, recorded; clean clone with `--release` (CLEAN_RUN) |
+| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 75.79; 352.04; 352.04 | 65.26; 312.08; 312.09 |
+| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 543,122; 575,011; 575,011 | 528,244; 584,714; 584,714 |
+| frozen figures of the change | metal and vias alone | 0 cells added, removed, moved, resized; 179 nets rerouted | 0 cells; 228 nets rerouted |
+| setup, slow | ≥ 0 | +0.215; +0.128; +0.128; flat +0.128 | +0.177; +0.074; +0.073; flat +0.071 |
+| hold | ≥ 0 | +0.050; +0.043; +0.043; flat +0.043 | +0.039; +0.069; +0.068; flat +0.039 |
+| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +1.083 and +0.211 ns (ring_so +0.176) | +0.896 and +0.159 ns (ring_so +0.623); changed top +0.934 and +0.160 |
+| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.274 / 0.198 ns | 0.291 / 0.219 ns, both tops |
+| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 2.781, 0.486 ns | 3.278, 0.560 ns (changed top 3.279, 0.561) |
+| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.620 partition, 0.632 both tops | 0.615; 0.635; 0.635 |
+| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.777 | +3.434 (the flow's reset tree report on sign-off's extraction) |
+| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 98.1% / 97.2% (119 and 356 trunks) | 96.7% / 96.4% (157 and 545 trunks, the reset tree's included) |
+| reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | default width, not judged | double rule, in the trunk figures above (8 and 56 nets) |
+| spare cells, farthest register | about 1%, ≤ 150 um | 1.05% / 1.59%, 144.9 / 148.7 um | 1.08% / 1.62%, 144.9 / 147.3 um |
+| starting utilization | 53% / 52%, ± 1% | in tolerance | 51.8% partition, a waived miss of the floorplan check (`signoff/pending`); top not measured again |
 | synthesized cells, partition / top | none | 28,777 / 27,299 | 29,484 / 27,299 |
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
 | outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
-| IR drop, top | within its share | 0.23% | 0.38% |
-| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules 0 markers on both tops (drc-extra-base-2, drc-extra-eco-2) |
+| IR drop, top | within its share | 0.23% | 0.76% |
+| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules DRC_EXTRA |
 | scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 19/20; 29/30, 20/20 |
 | delay equivalence with release 1.3's shift register | proved from reset | n/a | proved for stages 3, 4 and 5 (`make equiv-delay`, run record Equivalence of the banked delay) |
 
 Power by group in the partition (typical corner, sign-off's per-instance
 report split by `scripts/power_breakdown.py`; release 1.3 from
-sign-off-chan-10, release 1.4 from sign-off-chan-11):
+sign-off-chan-10, release 1.4 from sign-off-chan-12):
 
 | group | release 1.3 (mW) | release 1.4 (mW) |
 |---|---|---|
 | flip-flops | 35.6 | 25.7 |
-| SRAMs | 16.9 | 17.0 |
+| SRAMs | 16.9 | 16.9 |
 | clock network and gates | 7.5 | 6.1 |
-| other buffers, inverters and logic | 15.8 | 16.7 |
-| total | 75.79 | 65.43 |
+| other buffers, inverters and logic | 15.8 | 16.6 |
+| total | 75.79 | 65.26 |
 | of it, the delays of stages 3, 4 and 5 (by unit) | 15.9 | 6.1 |
 
-At the top, release 1.4's own cells take 49.4 mW (release 1.3: 48.9 mW) and
-the four partitions 261.7 mW. At the slow corner the partition reads 54.5 mW
-and the top 259.6 mW, at the fast corner 80.8 and 384.8 mW, and the leakage
-at 125 C is 32.0 uW a partition and 166.1 uW for the top with its partitions
-(power-corners-3; release 1.3: 32.4 and 167.1 uW).
+At the top, release 1.4's own cells take 51.0 mW (release 1.3: 48.9 mW) and
+the four partitions 261.0 mW (sign-off-top-15). At the slow corner the partition reads 54.4 mW
+and the top 260.2 mW, at the fast corner 80.6 and 385.9 mW, and the leakage
+at 125 C is 31.9 uW a partition and 166.3 uW for the top with its partitions
+(power-corners-4; release 1.3: 32.4 and 167.1 uW).
 
 ## Outline
 
