@@ -239,6 +239,7 @@ power-corners-4         635512b power, both corners both      n/a    n/a    n/a 
 correlation-4           635512b correlation         both      n/a    n/a    n/a      n/a      n/a n/a
 eco-paths-5             635512b changed paths       azeq_top  +0.509 0      +0.351   n/a      n/a n/a
 drc-extra-base-3        635512b DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+ci-dry-run-11           635512b CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
