@@ -8,7 +8,7 @@ a hard block. It contains four placements of the hardened channel partition
 top's GDS, and 13 two-port 256x32 SRAMs, two in every partition and five
 banks in the top. Each channel takes one complex sample per core_clk cycle
 and delivers its corrected Doppler bins 279 cycles after the input, the same
-on all four channels (bench figures of sign-off-top-14 and sign-off-eco-4).
+on all four channels (bench figures of sign-off-top-15 and sign-off-eco-5).
 The function is specified in the Rosefinch-AZEQ specification, and the ports
 and registers in the Rosefinch-AZEQ interface.
 
@@ -17,8 +17,9 @@ delays of FFT stages 3, 4 and 5 are banked (Rosefinch-AZEQ specification,
 Delays in flip-flops), which lowers the workload power by about 10% with every
 output bit and cycle unchanged. The partition's RTL is frozen at commit
 a6e6478, and the top's RTL is release 1.3's (commit 646041b). Both levels are
-laid out again by the flow of commit c0fb8ff on the outlines of release 1.2,
-and release 1.3's metal-only change is made again on the new base (Spare cells
+laid out again on the outlines of release 1.2, the partition by the flow of
+commit c0fb8ff and the top by that of commit 5913fa8, which differs only in
+its routed balance (Clocks), and release 1.3's metal-only change is made again on the new base (Spare cells
 and metal-only changes, below). That flow routes the reset tree's trunks with
 the clock trunks' double rule (Resets and test modes, Reset distribution), and
 the top's tree builder moves an SRAM clock pin whose leaf stands far from it
@@ -27,13 +28,12 @@ partition and the changed top. What changed from release 1.3, and why, is
 given in the Rosefinch-AZEQ release notes, Release 1.4.
 
 Every figure names the run that gave it. The recorded sign-off runs are
-sign-off-chan-12 (partition), sign-off-top-14 (base top) and sign-off-eco-4
-(changed top), all on commit 7216bb5 and all SIGNOFF PASS. The project's own
-checks are checks-9 on the base and checks-eco-4 on the changed top. Both
-fail the flat timing check on the clock skew limit, 0.712 ns against 0.7 ns
-at the slow corner (Clocks), and stop there. A figure that these layouts
-have not measured again is named with the earlier run that gave it, on the
-layouts of commit 6002b8f.
+sign-off-chan-12 (partition, commit 7216bb5), sign-off-top-15 (base top) and
+sign-off-eco-5 (changed top), both on commit 4e7cd79, and all three are
+SIGNOFF PASS. The partition's GDS is the same in all of them. The project's
+own checks pass on the base (checks-10) and on the changed top
+(checks-eco-5). A figure that these layouts have not measured is named with
+the earlier run that gave it.
 
 Outline and pins
 ----------------
@@ -44,8 +44,8 @@ figure                          ``azeq_top``            ``azeq_chan``
 die (um)                        3,679.20 x 2,162.00     2,655.84 x 498.00
 core (um)                       3,674.40 x 2,154.60     2,651.04 x 491.40
 aspect ratio                    1.702:1
-cells placed                    38,655 (top's logic)    34,276
-standard-cell area (um²)        584,681 (top's logic)   528,244
+cells placed                    38,657 (top's logic)    34,276
+standard-cell area (um²)        584,714 (top's logic)   528,244
 area goal (um²)                 592,758                 544,422
 utilization at start            52.0%                   51.8%
 utilization with spares         56.54%                  53.76%
@@ -53,24 +53,23 @@ utilization with spares         56.54%                  53.76%
 
 Die and core are pinned at release 1.2's outline. Cells and area are
 sign-off's, without fill and decap cells (sign-off-chan-12 and
-sign-off-top-14), and the changed top has the same cells and area
-(sign-off-eco-4). The partition's starting utilization is that of the
+sign-off-top-15), and the changed top has the same cells and area
+(sign-off-eco-5). The partition's starting utilization is that of the
 floorplan check on the layouts of commit 6002b8f (ci-dry-run-8), and it has
 not been measured again on the new layouts. It misses the floorplan target of
 53% by more than the check's tolerance of one point, because the later stages
 of the delay banks are plain flip-flops inside the pinned outline, and the
 check lists the miss as waived. The top's synthesized netlist is release 1.3's
-(27,299 cells in sign-off-top-14, as in sign-off-top-12), and its starting
+(27,299 cells in sign-off-top-15, as in sign-off-top-12), and its starting
 utilization was not measured again for release 1.4 (52.0% in release 1.3).
 Utilization with spares is that of each level's spares stage at global
-placement, in the build of commit c0fb8ff.
+placement, in the final build. The top's stages up to the routed repairs are
+the same as in the build of commit c0fb8ff.
 
 The partitions are placed R0 against the west side at x = 40 um, ``u_chan0``
 at y = 40 um and each of the others 528 um further north, which leaves a plain
-channel of 30 um between neighbours (partition channel check of checks-8 and
-checks-eco-3, on the layouts of commit 6002b8f). The check did not run in
-checks-9 and checks-eco-4, which stopped at the flat timing check. The routed
-DEF of the build of commit c0fb8ff places the partitions as stated. East of a
+channel of 30 um between neighbours (partition channel check of checks-10 and
+checks-eco-5, 30.00 um at each of the three channels). East of a
 110 um gap, the column from x = 2,806.08 um to 3,656.64 um holds the top's
 logic, the output registers of each channel and the five banks. The banks
 (702.83 x 136.97 um) are placed R0 at the column's west edge in a stack at
@@ -111,8 +110,8 @@ TopMetal2           not used                            supply straps, which are
 =================== =================================== ===================================
 
 Sign-off's routing check holds the signal wires to these layers, and it
-passed in the partition (sign-off-chan-12), the base top (sign-off-top-14)
-and the changed top (sign-off-eco-4). The reset tree's nets above its leaves
+passed in the partition (sign-off-chan-12), the base top (sign-off-top-15)
+and the changed top (sign-off-eco-5). The reset tree's nets above its leaves
 are trunks like those of the clock and are routed on the same layers with
 the same rule (Resets and test modes, Reset distribution).
 The abstract
@@ -142,7 +141,17 @@ the trunks run on Metal4 and Metal5 and feed local trees. Balancing buffers
 middle of the top's. The balance is derived from the partition's timing views
 (late arrival at the pin plus the views' clock tree paths at the pin's slew,
 times the late cell derate) and taken last on the routed layout's extraction
-(Route 4). A balancing buffer whose driver stands nearer than a trunk's least
+(Route 4). The balance moves the four partitions together, but their branches
+of the tree differ. On the layouts of commit 7216bb5 the registers of
+``u_chan0`` and ``u_chan1`` were reached 0.26 ns ahead of those of
+``u_chan2`` and ``u_chan3``, and the flat skew was 0.712 ns against 0.7 ns
+(checks-9). After the balance, a partition pin that arrives more than 0.1 ns
+ahead of the latest on the router's extraction gets one more ``sg13g2_buf_4``
+in front of it, a round at a time (``partition_even_tolerance`` in the top's
+settings). On the final top the first round found the pins of ``u_chan0``
+and ``u_chan1`` ahead, each got one buffer, and the second round found none
+(the routed repair stage's log). The partitions' antenna diodes stay on the
+net in front of the added buffer. A balancing buffer whose driver stands nearer than a trunk's least
 length (40 um) is placed that length beyond the pin, on the side away from the
 driver, so that neither trunk is left short of Metal4. The antenna diodes
 beside the partitions' clock pins are no loads of the balance. ring_clk is
@@ -157,46 +166,50 @@ of its input, in rounds, and the clock pins are repaired again behind it
 registers and the SRAM clock pins are not lifted.
 
 =============================================== ============== ==============
-core_clk figure, judged flat (checks-9)         slow           fast
+core_clk figure, judged flat (checks-10)        slow           fast
 =============================================== ============== ==============
-latest arrival at a register (insertion delay)  3.277 ns       1.599 ns
-skew over both levels                           0.712 ns       0.473 ns
-arrival at the top's own registers              2.767-3.277 ns 1.292-1.599 ns
-arrival at the registers of ``u_chan0``         2.566-2.846 ns 1.125-1.294 ns
-arrival at the registers of ``u_chan1``         2.566-2.847 ns 1.125-1.294 ns
+latest arrival at a register (insertion delay)  3.278 ns       1.599 ns
+skew over both levels                           0.560 ns       0.411 ns
+arrival at the top's own registers              2.767-3.278 ns 1.292-1.599 ns
+arrival at the registers of ``u_chan0``         2.718-2.998 ns 1.188-1.356 ns
+arrival at the registers of ``u_chan1``         2.719-3.000 ns 1.188-1.357 ns
 arrival at the registers of ``u_chan2``         2.828-3.108 ns 1.264-1.432 ns
 arrival at the registers of ``u_chan3``         2.829-3.109 ns 1.263-1.431 ns
 worst clock network pin transition              0.291 ns       0.219 ns
 =============================================== ============== ==============
 
 Arrivals count from the clock pin with the late derate. The changed top reads
-3.278 ns of insertion delay, 0.712 ns of skew and 0.291 ns at the worst clock
-network pin at the slow corner (checks-eco-4).
+3.279 ns of insertion delay, 0.561 ns of skew and 0.291 ns at the worst clock
+network pin at the slow corner (checks-eco-5).
 
 The limits are 5.1 ns of insertion delay and 0.7 ns of skew, judged flat over
 the registers of both levels, with the SRAM clock pins left out of the skew.
-The skew misses its limit by 0.012 ns at the slow corner, on the base and on
-the changed top, so the flat timing check fails (checks-9 and checks-eco-4).
-The latest register is the top's ``u_acc.sample_q[40]`` at 3.277 ns and the
-earliest is ``u_chan0/spare_21_sdfrbpq_1`` at 2.566 ns. Against the layouts
-of commit 6002b8f the latest register arrives 0.192 ns later and the
-earliest 0.099 ns earlier, and the skew grew from 0.461 ns (checks-8).
+Both pass on the base and on the changed top (checks-10 and checks-eco-5).
+The latest register is the top's ``u_acc.sample_q[40]`` at 3.278 ns and the
+earliest is ``u_chan0/spare_21_sdfrbpq_1`` at 2.718 ns. The added buffers
+move ``u_chan0`` and ``u_chan1`` 0.152 ns later, and their registers are
+still reached 0.110 ns ahead of those of ``u_chan2`` and ``u_chan3``. In the
+flow's final report, on the flow's extraction, the pins of ``u_chan0`` and
+``u_chan1`` arrive at 0.910 ns and 0.911 ns and those of ``u_chan2`` and
+``u_chan3`` at 1.013 ns at the slow corner, 0.103 ns apart, while the
+routed repair stage judged them within 0.1 ns on the router's extraction.
 
 The flat check reads sign-off's extraction of each level at both corners. The
 port budgets below count from the mean arrival at the level's registers,
 which sign-off reads at 2.692 ns at the slow corner at the top
-(sign-off-top-14) and 1.785 ns in the partition (sign-off-chan-12). At the
+(sign-off-top-15) and 1.785 ns in the partition (sign-off-chan-12). At the
 typical corner the clock slew at register clock pins is at most 122 ps in the
-partition (sign-off-chan-12) and 116 ps at the top (sign-off-top-14), against
+partition (sign-off-chan-12) and 116 ps at the top (sign-off-top-15), against
 sign-off's limit of 150 ps. Every pin of the clock network, buffers and gates
 included, is held to the 0.4 ns clock limit by the flat check.
 
 Every clock net except the leaf nets is a trunk and is routed at double width
 and double spacing (0.40 um and 0.42 um on Metal4), with at least 90% of its
 length on Metal4 and above. The partition has 157 trunks, 8 of them of the
-reset tree, the lowest at 96.7%, and the top has 543 trunks, 56 of them of
-the reset tree, the lowest at 96.4%, on the base and on the changed top alike
-(trunk reports of the build of commit c0fb8ff). No trunk fails. Each level's
+reset tree, the lowest at 96.7% (trunk report of the build of commit
+c0fb8ff), and the top has 545 trunks, 56 of them of the reset tree, the
+lowest at 96.4%, on the base and on the changed top alike (trunk reports of
+the final build). No trunk fails. Each level's
 trunk report is in the hand-off package.
 
 Ring clock and crossings
@@ -204,8 +217,8 @@ Ring clock and crossings
 
 ring_clk clocks the register ring, its reset synchronizer and the ring side
 of the crossings, 917 registers on scan chain 25 (scan description of the
-top, checks-9). Sign-off reads their mean arrival at 1.449 ns at the slow
-corner (sign-off-top-14). The ring's registers stay at the column's south end,
+top, checks-10). Sign-off reads their mean arrival at 1.449 ns at the slow
+corner (sign-off-top-15). The ring's registers stay at the column's south end,
 beside the ring's pins and clock gates.
 
 Configuration and status cross between ring_clk and core_clk by toggle
@@ -214,7 +227,7 @@ handshakes with held data, each toggle through a two-stage synchronizer
 the two clocks to one core_clk period (7.142 ns, clock latency ignored) with
 no hold check, and in shift mode to one shift period (50 ns). Sign-off's
 crossing check finds every crossing at the top under a listed scheme
-(461 crossings, sign-off-top-14 and sign-off-eco-4). That check covers
+(461 crossings, sign-off-top-15 and sign-off-eco-5). That check covers
 structure only, so the handshakes rest on the testbench. The protocol is
 given in Rosefinch-AZEQ interface, Crossings.
 
@@ -260,8 +273,7 @@ bypass multiplexer, has two branches. A buffer beside the multiplexer
 ``core_rst_n`` pins of the four partitions. The timing repairs may resize and
 buffer this branch, and in the routed base top it is a ``sg13g2_buf_1``
 followed by repair buffers. A tree of four levels drives the 3,053 reset pins
-of the top's own registers (reset tree reports of the build of commit
-c0fb8ff):
+of the top's own registers (reset tree reports of the final build):
 
 ========== ================== ======= ================================
 level      cell               buffers drives
@@ -295,9 +307,9 @@ removal slack                                  +1.670 ns          +0.681 ns
 The worst recovery path ends at ``u_acc.sum_q[45]`` and the worst removal
 path at ``u_acc.sample_q[58]``, at both corners. On the paths from
 ``u_core_reset_sync`` through the tree, sign-off reads +3.434 ns of recovery
-and +1.671 ns of removal at the slow corner, and +5.365 ns and +0.680 ns at
-the fast one (sign-off-top-14). The changed top reads +3.403 ns, +1.671 ns,
-+5.355 ns and +0.680 ns (sign-off-eco-4).
+and +1.671 ns of removal at the slow corner, and +5.366 ns and +0.680 ns at
+the fast one (sign-off-top-15). The changed top reads +3.417 ns, +1.671 ns,
++5.359 ns and +0.680 ns (sign-off-eco-5).
 
 Scan shift
 ~~~~~~~~~~
@@ -325,7 +337,7 @@ data path (Rosefinch-AZEQ specification, Scan and clock gating). The chains of
 a partition group the flip-flops behind each bank's clock gate. The top's
 core_clk chains hold its spare flip-flops, whose groups depend on where the
 banks stand. The shift simulation through every chain on the routed netlists
-passed on the base (checks-9) and on the changed top (checks-eco-4).
+passed on the base (checks-10) and on the changed top (checks-eco-5).
 
 Timing at the boundary
 ----------------------
@@ -362,28 +374,28 @@ of the partitions moves.
 level                         setup, slow      hold, fast       run
 ============================= ================ ================ ==================
 ``azeq_chan``                 +0.177 ns        +0.039 ns        sign-off-chan-12
-``azeq_top``, base            +0.085 ns        +0.069 ns        sign-off-top-14
-``azeq_top``, changed         +0.083 ns        +0.068 ns        sign-off-eco-4
-both, judged flat, base       +0.082 ns        +0.034 ns        checks-9
-both, judged flat, changed    +0.080 ns        +0.033 ns        checks-eco-4
+``azeq_top``, base            +0.074 ns        +0.069 ns        sign-off-top-15
+``azeq_top``, changed         +0.073 ns        +0.068 ns        sign-off-eco-5
+both, judged flat, base       +0.071 ns        +0.039 ns        checks-10
+both, judged flat, changed    +0.070 ns        +0.039 ns        checks-eco-5
 ============================= ================ ================ ==================
 
 Sign-off times the top against the partition's Liberty view, which is written
 from sign-off's extraction, and the flat check times both levels linked
 together on sign-off's extraction of each level. The flat worst hold,
-+0.034 ns at the fast corner, is an input stream, from ``in2_tdata[4]``
-through the top's and the partition's input buffers to
-``u_chan2/beat_real[4]``, and the changed top reads +0.033 ns on the same
-path. The partition's own worst hold, +0.039 ns, runs from
-``u_fft.u_stage3.g_banked.u_delay.bank[966]`` to ``bank[998]``
-(sign-off-chan-12). The worst setup at the slow corner, +0.085 ns in
-sign-off-top-14 and +0.082 ns flat, is the path of one period's maximum
++0.039 ns at the fast corner on the base and on the changed top, lies inside
+the partitions (``u_chan0``, ``u_chan2`` and ``u_chan3`` in the report), from
+``u_fft.u_stage3.g_banked.u_delay.bank[966]`` to ``bank[998]``, the same path
+as the partition's own worst hold in sign-off-chan-12. The input stream of
+``u_chan2``, the worst flat hold in checks-9 at +0.034 ns, is no longer the
+worst. The worst setup at the slow corner, +0.074 ns in sign-off-top-15 and
++0.071 ns flat, is the path of one period's maximum
 delay from ``core_rst_n`` to the test bypass multiplexer behind the core
 reset synchronizer (``_24043_``), across the die from the southwest corner.
 In function mode the flat check read
-+0.158 ns of hold at the slow corner and +2.435 ns of setup at the fast one,
-and in shift mode +16.925 ns of setup and +0.158 ns of hold at the slow
-corner and +24.718 ns and +0.034 ns at the fast one (checks-9).
++0.158 ns of hold at the slow corner and +2.351 ns of setup at the fast one,
+and in shift mode +16.977 ns of setup and +0.158 ns of hold at the slow
+corner and +24.677 ns and +0.039 ns at the fast one (checks-10).
 
 Output window
 ~~~~~~~~~~~~~
@@ -397,24 +409,26 @@ and hold there, at both corners, on the base and on the changed top.
 The layout's repairs ask 0.15 ns more hold of the output streams than the
 constraints do (``output_hold_pad`` in the top's settings). The pad is a
 margin of the layout and is not in the delivered constraints. It keeps flat
-hold near 0.2 ns, so that neither the nets that a metal-only change routes
+hold above 0.15 ns, so that neither the nets that a metal-only change routes
 again near the output registers nor the receiving block's own clock spread
 can take it under 0.03 ns.
 
 ================================ ================================ ================================
 output ports, flat, base         slow                             fast
 ================================ ================================ ================================
-worst setup                      +0.885 ns (``out1_tlast``)       +2.435 ns (``out3_tdata[19]``)
-worst hold                       +0.513 ns (``out1_tdata[31]``)   +0.250 ns (``out1_tdata[31]``)
+worst setup                      +0.896 ns (``out1_tlast``)       +2.351 ns (``out3_tdata[19]``)
+worst hold                       +0.409 ns (``out1_tdata[31]``)   +0.159 ns (``out1_tdata[31]``)
 ================================ ================================ ================================
 
-The figures are those of checks-9, where ``ring_so`` keeps +0.636 ns of hold
-at the fast corner. The changed top keeps +0.979 ns of setup at the slow
-corner and +0.207 ns of hold at the fast one, and ``ring_so`` +0.632 ns
-(checks-eco-4). The port slack of the delivered constraints agrees with that
+The figures are those of checks-10, where ``ring_so`` keeps +0.623 ns of hold
+at the fast corner. The changed top keeps +0.934 ns of setup at the slow
+corner and +0.160 ns of hold at the fast one, and ``ring_so`` +0.637 ns
+(checks-eco-5). The later arrival of ``u_chan0`` and ``u_chan1`` moves the
+flat mean later, and the fast-corner hold of the outputs is about 0.09 ns
+less than in checks-9. The port slack of the delivered constraints agrees with that
 of the repository's constraints at every port, in every mode and corner, at
 both levels and on the changed top (standalone constraint reports of the
-build of commit c0fb8ff).
+final build, and of the partition's build of commit c0fb8ff).
 
 Long-life setup
 ---------------
@@ -464,28 +478,29 @@ slack of the package's constraints all read a SPEF that the open extractor
 writes from the level's routed DEF, with the kit's rules and the resistance of
 every layer and via from the kit's technology LEF (20 ohms a cut on Via1 to
 Via4). Each corner reads its own copy, with sign-off's capacitance scale of
-that corner (1.12 slow, 0.88 fast, 1 typical). On the layouts of commit
-6002b8f the partition's final setup slack in the flow was sign-off's own,
-+0.153 ns, and at the top the flow read +0.152 ns against sign-off's +0.153 ns
-(correlation-2 and correlation-3). The correlation has not been run on the
-layouts of commit c0fb8ff. There the top's final report in the flow reads
-+0.082 ns of setup and +0.068 ns of hold, against sign-off's +0.085 ns and
-+0.069 ns (sign-off-top-14). The project's flat check reads sign-off's own
-SPEF of each level (checks-9 and checks-eco-4).
+that corner (1.12 slow, 0.88 fast, 1 typical). On the final layouts the flow
+reads the slow-corner setup of sign-off's 20 worst endpoints within 0.008 ns
+of sign-off in the partition and within 0.003 ns at the top, and their
+fast-corner hold within 0.001 ns at both levels (correlation-4). The worst
+setup is +0.176 ns in the flow against sign-off's +0.177 ns in the partition,
+and +0.071 ns against +0.074 ns at the top. The project's flat check reads
+sign-off's own SPEF of each level (checks-10 and checks-eco-5).
 
 The router's own extractor reads about 7% more capacitance from the same rules
 (median over the partition's nets, 0.41 to 1.72 times net by net, measured on
 release 1.3 in corr-probe-1 and not again for release 1.4). The repairs inside
 the router still time on it, with margins taken from the correlation of its
-figures with sign-off's (Project checks, Correlation with sign-off). At
-sign-off's 20 worst endpoints of each level the router read the slow-corner
-setup better than sign-off by 0.029 to 0.119 ns in the partition
-(correlation-2) and by -0.010 to +0.126 ns at the top (correlation-3), and the
-fast-corner hold within 0.002 ns and within -0.009 to +0.006 ns, on the
-layouts of commit 6002b8f. The routed repairs therefore keep 0.1 ns of setup
-in the partition and 0.2 ns at the top, and 0.04 ns of hold in the partition.
-The partition's setup margin is 0.019 ns under its largest gap, and sign-off
-reads +0.177 ns there on the new layout (sign-off-chan-12). At the top the
+figures with sign-off's (Project checks, Correlation with sign-off). The
+margins were set on the layouts of commit 6002b8f, where at sign-off's 20
+worst endpoints of each level the router read the slow-corner setup better
+than sign-off by 0.029 to 0.119 ns in the partition (correlation-2) and by
+-0.010 to +0.126 ns at the top (correlation-3). The routed repairs therefore
+keep 0.1 ns of setup in the partition and 0.2 ns at the top, and 0.04 ns of
+hold in the partition. On the final layouts the router reads the slow-corner
+setup better by 0.054 to 0.128 ns in the partition and by 0.029 to 0.184 ns
+at the top, and the fast-corner hold within -0.004 to +0.003 ns and -0.010 to
++0.036 ns (correlation-4). The partition's setup margin is 0.028 ns under its
+largest gap, and sign-off reads +0.177 ns there (sign-off-chan-12). At the top the
 routed hold repair keeps 0.08 ns, because with 0.05 ns the address hold of
 ``u_acc/u_bank1`` read 0.031 ns less at sign-off's fast corner than in the
 router's extraction (release 1.3, sign-off-top-12a).
@@ -493,9 +508,11 @@ router's extraction (release 1.3, sign-off-top-12a).
 The top's routed repairs hold clock pins to 0.304 ns and data transitions to
 0.625 ns in the router's extraction, the 0.38 ns and 0.7 ns targets over the
 ratios of 1.25 and 1.12 by which sign-off read the top's transitions slower in
-release 1.3. On release 1.4's top of commit 6002b8f sign-off read them 1.030
-to 1.193 times the router's on clock pins and 1.091 to 1.117 times on data
-pins over the 20 worst of each (correlation-3). The top's register clock pins
+release 1.3. On the final top sign-off reads them 0.921 to 1.338 times the
+router's on clock pins and 1.070 to 1.117 times on data pins over the 20
+worst of each (correlation-4), so the clock ratio is above the 1.25 that the
+target assumes. The worst clock pin reads 0.291 ns at sign-off, against
+0.240 ns in the router's extraction. The top's register clock pins
 are held lower, to 0.18 ns at the slow corner in the router's extraction,
 because sign-off's clock check allows 150 ps at the typical corner
 (Rosefinch-AZEQ specification, Timing).
@@ -531,8 +548,8 @@ extraction (``make standalone-sdc``), so they hold for that layout only and
 must be written again after any layout change. Its check times every port of
 both levels in both modes at all three corners, once with the repository's
 constraints and once with the package's file of that corner, and fails unless
-every setup and hold slack agrees to the printed digit (1 fs). On the layouts
-of commit c0fb8ff every port agrees in every mode and corner, at both levels
+every setup and hold slack agrees to the printed digit (1 fs). On the final
+layouts every port agrees in every mode and corner, at both levels
 and on the changed top. The report is
 ``build/LEVEL/reports/standalone_sdc.rpt``, and Project checks, Standalone
 constraints, describes the check and its faulty inputs.
@@ -573,13 +590,13 @@ partition and 1.0% at the top, since their drops add.
 level           worst rail         limit    run
 =============== ================== ======== =========================
 ``azeq_chan``   0.13% (VDD)        2.0%     sign-off-chan-12
-``azeq_top``    0.76% (VDD)        1.0%     sign-off-top-14
+``azeq_top``    0.76% (VDD)        1.0%     sign-off-top-15
 both, added     0.89%              3.0%
 =============== ================== ======== =========================
 
 Each figure is static, with ideal supplies at the level's supply pins, so the
 drop of the chip grid above the TopMetal2 straps is not included. The changed
-top reads the same 0.76% (sign-off-eco-4). The top's worst VDD point is a
+top reads the same 0.76% (sign-off-eco-5). The top's worst VDD point is a
 clock buffer in the column (``clkbuf_9_19__f_core_clk_root13231`` at x = 3,120
 um, y = 604 um), and the top's drop is twice the 0.38% of the layouts of
 commit 6002b8f (sign-off-top-13). VSS reads 0.17% at the top and 0.09% in the
@@ -589,28 +606,26 @@ partition.
 workload power                            typical           slow               fast
 ========================================= ================= ================== ==================
 corner                                    1.20 V, 25 C      1.08 V, 125 C      1.32 V, -40 C
-``azeq_chan``, one partition              65.26 mW          54.54 mW           80.84 mW
-``azeq_chan`` leakage                     7.0 uW            32.0 uW            15.7 uW
-``azeq_top`` with its four partitions     312.06 mW         259.55 mW          384.75 mW
-``azeq_top`` leakage, own cells and banks 8.5 uW            38.1 uW            19.2 uW
-``azeq_top`` leakage, with its partitions 36.5 uW           166.1 uW           81.8 uW
-runs                                      sign-off-chan-12, power-corners-3    power-corners-3
-                                          sign-off-top-14
+``azeq_chan``, one partition              65.26 mW          54.35 mW           80.63 mW
+``azeq_chan`` leakage                     7.0 uW            31.9 uW            15.6 uW
+``azeq_top`` with its four partitions     312.08 mW         260.19 mW          385.90 mW
+``azeq_top`` leakage, own cells and banks 8.5 uW            38.5 uW            19.3 uW
+``azeq_top`` leakage, with its partitions 36.5 uW           166.3 uW           81.8 uW
+runs                                      sign-off-chan-12, power-corners-4    power-corners-4
+                                          sign-off-top-15
 ========================================= ================= ================== ==================
 
 The figures come from sign-off's power check on each level's workload case at
 140 MHz, the partition's own testbench for the partition and the top's with
 ring_clk at 20 MHz for the top. The typical figures are those of the recorded
-runs, and the changed top gave 312.06 mW (sign-off-eco-4). The slow and fast
+runs, and the changed top gave 312.09 mW (sign-off-eco-5). The slow and fast
 figures are of sign-off's power check alone at that corner (``make
-power-corners``, power-corners-3) on the layouts of commit 6002b8f. They have
-not been measured on the layouts of commit c0fb8ff, on which the typical
-workload power is 0.3% lower in the partition and 0.3% higher at the top. At
+power-corners``, power-corners-4) on the final layouts. At
 every corner the top counts each partition with the partition's run at that
 corner, so sign-off's leakage figure of the top holds only its own cells and
 banks. The leakage with the partitions adds four times the partition's leakage
-of the same corner, as the power breakdown of power-corners-3 does at the slow
-and fast corners. At the typical corner the sum is of sign-off-top-14 and
+of the same corner, as the power breakdown of power-corners-4 does at the slow
+and fast corners. At the typical corner the sum is of sign-off-top-15 and
 sign-off-chan-12, as the power breakdown of these runs gives it (``make
 power-breakdown``). Sign-off marks the top's slow and fast totals as
 estimates, because the partitions enter them as a figure and not as cells. The
@@ -621,7 +636,7 @@ The hot leakage is that of the slow corner, measured by sign-off's own power
 check with the kit's only cell library at 125 C for this supply. It stands for
 slow silicon at 1.08 V, and typical or fast silicon at 125 C would leak more.
 Leakage is at most 0.064% of the workload power (the top at the slow corner,
-power-corners-3). The slow and fast figures are of the base top, and the
+power-corners-4). The slow and fast figures are of the base top, and the
 changed top was not measured at those corners. The split of each figure by
 cell group and by unit is in the run record Release 1.4 and is written by
 ``make power-breakdown`` and ``make power-corners``.
@@ -716,24 +731,25 @@ file                             contents
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views and the manifest are committed under ``handoff/``.
-The text views of release 1.4 were written by ``make handoff-views`` from the
-layouts of commit c0fb8ff, and sign-off-eco-4 found the committed views of
-the changed top equal to those of its build. The committed manifest is still
+The text views of release 1.4 were written by ``make handoff-views``, the
+partition's from the layouts of commit c0fb8ff and the top's constraints and
+trunk report again from the top of commit 5913fa8, and sign-off-eco-5 found
+the committed views of the changed top equal to those of its build. The committed manifest is still
 release 1.3's and
 does not describe these layouts. The manifest of release 1.4 is written by
 ``make handoff`` in the clean clone of the release commit.
 
 Every GDS is written without the write times that GDSII carries in its header
 and in every cell, so its SHA-256 is a fingerprint of the layout alone. The
-GDS of the layouts of commit c0fb8ff, as sign-off-chan-12, sign-off-top-14
-and sign-off-eco-4 read them, have these digests:
+GDS of the final layouts, as sign-off-chan-12, sign-off-top-15 and
+sign-off-eco-5 read them, have these digests:
 
 ================= ================================================================
 GDS               SHA-256
 ================= ================================================================
 ``azeq_chan``     24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785
-``azeq_top``      e298db83e884d1bc29098c3151179561612ab6d6d67e973c17ce8552c00991c5
-changed top       c1b4cbd78b3a8142af9004f14c2c175df7604a99871b172faf87b43e8ed9d617
+``azeq_top``      3ac4c82a7bbaa27bc3dc0b40bc1112e8b3a12cb47cefc7fefb460bd2f9caa241
+changed top       e6c9b339d9334a5559adc5932e3830ba787d968964c4cacea1b7defb51df1f3b
 ================= ================================================================
 
 No clean clone has been built on these layouts yet. The README gives the
@@ -750,7 +766,7 @@ Spare cells and metal-only changes
 
 Every placement of the partition carries 30 groups of spare cells (390 cells,
 1.08% of its standard cells at the spares stage), and the top's column carries
-48 groups (632 cells, 1.62%), in the build of commit c0fb8ff. The content of a
+48 groups (632 cells, 1.62%), in the final build. The content of a
 group, the pattern and the figures of the base are given in Rosefinch-AZEQ
 specification, Spare cells. A spare is named ``spare_NN_CELL``, with NN the
 group and CELL the kit's name without ``sg13g2_`` (``spare_07_nand2_1``), and
@@ -942,13 +958,15 @@ copy of the level's configuration that differs only in ``extra_rules``. ``make
 drc-extra-base`` runs the base top's GDS before the change is made on it,
 since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
-change is routed. On the layouts of commit 6002b8f, drc-extra-base-2 and
-drc-extra-eco-2 ran the 862 rules on the two tops' GDS with 0 markers, the
-partition a black box that its own sign-off run had passed with the same
-rules. The extra rules have not been run on the tops of commit c0fb8ff. The
+change is routed. On the final layouts drc-extra-base-3 ran the 862 rules on
+the base top's GDS with 0 markers, the partition a black box that its own
+sign-off run had passed with the same rules. The changed top's run
+(drc-extra-eco-3) had not finished when these notes were written, and the
+last result for a changed top is that of the layouts of commit 6002b8f,
+where drc-extra-eco-2 found 0 markers. The
 partition's own sign-off ran all 862 rules on its new layout with 0 markers
 (sign-off-chan-12), and the tops' sign-off runs the 590 main rules with 0
-markers (sign-off-top-14 and sign-off-eco-4).
+markers (sign-off-top-15 and sign-off-eco-5).
 
 Release 1.4 change
 ~~~~~~~~~~~~~~~~~~
@@ -989,63 +1007,62 @@ substitutes taken                         9: four NAND2 on ``sg13g2_o21ai_1``, f
                                           NAND2 on ``sg13g2_a21oi_1``, one inverter
                                           on ``sg13g2_xnor2_1``
 detailed router violations                0
-cells added, removed, moved, resized      0, 0, 0, 0 (sign-off-eco-4)
-nets rerouted in sign-off's frozen check  229 (sign-off-eco-4)
-sign-off verdict                          SIGNOFF PASS (sign-off-eco-4)
+cells added, removed, moved, resized      0, 0, 0, 0 (sign-off-eco-5)
+nets rerouted in sign-off's frozen check  228 (sign-off-eco-5)
+sign-off verdict                          SIGNOFF PASS (sign-off-eco-5)
 ========================================= ==============================================
 
 The stage's figures are those of its cell table, log and reports in the
-change's build of commit c0fb8ff (``build/eco/azeq_top``). Sign-off's frozen
+change's final build (``build/eco/azeq_top``). Sign-off's frozen
 check counts the nets whose wires differ from the base's, the neighbours that
 the router moved included, so it counts more than the stage routed. The
 spares that the change used are marked in the top's spare cell list.
 
 ``make eco-paths`` times the changed paths on the flow's extraction, made as
-sign-off makes it, before and after the change. It has not been run on the
-layouts of commit c0fb8ff, and the figures below are those of the layouts of
-commit 6002b8f (eco-paths-4):
+sign-off makes it, before and after the change. On the final layouts
+(eco-paths-5):
 
 ============================================== ============== ==============
 endpoints, worst after the change              setup, slow    hold, fast
 ============================================== ============== ==============
-``sync_load_q`` data input                     +0.462 ns      +0.369 ns
-end flag's flip-flop (``spare_00_sdfrbpq_1``)  +5.322 ns      +0.318 ns
-``sync_count`` pins of the four partitions     +2.155 ns      +0.668 ns
+``sync_load_q`` data input                     +0.509 ns      +0.380 ns
+end flag's flip-flop (``spare_00_sdfrbpq_1``)  +5.398 ns      +0.351 ns
+``sync_count`` pins of the four partitions     +2.030 ns      +0.669 ns
 ============================================== ============== ==============
 
-Before the change ``sync_load_q`` had +5.209 ns of setup and +0.211 ns of
+Before the change ``sync_load_q`` had +5.397 ns of setup and +0.186 ns of
 hold, the end flag's flip-flop was an unused spare, and the ``sync_count``
-pins were constant. On the changed top of commit c0fb8ff, sign-off's slack
-over all paths is +0.083 ns of setup and +0.068 ns of hold (sign-off-eco-4).
+pins were constant. On the changed top sign-off's slack over all paths is
++0.073 ns of setup and +0.068 ns of hold (sign-off-eco-5).
 
 Open items and known weaknesses
 -------------------------------
 
-* The core_clk skew judged flat over both levels is 0.712 ns at the slow
-  corner against the limit of 0.7 ns, on the base and on the changed top, so
-  the flat timing check fails (checks-9 and checks-eco-4, Clocks). The
-  partition channel check, which runs after it, did not run on these
-  layouts.
-* Judged flat at the fast corner, hold keeps +0.034 ns on the input stream
-  of ``u_chan2`` (checks-9), and the partition alone keeps +0.039 ns between
-  registers of stage 3's delay banks (sign-off-chan-12). Both pass, with
-  little room for a later change of the routing near the partitions' inputs
-  or inside the partition.
+* The core_clk skew judged flat over both levels is 0.560 ns at the slow
+  corner against the limit of 0.7 ns (checks-10), and ``u_chan0`` and
+  ``u_chan1`` still reach their registers 0.110 ns ahead of ``u_chan2`` and
+  ``u_chan3``. The evening of the partition pins judges them on the router's
+  extraction, and on sign-off's extraction the pins stay 0.103 ns apart, just
+  over its tolerance of 0.1 ns (Clocks).
+* Judged flat at the fast corner, hold keeps +0.039 ns between registers of
+  stage 3's delay banks, the partition's own worst hold path (checks-10,
+  sign-off-chan-12). It passes, with little room for a later change of the
+  routing inside the partition.
 * The partition's starting utilization of 51.8% misses the floorplan target
   of 53% and is listed as a waived miss of the floorplan check (ci-dry-run-8,
   on the layouts of commit 6002b8f).
 * The top's area moves by several percent with small changes of its
   placement (run record Spare flop resets and used spares). The base top is
-  584,681 um² against the goal of 592,758 um² (sign-off-top-14), and any
+  584,714 um² against the goal of 592,758 um² (sign-off-top-15), and any
   change of the top's base layers must be judged against the goal again.
 * The flow's final figures, the partition's timing views and the package's
   constraints count on the flow extracting exactly as sign-off does (the
   open extractor on the kit's rules, capacitance scaled 1.12 slow and 0.88
-  fast). On the layouts of commit 6002b8f the flow read slow-corner setup
-  and fast-corner hold within 0.002 ns of sign-off at both levels, but the
-  top's fast-corner setup 0.057 to 0.094 ns below sign-off at its 20 worst
-  endpoints (correlation-3), which has not been explained. The correlation
-  has not been run on the layouts of commit c0fb8ff. A change of
+  fast). On the final layouts the flow reads slow-corner setup within
+  0.008 ns and fast-corner hold within 0.001 ns of sign-off at both levels,
+  but the top's fast-corner setup 0.045 to 0.096 ns below sign-off at its 20
+  worst endpoints (correlation-4, 0.057 to 0.094 ns in correlation-3), which
+  has not been explained. A change of
   sign-off's extraction or of the kit's rules would not show in the flow's
   figures until ``make correlation`` is run again (Project checks,
   Correlation with sign-off).
@@ -1058,16 +1075,22 @@ Open items and known weaknesses
   compares only with ``scan_en`` and ``test_mode`` at 0 and without the
   ``scan_out`` ports, and proves every register's next state of the base top
   and of the changed top equal to its synthesized netlist (3,910 and 3,911
-  registers, sign-off-top-14 and sign-off-eco-4).
+  registers, sign-off-top-15 and sign-off-eco-5).
 * The project's checks simulate without cell delays, and no run record holds
   a timed gate-level simulation.
 * Density was checked at neither level. Sign-off's routing check holds the
   clock trunks to the LEF's spacing, not to the double spacing of their rule.
 * The changed top's power was measured at the typical corner only, and the IR
-  drop with ideal supplies at each level's pins. The slow and fast corners,
-  the changed paths of the metal-only change and the kit's extra DRC rules
-  at the top have not been run on the layouts of commit c0fb8ff (Power,
-  Spare cells and metal-only changes).
+  drop with ideal supplies at each level's pins (Power). The kit's extra DRC
+  rules have not been run on the changed top of the final layouts
+  (drc-extra-eco-3 had not finished when these notes were written, Spare
+  cells and metal-only changes).
+* On the final top sign-off reads clock pin transitions up to 1.338 times
+  the router's over the 20 worst (correlation-4), above the ratio of 1.25
+  from which the routed repairs' clock target of 0.304 ns was derived. The
+  worst clock network pin reads 0.291 ns flat against the limit of 0.4 ns
+  (checks-10), so the limit holds, but the target no longer carries the
+  margin it was derived for (Long-life setup, Extraction).
 * The package's constraints name the reference pins that the flow's timer
   picks on sign-off's extraction, in a session with one corner loaded, as
   sign-off's helper does. Whether the helper picks the same pins on this
