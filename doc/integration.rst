@@ -141,22 +141,24 @@ the trunks run on Metal4 and Metal5 and feed local trees. Balancing buffers
 middle of the top's. The balance is derived from the partition's timing views
 (late arrival at the pin plus the views' clock tree paths at the pin's slew,
 times the late cell derate) and taken last on the routed layout's extraction
-(Route 4). The balance moves the four partitions together, but their branches
-of the tree differ. On the layouts of commit 7216bb5 the registers of
-``u_chan0`` and ``u_chan1`` were reached 0.26 ns ahead of those of
-``u_chan2`` and ``u_chan3``, and the flat skew was 0.712 ns against 0.7 ns
-(checks-9). After the balance, a partition pin that arrives more than 0.1 ns
-ahead of the latest on the router's extraction gets one more ``sg13g2_buf_4``
-in front of it, a round at a time (``partition_even_tolerance`` in the top's
-settings). On the final top the first round found the pins of ``u_chan0``
-and ``u_chan1`` ahead, each got one buffer, and the second round found none
-(the routed repair stage's log). The partitions' antenna diodes stay on the
-net in front of the added buffer. A balancing buffer whose driver stands nearer than a trunk's least
+(Route 4). A balancing buffer whose driver stands nearer than a trunk's least
 length (40 um) is placed that length beyond the pin, on the side away from the
 driver, so that neither trunk is left short of Metal4. The antenna diodes
 beside the partitions' clock pins are no loads of the balance. ring_clk is
 local to the column's south end, where the ring's registers stay beside their
 pins.
+
+The balance moves the four partitions together, but their branches of the
+tree differ. On the layouts of commit 7216bb5 the registers of ``u_chan0`` and
+``u_chan1`` were reached 0.26 ns ahead of those of ``u_chan2`` and
+``u_chan3``, and the flat skew was 0.712 ns against 0.7 ns (checks-9). After
+the balance, a partition pin that arrives more than 0.1 ns ahead of the latest
+on the router's extraction therefore gets one more ``sg13g2_buf_4`` in front
+of it, a round at a time (``partition_even_tolerance`` in the top's settings).
+On the final top the first round found the pins of ``u_chan0`` and
+``u_chan1`` ahead, each got one buffer, and the second round found none (the
+routed repair stage's log). The antenna diodes of these two pins are left on
+the net in front of the added buffer.
 
 After the balance, the top's own registers are drawn together on the routed
 wires. Every leaf driver of the top whose earliest register arrives more than
@@ -187,7 +189,7 @@ the registers of both levels, with the SRAM clock pins left out of the skew.
 Both pass on the base and on the changed top (checks-10 and checks-eco-5).
 The latest register is the top's ``u_acc.sample_q[40]`` at 3.278 ns and the
 earliest is ``u_chan0/spare_21_sdfrbpq_1`` at 2.718 ns. The added buffers
-move ``u_chan0`` and ``u_chan1`` 0.152 ns later, and their registers are
+move ``u_chan0`` and ``u_chan1`` 0.152 ns later than in checks-9, and their registers are
 still reached 0.110 ns ahead of those of ``u_chan2`` and ``u_chan3``. In the
 flow's final report, on the flow's extraction, the pins of ``u_chan0`` and
 ``u_chan1`` arrive at 0.910 ns and 0.911 ns and those of ``u_chan2`` and
