@@ -754,14 +754,12 @@ GDS               SHA-256
 changed top       e6c9b339d9334a5559adc5932e3830ba787d968964c4cacea1b7defb51df1f3b
 ================= ================================================================
 
-No clean clone has been built on these layouts yet. The README gives the
-GDS digests of the clean clone of the release commit. On the layouts of
-commit 6002b8f, a clean clone of commit fe2b6f0, built from an empty build
-folder, gave the working build's three GDS byte for byte and passed sign-off
-with ``--release`` for all three configurations (signoff-clean-6), and its
-netlists, DEF and GDS equalled those of the working build, a folder of
-another name (``scripts/compare_builds.py`` as ``make repeat-check`` runs
-it, Project checks, Repeatability, run repeat-4).
+A clean clone of the release commit (635512b), built from an empty build
+folder and HOME, gave these three GDS byte for byte and passed sign-off with
+``--release`` for all three configurations (signoff-clean-8). Its netlists,
+DEF and GDS equal those of the working build, a folder of another name
+(``make repeat-check``, Project checks, Repeatability, run repeat-6). The
+hand-off manifest (``handoff/manifest.rst``) is that clean clone's.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -962,10 +960,8 @@ since a marker in the base layers cannot be mended in metal and IHP takes no
 waiver. ``make eco-drc-extra`` runs the changed top's GDS right after the
 change is routed. On the final layouts drc-extra-base-3 ran the 862 rules on
 the base top's GDS with 0 markers, the partition a black box that its own
-sign-off run had passed with the same rules. The changed top's run
-(drc-extra-eco-3) had not finished when these notes were written, and the
-last result for a changed top is that of the layouts of commit 6002b8f,
-where drc-extra-eco-2 found 0 markers. The
+sign-off run had passed with the same rules, and drc-extra-eco-3 ran them on
+the changed top's GDS with 0 markers. The
 partition's own sign-off ran all 862 rules on its new layout with 0 markers
 (sign-off-chan-12), and the tops' sign-off runs the 590 main rules with 0
 markers (sign-off-top-15 and sign-off-eco-5).
@@ -1083,10 +1079,7 @@ Open items and known weaknesses
 * Density was checked at neither level. Sign-off's routing check holds the
   clock trunks to the LEF's spacing, not to the double spacing of their rule.
 * The changed top's power was measured at the typical corner only, and the IR
-  drop with ideal supplies at each level's pins (Power). The kit's extra DRC
-  rules have not been run on the changed top of the final layouts
-  (drc-extra-eco-3 had not finished when these notes were written, Spare
-  cells and metal-only changes).
+  drop with ideal supplies at each level's pins (Power).
 * On the final top sign-off reads clock pin transitions up to 1.338 times
   the router's over the 20 worst (correlation-4), above the ratio of 1.25
   from which the routed repairs' clock target of 0.304 ns was derived. The

@@ -221,7 +221,7 @@ eco-paths-4             6002b8f changed paths       azeq_top  +0.462 0      +0.3
 drc-extra-base-2        6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 drc-extra-eco-2         6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 trial-reset-rule        fa15776 GDS, trial          azeq_top  -1.539 -26.4  +0.077   n/a      n/a n/a
-trial-reset-rule-b      8e719d4 GDS, trial          azeq_top  +0.142 0      -0.002   n/a      n/a n/a
+trial-reset-rule-b      fa15776 GDS, trial          azeq_top  +0.142 0      -0.002   n/a      n/a n/a
 signoff-clean-7         6622986 sign-off, PASS      both      +0.153 0      +0.040   n/a      0   n/a
 repeat-5                6622986 GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-10           6622986 CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
@@ -240,6 +240,9 @@ correlation-4           635512b correlation         both      n/a    n/a    n/a 
 eco-paths-5             635512b changed paths       azeq_top  +0.509 0      +0.351   n/a      n/a n/a
 drc-extra-base-3        635512b DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-11           635512b CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+drc-extra-eco-3         635512b DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+signoff-clean-8         635512b sign-off, PASS      both      +0.074 0      +0.039   n/a      0   n/a
+repeat-6                635512b GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -318,7 +318,8 @@ out again (trial-reset-rule):
   setup into the bank's ``A_MEN`` at the end of the flow, behind 20 hold
   buffers.
 * A rule that moves a macro's clock pins from a leaf more than 1,000 um away
-  to the nearest leaf of another macro mended that (trial-reset-rule-b):
+  to the nearest leaf of another macro mended that (trial-reset-rule-b,
+  fa15776 with the change that landed as 629557a):
   +0.110 ns of setup and +0.100 ns of hold after the tree, and +0.142 ns of
   setup at the end. The driver strengthening had also stopped on the
   ``ring_clk`` port, which it took for a pin, and now skips ports.
@@ -399,7 +400,7 @@ the top, 8 and 56 of them the reset tree's, the lowest at 96.7% and 96.4% on
 Metal4 and above. The top's spares stage placed 48 groups (632 cells, 1.62%),
 the farthest register 147.3 um from one. The extra DRC rules on the base top
 gave 0 markers with 862 rules (drc-extra-base-3, 1,373 s), and on the changed
-top DRC_ECO_SENTENCE
+top with 0 markers as well (drc-extra-eco-3, 2,650 s on two threads).
 
 Power at the slow and fast corners (power-corners-4, ``make power-corners``):
 
@@ -464,7 +465,10 @@ and the top's worst IR drop, 9.12 mV, is at one of its clock buffers
 What was not run or is open
 ---------------------------
 
-* The repeatability of the final layouts rests on the clean clone (FINAL_REPEAT).
+* The clean clone of 635512b (signoff-clean-8) passed sign-off with
+  ``--release`` for all three configurations, and its 12 netlists, DEF and
+  GDS files equal the working build's (repeat-6). No second build in the
+  working folder was made.
 * The partition's starting utilization, 0.518, misses the floorplan target of
   0.53 ± 0.01 and is listed as a waived miss of the floorplan check and in
   ``signoff/pending``.
@@ -500,3 +504,32 @@ delay banks marked (``runs/pictures/azeq_chan_delay_banks.png``, stage 3 red, 4 
     PASS  goals        12 of 12 items passed, 0 s
     SIGNOFF PASS azeq_top_eco: 32 passed; not applicable: faults, record
 
+The last lines of the final layouts' recorded runs (sign-off-chan-12,
+sign-off-top-15, sign-off-eco-5) and of the clean clone's release runs
+(signoff-clean-8)::
+
+    PASS  slack        42 of 42 items passed, 62 s
+    PASS  power        3 of 3 items passed, 156 s
+    PASS  lvs          10 of 10 items passed, 271 s
+    PASS  drc          3 of 3 items passed, 1208 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record
+
+    PASS  slack        48 of 48 items passed, 94 s
+    PASS  power        4 of 4 items passed, 317 s
+    PASS  lvs          11 of 11 items passed, 564 s
+    PASS  drc          3 of 3 items passed, 583 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS azeq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    PASS  slack        48 of 48 items passed, 106 s
+    PASS  frozen       3 of 3 items passed, 204 s
+    PASS  power        4 of 4 items passed, 414 s
+    PASS  lvs          11 of 11 items passed, 617 s
+    PASS  drc          3 of 3 items passed, 643 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS azeq_top_eco: 32 passed; not applicable: faults, record
+
+    SIGNOFF PASS azeq_chan: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS azeq_top_eco: 33 passed; not applicable: faults

@@ -21,7 +21,7 @@ clock gate of its own, specification, Delays in flip-flops), and both levels
 are laid out again on the same outlines. The top's RTL is release 1.3's, and
 release 1.3's metal-only change (`eco/`) is made again on the new base.
 
-Release 1.4 is commit RELEASE_R2, on the layouts of the flow of commit
+Release 1.4 is commit 635512b, on the layouts of the flow of commit
 5913fa8. The sign-off command gives **SIGNOFF PASS** for the partition, the
 base top and the changed top on recorded runs (sign-off-chan-12 on 7216bb5,
 whose partition GDS is unchanged since, and sign-off-top-15 and
@@ -30,7 +30,22 @@ partition (goal 68.2, budget 66.9) and 312.08 mW at the top (goal 316.8), and
 the area goals unchanged: 528,244 um² and 584,714 um² (goals 544,422 and
 592,758). The project's own checks pass on the base and on the changed top
 (checks-10, checks-eco-5): flat setup +0.071 ns, hold +0.039 ns and skew
-0.560 ns. CLEAN_CLONE_SENTENCE
+0.560 ns. Both tops' GDS pass the kit's extra DRC rules with 0 markers
+(drc-extra-base-3, drc-extra-eco-3). `make signoff` with `--release` on a
+clean clone of 635512b with an empty build folder and HOME gave SIGNOFF PASS
+for all three configurations, the record check and the project's own checks
+included (signoff-clean-8, 46 minutes), and its netlists, DEF and GDS equal
+the working build's byte for byte (`make repeat-check`, repeat-6). The CI dry
+run of 635512b passed all 18 steps (ci-dry-run-11), and the hand-off manifest
+(`handoff/manifest.rst`) is that of the clean clone.
+
+GDS SHA-256 of release 1.4, written without time stamps:
+
+| layout | SHA-256 |
+|---|---|
+| `azeq_chan` | 24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785 |
+| `azeq_top`, base | 3ac4c82a7bbaa27bc3dc0b40bc1112e8b3a12cb47cefc7fefb460bd2f9caa241 |
+| `azeq_top`, changed | e6c9b339d9334a5559adc5932e3830ba787d968964c4cacea1b7defb51df1f3b |
 
 The last layouts differ from the first layouts of release 1.4 (flow of
 6002b8f, sign-off-chan-11, sign-off-top-13, sign-off-eco-3, clean clone
@@ -168,7 +183,7 @@ the project's own goal differ, both are given.
 
 | target | required | release 1.3 (partition; base top; changed top) | release 1.4 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-5) | PASS for all three, recorded; clean clone with `--release` (CLEAN_RUN) |
+| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-5) | PASS for all three, recorded; clean clone with `--release` (signoff-clean-8) |
 | workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 75.79; 352.04; 352.04 | 65.26; 312.08; 312.09 |
 | standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 543,122; 575,011; 575,011 | 528,244; 584,714; 584,714 |
 | frozen figures of the change | metal and vias alone | 0 cells added, removed, moved, resized; 179 nets rerouted | 0 cells; 228 nets rerouted |
@@ -187,7 +202,7 @@ the project's own goal differ, both are given.
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
 | outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
 | IR drop, top | within its share | 0.23% | 0.76% |
-| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules DRC_EXTRA |
+| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules 0 markers on both tops (drc-extra-base-3, drc-extra-eco-3) |
 | scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 19/20; 29/30, 20/20 |
 | delay equivalence with release 1.3's shift register | proved from reset | n/a | proved for stages 3, 4 and 5 (`make equiv-delay`, run record Equivalence of the banked delay) |
