@@ -62,7 +62,9 @@ Reset trunks, Final layouts).
 One target of the release 1.4 plan is missed and stands in `signoff/pending`:
 the partition's starting utilization is 0.518 against 0.53 ± 0.01, since the
 later delay stages are plain flip-flops in the pinned outline. The floorplan
-check lists it as a waived miss (ci-dry-run-8 failed on it before).
+check lists it as a waived miss (ci-dry-run-8 failed on it before). The
+row is the project's own, and the release runs of signoff-clean-8 passed with
+it on the list.
 
 RTL freeze of release 1.4 is declared at commit a6e6478: the partition's
 delays (`rtl/azeq_fft_delay.sv`, `rtl/azeq_fft_stage.sv`, `rtl/azeq_fft.sv`)
