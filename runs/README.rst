@@ -243,6 +243,7 @@ ci-dry-run-11           635512b CI, 18 passed       both      n/a    n/a    n/a 
 drc-extra-eco-3         635512b DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 signoff-clean-8         635512b sign-off, PASS      both      +0.074 0      +0.039   n/a      0   n/a
 repeat-6                635512b GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+ci-dry-run-12           342000f CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
