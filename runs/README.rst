@@ -222,6 +222,7 @@ drc-extra-base-2        6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a 
 drc-extra-eco-2         6002b8f DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 trial-reset-rule        fa15776 GDS, trial          azeq_top  -1.539 -26.4  +0.077   n/a      n/a n/a
 trial-reset-rule-b      fa15776 GDS, trial          azeq_top  +0.142 0      -0.002   n/a      n/a n/a
+rebuild-6002b8f         74c7883 GDS, digests equal  both      n/a    n/a    n/a      n/a      n/a n/a
 signoff-clean-7         6622986 sign-off, PASS      both      +0.153 0      +0.040   n/a      0   n/a
 repeat-5                6622986 GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-10           6622986 CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
@@ -231,6 +232,7 @@ sign-off-top-14         7216bb5 sign-off, PASS      azeq_top  +0.085 0      +0.0
 sign-off-eco-4          7216bb5 sign-off, PASS      azeq_top  +0.083 0      +0.068   n/a      0   584,681
 checks-9                7216bb5 own checks, FAIL    both      +0.082 0      +0.034   n/a      n/a n/a
 checks-eco-4            7216bb5 own checks, FAIL    both      +0.080 0      +0.033   n/a      n/a n/a
+post-trial-c            7216bb5 stopped             both      n/a    n/a    n/a      n/a      n/a n/a
 sign-off-top-15         4e7cd79 sign-off, PASS      azeq_top  +0.074 0      +0.069   n/a      0   584,714
 sign-off-eco-5          4e7cd79 sign-off, PASS      azeq_top  +0.073 0      +0.068   n/a      0   584,714
 checks-10               4e7cd79 own checks, PASS    both      +0.071 0      +0.039   n/a      n/a n/a
@@ -241,6 +243,7 @@ eco-paths-5             635512b changed paths       azeq_top  +0.509 0      +0.3
 drc-extra-base-3        635512b DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-11           635512b CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 drc-extra-eco-3         635512b DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+cell-causes-final       635512b cells by cause      both      n/a    n/a    n/a      n/a      n/a n/a    
 signoff-clean-8         635512b sign-off, PASS      both      +0.074 0      +0.039   n/a      0   n/a
 repeat-6                635512b GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-12           342000f CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a

@@ -329,7 +329,8 @@ out again (trial-reset-rule):
   keeps clock nets on the clock layers when it reroutes, and the reset
   trunks were plain signal nets.
 
-The flow was first taken back to 6002b8f's (74c7883). The reset trunks were
+The flow was first taken back to 6002b8f's (74c7883), and a rebuild from it
+gave the release's three GDS byte for byte (rebuild-6002b8f). The reset trunks were
 then made clock nets as well (``setSigType CLOCK`` with the rule), and both
 levels were laid out once more (trial-reset-rule-c, c0fb8ff). That build
 passed sign-off's slack, clock, electrical, routing, structure and antenna
@@ -345,7 +346,8 @@ Final layouts (5913fa8)
 The build of c0fb8ff (trial-reset-rule-c) was signed off as recorded runs on
 7216bb5 (sign-off-chan-12, sign-off-top-14, sign-off-eco-4, all SIGNOFF PASS),
 but its own checks failed the flat skew: 0.712 ns against 0.7 (checks-9,
-checks-eco-4). The routed balance had brought the partitions as one group to
+checks-eco-4). The power, correlation and extra DRC runs begun on it were
+stopped once the top was to be laid out again (post-trial-c). The routed balance had brought the partitions as one group to
 the top's registers, and their branches differed: ``u_chan0`` and ``u_chan1``
 reached their registers at 2.566 to 2.847 ns, ``u_chan2`` and ``u_chan3`` at
 2.828 to 3.109 ns. After the group balance the eco stage now gives each
