@@ -59,6 +59,86 @@ module azeq_ring
 
   assign in_reset = !ring_rst_n;
 
+  // configuration transfer
+  // The configuration register and status_clear_q, which the core copies, have no reset, so
+  // a ring reset never changes them while the core may be copying them. A transfer starts
+  // only once the acknowledge's synchronizer holds a value sampled after the reset, and the
+  // transfer that the reset leaves pending loads the defaults unless an update copies the
+  // shift register.
+  logic [1:0] settle_q;
+  logic publish_q;
+  logic update_pending_q;
+  logic resend_pending_q;
+  logic quiet_q;
+  logic in_flight;
+  logic idle;
+  logic update_now;
+  logic want_copy;
+  logic want_send;
+  logic start;
+  logic copy;
+  logic load;
+
+  assign in_flight  = publish_q ^ ack_sync;
+  assign idle       = settle_q[1] && !in_flight;
+  assign update_now = ring_update && !ring_capture && !ring_shift;
+  assign want_copy  = update_now || update_pending_q;
+
+  // A request is answered only after one idle cycle, because the core drops it together with
+  // its acknowledge and the two synchronizers may resolve one cycle apart.
+  assign want_send = want_copy || resend_pending_q || (request_sync && quiet_q);
+  assign start     = want_send && idle;
+  assign copy      = start && want_copy;
+  assign load      = copy || (start && resend_pending_q);
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      settle_q         <= '0;
+      publish_q        <= 1'b0;
+      update_pending_q <= 1'b0;
+      resend_pending_q <= 1'b1;
+      quiet_q          <= 1'b0;
+    end else begin
+      settle_q         <= {settle_q[0], 1'b1};
+      publish_q        <= publish_q ^ start;
+      update_pending_q <= want_copy && !start;
+      resend_pending_q <= resend_pending_q && !start;
+      quiet_q          <= !in_flight;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (load) begin
+      status_clear_q <= copy && chain_q[STATUS_CLEAR_BIT];
+    end else if (idle) begin
+      status_clear_q <= 1'b0;
+    end
+  end
+
+  // configuration register
+  logic config_clk;
+
+  azeq_clock_gate u_config_gate (
+    .clk         (ring_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (copy) begin
+      config_high_q <= chain_q[CONFIG_BITS-1:STATUS_CLEAR_BIT+1];
+      config_low_q  <= chain_q[STATUS_CLEAR_BIT-1:0];
+    end else begin
+      config_high_q <= CONFIG_DEFAULT[CONFIG_BITS-1:STATUS_CLEAR_BIT+1];
+      config_low_q  <= CONFIG_DEFAULT[STATUS_CLEAR_BIT-1:0];
+    end
+  end
+
+  assign cfg_data = {config_high_q, status_clear_q, config_low_q};
+
+  assign cfg_publish = publish_q;
+
   // shift register
   logic chain_enable;
   logic chain_clk;
@@ -72,83 +152,23 @@ module azeq_ring
     .gated_clk   (chain_clk)
   );
 
+  // Until the transfer that a ring reset leaves pending starts, a capture reads the defaults
+  // in place of the configuration register, which is loaded with them at that start.
+  logic [CONFIG_BITS-1:0] config_read;
+
+  assign config_read = resend_pending_q ? CONFIG_DEFAULT : cfg_data;
+
   always_ff @(posedge chain_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       chain_q <= '0;
     end else if (ring_capture) begin
-      chain_q <= {status_q, cfg_data};
+      chain_q <= {status_q, config_read};
     end else begin
       chain_q <= {ring_si, chain_q[RING_BITS-1:1]};
     end
   end
 
   assign ring_so = chain_q[0];
-
-  // configuration transfer
-  logic publish_q;
-  logic update_pending_q;
-  logic resend_pending_q;
-  logic quiet_q;
-  logic in_flight;
-  logic update_now;
-  logic want_copy;
-  logic want_send;
-  logic start;
-  logic copy;
-
-  assign in_flight  = publish_q ^ ack_sync;
-  assign update_now = ring_update && !ring_capture && !ring_shift;
-  assign want_copy  = update_now || update_pending_q;
-
-  // A request is answered only after one idle cycle, because the core drops it together with
-  // its acknowledge and the two synchronizers may resolve one cycle apart.
-  assign want_send = want_copy || resend_pending_q || (request_sync && quiet_q);
-  assign start     = want_send && !in_flight;
-  assign copy      = start && want_copy;
-
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      publish_q        <= 1'b0;
-      update_pending_q <= 1'b0;
-      resend_pending_q <= 1'b1;
-      quiet_q          <= 1'b0;
-      status_clear_q   <= 1'b0;
-    end else begin
-      publish_q        <= publish_q ^ start;
-      update_pending_q <= want_copy && in_flight;
-      resend_pending_q <= resend_pending_q && !start;
-      quiet_q          <= !in_flight;
-      if (copy) begin
-        status_clear_q <= chain_q[STATUS_CLEAR_BIT];
-      end else if (!in_flight) begin
-        status_clear_q <= 1'b0;
-      end
-    end
-  end
-
-  // configuration register
-  logic config_clk;
-
-  azeq_clock_gate u_config_gate (
-    .clk         (ring_clk),
-    .enable      (copy || in_reset),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      config_high_q <= CONFIG_DEFAULT[CONFIG_BITS-1:STATUS_CLEAR_BIT+1];
-      config_low_q  <= CONFIG_DEFAULT[STATUS_CLEAR_BIT-1:0];
-    end else begin
-      config_high_q <= chain_q[CONFIG_BITS-1:STATUS_CLEAR_BIT+1];
-      config_low_q  <= chain_q[STATUS_CLEAR_BIT-1:0];
-    end
-  end
-
-  assign cfg_data = {config_high_q, status_clear_q, config_low_q};
-
-  assign cfg_publish = publish_q;
 
   // status register
   logic status_ack_q;

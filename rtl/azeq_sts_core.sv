@@ -63,28 +63,21 @@ module azeq_sts_core
 
   assign sts_publish = publish_q;
 
-  // Clock gates stay open in reset, so that their registers also take the reset values at a
-  // clock edge when the reset is already low as simulation starts.
-  logic in_reset;
-
-  assign in_reset = !core_rst_n;
-
   // snapshot
+  // The snapshot has no reset, and its clock gate opens only on a refresh, so a core reset
+  // never changes it while the ring may be copying it. The first refresh after a reset
+  // loads the cleared status.
   logic snapshot_clk;
 
   azeq_clock_gate u_snapshot_gate (
     .clk         (core_clk),
-    .enable      (refresh || in_reset),
+    .enable      (refresh),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      sts_snapshot <= '0;
-    end else begin
-      sts_snapshot <= {prm_set, fit_cycles, fit_count, fit_skip, sticky_q};
-    end
+  always_ff @(posedge snapshot_clk) begin
+    sts_snapshot <= {prm_set, fit_cycles, fit_count, fit_skip, sticky_q};
   end
 
 endmodule

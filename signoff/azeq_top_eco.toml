@@ -89,7 +89,7 @@ reason = "publish toggle and status acknowledge, each a single register into aze
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.config_high_q", "u_ring.config_low_q", "u_ring.status_clear_q"]
-reason = "configuration held by the ring until the acknowledge returns, copied by the core on the synchronized publish toggle"
+reason = "configuration register without reset, loaded only when no transfer is in flight and held until the acknowledge returns, copied by the core on the synchronized publish toggle"
 
 # core to ring
 [[crossing]]
@@ -100,7 +100,7 @@ reason = "configuration acknowledge, request level and status toggle, each a sin
 [[crossing]]
 scheme = "qualified"
 from = ["u_sts_core.sts_snapshot"]
-reason = "status snapshot held by the core until acknowledged, copied by the ring on the synchronized status toggle"
+reason = "status snapshot without reset, loaded only once the previous one is acknowledged and held through a core reset, copied by the ring on the synchronized status toggle"
 
 # The top is over 10,000 cells: its DRC runs the main rules, as at a release; the partition's
 # own runs include the extra rules on its GDS.
