@@ -33,9 +33,11 @@ port                               dir   edge   function
 ``scan_out[25:0]``                 out   south  chain outputs
 ================================== ===== ====== =========================================
 
-The four input streams must be beat-aligned (the same TVALID and TLAST in
-every cycle). All stream ports are timed to core_clk and all ring ports to
-ring_clk.
+The four input streams carry the same TVALID in every cycle, and the same
+TLAST except for a framing error on one channel, which is handled as the
+specification's Line count reload describes. outN_* show the partition's
+outputs one cycle later, and read 0 while the core is in reset. All stream
+ports are timed to core_clk and all ring ports to ring_clk.
 
 Partition ports
 ---------------
@@ -100,7 +102,9 @@ output                                      value while its valid is low
 =========================================== ==================================================
 
 In a stall, out_tdata, out_tuser and tap_bin hold, while tap_data is formed
-again in every cycle, so a change of cfg_tap_shift shows during the stall.
+again in every cycle, so a change of cfg_tap_shift shows during the stall. A
+beat or tap whose slot a stall holds is sent once, in the cycle after the
+advance that moves the slot on.
 Empty slots enter the FFT with zero data and pass the butterflies, twiddle
 multipliers and correction like samples. Each stage, twiddle multiplier and
 the correction counts the position of its output slot, one up per slot and
@@ -161,7 +165,7 @@ Status (read only)
 bits                    field                 function
 ======================= ===================== ==========================================
 230:227                 ``line_error[3:0]``   sticky: channel k saw a bad line
-231                     ``align_error``       sticky: the channels disagreed on a tap
+231                     ``align_error``       sticky: an accumulated burst had an alignment error
 232                     ``burst_error``       sticky: an accumulated burst was not fitted
 235:233                 ``fit_skip[3:1]``     last fit: channel k was not fitted
 243:236                 ``fit_count``         fits completed, modulo 256
@@ -187,11 +191,16 @@ and publishes new parameter sets to the partitions. The ring keeps the
 configuration register unchanged until the acknowledge has come back. The core
 also holds a request level, asserted from core reset until a configuration
 has been received; the ring answers it with a new transfer of the current
-configuration after one ring_clk cycle with no transfer in flight. A ring
-reset clears the shift register, returns the configuration register to its
-defaults and leaves a transfer of it pending, so the core receives the
-defaults. The status part reads 0 after a ring reset until the first snapshot
-arrives, within eight ring_clk cycles. An update copies the shift register
+configuration after one ring_clk cycle with no transfer in flight. The
+configuration register has no reset, so a ring reset never changes it while
+the core may be copying it. A ring reset clears the shift register and leaves
+a transfer of the defaults pending. That transfer starts once the
+acknowledge's synchronizer holds a value sampled after the reset and no
+transfer is in flight, and it loads the defaults into the configuration
+register, unless an update copies the shift register in the same transfer.
+Until it starts, a capture reads the defaults in the configuration part. The
+status part reads 0 after a ring reset until the first snapshot arrives,
+within eight ring_clk cycles while the core runs. An update copies the shift register
 when its transfer starts, at once when the ring is idle and otherwise when
 the acknowledge returns; a second update while one waits merges into it.
 The status_clear bit travels with the transfer that its update caused, and
@@ -200,7 +209,8 @@ the ring's copy returns to 0 once that transfer is acknowledged.
 Status. The core copies its status into a held snapshot and toggles a flag
 whenever the previous snapshot has been acknowledged. The ring copies the
 snapshot into its own status register when the synchronized flag changes and
-then acknowledges. Sticky bits are set in the core.
+then acknowledges. Sticky bits are set in the core. The snapshot has no
+reset, so a core reset never changes it while the ring may be copying it.
 
 Where requests meet
 -------------------
@@ -213,8 +223,11 @@ macro delay line, read and write ports      never the same word in one cycle (re
 accumulator read-modify-write against the   the engine reads only after the burst ends, and a
 fit engine's reads                          burst that starts while the engine runs is not
                                             accumulated, so they never meet
-accumulator read against its own write of   the write of a bin lands 3 to 4 cycles after its
-the same bin                                read, and the bin returns only a line later
+accumulator read against its own write of   the write is issued 3 cycles after the read; a
+the same bin                                bin read again sooner (a bad line of 1 to 3
+                                            beats) takes the word from before the write,
+                                            undefined data in the cycle of the write; the
+                                            burst has a line error and is not fitted
 prm_load against the burst-boundary swap    a set captured before the coefficient pipeline
                                             starts bin 0 of a line with count 0 is used for that
                                             burst, otherwise for the next one
@@ -225,12 +238,28 @@ ring update against a transfer in flight    the update waits until the acknowled
 ring update against the core's use of the   the core takes the whole configuration in one
 configuration                               cycle; a fit in progress keeps the threshold and
                                             smoothing shift that it copied at its start;
-                                            tap_shift takes effect at once
+                                            tap_shift reaches the partitions' pin registers
+                                            at the edge after the core takes the
+                                            configuration, and the taps that they register
+                                            at the next edge
 status capture against a status change      capture takes the latest snapshot, at most eight
-                                            ring_clk cycles old
-status_clear against a new error            the new error stays set
+                                            ring_clk cycles old while the core runs; while
+                                            the core is in reset, and until its first
+                                            snapshot after it arrives, the last snapshot
+                                            copied before the reset (0 after a ring reset)
+status_clear against a new error            status_clear clears the sticky bits at the
+                                            core_clk edge after the one at which the core
+                                            takes the configuration; an error that the
+                                            status registers at that edge or later stays set
 a core reset against a ring transfer        the transfer completes after the reset, or the
                                             request makes the ring send it again
+a core reset against the ring's copy of     the snapshot keeps its value through the reset,
+the status snapshot                         so the ring copies a whole snapshot, the last
+                                            one published before the reset
+a ring reset against the core's take of a   the configuration register keeps its value
+configuration                               through the reset, so the core takes the whole
+                                            word that was sent; the defaults follow once
+                                            its acknowledge has returned
 =========================================== ==================================================
 
 A host writing the configuration shifts 452 bits (the status part is

@@ -431,8 +431,8 @@ coefficient pipeline starts that bin, and never in mid-burst. A later
 prm_load before the swap replaces the pending set. The coefficient pipeline
 has 13 registers and takes the position at the output of stage 5, 14 slots
 ahead of the correction's first register, so the swap happens 259 slots
-after the line's first beat is registered at the pins. A prm_load at the
-pins at least 2 cycles before the swap is used for that burst. The swap is
+after the line's first beat is registered at the pins. A prm_load registered
+at the pins at least 2 cycles before the swap is used for that burst. The swap is
 made at every line with count 0, good or bad, and simply keeps the active
 set when no prm_load came.
 
@@ -499,9 +499,13 @@ Accumulation starts at a channel-0 tap with tap_first set and tap_bin = 0
 that finds the fit engine idle and fitting enabled. The burst then has 64
 lines, counted by channel 0's tap_last. For each channel-0 tap the bank word
 of bin tap_bin is read (port A), the products are added, and the sum is
-written back (port B) three to four cycles later. The first line of the burst
-writes the products without adding, so no clearing pass is needed. Because
-one bin returns only once per line, the two ports never meet on one word.
+written back (port B) three cycles later. The first line of the burst writes
+the products without adding, so no clearing pass is needed. A bin normally
+returns a line after its write. A bad line of one to three beats inside an
+accumulated burst brings a bin back sooner: its read then takes the word from
+before the write, and undefined data when it meets the write in the same
+cycle. Such a burst has a line error and is not fitted, and the next burst's
+first line writes without adding.
 
 Cycles are counted from the one in which the tap registers hold a channel-0
 tap:
@@ -543,9 +547,12 @@ not fitted and sets the sticky ``burst_error`` status. The alignment check
 compares tap_valid in every cycle, and tap_first, tap_last and tap_bin in the
 cycles where channel 0's tap_valid is set; tap_error counts with its own
 channel's tap_valid. The engine counts as idle when it is neither busy nor
-being started. The accumulator starts the engine with a one-cycle pulse in
-the cycle after the top's tap register holds channel 0's 64th tap_last, and
-the last write of the burst lands two cycles after that pulse, before the
+being started. It is busy from its start pulse through the cycle in which the
+partitions register its prm_load. The accumulator starts the engine with a
+one-cycle pulse in the cycle after the top's tap register holds channel 0's
+64th tap_last. The engine is started only if fitting is still enabled when
+the burst ends. Otherwise the burst is not fitted and sets no error. The last
+write of the burst lands two cycles after that pulse, before the
 engine's first read of the bins concerned. Both bank ports are disabled while
 scan_en or test_mode is 1. A burst that starts
 while the engine runs is not accumulated, so the banks never change under the
@@ -716,7 +723,13 @@ and the smoothed state, returns the active parameters of every partition to
 the identity, and the core asks the ring for a fresh copy of the
 configuration. Until it arrives the core uses the defaults. The request is a
 level that is asserted from reset until a configuration has been received, so
-a reset of any length is seen by the ring.
+a reset of any length is seen by the ring. A core reset also clears the
+sticky bits, fit_skip, fit_count and fit_cycles, and returns the published
+sets to the identity. The status snapshot is not reset. While the core is in
+reset, and until its first snapshot after the reset has reached the ring, a
+status read returns the last snapshot that the ring copied before the reset
+(0 if the ring was reset since). That first snapshot holds the cleared
+status.
 
 A reset of the ring alone returns the ring registers to their defaults, and
 the core receives the defaults through the normal update handshake.
