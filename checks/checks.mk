@@ -14,11 +14,11 @@ need = @for file in $(1); do test -s $$file || { echo "missing $$file" >&2; exit
 .PHONY: checks-always checks checks-faults clock-gate-model clock-gate-model-fault \
         scan-shift scan-shift-chan scan-shift-top scan-shift-fault \
         reset-x reset-x-rtl reset-x-netlist reset-x-fault flat-timing flat-timing-fault flat-ports-fault \
-        partition-channels partition-channels-fault
+        partition-channels partition-channels-fault reset-crossing reset-crossing-fault
 checks-always:
 
-checks: clock-gate-model scan-shift reset-x flat-timing partition-channels
-checks-faults: clock-gate-model-fault scan-shift-fault reset-x-fault flat-timing-fault flat-ports-fault partition-channels-fault
+checks: clock-gate-model scan-shift reset-x reset-crossing flat-timing partition-channels
+checks-faults: clock-gate-model-fault scan-shift-fault reset-x-fault reset-crossing-fault flat-timing-fault flat-ports-fault partition-channels-fault
 
 # the kit's clock gate in the simulator, which every gated register of the netlists relies on
 clock-gate-model: checks/clock_gate_tb.sv
@@ -101,6 +101,32 @@ reset-x-fault: rtl/azeq_ring.sv
 	! ( $(call bench_run,reset_x_tb,$(filter-out $<,$(TOP_RTL)) $(RESET_X_FAULT_DIR)/azeq_ring.sv,$(RESET_X_FAULT_DIR),reset x check) )
 	grep -q "ring_so is x in reset" $(RESET_X_FAULT_DIR)/simulation.log
 	@echo "reset x check fails on a ring without reset, as it must"
+
+# Resets against the held words of the configuration and status handshakes, with part of each
+# word cleared late as by the reset tree's spread
+RESET_CROSSING_DIR ?= $(CHECKS_BUILD)/reset_crossing
+
+reset-crossing: $(TOP_RTL) checks/reset_crossing_tb.sv
+	$(call bench_run,reset_crossing_tb,$(TOP_RTL),$(RESET_CROSSING_DIR),reset crossing check)
+
+# The held words are cleared by their own domain's reset, as in release 1.4, so an edge inside
+# the spread takes a word that is part old and part cleared. The patch turns the current files
+# into release 1.4's and is made again with git diff -R 635512b on these files if they change.
+RESET_CROSSING_FAULT_DIR := $(CHECKS_BUILD)/faults/reset_crossing
+RESET_CROSSING_FAULT_RTL := rtl/azeq_sts_core.sv rtl/azeq_ring.sv
+reset-crossing-fault: $(TOP_RTL) checks/reset_crossing_tb.sv checks/reset_crossing_fault.patch
+	@mkdir -p $(RESET_CROSSING_FAULT_DIR)/rtl
+	cp $(RESET_CROSSING_FAULT_RTL) $(RESET_CROSSING_FAULT_DIR)/rtl/
+	patch --batch --forward --no-backup-if-mismatch --reject-file=- --silent -p1 \
+	  -d $(RESET_CROSSING_FAULT_DIR) -i $(abspath checks/reset_crossing_fault.patch)
+	! cmp -s rtl/azeq_sts_core.sv $(RESET_CROSSING_FAULT_DIR)/rtl/azeq_sts_core.sv
+	! cmp -s rtl/azeq_ring.sv $(RESET_CROSSING_FAULT_DIR)/rtl/azeq_ring.sv
+	! ( $(call bench_run,reset_crossing_tb,$(filter-out $(RESET_CROSSING_FAULT_RTL),$(TOP_RTL)) \
+	  $(addprefix $(RESET_CROSSING_FAULT_DIR)/,$(RESET_CROSSING_FAULT_RTL)),$(RESET_CROSSING_FAULT_DIR),reset crossing check) )
+	grep -q "status_q took a mixed status word" $(RESET_CROSSING_FAULT_DIR)/simulation.log
+	grep -q "core took a mixed configuration" $(RESET_CROSSING_FAULT_DIR)/simulation.log
+	grep -q "^reset crossing check: 4 of 4 windows met their edge" $(RESET_CROSSING_FAULT_DIR)/simulation.log
+	@echo "reset crossing check fails on held words cleared by their reset, as it must"
 
 # flat timing: a placed level has estimated parasitics of its own; a routed one takes sign-off's
 # extraction of each corner, or with FLAT_SPEF_SOURCE=own the flow's copy of that extraction
