@@ -73,8 +73,10 @@ proc rule_trunks {} {
 
 # The tree builder clusters memories with the partitions' clock pins, and can leave an SRAM on a
 # leaf at the far side of the die (2.8 mm away at the top, 5.4 ns of latency at placement). Such
-# a macro's clock pins move to the nearest leaf that already clocks another macro and has room
-# for them under the fanout limit, and the emptied leaf buffer goes.
+# a macro's clock pins get a leaf buffer of their own beside them, fed by the net that feeds the
+# nearest register leaf of the same clock, gating and polarity, and an emptied leaf buffer goes.
+# On a leaf of their own the pins keep out of the register leaves' later lifts, since the macro's
+# read (5.9 ns at the slow corner) leaves little of the cycle to a late clock.
 proc gather_far_macro_clocks {reach fanout} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -85,14 +87,12 @@ proc gather_far_macro_clocks {reach fanout} {
     if {$kind ne "leaf"} {
       continue
     }
+    lappend leaves $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$iterm isInputSignal] && [$master isBlock] && [$master getName] ni $::partitions} {
         dict lappend macro_pins [$inst getName] $iterm
-        if {[lsearch -exact $leaves $net] < 0} {
-          lappend leaves $net
-        }
       }
     }
   }
@@ -113,25 +113,62 @@ proc gather_far_macro_clocks {reach fanout} {
     if {[llength $far] == 0} {
       continue
     }
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found iterm_x iterm_y
+      set pin_x [expr {$pin_x + $iterm_x / double([llength $far])}]
+      set pin_y [expr {$pin_y + $iterm_y / double([llength $far])}]
+    }
+    set origins [lsort -unique [lmap net $far_nets {clock_origin $net}]]
+    if {[llength $origins] != 1} {
+      error "$name: its far clock pins come from different clocks or gates: $origins"
+    }
     set nearest NULL
     set best 0
     foreach leaf $leaves {
-      if {[lsearch -exact $far_nets $leaf] >= 0 || [llength [$leaf getITerms]] - 1 + [llength $far] > $fanout} {
+      if {[lsearch -exact $far_nets $leaf] >= 0} {
         continue
       }
-      lassign [[[clock_net_driver $leaf] getInst] getLocation] leaf_x leaf_y
-      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      set driver [[clock_net_driver $leaf] getInst]
+      set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+      if {[llength $inputs] != 1} {
+        continue
+      }
+      set feed [[lindex $inputs 0] getNet]
+      if {[llength [$feed getITerms]] > $fanout || [clock_origin $feed] ne [lindex $origins 0]} {
+        continue
+      }
+      lassign [$driver getLocation] leaf_x leaf_y
+      set distance [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
       if {$nearest eq "NULL" || $distance < $best} {
-        set nearest $leaf
+        set nearest $feed
+        set master [[ord::get_db] findMaster [regsub {^sg13g2_inv_} [[$driver getMaster] getName] sg13g2_buf_]]
         set best $distance
       }
     }
     if {$nearest eq "NULL"} {
-      error "$name: its clock leaf is far, and no leaf of another macro has room for its clock pins"
+      error "$name: its clock leaf is far, and no clock net near it has room for another leaf"
+    }
+    if {$master eq "NULL"} {
+      error "$name: no buffer of the size of the nearest leaf driver"
+    }
+    set leaf_name [regsub -all {[^A-Za-z0-9]} $name _]_clock_leaf
+    set buffer [odb::dbInst_create $block $master $leaf_name]
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block $leaf_name]
+    $leaf_net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $nearest
+      } elseif {[$term isOutputSignal]} {
+        $term connect $leaf_net
+      }
     }
     foreach iterm $far {
       $iterm disconnect
-      $iterm connect $nearest
+      $iterm connect $leaf_net
     }
     foreach net [lsort -unique $far_nets] {
       if {[llength [$net getITerms]] == 1} {
@@ -141,13 +178,60 @@ proc gather_far_macro_clocks {reach fanout} {
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        set leaves [lsearch -all -inline -not -exact $leaves $net]
       }
     }
-    puts [format "%s: %d clock pins moved to %s, %.0f um away" $name [llength $far] [$nearest getName] \
-      [expr {$best / double($dbu)}]]
+    puts [format "%s: %d clock pins moved to %s on %s, whose register leaf is %.0f um away" $name \
+      [llength $far] $leaf_name [$nearest getName] [expr {$best / double($dbu)}]]
     incr moved
   }
+  if {$moved > 0} {
+    global_connect
+  }
   puts "far macro clocks: $moved macros moved"
+}
+
+# the clock port or gate behind a clock net, through the tree's buffers, and the count of
+# inverters on the way modulo 2
+proc clock_origin {net} {
+  set inversions 0
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list [$net getName] [expr {$inversions % 2}]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set repeater 0
+    foreach pattern $::clock_repeater_masters {
+      if {[string match $pattern $master]} {
+        set repeater 1
+      }
+    }
+    if {!$repeater} {
+      return [list [$inst getName] [expr {$inversions % 2}]]
+    }
+    foreach pattern $::clock_inverter_masters {
+      if {[string match $pattern $master]} {
+        incr inversions
+      }
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return [list [$inst getName] [expr {$inversions % 2}]]
+    }
+    set net $input
+  }
 }
 
 proc clock_net_driver {net} {

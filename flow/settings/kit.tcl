@@ -30,6 +30,7 @@ set site_width 0.48
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
 set clock_repeater_masters {sg13g2_buf_* sg13g2_inv_*}
+set clock_inverter_masters {sg13g2_inv_*}
 set clock_gate_masters {sg13g2_slgcp_* sg13g2_lgcp_*}
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_tie* sg13g2_antennanp sg13g2_fill_*}
 
