@@ -30,6 +30,11 @@ reset-x-rtl        four-state simulation of the RTL top   every outN_tvalid, out
                    with idle inputs                       scan_out bit is 0 or 1 in every cycle
 reset-x-netlist    the same on the top and partition      as above
                    netlists
+reset-crossing     RTL top with a core reset just ahead   every word the ring's status register
+                   of the ring's copy of the status and   takes is one the snapshot held whole, and
+                   a ring reset just ahead of the core's  every configuration the core takes is one
+                   take of a configuration, part of each  the ring held whole or the defaults, and
+                   held word cleared late                 each case met its edge
 flat-timing        both levels linked flat in the timer,  setup and hold slack are not negative,
                    in each mode at the slow and fast      every output port keeps 0.03 ns of setup
                    corners                                and hold, the core_clk insertion delay
@@ -87,6 +92,22 @@ followed by 3,000 cycles, with ring_clk running asynchronously to core_clk.
 Every output above is sampled at each falling core_clk edge. While the core
 is in reset every outN_tvalid must also be 0, and while the ring is in reset
 ring_so must be 0.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+The configuration and the status cross between the clocks as held words
+(Rosefinch-AZEQ interface, Crossings), and each side's reset must leave the
+word that the other side may be copying as it is. Zero-delay simulation
+clears every bit of a register at once, so ``checks/reset_crossing_tb.sv``
+models the spread of the reset tree. It asserts ``core_rst_n`` about 1 ns
+before the ring_clk edge at which the ring copies the status, and holds the
+bits of parameter sets 2 and 3 of the snapshot at their old value from then
+until 1 ns after that edge. In the same way it asserts ``ring_rst_n`` before
+the core_clk edge at which the core takes a written configuration and holds
+the upper part of the ring's configuration register. Each case runs for both
+directions of its toggle. A case whose window misses its edge, or in which
+the receiving side did not copy, is a fault. The check runs on the RTL alone.
 
 Delay mutants
 ~~~~~~~~~~~~~
@@ -466,6 +487,9 @@ clock-gate-model-fault   the gate's enable latch replaced by a buffer     a part
 scan-shift-fault         the partition's first scan flip-flop with its    chain 0 never shows the pattern, while the
                          scan enable tied low                             trace of the netlist still passes
 reset-x-fault            the ring's shift register without its reset      ring_so unknown in reset
+reset-crossing-fault     the status snapshot and the ring's configuration mixed status words and mixed configurations,
+                         register cleared by their own domain's reset     with all four windows meeting their edge
+                         (``checks/reset_crossing_fault.patch``)
 flat-timing-fault        three delay cells in u_chan0's clock at the top  u_chan0's registers 1 ns later or more, and a
                                                                           clock limit missed
 flat-ports-fault         the top's function SDC with the output streams'  the output window's rule alone fails (worst
