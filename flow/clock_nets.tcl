@@ -72,22 +72,138 @@ proc rule_trunks {} {
 }
 
 # The tree builder clusters memories with the partitions' clock pins, and can leave an SRAM on a
-# leaf at the far side of the die (2.8 mm away at the top, 5.4 ns of latency at placement). Such
-# a macro's clock pins get a leaf buffer of their own beside them, fed by the net that feeds the
-# nearest register leaf of the same clock, gating and polarity, and an emptied leaf buffer goes.
-# On a leaf of their own the pins keep out of the register leaves' later lifts, since the macro's
-# read (5.9 ns at the slow corner) leaves little of the cycle to a late clock.
+# leaf at the far side of the die (2.8 mm away at the top, 5.4 ns of latency at placement). Where
+# the level asks for it, the SRAMs' clock pins are taken off before the tree is built, and each
+# SRAM then gets a leaf of its own (macro_leaf). Elsewhere a macro's clock pins on a leaf farther
+# than the reach get one too, and an emptied leaf buffer goes. On leaves of their own the SRAMs
+# keep out of the register leaves' later lifts, since their read (5.9 ns at the slow corner)
+# leaves little of the cycle to a late clock.
+proc detach_macro_clocks {} {
+  set detached {}
+  dict for {name entry} [clock_nets] {
+    lassign $entry kind net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isInputSignal] && [$master isBlock] && [$master getName] ni $::partitions} {
+        lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [clock_origin $net]]
+      }
+    }
+  }
+  foreach entry $detached {
+    lassign $entry name pin
+    [[[ord::get_db_block] findInst $name] findITerm $pin] disconnect
+  }
+  puts "macro clocks: [llength $detached] pins taken off before the tree"
+  return $detached
+}
+
+proc attach_macro_clocks {detached fanout} {
+  set block [ord::get_db_block]
+  set pins {}
+  set origins {}
+  foreach entry $detached {
+    lassign $entry name pin origin
+    dict lappend pins $name [[$block findInst $name] findITerm $pin]
+    dict lappend origins $name $origin
+  }
+  dict for {name iterms} $pins {
+    set origin [lsort -unique [dict get $origins $name]]
+    if {[llength $origin] != 1} {
+      error "$name: its clock pins come from different clocks or gates: $origin"
+    }
+    macro_leaf $name $iterms [lindex $origin 0] $fanout
+  }
+  if {[dict size $pins] > 0} {
+    global_connect
+  }
+}
+
+# A leaf buffer beside the macro's clock pins, fed by the net that feeds the nearest leaf of the
+# same clock, gating and polarity; the pins are taken off their nets first.
+proc macro_leaf {name iterms origin fanout} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found iterm_x iterm_y
+    set pin_x [expr {$pin_x + $iterm_x / double([llength $iterms])}]
+    set pin_y [expr {$pin_y + $iterm_y / double([llength $iterms])}]
+  }
+  set own_nets [lsort -unique [lmap iterm $iterms {expr {[$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]]
+  set nearest NULL
+  set best 0
+  dict for {leaf_name entry} [clock_nets] {
+    lassign $entry kind leaf
+    if {$kind ne "leaf" || [lsearch -exact $own_nets $leaf] >= 0} {
+      continue
+    }
+    set driver [[clock_net_driver $leaf] getInst]
+    set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+    if {[llength $inputs] != 1} {
+      continue
+    }
+    set feed [[lindex $inputs 0] getNet]
+    if {[llength [$feed getITerms]] > $fanout || [clock_origin $feed] ne $origin} {
+      continue
+    }
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $feed
+      set master [[ord::get_db] findMaster [regsub {^sg13g2_inv_} [[$driver getMaster] getName] sg13g2_buf_]]
+      set best $distance
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "$name: no clock net near its clock pins has room for another leaf"
+  }
+  if {$master eq "NULL"} {
+    error "$name: no buffer of the size of the nearest leaf driver"
+  }
+  set leaf_name [regsub -all {[^A-Za-z0-9]} $name _]_clock_leaf
+  set buffer [odb::dbInst_create $block $master $leaf_name]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+  $leaf_net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $nearest
+    } elseif {[$term isOutputSignal]} {
+      $term connect $leaf_net
+    }
+  }
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $leaf_net
+  }
+  foreach net $own_nets {
+    if {[llength [$net getITerms]] == 1} {
+      set inst [[clock_net_driver $net] getInst]
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "%s: %d clock pins on %s, fed by %s, whose leaf is %.0f um away" $name [llength $iterms] \
+    $leaf_name [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
 proc gather_far_macro_clocks {reach fanout} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set leaves {}
   set macro_pins {}
   dict for {name entry} [clock_nets] {
     lassign $entry kind net
     if {$kind ne "leaf"} {
       continue
     }
-    lappend leaves $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -100,89 +216,22 @@ proc gather_far_macro_clocks {reach fanout} {
   dict for {name pins} $macro_pins {
     lassign [[$block findInst $name] getLocation] x y
     set far {}
-    set far_nets {}
     foreach iterm $pins {
       lassign [[[clock_net_driver [$iterm getNet]] getInst] getLocation] driver_x driver_y
       set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
       if {$distance > $reach} {
         lappend far $iterm
-        lappend far_nets [$iterm getNet]
         puts [format "%s/%s: clock leaf %.0f um away" $name [[$iterm getMTerm] getName] $distance]
       }
     }
     if {[llength $far] == 0} {
       continue
     }
-    set pin_x 0
-    set pin_y 0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] found iterm_x iterm_y
-      set pin_x [expr {$pin_x + $iterm_x / double([llength $far])}]
-      set pin_y [expr {$pin_y + $iterm_y / double([llength $far])}]
-    }
-    set origins [lsort -unique [lmap net $far_nets {clock_origin $net}]]
+    set origins [lsort -unique [lmap iterm $far {clock_origin [$iterm getNet]}]]
     if {[llength $origins] != 1} {
       error "$name: its far clock pins come from different clocks or gates: $origins"
     }
-    set nearest NULL
-    set best 0
-    foreach leaf $leaves {
-      if {[lsearch -exact $far_nets $leaf] >= 0} {
-        continue
-      }
-      set driver [[clock_net_driver $leaf] getInst]
-      set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
-      if {[llength $inputs] != 1} {
-        continue
-      }
-      set feed [[lindex $inputs 0] getNet]
-      if {[llength [$feed getITerms]] > $fanout || [clock_origin $feed] ne [lindex $origins 0]} {
-        continue
-      }
-      lassign [$driver getLocation] leaf_x leaf_y
-      set distance [expr {abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)}]
-      if {$nearest eq "NULL" || $distance < $best} {
-        set nearest $feed
-        set master [[ord::get_db] findMaster [regsub {^sg13g2_inv_} [[$driver getMaster] getName] sg13g2_buf_]]
-        set best $distance
-      }
-    }
-    if {$nearest eq "NULL"} {
-      error "$name: its clock leaf is far, and no clock net near it has room for another leaf"
-    }
-    if {$master eq "NULL"} {
-      error "$name: no buffer of the size of the nearest leaf driver"
-    }
-    set leaf_name [regsub -all {[^A-Za-z0-9]} $name _]_clock_leaf
-    set buffer [odb::dbInst_create $block $master $leaf_name]
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block $leaf_name]
-    $leaf_net setSigType CLOCK
-    foreach term [$buffer getITerms] {
-      if {[$term isInputSignal]} {
-        $term connect $nearest
-      } elseif {[$term isOutputSignal]} {
-        $term connect $leaf_net
-      }
-    }
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    foreach net [lsort -unique $far_nets] {
-      if {[llength [$net getITerms]] == 1} {
-        set inst [[clock_net_driver $net] getInst]
-        foreach iterm [$inst getITerms] {
-          $iterm disconnect
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set leaves [lsearch -all -inline -not -exact $leaves $net]
-      }
-    }
-    puts [format "%s: %d clock pins moved to %s on %s, whose register leaf is %.0f um away" $name \
-      [llength $far] $leaf_name [$nearest getName] [expr {$best / double($dbu)}]]
+    macro_leaf $name $far [lindex $origins 0] $fanout
     incr moved
   }
   if {$moved > 0} {
@@ -668,6 +717,28 @@ proc raise_repeater {inst} {
   return raised
 }
 
+# A clock gate, which the kit has in one size only, gets a strong buffer beside its output;
+# returns the buffer, or nothing for a cell that is no clock gate.
+proc drive_gate {inst} {
+  set gated 0
+  foreach pattern $::clock_gate_masters {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}] 0]
+  if {!$gated || $output eq ""} {
+    return ""
+  }
+  set block [ord::get_db_block]
+  lassign [$output getAvgXY] found x y
+  set dbu [$block getDefUnits]
+  set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_drive
+  set buffer [insert_buffer -buffer_cell $::clock_gate_buffer -net [get_nets [[$output getNet] getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+  return [sta::sta_to_db_inst $buffer]
+}
+
 # The tree's evening-out left eight leaf buffers behind one driver at 0.45 ns against the 0.4 ns
 # clock limit on the routed wires. Each clock repeater that drives a pin over the target slew is
 # raised one size, until none is or the largest size is reached.
@@ -914,23 +985,12 @@ proc repair_routed_clocks {spef route_args} {
           continue
         }
       }
-      set gated 0
-      foreach pattern $::clock_gate_masters {
-        if {[string match $pattern $master]} {
-          set gated 1
-        }
-      }
-      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}] 0]
-      if {!$gated || $output eq ""} {
+      set buffer [drive_gate $inst]
+      if {$buffer eq ""} {
         puts "routed clocks: [$inst getName] ($master) left as it is"
         continue
       }
-      lassign [$output getAvgXY] found x y
-      set dbu [$block getDefUnits]
-      set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_drive
-      set buffer [insert_buffer -buffer_cell $::clock_gate_buffer -net [get_nets [[$output getNet] getName]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
-      lappend changed $inst [sta::sta_to_db_inst $buffer]
+      lappend changed $inst $buffer
     }
     if {[llength $changed] == 0} {
       global_route -end_incremental

@@ -10,10 +10,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 root_at_ports
 detailed_placement
 
+set detached_macro_clocks {}
+if {$detach_macro_clocks} {
+  set detached_macro_clocks [detach_macro_clocks]
+}
+
 # IHP's fanout limit of 8 binds the leaves too
 set_cts_config -sink_clustering_size $cts_cluster_size -apply_ndr none
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
 set ::clock_tree_built 1
+attach_macro_clocks $detached_macro_clocks $cts_cluster_size
 gather_far_macro_clocks $macro_clock_reach $cts_cluster_size
 stretch_short_trunks
 balance_partitions {estimate_parasitics -placement}

@@ -41,6 +41,150 @@ if {$leaf_skew_target > 0} {
   }
 }
 
+# Hold cells were added against the skew of the estimates before routing, which the routed
+# balance and lifts have since taken out. A hold cell whose worst hold slack, less its own delay,
+# keeps the routed margin and a guard goes, one cell a chain, and the repair below puts back any
+# that the extracted wires still need.
+proc remove_spare_hold_cells {spef margin guard route_args} {
+  read_extraction $spef
+  set selected {}
+  set chosen [dict create]
+  set candidates {}
+  foreach cell [get_cells -quiet hold*] {
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $inputs] != 1 || [llength $output] != 1} {
+      continue
+    }
+    set slack [get_property $output slack_min]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    set delay 0
+    foreach edge {rise fall} {
+      set in_arrival [get_property $inputs arrival_min_$edge]
+      set out_arrival [get_property $output arrival_min_$edge]
+      if {$in_arrival ne "" && $out_arrival ne "" && $in_arrival ne "INF" && $out_arrival ne "INF"} {
+        set delay [expr {max($delay, $out_arrival - $in_arrival)}]
+      }
+    }
+    if {$slack - $delay >= $margin + $guard} {
+      lappend candidates [list $slack [get_full_name $cell]]
+    }
+  }
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set inst [sta::sta_to_db_inst [get_cells [lindex $candidate 1]]]
+    set input_net NULL
+    set output_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    # one cell a chain: neither its driver nor a load may go in the same round
+    set neighbours [lmap iterm [concat [$input_net getITerms] [$output_net getITerms]] {$iterm getInst}]
+    set touches 0
+    foreach neighbour $neighbours {
+      if {$neighbour ne $inst && [dict exists $chosen [$neighbour getName]]} {
+        set touches 1
+      }
+    }
+    if {$touches} {
+      continue
+    }
+    dict set chosen [$inst getName] 1
+    lappend selected [list $inst $input_net $output_net]
+  }
+  if {[llength $selected] == 0} {
+    puts "hold cells: none to take out"
+    return 0
+  }
+  global_route -start_incremental
+  set changed {}
+  foreach entry $selected {
+    lassign $entry inst input_net output_net
+    set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+      lappend changed [$iterm getInst]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  set changed [lsort -unique $changed]
+  set changed [lmap inst $changed {expr {[catch {$inst getName}] ? [continue] : $inst}}]
+  eco_route $changed $route_args
+  puts "hold cells: [llength $selected] of [llength $candidates] with slack to spare taken out"
+  return [llength $selected]
+}
+
+# Constant nets have no slew in the timer, so its repairs leave the buffers behind tie cells as
+# they are, but sign-off judges the slew at their loads: a buf_1 on 738 um of a tie net read
+# 1.03 ns at the slow corner. Each buffer or inverter of a tie tree gets a size of at least one
+# unit for each reach of its net's wire.
+proc strengthen_tie_trees {reach route_args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set stack {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend stack [$iterm getNet]
+        }
+      }
+    }
+  }
+  set changed {}
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(?:buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+          }
+        }
+      }
+      if {![$iterm isOutputSignal] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+        continue
+      }
+      set wire [$net getWire]
+      set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
+      set wanted $size
+      while {$wanted < 16 && $wanted * $reach < $length} {
+        set wanted [expr {$wanted * 2}]
+      }
+      if {$wanted > $size} {
+        lappend changed [list $inst ${family}_$wanted]
+      }
+    }
+  }
+  if {[llength $changed] == 0} {
+    puts "tie trees: no driver to raise"
+    return 0
+  }
+  global_route -start_incremental
+  foreach entry $changed {
+    lassign $entry inst master
+    replace_cell [$inst getName] $master
+  }
+  eco_route [lmap entry $changed {lindex $entry 0}] $route_args
+  puts "tie trees: [llength $changed] drivers raised"
+  return [llength $changed]
+}
+
 # The last hold and slew misses show only on extracted wires. The budgets are taken again from
 # the tree as it now stands. scan_en is freed here too, so its tree's slew is judged on them: it
 # reached 0.945 ns against 0.8 at sign-off while held at 0.
@@ -50,6 +194,12 @@ if {$routed_max_slew ne ""} {
   set_max_transition $routed_max_slew [current_design]
 }
 use_kit_resistance
+if {[info exists recover_hold_cells] && $recover_hold_cells} {
+  remove_spare_hold_cells $spef $routed_hold_margin $hold_recovery_guard $route_args
+}
+if {[info exists tie_tree_reach]} {
+  strengthen_tie_trees $tie_tree_reach $route_args
+}
 repair_hold {repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_layer $route_top_layer $routed_design_args $routed_setup_margin} $routed_hold_margin
 
 # With those ports free, the repair also times their test paths against the function clock,

@@ -93,6 +93,7 @@ set setup_margin 0.15
 # clock tree
 set clock_ports {core_clk}
 set cts_cluster_size 8
+set detach_macro_clocks 0
 set cts_max_skew 0.25
 set clock_slew_target $routed_clock_slew
 set clock_root_buffer sg13g2_buf_16

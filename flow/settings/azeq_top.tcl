@@ -2,6 +2,8 @@ set partitions {azeq_chan}
 
 # floorplan
 set target_utilization 0.52
+# the outline is pinned, and the synthesized area only has to fit the column
+set die_width 3679.20
 set aspect_ratio {1.70 0.03}
 set core_margin 2.0
 set west_margin 40.0
@@ -104,6 +106,8 @@ set setup_margin 0.15
 # clock tree
 set clock_ports {core_clk ring_clk}
 set cts_cluster_size 8
+# the SRAMs join the tree once it is built, each on a leaf of its own beside it
+set detach_macro_clocks 1
 # at 0.25 the top's own registers spread over 0.66 ns, and 0.71 ns judged flat
 set cts_max_skew 0.15
 # sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns at the slow one
@@ -152,6 +156,11 @@ set routed_register_clock_slew 0.18
 # On the router's extraction with 0.05 ns the bank1 address hold came out at +0.019 ns at sign-off's
 # fast corner, 0.031 ns short of the margin, beyond the 0.026 ns of the correlation's 20 worst.
 set routed_hold_margin 0.08
+# hold cells whose slack, less their delay, keeps the routed margin and this guard go after routing
+set recover_hold_cells 1
+set hold_recovery_guard 0.05
+# wire length that one unit of a tie tree's buffer drives, um
+set tie_tree_reach 200.0
 # The router's extraction read the top's slow-corner setup up to 0.099 ns better than sign-off at
 # release 1.3's 20 worst endpoints, and 0.133 ns at the fit engine's worst path of release 1.4's
 # first layout, which the margin of 0.1 ns left at -0.026 ns.
