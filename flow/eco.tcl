@@ -7,6 +7,21 @@ read_wire_model
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# Judged flat, the partitions' registers put the mean clock arrival that the port budgets count
+# from later than the top's own registers do, and a scan input missed hold by 0.052 ns there. The
+# routed repair therefore pads the core chains' scan inputs, as the output streams are padded.
+proc pad_scan_input_hold {} {
+  if {![info exists ::scan_input_hold_pad] || $::scan_input_hold_pad <= 0} {
+    return
+  }
+  set ports {}
+  for {set chain 0} {$chain < $::scan_input_hold_chains} {incr chain} {
+    lappend ports {*}[get_ports "scan_in\[$chain\]"]
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::scan_input_hold_pad}] $ports
+}
+pad_scan_input_hold
+
 set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $build/reports/eco_drc.rpt -verbose 1]
 set spef $build/eco.spef
@@ -43,8 +58,8 @@ if {$leaf_skew_target > 0} {
 
 # Hold cells were added against the skew of the estimates before routing, which the routed
 # balance and lifts have since taken out. A hold cell whose worst hold slack, less its own delay,
-# keeps the routed margin and a guard goes, one cell a chain, and the repair below puts back any
-# that the extracted wires still need.
+# keeps the routed margin and a guard goes, one cell a chain and none behind an input port, and
+# the repair below puts back any that the extracted wires still need.
 proc remove_spare_hold_cells {spef margin guard route_args} {
   read_extraction $spef
   set selected {}
@@ -68,9 +83,16 @@ proc remove_spare_hold_cells {spef margin guard route_args} {
         set delay [expr {max($delay, $out_arrival - $in_arrival)}]
       }
     }
-    if {$slack - $delay >= $margin + $guard} {
-      lappend candidates [list $slack [get_full_name $cell]]
+    if {$slack - $delay < $margin + $guard} {
+      continue
     }
+    # An input port's budget follows the tree's mean arrival, which flat timing reads otherwise,
+    # and a scan input that lost its hold cell here missed hold by 0.059 ns judged flat.
+    set path [find_timing_paths -through $output -path_delay min]
+    if {[llength $path] == 1 && [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] > 0} {
+      continue
+    }
+    lappend candidates [list $slack [get_full_name $cell]]
   }
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     set inst [sta::sta_to_db_inst [get_cells [lindex $candidate 1]]]
@@ -189,6 +211,7 @@ proc strengthen_tie_trees {reach route_args} {
 # the tree as it now stands. scan_en is freed here too, so its tree's slew is judged on them: it
 # reached 0.945 ns against 0.8 at sign-off while held at 0.
 source flow/read_constraints.tcl
+pad_scan_input_hold
 unset_case_analysis [get_ports $repair_free_ports]
 if {$routed_max_slew ne ""} {
   set_max_transition $routed_max_slew [current_design]
@@ -208,6 +231,7 @@ repair_hold {repair_after_routing $routed_hold_margin $rcx_rules $route_bottom_l
 # puts the data transition limit back to the 0.8 ns of the long-life setup, so the routed limit
 # is set again.
 source flow/read_constraints.tcl
+pad_scan_input_hold
 if {$routed_max_slew ne ""} {
   set_max_transition $routed_max_slew [current_design]
 }

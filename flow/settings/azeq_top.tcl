@@ -161,6 +161,9 @@ set recover_hold_cells 1
 set hold_recovery_guard 0.05
 # wire length that one unit of a tie tree's buffer drives, um
 set tie_tree_reach 200.0
+# hold pad of the core chains' scan inputs (chains 0 to 24) after routing, ns
+set scan_input_hold_pad 0.1
+set scan_input_hold_chains 25
 # The router's extraction read the top's slow-corner setup up to 0.099 ns better than sign-off at
 # release 1.3's 20 worst endpoints, and 0.133 ns at the fit engine's worst path of release 1.4's
 # first layout, which the margin of 0.1 ns left at -0.026 ns.
