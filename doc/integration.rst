@@ -133,11 +133,11 @@ core_clk enters a root buffer (``sg13g2_buf_16``) beside the port, and the
 tree builder builds the rest. One branch runs up the west margin to the clock
 pins of the partitions, each pin at mid-height of its partition's west edge.
 The other runs east along the south margin to the column's southwest corner
-and up into the column. At the top, the SRAM clock pins whose leaf stands more
-than 1,000 um away get a leaf buffer of their own beside the SRAM, fed by the
-net that feeds the nearest leaf of the same clock, and the emptied leaf buffer
-is removed. The later lifts of early register leaves leave these leaves
-alone, so the banks keep an early clock for their 5.9 ns read. Inside a partition
+and up into the column. At the top, the SRAMs' clock pins are taken off before
+the tree is built, and each SRAM then gets a leaf buffer of its own beside it,
+fed by the net that feeds the nearest leaf of the same clock. The later lifts
+of early register leaves leave these leaves alone, so the banks keep an early
+clock for their 5.9 ns read. Inside a partition
 the trunks run on Metal4 and Metal5 and feed local trees. Balancing buffers
 (``sg13g2_buf_4``) in front of each partition's pin bring its registers to the
 middle of the top's. The balance is derived from the partition's timing views
