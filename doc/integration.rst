@@ -12,28 +12,28 @@ on all four channels (bench figures of sign-off-top-15 and sign-off-eco-5).
 The function is specified in the Rosefinch-AZEQ specification, and the ports
 and registers in the Rosefinch-AZEQ interface.
 
-This is release 1.4, whose commit the README names. The partition's feedback
-delays of FFT stages 3, 4 and 5 are banked (Rosefinch-AZEQ specification,
-Delays in flip-flops), which lowers the workload power by about 10% with every
-output bit and cycle unchanged. The partition's RTL is frozen at commit
-a6e6478, and the top's RTL is release 1.3's (commit 646041b). Both levels are
-laid out again on the outlines of release 1.2, the partition by the flow of
-commit c0fb8ff and the top by that of commit 5913fa8, which differs only in
-its routed balance (Clocks), and release 1.3's metal-only change is made again on the new base (Spare cells
-and metal-only changes, below). That flow routes the reset tree's trunks with
-the clock trunks' double rule (Resets and test modes, Reset distribution), and
-the top's tree builder moves an SRAM clock pin whose leaf stands far from it
-onto a leaf of another macro (Clocks). The block is delivered as the base
-partition and the changed top. What changed from release 1.3, and why, is
-given in the Rosefinch-AZEQ release notes, Release 1.4.
+This is release 1.4.1, whose commit the README names. Release 1.4 banked the
+partition's feedback delays of FFT stages 3, 4 and 5 (Rosefinch-AZEQ
+specification, Delays in flip-flops), which lowered the workload power by
+about 10% with every output bit and cycle unchanged. Release 1.4.1 takes the
+reset off the two held words that cross between the clocks (Resets and test
+modes), and lays the top out again with that RTL by the flow of commit
+d6ce8cb, on the outline of release 1.2. The partition is release 1.4's (RTL
+frozen at commit a6e6478, flow of commit c0fb8ff), and its GDS is unchanged.
+Release 1.3's metal-only change is made again on the new base (Spare cells
+and metal-only changes, below). The block is delivered as the base partition
+and the changed top. What changed, and why, is given in the Rosefinch-AZEQ
+release notes.
 
-Every figure names the run that gave it. The recorded sign-off runs are
-sign-off-chan-12 (partition, commit 7216bb5), sign-off-top-15 (base top) and
-sign-off-eco-5 (changed top), both on commit 4e7cd79, and all three are
-SIGNOFF PASS. The partition's GDS is the same in all of them. The project's
-own checks pass on the base (checks-10) and on the changed top
-(checks-eco-5). A figure that these layouts have not measured is named with
-the earlier run that gave it.
+Every figure names the run that gave it. The recorded sign-off runs of
+release 1.4.1 are sign-off-chan-14, sign-off-top-18 and sign-off-eco-6, all
+on commit c21b634, and the project's own checks ran on the base (checks-11)
+and on the changed top (checks-eco-6); their figures are in the README and
+the run record Reset crossings. The figures of the top below that name
+release 1.4's runs (sign-off-top-15, sign-off-eco-5, checks-10, checks-eco-5,
+power-corners-4, correlation-4, drc-extra-base-3, drc-extra-eco-3,
+eco-paths-5) describe release 1.4's top and were not measured again on
+release 1.4.1's layouts. The partition's figures hold for both.
 
 Outline and pins
 ----------------
@@ -247,7 +247,11 @@ sampled at edge 2. ``ring_rst_n`` behaves the same way on ring_clk.
 Each reset can be applied alone, in traffic. No order is required between
 the two releases, because the core holds its request for a configuration
 until one arrives, and a ring reset leaves a transfer of the defaults
-pending. What each reset clears is given in Rosefinch-AZEQ specification,
+pending. The two held words that cross between the clocks, the status
+snapshot and the ring's configuration register, have no reset, so a reset
+of one domain never changes a word that the other domain is copying, and
+their 452 registers come out of power-up with unknown values until their
+first load. What each reset clears is given in Rosefinch-AZEQ specification,
 Resets, and the cycle timing in Rosefinch-AZEQ interface, Reset timing. In
 function mode each reset port is bounded by one period of its clock to its
 synchronizer, with no hold check.
@@ -697,7 +701,8 @@ every field holds its default: fitting enabled, tap shift 4, smoothing shift
 identity (gain 16384, phase and slope 0). A core reset also returns the
 active parameters of every partition to the identity. The status reads 0
 after a ring reset until the first snapshot arrives, within eight ring_clk
-cycles. The register map, the crossing protocol and the outcome of every
+cycles while the core runs, and during a core reset it reads the last
+snapshot taken before it (Rosefinch-AZEQ specification, Resets). The register map, the crossing protocol and the outcome of every
 collision are given in Rosefinch-AZEQ interface, Register ring.
 
 Hand-off package

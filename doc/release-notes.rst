@@ -1,6 +1,58 @@
 Rosefinch-AZEQ release notes
 ============================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 mends a fault of the reset crossings that release 1.4 shares
+with every earlier release. The configuration and the status cross between
+ring_clk and core_clk as held words, and each held word was cleared
+asynchronously by its own domain's reset. A reset that met the other domain's
+copy within the spread of the reset tree could hand over a word that was part
+old and part cleared: a status read could return a word that the core never
+held, and the core could take a configuration that mixed the transferred one
+with the defaults. Zero-delay simulation clears a register at once, so no
+earlier test could show it.
+
+* The status snapshot and the ring's configuration register have no reset.
+  The snapshot's clock gate opens only on a refresh, and the first refresh
+  after a core reset loads the cleared status. While the core is in reset, a
+  status read returns the last snapshot that the ring copied before it.
+* The ring starts a transfer only once its acknowledge synchronizer holds a
+  value sampled after its reset. The transfer that a ring reset leaves pending
+  loads the defaults into the configuration register, and until it starts a
+  capture reads the defaults.
+* ``make reset-crossing`` holds part of each word at its old value for 1 ns
+  either side of the receiving edge, as a late branch of the reset tree would,
+  and fails on release 1.4's words (``make reset-crossing-fault``).
+
+The top is laid out again with that RTL on the same outline, and the flow
+gained what the new netlist needed (run record Reset crossings): the top's
+die width is pinned, the SRAMs' clock pins join the tree after it is built
+on leaves of their own, hold cells that the routed balance left with slack
+to spare are taken out after routing, the buffers of tie trees are sized by
+their wire, and the core chains' scan inputs get a hold pad. The partition is
+release 1.4's and its GDS is unchanged. The recorded runs and figures are in
+the README and the run record.
+
+======================================= ================= =================
+figure                                  release 1.4       release 1.4.1
+======================================= ================= =================
+top workload power with partitions (mW) 312.08            311.57
+top cell area (um²)                     584,714           589,890
+top setup / hold (ns)                   +0.074 / +0.069   +0.102 / +0.039
+flat setup / hold (ns)                  +0.071 / +0.039   +0.102 / +0.015
+flat skew, slow / fast (ns)             0.560 / n/a       0.597 / 0.614
+top IR drop, VDD                        0.76%             0.41%
+top synthesized cells                   27,299            27,400
+top hold cells                          1,459             976
+frozen figures of the change            0 cells, 228 nets 0 cells, 96 nets
+======================================= ================= =================
+
+Release 1.4's figures are from sign-off-top-15, checks-10 and the run record
+Release 1.4, release 1.4.1's from sign-off-top-18, sign-off-eco-6, checks-11
+and the run record Reset crossings. The partition's figures are unchanged.
+
 Release 1.4
 -----------
 

@@ -247,6 +247,32 @@ cell-causes-final       635512b cells by cause      both      n/a    n/a    n/a 
 signoff-clean-8         635512b sign-off, PASS      both      +0.074 0      +0.039   n/a      0   n/a
 repeat-6                635512b GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-12           342000f CI, 18 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+sign-off-chan-13        8a494d1 sign-off, PASS      azeq_chan +0.177 0      +0.039   n/a      0   528,244
+trial-rc-a              3bcafa4 tree stage, FAIL    azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+trial-rc-b              3bcafa4 GDS                 azeq_top  -0.127 n/a    +0.042   n/a      n/a n/a
+trial-rc-c              d8c856c GDS                 azeq_top  +0.076 0      +0.068   n/a      n/a 609,794
+sign-off-top-16         8a494d1 sign-off, FAIL      azeq_top  +0.091 0      +0.068   n/a      n/a 605,893
+trial-rc-d              d8c856c GDS                 azeq_top  -0.630 -26.84 +0.043   n/a      n/a 613,613
+trial-rc-e              d8c856c GDS                 azeq_top  +0.078 0      -0.022   n/a      n/a 599,230
+trial-rc-f              d8c856c GDS, FAIL           azeq_top  +0.122 0      +0.076   n/a      n/a 626,265
+trial-rc-g              d8c856c GDS                 azeq_top  +0.023 0      -0.129   n/a      n/a 602,104
+trial-rc-h              d8c856c GDS                 azeq_top  +0.056 0      +0.033   n/a      n/a 601,774
+trial-rc-i              d8c856c GDS                 azeq_top  +0.071 0      -0.028   n/a      n/a 601,750
+trial-rc-j              d8c856c GDS, FAIL           azeq_top  +0.067 0      -0.033   n/a      n/a 605,695
+trial-rc-k              d8c856c GDS, FAIL           azeq_top  +0.095 0      -0.062   n/a      n/a 604,836
+trial-rc-l              d8c856c GDS                 azeq_top  +0.107 0      +0.040   n/a      n/a 604,958
+trial-rc-m              d8c856c GDS                 azeq_top  +0.045 0      -0.005   n/a      n/a 590,711
+route-rc-1              30257c7 GDS                 azeq_top  +0.043 0      -0.002   n/a      n/a 591,016
+ci-dry-run-13           2f5c826 CI, 20 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+checks-rc-1             2f5c826 own checks, FAIL    both      +0.043 0      -0.059   n/a      n/a n/a
+route-rc-2              d6ce8cb GDS                 azeq_top  +0.102 0      -0.037   n/a      n/a 593,667
+sign-off-top-17         c21b634 sign-off, FAIL      azeq_top  +0.102 0      +0.039   n/a      0   589,890
+ci-dry-run-14           c21b634 CI, 20 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+sign-off-chan-14        c21b634 sign-off, PASS      azeq_chan +0.177 0      +0.039   n/a      0   528,244
+sign-off-top-18         c21b634 sign-off, PASS      azeq_top  +0.102 0      +0.039   n/a      0   589,890
+sign-off-eco-6          c21b634 sign-off, PASS      azeq_top  +0.102 0      +0.039   n/a      0   589,890
+checks-11               c21b634 own checks, PASS    both      +0.102 0      +0.015   n/a      n/a n/a
+checks-eco-6            c21b634 own checks, PASS    both      +0.102 0      +0.017   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -259,6 +285,12 @@ Records
 -------
 
 * ``synth-w.rst``: choice of the FFT word width W.
+* ``reset-crossings.rst``: release 1.4.1, the held words without reset, the
+  reset crossing check, the top's layout trials and the recorded runs (runs
+  sign-off-chan-13 to the end of the table). The trials' areas there and in
+  the table are the routed netlist's cells by ``scripts/cell_causes.py``,
+  about 3,800 um² above sign-off's figure; the rows of sign-off runs give
+  sign-off's.
 * ``release-1.4.rst``: release 1.4, the banked delays, the partition and top
   trials, cells by cause, the recorded runs, own checks, power at the corners
   and what was not run (runs synth-14 to power-corners-3, correlation-3,

@@ -69,9 +69,11 @@ trial-rc-l     e, clock gates over the slew target buffered     +0.107     +0.04
                before routing
 trial-rc-m     e, spare hold cells taken out after routing      +0.045     -0.005     590,711  sign-off: 586,950 um², +0.046 /
                                                                                                +0.042 ns, slew FAIL at 11 pins
-final          m, tie trees sized (30257c7)                     +0.043     -0.002     591,016  sign-off: all of placement, slack,
+route-rc-1     m, tie trees sized (30257c7)                     +0.043     -0.002     591,016  sign-off: all of placement, slack,
                                                                                                electrical, clocks, parasitics
-                                                                                               pass
+                                                                                               pass; own flat hold -0.059 ns
+route-rc-2     no hold cell behind an input port taken out,     +0.102     -0.037     593,667  recorded runs below, SIGNOFF PASS
+               scan inputs padded 0.1 ns (d6ce8cb)
 ============== ================================================ ========== ========== ======== =================================
 
 Trials f to l ran side by side in build folders of their own, from copies of
@@ -122,4 +124,86 @@ them, and the registers without reset had added to those trees. The eco stage
 now gives each buffer of a tie tree at least one size unit for each 200 um of
 its net.
 
-FINAL
+That layout (route-rc-1) passed those sign-off checks, but the own flat check
+failed hold at the fast corner by 0.059 ns, from ``scan_in[22]`` to
+``u_acc.sample_q[17]`` (checks-rc-1). Judged flat, the partitions' registers
+put the mean clock arrival that the port budgets count from later than the
+top's own registers do, as they did for the output streams before. The eco
+stage now keeps the hold cells behind input ports and pads the core chains'
+scan inputs by 0.1 ns for the routed repair, and the flat check passed
+(route-rc-2, checks-11).
+
+Recorded runs (commit c21b634)
+------------------------------
+
+The recorded runs of the flow of d6ce8cb. An earlier top run on the same
+commit (sign-off-top-17) failed only its lvs and levels checks, because a
+partition run stopped by hand had emptied the partition's report; the
+partition run that followed it is sign-off-chan-14.
+
+=================== ========== ========== ========= ============ ==============
+run                 setup (ns) hold (ns)  power mW  area um²     verdict
+=================== ========== ========== ========= ============ ==============
+sign-off-chan-14    +0.177     +0.039     65.26     528,244      SIGNOFF PASS
+sign-off-top-18     +0.102     +0.039     311.57     589,890      SIGNOFF PASS
+sign-off-eco-6      +0.102     +0.039     311.57    589,890      SIGNOFF PASS
+=================== ========== ========== ========= ============ ==============
+
+The partition's GDS is release 1.4's (SHA-256 24203ef4...). The top's IR
+drop is 0.41% of VDD. The changed top's frozen figures are 0 cells added,
+removed, moved or resized and 96 nets rerouted (release 1.4: 228).
+
+Own checks, all PASS (checks-11 on the base and checks-eco-6 on the changed
+top, ``make checks CHECK_STAGE=final FLAT_SPEF_SOURCE=own``):
+
+============================================ =================== ===================
+figure                                       base                changed top
+============================================ =================== ===================
+flat setup, slow / hold, fast (ns)           +0.102 / +0.015     +0.102 / +0.017
+insertion delay / skew, slow (ns)            3.770 / 0.597       3.771 / 0.598
+skew, fast (ns)                              0.614               0.615
+worst clock network pin, slow / fast (ns)    0.327 / 0.239       0.327 / 0.239
+output ports: setup slow / hold fast (ns)    +0.700 / +0.302     +0.700 / +0.325
+ring_so hold, fast (ns)                      +0.580              +0.581
+reset crossing check (RTL)                   pass                pass
+scan shift, reset check, partition channels  pass                pass
+============================================ =================== ===================
+
+The flat skew keeps the check's 0.7 ns but lies over the project's 0.6 ns
+goal at the fast corner (0.614 ns), and flat hold is +0.015 ns, both less
+than release 1.4's (0.560 ns and +0.039 ns).
+
+CI dry runs with an empty HOME passed all 20 steps on 2f5c826
+(ci-dry-run-13, 1,300 s) and on c21b634 (ci-dry-run-14, 1,079 s).
+
+What was not run or is open
+---------------------------
+
+* The clean clone with ``--release`` and the repeatability check were not
+  run on these layouts, so the hand-off manifest in ``handoff/`` is still
+  release 1.4's. A first clean clone was stopped when the layout changed.
+* The extra DRC rules, the power at the corners, the correlation and the
+  changed paths' timing (``make drc-extra-base``, ``eco-drc-extra``,
+  ``power-corners``, ``correlation``, ``eco-paths``) were not run on the
+  new tops.
+* The reset crossing check runs on the RTL alone, holds one split of each
+  word and only the late-old direction, and its partial force of a variable
+  is not standard SystemVerilog (the simulator takes it with a warning).
+* The hold cell removal judges each cell by the worst hold path through it
+  at one pass. The routed repair behind it put back 54 cells on the first
+  layout with it.
+
+Report excerpts
+---------------
+
+::
+
+  sign-off-top-18: SIGNOFF PASS azeq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS  crossings    8 of 8 items passed
+    PASS  goals        8 of 8 items passed
+    drop/VDD 0.40567 % (at most 1)
+    figures: cell_area_um2=5.8989e+05 power_mw=311.57 setup_slack_ns=0.10219 hold_slack_ns=0.038574
+  sign-off-eco-6: SIGNOFF PASS azeq_top_eco: 32 passed; not applicable: faults, record
+    PASS  frozen       3 of 3 items passed (base_layers, pins, outline: 0 changes)
+    figures: cell_area_um2=5.8989e+05 power_mw=311.57 setup_slack_ns=0.10232 hold_slack_ns=0.038637
+  sign-off-chan-14: SIGNOFF PASS azeq_chan: 30 passed; not applicable: frozen, levels, faults, record

@@ -15,33 +15,33 @@ azeq_top,bench_fit_cycles,10975
 azeq_top,bench_latency_cycles,279
 azeq_top,bench_latency_spread_cycles,0
 azeq_top,bench_line_cycles,256
-azeq_top,cell_area_um2,584714
+azeq_top,cell_area_um2,589890
 azeq_top,core_area_um2,7.91686e+06
 azeq_top,die_area_um2,7.95443e+06
 azeq_top,excepted_endpoints,1840
 azeq_top,exceptions,14
-azeq_top,hold_slack_ns,0.068552
+azeq_top,hold_slack_ns,0.038574
 azeq_top,max_delays_ns,57.142
 azeq_top,period_ns,7.142
-azeq_top,power_mw,312.078
-azeq_top,setup_slack_ns,0.073975
-azeq_top,synth_cells,27299
-azeq_top,timed_endpoints,24982
-azeq_top,wire_length_um,3.23304e+06
+azeq_top,power_mw,311.569
+azeq_top,setup_slack_ns,0.102191
+azeq_top,synth_cells,27400
+azeq_top,timed_endpoints,24096
+azeq_top,wire_length_um,3.41928e+06
 azeq_top_eco,bench_fit_cycles,10975
 azeq_top_eco,bench_latency_cycles,279
 azeq_top_eco,bench_latency_spread_cycles,0
 azeq_top_eco,bench_line_cycles,256
-azeq_top_eco,cell_area_um2,584714
+azeq_top_eco,cell_area_um2,589890
 azeq_top_eco,core_area_um2,7.91686e+06
 azeq_top_eco,die_area_um2,7.95443e+06
 azeq_top_eco,excepted_endpoints,1840
 azeq_top_eco,exceptions,14
-azeq_top_eco,hold_slack_ns,0.068346
+azeq_top_eco,hold_slack_ns,0.038637
 azeq_top_eco,max_delays_ns,57.142
 azeq_top_eco,period_ns,7.142
-azeq_top_eco,power_mw,312.086
-azeq_top_eco,setup_slack_ns,0.073219
-azeq_top_eco,synth_cells,27337
-azeq_top_eco,timed_endpoints,25016
-azeq_top_eco,wire_length_um,3.24386e+06
+azeq_top_eco,power_mw,311.573
+azeq_top_eco,setup_slack_ns,0.102315
+azeq_top_eco,synth_cells,27438
+azeq_top_eco,timed_endpoints,24130
+azeq_top_eco,wire_length_um,3.42947e+06

@@ -14,6 +14,54 @@ two-port 256x32 SRAMs.
 
 ## Status
 
+Release 1.4.1 mends the reset crossings of release 1.4. The status snapshot
+and the ring's configuration register, the two held words that cross between
+ring_clk and core_clk, no longer have a reset, so neither domain's reset can
+change a word while the other domain copies it (Rosefinch-AZEQ interface,
+Crossings; specification, Resets). The check `make reset-crossing` fails on
+release 1.4's words and passes on these. The top is laid out again with that
+RTL; the partition is release 1.4's, and its GDS is unchanged. Release 1.3's
+metal-only change (`eco/`) is made again on the new base. The flow changes
+that the new top needed are in the run record Reset crossings: a pinned
+outline, the SRAMs' clock pins joined after the tree is built, spare hold
+cells taken out after routing, sized tie trees and a hold pad on the scan
+inputs.
+
+The layouts are those of the flow of commit d6ce8cb. The sign-off command
+gives **SIGNOFF PASS** for the partition, the base top and the changed top on
+recorded runs of commit c21b634 (sign-off-chan-14, sign-off-top-18,
+sign-off-eco-6), with the goals met: 65.26 mW and 528,244 um² in the
+partition, 311.57 mW and 589,890 um² at the top (goals 316.8 mW and 592,758
+um²), setup +0.102 ns and hold +0.039 ns at the top. The project's own checks
+pass on the base and on the changed top (checks-11, checks-eco-6): flat setup
++0.102 ns, hold +0.015 ns, skew 0.597 ns at the slow corner. CI dry runs with
+an empty HOME passed all 20 steps (ci-dry-run-14 on c21b634). The later
+commits hold documents and run records only.
+
+GDS SHA-256 of release 1.4.1, written without time stamps:
+
+| layout | SHA-256 |
+|---|---|
+| `azeq_chan` | 24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785 |
+| `azeq_top`, base | af6bbe54625989bbbd5e28e0942abe2bc61386425820001b50ecd300cf9f4bb2 |
+| `azeq_top`, changed | be4447feceeffa2947d71e01548a7b5aa912d53ee5b9b10a3f71aa1b60b0c354 |
+
+Open on release 1.4.1, with the run record Reset crossings:
+
+* The clean clone with `--release`, the repeatability check and the hand-off
+  manifest were not run on these layouts; `handoff/manifest.rst` is still
+  release 1.4's, while the text views in `handoff/` are release 1.4.1's.
+* The extra DRC rules, the power at the corners, the correlation and the
+  changed paths' timing were not measured on the new tops, and the
+  integration notes keep release 1.4's top figures where they name its runs.
+* The flat skew at the fast corner is 0.614 ns, over the project's goal of
+  0.6 ns (the check's limit is 0.7 ns), and flat hold is +0.015 ns.
+* The partition's starting utilization stays a waived miss in
+  `signoff/pending`, as in release 1.4.
+
+### Release 1.4
+
+
 Release 1.4 takes the block's workload power 10% below release 1.3's at both
 levels, with every output bit and cycle unchanged. The partition's feedback
 delays of 32, 16 and 8 words are banked (4, 4 and 2 banks, each bank on a
@@ -176,38 +224,40 @@ and in `runs/`, and a metal-only change where the spares allow it.
 
 ## Targets
 
-Release 1.4's figures come from its recorded sign-off runs
-(sign-off-chan-12, sign-off-top-15 and sign-off-eco-5), the own checks
-(checks-10 on the base, checks-eco-5 on the changed top) and the run record
-Release 1.4. Release 1.3's are from sign-off-chan-10, sign-off-top-12,
-sign-off-eco-2, checks-7 and checks-eco-2. Where the specification's limit and
-the project's own goal differ, both are given.
+Release 1.4.1's figures come from its recorded sign-off runs
+(sign-off-chan-14, sign-off-top-18 and sign-off-eco-6, commit c21b634), the
+own checks (checks-11 on the base, checks-eco-6 on the changed top, on the
+flow's own copy of sign-off's extraction) and the run record Reset crossings.
+Release 1.4's are from sign-off-chan-12, sign-off-top-15, sign-off-eco-5,
+checks-10 and checks-eco-5. Where the specification's limit and the project's
+own goal differ, both are given.
 
-| target | required | release 1.3 (partition; base top; changed top) | release 1.4 (partition; base top; changed top) |
+| target | required | release 1.4 (partition; base top; changed top) | release 1.4.1 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-5) | PASS for all three, recorded; clean clone with `--release` (signoff-clean-8) |
-| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 75.79; 352.04; 352.04 | 65.26; 312.08; 312.09 |
-| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 543,122; 575,011; 575,011 | 528,244; 584,714; 584,714 |
-| frozen figures of the change | metal and vias alone | 0 cells added, removed, moved, resized; 179 nets rerouted | 0 cells; 228 nets rerouted |
-| setup, slow | ≥ 0 | +0.215; +0.128; +0.128; flat +0.128 | +0.177; +0.074; +0.073; flat +0.071 |
-| hold | ≥ 0 | +0.050; +0.043; +0.043; flat +0.043 | +0.039; +0.069; +0.068; flat +0.039 |
-| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +1.083 and +0.211 ns (ring_so +0.176) | +0.896 and +0.159 ns (ring_so +0.623); changed top +0.934 and +0.160 |
-| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.274 / 0.198 ns | 0.291 / 0.219 ns, both tops |
-| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 2.781, 0.486 ns | 3.278, 0.560 ns (changed top 3.279, 0.561) |
-| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.620 partition, 0.632 both tops | 0.615; 0.635; 0.635 |
-| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.777 | +3.434 (the flow's reset tree report on sign-off's extraction) |
-| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 98.1% / 97.2% (119 and 356 trunks) | 96.7% / 96.4% (157 and 545 trunks, the reset tree's included) |
-| reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | default width, not judged | double rule, in the trunk figures above (8 and 56 nets) |
-| spare cells, farthest register | about 1%, ≤ 150 um | 1.05% / 1.59%, 144.9 / 148.7 um | 1.08% / 1.62%, 144.9 / 147.3 um |
-| starting utilization | 53% / 52%, ± 1% | in tolerance | 51.8% partition, a waived miss of the floorplan check (`signoff/pending`); top not measured again |
-| synthesized cells, partition / top | none | 28,777 / 27,299 | 29,484 / 27,299 |
+| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-8) | PASS for all three, recorded; the clean clone with `--release` was not run |
+| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 65.26; 312.08; 312.09 | 65.26; 311.57; 311.57 |
+| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 528,244; 584,714; 584,714 | 528,244; 589,890; 589,890 |
+| frozen figures of the change | metal and vias alone | 0 cells; 228 nets rerouted | 0 cells; 96 nets rerouted |
+| setup, slow | ≥ 0 | +0.177; +0.074; +0.073; flat +0.071 | +0.177; +0.102; +0.102; flat +0.102 |
+| hold | ≥ 0 | +0.039; +0.069; +0.068; flat +0.039 | +0.039; +0.039; +0.039; flat +0.015 |
+| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +0.896 and +0.159 ns (ring_so +0.623); changed top +0.934 and +0.160 | +0.700 and +0.302 ns (ring_so +0.580); changed top +0.700 and +0.325 |
+| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.291 / 0.219 ns, both tops | 0.327 / 0.239 ns, both tops |
+| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 3.278, 0.560 ns (changed top 3.279, 0.561) | 3.770, 0.597 ns at slow and 0.614 ns at fast (changed top 3.771, 0.598 and 0.615) |
+| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.615; 0.635; 0.635 | 0.615; 0.661; 0.666 |
+| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.434 (the flow's reset tree report on sign-off's extraction) | +3.449 (the flow's reset tree report) |
+| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 96.7% / 96.4% (157 and 545 trunks, the reset tree's included) | 96.7% / 97.1% (157 and 517 trunks, the reset tree's included) |
+| reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | double rule, in the trunk figures above (8 and 56 nets) | double rule, in the trunk figures above (8 and 53 nets) |
+| spare cells, farthest register | about 1%, ≤ 150 um | 1.08% / 1.62%, 144.9 / 147.3 um | 1.08% / 1.67%, 144.9 / 146.1 um |
+| starting utilization | 53% / 52%, ± 1% | 51.8% partition, a waived miss of the floorplan check (`signoff/pending`); top not measured again | as release 1.4 (`signoff/pending`) |
+| synthesized cells, partition / top | none | 29,484 / 27,299 | 29,484 / 27,400 |
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
-| outline | pinned to 1.2's | 2,655.84 x 498, 3,679.20 x 2,162 um | the same |
-| IR drop, top | within its share | 0.23% | 0.76% |
-| DRC, LVS | clean | clean; extra rules 0 markers on both tops | clean for all three; extra rules 0 markers on both tops (drc-extra-base-3, drc-extra-eco-3) |
-| scan shift, reset check, partition channels | pass | pass | pass on the base and the changed top |
-| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 20/20; 29/30, 20/20 | 27/30, 19/20; 29/30, 20/20 |
-| delay equivalence with release 1.3's shift register | proved from reset | n/a | proved for stages 3, 4 and 5 (`make equiv-delay`, run record Equivalence of the banked delay) |
+| outline | pinned to 1.2's | the same | the same |
+| IR drop, top | within its share | 0.76% | 0.41% |
+| DRC, LVS | clean | clean for all three; extra rules 0 markers on both tops (drc-extra-base-3, drc-extra-eco-3) | clean for all three; the extra rules were not run on the new tops |
+| scan shift, reset check, partition channels | pass | pass on the base and the changed top | pass on the base and the changed top |
+| reset crossings: every held word copied whole | the interface's Crossings | not checked (release 1.4's words fail `make reset-crossing-fault`) | pass (`make reset-crossing`, 1,124 checks, 4 of 4 windows on their edge) |
+| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 19/20; 29/30, 20/20 | 27/30, 19/20; 29/30, 20/20 |
+| delay equivalence with release 1.3's shift register | proved from reset | proved for stages 3, 4 and 5 (`make equiv-delay`, run record Equivalence of the banked delay) | unchanged partition |
 
 Power by group in the partition (typical corner, sign-off's per-instance
 report split by `scripts/power_breakdown.py`; release 1.3 from
