@@ -740,32 +740,28 @@ file                             contents
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views and the manifest are committed under ``handoff/``.
-The text views of release 1.4 were written by ``make handoff-views``, the
-partition's from the layouts of commit c0fb8ff and the top's constraints and
-trunk report again from the top of commit 5913fa8, and sign-off-eco-5 found
-the committed views of the changed top equal to those of its build. The committed manifest is still
-release 1.3's and
-does not describe these layouts. The manifest of release 1.4 is written by
-``make handoff`` in the clean clone of the release commit.
+The text views of release 1.4.1 were written by ``make handoff-views`` from
+the layouts of the flow of commit d6ce8cb, and the manifest by ``make
+handoff`` in the clean clone of the release commit.
 
 Every GDS is written without the write times that GDSII carries in its header
 and in every cell, so its SHA-256 is a fingerprint of the layout alone. The
-GDS of the final layouts, as sign-off-chan-12, sign-off-top-15 and
-sign-off-eco-5 read them, have these digests:
+GDS of release 1.4.1, as sign-off-chan-14, sign-off-top-18 and sign-off-eco-6
+read them, have these digests:
 
 ================= ================================================================
 GDS               SHA-256
 ================= ================================================================
 ``azeq_chan``     24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785
-``azeq_top``      3ac4c82a7bbaa27bc3dc0b40bc1112e8b3a12cb47cefc7fefb460bd2f9caa241
-changed top       e6c9b339d9334a5559adc5932e3830ba787d968964c4cacea1b7defb51df1f3b
+``azeq_top``      af6bbe54625989bbbd5e28e0942abe2bc61386425820001b50ecd300cf9f4bb2
+changed top       be4447feceeffa2947d71e01548a7b5aa912d53ee5b9b10a3f71aa1b60b0c354
 ================= ================================================================
 
-A clean clone of the release commit (635512b), built from an empty build
+A clean clone of the release commit (58d9af8), built from an empty build
 folder and HOME, gave these three GDS byte for byte and passed sign-off with
-``--release`` for all three configurations (signoff-clean-8). Its netlists,
+``--release`` for all three configurations (signoff-clean-9). Its netlists,
 DEF and GDS equal those of the working build, a folder of another name
-(``make repeat-check``, Project checks, Repeatability, run repeat-6). The
+(``make repeat-check``, Project checks, Repeatability, run repeat-7). The
 hand-off manifest (``handoff/manifest.rst``) is that clean clone's.
 
 Spare cells and metal-only changes

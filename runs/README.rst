@@ -273,6 +273,9 @@ sign-off-top-18         c21b634 sign-off, PASS      azeq_top  +0.102 0      +0.0
 sign-off-eco-6          c21b634 sign-off, PASS      azeq_top  +0.102 0      +0.039   n/a      0   589,890
 checks-11               c21b634 own checks, PASS    both      +0.102 0      +0.015   n/a      n/a n/a
 checks-eco-6            c21b634 own checks, PASS    both      +0.102 0      +0.017   n/a      n/a n/a
+signoff-clean-9         58d9af8 sign-off, PASS      both      +0.102 0      +0.039   n/a      0   n/a
+repeat-7                58d9af8 GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+ci-dry-run-15           58d9af8 CI, 20 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

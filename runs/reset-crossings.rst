@@ -176,12 +176,20 @@ than release 1.4's (0.560 ns and +0.039 ns).
 CI dry runs with an empty HOME passed all 20 steps on 2f5c826
 (ci-dry-run-13, 1,300 s) and on c21b634 (ci-dry-run-14, 1,079 s).
 
+Release run: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+58d9af8 with an empty build folder and HOME gave SIGNOFF PASS for all three
+configurations, the record check included, and the own checks passed
+(signoff-clean-9, 2,106 s on 14 threads). ``make repeat-check`` against the
+working build found all 12 files equal (repeat-7), and ``make handoff`` there
+wrote ``handoff/manifest.rst``. A CI dry run of 58d9af8 passed all 20 steps
+(ci-dry-run-15, 994 s).
+
 What was not run or is open
 ---------------------------
 
-* The clean clone with ``--release`` and the repeatability check were not
-  run on these layouts, so the hand-off manifest in ``handoff/`` is still
-  release 1.4's. A first clean clone was stopped when the layout changed.
+* A first clean clone (of c21b634) was stopped when its record check could
+  no longer pass, since ``runs/signoff.csv`` still held release 1.4's
+  figures.
 * The extra DRC rules, the power at the corners, the correlation and the
   changed paths' timing (``make drc-extra-base``, ``eco-drc-extra``,
   ``power-corners``, ``correlation``, ``eco-paths``) were not run on the

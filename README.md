@@ -35,8 +35,14 @@ partition, 311.57 mW and 589,890 um² at the top (goals 316.8 mW and 592,758
 um²), setup +0.102 ns and hold +0.039 ns at the top. The project's own checks
 pass on the base and on the changed top (checks-11, checks-eco-6): flat setup
 +0.102 ns, hold +0.015 ns, skew 0.597 ns at the slow corner. CI dry runs with
-an empty HOME passed all 20 steps (ci-dry-run-14 on c21b634). The later
-commits hold documents and run records only.
+an empty HOME passed all 20 steps (ci-dry-run-14 on c21b634, ci-dry-run-15 on
+58d9af8). Release 1.4.1 is commit 58d9af8: `make signoff` with `--release`
+on a clean clone of it, with an empty build folder and HOME, gave SIGNOFF PASS
+for all three configurations, the record check and the project's own checks
+included (signoff-clean-9, 35 minutes), and its netlists, DEF and GDS equal
+the working build's byte for byte (`make repeat-check`, repeat-7). The
+hand-off manifest (`handoff/manifest.rst`) is that of the clean clone. The
+later commits hold documents and run records only.
 
 GDS SHA-256 of release 1.4.1, written without time stamps:
 
@@ -48,9 +54,6 @@ GDS SHA-256 of release 1.4.1, written without time stamps:
 
 Open on release 1.4.1, with the run record Reset crossings:
 
-* The clean clone with `--release`, the repeatability check and the hand-off
-  manifest were not run on these layouts; `handoff/manifest.rst` is still
-  release 1.4's, while the text views in `handoff/` are release 1.4.1's.
 * The extra DRC rules, the power at the corners, the correlation and the
   changed paths' timing were not measured on the new tops, and the
   integration notes keep release 1.4's top figures where they name its runs.
@@ -234,7 +237,7 @@ own goal differ, both are given.
 
 | target | required | release 1.4 (partition; base top; changed top) | release 1.4.1 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-8) | PASS for all three, recorded; the clean clone with `--release` was not run |
+| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-8) | PASS for all three, recorded; clean clone with `--release` (signoff-clean-9) |
 | workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 65.26; 312.08; 312.09 | 65.26; 311.57; 311.57 |
 | standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 528,244; 584,714; 584,714 | 528,244; 589,890; 589,890 |
 | frozen figures of the change | metal and vias alone | 0 cells; 228 nets rerouted | 0 cells; 96 nets rerouted |
