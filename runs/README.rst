@@ -266,12 +266,12 @@ route-rc-1              30257c7 GDS                 azeq_top  +0.043 0      -0.0
 ci-dry-run-13           2f5c826 CI, 20 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 sign-off-eco-stopped    2f5c826 sign-off, stopped   azeq_top  n/a    n/a    n/a      n/a      n/a n/a
 signoff-clean-stopped-1 2f5c826 sign-off, stopped   both      n/a    n/a    n/a      n/a      n/a n/a
+sign-off-chan-stopped   2f5c826 sign-off, stopped   azeq_chan n/a    n/a    n/a      n/a      n/a n/a
 checks-rc-1             2f5c826 own checks, FAIL    both      +0.043 0      -0.059   n/a      n/a n/a
 route-rc-2              d6ce8cb GDS                 azeq_top  +0.102 0      -0.037   n/a      n/a 593,667
 sign-off-top-17         c21b634 sign-off, FAIL      azeq_top  +0.102 0      +0.039   n/a      0   589,890
 ci-dry-run-14           c21b634 CI, 20 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 signoff-clean-stopped-2 c21b634 sign-off, stopped   both      n/a    n/a    n/a      n/a      n/a n/a
-sign-off-chan-stopped   c21b634 sign-off, stopped   azeq_chan n/a    n/a    n/a      n/a      n/a n/a
 sign-off-chan-14        c21b634 sign-off, PASS      azeq_chan +0.177 0      +0.039   n/a      0   528,244
 sign-off-top-18         c21b634 sign-off, PASS      azeq_top  +0.102 0      +0.039   n/a      0   589,890
 sign-off-eco-6          c21b634 sign-off, PASS      azeq_top  +0.102 0      +0.039   n/a      0   589,890

@@ -190,9 +190,10 @@ What was not run or is open
 * Stopped runs: the recorded sign-off of the changed top and a clean clone
   on 2f5c826, once the own flat check had failed there; a clean clone of
   c21b634, whose record check could not pass while ``runs/signoff.csv`` held
-  release 1.4's figures; and a partition run of c21b634 that was stopped by
+  release 1.4's figures; and a partition run of 2f5c826 that was stopped by
   hand and emptied the partition's report (so sign-off-top-17 failed its lvs
-  and levels checks). Probes with ``--only`` and an ``--out`` of their own
+  and levels checks). Three runs of c21b634 stopped at once on the marker
+  that a stopped run had left in its folder, and ran again. Probes with ``--only`` and an ``--out`` of their own
   judged the trials' layouts where the trial table gives sign-off figures.
 * The extra DRC rules, the power at the corners, the correlation and the
   changed paths' timing (``make drc-extra-base``, ``eco-drc-extra``,
