@@ -52,12 +52,13 @@ set_output_delay {*}$ring -max 0.5 [get_ports {scan_out[25]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[25]}]
 
 # resets
-# The core reset is asserted asynchronously and reaches only the two stages of its synchronizer,
-# so the port is bounded by one core_clk period instead of a port budget.
+# The core reset is asserted asynchronously and reaches only the two stages of each of its
+# synchronizers, so the port is bounded by one core_clk period instead of a port budget.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous reset input has no hold check
 set_false_path -hold -from [get_ports core_rst_n]
-# The ring reset reaches only the two stages of its synchronizer and is bounded by one ring_clk period.
+# The ring reset reaches only the two stages of each of its synchronizers and is bounded by one
+# ring_clk period.
 set_max_delay 50 -ignore_clock_latency -from [get_ports ring_rst_n]
 # an asynchronous reset input has no hold check
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -239,8 +239,8 @@ Resets and test modes
 ---------------------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously
-and released through a two-stage synchronizer (``azeq_reset_sync``) in the
-top, one for each clock. When ``core_rst_n`` rises before core_clk edge 0,
+and released through two-stage synchronizers (``azeq_reset_sync``) in the
+top, each reset in both clock domains. When ``core_rst_n`` rises before core_clk edge 0,
 the core leaves reset at edge 1 and the first input beat taken is the one
 sampled at edge 2. ``ring_rst_n`` behaves the same way on ring_clk.
 
@@ -248,10 +248,11 @@ Each reset can be applied alone, in traffic. No order is required between
 the two releases, because the core holds its request for a configuration
 until one arrives, and a ring reset leaves a transfer of the defaults
 pending. The two held words that cross between the clocks, the status
-snapshot and the ring's configuration register, have no reset, so a reset
-of one domain never changes a word that the other domain is copying, and
-their 452 registers come out of power-up with unknown values until their
-first load. What each reset clears is given in Rosefinch-AZEQ specification,
+snapshot and the ring's configuration register, have no reset, and each
+handshake is cleared by the reset of the side that receives its data, so a
+reset of one domain never changes a word that the other domain is copying.
+The 452 registers of the held words come out of power-up with unknown values
+until their first load. What each reset clears is given in Rosefinch-AZEQ specification,
 Resets, and the cycle timing in Rosefinch-AZEQ interface, Reset timing. In
 function mode each reset port is bounded by one period of its clock to its
 synchronizer, with no hold check.
@@ -701,9 +702,10 @@ every field holds its default: fitting enabled, tap shift 4, smoothing shift
 identity (gain 16384, phase and slope 0). A core reset also returns the
 active parameters of every partition to the identity. The status reads 0
 after a ring reset until the first snapshot arrives, within eight ring_clk
-cycles while the core runs, and during a core reset it reads the last
-snapshot taken before it (Rosefinch-AZEQ specification, Resets). The register map, the crossing protocol and the outcome of every
-collision are given in Rosefinch-AZEQ interface, Register ring.
+cycles while the core runs. What it reads during a core reset is given in
+Rosefinch-AZEQ specification, Resets. The register map, the crossing protocol
+and the outcome of every collision are given in Rosefinch-AZEQ interface,
+Register ring.
 
 Hand-off package
 ----------------

@@ -184,33 +184,52 @@ Crossings
 ---------
 
 Configuration. An update copies the configuration part of the shift register
-into the configuration register and toggles the publish flag, which crosses to
-the core through ``azeq_sync``. The core, seeing the flag differ from its
-acknowledge, copies the held configuration register, toggles its acknowledge,
-and publishes new parameter sets to the partitions. The ring keeps the
-configuration register unchanged until the acknowledge has come back. The core
-also holds a request level, asserted from core reset until a configuration
-has been received; the ring answers it with a new transfer of the current
-configuration after one ring_clk cycle with no transfer in flight. The
-configuration register has no reset, so a ring reset never changes it while
-the core may be copying it. A ring reset clears the shift register and leaves
-a transfer of the defaults pending. That transfer starts once the
-acknowledge's synchronizer holds a value sampled after the reset and no
-transfer is in flight, and it loads the defaults into the configuration
-register, unless an update copies the shift register in the same transfer.
-Until it starts, a capture reads the defaults in the configuration part. The
-status part reads 0 after a ring reset until the first snapshot arrives,
-within eight ring_clk cycles while the core runs. An update copies the shift register
-when its transfer starts, at once when the ring is idle and otherwise when
-the acknowledge returns; a second update while one waits merges into it.
-The status_clear bit travels with the transfer that its update caused, and
-the ring's copy returns to 0 once that transfer is acknowledged.
+into the configuration register, and the ring toggles its publish flag at the
+next ring_clk edge. The flag crosses to the core through ``azeq_sync``. The
+core, seeing the flag differ from its acknowledge, copies the held
+configuration register, toggles its acknowledge, and publishes new parameter
+sets to the partitions. The ring keeps the configuration register unchanged
+until the acknowledge has come back. The core also holds a request level,
+asserted from core reset until a configuration has been received; the ring
+answers it with a new transfer of the configuration register after one
+ring_clk cycle with no transfer in flight. An update copies the shift
+register when its transfer starts, at once when the ring is idle and
+otherwise when the acknowledge returns; a second update while one waits
+merges into it. The status_clear bit travels with the transfer that its
+update caused, and the ring's copy returns to 0 once that transfer is
+acknowledged or withdrawn.
 
-Status. The core copies its status into a held snapshot and toggles a flag
-whenever the previous snapshot has been acknowledged. The ring copies the
-snapshot into its own status register when the synchronized flag changes and
-then acknowledges. Sticky bits are set in the core. The snapshot has no
-reset, so a core reset never changes it while the ring may be copying it.
+Status. The core copies its status into a held snapshot whenever the
+previous snapshot has been acknowledged, and toggles its status flag at the
+next core_clk edge. The ring copies the snapshot into its own status register
+when the synchronized flag changes, and then acknowledges. Sticky bits are set
+in the core.
+
+Resets. The configuration register, the ring's status_clear bit and the
+status snapshot have no reset. Each handshake is cleared by the reset of the
+side that receives its data, through a synchronizer in each clock domain:
+
+================================= ============================================
+reset                             registers of the handshakes that it clears
+================================= ============================================
+``core_rst_n``                    the publish flag and the ring's synchronizer
+                                  of the configuration acknowledge; the core's
+                                  synchronizer of the flag and its acknowledge
+                                  (it also asserts the request)
+``ring_rst_n``                    the status flag and the core's synchronizer
+                                  of the status acknowledge; the ring's
+                                  synchronizer of the flag and its acknowledge
+================================= ============================================
+
+A sender toggles its flag only if a register that its own reset clears still
+holds the load of the cycle before, so a reset that meets the load sends
+nothing. A reset that meets the edge at which the flag toggles leaves the
+toggle done or not, and the word is whole either way. A ring reset clears the
+shift register and leaves a transfer of the defaults pending. That transfer
+starts once no transfer is in flight, and it loads the defaults into the
+configuration register, unless an update copies the shift register in the
+same transfer. Until it starts, a capture reads the defaults in the
+configuration part.
 
 Where requests meet
 -------------------
@@ -242,24 +261,29 @@ configuration                               cycle; a fit in progress keeps the t
                                             at the edge after the core takes the
                                             configuration, and the taps that they register
                                             at the next edge
-status capture against a status change      capture takes the latest snapshot, at most eight
-                                            ring_clk cycles old while the core runs; while
-                                            the core is in reset, and until its first
-                                            snapshot after it arrives, the last snapshot
-                                            copied before the reset (0 after a ring reset)
+status capture against a status change      capture takes the latest snapshot that has
+                                            reached the ring, at most eight ring_clk cycles
+                                            old while the core runs; around a reset, as the
+                                            specification's Resets states
 status_clear against a new error            status_clear clears the sticky bits at the
                                             core_clk edge after the one at which the core
                                             takes the configuration; an error that the
-                                            status registers at that edge or later stays set
-a core reset against a ring transfer        the transfer completes after the reset, or the
-                                            request makes the ring send it again
-a core reset against the ring's copy of     the snapshot keeps its value through the reset,
-the status snapshot                         so the ring copies a whole snapshot, the last
-                                            one published before the reset
-a ring reset against the core's take of a   the configuration register keeps its value
-configuration                               through the reset, so the core takes the whole
-                                            word that was sent; the defaults follow once
-                                            its acknowledge has returned
+                                            status registers at that edge or later stays
+                                            set, whatever reset of the ring follows
+a core reset against a ring transfer        the reset withdraws the transfer, and the request
+                                            makes the ring send the configuration register
+                                            again without status_clear
+a core reset against the status snapshot    a snapshot published before the reset is copied
+                                            whole by the ring; one that the core loads as the
+                                            reset arrives is never sent
+a ring reset against a status transfer      the reset withdraws the transfer; the status
+                                            reads 0 until the next snapshot arrives
+a ring reset against the core's take of a   the configuration register and the publish flag
+configuration                               keep their values through the reset, so the core
+                                            takes the whole word that was sent; the defaults
+                                            follow once its acknowledge has returned; a word
+                                            that the ring loads as the reset arrives is never
+                                            sent
 =========================================== ==================================================
 
 A host writing the configuration shifts 452 bits (the status part is

@@ -725,14 +725,28 @@ configuration. Until it arrives the core uses the defaults. The request is a
 level that is asserted from reset until a configuration has been received, so
 a reset of any length is seen by the ring. A core reset also clears the
 sticky bits, fit_skip, fit_count and fit_cycles, and returns the published
-sets to the identity. The status snapshot is not reset. While the core is in
-reset, and until its first snapshot after the reset has reached the ring, a
-status read returns the last snapshot that the ring copied before the reset
-(0 if the ring was reset since). That first snapshot holds the cleared
-status.
+sets to the identity. The first status snapshot after a core reset holds this
+cleared status.
 
 A reset of the ring alone returns the ring registers to their defaults, and
-the core receives the defaults through the normal update handshake.
+the core receives the defaults through the normal update handshake, after any
+configuration transfer that was in flight.
+
+Each of the two handshakes between the clock domains is cleared by the reset
+of the side that receives its data: the configuration handshake by a core
+reset and the status handshake by a ring reset. A reset of the sending side
+leaves its handshake as it is, so a word that was sent before the reset is
+still taken whole, and a word that the sender loads as its reset arrives is
+never sent. A core reset withdraws a configuration transfer in flight, and
+the request then brings the configuration again, without status_clear, whose
+clear the reset has done. A ring reset withdraws a status transfer in flight.
+
+The status snapshot is not reset. A status read returns 0 after a ring reset
+until the first snapshot arrives. While the core is in reset, and until its
+first snapshot after the reset has reached the ring, a status read returns
+the last snapshot that the core published before the reset. A snapshot is
+published one core_clk cycle after it is loaded, and reaches the ring within
+four ring_clk cycles, so a read in that time returns the snapshot before it.
 
 While the logic behind a port is in reset, the port accepts nothing: input
 beats are dropped, outputs hold TVALID low and ring_so holds 0. An input beat

@@ -30,33 +30,25 @@ module azeq_cfg_core
   );
 
   // handshake
-  // After a reset the acknowledge first adopts the synchronized publish flag without copying,
-  // so that a transfer begun before the reset is never taken while the ring may change it.
-  // The request, still asserted, then makes the ring send the configuration again.
-  logic [2:0] settle_q;
-  logic       ack_q;
-  logic       request_q;
-  logic       adopt;
-  logic       take;
+  // The ring's side of the handshake is cleared by the core reset too, so after a reset
+  // nothing is in flight. The request then makes the ring send the configuration again.
+  logic ack_q;
+  logic request_q;
+  logic take;
 
-  assign adopt = settle_q[1] && !settle_q[2];
-  assign take  = settle_q[2] && (publish_sync ^ ack_q);
+  assign take = publish_sync ^ ack_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      settle_q     <= '0;
       ack_q        <= 1'b0;
       request_q    <= 1'b1;
       loaded       <= 1'b0;
       status_clear <= 1'b0;
     end else begin
-      settle_q     <= {settle_q[1:0], 1'b1};
       loaded       <= take;
       status_clear <= take && cfg_data[STATUS_CLEAR_BIT];
-      if (adopt || take) begin
-        ack_q <= publish_sync;
-      end
       if (take) begin
+        ack_q     <= publish_sync;
         request_q <= 1'b0;
       end
     end

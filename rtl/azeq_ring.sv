@@ -3,6 +3,7 @@ module azeq_ring
 (
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
+  input  logic                   core_rst_n,
   input  logic                   scan_en,
 
   input  logic                   ring_si,
@@ -28,13 +29,15 @@ module azeq_ring
   logic                   status_clear_q;
 
   // core handshakes
+  // The configuration handshake is cleared by the core reset (core_rst_n, synchronized to
+  // ring_clk), as the core's side of it is, so a ring reset never changes what the core sees.
   logic ack_sync;
   logic request_sync;
   logic status_sync;
 
   azeq_sync u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (core_rst_n),
     .d     (cfg_ack),
     .q     (ack_sync)
   );
@@ -60,13 +63,13 @@ module azeq_ring
   assign in_reset = !ring_rst_n;
 
   // configuration transfer
-  // The configuration register and status_clear_q, which the core copies, have no reset, so
-  // a ring reset never changes them while the core may be copying them. A transfer starts
-  // only once the acknowledge's synchronizer holds a value sampled after the reset, and the
-  // transfer that the reset leaves pending loads the defaults unless an update copies the
-  // shift register.
-  logic [1:0] settle_q;
+  // The configuration register and status_clear_q have no reset. The publish toggle changes
+  // one cycle after the register is loaded, and only if announce_q, which the ring reset
+  // clears, still holds the start. A ring reset that meets the load therefore never sends
+  // the word. The transfer that a ring reset leaves pending loads the defaults, unless an
+  // update copies the shift register in it.
   logic publish_q;
+  logic announce_q;
   logic update_pending_q;
   logic resend_pending_q;
   logic quiet_q;
@@ -79,9 +82,9 @@ module azeq_ring
   logic copy;
   logic load;
 
-  assign in_flight  = publish_q ^ ack_sync;
-  assign idle       = settle_q[1] && !in_flight;
-  assign update_now = ring_update && !ring_capture && !ring_shift;
+  assign in_flight  = (publish_q ^ ack_sync) || announce_q;
+  assign idle       = !in_flight;
+  assign update_now = ring_update && !ring_capture && !ring_shift && !in_reset;
   assign want_copy  = update_now || update_pending_q;
 
   // A request is answered only after one idle cycle, because the core drops it together with
@@ -93,17 +96,23 @@ module azeq_ring
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      settle_q         <= '0;
-      publish_q        <= 1'b0;
+      announce_q       <= 1'b0;
       update_pending_q <= 1'b0;
       resend_pending_q <= 1'b1;
       quiet_q          <= 1'b0;
     end else begin
-      settle_q         <= {settle_q[0], 1'b1};
-      publish_q        <= publish_q ^ start;
+      announce_q       <= start;
       update_pending_q <= want_copy && !start;
       resend_pending_q <= resend_pending_q && !start;
       quiet_q          <= !in_flight;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      publish_q <= 1'b0;
+    end else begin
+      publish_q <= publish_q ^ announce_q;
     end
   end
 

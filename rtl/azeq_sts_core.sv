@@ -3,6 +3,7 @@ module azeq_sts_core
 (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
+  input  logic                   ring_rst_n,
   input  logic                   scan_en,
 
   input  logic [3:0]             line_error,
@@ -35,38 +36,45 @@ module azeq_sts_core
   end
 
   // handshake
-  // The acknowledge is compared only once its synchronizer holds a value sampled after the
-  // reset, so that a snapshot is never refreshed while the ring may still be copying it.
-  logic       ack_sync;
-  logic [1:0] settle_q;
-  logic       publish_q;
-  logic       refresh;
+  // The status handshake is cleared by the ring reset (ring_rst_n, synchronized to core_clk),
+  // as the ring's side of it is, so a core reset never changes what the ring sees. The
+  // publish toggle changes one cycle after a refresh, and only if announce_q, which the core
+  // reset clears, still holds it. A core reset that meets the refresh therefore never sends
+  // the snapshot that it loaded.
+  logic ack_sync;
+  logic announce_q;
+  logic publish_q;
+  logic refresh;
 
   azeq_sync u_ack_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (ring_rst_n),
     .d     (sts_ack),
     .q     (ack_sync)
   );
 
-  assign refresh = settle_q[1] && (ack_sync == publish_q);
+  assign refresh = !announce_q && (ack_sync == publish_q);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      settle_q  <= '0;
+      announce_q <= 1'b0;
+    end else begin
+      announce_q <= refresh;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       publish_q <= 1'b0;
     end else begin
-      settle_q  <= {settle_q[0], 1'b1};
-      publish_q <= publish_q ^ refresh;
+      publish_q <= publish_q ^ announce_q;
     end
   end
 
   assign sts_publish = publish_q;
 
   // snapshot
-  // The snapshot has no reset, and its clock gate opens only on a refresh, so a core reset
-  // never changes it while the ring may be copying it. The first refresh after a reset
-  // loads the cleared status.
+  // The snapshot has no reset, and its clock gate opens only while no snapshot is in flight.
   logic snapshot_clk;
 
   azeq_clock_gate u_snapshot_gate (

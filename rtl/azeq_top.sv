@@ -47,8 +47,12 @@ module azeq_top (
 );
 
   // resets
+  // Each handshake between the domains is cleared by the reset of the side that receives its
+  // data, so each reset has a synchronizer in the other clock domain too.
   logic core_reset_n;
   logic ring_reset_n;
+  logic core_reset_ring_n;
+  logic ring_reset_core_n;
 
   azeq_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -62,6 +66,20 @@ module azeq_top (
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_reset_n)
+  );
+
+  azeq_reset_sync u_core_reset_ring_sync (
+    .clk       (ring_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_ring_n)
+  );
+
+  azeq_reset_sync u_ring_reset_core_sync (
+    .clk       (core_clk),
+    .rst_n     (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_reset_core_n)
   );
 
   // partition wiring
@@ -411,6 +429,7 @@ module azeq_top (
   azeq_sts_core u_sts_core (
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
+    .ring_rst_n   (ring_reset_core_n),
     .scan_en      (scan_en),
     .line_error   (sts_line_error),
     .align_error  (align_error),
@@ -429,6 +448,7 @@ module azeq_top (
   azeq_ring u_ring (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_reset_n),
+    .core_rst_n   (core_reset_ring_n),
     .scan_en      (scan_en),
     .ring_si      (ring_si),
     .ring_so      (ring_so),

@@ -32,7 +32,7 @@ UNITS = {
         ("register ring", "u_ring", r"u_ring(/.*)?"),
         ("configuration and status", "u_cfg_core, u_sts_core", r"u_(cfg|sts)_core(/.*)?"),
         ("output stage", "u_out0 to 3", r"u_out[0-3]"),
-        ("reset synchronizers", "u_core_reset_sync, u_ring_reset_sync", r"u_(core|ring)_reset_sync"),
+        ("reset synchronizers", "u_core_reset_sync, u_ring_reset_sync, u_core_reset_ring_sync, u_ring_reset_core_sync", r"u_(core|ring)_reset_(ring_|core_)?sync"),
         ("top registers", "azeq_top", r""),
     ],
 }

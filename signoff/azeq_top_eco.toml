@@ -78,7 +78,7 @@ reason = "test_mode hands both reset ports straight to the registers, and the te
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
-reason = "asserted asynchronously and released through azeq_reset_sync in each clock domain"
+reason = "asserted asynchronously and released through azeq_reset_sync, each reset in both clock domains"
 
 # ring to core
 [[crossing]]
@@ -89,7 +89,7 @@ reason = "publish toggle and status acknowledge, each a single register into aze
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.config_high_q", "u_ring.config_low_q", "u_ring.status_clear_q"]
-reason = "configuration register without reset, loaded only when no transfer is in flight and held until the acknowledge returns, copied by the core on the synchronized publish toggle"
+reason = "configuration register without reset, loaded only when no transfer is in flight and held until the acknowledge returns; the publish toggle follows the load by one ring_clk cycle, only a core reset clears it, and the core copies the register on the synchronized toggle"
 
 # core to ring
 [[crossing]]
@@ -100,7 +100,7 @@ reason = "configuration acknowledge, request level and status toggle, each a sin
 [[crossing]]
 scheme = "qualified"
 from = ["u_sts_core.sts_snapshot"]
-reason = "status snapshot without reset, loaded only once the previous one is acknowledged and held through a core reset, copied by the ring on the synchronized status toggle"
+reason = "status snapshot without reset, loaded only once the previous one is acknowledged; the status toggle follows the load by one core_clk cycle, only a ring reset clears it, and the ring copies the snapshot on the synchronized toggle"
 
 # The top is over 10,000 cells: its DRC runs the main rules, as at a release; the partition's
 # own runs include the extra rules on its GDS.
