@@ -151,7 +151,7 @@ early-top: synth-top $(PARTITION_VIEWS)
 
 # the CI test: every step runs, and the last line counts them
 TEST_STEPS := tools-check model-test check-chan check-top coverage-chan coverage-top mutants-top mutants-chan delay-mutants \
-  delay-mutants-fault reset-crossing reset-crossing-fault synth-chan layout-ci equiv-chan-placed equiv-delay equiv-delay-fault early-chan early-top floorplan-fault
+  delay-mutants-fault reset-crossing reset-crossing-fault reset-load reset-load-fault synth-chan layout-ci equiv-chan-placed equiv-delay equiv-delay-fault early-chan early-top floorplan-fault
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \

@@ -14,11 +14,13 @@ need = @for file in $(1); do test -s $$file || { echo "missing $$file" >&2; exit
 .PHONY: checks-always checks checks-faults clock-gate-model clock-gate-model-fault \
         scan-shift scan-shift-chan scan-shift-top scan-shift-fault \
         reset-x reset-x-rtl reset-x-netlist reset-x-fault flat-timing flat-timing-fault flat-ports-fault \
-        partition-channels partition-channels-fault reset-crossing reset-crossing-fault
+        partition-channels partition-channels-fault reset-crossing reset-crossing-fault \
+        reset-load reset-load-fault
 checks-always:
 
-checks: clock-gate-model scan-shift reset-x reset-crossing flat-timing partition-channels
-checks-faults: clock-gate-model-fault scan-shift-fault reset-x-fault reset-crossing-fault flat-timing-fault flat-ports-fault partition-channels-fault
+checks: clock-gate-model scan-shift reset-x reset-crossing reset-load flat-timing partition-channels
+checks-faults: clock-gate-model-fault scan-shift-fault reset-x-fault reset-crossing-fault reset-load-fault \
+  flat-timing-fault flat-ports-fault partition-channels-fault
 
 # the kit's clock gate in the simulator, which every gated register of the netlists relies on
 clock-gate-model: checks/clock_gate_tb.sv
@@ -111,9 +113,9 @@ reset-crossing: $(TOP_RTL) checks/reset_crossing_tb.sv
 
 # The held words are cleared by their own domain's reset, as in release 1.4, so an edge inside
 # the spread takes a word that is part old and part cleared. The patch turns the current files
-# into release 1.4's and is made again with git diff -R 635512b on these files if they change.
+# into release 1.4's and is made again with git diff -R 635512b on these four files if they change.
 RESET_CROSSING_FAULT_DIR := $(CHECKS_BUILD)/faults/reset_crossing
-RESET_CROSSING_FAULT_RTL := rtl/azeq_sts_core.sv rtl/azeq_ring.sv
+RESET_CROSSING_FAULT_RTL := rtl/azeq_top.sv rtl/azeq_ring.sv rtl/azeq_sts_core.sv rtl/azeq_cfg_core.sv
 reset-crossing-fault: $(TOP_RTL) checks/reset_crossing_tb.sv checks/reset_crossing_fault.patch
 	@mkdir -p $(RESET_CROSSING_FAULT_DIR)/rtl
 	cp $(RESET_CROSSING_FAULT_RTL) $(RESET_CROSSING_FAULT_DIR)/rtl/
@@ -127,6 +129,38 @@ reset-crossing-fault: $(TOP_RTL) checks/reset_crossing_tb.sv checks/reset_crossi
 	grep -q "core took a mixed configuration" $(RESET_CROSSING_FAULT_DIR)/simulation.log
 	grep -q "^reset crossing check: 4 of 4 windows met their edge" $(RESET_CROSSING_FAULT_DIR)/simulation.log
 	@echo "reset crossing check fails on held words cleared by their reset, as it must"
+
+# Resets that meet the load of a held word: the early registers of the reset tree are cleared
+# before the loading edge and the rest after it, and a ring reset follows a status_clear update
+RESET_LOAD_DIR ?= $(CHECKS_BUILD)/reset_load
+
+reset-load: $(TOP_RTL) checks/reset_load_tb.sv
+	$(call bench_run,reset_load_tb,$(TOP_RTL),$(RESET_LOAD_DIR),reset load check)
+	@sed -n -e '/^reset load check: [0-9]/p' $(RESET_LOAD_DIR)/simulation.log
+
+# Release 1.4.1 toggles each flag at the edge that loads its word and clears the flag with the
+# sender's reset, so a reset that meets the load sends a mixed word, and a ring reset sends the
+# taken word again. The patch turns the current files into release 1.4.1's and is made again
+# with git diff -R 58d9af8 on these four files if they change.
+RESET_LOAD_FAULT_DIR := $(CHECKS_BUILD)/faults/reset_load
+RESET_LOAD_FAULT_RTL := rtl/azeq_top.sv rtl/azeq_ring.sv rtl/azeq_sts_core.sv rtl/azeq_cfg_core.sv
+reset-load-fault: $(TOP_RTL) checks/reset_load_tb.sv checks/reset_load_fault.patch
+	@mkdir -p $(RESET_LOAD_FAULT_DIR)/rtl
+	cp $(RESET_LOAD_FAULT_RTL) $(RESET_LOAD_FAULT_DIR)/rtl/
+	patch --batch --forward --no-backup-if-mismatch --reject-file=- --silent -p1 \
+	  -d $(RESET_LOAD_FAULT_DIR) -i $(abspath checks/reset_load_fault.patch)
+	! cmp -s rtl/azeq_sts_core.sv $(RESET_LOAD_FAULT_DIR)/rtl/azeq_sts_core.sv
+	! cmp -s rtl/azeq_ring.sv $(RESET_LOAD_FAULT_DIR)/rtl/azeq_ring.sv
+	! ( $(call bench_run,reset_load_tb,$(filter-out $(RESET_LOAD_FAULT_RTL),$(TOP_RTL)) \
+	  $(addprefix $(RESET_LOAD_FAULT_DIR)/,$(RESET_LOAD_FAULT_RTL)),$(RESET_LOAD_FAULT_DIR),reset load check) )
+	grep -q "status read in the core reset returned a mixed snapshot" $(RESET_LOAD_FAULT_DIR)/simulation.log
+	grep -q "core took a mixed configuration" $(RESET_LOAD_FAULT_DIR)/simulation.log
+	grep -q "status read after the ring reset lost line_error" $(RESET_LOAD_FAULT_DIR)/simulation.log
+	grep -q "core gave 2 status_clear pulses for one update" $(RESET_LOAD_FAULT_DIR)/simulation.log
+	grep -q "^reset load check: 4 of 4 windows met their edge, 94 of 94 status clear runs met their timing" \
+	  $(RESET_LOAD_FAULT_DIR)/simulation.log
+	@sed -n -e '/^reset load check: [0-9]/p' $(RESET_LOAD_FAULT_DIR)/simulation.log
+	@echo "reset load check fails on release 1.4.1's crossings, as it must"
 
 # flat timing: a placed level has estimated parasitics of its own; a routed one takes sign-off's
 # extraction of each corner, or with FLAT_SPEF_SOURCE=own the flow's copy of that extraction

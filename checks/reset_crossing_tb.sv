@@ -2,8 +2,8 @@
 
 module reset_crossing_tb;
 
-  localparam time CORE_PERIOD = 7.142ns;
-  localparam time RING_PERIOD = 50ns;
+  localparam realtime CORE_PERIOD = 7.142ns;
+  localparam realtime RING_PERIOD = 50ns;
   localparam int CONFIG_BITS = 227;
   localparam int STATUS_BITS = 225;
   localparam int RING_BITS = CONFIG_BITS + STATUS_BITS;
@@ -12,7 +12,7 @@ module reset_crossing_tb;
 
   // A late branch of the reset tree is modelled by holding part of a word for this long on
   // each side of the receiving edge, about the 0.6 ns spread of the tree with some margin.
-  localparam time SPREAD = 1ns;
+  localparam realtime SPREAD = 1ns;
 
   // parameter sets 2 and 3 of the snapshot, the manual sets of the configuration
   localparam int STATUS_SPLIT = 129;
