@@ -45,7 +45,8 @@ place_macro_output_registers $block $sram_cell [expr {[ord::microns_to_dbu $macr
 # Global placement pulled 44 of the ring's registers 1.1 mm north, past the banks, to the core
 # logic that reads them, which spread the gated ring clock nets over the banks. Cells of the
 # group that pass the lowest memory's halo go back to the middle height of the rest, so the
-# crossing's data wires reach north instead of a clock net.
+# crossing's data wires reach north instead of a clock net. A group that lies wholly above the
+# halo spreads no clock net over the banks and stays where it is.
 set gathered {}
 foreach pattern $gathered_cells {
   foreach cell [get_cells $pattern] {
@@ -55,18 +56,19 @@ foreach pattern $gathered_cells {
 if {[llength $gathered] > 0} {
   set limit [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $sram_cell ? [[$inst getBBox] yMin] : [continue]}}]]
   set limit [expr {$limit - [ord::microns_to_dbu $macro_halo_y]}]
-  set heights [lsort -integer [lmap inst $gathered {lindex [$inst getLocation] 1}]]
-  set middle [lindex $heights [expr {[llength $heights] / 2}]]
-  set moved 0
-  foreach inst $gathered {
-    lassign [$inst getLocation] x y
-    if {[[$inst getBBox] yMax] > $limit} {
-      $inst setLocation $x $middle
-      incr moved
+  set above [lmap inst $gathered {expr {[[$inst getBBox] yMax] > $limit ? $inst : [continue]}}]
+  set below [lmap inst $gathered {expr {[[$inst getBBox] yMax] > $limit ? [continue] : $inst}}]
+  if {[llength $below] > 0} {
+    set heights [lsort -integer [lmap inst $below {lindex [$inst getLocation] 1}]]
+    set middle [lindex $heights [expr {[llength $heights] / 2}]]
+    foreach inst $above {
+      $inst setLocation [lindex [$inst getLocation] 0] $middle
     }
+    puts [format "gathered: %d of %d cells moved below %.1f um to %.1f um" [llength $above] [llength $gathered] \
+      [ord::dbu_to_microns $limit] [ord::dbu_to_microns $middle]]
+  } else {
+    puts [format "gathered: all %d cells lie above %.1f um and stay" [llength $gathered] [ord::dbu_to_microns $limit]]
   }
-  puts [format "gathered: %d of %d cells moved below %.1f um to %.1f um" $moved [llength $gathered] \
-    [ord::dbu_to_microns $limit] [ord::dbu_to_microns $middle]]
 }
 
 estimate_parasitics -placement

@@ -124,8 +124,9 @@ puts "spares: clock [$clock_net getName], [llength $reset_pins] reset pins of it
 set synchronizers [lsort -unique [dict values $raw_resets]]
 puts "spares: [dict size $raw_resets] raw reset nets kept off the spare flops[expr {[llength $synchronizers] ? ", ahead of [join $synchronizers {, }]" : ""}]"
 
-# Where the nearest register is a synchronizer's, the nearest other register within reach
-# lends its reset instead, and without one the stage stops.
+# Where the nearest register is a synchronizer's, the nearest other register lends its reset
+# instead, at any distance: the spare joins that register's reset net, which the reset tree
+# buffers later.
 proc spare_reset {name x y} {
   set nearest ""
   set other ""
@@ -146,9 +147,9 @@ proc spare_reset {name x y} {
   if {![dict exists $::raw_resets [$net getName]]} {
     return $net
   }
-  if {$other eq "" || [lindex $other 2] > [um $::spare_reach]} {
+  if {$other eq ""} {
     error "spares: $name would take [$net getName], the raw reset of synchronizer\
-      [dict get $::raw_resets [$net getName]], and no other reset is within $::spare_reach um"
+      [dict get $::raw_resets [$net getName]], and no other register has a reset"
   }
   puts [format "spares: %s takes %s from a register %.1f um away, not the raw reset %s of its nearest register" \
     $name [[lindex $other 1] getName] [expr {[lindex $other 2] / $::dbu}] [$net getName]]
