@@ -33,6 +33,14 @@ WATCHDOG_MARGIN = 4000
 # core reset after the last output of a burst and inside the first pass of its fit
 ABANDON_DELAY = 340
 
+# the last core reset of resets, with a status capture in its middle
+HELD_RESET = 400
+
+# Loud tones for the fitted burst of fullscale, in input LSB by signed Doppler index. Their
+# taps stay below 24 at tap shift 5 and saturate at tap shift 1 or 2, so the fit depends on
+# bit 2 of the tap shift.
+LOUD_TONES = {-30: 250, -29: 300, -28: 340, -27: 340, -26: 300, -25: 250}
+
 # the burst line of first_line_error that has no TLAST on its 256th beat
 OVERLONG_LINE = 40
 
@@ -212,7 +220,21 @@ def fullscale():
     builder = begin(109, config)
     for pattern in fullscale_patterns(rng)[:FULLSCALE_LINES]:
         builder.line(np.stack([rotate(pattern, channel) for channel in range(4)]))
-    builder.check("prm", "config", cycle=max(builder.cycle, RING_SPACING + 100))
+    manual_check = builder.check("prm", "config", cycle=max(builder.cycle, RING_SPACING + 100))
+
+    # fitting at tap shift 5 on a burst of loud tones
+    builder.short_lines(BURST_LINES - FULLSCALE_LINES, sync_safe_from=FULLSCALE_LINES)
+    loud = Config(tap_shift=5, smooth_shift=0)
+    write_at = builder.ring_write(loud, cycle=manual_check + RING_SPACING)
+    builder.idle_until(write_at + RING_RECEIPT + BOUNDARY_CLEARANCE)
+    responses = [imbalance(1.0, 0.0, 0.0), imbalance(0.85, degrees(-40.0), 0.0004),
+                 imbalance(1.1, degrees(75.0), -0.0003), imbalance(0.95, degrees(-150.0), 0.0)]
+    tones = tone_lines(rng, BURST_LINES + 2, responses, LOUD_TONES)
+    lines(builder, tones[:, :BURST_LINES])
+    builder.idle_until(builder.cycle + FIT_WAIT)
+    builder.check("prm", "fit", "sticky", "config")
+    builder.idle(100)
+    lines(builder, tones[:, BURST_LINES:])
     finish(builder)
     return builder
 
@@ -302,7 +324,13 @@ def resets():
     builder.core_reset(4, cycle=builder.cycle + ABANDON_DELAY)
     builder.idle(ABANDON_DELAY + 400 + RESET_LEAD)
     lines(builder, samples[:, BURST_LINES:])
-    builder.check("prm", "fit", "sticky", "config", cycle=builder.cycle + FIT_WAIT)
+    fit_check = builder.check("prm", "fit", "sticky", "config", cycle=builder.cycle + FIT_WAIT)
+
+    # a capture in a long core reset reads the fitted status, and one after it the cleared status
+    held_at = fit_check + RING_SPACING
+    builder.core_reset(HELD_RESET, cycle=held_at - HELD_RESET // 2)
+    builder.check("prm", "fit", "sticky", "config", cycle=held_at)
+    builder.check("prm", "fit", "sticky", "config", cycle=held_at + RING_SPACING)
     finish(builder)
     return builder
 

@@ -442,8 +442,10 @@ class System:
                             aborted.add(id(burst))
                         else:
                             raise AmbiguousStimulus(f"core reset at {item} during a fit")
-                self._status(Window(item, item + rules.STATUS_DELAY), lambda value: Status(),
-                             "core reset")
+                # the ring keeps the snapshot from before the reset until the first one after it
+                release = dict(self.resets)[item] - rules.RESET_FIRST_TAKEN
+                cleared = Window(release, release + rules.RESET_FIRST_TAKEN + rules.STATUS_DELAY)
+                self._status(cleared, lambda value: Status(), "core reset")
             elif kind == 1:
                 receipt = item
                 for window in fit_windows:
@@ -503,6 +505,12 @@ class System:
         """Status bits seen by a capture at a cycle, checked stable under the mask."""
         low = cycle + rules.CAPTURE_WINDOW[0]
         high = cycle + rules.CAPTURE_WINDOW[1]
+
+        # A capture that meets a core reset may read the last snapshot published before it.
+        for start, first_taken in self.resets:
+            if start <= high and low < first_taken:
+                low = min(low, start + rules.CAPTURE_WINDOW[0])
+
         value = Status()
         changes = sorted(self.status_changes, key=lambda change: change.window.high)
         for change in changes:

@@ -1,5 +1,6 @@
 import filecmp
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import pytest
@@ -7,6 +8,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 import gen_cases  # noqa: E402
+from azeq.chan import tap_values  # noqa: E402
+from azeq.fit import fit_burst  # noqa: E402
 from azeq.ring import get  # noqa: E402
 from azeq.top import RING_CHECK  # noqa: E402
 
@@ -80,7 +83,7 @@ def test_case_outcomes(built):
 
     builder, system = built["resets"]
     assert status(builder, 2, "prm_gain_2") == 10000
-    assert len(system.resets) == 4
+    assert len(system.resets) == 5
 
     builder, _ = built["manual0"]
     phases = [[status(builder, index, f"prm_phase_{channel}") for channel in range(4)]
@@ -161,3 +164,29 @@ def test_committed_cases_are_current(tmp_path, built):
             assert (committed / name / file_name).is_file(), f"{name}/{file_name} is missing"
             assert filecmp.cmp(folder / file_name, committed / name / file_name, shallow=False), \
                 f"{name}/{file_name} differs from the generator"
+
+
+def test_loud_burst_needs_bit_2_of_the_tap_shift(built):
+    builder, system = built["fullscale"]
+    burst, = system.bursts
+    assert burst.fitted and burst.tap_shift == 5
+    for line in burst.lines:
+        real, imag = tap_values(*system.spectrum(line), burst.tap_shift)
+        assert max(abs(real).max(), abs(imag).max()) < 127
+    assert status(builder, 1, "fit_count") == 1 and status(builder, 1, "fit_skip") == 0
+    fitted = [burst.fit[channel].relative for channel in (1, 2, 3)]
+    assert [status(builder, 1, f"prm_gain_{channel}") for channel in (1, 2, 3)] == [gain for gain, _, _ in fitted]
+
+    # without bit 2 the taps saturate and every channel's set changes
+    narrow = fit_burst(system.bank(replace(burst, tap_shift=1)), burst.threshold)
+    assert all(narrow[channel].relative != fitted[channel - 1] for channel in (1, 2, 3))
+
+
+def test_long_core_reset_holds_the_status(built):
+    builder, system = built["resets"]
+    start, first_taken = system.resets[-1]
+    fit_check, held, after = checks(builder)[-3:]
+    assert start + 100 <= held.cycle <= first_taken - 100
+    assert held.data == fit_check.data and held.mask == fit_check.mask
+    assert status(builder, 4, "fit_count") == 1 and status(builder, 4, "fit_cycles") == 10975
+    assert [status(builder, 5, name) for name in ("fit_count", "fit_cycles", "prm_gain_1")] == [0, 0, 16384]

@@ -4,7 +4,7 @@ import pytest
 from azeq import AmbiguousStimulus, Builder, Config, simulate
 from azeq.chan import output_words
 from azeq.coef import IDENTITY
-from azeq.ring import CONFIG_MASK, DEFAULT_CONFIG, FIT_MASK, PRM_MASK, STICKY_MASK
+from azeq.ring import CONFIG_MASK, DEFAULT_CONFIG, FIT_MASK, PRM_MASK, STICKY_MASK, Status
 from azeq.stimulus import doppler_lines, imbalance
 
 from support import spectrum
@@ -222,3 +222,37 @@ def test_status_clear_clears_sticky_bits_only():
     assert system.capture(START + 1000, STICKY_MASK) != 0
     assert system.capture(check, STICKY_MASK) == 0
     assert system.capture(check, CONFIG_MASK) == Config(fit_enable=0).bits()
+
+
+def test_capture_in_a_long_core_reset_reads_the_status_before_it():
+    builder = begin()
+    bursts(builder, 1)
+    builder.idle(12700)
+    check_fit = builder.check("prm", "fit")
+    builder.idle(4000)
+    start = builder.core_reset(400)
+    builder.idle(4000)
+    check_after = builder.check("prm", "fit")
+    builder.idle(3500)
+    system = run(builder)
+    mask = PRM_MASK | FIT_MASK
+    fitted = system.status_at(check_fit, mask)
+    assert fitted.fit_count == 1
+    assert system.status_at(start + 200, mask) == fitted
+    assert system.status_at(check_after, mask) == Status()
+
+    # the first snapshot after the release may or may not have reached the ring
+    with pytest.raises(AmbiguousStimulus):
+        system.status_at(start + 400 + 30, mask)
+
+
+def test_error_just_before_a_core_reset_may_miss_the_held_snapshot():
+    builder = begin(Config(fit_enable=0))
+    builder.idle(4000)
+    builder.line(signal(1)[:, 0, :20])
+    start = builder.core_reset(400, cycle=builder.cycle + 50)
+    builder.idle(4000)
+    system = run(builder)
+    assert system.status_at(start - 200, STICKY_MASK).line_error == 0
+    with pytest.raises(AmbiguousStimulus):
+        system.status_at(start + 200, STICKY_MASK)
