@@ -35,6 +35,12 @@ reset-crossing     RTL top with a core reset just ahead   every word the ring's 
                    a ring reset just ahead of the core's  every configuration the core takes is one
                    take of a configuration, part of each  the ring held whole or the defaults, and
                    held word cleared late                 each case met its edge
+reset-load         RTL top with a reset that clears part  a status read in a core reset returns the
+                   of a held word's sources before its    last snapshot published before it, the core
+                   loading edge and the rest after it,    holds its word or the one sent until the
+                   and ring resets 1 to 23 core cycles    defaults, every status read keeps an error
+                   after the core takes a status_clear    that came after the clear, and each
+                                                          status_clear update clears once
 flat-timing        both levels linked flat in the timer,  setup and hold slack are not negative,
                    in each mode at the slow and fast      every output port keeps 0.03 ns of setup
                    corners                                and hold, the core_clk insertion delay
@@ -108,6 +114,18 @@ the core_clk edge at which the core takes a written configuration and holds
 the upper part of the ring's configuration register. Each case runs for both
 directions of its toggle. A case whose window misses its edge, or in which
 the receiving side did not copy, is a fault. The check runs on the RTL alone.
+
+``checks/reset_load_tb.sv`` covers the sending side. It forces the early
+part of the registers that a reset clears to their reset values 1 ns before
+the edge that loads a held word, and lets the reset reach the rest 1 ns after
+it: the sticky bits, fit counts and parameter sets 0 and 1 before a refresh
+of the snapshot, and bits 34 to 0 of the shift register before the load of an
+update, each for both directions of the toggle. It also writes a
+status_clear, makes a bad line set line_error 2 or 6 cycles after the core
+takes it, and asserts ``ring_rst_n`` 1 to 23 core cycles after the take for
+four or five ring_clk cycles. A status read must then still show the error,
+and the core must pulse status_clear once. The check runs on the RTL alone,
+with one split of each word and one clock phase for each delay.
 
 Delay mutants
 ~~~~~~~~~~~~~
@@ -490,6 +508,9 @@ reset-x-fault            the ring's shift register without its reset      ring_s
 reset-crossing-fault     the status snapshot and the ring's configuration mixed status words and mixed configurations,
                          register cleared by their own domain's reset     with all four windows meeting their edge
                          (``checks/reset_crossing_fault.patch``)
+reset-load-fault         the four files of the crossings as in release     a mixed snapshot, mixed configurations, lost
+                         1.4.1 (``checks/reset_load_fault.patch``)        line_error reads and double clears, with all
+                                                                          four windows meeting their edge
 flat-timing-fault        three delay cells in u_chan0's clock at the top  u_chan0's registers 1 ns later or more, and a
                                                                           clock limit missed
 flat-ports-fault         the top's function SDC with the output streams'  the output window's rule alone fails (worst

@@ -146,9 +146,9 @@ times the late cell derate) and taken last on the routed layout's extraction
 (Route 4). A balancing buffer whose driver stands nearer than a trunk's least
 length (40 um) is placed that length beyond the pin, on the side away from the
 driver, so that neither trunk is left short of Metal4. The antenna diodes
-beside the partitions' clock pins are no loads of the balance. ring_clk is
-local to the column's south end, where the ring's registers stay beside their
-pins.
+beside the partitions' clock pins are no loads of the balance. ring_clk
+enters at the column's south edge and runs to the ring's registers, which lie
+on one side of the bank stack with their clock gates.
 
 The balance moves the four partitions together, but their branches of the
 tree differ. On the layouts of commit 7216bb5 the registers of ``u_chan0`` and
@@ -219,11 +219,12 @@ trunk report is in the hand-off package.
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-ring_clk clocks the register ring, its reset synchronizer and the ring side
-of the crossings, 917 registers on scan chain 25 (scan description of the
-top, checks-10). Sign-off reads their mean arrival at 1.449 ns at the slow
-corner (sign-off-top-15). The ring's registers stay at the column's south end,
-beside the ring's pins and clock gates.
+ring_clk clocks the register ring, the synchronizers of both resets on
+ring_clk and the ring side of the crossings, 920 registers on scan chain 25
+(scan description of the top). The ring's registers and clock gates lie north
+of the bank stack, beside the core logic that reads the configuration and
+writes the status, and ring_clk and the ring's ports reach them from the
+column's south edge.
 
 Configuration and status cross between ring_clk and core_clk by toggle
 handshakes with held data, each toggle through a two-stage synchronizer

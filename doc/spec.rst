@@ -761,9 +761,14 @@ The top is a rectangle of 3,679.20 x 2,162 um (1.70:1). The four partitions
 them. East of a 110 um gap, the column (about 850 um wide) holds the stack of
 the five banks (Bank stack, below), the accumulator registers, the fit engine,
 the output registers of each channel at the height of its partition's output
-pins, the ring and its crossings at its south end, and the core reset
+pins, the ring and its crossings, and the core reset
 synchronizer at mid-height of the partition stack on its west edge, so that
-the partitions' reset pins lie within about 1.2 mm of it. A margin of 40 um on
+the partitions' reset pins lie within about 1.2 mm of it. The ring's cells
+stay on one side of the bank stack, with their clock gates, so that no gated
+ring_clk net crosses a bank. Placement puts them beside the core logic that
+reads the configuration and writes the status, and those that it leaves on
+the smaller side of the lowest bank's halo join the middle height of the
+larger side. A margin of 40 um on
 the west and south sides carries the clock trunks, port buffers and input
 buffers.
 
@@ -1079,9 +1084,8 @@ by the tree, and by its repair on extracted wires, to 0.314 ns in the
 router's extraction in the partition: the 0.4 ns limit less 0.02 ns, over the
 1.21 ratio by which sign-off's maximum-RC extraction read clock pins slower in
 the layouts of release 1.0. The top's correlation with sign-off read that
-ratio at up to 1.25, so the top holds its clock pins to 0.304 ns. The ring's registers stay at the column's south end beside their
-pins and clock gates, and the crossing's data wires reach the core's readers
-north of the banks.
+ratio at up to 1.25, so the top holds its clock pins to 0.304 ns. The ring's
+registers are kept on one side of the banks with their clock gates (Floorplan).
 
 Trunks (all nets but leaf nets) are routed at double width and double spacing, with at
 least 90% of each trunk's length on Metal4 and above. Insertion delay is at

@@ -43,10 +43,9 @@ source flow/macro_registers.tcl
 place_macro_output_registers $block $sram_cell [expr {[ord::microns_to_dbu $macro_halo_y] + [ord::microns_to_dbu 1.0]}] sg13g2_buf_*
 
 # Global placement pulled 44 of the ring's registers 1.1 mm north, past the banks, to the core
-# logic that reads them, which spread the gated ring clock nets over the banks. Cells of the
-# group that pass the lowest memory's halo go back to the middle height of the rest, so the
-# crossing's data wires reach north instead of a clock net. A group that lies wholly above the
-# halo spreads no clock net over the banks and stays where it is.
+# logic that reads them, which spread the gated ring clock nets over the banks. The group's
+# cells on the smaller side of the lowest memory's halo therefore join the middle height of the
+# larger side, so the crossing's data wires cross the banks instead of a clock net.
 set gathered {}
 foreach pattern $gathered_cells {
   foreach cell [get_cells $pattern] {
@@ -58,17 +57,20 @@ if {[llength $gathered] > 0} {
   set limit [expr {$limit - [ord::microns_to_dbu $macro_halo_y]}]
   set above [lmap inst $gathered {expr {[[$inst getBBox] yMax] > $limit ? $inst : [continue]}}]
   set below [lmap inst $gathered {expr {[[$inst getBBox] yMax] > $limit ? [continue] : $inst}}]
-  if {[llength $below] > 0} {
-    set heights [lsort -integer [lmap inst $below {lindex [$inst getLocation] 1}]]
-    set middle [lindex $heights [expr {[llength $heights] / 2}]]
-    foreach inst $above {
-      $inst setLocation [lindex [$inst getLocation] 0] $middle
-    }
-    puts [format "gathered: %d of %d cells moved below %.1f um to %.1f um" [llength $above] [llength $gathered] \
-      [ord::dbu_to_microns $limit] [ord::dbu_to_microns $middle]]
+  if {[llength $below] >= [llength $above]} {
+    set kept $below
+    set moved $above
   } else {
-    puts [format "gathered: all %d cells lie above %.1f um and stay" [llength $gathered] [ord::dbu_to_microns $limit]]
+    set kept $above
+    set moved $below
   }
+  set heights [lsort -integer [lmap inst $kept {lindex [$inst getLocation] 1}]]
+  set middle [lindex $heights [expr {[llength $heights] / 2}]]
+  foreach inst $moved {
+    $inst setLocation [lindex [$inst getLocation] 0] $middle
+  }
+  puts [format "gathered: %d of %d cells on the other side of %.1f um moved to %.1f um" [llength $moved] \
+    [llength $gathered] [ord::dbu_to_microns $limit] [ord::dbu_to_microns $middle]]
 }
 
 estimate_parasitics -placement

@@ -11,7 +11,8 @@ from check_floorplan import tcl_list, tcl_settings  # noqa: E402
 from netlist import cell_library, read_modules  # noqa: E402
 from scan_trace import SCAN_IN, Tracer, TraceError, netlist_graphs  # noqa: E402
 
-# the reset port of each clock domain
+# the reset port of each clock domain; at the top each reset also clears the handshake registers
+# of the other domain that receive its data
 RESET_PORTS = {"core_clk": "core_rst_n", "ring_clk": "ring_rst_n"}
 
 
@@ -172,14 +173,14 @@ def describe(arguments):
     domains = sorted({chain["clock"] for chain in chains})
     resets = {clock: RESET_PORTS[clock] for clock in domains if clock in RESET_PORTS}
     synchronizers = sorted({path.split(".")[0].lstrip("\\") for path in graph.cells
-                            if re.match(r"\\?u_\w*reset_sync\.", path) and graph.cells[path].kind == "flop"})
+                            if re.match(r"\\?u_\w*reset\w*_sync\.", path) and graph.cells[path].kind == "flop"})
     held = (f"``{test_mode}`` and ``{scan_enable}`` are held at 1 for the whole shift. "
             f"``{scan_enable}`` selects the scan input of every scan flip-flop and enables every clock gate.")
     reset_names = " and ".join(f"``{reset}``" for reset in resets.values())
     if synchronizers:
         lines += paragraph(held, f"``{test_mode}`` makes the reset synchronizers ({', '.join(synchronizers)}) "
-                           f"pass {reset_names} straight to the registers, so each reset clears the chains of its "
-                           f"domain asynchronously and must be held at 1 while shifting.")
+                           f"pass {reset_names} straight to the registers, so each reset clears registers "
+                           f"asynchronously and must be held at 1 while shifting.")
     else:
         lines += paragraph(held, f"{reset_names} drives the asynchronous reset of every register directly (at "
                            f"the top through the reset synchronizer, which ``{test_mode}`` bypasses), so it clears "
@@ -190,7 +191,9 @@ def describe(arguments):
         rows.append([f"``{clock}``", f"{period:g} ns", f"{1000.0 / period:g} MHz, "
                      f"{span([chain['index'] for chain in chains if chain['clock'] == clock])}"])
     for clock, reset in resets.items():
-        rows.append([f"``{reset}``", "1", f"0 clears the {clock} chains"])
+        others = [other for other in resets if other != clock]
+        reach = f" and handshake registers on the {' and '.join(others)} chains" if others else ""
+        rows.append([f"``{reset}``", "1", f"0 clears the {clock} chains{reach}"])
     lines += table(["port", "shift", "notes"], rows) + [""]
     timing = [f"A scan input may change up to {input_delay:g} ns after a rising edge of its clock. A scan "
               f"output settles at least {output_delay:g} ns before the next rising edge and holds until that edge."]
