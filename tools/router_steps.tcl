@@ -16,3 +16,9 @@ proc repair_after_routing {hold_margin rcx_rules bottom_layer top_layer {design_
 proc even_out_clock_tree {max_skew max_slew} {
   repair_clock_tree -max_skew $max_skew -max_slew $max_slew
 }
+
+# a metal-only change: antenna violations are cured with metal bridges, never with new cells
+proc route_metal_only {bottom_layer top_layer drc_report} {
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $drc_report -verbose 1 -bridge_antennas
+}
