@@ -438,8 +438,10 @@ foreach name [dict keys $touched] {
 }
 global_connect
 global_route -end_incremental
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $build/reports/metal_eco_drc.rpt -verbose 1
+
+# The router's own antenna cure may place a diode, which a metal-only change must not: on the
+# base of 1be5a37 it put one beside a rerouted net, and sign-off's frozen check failed on it.
+route_metal_only $route_bottom_layer $route_top_layer $build/reports/metal_eco_drc.rpt
 
 set listed [open $build/reports/metal_eco_nets.rpt w]
 foreach name [lsort [dict keys $touched]] {
