@@ -443,6 +443,45 @@ global_route -end_incremental
 # base of 1be5a37 it put one beside a rerouted net, and sign-off's frozen check failed on it.
 route_metal_only $route_bottom_layer $route_top_layer $build/reports/metal_eco_drc.rpt
 
+# The router also moves neighbours of the changed nets, and a neighbour's new wire can break an
+# antenna rule that its bridges leave (net10093 on Metal5 on the base of 1be5a37). Each such net
+# is routed again from its global route, up to three rounds, and one that still breaks a rule
+# stops the stage.
+proc antenna_nets {report} {
+  set nets {}
+  set net ""
+  set source [open $report]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+    } elseif {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $source
+  return $nets
+}
+for {set round 1} {1} {incr round} {
+  set report $build/reports/metal_eco_antenna.rpt
+  check_antennas -report_file $report
+  set broken [antenna_nets $report]
+  if {[llength $broken] == 0} {
+    break
+  }
+  if {$round > 3} {
+    error "metal ECO: [join $broken {, }] still break an antenna rule after three rounds"
+  }
+  puts "metal ECO: round $round routes again [llength $broken] nets that break an antenna rule: [join $broken {, }]"
+  global_route -start_incremental
+  foreach name $broken {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    dict set touched $name 1
+  }
+  global_route -end_incremental
+  route_metal_only $route_bottom_layer $route_top_layer $build/reports/metal_eco_drc.rpt
+}
+
 set listed [open $build/reports/metal_eco_nets.rpt w]
 foreach name [lsort [dict keys $touched]] {
   puts $listed $name
