@@ -12,28 +12,29 @@ on all four channels (bench figures of sign-off-top-15 and sign-off-eco-5).
 The function is specified in the Rosefinch-AZEQ specification, and the ports
 and registers in the Rosefinch-AZEQ interface.
 
-This is release 1.4.1, whose commit the README names. Release 1.4 banked the
+This is release 1.4.2, whose commit the README names. Release 1.4 banked the
 partition's feedback delays of FFT stages 3, 4 and 5 (Rosefinch-AZEQ
 specification, Delays in flip-flops), which lowered the workload power by
-about 10% with every output bit and cycle unchanged. Release 1.4.1 takes the
-reset off the two held words that cross between the clocks (Resets and test
-modes), and lays the top out again with that RTL by the flow of commit
-d6ce8cb, on the outline of release 1.2. The partition is release 1.4's (RTL
-frozen at commit a6e6478, flow of commit c0fb8ff), and its GDS is unchanged.
-Release 1.3's metal-only change is made again on the new base (Spare cells
-and metal-only changes, below). The block is delivered as the base partition
-and the changed top. What changed, and why, is given in the Rosefinch-AZEQ
-release notes.
+about 10% with every output bit and cycle unchanged. Releases 1.4.1 and 1.4.2
+mend the crossings of the configuration and the status between the two reset
+domains (Resets and test modes), and release 1.4.2 lays the top out again
+with that RTL on the outline of release 1.2. The partition is release 1.4's
+(RTL frozen at commit a6e6478), and its GDS is unchanged. Release 1.3's
+metal-only change is made again on the new base (Spare cells and metal-only
+changes, below). The block is delivered as the base partition and the changed
+top. What changed, and why, is given in the Rosefinch-AZEQ release notes.
 
 Every figure names the run that gave it. The recorded sign-off runs of
-release 1.4.1 are sign-off-chan-14, sign-off-top-18 and sign-off-eco-6, all
-on commit c21b634, and the project's own checks ran on the base (checks-11)
-and on the changed top (checks-eco-6); their figures are in the README and
-the run record Reset crossings. The figures of the top below that name
-release 1.4's runs (sign-off-top-15, sign-off-eco-5, checks-10, checks-eco-5,
-power-corners-4, correlation-4, drc-extra-base-3, drc-extra-eco-3,
-eco-paths-5) describe release 1.4's top and were not measured again on
-release 1.4.1's layouts. The partition's figures hold for both.
+release 1.4.2 are sign-off-chan-15, sign-off-top-19 and sign-off-eco-9, and
+the project's own checks ran on the base (checks-12) and on the changed top
+(checks-eco-9); their figures are in the README and the run record Reset
+loads. The figures of the top below that name release 1.4's runs
+(sign-off-top-15, sign-off-eco-5, checks-10, checks-eco-5, power-corners-4,
+correlation-4, drc-extra-base-3, drc-extra-eco-3, eco-paths-5) describe
+release 1.4's top. Where release 1.4.2's runs measured the same figure, its
+value is in the README's targets table; the extra DRC rules, the power at the
+corners, the correlation and the changed paths were not run again. The
+partition's figures hold for all three releases.
 
 Outline and pins
 ----------------
@@ -743,21 +744,21 @@ file                             contents
 ``build/handoff/manifest.rst`` gives each file's size and SHA-256, the commit
 it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views and the manifest are committed under ``handoff/``.
-The text views of release 1.4.1 were written by ``make handoff-views`` from
-the layouts of the flow of commit d6ce8cb, and the manifest by ``make
+The text views of release 1.4.2 were written by ``make handoff-views`` from
+the layouts of the flow of commit a12f409, and the manifest by ``make
 handoff`` in the clean clone of the release commit.
 
 Every GDS is written without the write times that GDSII carries in its header
 and in every cell, so its SHA-256 is a fingerprint of the layout alone. The
-GDS of release 1.4.1, as sign-off-chan-14, sign-off-top-18 and sign-off-eco-6
+GDS of release 1.4.2, as sign-off-chan-15, sign-off-top-19 and sign-off-eco-9
 read them, have these digests:
 
 ================= ================================================================
 GDS               SHA-256
 ================= ================================================================
 ``azeq_chan``     24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785
-``azeq_top``      af6bbe54625989bbbd5e28e0942abe2bc61386425820001b50ecd300cf9f4bb2
-changed top       be4447feceeffa2947d71e01548a7b5aa912d53ee5b9b10a3f71aa1b60b0c354
+``azeq_top``      246d53563f827bf14706496af07435093562494180a9c29aef127d251adfbdd4
+changed top       f890c6767bdda6073deb806ed52ef92f436bc92fab6102ca8039978529026868
 ================= ================================================================
 
 A clean clone of the release commit (58d9af8), built from an empty build

@@ -1,6 +1,64 @@
 Rosefinch-AZEQ release notes
 ============================
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 mends the reset crossings at the sending side. In release 1.4.1
+each held word (the status snapshot, the ring's configuration register) was
+loaded from registers that its own domain's reset clears, and the edge that
+loaded it also toggled the flag that announces it, a flag that the same reset
+cleared. A reset that met that edge within the spread of the reset tree could
+send a word that was part old and part cleared, and a ring reset after the
+core had taken a status_clear made the core take it again and clear an error
+that came after the first clear.
+
+* Each handshake is cleared by the reset of the side that receives its data:
+  the configuration handshake by the core reset, the status handshake by the
+  ring reset, each through a new synchronizer of that reset in the other
+  clock domain. A reset of the sending side leaves its flag as it is.
+* A sender toggles its flag one cycle after the load, only while a register
+  that its own reset clears still holds the load, so a reset that meets the
+  load sends nothing.
+* A core reset withdraws a configuration transfer in flight, and the core's
+  request brings the configuration register again without status_clear. A
+  ring reset withdraws a status transfer in flight. What a status read
+  returns around a reset is stated once, in the specification's Resets.
+* ``make reset-load`` clears part of a held word's sources 1 ns before the
+  loading edge and the rest 1 ns after it, in both domains and both toggle
+  directions, and sweeps a ring reset after a status_clear; it fails on
+  release 1.4.1's crossings (``make reset-load-fault``).
+* The bench gained a burst fitted at tap shift 5 and a capture inside a long
+  core reset, which catch two of the mutants that the new RTL drew, and the
+  reference model keeps the pre-reset snapshot until the core's release.
+
+The top is laid out again with that RTL on the same outline. Placement now
+puts the register ring north of the bank stack, beside the core logic that
+reads it, and the flow's gathering step keeps it on that side. A spare flop
+beside a reset synchronizer borrows the nearest other reset at any distance,
+and the metal-only change cures antenna violations with metal bridges alone
+and routes again any net that still breaks a rule.
+The partition is release 1.4's and its GDS is unchanged. The recorded runs
+and figures are in the README and the run record Reset loads.
+
+======================================= ================= =================
+figure                                  release 1.4.1     release 1.4.2
+======================================= ================= =================
+top workload power with partitions (mW) 311.57            310.39
+top cell area (um²)                     589,890           582,551
+top wire length (m)                     3.42              2.86
+top setup / hold (ns)                   +0.102 / +0.039   +0.248 / +0.047
+flat setup / hold (ns)                  +0.102 / +0.015   +0.176 / +0.039
+flat skew, slow / fast (ns)             0.597 / 0.614     0.383 / 0.337
+top IR drop, VDD                        0.41%             0.19%
+top synthesized cells                   27,400            27,545
+frozen figures of the change            0 cells, 96 nets  0 cells, 183 nets
+======================================= ================= =================
+
+Release 1.4.1's figures are from sign-off-top-18, sign-off-eco-6 and
+checks-11, release 1.4.2's from sign-off-top-19, sign-off-eco-9, checks-12
+and the run record Reset loads. The partition's figures are unchanged.
+
 Release 1.4.1
 -------------
 

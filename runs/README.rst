@@ -280,6 +280,21 @@ checks-eco-6            c21b634 own checks, PASS    both      +0.102 0      +0.0
 signoff-clean-9         58d9af8 sign-off, PASS      both      +0.102 0      +0.039   n/a      0   n/a
 repeat-7                58d9af8 GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ci-dry-run-15           58d9af8 CI, 20 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+trial-rl-1              1522e92 spares, FAIL        azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+mutants-rl-1            1522e92 mutants, 26/30      azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+route-rl-2              1be5a37 GDS                 azeq_top  +0.247 0      +0.047   n/a      n/a 583,896
+probe-rl-2              1be5a37 sign-off, partial   azeq_top  +0.248 0      +0.047   n/a      n/a 582,550
+sign-off-chan-15        1be5a37 sign-off, PASS      azeq_chan +0.177 0      +0.039   n/a      0   528,244
+checks-12               1be5a37 own checks, PASS    both      +0.176 0      +0.039   n/a      n/a n/a
+sign-off-top-19         7c0712e sign-off, PASS      azeq_top  +0.248 0      +0.047   n/a      0   582,551
+route-rl-3              9a2b950 GDS                 azeq_top  +0.247 0      +0.047   n/a      n/a 583,896
+sign-off-eco-7          51b8dd7 sign-off, stopped   azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+route-rl-4              a52fe12 GDS                 both      +0.247 0      +0.047   n/a      n/a 583,896
+checks-eco-8            9b71379 own checks, PASS    both      +0.176 0      +0.039   n/a      n/a n/a
+sign-off-eco-8          9b71379 sign-off, FAIL      azeq_top  +0.248 0      +0.047   n/a      0   582,550
+route-rl-5              a12f409 GDS                 azeq_top  +0.247 0      +0.047   n/a      n/a n/a
+sign-off-eco-9          a12f409 sign-off, PASS      azeq_top  +0.248 0      +0.047   n/a      0   582,551
+checks-eco-9            a12f409 own checks, PASS    both      +0.176 0      +0.039   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
@@ -292,6 +307,10 @@ Records
 -------
 
 * ``synth-w.rst``: choice of the FFT word width W.
+* ``reset-loads.rst``: release 1.4.2, the handshakes cleared by the receiving
+  side's reset, the reset load check, the bench's new steps and mutants, the
+  top's layout runs and the recorded runs (runs trial-rl-1 to the end of the
+  table).
 * ``reset-crossings.rst``: release 1.4.1, the held words without reset, the
   reset crossing check, the top's layout trials and the recorded runs (runs
   sign-off-chan-13 to the end of the table). The trials' areas there and in

@@ -14,6 +14,57 @@ two-port 256x32 SRAMs.
 
 ## Status
 
+Release 1.4.2 mends the reset crossings at the sending side. In release 1.4.1
+a reset that met the load of a held word (the status snapshot or the ring's
+configuration register) could still send a word that was part old and part
+cleared, and a ring reset after the core had taken a status_clear made the
+core clear the sticky bits again. Each handshake between ring_clk and
+core_clk is now cleared by the reset of the side that receives its data,
+through a synchronizer of that reset in each clock domain, and a sender
+toggles its flag one cycle after the load, only while a register that its own
+reset clears still holds it (Rosefinch-AZEQ interface, Crossings;
+specification, Resets). `make reset-load` fails on release 1.4.1's crossings
+and passes on these. The top is laid out again with that RTL, and placement
+now puts the register ring north of the bank stack, beside the core logic
+that reads it. The partition is release 1.4's, and its GDS is unchanged.
+Release 1.3's metal-only change (`eco/`) is made again on the new base, with
+antenna violations cured by metal bridges alone and no cell added. The runs are in the run
+record Reset loads.
+
+The sign-off command gives **SIGNOFF PASS** for the partition, the base top
+and the changed top on recorded runs (sign-off-chan-15 on 1be5a37,
+sign-off-top-19 on 7c0712e, sign-off-eco-9 on a12f409), with the goals met:
+65.26 mW and 528,244 um² in the partition, 310.39 mW and 582,551 um² at the
+top (goals 316.8 mW and 592,758 um²), setup +0.248 ns and hold +0.047 ns at
+the top. The changed top adds no cell to the base and reroutes 183 nets. The
+project's own checks pass on the base and on the changed top (checks-12,
+checks-eco-9): flat setup +0.176 ns, hold +0.039 ns, insertion delay
+3.141 ns, skew 0.383 ns at the slow corner and 0.337 ns at the fast one.
+The release commit, its clean clone's `--release` run and the CI dry run are
+named in the run table.
+
+GDS SHA-256 of release 1.4.2, written without time stamps:
+
+| layout | SHA-256 |
+|---|---|
+| `azeq_chan` | 24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785 |
+| `azeq_top`, base | 246d53563f827bf14706496af07435093562494180a9c29aef127d251adfbdd4 |
+| `azeq_top`, changed | f890c6767bdda6073deb806ed52ef92f436bc92fab6102ca8039978529026868 |
+
+Open on release 1.4.2, with the run record Reset loads:
+
+* The extra DRC rules, the power at the corners, the correlation and the
+  changed paths' timing were not measured on the new tops, and the
+  integration notes keep release 1.4's top figures where they name its runs.
+* The reset checks run on the RTL alone, with one split of each word's
+  sources and one clock phase for each delay. The mutant that leaves the
+  core's synchronizer of the status acknowledge without reset survives, and
+  is taken as equivalent at the ports (run record Reset loads).
+* The partition's starting utilization stays a waived miss in
+  `signoff/pending`, as in release 1.4.
+
+### Release 1.4.1
+
 Release 1.4.1 mends the reset crossings of release 1.4. The status snapshot
 and the ring's configuration register, the two held words that cross between
 ring_clk and core_clk, no longer have a reset, so neither domain's reset can
@@ -227,40 +278,41 @@ and in `runs/`, and a metal-only change where the spares allow it.
 
 ## Targets
 
-Release 1.4.1's figures come from its recorded sign-off runs
-(sign-off-chan-14, sign-off-top-18 and sign-off-eco-6, commit c21b634), the
-own checks (checks-11 on the base, checks-eco-6 on the changed top, on the
-flow's own copy of sign-off's extraction) and the run record Reset crossings.
-Release 1.4's are from sign-off-chan-12, sign-off-top-15, sign-off-eco-5,
-checks-10 and checks-eco-5. Where the specification's limit and the project's
-own goal differ, both are given.
+Release 1.4.2's figures come from its recorded sign-off runs (sign-off-chan-15
+on 1be5a37, sign-off-top-19 on 7c0712e and sign-off-eco-9 on a12f409), the own
+checks (checks-12 on the base, checks-eco-9 on the changed top, on the flow's
+own copy of sign-off's extraction) and the run record Reset loads. Release
+1.4.1's are from sign-off-chan-14, sign-off-top-18, sign-off-eco-6, checks-11
+and checks-eco-6. Where the specification's limit and the project's own goal
+differ, both are given.
 
-| target | required | release 1.4 (partition; base top; changed top) | release 1.4.1 (partition; base top; changed top) |
+| target | required | release 1.4.1 (partition; base top; changed top) | release 1.4.2 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-8) | PASS for all three, recorded; clean clone with `--release` (signoff-clean-9) |
-| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 65.26; 312.08; 312.09 | 65.26; 311.57; 311.57 |
-| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 528,244; 584,714; 584,714 | 528,244; 589,890; 589,890 |
-| frozen figures of the change | metal and vias alone | 0 cells; 228 nets rerouted | 0 cells; 96 nets rerouted |
-| setup, slow | ≥ 0 | +0.177; +0.074; +0.073; flat +0.071 | +0.177; +0.102; +0.102; flat +0.102 |
-| hold | ≥ 0 | +0.039; +0.069; +0.068; flat +0.039 | +0.039; +0.039; +0.039; flat +0.015 |
-| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +0.896 and +0.159 ns (ring_so +0.623); changed top +0.934 and +0.160 | +0.700 and +0.302 ns (ring_so +0.580); changed top +0.700 and +0.325 |
-| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.291 / 0.219 ns, both tops | 0.327 / 0.239 ns, both tops |
-| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 3.278, 0.560 ns (changed top 3.279, 0.561) | 3.770, 0.597 ns at slow and 0.614 ns at fast (changed top 3.771, 0.598 and 0.615) |
-| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.615; 0.635; 0.635 | 0.615; 0.661; 0.666 |
-| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.434 (the flow's reset tree report on sign-off's extraction) | +3.449 (the flow's reset tree report) |
-| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 96.7% / 96.4% (157 and 545 trunks, the reset tree's included) | 96.7% / 97.1% (157 and 517 trunks, the reset tree's included) |
-| reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | double rule, in the trunk figures above (8 and 56 nets) | double rule, in the trunk figures above (8 and 53 nets) |
-| spare cells, farthest register | about 1%, ≤ 150 um | 1.08% / 1.62%, 144.9 / 147.3 um | 1.08% / 1.67%, 144.9 / 146.1 um |
-| starting utilization | 53% / 52%, ± 1% | 51.8% partition, a waived miss of the floorplan check (`signoff/pending`); top not measured again | as release 1.4 (`signoff/pending`) |
-| synthesized cells, partition / top | none | 29,484 / 27,299 | 29,484 / 27,400 |
+| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-9) | PASS for all three, recorded; clean clone with `--release` (run table) |
+| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 65.26; 311.57; 311.57 | 65.26; 310.39; 310.39 |
+| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 528,244; 589,890; 589,890 | 528,244; 582,551; 582,551 |
+| frozen figures of the change | metal and vias alone | 0 cells; 96 nets rerouted | 0 cells; 183 nets rerouted |
+| setup, slow | ≥ 0 | +0.177; +0.102; +0.102; flat +0.102 | +0.177; +0.248; +0.248; flat +0.176 |
+| hold | ≥ 0 | +0.039; +0.039; +0.039; flat +0.015 | +0.039; +0.047; +0.047; flat +0.039 |
+| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +0.700 and +0.302 ns (ring_so +0.580); changed top +0.700 and +0.325 | +1.055 and +0.187 ns (ring_so +0.588); changed top +1.054 and +0.186 (ring_so +0.590) |
+| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.327 / 0.239 ns, both tops | 0.292 / 0.202 ns, both tops |
+| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 3.770, 0.597 ns at slow and 0.614 ns at fast (changed top 3.771, 0.598 and 0.615) | 3.141, 0.383 ns at slow and 0.337 ns at fast (changed top 3.142, 0.384 and 0.337) |
+| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.615; 0.661; 0.666 | 0.615; 0.630; 0.630 |
+| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.449 (the flow's reset tree report) | +3.632 (the flow's reset tree report) |
+| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 96.7% / 97.1% (157 and 517 trunks, the reset tree's included) | 96.7% / 91.9% (157 and 304 trunks, the reset tree's included) |
+| reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | double rule, in the trunk figures above (8 and 53 nets) | double rule, in the trunk figures above (8 and 52 nets) |
+| spare cells, farthest register | about 1%, ≤ 150 um | 1.08% / 1.67%, 144.9 / 146.1 um | 1.08% / 1.64%, 144.9 / 148.7 um |
+| starting utilization | 53% / 52%, ± 1% | as release 1.4 (`signoff/pending`) | as release 1.4 (`signoff/pending`) |
+| synthesized cells, partition / top | none | 29,484 / 27,400 | 29,484 / 27,545 |
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
 | outline | pinned to 1.2's | the same | the same |
-| IR drop, top | within its share | 0.76% | 0.41% |
-| DRC, LVS | clean | clean for all three; extra rules 0 markers on both tops (drc-extra-base-3, drc-extra-eco-3) | clean for all three; the extra rules were not run on the new tops |
+| IR drop, top | within its share | 0.41% | 0.19% |
+| DRC, LVS | clean | clean for all three; the extra rules were not run on the new tops | clean for all three; the extra rules were not run on the new tops |
 | scan shift, reset check, partition channels | pass | pass on the base and the changed top | pass on the base and the changed top |
-| reset crossings: every held word copied whole | the interface's Crossings | not checked (release 1.4's words fail `make reset-crossing-fault`) | pass (`make reset-crossing`, 1,124 checks, 4 of 4 windows on their edge) |
-| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 19/20; 29/30, 20/20 | 27/30, 19/20; 29/30, 20/20 |
-| delay equivalence with release 1.3's shift register | proved from reset | proved for stages 3, 4 and 5 (`make equiv-delay`, run record Equivalence of the banked delay) | unchanged partition |
+| reset crossings: every held word copied whole | the interface's Crossings | pass (`make reset-crossing`, 1,124 checks, 4 of 4 windows on their edge) | pass (`make reset-crossing`, 1,279 checks, 4 of 4 windows on their edge) |
+| reset loads: a reset that meets a held word's load sends no mixed word; one clear for each status_clear | the interface's Crossings, the specification's Resets | fails (`make reset-load-fault`) | pass (`make reset-load`, 319,513 checks, 4 of 4 windows, 94 of 94 status_clear runs) |
+| mutants | ≥ 26/30, ≥ 14/20 | 27/30, 19/20; 29/30, 20/20 | 27/30, 19/20; 28/30, 20/20; 28/30, 20/20 |
+| delay equivalence with release 1.3's shift register | proved from reset | unchanged partition | unchanged partition |
 
 Power by group in the partition (typical corner, sign-off's per-instance
 report split by `scripts/power_breakdown.py`; release 1.3 from
@@ -337,8 +389,9 @@ The one test command, which CI runs, is
 It runs the model's tests, the sign-off checks of the sources, bench and
 mutants at both levels, synthesis and placement of the partition with its
 constraint, macro and supply checks, equivalence of the placed partition with
-its RTL, the early sign-off of both levels and the floorplan check with its
-fault case, and prints the count of steps passed and failed. Since RTL freeze
+its RTL, the early sign-off of both levels, the reset crossing and reset
+load checks and the floorplan check, each with its fault case, and prints the
+count of steps passed and failed. Since RTL freeze
 it also runs coverage at both levels. It needs the
 installed `signoff` command, which is the project's sign-off, and the tools
 named in [tools/README.rst](tools/README.rst), which also says which tool runs
@@ -364,7 +417,7 @@ Other targets:
 | `make band-test` | one routing trial on the floorplan of release 1.3 and on the present one, up to global routing; only the old one may overflow |
 | `make spare-reset-test`, `make eco-reuse-test` | the spares stage's refusal of a synchronizer's raw reset, and a second change kept off the spares of the first |
 | `make maps` | maps of the layouts with spare groups, the top's reset tree, the change's spares and the congestion |
-| `make checks CHECK_STAGE=final` | scan shift, four-state reset, flat timing (with the clock network transition) and partition channel checks (`doc/checks.rst`) |
+| `make checks CHECK_STAGE=final` | scan shift, four-state reset, reset crossing, reset load, flat timing (with the clock network transition) and partition channel checks (`doc/checks.rst`) |
 | `make checks-faults` | the same checks on faulty inputs, each of which must fail |
 | `make bench CASE=NAME` | one testbench case in the simulator |
 | `make cases` | regenerates `tests/cases` from the reference model |
