@@ -188,8 +188,9 @@ into the configuration register, and the ring toggles its publish flag at the
 next ring_clk edge. The flag crosses to the core through ``azeq_sync``. The
 core, seeing the flag differ from its acknowledge, copies the held
 configuration register, toggles its acknowledge, and publishes new parameter
-sets to the partitions. The ring keeps the configuration register unchanged
-until the acknowledge has come back. The core also holds a request level,
+sets to the partitions. A transfer is in flight from the edge that loads the
+configuration register until the ring has seen the acknowledge come back, and
+the ring keeps the register unchanged all that time. The core also holds a request level,
 asserted from core reset until a configuration has been received; the ring
 answers it with a new transfer of the configuration register after one
 ring_clk cycle with no transfer in flight. An update copies the shift
@@ -224,7 +225,11 @@ reset                             registers of the handshakes that it clears
 A sender toggles its flag only if a register that its own reset clears still
 holds the load of the cycle before, so a reset that meets the load sends
 nothing. A reset that meets the edge at which the flag toggles leaves the
-toggle done or not, and the word is whole either way. A ring reset clears the
+toggle done or not, once the flag's register has settled, and the word is
+whole either way. Because a core reset clears the publish flag and the ring's
+synchronizer of the acknowledge at any time, the ring decides each transfer
+from whether it was idle at the edge before, so that a core reset never meets
+a load of the configuration register. A ring reset clears the
 shift register and leaves a transfer of the defaults pending. That transfer
 starts once no transfer is in flight, and it loads the defaults into the
 configuration register, unless an update copies the shift register in the
@@ -303,4 +308,8 @@ flight is lost. Beats after the reset are framed as usual, so the rest of an
 interrupted line forms a bad line (an ``sts_line_error`` pulse, taps with
 tap_error and no output beats), and the line count starts from 0. When ``ring_rst_n`` rises before
 ring_clk edge 0, the ring leaves reset at edge 1, and a shift, capture or
-update sampled at edge 2 is the first that is acted on.
+update sampled at edge 2 is the first that is acted on. The handshake
+registers that the other domain's reset clears leave it in the same way on
+their own clock: the ring's side of the configuration handshake at the
+second ring_clk edge after ``core_rst_n`` rises, and the core's side of the
+status handshake at the second core_clk edge after ``ring_rst_n`` rises.

@@ -37,11 +37,15 @@ clock          func       shift       notes
 ============== ========== =========== =======================================
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously.
-Each is deasserted through its own synchronizer in the top
-(``azeq_reset_sync``). The core synchronizer drives the ``core_rst_n`` pin
-of every partition through one buffer and the top's core registers through a
-buffer tree (Floorplan, Reset distribution). ``test_mode`` bypasses
-both synchronizers, so that the reset ports control the registers in scan.
+Each is deasserted through a synchronizer (``azeq_reset_sync``) in each clock
+domain of the top. The core reset's synchronizer on core_clk drives the
+``core_rst_n`` pin of every partition through one buffer and the top's core
+registers through a buffer tree (Floorplan, Reset distribution), and its
+synchronizer on ring_clk the ring's side of the configuration handshake. The
+ring reset's synchronizer on ring_clk drives the ring, and its synchronizer on
+core_clk the core's side of the status handshake (Resets). ``test_mode``
+bypasses all four synchronizers, so that the reset ports control the
+registers in scan.
 ``scan_en`` drives every scan enable and every clock-gate test enable.
 The two modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift``
 (scan_en = 1, test_mode = 1).
@@ -742,11 +746,12 @@ the request then brings the configuration again, without status_clear, whose
 clear the reset has done. A ring reset withdraws a status transfer in flight.
 
 The status snapshot is not reset. A status read returns 0 after a ring reset
-until the first snapshot arrives. While the core is in reset, and until its
-first snapshot after the reset has reached the ring, a status read returns
-the last snapshot that the core published before the reset. A snapshot is
-published one core_clk cycle after it is loaded, and reaches the ring within
-four ring_clk cycles, so a read in that time returns the snapshot before it.
+until the first snapshot arrives, also while the core is in reset. While the
+core is in reset, and until its first snapshot after the reset has reached
+the ring, a status read otherwise returns the last snapshot that the core
+published before the reset. A snapshot is published one core_clk cycle after
+it is loaded, and reaches the ring within four ring_clk cycles, so a read in
+that time returns the snapshot before it.
 
 While the logic behind a port is in reset, the port accepts nothing: input
 beats are dropped, outputs hold TVALID low and ring_so holds 0. An input beat

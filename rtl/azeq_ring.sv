@@ -68,13 +68,16 @@ module azeq_ring
   // clears, still holds the start. A ring reset that meets the load therefore never sends
   // the word. The transfer that a ring reset leaves pending loads the defaults, unless an
   // update copies the shift register in it.
+  // A core reset clears the publish toggle and the acknowledge's synchronizer at any time, so
+  // every transfer decision reads idle_q, registered a cycle before, and only that register
+  // can meet the clear. Without it, a core reset near an edge could load part of the
+  // configuration register, or count an update as started that the register never took.
   logic publish_q;
   logic announce_q;
+  logic idle_q;
   logic update_pending_q;
   logic resend_pending_q;
-  logic quiet_q;
   logic in_flight;
-  logic idle;
   logic update_now;
   logic want_copy;
   logic want_send;
@@ -83,28 +86,27 @@ module azeq_ring
   logic load;
 
   assign in_flight  = (publish_q ^ ack_sync) || announce_q;
-  assign idle       = !in_flight;
   assign update_now = ring_update && !ring_capture && !ring_shift && !in_reset;
   assign want_copy  = update_now || update_pending_q;
 
-  // A request is answered only after one idle cycle, because the core drops it together with
-  // its acknowledge and the two synchronizers may resolve one cycle apart.
-  assign want_send = want_copy || resend_pending_q || (request_sync && quiet_q);
-  assign start     = want_send && idle;
+  // A request is answered only after one idle cycle (idle_q), because the core drops it
+  // together with its acknowledge and the two synchronizers may resolve one cycle apart.
+  assign want_send = want_copy || resend_pending_q || request_sync;
+  assign start     = want_send && idle_q;
   assign copy      = start && want_copy;
   assign load      = copy || (start && resend_pending_q);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       announce_q       <= 1'b0;
+      idle_q           <= 1'b0;
       update_pending_q <= 1'b0;
       resend_pending_q <= 1'b1;
-      quiet_q          <= 1'b0;
     end else begin
       announce_q       <= start;
+      idle_q           <= !in_flight && !start;
       update_pending_q <= want_copy && !start;
       resend_pending_q <= resend_pending_q && !start;
-      quiet_q          <= !in_flight;
     end
   end
 
@@ -119,7 +121,7 @@ module azeq_ring
   always_ff @(posedge ring_clk) begin
     if (load) begin
       status_clear_q <= copy && chain_q[STATUS_CLEAR_BIT];
-    end else if (idle) begin
+    end else if (idle_q) begin
       status_clear_q <= 1'b0;
     end
   end
