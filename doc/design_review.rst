@@ -209,3 +209,33 @@ RR-17 serious  The reset tree's trunks are taken to be at the   The trunk report
                though release 1.3's notes counted them among    that a reroute around congestion keeps them on
                the trunks.                                      the clock layers.
 ===== ======== ================================================ ============================================== ==============================
+
+Release 1.4.2
+-------------
+
+RR-18 to RR-21 were found when the crossing plan of release 1.4.2 (each
+handshake cleared by the reset of the side that receives its data, the flag
+toggled a cycle after the load) was read for faults after its first layout.
+
+===== ======== ================================================ ============================================== ==============================
+id    severity failing case                                     fix                                            covered by
+===== ======== ================================================ ============================================== ==============================
+RR-18 serious  A core reset clears the ring's publish flag and  Every transfer decision of the ring reads      sign-off's equivalence and
+               its synchronizer of the acknowledge near a       ``idle_q``, registered a cycle before, so that bench on the new RTL; no
+               ring_clk edge. The configuration register's load only that register meets the clear and it has  simulation shows it, since
+               enable then changes inside that edge's setup     a full cycle to settle.                        zero-delay simulation has no
+               window: part of an update is loaded, or the                                                     setup window (run record Reset
+               update counts as started and is never loaded,                                                   loads)
+               and the request then sends a word nobody wrote.
+RR-19 serious  A capture while an update waits behind a         The host waits eight ring_clk cycles after an  the interface's rule and row;
+               transfer in flight (the request answer after a   update before it captures, shifts or updates   the bench's cases keep every
+               core reset) fills the shift register that the    again, and the interface's row says that a     ring access eight cycles apart
+               update then copies, so the written word is lost. capture or shift in the wait sets what the
+                                                                update copies.
+RR-20 lesser   A ring reset during a core reset reads 0, which  The specification's Resets says that the ring  ``resets`` (capture inside a
+               disagreed with the rule for reads in a core      reset's 0 holds during a core reset too.       core reset)
+               reset.
+RR-21 lesser   The plan needs four reset synchronizers, and     The specification names all four and their     scan description of the top;
+               the specification named two and bypassed         bypass, and the interface gives the release    ``make checks`` (scan shift)
+               "both" in test mode.                             edges of the handshake registers.
+===== ======== ================================================ ============================================== ==============================

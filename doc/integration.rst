@@ -694,8 +694,8 @@ are sampled at each rising edge and one action is taken per edge, with
 capture ahead of shift and shift ahead of update. Bits shift in and out with
 bit 0 first, bits 0 to 226 are the configuration and bits 227 to 451 the
 status. To write, the host shifts 452 bits, asserts ``ring_update`` for one
-ring_clk cycle and waits at least eight ring_clk cycles before it shifts or
-updates again. A new configuration reaches the partitions' correction at the
+ring_clk cycle and waits at least eight ring_clk cycles before it captures,
+shifts or updates again. A new configuration reaches the partitions' correction at the
 next burst boundary. ``ring_so`` is 0 while the ring is in reset.
 
 After a ring reset, and after a core reset until the ring's copy arrives,

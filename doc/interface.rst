@@ -258,7 +258,8 @@ prm_load against the burst-boundary swap    a set captured before the coefficien
 prm_load against a pending set              the later set replaces the pending one
 sync_load against a line end                the load wins
 ring update against a transfer in flight    the update waits until the acknowledge returns and
-                                            then copies the shift register as it is then
+                                            then copies the shift register as it is then, so
+                                            a capture or shift in the wait sets what it copies
 ring update against the core's use of the   the core takes the whole configuration in one
 configuration                               cycle; a fit in progress keeps the threshold and
                                             smoothing shift that it copied at its start;
@@ -293,7 +294,7 @@ configuration                               keep their values through the reset,
 
 A host writing the configuration shifts 452 bits (the status part is
 ignored), asserts ring_update for one ring_clk cycle, and waits at least
-eight ring_clk cycles before it shifts or updates again. A new configuration reaches the
+eight ring_clk cycles before it captures, shifts or updates again. A new configuration reaches the
 partitions' correction at the next burst boundary.
 
 Reset timing
