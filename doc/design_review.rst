@@ -232,8 +232,8 @@ RR-19 serious  A capture while an update waits behind a         The host waits e
                core reset) fills the shift register that the    again, and the interface's row says that a     ring access eight cycles apart
                update then copies, so the written word is lost. capture or shift in the wait sets what the
                                                                 update copies.
-RR-20 lesser   A ring reset during a core reset reads 0, which  The specification's Resets says that the ring  ``resets`` (capture inside a
-               disagreed with the rule for reads in a core      reset's 0 holds during a core reset too.       core reset)
+RR-20 lesser   A ring reset during a core reset reads 0, which  The specification's Resets says that the ring  no test: no case overlaps the
+               disagreed with the rule for reads in a core      reset's 0 holds during a core reset too.       two resets
                reset.
 RR-21 lesser   The plan needs four reset synchronizers, and     The specification names all four and their     scan description of the top;
                the specification named two and bypassed         bypass, and the interface gives the release    ``make checks`` (scan shift)
