@@ -146,7 +146,8 @@ middle of the top's. The balance is derived from the partition's timing views
 times the late cell derate) and taken last on the routed layout's extraction
 (Route 4). A balancing buffer whose driver stands nearer than a trunk's least
 length (40 um) is placed that length beyond the pin, on the side away from the
-driver, so that neither trunk is left short of Metal4. The antenna diodes
+driver, so that neither trunk is left short of Metal4. A buffer that the routed
+clock repair puts behind a clock gate stands the same length off the gate. The antenna diodes
 beside the partitions' clock pins are no loads of the balance. ring_clk
 enters at the column's south edge and runs to the ring's registers, which lie
 on one side of the bank stack with their clock gates.

@@ -733,6 +733,12 @@ proc drive_gate {inst} {
   set block [ord::get_db_block]
   lassign [$output getAvgXY] found x y
   set dbu [$block getDefUnits]
+
+  # The net from the gate to its buffer is a trunk, so the buffer stands the least trunk length
+  # off the gate, as stretch_short_trunks moves the tree's buffers: beside the gate, the pin
+  # stubs below Metal4 took 27% of a 2.3 um trunk.
+  set reach [expr {round($::trunk_min_length * $dbu)}]
+  set x [expr {$x + ($x + $reach < [[$block getCoreArea] xMax] - $reach ? $reach : -$reach)}]
   set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_drive
   set buffer [insert_buffer -buffer_cell $::clock_gate_buffer -net [get_nets [[$output getNet] getName]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
