@@ -73,6 +73,54 @@ if {[llength $gathered] > 0} {
     [llength $gathered] [ord::dbu_to_microns $limit] [ord::dbu_to_microns $middle]]
 }
 
+# Global placement put the accumulator's capture gate beside the logic of its enable, 600 um
+# north of the centroid of its 153 registers, so its whole subtree started far off, the routed
+# clock repair slowed it, and its registers arrived last and had every other leaf lifted. Each
+# clock gate that stands further than the least trunk length from the centroid of the
+# registers it clocks goes to that centroid; its enable, a path of a full cycle, runs the
+# distance instead.
+if {[info exists gather_clock_gates] && $gather_clock_gates} {
+  set reach [ord::microns_to_dbu $trunk_min_length]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set gate 0
+    foreach pattern $clock_gate_masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      continue
+    }
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}] 0]
+    if {$output eq ""} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      puts [format "clock gate %s moved %.1f um to the centroid of its %d loads" [$inst getName] \
+        [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] [llength $xs]]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "clock gates: $moved moved to their loads"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

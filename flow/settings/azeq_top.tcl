@@ -39,6 +39,8 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the ring's own cells and the synchronizers on ring_clk, kept at the column's south end beside
 # the ring's pins and clock gates
 set gathered_cells {u_ring.* u_ring_reset_sync.* u_core_reset_ring_sync.*}
+# each clock gate beside the registers that it clocks (global placement)
+set gather_clock_gates 1
 
 # Banks in the column, south to north, each with its pins facing a logic band of its own. With
 # pairs facing one shared band (MX under R0) that band carried both banks' pins and logic, and its
