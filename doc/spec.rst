@@ -1091,6 +1091,11 @@ router's extraction in the partition: the 0.4 ns limit less 0.02 ns, over the
 the layouts of release 1.0. The top's correlation with sign-off read that
 ratio at up to 1.25, so the top holds its clock pins to 0.304 ns. The ring's
 registers are kept on one side of the banks with their clock gates (Floorplan).
+Each clock gate of the top stands at the centroid of the registers that it
+clocks, where global placement had put most of them beside the logic of their
+enables, up to 690 um away, and a far gate's registers arrived late enough to
+have every other leaf lifted. A buffer that the routed repair puts behind a
+gate stands the least trunk length (40 um) off it.
 
 Trunks (all nets but leaf nets) are routed at double width and double spacing, with at
 least 90% of each trunk's length on Metal4 and above. Insertion delay is at

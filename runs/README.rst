@@ -295,6 +295,14 @@ sign-off-eco-8          9b71379 sign-off, FAIL      azeq_top  +0.248 0      +0.0
 route-rl-5              a12f409 GDS                 azeq_top  +0.247 0      +0.047   n/a      n/a n/a
 sign-off-eco-9          a12f409 sign-off, PASS      azeq_top  +0.248 0      +0.047   n/a      0   582,551
 checks-eco-9            a12f409 own checks, PASS    both      +0.176 0      +0.039   n/a      n/a n/a
+route-rl-6              238df17 GDS, FAIL           azeq_top  +0.146 0      +0.051   n/a      n/a n/a
+route-rl-7              9bc8496 GDS                 azeq_top  +0.110 0      +0.056   n/a      n/a 595,777
+sign-off-top-20         439da22 sign-off, FAIL      azeq_top  +0.110 0      +0.050   n/a      0   594,510
+checks-13               439da22 own checks, PASS    both      +0.110 0      +0.039   n/a      n/a n/a
+sign-off-eco-10         7f771f1 sign-off, FAIL      azeq_top  n/a    n/a    n/a      n/a      0   594,510
+checks-eco-10           7f771f1 own checks, PASS    both      +0.110 0      +0.039   n/a      n/a n/a
+trial-rl-8              9bc8496 GDS                 azeq_top  +0.373 0      -0.019   n/a      n/a 577,125
+probe-rl-8              9bc8496 sign-off, partial   azeq_top  +0.374 0      +0.058   n/a      n/a 575,800
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -144,7 +144,14 @@ route-rl-3   gathering toward the larger side (9a2b950)    +0.247     +0.047    
 route-rl-4   metal-only change routed with bridges alone   +0.247     +0.047     base unchanged; changed top:
              (a52fe12)                                                           sign-off-eco-8 FAIL (antenna)
 route-rl-5   antenna breakers among the moved neighbours   +0.247     +0.047     base unchanged; changed top
-             routed again (a12f409)                                              recorded below
+             routed again (a12f409)                                              sign-off-eco-9 PASS
+route-rl-6   the ring's registered idle bit (RR-18,        +0.146     +0.051     trunk report failed: a 2.3 um
+             238df17)                                                            trunk at 73.0% on Metal4
+route-rl-7   a buffer behind a clock gate stands 40 um     +0.110     +0.056     sign-off-top-20: cell area
+             off it (9bc8496)                                                    594,510 um², goal missed
+trial-rl-8   each clock gate at its registers' centroid    +0.373     -0.019     probe: 575,800 um², +0.374 /
+             (working tree of 9bc8496)                                           +0.058 ns
+route-rl-8   the same (25fcf9b)                            ROUTE8                recorded runs below
 ============ ============================================= ========== ========== =================================
 
 In trial-rl-1 global placement put all 923 cells of the ring group north of
@@ -204,6 +211,46 @@ each net that breaks a rule again from its global route, up to three rounds;
   metal ECO: round 2 routes again 1 nets that break an antenna rule: net10093
   [INFO ANT-0002] Found 0 net violations.
   metal ECO: 38 gates on spares, 17 pins moved, 97 nets routed again
+
+A review of the plan (design review, RR-18) then showed that a core reset
+could meet a load of the configuration register inside an edge's setup
+window, and the ring's transfer decisions now read a registered idle bit
+(commit 238df17). The layout of that RTL (route-rl-6) went elsewhere: its
+trunk report failed one 2.3 um trunk from the accumulator's capture gate to
+the buffer that the routed clock repair had put beside it, at 73.0% on
+Metal4 and above, since the pin stubs below Metal4 outweigh so short a net.
+That buffer now stands the least trunk length (40 um) off the gate
+(route-rl-7), and the trunks passed, but sign-off failed the area goal::
+
+  FAIL  goals   cell_area_um2: 5.9451e+05 (at most 5.9276e+05)
+
+The cause was the capture gate itself. Global placement had put it 642 um
+north of its 153 registers, beside the logic of its enable, so its whole
+subtree started far off. The routed clock repair slowed that subtree in
+three rounds (worst clock pin 0.415, 0.437, 0.502 ns), its registers arrived
+last (3.187 ns against a mean of 2.822 ns), and the lift step raised 369 and
+then 100 of the top's 443 leaf drivers to meet them::
+
+  lift 0: latest register 3.187 ns, 369 of 443 leaf drivers more than 0.450 ns ahead
+
+The lifts cost 469 buffers and 469 new trunks, and the hold repair
+against the spread that remained kept 1,379 hold cells (16,360 um², against
+8,782 um² in route-rl-2). The first layout's gate stood as far off, but the
+routed repair gave it one buffer and no leaf was lifted there. The changed top of
+route-rl-7 also failed sign-off's transition limit on four pins of spare
+cells that the change uses (sign-off-eco-10: worst ``spare_02_buf_2/A``
+0.850 ns against 0.8).
+
+Global placement had put 20 of the top's 21 clock gates beside the logic of
+their enables, up to 688 um from their registers. Each now goes to the
+centroid of the registers that it clocks after global placement, and its
+enable, a path of a full cycle, runs the distance instead (commit 25fcf9b).
+A trial build of that change in a folder of its own (trial-rl-8) lifted no
+leaf, kept 473 hold cells before the recovery against 1,775, and sign-off's
+probe (placement, antenna, parasitics, slack, electrical, clocks) read
+575,800 um², setup +0.374 ns and hold +0.058 ns. Its flow report read
+-0.019 ns of hold from ``in2_tlast`` into ``u_chan2`` on the router's
+extraction, where sign-off's extraction reads the hold met.
 
 Recorded runs
 -------------
