@@ -15,19 +15,19 @@ azeq_top,bench_fit_cycles,10975
 azeq_top,bench_latency_cycles,279
 azeq_top,bench_latency_spread_cycles,0
 azeq_top,bench_line_cycles,256
-azeq_top,cell_area_um2,594506
+azeq_top,cell_area_um2,575796
 azeq_top,core_area_um2,7.91686e+06
 azeq_top,die_area_um2,7.95443e+06
 azeq_top,excepted_endpoints,1872
 azeq_top,exceptions,14
-azeq_top,hold_slack_ns,0.056378
+azeq_top,hold_slack_ns,0.058084
 azeq_top,max_delays_ns,57.142
 azeq_top,period_ns,7.142
-azeq_top,power_mw,312.08
-azeq_top,setup_slack_ns,0.110272
+azeq_top,power_mw,309.811
+azeq_top,setup_slack_ns,0.373507
 azeq_top,synth_cells,27598
 azeq_top,timed_endpoints,24082
-azeq_top,wire_length_um,3.02795e+06
+azeq_top,wire_length_um,2.94646e+06
 azeq_top_eco,bench_fit_cycles,10975
 azeq_top_eco,bench_latency_cycles,279
 azeq_top_eco,bench_latency_spread_cycles,0
