@@ -25,7 +25,13 @@ line2_middle     nand2  line2_middle_n     u_chan2/line_count[3] u_chan2/line_co
 line2_upper      nor2   line2_upper        line2_high_n line2_middle_n
 line2_low        andnot line2_low          u_chan2/line_count[1] u_chan2/line_count[0]
 line2_other      nand2  line2_other        line2_upper line2_low
-agree23          nor2   agree23            line2_other line3_sent near=u_chan2/line_count[0]
+# The nearest free NOR2 stands about 300 um from these pins, so the verdict reaches it through an
+# inverter pair of the group, the group's INV2 last, rather than from the weak gate that forms it
+# (0.808 ns of transition at sign-off on the base of 9bc8496, over the 0.8 ns limit). Gates take
+# spares in the order of this file.
+line2_sent       inv    line2_sent         line2_other_n near=u_chan2/line_count[0]
+line2_other_n    inv    line2_other_n      line2_other near=u_chan2/line_count[0]
+agree23          nor2   agree23            line2_sent line3_sent near=u_chan2/line_count[0]
 agree23_send     buf    agree23_sent       agree23 near=u_chan2/line_count[0]
 line1_high       nand2  line1_high_n       u_chan1/line_count[5] u_chan1/line_count[4]
 line1_middle     nand2  line1_middle_n     u_chan1/line_count[3] u_chan1/line_count[2]
