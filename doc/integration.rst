@@ -25,9 +25,9 @@ changes, below). The block is delivered as the base partition and the changed
 top. What changed, and why, is given in the Rosefinch-AZEQ release notes.
 
 Every figure names the run that gave it. The recorded sign-off runs of
-release 1.4.2 are sign-off-chan-15, sign-off-top-19 and sign-off-eco-9, and
-the project's own checks ran on the base (checks-12) and on the changed top
-(checks-eco-9); their figures are in the README and the run record Reset
+release 1.4.2 are sign-off-chan-15, sign-off-top-21 and sign-off-eco-12, and
+the project's own checks ran on the base (checks-14) and on the changed top
+(checks-eco-12); their figures are in the README and the run record Reset
 loads. The figures of the top below that name release 1.4's runs
 (sign-off-top-15, sign-off-eco-5, checks-10, checks-eco-5, power-corners-4,
 correlation-4, drc-extra-base-3, drc-extra-eco-3, eco-paths-5) describe
@@ -746,20 +746,20 @@ file                             contents
 it was built from and the sign-off verdict of each level on the GDS
 delivered. The text views and the manifest are committed under ``handoff/``.
 The text views of release 1.4.2 were written by ``make handoff-views`` from
-the layouts of the flow of commit a12f409, and the manifest by ``make
+the layouts of the flow of commit 69ff68b, and the manifest by ``make
 handoff`` in the clean clone of the release commit.
 
 Every GDS is written without the write times that GDSII carries in its header
 and in every cell, so its SHA-256 is a fingerprint of the layout alone. The
-GDS of release 1.4.2, as sign-off-chan-15, sign-off-top-19 and sign-off-eco-9
+GDS of release 1.4.2, as sign-off-chan-15, sign-off-top-21 and sign-off-eco-12
 read them, have these digests:
 
 ================= ================================================================
 GDS               SHA-256
 ================= ================================================================
 ``azeq_chan``     24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785
-``azeq_top``      246d53563f827bf14706496af07435093562494180a9c29aef127d251adfbdd4
-changed top       f890c6767bdda6073deb806ed52ef92f436bc92fab6102ca8039978529026868
+``azeq_top``      0c55ded6046daba7e35b7a3095e7ab2a29c075361fa566c628eb0527941aee5f
+changed top       0a61ad0bfcae496a427c64deae52dd93b3ab7794458846694b4a547ecf1fbd4a
 ================= ================================================================
 
 A clean clone of the release commit (58d9af8), built from an empty build

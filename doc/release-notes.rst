@@ -32,9 +32,17 @@ that came after the first clear.
   core reset, which catch two of the mutants that the new RTL drew, and the
   reference model keeps the pre-reset snapshot until the core's release.
 
+* A review of the plan found that a core reset could meet a load of the
+  configuration register (design review, RR-18); the ring decides each
+  transfer from an idle bit registered a cycle before. The host's wait after
+  an update now covers captures too (RR-19).
+
 The top is laid out again with that RTL on the same outline. Placement now
 puts the register ring north of the bank stack, beside the core logic that
-reads it, and the flow's gathering step keeps it on that side. A spare flop
+reads it, and the flow's gathering step keeps it on that side. Each clock
+gate of the top goes to the centroid of its registers after global
+placement, and a buffer that the routed clock repair puts behind a gate
+stands 40 um off it. A spare flop
 beside a reset synchronizer borrows the nearest other reset at any distance,
 and the metal-only change cures antenna violations with metal bridges alone
 and routes again any net that still breaks a rule.
@@ -44,19 +52,19 @@ and figures are in the README and the run record Reset loads.
 ======================================= ================= =================
 figure                                  release 1.4.1     release 1.4.2
 ======================================= ================= =================
-top workload power with partitions (mW) 311.57            310.39
-top cell area (um²)                     589,890           582,551
-top wire length (m)                     3.42              2.86
-top setup / hold (ns)                   +0.102 / +0.039   +0.248 / +0.047
+top workload power with partitions (mW) 311.57            309.81
+top cell area (um²)                     589,890           575,800
+top wire length (m)                     3.42              2.95
+top setup / hold (ns)                   +0.102 / +0.039   +0.374 / +0.058
 flat setup / hold (ns)                  +0.102 / +0.015   +0.176 / +0.039
-flat skew, slow / fast (ns)             0.597 / 0.614     0.383 / 0.337
-top IR drop, VDD                        0.41%             0.19%
-top synthesized cells                   27,400            27,545
-frozen figures of the change            0 cells, 96 nets  0 cells, 183 nets
+flat skew, slow / fast (ns)             0.597 / 0.614     0.532 / 0.347
+top IR drop, VDD                        0.41%             0.21%
+top synthesized cells                   27,400            27,598
+frozen figures of the change            0 cells, 96 nets  0 cells, 168 nets
 ======================================= ================= =================
 
 Release 1.4.1's figures are from sign-off-top-18, sign-off-eco-6 and
-checks-11, release 1.4.2's from sign-off-top-19, sign-off-eco-9, checks-12
+checks-11, release 1.4.2's from sign-off-top-21, sign-off-eco-12, checks-14
 and the run record Reset loads. The partition's figures are unchanged.
 
 Release 1.4.1

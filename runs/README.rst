@@ -303,6 +303,14 @@ sign-off-eco-10         7f771f1 sign-off, FAIL      azeq_top  n/a    n/a    n/a 
 checks-eco-10           7f771f1 own checks, PASS    both      +0.110 0      +0.039   n/a      n/a n/a
 trial-rl-8              9bc8496 GDS                 azeq_top  +0.373 0      -0.019   n/a      n/a 577,125
 probe-rl-8              9bc8496 sign-off, partial   azeq_top  +0.374 0      +0.058   n/a      n/a 575,800
+route-rl-8              25fcf9b GDS                 azeq_top  +0.373 0      -0.019   n/a      n/a 577,125
+sign-off-top-21         c8d7287 sign-off, PASS      azeq_top  +0.374 0      +0.058   n/a      0   575,800
+checks-14               c8d7287 own checks, PASS    both      +0.176 0      +0.039   n/a      n/a n/a
+sign-off-eco-11         ec79325 sign-off, stopped   azeq_top  +0.374 0      +0.058   n/a      n/a 575,800
+route-rl-9              69ff68b GDS                 azeq_top  n/a    n/a    n/a      n/a      n/a n/a
+probe-eco-rl-9          69ff68b sign-off, partial   azeq_top  +0.373 0      +0.058   n/a      n/a n/a
+sign-off-eco-12         69ff68b sign-off, PASS      azeq_top  +0.373 0      +0.058   n/a      0   575,800
+checks-eco-12           69ff68b own checks, PASS    both      +0.176 0      +0.039   n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

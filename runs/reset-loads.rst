@@ -151,7 +151,10 @@ route-rl-7   a buffer behind a clock gate stands 40 um     +0.110     +0.056    
              off it (9bc8496)                                                    594,510 um², goal missed
 trial-rl-8   each clock gate at its registers' centroid    +0.373     -0.019     probe: 575,800 um², +0.374 /
              (working tree of 9bc8496)                                           +0.058 ns
-route-rl-8   the same (25fcf9b)                            ROUTE8                recorded runs below
+route-rl-8   the same (25fcf9b)                            +0.373     -0.019     sign-off-top-21 PASS; changed
+                                                                                 top failed transition
+route-rl-9   the change's verdict through an inverter      +0.373     -0.019     changed top: sign-off-eco-12
+             pair (69ff68b)
 ============ ============================================= ========== ========== =================================
 
 In trial-rl-1 global placement put all 923 cells of the ring group north of
@@ -252,48 +255,59 @@ probe (placement, antenna, parasitics, slack, electrical, clocks) read
 -0.019 ns of hold from ``in2_tlast`` into ``u_chan2`` on the router's
 extraction, where sign-off's extraction reads the hold met.
 
+On both new bases the changed top then failed sign-off's transition limit on
+the net of channel 2's line-62 verdict (sign-off-eco-10 on 7f771f1 and
+sign-off-eco-11 on ec79325, stopped)::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst spare_45_nor2_1/A 0.808 ns (at most 0.8),
+    spare_02_o21ai_1/Y 0.8079 ns (at most 0.8)
+
+The group of spares beside channel 2's pins has no free NOR2, so the change
+takes ``spare_45_nor2_1``, about 300 um north, and the weak O21AI that forms
+the verdict drove that wire. The verdict now reaches it through the group's
+XNOR2, as an inverter, and INV2 (``eco/realign.eco``, commit 69ff68b); a
+sign-off probe of the changed top then passed electrical, antenna and slack.
+
 Recorded runs
 -------------
 
-All three configurations passed sign-off on runs recorded with ``--record``
-(``runs/signoff.csv``). The partition's run is on 1be5a37 and the base top's
-on 7c0712e; the later commits up to a12f409 changed the bench's cases, the
-scan description's text, the gathering rule (with the same top GDS) and the
-metal-only change, so the changed top's run is on a12f409.
+The runs were recorded with ``--record`` (``runs/signoff.csv``). The
+partition's run is on 1be5a37; its GDS has not changed since. The first
+layout's tops passed as well (sign-off-top-19 on 7c0712e, sign-off-eco-9 on
+a12f409, own checks checks-12 and checks-eco-9), before the registered idle
+bit changed the RTL. The runs of the final layouts:
 
 ================ ======= ============ ================ ========== ========== ============
 run              commit  verdict      setup / hold     power (mW) area (um²) wire (m)
 ================ ======= ============ ================ ========== ========== ============
 sign-off-chan-15 1be5a37 SIGNOFF PASS +0.177 / +0.039  65.26      528,244    1.62
-sign-off-top-19  7c0712e SIGNOFF PASS +0.248 / +0.047  310.39     582,551    2.86
-sign-off-eco-9   a12f409 SIGNOFF PASS +0.248 / +0.047  310.39     582,551    2.87
+sign-off-top-21  c8d7287 SIGNOFF PASS +0.374 / +0.058  309.81     575,800    2.95
+sign-off-eco-12  69ff68b SIGNOFF PASS +0.373 / +0.058  309.82     575,800    2.96
 ================ ======= ============ ================ ========== ========== ============
 
-The top's IR drop is 0.19% (VDD), its data transition at most 0.630 ns, its
-clock trunks 304 with at least 91.9% of each on Metal4 and above, and its
-mutants 28 of 30 and 20 of 20 (survivors 19 and 25 above). The changed top's
-frozen check reads 0 cells added, removed, resized or moved and 183 nets
-rerouted (96 in release 1.4.1): the change's 96 nets, the one routed again
-for its antenna, and the neighbours that the router moved.
+The top's IR drop is 0.21% (VDD), its data transition at most 0.630 ns, its
+clock trunks 257 with at least 96.7% of each on Metal4 and above, and its
+mutants 28 of 30 and 20 of 20 (survivors 19 and 25 above). The changed top's frozen check reads 0 cells
+added, removed, resized or moved and 168 nets rerouted (96 in release 1.4.1):
+the change's 98 nets and the neighbours that the router moved; its worst data
+transition is 0.701 ns, at ``spare_02_buf_2/A``.
 
-The project's own checks passed on the base (checks-12, layout of 1be5a37)
-and on the changed top (checks-eco-9, a12f409), on the flow's own copy of
-sign-off's extraction:
+The project's own checks passed on the base (checks-14) and on the changed
+top (checks-eco-12), on the flow's own copy of sign-off's extraction:
 
 ::
 
   mode   corner     setup      setup      hold       hold insertion      skew     clock
-  func   slow      0.176      0.000     0.158      0.000     3.141     0.383     0.292  PASS
-  func   fast      2.462      0.000     0.039      0.000     1.507     0.337     0.202  PASS
+  func   slow      0.176      0.000     0.158      0.000     3.082     0.532     0.309  PASS
+  func   fast      2.437      0.000     0.039      0.000     1.452     0.347     0.219  PASS
   flat timing: PASS
 
-Flat, the output ports keep +1.055 ns of setup at the slow corner and
-+0.187 ns of hold at the fast one (``ring_so`` +0.588 ns); the changed top
-+1.054 and +0.186 ns. The flat skew fell from 0.597 and 0.614 ns (checks-11)
-to 0.383 and 0.337 ns, and the insertion delay from 3.770 to 3.141 ns. Scan
+Flat, the output ports keep +0.906 ns of setup at the slow corner and
++0.106 ns of hold at the fast one (``ring_so`` +0.564 ns); the changed top
++1.056 and +0.106 ns (``ring_so`` +0.566 ns). Scan
 shift through all 26 chains, the four-state reset check on the RTL and both
-netlists, the reset crossing and reset load checks and the partition channels
-passed on both.
+netlists, the reset crossing and reset load checks and the partition
+channels passed on both.
 
 Not run
 -------

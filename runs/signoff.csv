@@ -32,16 +32,16 @@ azeq_top_eco,bench_fit_cycles,10975
 azeq_top_eco,bench_latency_cycles,279
 azeq_top_eco,bench_latency_spread_cycles,0
 azeq_top_eco,bench_line_cycles,256
-azeq_top_eco,cell_area_um2,582551
+azeq_top_eco,cell_area_um2,575796
 azeq_top_eco,core_area_um2,7.91686e+06
 azeq_top_eco,die_area_um2,7.95443e+06
-azeq_top_eco,excepted_endpoints,1874
+azeq_top_eco,excepted_endpoints,1872
 azeq_top_eco,exceptions,14
-azeq_top_eco,hold_slack_ns,0.046839
+azeq_top_eco,hold_slack_ns,0.058298
 azeq_top_eco,max_delays_ns,57.142
 azeq_top_eco,period_ns,7.142
-azeq_top_eco,power_mw,310.388
-azeq_top_eco,setup_slack_ns,0.248267
-azeq_top_eco,synth_cells,27583
-azeq_top_eco,timed_endpoints,24124
-azeq_top_eco,wire_length_um,2.86521e+06
+azeq_top_eco,power_mw,309.816
+azeq_top_eco,setup_slack_ns,0.372527
+azeq_top_eco,synth_cells,27638
+azeq_top_eco,timed_endpoints,24116
+azeq_top_eco,wire_length_um,2.95587e+06

@@ -24,22 +24,26 @@ through a synchronizer of that reset in each clock domain, and a sender
 toggles its flag one cycle after the load, only while a register that its own
 reset clears still holds it (Rosefinch-AZEQ interface, Crossings;
 specification, Resets). `make reset-load` fails on release 1.4.1's crossings
-and passes on these. The top is laid out again with that RTL, and placement
-now puts the register ring north of the bank stack, beside the core logic
-that reads it. The partition is release 1.4's, and its GDS is unchanged.
+and passes on these. A review of the plan found that a core reset could meet
+a load of the configuration register, so the ring decides each transfer from
+an idle bit registered a cycle before (design review, RR-18 to RR-21). The
+top is laid out again with that RTL: placement puts the register ring north
+of the bank stack, beside the core logic that reads it, and each clock gate
+at the centroid of its registers. The partition is release 1.4's, and its
+GDS is unchanged.
 Release 1.3's metal-only change (`eco/`) is made again on the new base, with
 antenna violations cured by metal bridges alone and no cell added. The runs are in the run
 record Reset loads.
 
 The sign-off command gives **SIGNOFF PASS** for the partition, the base top
 and the changed top on recorded runs (sign-off-chan-15 on 1be5a37,
-sign-off-top-19 on 7c0712e, sign-off-eco-9 on a12f409), with the goals met:
-65.26 mW and 528,244 um² in the partition, 310.39 mW and 582,551 um² at the
-top (goals 316.8 mW and 592,758 um²), setup +0.248 ns and hold +0.047 ns at
-the top. The changed top adds no cell to the base and reroutes 183 nets. The
-project's own checks pass on the base and on the changed top (checks-12,
-checks-eco-9): flat setup +0.176 ns, hold +0.039 ns, insertion delay
-3.141 ns, skew 0.383 ns at the slow corner and 0.337 ns at the fast one.
+sign-off-top-21 on c8d7287, sign-off-eco-12 on 69ff68b), with the goals met:
+65.26 mW and 528,244 um² in the partition, 309.81 mW and 575,800 um² at the
+top (goals 316.8 mW and 592,758 um²), setup +0.374 ns and hold +0.058 ns at
+the top. The changed top adds no cell to the base and reroutes 168 nets. The project's own checks pass on the base and on the
+changed top (checks-14, checks-eco-12): flat setup +0.176 ns, hold
++0.039 ns, insertion delay 3.082 ns, skew 0.532 ns at the slow corner and
+0.347 ns at the fast one.
 The release commit, its clean clone's `--release` run and the CI dry run are
 named in the run table.
 
@@ -48,8 +52,8 @@ GDS SHA-256 of release 1.4.2, written without time stamps:
 | layout | SHA-256 |
 |---|---|
 | `azeq_chan` | 24203ef4de2b41b6c53bca90a8db772c9e0a424bc39b922736e483706a8e0785 |
-| `azeq_top`, base | 246d53563f827bf14706496af07435093562494180a9c29aef127d251adfbdd4 |
-| `azeq_top`, changed | f890c6767bdda6073deb806ed52ef92f436bc92fab6102ca8039978529026868 |
+| `azeq_top`, base | 0c55ded6046daba7e35b7a3095e7ab2a29c075361fa566c628eb0527941aee5f |
+| `azeq_top`, changed | 0a61ad0bfcae496a427c64deae52dd93b3ab7794458846694b4a547ecf1fbd4a |
 
 Open on release 1.4.2, with the run record Reset loads:
 
@@ -57,9 +61,15 @@ Open on release 1.4.2, with the run record Reset loads:
   changed paths' timing were not measured on the new tops, and the
   integration notes keep release 1.4's top figures where they name its runs.
 * The reset checks run on the RTL alone, with one split of each word's
-  sources and one clock phase for each delay. The mutant that leaves the
-  core's synchronizer of the status acknowledge without reset survives, and
-  is taken as equivalent at the ports (run record Reset loads).
+  sources and one clock phase for each delay. No simulation shows RR-18 (a
+  core reset inside the setup window of a ring edge), since zero-delay
+  simulation has no such window, and no case overlaps the two resets
+  (RR-20). The mutant that leaves the core's synchronizer of the status
+  acknowledge without reset survives, and is taken as equivalent at the
+  ports.
+* The top's flow remains sensitive to its netlist: a one-register change of
+  the ring moved the area from 582,551 to 594,510 um² before the clock gates
+  were placed at their registers.
 * The partition's starting utilization stays a waived miss in
   `signoff/pending`, as in release 1.4.
 
@@ -279,8 +289,8 @@ and in `runs/`, and a metal-only change where the spares allow it.
 ## Targets
 
 Release 1.4.2's figures come from its recorded sign-off runs (sign-off-chan-15
-on 1be5a37, sign-off-top-19 on 7c0712e and sign-off-eco-9 on a12f409), the own
-checks (checks-12 on the base, checks-eco-9 on the changed top, on the flow's
+on 1be5a37, sign-off-top-21 on c8d7287 and sign-off-eco-12 on 69ff68b), the own
+checks (checks-14 on the base, checks-eco-12 on the changed top, on the flow's
 own copy of sign-off's extraction) and the run record Reset loads. Release
 1.4.1's are from sign-off-chan-14, sign-off-top-18, sign-off-eco-6, checks-11
 and checks-eco-6. Where the specification's limit and the project's own goal
@@ -289,28 +299,28 @@ differ, both are given.
 | target | required | release 1.4.1 (partition; base top; changed top) | release 1.4.2 (partition; base top; changed top) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-9) | PASS for all three, recorded; clean clone with `--release` (run table) |
-| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 65.26; 311.57; 311.57 | 65.26; 310.39; 310.39 |
-| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 528,244; 589,890; 589,890 | 528,244; 582,551; 582,551 |
-| frozen figures of the change | metal and vias alone | 0 cells; 96 nets rerouted | 0 cells; 183 nets rerouted |
-| setup, slow | ≥ 0 | +0.177; +0.102; +0.102; flat +0.102 | +0.177; +0.248; +0.248; flat +0.176 |
-| hold | ≥ 0 | +0.039; +0.039; +0.039; flat +0.015 | +0.039; +0.047; +0.047; flat +0.039 |
-| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +0.700 and +0.302 ns (ring_so +0.580); changed top +0.700 and +0.325 | +1.055 and +0.187 ns (ring_so +0.588); changed top +1.054 and +0.186 (ring_so +0.590) |
-| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.327 / 0.239 ns, both tops | 0.292 / 0.202 ns, both tops |
-| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 3.770, 0.597 ns at slow and 0.614 ns at fast (changed top 3.771, 0.598 and 0.615) | 3.141, 0.383 ns at slow and 0.337 ns at fast (changed top 3.142, 0.384 and 0.337) |
-| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.615; 0.661; 0.666 | 0.615; 0.630; 0.630 |
-| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.449 (the flow's reset tree report) | +3.632 (the flow's reset tree report) |
-| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 96.7% / 97.1% (157 and 517 trunks, the reset tree's included) | 96.7% / 91.9% (157 and 304 trunks, the reset tree's included) |
+| workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 65.26; 311.57; 311.57 | 65.26; 309.81; 309.82 |
+| standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 528,244; 589,890; 589,890 | 528,244; 575,800; 575,800 |
+| frozen figures of the change | metal and vias alone | 0 cells; 96 nets rerouted | 0 cells; 168 nets rerouted |
+| setup, slow | ≥ 0 | +0.177; +0.102; +0.102; flat +0.102 | +0.177; +0.374; +0.373; flat +0.176 |
+| hold | ≥ 0 | +0.039; +0.039; +0.039; flat +0.015 | +0.039; +0.058; +0.058; flat +0.039 |
+| output ports, flat, setup slow and hold fast | ≥ 0.03 ns | +0.700 and +0.302 ns (ring_so +0.580); changed top +0.700 and +0.325 | +0.906 and +0.106 ns (ring_so +0.564); changed top +1.056 and +0.106 (ring_so +0.566) |
+| clock network pin, slow / fast | ≤ 0.4 ns, 0.02 ns in hand | 0.327 / 0.239 ns, both tops | 0.309 / 0.219 ns, both tops |
+| insertion delay, skew, flat | < 5.1 ns; skew ≤ 0.6 ns (goal) | 3.770, 0.597 ns at slow and 0.614 ns at fast (changed top 3.771, 0.598 and 0.615) | 3.082, 0.532 ns at slow and 0.347 ns at fast (changed top 3.083, 0.532 and 0.347) |
+| data transition, slow | ≤ 0.8 ns, 0.7 ns margin | 0.615; 0.661; 0.666 | 0.615; 0.630; 0.701 |
+| reset recovery at the top, slow | ≥ 0, 0.1 ns aimed at | +3.449 (the flow's reset tree report) | +3.884 (the flow's reset tree report) |
+| clock trunks: double rule, share on Metal4 and above | every trunk, ≥ 90% | 96.7% / 97.1% (157 and 517 trunks, the reset tree's included) | 96.7% / 96.7% (157 and 257 trunks, the reset tree's included) |
 | reset tree trunks: double rule, share on Metal4 and above | as the clock trunks (release 1.4 plan) | double rule, in the trunk figures above (8 and 53 nets) | double rule, in the trunk figures above (8 and 52 nets) |
-| spare cells, farthest register | about 1%, ≤ 150 um | 1.08% / 1.67%, 144.9 / 146.1 um | 1.08% / 1.64%, 144.9 / 148.7 um |
+| spare cells, farthest register | about 1%, ≤ 150 um | 1.08% / 1.67%, 144.9 / 146.1 um | 1.08% / 1.57%, 144.9 / 148.7 um |
 | starting utilization | 53% / 52%, ± 1% | as release 1.4 (`signoff/pending`) | as release 1.4 (`signoff/pending`) |
-| synthesized cells, partition / top | none | 29,484 / 27,400 | 29,484 / 27,545 |
+| synthesized cells, partition / top | none | 29,484 / 27,400 | 29,484 / 27,598 |
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
 | outline | pinned to 1.2's | the same | the same |
-| IR drop, top | within its share | 0.41% | 0.19% |
+| IR drop, top | within its share | 0.41% | 0.21% |
 | DRC, LVS | clean | clean for all three; the extra rules were not run on the new tops | clean for all three; the extra rules were not run on the new tops |
 | scan shift, reset check, partition channels | pass | pass on the base and the changed top | pass on the base and the changed top |
-| reset crossings: every held word copied whole | the interface's Crossings | pass (`make reset-crossing`, 1,124 checks, 4 of 4 windows on their edge) | pass (`make reset-crossing`, 1,279 checks, 4 of 4 windows on their edge) |
-| reset loads: a reset that meets a held word's load sends no mixed word; one clear for each status_clear | the interface's Crossings, the specification's Resets | fails (`make reset-load-fault`) | pass (`make reset-load`, 319,513 checks, 4 of 4 windows, 94 of 94 status_clear runs) |
+| reset crossings: every held word copied whole | the interface's Crossings | pass (`make reset-crossing`, 1,124 checks, 4 of 4 windows on their edge) | pass (`make reset-crossing`, 1,280 checks, 4 of 4 windows on their edge) |
+| reset loads: a reset that meets a held word's load sends no mixed word; one clear for each status_clear | the interface's Crossings, the specification's Resets | fails (`make reset-load-fault`) | pass (`make reset-load`, 320,179 checks, 4 of 4 windows, 94 of 94 status_clear runs) |
 | mutants | ≥ 26/30, ≥ 14/20 | 27/30, 19/20; 29/30, 20/20 | 27/30, 19/20; 28/30, 20/20; 28/30, 20/20 |
 | delay equivalence with release 1.3's shift register | proved from reset | unchanged partition | unchanged partition |
 
