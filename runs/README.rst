@@ -311,6 +311,11 @@ route-rl-9              69ff68b GDS                 azeq_top  n/a    n/a    n/a 
 probe-eco-rl-9          69ff68b sign-off, partial   azeq_top  +0.373 0      +0.058   n/a      n/a n/a
 sign-off-eco-12         69ff68b sign-off, PASS      azeq_top  +0.373 0      +0.058   n/a      0   575,800
 checks-eco-12           69ff68b own checks, PASS    both      +0.176 0      +0.039   n/a      n/a n/a
+ci-dry-run-16           a8127c2 CI, stopped         both      n/a    n/a    n/a      n/a      n/a n/a
+signoff-clean-stopped-3 a8127c2 sign-off, stopped   both      n/a    n/a    n/a      n/a      n/a n/a
+ci-dry-run-17           8b189a9 CI, 22 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+signoff-clean-10        8b189a9 sign-off, PASS      both      +0.374 0      +0.058   n/a      0   n/a
+repeat-8                8b189a9 GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

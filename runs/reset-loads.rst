@@ -55,7 +55,7 @@ Checks
 ------
 
 ``make reset-load`` (``checks/reset_load_tb.sv``, written from the
-specification by a helper that did not write the RTL) forces the early
+specification and the interface, not from the RTL) forces the early
 registers to their reset values 1 ns before the loading edge and lets the
 real reset reach the rest 1 ns after it, for both directions of each toggle,
 and sweeps a ring reset from 1 to 23 core cycles after the core takes a
@@ -308,6 +308,24 @@ Flat, the output ports keep +0.906 ns of setup at the slow corner and
 shift through all 26 chains, the four-state reset check on the RTL and both
 netlists, the reset crossing and reset load checks and the partition
 channels passed on both.
+
+Release runs
+------------
+
+Release 1.4.2 is commit 8b189a9. A clean clone of it, with an empty build
+folder and HOME, ran ``make signoff SIGNOFF_ARGS=--release`` (signoff-clean-10,
+2,178 s)::
+
+  SIGNOFF PASS azeq_chan: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS azeq_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS azeq_top_eco: 33 passed; not applicable: faults
+
+The project's own checks passed there on both tops, ``make handoff`` wrote
+the manifest committed under ``handoff/``, and ``make repeat-check`` found
+its 12 compared files equal to the working build's (repeat-8). The CI dry run
+of the same commit with an empty HOME passed 22 of 22 steps in 1,299 s
+(ci-dry-run-17). Earlier, a clean clone and a CI dry run of a8127c2 were
+stopped when the review's fault RR-18 changed the RTL.
 
 Not run
 -------

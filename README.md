@@ -44,8 +44,14 @@ the top. The changed top adds no cell to the base and reroutes 168 nets. The pro
 changed top (checks-14, checks-eco-12): flat setup +0.176 ns, hold
 +0.039 ns, insertion delay 3.082 ns, skew 0.532 ns at the slow corner and
 0.347 ns at the fast one.
-The release commit, its clean clone's `--release` run and the CI dry run are
-named in the run table.
+Release 1.4.2 is commit 8b189a9: `make signoff` with `--release` on a clean
+clone of it, with an empty build folder and HOME, gave SIGNOFF PASS for all
+three configurations, the record check and the project's own checks included
+(signoff-clean-10, 36 minutes), and its netlists, DEF and GDS equal the
+working build's byte for byte (`make repeat-check`, repeat-8). Its CI dry run
+with an empty HOME passed all 22 steps (ci-dry-run-17, 1,299 s). The hand-off
+manifest (`handoff/manifest.rst`) is that of the clean clone. The later
+commits hold documents and run records only.
 
 GDS SHA-256 of release 1.4.2, written without time stamps:
 
@@ -298,7 +304,7 @@ differ, both are given.
 
 | target | required | release 1.4.1 (partition; base top; changed top) | release 1.4.2 (partition; base top; changed top) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-9) | PASS for all three, recorded; clean clone with `--release` (run table) |
+| sign-off | SIGNOFF PASS | PASS for all three, recorded; clean clone with `--release` (signoff-clean-9) | PASS for all three, recorded; clean clone with `--release` (signoff-clean-10) |
 | workload power, typical (`power_mw`) | ≤ 68.2 mW partition (budget 66.9), ≤ 316.8 mW top | 65.26; 311.57; 311.57 | 65.26; 309.81; 309.82 |
 | standard-cell area (`cell_area_um2`) | ≤ 544,422 um² partition, ≤ 592,758 um² top | 528,244; 589,890; 589,890 | 528,244; 575,800; 575,800 |
 | frozen figures of the change | metal and vias alone | 0 cells; 96 nets rerouted | 0 cells; 168 nets rerouted |
