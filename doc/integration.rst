@@ -32,8 +32,9 @@ loads. The figures of the top below that name release 1.4's runs
 (sign-off-top-15, sign-off-eco-5, checks-10, checks-eco-5, power-corners-4,
 correlation-4, drc-extra-base-3, drc-extra-eco-3, eco-paths-5) describe
 release 1.4's top. Where release 1.4.2's runs measured the same figure, its
-value is in the README's targets table; the extra DRC rules, the power at the
-corners, the correlation and the changed paths were not run again. The
+value is in the README's targets table; the extra DRC rules passed on both
+new tops (drc-extra-base-4, drc-extra-eco-4), and the power at the corners,
+the correlation and the changed paths were not run again. The
 partition's figures hold for all three releases.
 
 Outline and pins

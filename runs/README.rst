@@ -316,6 +316,9 @@ signoff-clean-stopped-3 a8127c2 sign-off, stopped   both      n/a    n/a    n/a 
 ci-dry-run-17           8b189a9 CI, 22 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 signoff-clean-10        8b189a9 sign-off, PASS      both      +0.374 0      +0.058   n/a      0   n/a
 repeat-8                8b189a9 GDS, twice, PASS    both      n/a    n/a    n/a      n/a      0   n/a
+ci-dry-run-18           8aed138 CI, 22 passed       both      n/a    n/a    n/a      n/a      n/a n/a
+drc-extra-base-4        8aed138 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+drc-extra-eco-4         8aed138 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named

@@ -330,9 +330,11 @@ stopped when the review's fault RR-18 changed the RTL.
 Not run
 -------
 
-* The kit's extra DRC rules, the power at the corners, the correlation with
-  the router's extraction and the changed paths' timing were not run on the
-  new tops.
+* The power at the corners, the correlation with the router's extraction and
+  the changed paths' timing were not run on the new tops. The kit's extra DRC
+  rules ran after the release commit on its layouts: 862 rules, 0 markers on
+  the base top (drc-extra-base-4, 937 s on 6 threads) and on the changed top
+  (drc-extra-eco-4).
 * The reset checks run on the RTL alone, with one split of each word's
   sources (the data early and the control late) and one clock phase for each
   delay of the status_clear sweep. They do not cover a reset that meets the

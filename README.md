@@ -63,9 +63,11 @@ GDS SHA-256 of release 1.4.2, written without time stamps:
 
 Open on release 1.4.2, with the run record Reset loads:
 
-* The extra DRC rules, the power at the corners, the correlation and the
-  changed paths' timing were not measured on the new tops, and the
-  integration notes keep release 1.4's top figures where they name its runs.
+* The power at the corners, the correlation and the changed paths' timing
+  were not measured on the new tops, and the integration notes keep release
+  1.4's top figures where they name its runs. Both new tops' GDS passed DRC
+  with the kit's extra rules after the release commit (drc-extra-base-4,
+  drc-extra-eco-4, 862 rules, 0 markers each, on the release's layouts).
 * The reset checks run on the RTL alone, with one split of each word's
   sources and one clock phase for each delay. No simulation shows RR-18 (a
   core reset inside the setup window of a ring edge), since zero-delay
@@ -323,7 +325,7 @@ differ, both are given.
 | latency, line, fit | 279 spread 0, 256, ≤ 12,288 | 279/0, 256, 10,975 | 279/0, 256, 10,975 |
 | outline | pinned to 1.2's | the same | the same |
 | IR drop, top | within its share | 0.41% | 0.21% |
-| DRC, LVS | clean | clean for all three; the extra rules were not run on the new tops | clean for all three; the extra rules were not run on the new tops |
+| DRC, LVS | clean | clean for all three; the extra rules were not run on the new tops | clean for all three; extra rules 0 markers on both tops (drc-extra-base-4, drc-extra-eco-4) |
 | scan shift, reset check, partition channels | pass | pass on the base and the changed top | pass on the base and the changed top |
 | reset crossings: every held word copied whole | the interface's Crossings | pass (`make reset-crossing`, 1,124 checks, 4 of 4 windows on their edge) | pass (`make reset-crossing`, 1,280 checks, 4 of 4 windows on their edge) |
 | reset loads: a reset that meets a held word's load sends no mixed word; one clear for each status_clear | the interface's Crossings, the specification's Resets | fails (`make reset-load-fault`) | pass (`make reset-load`, 320,179 checks, 4 of 4 windows, 94 of 94 status_clear runs) |
