@@ -319,6 +319,7 @@ repeat-8                8b189a9 GDS, twice, PASS    both      n/a    n/a    n/a 
 ci-dry-run-18           8aed138 CI, 22 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 drc-extra-base-4        8aed138 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
 drc-extra-eco-4         8aed138 DRC extra, PASS     azeq_top  n/a    n/a    n/a      n/a      0   n/a
+ci-dry-run-19           6435cb1 CI, 22 passed       both      n/a    n/a    n/a      n/a      n/a n/a
 ======================= ======= =================== ========= ====== ====== ======== ======== === =======
 
 Rows named trial are builds of an uncommitted change on the flow of the named
